@@ -1,0 +1,262 @@
+Jabiru-YC interface
+===================
+
+This document gives what is seen at the ports and registers of ``jyc_top`` and
+of the stripe partition ``jyc_stripe``, fully enough to verify from. The
+processing behind them is in :doc:`spec`.
+
+Top ports
+---------
+
+All ports are synchronous to the clock named, sampled and driven on its rising
+edge. Every output is driven from a flip-flop.
+
+===================  ===  =====  ========  ===============================================
+port                 dir  width  clock     meaning
+===================  ===  =====  ========  ===============================================
+clk_core             in   1                main clock, 137.5 MHz
+rst_n                in   1                asynchronous reset of the core domains, active low
+cin_sample           in   10     clk_core  composite sample
+cin_tag              in   2      clk_core  0 blanking, 1 burst, 2 active picture, 3 packet word
+cin_valid            in   1      clk_core  a sample is present; at least 8 cycles apart
+cin_line             in   1      clk_core  first sample of a line (with cin_valid)
+cin_field            in   1      clk_core  first sample of a field (with cin_line)
+cin_odd              in   1      clk_core  parity of the field (with cin_field)
+yc_y                 out  10     clk_core  luma
+yc_c                 out  10     clk_core  chroma, two's complement
+yc_tag               out  4      clk_core  [1:0] tag, [2] line start, [3] field start
+yc_valid             out  1      clk_core  an output record is present
+clk_mem              in   1                memory clock, 133 MHz
+rst_mem_n            in   1                asynchronous reset of the clk_mem domain, active low
+mem_req_valid        out  1      clk_mem   request present
+mem_req_ready        in   1      clk_mem   request taken in this cycle if valid
+mem_req_write        out  1      clk_mem   1 write, 0 read
+mem_req_addr         out  24     clk_mem   64-bit word address
+mem_req_wdata        out  64     clk_mem   write data
+mem_rsp_valid        in   1      clk_mem   read data present
+mem_rsp_ready        out  1      clk_mem   read data taken in this cycle if valid
+mem_rsp_rdata        in   64     clk_mem   read data, in request order
+test_mode            in   1      static    1 in scan shift mode
+scan_en              in   1      clk_core  scan shift enable
+scan_in              in   8      clk_core  chain inputs
+scan_out             out  8      clk_core  chain outputs (0 until chains are stitched)
+===================  ===  =====  ========  ===============================================
+
+Composite in
+~~~~~~~~~~~~
+
+A record is accepted in every cycle with ``cin_valid`` high, from the field
+mark that follows a restart on. After ``rst_n`` rises, a record presented on
+the first or second rising edge of clk_core is dropped, because the reset
+synchronizer still holds the block in reset; from the third edge on records are
+accepted. ``cin_line``, ``cin_field`` and ``cin_odd`` are
+read only with ``cin_valid``. Records before that mark are dropped. Input has no
+back-pressure.
+
+Y/C out
+~~~~~~~
+
+``yc_valid`` is high for one cycle per output record, and the other outputs are
+only meaningful then; they hold 0 otherwise. Output records leave in input
+order. After a restart the first record out is the restart's field mark, with
+``yc_tag[3]`` set. With lines of equal length, each output record leaves a
+fixed number of cycles after the input record that released it.
+
+Memory port
+~~~~~~~~~~~
+
+Requests and responses use valid/ready. A presented request holds all its
+fields stable until it is taken, even across a reset of the core domains.
+Read data returns in request order, one word per response; there is no
+response to a write. The block keeps at most ``MEM_OUTSTANDING`` reads owed and
+never more than the read FIFO has room for, so ``mem_rsp_ready`` is high
+whenever the port is out of reset. Writes and reads are ordered as issued; a
+line is read back only after all of its words were taken as writes.
+
+Packets and registers
+---------------------
+
+Packet format
+~~~~~~~~~~~~~
+
+A packet is three consecutive records with tag 3 within one line: a header and
+two data words. A run of tag-3 records is read as consecutive packets of three.
+
+=======  ================================================================
+word     contents
+=======  ================================================================
+header   [9:8] operation (2 write, 1 read), [7:6] bank, [5:2] register,
+         [1:0] 0
+data 1   [9:8] 0, [7:0] value bits 15:8
+data 2   [9:8] 0, [7:0] value bits 7:0
+=======  ================================================================
+
+A write takes effect when its second data word is accepted. A read samples the
+register when its header is accepted and its two data words leave on Y/C out
+with the value in bits [7:0] and 0 in bits [9:8], whatever the packet carried
+there. A read of a clear-on-read register clears it at that moment.
+
+A packet with an operation of 0 or 3 or with non-zero reserved bits is
+malformed, and so are the one or two records left at the end of a run (ended by
+a record of another tag or by a line start). A malformed packet changes no
+register, sets ``FLAGS.MALFORMED``, and leaves on Y/C out unchanged.
+
+Register map
+~~~~~~~~~~~~
+
+Registers are 16 bits. Unlisted registers and bits read 0 and ignore writes.
+Access types: RW read-write, RO read-only, W1C write one to clear (a hardware
+set in the same cycle wins), RC clear on read.
+
+====  ===  ================  ======  =====  ========================================
+bank  reg  name              access  reset  fields
+====  ===  ================  ======  =====  ========================================
+0     0    CTRL              RW      0x0003 [0] EN_3D, [1] IDLE_EN (allow idle gating)
+0     1    CAPABILITY        RO      LANES  [5:0] LANES, [11:8] version 1
+0     2    SCRATCH           RW      0x0000 [15:0]
+1     0    NOISE_FLOOR       RW      0x0100 [15:0]
+1     1    RATE_GAIN         RW      0x0003 [2:0]
+1     2    DIST              RW      0x0041 [3:0] DIST_SHIFT, [7:4] NOPREV_PENALTY
+1     3    QUAD_CAP          RW      0x0008 [4:0], values above 16 act as 16
+1     4    COMB_THRESHOLD    RW      0x0040 [10:0]
+2     0    STATUS            RO      0x0000 [0] reference valid, [1] memory port up,
+                                            [2] locked, [3] search busy
+2     1    FLAGS             W1C     0x0000 [0] UNDERRUN, [1] OVERRUN, [2] PORT_DOWN,
+                                            [3] MALFORMED, [4] FIELD (a field mark seen)
+3     0    MEM_BASE          RW      0x0000 [4:0] DRAM address bits 23:19
+3     1    MEM_OUTSTANDING   RW      0x0008 [3:0] reads owed at most, 0 acts as 1
+3     2    PERF_BLOCKS       RC      0x0000 [14:0] blocks searched by stripe 0, [15] overflow
+3     3    PERF_BUSY         RC      0x0000 [14:0] frames of 16 core cycles in which
+                                            stripe 0 searched, [15] overflow
+3     4    PERF_FIELDS       RC      0x0000 [14:0] fields accepted, [15] overflow
+====  ===  ================  ======  =====  ========================================
+
+The search settings (``NOISE_FLOOR``, ``RATE_GAIN``, ``DIST``) of a field are
+the values in effect when its first active record is accepted. The output
+settings (``QUAD_CAP``, ``COMB_THRESHOLD`` and ``EN_3D``) of a field are the
+values in effect when its first record is released to Y/C out, which is when
+the first record of its stream line 8 is accepted. A write parsed in the same
+stream line as either point may or may not apply to that field. A
+clear-on-read counter that is read in the same cycle as it counts returns the old
+value and keeps the new count (it reads 0 plus that count after). A counter that
+passes 0x7FFF wraps and sets its overflow bit, which stays until read. A write
+of one to a W1C flag in the cycle in which hardware sets it leaves it set.
+
+``MEM_BASE`` and ``MEM_OUTSTANDING`` are copied into the clk_mem domain by a
+toggle handshake with the data held stable. Whenever either end of the
+handshake leaves reset, both settings are sent again, so the clk_mem copy always
+equals the read-back after one handshake time (under 20 clk_mem cycles). A new
+``MEM_BASE`` applies to the next field.
+
+Resets and errors
+-----------------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+``rst_n`` alone
+    Input records are dropped, Y/C out is idle, the registers return to their
+    reset values, and no new memory requests are issued. A request already
+    presented stays presented until taken. ``mem_rsp_ready`` stays high while
+    responses are owed, and those responses are discarded. Both FIFOs stay in
+    reset until no request is presented and no response is owed. After
+    ``rst_n`` rises the block waits for the next field mark and restarts
+    there, with the reference invalid for two fields.
+
+``rst_mem_n`` alone
+    ``mem_req_valid`` and ``mem_rsp_ready`` are 0 while it is low, and
+    ``FLAGS.PORT_DOWN`` is set. The owed count survives the reset, because the
+    memory controller is not reset with the port and still owes those
+    responses; after ``rst_mem_n`` rises they are taken and discarded before any
+    new request. The field in flight is abandoned: Y/C out stops, and the block
+    restarts at the first field mark after the port is up again, with the
+    reference invalid for two fields.
+
+Output underrun
+    A released record that is not ready sets ``FLAGS.UNDERRUN``; it leaves
+    as soon as it is ready.
+
+Search overrun
+    A row start that reaches a stripe still searching sets ``FLAGS.OVERRUN``;
+    that row gets rating 0 for all its blocks.
+
+FIFO full
+    Cannot occur: requests wait while the request FIFO is full, and reads are
+    issued only with room in the read FIFO.
+
+Idle
+    With ``IDLE_EN`` set, 4,096 core cycles without ``cin_valid`` stop the
+    block as for ``rst_n``, except that registers keep their values. It
+    restarts at the next field mark.
+
+Stripe partition ports
+----------------------
+
+All ports are on the south edge. ``fill_`` is launched on the top's clk_div2 and
+captured on clk_core; ``vec_prev_``, ``blk_``, ``bl_`` (inputs) and ``cfg_``
+are launched and captured on clk_div2; ``vec_new_``, ``st_`` and ``bl_``
+(outputs) are launched on the stripe's clk_div2. Every input and output is
+registered at the stripe edge.
+
+================  ===  =====  =====================================================
+port              dir  width  meaning
+================  ===  =====  =====================================================
+clk_core          in   1      core clock
+clk_div2_en       in   1      division enable; high in the core cycle before a clk_div2 edge
+rst_n             in   1      reset from the top's synchronizer, active low
+cg_enable         in   1      idle enable of the root clock gates
+test_mode         in   1      holds every clock gate open
+scan_en           in   1      scan shift enable
+scan_in           in   4      chain inputs
+scan_out          out  4      chain outputs
+fill_valid        in   1      one word, for one clk_div2 cycle
+fill_kind         in   1      0 reference, 1 current
+fill_slot         in   5      reference slot 0 to 17, or current slot 0 to 7
+fill_word         in   6      window word 0 to 37 (current: 2 to 34)
+fill_data         in   64     six samples
+vec_prev_valid    in   1      one previous vector, for one clk_div2 cycle
+vec_prev_block    in   4      block 0 to 11
+vec_prev_dx       in   6      signed
+vec_prev_dy       in   3      signed
+vec_prev_ok       in   1      the previous vector is valid
+vec_new_toggle    out  1      flips when a block's result is ready
+vec_new_block     out  4      block 0 to 11
+vec_new_dx        out  6      signed
+vec_new_dy        out  3      signed
+vec_new_rating    out  4      rating
+vec_new_ok        out  1      searched with a valid reference
+blk_row_start     in   1      start the search of a row, for one clk_div2 cycle
+blk_row_buffer    in   1      current buffer of the row (current slots 4q to 4q + 3)
+blk_row_slot      in   5      reference slot of the row's line 4r, (4r) mod 18
+blk_field_start   in   1      the row is row 0 of a field
+blk_ref_valid     in   1      the reference field is valid
+blk_abort         in   1      level; abandons the search and fetch in progress (restart)
+bl_valid          in   1      one active record, for one clk_div2 cycle
+bl_sample         in   10     current sample
+bl_c2d            in   10     2-D chroma, signed
+bl_pos            in   8      local position 0 to 191
+bl_line           in   2      line within the block row
+bl_buffer         in   1      vector buffer of the row (its search's blk_row_buffer)
+bl_slot           in   5      reference slot of the row's line 4r
+bl_out_valid      out  1      exactly 32 clk_div2 cycles after bl_valid
+bl_out_y          out  10     luma
+bl_out_c          out  10     chroma, signed
+cfg_noise_floor   in   16     search settings, taken at a row start with blk_field_start
+cfg_rate_gain     in   3
+cfg_dist_shift    in   4
+cfg_nopenalty     in   4      NOPREV_PENALTY
+cfg_quad_cap      in   5      output settings, stable while the field is output
+cfg_en_3d         in   1
+st_busy           out  1      the stripe is searching a row
+st_block_toggle   out  1      flips once per block searched
+st_overrun_toggle out  1      flips on each search overrun
+================  ===  =====  =====================================================
+
+Fill words for the same bank (``fill_word`` equal modulo 4, current words
+offset by 2) are at least 24 clk_div2 cycles apart, and any two fill words at
+least 6 apart, so each bank needs one pending word. A word is written at the
+bank in the next fill cycle of the slot frame.
+
+The top sends the twelve previous vectors of a row before its ``blk_row_start``.
+The stripe keeps the vectors and ratings of the two most recent rows, by
+``blk_row_buffer``, for the motion-compensated fetch. Each ``vec_new_`` result
+stays stable until the next toggle, at least 500 core cycles later.

@@ -1,0 +1,408 @@
+Jabiru-YC specification
+=======================
+
+Jabiru-YC separates luma from chroma in an NTSC composite stream sampled at
+four times the subcarrier (4fsc, 14.318 Msample/s, 10 bits). The top level
+``jyc_top`` writes every field to DRAM, reads it back eight lines late, runs a
+three-line adaptive comb on the read-back stream, and hands the active samples
+to four identical stripe partitions ``jyc_stripe`` (``u_stripe0`` to
+``u_stripe3``). Each stripe owns 192 of the 768 active samples of a line. For
+every block of 16 samples by 4 lines a stripe searches the same-parity field one
+frame back, rates the vector it finds, fetches the displaced samples with their
+subcarrier phase corrected, and blends the temporal chroma with the 2-D chroma
+by that rating. The process is IHP SG13G2 and the main clock is 137.5 MHz.
+
+The ports, packets, registers, resets and error behaviour are in
+:doc:`interface`. This document gives the processing, the schedule, the
+micro-architecture and the physical plan. The Python model in ``model/`` follows
+it bit for bit.
+
+Terms
+-----
+
+Stream line
+    The samples from one ``cin_line`` mark to the next. Lines carry at most
+    1,024 samples (910 in NTSC). Stream lines are counted from the field mark
+    (line 0 carries ``cin_field``).
+
+Active line
+    A stream line that holds samples tagged 2 (active picture). Every active
+    line holds exactly 768 active samples in one run. Active lines are counted
+    from 0 in each field, and ``c`` below always means an active line index.
+    ``N`` is the number of active lines of a field.
+
+Active position
+    ``x`` = 0 to 767, the index of an active sample within its line. Stripe
+    ``k`` owns ``192k <= x < 192k + 192``; its local position is ``x - 192k``.
+
+Block
+    16 active positions by 4 active lines. Block row ``r`` holds active lines
+    ``4r`` to ``4r + 3``; block ``b`` (0 to 11) of stripe ``k`` holds local
+    positions ``16b`` to ``16b + 15``.
+
+Reference field
+    For field ``f`` the field ``f - 2`` (same parity, one frame back).
+
+Samples are unsigned 10-bit values. Chroma values are two's complement. In all
+formulas ``>>>`` is an arithmetic shift right (rounding toward minus infinity),
+and every intermediate is exact (no wrap) unless a width is given.
+
+Edge padding
+------------
+
+Every window and block reads a full set of samples. A sample outside the
+picture is replaced by the nearest picture sample of the same subcarrier phase:
+
+* Position ``x < 0`` reads ``x mod 4`` (so -1 reads 3, -2 reads 2, -5 reads 3).
+* Position ``x > 767`` reads ``764 + (x mod 4)``.
+* Active line ``y < 0`` reads line ``(-y) mod 2`` (so -1 reads 1, -2 reads 0,
+  -3 reads 1).
+* Active line ``y > N - 1`` reads line ``N - 2 + ((y - N) mod 2)`` (so ``N``
+  reads ``N - 2``, ``N + 1`` reads ``N - 1``).
+
+Lines above and below keep the parity of their line number because adjacent
+field lines carry opposite chroma phase, and positions four apart carry the same
+phase. Vertical padding is applied first, then horizontal.
+
+Processing
+----------
+
+Luma estimate
+~~~~~~~~~~~~~
+
+The search compares luma estimates, because a composite SAD prefers vectors
+whose chroma happens to be in phase. We keep the estimate as a sum to avoid
+rounding: ``le(n) = s(n - 1) + s(n + 1)`` (11 bits). In the reference window
+(below) the outer columns use the one-sided pair: ``le(0) = s(0) + s(2)`` and
+``le(223) = s(223) + s(221)``.
+
+Reference window
+~~~~~~~~~~~~~~~~
+
+For stripe ``k`` the window of reference line ``y`` is 228 samples,
+``w(p) = ref(y, 192k - 16 + p)`` for ``p`` = 0 to 227, padded as above. The
+search uses ``p`` = 0 to 223. The current block of block ``b`` uses
+``cur(c, 192k + 16b - 1)`` to ``cur(c, 192k + 16b + 16)``, padded as above.
+
+Search
+~~~~~~
+
+For block ``b`` of row ``r`` the search visits the 231 candidates
+``dy`` = -3 to 3 (outer loop) and ``dx`` = -16 to 16 (inner loop)::
+
+    SAD(dx, dy) = sum over l = 0..3, i = 0..15 of
+                  | lec(l, 16b + i) - lew(4r + l + dy, 16 + 16b + i + dx) |
+
+where ``lec`` is the luma estimate of the current line ``4r + l`` at local
+position ``16b + i`` and ``lew`` the estimate in the window of reference line
+``4r + l + dy``. SAD fits in 17 bits. The best candidate has the smallest SAD;
+ties go to the smaller ``|dx| + |dy|`` and then to the earlier candidate in
+scan order.
+
+Activity and rating
+~~~~~~~~~~~~~~~~~~~
+
+The block activity uses same-phase differences of the raw current samples::
+
+    A = sum over l = 0..3, i = 0..11 of | cur(4r + l, 16b + i) - cur(4r + l, 16b + i + 4) |
+
+With the settings of bank 1 (:doc:`interface`)::
+
+    t       = A + NOISE_FLOOR
+    q       = min(15, floor((SAD_best << RATE_GAIN) / t))
+    r_sad   = 15 - q
+    penalty = min(15, (|dx - pdx| + |dy - pdy|) >> DIST_SHIFT)  if the previous vector is valid
+            = NOPREV_PENALTY                                   otherwise
+    rating  = max(0, r_sad - penalty)
+
+``(pdx, pdy)`` is the vector that the same block position received in the
+previous field (opposite parity). It is valid when that field was processed
+with a valid reference and had this block row. The rating is forced to 0, and
+the stored vector to (0, 0) and invalid, when the reference field is not valid:
+for the first two fields after a reset, after waking from idle, and after the
+memory port has been down.
+
+Phase correction
+~~~~~~~~~~~~~~~~
+
+For the current sample ``s = cur(c, x)`` with the vector of its block, the
+displaced sample is ``d = w(p)`` with ``p = x - 192k + 16 + dx`` in the window
+of reference line ``c + dy``, and ``dl = w(p - 1)``, ``dr = w(p + 1)``. At
+``p - 1 = -1`` the window sample ``w(3)`` stands in for ``w(-1)``.
+
+The displaced sample lies ``180 + 180 dy + 90 dx`` degrees from the current
+sample's phase. Its phase class is ``k = (2 + 2 dy + dx) mod 4`` (0: 0 degrees,
+1: 90, 2: 180, 3: 270). ``m`` is the displaced sample rebuilt with chroma
+opposite to the current sample's, from the luma estimate ``L = (dl + dr)/2``,
+the in-phase chroma ``I = d - L`` and the quadrature chroma ``Q = (dl - dr)/2``:
+
+=====  =============  ==========================
+class  rebuilt        exact form
+=====  =============  ==========================
+0      ``L - I``      ``m = dl + dr - d``
+1      ``L - Q``      ``m = dr``
+2      ``L + I``      ``m = d``
+3      ``L + Q``      ``m = dl``
+=====  =============  ==========================
+
+The temporal chroma is ``Ct = (s - m)/2``; we carry ``T = s - m`` (12 bits
+signed) to keep the half.
+
+Blend
+~~~~~
+
+The blend weight follows the rating ``R`` of the block and the phase class::
+
+    w0 = R + 1 if R == 15 else R          (0 to 14, or 16)
+    w  = 0                 if class 0 or EN_3D == 0
+         min(w0, QUAD_CAP) if class 1 or 3
+         w0                if class 2
+
+Class 0 is forced to 2-D because two samples of equal phase cannot tell fine
+luma from chroma. Then::
+
+    C = clamp(C2d + ((w * (T - 2 * C2d)) >>> 5), -512, 511)
+    Y = clamp(s - C, 0, 1023)
+
+2-D comb
+~~~~~~~~
+
+The comb runs on the read-back stream, in stream order. For a record at index
+``i`` of stream line ``n``, the upper sample ``su`` is record ``i`` of line
+``n - 1`` and the lower ``sd`` record ``i`` of line ``n + 1``. A neighbour
+counts only if it exists (that line is longer than ``i``, and it is a line of
+the same field) and is tagged 2. For an active record ``s``::
+
+    cu = s - su,  cd = s - sd
+    both neighbours:  C2d = (2s - su - sd) >>> 2   if |su - sd| <= COMB_THRESHOLD
+                      C2d = cu >>> 1               else if |cu| <= |cd|
+                      C2d = cd >>> 1               otherwise
+    only su:          C2d = cu >>> 1
+    only sd:          C2d = cd >>> 1
+    neither:          C2d = 0
+
+Output samples
+~~~~~~~~~~~~~~
+
+Every accepted input record leaves on Y/C out in the same order, with its tag
+and marks (``yc_tag``). Active records carry ``Y`` and ``C`` as above. Other
+records carry ``yc_y`` = the sample and ``yc_c`` = 0, except that the two data
+words of a read packet carry the register value (:doc:`interface`).
+
+Each field uses one set of settings for its search and one for its output,
+taken at the points that :doc:`interface` gives.
+
+Schedule
+--------
+
+DRAM layout
+~~~~~~~~~~~
+
+DRAM holds four field buffers in rotation. Field ``f`` (counted from the restart)
+goes to buffer ``f mod 4``, and its reference is in buffer ``(f - 2) mod 4``.
+The word address of word ``j`` of stream line ``n`` is::
+
+    MEM_BASE << 19  |  (f mod 4) << 17  |  n << 8  |  j
+
+A DRAM word holds five records ``{tag[1:0], sample[9:0]}``; record ``e`` is in
+bits ``[12e + 11 : 12e]``. Bits ``[62:60]`` hold the record count: 0 means five
+records with more words of the line to follow, 1 to 5 mean the last word of the
+line with that many records. Bit 63 is set in every word of stream line 0 of a
+field. A line always starts at record 0, so a line of 910 samples takes 182
+words, and a stream line of 1,024 samples 205. A field holds at most 512 stream
+lines.
+
+Each field buffer keeps, in registers of the top, the stream line of its first
+active line and its active line count ``N``.
+
+Line timing and lag
+~~~~~~~~~~~~~~~~~~~
+
+After a restart the block accepts input from the next field mark. Output starts
+with the first accepted record and is released by input: every record accepted
+from the first record of stream line 8 onward (counting from the restart's field
+mark) releases one output record. With lines of equal length, the output
+therefore lags the input by exactly eight lines and keeps its sample timing. A
+release that finds no record ready is an output underrun (:doc:`interface`); the
+record leaves as soon as it is ready, so the stream is never reordered or cut.
+
+The eight lines cover the block row schedule. While the rows of input lines
+``4r + 4`` to ``4r + 7`` arrive, the stripes search row ``r``, the output path
+sends row ``r - 1``, and the fill writer loads the window lines for row ``r + 1``:
+
+============================  ====================================
+work                          lines
+============================  ====================================
+search of row ``r``           reference ``4r - 3`` to ``4r + 6``
+output of row ``r - 1``       reference ``4r - 7`` to ``4r + 2``
+fill for row ``r + 1``        reference ``4r + 7`` to ``4r + 10``
+============================  ====================================
+
+That is 18 reference lines, so the window has 18 line slots and reference line
+``y`` lives in slot ``y mod 18``. Row ``r`` can be searched once current line
+``4r + 3`` is in DRAM and has been read back into the stripes, about one line
+after it arrived. A search takes 11,904 core cycles (below) against 35,000 of
+four NTSC lines, and the output of line ``4r`` starts at input line ``4r + 8``,
+so the search has over two lines of margin.
+
+Fill order
+~~~~~~~~~~
+
+The top's scheduler works by events of the current field:
+
+1. When current active line ``c`` is complete in DRAM, it is read back and filled
+   into current slot ``4 (row mod 2) + (c mod 4)``.
+2. When current line ``4r`` is complete (``r`` > 0), reference lines
+   ``4r + 3`` to ``4r + 6`` are filled. A fill of reference line ``y`` waits
+   until the output path has sent active line ``y - 15``, the last line that
+   used slot ``y mod 18`` before. The reference lines -3 to 6 of row 0 are
+   filled from the field mark on, once the output path has sent the previous
+   field's last active line. The field's vertical blanking must therefore be
+   long enough for that output, the row 0 fill and the row 0 search (about 10
+   NTSC lines; the bench uses at least 8 blanking lines of 800 samples).
+3. When the field's active lines end (a stream line without active samples, or
+   the next field mark) with ``N`` not a multiple of 4, the last row's missing
+   current lines are filled by padding, and its reference lines as in step 2.
+4. Once the current and reference lines of row ``r`` are filled, the top reads
+   the previous field's vectors of the row, sends them to each stripe, and
+   starts the row's search.
+
+Slot frame
+~~~~~~~~~~
+
+The four window banks of a stripe are shared in a fixed frame of 16 core
+cycles, counted from reset. Cycles 0 to 14 belong to the search. Cycle 15
+belongs to the motion-compensated fetch in even frames and to the fill writer in
+odd frames. Fill and fetch therefore never meet on a bank.
+
+A block search reads the four current block lines (one read each) and then
+every candidate's four lines, all in search cycles. At 16 lanes that is
+``4 + 231 x 4 = 928`` reads, or 62 frames of 15 reads, so a block takes 992
+core cycles and a row of 12 blocks 11,904. A block starts on a frame boundary.
+
+============  ============================  ============  ===========
+``LANES``     reads per candidate line      reads         core cycles
+============  ============================  ============  ===========
+8             2 (half a block line)         4 + 1,848     1,984
+16            1                             4 + 924       992
+32            1 for two adjacent ``dx``     4 + 476       512
+============  ============================  ============  ===========
+
+With 32 lanes the 33 horizontal offsets form 17 pairs, the last one single.
+
+Search pipeline
+~~~~~~~~~~~~~~~
+
+One read of all four banks returns a 24-sample segment of one line at any
+alignment. Six samples go in a 64-bit word (sample ``j`` of word ``v`` in bits
+``[10j + 9 : 10j]``, bits 63:60 zero), and word ``v`` of a line lives in bank
+``v mod 4``. The stages from the cycle that a bank is clocked are:
+
+1. bank clock (address and enable at the macro pins)
+2. capture of the read data in flip-flops at the bank pins
+3. align the segment and form luma estimates
+4. absolute differences
+5. adder tree, first half
+6. adder tree, second half, and line accumulate
+7. compare and select against the running minimum (exactly one cycle)
+8. best vector and SAD registered
+
+The best vector is updated at most 8 core cycles after its last read, and the
+RTL asserts both the latency and the one-cycle compare.
+
+Window bank map
+~~~~~~~~~~~~~~~
+
+====================  =================  ==========================  ========
+contents              word ``v``         bank, row                   rows
+====================  =================  ==========================  ========
+reference slot ``y``  0 to 37            ``v mod 4``, ``10y + v/4``  0 to 179
+current slot ``q``    2 to 34            ``(v-2) mod 4``,            180 to 251
+                                         ``180 + 9q + (v-2)/4``
+====================  =================  ==========================  ========
+
+Word ``v`` of a line holds window positions ``6v`` to ``6v + 5`` (local
+positions ``6v - 16`` to ``6v - 11``).
+
+Motion-compensated fetch
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output path sends a stripe its active records in order on ``bl_``. When a
+record starts a block line (local position a multiple of 16), the stripe reads
+the 18 displaced samples of that block line in the next fetch cycle, and turns
+each record out exactly 32 clk_div2 cycles after it came in. Records are at
+least 4 clk_div2 cycles apart, so at most 8 are in flight.
+
+Clocks, resets and modes
+------------------------
+
+============  ==========================  ==========  ================================
+clock         source                      period      domain
+============  ==========================  ==========  ================================
+clk_core      port, west                  7.272 ns    search, windows, stream ports
+clk_div2      clock gates on clk_core     14.544 ns   blend, scheduler, vector store
+clk_div4      clock gates on clk_core     29.088 ns   comb, line delay, registers
+clk_mem       port, south                 7.518 ns    memory port, FIFO ends
+============  ==========================  ==========  ================================
+
+``clock_gen`` runs a two-bit counter on ungated clk_core, reset by the
+synchronized reset. The division enable of clk_div2 is high in the core cycles
+in which the counter is odd, and that of clk_div4 when it is 3, so every divided
+edge is a clk_core edge and every clk_div4 edge is a clk_div2 edge. Each unit's
+root clock gate (``sg13g2_slgcp_1`` behind ``clock_gate``) takes its division
+enable and its idle enable; in shift mode ``test_mode`` holds every gate open.
+The SDC defines clk_div2 and clk_div4 on the gate outputs with ``-edges {1 2 5}``
+and ``-edges {1 2 9}``. Each stripe makes its clk_div2 with its own gate from
+``clk_div2_en``, which the top sends with clk_core.
+
+``rst_n`` passes one synchronizer on ungated clk_core. The clk_core, clk_div2 and
+clk_div4 domains, the stripes included, leave reset on one shared rising edge.
+In shift mode the synchronizer is bypassed so that shifting never clears a
+chain. ``rst_mem_n`` resets the clk_mem domain through its own synchronizer.
+
+Crossings between clk_mem and the other clocks are the two FIFOs' Gray pointers
+and their data, the reset indications and the memory settings handshake. Each is
+bounded path by path with ``set_max_delay -ignore_clock_latency`` of 7.5 ns and
+``set_false_path -hold``; clock groups are never used. Crossings among clk_core,
+clk_div2 and clk_div4 are ordinary synchronous paths. An event that goes to a
+slower clock is sent as a toggle or held for a whole cycle of the slower clock.
+
+The modes are ``func`` and ``shift``. In shift mode ``test_mode`` is 1, every
+clock gate is open, and clk_core and clk_mem run at 20 MHz.
+
+Idle
+----
+
+``activity_mon`` declares the front end unlocked when no ``cin_valid`` arrives
+for 4,096 core cycles. The idle enables then close the root gates of every unit
+except the input port registers, ``activity_mon`` and ``clock_gen``. Enables
+change only in the core cycle before a rising edge that all three clocks share.
+The block wakes at the next field mark and restarts there, with the reference
+invalid for two fields.
+
+Memories
+--------
+
+============  ==================================  =====  ==========  ===========================
+memory        macro                               count  clock       contents
+============  ==================================  =====  ==========  ===========================
+window bank   RM_IHPSG13_1P_256x64_c2_bm_bist     16     clk_core    reference and current slots
+vector store  RM_IHPSG13_1P_1024x64_c2_bm_bist    1      clk_div2    previous field's vectors
+line delay    RM_IHPSG13_1P_1024x32_c2_bm_bist    1      clk_div4    two stream lines
+read FIFO     RM_IHPSG13_2P_256x32_c2_bm_bist     2      clk_mem,    256 DRAM words
+                                                         clk_div2
+============  ==================================  =====  ==========  ===========================
+
+The slow-corner read access is 5.15 ns for the 256x64, 7.27 ns for the 1024x64
+and 1024x32, and 5.25 ns for the 2P, so window read data is captured at the bank
+pins and the two large memories run on divided clocks. The wrappers
+(``sram_*``) tie the BIST inputs inactive, the bit mask to all ones, and
+``A_DLY``/``B_DLY`` to 1.
+
+The vector store holds one word per block position ``12r + b``; lane ``k`` (bits
+``[16k + 15 : 16k]``) is stripe ``k``'s vector: ``dx`` in [5:0], ``dy`` in
+[8:6], rating in [12:9], valid in [13], and in [15:14] the field number modulo
+4 that wrote it. A lane is a valid previous vector when its valid bit is set and
+its field number is one less than the current field's. The line delay holds two
+records with their line-start and field-start marks per word, so each stream
+line takes up to 512 words.
