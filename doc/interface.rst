@@ -91,15 +91,18 @@ data 1   [9:8] 0, [7:0] value bits 15:8
 data 2   [9:8] 0, [7:0] value bits 7:0
 =======  ================================================================
 
-A write takes effect when its second data word is accepted. A read samples the
-register when its header is accepted and its two data words leave on Y/C out
-with the value in bits [7:0] and 0 in bits [9:8], whatever the packet carried
-there. A read of a clear-on-read register clears it at that moment.
+A write takes effect when its second data word is accepted. A read acts when
+its header is accepted: it samples the register, and clears it if it is a
+clear-on-read register. Its two data words leave on Y/C out with the value in
+bits [7:0] and 0 in bits [9:8], whatever the packet carried there.
 
-A packet with an operation of 0 or 3 or with non-zero reserved bits is
-malformed, and so are the one or two records left at the end of a run (ended by
-a record of another tag or by a line start). A malformed packet changes no
-register, sets ``FLAGS.MALFORMED``, and leaves on Y/C out unchanged.
+A packet is malformed when its header has an operation of 0 or 3 or non-zero
+bits [1:0], or when it is a write with non-zero bits [9:8] in a data word. The
+one or two records left at the end of a run (ended by a record of another tag or
+by a line start) are malformed too. A malformed packet changes no register,
+sets ``FLAGS.MALFORMED``, and leaves on Y/C out unchanged. The one exception is
+a read header left at the end of a run: the read has already acted, and its
+leftover words leave unchanged.
 
 Register map
 ~~~~~~~~~~~~

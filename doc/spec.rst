@@ -27,7 +27,8 @@ Stream line
 
 Active line
     A stream line that holds samples tagged 2 (active picture). Every active
-    line holds exactly 768 active samples in one run. Active lines are counted
+    line holds exactly 768 active samples in one run, and a field has at least
+    two active lines, in one run of consecutive stream lines. Active lines are counted
     from 0 in each field, and ``c`` below always means an active line index.
     ``N`` is the number of active lines of a field.
 
@@ -72,7 +73,15 @@ Luma estimate
 
 The search compares luma estimates, because a composite SAD prefers vectors
 whose chroma happens to be in phase. We keep the estimate as a sum to avoid
-rounding: ``le(n) = s(n - 1) + s(n + 1)`` (11 bits). In the reference window
+rounding: ``le(n) = s(n - 1) + s(n + 1)`` (11 bits).
+
+Note that the estimate cancels chroma only where the colour is flat over three
+samples. At a colour edge the residual chroma has opposite signs one frame
+apart, so on a still picture with upright colour edges a block on the edge can
+prefer a vector whose chroma happens to be in phase, such as (0, -1). That
+block then gets class 0 or a quadrature class and a reduced weight, so the
+error shows as less 3-D separation at the edge, not as false colour. This is a
+known limit of the method. In the reference window
 (below) the outer columns use the one-sided pair: ``le(0) = s(0) + s(2)`` and
 ``le(223) = s(223) + s(221)``.
 
@@ -402,7 +411,10 @@ pins and the two large memories run on divided clocks. The wrappers
 The vector store holds one word per block position ``12r + b``; lane ``k`` (bits
 ``[16k + 15 : 16k]``) is stripe ``k``'s vector: ``dx`` in [5:0], ``dy`` in
 [8:6], rating in [12:9], valid in [13], and in [15:14] the field number modulo
-4 that wrote it. A lane is a valid previous vector when its valid bit is set and
-its field number is one less than the current field's. The line delay holds two
+4 that wrote it. A lane is a valid previous vector when its valid bit is set,
+its field number is one less than the current field's, the previous field had
+this block row, and the current field is not the first after a restart. The
+scheduler knows the previous field's row count, so a row written four or more
+fields ago never passes. The line delay holds two
 records with their line-start and field-start marks per word, so each stream
 line takes up to 512 words.

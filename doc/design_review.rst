@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed twice, each time by readers who had only the requirements
+and the plan, and who reported faults with a failing case. The table keeps each
+case, its severity, what changed, and the test, assertion or run that covers
+it. Bench runs are named by their ``+case`` argument (``tb/jyc_tb.sv``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Sliding whole 48-sample reference rows past each block line made the
+       last word wait 33 cycles and spread one candidate over four sweeps, far
+       beyond the 8 cycles from window read to best vector.
+     - serious
+     - Candidate-major search with six samples a word, word ``v`` in bank
+       ``v mod 4``, and one 24-sample segment per read; eight pipeline stages.
+     - RTL assertions on the latency and the one-cycle compare, in every
+       bench run; stage count in :doc:`spec` (Search pipeline).
+   * - R2
+     - On a still colour field a composite SAD prefers (0,-1) or (±2,0), where
+       the chroma is in phase, and one Ct formula cannot serve odd ``dx``.
+     - serious
+     - SAD on the luma estimate; ``m`` rebuilt for each of four phase classes.
+     - ``still_bars`` (vectors (0,0), output equal to the model);
+       ``motion_edges`` (odd and even ``dx`` and ``dy``).
+   * - R3
+     - Three samples a line-delay word left no room for tags and marks, so read
+       packets in that line were lost and field starts left a line early.
+     - serious
+     - Two 12-bit records and their marks a word; the centre line is the
+       output line.
+     - ``registers`` (read responses on Y/C out); marks checked on every
+       output record in every run.
+   * - R4
+     - With 243 active lines the last block row never got its fourth line and
+       was never searched.
+     - serious
+     - The row closes at the field's last active line; the missing lines are
+       padded; the row count restarts at every field mark.
+     - ``short_fields`` (15 and 17 active lines).
+   * - R5
+     - A one-cycle event sent to a slower clock on a shared edge was lost, so
+       counters read all or nothing.
+     - serious
+     - Toggles, or levels held a whole slow cycle.
+     - ``workload`` (``PERF_BLOCKS`` exact) and ``registers``.
+   * - R6
+     - A reset of one side alone left the other FIFO pointer in place, so
+       every later word went to the wrong stream.
+     - serious
+     - Both FIFO ends reset when either reset is asserted; owed responses are
+       drained before the FIFOs leave reset.
+     - ``reset_core``, ``reset_mem``; unit test of ``mem_port``.
+   * - R7
+     - Separate synchronizers released the three domains on different edges,
+       so a field mark reached only part of the logic.
+     - serious
+     - One synchronizer on ungated clk_core, which also resets the divider.
+     - ``reset_core`` (field mark right after the reset).
+   * - R8
+     - After an even number of settings writes the handshake toggle is back at
+       its start, so a one-sided reset left the clk_mem copy stale.
+     - serious
+     - Every setting is sent again whenever either end leaves reset.
+     - ``reset_mem`` (base written twice, address check after the reset);
+       unit test of ``settings_xfer``.
+   * - R9
+     - Gates closed at one core edge and reopened at another slipped a unit's
+       view of the divider phase.
+     - serious
+     - Divided clocks from gates on clk_core driven by a free-running divider;
+       enables change only before a shared edge.
+     - ``idle_wake`` (wake at each of the four phases).
+   * - R10
+     - Shifting a 0 through the reset synchronizer reset every clk_core flop
+       for a cycle and cleared the chains.
+     - serious
+     - In shift mode ``rst_n`` bypasses the synchronizer.
+     - Scan shift simulation (not built yet).
+   * - R11
+     - Full-width upright banks need 60 um side channels, so a 52% partition
+       would need 490,000 um2 of logic against 375,000.
+     - serious
+     - Banks turned on their side as two facing pairs of columns.
+     - Stripe routing trial (not run yet).
+   * - M1
+     - Rating 15 still kept C2d/16.
+     - minor
+     - Weight 16 at rating 15.
+     - Model tests; ``still_bars``.
+   * - M2
+     - 32 lanes starved under row loading.
+     - minor
+     - Superseded by R1; 32 lanes take two adjacent candidates a read.
+     - :doc:`spec` (Slot frame).
+   * - M3
+     - "Nearer zero" had no metric.
+     - minor
+     - Smaller ``|dx| + |dy|``, then scan order.
+     - Model tests; ``still_bars``.
+   * - M4
+     - A throughput figure in output samples could not fail.
+     - minor
+     - The figure is ``search_msps`` from the performance counters.
+     - ``workload``.
+   * - M5
+     - The band's east end did not fit with the vector store centred.
+     - minor
+     - Fixed x positions in the band.
+     - Top floorplan.
+   * - M6
+     - Coincident-edge hold cost two delay cells per crossing bit.
+     - minor
+     - Divided clocks gated from the shared branch; hold cells budgeted in the
+       band register stages.
+     - Top clock tree (not run yet).
+   * - M7
+     - References stayed valid across a wake.
+     - minor
+     - 2-D chroma only for two fields after a wake.
+     - ``idle_wake``.
+   * - M8
+     - A short line could not be marked in a DRAM word.
+     - minor
+     - Count field in the spare bits.
+     - Unit test of ``stream_in``; every run.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A still block whose hue reverses between frames matches at (0,0) with
+       rating 15, so the colour vanishes into luma. The rating sees only luma.
+     - serious
+     - None yet. A check of the best candidate's phase-corrected chroma against
+       the current block would lower the rating; it needs a change to the
+       stripe and is open.
+     - Open.
+   * - S2
+     - A reset of clk_mem alone cleared the owed count while the controller
+       still held six responses, which later landed on new reads.
+     - serious
+     - The owed count survives ``rst_mem_n`` and the owed responses are taken
+       and discarded before any new request.
+     - ``reset_mem``; unit test of ``mem_port``.
+   * - S3
+     - Padding by the nearest line or sample carried the wrong subcarrier
+       phase, so edge blocks lost their colour.
+     - serious
+     - Padding by the nearest line of the same parity and the nearest column
+       of the same index modulo 4.
+     - ``motion_edges``; model tests.
+   * - S4
+     - A vector with a 0-degree phase offset turns fine luma at the subcarrier
+       frequency into false colour at full weight.
+     - serious
+     - Weight 0 for class 0, and at most ``QUAD_CAP`` for classes 1 and 3.
+     - ``motion_edges``; model tests; stripe unit test of the blend.
+   * - S5
+     - The clock latency budget of 4.5 ns left no time for the Y/C outputs if
+       the demodulator's clock has no matching latency.
+     - serious
+     - Port budgets count from the mean clock arrival at the port registers,
+       and the integration notes require the neighbours' port registers to be
+       clocked at that arrival. The latency budget is 2.5 ns to the stripe pins
+       and 1.3 ns inside.
+     - Sign-off ``clocks`` and port budgets (not run yet).
+   * - S6
+     - A core reset during a stalled read either broke valid/ready or let an
+       uncounted read land in the new FIFO.
+     - serious
+     - A presented request stays until taken and counts as owed; the FIFOs stay
+       in reset until it is taken and its response drained.
+     - ``reset_core``; unit test of ``mem_port``.

@@ -1,0 +1,624 @@
+"""Checks of the reference model and of the generated testbench cases."""
+
+import functools
+import os
+import sys
+import tempfile
+import time
+
+import numpy as np
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import jyc_model as jm  # noqa: E402
+import make_cases as mc  # noqa: E402
+
+
+@functools.lru_cache(maxsize=None)
+def built(name):
+    return mc.build(name)
+
+
+def valid_fields(result):
+    return [field for field in result.processed if field.reference_valid and field.dx is not None]
+
+
+# Scalar forms written straight from the processing rules
+
+def scalar_sample(picture, y, x):
+    lines = picture.shape[0]
+    if y < 0:
+        y = (-y) % 2
+    elif y > lines - 1:
+        y = lines - 2 + (y - lines) % 2
+    if x < 0:
+        x = x % 4
+    elif x > 767:
+        x = 764 + x % 4
+    return int(picture[y, x])
+
+
+def scalar_window(reference, stripe, y, p):
+    return scalar_sample(reference, y, 192 * stripe - 16 + p)
+
+
+def scalar_window_luma(reference, stripe, y, p):
+    if p == 0:
+        return scalar_window(reference, stripe, y, 0) + scalar_window(reference, stripe, y, 2)
+    if p == 223:
+        return scalar_window(reference, stripe, y, 223) + scalar_window(reference, stripe, y, 221)
+    return scalar_window(reference, stripe, y, p - 1) + scalar_window(reference, stripe, y, p + 1)
+
+
+def scalar_search(current, reference, stripe, row, block):
+    luma = [[scalar_sample(current, 4 * row + l, 192 * stripe + 16 * block + i - 1)
+             + scalar_sample(current, 4 * row + l, 192 * stripe + 16 * block + i + 1)
+             for i in range(16)] for l in range(4)]
+    best = None
+    for dy in range(-3, 4):
+        window = [[scalar_window_luma(reference, stripe, 4 * row + l + dy, p) for p in range(224)]
+                  for l in range(4)]
+        for dx in range(-16, 17):
+            sad = sum(abs(luma[l][i] - window[l][16 + 16 * block + i + dx]) for l in range(4) for i in range(16))
+            key = (sad, abs(dx) + abs(dy))
+            if best is None or key < best[0]:
+                best = (key, dx, dy)
+    return best[1], best[2], best[0][0]
+
+
+def scalar_temporal(current, reference, dx, dy, c, x):
+    stripe = x // 192
+    p = x - 192 * stripe + 16 + dx
+    d = scalar_window(reference, stripe, c + dy, p)
+    dl = scalar_window(reference, stripe, c + dy, p - 1 if p > 0 else 3)
+    dr = scalar_window(reference, stripe, c + dy, p + 1)
+    klass = (2 + 2 * dy + dx) % 4
+    m = [dl + dr - d, dr, d, dl][klass]
+    return int(current[c, x]) - m, klass
+
+
+def scalar_comb(lines, n, i, threshold):
+    """lines: list of (samples, tags) of one field."""
+    samples, tags = lines[n]
+    s = samples[i]
+
+    def neighbour(m):
+        if 0 <= m < len(lines) and i < len(lines[m][0]) and lines[m][1][i] == 2:
+            return lines[m][0][i]
+        return None
+
+    su, sd = neighbour(n - 1), neighbour(n + 1)
+    if su is not None and sd is not None:
+        if abs(su - sd) <= threshold:
+            return (2 * s - su - sd) >> 2
+        cu, cd = s - su, s - sd
+        return cu >> 1 if abs(cu) <= abs(cd) else cd >> 1
+    if su is not None:
+        return (s - su) >> 1
+    if sd is not None:
+        return (s - sd) >> 1
+    return 0
+
+
+# Padding and luma estimates
+
+def test_padding_examples():
+    assert jm.pad_position([-1, -2, -5, 0, 767, 768, 769, 771, 772]).tolist() == [3, 2, 3, 0, 767, 764, 765, 767, 764]
+    assert jm.pad_line([-1, -2, -3, 0, 9, 10, 11, 12], 10).tolist() == [1, 0, 1, 0, 9, 8, 9, 8]
+    with pytest.raises(ValueError):
+        jm.pad_line([0], 1)
+
+
+def test_window_luma_uses_one_sided_pairs_at_both_ends():
+    window = np.arange(228) * 3 + 1
+    luma = jm.window_luma(window)
+    assert luma.shape == (224,)
+    assert luma[0] == window[0] + window[2]
+    assert luma[223] == window[223] + window[221]
+    assert luma[100] == window[99] + window[101]
+
+
+def test_window_and_current_luma_follow_the_padding():
+    rng = np.random.default_rng(5)
+    reference = rng.integers(0, 1024, (6, 768))
+    lines = jm.padded_lines(reference, -3, 12)
+    for stripe in range(4):
+        window = jm.reference_window(lines, stripe)
+        for y in (-3, -1, 0, 5, 6, 8):
+            for p in (0, 1, 15, 16, 200, 223, 227):
+                assert window[y + 3, p] == scalar_window(reference, stripe, y, p)
+    luma = jm.current_luma(reference)
+    assert luma[2, 0] == reference[2, 3] + reference[2, 1]
+    assert luma[2, 767] == reference[2, 766] + reference[2, 764]
+
+
+# Search
+
+def test_search_matches_scalar_form():
+    rng = np.random.default_rng(3)
+    current = rng.integers(100, 900, (6, 768))
+    reference = np.roll(current, (1, -5), axis=(0, 1)) + rng.integers(-3, 4, (6, 768))
+    dx, dy, sad, _ = jm.search(current, reference)
+    assert dx.shape == (2, 4, 12)
+    for row, stripe, block in [(0, 0, 0), (0, 0, 1), (1, 0, 0), (0, 1, 0), (1, 1, 11), (0, 3, 11),
+                               (1, 3, 10), (0, 2, 5), (1, 2, 0)]:
+        assert (dx[row, stripe, block], dy[row, stripe, block], sad[row, stripe, block]) \
+            == scalar_search(current, reference, stripe, row, block)
+
+
+def test_search_tie_breaks():
+    # Columns alternate a, b, a, b in the current field and b, a, b, a in the reference, so
+    # (-1, 0) and (1, 0) both match exactly and the earlier one in scan order wins.
+    line = np.tile([300, 700], 384)
+    current = np.tile(line, (8, 1))
+    reference = np.tile(np.roll(line, 1), (8, 1))
+    dx, dy, sad, _ = jm.search(current, reference)
+    assert (sad == 0).all()
+    assert (dx == -1).all() and (dy == 0).all()
+
+    # Flat fields: every candidate has SAD 0 and (0, 0) is the shortest.
+    flat = np.full((8, 768), 512)
+    dx, dy, sad, _ = jm.search(flat, flat)
+    assert (dx == 0).all() and (dy == 0).all() and (sad == 0).all()
+
+
+def test_activity_and_rating_by_hand():
+    current = np.zeros((4, 768), dtype=np.int64)
+    current[:, 0:16] = [10, 0, 0, 0, 20, 0, 0, 0, 5, 0, 0, 0, 5, 0, 0, 0]
+    block_activity = jm.activity(current)
+    # |10 - 20| + |20 - 5| + |5 - 5| over i = 0, 4, 8 on each of four lines
+    assert block_activity[0, 0, 0] == 4 * 25
+    assert block_activity[0, 0, 1] == 0
+
+    settings = {"noise_floor": 256, "rate_gain": 3, "dist_shift": 1, "nopenalty": 4}
+    # t = 356, q = floor(400 * 8 / 356) = 8, distance 3 >> 1 = 1
+    assert jm.rating(400, 100, 2, 1, 1, -1, True, settings) == 15 - 8 - 1
+    assert jm.rating(400, 100, 2, 1, 1, -1, False, settings) == 15 - 8 - 4
+    assert jm.rating(100000, 0, 0, 0, 0, 0, True, settings) == 0
+    assert jm.rating(0, 0, 16, 3, -16, -3, True, settings) == 0
+    assert jm.rating(0, 0, 16, 3, -16, -3, True, dict(settings, dist_shift=3)) == 15 - 4
+
+
+def test_rating_with_zero_divisor():
+    settings = {"noise_floor": 0, "rate_gain": 0, "dist_shift": 0, "nopenalty": 0}
+    assert jm.rating(0, 0, 0, 0, 0, 0, True, settings) == 0
+    assert jm.rating(1, 0, 0, 0, 0, 0, True, settings) == 0
+
+
+# Phase correction and blend
+
+def test_phase_fix_matches_scalar_form():
+    rng = np.random.default_rng(9)
+    current = rng.integers(0, 1024, (6, 768))
+    reference = rng.integers(0, 1024, (6, 768))
+    rows = jm.block_rows(6)
+    dx = rng.integers(-16, 17, (rows, 4, 12))
+    dy = rng.integers(-3, 4, (rows, 4, 12))
+    dx[0, 1, 0] = -16
+    d, dl, dr, klass = jm.displaced(current, jm.field_windows(reference, rows), dx, dy)
+    temporal = current - jm.rebuild(d, dl, dr, klass)
+    for c, x in [(0, 0), (0, 192), (1, 193), (5, 767), (4, 380), (3, 575), (2, 600), (5, 16)]:
+        block = (c // 4, x // 192, (x % 192) // 16)
+        assert (temporal[c, x], klass[c, x]) == scalar_temporal(current, reference, dx[block], dy[block], c, x)
+
+
+def test_phase_fix_rebuilds_opposite_chroma_for_every_vector():
+    shape = (8, 768)
+    current = mc.modulate(np.full(shape, 500.0), np.full(shape, 37.0), np.full(shape, -21.0), 6)
+    reference = mc.modulate(np.full(shape, 500.0), np.full(shape, 37.0), np.full(shape, -21.0), 4)
+    rng = np.random.default_rng(1)
+    dx = rng.integers(-16, 17, (2, 4, 12))
+    dy = rng.integers(-3, 4, (2, 4, 12))
+    d, dl, dr, klass = jm.displaced(current, jm.field_windows(reference, 2), dx, dy)
+    assert set(np.unique(klass)) == {0, 1, 2, 3}
+    assert np.array_equal(current - jm.rebuild(d, dl, dr, klass), 2 * (current - 500))
+
+
+def test_blend_weights():
+    ratings = np.arange(16)
+    assert jm.blend_weight(ratings, np.full(16, 2), 8, 1).tolist() == list(range(15)) + [16]
+    assert jm.blend_weight(ratings, np.full(16, 1), 8, 1).tolist() == [min(r, 8) for r in range(15)] + [8]
+    assert jm.blend_weight(ratings, np.full(16, 3), 31, 1).tolist() == list(range(15)) + [16]
+    assert (jm.blend_weight(ratings, np.full(16, 0), 8, 1) == 0).all()
+    assert (jm.blend_weight(ratings, np.full(16, 2), 8, 0) == 0).all()
+
+
+def test_blend_values_and_clamps():
+    y, c = jm.blend(np.array([600]), np.array([10]), np.array([100]), np.array([16]))
+    assert (c[0], y[0]) == (10 + ((16 * 80) >> 5), 600 - 50)
+    y, c = jm.blend(np.array([600]), np.array([10]), np.array([-101]), np.array([3]))
+    assert c[0] == 10 + ((3 * -121) >> 5)
+    y, c = jm.blend(np.array([1000]), np.array([500]), np.array([2000]), np.array([16]))
+    assert c[0] == 511 and y[0] == 489
+    y, c = jm.blend(np.array([5]), np.array([-500]), np.array([-2000]), np.array([16]))
+    assert c[0] == -512 and y[0] == 517
+    y, c = jm.blend(np.array([1000]), np.array([-300]), np.array([0]), np.array([0]))
+    assert y[0] == 1023
+
+
+# 2-D comb
+
+def test_comb_neighbour_rules():
+    rng = np.random.default_rng(4)
+    lengths = [10, 12, 8, 12, 12]
+    lines = []
+    for length in lengths:
+        samples = rng.integers(0, 1024, length).tolist()
+        tags = rng.choice([0, 2, 2, 2, 3], length).tolist()
+        lines.append((samples, tags))
+    samples = np.zeros((5, 12), dtype=np.int64)
+    tags = np.full((5, 12), -1)
+    for n, (line_samples, line_tags) in enumerate(lines):
+        samples[n, :len(line_samples)] = line_samples
+        tags[n, :len(line_tags)] = line_tags
+    for threshold in (0, 64, 2047):
+        c2d = jm.comb_2d(samples, tags, threshold)
+        for n, length in enumerate(lengths):
+            for i in range(length):
+                expected = scalar_comb(lines, n, i, threshold) if lines[n][1][i] == 2 else 0
+                assert c2d[n, i] == expected
+
+
+def test_comb_by_hand():
+    samples = np.array([[100], [300], [200]])
+    tags = np.full((3, 1), 2)
+    assert jm.comb_2d(samples, tags, 100)[1, 0] == (600 - 100 - 200) >> 2
+    assert jm.comb_2d(samples, tags, 99)[1, 0] == (300 - 200) >> 1
+    assert jm.comb_2d(samples, tags, 0)[0, 0] == (100 - 300) >> 1
+    assert jm.comb_2d(samples, tags, 0)[2, 0] == (200 - 300) >> 1
+
+
+# Memory formats
+
+def test_dram_words():
+    samples = list(range(1, 8))
+    tags = [0, 1, 2, 3, 2, 2, 0]
+    words = jm.dram_words(samples, tags, first_line=False)
+    assert len(words) == 2
+    assert words[0] >> 60 == 0 and words[1] >> 60 == 2
+    assert (words[0] >> 36) & 0xFFF == (3 << 10) | 4
+    assert jm.dram_words(samples, tags, first_line=True)[0] >> 63 == 1
+    assert len(jm.dram_words(list(range(910)), [2] * 910, False)) == 182
+    assert len(jm.dram_words(list(range(1024)), [2] * 1024, False)) == 205
+    assert jm.dram_address(0x15, 6, 3, 7) == (0x15 << 19) | (2 << 17) | (3 << 8) | 7
+
+
+def test_window_words():
+    words = jm.window_words(np.arange(228) + 1000 - 228)
+    assert len(words) == 38
+    assert words[1] & 0x3FF == 1000 - 228 + 6
+    assert words[37] >> 60 == 0
+
+
+# Vectors of the generated pictures
+
+def test_still_bars_give_zero_vectors():
+    _, result, _, _ = built("still_bars")
+    fields = valid_fields(result)
+    assert len(fields) == 2
+    for field in fields:
+        assert (field.dx == 0).all() and (field.dy == 0).all()
+        assert (field.sad == 0).all()
+    assert (fields[0].rating == 11).all()
+    assert (fields[1].rating == 15).all()
+
+    # Rating 15 takes the temporal chroma alone, which separates a still picture exactly.
+    field = fields[1]
+    reference = result.processed[result.processed.index(field) - 2]
+    assert np.array_equal(field.c, (field.picture - reference.picture) // 2)
+    assert np.array_equal(field.y, (field.picture + reference.picture) // 2)
+
+
+def test_upright_bars_are_still_away_from_colour_edges():
+    # The luma estimate keeps chroma at a colour edge, so blocks there may prefer a vector whose
+    # chroma is in phase. Blocks at least two samples from an edge come out (0, 0).
+    current = mc.upright_bars(16, 2)
+    reference = mc.upright_bars(16, 0)
+    dx, dy, sad, _ = jm.search(current, reference)
+    edges = np.arange(96, 768, 96)
+    moved = 0
+    for row in range(4):
+        for stripe in range(4):
+            for block in range(12):
+                first = 192 * stripe + 16 * block
+                near = ((edges >= first - 2) & (edges <= first + 18)).any()
+                if not near:
+                    assert (dx[row, stripe, block], dy[row, stripe, block]) == (0, 0)
+                elif (dx[row, stripe, block], dy[row, stripe, block]) != (0, 0):
+                    moved += 1
+    assert moved > 0
+
+
+def test_motion_edges_vectors_away_from_edges():
+    _, result, _, details = built("motion_edges")
+    vectors = details["vectors"]
+    fields = valid_fields(result)
+    assert len(fields) == 2
+    checked = 0
+    for field in fields:
+        for row, stripe, block in np.ndindex(vectors.shape[:3]):
+            dx, dy = vectors[row, stripe, block]
+            first = 192 * stripe + 16 * block
+            inside = first + dx - 1 >= 0 and first + dx + 16 <= 767 \
+                and 4 * row + dy >= 0 and 4 * row + 3 + dy <= field.lines - 1
+            if inside:
+                checked += 1
+                assert (field.dx[row, stripe, block], field.dy[row, stripe, block]) == (dx, dy)
+    assert checked > 250
+
+    inside_vectors = {tuple(v) for v in vectors.reshape(-1, 2)}
+    assert {16, -16, 15, -15}.issubset({v[0] for v in inside_vectors})
+    assert {3, -3}.issubset({v[1] for v in inside_vectors})
+    boundary = [(1, k, 11) for k in range(3)] + [(1, k + 1, 0) for k in range(3)]
+    for field in fields:
+        for position in boundary:
+            assert abs(field.dx[position]) == 16
+
+
+@pytest.mark.parametrize("name", ["workload", "short_fields", "backpressure", "registers", "reset_mem"])
+def test_pan_gives_its_vector(name):
+    _, result, _, details = built(name)
+    motion = details["motion"]
+    still = details.get("still")
+    fields = valid_fields(result)
+    assert fields
+    for field in fields:
+        inner = []
+        for row, stripe, block in np.ndindex(field.dx.shape):
+            vector = (field.dx[row, stripe, block], field.dy[row, stripe, block])
+            first = 192 * stripe + 16 * block
+            if still and 4 * row + 3 < still[0][1] and first >= still[1][0]:
+                assert vector == (0, 0)
+            elif 32 <= first <= 768 - 48 and 4 <= 4 * row and 4 * row + 8 <= field.lines:
+                inner.append(vector)
+        inner = np.array(inner)
+        assert len(inner) >= 40
+
+        # Noise moves a block by one sample at most, and seldom.
+        assert (np.abs(inner - motion) <= 1).all()
+        assert ((inner == motion).all(axis=1)).mean() >= 0.95
+
+
+# Acceptance, restarts and release
+
+@pytest.mark.parametrize("name", list(mc.CASES))
+def test_output_stream_structure(name):
+    stimulus, result, _, _ = built(name)
+    assert len(result.source) > 0
+    assert np.all(np.diff(result.source) > 0)
+    assert result.accepted[result.source].all()
+
+    expected = [info for info in result.fields if info.expected]
+    for info in expected:
+        assert result.source[info.expect_start] == info.first
+        assert result.tag[info.expect_start] & 0x8
+    restarts = [info for info in result.fields if info.restart]
+    for info in restarts:
+        assert stimulus.field[info.first] == 1
+        assert result.accepted[info.first]
+
+    # Released records: accepted from stream line 8 of the restart on, one each
+    for info in result.fields:
+        if info.result is None:
+            assert not info.accepted and not info.expected
+            continue
+        if not info.may_cut:
+            assert info.listed == info.records == info.accepted
+
+    active = (result.tag & 3) == jm.TAG_ACTIVE
+    passed = ~active & ~result.dont_care
+    reads = {r.header + 1 for r in result.reads} | {r.header + 2 for r in result.reads}
+    plain = passed & ~np.isin(result.source, list(reads))
+    assert np.array_equal(result.y[plain], stimulus.sample[result.source[plain]])
+    assert (result.c[~active] == 0).all()
+
+
+def test_release_lags_eight_lines():
+    _, result, _, _ = built("workload")
+    first, last = result.fields[4], result.fields[5]
+    assert first.released == result.fields[4].accepted - 8 * mc.LINE_LENGTH
+    assert last.accepted == 2 and not last.expected and last.restart
+    assert len(result.source) == 5 * 24 * mc.LINE_LENGTH - 8 * mc.LINE_LENGTH
+
+
+def test_reset_drops_the_field_mark_on_the_first_edge():
+    stimulus, result, _, _ = built("reset_core")
+    fields = result.fields
+    assert stimulus.field[fields[2].first] and not result.accepted[fields[2].first]
+    assert not result.accepted[fields[2].first:fields[3].first].any()
+    assert [info.expected for info in fields] == [True, True, False, True]
+    assert [info.restart for info in fields] == [True, False, False, True]
+    assert fields[1].may_cut and fields[1].released == 12 * mc.LINE_LENGTH
+    assert fields[1].listed == fields[1].released + jm.CUT_EXTRA_RECORDS
+    reads = [(r.bank, r.register, r.value) for r in result.reads]
+    assert reads[1:] == [(0, 2, 0), (3, 1, 8), (0, 0, 3), (2, 1, 0x10), (3, 4, 1)]
+    assert result.reads[4].dont_care
+
+
+def test_port_down_restarts_at_the_next_field_mark():
+    stimulus, result, _, _ = built("reset_mem")
+    fields = result.fields
+    event = [e for e in stimulus.events if e[0] == jm.EVENT_RESET_MEM][0][2]
+    assert not result.accepted[event:fields[2].first].any()
+    assert result.accepted[fields[2].first]
+    assert [info.restart for info in fields] == [True, False, True, False, False]
+    numbers = [info.result.number for info in fields]
+    assert numbers == [0, 1, 0, 1, 2]
+    assert [info.result.reference_valid for info in fields] == [False, False, False, False, True]
+    assert not fields[4].result.previous_valid.any()
+    check = [e for e in stimulus.events if e[0] == jm.EVENT_BASE_CHECK][0]
+    assert check == (jm.EVENT_BASE_CHECK, mc.MEM_BASE, fields[2].first)
+    assert [(r.register, r.value) for r in result.reads] == [(0, 0x15), (0, 0x15), (1, 0x14), (4, 3)]
+
+
+def test_idle_wakes_on_every_divider_phase():
+    stimulus, result, _, _ = built("idle_wake")
+    restarts = [info for info in result.fields if info.restart]
+    assert len(restarts) == 5
+    wake_phases = {int(result.time[info.first]) % 4 for info in restarts[1:]}
+    assert wake_phases == {0, 1, 2, 3}
+    assert all(stimulus.gap[info.first] >= 4200 for info in restarts[1:])
+    assert not any(field.reference_valid for field in result.processed)
+    assert [(r.register, r.value) for r in result.reads] == [(4, 9), (2, 0x2468), (0, 3)]
+
+
+def test_previous_vectors_need_the_row_and_a_valid_reference():
+    _, result, _, _ = built("short_fields")
+    fields = [info.result for info in result.fields]
+    assert [f.lines for f in fields] == [15, 17, 15, 17]
+    assert [f.rows for f in fields] == [4, 5, 4, 5]
+    assert not fields[2].previous_valid.any()
+    assert fields[3].previous_valid[:4].all() and not fields[3].previous_valid[4].any()
+    assert np.array_equal(fields[3].previous_dx[:4], fields[2].dx)
+
+
+def test_idle_needs_idle_enable():
+    builder = mc.Builder()
+    scene = mc.natural_scene(3, 4)
+    builder.add_field(mc.natural_field(scene, 0, (0, 0), 3, lines=4),
+                      packets={1: [(mc.PACKET_START, mc.write(jm.REG_CTRL, 0x0001))]})
+    builder.add_field(mc.natural_field(scene, 1, (0, 0), 3, lines=4), first_gap=5000)
+    builder.add_field(mc.natural_field(scene, 2, (0, 0), 3, lines=4),
+                      packets={1: [(mc.PACKET_START, mc.write(jm.REG_CTRL, 0x0003))]})
+    builder.add_field(mc.natural_field(scene, 3, (0, 0), 3, lines=4), first_gap=5000)
+    result = jm.Model().run(builder.stimulus())
+    assert [info.restart for info in result.fields] == [True, False, False, True]
+    assert result.fields[2].result.reference_valid
+    woken = result.fields[3].result
+    assert woken.number == 0 and not woken.reference_valid and not woken.previous_valid.any()
+
+
+# Registers
+
+def registers_expected():
+    dc = None
+    return [
+        0xA5C3, 0x0110, 0x0003, 0x0000, 0x0110, dc, 0x0010,
+        0x0100, 0x0003, 0x0041, 0x0008, 0x0020, 0x0000, 0x0008, 0x0001, 0x0000, 0x0000, 0x0000,
+        0x0000, 0x0000, 0x0000, 0x0000,
+        0x0F0F, 0x0F0F, 0x0018, 0x0010, 0x0000, 0x0000,
+        0x001F, 0x0000, 0x000F, 0x0004, 0x0000, 0xFFFF,
+        0x1357, 0x0008, 0x0000, 0x0041,
+        0x0004, 0x0000, 0x0008,
+        0x0001, 0x0080, 0x0002, 0x0023, 0x001F, 0x07FF,
+        0x0030, dc, 0x0001, 0x0010, 0x0000, 0x0001, 0x1357,
+        0x0003,
+        0x0002, 0x0040, 0x0004, 0x0052, 0x0004, 0x0010,
+        0x0030, dc, 0x0001, 0x0010, 0x0000, 0x0002, 0x1357,
+        0x0003, 0x0200, 0x0001, 0x0030, 0x001F, 0x0100,
+        0x0030, dc, 0x0001, 0x0010, 0x0000, 0x0003, 0x1357,
+        dc, dc,
+    ]
+
+
+def test_register_reads():
+    _, result, _, _ = built("registers")
+    got = [None if r.dont_care else r.value for r in result.reads]
+    assert got == registers_expected()
+
+
+def test_register_packets_on_the_output():
+    stimulus, result, _, _ = built("registers")
+    position = {int(s): n for n, s in enumerate(result.source)}
+    for read in result.reads:
+        if read.header + 2 not in position:
+            continue
+        high, low = position[read.header + 1], position[read.header + 2]
+        assert result.y[high] == read.value >> 8 and result.y[low] == read.value & 0xFF
+        assert result.tag[high] & 3 == jm.TAG_PACKET and result.c[high] == 0
+        assert result.dont_care[high] == read.dont_care
+
+    # Malformed packets and leftovers leave unchanged
+    first = result.fields[0].first
+    malformed = [first + 4 * mc.LINE_LENGTH + p for p in (16, 40, 64, 88, 112, 136, 200, 201, 163)]
+    malformed.append(first + 5 * mc.LINE_LENGTH - 1)
+    for index in malformed:
+        n = position[index]
+        assert result.y[n] == stimulus.sample[index]
+
+
+def test_settings_apply_from_their_field():
+    _, result, _, _ = built("registers")
+    fields = [info.result for info in result.fields]
+    assert fields[2].output_settings["en_3d"] == 0
+    assert (fields[2].weight == 0).all()
+    assert np.array_equal(fields[2].c, np.clip(fields[2].c2d, -512, 511))
+    assert fields[2].search_settings == {"noise_floor": 0x40, "rate_gain": 4, "dist_shift": 2, "nopenalty": 5}
+    assert fields[3].output_settings == {"quad_cap": 0x1F, "comb_threshold": 0x100, "en_3d": 1}
+    assert fields[3].weight.max() == 16
+    assert fields[0].output_settings["comb_threshold"] == 0x20
+
+
+def test_output_settings_are_taken_at_stream_line_eight():
+    builder = mc.Builder()
+    scene = mc.natural_scene(5, 8)
+    late = {9: [(mc.ACTIVE_END, mc.write(jm.REG_COMB_THRESHOLD, 0x0000))]}
+    early = {1: [(mc.PACKET_START, mc.write(jm.REG_QUAD_CAP, 0x0002))]}
+    builder.add_field(mc.natural_field(scene, 0, (0, 0), 5, lines=8), packets=late)
+    builder.add_field(mc.natural_field(scene, 1, (0, 0), 5, lines=8), packets=early)
+    builder.add_field(mc.natural_field(scene, 2, (0, 0), 5, lines=8))
+    result = jm.Model().run(builder.stimulus())
+    settings = [info.result.output_settings for info in result.fields]
+    assert settings[0] == {"quad_cap": 8, "comb_threshold": 0x40, "en_3d": 1}
+    assert settings[1] == {"quad_cap": 2, "comb_threshold": 0, "en_3d": 1}
+    assert settings[2]["quad_cap"] == 2
+
+
+def test_counters_are_exact_only_at_quiet_points():
+    _, result, figure, _ = built("workload")
+    reads = [(r.register, r.value, r.dont_care) for r in result.reads]
+    assert reads[0][:2] == (2, 96) and reads[2][:2] == (2, 96)
+    assert not reads[0][2] and not reads[2][2]
+    assert reads[1][2] and reads[3][2]
+    assert figure.sum() == 4
+    words = mc.expect_words(result, figure)
+    assert ((words[figure] >> 24) & 3 == 3).all()
+    assert ((words[~figure] >> 25) & 1 == 0).all()
+
+
+# Case files
+
+def read_memh(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    assert lines[0] == mc.HEADER
+    return [int(line, 16) for line in lines[1:]]
+
+
+def test_case_files_are_current():
+    start = time.time()
+    with tempfile.TemporaryDirectory() as directory:
+        for name in mc.CASES:
+            mc.write_case(name, directory)
+        elapsed = time.time() - start
+        for name in mc.CASES:
+            for kind in ("stim", "events", "expect", "fields"):
+                fresh = os.path.join(directory, name, kind + ".memh")
+                kept = os.path.join(ROOT, "tests", "cases", name, kind + ".memh")
+                assert os.path.exists(kept), kept
+                with open(fresh) as a, open(kept) as b:
+                    assert a.read() == b.read(), f"{kept} differs from model/make_cases.py output"
+    assert elapsed < 60
+
+
+@pytest.mark.parametrize("name", list(mc.CASES))
+def test_case_file_format(name):
+    folder = os.path.join(ROOT, "tests", "cases", name)
+    stim = read_memh(os.path.join(folder, "stim.memh"))
+    events = read_memh(os.path.join(folder, "events.memh"))
+    expect = read_memh(os.path.join(folder, "expect.memh"))
+    fields = read_memh(os.path.join(folder, "fields.memh"))
+    assert events[-1] == 0xFFFFFFFF and fields[-1] == 0xFFFFFFFF
+    assert all(word >> 16 >= 8 and (word >> 15) & 1 == 0 for word in stim)
+    assert sum(1 for word in stim if (word >> 13) & 1) == len(fields) - 1
+    for word in events[:-1]:
+        assert 1 <= word >> 28 <= 6 and word & 0x7FFFFF < len(stim)
+    assert all(word >> 26 == 0 for word in expect)
+    starts = [word & 0xFFFFFF for word in fields[:-1]]
+    assert starts == sorted(starts) and starts[-1] <= len(expect)
+    for word in fields[:-1]:
+        if (word >> 24) & 1:
+            assert (expect[word & 0xFFFFFF] >> 23) & 1
+    assert len(stim) < 110000
