@@ -380,6 +380,7 @@ class RegisterRead:
     register: int
     value: int
     dont_care: bool
+    answered: bool = False
 
 
 @dataclass
@@ -693,34 +694,44 @@ class Model:
     # Packets
 
     def _parse(self, i, sample, tag, line_mark, now):
-        # A packet acts when its third word arrives and a leftover when its run ends, so a
-        # malformed read clears no clear-on-read counter. Counters are read at the header's time.
+        # A read acts at its header, so a read left over at the end of a run has already sampled
+        # and cleared its register. A write acts at its third word.
         run = self.packet_run
         if run and (tag != TAG_PACKET or line_mark):
             self.registers.flags |= FLAG_MALFORMED
             run.clear()
-        if tag == TAG_PACKET:
-            run.append((i, sample, now))
-            if len(run) == 3:
-                self._packet(run)
-                run.clear()
+        if tag != TAG_PACKET:
+            return
+        run.append((i, sample))
+        if len(run) == 1:
+            self._header(i, sample, now)
+        elif len(run) == 3:
+            self._packet(run)
+            run.clear()
+
+    def _header(self, i, header, now):
+        if header >> 8 != 1 or header & 3:
+            return
+        address = ((header >> 6) & 3, (header >> 2) & 15)
+        value, dont_care = self.registers.read(address, now)
+        self.reads.append(RegisterRead(i, address[0], address[1], value, dont_care))
 
     def _packet(self, run):
-        (header_index, header, header_time), (first, high, _), (second, low, _) = run
+        (_, header), (first, high), (second, low) = run
         operation = header >> 8
-        address = ((header >> 6) & 3, (header >> 2) & 15)
-        if operation not in (1, 2) or header & 3 or high >> 8 or low >> 8:
+        if operation == 1 and not header & 3:
+            read = self.reads[-1]
+            read.answered = True
+            self.substitute[first] = read.value >> 8
+            self.substitute[second] = read.value & 0xFF
+            if read.dont_care:
+                self.dont_care.update((first, second))
+            return
+        if operation != 2 or header & 3 or high >> 8 or low >> 8:
             self.registers.flags |= FLAG_MALFORMED
             return
-        if operation == 2:
-            self.registers.write(address, (high << 8) | low)
-            return
-        value, dont_care = self.registers.read(address, header_time)
-        self.reads.append(RegisterRead(header_index, address[0], address[1], value, dont_care))
-        self.substitute[first] = value >> 8
-        self.substitute[second] = value & 0xFF
-        if dont_care:
-            self.dont_care.update((first, second))
+        address = ((header >> 6) & 3, (header >> 2) & 15)
+        self.registers.write(address, (high << 8) | low)
 
     # Pixel processing
 

@@ -362,7 +362,7 @@ def case_registers():
             (64, [0x200 | (0 << 6) | (2 << 2) | 1, 0x33, 0x33]),
             (88, [0x200 | (0 << 6) | (2 << 2), 0x144, 0x44]),
             (112, [0x200 | (0 << 6) | (2 << 2), 0x55, 0x255]),
-            (136, [0x100 | (0 << 6) | (2 << 2), 0x300, 0x00]),
+            (136, [0x100 | (0 << 6) | (2 << 2), 0x300, 0x1AA]),
             (160, run_of(write(jm.REG_SCRATCH, 0x0F0F), read(jm.REG_SCRATCH)[:1])),
             (200, read(jm.REG_SCRATCH)[:2]),
             (LINE_LENGTH - 2, read(jm.REG_SCRATCH)[:2]),
@@ -400,6 +400,8 @@ def case_registers():
     f1[7] = [(PACKET_START, run_of(write(jm.REG_MEM_OUTSTANDING, 0x0003), read(jm.REG_MEM_OUTSTANDING)))]
     f2 = bank_one(0x0002, 0x0040, 0x0004, 0x0052, 0x0004, 0x0010)
     f2.update(quiet_reads)
+    bad_read = [read(jm.REG_PERF_FIELDS)[0] | 1, 0, 0]
+    f2[5] = [(PACKET_START, run_of(bad_read, read(jm.REG_PERF_FIELDS)[:2]))]
     f3 = bank_one(0x0003, 0x0200, 0x0001, 0x0030, 0x001F, 0x0100)
     f3.update(quiet_reads)
     f3[12] = [(ACTIVE_END, run_of(read(jm.REG_PERF_BLOCKS), read(jm.REG_PERF_BUSY)))]

@@ -409,7 +409,8 @@ def test_output_stream_structure(name):
 
     active = (result.tag & 3) == jm.TAG_ACTIVE
     passed = ~active & ~result.dont_care
-    reads = {r.header + 1 for r in result.reads} | {r.header + 2 for r in result.reads}
+    answered = [r for r in result.reads if r.answered]
+    reads = {r.header + 1 for r in answered} | {r.header + 2 for r in answered}
     plain = passed & ~np.isin(result.source, list(reads))
     assert np.array_equal(result.y[plain], stimulus.sample[result.source[plain]])
     assert (result.c[~active] == 0).all()
@@ -498,6 +499,7 @@ def registers_expected():
         0xA5C3, 0x0110, 0x0003, 0x0000, 0x0110, dc, 0x0010,
         0x0100, 0x0003, 0x0041, 0x0008, 0x0020, 0x0000, 0x0008, 0x0001, 0x0000, 0x0000, 0x0000,
         0x0000, 0x0000, 0x0000, 0x0000,
+        0xA5C3, 0x0F0F, 0x0F0F, 0x0F0F,
         0x0F0F, 0x0F0F, 0x0018, 0x0010, 0x0000, 0x0000,
         0x001F, 0x0000, 0x000F, 0x0004, 0x0000, 0xFFFF,
         0x1357, 0x0008, 0x0000, 0x0041,
@@ -506,23 +508,32 @@ def registers_expected():
         0x0030, dc, 0x0001, 0x0010, 0x0000, 0x0001, 0x1357,
         0x0003,
         0x0002, 0x0040, 0x0004, 0x0052, 0x0004, 0x0010,
-        0x0030, dc, 0x0001, 0x0010, 0x0000, 0x0002, 0x1357,
+        0x0001,
+        0x0030, dc, 0x0000, 0x0018, 0x0000, 0x0002, 0x1357,
         0x0003, 0x0200, 0x0001, 0x0030, 0x001F, 0x0100,
         0x0030, dc, 0x0001, 0x0010, 0x0000, 0x0003, 0x1357,
         dc, dc,
     ]
 
 
+def leftover_headers(result):
+    first = result.fields[0].first + 4 * mc.LINE_LENGTH
+    return [first + 163, first + 200, first + mc.LINE_LENGTH - 2,
+            result.fields[2].first + 5 * mc.LINE_LENGTH + mc.PACKET_START + 3]
+
+
 def test_register_reads():
     _, result, _, _ = built("registers")
     got = [None if r.dont_care else r.value for r in result.reads]
     assert got == registers_expected()
+    assert [r.header for r in result.reads if not r.answered] == leftover_headers(result)
 
 
 def test_register_packets_on_the_output():
     stimulus, result, _, _ = built("registers")
     position = {int(s): n for n, s in enumerate(result.source)}
-    for read in result.reads:
+    answered = [read for read in result.reads if read.answered]
+    for read in answered:
         if read.header + 2 not in position:
             continue
         high, low = position[read.header + 1], position[read.header + 2]
@@ -530,13 +541,47 @@ def test_register_packets_on_the_output():
         assert result.tag[high] & 3 == jm.TAG_PACKET and result.c[high] == 0
         assert result.dont_care[high] == read.dont_care
 
-    # Malformed packets and leftovers leave unchanged
-    first = result.fields[0].first
-    malformed = [first + 4 * mc.LINE_LENGTH + p for p in (16, 40, 64, 88, 112, 136, 200, 201, 163)]
-    malformed.append(first + 5 * mc.LINE_LENGTH - 1)
+    # Malformed packets and leftovers leave unchanged, and leftover reads are not answered
+    first = result.fields[0].first + 4 * mc.LINE_LENGTH
+    malformed = [first + p for p in (16, 40, 64, 88, 112, 163, 200, 201, mc.LINE_LENGTH - 2, mc.LINE_LENGTH - 1)]
+    bad_read = result.fields[2].first + 5 * mc.LINE_LENGTH + mc.PACKET_START
+    malformed += list(range(bad_read, bad_read + 5))
     for index in malformed:
         n = position[index]
+        assert stimulus.tag[index] == jm.TAG_PACKET
         assert result.y[n] == stimulus.sample[index]
+    assert not any(read.header == bad_read for read in result.reads)
+
+
+def test_read_data_bits_nine_and_eight_are_ignored():
+    stimulus, result, _, _ = built("registers")
+    header = result.fields[0].first + 4 * mc.LINE_LENGTH + 136
+    assert stimulus.sample[header + 1] >> 8 and stimulus.sample[header + 2] >> 8
+    read = [r for r in result.reads if r.header == header][0]
+    assert read.answered and (read.register, read.value) == (2, 0xA5C3)
+    position = {int(s): n for n, s in enumerate(result.source)}
+    assert result.y[position[header + 1]] == 0xA5 and result.y[position[header + 2]] == 0xC3
+
+    # The next FLAGS read sees only the leftovers after it
+    flags = [r for r in result.reads if (r.bank, r.register) == jm.REG_FLAGS and r.header > header][0]
+    assert flags.value == jm.FLAG_MALFORMED | jm.FLAG_FIELD
+
+
+def test_leftover_read_clears_and_is_malformed():
+    stimulus, result, _, _ = built("registers")
+    header = leftover_headers(result)[-1]
+    assert stimulus.tag[header + 2] != jm.TAG_PACKET
+    index = [n for n, r in enumerate(result.reads) if r.header == header][0]
+    leftover = result.reads[index]
+    assert (leftover.bank, leftover.register, leftover.value) == (3, 4, 1)
+    assert not leftover.answered and not leftover.dont_care
+
+    # The malformed read before it did not clear PERF_FIELDS, the leftover did.
+    later = result.reads[index + 1:index + 5]
+    assert [(r.bank, r.register) for r in later] == [jm.REG_PERF_BLOCKS, jm.REG_PERF_BUSY,
+                                                     jm.REG_PERF_FIELDS, jm.REG_FLAGS]
+    assert later[2].value == 0 and not later[2].dont_care
+    assert later[3].value == jm.FLAG_MALFORMED | jm.FLAG_FIELD and not later[3].dont_care
 
 
 def test_settings_apply_from_their_field():
