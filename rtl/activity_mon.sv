@@ -1,0 +1,133 @@
+// Front-end lock, idle gating and restart.
+// We call the front end unlocked after 4,096 core cycles without a record. With idle
+// allowed, restart is raised for 16 core cycles, then the root gates close until the next
+// field mark, where they reopen and restart drops. The gate enable and restart change only
+// at the edge that opens a core cycle ending in a shared div4 edge.
+module activity_mon (
+    input  logic clk_core,
+    input  logic rst_core_n,
+    input  logic cin_valid_q,
+    input  logic cin_field_q,
+    input  logic idle_enable,
+    input  logic div4_en,
+    input  logic port_up,
+    output logic run_enable,
+    output logic restart,
+    output logic locked,
+    output logic port_down
+);
+
+    typedef enum logic [1:0] {
+        RUN,
+        DRAIN,
+        IDLE,
+        WAKE
+    } state_t;
+
+    state_t      state;
+    logic [1:0]  phase;
+    logic        change;
+    logic        started;
+    logic [11:0] quiet_count;
+    logic        expired;
+    logic [1:0]  drain_count;
+    logic        port_lost;
+    logic        port_low;
+    logic        field_mark;
+
+    // Divider phase
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            phase   <= 2'd0;
+            started <= 1'b0;
+        end else begin
+            phase   <= div4_en ? 2'd0 : phase + 2'd1;
+            started <= started | phase[0];
+        end
+    end
+
+    assign change = (phase == 2'd2);
+
+    // Quiet time
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            quiet_count <= 12'd0;
+            expired     <= 1'b0;
+            locked      <= 1'b0;
+        end else if (cin_valid_q) begin
+            quiet_count <= 12'd0;
+            expired     <= 1'b0;
+            locked      <= 1'b1;
+        end else if (!expired) begin
+            quiet_count <= quiet_count + 12'd1;
+            if (&quiet_count) begin
+                expired <= 1'b1;
+                locked  <= 1'b0;
+            end
+        end
+    end
+
+    // The port_up synchronizer reads 0 for two cycles after reset, so we ignore it until then
+    assign port_low = started & !port_up;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            port_lost <= 1'b0;
+        end else begin
+            port_lost <= !change & (port_low | port_lost);
+        end
+    end
+
+    // Idle sequence
+    // A field mark while the gates close is dropped under restart like any other record.
+    // Restart drops at most four cycles after the waking mark reaches the port register.
+    assign field_mark = cin_valid_q & cin_field_q;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            state       <= RUN;
+            drain_count <= 2'd0;
+            run_enable  <= 1'b1;
+            restart     <= 1'b0;
+            port_down   <= 1'b0;
+        end else begin
+            if (state == IDLE && field_mark) begin
+                state <= WAKE;
+            end
+
+            if (change) begin
+                port_down <= port_lost | port_low;
+
+                case (state)
+                    RUN: begin
+                        restart <= port_lost | port_low;
+                        if (expired && idle_enable) begin
+                            state       <= DRAIN;
+                            restart     <= 1'b1;
+                        end
+                    end
+                    DRAIN: begin
+                        drain_count <= drain_count + 2'd1;
+                        if (&drain_count) begin
+                            state      <= IDLE;
+                            run_enable <= 1'b0;
+                        end
+                    end
+                    IDLE: begin
+                        if (field_mark) begin
+                            state      <= RUN;
+                            run_enable <= 1'b1;
+                            restart    <= port_lost | port_low;
+                        end
+                    end
+                    default: begin
+                        state      <= RUN;
+                        run_enable <= 1'b1;
+                        restart    <= port_lost | port_low;
+                    end
+                endcase
+            end
+        end
+    end
+
+endmodule
