@@ -272,9 +272,11 @@ The top's scheduler works by events of the current field:
 3. When the field's active lines end (a stream line without active samples, or
    the next field mark) with ``N`` not a multiple of 4, the last row's missing
    current lines are filled by padding, and its reference lines as in step 2.
-4. Once the current and reference lines of row ``r`` are filled, the top reads
-   the previous field's vectors of the row, sends them to each stripe, and
-   starts the row's search.
+4. Once the current and reference lines of row ``r`` are filled, and the
+   output path has sent row ``r - 2``, whose vectors share the stripes' vector
+   buffer ``r mod 2`` (for the first two rows of a field, the previous field's
+   last row in that buffer), the top reads the previous field's vectors of the
+   row, sends them to each stripe, and starts the row's search.
 
 Slot frame
 ~~~~~~~~~~

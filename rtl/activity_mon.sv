@@ -27,7 +27,7 @@ module activity_mon (
     state_t      state;
     logic [1:0]  phase;
     logic        change;
-    logic        started;
+    logic        port_seen;
     logic [11:0] quiet_count;
     logic        expired;
     logic [1:0]  drain_count;
@@ -38,11 +38,9 @@ module activity_mon (
     // Divider phase
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            phase   <= 2'd0;
-            started <= 1'b0;
+            phase <= 2'd0;
         end else begin
-            phase   <= div4_en ? 2'd0 : phase + 2'd1;
-            started <= started | phase[0];
+            phase <= div4_en ? 2'd0 : phase + 2'd1;
         end
     end
 
@@ -67,13 +65,18 @@ module activity_mon (
         end
     end
 
-    // The port_up synchronizer reads 0 for two cycles after reset, so we ignore it until then
-    assign port_low = started & !port_up;
+    // Port loss
+    // port_up follows the core reset through the clk_mem side and both synchronizers, so it
+    // reads 0 for several cycles after every reset. A low port only counts once we have seen
+    // it up since our own reset, so that a reset neither restarts nor sets PORT_DOWN.
+    assign port_low = port_seen & !port_up;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
+            port_seen <= 1'b0;
             port_lost <= 1'b0;
         end else begin
+            port_seen <= port_seen | port_up;
             port_lost <= !change & (port_low | port_lost);
         end
     end

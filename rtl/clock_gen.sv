@@ -25,8 +25,10 @@ module clock_gen (
         end
     end
 
-    // Divided edges close the cycles in which the count is odd, or 3
-    assign div2_en = count[0];
-    assign div4_en = count[1] & count[0];
+    // Divided edges close the cycles in which the count is odd, or 3.
+    // While in reset every gated clock runs at the core rate, so that flops on
+    // divided clocks take their reset on a clock edge whatever their start state.
+    assign div2_en = count[0] | ~rst_core_n;
+    assign div4_en = (count[1] & count[0]) | ~rst_core_n;
 
 endmodule

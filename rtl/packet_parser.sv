@@ -1,8 +1,9 @@
 // In-band register packets on the input record stream.
 // Runs of tag-3 records are cut into packets of three: a header and two data words. We
 // decode each record as it arrives, strobe register reads at the header and writes at the
-// second data word, and pass every record on exactly four cycles later. The data words of
-// a read leave with the register value in place of their sample.
+// second data word, and pass every record on four cycles later. The data words of a read
+// leave with the register value in place of their sample, but only if the packet is whole,
+// so a read's first data word waits at the last stage until the next record shows that.
 module packet_parser (
     input  logic        clk,
     input  logic        rst_n,
@@ -42,6 +43,10 @@ module packet_parser (
     logic       packet_bad;
     logic       fill_high;
     logic       fill_low;
+    logic       first_open;
+    logic       first_fill;
+    logic       first_value;
+    logic       hold;
 
     logic [3:1]  stage_valid;
     logic [14:0] stage_record [1:3];
@@ -86,7 +91,7 @@ module packet_parser (
                 position <= HEADER;
             end else if (in_valid) begin
                 // One or two records left at the end of a run. A read cut short this way has
-                // already sampled its register, and its first data word still carries the value.
+                // already sampled its register, and its leftover word leaves unchanged.
                 if (run_break && position != HEADER) begin
                     malformed <= 1'b1;
                 end
@@ -121,6 +126,27 @@ module packet_parser (
         end
     end
 
+    // First data word of a read
+    // The packet is whole only if the next record continues the run, so first_open marks a
+    // first data word still waiting for that record. A record that comes while the word is at
+    // the last stage decides directly, and one that comes earlier leaves the answer in first_fill.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_open <= 1'b0;
+            first_fill <= 1'b0;
+        end else if (restart) begin
+            first_open <= 1'b0;
+        end else if (accept) begin
+            first_open <= fill_high;
+            if (first_open) begin
+                first_fill <= !run_break;
+            end
+        end
+    end
+
+    assign first_value = first_open ? !run_break : first_fill;
+    assign hold        = stage_valid[3] & stage_high[3] & first_open & !accept;
+
     // Four-cycle delay line
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -137,24 +163,34 @@ module packet_parser (
             stage_high[1]   <= fill_high;
             stage_low[1]    <= fill_low;
             stage_record[1] <= in_record;
-            for (int i = 2; i <= 3; i++) begin
-                stage_valid[i]  <= stage_valid[i-1] & !restart;
-                stage_high[i]   <= stage_high[i-1];
-                stage_low[i]    <= stage_low[i-1];
-                stage_record[i] <= stage_record[i-1];
+            stage_valid[2]  <= stage_valid[1] & !restart;
+            stage_high[2]   <= stage_high[1];
+            stage_low[2]    <= stage_low[1];
+            stage_record[2] <= stage_record[1];
+            if (!hold) begin
+                stage_valid[3]  <= stage_valid[2] & !restart;
+                stage_high[3]   <= stage_high[2];
+                stage_low[3]    <= stage_low[2];
+                stage_record[3] <= stage_record[2];
+            end else if (restart) begin
+                stage_valid[3] <= 1'b0;
             end
 
             // Read value in place of the data word's sample
             // The register file holds reg_rdata from two cycles after a read until the next
             // read, and a data word reaches this stage later, so we take it from there directly.
-            out_valid  <= stage_valid[3] & !restart;
+            out_valid  <= stage_valid[3] & !hold & !restart;
             out_record <= stage_record[3];
-            if (stage_high[3]) begin
+            if (stage_high[3] && first_value) begin
                 out_record[9:0] <= {2'b00, reg_rdata[15:8]};
             end else if (stage_low[3]) begin
                 out_record[9:0] <= {2'b00, reg_rdata[7:0]};
             end
         end
     end
+
+    // Checks
+    assert property (@(posedge clk) disable iff (!rst_n) !(hold && (stage_valid[1] || stage_valid[2])))
+        else $error("packet_parser: record behind a waiting data word");
 
 endmodule

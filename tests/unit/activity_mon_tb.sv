@@ -68,6 +68,8 @@ module activity_mon_tb;
             end
             phase = phase + 2'd1;
             cycle++;
+        end else begin
+            phase = '0;
         end
         last_run_enable = run_enable;
         last_restart    = restart;
@@ -87,8 +89,12 @@ module activity_mon_tb;
         check("restart after reset", restart, 1'b0);
         check("locked after reset", locked, 1'b0);
 
-        // The port_up synchronizer still shows 0 in the first two cycles
-        cycles(2);
+        // port_up rises well after the core reset, and is not a port loss until seen high
+        repeat (12) begin
+            @(negedge clk_core);
+            check("restart before port up", restart, 1'b0);
+            check("port_down before port up", port_down, 1'b0);
+        end
         port_up = 1'b1;
         repeat (8) begin
             @(negedge clk_core);
@@ -176,6 +182,26 @@ module activity_mon_tb;
         cycles(9);
         check("restart after port up", restart, 1'b0);
         check("port_down after port up", port_down, 1'b0);
+
+        // A new core reset forgets the port until it is seen up again
+        rst_n = 1'b0;
+        port_up = 1'b0;
+        cycles(3);
+        rst_n = 1'b1;
+        repeat (20) begin
+            @(negedge clk_core);
+            check("restart before port up again", restart, 1'b0);
+            check("port_down before port up again", port_down, 1'b0);
+        end
+        port_up = 1'b1;
+        cycles(8);
+        port_up = 1'b0;
+        cycles(8);
+        check("restart on port loss after reset", restart, 1'b1);
+        check("port_down on port loss after reset", port_down, 1'b1);
+        port_up = 1'b1;
+        cycles(9);
+        check("restart after port up again", restart, 1'b0);
 
         test_mode = 1'b1;
         rst_n = 1'b0;

@@ -12,7 +12,9 @@ module packet_parser_tb;
         logic [5:0]  source;
         int          gap;
         int          restart_delay;
+        bit          waits;
         bit          dropped;
+        longint      came;
         longint      due;
     } entry_t;
 
@@ -63,7 +65,9 @@ module packet_parser_tb;
         e.source  = source;
         e.gap     = gap;
         e.restart_delay = 0;
+        e.waits   = (fill == HIGH);
         e.dropped = 0;
+        e.came    = 0;
         e.due     = 0;
         stimulus.push_back(e);
     endfunction
@@ -97,6 +101,12 @@ module packet_parser_tb;
         expect_op("read", bank, index);
     endfunction
 
+    // A read's first data word cut short by the end of its run
+    function automatic void leftover_word(logic [9:0] sample);
+        put(2'd3, sample);
+        stimulus[stimulus.size() - 1].waits = 1;
+    endfunction
+
     function automatic void restart_after(int delay);
         stimulus[stimulus.size() - 1].restart_delay = delay;
     endfunction
@@ -119,7 +129,8 @@ module packet_parser_tb;
         end
     end
 
-    // Driver, records two to four cycles apart unless a gap is given
+    // Driver, records two to four cycles apart unless a gap is given. A read's first data
+    // word leaves four cycles after it came or one cycle after the next record, whichever is later.
     initial begin
         @(posedge rst_n);
         @(negedge clk);
@@ -127,9 +138,13 @@ module packet_parser_tb;
             entry_t e;
             int     spacing;
             e = stimulus.pop_front();
+            if (pending.size() > 0 && pending[$].waits && pending[$].due < 0) begin
+                pending[$].due = (cycle + 1 > pending[$].came + 4) ? cycle + 1 : pending[$].came + 4;
+            end
             in_valid  = 1'b1;
             in_record = e.record;
-            e.due     = cycle + 4;
+            e.came    = cycle;
+            e.due     = e.waits ? -1 : cycle + 4;
             pending.push_back(e);
             if (e.restart_delay > 0) begin
                 fork
@@ -150,7 +165,7 @@ module packet_parser_tb;
         repeat (delay) @(negedge clk);
         restart = 1'b1;
         foreach (pending[i]) begin
-            if (pending[i].due > cycle && pending[i].due <= cycle + 4) begin
+            if ((pending[i].due > cycle && pending[i].due <= cycle + 4) || pending[i].due < 0) begin
                 pending[i].dropped = 1;
             end
         end
@@ -162,7 +177,7 @@ module packet_parser_tb;
     always @(negedge clk) begin
         if (rst_n) begin
             logic [14:0] want;
-            while (pending.size() > 0 && pending[0].dropped && pending[0].due <= cycle) begin
+            while (pending.size() > 0 && pending[0].dropped && (pending[0].due <= cycle || pending[0].due < 0)) begin
                 void'(pending.pop_front());
             end
             if (pending.size() > 0 && pending[0].due == cycle) begin
@@ -260,12 +275,17 @@ module packet_parser_tb;
         put(2'd0, 10'h000);
         expect_op("malformed");
 
-        // A read cut short has already sampled its register
+        // A read cut short has already sampled its register, and its leftover word leaves unchanged
         header(2'd1, 3, 4);
         expect_op("read", 3, 4);
-        put(2'd3, 10'h000, 0, HIGH, {2'd3, 4'd4});
+        leftover_word(10'h0C1);
         put(2'd0, 10'h077);
         expect_op("malformed");
+        header(2'd1, 2, 5);
+        expect_op("read", 2, 5);
+        leftover_word(10'h2C2);
+        expect_op("malformed");
+        read_packet(1, 2, 10'h000, 10'h000, 1);
 
         // Bad operations and reserved bits
         header(2'd0, 1, 1);
@@ -308,6 +328,10 @@ module packet_parser_tb;
         rst_n = 1'b1;
         wait (driving_done);
         repeat (8) @(negedge clk);
+        if (pending.size() != 0) begin
+            $display("FAIL %0d records never left", pending.size());
+            errors++;
+        end
         if (operations.size() != 0) begin
             $display("FAIL %0d expected operations missing, next %s", operations.size(), operations[0].kind);
             errors++;

@@ -1,0 +1,328 @@
+// Motion-compensated fetch and the record path up to the displaced samples
+//
+// The first record of a block line asks for the 18 displaced samples of that line,
+// which we read in the next fetch cycle and park in a staging register. Records wait
+// in a small FIFO for a fixed number of clk_div2 cycles, long enough for the slowest
+// fetch. The line's samples move from staging to the active line when its first
+// record is two cycles from the head, and each record then picks its three samples.
+module mc_fetch (
+    input  logic              clk,
+    input  logic              clk_div2,
+    input  logic              rst_n,
+    input  logic              abort,
+    input  logic              div2_phase,
+
+    input  logic              record_valid,
+    input  logic [9:0]        record_sample,
+    input  logic [9:0]        record_c2d,
+    input  logic [7:0]        record_pos,
+    input  logic [1:0]        record_line,
+    input  logic              record_buffer,
+    input  logic [4:0]        record_slot,
+
+    output logic              lookup_buffer,
+    output logic [3:0]        lookup_block,
+    input  logic signed [5:0] lookup_dx,
+    input  logic signed [2:0] lookup_dy,
+    input  logic [3:0]        lookup_rating,
+
+    input  logic              fetch_slot_next,
+    output logic              fetch_read,
+    output logic [7:0]        fetch_row,
+    output logic [1:0]        fetch_bank_first,
+    output logic [4:0]        fetch_rotate,
+    input  logic [17:0][9:0]  segment,
+
+    output logic              pick_valid,
+    output logic [9:0]        pick_sample,
+    output logic [9:0]        pick_c2d,
+    output logic [9:0]        pick_left,
+    output logic [9:0]        pick_center,
+    output logic [9:0]        pick_right,
+    output logic [1:0]        pick_class,
+    output logic [3:0]        pick_rating
+);
+
+    // Record ages in clk_div2 cycles after the port register
+    localparam int COPY_AGE = 24;
+    localparam int PICK_AGE = 26;
+
+    typedef struct packed {
+        logic [9:0] sample;
+        logic [9:0] c2d;
+        logic [3:0] index;
+    } record_t;
+
+    typedef struct packed {
+        logic       valid;
+        logic       left_edge;
+        logic [1:0] phase_class;
+        logic [3:0] rating;
+    } fetch_tag_t;
+
+    // Request, clk_core
+    logic              line_start;
+    logic              request_valid;
+    logic              request_buffer;
+    logic [3:0]        request_block;
+    logic [1:0]        request_line;
+    logic [4:0]        request_slot;
+
+    logic              vector_valid;
+    logic signed [8:0] vector_start;
+    logic [4:0]        vector_y;
+    logic [1:0]        vector_class;
+    logic [3:0]        vector_rating;
+    logic signed [5:0] slot_sum;
+
+    logic              word_valid;
+    logic              word_left_edge;
+    logic [7:0]        word_start;
+    logic [5:0]        word_index;
+    logic [7:0]        word_base;
+    logic [1:0]        word_class;
+    logic [3:0]        word_rating;
+    logic [15:0]       word_product;
+    logic [7:0]        word_remainder;
+
+    logic              pending;
+    fetch_tag_t        pending_tag;
+    fetch_tag_t        tag1;
+    fetch_tag_t        tag2;
+    fetch_tag_t        tag3;
+
+    logic [9:0]        staging [18];
+    logic [1:0]        staging_class;
+    logic [3:0]        staging_rating;
+
+    // Records, clk_div2
+    record_t           fifo [8];
+    logic [3:0]        write_pointer;
+    logic [3:0]        read_pointer;
+    logic [PICK_AGE:0] age;
+    record_t           head;
+    logic [9:0]        active [18];
+    logic [1:0]        active_class;
+    logic [3:0]        active_rating;
+
+    // Line start, sampled once per clk_div2 cycle
+    assign line_start = record_valid && div2_phase && record_pos[3:0] == 4'd0 && !abort;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_valid  <= 1'b0;
+            request_buffer <= 1'b0;
+            request_block  <= '0;
+            request_line   <= '0;
+            request_slot   <= '0;
+        end else begin
+            request_valid <= line_start;
+            if (line_start) begin
+                request_buffer <= record_buffer;
+                request_block  <= record_pos[7:4];
+                request_line   <= record_line;
+                request_slot   <= record_slot;
+            end
+        end
+    end
+
+    assign lookup_buffer = request_buffer;
+    assign lookup_block  = request_block;
+
+    // Vector of the block, reference slot and start sample
+    assign slot_sum = 6'(request_slot) + 6'(request_line) + 6'(lookup_dy);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            vector_valid  <= 1'b0;
+            vector_start  <= '0;
+            vector_y      <= '0;
+            vector_class  <= '0;
+            vector_rating <= '0;
+        end else begin
+            vector_valid <= request_valid && !abort;
+            if (request_valid) begin
+                vector_start  <= {1'b0, request_block, 4'b0000} + 9'(lookup_dx) + 9'sd15;
+                if (slot_sum < 0) begin
+                    vector_y <= 5'(slot_sum + 6'sd18);
+                end else if (slot_sum >= 6'sd18) begin
+                    vector_y <= 5'(slot_sum - 6'sd18);
+                end else begin
+                    vector_y <= 5'(slot_sum);
+                end
+                vector_class  <= 2'd2 + {lookup_dy[0], 1'b0} + lookup_dx[1:0];
+                vector_rating <= lookup_rating;
+            end
+        end
+    end
+
+    // Word of the start sample, start / 6 as (start * 171) >> 10
+    assign word_product = 16'(word_start) * 16'd171;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_valid     <= 1'b0;
+            word_left_edge <= 1'b0;
+            word_start     <= '0;
+            word_base      <= '0;
+            word_class     <= '0;
+            word_rating    <= '0;
+        end else begin
+            word_valid <= vector_valid && !abort;
+            if (vector_valid) begin
+                word_left_edge <= vector_start == -9'sd1;
+                word_start     <= vector_start[8] ? 8'd0 : vector_start[7:0];
+                word_base      <= {vector_y, 3'b000} + {2'b00, vector_y, 1'b0};
+                word_class     <= vector_class;
+                word_rating    <= vector_rating;
+            end
+        end
+    end
+
+    assign word_index     = word_product[15:10];
+    assign word_remainder = word_start - {word_index, 2'b00} - {1'b0, word_index, 1'b0};
+
+    // Pending read for the next fetch cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending          <= 1'b0;
+            pending_tag      <= '0;
+            fetch_row        <= '0;
+            fetch_bank_first <= '0;
+            fetch_rotate     <= '0;
+        end else if (abort) begin
+            pending <= 1'b0;
+        end else if (word_valid) begin
+            pending                 <= 1'b1;
+            pending_tag.valid       <= 1'b1;
+            pending_tag.left_edge   <= word_left_edge;
+            pending_tag.phase_class <= word_class;
+            pending_tag.rating      <= word_rating;
+            fetch_row               <= word_base + {4'd0, word_index[5:2]};
+            fetch_bank_first        <= word_index[1:0];
+            if (word_left_edge) begin
+                fetch_rotate <= 5'd23;
+            end else begin
+                fetch_rotate <= {word_index[1:0], 2'b00} + {1'b0, word_index[1:0], 1'b0} + word_remainder[4:0];
+            end
+            assert (!pending) else $error("block line fetch requested while one is pending");
+        end else if (fetch_read) begin
+            pending <= 1'b0;
+        end
+    end
+
+    assign fetch_read = pending && fetch_slot_next;
+
+    // Bank read, capture and alignment
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag1 <= '0;
+            tag2 <= '0;
+            tag3 <= '0;
+        end else if (abort) begin
+            tag1 <= '0;
+            tag2 <= '0;
+            tag3 <= '0;
+        end else begin
+            tag1 <= fetch_read ? pending_tag : '0;
+            tag2 <= tag1;
+            tag3 <= tag2;
+        end
+    end
+
+    // Window position -1 reads w(3), which the left-edge rotation puts at segment[4]
+    always_ff @(posedge clk) begin
+        if (tag3.valid) begin
+            staging[0] <= tag3.left_edge ? segment[4] : segment[0];
+            for (int j = 1; j < 18; j++) begin
+                staging[j] <= segment[j];
+            end
+            staging_class  <= tag3.phase_class;
+            staging_rating <= tag3.rating;
+        end
+    end
+
+    // Record FIFO with a fixed delay
+    assign head = fifo[read_pointer[2:0]];
+
+    always_ff @(posedge clk_div2) begin
+        if (record_valid) begin
+            fifo[write_pointer[2:0]] <= {record_sample, record_c2d, record_pos[3:0]};
+        end
+    end
+
+    always_ff @(posedge clk_div2 or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= '0;
+            read_pointer  <= '0;
+            age           <= '0;
+        end else if (abort) begin
+            write_pointer <= '0;
+            read_pointer  <= '0;
+            age           <= '0;
+        end else begin
+            age <= {age[PICK_AGE-1:0], record_valid};
+            if (record_valid) begin
+                write_pointer <= write_pointer + 4'd1;
+                assert (write_pointer - read_pointer < 4'd8) else $error("record FIFO overflow");
+            end
+            if (age[PICK_AGE]) begin
+                read_pointer <= read_pointer + 4'd1;
+            end
+        end
+    end
+
+    // Active line
+    always_ff @(posedge clk_div2) begin
+        if (age[COPY_AGE] && head.index == 4'd0) begin
+            for (int j = 0; j < 18; j++) begin
+                active[j] <= staging[j];
+            end
+            active_class  <= staging_class;
+            active_rating <= staging_rating;
+        end
+    end
+
+    // Displaced samples of the record
+    always_ff @(posedge clk_div2 or negedge rst_n) begin
+        if (!rst_n) begin
+            pick_valid <= 1'b0;
+        end else begin
+            pick_valid <= age[PICK_AGE] && !abort;
+        end
+    end
+
+    always_ff @(posedge clk_div2) begin
+        if (age[PICK_AGE]) begin
+            pick_sample <= head.sample;
+            pick_c2d    <= head.c2d;
+            pick_left   <= active[5'(head.index)];
+            pick_center <= active[head.index + 5'd1];
+            pick_right  <= active[head.index + 5'd2];
+            pick_class  <= active_class;
+            pick_rating <= active_rating;
+        end
+    end
+
+    // Every line start must find its samples landed
+    logic landed_toggle;
+    logic copied_toggle;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            landed_toggle <= 1'b0;
+        end else if (tag3.valid) begin
+            landed_toggle <= !landed_toggle;
+        end
+    end
+
+    always_ff @(posedge clk_div2 or negedge rst_n) begin
+        if (!rst_n) begin
+            copied_toggle <= 1'b0;
+        end else if (age[COPY_AGE] && head.index == 4'd0 && !abort) begin
+            copied_toggle <= landed_toggle;
+            assert (landed_toggle != copied_toggle) else $error("block line samples not fetched in time");
+        end
+    end
+
+endmodule

@@ -1,0 +1,201 @@
+// Memory port on clk_mem with the request and read data FIFOs toward clk_div2.
+// We present one request at a time from a register that only changes once the request
+// is taken, and count the reads owed by the controller. The owed count is reset only when
+// both resets are asserted, because the controller still owes its responses across a
+// reset of either side alone. While either side is in reset, or after it until the owed
+// responses have come back and no request is presented, both FIFOs are held in reset and
+// responses are taken and dropped.
+module mem_port (
+    input  logic        clk_div2,
+    input  logic        rst_core_n,
+    input  logic        test_mode,
+
+    input  logic        req_valid,
+    output logic        req_ready,
+    output logic        req_almost_full,
+    input  logic        req_write,
+    input  logic [23:0] req_addr,
+    input  logic [63:0] req_wdata,
+    output logic        rsp_valid,
+    output logic [63:0] rsp_data,
+    input  logic        rsp_ready,
+    output logic        fifo_up,
+
+    input  logic        clk_mem,
+    input  logic        rst_mem_n,
+    output logic        rst_mem_sync_n,
+    input  logic [3:0]  mem_outstanding,
+    output logic        port_up,
+
+    output logic        mem_req_valid,
+    input  logic        mem_req_ready,
+    output logic        mem_req_write,
+    output logic [23:0] mem_req_addr,
+    output logic [63:0] mem_req_wdata,
+    input  logic        mem_rsp_valid,
+    output logic        mem_rsp_ready,
+    input  logic [63:0] mem_rsp_rdata
+);
+
+    logic        owed_rst_n;
+    logic        both_up_n;
+    logic        fifo_mem_rst_n;
+    logic        fifo_div2_rst_in_n;
+
+    logic        head_valid;
+    logic [88:0] head;
+    logic        head_write;
+    logic        take;
+    logic        take_read;
+    logic        response;
+    logic        slot_free;
+    logic [3:0]  limit;
+    logic [3:0]  owed;
+    logic [8:0]  fifo_used;
+    logic [9:0]  claimed;
+    logic        read_ok_now;
+    logic        read_ok_after;
+    logic        read_ok;
+    logic        load;
+
+    logic        rsp_keep;
+    logic [63:0] rsp_word;
+
+    // Resets
+    reset_sync u_mem_reset (
+        .clk       (clk_mem),
+        .rst_n_in  (rst_mem_n),
+        .test_mode (test_mode),
+        .rst_n_out (rst_mem_sync_n)
+    );
+
+    reset_sync u_owed_reset (
+        .clk       (clk_mem),
+        .rst_n_in  (rst_mem_sync_n | rst_core_n),
+        .test_mode (test_mode),
+        .rst_n_out (owed_rst_n)
+    );
+
+    reset_sync u_both_up (
+        .clk       (clk_mem),
+        .rst_n_in  (rst_mem_sync_n & rst_core_n),
+        .test_mode (test_mode),
+        .rst_n_out (both_up_n)
+    );
+
+    // Scan shift must not see port_up toggle the FIFO resets, so test mode takes them
+    // from the synchronized resets instead.
+    assign fifo_mem_rst_n = test_mode ? both_up_n : port_up;
+    assign fifo_div2_rst_in_n = fifo_mem_rst_n & rst_core_n;
+
+    reset_sync u_fifo_div2_up (
+        .clk       (clk_div2),
+        .rst_n_in  (fifo_div2_rst_in_n),
+        .test_mode (test_mode),
+        .rst_n_out (fifo_up)
+    );
+
+    // FIFOs
+    req_fifo #(
+        .WIDTH      (89),
+        .DEPTH_LOG2 (2)
+    ) u_req_fifo (
+        .write_clk         (clk_div2),
+        .write_rst_n       (fifo_up),
+        .write_valid       (req_valid),
+        .write_data        ({req_write, req_addr, req_wdata}),
+        .write_ready       (req_ready),
+        .write_almost_full (req_almost_full),
+        .read_clk          (clk_mem),
+        .read_rst_n        (fifo_mem_rst_n),
+        .read_valid        (head_valid),
+        .read_data         (head),
+        .read_ready        (load)
+    );
+
+    rsp_fifo u_rsp_fifo (
+        .write_clk   (clk_mem),
+        .write_rst_n (fifo_mem_rst_n),
+        .write_valid (rsp_keep),
+        .write_data  (rsp_word),
+        .write_used  (fifo_used),
+        .read_clk    (clk_div2),
+        .read_rst_n  (fifo_up),
+        .read_valid  (rsp_valid),
+        .read_data   (rsp_data),
+        .read_ready  (rsp_ready)
+    );
+
+    // Read limits
+    assign head_write = head[88];
+    assign take = mem_req_valid & mem_req_ready;
+    assign take_read = take & !mem_req_write;
+    assign response = mem_rsp_valid & mem_rsp_ready;
+    assign slot_free = !mem_req_valid | mem_req_ready;
+    assign limit = (mem_outstanding == 4'd0) ? 4'd1 : mem_outstanding;
+    assign claimed = 10'(owed) + 10'(fifo_used) + 10'(rsp_keep);
+    assign read_ok_now = (owed < limit) & (claimed < 10'd256);
+    assign read_ok_after = (5'(owed) + 5'd1 < 5'(limit)) & (claimed < 10'd255);
+
+    // mem_req_ready arrives late in the cycle, so it only selects between the two cases
+    assign read_ok = take_read ? read_ok_after : read_ok_now;
+    assign load = port_up & head_valid & slot_free & (head_write | read_ok);
+
+    // Presented request
+    always_ff @(posedge clk_mem or negedge rst_mem_sync_n) begin
+        if (!rst_mem_sync_n) begin
+            mem_req_valid <= 1'b0;
+            mem_rsp_ready <= 1'b0;
+        end else begin
+            mem_req_valid <= load | (mem_req_valid & !mem_req_ready);
+            mem_rsp_ready <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk_mem) begin
+        if (load) begin
+            mem_req_write <= head[88];
+            mem_req_addr  <= head[87:64];
+            mem_req_wdata <= head[63:0];
+        end
+    end
+
+    // Owed reads
+    always_ff @(posedge clk_mem or negedge owed_rst_n) begin
+        if (!owed_rst_n) begin
+            owed <= 4'd0;
+        end else begin
+            owed <= owed + 4'(take_read) - 4'(response);
+        end
+    end
+
+    // Port state
+    always_ff @(posedge clk_mem or negedge both_up_n) begin
+        if (!both_up_n) begin
+            port_up <= 1'b0;
+        end else if (!mem_req_valid && owed == 4'd0) begin
+            port_up <= 1'b1;
+        end
+    end
+
+    // Responses, dropped while the port is down
+    always_ff @(posedge clk_mem or negedge fifo_mem_rst_n) begin
+        if (!fifo_mem_rst_n) begin
+            rsp_keep <= 1'b0;
+        end else begin
+            rsp_keep <= response & port_up;
+        end
+    end
+
+    always_ff @(posedge clk_mem) begin
+        rsp_word <= mem_rsp_rdata;
+    end
+
+    // Owed count range
+    assert property (@(posedge clk_mem) disable iff (!owed_rst_n) !(take_read && !response && owed == 4'd15))
+        else $error("mem_port: owed count overflow");
+
+    assert property (@(posedge clk_mem) disable iff (!owed_rst_n) !(response && !take_read && owed == 4'd0))
+        else $error("mem_port: response with no read owed");
+
+endmodule

@@ -1,0 +1,566 @@
+// Block search of one stripe
+//
+// We search the blocks of a row one after another, each starting on a frame boundary.
+// A block first reads its four current lines, whose luma estimates stay in registers
+// and whose raw samples give the activity, then the four lines of every candidate in
+// scan order. Each read runs down a fixed pipeline: bank clock, capture, alignment and
+// luma estimates, absolute differences, two adder tree stages with the line
+// accumulate, and the one-cycle compare against the running minimum.
+module search_engine #(
+    parameter int LANES   = 16,
+    parameter int SEGMENT = (LANES == 32) ? 19 : 18
+) (
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic                    abort,
+
+    input  logic                    row_start,
+    input  logic                    row_buffer,
+    input  logic [4:0]              row_slot,
+    input  logic                    rater_busy,
+    output logic                    row_begin,
+    output logic                    row_overrun,
+    output logic                    searching,
+
+    input  logic                    search_slot_next,
+    input  logic                    frame_start_next,
+    output logic                    search_read,
+    output logic [7:0]              search_row,
+    output logic [1:0]              search_bank_first,
+    output logic [4:0]              search_rotate,
+    input  logic [SEGMENT-1:0][9:0] segment,
+
+    output logic                    block_done,
+    output logic [3:0]              block_index,
+    output logic signed [5:0]       best_dx,
+    output logic signed [2:0]       best_dy,
+    output logic [16:0]             best_sad,
+    output logic [15:0]             activity
+);
+
+    localparam int CANDIDATES = (LANES == 32) ? 2 : 1;
+    localparam int PASSES     = (LANES == 8) ? 2 : 1;
+    localparam int WIDTH      = LANES / CANDIDATES;
+    localparam int ESTIMATES  = SEGMENT - 2;
+    localparam int GROUPS     = WIDTH / 4;
+    localparam int EDGE_LANE  = WIDTH - 1;
+
+    // Start sample 223 - WIDTH puts window position 223 on the last lane
+    localparam logic signed [6:0] RIGHT_WORD   = (LANES == 8) ? 7'sd35 : 7'sd34;
+    localparam logic [2:0]        RIGHT_OFFSET = (LANES == 8) ? 3'd5 : 3'd3;
+
+    typedef enum logic [1:0] {
+        CURSOR_IDLE,
+        CURSOR_CURRENT,
+        CURSOR_GAP,
+        CURSOR_REFERENCE
+    } cursor_t;
+
+    // Sample position as six-sample word and offset in the word
+    typedef struct packed {
+        logic signed [6:0] word;
+        logic [2:0]        offset;
+    } position_t;
+
+    typedef struct packed {
+        logic              valid;
+        logic              current;
+        logic              gap;
+        logic [1:0]        line;
+        logic              half;
+        logic signed [5:0] dx;
+        logic signed [2:0] dy;
+        logic              first;
+        logic              last;
+        logic              block_first_candidate;
+        logic              block_last;
+        logic              left_edge;
+        logic              right_edge;
+    } read_tag_t;
+
+    function automatic position_t advance(input position_t start, input logic [4:0] amount);
+        logic [4:0] sum;
+        position_t  result;
+        sum = {2'b00, start.offset} + amount;
+        if (sum >= 5'd18) begin
+            result.word   = start.word + 7'sd3;
+            result.offset = 3'(sum - 5'd18);
+        end else if (sum >= 5'd12) begin
+            result.word   = start.word + 7'sd2;
+            result.offset = 3'(sum - 5'd12);
+        end else if (sum >= 5'd6) begin
+            result.word   = start.word + 7'sd1;
+            result.offset = 3'(sum - 5'd6);
+        end else begin
+            result.word   = start.word;
+            result.offset = 3'(sum);
+        end
+        return result;
+    endfunction
+
+    function automatic logic [4:0] next_slot(input logic [4:0] slot);
+        return (slot == 5'd17) ? 5'd0 : slot + 5'd1;
+    endfunction
+
+    function automatic logic [4:0] magnitude(input logic signed [5:0] value);
+        return value[5] ? 5'(-value) : 5'(value);
+    endfunction
+
+    // Row control
+    logic [3:0]        done_count;
+    logic [7:0]        current_base_row;
+    logic [4:0]        y_row;
+
+    // Read cursor
+    cursor_t           cursor;
+    logic [3:0]        cursor_block;
+    logic [1:0]        cursor_line;
+    logic              cursor_half;
+    logic signed [5:0] cursor_dx;
+    logic signed [2:0] cursor_dy;
+    position_t         dx_start;
+    position_t         block_start;
+    logic [4:0]        y_line;
+    logic [4:0]        y_dy;
+    logic [7:0]        current_base;
+
+    // Read at the cursor, and the read waiting for its slot
+    position_t         next_start;
+    logic [5:0]        next_word;
+    logic [7:0]        next_base;
+    read_tag_t         next_tag;
+
+    read_tag_t         pending_tag;
+    logic              pending_frame_wait;
+    logic [7:0]        pending_row;
+    logic [1:0]        pending_bank_first;
+    logic [4:0]        pending_rotate;
+    logic              issue;
+    logic              pending_load;
+
+    // Pipeline
+    read_tag_t         tag1;
+    read_tag_t         tag2;
+    read_tag_t         tag3;
+    read_tag_t         tag4;
+    read_tag_t         tag5;
+    read_tag_t         tag6;
+    read_tag_t         tag7;
+
+    logic [10:0]       estimate [ESTIMATES];
+    logic [10:0]       reference_estimate [ESTIMATES];
+    logic [10:0]       current_estimate [4][16];
+    logic [10:0]       difference [LANES];
+    logic [12:0]       partial [CANDIDATES][GROUPS];
+    logic [16:0]       accumulate [CANDIDATES];
+    logic [4:0]        distance [CANDIDATES];
+
+    logic [21:0]       best_key;
+    logic [21:0]       key_a;
+    logic [21:0]       key_b;
+    logic              candidate_b_valid;
+    logic              compare_now;
+    logic              a_wins;
+    logic              b_wins;
+    logic [4:0]        best_distance;
+
+    assign row_begin   = row_start && !searching && !rater_busy && !abort;
+    assign row_overrun = row_start && (searching || rater_busy) && !abort;
+
+    // Description of the read at the cursor
+    always_comb begin
+        if (cursor == CURSOR_REFERENCE) begin
+            next_start = cursor_half ? advance(dx_start, 5'd8) : dx_start;
+        end else begin
+            next_start = advance(block_start, 5'd4);
+        end
+
+        next_word = next_start.word[6] ? 6'd0 : next_start.word[5:0];
+
+        if (cursor == CURSOR_REFERENCE) begin
+            next_base = {y_line, 3'b000} + {2'b00, y_line, 1'b0};
+        end else begin
+            next_base = current_base;
+        end
+
+        next_tag.valid                 = 1'b1;
+        next_tag.current               = cursor == CURSOR_CURRENT;
+        next_tag.gap                   = cursor == CURSOR_GAP;
+        next_tag.line                  = cursor_line;
+        next_tag.half                  = cursor_half;
+        next_tag.dx                    = cursor_dx;
+        next_tag.dy                    = cursor_dy;
+        next_tag.first                 = cursor == CURSOR_REFERENCE && cursor_line == 2'd0 && !cursor_half;
+        next_tag.last                  = cursor == CURSOR_REFERENCE && cursor_line == 2'd3
+                                         && (PASSES == 1 || cursor_half);
+        next_tag.block_first_candidate = cursor == CURSOR_REFERENCE && cursor_dx == -6'sd16
+                                         && cursor_dy == -3'sd3;
+        next_tag.block_last            = next_tag.last && cursor_dx == 6'sd16 && cursor_dy == 3'sd3;
+        next_tag.left_edge             = cursor == CURSOR_REFERENCE && next_start.word == -7'sd1;
+        next_tag.right_edge            = cursor == CURSOR_REFERENCE && next_start.word == RIGHT_WORD
+                                         && next_start.offset == RIGHT_OFFSET;
+    end
+
+    // Issue in search slots, the first read of a block on a frame boundary
+    assign issue        = pending_tag.valid && search_slot_next && (!pending_frame_wait || frame_start_next);
+    assign pending_load = (issue || !pending_tag.valid) && cursor != CURSOR_IDLE;
+
+    assign search_read       = issue && !pending_tag.gap;
+    assign search_row        = pending_row;
+    assign search_bank_first = pending_bank_first;
+    assign search_rotate     = pending_rotate;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_tag        <= '0;
+            pending_frame_wait <= 1'b0;
+            pending_row        <= '0;
+            pending_bank_first <= '0;
+            pending_rotate     <= '0;
+        end else if (abort || row_begin) begin
+            pending_tag.valid  <= 1'b0;
+        end else if (pending_load) begin
+            pending_tag        <= next_tag;
+            pending_frame_wait <= cursor == CURSOR_CURRENT && cursor_line == 2'd0;
+            pending_row        <= next_base + {4'd0, next_word[5:2]};
+            pending_bank_first <= next_word[1:0];
+            pending_rotate     <= {next_start.word[1:0], 2'b00} + {1'b0, next_start.word[1:0], 1'b0}
+                               + {2'b00, next_start.offset};
+        end else if (issue) begin
+            pending_tag.valid  <= 1'b0;
+        end
+    end
+
+    // Cursor
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cursor           <= CURSOR_IDLE;
+            cursor_block     <= '0;
+            cursor_line      <= '0;
+            cursor_half      <= 1'b0;
+            cursor_dx        <= '0;
+            cursor_dy        <= '0;
+            dx_start         <= '0;
+            block_start      <= '0;
+            y_line           <= '0;
+            y_dy             <= '0;
+            y_row            <= '0;
+            current_base     <= '0;
+            current_base_row <= '0;
+        end else if (abort) begin
+            cursor           <= CURSOR_IDLE;
+        end else if (row_begin) begin
+            cursor             <= CURSOR_CURRENT;
+            cursor_block       <= '0;
+            cursor_line        <= '0;
+            cursor_half        <= 1'b0;
+            block_start.word   <= -7'sd1;
+            block_start.offset <= 3'd5;
+            y_row              <= (row_slot >= 5'd3) ? row_slot - 5'd3 : row_slot + 5'd15;
+            current_base       <= row_buffer ? 8'd216 : 8'd180;
+            current_base_row   <= row_buffer ? 8'd216 : 8'd180;
+        end else if (pending_load) begin
+            case (cursor)
+                CURSOR_CURRENT, CURSOR_GAP: begin
+                    if (PASSES == 2 && cursor == CURSOR_CURRENT) begin
+                        cursor <= CURSOR_GAP;
+                    end else if (cursor_line == 2'd3) begin
+                        cursor      <= CURSOR_REFERENCE;
+                        cursor_line <= '0;
+                        cursor_half <= 1'b0;
+                        cursor_dx   <= -6'sd16;
+                        cursor_dy   <= -3'sd3;
+                        dx_start    <= block_start;
+                        y_line      <= y_row;
+                        y_dy        <= y_row;
+                    end else begin
+                        cursor       <= CURSOR_CURRENT;
+                        cursor_line  <= cursor_line + 2'd1;
+                        current_base <= current_base + 8'd9;
+                    end
+                end
+
+                CURSOR_REFERENCE: begin
+                    if (PASSES == 2 && !cursor_half) begin
+                        cursor_half <= 1'b1;
+                    end else if (cursor_line != 2'd3) begin
+                        cursor_half <= 1'b0;
+                        cursor_line <= cursor_line + 2'd1;
+                        y_line      <= next_slot(y_line);
+                    end else if (cursor_dx != 6'sd16) begin
+                        cursor_half <= 1'b0;
+                        cursor_line <= '0;
+                        cursor_dx   <= cursor_dx + 6'(CANDIDATES);
+                        dx_start    <= advance(dx_start, 5'(CANDIDATES));
+                        y_line      <= y_dy;
+                    end else if (cursor_dy != 3'sd3) begin
+                        cursor_half <= 1'b0;
+                        cursor_line <= '0;
+                        cursor_dx   <= -6'sd16;
+                        cursor_dy   <= cursor_dy + 3'sd1;
+                        dx_start    <= block_start;
+                        y_dy        <= next_slot(y_dy);
+                        y_line      <= next_slot(y_dy);
+                    end else if (cursor_block != 4'd11) begin
+                        cursor       <= CURSOR_CURRENT;
+                        cursor_block <= cursor_block + 4'd1;
+                        cursor_half  <= 1'b0;
+                        cursor_line  <= '0;
+                        block_start  <= advance(block_start, 5'd16);
+                        current_base <= current_base_row;
+                    end else begin
+                        cursor <= CURSOR_IDLE;
+                    end
+                end
+
+                default: begin
+                    cursor <= CURSOR_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Row state
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            searching  <= 1'b0;
+            done_count <= '0;
+        end else if (abort) begin
+            searching  <= 1'b0;
+            done_count <= '0;
+        end else if (row_begin) begin
+            searching  <= 1'b1;
+            done_count <= '0;
+        end else if (block_done) begin
+            done_count <= done_count + 4'd1;
+            if (done_count == 4'd11) begin
+                searching <= 1'b0;
+            end
+        end
+    end
+
+    assign block_index = done_count;
+
+    // Pipeline tags
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag1 <= '0;
+            tag2 <= '0;
+            tag3 <= '0;
+            tag4 <= '0;
+            tag5 <= '0;
+            tag6 <= '0;
+            tag7 <= '0;
+        end else if (abort) begin
+            tag1 <= '0;
+            tag2 <= '0;
+            tag3 <= '0;
+            tag4 <= '0;
+            tag5 <= '0;
+            tag6 <= '0;
+            tag7 <= '0;
+        end else begin
+            tag1 <= issue ? pending_tag : '0;
+            tag2 <= tag1;
+            tag3 <= tag2;
+            tag4 <= tag3;
+            tag5 <= tag4;
+            tag6 <= tag5;
+            tag7 <= tag6;
+        end
+    end
+
+    // Stage 3: luma estimates, one-sided at window positions 0 and 223
+    always_comb begin
+        for (int k = 0; k < ESTIMATES; k++) begin
+            if (k == 0 && tag3.left_edge) begin
+                estimate[k] = {1'b0, segment[1]} + {1'b0, segment[3]};
+            end else if (k == EDGE_LANE && tag3.right_edge) begin
+                estimate[k] = {1'b0, segment[k - 1]} + {1'b0, segment[k + 1]};
+            end else begin
+                estimate[k] = {1'b0, segment[k]} + {1'b0, segment[k + 2]};
+            end
+        end
+    end
+
+    // Current reads leave their raw samples in the reference registers for the activity
+    always_ff @(posedge clk) begin
+        if (tag3.valid && !tag3.gap) begin
+            for (int k = 0; k < ESTIMATES; k++) begin
+                reference_estimate[k] <= tag3.current ? {1'b0, segment[k + 1]} : estimate[k];
+            end
+        end
+        if (tag3.valid && tag3.current) begin
+            for (int k = 0; k < 16; k++) begin
+                current_estimate[tag3.line][k] <= estimate[k];
+            end
+        end
+    end
+
+    // Stage 4: absolute differences, or same-phase differences of a current line
+    for (genvar j = 0; j < LANES; j++) begin : g_lane
+        localparam int C = j / WIDTH;
+        localparam int I = j % WIDTH;
+
+        logic [10:0] operand_a;
+        logic [10:0] operand_b;
+        logic [11:0] a_minus_b;
+        logic [11:0] b_minus_a;
+        logic        activity_mode;
+        logic        masked;
+
+        always_comb begin
+            activity_mode = tag4.current || tag4.gap;
+            masked        = 1'b0;
+            operand_a     = reference_estimate[I + C];
+            operand_b     = current_estimate[tag4.line][4'(I) | ((PASSES == 2 && tag4.half) ? 4'd8 : 4'd0)];
+            if (activity_mode) begin
+                if (PASSES == 2 && tag4.gap) begin
+                    if (j < 4) begin
+                        operand_a = reference_estimate[(j + 8) % ESTIMATES];
+                        operand_b = reference_estimate[(j + 12) % ESTIMATES];
+                    end else begin
+                        masked = 1'b1;
+                    end
+                end else if (j < 12) begin
+                    operand_a = reference_estimate[j % ESTIMATES];
+                    operand_b = reference_estimate[(j + 4) % ESTIMATES];
+                end else begin
+                    masked = 1'b1;
+                end
+            end
+            a_minus_b = {1'b0, operand_a} - {1'b0, operand_b};
+            b_minus_a = {1'b0, operand_b} - {1'b0, operand_a};
+        end
+
+        always_ff @(posedge clk) begin
+            if (masked) begin
+                difference[j] <= '0;
+            end else if (a_minus_b[11]) begin
+                difference[j] <= b_minus_a[10:0];
+            end else begin
+                difference[j] <= a_minus_b[10:0];
+            end
+        end
+    end
+
+    // Stage 5: adder tree, groups of four lanes
+    always_ff @(posedge clk) begin
+        for (int c = 0; c < CANDIDATES; c++) begin
+            for (int g = 0; g < GROUPS; g++) begin
+                partial[c][g] <= 13'(difference[c * WIDTH + 4 * g])
+                               + 13'(difference[c * WIDTH + 4 * g + 1])
+                               + 13'(difference[c * WIDTH + 4 * g + 2])
+                               + 13'(difference[c * WIDTH + 4 * g + 3]);
+            end
+        end
+    end
+
+    // Stage 6: adder tree and line accumulate
+    always_ff @(posedge clk) begin
+        if (tag6.valid) begin
+            for (int c = 0; c < CANDIDATES; c++) begin
+                logic [16:0] line_sum;
+                line_sum = '0;
+                for (int g = 0; g < GROUPS; g++) begin
+                    line_sum = line_sum + 17'(partial[c][g]);
+                end
+                if (tag6.first || (tag6.current && tag6.line == 2'd0)) begin
+                    accumulate[c] <= line_sum;
+                end else begin
+                    accumulate[c] <= accumulate[c] + line_sum;
+                end
+            end
+            distance[0] <= magnitude(tag6.dx) + magnitude(6'(tag6.dy));
+            if (CANDIDATES == 2) begin
+                distance[CANDIDATES - 1] <= magnitude(tag6.dx + 6'sd1) + magnitude(6'(tag6.dy));
+            end
+        end
+    end
+
+    // Stage 7: compare and select, ties to the smaller distance, then to scan order
+    assign compare_now       = tag7.valid && tag7.last;
+    assign key_a             = {accumulate[0], distance[0]};
+    assign key_b             = {accumulate[CANDIDATES - 1], distance[CANDIDATES - 1]};
+    assign candidate_b_valid = CANDIDATES == 2 && tag7.dx != 6'sd16;
+    assign a_wins            = tag7.block_first_candidate || key_a < best_key;
+    assign b_wins            = candidate_b_valid && (a_wins ? key_b < key_a : key_b < best_key);
+    assign best_key          = {best_sad, best_distance};
+
+    always_ff @(posedge clk) begin
+        if (compare_now) begin
+            if (b_wins) begin
+                best_sad      <= accumulate[CANDIDATES - 1];
+                best_distance <= distance[CANDIDATES - 1];
+                best_dx       <= tag7.dx + 6'sd1;
+                best_dy       <= tag7.dy;
+            end else if (a_wins) begin
+                best_sad      <= accumulate[0];
+                best_distance <= distance[0];
+                best_dx       <= tag7.dx;
+                best_dy       <= tag7.dy;
+            end
+        end
+        if (tag7.valid && tag7.line == 2'd3 && (PASSES == 1 ? tag7.current : tag7.gap)) begin
+            activity <= accumulate[0][15:0];
+        end
+    end
+
+    // Stage 8: best vector of the block
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            block_done <= 1'b0;
+        end else begin
+            block_done <= tag7.valid && tag7.block_last && !abort;
+        end
+    end
+
+    // Latency and compare checks
+    logic [5:0]  last_read_history;
+    logic        compared;
+    logic        compared_first;
+    logic [21:0] compared_key_a;
+    logic [21:0] compared_key_b;
+    logic        compared_b_valid;
+    logic [21:0] key_before;
+    logic        best_seen;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_read_history <= '0;
+            compared          <= 1'b0;
+            compared_first     <= 1'b0;
+            compared_key_a    <= '0;
+            compared_key_b    <= '0;
+            compared_b_valid  <= 1'b0;
+            key_before        <= '0;
+            best_seen         <= 1'b0;
+        end else begin
+            last_read_history <= abort ? '0 : {last_read_history[4:0], tag1.valid && tag1.last};
+            compared          <= compare_now;
+            compared_first     <= tag7.block_first_candidate;
+            compared_key_a    <= key_a;
+            compared_key_b    <= key_b;
+            compared_b_valid  <= candidate_b_valid;
+            key_before        <= best_key;
+            best_seen         <= best_seen || compared;
+
+            assert (compare_now == last_read_history[5])
+                else $error("candidate compared %s 6 cycles after its last bank read",
+                            compare_now ? "other than" : "not");
+
+            if (compared) begin
+                assert (best_key <= compared_key_a
+                        && (!compared_b_valid || best_key <= compared_key_b)
+                        && (compared_first || best_key <= key_before)
+                        && (best_key == compared_key_a || best_key == compared_key_b
+                            || (!compared_first && best_key == key_before)))
+                    else $error("best vector not selected in the compare cycle");
+            end else if (best_seen) begin
+                assert (best_key == key_before)
+                    else $error("best vector changed outside a compare cycle");
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,380 @@
+// Output path: routes active records to the stripes and releases every record to Y/C out
+// in input order, one per release pulse.
+// Records from the comb enter a ring of sixteen in order. A non-active record is ready at
+// once. An active record goes to the stripe that owns its position and becomes ready when
+// the stripe's result returns, and results return in issue order because every stripe has
+// the same latency. The core side pops the ring head for each release; a release that finds
+// the head not ready is an underrun, and the record then leaves as soon as it is ready.
+module stream_out (
+    input  logic        clk_core,
+    input  logic        clk_div2,
+    input  logic        rst_n,
+    input  logic        restart,
+
+    input  logic        cb_valid,
+    input  logic [23:0] cb_record,
+    output logic [1:0]  cb_read_pointer,
+
+    output logic [3:0]  bl_valid,
+    output logic [9:0]  bl_sample,
+    output logic [9:0]  bl_c2d,
+    output logic [7:0]  bl_pos,
+    output logic [1:0]  bl_line,
+    output logic        bl_buffer,
+    output logic [4:0]  bl_slot,
+    input  logic [3:0]  bl_out_valid,
+    input  logic [3:0][9:0] bl_out_y,
+    input  logic [3:0][9:0] bl_out_c,
+
+    input  logic        release_pulse,
+    output logic [9:0]  yc_y,
+    output logic [9:0]  yc_c,
+    output logic [3:0]  yc_tag,
+    output logic        yc_valid,
+    output logic        underrun_toggle,
+
+    input  logic [4:0]  quad_cap,
+    input  logic        en_3d,
+    input  logic [10:0] comb_threshold,
+    output logic [4:0]  cfg_quad_cap,
+    output logic        cfg_en_3d,
+    output logic [10:0] cfg_comb_threshold,
+
+    input  logic [1:0]  fd_field,
+    input  logic [8:0]  fd_count,
+    output logic        op_toggle,
+    output logic        op_field_done,
+    output logic [1:0]  op_field,
+    output logic [8:0]  op_active_index
+);
+
+    localparam logic [1:0] TAG_ACTIVE = 2'd2;
+    localparam int         DEPTH      = 16;
+    localparam int         OWED_MAX   = 1023;
+
+    // Comb record {field_start, line_start, tag[1:0], sample[9:0], c2d[9:0]}
+    logic        record_field_start;
+    logic        record_line_start;
+    logic [1:0]  record_tag;
+    logic        record_active;
+
+    logic [4:0]  write_pointer;
+    logic [4:0]  read_pointer;
+    logic        ring_full;
+    logic [1:0]  gap;
+    logic        take;
+    logic        issue;
+
+    logic [9:0]  ring_y [DEPTH];
+    logic [9:0]  ring_c [DEPTH];
+    logic [3:0]  ring_tag [DEPTH];
+    logic        ring_end [DEPTH];
+    logic        ring_ready [DEPTH];
+
+    logic [3:0]  pending [DEPTH];
+    logic [4:0]  pending_write;
+    logic [4:0]  pending_read;
+    logic        result_valid;
+    logic [9:0]  result_y;
+    logic [9:0]  result_c;
+
+    logic [8:0]  line;
+    logic        line_had_active;
+    logic [4:0]  slot;
+    logic [7:0]  position;
+    logic [1:0]  stripe;
+    logic [8:0]  line_now;
+    logic [4:0]  slot_now;
+    logic [7:0]  position_now;
+    logic [1:0]  stripe_now;
+    logic        next_line;
+    logic        line_end;
+
+    logic [3:0]  head;
+    logic        head_ready;
+    logic [9:0]  owed;
+    logic        owed_any;
+    logic        pop;
+
+    logic        out_started;
+    logic        done_sent;
+    logic [1:0]  out_field;
+    logic [8:0]  out_line;
+
+    assign record_field_start = cb_record[23];
+    assign record_line_start  = cb_record[22];
+    assign record_tag         = cb_record[21:20];
+    assign record_active      = (record_tag == TAG_ACTIVE);
+
+    // Intake
+    // Active records are sent at least four clk_div2 cycles apart, as the stripes expect.
+    assign ring_full = (write_pointer - read_pointer) == 5'(DEPTH);
+    assign take      = cb_valid & !restart & !ring_full & (!record_active | (gap == 2'd0));
+    assign issue     = take & record_active;
+
+    always_ff @(posedge clk_div2 or negedge rst_n) begin
+        if (!rst_n) begin
+            cb_read_pointer <= 2'd0;
+            write_pointer   <= 5'd0;
+            gap             <= 2'd0;
+        end else if (restart) begin
+            cb_read_pointer <= 2'd0;
+            write_pointer   <= 5'd0;
+            gap             <= 2'd0;
+        end else begin
+            if (take) begin
+                cb_read_pointer <= cb_read_pointer + 2'd1;
+                write_pointer   <= write_pointer + 5'd1;
+            end
+            if (issue) begin
+                gap <= 2'd3;
+            end else if (gap != 2'd0) begin
+                gap <= gap - 2'd1;
+            end
+        end
+    end
+
+    // Position of the record
+    assign next_line = record_line_start & line_had_active;
+
+    always_comb begin
+        line_now     = line;
+        slot_now     = slot;
+        position_now = position;
+        stripe_now   = stripe;
+        if (record_line_start) begin
+            position_now = 8'd0;
+            stripe_now   = 2'd0;
+        end
+        if (record_field_start) begin
+            line_now = 9'd0;
+            slot_now = 5'd0;
+        end else if (next_line) begin
+            line_now = line + 9'd1;
+            if (line[1:0] == 2'd3) begin
+                slot_now = (slot >= 5'd14) ? slot - 5'd14 : slot + 5'd4;
+            end
+        end
+    end
+
+    assign line_end = record_active & (stripe_now == 2'd3) & (position_now == 8'd191);
+
+    always_ff @(posedge clk_div2 or negedge rst_n) begin
+        if (!rst_n) begin
+            line            <= 9'd0;
+            line_had_active <= 1'b0;
+            slot            <= 5'd0;
+            position        <= 8'd0;
+            stripe          <= 2'd0;
+        end else if (restart) begin
+            line            <= 9'd0;
+            line_had_active <= 1'b0;
+            slot            <= 5'd0;
+            position        <= 8'd0;
+            stripe          <= 2'd0;
+        end else if (take) begin
+            line            <= line_now;
+            slot            <= slot_now;
+            line_had_active <= record_active | (line_had_active & !record_line_start);
+            if (record_active && position_now == 8'd191) begin
+                position <= 8'd0;
+                stripe   <= stripe_now + 2'd1;
+            end else if (record_active) begin
+                position <= position_now + 8'd1;
+                stripe   <= stripe_now;
+            end else begin
+                position <= position_now;
+                stripe   <= stripe_now;
+            end
+        end
+    end
+
+    // Records to the stripes
+    always_ff @(posedge clk_div2 or negedge rst_n) begin
+        if (!rst_n) begin
+            bl_valid <= 4'd0;
+        end else begin
+            bl_valid <= issue ? (4'b0001 << stripe_now) : 4'd0;
+        end
+    end
+
+    always_ff @(posedge clk_div2) begin
+        if (issue) begin
+            bl_sample <= cb_record[19:10];
+            bl_c2d    <= cb_record[9:0];
+            bl_pos    <= position_now;
+            bl_line   <= line_now[1:0];
+            bl_buffer <= line_now[2];
+            bl_slot   <= slot_now;
+        end
+    end
+
+    // Results
+    always_comb begin
+        result_y = '0;
+        result_c = '0;
+        for (int k = 0; k < 4; k++) begin
+            if (bl_out_valid[k]) begin
+                result_y = result_y | bl_out_y[k];
+                result_c = result_c | bl_out_c[k];
+            end
+        end
+    end
+
+    assign result_valid = (bl_out_valid != 4'd0) & (pending_read != pending_write) & !restart;
+
+    always_ff @(posedge clk_div2 or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_write <= 5'd0;
+            pending_read  <= 5'd0;
+        end else if (restart) begin
+            pending_write <= 5'd0;
+            pending_read  <= 5'd0;
+        end else begin
+            if (issue) begin
+                pending_write <= pending_write + 5'd1;
+            end
+            if (result_valid) begin
+                pending_read <= pending_read + 5'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_div2) begin
+        if (issue) begin
+            pending[pending_write[3:0]] <= write_pointer[3:0];
+        end
+    end
+
+    // Ring
+    always_ff @(posedge clk_div2 or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < DEPTH; i++) begin
+                ring_ready[i] <= 1'b0;
+            end
+        end else begin
+            if (take) begin
+                ring_ready[write_pointer[3:0]] <= !record_active;
+            end
+            if (result_valid) begin
+                ring_ready[pending[pending_read[3:0]]] <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_div2) begin
+        if (take) begin
+            ring_y[write_pointer[3:0]]   <= cb_record[19:10];
+            ring_c[write_pointer[3:0]]   <= 10'd0;
+            ring_tag[write_pointer[3:0]] <= cb_record[23:20];
+            ring_end[write_pointer[3:0]] <= line_end;
+        end
+        if (result_valid) begin
+            ring_y[pending[pending_read[3:0]]] <= result_y;
+            ring_c[pending[pending_read[3:0]]] <= result_c;
+        end
+    end
+
+    // Release
+    assign head       = read_pointer[3:0];
+    assign head_ready = (read_pointer != write_pointer) & ring_ready[head];
+    assign owed_any   = (owed != 10'd0) | release_pulse;
+    assign pop        = owed_any & head_ready & !restart;
+
+    always_ff @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pointer    <= 5'd0;
+            owed            <= 10'd0;
+            underrun_toggle <= 1'b0;
+        end else if (restart) begin
+            read_pointer <= 5'd0;
+            owed         <= 10'd0;
+        end else begin
+            if (pop) begin
+                read_pointer <= read_pointer + 5'd1;
+            end
+            if (release_pulse && !pop && owed != 10'(OWED_MAX)) begin
+                owed <= owed + 10'd1;
+            end else if (pop && !release_pulse) begin
+                owed <= owed - 10'd1;
+            end
+            if (release_pulse && !(owed == 10'd0 && head_ready)) begin
+                underrun_toggle <= !underrun_toggle;
+            end
+        end
+    end
+
+    // Y/C out port registers
+    always_ff @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            yc_valid <= 1'b0;
+            yc_y     <= 10'd0;
+            yc_c     <= 10'd0;
+            yc_tag   <= 4'd0;
+        end else begin
+            yc_valid <= pop;
+            yc_y     <= pop ? ring_y[head] : 10'd0;
+            yc_c     <= pop ? ring_c[head] : 10'd0;
+            yc_tag   <= pop ? ring_tag[head] : 4'd0;
+        end
+    end
+
+    // Output settings of the field, taken as its first record leaves
+    always_ff @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_quad_cap       <= 5'd8;
+            cfg_en_3d          <= 1'b1;
+            cfg_comb_threshold <= 11'h040;
+        end else if (pop && ring_tag[head][3]) begin
+            cfg_quad_cap       <= quad_cap;
+            cfg_en_3d          <= en_3d;
+            cfg_comb_threshold <= comb_threshold;
+        end
+    end
+
+    // Output progress
+    // A field without active lines never reaches its count, so its done event goes out
+    // when the next field's first record leaves.
+    always_ff @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            out_started     <= 1'b0;
+            done_sent       <= 1'b0;
+            out_field       <= 2'd0;
+            out_line        <= 9'd0;
+            op_toggle       <= 1'b0;
+            op_field_done   <= 1'b0;
+            op_field        <= 2'd0;
+            op_active_index <= 9'd0;
+        end else if (restart) begin
+            out_started <= 1'b0;
+        end else if (pop && ring_tag[head][3]) begin
+            out_started <= 1'b1;
+            out_field   <= out_started ? out_field + 2'd1 : 2'd0;
+            out_line    <= 9'd0;
+            done_sent   <= 1'b0;
+            if (out_started && !done_sent) begin
+                op_field      <= out_field;
+                op_field_done <= !op_field_done;
+            end
+        end else if (pop && ring_end[head]) begin
+            op_toggle       <= !op_toggle;
+            op_field        <= out_field;
+            op_active_index <= out_line;
+            out_line        <= out_line + 9'd1;
+            if (fd_field == out_field && out_line + 9'd1 == fd_count) begin
+                op_field_done <= !op_field_done;
+                done_sent     <= 1'b1;
+            end
+        end
+    end
+
+    // Checks
+    assert property (@(posedge clk_div2) disable iff (!rst_n || restart)
+                     !(bl_out_valid != 4'd0 && pending_read == pending_write))
+        else $error("stream_out: stripe result without a record in flight");
+
+    assert property (@(posedge clk_div2) disable iff (!rst_n || restart)
+                     !(bl_out_valid != 4'd0 && (bl_out_valid & (bl_out_valid - 4'd1)) != 4'd0))
+        else $error("stream_out: two stripe results in one cycle");
+
+endmodule

@@ -1,0 +1,220 @@
+`timescale 1ns/1ps
+
+// DRAM and memory port checker on the clk_mem side of jyc_top
+module jyc_memory_model (
+    input  logic        clk_mem,
+    output logic        rst_mem_n,
+    input  logic        core_rst_n,
+    input  int          port_reset_requests,
+    input  logic        slow,
+    input  logic        quiet,
+    input  logic        base_check,
+    input  logic [4:0]  base,
+    input  int          outstanding_limit,
+    input  logic        mem_req_valid,
+    output logic        mem_req_ready,
+    input  logic        mem_req_write,
+    input  logic [23:0] mem_req_addr,
+    input  logic [63:0] mem_req_wdata,
+    output logic        mem_rsp_valid,
+    input  logic        mem_rsp_ready,
+    output logic [63:0] mem_rsp_rdata,
+    output int          error_count
+);
+
+  // The port leaves reset well before the core, so that the core never starts with the port down
+  localparam int INITIAL_RESET_CYCLES = 16;
+  localparam int RESET_CYCLES = 64;
+  localparam int SETTLE_CYCLES = 8;
+  localparam int READY_GRACE_CYCLES = 5;
+  localparam int CORE_RESET_GRACE_CYCLES = 4;
+  localparam int QUEUE_SIZE = 1024;
+  localparam int READ_FIFO_WORDS = 256;
+
+  logic [63:0] storage [bit [23:0]];
+
+  logic [63:0] queue_data [QUEUE_SIZE];
+  int          queue_due [QUEUE_SIZE];
+  int          queue_head = 0;
+  int          queue_tail = 0;
+
+  int cycle = 0;
+  int reset_left = INITIAL_RESET_CYCLES;
+  int resets_done = 0;
+  int up_cycles = 0;
+  int core_reset_cycles = 0;
+  logic draining = 1'b0;
+
+  // What was seen and driven at the previous falling edge
+  logic        last_valid = 1'b0;
+  logic        last_write = 1'b0;
+  logic [23:0] last_addr = '0;
+  logic [63:0] last_wdata = '0;
+  logic        last_ready = 1'b0;
+  logic        last_rsp_ready = 1'b0;
+
+  int reads_owed = 0;
+  int reads_taken = 0;
+  int writes_taken = 0;
+  int unwritten_reads = 0;
+  int max_owed = 0;
+
+  initial begin
+    rst_mem_n = 1'b1;
+    #0.1;
+    rst_mem_n = 1'b0;
+    mem_req_ready = 1'b0;
+    mem_rsp_valid = 1'b0;
+    mem_rsp_rdata = '0;
+    error_count = 0;
+  end
+
+  task automatic fail(input string message);
+    error_count++;
+    $display("ERROR at %0.3f ns, clk_mem cycle %0d: %s", $realtime, cycle, message);
+  endtask
+
+  function automatic logic [63:0] random_word();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  // Everything happens on the falling edge: the rising edge just passed is accounted, the outputs of jyc_top
+  // are checked, and the inputs for the next rising edge are driven.
+  always @(negedge clk_mem) begin
+    logic port_up;
+    logic request_taken;
+    logic response_taken;
+    logic stalled;
+    logic new_request;
+
+    cycle++;
+    port_up = rst_mem_n;
+
+    // Transfers of the rising edge just passed
+    request_taken = last_valid && last_ready && port_up;
+    response_taken = mem_rsp_valid && last_rsp_ready && port_up;
+
+    if (response_taken) begin
+      queue_head++;
+    end
+
+    if (request_taken) begin
+      if (last_write) begin
+        storage[last_addr] = last_wdata;
+        writes_taken++;
+      end else begin
+        if (storage.exists(last_addr)) begin
+          queue_data[queue_tail % QUEUE_SIZE] = storage[last_addr];
+        end else begin
+          queue_data[queue_tail % QUEUE_SIZE] = random_word();
+          unwritten_reads++;
+        end
+        if (slow) begin
+          queue_due[queue_tail % QUEUE_SIZE] = cycle + 60 + int'($urandom_range(60));
+        end else begin
+          queue_due[queue_tail % QUEUE_SIZE] = cycle + 20 + int'($urandom_range(40));
+        end
+        queue_tail++;
+        reads_taken++;
+      end
+    end
+
+    reads_owed = queue_tail - queue_head;
+    if (reads_owed > max_owed) begin
+      max_owed = reads_owed;
+    end
+    if (request_taken && !last_write && reads_owed > outstanding_limit) begin
+      fail($sformatf("%0d reads owed, the limit is %0d", reads_owed, outstanding_limit));
+    end
+    if (reads_owed > READ_FIFO_WORDS || reads_owed >= QUEUE_SIZE) begin
+      fail($sformatf("%0d reads owed, more than the read FIFO holds", reads_owed));
+    end
+
+    // Port rules
+    if (port_up) begin
+      up_cycles++;
+    end else begin
+      up_cycles = 0;
+    end
+    if (!core_rst_n) begin
+      core_reset_cycles++;
+    end else begin
+      core_reset_cycles = 0;
+    end
+
+    stalled = last_valid && !last_ready && port_up;
+    new_request = mem_req_valid && !stalled;
+
+    if (!port_up) begin
+      if (cycle > SETTLE_CYCLES && (mem_req_valid || mem_rsp_ready)) begin
+        fail($sformatf("port in reset but mem_req_valid %0b mem_rsp_ready %0b", mem_req_valid, mem_rsp_ready));
+      end
+    end else begin
+      if (stalled) begin
+        if (!mem_req_valid) begin
+          fail($sformatf("request to 0x%06h withdrawn before it was taken", last_addr));
+        end else if (mem_req_write !== last_write || mem_req_addr !== last_addr
+                     || (last_write && mem_req_wdata !== last_wdata)) begin
+          fail($sformatf("request changed before it was taken: write %0b addr %06h data %016h, was %0b %06h %016h",
+                         mem_req_write, mem_req_addr, mem_req_wdata, last_write, last_addr, last_wdata));
+        end
+      end
+
+      if (up_cycles > READY_GRACE_CYCLES && reads_owed > 0 && !mem_rsp_ready) begin
+        fail($sformatf("mem_rsp_ready low with %0d reads owed", reads_owed));
+      end
+    end
+
+    if (core_reset_cycles > CORE_RESET_GRACE_CYCLES) begin
+      draining = 1'b1;
+    end
+    if (new_request) begin
+      if (core_reset_cycles > CORE_RESET_GRACE_CYCLES) begin
+        fail($sformatf("new request to 0x%06h while rst_n is low", mem_req_addr));
+      end else if (draining && reads_owed > 0) begin
+        fail($sformatf("new request to 0x%06h after a reset while %0d reads are still owed", mem_req_addr, reads_owed));
+      end
+      if (base_check && mem_req_addr[23:19] != base) begin
+        fail($sformatf("request to 0x%06h outside MEM_BASE 0x%02h", mem_req_addr, base));
+      end
+    end
+    if (reads_owed == 0 && core_reset_cycles == 0) begin
+      draining = 1'b0;
+    end
+
+    last_valid = mem_req_valid && port_up;
+    last_write = mem_req_write;
+    last_addr = mem_req_addr;
+    last_wdata = mem_req_wdata;
+    last_rsp_ready = mem_rsp_ready;
+
+    // Port reset
+    if (reset_left > 0) begin
+      reset_left--;
+      if (reset_left == 0) begin
+        rst_mem_n = 1'b1;
+      end
+    end else if (port_reset_requests != resets_done) begin
+      resets_done++;
+      rst_mem_n = 1'b0;
+      reset_left = RESET_CYCLES;
+      draining = 1'b1;
+    end
+
+    // Request side
+    mem_req_ready = int'($urandom_range(99)) < (slow ? 50 : 90);
+    last_ready = mem_req_ready;
+
+    // Response side; the controller is not reset with the port, and a presented response stays until taken
+    if (mem_rsp_valid && !response_taken) begin
+      mem_rsp_valid = 1'b1;
+    end else if (queue_tail != queue_head && queue_due[queue_head % QUEUE_SIZE] <= cycle) begin
+      mem_rsp_valid = 1'b1;
+      mem_rsp_rdata = queue_data[queue_head % QUEUE_SIZE];
+    end else begin
+      mem_rsp_valid = 1'b0;
+      mem_rsp_rdata = quiet ? '0 : random_word();
+    end
+  end
+
+endmodule
