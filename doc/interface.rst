@@ -167,11 +167,12 @@ No port accepts a transfer while the logic behind it is in reset.
 
 ``rst_mem_n`` alone
     ``mem_req_valid`` and ``mem_rsp_ready`` are 0 while it is low, and
-    ``FLAGS.PORT_DOWN`` is set (only once the core domains have seen the port
-up after their own reset, so that power-up in either order leaves it clear). The owed count survives the reset, because the
-    memory controller is not reset with the port and still owes those
-    responses; after ``rst_mem_n`` rises they are taken and discarded before any
-    new request. The field in flight is abandoned: Y/C out stops, and the block
+    ``FLAGS.PORT_DOWN`` is set. The flag and the restart below need the core
+    domains to have seen the port up once since their own reset, so power-up
+    in either order leaves the flag clear. The owed count survives the reset,
+    because the memory controller is not reset with the port and still owes
+    those responses. After ``rst_mem_n`` rises they are taken and discarded
+    before any new request. The field in flight is abandoned: Y/C out stops, and the block
     restarts at the first field mark after the port is up again, with the
     reference invalid for two fields.
 
