@@ -145,6 +145,13 @@ value and keeps the new count (it reads 0 plus that count after). A counter that
 passes 0x7FFF wraps and sets its overflow bit, which stays until read. A write
 of one to a W1C flag in the cycle in which hardware sets it leaves it set.
 
+The block reads about three words for every word it writes, about 0.09 words
+per clk_mem cycle at the NTSC rate and 0.1 at the bench's. Since reads flow at
+``MEM_OUTSTANDING`` words per read latency, full-rate operation needs
+``MEM_OUTSTANDING`` of at least the controller's read latency in clk_mem cycles
+divided by 10. The reset value 8 covers a latency of 80 cycles. With less, the
+fills fall behind and the search overruns.
+
 ``MEM_BASE`` and ``MEM_OUTSTANDING`` are copied into the clk_mem domain by a
 toggle handshake with the data held stable. Whenever either end of the
 handshake leaves reset, both settings are sent again, so the clk_mem copy always

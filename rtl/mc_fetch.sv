@@ -82,7 +82,8 @@ module mc_fetch (
     logic [7:0]        word_base;
     logic [1:0]        word_class;
     logic [3:0]        word_rating;
-    logic [15:0]       word_product;
+    logic [7:0]        start_clamped;
+    logic [15:0]       start_product;
     logic [7:0]        word_remainder;
 
     logic              pending;
@@ -157,13 +158,15 @@ module mc_fetch (
     end
 
     // Word of the start sample, start / 6 as (start * 171) >> 10
-    assign word_product = 16'(word_start) * 16'd171;
+    assign start_clamped = vector_start[8] ? 8'd0 : vector_start[7:0];
+    assign start_product = 16'(start_clamped) * 16'd171;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_valid     <= 1'b0;
             word_left_edge <= 1'b0;
             word_start     <= '0;
+            word_index     <= '0;
             word_base      <= '0;
             word_class     <= '0;
             word_rating    <= '0;
@@ -171,7 +174,8 @@ module mc_fetch (
             word_valid <= vector_valid && !abort;
             if (vector_valid) begin
                 word_left_edge <= vector_start == -9'sd1;
-                word_start     <= vector_start[8] ? 8'd0 : vector_start[7:0];
+                word_start     <= start_clamped;
+                word_index     <= start_product[15:10];
                 word_base      <= {vector_y, 3'b000} + {2'b00, vector_y, 1'b0};
                 word_class     <= vector_class;
                 word_rating    <= vector_rating;
@@ -179,7 +183,6 @@ module mc_fetch (
         end
     end
 
-    assign word_index     = word_product[15:10];
     assign word_remainder = word_start - {word_index, 2'b00} - {1'b0, word_index, 1'b0};
 
     // Pending read for the next fetch cycle
