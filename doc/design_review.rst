@@ -48,7 +48,7 @@ First review
      - serious
      - The row closes at the field's last active line; the missing lines are
        padded; the row count restarts at every field mark.
-     - ``short_fields`` (15 and 17 active lines).
+     - ``short_fields`` (5 and 7 active lines).
    * - R5
      - A one-cycle event sent to a slower clock on a shared edge was lost, so
        counters read all or nothing.

@@ -369,6 +369,7 @@ class StimulusField:
     expected: bool = False
     may_cut: bool = False
     restart: bool = False
+    run_end: bool = False
     cut_near_end: bool = False
     result: FieldResult = None
 
@@ -871,6 +872,7 @@ class Model:
                 info.released = min(max(0, epoch.start + released - result.first), info.accepted)
                 info.listed = info.released
                 info.restart = result.number == 0
+                info.run_end = epoch.abort_reason is None
                 if epoch.abort_reason in ("reset", "port") and info.released:
                     self._cut_by_event(epoch, result, info)
 
@@ -880,7 +882,8 @@ class Model:
             if info.listed:
                 info.expected = True
                 expect_indices.extend(range(info.first, info.first + info.listed))
-            if info.listed < info.records:
+            # At the end of the run the last eight lines are never released, and the rest must come out.
+            if info.listed < info.records and not info.run_end:
                 info.may_cut = True
         source = np.array(expect_indices, dtype=np.int64)
         if not computed[source].all():

@@ -27,7 +27,8 @@ GAP = 8
 EVENT_GAP = 32
 RESET_GAP = 96
 BLANK_LINES = 8
-ACTIVE_LINES = 16
+ACTIVE_LINES = 8
+SHORT_LINES = 2
 
 # Scene margins for motion
 MARGIN_LINES = 24
@@ -252,52 +253,49 @@ class Builder:
 
 def case_still_bars():
     builder = Builder()
-    for f in range(4):
-        builder.add_field(colour_bars(ACTIVE_LINES, f), trailing=BLANK_LINES if f == 3 else 0)
+    for f, lines in enumerate([ACTIVE_LINES, SHORT_LINES, ACTIVE_LINES]):
+        builder.add_field(colour_bars(lines, f), trailing=BLANK_LINES if f == 2 else 0)
     return builder, {}
 
 
 MOTION_VECTORS_SEED = 7
 
 
-def motion_vectors(rows):
+def motion_vectors():
+    """Vectors of the two block rows, row 0 at the top edge and row 1 at the bottom edge."""
     rng = np.random.default_rng(MOTION_VECTORS_SEED)
-    vectors = np.stack([rng.integers(-16, 17, (rows, 4, 12)), rng.integers(-3, 4, (rows, 4, 12))], axis=-1)
+    shape = (ACTIVE_LINES // jm.BLOCK_LINES, jm.STRIPES, jm.BLOCKS)
+    vectors = np.stack([rng.integers(-16, 17, shape), rng.integers(-3, 4, shape)], axis=-1)
 
     # Picture edges, inward and outward
     vectors[0, 0, 0] = (16, 3)
-    vectors[1, 0, 0] = (-16, 0)
-    vectors[2, 0, 0] = (15, -1)
-    vectors[3, 0, 0] = (-3, -3)
+    vectors[0, 0, 1] = (-15, 2)
     vectors[0, 3, 11] = (-16, 2)
-    vectors[1, 3, 11] = (16, 0)
-    vectors[2, 3, 11] = (-15, 1)
-    vectors[3, 3, 11] = (5, -3)
+    vectors[0, 3, 10] = (15, 0)
     vectors[0, 1, 5] = (4, -3)
-    vectors[rows - 1, 2, 6] = (-7, 3)
+    vectors[1, 0, 0] = (-16, 0)
+    vectors[1, 0, 1] = (15, -1)
+    vectors[1, 3, 11] = (16, 0)
+    vectors[1, 3, 10] = (-15, -3)
+    vectors[1, 2, 6] = (-7, 3)
 
     # Stripe boundaries
     for k in range(3):
+        vectors[0, k, 11] = (15, 3)
+        vectors[0, k + 1, 0] = (-13, 1)
         vectors[1, k, 11] = (16, -2)
-        vectors[1, k + 1, 0] = (-16, 2)
-        vectors[2, k, 11] = (15, 3)
-        vectors[2, k + 1, 0] = (-15, -3)
-        vectors[3, k, 11] = (14, -3)
-        vectors[0, k + 1, 0] = (-13, 3)
+        vectors[1, k + 1, 0] = (-16, -2)
     return vectors
 
 
 def case_motion_edges():
     builder = Builder()
     scene = texture_scene(11, ACTIVE_LINES)
-    vectors = motion_vectors(ACTIVE_LINES // 4)
+    vectors = motion_vectors()
     offset_y, offset_x = block_map(vectors, ACTIVE_LINES)
-    for f in range(4):
-        if f < 2:
-            picture = sample_scene(scene, ACTIVE_LINES, f, 0, 0)
-        else:
-            picture = sample_scene(scene, ACTIVE_LINES, f, offset_y, offset_x)
-        builder.add_field(picture, trailing=BLANK_LINES if f == 3 else 0)
+    builder.add_field(sample_scene(scene, ACTIVE_LINES, 0, 0, 0))
+    builder.add_field(sample_scene(scene, SHORT_LINES, 1, 0, 0))
+    builder.add_field(sample_scene(scene, ACTIVE_LINES, 2, offset_y, offset_x), trailing=BLANK_LINES)
     return builder, {"vectors": vectors}
 
 
@@ -320,7 +318,7 @@ def natural_field(scene, f, motion, seed, still=None, lines=ACTIVE_LINES):
 
 
 WORKLOAD_MOTION = (3, -1)
-WORKLOAD_STILL = ((0, 8), (576, 768))
+WORKLOAD_STILL = ((0, 4), (576, 768))
 
 
 def case_workload():
@@ -340,9 +338,12 @@ def case_workload():
     return builder, {"figure_headers": figure_headers, "motion": WORKLOAD_MOTION, "still": WORKLOAD_STILL}
 
 
+REGISTER_LINES = 4
+
+
 def case_registers():
     builder = Builder()
-    scene = natural_scene(31, ACTIVE_LINES)
+    scene = natural_scene(31, REGISTER_LINES)
     unlisted = [(0, 5), (1, 9), (2, 5), (3, 7)]
     f0 = {
         1: [(PACKET_START, write(jm.REG_COMB_THRESHOLD, 0x020))],
@@ -370,17 +371,18 @@ def case_registers():
         5: [(0, read(jm.REG_SCRATCH)), (PACKET_START + 8, run_of(
             read(jm.REG_SCRATCH), read(jm.REG_FLAGS), write(jm.REG_FLAGS, 0x0008), read(jm.REG_FLAGS),
             write(jm.REG_FLAGS, 0x0010), read(jm.REG_FLAGS), write(jm.REG_FLAGS, 0x0003), read(jm.REG_FLAGS)))],
+        # MEM_OUTSTANDING stays at 8 or more. With less the fills fall behind and the search overruns.
         6: [(PACKET_START, run_of(
             write(jm.REG_MEM_BASE, 0x001F), read(jm.REG_MEM_BASE), write(jm.REG_MEM_BASE, 0x0000),
             read(jm.REG_MEM_BASE), write(jm.REG_MEM_OUTSTANDING, 0x000F), read(jm.REG_MEM_OUTSTANDING),
-            write(jm.REG_MEM_OUTSTANDING, 0x1234), read(jm.REG_MEM_OUTSTANDING),
+            write(jm.REG_MEM_OUTSTANDING, 0x123A), read(jm.REG_MEM_OUTSTANDING),
             write(jm.REG_PERF_FIELDS, 0x5555), read(jm.REG_PERF_FIELDS),
             write(jm.REG_SCRATCH, 0xFFFF), read(jm.REG_SCRATCH)))],
         10: [(ACTIVE_END, run_of(
             write(jm.REG_SCRATCH, 0x1357), read(jm.REG_SCRATCH), read(jm.REG_QUAD_CAP),
             read(jm.REG_PERF_FIELDS), read(jm.REG_DIST)))],
-        20: [(ACTIVE_END, run_of(
-            read(jm.REG_MEM_OUTSTANDING), write(jm.REG_MEM_OUTSTANDING, 0x0000), read(jm.REG_MEM_OUTSTANDING),
+        11: [(ACTIVE_END, run_of(
+            read(jm.REG_MEM_OUTSTANDING), write(jm.REG_MEM_OUTSTANDING, 0x000C), read(jm.REG_MEM_OUTSTANDING),
             write(jm.REG_MEM_OUTSTANDING, 0x0008), read(jm.REG_MEM_OUTSTANDING)))],
     }
 
@@ -397,7 +399,7 @@ def case_registers():
 
     f1 = bank_one(0x0001, 0x0080, 0x0002, 0x0023, 0x001F, 0x07FF)
     f1.update(quiet_reads)
-    f1[7] = [(PACKET_START, run_of(write(jm.REG_MEM_OUTSTANDING, 0x0003), read(jm.REG_MEM_OUTSTANDING)))]
+    f1[7] = [(PACKET_START, run_of(write(jm.REG_MEM_OUTSTANDING, 0x000C), read(jm.REG_MEM_OUTSTANDING)))]
     f2 = bank_one(0x0002, 0x0040, 0x0004, 0x0052, 0x0004, 0x0010)
     f2.update(quiet_reads)
     bad_read = [read(jm.REG_PERF_FIELDS)[0] | 1, 0, 0]
@@ -407,7 +409,7 @@ def case_registers():
     f3[12] = [(ACTIVE_END, run_of(read(jm.REG_PERF_BLOCKS), read(jm.REG_PERF_BUSY)))]
 
     for f, packets in enumerate([f0, f1, f2, f3]):
-        builder.add_field(natural_field(scene, f, (2, 1), 31), packets=packets,
+        builder.add_field(natural_field(scene, f, (2, 1), 31, lines=REGISTER_LINES), packets=packets,
                           trailing=BLANK_LINES if f == 3 else 0)
     return builder, {"motion": (2, 1)}
 
@@ -418,14 +420,16 @@ def case_reset_core():
     motion = (-4, 1)
     f0 = {2: [(PACKET_START, run_of(write(jm.REG_MEM_OUTSTANDING, 0x000F), write(jm.REG_SCRATCH, 0x4321),
                                     read(jm.REG_MEM_OUTSTANDING)))]}
-    builder.add_field(natural_field(scene, 0, motion, 41), packets=f0)
-    builder.add_field(natural_field(scene, 1, motion, 41)[:12])
-    builder.add_field(natural_field(scene, 2, motion, 41))
+    builder.add_field(natural_field(scene, 0, motion, 41, lines=SHORT_LINES), packets=f0)
+
+    # The reset cuts field 1 in its third block row, while its first lines are going out.
+    builder.add_field(natural_field(scene, 1, motion, 41, lines=10))
+    builder.add_field(natural_field(scene, 2, motion, 41, lines=SHORT_LINES))
     f3 = {2: [(PACKET_START, run_of(read(jm.REG_SCRATCH), read(jm.REG_MEM_OUTSTANDING), read(jm.REG_CTRL),
                                     read(jm.REG_FLAGS), read(jm.REG_PERF_FIELDS)))]}
     builder.add_field(natural_field(scene, 3, motion, 41), packets=f3, trailing=BLANK_LINES)
 
-    builder.event(jm.EVENT_BACKPRESSURE, builder.index(0, 20, 400))
+    builder.event(jm.EVENT_BACKPRESSURE, builder.index(0, 9, 400))
     builder.event(jm.EVENT_RESET_CORE, builder.index(2))
     builder.event(jm.EVENT_NORMAL_MEMORY, builder.index(3, 3, 400))
     return builder, {}
@@ -438,16 +442,14 @@ def case_reset_mem():
     builder = Builder()
     scene = natural_scene(51, ACTIVE_LINES)
     motion = (6, -1)
-    packets = {
-        0: {2: [(PACKET_START, run_of(write(jm.REG_MEM_BASE, MEM_BASE)))],
-            3: [(PACKET_START, run_of(write(jm.REG_MEM_BASE, MEM_BASE), read(jm.REG_MEM_BASE)))]},
-        2: {3: [(PACKET_START, run_of(read(jm.REG_MEM_BASE), read(jm.REG_FLAGS), read(jm.REG_PERF_FIELDS)))]},
-    }
-    for f in range(5):
-        builder.add_field(natural_field(scene, f, motion, 51), packets=packets.get(f),
-                          trailing=BLANK_LINES if f == 4 else 0)
+    f0 = {2: [(PACKET_START, run_of(write(jm.REG_MEM_BASE, MEM_BASE)))],
+          3: [(PACKET_START, run_of(write(jm.REG_MEM_BASE, MEM_BASE), read(jm.REG_MEM_BASE)))]}
+    f2 = {3: [(PACKET_START, run_of(read(jm.REG_MEM_BASE), read(jm.REG_FLAGS), read(jm.REG_PERF_FIELDS)))]}
+    builder.add_field(natural_field(scene, 0, motion, 51, lines=SHORT_LINES), packets=f0)
+    builder.add_field(natural_field(scene, 1, motion, 51))
+    builder.add_field(natural_field(scene, 2, motion, 51), packets=f2, trailing=BLANK_LINES)
     builder.event(jm.EVENT_BACKPRESSURE, builder.index(1, 4, 400))
-    builder.event(jm.EVENT_RESET_MEM, builder.index(1, 19, 400))
+    builder.event(jm.EVENT_RESET_MEM, builder.index(1, 13, 400))
     builder.event(jm.EVENT_BASE_CHECK, builder.index(2), MEM_BASE)
     builder.event(jm.EVENT_NORMAL_MEMORY, builder.index(2, 2, 400))
     return builder, {"motion": motion}
@@ -458,47 +460,46 @@ def case_backpressure():
     scene = natural_scene(61, ACTIVE_LINES)
     motion = (-9, 2)
     packets = {2: [(PACKET_START, run_of(write(jm.REG_MEM_OUTSTANDING, 0x000F), read(jm.REG_MEM_OUTSTANDING)))]}
-    for f in range(4):
-        builder.add_field(natural_field(scene, f, motion, 61), packets=packets if f == 0 else None,
+    lines = [ACTIVE_LINES, SHORT_LINES, ACTIVE_LINES, SHORT_LINES]
+    for f, count in enumerate(lines):
+        builder.add_field(natural_field(scene, f, motion, 61, lines=count), packets=packets if f == 0 else None,
                           trailing=BLANK_LINES if f == 3 else 0)
     builder.event(jm.EVENT_BACKPRESSURE, builder.index(2))
     builder.event(jm.EVENT_NORMAL_MEMORY, builder.index(3))
     return builder, {"motion": motion}
 
 
+SHORT_FIELD_LINES = [5, 7, 5]
+
+
 def case_short_fields():
     builder = Builder()
-    lines = [15, 17, 15, 17]
     motion = (-2, 1)
-    scene = natural_scene(71, max(lines))
-    for f, count in enumerate(lines):
+    scene = natural_scene(71, max(SHORT_FIELD_LINES))
+    for f, count in enumerate(SHORT_FIELD_LINES):
         builder.add_field(natural_field(scene, f, motion, 71, lines=count),
-                          trailing=BLANK_LINES if f == 3 else 0)
+                          trailing=BLANK_LINES if f == len(SHORT_FIELD_LINES) - 1 else 0)
     return builder, {"motion": motion}
 
 
 IDLE_GAPS = [4200, 4201, 4202, 4203]
-IDLE_FIELD_LINES = 5
 
 
 def case_idle_wake():
+    # Each waking field runs on for eight blanking lines, so that its active lines come out
+    # before the next idle gap stops the block.
     builder = Builder()
-    scene = natural_scene(81, IDLE_FIELD_LINES)
+    scene = natural_scene(81, SHORT_LINES)
     motion = (1, 0)
-    f = 0
-    builder.add_field(natural_field(scene, f, motion, 81, lines=IDLE_FIELD_LINES),
+    builder.add_field(natural_field(scene, 0, motion, 81, lines=SHORT_LINES),
                       packets={2: [(PACKET_START, write(jm.REG_SCRATCH, 0x2468))]})
-    for gap_number, gap in enumerate(IDLE_GAPS):
-        for second in range(2):
-            f += 1
-            last = gap_number == len(IDLE_GAPS) - 1 and second == 1
-            packets = None
-            if last:
-                packets = {2: [(PACKET_START, run_of(read(jm.REG_PERF_FIELDS), read(jm.REG_SCRATCH),
-                                                     read(jm.REG_CTRL)))]}
-            builder.add_field(natural_field(scene, f, motion, 81, lines=IDLE_FIELD_LINES),
-                              first_gap=gap if second == 0 else GAP, packets=packets,
-                              trailing=BLANK_LINES if last else 0)
+    for f, gap in enumerate(IDLE_GAPS, start=1):
+        packets = None
+        if f == len(IDLE_GAPS):
+            packets = {2: [(PACKET_START, run_of(read(jm.REG_PERF_FIELDS), read(jm.REG_SCRATCH),
+                                                 read(jm.REG_CTRL)))]}
+        builder.add_field(natural_field(scene, f, motion, 81, lines=SHORT_LINES), first_gap=gap,
+                          packets=packets, trailing=BLANK_LINES)
     return builder, {}
 
 

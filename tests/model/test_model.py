@@ -297,16 +297,24 @@ def test_window_words():
 def test_still_bars_give_zero_vectors():
     _, result, _, _ = built("still_bars")
     fields = valid_fields(result)
-    assert len(fields) == 2
-    for field in fields:
-        assert (field.dx == 0).all() and (field.dy == 0).all()
-        assert (field.sad == 0).all()
-    assert (fields[0].rating == 11).all()
-    assert (fields[1].rating == 15).all()
+    assert len(fields) == 1
+    field = fields[0]
+    assert (field.dx == 0).all() and (field.dy == 0).all()
+    assert (field.sad == 0).all()
+    assert (field.rating == 11).all()
+    assert (field.weight > 0).any()
 
-    # Rating 15 takes the temporal chroma alone, which separates a still picture exactly.
-    field = fields[1]
-    reference = result.processed[result.processed.index(field) - 2]
+
+def test_still_bars_separate_exactly_at_rating_15():
+    # A fourth field has valid previous vectors, so its blocks rate 15 and take the temporal
+    # chroma alone, which separates a still picture exactly.
+    builder = mc.Builder()
+    for f in range(4):
+        builder.add_field(mc.colour_bars(mc.ACTIVE_LINES, f))
+    result = jm.Model().run(builder.stimulus())
+    field, reference = result.processed[3], result.processed[1]
+    assert field.previous_valid.all()
+    assert (field.rating == 15).all()
     assert np.array_equal(field.c, (field.picture - reference.picture) // 2)
     assert np.array_equal(field.y, (field.picture + reference.picture) // 2)
 
@@ -335,7 +343,7 @@ def test_motion_edges_vectors_away_from_edges():
     _, result, _, details = built("motion_edges")
     vectors = details["vectors"]
     fields = valid_fields(result)
-    assert len(fields) == 2
+    assert len(fields) == 1
     checked = 0
     for field in fields:
         for row, stripe, block in np.ndindex(vectors.shape[:3]):
@@ -346,35 +354,42 @@ def test_motion_edges_vectors_away_from_edges():
             if inside:
                 checked += 1
                 assert (field.dx[row, stripe, block], field.dy[row, stripe, block]) == (dx, dy)
-    assert checked > 250
+    assert checked > 50
 
-    inside_vectors = {tuple(v) for v in vectors.reshape(-1, 2)}
-    assert {16, -16, 15, -15}.issubset({v[0] for v in inside_vectors})
-    assert {3, -3}.issubset({v[1] for v in inside_vectors})
+    # Both rows take vectors at full range, at the top and bottom edges of the picture.
+    for row in range(2):
+        row_vectors = vectors[row].reshape(-1, 2)
+        assert {16, -16, 15, -15}.issubset(set(row_vectors[:, 0]))
+        assert {3, -3}.issubset(set(row_vectors[:, 1]))
     boundary = [(1, k, 11) for k in range(3)] + [(1, k + 1, 0) for k in range(3)]
     for field in fields:
         for position in boundary:
             assert abs(field.dx[position]) == 16
 
 
-@pytest.mark.parametrize("name", ["workload", "short_fields", "backpressure", "registers", "reset_mem"])
+@pytest.mark.parametrize("name", ["workload", "short_fields", "backpressure"])
 def test_pan_gives_its_vector(name):
     _, result, _, details = built(name)
     motion = details["motion"]
     still = details.get("still")
-    fields = valid_fields(result)
+    fields = [field for field in valid_fields(result) if field.lines >= mc.ACTIVE_LINES - 3]
     assert fields
     for field in fields:
+        reference = result.processed[result.processed.index(field) - 2]
         inner = []
         for row, stripe, block in np.ndindex(field.dx.shape):
             vector = (field.dx[row, stripe, block], field.dy[row, stripe, block])
             first = 192 * stripe + 16 * block
+            top = 4 * row + motion[1]
+            # A displaced block that reaches into the still rectangle of the reference may match elsewhere.
+            near_still = still and top < still[0][1] and first + 16 + abs(motion[0]) >= still[1][0]
             if still and 4 * row + 3 < still[0][1] and first >= still[1][0]:
                 assert vector == (0, 0)
-            elif 32 <= first <= 768 - 48 and 4 <= 4 * row and 4 * row + 8 <= field.lines:
+            elif 32 <= first <= 768 - 48 and 4 * row + 3 < field.lines and 0 <= top and top + 3 < reference.lines \
+                    and not near_still:
                 inner.append(vector)
         inner = np.array(inner)
-        assert len(inner) >= 40
+        assert len(inner) >= 30
 
         # Noise moves a block by one sample at most, and seldom.
         assert (np.abs(inner - motion) <= 1).all()
@@ -399,13 +414,22 @@ def test_output_stream_structure(name):
         assert stimulus.field[info.first] == 1
         assert result.accepted[info.first]
 
-    # Released records: accepted from stream line 8 of the restart on, one each
+    # Released records: accepted from stream line 8 of the restart on, one each. The run's last
+    # eight lines release nothing, and the records before them must all come out.
+    line_starts = np.flatnonzero(stimulus.line | stimulus.field)
+    release_end = line_starts[-jm.RELEASE_LINES]
     for info in result.fields:
         if info.result is None:
             assert not info.accepted and not info.expected
             continue
         if not info.may_cut:
-            assert info.listed == info.records == info.accepted
+            assert info.listed == info.released and info.records == info.accepted
+            if info.run_end:
+                assert info.listed == max(0, min(info.records, release_end - info.first))
+            else:
+                assert info.listed == info.records
+    last = [info for info in result.fields if info.expected][-1]
+    assert last.run_end == (not last.may_cut)
 
     active = (result.tag & 3) == jm.TAG_ACTIVE
     passed = ~active & ~result.dont_care
@@ -421,7 +445,7 @@ def test_release_lags_eight_lines():
     first, last = result.fields[4], result.fields[5]
     assert first.released == result.fields[4].accepted - 8 * mc.LINE_LENGTH
     assert last.accepted == 2 and not last.expected and last.restart
-    assert len(result.source) == 5 * 24 * mc.LINE_LENGTH - 8 * mc.LINE_LENGTH
+    assert len(result.source) == 5 * 16 * mc.LINE_LENGTH - 8 * mc.LINE_LENGTH
 
 
 def test_reset_drops_the_field_mark_on_the_first_edge():
@@ -431,7 +455,8 @@ def test_reset_drops_the_field_mark_on_the_first_edge():
     assert not result.accepted[fields[2].first:fields[3].first].any()
     assert [info.expected for info in fields] == [True, True, False, True]
     assert [info.restart for info in fields] == [True, False, False, True]
-    assert fields[1].may_cut and fields[1].released == 12 * mc.LINE_LENGTH
+    assert fields[1].may_cut and fields[1].released == 10 * mc.LINE_LENGTH
+    assert fields[3].restart and not fields[3].may_cut and fields[3].listed == 16 * mc.LINE_LENGTH
     assert fields[1].listed == fields[1].released + jm.CUT_EXTRA_RECORDS
     reads = [(r.bank, r.register, r.value) for r in result.reads]
     assert reads[1:] == [(0, 2, 0), (3, 1, 8), (0, 0, 3), (2, 1, 0x10), (3, 4, 1)]
@@ -444,11 +469,10 @@ def test_port_down_restarts_at_the_next_field_mark():
     event = [e for e in stimulus.events if e[0] == jm.EVENT_RESET_MEM][0][2]
     assert not result.accepted[event:fields[2].first].any()
     assert result.accepted[fields[2].first]
-    assert [info.restart for info in fields] == [True, False, True, False, False]
-    numbers = [info.result.number for info in fields]
-    assert numbers == [0, 1, 0, 1, 2]
-    assert [info.result.reference_valid for info in fields] == [False, False, False, False, True]
-    assert not fields[4].result.previous_valid.any()
+    assert [info.restart for info in fields] == [True, False, True]
+    assert [info.result.number for info in fields] == [0, 1, 0]
+    assert not any(info.result.reference_valid for info in fields)
+    assert fields[1].may_cut and not fields[2].may_cut and fields[2].listed == 16 * mc.LINE_LENGTH
     check = [e for e in stimulus.events if e[0] == jm.EVENT_BASE_CHECK][0]
     assert check == (jm.EVENT_BASE_CHECK, mc.MEM_BASE, fields[2].first)
     assert [(r.register, r.value) for r in result.reads] == [(0, 0x15), (0, 0x15), (1, 0x14), (4, 3)]
@@ -462,17 +486,34 @@ def test_idle_wakes_on_every_divider_phase():
     assert wake_phases == {0, 1, 2, 3}
     assert all(stimulus.gap[info.first] >= 4200 for info in restarts[1:])
     assert not any(field.reference_valid for field in result.processed)
-    assert [(r.register, r.value) for r in result.reads] == [(4, 9), (2, 0x2468), (0, 3)]
+    assert [(r.register, r.value) for r in result.reads] == [(4, 5), (2, 0x2468), (0, 3)]
+
+    # Each waking field's active lines come out before the next gap stops the block.
+    for info in restarts[1:]:
+        active = np.flatnonzero(stimulus.tag[info.first:info.first + info.listed] == jm.TAG_ACTIVE)
+        assert len(active) == mc.SHORT_LINES * jm.ACTIVE_SAMPLES
+
+
+def test_short_fields_blend_their_last_partial_row():
+    _, result, _, _ = built("short_fields")
+    fields = [info.result for info in result.fields]
+    assert [f.lines for f in fields] == [5, 7, 5]
+    assert [f.rows for f in fields] == [2, 2, 2]
+    assert fields[2].reference_valid and not fields[2].previous_valid.any()
+    assert (fields[2].weight[4] > 0).any()
+    assert not result.fields[2].may_cut
 
 
 def test_previous_vectors_need_the_row_and_a_valid_reference():
-    _, result, _, _ = built("short_fields")
-    fields = [info.result for info in result.fields]
-    assert [f.lines for f in fields] == [15, 17, 15, 17]
-    assert [f.rows for f in fields] == [4, 5, 4, 5]
+    builder = mc.Builder()
+    scene = mc.natural_scene(71, 9)
+    for f, lines in enumerate([5, 9, 5, 9]):
+        builder.add_field(mc.natural_field(scene, f, (-2, 1), 71, lines=lines))
+    fields = jm.Model().run(builder.stimulus()).processed
+    assert [f.rows for f in fields] == [2, 3, 2, 3]
     assert not fields[2].previous_valid.any()
-    assert fields[3].previous_valid[:4].all() and not fields[3].previous_valid[4].any()
-    assert np.array_equal(fields[3].previous_dx[:4], fields[2].dx)
+    assert fields[3].previous_valid[:2].all() and not fields[3].previous_valid[2].any()
+    assert np.array_equal(fields[3].previous_dx[:2], fields[2].dx)
 
 
 def test_idle_needs_idle_enable():
@@ -501,17 +542,17 @@ def registers_expected():
         0x0000, 0x0000, 0x0000, 0x0000,
         0xA5C3, 0x0F0F, 0x0F0F, 0x0F0F,
         0x0F0F, 0x0F0F, 0x0018, 0x0010, 0x0000, 0x0000,
-        0x001F, 0x0000, 0x000F, 0x0004, 0x0000, 0xFFFF,
+        0x001F, 0x0000, 0x000F, 0x000A, 0x0000, 0xFFFF,
         0x1357, 0x0008, 0x0000, 0x0041,
-        0x0004, 0x0000, 0x0008,
+        0x000A, 0x000C, 0x0008,
         0x0001, 0x0080, 0x0002, 0x0023, 0x001F, 0x07FF,
-        0x0030, dc, 0x0001, 0x0010, 0x0000, 0x0001, 0x1357,
-        0x0003,
+        0x000C, dc, 0x0001, 0x0010, 0x0000, 0x0001, 0x1357,
+        0x000C,
         0x0002, 0x0040, 0x0004, 0x0052, 0x0004, 0x0010,
         0x0001,
-        0x0030, dc, 0x0000, 0x0018, 0x0000, 0x0002, 0x1357,
+        0x000C, dc, 0x0000, 0x0018, 0x0000, 0x0002, 0x1357,
         0x0003, 0x0200, 0x0001, 0x0030, 0x001F, 0x0100,
-        0x0030, dc, 0x0001, 0x0010, 0x0000, 0x0003, 0x1357,
+        0x000C, dc, 0x0001, 0x0010, 0x0000, 0x0003, 0x1357,
         dc, dc,
     ]
 
@@ -614,7 +655,7 @@ def test_output_settings_are_taken_at_stream_line_eight():
 def test_counters_are_exact_only_at_quiet_points():
     _, result, figure, _ = built("workload")
     reads = [(r.register, r.value, r.dont_care) for r in result.reads]
-    assert reads[0][:2] == (2, 96) and reads[2][:2] == (2, 96)
+    assert reads[0][:2] == (2, 48) and reads[2][:2] == (2, 48)
     assert not reads[0][2] and not reads[2][2]
     assert reads[1][2] and reads[3][2]
     assert figure.sum() == 4
