@@ -60,7 +60,11 @@ Y/C out
 only meaningful then; they hold 0 otherwise. Output records leave in input
 order. After a restart the first record out is the restart's field mark, with
 ``yc_tag[3]`` set. With lines of equal length, each output record leaves a
-fixed number of cycles after the input record that released it.
+fixed number of cycles after the input record that released it. A line much
+longer than the one before it (by more than about 20 records) makes the output
+late by about 6 core cycles for each extra record, since its words are read back
+at the rate of the shorter line's release; the order is kept and the lag
+recovers over the following lines of equal length.
 
 Memory port
 ~~~~~~~~~~~
@@ -198,7 +202,9 @@ FIFO full
 Idle
     With ``IDLE_EN`` set, 4,096 core cycles without ``cin_valid`` stop the
     block as for ``rst_n``, except that registers keep their values. It
-    restarts at the next field mark.
+    restarts at the next field mark. The core domains are stopped while idle,
+    so a ``rst_mem_n`` pulse that starts and ends within the idle time does not
+    set ``FLAGS.PORT_DOWN``; the restart at the wake covers it.
 
 Stripe partition ports
 ----------------------

@@ -39,8 +39,11 @@ RESET_CYCLES = 64
 
 # Timing margins of the model, in core cycles. A row's search ends within SEARCH_SPAN of the
 # arrival of its last line, so a counter read inside that span is don't care. A field mark within
-# PORT_UP_MARGIN of the port going down may or may not restart the block, so it is refused.
+# PORT_UP_MARGIN of the port going down may or may not restart the block, so it is refused. Idle
+# gating closes the gates within IDLE_GATE_MARGIN of the idle start, and a port reset in between is
+# refused too.
 PORT_UP_MARGIN = 2000
+IDLE_GATE_MARGIN = 64
 SEARCH_SPAN = 36000
 CUT_MARGIN = 2000
 CUT_EXTRA_RECORDS = 256
@@ -522,6 +525,7 @@ class Model:
         self.flags_uncertain = False
         self.backpressure = False
         self.port_down_time = None
+        self.idle_time = None
         self.record_epoch = np.full(n, -1, dtype=np.int64)
         self.line_active = 0
         self.line_active_time = 0
@@ -551,15 +555,24 @@ class Model:
 
             if core_reset or memory_reset:
                 event_time = previous + EVENT_DELAY
+                idle = self.idle_time is not None and not core_reset
+                if idle and event_time - self.idle_time < IDLE_GATE_MARGIN:
+                    raise ValueError(f"port reset at record {i} too close to the start of idle")
                 self._abort(event_time, "reset" if core_reset else "port")
                 if core_reset:
                     self.registers.reset(event_time)
                     self.flags_uncertain = self.backpressure
+                    self.idle_time = None
+                # The registers of an idle block are stopped and do not see a port reset, and
+                # nothing is in flight for it to disturb.
                 if memory_reset:
-                    self.registers.flags |= FLAG_PORT_DOWN
                     self.port_down_time = event_time
-                    self.flags_uncertain = True
-            elif i > 0 and gaps[i] >= IDLE_CYCLES and self.registers.idle_enable:
+                    if not idle:
+                        self.registers.flags |= FLAG_PORT_DOWN
+                        self.flags_uncertain = True
+            if i > 0 and gaps[i] >= IDLE_CYCLES and self.registers.idle_enable and not core_reset:
+                if self.idle_time is None:
+                    self.idle_time = previous + IDLE_CYCLES
                 self._abort(previous + IDLE_CYCLES, "idle")
 
             if i == 0:
@@ -579,6 +592,7 @@ class Model:
                     continue
                 if self.port_down_time is not None and now - self.port_down_time < PORT_UP_MARGIN:
                     raise ValueError(f"field mark at record {i} too close to the port going down")
+                self.idle_time = None
                 self.epoch = _Epoch(len(self.epochs), i)
                 self.epochs.append(self.epoch)
             self._accept(i, samples[i], tags[i], line_marks[i], field_marks[i], now)

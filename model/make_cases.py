@@ -24,6 +24,7 @@ BLANK_LEVEL = 240
 SYNC_LEVEL = 16
 BURST_AMPLITUDE = 88
 GAP = 8
+JITTER = 3
 EVENT_GAP = 32
 RESET_GAP = 96
 BLANK_LINES = 8
@@ -185,15 +186,23 @@ class Builder:
         self.parts = []
         self.count = 0
         self.fields = []
+        self.line_starts = []
         self.events = []
         self.gap_override = {}
 
-    def add_field(self, picture, blank=BLANK_LINES, trailing=0, packets=None, first_gap=GAP):
+    def add_field(self, picture, blank=BLANK_LINES, trailing=0, packets=None, first_gap=GAP, lengths=None,
+                  jitter=None):
         number = len(self.fields)
         lines = 0 if picture is None else picture.shape[0]
         total = blank + lines + trailing
-        samples = np.full((total, LINE_LENGTH), BLANK_LEVEL, dtype=np.int64)
-        tags = np.zeros((total, LINE_LENGTH), dtype=np.int64)
+        lengths = np.array([LINE_LENGTH] * total if lengths is None else lengths, dtype=np.int64)
+        if len(lengths) != total or lengths.max() > jm.MAX_LINE_LENGTH:
+            raise ValueError(f"field {number} needs {total} line lengths of at most {jm.MAX_LINE_LENGTH} records")
+        if lines and lengths[blank:blank + lines].min() < ACTIVE_END:
+            raise ValueError(f"an active line of field {number} is shorter than its active samples")
+        width = int(lengths.max())
+        samples = np.full((total, width), BLANK_LEVEL, dtype=np.int64)
+        tags = np.zeros((total, width), dtype=np.int64)
         samples[:, 0:BURST_START] = SYNC_LEVEL
 
         position = np.arange(BURST_START, BURST_END)[None, :] - ACTIVE_START
@@ -211,20 +220,26 @@ class Builder:
             for position, words in runs:
                 end = position + len(words)
                 outside = position < ACTIVE_END if active else position < BURST_END and end > BURST_START
-                if outside or end > LINE_LENGTH:
+                if outside or end > lengths[line]:
                     raise ValueError(f"packet run at line {line} position {position} outside blanking")
                 samples[line, position:position + len(words)] = words
                 tags[line, position:position + len(words)] = jm.TAG_PACKET
 
-        line_mark = np.zeros((total, LINE_LENGTH), dtype=np.int64)
+        line_mark = np.zeros((total, width), dtype=np.int64)
         line_mark[:, 0] = 1
         field_mark = np.zeros_like(line_mark)
         field_mark[0, 0] = 1
         odd = np.full_like(line_mark, 1 if number % 2 == 0 else 0)
         gaps = np.full_like(line_mark, GAP)
+        if jitter is not None:
+            gaps += jitter.integers(0, JITTER + 1, gaps.shape)
         gaps[0, 0] = first_gap
-        self.add_records(samples, tags, line_mark, field_mark, odd, gaps)
-        self.fields.append(self.count - total * LINE_LENGTH)
+
+        # Lines end at their own lengths
+        kept = np.arange(width)[None, :] < lengths[:, None]
+        self.add_records(*(a[kept] for a in (samples, tags, line_mark, field_mark, odd, gaps)))
+        self.fields.append(self.count - int(lengths.sum()))
+        self.line_starts.append(np.concatenate([[0], np.cumsum(lengths)[:-1]]))
         return number
 
     def add_records(self, samples, tags, line_mark, field_mark, odd, gaps):
@@ -233,7 +248,7 @@ class Builder:
         self.count += len(part[0])
 
     def index(self, field, line=0, position=0):
-        return self.fields[field] + line * LINE_LENGTH + position
+        return self.fields[field] + int(self.line_starts[field][line]) + position
 
     def event(self, kind, index, value=0):
         self.events.append((kind, value, index))
@@ -259,6 +274,7 @@ def case_still_bars():
 
 
 MOTION_VECTORS_SEED = 7
+MOTION_JITTER_SEED = 13
 
 
 def motion_vectors():
@@ -289,13 +305,16 @@ def motion_vectors():
 
 
 def case_motion_edges():
+    # The moving field's records come 8 to 11 cycles apart, so that its block lines reach the
+    # stripes at every phase of their slot frames.
     builder = Builder()
     scene = texture_scene(11, ACTIVE_LINES)
     vectors = motion_vectors()
     offset_y, offset_x = block_map(vectors, ACTIVE_LINES)
     builder.add_field(sample_scene(scene, ACTIVE_LINES, 0, 0, 0))
     builder.add_field(sample_scene(scene, SHORT_LINES, 1, 0, 0))
-    builder.add_field(sample_scene(scene, ACTIVE_LINES, 2, offset_y, offset_x), trailing=BLANK_LINES)
+    builder.add_field(sample_scene(scene, ACTIVE_LINES, 2, offset_y, offset_x), trailing=BLANK_LINES,
+                      jitter=np.random.default_rng(MOTION_JITTER_SEED))
     return builder, {"vectors": vectors}
 
 
@@ -319,26 +338,32 @@ def natural_field(scene, f, motion, seed, still=None, lines=ACTIVE_LINES):
 
 WORKLOAD_MOTION = (3, -1)
 WORKLOAD_STILL = ((0, 4), (576, 768))
+# Four block rows in fields 2 and 3 reach the vector buffer wait for row r - 2 and the wrap of the
+# reference slots
+WORKLOAD_LINES = [8, 8, 16, 16, 8]
 
 
 def case_workload():
     builder = Builder()
-    scene = natural_scene(21, ACTIVE_LINES)
+    scene = natural_scene(21, max(WORKLOAD_LINES))
     clear = {6: [(PACKET_START, run_of(read(jm.REG_PERF_BLOCKS), read(jm.REG_PERF_BUSY)))]}
     figure = {7: [(PACKET_START, run_of(read(jm.REG_PERF_BLOCKS), read(jm.REG_PERF_BUSY)))]}
-    for f in range(5):
+    for f, lines in enumerate(WORKLOAD_LINES):
         packets = clear if f == 2 else figure if f == 4 else None
-        builder.add_field(natural_field(scene, f, WORKLOAD_MOTION, 21, WORKLOAD_STILL), packets=packets)
+        builder.add_field(natural_field(scene, f, WORKLOAD_MOTION, 21, WORKLOAD_STILL, lines), packets=packets)
 
     # Idle window, then a field mark and one more record
     samples = [BLANK_LEVEL, BLANK_LEVEL]
     builder.add_records(samples, [0, 0], [1, 0], [1, 0], [1, 1], [6000, GAP])
     builder.fields.append(builder.count - 2)
+    builder.line_starts.append(np.array([0]))
     figure_headers = [builder.index(4, 7, PACKET_START), builder.index(4, 7, PACKET_START + 3)]
     return builder, {"figure_headers": figure_headers, "motion": WORKLOAD_MOTION, "still": WORKLOAD_STILL}
 
 
 REGISTER_LINES = 4
+# Block 11 of stripe 2 stands still among panning blocks, so the previous vectors of its row differ in dy
+REGISTER_STILL = ((0, REGISTER_LINES), (560, 576))
 
 
 def case_registers():
@@ -409,9 +434,9 @@ def case_registers():
     f3[12] = [(ACTIVE_END, run_of(read(jm.REG_PERF_BLOCKS), read(jm.REG_PERF_BUSY)))]
 
     for f, packets in enumerate([f0, f1, f2, f3]):
-        builder.add_field(natural_field(scene, f, (2, 1), 31, lines=REGISTER_LINES), packets=packets,
-                          trailing=BLANK_LINES if f == 3 else 0)
-    return builder, {"motion": (2, 1)}
+        builder.add_field(natural_field(scene, f, (2, 1), 31, REGISTER_STILL, lines=REGISTER_LINES),
+                          packets=packets, trailing=BLANK_LINES if f == 3 else 0)
+    return builder, {"motion": (2, 1), "still": REGISTER_STILL}
 
 
 def case_reset_core():
@@ -471,6 +496,20 @@ def case_backpressure():
 
 SHORT_FIELD_LINES = [5, 7, 5]
 
+# Stream lines of different lengths. Each line is as long as the one after it or longer, mostly by a
+# few records, so that the comb finishes the longer line with tail jobs. The first eight lines set the
+# release lag, and the trailing lines are long enough to release all active lines.
+SHORT_FIELD_LENGTHS = [
+    [1022, 1000, 960, 931, 930, 900, 881, 880,
+     879, 870, 869, 861, 860],
+    [860, 859, 850, 849, 848, 840, 833, 832,
+     831, 830, 822, 821, 818, 817, 812],
+    [812, 811, 806, 805, 800, 800, 799, 798,
+     797, 792, 791, 786, 785,
+     785] + [784] * 9,
+]
+SHORT_FIELD_TRAILING = 10
+
 
 def case_short_fields():
     builder = Builder()
@@ -478,7 +517,8 @@ def case_short_fields():
     scene = natural_scene(71, max(SHORT_FIELD_LINES))
     for f, count in enumerate(SHORT_FIELD_LINES):
         builder.add_field(natural_field(scene, f, motion, 71, lines=count),
-                          trailing=BLANK_LINES if f == len(SHORT_FIELD_LINES) - 1 else 0)
+                          trailing=SHORT_FIELD_TRAILING if f == len(SHORT_FIELD_LINES) - 1 else 0,
+                          lengths=SHORT_FIELD_LENGTHS[f])
     return builder, {"motion": motion}
 
 
@@ -487,7 +527,8 @@ IDLE_GAPS = [4200, 4201, 4202, 4203]
 
 def case_idle_wake():
     # Each waking field runs on for eight blanking lines, so that its active lines come out
-    # before the next idle gap stops the block.
+    # before the next idle gap stops the block. In the last idle period a stray record and a
+    # port reset arrive, which the stopped block does not see.
     builder = Builder()
     scene = natural_scene(81, SHORT_LINES)
     motion = (1, 0)
@@ -496,10 +537,12 @@ def case_idle_wake():
     for f, gap in enumerate(IDLE_GAPS, start=1):
         packets = None
         if f == len(IDLE_GAPS):
+            builder.add_records([BLANK_LEVEL], [jm.TAG_BLANK], [0], [0], [0], [IDLE_GAPS[0]])
             packets = {2: [(PACKET_START, run_of(read(jm.REG_PERF_FIELDS), read(jm.REG_SCRATCH),
-                                                 read(jm.REG_CTRL)))]}
+                                                 read(jm.REG_CTRL), read(jm.REG_FLAGS)))]}
         builder.add_field(natural_field(scene, f, motion, 81, lines=SHORT_LINES), first_gap=gap,
                           packets=packets, trailing=BLANK_LINES)
+    builder.event(jm.EVENT_RESET_MEM, builder.index(len(IDLE_GAPS)))
     return builder, {}
 
 

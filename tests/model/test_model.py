@@ -367,6 +367,13 @@ def test_motion_edges_vectors_away_from_edges():
             assert abs(field.dx[position]) == 16
 
 
+def test_motion_edges_moving_field_comes_at_every_spacing():
+    stimulus, result, _, _ = built("motion_edges")
+    moving = result.fields[2].first
+    assert (stimulus.gap[1:moving] == mc.GAP).all()
+    assert set(np.unique(stimulus.gap[moving:]).tolist()) == set(range(mc.GAP, mc.GAP + mc.JITTER + 1))
+
+
 @pytest.mark.parametrize("name", ["workload", "short_fields", "backpressure"])
 def test_pan_gives_its_vector(name):
     _, result, _, details = built(name)
@@ -415,9 +422,13 @@ def test_output_stream_structure(name):
         assert result.accepted[info.first]
 
     # Released records: accepted from stream line 8 of the restart on, one each. The run's last
-    # eight lines release nothing, and the records before them must all come out.
+    # records, as many as the first eight lines of the last restart field hold, release nothing,
+    # and the records before them must all come out.
     line_starts = np.flatnonzero(stimulus.line | stimulus.field)
-    release_end = line_starts[-jm.RELEASE_LINES]
+    last_restart = [info.first for info in result.fields if info.restart][-1]
+    marks = line_starts[line_starts >= last_restart]
+    lag = marks[jm.RELEASE_LINES] - last_restart if len(marks) > jm.RELEASE_LINES else len(stimulus) - last_restart
+    release_end = len(stimulus) - lag
     for info in result.fields:
         if info.result is None:
             assert not info.accepted and not info.expected
@@ -445,7 +456,8 @@ def test_release_lags_eight_lines():
     first, last = result.fields[4], result.fields[5]
     assert first.released == result.fields[4].accepted - 8 * mc.LINE_LENGTH
     assert last.accepted == 2 and not last.expected and last.restart
-    assert len(result.source) == 5 * 16 * mc.LINE_LENGTH - 8 * mc.LINE_LENGTH
+    lines = sum(mc.BLANK_LINES + count for count in mc.WORKLOAD_LINES)
+    assert len(result.source) == (lines - 8) * mc.LINE_LENGTH
 
 
 def test_reset_drops_the_field_mark_on_the_first_edge():
@@ -486,12 +498,34 @@ def test_idle_wakes_on_every_divider_phase():
     assert wake_phases == {0, 1, 2, 3}
     assert all(stimulus.gap[info.first] >= 4200 for info in restarts[1:])
     assert not any(field.reference_valid for field in result.processed)
-    assert [(r.register, r.value) for r in result.reads] == [(4, 5), (2, 0x2468), (0, 3)]
+    assert [(r.register, r.value) for r in result.reads] == [(4, 5), (2, 0x2468), (0, 3), (1, jm.FLAG_FIELD)]
+    assert not any(r.dont_care for r in result.reads)
 
     # Each waking field's active lines come out before the next gap stops the block.
     for info in restarts[1:]:
         active = np.flatnonzero(stimulus.tag[info.first:info.first + info.listed] == jm.TAG_ACTIVE)
         assert len(active) == mc.SHORT_LINES * jm.ACTIVE_SAMPLES
+
+
+def test_port_reset_while_idle_is_not_seen():
+    stimulus, result, _, _ = built("idle_wake")
+    event = [e for e in stimulus.events if e[0] == jm.EVENT_RESET_MEM][0][2]
+    stray = event - 1
+    assert stimulus.field[event] and not stimulus.field[stray] and not result.accepted[stray]
+    assert stimulus.gap[stray] >= jm.IDLE_CYCLES
+    flags = result.reads[-1]
+    assert (flags.bank, flags.register) == jm.REG_FLAGS
+    assert flags.value == jm.FLAG_FIELD and not flags.dont_care
+
+    # Soon after the idle start the gates may still be open, so such a reset is refused
+    builder = mc.Builder()
+    scene = mc.natural_scene(3, 2)
+    builder.add_field(mc.natural_field(scene, 0, (0, 0), 3, lines=2))
+    builder.add_records([mc.BLANK_LEVEL], [jm.TAG_BLANK], [0], [0], [0], [jm.IDLE_CYCLES + 4])
+    builder.add_field(mc.natural_field(scene, 1, (0, 0), 3, lines=2), first_gap=4200)
+    builder.event(jm.EVENT_RESET_MEM, builder.index(1))
+    with pytest.raises(ValueError, match="idle"):
+        jm.Model().run(builder.stimulus())
 
 
 def test_short_fields_blend_their_last_partial_row():
@@ -502,6 +536,20 @@ def test_short_fields_blend_their_last_partial_row():
     assert fields[2].reference_valid and not fields[2].previous_valid.any()
     assert (fields[2].weight[4] > 0).any()
     assert not result.fields[2].may_cut
+
+
+def test_short_fields_lines_never_grow():
+    stimulus, result, _, _ = built("short_fields")
+    starts = np.flatnonzero(stimulus.line | stimulus.field)
+    lengths = np.diff(np.append(starts, len(stimulus)))
+    steps = np.diff(lengths)
+    assert lengths.max() > 1000 and (steps <= 0).all()
+    assert (steps == -1).sum() >= 10 and (steps < -20).sum() >= 2 and (steps == 0).any()
+
+    # Active lines too are followed by shorter ones
+    active = np.array([(stimulus.tag[a:a + n] == jm.TAG_ACTIVE).any() for a, n in zip(starts, lengths)])
+    assert (active[:-1] & active[1:] & (steps < 0)).sum() >= 10
+    assert all(not info.may_cut for info in result.fields)
 
 
 def test_previous_vectors_need_the_row_and_a_valid_reference():
@@ -637,6 +685,18 @@ def test_settings_apply_from_their_field():
     assert fields[0].output_settings["comb_threshold"] == 0x20
 
 
+def test_previous_vectors_of_a_row_differ():
+    # Block 11 of stripe 2 stands still while its neighbours pan by an odd dy, so the previous dy
+    # of the row differs in its low bit from block to block. Without a distance shift that bit
+    # counts in every rating.
+    _, result, _, details = built("registers")
+    field = result.processed[3]
+    assert details["still"] == ((0, mc.REGISTER_LINES), (560, 576))
+    assert field.search_settings["dist_shift"] == 0 and field.previous_valid[0, 2].all()
+    assert field.previous_dy[0, 2, 11] == 0 and (field.previous_dy[0, 2, :11] % 2 == 1).all()
+    assert (field.rating[0, 2, :11] > 0).all() and field.output_settings["en_3d"] == 1
+
+
 def test_output_settings_are_taken_at_stream_line_eight():
     builder = mc.Builder()
     scene = mc.natural_scene(5, 8)
@@ -655,7 +715,7 @@ def test_output_settings_are_taken_at_stream_line_eight():
 def test_counters_are_exact_only_at_quiet_points():
     _, result, figure, _ = built("workload")
     reads = [(r.register, r.value, r.dont_care) for r in result.reads]
-    assert reads[0][:2] == (2, 48) and reads[2][:2] == (2, 48)
+    assert reads[0][:2] == (2, 48) and reads[2][:2] == (2, 96)
     assert not reads[0][2] and not reads[2][2]
     assert reads[1][2] and reads[3][2]
     assert figure.sum() == 4
