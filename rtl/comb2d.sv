@@ -43,7 +43,7 @@ module comb2d (
     logic        line_open;
     logic        line_field_start;
     logic [10:0] line_count;
-    logic [8:0]  pair_index;
+    logic [9:0]  pair_index;
     logic [1:0]  pair_count;
     logic [13:0] pair_low;
     logic [13:0] pair_high;
@@ -58,8 +58,8 @@ module comb2d (
     logic        job_tail;
     logic        dispatch;
     logic        rotate;
-    logic [9:0]  index_low;
-    logic [9:0]  index_high;
+    logic [10:0] index_low;
+    logic [10:0] index_high;
     logic [1:0]  pair_slot;
 
     logic [1:0]  phase;
@@ -182,12 +182,15 @@ module comb2d (
     // A job is handed to the memory frame only at the frame's end. A line start on the
     // input closes the incoming line: its last odd record goes out as a half job, tail jobs
     // finish the middle line, and only then do the lines move up.
+
+    // The pair index runs one past the 512 words of a line, so that after a line of 1,023 or
+    // 1,024 records the tail test sees the end instead of wrapping to pair 0.
     assign index_low  = {pair_index, 1'b0};
     assign index_high = {pair_index, 1'b1};
     assign line_end   = record_valid & record[LS] & line_open;
     assign job_full   = (pair_count == 2'd2);
     assign job_half   = line_end & (pair_count == 2'd1);
-    assign job_tail   = line_end & (pair_count == 2'd0) & ({1'b0, index_low} < centre_length);
+    assign job_tail   = line_end & (pair_count == 2'd0) & (index_low < centre_length);
     assign dispatch   = frame_end & (job_full | job_half | job_tail);
     assign rotate     = line_end & (pair_count == 2'd0) & !job_tail;
     assign pair_slot  = (dispatch && job_full) ? 2'd0 : pair_count;
@@ -199,7 +202,7 @@ module comb2d (
             line_open          <= 1'b0;
             line_field_start   <= 1'b0;
             line_count         <= 11'd0;
-            pair_index         <= 9'd0;
+            pair_index         <= 10'd0;
             pair_count         <= 2'd0;
             centre_length      <= 11'd0;
             centre_field_start <= 1'b0;
@@ -213,7 +216,7 @@ module comb2d (
             bank          <= 1'b0;
         end else begin
             if (dispatch) begin
-                pair_index <= pair_index + 9'd1;
+                pair_index <= pair_index + 10'd1;
                 if (job_full || job_half) begin
                     pair_count <= 2'd0;
                 end
@@ -233,7 +236,7 @@ module comb2d (
                         line_open        <= 1'b1;
                         line_field_start <= record[FS];
                         line_count       <= 11'd1;
-                        pair_index       <= 9'd0;
+                        pair_index       <= 10'd0;
                         pair_count       <= 2'd1;
                     end
                 end else begin
@@ -290,12 +293,12 @@ module comb2d (
     always_ff @(posedge clk) begin
         if (frame_end) begin
             a_bank        <= bank;
-            a_pair        <= pair_index;
+            a_pair        <= pair_index[8:0];
             a_incoming    <= job_full ? 2'b11 : (job_half ? 2'b01 : 2'b00);
-            a_centre[0]   <= ({1'b0, index_low} < centre_length);
-            a_centre[1]   <= ({1'b0, index_high} < centre_length);
-            a_upper[0]    <= ({1'b0, index_low} < upper_length) & !centre_field_start;
-            a_upper[1]    <= ({1'b0, index_high} < upper_length) & !centre_field_start;
+            a_centre[0]   <= (index_low < centre_length);
+            a_centre[1]   <= (index_high < centre_length);
+            a_upper[0]    <= (index_low < upper_length) & !centre_field_start;
+            a_upper[1]    <= (index_high < upper_length) & !centre_field_start;
             a_lower_ok    <= !line_field_start;
             a_low         <= pair_low;
             a_high        <= pair_high;
@@ -386,5 +389,8 @@ module comb2d (
     assert property (@(posedge clk) disable iff (!rst_n || restart)
                      !(record_take && line_open && line_count == 11'd1024))
         else $error("comb2d: stream line longer than 1024 records");
+
+    assert property (@(posedge clk) disable iff (!rst_n || restart) !(dispatch && pair_index[9]))
+        else $error("comb2d: job beyond word 511 of the line delay");
 
 endmodule

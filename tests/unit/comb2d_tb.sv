@@ -5,7 +5,7 @@ module comb2d_tb;
 
     localparam int THRESHOLD = 90;
     localparam int MAX_LINES = 32;
-    localparam int MAX_LENGTH = 64;
+    localparam int MAX_LENGTH = 1024;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
@@ -111,6 +111,7 @@ module comb2d_tb;
     endfunction
 
     task automatic send_word(logic [63:0] data, bit line_start);
+        int wait_cycles = 0;
         @(posedge clk);
         or_data <= data;
         or_line_start <= line_start;
@@ -119,6 +120,10 @@ module comb2d_tb;
         @(posedge clk);
         while (or_ack_toggle != or_toggle) begin
             @(posedge clk);
+            wait_cycles++;
+            if (wait_cycles == 20000) begin
+                $fatal(1, "comb2d_tb FAILED: input word not taken after %0d cycles", wait_cycles);
+            end
         end
         repeat ($urandom_range(0, 2)) @(posedge clk);
     endtask
@@ -152,12 +157,16 @@ module comb2d_tb;
             t = int'(cb_record[23:20]);
             c = int'($signed(cb_record[9:0]));
             if (expected_y.size() == 0) begin
-                $display("ERROR unexpected record y=%0d tag=%0h", y, t);
+                if (errors < 20) begin
+                    $display("ERROR unexpected record y=%0d tag=%0h", y, t);
+                end
                 errors++;
             end else begin
                 if (y != expected_y[0] || t != expected_tag[0] || ((t & 3) == 2 && c != expected_c[0])) begin
-                    $display("ERROR record %0d: got y=%0d tag=%0h c2d=%0d, expected y=%0d tag=%0h c2d=%0d",
-                             checked, y, t, c, expected_y[0], expected_tag[0], expected_c[0]);
+                    if (errors < 20) begin
+                        $display("ERROR record %0d: got y=%0d tag=%0h c2d=%0d, expected y=%0d tag=%0h c2d=%0d",
+                                 checked, y, t, c, expected_y[0], expected_tag[0], expected_c[0]);
+                    end
                     errors++;
                 end
                 void'(expected_y.pop_front());
@@ -171,7 +180,7 @@ module comb2d_tb;
 
     task automatic drain();
         int wait_cycles = 0;
-        while (expected_y.size() != 0 && wait_cycles < 2000) begin
+        while (expected_y.size() != 0 && wait_cycles < 20000) begin
             @(posedge clk);
             wait_cycles++;
         end
@@ -232,6 +241,27 @@ module comb2d_tb;
         sample[0][4] = 500 - THRESHOLD / 2;
         sample[1][4] = 500;
         sample[2][4] = 500 + THRESHOLD / 2;
+        expect_lines();
+        send_lines();
+        send_word({1'b0, 3'd1, 48'd0, 2'd0, 10'd5}, 1'b1);
+        drain();
+
+        // Lines of 1,023 and 1,024 records, which fill all 512 words of the line delay
+        restart <= 1'b1;
+        repeat (8) @(posedge clk);
+        restart <= 1'b0;
+        line_count = 11;
+        make_line(0, 1024, 1'b1, 0, 1023, 1'b1);
+        make_line(1, 1023, 1'b0, 0, 1022, 1'b1);
+        make_line(2, 1024, 1'b0, 0, 1023, 1'b1);
+        make_line(3, 17, 1'b0, 0, 16, 1'b1);
+        make_line(4, 1024, 1'b0, 250, 1023, 1'b0);
+        make_line(5, 6, 1'b0, 0, 5, 1'b1);
+        make_line(6, 1024, 1'b0, 0, 1023, 1'b1);
+        make_line(7, 1023, 1'b1, 0, 1022, 1'b1);
+        make_line(8, 1024, 1'b0, 0, 1023, 1'b1);
+        make_line(9, 1024, 1'b0, 0, 1023, 1'b0);
+        make_line(10, 3, 1'b1, 0, 2, 1'b1);
         expect_lines();
         send_lines();
         send_word({1'b0, 3'd1, 48'd0, 2'd0, 10'd5}, 1'b1);
