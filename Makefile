@@ -1,0 +1,186 @@
+# Jabiru-YC implementation flow: jyc_stripe is hardened first, then jyc_top places it four times
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+B := build
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL := $(KIT)/sg13g2_stdcell
+SRAM := $(KIT)/sg13g2_sram
+OR_TCL := $(OPENROAD) -no_splash -exit
+OR_PY := $(OPENROAD) -python -exit
+
+export NUM_THREADS
+export FLOW_DIR := $(CURDIR)/flow
+export RTL_DIR := $(CURDIR)/rtl
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export SLOW_STDCELL_LIB := $(STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_area.script
+export ABC_DRIVER_CELL := sg13g2_buf_4
+export ABC_LOAD_FF := 6
+export CLOCK_PERIOD_PS := 7272
+export MACRO_HALO := 10
+export CORE_MARGIN := 5
+export PLACE_DENSITY := 0.60
+
+sram_lef = $(SRAM)/lef/$(1).lef
+sram_slow = $(SRAM)/lib/$(1)_slow_1p08V_125C.lib
+sram_fast = $(SRAM)/lib/$(1)_fast_1p32V_m55C.lib
+sram_typ = $(SRAM)/lib/$(1)_typ_1p20V_25C.lib
+
+# Partition
+STRIPE := $(B)/jyc_stripe
+STRIPE_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
+STRIPE_VIEWS := $(STRIPE)/views/jyc_stripe.lef $(foreach corner,slow fast typ,$(STRIPE)/views/jyc_stripe_$(corner).lib)
+
+$(STRIPE)/%: export DESIGN := jyc_stripe
+$(STRIPE)/%: export LEVEL_DIR := $(CURDIR)/$(STRIPE)
+$(STRIPE)/%: export SDC_FILE := $(CURDIR)/constraints/jyc_stripe.sdc
+$(STRIPE)/%: export BLACKBOX_MODULES :=
+$(STRIPE)/%: export MACRO_SLOW_LIBS := $(foreach m,$(STRIPE_MACROS),$(call sram_slow,$(m)))
+$(STRIPE)/%: export LEF_FILES := $(STDCELL)/lef/sg13g2_tech.lef $(STDCELL)/lef/sg13g2_stdcell.lef \
+    $(foreach m,$(STRIPE_MACROS),$(call sram_lef,$(m)))
+$(STRIPE)/%: export SLOW_LIB_FILES := $(SLOW_STDCELL_LIB) $(foreach m,$(STRIPE_MACROS),$(call sram_slow,$(m)))
+$(STRIPE)/%: export FAST_LIB_FILES := $(STDCELL)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach m,$(STRIPE_MACROS),$(call sram_fast,$(m)))
+$(STRIPE)/%: export TYP_LIB_FILES := $(STDCELL)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach m,$(STRIPE_MACROS),$(call sram_typ,$(m)))
+STRIPE_FLOORPLAN := SCAN_CHAINS=4 CORE_UTILIZATION=52 BANK_CHANNEL=90 PIN_LAYER_SOUTH=Metal4
+STRIPE_GRID := GRID_TOP_LAYER=TopMetal1 GRID_TM1_PITCH=36.0
+$(foreach setting,$(STRIPE_FLOORPLAN) $(STRIPE_GRID),$(eval $(STRIPE)/%: export $(subst =, := ,$(setting))))
+
+# Top
+TOP := $(B)/jyc_top
+TOP_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+$(TOP)/%: export DESIGN := jyc_top
+$(TOP)/%: export LEVEL_DIR := $(CURDIR)/$(TOP)
+$(TOP)/%: export SDC_FILE := $(CURDIR)/constraints/jyc_top.sdc
+$(TOP)/%: export BLACKBOX_MODULES := jyc_stripe
+# The stripe's RTL is parsed for its ports, so its macro must be known too
+$(TOP)/%: export MACRO_SLOW_LIBS := $(foreach m,$(TOP_MACROS) $(STRIPE_MACROS),$(call sram_slow,$(m)))
+$(TOP)/%: export LEF_FILES := $(STDCELL)/lef/sg13g2_tech.lef $(STDCELL)/lef/sg13g2_stdcell.lef \
+    $(foreach m,$(TOP_MACROS),$(call sram_lef,$(m))) $(CURDIR)/$(STRIPE)/views/jyc_stripe.lef
+$(TOP)/%: export SLOW_LIB_FILES := $(SLOW_STDCELL_LIB) $(foreach m,$(TOP_MACROS),$(call sram_slow,$(m))) \
+    $(CURDIR)/$(STRIPE)/views/jyc_stripe_slow.lib
+$(TOP)/%: export FAST_LIB_FILES := $(STDCELL)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach m,$(TOP_MACROS),$(call sram_fast,$(m))) $(CURDIR)/$(STRIPE)/views/jyc_stripe_fast.lib
+TOP_FLOORPLAN := SCAN_CHAINS=8 STRIPE_SPACING=20 TOP_EDGE=40 BAND_HEIGHT=580 FIFO_CHANNEL=60 \
+    PIN_LAYER_SOUTH=Metal4 PIN_LAYER_WEST=Metal3
+TOP_GRID := GRID_TOP_LAYER=TopMetal2 GRID_TM1_PITCH=50.4
+$(foreach setting,$(TOP_FLOORPLAN) $(TOP_GRID),$(eval $(TOP)/%: export $(subst =, := ,$(setting))))
+
+# Content stamps
+# A stage reruns only when the hash of its inputs and settings changes, never on dates.
+# $(1) stamp, $(2) input files, $(3) settings
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+synth_inputs = $(sort $(RTL_DIR)/$(1).sv $(if $(wildcard $(B)/$(1)/synth.files),$(shell cat $(B)/$(1)/synth.files),$(wildcard $(RTL_DIR)/*.sv)))
+
+.PHONY: all synth floorplan grid place abstract ci-place FORCE \
+    stripe-synth stripe-floorplan stripe-grid stripe-place stripe-abstract \
+    top-synth top-floorplan top-grid top-place clean-stripe clean-top
+
+all: place
+
+synth: stripe-synth top-synth
+floorplan: stripe-floorplan top-floorplan
+grid: stripe-grid top-grid
+place: stripe-place top-place
+abstract: stripe-abstract
+
+ci-place: stripe-place
+
+stripe-synth: $(STRIPE)/synth.v
+stripe-floorplan: $(STRIPE)/floorplan.odb
+stripe-grid: $(STRIPE)/grid.odb
+stripe-place: $(STRIPE)/place.odb $(STRIPE)/checks.pass
+stripe-abstract: $(STRIPE_VIEWS)
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-grid: $(TOP)/grid.odb
+top-place: $(TOP)/place.odb $(TOP)/checks.pass
+
+# Synthesis
+$(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/synth.hash,\
+    $(call synth_inputs,$(level)) flow/synth.tcl $(SLOW_STDCELL_LIB) $(ABC_SCRIPT),\
+    $(CLOCK_PERIOD_PS) $(DONT_USE_CELLS))))
+
+$(B)/%/synth.v: $(B)/%/synth.hash
+	$(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl > /dev/null
+	@grep -A3 "Chip area for top module" $(@D)/synth_stat.txt
+
+# Floorplan, pins and macros
+$(eval $(call stamp,$(STRIPE)/floorplan.hash,$(STRIPE)/synth.v flow/floorplan.py flow/tracks.tcl,\
+    $(STRIPE_FLOORPLAN) $(CORE_MARGIN) $(MACRO_HALO)))
+$(eval $(call stamp,$(TOP)/floorplan.hash,$(TOP)/synth.v $(STRIPE_VIEWS) flow/floorplan.py flow/tracks.tcl,\
+    $(TOP_FLOORPLAN) $(CORE_MARGIN) $(MACRO_HALO)))
+
+$(B)/%/floorplan.odb: $(B)/%/floorplan.hash
+	$(OR_PY) flow/floorplan.py 2>&1 | tee $(@D)/floorplan.log
+
+# Power grid
+$(eval $(call stamp,$(STRIPE)/grid.hash,$(STRIPE)/floorplan.odb flow/grid.tcl,$(STRIPE_GRID)))
+$(eval $(call stamp,$(TOP)/grid.hash,$(TOP)/floorplan.odb flow/grid.tcl,$(TOP_GRID)))
+
+$(B)/%/grid.odb: $(B)/%/grid.hash
+	$(OR_TCL) flow/grid.tcl 2>&1 | tee $(@D)/grid.log
+
+# Placement
+place_scripts := flow/place_global.tcl flow/scan_stitch.py flow/place_detail.tcl flow/route_layers.tcl \
+    flow/load.tcl
+level_views = $(if $(filter jyc_top,$(1)),$(STRIPE_VIEWS))
+$(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/place.hash,\
+    $(B)/$(level)/grid.odb $(call level_views,$(level)) $(place_scripts) constraints/$(level).sdc,$(PLACE_DENSITY))))
+
+$(B)/%/place.odb: $(B)/%/place.hash
+	SIGNOFF_MODE=func $(OR_TCL) flow/place_global.tcl 2>&1 | tee $(@D)/place_global.log
+	$(OR_PY) flow/scan_stitch.py 2>&1 | tee $(@D)/scan_stitch.log
+	SIGNOFF_MODE=func $(OR_TCL) flow/place_detail.tcl 2>&1 | tee $(@D)/place_detail.log
+
+# Checks on the placed database
+# Either mode's constraints must match and cover every endpoint, so both are checked.
+$(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/checks.hash,\
+    $(B)/$(level)/place.odb $(call level_views,$(level)) flow/check_constraints.tcl flow/check_floorplan.py \
+    constraints/$(level).sdc,)))
+
+$(B)/%/checks.pass: $(B)/%/checks.hash
+	rm -f $@
+	for mode in func shift; do \
+	    SIGNOFF_MODE=$$mode $(OR_TCL) flow/check_constraints.tcl 2>&1 | tee $(@D)/check_$$mode.log; \
+	    if grep -E '^\[WARNING STA-[0-9]+\].*(not found|no valid objects)' $(@D)/check_$$mode.log; then \
+	        echo "constraints in mode $$mode name objects that do not exist"; exit 1; fi; \
+	done
+	$(OR_PY) flow/check_floorplan.py $(@D)/place.odb 2>&1 | tee $(@D)/check_floorplan.log
+	cp $< $@
+
+# Partition views for the top
+# Each corner's Liberty comes from a session that loads that corner alone, since with
+# several corners loaded every view gets the slow clock-to-output.
+$(eval $(call stamp,$(STRIPE)/abstract.hash,$(STRIPE)/place.odb flow/abstract_tree.tcl flow/abstract.tcl \
+    flow/load.tcl constraints/jyc_stripe.sdc,))
+
+$(STRIPE_VIEWS) &: $(STRIPE)/abstract.hash
+	mkdir -p $(STRIPE)/views
+	SIGNOFF_MODE=func $(OR_TCL) flow/abstract_tree.tcl 2>&1 | tee $(STRIPE)/views/trial_tree.log
+	for corner in slow fast typ; do \
+	    SIGNOFF_MODE=func VIEW_CORNER=$$corner $(OR_TCL) flow/abstract.tcl 2>&1 | tee $(STRIPE)/views/$$corner.log; \
+	done
+
+clean-stripe:
+	rm -rf $(STRIPE)
+
+clean-top:
+	rm -rf $(TOP)

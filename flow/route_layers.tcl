@@ -1,0 +1,6 @@
+# Signal layers and global-route capacity
+# Metal2 is held back most, since crowding it slows detailed routing on this kit.
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
