@@ -184,3 +184,5 @@ clean-stripe:
 
 clean-top:
 	rm -rf $(TOP)
+
+include ci.mk

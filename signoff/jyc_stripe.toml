@@ -14,7 +14,26 @@ sdc = ["constraints/jyc_stripe.sdc"]
 name = "shift"
 sdc = ["constraints/jyc_stripe.sdc"]
 
+# The top's memories, which the bench around the stripe simulates from the kit's models
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after synthesis"
+
+# Port budgets of the partition: half the core period on each side of the edge,
+# since both the stripe and the top's band stage register every port
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 20

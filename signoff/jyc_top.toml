@@ -25,3 +25,47 @@ lib = { slow = "build/jyc_stripe/views/jyc_stripe_slow.lib", typical = "build/jy
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after synthesis"
+
+# Shift mode keeps the functional port budgets: the tester drives the same pins
+[[timing.port]]
+name = "cin_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "yc_*"
+modes = ["shift"]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "mem_*"
+modes = ["shift"]
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 4.1]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+# Scan data on the stream budgets of the chain's clock
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Clocks, resets and the static test control
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"

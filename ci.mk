@@ -1,0 +1,28 @@
+# Checks of every landing, called by .ci/run as `make ci`
+.PHONY: ci ci-model ci-unit ci-xcheck ci-signoff-top ci-signoff-stripe ci-early
+
+SIGNOFF ?= signoff
+CI_CORES ?= 4
+
+ci: ci-model ci-unit ci-xcheck ci-signoff-top ci-signoff-stripe ci-place ci-early
+
+ci-model:
+	python3 -m pytest -q tests/model
+
+ci-unit:
+	UNIT_JOBS=3 tests/unit/run.sh
+
+ci-xcheck:
+	tests/xcheck/run.sh
+
+# Mutants and coverage run at the top, whose bench drives every unit
+ci-signoff-top:
+	$(SIGNOFF) run signoff/jyc_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(B)/signoff/ci_top
+
+ci-signoff-stripe:
+	$(SIGNOFF) run signoff/jyc_stripe.toml --only lock,design,bench -j $(CI_CORES) --out $(B)/signoff/ci_stripe
+
+# The stripe is judged on the database that CI placed, the top on its netlist
+ci-early: ci-place top-synth
+	$(SIGNOFF) run signoff/jyc_stripe.toml --early $(STRIPE)/place.odb --out $(B)/signoff/ci_early_stripe
+	$(SIGNOFF) run signoff/jyc_top.toml --early $(TOP)/synth.v --out $(B)/signoff/ci_early_top
