@@ -26,3 +26,12 @@ ci-signoff-stripe:
 ci-early: ci-place top-synth
 	$(SIGNOFF) run signoff/jyc_stripe.toml --early $(STRIPE)/place.odb --out $(B)/signoff/ci_early_stripe
 	$(SIGNOFF) run signoff/jyc_top.toml --early $(TOP)/synth.v --out $(B)/signoff/ci_early_top
+
+# Pictures for runs/pictures, from the placed databases
+.PHONY: pictures
+pictures: $(STRIPE)/place.odb $(TOP)/place.odb
+	mkdir -p runs/pictures
+	LEVEL_DIR=$(STRIPE) PICTURE_STAGE=place PICTURE_RESOLUTION=2.0 PICTURE_FILE=runs/pictures/jyc_stripe_place.png \
+	    QT_QPA_PLATFORM=offscreen $(OR_TCL) flow/picture.tcl
+	LEVEL_DIR=$(TOP) PICTURE_STAGE=place PICTURE_RESOLUTION=4.0 PICTURE_FILE=runs/pictures/jyc_top_place.png \
+	    QT_QPA_PLATFORM=offscreen $(OR_TCL) flow/picture.tcl
