@@ -1,0 +1,81 @@
+Runs
+====
+
+One row a run that decided something. Slack is at the slow corner (1.08 V,
+125 C) with 5% derates and 0.22 ns setup uncertainty, ideal clocks before the
+tree; hold at the fast corner. Overflow is the global-route overflow of the
+placement stage's congestion estimate. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis, LANES 16
+     - jyc_stripe
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 363,200 (24,465 cells)
+     - :doc:`first_synthesis`
+   * - first synthesis
+     - jyc_top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 378,000 (21,714 cells)
+     - :doc:`first_synthesis`
+   * - first placement
+     - jyc_stripe
+     - placement
+     - -2.69
+     - -749.9
+     - -0.46
+     - 6,691
+     - not run
+     - 
+     - :doc:`placement`
+   * - banks' capture registers fixed at the pins
+     - jyc_stripe
+     - placement
+     - -1.61
+     - -169
+     - -0.65
+     - 2,960
+     - not run
+     - 405,159 at floorplan
+     - :doc:`placement`
+   * - first placement
+     - jyc_top
+     - placement
+     - -5.73
+     - -2,053
+     - -8.76
+     - 
+     - not run
+     - 
+     - :doc:`placement`
+   * - stripe views from a trial tree
+     - jyc_top
+     - placement
+     - -0.63
+     - -38.6
+     - -0.66
+     - 0
+     - not run
+     - 432,538 at floorplan
+     - :doc:`placement`

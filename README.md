@@ -21,19 +21,25 @@ are the next milestone. The open items stand in `signoff/pending`.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, slow corner, placed, jyc_stripe | >= 0 (milestone: >= -0.36 ns) | see `runs/runs.rst` | placement run, see runs/ |
-| setup, slow corner, placed, jyc_top | >= 0 (milestone: >= -0.36 ns) | see `runs/runs.rst` | placement run, see runs/ |
-| hold, both corners, routed | >= 0 | not run yet | |
-| skew within a clock and at crossing flops | <= 0.6 ns | not run yet (no clock tree) | |
-| insertion delay, clock pin to any sink | <= 5.1 ns | not run yet (no clock tree) | |
-| idle standard-cell power | <= 15% of full load | not run yet | |
-| partition starting utilization | 52% | 52.21% (22,878 cells, 870.7 x 1,741.3 um) | stripe floorplan run |
-| channels between partitions | <= 20 um | 20 um | top floorplan run |
-| static IR drop per rail | <= 1.5% stripe + 1.5% top | not run yet | |
+| setup, slow corner, placed, jyc_stripe | >= 0 (this milestone: >= -0.36 ns) | -1.61 ns, TNS -169 ns (ideal clocks) | stripe placement, runs/placement.rst |
+| setup, slow corner, placed, jyc_top | >= 0 (this milestone: >= -0.36 ns) | -0.63 ns, TNS -38.6 ns (ideal clocks) | top placement, runs/placement.rst |
+| hold, slow and fast corners | >= 0 | not run (no clock tree) | |
+| skew within a clock and at crossing flops | <= 0.6 ns | not run (no clock tree) | |
+| insertion delay, clock pin to any sink | <= 5.1 ns | not run (no clock tree) | |
+| idle standard-cell power | <= 15% of full load | not run | |
+| static IR drop per rail | <= 1.5% stripe + 1.5% top | not run | |
+| partition starting utilization | 52% | 52.21% (870.72 x 1,741.32 um) | stripe floorplan, runs/placement.rst |
+| channels between partitions | <= 20 um | 19.68 um | top floorplan |
+| die outline | about 3:2 | 3,622 x 2,361 um (1.53:1) | top floorplan |
+| global-route overflow, stripe | 0 | 2,960 (bank region) | stripe placement |
 | search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.46 Msample/s | `signoff --only bench`, workload run |
-| bench runs (RTL) | all pass | 13 of 13 items | `signoff --only bench` |
+| bench runs on the RTL | all pass | 13 of 13 items, both levels | `signoff --only bench` |
 | line and branch coverage | >= 90% | passes | `signoff --only coverage` |
-| mutants, all / control | >= 85% / >= 70% | 83% (25 of 30) / 80% (16 of 20) | `signoff --only mutants` |
+| mutants, all / control | >= 85% / >= 70% | 83% (25 of 30) / 80% (16 of 20) | runs/mutants.rst |
+| early sign-off (sdc, constrained, exceptions) | pass | pass at both levels | `signoff --early` |
+
+Cells at the first synthesis: 24,465 a stripe and 21,714 in the top's own logic,
+about 119,600 in all against the planned 78,000 (runs/first_synthesis.rst).
 
 ## Layout of the repository
 
