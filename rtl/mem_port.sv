@@ -1,10 +1,11 @@
 // Memory port on clk_mem with the request and read data FIFOs toward clk_div2.
-// We present one request at a time from a register that only changes once the request
-// is taken, and count the reads owed by the controller. The owed count is reset only when
-// both resets are asserted, because the controller still owes its responses across a
-// reset of either side alone. While either side is in reset, or after it until the owed
-// responses have come back and no request is presented, both FIFOs are held in reset and
-// responses are taken and dropped.
+// The presented request sits in a register that only changes once it is taken, and a
+// second register behind it holds the request popped while the presented one waits, so
+// the FIFO pops on registered state alone and mem_req_ready only steers these registers
+// and the owed count. The owed count is reset only when both resets are asserted, because
+// the controller still owes its responses across a reset of either side alone. While
+// either side is in reset, or after it until the owed responses have come back and no
+// request is presented, both FIFOs are held in reset and responses are taken and dropped.
 module mem_port (
     input  logic        clk_div2,
     input  logic        rst_core_n,
@@ -44,19 +45,22 @@ module mem_port (
 
     logic        head_valid;
     logic [88:0] head;
-    logic        head_write;
+    logic        pop;
+    logic        advance;
+    logic        present;
     logic        take;
     logic        take_read;
     logic        response;
-    logic        slot_free;
+    logic        next_valid;
+    logic [88:0] next_request;
+    logic [1:0]  reads_held;
+    logic [4:0]  committed;
     logic [3:0]  limit;
     logic [3:0]  owed;
     logic [8:0]  fifo_used;
+    logic [8:0]  rsp_words;
     logic [9:0]  claimed;
-    logic        read_ok_now;
-    logic        read_ok_after;
     logic        read_ok;
-    logic        load;
 
     logic        rsp_keep;
     logic [63:0] rsp_word;
@@ -110,7 +114,7 @@ module mem_port (
         .read_rst_n        (fifo_mem_rst_n),
         .read_valid        (head_valid),
         .read_data         (head),
-        .read_ready        (load)
+        .read_ready        (pop)
     );
 
     rsp_fifo u_rsp_fifo (
@@ -127,36 +131,58 @@ module mem_port (
     );
 
     // Read limits
-    assign head_write = head[88];
+    // A read counts against both limits from the cycle it leaves the FIFO, which keeps
+    // mem_req_ready out of the pop. The read FIFO's fill is taken one cycle late, which
+    // can only overstate it, to keep its Gray pointer decode off the pop.
+    always_ff @(posedge clk_mem or negedge fifo_mem_rst_n) begin
+        if (!fifo_mem_rst_n) begin
+            rsp_words <= '0;
+        end else begin
+            rsp_words <= fifo_used + 9'(rsp_keep);
+        end
+    end
+
+    assign reads_held = 2'(mem_req_valid & !mem_req_write) + 2'(next_valid & !next_request[88]);
+    assign committed = 5'(owed) + 5'(reads_held);
+    assign claimed = 10'(committed) + 10'(rsp_words) + 10'(rsp_keep);
+    assign limit = (mem_outstanding == 4'd0) ? 4'd1 : mem_outstanding;
+    assign read_ok = (committed < 5'(limit)) & (claimed < 10'd256);
+    assign pop = port_up & head_valid & !next_valid & (head[88] | read_ok);
+
+    // Presented and next request
     assign take = mem_req_valid & mem_req_ready;
     assign take_read = take & !mem_req_write;
     assign response = mem_rsp_valid & mem_rsp_ready;
-    assign slot_free = !mem_req_valid | mem_req_ready;
-    assign limit = (mem_outstanding == 4'd0) ? 4'd1 : mem_outstanding;
-    assign claimed = 10'(owed) + 10'(fifo_used) + 10'(rsp_keep);
-    assign read_ok_now = (owed < limit) & (claimed < 10'd256);
-    assign read_ok_after = (5'(owed) + 5'd1 < 5'(limit)) & (claimed < 10'd255);
+    assign advance = !mem_req_valid | mem_req_ready;
+    assign present = advance & (next_valid | pop);
 
-    // mem_req_ready arrives late in the cycle, so it only selects between the two cases
-    assign read_ok = take_read ? read_ok_after : read_ok_now;
-    assign load = port_up & head_valid & slot_free & (head_write | read_ok);
-
-    // Presented request
     always_ff @(posedge clk_mem or negedge rst_mem_sync_n) begin
         if (!rst_mem_sync_n) begin
             mem_req_valid <= 1'b0;
             mem_rsp_ready <= 1'b0;
         end else begin
-            mem_req_valid <= load | (mem_req_valid & !mem_req_ready);
+            mem_req_valid <= next_valid | pop | !advance;
             mem_rsp_ready <= 1'b1;
         end
     end
 
     always_ff @(posedge clk_mem) begin
-        if (load) begin
-            mem_req_write <= head[88];
-            mem_req_addr  <= head[87:64];
-            mem_req_wdata <= head[63:0];
+        if (present) begin
+            {mem_req_write, mem_req_addr, mem_req_wdata} <= next_valid ? next_request : head;
+        end
+    end
+
+    always_ff @(posedge clk_mem or negedge fifo_mem_rst_n) begin
+        if (!fifo_mem_rst_n) begin
+            next_valid <= 1'b0;
+        end else begin
+            next_valid <= !advance & (next_valid | pop);
+        end
+    end
+
+    always_ff @(posedge clk_mem) begin
+        if (pop && mem_req_valid) begin
+            next_request <= head;
         end
     end
 
@@ -190,6 +216,10 @@ module mem_port (
     always_ff @(posedge clk_mem) begin
         rsp_word <= mem_rsp_rdata;
     end
+
+    // Next request only behind a presented one
+    assert property (@(posedge clk_mem) disable iff (!fifo_mem_rst_n) !(next_valid && !mem_req_valid))
+        else $error("mem_port: next request without a presented one");
 
     // Owed count range
     assert property (@(posedge clk_mem) disable iff (!owed_rst_n) !(take_read && !response && owed == 4'd15))

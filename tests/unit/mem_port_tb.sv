@@ -148,6 +148,8 @@ module mem_port_tb;
     int          reads_taken = 0;
     int          writes_taken = 0;
     int          max_used = 0;
+    int          run = 0;
+    int          longest_run = 0;
     logic        port_up_seen = 1'b0;
 
     always @(posedge clk_mem) begin
@@ -196,6 +198,10 @@ module mem_port_tb;
         end
 
         // Requests
+        run = taken ? run + 1 : 0;
+        if (run > longest_run) begin
+            longest_run = run;
+        end
         if (taken) begin
             request_t head;
             do begin
@@ -293,6 +299,7 @@ module mem_port_tb;
     initial begin
         int returned;
         int held_owed;
+        int taken_before;
         logic [23:0] held_addr;
 
         #50ns;
@@ -324,6 +331,25 @@ module mem_port_tb;
         read_share = 70;
         push_share = 60;
         mem_outstanding = 4'd8;
+
+        // A stalled backlog of writes leaves at one request a cycle
+        read_share = 0;
+        push_share = 100;
+        stall = 1'b1;
+        wait_div2(40);
+        if (!dut.next_valid) begin
+            fail("no request waiting behind the stalled one");
+        end
+        longest_run = 0;
+        ready_share = 100;
+        stall = 1'b0;
+        wait_mem(20);
+        if (longest_run < 6) begin
+            fail($sformatf("backlog left in runs of at most %0d requests", longest_run));
+        end
+        ready_share = 80;
+        read_share = 70;
+        push_share = 60;
 
         // rst_mem_n alone with six or more reads owed
         latency_min = 150;
@@ -358,6 +384,10 @@ module mem_port_tb;
             @(posedge clk_mem);
         end
         held_addr = mem_req_addr;
+        wait_mem(40);
+        if (!dut.next_valid) begin
+            fail("no read waiting behind the stalled one");
+        end
         @(negedge clk_div2);
         rst_core_n = 1'b0;
         producing = 1'b0;
@@ -373,10 +403,14 @@ module mem_port_tb;
         end
         latency_min = 200;
         latency_max = 200;
+        taken_before = reads_taken + writes_taken;
         stall = 1'b0;
         wait_mem(100);
         if (fifo_up || port_up) begin
             fail("FIFOs left reset with a read owed");
+        end
+        if (reads_taken + writes_taken != taken_before + 1) begin
+            fail("requests other than the held one taken after rst_n");
         end
         latency_min = 1;
         latency_max = 30;
