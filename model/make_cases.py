@@ -191,14 +191,17 @@ class Builder:
         self.gap_override = {}
 
     def add_field(self, picture, blank=BLANK_LINES, trailing=0, packets=None, first_gap=GAP, lengths=None,
-                  jitter=None):
+                  jitter=None, active_starts=None):
         number = len(self.fields)
         lines = 0 if picture is None else picture.shape[0]
         total = blank + lines + trailing
         lengths = np.array([LINE_LENGTH] * total if lengths is None else lengths, dtype=np.int64)
         if len(lengths) != total or lengths.max() > jm.MAX_LINE_LENGTH:
             raise ValueError(f"field {number} needs {total} line lengths of at most {jm.MAX_LINE_LENGTH} records")
-        if lines and lengths[blank:blank + lines].min() < ACTIVE_END:
+        starts = np.array([ACTIVE_START] * lines if active_starts is None else active_starts, dtype=np.int64)
+        if len(starts) != lines or (lines and starts.min() < BURST_END):
+            raise ValueError(f"field {number} needs {lines} active starts after the burst")
+        if lines and (starts + jm.ACTIVE_SAMPLES > lengths[blank:blank + lines]).any():
             raise ValueError(f"an active line of field {number} is shorter than its active samples")
         width = int(lengths.max())
         samples = np.full((total, width), BLANK_LEVEL, dtype=np.int64)
@@ -211,15 +214,18 @@ class Builder:
         samples[:, BURST_START:BURST_END] = BLANK_LEVEL + np.select(
             [j == 0, j == 2], [-BURST_AMPLITUDE, BURST_AMPLITUDE], 0)
         tags[:, BURST_START:BURST_END] = jm.TAG_BURST
-        if lines:
-            samples[blank:blank + lines, ACTIVE_START:ACTIVE_END] = picture
-            tags[blank:blank + lines, ACTIVE_START:ACTIVE_END] = jm.TAG_ACTIVE
+        for c, start in enumerate(starts):
+            samples[blank + c, start:start + jm.ACTIVE_SAMPLES] = picture[c]
+            tags[blank + c, start:start + jm.ACTIVE_SAMPLES] = jm.TAG_ACTIVE
 
         for line, runs in (packets or {}).items():
             active = blank <= line < blank + lines
             for position, words in runs:
                 end = position + len(words)
-                outside = position < ACTIVE_END if active else position < BURST_END and end > BURST_START
+                if active:
+                    outside = position < starts[line - blank] + jm.ACTIVE_SAMPLES
+                else:
+                    outside = position < BURST_END and end > BURST_START
                 if outside or end > lengths[line]:
                     raise ValueError(f"packet run at line {line} position {position} outside blanking")
                 samples[line, position:position + len(words)] = words
@@ -496,17 +502,27 @@ def case_backpressure():
 
 SHORT_FIELD_LINES = [5, 7, 5]
 
-# Stream lines of different lengths. Each line is as long as the one after it or longer, mostly by a
+# Stream lines of different lengths. Most lines are as long as the next one or longer, usually by a
 # few records, so that the comb finishes the longer line with tail jobs. The first eight lines set the
 # release lag, and the trailing lines are long enough to release all active lines.
 SHORT_FIELD_LENGTHS = [
     [1022, 1000, 960, 931, 930, 900, 881, 880,
      879, 870, 869, 861, 860],
     [860, 859, 850, 849, 848, 840, 833, 832,
-     831, 830, 822, 821, 818, 817, 812],
+     831, 830, 818, 830, 817, 816, 812],
     [812, 811, 806, 805, 800, 800, 799, 798,
-     797, 792, 791, 786, 785,
+     797, 792, 786, 796, 785,
      785] + [784] * 9,
+]
+
+# Active line 3 of fields 1 and 2 is a few records longer than the line above and its active samples
+# run past that line's end, where the comb must not take an upper neighbour. Active line 0 ends at the
+# same place, so a comb that reads past the end of the upper line finds active records there. The
+# starts move by multiples of 4 to keep the burst phase.
+SHORT_FIELD_STARTS = [
+    [16] * 5,
+    [60, 16, 16, 60, 16, 16, 16],
+    [28, 16, 16, 28, 16],
 ]
 SHORT_FIELD_TRAILING = 10
 
@@ -518,7 +534,7 @@ def case_short_fields():
     for f, count in enumerate(SHORT_FIELD_LINES):
         builder.add_field(natural_field(scene, f, motion, 71, lines=count),
                           trailing=SHORT_FIELD_TRAILING if f == len(SHORT_FIELD_LINES) - 1 else 0,
-                          lengths=SHORT_FIELD_LENGTHS[f])
+                          lengths=SHORT_FIELD_LENGTHS[f], active_starts=SHORT_FIELD_STARTS[f])
     return builder, {"motion": motion}
 
 

@@ -538,18 +538,44 @@ def test_short_fields_blend_their_last_partial_row():
     assert not result.fields[2].may_cut
 
 
-def test_short_fields_lines_never_grow():
+def test_short_fields_lines_mostly_shrink():
     stimulus, result, _, _ = built("short_fields")
     starts = np.flatnonzero(stimulus.line | stimulus.field)
     lengths = np.diff(np.append(starts, len(stimulus)))
     steps = np.diff(lengths)
-    assert lengths.max() > 1000 and (steps <= 0).all()
+    assert lengths.max() > 1000 and steps.max() <= 16 and (steps > 0).sum() == 2
     assert (steps == -1).sum() >= 10 and (steps < -20).sum() >= 2 and (steps == 0).any()
 
     # Active lines too are followed by shorter ones
     active = np.array([(stimulus.tag[a:a + n] == jm.TAG_ACTIVE).any() for a, n in zip(starts, lengths)])
     assert (active[:-1] & active[1:] & (steps < 0)).sum() >= 10
     assert all(not info.may_cut for info in result.fields)
+
+
+def test_short_fields_comb_past_the_upper_line_end():
+    stimulus, result, _, _ = built("short_fields")
+    starts = np.flatnonzero(stimulus.line | stimulus.field)
+    lengths = np.diff(np.append(starts, len(stimulus)))
+    fields = np.cumsum(stimulus.field[starts].astype(bool))
+    found = 0
+    for n in range(3, len(starts) - 1):
+        past = np.arange(lengths[n - 1], lengths[n])
+        active = past[stimulus.tag[starts[n] + past] == jm.TAG_ACTIVE]
+        if fields[n - 3] != fields[n] or len(active) == 0:
+            continue
+
+        # Neither neighbour counts there, while the line three above holds active records at the
+        # same places, so a comb that ignores the upper line's length gets a non-zero chroma.
+        assert not (active < lengths[n + 1]).any()
+        assert (active < lengths[n - 3]).all()
+        assert (stimulus.tag[starts[n - 3] + active] == jm.TAG_ACTIVE).all()
+        stale = (stimulus.sample[starts[n] + active] - stimulus.sample[starts[n - 3] + active]) >> 1
+        assert len(active) >= 8 and np.count_nonzero(stale) >= len(active) - 1
+        field = result.fields[fields[n] - 1].result
+        line = field.line_starts.index(starts[n])
+        assert (field.stream_c2d[line, active] == 0).all()
+        found += 1
+    assert found == 2
 
 
 def test_previous_vectors_need_the_row_and_a_valid_reference():
