@@ -420,3 +420,59 @@ scheduler knows the previous field's row count, so a row written four or more
 fields ago never passes. The line delay holds two
 records with their line-start and field-start marks per word, so each stream
 line takes up to 512 words.
+
+Physical plan
+-------------
+
+Stripe
+~~~~~~
+
+The stripe's outline follows from a starting utilization of 52% at an aspect
+of 1:2. Its standard cells with scan flops take 405,159 um2 at the floorplan
+and its four banks 372,722 um2, so the core needs
+``(405,159 + 372,722) / 0.52 = 1,495,925`` um2, which at 1:2 is 860.64 x
+1,731.24 um. With a 5 um margin the stripe is 870.72 x 1,741.32 um.
+
+The four banks stand at the north end turned on their side (R90 and R270), as
+two pairs of 118.78 x 784.48 um columns. The two banks of a pair face each other
+across a 90 um channel, where the registers that capture their read data and
+drive their inputs are placed beside the pins and fixed, with a 10 um keep-out
+around every bank. The channels open south into the search engine, and all
+signal pins are on the south edge. Signals route on Metal2 to Metal5. The grid
+has Metal1 rails and TopMetal1 straps at a 36 um pitch, which are the stripe's
+supply pins. The turned banks' Metal4 supply pins run east to west, so the
+TopMetal1 straps reach them with stacked vias.
+
+Top
+~~~
+
+The four stripes sit in a row along the north edge, 19.68 um apart (20 um
+rounded down to the site grid so that the stripes' tracks line up with the
+top's), with a 40 um margin to the die edge. The band of top logic and SRAMs,
+580 um high, runs along the south edge. The die is therefore
+``4 x 870.72 + 3 x 19.68 + 2 x 40 = 3,622`` um wide and
+``1,741.32 + 580 + 40 = 2,361`` um high, 8.55 mm2 at 1.53:1. In the band the
+line delay, the vector store and the read-FIFO pair sit on the south edge as the
+floorplan script places them, the memory pins are on the south edge and the
+clock, reset, stream and scan pins on the west edge. The top adds a TopMetal2
+grid, joined to the stripes' TopMetal1 pins.
+
+Clock latency and IR budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock latency budget is 2.5 ns from the ``clk_core`` pin to the stripe clock
+pins and 1.3 ns inside a stripe, 3.8 ns in all against the limit of 5.1 ns. The
+top's own sinks, the ``yc_*`` port registers among them, are balanced to that
+arrival, and port budgets count from it (:doc:`integration`). Skew must stay
+within 0.6 ns inside each synchronous clock and between clocks at crossing
+flops, across the hierarchy. The static IR-drop limit of 3% per rail is split
+as 1.5% in a stripe and 1.5% in the top, because the drops add.
+
+Scan
+~~~~
+
+Each stripe has four chains and the top eight, into which the stripes' chains
+are stitched. Chains are ordered by clock with a lockup latch
+(``sg13g2_dllrq_1``) at each change of clock. The top's clk_mem registers form
+a chain of their own, so that no chain crosses between clk_mem and the clk_core
+family, and no chain ends on a synchronizer's first stage.
