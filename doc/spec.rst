@@ -311,9 +311,9 @@ alignment. Six samples go in a 64-bit word (sample ``j`` of word ``v`` in bits
 
 1. bank clock (address and enable at the macro pins)
 2. capture of the read data in flip-flops at the bank pins
-3. align the segment and form luma estimates
-4. absolute differences
-5. adder tree, first half
+3. align the segment
+4. luma estimates and their signed differences, one three-input adder a lane
+5. adder tree, first half, which also takes the magnitudes
 6. adder tree, second half, and line accumulate
 7. compare and select against the running minimum (exactly one cycle)
 8. best vector and SAD registered

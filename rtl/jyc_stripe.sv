@@ -210,10 +210,12 @@ module jyc_stripe #(
     logic                     frame_start_next;
     logic                     search_read;
     logic [7:0]               search_row;
+    logic [7:0]               search_row_next;
     logic [1:0]               search_bank_first;
     logic [4:0]               search_rotate;
     logic                     fetch_read;
     logic [7:0]               fetch_row;
+    logic [7:0]               fetch_row_next;
     logic [1:0]               fetch_bank_first;
     logic [4:0]               fetch_rotate;
     logic [SEGMENT-1:0][9:0]  segment;
@@ -233,10 +235,12 @@ module jyc_stripe #(
         .fill_data         (fill_data_q),
         .search_read       (search_read),
         .search_row        (search_row),
+        .search_row_next   (search_row_next),
         .search_bank_first (search_bank_first),
         .search_rotate     (search_rotate),
         .fetch_read        (fetch_read),
         .fetch_row         (fetch_row),
+        .fetch_row_next    (fetch_row_next),
         .fetch_bank_first  (fetch_bank_first),
         .fetch_rotate      (fetch_rotate),
         .segment           (segment)
@@ -272,6 +276,7 @@ module jyc_stripe #(
         .frame_start_next  (frame_start_next),
         .search_read       (search_read),
         .search_row        (search_row),
+        .search_row_next   (search_row_next),
         .search_bank_first (search_bank_first),
         .search_rotate     (search_rotate),
         .segment           (segment),
@@ -378,6 +383,7 @@ module jyc_stripe #(
         .fetch_slot_next  (fetch_slot_next),
         .fetch_read       (fetch_read),
         .fetch_row        (fetch_row),
+        .fetch_row_next   (fetch_row_next),
         .fetch_bank_first (fetch_bank_first),
         .fetch_rotate     (fetch_rotate),
         .segment          (segment[17:0]),

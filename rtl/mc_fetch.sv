@@ -29,6 +29,7 @@ module mc_fetch (
     input  logic              fetch_slot_next,
     output logic              fetch_read,
     output logic [7:0]        fetch_row,
+    output logic [7:0]        fetch_row_next,
     output logic [1:0]        fetch_bank_first,
     output logic [4:0]        fetch_rotate,
     input  logic [17:0][9:0]  segment,
@@ -65,7 +66,7 @@ module mc_fetch (
     logic              request_valid;
     logic              request_buffer;
     logic [3:0]        request_block;
-    logic [1:0]        request_line;
+    logic [4:0]        line_slot;
     logic [4:0]        request_slot;
 
     logic              vector_valid;
@@ -91,6 +92,7 @@ module mc_fetch (
     fetch_tag_t        tag1;
     fetch_tag_t        tag2;
     fetch_tag_t        tag3;
+    fetch_tag_t        tag4;
 
     logic [9:0]        staging [18];
     logic [1:0]        staging_class;
@@ -109,20 +111,21 @@ module mc_fetch (
     // Line start, sampled once per clk_div2 cycle
     assign line_start = record_valid && div2_phase && record_pos[3:0] == 4'd0 && !abort;
 
+    // Reference slot of the record's own line, so that only dy is added after the vector lookup
+    assign line_slot = record_slot + {3'b000, record_line};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             request_valid  <= 1'b0;
             request_buffer <= 1'b0;
             request_block  <= '0;
-            request_line   <= '0;
             request_slot   <= '0;
         end else begin
             request_valid <= line_start;
             if (line_start) begin
                 request_buffer <= record_buffer;
                 request_block  <= record_pos[7:4];
-                request_line   <= record_line;
-                request_slot   <= record_slot;
+                request_slot   <= (line_slot >= 5'd18) ? line_slot - 5'd18 : line_slot;
             end
         end
     end
@@ -131,7 +134,7 @@ module mc_fetch (
     assign lookup_block  = request_block;
 
     // Vector of the block, reference slot and start sample
-    assign slot_sum = 6'(request_slot) + 6'(request_line) + 6'(lookup_dy);
+    assign slot_sum = 6'(request_slot) + 6'(lookup_dy);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -214,7 +217,8 @@ module mc_fetch (
         end
     end
 
-    assign fetch_read = pending && fetch_slot_next;
+    assign fetch_read     = pending && fetch_slot_next;
+    assign fetch_row_next = fetch_row + 8'd1;
 
     // Bank read, capture and alignment
     always_ff @(posedge clk or negedge rst_n) begin
@@ -222,26 +226,29 @@ module mc_fetch (
             tag1 <= '0;
             tag2 <= '0;
             tag3 <= '0;
+            tag4 <= '0;
         end else if (abort) begin
             tag1 <= '0;
             tag2 <= '0;
             tag3 <= '0;
+            tag4 <= '0;
         end else begin
             tag1 <= fetch_read ? pending_tag : '0;
             tag2 <= tag1;
             tag3 <= tag2;
+            tag4 <= tag3;
         end
     end
 
     // Window position -1 reads w(3), which the left-edge rotation puts at segment[4]
     always_ff @(posedge clk) begin
-        if (tag3.valid) begin
-            staging[0] <= tag3.left_edge ? segment[4] : segment[0];
+        if (tag4.valid) begin
+            staging[0] <= tag4.left_edge ? segment[4] : segment[0];
             for (int j = 1; j < 18; j++) begin
                 staging[j] <= segment[j];
             end
-            staging_class  <= tag3.phase_class;
-            staging_rating <= tag3.rating;
+            staging_class  <= tag4.phase_class;
+            staging_rating <= tag4.rating;
         end
     end
 
@@ -314,7 +321,7 @@ module mc_fetch (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             landed_toggle <= 1'b0;
-        end else if (tag3.valid) begin
+        end else if (tag4.valid) begin
             landed_toggle <= !landed_toggle;
         end
     end

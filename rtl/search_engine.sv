@@ -3,9 +3,10 @@
 // We search the blocks of a row one after another, each starting on a frame boundary.
 // A block first reads its four current lines, whose luma estimates stay in registers
 // and whose raw samples give the activity, then the four lines of every candidate in
-// scan order. Each read runs down a fixed pipeline: bank clock, capture, alignment and
-// luma estimates, absolute differences, two adder tree stages with the line
-// accumulate, and the one-cycle compare against the running minimum.
+// scan order. Each read runs down a fixed pipeline: bank clock, capture, alignment,
+// luma estimates with their signed differences, two adder tree stages that finish the
+// magnitudes and the line accumulate, and the one-cycle compare against the running
+// minimum.
 module search_engine #(
     parameter int LANES   = 16,
     parameter int SEGMENT = (LANES == 32) ? 19 : 18
@@ -26,6 +27,7 @@ module search_engine #(
     input  logic                    frame_start_next,
     output logic                    search_read,
     output logic [7:0]              search_row,
+    output logic [7:0]              search_row_next,
     output logic [1:0]              search_bank_first,
     output logic [4:0]              search_rotate,
     input  logic [SEGMENT-1:0][9:0] segment,
@@ -44,6 +46,7 @@ module search_engine #(
     localparam int ESTIMATES  = SEGMENT - 2;
     localparam int GROUPS     = WIDTH / 4;
     localparam int EDGE_LANE  = WIDTH - 1;
+    localparam int SAME_PHASE = (PASSES == 2) ? 8 : 12;
 
     // Start sample 223 - WIDTH puts window position 223 on the last lane
     localparam logic signed [6:0] RIGHT_WORD   = (LANES == 8) ? 7'sd35 : 7'sd34;
@@ -106,6 +109,12 @@ module search_engine #(
         return value[5] ? 5'(-value) : 5'(value);
     endfunction
 
+    // The estimate's sum and the difference make one three-input adder
+    function automatic logic signed [11:0] pair_difference(input logic [9:0] left, input logic [9:0] right,
+                                                           input logic [10:0] current);
+        return 12'(left) + 12'(right) - 12'(current);
+    endfunction
+
     // Row control
     logic [3:0]        done_count;
     logic [7:0]        current_base_row;
@@ -147,11 +156,15 @@ module search_engine #(
     read_tag_t         tag6;
     read_tag_t         tag7;
 
-    logic [10:0]       estimate [ESTIMATES];
-    logic [10:0]       reference_estimate [ESTIMATES];
     logic [10:0]       current_estimate [4][16];
-    logic [10:0]       difference [LANES];
+    logic [10:0]       current_operand [WIDTH];
+    logic signed [11:0] lane_difference [LANES];
+    logic [10:0]       line_estimate [16];
+    logic [9:0]        gap_sample [8];
+    logic              same_phase_mode;
+    logic signed [11:0] difference [LANES];
     logic [12:0]       partial [CANDIDATES][GROUPS];
+    logic              line_restart;
     logic [16:0]       accumulate [CANDIDATES];
     logic [4:0]        distance [CANDIDATES];
 
@@ -207,6 +220,7 @@ module search_engine #(
 
     assign search_read       = issue && !pending_tag.gap;
     assign search_row        = pending_row;
+    assign search_row_next   = pending_row + 8'd1;
     assign search_bank_first = pending_bank_first;
     assign search_rotate     = pending_rotate;
 
@@ -370,89 +384,130 @@ module search_engine #(
         end
     end
 
-    // Stage 3: luma estimates, one-sided at window positions 0 and 223
-    always_comb begin
-        for (int k = 0; k < ESTIMATES; k++) begin
-            if (k == 0 && tag3.left_edge) begin
-                estimate[k] = {1'b0, segment[1]} + {1'b0, segment[3]};
-            end else if (k == EDGE_LANE && tag3.right_edge) begin
-                estimate[k] = {1'b0, segment[k - 1]} + {1'b0, segment[k + 1]};
-            end else begin
-                estimate[k] = {1'b0, segment[k]} + {1'b0, segment[k + 2]};
-            end
-        end
-    end
-
-    // Current reads leave their raw samples in the reference registers for the activity
+    // Stage 3: current estimates of the candidate's line, zero for a current read
     always_ff @(posedge clk) begin
-        if (tag3.valid && !tag3.gap) begin
-            for (int k = 0; k < ESTIMATES; k++) begin
-                reference_estimate[k] <= tag3.current ? {1'b0, segment[k + 1]} : estimate[k];
-            end
-        end
-        if (tag3.valid && tag3.current) begin
-            for (int k = 0; k < 16; k++) begin
-                current_estimate[tag3.line][k] <= estimate[k];
+        if (tag3.valid) begin
+            for (int i = 0; i < WIDTH; i++) begin
+                current_operand[i] <= tag3.current
+                    ? '0 : current_estimate[tag3.line][4'(i) | ((PASSES == 2 && tag3.half) ? 4'd8 : 4'd0)];
             end
         end
     end
 
-    // Stage 4: absolute differences, or same-phase differences of a current line
+    // Stage 4: signed differences of the estimates, or same-phase differences of a current line
+    assign same_phase_mode = tag4.current || tag4.gap;
+
     for (genvar j = 0; j < LANES; j++) begin : g_lane
         localparam int C = j / WIDTH;
         localparam int I = j % WIDTH;
+        localparam int K = I + C;
 
-        logic [10:0] operand_a;
-        logic [10:0] operand_b;
-        logic [11:0] a_minus_b;
-        logic [11:0] b_minus_a;
-        logic        activity_mode;
-        logic        masked;
+        logic [9:0]         sample_a;
+        logic [9:0]         sample_b;
+        logic signed [11:0] a_minus_b;
+        logic               same_phase_lane;
 
-        always_comb begin
-            activity_mode = tag4.current || tag4.gap;
-            masked        = 1'b0;
-            operand_a     = reference_estimate[I + C];
-            operand_b     = current_estimate[tag4.line][4'(I) | ((PASSES == 2 && tag4.half) ? 4'd8 : 4'd0)];
-            if (activity_mode) begin
-                if (PASSES == 2 && tag4.gap) begin
-                    if (j < 4) begin
-                        operand_a = reference_estimate[(j + 8) % ESTIMATES];
-                        operand_b = reference_estimate[(j + 12) % ESTIMATES];
-                    end else begin
-                        masked = 1'b1;
-                    end
-                end else if (j < 12) begin
-                    operand_a = reference_estimate[j % ESTIMATES];
-                    operand_b = reference_estimate[(j + 4) % ESTIMATES];
+        // Estimates one-sided at window positions 0 and 223. The edge lanes compute
+        // both pairs and choose late, which keeps the edge flag off the adder inputs.
+        if (K == 0) begin : g_left_edge
+            always_comb begin
+                if (tag4.left_edge) begin
+                    lane_difference[j] = pair_difference(segment[1], segment[3], current_operand[I]);
                 end else begin
-                    masked = 1'b1;
+                    lane_difference[j] = pair_difference(segment[0], segment[2], current_operand[I]);
                 end
             end
-            a_minus_b = {1'b0, operand_a} - {1'b0, operand_b};
-            b_minus_a = {1'b0, operand_b} - {1'b0, operand_a};
+        end else if (K == EDGE_LANE) begin : g_right_edge
+            always_comb begin
+                if (tag4.right_edge) begin
+                    lane_difference[j] = pair_difference(segment[K - 1], segment[K + 1], current_operand[I]);
+                end else begin
+                    lane_difference[j] = pair_difference(segment[K], segment[K + 2], current_operand[I]);
+                end
+            end
+        end else begin : g_inner
+            always_comb begin
+                lane_difference[j] = pair_difference(segment[K], segment[K + 2], current_operand[I]);
+            end
+        end
+
+        always_comb begin
+            if (PASSES == 2 && tag4.gap) begin
+                sample_a        = gap_sample[j % 8];
+                sample_b        = gap_sample[(j + 4) % 8];
+                same_phase_lane = j < 4;
+            end else begin
+                sample_a        = segment[(j + 1) % SEGMENT];
+                sample_b        = segment[(j + 5) % SEGMENT];
+                same_phase_lane = j < SAME_PHASE;
+            end
+            a_minus_b = 12'(sample_a) - 12'(sample_b);
         end
 
         always_ff @(posedge clk) begin
-            if (masked) begin
-                difference[j] <= '0;
-            end else if (a_minus_b[11]) begin
-                difference[j] <= b_minus_a[10:0];
+            if (!same_phase_mode) begin
+                difference[j] <= lane_difference[j];
+            end else if (same_phase_lane) begin
+                difference[j] <= a_minus_b;
             end else begin
-                difference[j] <= a_minus_b[10:0];
+                difference[j] <= '0;
             end
         end
     end
 
-    // Stage 5: adder tree, groups of four lanes
+    // A current read subtracts zero, so its lanes give the current estimates
+    always_comb begin
+        for (int k = 0; k < 16; k++) begin
+            if (k < WIDTH) begin
+                line_estimate[k] = lane_difference[k][10:0];
+            end else begin
+                line_estimate[k] = {1'b0, segment[k]} + {1'b0, segment[k + 2]};
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (tag4.valid && tag4.current) begin
+            for (int k = 0; k < 16; k++) begin
+                current_estimate[tag4.line][k] <= line_estimate[k];
+            end
+        end
+    end
+
+    // With eight lanes the last four same-phase differences wait for the gap pass,
+    // so we keep the samples they need.
+    always_ff @(posedge clk) begin
+        if (tag4.valid && tag4.current) begin
+            for (int k = 0; k < 8; k++) begin
+                gap_sample[k] <= segment[k + 9];
+            end
+        end
+    end
+
+    // Stage 5: adder tree, groups of four lanes. A negative difference enters as its
+    // ones' complement and its sign bit as a carry, which keeps the negation out of the
+    // difference stage.
     always_ff @(posedge clk) begin
         for (int c = 0; c < CANDIDATES; c++) begin
             for (int g = 0; g < GROUPS; g++) begin
-                partial[c][g] <= 13'(difference[c * WIDTH + 4 * g])
-                               + 13'(difference[c * WIDTH + 4 * g + 1])
-                               + 13'(difference[c * WIDTH + 4 * g + 2])
-                               + 13'(difference[c * WIDTH + 4 * g + 3]);
+                logic [12:0] group_sum;
+                group_sum = '0;
+                for (int n = 0; n < 4; n++) begin
+                    logic signed [11:0] value;
+                    value     = difference[c * WIDTH + 4 * g + n];
+                    group_sum = group_sum + 13'(value[10:0] ^ {11{value[11]}}) + 13'(value[11]);
+                end
+                partial[c][g] <= group_sum;
             end
+        end
+    end
+
+    // The accumulate restarts on a candidate's first line and a block's first current line
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_restart <= 1'b0;
+        end else begin
+            line_restart <= tag5.first || (tag5.current && tag5.line == 2'd0);
         end
     end
 
@@ -460,16 +515,16 @@ module search_engine #(
     always_ff @(posedge clk) begin
         if (tag6.valid) begin
             for (int c = 0; c < CANDIDATES; c++) begin
-                logic [16:0] line_sum;
-                line_sum = '0;
-                for (int g = 0; g < GROUPS; g++) begin
-                    line_sum = line_sum + 17'(partial[c][g]);
-                end
-                if (tag6.first || (tag6.current && tag6.line == 2'd0)) begin
-                    accumulate[c] <= line_sum;
+                logic [16:0] running_sum;
+                if (line_restart) begin
+                    running_sum = '0;
                 end else begin
-                    accumulate[c] <= accumulate[c] + line_sum;
+                    running_sum = accumulate[c];
                 end
+                for (int g = 0; g < GROUPS; g++) begin
+                    running_sum = running_sum + 17'(partial[c][g]);
+                end
+                accumulate[c] <= running_sum;
             end
             distance[0] <= magnitude(tag6.dx) + magnitude(6'(tag6.dy));
             if (CANDIDATES == 2) begin

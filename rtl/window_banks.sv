@@ -3,7 +3,8 @@
 // The four banks share a fixed frame of 16 core cycles. Cycles 0 to 14 carry the
 // search reads, and cycle 15 carries the fetch read in even frames and the pending
 // fill words in odd frames. A read clocks all four banks, so the capture flops hold 24
-// consecutive samples of one line, which we rotate into the segment the reader asked for.
+// consecutive samples of one line. In the next cycle we rotate them into the segment
+// the reader asked for, which leaves here from registers.
 module window_banks #(
     parameter int SEGMENT = 18
 ) (
@@ -22,11 +23,13 @@ module window_banks #(
 
     input  logic                    search_read,
     input  logic [7:0]              search_row,
+    input  logic [7:0]              search_row_next,
     input  logic [1:0]              search_bank_first,
     input  logic [4:0]              search_rotate,
 
     input  logic                    fetch_read,
     input  logic [7:0]              fetch_row,
+    input  logic [7:0]              fetch_row_next,
     input  logic [1:0]              fetch_bank_first,
     input  logic [4:0]              fetch_rotate,
 
@@ -52,6 +55,7 @@ module window_banks #(
 
     logic        read_request;
     logic [7:0]  read_row;
+    logic [7:0]  read_row_next;
     logic [1:0]  read_bank_first;
     logic [4:0]  read_rotate;
 
@@ -63,9 +67,14 @@ module window_banks #(
 
     logic [4:0]  rotate_pins;
     logic [4:0]  rotate_access;
-    logic [4:0]  rotate_capture;
+    logic [1:0]  rotate_word;
+    logic [2:0]  rotate_shift;
+    logic [1:0]  word_bank [4];
+    logic [5:0]  shift_select;
     logic [59:0] capture [4];
-    logic [47:0][9:0] ring;
+    logic [59:0] ordered [4];
+    logic [23:0][9:0] line_samples;
+    logic [SEGMENT-1:0][9:0] aligned;
 
     // Slot frame
     always_ff @(posedge clk or negedge rst_n) begin
@@ -124,9 +133,12 @@ module window_banks #(
         end
     end
 
-    // Read request of the next cycle
+    // Read request of the next cycle. Banks before the first bank read the next row,
+    // which the requesters compute from their registers, so that no carry chain
+    // follows the late fetch decision.
     assign read_request    = search_read || fetch_read;
     assign read_row        = fetch_read ? fetch_row : search_row;
+    assign read_row_next   = fetch_read ? fetch_row_next : search_row_next;
     assign read_bank_first = fetch_read ? fetch_bank_first : search_bank_first;
     assign read_rotate     = fetch_read ? fetch_rotate : search_rotate;
 
@@ -152,7 +164,7 @@ module window_banks #(
                 bank_write  <= 1'b0;
                 pin_owner   <= fetch_read ? OWNER_FETCH : (search_read ? OWNER_SEARCH : OWNER_NONE);
                 for (int j = 0; j < 4; j++) begin
-                    bank_address[j] <= read_row + {7'd0, 2'(j) < read_bank_first};
+                    bank_address[j] <= (2'(j) < read_bank_first) ? read_row_next : read_row;
                 end
             end
 
@@ -220,29 +232,61 @@ module window_banks #(
         end
     end
 
+    // Rotation as bank order and sample shift, decoded while the banks are read
+    always_comb begin
+        if (rotate_access >= 5'd18) begin
+            rotate_word = 2'd3;
+        end else if (rotate_access >= 5'd12) begin
+            rotate_word = 2'd2;
+        end else if (rotate_access >= 5'd6) begin
+            rotate_word = 2'd1;
+        end else begin
+            rotate_word = 2'd0;
+        end
+        rotate_shift = 3'(rotate_access - {rotate_word, 2'b00} - {1'b0, rotate_word, 1'b0});
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rotate_pins    <= '0;
-            rotate_access  <= '0;
-            rotate_capture <= '0;
+            rotate_pins   <= '0;
+            rotate_access <= '0;
+            shift_select  <= 6'b000001;
+            for (int i = 0; i < 4; i++) begin
+                word_bank[i] <= 2'(i);
+            end
         end else begin
-            rotate_pins    <= read_rotate;
-            rotate_access  <= rotate_pins;
-            rotate_capture <= rotate_access;
+            rotate_pins   <= read_rotate;
+            rotate_access <= rotate_pins;
+            shift_select  <= 6'b000001 << rotate_shift;
+            for (int i = 0; i < 4; i++) begin
+                word_bank[i] <= rotate_word + 2'(i);
+            end
         end
     end
 
-    // Segment alignment, with the ring laid out twice to avoid a modulo
+    // Segment alignment. Each word of the line has its own bank select, which keeps
+    // the select fanout to one word.
     always_comb begin
-        for (int n = 0; n < 48; n++) begin
-            ring[n] = capture[(n / 6) % 4][10 * (n % 6) +: 10];
+        for (int i = 0; i < 4; i++) begin
+            ordered[i] = capture[word_bank[i]];
         end
-    end
 
-    always_comb begin
+        for (int n = 0; n < 24; n++) begin
+            line_samples[n] = ordered[n / 6][10 * (n % 6) +: 10];
+        end
+
         for (int j = 0; j < SEGMENT; j++) begin
-            segment[j] = ring[6'(rotate_capture) + 6'(j)];
+            aligned[j] = '0;
+            for (int k = 0; k < 6; k++) begin
+                if (j + k < 24) begin
+                    aligned[j] = aligned[j] | ({10{shift_select[k]}} & line_samples[j + k]);
+                end
+            end
         end
+    end
+
+    always_ff @(posedge clk) begin
+        segment <= aligned;
     end
 
 endmodule
