@@ -42,6 +42,25 @@ All 95 failing endpoints start at the ``mem_req_ready`` port (4.1 ns budget),
 which passes through the request FIFO's pop logic before the port registers.
 The memory port is being changed so that ready only drives a few enables.
 
+Fixes in the RTL
+----------------
+
+The stripe's search pipeline now rotates the captured segment in a stage of its
+own, forms each lane's luma estimate and difference in one three-input adder,
+and takes the magnitudes in the first adder-tree stage, so the best vector still
+follows its last read within 8 core cycles. A placement of the stripe on that
+RTL (the flow of ``make stripe-place`` in a build folder of its own) gives::
+
+    wns max 0.00   tns max 0.00   worst slack max 0.54   worst slack min -0.65
+
+The memory port got a two-entry request stage, so that ``mem_req_ready`` drives
+only the port register enables, the next-register valid and the owed count. A
+placement of the top on that RTL, with the stripe views of the run above, gives
+0 failing endpoints (worst slack 0.00 ns; ``mem_req_ready`` to
+``mem_req_addr`` +0.82 ns). Both levels now meet the milestone's setup target
+with ideal clocks. Hold is still negative by about 0.65 ns at the fast corner
+before any tree or hold repair.
+
 Not run
 -------
 

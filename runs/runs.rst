@@ -79,3 +79,23 @@ placement stage's congestion estimate. Area is standard-cell area.
      - not run
      - 432,538 at floorplan
      - :doc:`placement`
+   * - search retiming (align and estimate split)
+     - jyc_stripe
+     - placement
+     - +0.54
+     - 0
+     - -0.65
+     - 
+     - not run
+     - 742,211 with macros at synthesis
+     - :doc:`placement`
+   * - memory-port request stage
+     - jyc_top
+     - placement
+     - 0.00
+     - 0
+     - 
+     - 0
+     - not run
+     - 985,441 with macros at synthesis
+     - :doc:`placement`

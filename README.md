@@ -21,9 +21,9 @@ are the next milestone. The open items stand in `signoff/pending`.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, slow corner, placed, jyc_stripe | >= 0 (this milestone: >= -0.36 ns) | -1.61 ns, TNS -169 ns (ideal clocks) | stripe placement, runs/placement.rst |
-| setup, slow corner, placed, jyc_top | >= 0 (this milestone: >= -0.36 ns) | -0.63 ns, TNS -38.6 ns (ideal clocks) | top placement, runs/placement.rst |
-| hold, slow and fast corners | >= 0 | not run (no clock tree) | |
+| setup, slow corner, placed, jyc_stripe | >= 0 (this milestone: >= -0.36 ns) | +0.54 ns, TNS 0 (ideal clocks) | stripe placement after the search retiming, runs/placement.rst |
+| setup, slow corner, placed, jyc_top | >= 0 (this milestone: >= -0.36 ns) | 0.00 ns, 0 failing endpoints (ideal clocks) | top placement after the memory-port change, runs/placement.rst |
+| hold, slow and fast corners | >= 0 | -0.65 ns stripe, -0.66 ns top with ideal clocks; no tree or hold repair yet | placement runs |
 | skew within a clock and at crossing flops | <= 0.6 ns | not run (no clock tree) | |
 | insertion delay, clock pin to any sink | <= 5.1 ns | not run (no clock tree) | |
 | idle standard-cell power | <= 15% of full load | not run | |
@@ -35,7 +35,7 @@ are the next milestone. The open items stand in `signoff/pending`.
 | search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.46 Msample/s | `signoff --only bench`, workload run |
 | bench runs on the RTL | all pass | 13 of 13 items, both levels | `signoff --only bench` |
 | line and branch coverage | >= 90% | passes | `signoff --only coverage` |
-| mutants, all / control | >= 85% / >= 70% | 83% (25 of 30) / 80% (16 of 20) | runs/mutants.rst |
+| mutants, all / control | >= 85% / >= 70% | 80 to 83% (24 or 25 of 30) / 80% (16 of 20) | runs/mutants.rst |
 | early sign-off (sdc, constrained, exceptions) | pass | pass at both levels | `signoff --early` |
 
 Cells at the first synthesis: 24,465 a stripe and 21,714 in the top's own logic,
