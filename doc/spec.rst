@@ -428,10 +428,11 @@ Stripe
 ~~~~~~
 
 The stripe's outline follows from a starting utilization of 52% at an aspect
-of 1:2. Its standard cells with scan flops take 405,159 um2 at the floorplan
+of 1:2. Its standard cells with scan flops take 415,151 um2 at the floorplan
 and its four banks 372,722 um2, so the core needs
-``(405,159 + 372,722) / 0.52 = 1,495,925`` um2, which at 1:2 is 860.64 x
-1,731.24 um. With a 5 um margin the stripe is 870.72 x 1,741.32 um.
+``(415,151 + 372,722) / 0.52 = 1,515,140`` um2, which at 1:2 and on the site
+grid is 865.44 x 1,738.80 um (52.36%). With a 5 um margin the stripe is
+875.52 x 1,750.98 um.
 
 The four banks stand at the north end turned on their side (R90 and R270), as
 two pairs of 118.78 x 784.48 um columns. The two banks of a pair face each other
@@ -449,9 +450,12 @@ Top
 The four stripes sit in a row along the north edge, 19.68 um apart (20 um
 rounded down to the site grid so that the stripes' tracks line up with the
 top's), with a 40 um margin to the die edge. The band of top logic and SRAMs,
-580 um high, runs along the south edge. The die is therefore
-``4 x 870.72 + 3 x 19.68 + 2 x 40 = 3,622`` um wide and
-``1,741.32 + 580 + 40 = 2,361`` um high, 8.55 mm2 at 1.53:1. In the band the
+580 um high, runs along the south edge. With the stripe outline of the last
+placed top (870.72 x 1,741.32 um, before the search retiming added 0.6% of
+area) the die is ``4 x 870.72 + 3 x 19.68 + 2 x 40 = 3,622`` um wide and
+``1,741.32 + 580 + 40 = 2,361`` um high, 8.55 mm2 at 1.53:1. The retimed
+stripe makes it about 3,641 x 2,371 um; the top is placed again with it in the
+next run. In the band the
 line delay, the vector store and the read-FIFO pair sit on the south edge as the
 floorplan script places them, the memory pins are on the south edge and the
 clock, reset, stream and scan pins on the west edge. The top adds a TopMetal2

@@ -53,6 +53,14 @@ RTL (the flow of ``make stripe-place`` in a build folder of its own) gives::
 
     wns max 0.00   tns max 0.00   worst slack max 0.54   worst slack min -0.65
 
+The retiming costs 0.6% of area (the outline grows to 875.52 x 1,750.98 um at
+52.36%) and raises the bank region's congestion estimate from 2,960 to 4,378
+of overflow, since the aligned segment is now a register whose word selects
+span the 784 um bank columns. Giving each bank pair its own alignment register
+cut the nets between the two channels from 274 to 181 but raised the overflow
+to 5,072, so it was not kept. The bank region's congestion is the open item of
+the routing trial.
+
 The memory port got a two-entry request stage, so that ``mem_req_ready`` drives
 only the port register enables, the next-register valid and the owed count. A
 placement of the top on that RTL, with the stripe views of the run above, gives

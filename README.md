@@ -28,10 +28,10 @@ are the next milestone. The open items stand in `signoff/pending`.
 | insertion delay, clock pin to any sink | <= 5.1 ns | not run (no clock tree) | |
 | idle standard-cell power | <= 15% of full load | not run | |
 | static IR drop per rail | <= 1.5% stripe + 1.5% top | not run | |
-| partition starting utilization | 52% | 52.21% (870.72 x 1,741.32 um) | stripe floorplan, runs/placement.rst |
+| partition starting utilization | 52% | 52.36% (875.52 x 1,750.98 um) | stripe floorplan after the search retiming, runs/placement.rst |
 | channels between partitions | <= 20 um | 19.68 um | top floorplan |
-| die outline | about 3:2 | 3,622 x 2,361 um (1.53:1) | top floorplan |
-| global-route overflow, stripe | 0 | 2,960 (bank region) | stripe placement |
+| die outline | about 3:2 | 3,622 x 2,361 um (1.53:1) with the stripe before the retiming | top floorplan |
+| global-route overflow, stripe | 0 | 4,378 (bank region; 2,960 before the search retiming) | stripe placement |
 | search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.46 Msample/s | `signoff --only bench`, workload run |
 | bench runs on the RTL | all pass | 13 of 13 items, both levels | `signoff --only bench` |
 | line and branch coverage | >= 90% | passes | `signoff --only coverage` |
