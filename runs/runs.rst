@@ -85,7 +85,7 @@ placement stage's congestion estimate. Area is standard-cell area.
      - +0.54
      - 0
      - -0.65
-     - 
+     - 4,378
      - not run
      - 742,211 with macros at synthesis
      - :doc:`placement`
