@@ -179,6 +179,22 @@ $(STRIPE_VIEWS) &: $(STRIPE)/abstract.hash
 	    SIGNOFF_MODE=func VIEW_CORNER=$$corner $(OR_TCL) flow/abstract.tcl 2>&1 | tee $(STRIPE)/views/$$corner.log; \
 	done
 
+# Routing trial of the partition
+# A trial clock tree and the global route, then the detailed route only if the global
+# route ends without overflow. The pass file stands for every window bank pin reached.
+.PHONY: stripe-route-trial
+stripe-route-trial: $(STRIPE)/route_trial.pass
+
+$(eval $(call stamp,$(STRIPE)/route_trial.hash,$(STRIPE)/place.odb flow/route_global.tcl flow/route_trial.tcl \
+    flow/check_bank_pins.py flow/route_layers.tcl flow/load.tcl constraints/jyc_stripe.sdc,))
+
+$(STRIPE)/route_trial.pass: $(STRIPE)/route_trial.hash $(STRIPE)/checks.pass
+	rm -f $@
+	SIGNOFF_MODE=func $(OR_TCL) flow/route_global.tcl 2>&1 | tee $(@D)/route_global.log
+	SIGNOFF_MODE=func $(OR_TCL) flow/route_trial.tcl 2>&1 | tee $(@D)/route_trial.log
+	$(OR_PY) flow/check_bank_pins.py $(@D)/route_trial.odb 2>&1 | tee $(@D)/reports/route_bank_pins.txt
+	cp $< $@
+
 clean-stripe:
 	rm -rf $(STRIPE)
 

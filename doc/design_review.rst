@@ -92,8 +92,10 @@ First review
      - Full-width upright banks need 60 um side channels, so a 52% partition
        would need 490,000 um2 of logic against 375,000.
      - serious
-     - Banks turned on their side as two facing pairs of columns.
-     - Stripe routing trial (not run yet).
+     - Banks turned on their side as two facing pairs of columns, with the
+       channels and the strips beside the columns kept free of logic.
+     - Stripe routing trial: no global-route overflow, detailed route clean,
+       1,368 of 1,368 bank signal pins reached (runs, stripe routing trial).
    * - M1
      - Rating 15 still kept C2d/16.
      - minor

@@ -108,17 +108,27 @@ def pin_register(iterm):
     return None
 
 
+def pin_edge(macro):
+    box = macro.getBBox()
+    return box.xMax() if macro.getOrient() == "R90" else box.xMin()
+
+
+def channel_rows(macro):
+    box = macro.getBBox()
+    edge = pin_edge(macro)
+    return [row for row in block.getRows()
+            if row.getBBox().yMin() >= box.yMin() and row.getBBox().yMax() <= box.yMax()
+            and row.getBBox().xMin() <= edge + um(halo) + um(40) and row.getBBox().xMax() >= edge - um(halo) - um(40)]
+
+
 def place_pin_registers(macro):
     """Fixes the registers at a turned bank's pins in the channel beside them, in the row
     nearest each pin, so that read data is captured within a few microns of the macro."""
-    box = macro.getBBox()
     east = macro.getOrient() == "R90"
-    edge = box.xMax() if east else box.xMin()
+    edge = pin_edge(macro)
     site = um(site_width)
     half_channel = um(float(os.environ["BANK_CHANNEL"]) / 2)
-    rows = [row for row in block.getRows()
-            if row.getBBox().yMin() >= box.yMin() and row.getBBox().yMax() <= box.yMax()
-            and row.getBBox().xMin() <= edge + um(halo) + um(40) and row.getBBox().xMax() >= edge - um(halo) - um(40)]
+    rows = channel_rows(macro)
     taken = set()
     registers = []
     for iterm in macro.getITerms():
@@ -154,6 +164,72 @@ def place_pin_registers(macro):
         if not placed:
             sys.exit(f"floorplan: no room for {register.getName()} beside {macro.getName()}")
     print(f"floorplan: {len(registers)} registers fixed at the pins of {macro.getName()}")
+    return [register for _, register in registers]
+
+
+def hold_gates(register):
+    """The gates of a write register's hold loop: the one that alone drives D, and the one
+    that feeds Q back into it."""
+    d_net = register.findITerm("D").getNet()
+    if d_net is None:
+        return []
+    drivers = [iterm for iterm in d_net.getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1 or len(d_net.getITerms()) != 2:
+        return []
+    driver = drivers[0].getInst()
+    if is_register(driver) or is_macro(driver):
+        return []
+    gates = [driver]
+    q_net = register.findITerm("Q").getNet()
+    for iterm in driver.getITerms():
+        net = iterm.getNet()
+        if not iterm.isInputSignal() or net is None or len(net.getITerms()) != 2:
+            continue
+        feeders = [other.getInst() for other in net.getITerms() if other.isOutputSignal()]
+        if len(feeders) != 1 or is_register(feeders[0]) or is_macro(feeders[0]):
+            continue
+        if any(other.getNet() == q_net for other in feeders[0].getITerms() if other.isInputSignal()):
+            gates.append(feeders[0])
+    return gates
+
+
+def place_beside_pins(macro, cells):
+    """Fixes small cells in the free sites of the channel rows beside a turned bank, each
+    in the row nearest its y and as close to the bank's edge as the row allows."""
+    east = macro.getOrient() == "R90"
+    edge = pin_edge(macro)
+    site = um(site_width)
+    half_channel = um(float(os.environ["BANK_CHANNEL"]) / 2)
+    rows = channel_rows(macro)
+    low = edge + um(halo) if east else edge - half_channel
+    high = edge + half_channel if east else edge - um(halo)
+    spans = {row.getBBox().yMin(): [] for row in rows}
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        if inst.getPlacementStatus() == "FIRM" and not is_macro(inst) and box.yMin() in spans \
+                and low <= box.xMin() < high:
+            spans[box.yMin()].append((box.xMin(), box.xMax()))
+    for y, inst in sorted(cells, key=lambda item: item[0]):
+        width = inst.getMaster().getWidth()
+        placed = False
+        for row in sorted(rows, key=lambda row: abs(row.getBBox().yCenter() - y)):
+            row_box = row.getBBox()
+            taken = spans[row_box.yMin()]
+            origin = row_box.xMin()
+            first = origin + ((max(low, origin) - origin + site - 1) // site) * site
+            candidates = range(first, min(high, row_box.xMax()) - width + 1, site)
+            for x in (candidates if east else reversed(candidates)):
+                if all(x + width + site <= left or right + site <= x for left, right in taken):
+                    inst.setOrient(row.getOrient())
+                    inst.setLocation(x, row_box.yMin())
+                    inst.setPlacementStatus("FIRM")
+                    taken.append((x, x + width))
+                    placed = True
+                    break
+            if placed:
+                break
+        if not placed:
+            sys.exit(f"floorplan: no room for {inst.getName()} beside {macro.getName()}")
 
 
 def pin_layer(name):
@@ -248,7 +324,24 @@ def stripe_floorplan():
         x += 2 * column_width + channel + pair_gap
     tcl(f"cut_rows -halo_width_x {halo} -halo_width_y {halo} -row_min_width 40")
     for bank in banks:
-        place_pin_registers(bank)
+        registers = place_pin_registers(bank)
+        gates = [((register.getBBox().yMin() + register.getBBox().yMax()) // 2, gate)
+                 for register in registers for gate in hold_gates(register)]
+        place_beside_pins(bank, gates)
+        print(f"floorplan: {len(gates)} hold gates fixed beside their registers at {bank.getName()}")
+
+    # Keep-outs over the bank rows
+    # Global placement keeps off the channels and the strips beside the columns, so that
+    # logic that joins several banks sits south of them and no net has to cross a bank.
+    # The blockages are soft, so that tree and repair buffers may still be legalized there.
+    bank_boxes = [bank.getBBox() for bank in banks]
+    south = min(box.yMin() for box in bank_boxes) - um(halo)
+    core = block.getCoreArea()
+    edges = sorted([core.xMin(), core.xMax()] + [x for box in bank_boxes for x in (box.xMin(), box.xMax())])
+    for left, right in zip(edges[0::2], edges[1::2]):
+        if right > left:
+            blockage = odb.dbBlockage_create(block, left, south, right, core.yMax())
+            blockage.setSoft()
 
     # Pins on the south edge
     # Scan and fill on the west half, clock and controls in the middle under the
@@ -370,6 +463,85 @@ def split_ties(master_name, pin_name):
 
 for master_name, pin_name in (("sg13g2_tielo", "L_LO"), ("sg13g2_tiehi", "L_HI")):
     print(f"floorplan: {split_ties(master_name, pin_name)} {master_name} cells added")
+
+
+# Ties at the banks
+# A tie whose loads are all bank pins or cells fixed beside a bank goes beside that bank,
+# so that no tie net runs down a channel.
+def bank_side(inst, banks):
+    if is_macro(inst):
+        return inst if inst in banks else None
+    if inst.getPlacementStatus() != "FIRM":
+        return None
+    box = inst.getBBox()
+    half_channel = um(float(os.environ["BANK_CHANNEL"]) / 2)
+    for bank in banks:
+        bank_box = bank.getBBox()
+        if box.yMin() >= bank_box.yMin() and box.yMax() <= bank_box.yMax() \
+                and abs((box.xMin() + box.xMax()) // 2 - pin_edge(bank)) <= half_channel:
+            return bank
+    return None
+
+
+if design_name == "jyc_stripe":
+    banks = macros_of("RM_IHPSG13_1P_256x64_c2_bm_bist")
+    channel = um(float(os.environ["BANK_CHANNEL"]))
+    ties = {bank.getName(): [] for bank in banks}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() not in ("sg13g2_tielo", "sg13g2_tiehi"):
+            continue
+        net = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()][0].getNet()
+        loads = [iterm for iterm in net.getITerms() if iterm.getInst() != inst] if net else []
+        sides = [bank_side(iterm.getInst(), banks) for iterm in loads]
+        if not loads or None in sides:
+            continue
+        owner = max(set(sides), key=sides.count)
+        if any(abs(pin_edge(side) - pin_edge(owner)) > channel for side in sides):
+            continue
+        ties[owner.getName()].append((sum(iterm.getBBox().yCenter() for iterm in loads) // len(loads), inst))
+    for bank in banks:
+        place_beside_pins(bank, ties[bank.getName()])
+        print(f"floorplan: {len(ties[bank.getName()])} tie cells fixed beside {bank.getName()}")
+
+    # Local buffers
+    # A net that reaches more than eight cells beside one bank gets a buffer for each
+    # eight of them, fixed beside them, so that one wire runs down the channel where the
+    # fanout repair would otherwise bring up a branch for every eight loads.
+    buffer_master = tech.getDB().findMaster("sg13g2_buf_2")
+    buffers = {bank.getName(): [] for bank in banks}
+    for net in list(block.getNets()):
+        if net.getSigType() in ("POWER", "GROUND", "CLOCK") or net.getBTerms():
+            continue
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or drivers[0].getInst().getMaster().getName() in ("sg13g2_tielo", "sg13g2_tiehi"):
+            continue
+        groups = {}
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal() or iterm.getMTerm().getName() in ("CLK", "SCE", "SCD"):
+                continue
+            side = bank_side(iterm.getInst(), banks) if not is_macro(iterm.getInst()) else None
+            if side is not None:
+                groups.setdefault(side.getName(), []).append(iterm)
+        for bank_name, loads in groups.items():
+            if len(loads) <= 8:
+                continue
+            loads.sort(key=lambda iterm: iterm.getBBox().yCenter())
+            count = (len(loads) + 7) // 8
+            for index in range(count):
+                group = loads[index * len(loads) // count:(index + 1) * len(loads) // count]
+                number = sum(len(placed) for placed in buffers.values())
+                buffer = odb.dbInst_create(block, buffer_master, f"bank_buffer_{number}")
+                branch = odb.dbNet_create(block, f"bank_branch_{number}")
+                buffer.findITerm("A").connect(net)
+                buffer.findITerm("X").connect(branch)
+                for iterm in group:
+                    iterm.disconnect()
+                    iterm.connect(branch)
+                y = sum(iterm.getBBox().yCenter() for iterm in group) // len(group)
+                buffers[bank_name].append((y, buffer))
+    for bank in banks:
+        place_beside_pins(bank, buffers[bank.getName()])
+        print(f"floorplan: {len(buffers[bank.getName()])} buffers fixed beside {bank.getName()}")
 
 core = block.getCoreArea()
 core_um2 = core.dx() * core.dy() / dbu / dbu

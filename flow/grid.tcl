@@ -14,11 +14,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # Metal1 rails reach TopMetal1 through stacked vias. Metal5 is left out here: it runs
 # parallel to the rails, so a strap of the other net would cut rails off from TopMetal1.
+# Each stack takes two cuts a layer, not the five that fit under a strap. The 1.84 um
+# pads of five cuts closed five Metal2 and Metal4 tracks under every strap, and the bank
+# channels need those tracks for their signals. Two cuts close two or three.
 set top_layer $::env(GRID_TOP_LAYER)
 define_pdn_grid -name core -voltage_domains CORE -pins $top_layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $::env(GRID_TM1_PITCH) -offset 9.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 if {$top_layer eq "TopMetal2"} {
     add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 75.6 -offset 20.0
     add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

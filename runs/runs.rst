@@ -99,3 +99,13 @@ placement stage's congestion estimate. Area is standard-cell area.
      - not run
      - 985,441 with macros at synthesis
      - :doc:`placement`
+   * - routing trial (channels kept clear, two-cut rail stacks)
+     - jyc_stripe
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 443,238 placed
+     - :doc:`stripe_route_trial`
