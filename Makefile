@@ -29,6 +29,7 @@ export CLOCK_PERIOD_PS := 7272
 export MACRO_HALO := 10
 export CORE_MARGIN := 5
 export PLACE_DENSITY := 0.60
+export CLOCK_DELAY_STEP := 0.1
 
 sram_lef = $(SRAM)/lef/$(1).lef
 sram_slow = $(SRAM)/lib/$(1)_slow_1p08V_125C.lib
@@ -54,6 +55,8 @@ $(STRIPE)/%: export TYP_LIB_FILES := $(STDCELL)/lib/sg13g2_stdcell_typ_1p20V_25C
     $(foreach m,$(STRIPE_MACROS),$(call sram_typ,$(m)))
 STRIPE_FLOORPLAN := SCAN_CHAINS=4 CORE_UTILIZATION=52 BANK_CHANNEL=90 PIN_LAYER_SOUTH=Metal4
 STRIPE_GRID := GRID_TOP_LAYER=TopMetal1 GRID_TM1_PITCH=36.0
+# Everything that leaves a window bank runs down its channel on Metal2 and Metal4
+$(STRIPE)/%: export ROUTE_ADJUSTMENTS := Metal2 0.2 Metal4 0.05
 $(foreach setting,$(STRIPE_FLOORPLAN) $(STRIPE_GRID),$(eval $(STRIPE)/%: export $(subst =, := ,$(setting))))
 
 # Top
@@ -75,23 +78,26 @@ $(TOP)/%: export FAST_LIB_FILES := $(STDCELL)/lib/sg13g2_stdcell_fast_1p32V_m40C
 TOP_FLOORPLAN := SCAN_CHAINS=8 STRIPE_SPACING=20 TOP_EDGE=40 BAND_HEIGHT=580 FIFO_CHANNEL=60 \
     PIN_LAYER_SOUTH=Metal4 PIN_LAYER_WEST=Metal3
 TOP_GRID := GRID_TOP_LAYER=TopMetal2 GRID_TM1_PITCH=50.4
+$(TOP)/%: export ROUTE_ADJUSTMENTS :=
 $(foreach setting,$(TOP_FLOORPLAN) $(TOP_GRID),$(eval $(TOP)/%: export $(subst =, := ,$(setting))))
 
 # Content stamps
 # A stage reruns only when the hash of its inputs and settings changes, never on dates.
+# Paths are hashed relative to the checkout, so that any clone gives the same stamps.
 # $(1) stamp, $(2) input files, $(3) settings
 define stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@{ sha256sum $(patsubst $(CURDIR)/%,%,$(2)); echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-synth_inputs = $(sort $(RTL_DIR)/$(1).sv $(if $(wildcard $(B)/$(1)/synth.files),$(shell cat $(B)/$(1)/synth.files),$(wildcard $(RTL_DIR)/*.sv)))
+synth_inputs = $(sort rtl/$(1).sv $(addprefix rtl/,$(notdir $(if $(wildcard $(B)/$(1)/synth.files),$(shell cat $(B)/$(1)/synth.files),$(wildcard rtl/*.sv)))))
 
 .PHONY: all synth floorplan grid place abstract ci-place FORCE \
     stripe-synth stripe-floorplan stripe-grid stripe-place stripe-abstract \
-    top-synth top-floorplan top-grid top-place clean-stripe clean-top
+    top-synth top-floorplan top-grid top-place clean-stripe clean-top \
+    cts route stripe-cts stripe-route top-cts top-route
 
 all: place
 
@@ -100,6 +106,8 @@ floorplan: stripe-floorplan top-floorplan
 grid: stripe-grid top-grid
 place: stripe-place top-place
 abstract: stripe-abstract
+cts: stripe-cts top-cts
+route: stripe-route top-route
 
 ci-place: stripe-place
 
@@ -112,6 +120,10 @@ top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-grid: $(TOP)/grid.odb
 top-place: $(TOP)/place.odb $(TOP)/checks.pass
+stripe-cts: $(STRIPE)/cts.odb
+stripe-route: $(STRIPE)/route.odb
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
 
 # Synthesis
 $(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/synth.hash,\
@@ -166,15 +178,40 @@ $(B)/%/checks.pass: $(B)/%/checks.hash
 	$(OR_PY) flow/check_floorplan.py $(@D)/place.odb 2>&1 | tee $(@D)/check_floorplan.log
 	cp $< $@
 
+# Clock trees and timing repair
+# The tree and each repair load one corner alone: setup at the slow corner, hold at the
+# fast one, and setup again after the hold buffers.
+$(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/cts.hash,\
+    $(B)/$(level)/place.odb $(call level_views,$(level)) flow/cts.tcl flow/repair.tcl flow/load_corner.tcl \
+    constraints/$(level).sdc,)))
+
+$(B)/%/cts.odb: $(B)/%/cts.hash $(B)/%/checks.pass
+	SIGNOFF_MODE=func STAGE_CORNER=slow $(OR_TCL) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+	SIGNOFF_MODE=func STAGE_CORNER=slow REPAIR_INPUT=cts_tree REPAIR_OUTPUT=cts_setup \
+	    $(OR_TCL) flow/repair.tcl 2>&1 | tee $(@D)/cts_setup.log
+	SIGNOFF_MODE=func STAGE_CORNER=fast REPAIR_INPUT=cts_setup REPAIR_OUTPUT=cts_hold \
+	    $(OR_TCL) flow/repair.tcl 2>&1 | tee $(@D)/cts_hold.log
+	SIGNOFF_MODE=func STAGE_CORNER=slow REPAIR_INPUT=cts_hold REPAIR_OUTPUT=cts \
+	    $(OR_TCL) flow/repair.tcl 2>&1 | tee $(@D)/cts_repair.log
+
+# Routing
+# At the partition the pass over the bank pins is part of the stage (review finding R11).
+$(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/route.hash,\
+    $(B)/$(level)/cts.odb $(call level_views,$(level)) flow/route.tcl flow/route_layers.tcl flow/load.tcl \
+    constraints/$(level).sdc,$$(ROUTE_ADJUSTMENTS))))
+
+$(B)/%/route.odb: $(B)/%/route.hash
+	SIGNOFF_MODE=func $(OR_TCL) flow/route.tcl 2>&1 | tee $(@D)/route.log
+	if [ $* = jyc_stripe ]; then $(OR_PY) flow/check_bank_pins.py $@ 2>&1 | tee $(@D)/reports/route_bank_pins.txt; fi
+
 # Partition views for the top
 # Each corner's Liberty comes from a session that loads that corner alone, since with
-# several corners loaded every view gets the slow clock-to-output.
-$(eval $(call stamp,$(STRIPE)/abstract.hash,$(STRIPE)/place.odb flow/abstract_tree.tcl flow/abstract.tcl \
-    flow/load.tcl constraints/jyc_stripe.sdc,))
+# several corners loaded every view gets the slow clock-to-output. The views are written
+# from the partition's clock-tree database, so the top sees the latency of the real tree.
+$(eval $(call stamp,$(STRIPE)/abstract.hash,$(STRIPE)/cts.odb flow/abstract.tcl constraints/jyc_stripe.sdc,))
 
 $(STRIPE_VIEWS) &: $(STRIPE)/abstract.hash
 	mkdir -p $(STRIPE)/views
-	SIGNOFF_MODE=func $(OR_TCL) flow/abstract_tree.tcl 2>&1 | tee $(STRIPE)/views/trial_tree.log
 	for corner in slow fast typ; do \
 	    SIGNOFF_MODE=func VIEW_CORNER=$$corner $(OR_TCL) flow/abstract.tcl 2>&1 | tee $(STRIPE)/views/$$corner.log; \
 	done

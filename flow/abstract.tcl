@@ -5,7 +5,7 @@ set libs [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES) ty
 foreach lib [dict get $libs $corner] {
     read_liberty $lib
 }
-read_db $::env(LEVEL_DIR)/trial_tree.odb
+read_db $::env(LEVEL_DIR)/cts.odb
 
 set ::clock_tree_built 1
 set ::timing_view 1

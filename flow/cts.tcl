@@ -1,0 +1,144 @@
+# Clock trees, built with the slow corner alone, and the gated branches balanced by hand
+set stage_input place
+source $::env(FLOW_DIR)/load_corner.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Clock nets
+# The clock ports and the output of every root gate get a tree of their own. The builder's
+# own balancing across gates is left out: it read the divided clock's latency from the
+# generated clock and put 51 delay buffers, 5.4 ns, in front of the clk_div2 gate.
+set clock_nets {}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach port {clk_core clk_mem} {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL"} {
+        lappend clock_nets [[$bterm getNet] getName]
+    }
+}
+set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+foreach gate $gates {
+    lappend clock_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]]
+}
+
+# Clock trees
+# Leaves are clustered by eight, because the kit's fanout limit of 8 binds clock nets too.
+clock_tree_synthesis -clk_nets $clock_nets -sink_clustering_enable -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 50 -distance_between_buffers 200 -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets -apply_ndr none
+detailed_placement
+
+# Root buffers
+# Each root gate drives a strong buffer beside it, which drives the tops of its trees. The
+# gate's own drive took 0.8 ns to reach the trees of the far bank macros and registers.
+set root_count 0
+foreach gate $gates {
+    set gclk [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]
+    set location [lmap value [[$block findInst [get_full_name $gate]] getLocation] {expr {$value / $dbu}}]
+    set loads [get_pins -of_objects $gclk -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $gclk -load_pins $loads -location $location \
+        -buffer_name clock_root_$root_count -net_name clock_root_net_$root_count
+    incr root_count
+}
+detailed_placement
+
+# Balance of the gated branches
+# Each root gate's registers should arrive with the registers on the ungated clk_core tree,
+# or where there are none, with the latest gated branch. A partition's clock pin counts
+# with the partition's own latency (PARTITION_LATENCY). The shortfall of each branch is
+# made up with buffers in front of its gate.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+
+proc mean_arrival {net_name} {
+    set total 0.0
+    set count 0
+    set net [[ord::get_db_block] findNet $net_name]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {$master eq "sg13g2_slgcp_1"} {
+            continue
+        }
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+            set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+            if {$master eq "jyc_stripe"} {
+                set arrival [expr {$arrival + $::env(PARTITION_LATENCY)}]
+            }
+            set total [expr {$total + $arrival}]
+            incr count
+        } elseif {[string match sg13g2_buf_* $master] && [[$inst findITerm X] getNet] ne "NULL"} {
+            set below [mean_arrival [[[$inst findITerm X] getNet] getName]]
+            set total [expr {$total + [lindex $below 0] * [lindex $below 1]}]
+            incr count [lindex $below 1]
+        }
+    }
+    return [list [expr {$count ? $total / $count : 0.0}] $count]
+}
+
+if {![info exists ::env(PARTITION_LATENCY)]} {
+    set ::env(PARTITION_LATENCY) 0.0
+}
+set root_net [[[$block findBTerm clk_core] getNet] getName]
+set branches {}
+foreach gate $gates {
+    set gclk [[[$block findInst [get_full_name $gate]] findITerm GCLK] getNet]
+    foreach root_iterm [$gclk getITerms] {
+        if {![$root_iterm isInputSignal]} {
+            continue
+        }
+        foreach iterm [[[[$root_iterm getInst] findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set arrival [lindex [mean_arrival [[[$inst findITerm X] getNet] getName]] 0]
+            } else {
+                set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+            }
+            dict set branches $pin_name $arrival
+        }
+    }
+}
+set root [mean_arrival $root_net]
+set target [expr {[lindex $root 1] ? [lindex $root 0] : [tcl::mathfunc::max {*}[dict values $branches]]}]
+puts "clock balance: target mean arrival [format %.3f $target] ns"
+
+set delay_count 0
+foreach {pin_name arrival} $branches {
+    set shortfall [expr {$target - $arrival}]
+    set buffers [expr {int(round($shortfall / $::env(CLOCK_DELAY_STEP)))}]
+    puts "clock balance: $pin_name mean [format %.3f $arrival] ns, short by [format %.3f $shortfall] ns, $buffers buffers"
+    set clock_pin [get_pins $pin_name]
+    set location [lmap value [[$block findInst [file dirname $pin_name]] getLocation] {expr {$value / $dbu}}]
+    for {set index 0} {$index < $buffers} {incr index} {
+        set net [get_nets -of_objects $clock_pin]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $clock_pin -location $location \
+            -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count
+        incr delay_count
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach gate $gates {
+    set gclk [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]]
+    puts "clock balance: [get_full_name $gate] mean [format %.3f [lindex [mean_arrival $gclk] 0]] ns after $delay_count buffers"
+}
+write_db $::env(LEVEL_DIR)/cts_tree.odb
+
+set reports $::env(LEVEL_DIR)/reports
+file mkdir $reports
+report_clock_latency > $reports/cts_latency_slow.txt
+report_cts -out_file $reports/cts_tree.txt
