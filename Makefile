@@ -79,6 +79,7 @@ TOP_FLOORPLAN := SCAN_CHAINS=8 STRIPE_SPACING=20 TOP_EDGE=40 BAND_HEIGHT=580 FIF
     PIN_LAYER_SOUTH=Metal4 PIN_LAYER_WEST=Metal3
 TOP_GRID := GRID_TOP_LAYER=TopMetal2 GRID_TM1_PITCH=50.4
 $(TOP)/%: export ROUTE_ADJUSTMENTS :=
+$(TOP)/%: export PARTITION_VIEW := $(CURDIR)/$(STRIPE)/views/jyc_stripe_slow.lib
 $(foreach setting,$(TOP_FLOORPLAN) $(TOP_GRID),$(eval $(TOP)/%: export $(subst =, := ,$(setting))))
 
 # Content stamps

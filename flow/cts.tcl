@@ -86,8 +86,18 @@ proc mean_arrival {net_name} {
     return [list [expr {$count ? $total / $count : 0.0}] $count]
 }
 
-if {![info exists ::env(PARTITION_LATENCY)]} {
-    set ::env(PARTITION_LATENCY) 0.0
+# A partition's latency is the middle of the clock tree paths that its slow view gives
+set ::env(PARTITION_LATENCY) 0.0
+if {[info exists ::env(PARTITION_VIEW)]} {
+    set file [open $::env(PARTITION_VIEW)]
+    set view [read $file]
+    close $file
+    set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view]
+    if {[llength $paths] != 4} {
+        utl::error FLW 30 "no clock tree paths in $::env(PARTITION_VIEW)"
+    }
+    set ::env(PARTITION_LATENCY) [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
+    puts "clock balance: partition latency [format %.3f $::env(PARTITION_LATENCY)] ns"
 }
 set root_net [[[$block findBTerm clk_core] getNet] getName]
 set branches {}
