@@ -239,4 +239,5 @@ clean-stripe:
 clean-top:
 	rm -rf $(TOP)
 
+include finish.mk
 include ci.mk

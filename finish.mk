@@ -1,0 +1,70 @@
+# Finishing stage and hand-off views of both levels, included by the Makefile
+.PHONY: finish handoff stripe-finish stripe-gds stripe-handoff top-finish top-gds top-handoff
+
+PYTHON_EXE ?= python3
+
+sram_gds = $(SRAM)/gds/$(1).gds
+STRIPE_GDS := $(STDCELL)/gds/sg13g2_stdcell.gds $(foreach m,$(STRIPE_MACROS),$(call sram_gds,$(m)))
+TOP_GDS := $(STDCELL)/gds/sg13g2_stdcell.gds $(foreach m,$(TOP_MACROS),$(call sram_gds,$(m)))
+
+$(STRIPE)/%: export GDS_FILES := $(STRIPE_GDS)
+$(STRIPE)/%: export BLOCK_GDS_FILES :=
+$(TOP)/%: export GDS_FILES := $(TOP_GDS)
+$(TOP)/%: export BLOCK_GDS_FILES := $(CURDIR)/$(STRIPE)/final.gds
+
+# The top's typical views, named after its slow ones
+$(TOP)/%: export TYP_LIB_FILES = $(subst _slow_1p08V_125C.lib,_typ_1p20V_25C.lib,$(subst _slow.lib,_typ.lib,$(SLOW_LIB_FILES)))
+
+handoff_files = $(addprefix $(B)/$(1)/handoff/$(1),.lef .v _func.sdc _shift.sdc \
+    $(foreach corner,slow fast typ,_$(corner).lib _$(corner).spef))
+STRIPE_HANDOFF := $(call handoff_files,jyc_stripe)
+TOP_HANDOFF := $(call handoff_files,jyc_top)
+
+finish: stripe-finish top-finish
+handoff: stripe-handoff top-handoff
+
+stripe-finish: $(STRIPE)/final.odb stripe-gds
+stripe-gds: $(STRIPE)/final.gds
+stripe-handoff: $(STRIPE_HANDOFF)
+top-finish: $(TOP)/final.odb top-gds
+top-gds: $(TOP)/final.gds
+top-handoff: $(TOP_HANDOFF)
+
+# Final database, netlist and parasitics
+$(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/finish.hash,\
+    $(B)/$(level)/route.odb flow/finish.tcl $(PLATFORM_DIR)/rcx_patterns.rules,)))
+
+$(B)/%/final.odb $(B)/%/final.def $(B)/%/final.v $(B)/%/final_slow.spef $(B)/%/final_fast.spef \
+    $(B)/%/final_typ.spef: $(B)/%/finish.hash
+	$(OR_TCL) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
+
+# Layout
+level_gds = $(if $(filter jyc_top,$(1)),$(TOP_GDS) $(STRIPE)/final.gds,$(STRIPE_GDS))
+$(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/gds.hash,\
+    $(B)/$(level)/final.def flow/stream_gds.py $(call level_gds,$(level)),)))
+
+$(B)/%/final.gds: $(B)/%/gds.hash
+	$(PYTHON_EXE) flow/stream_gds.py 2>&1 | tee $(@D)/stream_gds.log
+
+# Hand-off views
+$(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/handoff.hash,\
+    $(addprefix $(B)/$(level)/,final.odb final.v final_slow.spef final_fast.spef final_typ.spef) \
+    $(call level_views,$(level)) flow/views.tcl constraints/$(level).sdc,)))
+
+define handoff_views
+	mkdir -p $(@D)
+	for corner in slow fast typ; do \
+	    SIGNOFF_MODE=func VIEW_KIND=liberty VIEW_CORNER=$$corner $(OR_TCL) flow/views.tcl 2>&1 | tee $(@D)/$$corner.log; \
+	done
+	for mode in func shift; do \
+	    SIGNOFF_MODE=$$mode VIEW_KIND=sdc VIEW_CORNER=slow $(OR_TCL) flow/views.tcl 2>&1 | tee $(@D)/$$mode.log; \
+	done
+	cp $$LEVEL_DIR/final.v $(@D)/$$DESIGN.v
+	for corner in slow fast typ; do cp $$LEVEL_DIR/final_$$corner.spef $(@D)/$${DESIGN}_$$corner.spef; done
+endef
+
+$(STRIPE_HANDOFF) &: $(STRIPE)/handoff.hash
+	$(handoff_views)
+
+$(TOP_HANDOFF) &: $(TOP)/handoff.hash
+	$(handoff_views)
