@@ -196,13 +196,22 @@ $(B)/%/cts.odb: $(B)/%/cts.hash $(B)/%/checks.pass
 	    $(OR_TCL) flow/repair.tcl 2>&1 | tee $(@D)/cts_repair.log
 
 # Routing
-# At the partition the pass over the bank pins is part of the stage (review finding R11).
-$(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/route.hash,\
+# The global route, antenna diodes and filler make one stage and the detailed route the
+# next. At the partition the pass over the bank pins is part of the detailed route (review
+# finding R11).
+$(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/groute.hash,\
     $(B)/$(level)/cts.odb $(call level_views,$(level)) flow/route.tcl flow/route_layers.tcl flow/load.tcl \
     constraints/$(level).sdc,$$(ROUTE_ADJUSTMENTS))))
 
-$(B)/%/route.odb: $(B)/%/route.hash
+$(B)/%/groute.odb: $(B)/%/groute.hash
 	SIGNOFF_MODE=func $(OR_TCL) flow/route.tcl 2>&1 | tee $(@D)/route.log
+
+$(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/route.hash,\
+    $(B)/$(level)/groute.odb $(call level_views,$(level)) flow/route_detail.tcl flow/load.tcl \
+    flow/check_bank_pins.py constraints/$(level).sdc,)))
+
+$(B)/%/route.odb: $(B)/%/route.hash
+	SIGNOFF_MODE=func $(OR_TCL) flow/route_detail.tcl 2>&1 | tee $(@D)/route_detail.log
 	if [ $* = jyc_stripe ]; then $(OR_PY) flow/check_bank_pins.py $@ 2>&1 | tee $(@D)/reports/route_bank_pins.txt; fi
 
 # Partition views for the top

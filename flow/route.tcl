@@ -1,4 +1,4 @@
-# Global route, repair on routed estimates, antenna diodes, filler and detailed route
+# Global route, antenna diodes and filler
 set stage_input cts
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
@@ -87,11 +87,3 @@ check_placement -verbose
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 write_db $::env(LEVEL_DIR)/groute.odb
-
-# Detailed route
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -verbose 1
-check_antennas -report_file $reports/route_antenna.rpt
-write_db $::env(LEVEL_DIR)/route.odb
-
-report_design_area > $reports/route_area.txt
