@@ -467,20 +467,23 @@ def case_reset_core():
 
 
 MEM_BASE = 0x15
+PORT_RESET_OUTSTANDING = 7
 
 
 def case_reset_mem():
     builder = Builder()
     scene = natural_scene(51, ACTIVE_LINES)
     motion = (6, -1)
+    # MEM_OUTSTANDING below its reset value must be resent after the port reset
     f0 = {2: [(PACKET_START, run_of(write(jm.REG_MEM_BASE, MEM_BASE)))],
-          3: [(PACKET_START, run_of(write(jm.REG_MEM_BASE, MEM_BASE), read(jm.REG_MEM_BASE)))]}
+          3: [(PACKET_START, run_of(write(jm.REG_MEM_BASE, MEM_BASE), read(jm.REG_MEM_BASE),
+                                    write(jm.REG_MEM_OUTSTANDING, PORT_RESET_OUTSTANDING)))]}
     f2 = {3: [(PACKET_START, run_of(read(jm.REG_MEM_BASE), read(jm.REG_FLAGS), read(jm.REG_PERF_FIELDS)))]}
     builder.add_field(natural_field(scene, 0, motion, 51, lines=SHORT_LINES), packets=f0)
     builder.add_field(natural_field(scene, 1, motion, 51))
     builder.add_field(natural_field(scene, 2, motion, 51), packets=f2, trailing=BLANK_LINES)
     builder.event(jm.EVENT_BACKPRESSURE, builder.index(1, 4, 400))
-    builder.event(jm.EVENT_RESET_MEM, builder.index(1, 13, 400))
+    builder.event(jm.EVENT_RESET_MEM, builder.index(1, 13, 402))
     builder.event(jm.EVENT_BASE_CHECK, builder.index(2), MEM_BASE)
     builder.event(jm.EVENT_NORMAL_MEMORY, builder.index(2, 2, 400))
     return builder, {"motion": motion}
@@ -549,7 +552,8 @@ def case_idle_wake():
     scene = natural_scene(81, SHORT_LINES)
     motion = (1, 0)
     builder.add_field(natural_field(scene, 0, motion, 81, lines=SHORT_LINES),
-                      packets={2: [(PACKET_START, write(jm.REG_SCRATCH, 0x2468))]})
+                      packets={2: [(PACKET_START, run_of(write(jm.REG_SCRATCH, 0x2468),
+                                                         write(jm.REG_MEM_OUTSTANDING, PORT_RESET_OUTSTANDING)))]})
     for f, gap in enumerate(IDLE_GAPS, start=1):
         packets = None
         if f == len(IDLE_GAPS):

@@ -68,3 +68,105 @@ Each gave the same outputs on every case tried, for these reasons:
 
 The ``all`` bar stays missed by one mutant and is listed in ``signoff/pending``.
 Coverage passes in both runs.
+
+Third round
+-----------
+
+The run at the start of this round drew the same mutants as the second, under new
+numbers where the RTL text moved: the ``settings_xfer`` mutant is now 15, the
+``read_ok_after`` mutant left the draw with the rewrite of ``mem_port``, 102 was
+proved equivalent, and 103 and 112 came in among the control survivors::
+
+    PASS  coverage     3 of 3 items passed, 129 s
+    OPEN  mutants      1 of 2 items passed, 1770 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+
+The control item passed with 16 of 20 caught (80 %, bar 70 %, 3 others proved
+equivalent).
+
+Each survivor was traced again through its logic, and 15 and 112 also with a copy
+of the RTL that carries the mutant by hand and a scratch bench that logs the
+internal signals they touch. None of them
+gives a difference that the specification defines at the ports, so none got a
+test that catches it. One new check came out of the work, for a promise of
+interface.rst that the bench did not hold.
+
+MEM_OUTSTANDING over time
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory model used to hold the block to the largest ``MEM_OUTSTANDING`` that
+any packet of the case writes. The bench now follows the register through the
+case, with the packet rules of interface.rst, and holds every read to the value in
+effect when the read was presented:
+
+* A higher value applies at once, a lower one from 64 clk_mem cycles after its
+  second data word. That is 20 for the settings handshake and the rest for a read
+  that the port took from its FIFO under the old value and still holds.
+* A core reset returns it to 8, as the register does.
+* After a port reset the reset value 8 is allowed until the restart's field mark,
+  since the clk_mem copy starts from it and is sent again at the restart.
+
+``reset_mem`` writes 7 before its port reset, which now falls two records later
+(field 1, line 13, record 402), and ``idle_wake`` writes 7 before the port reset
+inside its last idle period. Both runs pass on the design. A hand-made fault in
+which the clk_mem side never asks for the settings again after a port reset
+(``need`` inverted toward the register side only) leaves the copy at 8 after the
+restart, and the new check fails on it, where the previous bench passed::
+
+    ERROR at 1258176.190 ns, clk_mem cycle 167355: 8 reads owed, the limit is 7
+
+The fault shows only when the register side's request toggle is low as the port
+goes down. That holds for one port-reset record in three, 402 among them, and
+not for the old 400.
+
+Survivors
+~~~~~~~~~
+
+=========  ======================================================================
+mutant     why no port shows it
+=========  ======================================================================
+3          A field-done event repeated at the next field's first record carries
+           the field number that the scheduler already holds.
+15         ``need`` feeds its own hold path, so inverting it makes it toggle every
+           clk_mem cycle. The register side then sends the settings again and
+           again. The copy still follows each register write 53 to 83 ns after
+           the write lands (at most 13 clk_mem cycles after the data word is
+           accepted) and came back 14 clk_mem cycles after the port reset of
+           ``reset_mem``, inside the 20 cycles that interface.rst allows. The
+           check above passes on it.
+25         The port comes up one clk_mem cycle earlier after a reset, while
+           nothing waits for it.
+27         Only the line delay's read data after a write cycle changes, and the
+           next read replaces it before any capture.
+31         Every legal active line has exactly 768 active records, so the
+           position wraps to 0 by itself.
+95         Stripe 2 packs its blocks without waiting for a frame boundary. Its
+           results are unchanged, ``STATUS`` shows the four stripes' busy ORed,
+           and ``PERF_BUSY`` counts stripe 0. A check of the block timing on the
+           stripe's own ports would need the bench to reach inside ``jyc_top``,
+           which the bench rules exclude.
+103        Equivalent: a line-start record with no word valid needs element 0
+           and no word, which only a restart leaves, and a restart also closes
+           the line.
+111        Needs 1,024 releases owed, over 8,000 core cycles of late output. The
+           design without the mutant loses releases past 1,023 as well.
+112        ``wr_data`` reloads while a line's last word waits for room in the
+           request FIFO. No write waited in any case, nor with ``MEM_OUTSTANDING``
+           of 1 or 2 under normal memory or 3 to 6 under the slow memory for part
+           of a line, because reads enter the FIFO only while it has two free
+           entries. With 1 under the slow memory writes do wait, but the design
+           itself then stops on ``mem_sched``'s "write word lost" assertion, so
+           that cannot be a bench case.
+=========  ======================================================================
+
+The run after the change drew the same mutants and gave the same verdicts, with
+control again at 16 of 20::
+
+    PASS  coverage     3 of 3 items passed, 122 s
+    OPEN  mutants      1 of 2 items passed, 1722 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+
+The ``all`` bar stays one mutant short, and no survivor of this draw can be
+caught with input that the specification allows. The nine runs took 91 s in the
+bench check (102 s of CPU before the change and 101 s after, on one machine), so
+the bench time did not grow.

@@ -53,6 +53,7 @@ module jyc_memory_model (
   logic        last_ready = 1'b0;
   logic        last_rsp_ready = 1'b0;
 
+  int request_limit = 0;
   int reads_owed = 0;
   int reads_taken = 0;
   int writes_taken = 0;
@@ -123,8 +124,8 @@ module jyc_memory_model (
     if (reads_owed > max_owed) begin
       max_owed = reads_owed;
     end
-    if (request_taken && !last_write && reads_owed > outstanding_limit) begin
-      fail($sformatf("%0d reads owed, the limit is %0d", reads_owed, outstanding_limit));
+    if (request_taken && !last_write && reads_owed > request_limit) begin
+      fail($sformatf("%0d reads owed, the limit is %0d", reads_owed, request_limit));
     end
     if (reads_owed > READ_FIFO_WORDS || reads_owed >= QUEUE_SIZE) begin
       fail($sformatf("%0d reads owed, more than the read FIFO holds", reads_owed));
@@ -168,7 +169,9 @@ module jyc_memory_model (
     if (core_reset_cycles > CORE_RESET_GRACE_CYCLES) begin
       draining = 1'b1;
     end
+    // A read is held to the limit in effect when it was presented
     if (new_request) begin
+      request_limit = outstanding_limit;
       if (core_reset_cycles > CORE_RESET_GRACE_CYCLES) begin
         fail($sformatf("new request to 0x%06h while rst_n is low", mem_req_addr));
       end else if (draining && reads_owed > 0) begin

@@ -19,6 +19,11 @@ module jyc_tb;
   localparam int DEFAULT_OUTSTANDING = 8;
   localparam real MEM_PERIOD_NS = 7.518;
 
+  // A lower MEM_OUTSTANDING binds the reads presented 64 clk_mem cycles after it is written. That is
+  // 20 for the settings handshake, and the rest for a read taken from the FIFO under the old limit
+  // that still waits behind a stalled request.
+  localparam int LIMIT_DELAY_CYCLES = 64;
+
   localparam int EVENT_CORE_RESET = 1;
   localparam int EVENT_PORT_RESET = 2;
   localparam int EVENT_BOTH_RESETS = 3;
@@ -106,6 +111,13 @@ module jyc_tb;
   logic [4:0]  base_value = '0;
   int          outstanding_limit = DEFAULT_OUTSTANDING;
   int          memory_errors;
+
+  // MEM_OUTSTANDING as the bench tracks it
+  int          outstanding_write [int];
+  int          outstanding_register = DEFAULT_OUTSTANDING;
+  int          limit_target = -1;
+  real         limit_due_ns = 0.0;
+  logic        port_relax = 1'b0;
 
   jyc_memory_model u_memory (
       .clk_mem             (clk_mem),
@@ -214,24 +226,101 @@ module jyc_tb;
     return expect_count;
   endfunction
 
-  // Largest MEM_OUTSTANDING that any write packet of the case may set; 0 acts as 1
-  function automatic int outstanding_bound();
-    int bound;
-    int value;
-    bound = DEFAULT_OUTSTANDING;
-    for (int i = 0; i + 2 < record_count; i++) begin
-      if (stim[i][11:10] == 2'd3 && stim[i][9:8] == 2'd2 && stim[i][7:6] == 2'd3 && stim[i][5:2] == 4'd1) begin
-        value = int'(stim[i + 2][3:0]);
-        if (value == 0) begin
-          value = 1;
-        end
-        if (value > bound) begin
-          bound = value;
+  // MEM_OUTSTANDING writes that the block accepts, by the record of their second data word. Records
+  // count from a field mark after a restart, and a run of packet words breaks at another tag or a line
+  // start.
+  task automatic find_outstanding_writes();
+    logic        accepting;
+    logic        idle_enable;
+    int          run_length;
+    int          next_event;
+    logic        core_reset;
+    logic        port_reset;
+    logic [31:0] header;
+    logic [31:0] high;
+    logic [31:0] low;
+    accepting = 1'b0;
+    idle_enable = 1'b1;
+    run_length = 0;
+    next_event = 0;
+    for (int i = 0; i < record_count; i++) begin
+      core_reset = 1'b0;
+      port_reset = 1'b0;
+      while (next_event < event_count && int'(events[next_event][22:0]) == i) begin
+        case (int'(events[next_event][31:28]))
+          EVENT_CORE_RESET: begin
+            core_reset = 1'b1;
+          end
+          EVENT_PORT_RESET: begin
+            port_reset = 1'b1;
+          end
+          EVENT_BOTH_RESETS: begin
+            core_reset = 1'b1;
+            port_reset = 1'b1;
+          end
+          default: begin
+          end
+        endcase
+        next_event++;
+      end
+
+      // Restarts. The record presented as a core reset ends meets the synchronizer and is dropped.
+      if (core_reset) begin
+        accepting = 1'b0;
+        idle_enable = 1'b1;
+        run_length = 0;
+        continue;
+      end
+      if (port_reset || (i > 0 && record_gap(i) >= IDLE_GAP && idle_enable)) begin
+        accepting = 1'b0;
+      end
+      if (stim[i][13]) begin
+        accepting = 1'b1;
+      end
+      if (!accepting) begin
+        run_length = 0;
+        continue;
+      end
+
+      // Packets
+      if (stim[i][11:10] != 2'd3 || stim[i][12]) begin
+        run_length = 0;
+      end
+      if (stim[i][11:10] == 2'd3) begin
+        run_length++;
+      end
+      if (run_length == 3) begin
+        run_length = 0;
+        header = stim[i - 2];
+        high = stim[i - 1];
+        low = stim[i];
+        if (header[9:8] == 2'd2 && header[1:0] == 2'd0 && high[9:8] == 2'd0 && low[9:8] == 2'd0) begin
+          if (header[7:6] == 2'd3 && header[5:2] == 4'd1) begin
+            outstanding_write[i] = int'(low[3:0]);
+          end
+          if (header[7:6] == 2'd0 && header[5:2] == 4'd0) begin
+            idle_enable = low[1];
+          end
         end
       end
     end
-    return bound;
-  endfunction
+  endtask
+
+  // A higher limit applies at once, a lower one after the delay
+  task automatic update_limit(input real from_ns);
+    int goal;
+    goal = outstanding_register == 0 ? 1 : outstanding_register;
+    if (port_relax && goal < DEFAULT_OUTSTANDING) begin
+      goal = DEFAULT_OUTSTANDING;
+    end
+    if (goal >= outstanding_limit) begin
+      outstanding_limit = goal;
+      limit_target = -1;
+    end else begin
+      limit_target = goal;
+      limit_due_ns = from_ns + real'(LIMIT_DELAY_CYCLES) * MEM_PERIOD_NS;
+    end
+  endtask
 
   initial begin
     int cycles;
@@ -320,14 +409,14 @@ module jyc_tb;
       $display("BENCH FAIL: case %s could not be read", case_name);
       $finish;
     end
-    outstanding_limit = outstanding_bound();
+    find_outstanding_writes();
 
     cycles = INITIAL_RESET_CYCLES + DRAIN_CYCLES + event_count * (RESET_CYCLES + EVENT_DELAY);
     for (int i = 0; i < record_count; i++) begin
       cycles += record_gap(i);
     end
-    $display("case %s: %0d records, %0d events, %0d expected records, %0d fields, %0d reads owed at most",
-             case_name, record_count, event_count, expect_count, field_count, outstanding_limit);
+    $display("case %s: %0d records, %0d events, %0d expected records, %0d fields, %0d MEM_OUTSTANDING writes",
+             case_name, record_count, event_count, expect_count, field_count, outstanding_write.num());
     loaded = 1'b1;
 
     // Watchdog
@@ -484,6 +573,15 @@ module jyc_tb;
     cin_field = word[13];
     cin_odd = word[14];
     present_cycle[index] = core_cycle;
+    if (outstanding_write.exists(index)) begin
+      outstanding_register = outstanding_write[index];
+      update_limit($realtime + core_period_ns / 2.0);
+    end
+    // After a port reset the clk_mem copy starts from its reset value until the restart resends it
+    if (port_relax && word[13] && rst_mem_n) begin
+      port_relax = 1'b0;
+      update_limit($realtime);
+    end
     if (word[13]) begin
       for (int f = 0; f < field_count; f++) begin
         if (field_mark[f] == index) begin
@@ -533,10 +631,14 @@ module jyc_tb;
         EVENT_PORT_RESET: begin
           port_reset_requests++;
           restart_pending = 1'b1;
+          port_relax = 1'b1;
+          update_limit($realtime);
         end
         EVENT_BOTH_RESETS: begin
           core_reset = 1'b1;
           port_reset_requests++;
+          port_relax = 1'b1;
+          update_limit($realtime);
         end
         EVENT_SLOW_MEMORY: begin
           slow_memory = 1'b1;
@@ -558,6 +660,8 @@ module jyc_tb;
       rst_n = 1'b0;
       restart_pending = 1'b1;
       need_field_start = 1'b1;
+      outstanding_register = DEFAULT_OUTSTANDING;
+      update_limit($realtime + real'(RESET_CYCLES) * core_period_ns);
     end
   endtask
 
@@ -620,6 +724,11 @@ module jyc_tb;
       default: begin
       end
     endcase
+
+    if (limit_target >= 0 && $realtime >= limit_due_ns) begin
+      outstanding_limit = limit_target;
+      limit_target = -1;
+    end
 
     if (base_arm_cycle >= 0 && core_cycle >= base_arm_cycle) begin
       base_arm_cycle = -1;
