@@ -155,8 +155,10 @@ $(B)/%/grid.odb: $(B)/%/grid.hash
 place_scripts := flow/place_global.tcl flow/scan_stitch.py flow/place_detail.tcl flow/route_layers.tcl \
     flow/load.tcl
 level_views = $(if $(filter jyc_top,$(1)),$(STRIPE_VIEWS))
+level_chains = $(if $(filter jyc_top,$(1)),$(STRIPE)/scan_chains.json)
 $(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/place.hash,\
-    $(B)/$(level)/grid.odb $(call level_views,$(level)) $(place_scripts) constraints/$(level).sdc,$(PLACE_DENSITY))))
+    $(B)/$(level)/grid.odb $(call level_views,$(level)) $(call level_chains,$(level)) $(place_scripts) \
+    constraints/$(level).sdc,$(PLACE_DENSITY))))
 
 $(B)/%/place.odb: $(B)/%/place.hash
 	SIGNOFF_MODE=func $(OR_TCL) flow/place_global.tcl 2>&1 | tee $(@D)/place_global.log
@@ -186,7 +188,7 @@ $(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/cts.hash,\
     $(B)/$(level)/place.odb $(call level_views,$(level)) flow/cts.tcl flow/repair.tcl flow/load_corner.tcl \
     constraints/$(level).sdc,)))
 
-$(B)/%/cts.odb: $(B)/%/cts.hash $(B)/%/checks.pass
+$(B)/%/cts.odb: $(B)/%/cts.hash | $(B)/%/checks.pass
 	SIGNOFF_MODE=func STAGE_CORNER=slow $(OR_TCL) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
 	SIGNOFF_MODE=func STAGE_CORNER=slow REPAIR_INPUT=cts_tree REPAIR_OUTPUT=cts_setup \
 	    $(OR_TCL) flow/repair.tcl 2>&1 | tee $(@D)/cts_setup.log
@@ -249,4 +251,5 @@ clean-top:
 	rm -rf $(TOP)
 
 include finish.mk
+include scan.mk
 include ci.mk

@@ -1,4 +1,5 @@
 # Floorplan and scan targets held against a placed database and the flow's settings
+import json
 import os
 import re
 import sys
@@ -182,8 +183,8 @@ plain = [inst.getName() for inst in flops if inst.getMaster().findMTerm("SCD") i
 check(not plain, f"every register is a scan register ({len(plain)} of {len(flops)} are not)")
 
 
-def clock_root(inst):
-    net = inst.findITerm("CLK").getNet()
+def clock_root(inst, pin="CLK"):
+    net = inst.findITerm(pin).getNet()
     for _ in range(64):
         if net is None:
             return None
@@ -200,9 +201,9 @@ def clock_root(inst):
     return None
 
 
-def clock_port(inst):
+def clock_port(inst, pin="CLK"):
     """The clock port behind a register, through buffers and clock gates."""
-    net = inst.findITerm("CLK").getNet()
+    net = inst.findITerm(pin).getNet()
     for _ in range(64):
         if net is None:
             return None
@@ -242,10 +243,23 @@ def next_stops(net):
                 stops.append(("flop", inst))
             elif master == "sg13g2_dllrq_1" and pin == "D":
                 stops.append(("latch", inst))
+            elif inst.getMaster().isBlock() and pin.startswith("scan_in["):
+                stops.append(("partition", iterm))
             elif master.startswith("sg13g2_buf_") and pin == "A":
                 pending.append(inst.findITerm("X").getNet())
     return stops
 
+
+# A partition's chain counts with the length its own stitch recorded, and its clock
+# pin stands for its clock root.
+partition_lengths = {}
+for inst in insts:
+    if inst.getMaster().isBlock() and inst.getMaster().findMTerm("scan_in[0]") is not None:
+        summary_path = os.path.join(os.path.dirname(level_dir), inst.getMaster().getName(), "scan_chains.json")
+        with open(summary_path) as summary_file:
+            summary = json.load(summary_file)
+        for position, chain in enumerate(summary["chains"]):
+            partition_lengths[(inst.getName(), position)] = (chain["length"], chain["first_clock"]["port"])
 
 chained = set()
 for index in range(chain_count):
@@ -262,12 +276,30 @@ for index in range(chain_count):
     for _ in range(len(flops) + 64):
         flops_next = [stop for stop in next_stops(net) if stop[0] == "flop" and stop[1].getName() not in chained]
         latch_next = [stop for stop in next_stops(net) if stop[0] == "latch"]
+        partition_next = [stop for stop in next_stops(net) if stop[0] == "partition"]
         port_next = [stop for stop in next_stops(net)
                      if stop[0] == "port" and stop[1].getName() == f"scan_out[{index}]"]
         if latch_next and not flops_next:
             latches += 1
             latch_pending = True
             net = latch_next[0][1].findITerm("Q").getNet()
+            continue
+        if partition_next and not flops_next:
+            iterm = partition_next[0][1]
+            inst = iterm.getInst()
+            position = int(iterm.getMTerm().getName()[len("scan_in["):-1])
+            partition_length, pin = partition_lengths[(inst.getName(), position)]
+            root = clock_root(inst, pin)
+            if previous_root is not None and root != previous_root and not latch_pending:
+                problem = f"clock changes from {previous_root} to {root} without a lockup latch at {iterm.getName()}"
+                break
+            chained.add((inst.getName(), position))
+            clock_ports.add(clock_port(inst, pin))
+            length += partition_length
+            previous_root = root
+            previous_name = iterm.getName()
+            latch_pending = False
+            net = inst.findITerm(f"scan_out[{position}]").getNet()
             continue
         if flops_next:
             inst = flops_next[0][1]
@@ -295,7 +327,11 @@ for index in range(chain_count):
     check(problem is None and length > 0,
           f"chain {index}: {length} registers, {latches} lockup latches" + (f", {problem}" if problem else ""))
 scan_flops = [inst for inst in flops if inst.getMaster().findMTerm("SCD") is not None]
-check(len(chained) == len(scan_flops), f"{len(chained)} of {len(scan_flops)} scan registers on a chain")
+chained_flops = [name for name in chained if isinstance(name, str)]
+check(len(chained_flops) == len(scan_flops), f"{len(chained_flops)} of {len(scan_flops)} scan registers on a chain")
+chained_partitions = [name for name in chained if not isinstance(name, str)]
+check(len(chained_partitions) == len(partition_lengths),
+      f"{len(chained_partitions)} of {len(partition_lengths)} partition chains on a chain")
 
 print(f"{len(failures)} failed")
 sys.exit(1 if failures else 0)

@@ -17,6 +17,21 @@ foreach port {clk_core clk_mem} {
         lappend clock_nets [[$bterm getNet] getName]
     }
 }
+# Cloned gates
+# Timing-driven placement may clone a root gate with a large fanout and leave the clone's
+# clock pin open. The clone takes the clock of the gate it was cloned from.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [[$inst findITerm CLK] getNet] ne "NULL"} {
+        continue
+    }
+    if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} {
+        utl::error FLW 31 "clock gate [$inst getName] has no clock"
+    }
+    set original [$block findInst $original_name]
+    [$inst findITerm CLK] connect [[$original findITerm CLK] getNet]
+    utl::info FLW 32 "clock gate [$inst getName] clocked as $original_name"
+}
+
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 foreach gate $gates {
     lappend clock_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]]
@@ -28,6 +43,21 @@ clock_tree_synthesis -clk_nets $clock_nets -sink_clustering_enable -sink_cluster
     -sink_clustering_max_diameter 50 -distance_between_buffers 200 -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets -apply_ndr none
 detailed_placement
+
+# Delay buffers of the builder
+# Its own balancing still runs between the register and macro halves of a net, and at the
+# top it delayed the partitions' clock pins and every root gate by 1.5 ns. The stage
+# balances the branches below instead.
+set builder_delays {}
+foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+        lappend builder_delays [$inst getName]
+    }
+}
+if {[llength $builder_delays]} {
+    remove_buffers {*}$builder_delays
+    utl::info FLW 33 "[llength $builder_delays] delay buffers of the builder removed"
+}
 
 # Root buffers
 # Each root gate drives a strong buffer beside it, which drives the tops of its trees. The
@@ -99,31 +129,77 @@ if {[info exists ::env(PARTITION_VIEW)]} {
     set ::env(PARTITION_LATENCY) [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
     puts "clock balance: partition latency [format %.3f $::env(PARTITION_LATENCY)] ns"
 }
-set root_net [[[$block findBTerm clk_core] getNet] getName]
-set branches {}
+# Branches: the children of each root buffer, and the halves into which the builder
+# split the clk_core tree, found below the single-load buffers after the port
+proc branch_pins {net} {
+    set iterms {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || ([[$iterm getMTerm] getSigType] eq "CLOCK" && ![$iterm isOutputSignal])} {
+            lappend iterms $iterm
+        }
+    }
+    return $iterms
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc branch_arrival {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+        return [mean_arrival [[[$inst findITerm X] getNet] getName]]
+    }
+    if {$master eq "sg13g2_slgcp_1"} {
+        return {0.0 0}
+    }
+    set arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+    if {$master eq "jyc_stripe"} {
+        set arrival [expr {$arrival + $::env(PARTITION_LATENCY)}]
+    }
+    return [list $arrival 1]
+}
+
+proc is_buffer {iterm} {
+    return [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+}
+
+set iterms [branch_pins [[$block findBTerm clk_core] getNet]]
+while {[llength $iterms] == 1 && [is_buffer [lindex $iterms 0]]} {
+    set iterms [branch_pins [[[[lindex $iterms 0] getInst] findITerm X] getNet]]
+}
+set branch_list $iterms
 foreach gate $gates {
     set gclk [[[$block findInst [get_full_name $gate]] findITerm GCLK] getNet]
-    foreach root_iterm [$gclk getITerms] {
-        if {![$root_iterm isInputSignal]} {
-            continue
-        }
-        foreach iterm [[[[$root_iterm getInst] findITerm X] getNet] getITerms] {
-            if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                set arrival [lindex [mean_arrival [[[$inst findITerm X] getNet] getName]] 0]
-            } else {
-                set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-            }
-            dict set branches $pin_name $arrival
+    foreach root_iterm [branch_pins $gclk] {
+        if {[is_buffer $root_iterm]} {
+            lappend branch_list {*}[branch_pins [[[$root_iterm getInst] findITerm X] getNet]]
+        } else {
+            lappend branch_list $root_iterm
         }
     }
 }
-set root [mean_arrival $root_net]
-set target [expr {[lindex $root 1] ? [lindex $root 0] : [tcl::mathfunc::max {*}[dict values $branches]]}]
+set branches {}
+foreach iterm $branch_list {
+    set arrival [branch_arrival $iterm]
+    if {[lindex $arrival 1] > 0} {
+        dict set branches [pin_name $iterm] [lindex $arrival 0]
+    }
+}
+
+# Target: the partitions' registers where there are partitions, else the latest branch
+set partition_arrivals {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "jyc_stripe"} {
+        lappend partition_arrivals [lindex [branch_arrival [$inst findITerm clk_core]] 0]
+    }
+}
+if {[llength $partition_arrivals]} {
+    set target [expr {[tcl::mathop::+ {*}$partition_arrivals] / [llength $partition_arrivals]}]
+} else {
+    set target [tcl::mathfunc::max {*}[dict values $branches]]
+}
 puts "clock balance: target mean arrival [format %.3f $target] ns"
 
 set delay_count 0
@@ -132,7 +208,7 @@ foreach {pin_name arrival} $branches {
     set buffers [expr {int(round($shortfall / $::env(CLOCK_DELAY_STEP)))}]
     puts "clock balance: $pin_name mean [format %.3f $arrival] ns, short by [format %.3f $shortfall] ns, $buffers buffers"
     set clock_pin [get_pins $pin_name]
-    set location [lmap value [[$block findInst [file dirname $pin_name]] getLocation] {expr {$value / $dbu}}]
+    set location [lmap value [[[sta::sta_to_db_pin $clock_pin] getInst] getLocation] {expr {$value / $dbu}}]
     for {set index 0} {$index < $buffers} {incr index} {
         set net [get_nets -of_objects $clock_pin]
         insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $clock_pin -location $location \

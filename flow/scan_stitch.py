@@ -1,4 +1,5 @@
 # Scan chains stitched by location after global placement
+import json
 import os
 import sys
 
@@ -13,6 +14,7 @@ design = Design(tech)
 design.readDb(f"{level_dir}/place_global.odb")
 block = design.getBlock()
 db = block.getDb()
+dbu = block.getDbUnitsPerMicron()
 
 
 def find_master(name):
@@ -52,9 +54,9 @@ def trace(net):
     return None, None
 
 
-def clock_root(inst):
-    """The gate or port at the root of a register's clock, and the clock port behind it."""
-    root, source = trace(inst.findITerm("CLK").getNet())
+def clock_root(net):
+    """The gate or port at the root of a clock net, and the clock port behind it."""
+    root, source = trace(net)
     if root is None or isinstance(source, str):
         return root, source
     gate_clock = source.findITerm("CLK")
@@ -64,60 +66,173 @@ def clock_root(inst):
     return root, port if isinstance(port, str) else None
 
 
-def location(inst):
-    box = inst.getBBox()
+def center(box):
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
 
-def serpentine(insts):
-    """Columns 40 um wide, walked up and down in turn."""
-    column = int(40 * block.getDbUnitsPerMicron())
-
-    def key(inst):
-        x, y = location(inst)
-        index = x // column
-        return (index, y if index % 2 == 0 else -y)
-
-    return sorted(insts, key=key)
-
-
-def connect(inst, pin, net):
-    iterm = inst.findITerm(pin)
+def connect(iterm, net):
     if iterm.getNet() is not None:
         iterm.disconnect()
     iterm.connect(net)
 
 
+class Register:
+    def __init__(self, inst):
+        self.inst = inst
+        self.name = inst.getName()
+        self.length = 1
+        self.first_root, self.first_port = clock_root(inst.findITerm("CLK").getNet())
+        self.last_root, self.last_port = self.first_root, self.first_port
+        self.clock_net = inst.findITerm("CLK").getNet()
+        self.location = center(inst.getBBox())
+
+    def connect_input(self, net, enable):
+        connect(self.inst.findITerm("SCD"), net)
+        connect(self.inst.findITerm("SCE"), enable)
+
+    def output_net(self):
+        q = self.inst.findITerm("Q")
+        if q.getNet() is None:
+            q.connect(odb.dbNet_create(block, f"{self.name}_scan_q"))
+        return q.getNet()
+
+
+def outside(inst, point):
+    """A point two rows beyond the keep-out of a macro, across the edge nearest to the given point."""
+    box = inst.getBBox()
+    x, y = point
+    step = int((float(os.environ["MACRO_HALO"]) + 2 * 3.78) * dbu)
+    distances = {
+        (box.xMin() - step, y): x - box.xMin(),
+        (box.xMax() + step, y): box.xMax() - x,
+        (x, box.yMin() - step): y - box.yMin(),
+        (x, box.yMax() + step): box.yMax() - y,
+    }
+    return min(distances, key=distances.get)
+
+
+released = set()
+
+
+class Segment:
+    """One chain of a hardened partition, from its instance's scan_in pin to its scan_out pin."""
+
+    def __init__(self, inst, index, summary):
+        self.inst = inst
+        self.index = index
+        self.name = f"{inst.getName()}/scan_in[{index}]"
+        self.length = summary["length"]
+        first_clock = inst.findITerm(summary["first_clock"]["port"])
+        last_clock = inst.findITerm(summary["last_clock"]["port"])
+        self.first_root, self.first_port = clock_root(first_clock.getNet())
+        self.last_root, self.last_port = clock_root(last_clock.getNet())
+        self.clock_net = last_clock.getNet()
+        self.scan_in = inst.findITerm(f"scan_in[{index}]")
+        self.scan_out = inst.findITerm(f"scan_out[{index}]")
+        self.location = outside(inst, center(self.scan_out.getBBox()))
+
+    def connect_input(self, net, enable):
+        if self.scan_in.getNet() is not None:
+            released.add(self.scan_in.getNet().getName())
+        connect(self.scan_in, net)
+
+    def output_net(self):
+        if self.scan_out.getNet() is None:
+            self.scan_out.connect(odb.dbNet_create(block, f"{self.inst.getName()}_scan_out_{self.index}"))
+        return self.scan_out.getNet()
+
+
+def serpentine(registers):
+    """Columns 40 um wide, walked up and down in turn."""
+    column = 40 * dbu
+
+    def key(register):
+        x, y = register.location
+        index = x // column
+        return (index, y if index % 2 == 0 else -y)
+
+    return sorted(registers, key=key)
+
+
 # Scan registers by clock root
-# Registers on clk_mem take the last chains of their own, so that no chain crosses
-# between clk_mem and the clk_core family, which are asynchronous in functional mode.
 domains = {}
-ports = {}
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.findMTerm("SCE") is None or master.findMTerm("SCD") is None:
         continue
-    root, port = clock_root(inst)
-    if root is None or port is None:
+    register = Register(inst)
+    if register.first_root is None or register.first_port is None:
         sys.exit(f"scan_stitch: no clock root for {inst.getName()}")
-    domains.setdefault(root, []).append(inst)
-    ports[root] = port
+    domains.setdefault(register.first_root, []).append(register)
 
-families = {}
+# Chains of hardened partitions
+# Each partition's own stitch leaves scan_chains.json in its build folder, beside this level's.
+segments = []
+for inst in sorted(block.getInsts(), key=lambda inst: (center(inst.getBBox()), inst.getName())):
+    master = inst.getMaster()
+    if not master.isBlock() or master.findMTerm("scan_in[0]") is None:
+        continue
+    summary_path = os.path.join(os.path.dirname(level_dir), master.getName(), "scan_chains.json")
+    if not os.path.exists(summary_path):
+        sys.exit(f"scan_stitch: no chain summary {summary_path} for {inst.getName()}")
+    with open(summary_path) as summary_file:
+        summary = json.load(summary_file)
+    for index, chain in enumerate(summary["chains"]):
+        segment = Segment(inst, index, chain)
+        if None in (segment.first_root, segment.first_port, segment.last_root, segment.last_port):
+            sys.exit(f"scan_stitch: no clock root for {segment.name}")
+        segments.append(segment)
+
+# Families
+# Registers on clk_mem take the last chains of their own, so that no chain crosses
+# between clk_mem and the clk_core family, which are asynchronous in functional mode.
+registers = {}
 for root in sorted(domains):
-    family = "mem" if ports[root] == "clk_mem" else "core"
-    families.setdefault(family, []).extend((root, inst) for inst in serpentine(domains[root]))
-total = sum(len(members) for members in families.values())
+    for register in serpentine(domains[root]):
+        registers.setdefault("mem" if register.first_port == "clk_mem" else "core", []).append(register)
+partitions = {}
+for segment in segments:
+    partitions.setdefault("mem" if segment.first_port == "clk_mem" else "core", []).append(segment)
+lengths = {family: sum(element.length for element in registers.get(family, []) + partitions.get(family, []))
+           for family in ("core", "mem")}
+total = lengths["core"] + lengths["mem"]
 if total < chain_count:
     sys.exit(f"scan_stitch: {total} scan registers for {chain_count} chains")
 mem_chains = 0
-if "mem" in families:
-    mem_chains = max(1, round(chain_count * len(families["mem"]) / total))
+if lengths["mem"]:
+    mem_chains = max(1, round(chain_count * lengths["mem"] / total))
+
+
+def fill(bases, count):
+    """Register counts that bring chains, which start with the given partition lengths, to one length."""
+    level = min(bases)
+    while sum(max(0, level - base) for base in bases) < count:
+        level += 1
+    counts = [max(0, level - 1 - base) for base in bases]
+    for index in reversed(range(len(bases))):
+        if sum(counts) == count:
+            break
+        if bases[index] < level:
+            counts[index] += 1
+    return counts
+
+
+# Balanced split
+# A chain takes its share of the partition chains first, in order along the die, then
+# as many of its own registers as bring it to the common length.
 split = []
 for family, count in (("core", chain_count - mem_chains), ("mem", mem_chains)):
-    members = families.get(family, [])
-    for index in range(count):
-        split.append(members[index * len(members) // count:(index + 1) * len(members) // count])
+    if count == 0:
+        continue
+    members = registers.get(family, [])
+    parts = partitions.get(family, [])
+    groups = [parts[index * len(parts) // count:(index + 1) * len(parts) // count] for index in range(count)]
+    counts = fill([sum(segment.length for segment in group) for group in groups], len(members))
+    start = 0
+    for group, size in zip(groups, counts):
+        split.append(group + members[start:start + size])
+        start += size
+
 
 def port_buffer(port, name, near):
     """A buffer between an input port and a new net, placed near the given point."""
@@ -131,71 +246,89 @@ def port_buffer(port, name, near):
 
 
 def pin_location(port):
-    box = block.findBTerm(port).getBBox()
-    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+    return center(block.findBTerm(port).getBBox())
+
+
+def lockup(previous, net):
+    """A lockup latch after the given element, transparent while its clock is low."""
+    global latch_count
+    name = f"scan_lockup_{latch_count}"
+    latch = odb.dbInst_create(block, latch_master, name)
+    tie = odb.dbInst_create(block, tiehi_master, f"{name}_tie")
+    for cell in (latch, tie):
+        cell.setLocation(*previous.location)
+        cell.setPlacementStatus("PLACED")
+    tie_net = odb.dbNet_create(block, f"{name}_reset")
+    tie.findITerm("L_HI").connect(tie_net)
+    latch.findITerm("RESET_B").connect(tie_net)
+    latch.findITerm("GATE_N").connect(previous.clock_net)
+    latch.findITerm("D").connect(net)
+    output = odb.dbNet_create(block, f"{name}_q")
+    latch.findITerm("Q").connect(output)
+    latch_count += 1
+    return output
 
 
 scan_enable = port_buffer("scan_en", "scan_enable", pin_location("scan_en"))
 latch_count = 0
-chains = []
+summaries = []
 for index, chain in enumerate(split):
     # A chain never ends on a synchronizer's first stage
-    if "meta" in chain[-1][1].getName():
+    if "meta" in chain[-1].name:
         for position in range(len(chain) - 2, -1, -1):
-            if "meta" not in chain[position][1].getName():
+            if "meta" not in chain[position].name:
                 chain.append(chain.pop(position))
                 break
 
     previous_net = port_buffer(f"scan_in[{index}]", f"scan_chain_in_{index}",
                                pin_location(f"scan_in[{index}]"))
-    previous_root = None
-    previous_inst = None
-    for root, inst in chain:
-        # Lockup latch at each change of clock root, transparent while the launching clock is low
-        if previous_root is not None and root != previous_root:
-            name = f"scan_lockup_{latch_count}"
-            latch = odb.dbInst_create(block, latch_master, name)
-            tie = odb.dbInst_create(block, tiehi_master, f"{name}_tie")
-            x, y = location(previous_inst)
-            for cell in (latch, tie):
-                cell.setLocation(x, y)
-                cell.setPlacementStatus("PLACED")
-            tie_net = odb.dbNet_create(block, f"{name}_reset")
-            tie.findITerm("L_HI").connect(tie_net)
-            latch.findITerm("RESET_B").connect(tie_net)
-            latch.findITerm("GATE_N").connect(previous_inst.findITerm("CLK").getNet())
-            latch.findITerm("D").connect(previous_net)
-            previous_net = odb.dbNet_create(block, f"{name}_q")
-            latch.findITerm("Q").connect(previous_net)
-            latch_count += 1
-        connect(inst, "SCD", previous_net)
-        connect(inst, "SCE", scan_enable)
-        previous_net = inst.findITerm("Q").getNet()
-        if previous_net is None:
-            previous_net = odb.dbNet_create(block, f"{inst.getName()}_scan_q")
-            inst.findITerm("Q").connect(previous_net)
-        previous_root = root
-        previous_inst = inst
+    previous = None
+    first_latch = latch_count
+    for element in chain:
+        if previous is not None and element.first_root != previous.last_root:
+            previous_net = lockup(previous, previous_net)
+        element.connect_input(previous_net, scan_enable)
+        previous_net = element.output_net()
+        previous = element
 
     # The chain output replaces the RTL's tie on scan_out, which drives all the scan
     # outputs through one net
     out_port = block.findBTerm(f"scan_out[{index}]")
-    tie_net = out_port.getNet()
+    released.add(out_port.getNet().getName())
     out_net = odb.dbNet_create(block, f"scan_chain_out_{index}")
     out_port.connect(out_net)
-    loads = [iterm for iterm in tie_net.getITerms() if not iterm.isOutputSignal()]
-    if not tie_net.getBTerms() and not loads:
-        for iterm in list(tie_net.getITerms()):
-            odb.dbInst_destroy(iterm.getInst())
-        odb.dbNet_destroy(tie_net)
     buffer = odb.dbInst_create(block, buffer_master, f"scan_out_buffer_{index}")
-    x, y = location(previous_inst)
-    buffer.setLocation(x, y)
+    buffer.setLocation(*previous.location)
     buffer.setPlacementStatus("PLACED")
     buffer.findITerm("A").connect(previous_net)
     buffer.findITerm("X").connect(out_net)
-    chains.append(len(chain))
 
-print(f"scan_stitch: {total} registers in {chain_count} chains {chains}, {mem_chains} on clk_mem, "
-      f"{len(domains)} clock roots, {latch_count} lockup latches")
+    summaries.append({
+        "scan_in": f"scan_in[{index}]",
+        "scan_out": f"scan_out[{index}]",
+        "length": sum(element.length for element in chain),
+        "registers": sum(1 for element in chain if isinstance(element, Register)),
+        "partition_chains": [element.name for element in chain if isinstance(element, Segment)],
+        "lockup_latches": latch_count - first_latch,
+        "first_clock": {"root": chain[0].first_root, "port": chain[0].first_port},
+        "last_clock": {"root": chain[-1].last_root, "port": chain[-1].last_port},
+    })
+
+# Ties left without loads
+for name in sorted(released):
+    net = block.findNet(name)
+    if net is None or net.getBTerms() or any(not iterm.isOutputSignal() for iterm in net.getITerms()):
+        continue
+    for iterm in list(net.getITerms()):
+        odb.dbInst_destroy(iterm.getInst())
+    odb.dbNet_destroy(net)
+
+register_count = sum(len(members) for members in registers.values())
+print(f"scan_stitch: {register_count} registers and {len(segments)} partition chains in {chain_count} chains "
+      f"{[summary['length'] for summary in summaries]}, {mem_chains} on clk_mem, {len(domains)} clock roots, "
+      f"{latch_count} lockup latches")
 design.writeDb(f"{level_dir}/place_scan.odb")
+with open(f"{level_dir}/scan_chains.json", "w") as summary_file:
+    json.dump({"design": block.getName(), "chains": summaries, "lockup_latches": latch_count},
+              summary_file, indent=2)
+    summary_file.write("\n")

@@ -1,0 +1,84 @@
+Clock trees of the stripe
+=========================
+
+The first clock-tree runs on the placed stripe (``make stripe-cts``) gave the
+divided clock about 5 ns more latency than the core clock. Three faults lay
+behind it, and the stage was rewritten around them.
+
+What the runs showed
+--------------------
+
+With the tree builder's defaults and both corners loaded, the divided clock's
+registers arrived at 4.9 ns at the slow corner and the core registers at 2.2 to
+2.9 ns. The clock path of a ``clk_div2`` register showed why::
+
+    0.21    0.42 ^ clkbuf_0_clk_core/X (sg13g2_buf_8)
+    0.11    0.53 ^ delaybuf_15_clk_core/X (sg13g2_buf_8)
+    ...
+    0.10    3.66 ^ delaybuf_46_clk_core/X (sg13g2_buf_8)
+    0.20    3.98 ^ u_cg_div2/u_cell/GCLK (sg13g2_slgcp_1)
+
+The builder's latency balancing had put 32 delay buffers in front of the
+``clk_div2`` gate (47 in all, 51 in a second run with the slow corner alone),
+and the fast-corner hold check took the slow corner's delays up to that gate.
+Before any repair the stripe read -1.83 ns of setup and -3.18 ns of hold. The
+balancing takes the divided clock's latency from the generated clock on the
+gate's output, and it did the same with one corner loaded, so it cannot be
+trusted with our clock structure.
+
+The second fault was the gate's own drive. The one ``sg13g2_slgcp_1`` of the
+core branch drove the tops of the register tree and of the bank macros' tree,
+0.12 pF with a slew of 0.62 ns::
+
+    2    0.12    0.62    0.81    4.72 v u_cg_core/u_cell/GCLK (sg13g2_slgcp_1)
+
+The third was a flow bug found on the way: ``insert_buffer -location`` takes
+microns, and database units put the first root buffers far off their gates.
+
+Fix
+---
+
+``flow/cts.tcl`` now gives the builder the clock port nets and every root
+gate's output net (``-clk_nets``), which leaves out its balancing across gates,
+and builds with the slow corner alone. After the tree a ``sg13g2_buf_16`` is put
+beside each root gate to drive the tops of its trees. The stage then measures the
+mean arrival of the registers and macros below every branch of each root buffer
+and puts ``sg13g2_buf_8`` delay buffers in front of each branch, one for every
+0.1 ns that it is short of the latest branch (at the top, of the ungated
+registers and the partitions' pins plus the partitions' own latency). The
+repairs that follow each load one corner: setup at the slow corner, hold at the
+fast corner, then setup again.
+
+Result
+------
+
+Slow corner, placement parasitics, ``flow/cts.tcl`` and ``flow/repair.tcl`` on
+the retimed stripe::
+
+    clock balance: target mean arrival 2.359 ns
+    clock balance: clkbuf_0_gclk_core/A mean 1.354 ns, short by 1.004 ns, 10 buffers
+    clock balance: clkbuf_regs_0_/A mean 2.359 ns, short by 0.000 ns, 0 buffers
+    clock balance: clkbuf_0_gclk_div2/A mean 1.456 ns, short by 0.902 ns, 9 buffers
+    clock balance: u_cg_core/u_cell mean 2.358 ns after 19 buffers
+    clock balance: u_cg_div2/u_cell mean 2.375 ns after 19 buffers
+
+==================================================  =================  ==============
+figure                                              first tree         this stage
+==================================================  =================  ==============
+delay buffers in the tree                           47                 19
+``clk_div2`` register arrival, slow                 up to 4.93 ns      1.97 to 2.44 ns
+``clk_core`` register arrival, slow                 2.23 to 2.88 ns    1.95 to 2.57 ns
+bank macro clock pins, slow                         about 1.2 ns       balanced
+setup before repair / after, slow                   -1.83 ns / --      -0.57 / +0.06 ns
+hold before repair / after, fast                    -3.18 ns / --      -0.46 / +0.05 ns
+hold buffers                                        --                 906
+==================================================  =================  ==============
+
+The mean latency inside the stripe is 2.36 ns, against the 1.3 ns of the first
+budget. The tree is eight or nine buffers deep below the root buffer, since the
+builder branches by two at each level. The top is balanced to it, so the
+insertion delay from the top's pin grows by the same 1 ns.
+
+Not checked here: the routed and extracted tree, the fast corner's spread, and
+skew between pairs of registers that share a path, which the project's clock
+report measures.
