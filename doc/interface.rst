@@ -74,7 +74,10 @@ fields stable until it is taken, even across a reset of the core domains.
 Read data returns in request order, one word per response; there is no
 response to a write. The block keeps at most ``MEM_OUTSTANDING`` reads owed and
 never more than the read FIFO has room for, so ``mem_rsp_ready`` is high
-whenever the port is out of reset. Writes and reads are ordered as issued; a
+whenever the port is out of reset. A read holds one of the ``MEM_OUTSTANDING``
+credits from its issue until its data is taken from the read FIFO, so reads
+never wait in the request FIFO and writes never wait behind them. DRAM writes
+are therefore never lost, at any setting. Writes and reads are ordered as issued; a
 line is read back only after all of its words were taken as writes.
 
 Packets and registers
@@ -153,8 +156,11 @@ The block reads about three words for every word it writes, about 0.09 words
 per clk_mem cycle at the NTSC rate and 0.1 at the bench's. Since reads flow at
 ``MEM_OUTSTANDING`` words per read latency, full-rate operation needs
 ``MEM_OUTSTANDING`` of at least the controller's read latency in clk_mem cycles
-divided by 10. The reset value 8 covers a latency of 80 cycles. With less, the
-fills fall behind and the search overruns.
+divided by 10, plus the time a word spends in the two FIFOs. The reset value 8
+covers a read latency of about 65 cycles (an estimate, not measured). With
+less, the fills fall behind and the search overruns, and below about a third of
+the needed rate the output underruns as well (``FLAGS.OVERRUN`` and
+``FLAGS.UNDERRUN``).
 
 ``MEM_BASE`` and ``MEM_OUTSTANDING`` are copied into the clk_mem domain by a
 toggle handshake with the data held stable. Whenever either end of the

@@ -462,6 +462,7 @@ module jyc_top (
         .fd_count        (fd_count),
         .fs_toggle       (fs_toggle),
         .mem_base        (mem_base),
+        .mem_outstanding (mem_outstanding),
         .or_toggle       (or_toggle),
         .or_data         (or_data),
         .or_line_start   (or_line_start),

@@ -24,6 +24,7 @@ module mem_sched (
     input  logic [8:0]      fd_count,
     input  logic            fs_toggle,
     input  logic [4:0]      mem_base,
+    input  logic [3:0]      mem_outstanding,
 
     output logic            or_toggle,
     output logic [63:0]     or_data,
@@ -600,6 +601,7 @@ module mem_sched (
     // Requests and read tags
 
     logic       read_room;
+    logic [3:0] read_limit;
     logic [4:0] tag_write;
     logic [4:0] tag_read;
     logic [5:0] tag_count;
@@ -609,7 +611,18 @@ module mem_sched (
     logic       tag_push;
     logic       tag_pop;
 
-    assign read_room = req_ready & !req_almost_full & (tag_count != 6'd32) & !flush;
+    // A read takes a credit of MEM_OUTSTANDING from its issue until its data is taken here,
+    // so it never waits in the request FIFO for the port's limit. A read held there would
+    // stop the writes behind it, and input has no back-pressure.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_limit <= 4'd8;
+        end else begin
+            read_limit <= (mem_outstanding == 4'd0) ? 4'd1 : mem_outstanding;
+        end
+    end
+
+    assign read_room = req_ready & !req_almost_full & (tag_count < 6'(read_limit)) & !flush;
     assign wr_issue = wr_pending & req_ready;
     assign out_issue = !wr_pending & read_room & out_can;
     assign fill_issue = !wr_pending & read_room & !out_can & fill_can;

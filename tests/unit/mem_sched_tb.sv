@@ -41,6 +41,7 @@ module mem_sched_tb;
     logic [8:0]      fd_count = '0;
     logic            fs_toggle = 1'b0;
     logic [4:0]      mem_base = 5'h0b;
+    logic [3:0]      mem_outstanding = 4'd15;
 
     logic            or_toggle;
     logic [63:0]     or_data;
@@ -387,38 +388,50 @@ module mem_sched_tb;
     endfunction
 
     // ------------------------------------------------------------------
-    // DRAM behind the FIFOs, in order with random latency
+    // DRAM behind a request FIFO of four that lets a read leave only while fewer than
+    // MEM_OUTSTANDING reads are owed, as the port does
 
     logic [63:0] dram [bit [23:0]];
+    logic [88:0] port_queue [$];
     logic [63:0] pending_data [$];
     longint      pending_due [$];
     int          reads = 0;
+    bit          slow = 1'b0;
 
     always @(posedge clk) begin
+        logic [88:0] head;
         logic [87:0] want;
+        int          limit;
 
-        if (req_valid && req_ready) begin
-            if (req_write) begin
+        limit = (mem_outstanding == 4'd0) ? 1 : int'(mem_outstanding);
+        if (port_queue.size() > 0) begin
+            head = port_queue[0];
+            if (head[88]) begin
+                void'(port_queue.pop_front());
                 if (expected_writes.size() == 0) begin
                     fail("unexpected write");
                 end else begin
                     want = expected_writes.pop_front();
-                    if ({req_addr, req_wdata} !== want) begin
-                        fail($sformatf("write %h %h, want %h %h", req_addr, req_wdata, want[87:64], want[63:0]));
+                    if (head[87:0] !== want) begin
+                        fail($sformatf("write %h %h, want %h %h", head[87:64], head[63:0], want[87:64], want[63:0]));
                     end
                 end
-                dram[req_addr] = req_wdata;
-                if (req_wdata[62:60] != 3'd0) begin
-                    line_written[req_addr[18:17]][req_addr[16:8]] = 1'b1;
+                dram[head[87:64]] = head[63:0];
+                if (head[62:60] != 3'd0) begin
+                    line_written[head[82:81]][head[80:72]] = 1'b1;
                 end
-            end else begin
+            end else if (pending_data.size() < limit) begin
+                void'(port_queue.pop_front());
                 reads++;
-                if (!line_written[req_addr[18:17]][req_addr[16:8]]) begin
-                    fail($sformatf("read of %h before its line was written", req_addr));
+                if (!line_written[head[82:81]][head[80:72]]) begin
+                    fail($sformatf("read of %h before its line was written", head[87:64]));
                 end
-                pending_data.push_back(dram.exists(req_addr) ? dram[req_addr] : 64'hdead_beef_dead_beef);
-                pending_due.push_back(cycle + longint'($urandom_range(40, 6)));
+                pending_data.push_back(dram.exists(head[87:64]) ? dram[head[87:64]] : 64'hdead_beef_dead_beef);
+                pending_due.push_back(cycle + longint'(slow ? $urandom_range(120, 60) : $urandom_range(40, 6)));
             end
+        end
+        if (req_valid && req_ready) begin
+            port_queue.push_back({req_write, req_addr, req_wdata});
         end
         if (rsp_valid && rsp_ready) begin
             void'(pending_data.pop_front());
@@ -430,8 +443,8 @@ module mem_sched_tb;
         end else begin
             rsp_valid <= 1'b0;
         end
-        req_ready <= int'($urandom_range(99)) < 90;
-        req_almost_full <= int'($urandom_range(99)) < 10;
+        req_ready <= (port_queue.size() < 4) && (int'($urandom_range(99)) < 90);
+        req_almost_full <= (port_queue.size() >= 2) || (int'($urandom_range(99)) < 10);
     end
 
     // ------------------------------------------------------------------
@@ -737,6 +750,14 @@ module mem_sched_tb;
         // A new base written in field 1 applies from field 2 on
         wait (field == 1 && stream_line == field_first[1] + 6);
         mem_base <= 5'h15;
+
+        // Slow memory with one read owed at most, for four lines of field 2
+        wait (field == 2 && stream_line == field_first[2] + 2);
+        mem_outstanding <= 4'd1;
+        slow = 1'b1;
+        wait (stream_line == field_first[2] + 6);
+        mem_outstanding <= 4'd15;
+        slow = 1'b0;
 
         wait (record_index == records.size() && event_kind.size() == 0);
         repeat (20000) @(posedge clk);
