@@ -98,7 +98,7 @@ synth_inputs = $(sort rtl/$(1).sv $(addprefix rtl/,$(notdir $(if $(wildcard $(B)
 .PHONY: all synth floorplan grid place abstract ci-place FORCE \
     stripe-synth stripe-floorplan stripe-grid stripe-place stripe-abstract \
     top-synth top-floorplan top-grid top-place clean-stripe clean-top \
-    cts route stripe-cts stripe-route top-cts top-route
+    cts route stripe-cts stripe-route top-cts top-route stripe-eco top-eco
 
 all: place
 
@@ -123,8 +123,10 @@ top-grid: $(TOP)/grid.odb
 top-place: $(TOP)/place.odb $(TOP)/checks.pass
 stripe-cts: $(STRIPE)/cts.odb
 stripe-route: $(STRIPE)/route.odb
+stripe-eco: $(STRIPE)/eco.odb
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 
 # Synthesis
 $(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/synth.hash,\
@@ -215,6 +217,21 @@ $(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/route.hash,
 $(B)/%/route.odb: $(B)/%/route.hash
 	SIGNOFF_MODE=func $(OR_TCL) flow/route_detail.tcl 2>&1 | tee $(@D)/route_detail.log
 	if [ $* = jyc_stripe ]; then $(OR_PY) flow/check_bank_pins.py $@ 2>&1 | tee $(@D)/reports/route_bank_pins.txt; fi
+
+# ECO on the routed database
+# One corner a session, as at the tree: setup at the slow corner, then hold at the fast one,
+# each followed by antenna diodes where the route still breaks the rule.
+$(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/eco.hash,\
+    $(B)/$(level)/route.odb $(call level_views,$(level)) flow/eco.tcl flow/extract.tcl flow/load_corner.tcl \
+    constraints/$(level).sdc,)))
+
+$(B)/%/eco.odb: $(B)/%/eco.hash
+	STAGE_CORNER=slow ECO_INPUT=route $(OR_TCL) flow/extract.tcl 2>&1 | tee $(@D)/eco_extract_setup.log
+	SIGNOFF_MODE=func STAGE_CORNER=slow ECO_INPUT=route ECO_OUTPUT=eco_setup \
+	    $(OR_TCL) flow/eco.tcl 2>&1 | tee $(@D)/eco_setup.log
+	STAGE_CORNER=fast ECO_INPUT=eco_setup $(OR_TCL) flow/extract.tcl 2>&1 | tee $(@D)/eco_extract_hold.log
+	SIGNOFF_MODE=func STAGE_CORNER=fast ECO_INPUT=eco_setup ECO_OUTPUT=eco \
+	    $(OR_TCL) flow/eco.tcl 2>&1 | tee $(@D)/eco_hold.log
 
 # Partition views for the top
 # Each corner's Liberty comes from a session that loads that corner alone, since with

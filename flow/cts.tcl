@@ -17,21 +17,6 @@ foreach port {clk_core clk_mem} {
         lappend clock_nets [[$bterm getNet] getName]
     }
 }
-# Cloned gates
-# Timing-driven placement may clone a root gate with a large fanout and leave the clone's
-# clock pin open. The clone takes the clock of the gate it was cloned from.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [[$inst findITerm CLK] getNet] ne "NULL"} {
-        continue
-    }
-    if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} {
-        utl::error FLW 31 "clock gate [$inst getName] has no clock"
-    }
-    set original [$block findInst $original_name]
-    [$inst findITerm CLK] connect [[$original findITerm CLK] getNet]
-    utl::info FLW 32 "clock gate [$inst getName] clocked as $original_name"
-}
-
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 foreach gate $gates {
     lappend clock_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]]
@@ -43,6 +28,27 @@ clock_tree_synthesis -clk_nets $clock_nets -sink_clustering_enable -sink_cluster
     -sink_clustering_max_diameter 50 -distance_between_buffers 200 -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets -apply_ndr none
 detailed_placement
+
+# Cloned gates
+# At the top the builder cloned a root gate with 72 of its registers and left the clone's
+# clock pin open. The clone takes the clock of its original, and the root buffer below
+# takes its registers in clusters of their own.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [[$inst findITerm CLK] getNet] ne "NULL"} {
+        continue
+    }
+    if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} {
+        continue
+    }
+    [$inst findITerm CLK] connect [[[$block findInst $original_name] findITerm CLK] getNet]
+    utl::info FLW 32 "clock gate [$inst getName] clocked as $original_name"
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm CLK] getNet] eq "NULL"} {
+        utl::error FLW 31 "clock gate [$inst getName] has no clock"
+    }
+}
+set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 # Delay buffers of the builder
 # Its own balancing still runs between the register and macro halves of a net, and at the
@@ -59,6 +65,10 @@ if {[llength $builder_delays]} {
     utl::info FLW 33 "[llength $builder_delays] delay buffers of the builder removed"
 }
 
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 # Root buffers
 # Each root gate drives a strong buffer beside it, which drives the tops of its trees. The
 # gate's own drive took 0.8 ns to reach the trees of the far bank macros and registers.
@@ -70,6 +80,34 @@ foreach gate $gates {
     insert_buffer -buffer_cell sg13g2_buf_16 -net $gclk -load_pins $loads -location $location \
         -buffer_name clock_root_$root_count -net_name clock_root_net_$root_count
     incr root_count
+}
+
+# Registers that hang on a root buffer without a tree get a buffer for every eight of them
+set cluster_count 0
+foreach gate $gates {
+    set gclk [[[$block findInst [get_full_name $gate]] findITerm GCLK] getNet]
+    foreach root_iterm [$gclk getITerms] {
+        if {[$root_iterm isOutputSignal]} {
+            continue
+        }
+        set root_net [[[$root_iterm getInst] findITerm X] getNet]
+        set sinks {}
+        foreach iterm [$root_net getITerms] {
+            if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+                lappend sinks [list {*}[[$iterm getInst] getLocation] [pin_name $iterm]]
+            }
+        }
+        set sinks [lsort -integer -index 0 [lsort -integer -index 1 $sinks]]
+        for {set first 0} {$first < [llength $sinks]} {incr first 8} {
+            set group [lrange $sinks $first [expr {$first + 7}]]
+            set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group] / $dbu}]
+            set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group] / $dbu}]
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$root_net getName]] \
+                -load_pins [get_pins [lmap sink $group {lindex $sink 2}]] -location [list $x $y] \
+                -buffer_name clock_cluster_$cluster_count -net_name clock_cluster_net_$cluster_count
+            incr cluster_count
+        }
+    }
 }
 detailed_placement
 
@@ -139,10 +177,6 @@ proc branch_pins {net} {
         }
     }
     return $iterms
-}
-
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 proc branch_arrival {iterm} {

@@ -19,7 +19,13 @@ sdc = ["constraints/jyc_top.sdc"]
 name = "jyc_stripe"
 lef = "build/jyc_stripe/views/jyc_stripe.lef"
 gds = "build/jyc_stripe/final.gds"
-lib = { slow = "build/jyc_stripe/views/jyc_stripe_slow.lib", typical = "build/jyc_stripe/views/jyc_stripe_typ.lib", fast = "build/jyc_stripe/views/jyc_stripe_fast.lib" }
+lib = { slow = "build/jyc_stripe/handoff/jyc_stripe_slow.lib", typical = "build/jyc_stripe/handoff/jyc_stripe_typ.lib", fast = "build/jyc_stripe/handoff/jyc_stripe_fast.lib" }
+
+# Scan lockup latches, one at each change of clock root along a chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the chains' clock roots, transparent while the launching clock is low"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
