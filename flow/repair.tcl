@@ -5,7 +5,8 @@ set clock_tree_built 1
 source $::env(FLOW_DIR)/load_corner.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Scan controls stay free, as at placement, so that shift paths get their hold repair too
+# Scan controls stay free for hold, as at placement, so that shift paths get their hold
+# repair too
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_worst_slack -max
@@ -14,7 +15,10 @@ report_worst_slack -min
 # Repair
 # Hold keeps a small margin, since the estimate here runs a little optimistic against the
 # extracted wires of sign-off.
+# Setup is repaired in the functional mode: with the test controls free, the reset bypass
+# of the shift mode made false paths from clk_core into clk_mem 9.8 ns short.
 if {$corner eq "slow"} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_design
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
 } else {
