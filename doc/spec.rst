@@ -450,24 +450,31 @@ Top
 The four stripes sit in a row along the north edge, 19.68 um apart (20 um
 rounded down to the site grid so that the stripes' tracks line up with the
 top's), with a 40 um margin to the die edge. The band of top logic and SRAMs,
-580 um high, runs along the south edge. With the stripe outline of the last
-placed top (870.72 x 1,741.32 um, before the search retiming added 0.6% of
-area) the die is ``4 x 870.72 + 3 x 19.68 + 2 x 40 = 3,622`` um wide and
-``1,741.32 + 580 + 40 = 2,361`` um high, 8.55 mm2 at 1.53:1. The retimed
-stripe makes it about 3,641 x 2,371 um; the top is placed again with it in the
-next run. In the band the
-line delay, the vector store and the read-FIFO pair sit on the south edge as the
-floorplan script places them, the memory pins are on the south edge and the
-clock, reset, stream and scan pins on the west edge. The top adds a TopMetal2
-grid, joined to the stripes' TopMetal1 pins.
+580 um high, runs along the south edge. With the stripe outline of 875.52 x
+1,750.98 um the die is ``4 x 875.52 + 3 x 19.68 + 2 x 40 = 3,641.12`` um wide
+and ``1,750.98 + 580 + 40 = 2,370.98`` um high, which the site and row grids
+make 3,641.28 x 2,370.90 um, 8.633 mm2 at 1.54:1. In the band the line delay, the vector store and the read-FIFO
+pair sit on the south edge as the floorplan script places them, the memory pins
+are on the south edge and the clock, reset, stream and scan pins on the west
+edge. The top adds a TopMetal2 grid, joined to the stripes' TopMetal1 pins.
 
 Clock latency and IR budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock latency budget is 2.5 ns from the ``clk_core`` pin to the stripe clock
-pins and 1.3 ns inside a stripe, 3.8 ns in all against the limit of 5.1 ns. The
-top's own sinks, the ``yc_*`` port registers among them, are balanced to that
-arrival, and port budgets count from it (:doc:`integration`). Skew must stay
+Each stripe's tree starts at a ``sg13g2_buf_16`` beside each of its two root
+gates, and the tree builder's own balancing across gates is not used, because it
+read the divided clock's latency from the generated clock and put 5 ns of delay
+in front of the ``clk_div2`` gate. Instead the flow measures the mean arrival of
+every branch below each root buffer after the tree is built and puts one
+``sg13g2_buf_8`` in front of a branch for every 0.1 ns that it is early. In the
+stripe the branches are balanced to the latest, the core registers, at a mean of
+2.36 ns from the stripe's clock pin at the slow corner, well over the first
+budget of 1.3 ns, because the tree branches by two at every level and is nine
+buffers deep. The top balances every one of its own branches, the ``yc_*`` port
+registers among them, to the stripes' clock pins plus the stripes' latency (the
+middle of the clock tree paths in the stripe's slow view, 2.19 ns), which came
+to a mean of 4.07 ns from the ``clk_core`` pin. The limit is 5.1 ns to any sink.
+Port budgets count from that arrival (:doc:`integration`). Skew must stay
 within 0.6 ns inside each synchronous clock and between clocks at crossing
 flops, across the hierarchy. The static IR-drop limit of 3% per rail is split
 as 1.5% in a stripe and 1.5% in the top, because the drops add.
