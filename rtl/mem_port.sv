@@ -218,7 +218,11 @@ module mem_port (
     end
 
     // Next request only behind a presented one
-    assert property (@(posedge clk_mem) disable iff (!fifo_mem_rst_n) !(next_valid && !mem_req_valid))
+    // rst_mem_sync_n low always holds fifo_mem_rst_n low, but a simulation that starts the
+    // synchronizer flops at 0 has no reset edge to clear port_up before the first clk_mem
+    // edge, so the check also names the port's reset.
+    assert property (@(posedge clk_mem) disable iff (!rst_mem_sync_n || !fifo_mem_rst_n)
+        !(next_valid && !mem_req_valid))
         else $error("mem_port: next request without a presented one");
 
     // Owed count range
