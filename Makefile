@@ -233,6 +233,13 @@ $(B)/%/eco.odb: $(B)/%/eco.hash
 	SIGNOFF_MODE=func STAGE_CORNER=fast ECO_INPUT=eco_setup ECO_OUTPUT=eco \
 	    $(OR_TCL) flow/eco.tcl 2>&1 | tee $(@D)/eco_hold.log
 
+# Diodes at the gates that the ECO left over the antenna rule
+$(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/eco_final.hash,\
+    $(B)/$(level)/eco.odb flow/antenna_fix.tcl,)))
+
+$(B)/%/eco_final.odb: $(B)/%/eco_final.hash
+	$(OR_TCL) flow/antenna_fix.tcl 2>&1 | tee $(@D)/antenna_fix.log
+
 # Partition views for the top
 # Each corner's Liberty comes from a session that loads that corner alone, since with
 # several corners loaded every view gets the slow clock-to-output. The views are written

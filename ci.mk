@@ -27,11 +27,13 @@ ci-early: ci-place top-synth
 	$(SIGNOFF) run signoff/jyc_stripe.toml --early $(STRIPE)/place.odb --out $(B)/signoff/ci_early_stripe
 	$(SIGNOFF) run signoff/jyc_top.toml --early $(TOP)/synth.v --out $(B)/signoff/ci_early_top
 
-# Pictures for runs/pictures, from the placed databases
+# Pictures for runs/pictures, from the placed and the finished databases
 .PHONY: pictures
-pictures: $(STRIPE)/place.odb $(TOP)/place.odb
+picture = LEVEL_DIR=$(1) PICTURE_STAGE=$(2) PICTURE_RESOLUTION=$(3) PICTURE_FILE=runs/pictures/$(4).png \
+    QT_QPA_PLATFORM=offscreen $(OR_TCL) flow/picture.tcl
+pictures: $(STRIPE)/place.odb $(TOP)/place.odb $(STRIPE)/final.odb $(TOP)/final.odb
 	mkdir -p runs/pictures
-	LEVEL_DIR=$(STRIPE) PICTURE_STAGE=place PICTURE_RESOLUTION=2.0 PICTURE_FILE=runs/pictures/jyc_stripe_place.png \
-	    QT_QPA_PLATFORM=offscreen $(OR_TCL) flow/picture.tcl
-	LEVEL_DIR=$(TOP) PICTURE_STAGE=place PICTURE_RESOLUTION=4.0 PICTURE_FILE=runs/pictures/jyc_top_place.png \
-	    QT_QPA_PLATFORM=offscreen $(OR_TCL) flow/picture.tcl
+	$(call picture,$(STRIPE),place,2.0,jyc_stripe_place)
+	$(call picture,$(TOP),place,4.0,jyc_top_place)
+	$(call picture,$(STRIPE),final,2.0,jyc_stripe_final)
+	$(call picture,$(TOP),final,4.0,jyc_top_final)

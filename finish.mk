@@ -32,7 +32,7 @@ top-handoff: $(TOP_HANDOFF)
 
 # Final database, netlist and parasitics
 $(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/finish.hash,\
-    $(B)/$(level)/eco.odb flow/finish.tcl $(PLATFORM_DIR)/rcx_patterns.rules,)))
+    $(B)/$(level)/eco_final.odb flow/finish.tcl $(PLATFORM_DIR)/rcx_patterns.rules,)))
 
 $(B)/%/final.odb $(B)/%/final.def $(B)/%/final.v $(B)/%/final_slow.spef $(B)/%/final_fast.spef \
     $(B)/%/final_typ.spef: $(B)/%/finish.hash

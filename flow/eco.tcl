@@ -1,5 +1,6 @@
-# ECO round on the routed database, one corner a session: setup at the slow corner, hold
-# at the fast one, then antenna diodes where the detailed route broke the rule
+# ECO round on the routed database, one corner a session: setup at the slow corner in the
+# functional mode, hold at the fast one with the test controls free, then antenna diodes
+# where the detailed route broke the rule
 set stage_input $::env(ECO_INPUT)
 set clock_tree_built 1
 source $::env(FLOW_DIR)/load_corner.tcl
@@ -23,6 +24,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 if {$corner eq "slow"} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_design
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10
 } else {

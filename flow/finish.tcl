@@ -1,6 +1,6 @@
 # Final database, netlist and parasitics of the routed level
 set_thread_count $::env(NUM_THREADS)
-read_db $::env(LEVEL_DIR)/eco.odb
+read_db $::env(LEVEL_DIR)/eco_final.odb
 
 # Supplies of every cell, fillers and repair cells included
 global_connect

@@ -1,0 +1,60 @@
+Routing and the routed ECO
+==========================
+
+Both levels went from the clock-tree database through ``make stripe-route``
+and ``make top-route`` (global route, partition-edge diodes at the top, antenna
+repair on the global route, filler, then the detailed route) and then through
+the ECO stage on the routed database (``flow/eco.tcl``). Each ECO session reads
+the parasitics that ``flow/extract.tcl`` wrote in a session of its own, since
+the extraction drops the router's patches from the database it runs on. The
+first try extracted inside the ECO session, and the detailed route then stopped
+on the changed wires::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(218.49, 1007.255) end=(219.36, 1012.865), layer Metal2 on net u_window_banks/u_bank0/_2__1
+
+Stripe
+------
+
+The global route used 0.2 on Metal2 and 0.05 on Metal4 (0.5 on Metal3, 0.15 on
+Metal5), as the routing trial did, and ended without overflow::
+
+    Metal2          250586         99223           39.60%             0 /  0 /  0
+    Metal3          177765         76211           42.87%             0 /  0 /  0
+    Metal4          293422         34089           11.62%             0 /  0 /  0
+    Metal5          308795         20143            6.52%             0 /  0 /  0
+    Total          1030568        229666           22.29%             0 /  0 /  0
+
+Antenna repair on the global route put in 184 diodes. The detailed route took
+24 minutes at ten threads, from 15,877 violations after the first pass to 0,
+with 1,713,714 um of wire and 207,403 vias. Every bank pin is reached::
+
+    1368 of 1368 bank signal pins reached, 0 not, 16 pins on nets with no other terminal left out
+
+The first sign-off run on this database (before the ECO) gave 29 antenna nets
+(ratios up to 324 against 200), 14 outputs over 300 fF, setup -0.167 ns on four
+``bank_address`` endpoints and hold -0.035 ns on one capture register. The
+ECO took them to:
+
+==================================  ==================  ==================
+figure                              routed              after the ECO
+==================================  ==================  ==================
+setup, slow, own extraction         -0.287 ns, 6 ends   +0.090 ns
+hold, fast, own extraction          -0.05 ns, 24 ends   23 hold buffers
+antenna nets (check_antennas)       29                  1
+router violations                   0                   0
+==================================  ==================  ==================
+
+Top
+---
+
+The global route used the placement stage's adjustments and ended without
+overflow (21.6% of the capacity in use). The stage put 916 diodes at the
+partitions' edges, because the partitions' abstract has no antenna data, and
+the antenna repair 35 more. The detailed route took 13 minutes at eight
+threads, from 8,902 violations to 0, with 2,283,292 um of wire and 215,232
+vias. ``check_antennas`` still reported 6 nets.
+
+The ECO's first setup session at the top read -8.17 ns, on false paths that
+exist only with the test controls free (the reset bypass of the shift mode,
+from clk_core into clk_mem registers). Setup repair now runs in the functional
+mode, as the clock-tree stage's does.

@@ -1,0 +1,74 @@
+First full sign-off runs of the stripe
+======================================
+
+``signoff run signoff/jyc_stripe.toml`` ran twice on the routed stripe: once on
+the detailed route as it came out (stripe_full), and once after the first ECO
+round (stripe_full2). Both ran at ``-j 4`` and took about 55 minutes.
+
+First run, on the detailed route
+--------------------------------
+
+The run failed on the items below, which decided the next steps::
+
+    FAIL  structure    fail latch: 1 latches not listed under [[allow]] what = "latch": scan_lockup_0
+    FAIL  antenna      fail nets: 29 nets break an antenna rule: ... (ratio 323.72, at most 200.00) ...
+    FAIL  electrical   capacitance/func/slow_1p08V_125C: 14 pins over; worst u_window_banks/place5730/X 408.9 fF (at most 300)
+    OPEN  slack        setup/func/slow_1p08V_125C: -0.16695 ns ... 4 of 8253 endpoints miss
+                       hold/func/fast_1p32V_m40C: -0.035107 ns ... 1 of 8253 endpoints miss
+    FAIL  clocks       port_skew/func/slow_1p08V_125C/clk_core: 0.54753 ns (at most 0.5)
+    FAIL  gatesim      0 of 18 items passed: mem_port.sv:222: Assertion failed ... next request without a presented one
+    FAIL  rtl          sync/rst_n: the design's JSON says "sync": true, but rst_n resets registers only asynchronously
+
+DRC, LVS, routing, placement, grid, IR drop, equivalence, crossings, coverage
+and the bench passed.
+
+* The lockup latch is now listed under ``[[allow]]`` with its reason.
+* The stripe's design description now calls its reset asynchronous.
+* The gate-level runs start every register at a random value. The top's
+  ``mem_port`` assertion then sampled a random state at the first clk_mem edge,
+  before the reset that the synchronizer had not yet passed on. The same bench
+  failed on the RTL with the same simulator options, so the netlist was not the
+  cause. The assertion is now disabled until the port's reset has been seen,
+  and checks everything after it as before (``rtl/mem_port.sv``).
+* The antenna, capacitance and timing misses went to the ECO stage.
+
+Second run, after the ECO
+-------------------------
+
+::
+
+    FAIL  antenna      fail nets: 1 nets break an antenna rule: u_window_banks/_0433_ on Metal4 at u_window_banks/_3206_/A (ratio 361.72, at most 200.00)
+    FAIL  electrical   capacitance/func/slow_1p08V_125C: 7 pins over; worst u_window_banks/place5768/X 385.3 fF (at most 300)
+    OPEN  slack        recovery/func/slow_1p08V_125C: -0.022254 ns (at least 0), rst_n to u_block_rater/previous[116]$_DFFE_PN0P_/RESET_B; 3 of 1384 endpoints miss
+                       hold/shift/fast_1p32V_m40C: -0.016887 ns (at least 0), cfg_quad_cap[1] to cfg_quad_cap_q[1]$_DFF_PN0_/D; 2 of 8253 endpoints miss
+    FAIL  clocks       port_skew/func/slow_1p08V_125C/clk_core: 0.54786 ns (at most 0.5), u_window_banks/bank_address[10]$_DFF_PN0_/CLK at 2.723, mean 2.175
+    PASS  gatesim      18 of 18 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  ir           2 of 2 items passed
+
+==================================  ====================  ====================
+item                                stripe_full           stripe_full2
+==================================  ====================  ====================
+setup, slow                         -0.167 ns, 4 ends     met (recovery -0.022 ns, 3 ends)
+hold, fast                          -0.035 ns, 1 end      met in func; -0.017 ns, 2 ends in shift
+antenna nets                        29                    1
+outputs over 300 fF (slow)          14                    7
+port registers from the mean        0.548 ns              0.548 ns
+gate-level runs                     0 of 18               18 of 18
+DRC, LVS                            pass                  pass
+static IR drop                      pass                  pass (0.15%)
+==================================  ====================  ====================
+
+The one antenna net left is fixed by the diode stage (``flow/antenna_fix.tcl``,
+after the ECO), whose own ``check_antennas`` then finds none. The capacitance
+misses are outputs of repair buffers on long nets in the bank channels, whose
+diodes the sign-off counts as load. The port-skew miss is the bank address
+registers at the far end of the channels, 0.55 ns later than the mean of the
+port registers. The hold misses in the shift mode sit on input ports whose
+buffer the flow's repair, which runs with the functional constraints, did not
+see. None of these is fixed yet; they stand in ``signoff/pending``.
+
+Not run: the density rules of the kit's deck (``[decks] density`` is not set),
+and the four SRAM macros are black boxes to DRC and LVS.

@@ -11,35 +11,52 @@ vector, correct the displaced samples' subcarrier phase, and blend temporal with
 banks in each stripe, and a 1024x64 vector store, a 1024x32 line delay and two
 2-port 256x32 read-FIFO macros in the top.
 
-![Placed jyc_stripe](runs/pictures/jyc_stripe_place.png)
+![Routed jyc_stripe](runs/pictures/jyc_stripe_final.png)
 
-The design is **not signed off**. It has reached placement at both levels
-(milestone "trial netlist"); clock trees, routing, GDS and the full sign-off run
-are the next milestone. The open items stand in `signoff/pending`.
+The design is **not signed off**. Both levels have been taken through scan,
+clock trees, routing and a routed ECO, and the stripe through GDS and a full
+`signoff` run, which ends OPEN or FAIL on the items listed below and in
+`signoff/pending`. RTL freeze is not declared, because the top's full sign-off
+run and several of the project's own measurements have not passed yet.
 
 ## Targets and results
 
+Figures are from the runs named; `runs/runs.rst` has the table of runs.
+
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, slow corner, placed, jyc_stripe | >= 0 (this milestone: >= -0.36 ns) | +0.54 ns, TNS 0 (ideal clocks) | stripe placement after the search retiming, runs/placement.rst |
-| setup, slow corner, placed, jyc_top | >= 0 (this milestone: >= -0.36 ns) | 0.00 ns, 0 failing endpoints (ideal clocks) | top placement after the memory-port change, runs/placement.rst |
-| hold, slow and fast corners | >= 0 | -0.65 ns stripe, -0.66 ns top with ideal clocks; no tree or hold repair yet | placement runs |
-| skew within a clock and at crossing flops | <= 0.6 ns | not run (no clock tree) | |
-| insertion delay, clock pin to any sink | <= 5.1 ns | not run (no clock tree) | |
-| idle standard-cell power | <= 15% of full load | not run | |
-| static IR drop per rail | <= 1.5% stripe + 1.5% top | not run | |
-| partition starting utilization | 52% | 52.36% (875.52 x 1,750.98 um) | stripe floorplan after the search retiming, runs/placement.rst |
+| stripe setup, slow corner, extracted | >= 0 | met in `func`; recovery -0.022 ns on 3 reset endpoints | `signoff run` stripe_full2, after the first ECO |
+| stripe hold, fast corner | >= 0 | met in `func`; -0.017 ns on 2 input-port paths in `shift` | stripe_full2 |
+| stripe DRC, LVS, routing, placement, grid | clean | pass | stripe_full2 |
+| stripe antenna | no net over the rule | 1 net (ratio 362), fixed by the diode stage after that run | stripe_full2, runs/routing.rst |
+| stripe output capacitance | <= 300 fF | 7 pins over, up to 385 fF | stripe_full2 |
+| stripe port registers against mean clock arrival | <= 0.5 ns | 0.548 ns (11 of 1,095) | stripe_full2 |
+| stripe static IR drop | <= 1.5% (of 3%) | 0.15% (ideal supplies on the TopMetal1 pins) | stripe_full2 |
+| stripe gate-level runs, equivalence, crossings, coverage | pass | pass (18 of 18 gate-level runs) | stripe_full2 |
+| top setup / hold, extracted | >= 0 | no violation after the ECO's setup session (own extraction, slow) | top ECO, runs/routing.rst |
+| top full `signoff run` | SIGNOFF PASS | not finished in this round | |
+| insertion delay, clock pin to any sink | <= 5.1 ns | stripe mean 2.36 ns inside; top target 4.07 ns mean (placement parasitics) | runs/clock_tree.rst |
+| skew within a clock and at crossing flops | <= 0.6 ns | stripe 0.62 ns max-min at placement parasitics; the project's clock report is not run on the final databases | runs/clock_tree.rst |
+| idle standard-cell power | <= 15% of full load | not measured | |
+| partition starting utilization | 52% | 52.40% (875.52 x 1,750.98 um) | stripe floorplan check |
 | channels between partitions | <= 20 um | 19.68 um | top floorplan |
-| die outline | about 3:2 | 3,622 x 2,361 um (1.53:1) with the stripe before the retiming | top floorplan |
-| global-route overflow, stripe | 0 | 4,378 (bank region; 2,960 before the search retiming) | stripe placement |
-| search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.46 Msample/s | `signoff --only bench`, workload run |
-| bench runs on the RTL | all pass | 13 of 13 items, both levels | `signoff --only bench` |
-| line and branch coverage | >= 90% | passes | `signoff --only coverage` |
-| mutants, all / control | >= 85% / >= 70% | 80 to 83% (24 or 25 of 30) / 80% (16 of 20) | runs/mutants.rst |
-| early sign-off (sdc, constrained, exceptions) | pass | pass at both levels | `signoff --early` |
+| die outline | about 3:2 | 3,641.28 x 2,370.90 um, 8.633 mm2, 1.54:1 | top floorplan |
+| stripe routing trial (review finding R11) | no overflow, every bank pin reached | 0 overflow, 1,368 of 1,368 pins | runs/stripe_route_trial.rst and the routing stage |
+| scan shift, every chain, both levels | flush | passes on the placed databases | runs/scan_shift.rst |
+| search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff --only bench` |
+| mutants, all / control | >= 85% / >= 70% | 83% (25 of 30) / 80% (16 of 20) | runs/mutants.rst |
 
 Cells at the first synthesis: 24,465 a stripe and 21,714 in the top's own logic,
 about 119,600 in all against the planned 78,000 (runs/first_synthesis.rst).
+
+## What is open
+
+* The top's full sign-off run, the flat timing across the hierarchy, the
+  clock report (skew and insertion delay on the final databases), the IR-drop
+  split at the top and idle power. Their scripts are not landed yet.
+* The stripe's last misses above (capacitance, port skew, a 22 ps recovery
+  and a 17 ps shift-mode hold miss).
+* Review case S1 (chroma mismatch) and the mutants bar.
 
 ## Layout of the repository
 
@@ -49,9 +66,9 @@ about 119,600 in all against the planned 78,000 (runs/first_synthesis.rst).
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Python reference model and the generator of the bench cases |
 | `tb/` | self-checking top testbench and DRAM model |
-| `tests/` | generated bench cases (`cases/`), model checks, unit benches, the four-state reset check |
+| `tests/` | generated bench cases (`cases/`), model checks, unit benches, four-state reset check, scan shift simulation |
 | `constraints/` | one SDC per level, serving the `func` and `shift` modes |
-| `flow/` | synthesis, floorplan, power grid, placement, scan and check scripts |
+| `flow/` | synthesis, floorplan, grid, placement, scan, clock tree, routing, ECO, finishing and check scripts |
 | `signoff/` | sign-off configuration per level, locked limits, open items |
 | `runs/` | table of runs, run records, pictures and report excerpts |
 
@@ -65,9 +82,12 @@ from `signoff` counts as signed off.
 
 ## Use
 
-    make ci          # the test command: model checks, unit benches, signoff lock/design/bench/mutants,
-                     # stripe flow through placement, early sign-off of both levels, floorplan checks
-    make place       # synthesis, floorplan, power grid and placement of both levels
-    make signoff     # not available yet (needs the routed databases)
+    make ci                     # the test command: model checks, unit benches, signoff lock/design/bench/mutants,
+                                # stripe flow through placement, early sign-off of both levels, floorplan checks
+    make place cts route        # both levels through placement, clock trees and routing
+    make stripe-handoff top-handoff   # ECO, diodes, final database, GDS and hand-off views of each level
+    make scan-sim-stripe scan-sim-top # scan shift simulation of every chain
+    signoff run signoff/jyc_stripe.toml   # then signoff/jyc_top.toml
 
-`build/` holds every generated result and is rebuilt from the committed files.
+`make signoff` is not written yet. `build/` holds every generated result and is
+rebuilt from the committed files.
