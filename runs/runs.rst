@@ -2,9 +2,11 @@ Runs
 ====
 
 One row a run that decided something. Slack is at the slow corner (1.08 V,
-125 C) with 5% derates and 0.22 ns setup uncertainty, ideal clocks before the
-tree; hold at the fast corner. Overflow is the global-route overflow of the
-placement stage's congestion estimate. Area is standard-cell area.
+125 C) with 5% derates and 0.22 ns setup uncertainty; hold at the fast corner
+unless the row says otherwise. Placement rows have ideal clocks, clock-tree
+rows propagated clocks on placement parasitics, routing rows the global route's
+estimate, and sign-off rows extracted parasitics. Overflow is the global-route
+overflow. Area is standard-cell area unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +111,73 @@ placement stage's congestion estimate. Area is standard-cell area.
      - 0
      - 443,238 placed
      - :doc:`stripe_route_trial`
+   * - clock trees, hand-balanced branches
+     - jyc_stripe
+     - clock tree
+     - +0.06
+     - 0
+     - +0.05 (fast)
+     - 
+     - 
+     - 855,434 with macros
+     - :doc:`clock_tree`
+   * - clock trees, balanced to the stripes' latency
+     - jyc_top
+     - clock tree
+     - -0.12
+     - 
+     - +0.05 (fast)
+     - 
+     - 
+     - 7,255,905 with macros
+     - :doc:`clock_tree`
+   * - routing
+     - jyc_stripe
+     - detailed route
+     - -0.19 (global route)
+     - -0.69
+     - 
+     - 0
+     - 0
+     - 856,436 with macros
+     - :doc:`routing`
+   * - first sign-off run, routed
+     - jyc_stripe
+     - sign-off
+     - -0.167
+     - -0.44
+     - -0.035
+     - 
+     - DRC pass
+     - 
+     - :doc:`signoff_stripe`
+   * - ECO, then sign-off
+     - jyc_stripe
+     - sign-off
+     - recovery -0.022
+     - -0.05
+     - -0.017 (shift)
+     - 
+     - DRC pass
+     - 
+     - :doc:`signoff_stripe`
+   * - routing
+     - jyc_top
+     - detailed route
+     - -0.35 (global route)
+     - -5.62
+     - 
+     - 0
+     - 0
+     - 7,261,081 with macros
+     - :doc:`routing`
+   * - sign-off run, routed before the ECO
+     - jyc_top
+     - sign-off
+     - met (func); -5.98 (shift)
+     - 
+     - -0.286 (func, slow)
+     - 
+     - not reported
+     - 
+     - :doc:`signoff_top`

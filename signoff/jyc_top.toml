@@ -21,6 +21,40 @@ lef = "build/jyc_stripe/views/jyc_stripe.lef"
 gds = "build/jyc_stripe/final.gds"
 lib = { slow = "build/jyc_stripe/handoff/jyc_stripe_slow.lib", typical = "build/jyc_stripe/handoff/jyc_stripe_typ.lib", fast = "build/jyc_stripe/handoff/jyc_stripe_fast.lib" }
 
+# Crossings between clk_mem and the clk_core family
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mem_port.port_up", "u_mem_port.u_req_fifo.read_gray", "u_mem_port.u_req_fifo.read_ptr[2]", "u_mem_port.u_req_fifo.write_gray", "u_mem_port.u_rsp_fifo.read_gray", "u_mem_port.u_rsp_fifo.write_gray", "u_regfile.u_settings_xfer.acknowledge", "u_regfile.u_settings_xfer.need", "u_regfile.u_settings_xfer.request"]
+reason = "Gray pointers of the request and read FIFOs, the port's up flag and the settings handshake's toggles, each into a two-flop sync_bits; read_ptr[2] is the Gray pointer's top bit, which synthesis merges with the binary pointer's"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_mem_n"]
+to = ["u_mem_port.u_mem_reset.held", "u_mem_port.u_mem_reset.meta"]
+reason = "the memory port's reset into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_gen.u_reset.held", "u_clock_gen.u_reset.meta"]
+reason = "the core reset into its reset synchronizer on ungated clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_gen.u_reset.held", "u_mem_port.port_up"]
+reason = "each side's synchronized reset into the other side's reset synchronizer, so that both ends of each FIFO reset together"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.u_settings_xfer.held"]
+to = ["u_regfile.u_settings_xfer.mem_base_mem", "u_regfile.u_settings_xfer.mem_outstanding_mem"]
+reason = "settings held stable by the core side and taken on clk_mem when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mem_port.u_req_fifo.storage"]
+reason = "request FIFO words, read only once the synchronized write pointer shows them written"
+
 # Scan lockup latches, one at each change of clock root along a chain
 [[allow]]
 what = "latch"

@@ -1,0 +1,51 @@
+First sign-off run of the top
+=============================
+
+The top's own ECO was still running when this run started, so the run judged
+the detailed-routed top before its ECO (``route.odb`` through the finishing
+stage into a folder of its own, with a copy of the configuration that points
+there and at the stripe's views after its first ECO). It ran at ``-j 6``.
+Every group below had reported when this record was written; drc, lvs,
+routing, power, ir, gatesim, rtl, coverage and mutants had not.
+
+What passed
+-----------
+
+lock, design, size, structure (15 lockup latches listed), placement,
+parasitics, corners, grid, and setup in the functional mode at every corner.
+
+What failed, and why
+--------------------
+
+::
+
+    FAIL  crossings    fail unlisted/func: 1491 crossings with no [[crossing]] entry
+    FAIL  electrical   slew/func/slow_1p08V_125C: 15 pins over; worst u_cg_comb2d_div4/u_cell/SCE 4.108 ns (at most 2.507)
+                       capacitance/func/slow_1p08V_125C: 62 pins over; worst scan_out_buffer_0/X 710.1 fF (at most 600)
+                       fanout/func/slow_1p08V_125C: 2 pins over; worst clock_root_119745/X 69 (at most 8)
+    OPEN  slack        hold/func/slow_1p08V_125C: -0.28551 ns, u_band3/vec_new_dy[0] to u_mem_sched/u_vector_store/u_sram/u_macro/A_DIN[54]; 3 of 10459 endpoints
+                       setup/shift/slow_1p08V_125C: -5.977 ns, rst_n to u_mem_port/u_req_fifo/storage[2][43]/D; 675 of 10498 endpoints
+                       hold/shift/slow_1p08V_125C: -2.2775 ns, u_mem_port/u_req_fifo/read_gray[1] to u_read_gray_sync/meta[1]/D; 18 endpoints
+    FAIL  antenna      6 nets break an antenna rule (worst ratio 379.76 against 200)
+
+* Crossings: the configuration had no ``[[crossing]]`` entries, since only
+  ``--early`` had run at the top before. The six groups the check drafted (the
+  Gray pointers, the port's up flag and the settings toggles into their
+  synchronizers, both resets into their synchronizers, each side's reset into
+  the other's, and the held settings and request FIFO words as qualified data)
+  are now listed with their reasons.
+* The test_mode net reaches the eleven root gates' SCE pins with a 4.1 ns slew.
+  The repairs after the tree run with the test controls held by case analysis,
+  and that leaves their nets out of the repair.
+* A root buffer drives 69 registers: the tree builder had cloned the
+  ``comb2d`` root gate, and only two of the nine clusters meant to take the
+  clone's registers were made.
+* The functional hold misses are the vector store's write data, where the
+  SRAM wants more hold at the slow corner than the fast-corner hold repair
+  gave. The ECO repairs hold at the fast corner only.
+* The shift-mode misses come from the constraints. Only the functional mode
+  bounds the clk_mem crossings, so in shift mode they are timed as synchronous
+  paths between two trees 2 to 3 ns apart, and ``rst_n``, which reaches every
+  reset pin directly in shift mode, keeps its 7.5 ns bound.
+
+None of these is fixed in this round. They stand in ``signoff/pending``.
