@@ -87,7 +87,8 @@ First review
        for a cycle and cleared the chains.
      - serious
      - In shift mode ``rst_n`` bypasses the synchronizer.
-     - Scan shift simulation (not built yet).
+     - Scan shift simulation through every chain of both levels, on the
+       placed databases (runs, scan shift simulation).
    * - R11
      - Full-width upright banks need 60 um side channels, so a 52% partition
        would need 490,000 um2 of logic against 375,000.

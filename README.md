@@ -33,8 +33,11 @@ Figures are from the runs named; `runs/runs.rst` has the table of runs.
 | stripe port registers against mean clock arrival | <= 0.5 ns | 0.548 ns (11 of 1,095) | stripe_full2 |
 | stripe static IR drop | <= 1.5% (of 3%) | 0.15% (ideal supplies on the TopMetal1 pins) | stripe_full2 |
 | stripe gate-level runs, equivalence, crossings, coverage | pass | pass (18 of 18 gate-level runs) | stripe_full2 |
-| top setup / hold, extracted | >= 0 | no violation after the ECO's setup session (own extraction, slow) | top ECO, runs/routing.rst |
-| top full `signoff run` | SIGNOFF PASS | not finished in this round | |
+| top setup, extracted, `func` | >= 0 | met at every corner | `signoff run` of the routed top before its ECO, runs/signoff_top.rst |
+| top hold, extracted, `func` | >= 0 | -0.286 ns slow, -0.068 ns fast, 3 vector-store data pins | same run |
+| top timing, `shift` | >= 0 | -5.98 ns setup, -2.28 ns hold: the shift-mode constraints leave the clk_mem crossings unbounded | same run |
+| top antenna, electrical | clean | 6 antenna nets; test_mode slew 4.1 ns, 62 outputs over their capacitance, one fanout of 69 | same run |
+| top DRC, LVS, IR drop, gate-level runs | pass | not reported when this round closed | same run |
 | insertion delay, clock pin to any sink | <= 5.1 ns | stripe mean 2.36 ns inside; top target 4.07 ns mean (placement parasitics) | runs/clock_tree.rst |
 | skew within a clock and at crossing flops | <= 0.6 ns | stripe 0.62 ns max-min at placement parasitics; the project's clock report is not run on the final databases | runs/clock_tree.rst |
 | idle standard-cell power | <= 15% of full load | not measured | |
@@ -51,9 +54,11 @@ about 119,600 in all against the planned 78,000 (runs/first_synthesis.rst).
 
 ## What is open
 
-* The top's full sign-off run, the flat timing across the hierarchy, the
-  clock report (skew and insertion delay on the final databases), the IR-drop
-  split at the top and idle power. Their scripts are not landed yet.
+* The top: the misses of its first sign-off run above, which ran on the routed
+  top before its ECO, and the shift-mode constraints of the clk_mem crossings.
+* The flat timing across the hierarchy, the clock report (skew and insertion
+  delay on the final databases), the IR-drop split at the top and idle power.
+  Their scripts are not landed yet.
 * The stripe's last misses above (capacitance, port skew, a 22 ps recovery
   and a 17 ps shift-mode hold miss).
 * Review case S1 (chroma mismatch) and the mutants bar.
