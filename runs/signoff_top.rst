@@ -33,7 +33,9 @@ What failed, and why
   Gray pointers, the port's up flag and the settings toggles into their
   synchronizers, both resets into their synchronizers, each side's reset into
   the other's, and the held settings and request FIFO words as qualified data)
-  are now listed with their reasons.
+  are now listed with their reasons. With the list, ``signoff run
+  signoff/jyc_top.toml --only crossings`` (on the same database) passed 8 of 8
+  items.
 * The test_mode net reaches the eleven root gates' SCE pins with a 4.1 ns slew.
   The repairs after the tree run with the test controls held by case analysis,
   and that leaves their nets out of the repair.
