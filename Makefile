@@ -277,3 +277,13 @@ clean-top:
 include finish.mk
 include scan.mk
 include ci.mk
+
+# Full sign-off of both levels from the committed files
+# Every step runs, and the target fails at the end if any of them failed.
+.PHONY: signoff
+signoff: stripe-handoff stripe-gds top-handoff top-gds
+	failed=""; \
+	signoff run signoff/jyc_stripe.toml --out $(B)/signoff/jyc_stripe || failed="$$failed jyc_stripe"; \
+	signoff run signoff/jyc_top.toml --out $(B)/signoff/jyc_top || failed="$$failed jyc_top"; \
+	$(MAKE) scan-sim-stripe scan-sim-top SCAN_DB=eco_final.odb || failed="$$failed scan"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi

@@ -94,5 +94,6 @@ from `signoff` counts as signed off.
     make scan-sim-stripe scan-sim-top # scan shift simulation of every chain
     signoff run signoff/jyc_stripe.toml   # then signoff/jyc_top.toml
 
-`make signoff` is not written yet. `build/` holds every generated result and is
+`make signoff` rebuilds both levels, runs `signoff` on each and the scan shift
+simulation on the final databases; it has not been run end to end yet. `build/` holds every generated result and is
 rebuilt from the committed files.
