@@ -58,3 +58,18 @@ The ECO's first setup session at the top read -8.17 ns, on false paths that
 exist only with the test controls free (the reset bypass of the shift mode,
 from clk_core into clk_mem registers). Setup repair now runs in the functional
 mode, as the clock-tree stage's does.
+
+The top's ECO did not finish in this round. Its setup session found no setup
+violation in the functional mode (``RSZ-0098 No setup violations found``),
+inserted 23 buffers for slew and capacitance, routed 66 nets again and repaired
+18 antenna nets. The detailed route after the antenna repair then went from
+2,114 violations to 68 in three passes and spent the next 1 hour 44 minutes in
+the router's third guide-tile iteration at under two cores of load, so it was
+stopped. The top's sign-off run therefore judged the routed top before its
+ECO (runs, first sign-off run of the top). The antenna repair at the top has
+to route fewer nets again, or run before the detailed route with a larger
+margin, before the next round.
+
+The stripe's ECO ran a second time with the committed ECO script (setup in the
+functional mode), then the diode stage, finishing and hand-off views. The
+stripe's sign-off runs recorded here were made on the first ECO's database.
