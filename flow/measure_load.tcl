@@ -1,0 +1,35 @@
+# Netlists, one corner's Liberty and the parasitics, for the measurement sessions in sta
+set corner $::env(CORNER)
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+
+foreach netlist $::env(NETLISTS) {
+    read_verilog $netlist
+}
+link_design $::env(DESIGN)
+
+# Every copy of the partition takes the partition's own parasitics
+proc read_parasitics {} {
+    read_spef $::env(SPEF)
+    if {![info exists ::env(PARTITION)] || $::env(PARTITION) eq ""} {
+        return
+    }
+    set copies [get_cells -filter "ref_name == $::env(PARTITION)" *]
+    if {![llength $copies]} {
+        error "measure_load.tcl: no instance of $::env(PARTITION) in $::env(DESIGN)"
+    }
+    foreach copy $copies {
+        read_spef -path [get_full_name $copy] $::env(PARTITION_SPEF)
+    }
+}
+
+# Constraints of one mode on propagated clocks
+# The SDC measures the clock arrivals for its port budgets and sets the port loads, so the
+# parasitics are read before it and once more after it.
+proc read_constraints {} {
+    read_parasitics
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    read_parasitics
+}

@@ -1,0 +1,181 @@
+Measurements on the trial databases
+===================================
+
+Four measurements are the project's own, since ``signoff`` does not make them.
+``measure.mk`` runs them, each level as ``PREFIX.v``, ``PREFIX_CORNER.spef``
+(slow, fast and typ) and ``PREFIX.odb``, by default ``build/LEVEL/final``.
+Logs go to ``build/measure/LEVEL``.
+
+``make clock-report``
+    ``flow/clock_report.tcl`` in sta, one session for each level, mode and
+    corner. At the top the stripe copies are linked in from the stripe's
+    netlist, each with the stripe's parasitics (flat across the hierarchy).
+    Insertion delay is the late arrival of the clock at every register, latch
+    and memory clock pin, counted from the clock port (a divided clock through
+    its gate), against 5.1 ns. Skew is taken over every register pair that a
+    timing path joins: for each register data pin, the startpoints of its
+    fan-in through the arcs that the mode leaves enabled. A pair's skew is the
+    capture clock pin's latency minus the launch clock pin's, each the mean of
+    the early and late arrival, so that the derates stay in the slack. The
+    worst pair of each endpoint counts, within each clock and between the
+    clocks of the clk_core family, against 0.6 ns. Pairs between clk_mem and
+    that family are crossings bounded by ``set_max_delay`` and are left out.
+    On the trial stripe ``report_clock_skew`` read 0.73 ns (setup) and
+    0.82 ns (hold) for clk_core where this reads 0.33 ns, because it adds the
+    uncertainty and the derates, and it has no figure between two clocks.
+
+``make flat-timing``
+    ``flow/flat_timing.tcl``: the top with the four stripe netlists and every
+    level's parasitics (``read_spef -path u_stripeN``), ``constraints/jyc_top.sdc``
+    in each mode, propagated clocks, one corner a session. Setup and hold are
+    judged at the slow corner, hold at the fast one (setup there for
+    information). Recovery, removal and gating checks count with them.
+
+``make idle-power``
+    The bench's workload case runs on the flat final netlist in Verilator,
+    once for each window that it prints (``FIGURE full_start_ns`` to
+    ``full_end_ns``, field 3, and ``idle_start_ns`` to ``idle_end_ns``),
+    with ``tb/jyc_activity.sv`` dumping a SAIF of the window and ending the
+    run there. The windows come from a run on the RTL first; the bench's
+    stimulus does not depend on the design, so they hold on the netlist too.
+    The netlist is simulated because the saving lies in the gated clock tree,
+    which the RTL does not have. Cell models come from the typical Liberty
+    (``tb/clock_gate_cell.v`` stands for the clock gate, whose statetable yosys
+    does not read), memories from the kit's models. ``flow/saif_activity.py``
+    turns each SAIF into pin activities, which ``flow/idle_power.tcl`` sets pin
+    by pin, since OpenSTA's ``read_saif`` cannot take cell names that hold the
+    hierarchy divider. Standard-cell power is the design's power less the
+    memories, at the typical corner, and idle must stay within 15% of full
+    load. A window with under 95% of the cells' pins annotated fails.
+
+``make ir-drop``
+    ``flow/instance_power.tcl`` gives every instance's power over the
+    full-load window from the same flat analysis, and ``flow/ir_drop.tcl``
+    runs ``analyze_power_grid`` on each level's database with those powers,
+    on VDD and VSS, against 1.5% of 1.2 V. The stripe is fed at its TopMetal1
+    supply pins and judged under its busiest copy. The top is fed at its
+    TopMetal2 straps (its supply pins), and each stripe copy draws its whole
+    power, memories included, through its TopMetal1 pins where the top's
+    TopMetal2 grid joins them (``set_pdnsim_inst_power`` on the copy).
+    An instance whose supply pins are on no net fails the run, since the
+    analysis would count none of its current.
+
+Databases
+---------
+
+The trial runs used the stripe's trial clock-tree database from before the
+search retiming (870.72 um wide, the outline that the placed top was built
+with), and a copy of the placed top with a quick tree from
+``clock_tree_synthesis`` alone (the flow's buffers and clustering, no balancing
+by hand, no repair, no ``global_connect``).
+``make measure-estimate`` wrote each one's netlist and placement-estimated
+parasitics (the same RC at every corner) as ``build/measure/LEVEL/trial``::
+
+    make clock-report STRIPE_FINAL=build/measure/jyc_stripe/trial TOP_FINAL=build/measure/jyc_top/trial
+
+Neither tree is balanced or repaired, so the clock and timing figures below
+show the measurements working, not the design.
+
+Clocks
+------
+
+Insertion delay (ns, latest sink) and skew (ns, worst pair), slow corner::
+
+    level       mode   clk_core  clk_div2  clk_div4  clk_mem   skew within      skew crossing
+    jyc_stripe  func   2.92      5.47                          0.33 (core)      2.42
+    jyc_stripe  shift  5.47                                    2.42 (core)
+    jyc_top     func   7.72      12.86     11.20     1.35      3.78 (div2)      5.95
+    jyc_top     shift  12.86                         1.35      5.95 (core)
+
+At the fast corner the stripe reads 1.44 and 2.42 ns and a crossing skew of
+1.04 ns. The stripe's clk_div2 registers sit about 2.4 ns behind its clk_core
+registers: the trial tree puts 31 delay buffers ahead of the div2 gate and then
+a tree of its own behind it. In shift mode every gate is open and all of it is
+one clk_core, so the same offset shows as skew within clk_core. The top's
+worst pairs are the band registers on clk_div2 that feed the stripes'
+``fill_`` registers on clk_core.
+
+Flat timing
+-----------
+
+::
+
+    mode   corner  setup WNS (ns)  failing  hold WNS (ns)  failing
+    func   slow    -5.71           7,854    -5.87          5,728
+    func   fast    -0.67 (info)    2        -2.19          6,076
+    shift  slow    -13.26          7,843    -9.28          4,892
+    shift  fast    -1.64 (info)    656      -4.33          5,175
+
+All four fail, as the clock figures say they must with these trees.
+
+Power and IR drop
+-----------------
+
+The workload ran on the trial netlists with no wrong output up to the end of
+either window (11 minutes for the full window, 2 for the idle one, after a
+15-minute build)::
+
+    full  window: standard cells 169.39 mW (sequential 84.48, combinational 14.04, clock 70.89), memories 33.80 mW
+    idle  window: standard cells  10.74 mW (sequential  1.88, combinational  0.19, clock  8.67), memories  0.03 mW
+    idle over full load: 6.34%, limit 15%: pass
+
+98.6% of the cells' pins were annotated in both windows. Verilator counts a
+net that is high when the dump starts as one toggle, so over the 10.9 us idle
+window the idle figure is a little high, which errs on the safe side.
+
+Each stripe copy draws 42.8 to 43.1 mW. On the trial databases ``ir-drop``
+fails: 1,676 instances of the stripe (13.7 mW) and 2,459 of the top (15.8 mW)
+have their supply pins on no net. They are the clock-tree buffers and the
+buffers that ``repair_design`` adds in ``flow/place_detail.tcl`` after its
+``global_connect`` (918 of them in the placed top alone). On copies with
+``global_connect`` run again (``build/measure/LEVEL/connected``)::
+
+    jyc_stripe  VDD 7.15 mV (0.60%)   VSS 12.01 mV (1.00%)   pass
+    jyc_top     VDD 9.04 mV (0.75%)   VSS 15.40 mV (1.28%)   pass
+
+The worst VSS points are clock buffers of the trial trees.
+
+Routed stripe
+-------------
+
+The stripe's final database, netlist and extracted parasitics
+(``build/jyc_stripe/final``) came in during these runs, and the clock report
+ran on them at the stripe level::
+
+    mode   corner  clk_core  clk_div2  skew within clk_core  crossing  verdict
+    func   slow    2.89      2.47      0.68                  0.23      fail
+    func   fast    1.27      1.06      0.33                  0.12      pass
+    shift  slow    2.89                0.68                            fail
+    shift  fast    1.27                0.33                            pass
+
+At the slow corner 33 endpoints see more than 0.6 ns. The ten worst are all at
+window bank 2: its address, enable and write-data pins against the registers
+that drive them, its read data into the capture registers, and those capture
+registers into ``u_window_banks/segment``. Bank 2's capture registers are the
+latest sinks (2.89 ns), about 0.68 ns after the registers they exchange data
+with. The insertion
+delay inside the stripe is 2.89 ns against the 1.3 ns of the latency budget,
+about 0.18 ns of it the driver that the partition's constraints put on the
+clock port. With 2.5 ns in the top that would come to about 5.2 ns, over the
+5.1 ns limit. The top is not finished yet, so its flat runs are still to do.
+
+Runs on bad inputs
+------------------
+
+* ``clock_report.tcl`` on the stripe with 1.5 pF added to one clk_core leaf
+  net in the slow parasitics: skew within clk_core went from 0.33 to 0.87 ns
+  at 34 endpoints and the run failed, naming
+  ``u_search_engine/current_estimate[3][44]`` behind that leaf.
+* ``flat_timing.tcl`` fails on the trial databases (above).
+* ``ir_drop.tcl`` fails on the trial databases for the unconnected supply
+  pins (above).
+* ``idle_power.tcl`` with the full-load activity given for the idle window
+  reads 100% and fails.
+
+Still to run
+------------
+
+All four targets on the routed databases, once ``final.odb``, ``final.v`` and
+``final_slow.spef``, ``final_fast.spef`` and ``final_typ.spef`` exist at both
+levels (other names go in ``STRIPE_FINAL`` and ``TOP_FINAL``). A top session
+takes about 6 minutes, the activity about 30.
