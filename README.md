@@ -38,9 +38,10 @@ Figures are from the runs named; `runs/runs.rst` has the table of runs.
 | top timing, `shift` | >= 0 | -5.98 ns setup, -2.28 ns hold: the shift-mode constraints leave the clk_mem crossings unbounded | same run |
 | top antenna, electrical | clean | 6 antenna nets; test_mode slew 4.1 ns, 62 outputs over their capacitance, one fanout of 69 | same run |
 | top DRC, LVS, IR drop, gate-level runs | pass | not reported when this round closed | same run |
-| insertion delay, clock pin to any sink | <= 5.1 ns | stripe mean 2.36 ns inside; top target 4.07 ns mean (placement parasitics) | runs/clock_tree.rst |
-| skew within a clock and at crossing flops | <= 0.6 ns | stripe 0.62 ns max-min at placement parasitics; the project's clock report is not run on the final databases | runs/clock_tree.rst |
-| idle standard-cell power | <= 15% of full load | not measured | |
+| insertion delay, clock pin to any sink | <= 5.1 ns | stripe alone 2.89 ns slow, 1.27 ns fast; the top's flat figure not measured on a final database | `make clock-report` on the routed stripe, runs/measurements.rst |
+| skew within a clock and at crossing flops | <= 0.6 ns | stripe 0.68 ns slow (33 endpoints over, window bank 2's capture registers), 0.33 ns fast | same |
+| idle standard-cell power | <= 15% of full load | 6.34% on the trial databases; not run on the final netlists | `make idle-power`, runs/measurements.rst |
+| static IR drop, own split | <= 1.5% a level | trial databases: stripe 0.60% / 1.00%, top 0.75% / 1.28% (VDD / VSS) | `make ir-drop`, runs/measurements.rst |
 | partition starting utilization | 52% | 52.40% (875.52 x 1,750.98 um) | stripe floorplan check |
 | channels between partitions | <= 20 um | 19.68 um | top floorplan |
 | die outline | about 3:2 | 3,641.28 x 2,370.90 um, 8.633 mm2, 1.54:1 | top floorplan |
@@ -56,9 +57,9 @@ about 119,600 in all against the planned 78,000 (runs/first_synthesis.rst).
 
 * The top: the misses of its first sign-off run above, which ran on the routed
   top before its ECO, and the shift-mode constraints of the clk_mem crossings.
-* The flat timing across the hierarchy, the clock report (skew and insertion
-  delay on the final databases), the IR-drop split at the top and idle power.
-  Their scripts are not landed yet.
+* The project's own measurements (`measure.mk`) have run on trial databases
+  and on the routed stripe, not yet on the final databases of both levels. Flat
+  timing across the hierarchy has not been seen passing on any data.
 * The stripe's last misses above (capacitance, port skew, a 22 ps recovery
   and a 17 ps shift-mode hold miss).
 * Review case S1 (chroma mismatch) and the mutants bar.
@@ -92,6 +93,7 @@ from `signoff` counts as signed off.
     make place cts route        # both levels through placement, clock trees and routing
     make stripe-handoff top-handoff   # ECO, diodes, final database, GDS and hand-off views of each level
     make scan-sim-stripe scan-sim-top # scan shift simulation of every chain
+    make clock-report flat-timing ir-drop idle-power   # the project's own measurements
     signoff run signoff/jyc_stripe.toml   # then signoff/jyc_top.toml
 
 `make signoff` rebuilds both levels, runs `signoff` on each and the scan shift
