@@ -63,8 +63,8 @@ reason = "lockup latches between the chains' clock roots, transparent while the 
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_stripe*/scan_in*"]
-reason = "scan chains are stitched after synthesis, the partitions' chains into the top's"
+ports = ["scan_in*", "scan_out*"]
+reason = "scan chains are stitched after synthesis"
 
 # Shift mode keeps the functional port budgets: the tester drives the same pins
 [[timing.port]]
