@@ -72,3 +72,24 @@ see. None of these is fixed yet; they stand in ``signoff/pending``.
 
 Not run: the density rules of the kit's deck (``[decks] density`` is not set),
 and the four SRAM macros are black boxes to DRC and LVS.
+
+Final run, after the ECO's second pass and the diode stage
+----------------------------------------------------------
+
+The ECO ran again with the committed script (setup in the functional mode), and
+the diode stage then put four diodes on the last antenna net, after which its
+own ``check_antennas`` found none. ``signoff run signoff/jyc_stripe.toml
+--record`` (stripe_final3, ``-j 8``) on that database gave::
+
+    PASS  antenna      (the row in signoff/pending had nothing left under it)
+    OPEN  electrical   slew/func/slow_1p08V_125C: 2 pins over; worst u_window_banks/_6075_/A1 2.512 ns (at most 2.507)
+                       capacitance/func/slow_1p08V_125C: 7 pins over; worst u_window_banks/place5768/X 397.6 fF (at most 300)
+    OPEN  slack        recovery/func/slow_1p08V_125C: -0.022548 ns; 3 of 1384 endpoints miss
+                       hold/shift/fast_1p32V_m40C: -0.016147 ns; 2 of 8253 endpoints miss
+    OPEN  clocks       port_skew/func/slow_1p08V_125C/clk_core: 0.5474 ns (at most 0.5); 11 of 1095 port registers over
+    PASS  lvs          10 of 10 items passed
+    PASS  gatesim      18 of 18 items passed
+    PASS  rtl, equiv, crossings, bench, coverage, routing, placement, grid, macros, power, ir, sdc, constrained, exceptions
+
+The drc group had not reported when this record was written; the run before
+this one passed it on the first ECO's database.
