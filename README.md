@@ -25,14 +25,14 @@ Figures are from the runs named; `runs/runs.rst` has the table of runs.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| stripe setup, slow corner, extracted | >= 0 | met in `func`; recovery -0.022 ns on 3 reset endpoints | `signoff run` stripe_full2, after the first ECO |
-| stripe hold, fast corner | >= 0 | met in `func`; -0.017 ns on 2 input-port paths in `shift` | stripe_full2 |
-| stripe DRC, LVS, routing, placement, grid | clean | pass | stripe_full2 |
-| stripe antenna | no net over the rule | 1 net (ratio 362), fixed by the diode stage after that run | stripe_full2, runs/routing.rst |
-| stripe output capacitance | <= 300 fF | 7 pins over, up to 385 fF | stripe_full2 |
-| stripe port registers against mean clock arrival | <= 0.5 ns | 0.548 ns (11 of 1,095) | stripe_full2 |
-| stripe static IR drop | <= 1.5% (of 3%) | 0.15% (ideal supplies on the TopMetal1 pins) | stripe_full2 |
-| stripe gate-level runs, equivalence, crossings, coverage | pass | pass (18 of 18 gate-level runs) | stripe_full2 |
+| stripe setup, slow corner, extracted | >= 0 | met in `func`; recovery -0.023 ns on 3 reset endpoints | `signoff run` stripe_final3, the final database |
+| stripe hold, fast corner | >= 0 | met in `func`; -0.016 ns on 2 input-port paths in `shift` | stripe_final3 |
+| stripe LVS, routing, placement, grid, antenna | clean | pass | stripe_final3 |
+| stripe DRC | clean | pass on the first ECO's database (stripe_full2); not reported for the final one when this round closed | runs/signoff_stripe.rst |
+| stripe output capacitance and slew | <= 300 fF, <= 2.507 ns | 7 pins up to 398 fF; 2 pins at 2.512 ns | stripe_final3 |
+| stripe port registers against mean clock arrival | <= 0.5 ns | 0.547 ns (11 of 1,095) | stripe_final3 |
+| stripe static IR drop | <= 1.5% (of 3%) | pass (ideal supplies on the TopMetal1 pins) | stripe_final3 |
+| stripe gate-level runs, equivalence, crossings, coverage | pass | pass (18 of 18 gate-level runs) | stripe_final3 |
 | top setup, extracted, `func` | >= 0 | met at every corner | `signoff run` of the routed top before its ECO, runs/signoff_top.rst |
 | top hold, extracted, `func` | >= 0 | -0.286 ns slow, -0.068 ns fast, 3 vector-store data pins | same run |
 | top timing, `shift` | >= 0 | -5.98 ns setup, -2.28 ns hold: the shift-mode constraints leave the clk_mem crossings unbounded | same run |
