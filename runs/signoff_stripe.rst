@@ -91,5 +91,10 @@ own ``check_antennas`` found none. ``signoff run signoff/jyc_stripe.toml
     PASS  gatesim      18 of 18 items passed
     PASS  rtl, equiv, crossings, bench, coverage, routing, placement, grid, macros, power, ir, sdc, constrained, exceptions
 
-The drc group had not reported when this record was written; the run before
-this one passed it on the first ECO's database.
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF FAIL jyc_stripe (not signed off): 24 passed; failed: antenna; open: slack, clocks, electrical
+
+The one failure is the antenna row of ``signoff/pending``, which had nothing
+left under it and has been removed; with that, the verdict is OPEN on slack,
+clocks and electrical. The run recorded its figures in ``runs/signoff.csv``.

@@ -28,7 +28,7 @@ Figures are from the runs named; `runs/runs.rst` has the table of runs.
 | stripe setup, slow corner, extracted | >= 0 | met in `func`; recovery -0.023 ns on 3 reset endpoints | `signoff run` stripe_final3, the final database |
 | stripe hold, fast corner | >= 0 | met in `func`; -0.016 ns on 2 input-port paths in `shift` | stripe_final3 |
 | stripe LVS, routing, placement, grid, antenna | clean | pass | stripe_final3 |
-| stripe DRC | clean | pass on the first ECO's database (stripe_full2); not reported for the final one when this round closed | runs/signoff_stripe.rst |
+| stripe DRC, mutants | clean, bars | pass (SRAM macros as black boxes, density not judged) | stripe_final3 |
 | stripe output capacitance and slew | <= 300 fF, <= 2.507 ns | 7 pins up to 398 fF; 2 pins at 2.512 ns | stripe_final3 |
 | stripe port registers against mean clock arrival | <= 0.5 ns | 0.547 ns (11 of 1,095) | stripe_final3 |
 | stripe static IR drop | <= 1.5% (of 3%) | pass (ideal supplies on the TopMetal1 pins) | stripe_final3 |
