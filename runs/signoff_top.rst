@@ -27,6 +27,9 @@ What failed, and why
                        setup/shift/slow_1p08V_125C: -5.977 ns, rst_n to u_mem_port/u_req_fifo/storage[2][43]/D; 675 of 10498 endpoints
                        hold/shift/slow_1p08V_125C: -2.2775 ns, u_mem_port/u_req_fifo/read_gray[1] to u_read_gray_sync/meta[1]/D; 18 endpoints
     FAIL  antenna      6 nets break an antenna rule (worst ratio 379.76 against 200)
+    FAIL  equiv        16 of 1796 macro inputs differ from the synthesised netlist: u_stripe3/scan_in[0] ...
+    FAIL  rtl          7 of 4789 registers' next states are undecided ... u_band0.stripe_bl_slot[0] ...
+    FAIL  clocks       slew/func/typ_1p20V_25C: 295.43 ps (at most 150), scan_lockup_12/GATE_N; 5 of 4790 pins over
 
 * Crossings: the configuration had no ``[[crossing]]`` entries, since only
   ``--early`` had run at the top before. The six groups the check drafted (the
@@ -49,5 +52,12 @@ What failed, and why
   bounds the clk_mem crossings, so in shift mode they are timed as synchronous
   paths between two trees 2 to 3 ns apart, and ``rst_n``, which reaches every
   reset pin directly in shift mode, keeps its 7.5 ns bound.
+
+* Equivalence and the RTL comparison see the partitions' scan inputs, which
+  the RTL ties low until the stitch connects them. ``[[inserted]]`` takes only
+  the top's own ports, so these stay open until the RTL names the partitions'
+  chain connections. The RTL comparison also left seven registers undecided.
+* The lockup latches behind the partitions take their clock from the
+  partitions' unbuffered clock pin nets, with 295 ps of slew.
 
 None of these is fixed in this round. They stand in ``signoff/pending``.
