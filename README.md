@@ -37,7 +37,8 @@ Figures are from the runs named; `runs/runs.rst` has the table of runs.
 | top hold, extracted, `func` | >= 0 | -0.286 ns slow, -0.068 ns fast, 3 vector-store data pins | same run |
 | top timing, `shift` | >= 0 | -5.98 ns setup, -2.28 ns hold: the shift-mode constraints leave the clk_mem crossings unbounded | same run |
 | top antenna, electrical | clean | 6 antenna nets; test_mode slew 4.1 ns, 62 outputs over their capacitance, one fanout of 69 | same run |
-| top DRC, LVS, IR drop, gate-level runs | pass | not reported when this round closed | same run |
+| top LVS, IR drop, gate-level runs, bench, coverage | pass | pass (LVS 13 of 13, gate-level 18 of 18); DRC not reported when this round closed | same run |
+| top equivalence and RTL comparison | pass | the partitions' stitched scan inputs differ from the RTL's ties; 7 registers undecided | same run |
 | insertion delay, clock pin to any sink | <= 5.1 ns | stripe alone 2.89 ns slow, 1.27 ns fast; the top's flat figure not measured on a final database | `make clock-report` on the routed stripe, runs/measurements.rst |
 | skew within a clock and at crossing flops | <= 0.6 ns | stripe 0.68 ns slow (33 endpoints over, window bank 2's capture registers), 0.33 ns fast | same |
 | idle standard-cell power | <= 15% of full load | 6.34% on the trial databases; not run on the final netlists | `make idle-power`, runs/measurements.rst |
