@@ -22,12 +22,85 @@ foreach gate $gates {
     lappend clock_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]]
 }
 
+# Bank channel trees
+# The builder clusters sinks by distance alone, so in the stripe one branch fed the
+# capture registers of both bank channels, and its nets ran from one channel around the
+# banks to the other (1,200 um routed for 300 um apart, 0.87 ns of slew, registers 1.6 ns
+# late). The registers of each channel get a net and a tree of their own, driven by a
+# buffer at the channel's south mouth that the root buffer feeds below.
+set channel_buffers {}
+set channel_feed {}
+if {[info exists ::env(BANK_CHANNEL)]} {
+    set banks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend banks [list [[$inst getBBox] xMin] $inst]
+        }
+    }
+    set banks [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
+    set halo [expr {int($::env(MACRO_HALO) * $dbu)}]
+    set channel_index 0
+    foreach {west east} $banks {
+        set west_box [$west getBBox]
+        set east_box [$east getBBox]
+        set x_low [$west_box xMax]
+        set x_high [$east_box xMin]
+        set y_low [expr {min([$west_box yMin], [$east_box yMin]) - $halo}]
+        foreach gate $gates {
+            set gclk [[[$block findInst [get_full_name $gate]] findITerm GCLK] getNet]
+            set sinks {}
+            foreach iterm [$gclk getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} {
+                    continue
+                }
+                set box [$inst getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                if {$x > $x_low && $x < $x_high && [$box yMin] >= $y_low} {
+                    lappend sinks $iterm
+                }
+            }
+            if {[llength $sinks] <= 8} {
+                continue
+            }
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_channel_$channel_index]
+            set channel_net [odb::dbNet_create $block clock_channel_net_$channel_index]
+            $channel_net setSigType CLOCK
+            $buffer setLocation [expr {($x_low + $x_high) / 2}] [expr {$y_low - $halo}]
+            $buffer setPlacementStatus PLACED
+            foreach iterm $sinks {
+                $iterm disconnect
+                $iterm connect $channel_net
+            }
+            [$buffer findITerm A] connect $gclk
+            [$buffer findITerm X] connect $channel_net
+            lappend clock_nets clock_channel_net_$channel_index
+            lappend channel_buffers $buffer
+            dict set channel_feed [$buffer getName] $gclk
+            utl::info FLW 38 "channel [expr {$x_low / $dbu}] to [expr {$x_high / $dbu}] um: [llength $sinks]\
+                registers of [$gclk getName] on clock_channel_net_$channel_index"
+            incr channel_index
+        }
+    }
+    detailed_placement
+}
+
 # Clock trees
 # Leaves are clustered by eight, because the kit's fanout limit of 8 binds clock nets too.
 clock_tree_synthesis -clk_nets $clock_nets -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 50 -distance_between_buffers 200 -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets -apply_ndr none
 detailed_placement
+
+# The channel buffers stay on their gates' outputs, wherever the builder hung them
+foreach buffer $channel_buffers {
+    set pin [$buffer findITerm A]
+    set gclk [dict get $channel_feed [$buffer getName]]
+    if {[$pin getNet] ne $gclk} {
+        $pin disconnect
+        $pin connect $gclk
+    }
+}
 
 # Cloned gates
 # At the top the builder cloned a root gate with 72 of its registers and left the clone's
@@ -80,6 +153,38 @@ foreach gate $gates {
     insert_buffer -buffer_cell sg13g2_buf_16 -net $gclk -load_pins $loads -location $location \
         -buffer_name clock_root_$root_count -net_name clock_root_net_$root_count
     incr root_count
+}
+
+# Channel feeds
+# A channel buffer hangs on its gate's root buffer, which stands at the south edge about a
+# millimetre below the channel's mouth, so a sg13g2_buf_16 is put in every 250 um of the way.
+set feed_count 0
+set feed_step [expr {250 * $dbu}]
+foreach buffer $channel_buffers {
+    set pin [$buffer findITerm A]
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {![string match clock_root_* [$driver getName]]} {
+        utl::error FLW 39 "[$buffer getName] is driven by [$driver getName], not by a root buffer"
+    }
+    lassign [$driver getLocation] root_x root_y
+    lassign [$buffer getLocation] mouth_x mouth_y
+    set length [expr {abs($mouth_x - $root_x) + abs($mouth_y - $root_y)}]
+    set repeaters [expr {int(ceil(double($length) / $feed_step)) - 1}]
+    set load_pin [get_pins [$buffer getName]/A]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set fraction [expr {double($index) / ($repeaters + 1)}]
+        set x [expr {($mouth_x + ($root_x - $mouth_x) * $fraction) / $dbu}]
+        set y [expr {($mouth_y + ($root_y - $mouth_y) * $fraction) / $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects $load_pin] -load_pins $load_pin \
+            -location [list $x $y] -buffer_name clock_feed_$feed_count -net_name clock_feed_net_$feed_count
+        set load_pin [get_pins clock_feed_$feed_count/A]
+        incr feed_count
+    }
+    utl::info FLW 42 "[$buffer getName] fed from [$driver getName] through $repeaters buffers over [expr {$length / $dbu}] um"
 }
 
 # Clock nets over the fanout limit
@@ -289,6 +394,68 @@ foreach inst [$block getInsts] {
         utl::info FLW 35 "lockup latch [$inst getName] moved from [$net getName] to [$best getName], [expr {$best_distance / $dbu}] um from its driver"
         $gate_pin disconnect
         $gate_pin connect $best
+    }
+}
+
+# Registers on upper tree nets
+# The builder hangs a register that no cluster took straight on a tree net above the
+# leaves. At the top six vector store registers sat on such a net, 600 um from its
+# buffer, with 244 ps of clock slew at the typical corner (limit 150). A register on a
+# net that also drives buffers, more than 100 um from the net's driver, gets a leaf
+# buffer beside it, shared with the net's other such registers within 30 um.
+proc is_pure_leaf {net} {
+    foreach iterm [clock_loads $net] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] && ![$master isBlock]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set stray_count 0
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach net [dict values $clock_network] {
+    if {[is_pure_leaf $net]} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set leaves {}
+    foreach iterm [clock_loads $net] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master getName] in {sg13g2_dllrq_1 sg13g2_slgcp_1}
+                || [distance $driver $inst] <= $far} {
+            continue
+        }
+        set leaf ""
+        foreach candidate $leaves {
+            if {[distance $candidate $inst] <= 30 * $dbu
+                    && [llength [clock_loads [[$candidate findITerm X] getNet]]] < 8} {
+                set leaf $candidate
+                break
+            }
+        }
+        if {$leaf eq ""} {
+            set leaf [odb::dbInst_create $block $leaf_master clock_stray_$stray_count]
+            set leaf_net [odb::dbNet_create $block clock_stray_net_$stray_count]
+            $leaf_net setSigType CLOCK
+            $leaf setLocation {*}[$inst getLocation]
+            $leaf setPlacementStatus PLACED
+            [$leaf findITerm A] connect $net
+            [$leaf findITerm X] connect $leaf_net
+            lappend leaves $leaf
+            dict set clock_network [$leaf_net getName] $leaf_net
+            dict set net_root [$leaf_net getName] [dict get $net_root [$net getName]]
+            incr stray_count
+        }
+        utl::info FLW 44 "register [$inst getName], [expr {[distance $driver $inst] / $dbu}] um from the driver of\
+            [$net getName], clocked through [$leaf getName]"
+        $iterm disconnect
+        $iterm connect [[$leaf findITerm X] getNet]
     }
 }
 
