@@ -10,6 +10,8 @@ set reports $::env(LEVEL_DIR)/reports
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_width [$diode getWidth]
+set grid_x [[$block getGCellGrid] getGridX]
+set cell_width [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
 
 # Free sites
 # Each row's occupied spans, filler left out, so that a diode goes into a gap without
@@ -63,8 +65,47 @@ foreach row [$block getRows] {
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $site_width [$row getOrient]]
 }
 
+# A Metal2 guide beside the diode's site within one routing cell, the first found
+proc near_guide {net x_low y_low x_high y_high} {
+    global cell_width
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] ne "Metal2"} {
+            continue
+        }
+        set box [$guide getBox]
+        if {[$box yMin] > $y_low || [$box yMax] < $y_high} {
+            continue
+        }
+        if {[$box xMin] - $x_high <= $cell_width && $x_low - [$box xMax] <= $cell_width} {
+            return $box
+        }
+    }
+    return ""
+}
+
+# Guides that take the net from the nearby guide to a diode just outside it, on Metal2
+# and on Metal1 over the diode's routing cells
+proc add_guides {net box x_low y_low x_high y_high} {
+    global cell_width
+    set tech [[ord::get_db] getTech]
+    set cell_low [expr {($y_low / $cell_width) * $cell_width}]
+    set cell_high [expr {(($y_high + $cell_width - 1) / $cell_width) * $cell_width}]
+    set x_min [expr {min([$box xMin], ($x_low / $cell_width) * $cell_width)}]
+    set x_max [expr {max([$box xMax], (($x_high + $cell_width - 1) / $cell_width) * $cell_width)}]
+    set metal2 [$tech findLayer Metal2]
+    set metal1 [$tech findLayer Metal1]
+    odb::dbGuide_create $net $metal2 $metal2 [odb::new_Rect $x_min $cell_low $x_max $cell_high] 0
+    odb::dbGuide_create $net $metal1 $metal1 [odb::new_Rect [expr {($x_low / $cell_width) * $cell_width}] $cell_low \
+        [expr {(($x_high + $cell_width - 1) / $cell_width) * $cell_width}] $cell_high] 0
+}
+
+# The nearest free site inside the net's guides, else the nearest one within a routing
+# cell of a Metal2 guide, which then gets a guide to it. At a bank's pin the guides run
+# in the keep-out beside the bank, where there are no rows, and the next diode inside the
+# guides joined the net only above the layer that broke the rule.
 proc free_place {block net x y} {
     global rows spans diode_width
+    set beside ""
     set row_y [expr {$y - ($y - [lindex [lsort -integer [dict keys $rows]] 0]) % $::row_height}]
     foreach row_step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6} {
         set candidate_y [expr {$row_y + $row_step * $::row_height}]
@@ -84,13 +125,24 @@ proc free_place {block net x y} {
                     if {![is_free $spans $candidate_y $x_low $x_high]} {
                         continue
                     }
-                    if {![in_guides $net $x_low $candidate_y $x_high [expr {$candidate_y + $::row_height}]]} {
-                        continue
+                    set y_high [expr {$candidate_y + $::row_height}]
+                    if {[in_guides $net $x_low $candidate_y $x_high $y_high]} {
+                        return [list $x_low $candidate_y $orient]
                     }
-                    return [list $x_low $candidate_y $orient]
+                    if {$beside eq ""} {
+                        set box [near_guide $net $x_low $candidate_y $x_high $y_high]
+                        if {$box ne ""} {
+                            set beside [list $x_low $candidate_y $orient $box]
+                        }
+                    }
                 }
             }
         }
+    }
+    if {$beside ne ""} {
+        lassign $beside x_low y_low orient box
+        add_guides $net $box $x_low $y_low [expr {$x_low + $diode_width}] [expr {$y_low + $::row_height}]
+        return [list $x_low $y_low $orient]
     }
     return [guide_place $block $net $x $y]
 }
