@@ -100,12 +100,53 @@ switch $::env(ECO_STEP) {
             }
         }
         repair_design -slew_margin 10 -cap_margin 20
+
+        # The buffers just put in drive nets that have no extraction in this session, and
+        # two sg13g2_buf_1 of them ended over 300 fF once routed, so they take sg13g2_buf_4.
+        set upsized 0
+        foreach inst [$block getInsts] {
+            if {![dict exists $places [$inst getName]] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+                replace_cell [$inst getName] sg13g2_buf_4
+                incr upsized
+            }
+        }
+        utl::info FLW 43 "$upsized buffers of the rules step sized up to sg13g2_buf_4"
         repair_extracted_rules $block $reports
         set_case_analysis 0 [get_ports {scan_en test_mode}]
         repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10
     }
     hold {
         repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+
+        # Removal from the reset ports
+        # repair_timing leaves removal checks alone. In shift the reset ports reach their
+        # synchronizers' reset pins through one buffer, and sign-off read -0.061 ns of
+        # removal at rst_n where this session had read +0.083 ns, since the port budget's
+        # reference clock arrival moves with the later steps. Delay cells go in front of
+        # those pins until they have 0.2 ns. They are named as hold buffers, so that the
+        # rules step leaves them alone.
+        set removal_count 0
+        for {set round 0} {$round < 4} {incr round} {
+            set pins_by_net {}
+            foreach end [find_timing_paths -from [get_ports rst_*] -path_delay min -slack_max 0.2 \
+                    -group_path_count 100 -endpoint_path_count 1] {
+                if {[$end check_role] eq "removal"} {
+                    dict lappend pins_by_net [get_full_name [get_nets -of_objects [$end pin]]] [$end pin]
+                }
+            }
+            if {![dict size $pins_by_net]} {
+                break
+            }
+            foreach pins [dict values $pins_by_net] {
+                set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]
+                set location [lmap value [$inst getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+                insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects [lindex $pins 0]] \
+                    -load_pins $pins -location $location -buffer_name reset_hold$removal_count \
+                    -net_name reset_hold_net$removal_count
+                incr removal_count
+            }
+        }
+        utl::info FLW 45 "$removal_count delay cells in front of reset pins for removal"
     }
 }
 detailed_placement
