@@ -208,3 +208,24 @@ configuration did not list the stripe's SRAM, and the block rules of the
 sign-off command ask for a memory inside a hardened block to have its
 ``[[macro]]`` at both levels. The same gap is likely behind the LVS failure
 above.
+
+DRC and LVS of top_s4b with the stripe's SRAM listed
+----------------------------------------------------
+
+With the window bank SRAM under ``[[macro]]`` in the top's configuration and the
+stripe's hand-off CDL carrying the SRAM as an empty subcircuit, the top's DRC
+and LVS ran on the databases of top_s4b and stripe_s4 (a copy of both, with the
+configuration's paths pointed at it, ``--only drc,lvs`` on four cores)::
+
+    PASS  lvs          13 of 13 items passed, 965 s
+            note: black boxes, not checked inside: jyc_stripe (passed in build/signoff/jyc_stripe/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist, RM_IHPSG13_1P_1024x64_c2_bm_bist,
+                  RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+    PASS  drc          3 of 3 items passed, 2511 s
+            note: black boxes, not checked inside: jyc_stripe (passed in build/signoff/jyc_stripe/report.json)
+            note: density was not checked
+
+Every rule set finished, the two slow tiles of extra rules among them, in 42
+minutes against more than two hours before, since the stripes are now taken as
+checked blocks. The stripe is judged by its own run. Both pending rows stay until
+a full run of the next round shows the same.
