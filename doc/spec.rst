@@ -494,17 +494,23 @@ Clock latency and IR budgets
 Each stripe's tree starts at a ``sg13g2_buf_16`` beside each of its two root
 gates, and the tree builder's own balancing across gates is not used, because it
 read the divided clock's latency from the generated clock and put 5 ns of delay
-in front of the ``clk_div2`` gate. Instead the flow measures the mean arrival of
-every branch below each root buffer after the tree is built and puts one
+in front of the ``clk_div2`` gate. The 266 registers in each bank channel get a
+tree of their own, rooted at a ``sg13g2_buf_16`` in the channel's south mouth
+and fed from the root buffer through three more, one every 250 um. The tree
+builder clusters by distance alone, and with the channel registers on the main
+tree one branch fed both channels, so its nets ran around the banks from one
+channel to the other and those registers came 1.6 ns late. The flow then
+measures the mean arrival of every branch below each root buffer and puts one
 ``sg13g2_buf_8`` in front of a branch for every 0.1 ns that it is early. In the
 stripe the branches are balanced to the latest, the core registers, at a mean of
-2.31 ns from the stripe's clock pin at the slow corner (placement estimate),
+2.07 ns from the stripe's clock pin at the slow corner (placement estimate),
 well over the first budget of 1.3 ns, because the tree branches by two at every
-level and is nine buffers deep. The registers at the far ends of the bank
-channels arrive later than that mean once routed, which is the open skew item. The top balances every one of its own branches, the ``yc_*`` port
+level and is nine buffers deep. A register that the builder left on a tree net
+above the leaves, more than 100 um from the net's buffer, gets a leaf buffer
+beside it. The top balances every one of its own branches, the ``yc_*`` port
 registers among them, to the stripes' clock pins plus the stripes' latency (the
-middle of the clock tree paths in the stripe's slow view, 2.19 ns), which came
-to a mean of 4.07 ns from the ``clk_core`` pin. The limit is 5.1 ns to any sink.
+middle of the clock tree paths in the stripe's slow view, 1.85 ns), which came
+to a mean of 3.80 ns from the ``clk_core`` pin. The limit is 5.1 ns to any sink.
 Port budgets count from that arrival (:doc:`integration`). Skew must stay
 within 0.6 ns inside each synchronous clock and between clocks at crossing
 flops, across the hierarchy. The static IR-drop limit of 3% per rail is split

@@ -99,13 +99,12 @@ proc add_guides {net box x_low y_low x_high y_high} {
         [expr {(($x_high + $cell_width - 1) / $cell_width) * $cell_width}] $cell_high] 0
 }
 
-# The nearest free site inside the net's guides, else the nearest one within a routing
-# cell of a Metal2 guide, which then gets a guide to it. At a bank's pin the guides run
-# in the keep-out beside the bank, where there are no rows, and the next diode inside the
-# guides joined the net only above the layer that broke the rule.
+# The nearest free site inside the net's guides or within a routing cell of a Metal2
+# guide, which then gets a guide to it. At a bank's pin the guides run in the keep-out
+# beside the bank, where there are no rows, and the next diode inside the guides joined
+# the net only above the layer that broke the rule.
 proc free_place {block net x y} {
     global rows spans diode_width
-    set beside ""
     set row_y [expr {$y - ($y - [lindex [lsort -integer [dict keys $rows]] 0]) % $::row_height}]
     foreach row_step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6} {
         set candidate_y [expr {$row_y + $row_step * $::row_height}]
@@ -129,20 +128,14 @@ proc free_place {block net x y} {
                     if {[in_guides $net $x_low $candidate_y $x_high $y_high]} {
                         return [list $x_low $candidate_y $orient]
                     }
-                    if {$beside eq ""} {
-                        set box [near_guide $net $x_low $candidate_y $x_high $y_high]
-                        if {$box ne ""} {
-                            set beside [list $x_low $candidate_y $orient $box]
-                        }
+                    set box [near_guide $net $x_low $candidate_y $x_high $y_high]
+                    if {$box ne ""} {
+                        add_guides $net $box $x_low $candidate_y $x_high $y_high
+                        return [list $x_low $candidate_y $orient]
                     }
                 }
             }
         }
-    }
-    if {$beside ne ""} {
-        lassign $beside x_low y_low orient box
-        add_guides $net $box $x_low $y_low [expr {$x_low + $diode_width}] [expr {$y_low + $::row_height}]
-        return [list $x_low $y_low $orient]
     }
     return [guide_place $block $net $x $y]
 }

@@ -31,6 +31,52 @@ foreach inst [$block getInsts] {
 # on a 300 fF output in the stripe, and a removal fix at the fast corner put 0.59 ns on the
 # stripe's reset input and broke recovery at the slow one. The hold buffers stay as they
 # are in that step.
+# Drivers near their capacitance limit
+# The antenna stage after the ECO adds diodes and reroutes their nets, which took a
+# driver from under its limit to 310 fF against 300 in the stripe. A design limit far
+# below every cell's lists every driver with its load, and the Liberty limits come from
+# the library file, since STA does not give them as a property. The design limit is
+# then raised above every cell's, which leaves the Liberty limits in force.
+proc near_capacitance_limit {fraction reports} {
+    set limits {}
+    set file [open [lindex $::env(SLOW_LIB_FILES) 0]]
+    set cell ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} {
+            continue
+        }
+        if {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+            if {![dict exists $limits $cell] || $value < [dict get $limits $cell]} {
+                dict set limits $cell $value
+            }
+        }
+    }
+    close $file
+
+    set file_name $reports/eco_rules_loads.txt
+    set_max_capacitance 0.0001 [current_design]
+    report_check_types -max_capacitance -violators -digits 4 > $file_name
+    set_max_capacitance 100 [current_design]
+    set pins {}
+    set file [open $file_name]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+([0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name load]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        if {![llength $pin]} {
+            continue
+        }
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[dict exists $limits $master] && $load > $fraction * [dict get $limits $master]} {
+            lappend pins $pin_name
+        }
+    }
+    close $file
+    utl::info FLW 46 "[llength $pins] outputs over [expr {int($fraction * 100)}]% of their Liberty capacitance limit"
+    return $pins
+}
+
 # Drivers over their limit on the extracted wires
 # repair_design buffers by its own Steiner estimate, which falls short of the extracted
 # load of long routed nets, and it left drivers up to 9% over their capacitance limit at
@@ -47,9 +93,10 @@ proc repair_extracted_rules {block reports} {
         }
     }
     close $file
+    lappend pins {*}[near_capacitance_limit 0.9 $reports]
     set drivers {}
     foreach pin_name $pins {
-        set pin [get_pins $pin_name]
+        set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
         if {[get_property $pin direction] eq "input"} {
             set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         }
@@ -59,7 +106,7 @@ proc repair_extracted_rules {block reports} {
     }
     set count 0
     foreach pin_name [dict keys $drivers] {
-        set pin [get_pins $pin_name]
+        set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set master [[$inst getMaster] getName]
         if {[string match RM_IHPSG13_* $master]} {
