@@ -130,10 +130,89 @@ proc repair_extracted_rules {block reports} {
     utl::info FLW 41 "[dict size $drivers] drivers over a limit on the extracted wires, $count sized up or buffered"
 }
 
+# SRAM clock pins against the registers that take their data
+# The tree stage balances an SRAM's clock branch on the placement estimate, which counts
+# a long clock wire at the resistance of the lower layers. Routed, the top's vector store
+# clock came 0.44 ns earlier than estimated and 0.70 ns before the registers that capture
+# its read data, against 0.6 ns of skew. An SRAM clock pin more than 0.15 ns before the
+# mean clock arrival of those registers gets a buffer for each 0.1 ns in front of it.
+# Registers reached from an output through at most a few logic cells, by name
+proc capturing_registers {iterm depth} {
+    set found {}
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return $found
+    }
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+            if {[$inst findITerm CLK] ne "NULL"} {
+                dict set found [$inst getName] 1
+            }
+        } elseif {![$master isBlock] && $depth > 0} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    set found [dict merge $found [capturing_registers $output [expr {$depth - 1}]]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc delay_early_macro_clocks {block} {
+    set count 0
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} {
+            continue
+        }
+        foreach clock_iterm [$inst getITerms] {
+            if {![regexp {^[AB]_CLK$} [[$clock_iterm getMTerm] getName]] || [$clock_iterm getNet] eq "NULL"} {
+                continue
+            }
+            set port [string index [[$clock_iterm getMTerm] getName] 0]
+            set clock_pin [get_pins [$inst getName]/[[$clock_iterm getMTerm] getName]]
+            set captures {}
+            foreach output [$inst getITerms] {
+                if {[string match ${port}_DOUT* [[$output getMTerm] getName]]} {
+                    set captures [dict merge $captures [capturing_registers $output 3]]
+                }
+            }
+            set total 0.0
+            set registers 0
+            foreach name [dict keys $captures] {
+                set total [expr {$total + [get_property [get_pins $name/CLK] arrival_max_rise]}]
+                incr registers
+            }
+            if {!$registers} {
+                continue
+            }
+            set early [expr {$total / $registers - [get_property $clock_pin arrival_max_rise]}]
+            set buffers [expr {$early > 0.15 ? int(round($early / 0.1)) : 0}]
+            utl::info FLW 47 "[get_full_name $clock_pin] [format %.3f $early] ns before the mean of $registers\
+                capturing registers, $buffers buffers"
+            set box [$clock_iterm getBBox]
+            set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            for {set index 0} {$index < $buffers} {incr index} {
+                insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+                    -location $location -buffer_name macro_clock_delay_$count -net_name macro_clock_delay_net_$count
+                incr count
+            }
+        }
+    }
+}
+
 remove_fillers
 global_route -start_incremental
 switch $::env(ECO_STEP) {
     setup {
+        delay_early_macro_clocks $block
         repair_design -slew_margin 10 -cap_margin 20
         set_case_analysis 0 [get_ports {scan_en test_mode}]
         repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10
