@@ -158,3 +158,60 @@ step holds at the partitions' arrival::
         clknet_leaf_28_gclk_stream_in_div4, the net of the register that it feeds
 
 The fanout step then splits the three nets that this takes to nine loads.
+
+Fifth round: channel trees and registers on upper nets
+-------------------------------------------------------
+
+The fourth round's late registers were traced on the routed stripe. The clock
+path of ``u_window_banks/capture[2][34]`` (3.85 ns at the slow corner) ran::
+
+    0.355    2.160 ^ clkbuf_4_11_0_gclk_core_regs/X (sg13g2_buf_8)   8 loads, 0.564 pF
+    0.418    2.578 ^ clkbuf_6_46_0_gclk_core_regs/A                  slew 0.869
+    0.507    3.085 ^ clkbuf_6_46_0_gclk_core_regs/X (sg13g2_buf_8)   7 loads, 0.539 pF
+    0.409    3.494 ^ clkbuf_leaf_155_gclk_core_regs/A                slew 0.846
+
+``clkbuf_6_46_0`` stands in the first channel (x = 292 um) and drives
+``clkbuf_leaf_155`` in the second (x = 595 um), with two banks between them. The
+builder clusters sinks by distance alone, so one branch fed both channels, and
+its nets could only reach the other channel around the banks, 400 um down and
+back up. The via stacks of the added strap were not the cause.
+
+The tree stage now takes the 266 registers of each channel off the root gate's
+net before the builder runs and hangs them on a net of their own, driven by a
+``sg13g2_buf_16`` in the channel's south mouth. The builder then builds that
+net's tree inside the channel. After the tree the channel buffer is fed from the
+root buffer through three ``sg13g2_buf_16`` over the 840 um, and the balance
+step treats it as one more branch::
+
+    [INFO FLW-0038] channel 218 to 308 um: 266 registers of gclk_core on clock_channel_net_0
+    [INFO FLW-0042] clock_channel_0 fed from clock_root_07641 through 3 buffers over 840 um
+    clock balance: clock_feed_07643/A mean 2.008 ns, short by 0.065 ns, 1 buffers
+
+The same stage also gives a leaf buffer to a register that the builder left on
+a tree net above the leaves, more than 100 um from that net's buffer
+(``FLW-0044``, 5 in the stripe, 54 at the top). At the top six vector store
+registers had hung that way on a 1.2 mm net, with 244 ps of clock slew at the
+typical corner.
+
+The stripe's register arrivals at the slow corner, placement estimate, and on
+the routed and extracted final database (``make clock-report``):
+
+==========================  ==================  ==================
+stripe, slow corner         stripe_s4           stripe_s5
+==========================  ==================  ==================
+channel registers (est.)    2.25 to 2.58 ns     2.02 to 2.07 ns
+all registers, median       2.30 ns             2.07 ns
+latest sink, routed         3.848 ns            2.087 ns
+skew within clk_core        1.577 ns            0.217 ns
+port skew (sign-off)        1.039 ns            passes
+==========================  ==================  ==================
+
+With the stripe's latency down to 1.85 ns (its slow view), the top balances to
+3.80 ns, and the flat insertion delay came to 3.97 ns for clk_core and 4.10 ns
+for clk_div2, against 5.1 ns. The top's flat skew failed at one place only,
+0.701 ns from the vector store SRAM's clock to its read registers. The SRAM's
+branch had been balanced on the placement estimate to 3.77 ns and routed at
+3.33 ns, and one of the read registers sat behind one of the new leaf buffers
+at 4.10 ns. The ECO now measures each SRAM clock pin against the registers that
+capture its data on the extracted route and puts a buffer in front of it for
+every 0.1 ns that it is early (0.494 ns, five buffers, on round five's route).
