@@ -397,12 +397,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Registers on upper tree nets
+# Registers far from their clock buffer
 # The builder hangs a register that no cluster took straight on a tree net above the
 # leaves. At the top six vector store registers sat on such a net, 600 um from its
 # buffer, with 244 ps of clock slew at the typical corner (limit 150). A register on a
 # net that also drives buffers, more than 100 um from the net's driver, gets a leaf
-# buffer beside it, shared with the net's other such registers within 30 um.
+# buffer beside it, shared with the net's other such registers within 30 um. Some leaf
+# clusters at the top also spread over 1 mm along the band (186 ps at a register 670 um
+# from its leaf buffer), so a register more than 200 um from its leaf buffer moves to a
+# leaf of the same tree whose buffer is within 100 um and has room, or else gets a leaf
+# buffer of its own.
 proc is_pure_leaf {net} {
     foreach iterm [clock_loads $net] {
         set master [[$iterm getInst] getMaster]
@@ -413,23 +417,61 @@ proc is_pure_leaf {net} {
     return 1
 }
 
+proc nearby_leaf {net inst} {
+    global clock_network net_root far
+    set best ""
+    set best_distance $far
+    foreach {name candidate} $clock_network {
+        if {$candidate eq $net || [dict get $net_root $name] ne [dict get $net_root [$net getName]]} {
+            continue
+        }
+        set candidate_driver [driver_of $candidate]
+        if {$candidate_driver eq "NULL" || ![string match sg13g2_buf_* [[$candidate_driver getMaster] getName]]} {
+            continue
+        }
+        if {[llength [clock_loads $candidate]] >= 8 || ![is_pure_leaf $candidate]} {
+            continue
+        }
+        if {[distance $candidate_driver $inst] <= $best_distance} {
+            set best $candidate
+            set best_distance [distance $candidate_driver $inst]
+        }
+    }
+    return $best
+}
+
 set stray_count 0
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 foreach net [dict values $clock_network] {
-    if {[is_pure_leaf $net]} {
-        continue
-    }
+    set pure [is_pure_leaf $net]
+    set limit [expr {$pure ? 2 * $far : $far}]
     set driver [driver_of $net]
     if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
         continue
+    }
+    # A leaf's far register gets its buffer beside the leaf buffer's own, on the net above
+    # where that net has room
+    set feed_net $net
+    if {$pure && [[$driver findITerm A] getNet] ne "NULL"} {
+        set feed_net [[$driver findITerm A] getNet]
     }
     set leaves {}
     foreach iterm [clock_loads $net] {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         if {![$master isSequential] || [$master getName] in {sg13g2_dllrq_1 sg13g2_slgcp_1}
-                || [distance $driver $inst] <= $far} {
+                || [distance $driver $inst] <= $limit} {
             continue
+        }
+        if {$pure} {
+            set sibling [nearby_leaf $net $inst]
+            if {$sibling ne ""} {
+                utl::info FLW 48 "register [$inst getName], [expr {[distance $driver $inst] / $dbu}] um from the driver of\
+                    [$net getName], moved to [$sibling getName]"
+                $iterm disconnect
+                $iterm connect $sibling
+                continue
+            }
         }
         set leaf ""
         foreach candidate $leaves {
@@ -445,11 +487,18 @@ foreach net [dict values $clock_network] {
             $leaf_net setSigType CLOCK
             $leaf setLocation {*}[$inst getLocation]
             $leaf setPlacementStatus PLACED
-            [$leaf findITerm A] connect $net
+            if {[llength [clock_loads $feed_net]] < 8} {
+                [$leaf findITerm A] connect $feed_net
+            } else {
+                [$leaf findITerm A] connect $net
+            }
             [$leaf findITerm X] connect $leaf_net
             lappend leaves $leaf
             dict set clock_network [$leaf_net getName] $leaf_net
             dict set net_root [$leaf_net getName] [dict get $net_root [$net getName]]
+            if {$feed_net ne $net} {
+                dict set clock_network [$feed_net getName] $feed_net
+            }
             incr stray_count
         }
         utl::info FLW 44 "register [$inst getName], [expr {[distance $driver $inst] / $dbu}] um from the driver of\
