@@ -289,8 +289,8 @@ include ci.mk
 .PHONY: signoff
 signoff: stripe-handoff stripe-gds top-handoff top-gds
 	failed=""; \
-	signoff run signoff/jyc_stripe.toml --out $(B)/signoff/jyc_stripe || failed="$$failed jyc_stripe"; \
-	signoff run signoff/jyc_top.toml --out $(B)/signoff/jyc_top || failed="$$failed jyc_top"; \
+	signoff run signoff/jyc_stripe.toml -j $(NUM_THREADS) --out $(B)/signoff/jyc_stripe || failed="$$failed jyc_stripe"; \
+	signoff run signoff/jyc_top.toml -j $(NUM_THREADS) --out $(B)/signoff/jyc_top || failed="$$failed jyc_top"; \
 	$(MAKE) scan-sim-stripe scan-sim-top SCAN_DB=eco_final.odb || failed="$$failed scan"; \
 	for target in clock-report flat-timing ir-drop idle-power; do \
 	    $(MAKE) $$target || failed="$$failed $$target"; \
