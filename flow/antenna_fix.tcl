@@ -46,8 +46,11 @@ proc is_free {spans y x_low x_high} {
     return 1
 }
 
-proc in_guides {net x_low y_low x_high y_high} {
+proc in_guides {net x_low y_low x_high y_high max_level} {
     foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getRoutingLevel] > $max_level} {
+            continue
+        }
         set box [$guide getBox]
         if {[$box xMin] <= $x_low && [$box xMax] >= $x_high && [$box yMin] <= $y_low && [$box yMax] >= $y_high} {
             return 1
@@ -103,7 +106,7 @@ proc add_guides {net box x_low y_low x_high y_high} {
 # guide, which then gets a guide to it. At a bank's pin the guides run in the keep-out
 # beside the bank, where there are no rows, and the next diode inside the guides joined
 # the net only above the layer that broke the rule.
-proc free_place {block net x y} {
+proc free_place {block net x y max_level} {
     global rows spans diode_width
     set row_y [expr {$y - ($y - [lindex [lsort -integer [dict keys $rows]] 0]) % $::row_height}]
     foreach row_step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6} {
@@ -125,7 +128,7 @@ proc free_place {block net x y} {
                         continue
                     }
                     set y_high [expr {$candidate_y + $::row_height}]
-                    if {[in_guides $net $x_low $candidate_y $x_high $y_high]} {
+                    if {[in_guides $net $x_low $candidate_y $x_high $y_high $max_level]} {
                         return [list $x_low $candidate_y $orient]
                     }
                     set box [near_guide $net $x_low $candidate_y $x_high $y_high]
@@ -137,15 +140,18 @@ proc free_place {block net x y} {
             }
         }
     }
-    return [guide_place $block $net $x $y]
+    return [guide_place $block $net $x $y $max_level]
 }
 
 # Where the gate has no free site nearby, any gap along the net's guides serves, nearest
 # first, since the diode then joins the net below the layer that breaks the rule
-proc guide_place {block net x y} {
+proc guide_place {block net x y max_level} {
     global rows spans diode_width
     set boxes {}
     foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getRoutingLevel] > $max_level} {
+            continue
+        }
         set box [$guide getBox]
         set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
         lappend boxes [list $distance [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -170,6 +176,20 @@ proc guide_place {block net x y} {
     return {}
 }
 
+# Routing level of the layer that breaks the rule, a via counting with the metal below it.
+# A diode helps only where it joins the gate's wire at or below that layer: one that a
+# Metal5 guide took to the middle of a channel left a Metal2 violation standing.
+proc layer_level {layer_name} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > 0} {
+        return [$layer getRoutingLevel]
+    }
+    if {[regexp {^Via([0-9])$} $layer_name -> below]} {
+        return $below
+    }
+    return 7
+}
+
 set diode_count 0
 # Three rounds unless the level sets ANTENNA_ROUNDS
 set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
@@ -177,14 +197,23 @@ for {set round 0} {$round < $rounds} {incr round} {
     set report $reports/antenna_fix_$round.rpt
     check_antennas -report_file $report
     set pins {}
+    set net_levels {}
     set file [open $report]
     set net_name ""
+    set layer_name ""
     while {[gets $file line] >= 0} {
         if {[regexp {^Net: (\S+)} $line -> net_name]} {
             continue
         }
         if {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name pin_name] && $net_name ne ""} {
             dict set pins "$inst_name/$pin_name" [list $inst_name $pin_name $net_name]
+        }
+        regexp {^\s+Layer:\s+(\S+)} $line -> layer_name
+        if {[string match *VIOLATED* $line] && $net_name ne ""} {
+            set level [layer_level $layer_name]
+            if {![dict exists $net_levels $net_name] || $level < [dict get $net_levels $net_name]} {
+                dict set net_levels $net_name $level
+            }
         }
     }
     close $file
@@ -201,7 +230,8 @@ for {set round 0} {$round < $rounds} {incr round} {
         lassign $pin inst_name pin_name net_name
         set net [$block findNet $net_name]
         set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
-        set place [free_place $block $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set max_level [expr {[dict exists $net_levels $net_name] ? [dict get $net_levels $net_name] : 2}]
+        set place [free_place $block $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $max_level]
         if {![llength $place]} {
             lappend missed $key
             continue
