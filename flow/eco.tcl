@@ -31,6 +31,15 @@ foreach inst [$block getInsts] {
 # on a 300 fF output in the stripe, and a removal fix at the fast corner put 0.59 ns on the
 # stripe's reset input and broke recovery at the slow one. The hold buffers stay as they
 # are in that step.
+# A pin by the name that a report prints, which may or may not need its brackets escaped
+proc find_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $pin
+}
+
 # Drivers near their capacitance limit
 # The antenna stage after the ECO adds diodes and reroutes their nets, which took a
 # driver from under its limit to 310 fF against 300 in the stripe. A design limit far
@@ -63,7 +72,7 @@ proc near_capacitance_limit {fraction reports} {
         if {![regexp {^(\S+)\s+[-0-9.]+\s+([0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name load]} {
             continue
         }
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        set pin [find_pin $pin_name]
         if {![llength $pin]} {
             continue
         }
@@ -96,17 +105,20 @@ proc repair_extracted_rules {block reports} {
     lappend pins {*}[near_capacitance_limit 0.9 $reports]
     set drivers {}
     foreach pin_name $pins {
-        set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+        set pin [find_pin $pin_name]
+        if {[llength $pin] != 1} {
+            utl::warn FLW 49 "pin $pin_name of the rules report not found, left as it is"
+            continue
+        }
         if {[get_property $pin direction] eq "input"} {
             set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         }
         if {[llength $pin] == 1} {
-            dict set drivers [get_full_name $pin] 1
+            dict set drivers [get_full_name $pin] $pin
         }
     }
     set count 0
-    foreach pin_name [dict keys $drivers] {
-        set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    foreach pin [dict values $drivers] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set master [[$inst getMaster] getName]
         if {[string match RM_IHPSG13_* $master]} {
