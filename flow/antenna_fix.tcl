@@ -143,10 +143,11 @@ proc free_place {block net x y max_level} {
     return [guide_place $block $net $x $y $max_level]
 }
 
-# Where the gate has no free site nearby, any gap along the net's guides serves, nearest
-# first, since the diode then joins the net below the layer that breaks the rule
+# Where the gate has no free site nearby, the free site nearest to it inside or beside a
+# guide of the net serves, the guides taken nearest first, since the diode then joins the
+# gate's wire at or below the layer that breaks the rule
 proc guide_place {block net x y max_level} {
-    global rows spans diode_width
+    global rows spans diode_width cell_width
     set boxes {}
     foreach guide [$net getGuides] {
         if {[[$guide getLayer] getRoutingLevel] > $max_level} {
@@ -154,23 +155,35 @@ proc guide_place {block net x y max_level} {
         }
         set box [$guide getBox]
         set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-        lappend boxes [list $distance [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend boxes [list $distance $box]
     }
-    foreach box [lsort -integer -index 0 $boxes] {
-        lassign $box distance x_min y_min x_max y_max
+    foreach entry [lsort -integer -index 0 $boxes] {
+        set box [lindex $entry 1]
+        set best {}
+        set best_distance 1e12
         foreach row_y [dict keys $rows] {
-            if {$row_y < $y_min || $row_y + $::row_height > $y_max} {
+            if {$row_y < [$box yMin] || $row_y + $::row_height > [$box yMax]} {
                 continue
             }
             foreach segment [dict get $rows $row_y] {
                 lassign $segment row_low row_high site_width orient
-                set x_low [expr {max($row_low, $row_low + (($x_min - $row_low + $site_width - 1) / $site_width) * $site_width)}]
-                for {} {$x_low + $diode_width <= min($row_high, $x_max)} {incr x_low $site_width} {
-                    if {[is_free $spans $row_y $x_low [expr {$x_low + $diode_width}]]} {
-                        return [list $x_low $row_y $orient]
+                set low [expr {max($row_low, [$box xMin] - $cell_width)}]
+                set x_low [expr {$row_low + (($low - $row_low + $site_width - 1) / $site_width) * $site_width}]
+                for {} {$x_low + $diode_width <= min($row_high, [$box xMax] + $cell_width)} {incr x_low $site_width} {
+                    set distance [expr {abs($x_low - $x) + abs($row_y - $y)}]
+                    if {$distance < $best_distance && [is_free $spans $row_y $x_low [expr {$x_low + $diode_width}]]} {
+                        set best [list $x_low $row_y $orient]
+                        set best_distance $distance
                     }
                 }
             }
+        }
+        if {[llength $best]} {
+            lassign $best x_low y_low
+            if {$x_low < [$box xMin] || $x_low + $diode_width > [$box xMax]} {
+                add_guides $net $box $x_low $y_low [expr {$x_low + $diode_width}] [expr {$y_low + $::row_height}]
+            }
+            return $best
         }
     }
     return {}
