@@ -144,3 +144,35 @@ free site near its gate inside its guides, and a diode further along its guides
 joins it only through Metal5, which does not help on Metal4. The near search now
 reaches six rows either side instead of three. The top runs three rounds again,
 as the stripe does.
+
+Diodes beside the guides, fifth round
+-------------------------------------
+
+The stripe's last antenna nets end on bank pins. The pins sit on the bank's
+edge, and the nets' Metal2 guides run down the 10 um keep-out beside the bank,
+where there are no rows, so no free site lies inside those guides near the
+gate. The diode then went to a site inside any guide of the net, which for the
+bank write-enable net ``u_window_banks/net6327`` was a Metal5 guide across the
+channel. Joined through Metal5, it left the Metal2 ratio at the gate where it
+was, through three rounds::
+
+    u_window_banks/net6327 u_window_banks/u_bank3/u_macro/A_WEN Metal2 202.56
+    u_window_banks/net6327 u_window_banks/u_bank3/u_macro/A_WEN Metal2 203.08
+    u_window_banks/net6327 u_window_banks/u_bank3/u_macro/A_WEN Metal2 202.09
+
+The stage now reads the layer that breaks the rule and takes only guides at or
+below it, and a free site within one routing cell (7.2 um) beside such a guide
+counts too: the diode gets a Metal2 guide from the net's guide to its site, so
+that the router joins it on Metal2. Beyond the gate's own rows the nearest free
+site to the gate along those guides is taken. On the stripe's ECO database of
+round seven (a scratch copy, three threads):
+
+==============================  ==================  ==================
+diode stage                     nets after round 0  after the stage
+==============================  ==================  ==================
+inside any guide                1                   1 (ratio 202.09)
+at or below the breaking layer  0                   0
+==============================  ==================  ==================
+
+The fourth round's A_REN net of bank 3 (ratio 407) was fixed the same way on
+that round's database.
