@@ -32,7 +32,9 @@ a field mark, and records on the first two ``clk_core`` edges after the release
 are dropped. The memory controller must not be reset together with
 ``rst_mem_n`` if it still owes read data, or it must drop those reads itself:
 the block counts the reads it is owed across ``rst_mem_n`` and takes and
-discards that many responses before it issues a new request.
+discards that many responses before it issues a new request. The port takes
+responses from the fourth ``clk_mem`` edge after ``rst_mem_n`` rises, whatever
+the state of ``rst_n``.
 
 Memory controller
 -----------------

@@ -189,8 +189,12 @@ No port accepts a transfer while the logic behind it is in reset.
     in either order leaves the flag clear. A port that is late after ``rst_n``
     is handled as the next entry says. The owed count survives the reset,
     because the memory controller is not reset with the port and still owes
-    those responses. After ``rst_mem_n`` rises they are taken and discarded
-    before any new request. The field in flight is abandoned: Y/C out stops, and the block
+    those responses. After ``rst_mem_n`` rises, ``mem_req_valid`` and
+    ``mem_rsp_ready`` stay 0 on the first three rising edges of clk_mem,
+    because the reset synchronizer still holds the port in reset.
+    ``mem_rsp_ready`` is 1 from the fourth edge on, so the owed responses are
+    taken from that edge, and they are discarded before any new request. The
+    field in flight is abandoned: Y/C out stops, and the block
     restarts at the first field mark after the port is up again, with the
     reference invalid for two fields.
 

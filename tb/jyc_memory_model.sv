@@ -29,6 +29,8 @@ module jyc_memory_model (
   localparam int RESET_CYCLES = 64;
   localparam int SETTLE_CYCLES = 8;
   localparam int READY_GRACE_CYCLES = 5;
+  // First clk_mem edge after rst_mem_n rises on which the port's reset synchronizer lets it take a response
+  localparam int READY_EDGE = 4;
   localparam int CORE_RESET_GRACE_CYCLES = 4;
   localparam int QUEUE_SIZE = 1024;
   localparam int READ_FIFO_WORDS = 256;
@@ -153,6 +155,17 @@ module jyc_memory_model (
         fail($sformatf("port in reset but mem_req_valid %0b mem_rsp_ready %0b", mem_req_valid, mem_rsp_ready));
       end
     end else begin
+      // Reset synchronizer
+      // What is seen here is sampled on the next rising edge, edge up_cycles + 1 after rst_mem_n rose.
+      if (up_cycles + 1 < READY_EDGE && (mem_req_valid || mem_rsp_ready)) begin
+        fail($sformatf("mem_req_valid %0b mem_rsp_ready %0b on clk_mem edge %0d after rst_mem_n rose, still in reset",
+                       mem_req_valid, mem_rsp_ready, up_cycles + 1));
+      end
+      if (up_cycles + 1 == READY_EDGE && !mem_rsp_ready) begin
+        fail($sformatf("mem_rsp_ready low on clk_mem edge %0d after rst_mem_n rose, with %0d reads owed", READY_EDGE,
+                       reads_owed));
+      end
+
       if (stalled) begin
         if (!mem_req_valid) begin
           fail($sformatf("request to 0x%06h withdrawn before it was taken", last_addr));
