@@ -283,3 +283,13 @@ old RTL it failed with::
 and with the change all 14 bench items pass (``signoff run signoff/jyc_top.toml
 --only design,bench``). The new counter adds mutant sites that only this case
 reaches. Mutants have not been run again since.
+
+First edge after a port reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface now states that the port takes responses from the fourth clk_mem
+edge after ``rst_mem_n`` rises, and the memory model checks both port outputs
+low on edges 1 to 3 and ``mem_rsp_ready`` high on edge 4. A ``u_mem_reset`` with
+one stage less fails it (``mem_req_valid 0 mem_rsp_ready 1 on clk_mem edge 3
+after rst_mem_n rose, still in reset``), but mutant 25 passes, since ``u_both_up``
+delays only ``port_up``. The run after the change again caught 25 of 30.
