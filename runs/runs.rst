@@ -301,3 +301,23 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - DRC pass
      - 475,883 (56.4%)
      - :doc:`signoff_stripe`
+   * - fifth round, channel trees (stripe_s5)
+     - jyc_stripe
+     - sign-off
+     - +0.211
+     - 0
+     - +0.081
+     - 0
+     - DRC pass
+     - 483,480
+     - :doc:`clock_tree`, :doc:`signoff_stripe`
+   * - fifth round, channel trees, stray registers (top_s5)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 0
+     - +0.045
+     - 0
+     - DRC pass
+     - 518,050
+     - :doc:`clock_tree`, :doc:`signoff_top`
