@@ -189,3 +189,36 @@ What each miss is:
   without the strap on the same netlist was made to confirm it, so the IR fix
   and the channel clock are weighed together in the next round. The measured IR
   drop is in runs/measurements.rst.
+
+Fifth round and the clean-clone run
+-----------------------------------
+
+Round five (stripe_s5) gave each bank channel a clock tree of its own
+(runs/clock_tree.rst). Its clock group passed for the first time, port skew
+among it, and the net joined through a pin shape was gone with the new route.
+Two misses were left, both after the ECO: a driver that the antenna stage's
+diodes took to 310 fF (limit 300), and a bank write-enable net at ratio 202 on
+Metal2, whose diodes a Metal5 guide had taken to the middle of the channel. The
+ECO's rules step now sizes up drivers over 90% of their Liberty limit, and the
+diode stage takes only guides at or below the breaking layer, with a free site
+beside such a guide allowed (runs/routing.rst).
+
+The stripe was then built and judged by ``make NUM_THREADS=8 signoff`` on a
+fresh clone (runs/measurements.rst gives the times). Its own sign-off run inside
+that target::
+
+    PASS  antenna, parasitics, electrical (19 of 19), corners, grid, routing, placement, macros
+    PASS  slack        42 of 42 (setup +0.196 ns, hold +0.070 ns, fast corner)
+    PASS  clocks       13 of 13 (port skew 0.153 ns, clock slew 76 ps)
+    PASS  lvs          10 of 10
+    PASS  drc          3 of 3
+    PASS  power        44.83 mW (typical corner, workload), ir 0.129% VSS, 0.114% VDD
+    PASS  mutants      90% all (27 of 30), 80% control (16 of 20)
+    PASS  gatesim 18 of 18, rtl, equiv, crossings, bench 12 of 12, coverage (98.5% lines, 96.1% branches), record
+    SIGNOFF PASS jyc_stripe: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The record's figures (``runs/signoff.csv``) were written by a ``--record`` run of
+the same command on the same build a few minutes earlier, whose only miss was the
+stripe's antenna row, still in ``signoff/pending`` then and removed since.
+Power rose from 40.2 mW in the fourth round to 44.8 mW, mostly in the clock
+tree (17.9 mW), which now has the two channel trees and their feeds.
