@@ -142,12 +142,14 @@ proc repair_extracted_rules {block reports} {
     utl::info FLW 41 "[dict size $drivers] drivers over a limit on the extracted wires, $count sized up or buffered"
 }
 
-# SRAM clock pins against the registers that take their data
+# SRAM clock pins against the registers around them
 # The tree stage balances an SRAM's clock branch on the placement estimate, which counts
 # a long clock wire at the resistance of the lower layers. Routed, the top's vector store
 # clock came 0.44 ns earlier than estimated and 0.70 ns before the registers that capture
-# its read data, against 0.6 ns of skew. An SRAM clock pin more than 0.15 ns before the
-# mean clock arrival of those registers gets a buffer for each 0.1 ns in front of it.
+# its read data, against 0.6 ns of skew. Delayed to the mean of those registers alone, it
+# then stood 0.62 ns after a register that drives it. An SRAM clock pin that arrives more
+# than 0.2 ns before the middle of the earliest and the latest register on either side
+# of the SRAM gets a buffer for each 0.1 ns in front of it.
 # Registers reached from an output through at most a few logic cells, by name
 proc capturing_registers {iterm depth} {
     set found {}
@@ -176,6 +178,34 @@ proc capturing_registers {iterm depth} {
     return $found
 }
 
+# Registers that reach an input through at most a few logic cells, by name
+proc launching_registers {iterm depth} {
+    set found {}
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return $found
+    }
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+            if {[$inst findITerm CLK] ne "NULL"} {
+                dict set found [$inst getName] 1
+            }
+        } elseif {![$master isBlock] && $depth > 0} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    set found [dict merge $found [launching_registers $input [expr {$depth - 1}]]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
 proc delay_early_macro_clocks {block} {
     set count 0
     set dbu [$block getDbUnitsPerMicron]
@@ -190,25 +220,25 @@ proc delay_early_macro_clocks {block} {
             }
             set port [string index [[$clock_iterm getMTerm] getName] 0]
             set clock_pin [get_pins [$inst getName]/[[$clock_iterm getMTerm] getName]]
-            set captures {}
-            foreach output [$inst getITerms] {
-                if {[string match ${port}_DOUT* [[$output getMTerm] getName]]} {
-                    set captures [dict merge $captures [capturing_registers $output 3]]
+            set neighbours {}
+            foreach pin [$inst getITerms] {
+                set pin_name [[$pin getMTerm] getName]
+                if {[string match ${port}_DOUT* $pin_name]} {
+                    set neighbours [dict merge $neighbours [capturing_registers $pin 3]]
+                } elseif {[regexp "^${port}_(ADDR|DIN|BM|WEN|REN|MEN)" $pin_name]} {
+                    set neighbours [dict merge $neighbours [launching_registers $pin 3]]
                 }
             }
-            set total 0.0
-            set registers 0
-            foreach name [dict keys $captures] {
-                set total [expr {$total + [get_property [get_pins $name/CLK] arrival_max_rise]}]
-                incr registers
-            }
-            if {!$registers} {
+            if {![dict size $neighbours]} {
                 continue
             }
-            set early [expr {$total / $registers - [get_property $clock_pin arrival_max_rise]}]
-            set buffers [expr {$early > 0.15 ? int(round($early / 0.1)) : 0}]
-            utl::info FLW 47 "[get_full_name $clock_pin] [format %.3f $early] ns before the mean of $registers\
-                capturing registers, $buffers buffers"
+            set arrivals [lsort -real [lmap name [dict keys $neighbours] {get_property [get_pins $name/CLK] arrival_max_rise}]]
+            set middle [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
+            set early [expr {$middle - [get_property $clock_pin arrival_max_rise]}]
+            set buffers [expr {$early > 0.2 ? int(round($early / 0.1)) : 0}]
+            utl::info FLW 47 "[get_full_name $clock_pin] [format %.3f $early] ns before the middle of its\
+                [llength $arrivals] registers ([format %.3f [lindex $arrivals 0]] to [format %.3f [lindex $arrivals end]] ns),\
+                $buffers buffers"
             set box [$clock_iterm getBBox]
             set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
             for {set index 0} {$index < $buffers} {incr index} {
