@@ -336,3 +336,48 @@ stripe_s4::
 The crossing pair of top_s4 is gone. Verdicts: IR drop and idle power pass
 (top_s4), skew, insertion delay and flat hold at the fast corner fail (top_s4
 and top_s4b).
+
+Clean-clone run (clean1)
+------------------------
+
+``make NUM_THREADS=8 signoff`` ran on a fresh clone into an empty ``build/``,
+from synthesis of both levels to the four measurements, in 2 h 05 min of wall
+clock (4.6 GB peak memory): both levels to GDS and hand-off views in 56
+minutes, the stripe's sign-off run 15 minutes, the top's 29 minutes, the scan
+shift simulations 1.5 minutes, and the measurements the rest. The clone started
+at the commit that gives the ECO's 90% capacitance margin and was moved forward
+during the run, each time before the changed file was first read: the diode
+stage's guide rule before the stripe's diode stage, and the bench's port-reset
+check and the pending list before the sign-off runs. Its files are those of the
+commit that removes the top's clock row from the pending list.
+
+Clock report, slow corner, latest sink from the clock port and skew::
+
+    level       clk_core  clk_div2  clk_div4  clk_mem   worst skew
+    jyc_stripe  2.144     2.134                         0.252 (pass)
+    jyc_top     4.194     4.418     3.991     1.250     0.619 crossing (fail, 1 endpoint)
+
+The one pair over 0.6 ns runs from ``u_activity_mon/restart`` (clk_core) to the
+vector store SRAM's ``A_MEN`` (clk_div2). The ECO had delayed that SRAM's clock
+by eight buffers to the mean of its read registers, which put it 0.619 ns after
+this register. The fast corner passes at both levels (0.252 ns worst).
+
+Flat timing, both levels' final netlists with every stripe copy's parasitics::
+
+    mode   corner  setup WNS (ns)    hold WNS (ns)    failing
+    func   slow    +0.000            +0.041           0
+    func   fast    +0.000 (info)     +0.022           0
+    shift  slow    +3.910            +0.041           0
+    shift  fast    +6.086 (info)     +0.022           0
+
+Static IR drop (typical corner, full-load window) and idle power::
+
+    jyc_stripe  VDD 0.350%  VSS 0.142%   (limit 1.5% a level)
+    jyc_top     VDD 0.299%  VSS 0.153%
+    full window: standard cells 187.954 mW (clock 86.628), memories 33.794 mW
+    idle window: standard cells 6.397 mW (clock 3.713), memories 0.030 mW
+    idle over full load: 3.40%, limit 15%
+
+The scan shift simulation flushed all 4 chains of the stripe (993 and 994
+registers) and all 8 of the top (325 to 2,982 registers) on the final
+databases.

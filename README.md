@@ -13,72 +13,64 @@ banks in each stripe, and a 1024x64 vector store, a 1024x32 line delay and two
 
 ![Routed jyc_stripe](runs/pictures/jyc_stripe_final.png)
 
-The design is **not signed off**. Both levels have been taken through scan,
-clock trees, routing, a routed ECO, GDS and hand-off views, and through
-`signoff` runs. In the fourth round the stripe passes 24 groups, DRC and LVS
-among them, and setup and hold at every corner in both modes; the top passes
-its function, equivalence, crossing, gate-level, power and routing groups. What
-is left is listed below and in `signoff/pending`. RTL freeze is not declared,
-because both levels still miss sign-off.
+The design is **not signed off** at the top. The stripe gives `SIGNOFF PASS`
+in a `make signoff` run from a fresh clone, and the top fails only the
+mutation bar of the sign-off command (83% of drawn mutants caught, bar 85%) and
+the record check of that run, whose figures had not been recorded yet. What is
+left is listed below and in `signoff/pending`. RTL freeze is not declared: the
+top is not signed off and review case S1 is still open.
 
 ## Targets and results
 
-Figures are from the runs named; `runs/runs.rst` has the table of runs. The
-stripe's run is stripe_s4. The top has two: top_s4 (full run) and top_s4b (the
-same flow with the last scan and lockup-latch fixes, rebuilt from placement,
-run without DRC and mutants). Both use stripe_s4's views and layout.
+Figures are from `make NUM_THREADS=8 signoff` on a fresh clone of this
+repository into an empty `build/` (run clean1, below), unless the row names
+another run. `runs/runs.rst` has the table of runs.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| stripe setup and hold, both modes, slow and fast, extracted | >= 0 | pass (setup +0.111 ns, hold +0.006 ns) | stripe_s4 |
-| stripe DRC, LVS, routing, placement, grid, IR | clean | pass | stripe_s4 |
-| stripe mutants, all / control | >= 85% / >= 70% | 90% / 80% | stripe_s4 |
-| stripe gate-level runs, equivalence, RTL comparison, crossings, coverage | pass | pass (18 of 18 gate-level runs) | stripe_s4 |
-| stripe antenna | clean | 1 net (a bank's A_REN pin, ratio 407 against 200) | stripe_s4 |
-| stripe parasitics | every net extracted whole | 1 net joined only through a cell's pin shape (LVS passes) | stripe_s4 |
-| stripe output capacitance | <= 300 fF | 2 pins, 383.8 and 321.3 fF | stripe_s4 |
-| stripe port registers against mean clock arrival | <= 0.5 ns | 1.039 ns (2 of 1,061, bank enables) | stripe_s4 |
-| top setup, both modes, slow, extracted | >= 0 | pass | top_s4b |
-| top hold and removal, fast | >= 0 | removal of `rst_n` into the reset synchronizer in shift, -0.061 ns | top_s4b |
-| top equivalence, crossings, gate-level runs, power, IR, macros, routing, grid, parasitics | pass | pass (20 of 20 gate-level runs, crossings 9 of 9) | top_s4b |
-| top RTL comparison | pass | pass; 7 of 16,195 compare points rest on 20,000 random cycles, not a full proof | top_s4b |
-| top antenna | clean | pass (0 nets; the pending row has been removed) | top_s4b |
-| top LVS | clean | fails: the stripe's CDL names its SRAM, which the check knows as a kit device only where it is placed | top_s4b |
-| top DRC | clean | see runs/signoff_top.rst (top_s4) | top_s4 |
-| top capacitance and slew | <= 300 fF, pin limits | 2 outputs, 316.6 and 302.1 fF | top_s4b |
-| top clock slew | <= 150 ps (typical) | 243.8 ps on 6 vector store register clock pins | top_s4b |
-| insertion delay, clock pin to any sink, flat | <= 5.1 ns | 5.659 ns slow (bank 2's channel registers) | `make clock-report` on top_s4b, runs/measurements.rst |
-| skew within a clock and at crossing flops | <= 0.6 ns | 1.577 ns within clk_core (the stripe's channel registers) | same |
-| flat timing across the hierarchy | >= 0 | setup passes; hold -0.023 ns (func) and -0.043 ns (shift) at the fast corner (top_s4b) | `make flat-timing`, runs/measurements.rst |
-| idle standard-cell power | <= 15% of full load | 3.81% (6.44 of 169.12 mW, typical corner, final netlists) | `make idle-power` on top_s4, runs/measurements.rst |
-| static IR drop, own split | <= 1.5% a level | stripe 0.35% / 0.62%, top 0.62% / 0.27% (VDD / VSS) | `make ir-drop` on stripe_s4 and top_s4, runs/measurements.rst |
+| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups | clean1 |
+| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.196 ns, hold +0.070 ns | clean1 |
+| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass | clean1 |
+| stripe port registers against mean clock arrival | <= 0.5 ns | 0.153 ns | clean1 |
+| stripe mutants, all / control | >= 85% / >= 70% | 90% / 80% | clean1 |
+| stripe gate-level runs, equivalence, RTL comparison, coverage | pass | pass (18 of 18; 98.5% lines, 96.1% branches) | clean1 |
+| top sign-off | SIGNOFF PASS | FAIL: record (no recorded figures yet); open: mutants | clean1 |
+| top setup and hold, both modes, all corners, extracted | >= 0 | pass (42 of 42) | clean1 |
+| top DRC and LVS (stripes and kit SRAMs as checked blocks) | clean | pass | clean1 |
+| top antenna, electrical, clocks (slew, port skew), parasitics | clean | pass | clean1 |
+| top equivalence, crossings, gate-level runs, power, IR | pass | pass (20 of 20 gate-level runs, crossings 9 of 9) | clean1 |
+| top RTL comparison | pass | pass; 7 of 16,195 compare points rest on 20,000 random cycles, not a full proof | clean1 |
+| top mutants, all / control | >= 85% / >= 70% | 83% (25 of 30) / 80% (16 of 20) | clean1, runs/mutants.rst |
+| insertion delay, clock pin to any sink, flat | <= 5.1 ns | 4.418 ns (slow corner, vector store read registers) | `make clock-report`, clean1 |
+| skew within a clock and at crossing flops, flat | <= 0.6 ns | 0.619 ns at 1 endpoint (a register into the vector store SRAM) | same |
+| flat timing across the hierarchy, both modes, slow and fast | >= 0 | pass (hold +0.022 ns at the fast corner) | `make flat-timing`, clean1 |
+| idle standard-cell power | <= 15% of full load | see runs/measurements.rst (clean1) | `make idle-power` |
+| static IR drop, own split | <= 1.5% a level | see runs/measurements.rst (clean1) | `make ir-drop` |
+| scan shift, every chain, both levels | flush | pass (4 and 8 chains) | clean1 |
 | partition starting utilization | 52% | 52.40% (875.52 x 1,750.98 um) | stripe floorplan check |
 | channels between partitions | <= 20 um | 19.68 um | top floorplan |
 | die outline | about 3:2 | 3,641.28 x 2,370.90 um, 8.633 mm2, 1.54:1 | top floorplan |
 | stripe routing trial (review finding R11) | no overflow, every bank pin reached | 0 overflow, 1,368 of 1,368 pins | runs/stripe_route_trial.rst and the routing stage |
-| scan shift, every chain, both levels | flush | pass on the routed databases of the third round | runs/scan_shift.rst |
 | search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff --only bench` |
-| top mutants, all / control | >= 85% / >= 70% | 83% (25 of 30) / 80% (16 of 20) | top_s4, runs/mutants.rst |
 
 Cells at the first synthesis: 24,465 a stripe and 21,714 in the top's own logic,
 about 119,600 in all against the planned 78,000 (runs/first_synthesis.rst).
 
 ## What is open
 
-* The stripe's bank-channel clock. The channel registers arrive up to 1.6 ns
-  after the earliest ones, which fails skew, the port register check and the
-  flat insertion delay. It got 1 ns worse in the fourth round, which also added
-  a VDD strap with 230 via stacks to the channel that holds the latest sinks
-  (the IR fix). A clock tree of its own for the channel registers, started at
-  the channel mouths, is the planned fix (runs/clock_layers.rst,
-  runs/clock_tree.rst).
-* Removal of `rst_n` into the core reset synchronizer in shift mode at the fast
-  corner, and flat hold at the fast corner (-0.043 ns, top_s4b).
-* The last loads over 300 fF, on buffers that the ECO's last step adds, and six
-  clock pins hung on an upper tree net at the top.
-* One antenna net and one net joined through a pin shape in the stripe.
-* The top's LVS with the stripe's netlist, and the top's DRC.
-* Review case S1 (chroma mismatch) and the top's mutants bar.
+* The top's mutation bar: 25 of 30 drawn mutants are caught, one short of 85%.
+  The five survivors change nothing seen at the ports under legal input
+  (runs/mutants.rst gives each one's reason). A bench check added this round
+  for the port's first edge after `rst_mem_n` catches other reset faults but not
+  survivor 25.
+* The top's record figures: `runs/signoff.csv` has no top row yet, so the
+  record check of the top fails until a `--record` run has been committed.
+* Flat skew of 0.619 ns at one endpoint in clean1, from `u_activity_mon`'s
+  restart register into the vector store SRAM, whose clock the ECO had delayed
+  to its read registers alone. The ECO now delays an SRAM clock toward the
+  middle of the registers on both sides (runs/clock_tree.rst).
+* Review case S1 (chroma mismatch between frames), which needs a change to the
+  stripe's rating or blend.
 
 ## Layout of the repository
 
