@@ -229,3 +229,36 @@ Every rule set finished, the two slow tiles of extra rules among them, in 42
 minutes against more than two hours before, since the stripes are now taken as
 checked blocks. The stripe is judged by its own run. Both pending rows stay until
 a full run of the next round shows the same.
+
+Fifth round and the clean-clone run
+-----------------------------------
+
+Round five (top_s5) rebuilt the top on the stripe with channel trees. Its run
+passed the slack group (the reset ports' removal now has delay cells in front
+of the synchronizers, runs/clock_tree.rst and ``flow/eco.tcl``), the electrical
+group (the rules step's own buffers start at ``sg13g2_buf_4``), LVS and DRC with
+the stripes and kit SRAMs as checked blocks. Its clocks group still failed on
+three band registers 670 um from their leaf buffer (185.8 ps of clock slew at
+the typical corner), which the tree stage now moves to a nearby leaf or gives a
+leaf buffer of their own.
+
+In the clean-clone run (clean1, runs/measurements.rst) the top's sign-off run
+inside ``make signoff`` gave, in 29 minutes at eight threads::
+
+    PASS  slack        42 of 42 (setup 0 ns at a lockup latch that borrows, hold +0.048 ns at the fast corner;
+                       removal +0.307 ns for rst_mem_n in shift)
+    PASS  clocks       22 of 22 (clock slew 127 ps, port skew 0.390 ns)
+    PASS  lvs          13 of 13, drc 3 of 3 (1,613 s), antenna, electrical, parasitics, routing
+    PASS  gatesim 20 of 20, rtl (7 of 16,195 points on random cycles), equiv, crossings 9 of 9,
+          bench 14 of 14, coverage (98.7% lines, 96.9% branches), power (28.7 mW, the stripes
+          by their Liberty only), ir, macros, grid, sdc, constrained, exceptions, goals
+    OPEN  mutants      all 83.333% (at least 85), 25 of 30; control 80%
+    ERROR record       runs/signoff.csv has no row for jyc_top: run once with --record, and commit it
+    SIGNOFF FAIL jyc_top (not signed off): 28 passed; failed: record; open: mutants
+
+A ``--record`` run of the top had been started on the same build during the
+stripe's sign-off run, to write the top's figures before the target's own run
+compared them. Its LVS could not read the stripe's report while that run was
+rewriting it, so it extracted the stripes in full, and it was stopped after 55
+minutes without a result. The record figures of the top therefore come from the
+next run.
