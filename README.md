@@ -105,12 +105,13 @@ from `signoff` counts as signed off.
     signoff run signoff/jyc_stripe.toml   # then signoff/jyc_top.toml
 
 `make signoff` rebuilds both levels, runs `signoff` on each, the scan shift
-simulation on the final databases and the four measurements. It has not been
-run end to end as one command yet. In the fourth round the same steps ran one
-by one from an empty `build/`: from synthesis to hand-off views, about 50
-minutes for the stripe and an hour for the top at six to eight threads on a
-shared machine (added up from the stage logs, since the stages were restarted),
-`signoff` on the stripe 28 minutes, and the top's run went past an hour in DRC.
+simulation on the final databases and the four measurements. On a fresh clone
+into an empty `build/` with `NUM_THREADS=8` it took 2 h 05 min (clean1): both
+levels to GDS and hand-off views in 56 minutes, `signoff` on the stripe 15
+minutes and on the top 29 minutes, the scan simulations and measurements the
+rest (runs/measurements.rst). Results depend on the thread count, since the
+placer and router are multithreaded, so a run repeats exactly only at the same
+count.
 `build/` holds every generated result and is rebuilt from the committed files.
 The hand-off views are GDS, LEF, Liberty for each corner, netlist, CDL, SPEF
 for each corner and the SDC of each mode, under `build/LEVEL/handoff/`.
