@@ -215,3 +215,31 @@ branch had been balanced on the placement estimate to 3.77 ns and routed at
 at 4.10 ns. The ECO now measures each SRAM clock pin against the registers that
 capture its data on the extracted route and puts a buffer in front of it for
 every 0.1 ns that it is early (0.494 ns, five buffers, on round five's route).
+
+The SRAM clock step, both sides
+-------------------------------
+
+In the clean-clone run (clean1) the vector store's clock, delayed by eight
+buffers to the mean of its read registers, stood 0.619 ns after
+``u_activity_mon/restart``, which drives its ``A_MEN``. The step now takes the
+registers on both sides of each SRAM port, those that capture its read data and
+those that drive its address, data, mask and enables through up to three logic
+cells, and delays the SRAM's clock toward the middle of the earliest and the
+latest of them, when it is more than 0.2 ns early. On the routed top of clean1::
+
+    [INFO FLW-0047] u_mem_sched/u_vector_store/u_sram/u_macro/A_CLK 0.733 ns before the middle of its
+        112 registers (3.902 to 4.500 ns), 7 buffers
+    [INFO FLW-0047] u_mem_port/u_rsp_fifo/g_macro[0].u_sram/u_macro/A_CLK 0.334 ns before the middle of its
+        40 registers (1.215 to 1.254 ns), 3 buffers
+
+The read FIFOs' write clocks (clk_mem) were caught too. The stripe's banks lie
+between -0.17 and +0.15 ns of their middles and get nothing, so the stripe's ECO
+came out bit for bit the same. With the top rebuilt from its ECO (clean2):
+
+======================================  ===============  ===============
+slow corner, flat                       clean1           clean2
+======================================  ===============  ===============
+worst skew, crossing (clk_core family)  0.619 ns         0.556 ns
+worst skew within clk_mem               0.366 ns         0.183 ns
+latest sink (clk_div2)                  4.418 ns         4.430 ns
+======================================  ===============  ===============
