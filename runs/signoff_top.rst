@@ -262,3 +262,30 @@ compared them. Its LVS could not read the stripe's report while that run was
 rewriting it, so it extracted the stripes in full, and it was stopped after 55
 minutes without a result. The record figures of the top therefore come from the
 next run.
+
+The last ECO and the recorded run (clean2)
+------------------------------------------
+
+The ECO's SRAM clock step now takes the registers on both sides of each SRAM
+(runs/clock_tree.rst). The clean1 build was copied and rebuilt from the ECO on
+with it: the stripe's ECO came out bit for bit the same, and the top was
+rebuilt from its ECO on. ``signoff run signoff/jyc_top.toml -j 10 --record``
+on that build, 28 minutes::
+
+    PASS  slack        42 of 42 (setup 0 ns at a borrowing lockup latch, hold +0.038 ns at the fast corner)
+    PASS  clocks       22 of 22 (clock slew 127 ps, port skew 0.400 ns)
+    PASS  drc 3 of 3 (1,691 s), lvs 13 of 13, antenna, parasitics, routing, grid, macros
+    PASS  gatesim 20 of 20, rtl, equiv, crossings 9 of 9, bench 14 of 14, coverage, power (28.8 mW), ir
+    FAIL  electrical   capacitance/func/slow_1p08V_125C: 1 pins over; worst
+                       u_mem_port/u_rsp_fifo/g_macro[1].u_sram/u_macro/B_DOUT[23] 65.36 fF (at most 64)
+    OPEN  mutants      all 83.333% (at least 85), 25 of 30; control 80%
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL jyc_top (not signed off): 27 passed; failed: electrical; open: mutants
+
+The new miss is a read-FIFO SRAM output 1.36 fF over its pin limit. The ECO's
+rules step gives standard-cell outputs a 90% margin, which it reads from the
+cell library, but an SRAM output is sized up only when it is over its limit at
+that step, and the diode stage after the ECO added load to this net. Reading
+the SRAMs' Liberty files for the margin too, so that such an output gets its
+buffer in the rules step, is the next change; it was not made or run in this
+round. The pending list names the item.
