@@ -321,3 +321,33 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - DRC pass
      - 518,050
      - :doc:`clock_tree`, :doc:`signoff_top`
+   * - clean-clone make signoff (clean1)
+     - jyc_stripe
+     - sign-off
+     - +0.196
+     - 0
+     - +0.070
+     - 0
+     - DRC pass
+     - 484,672
+     - :doc:`signoff_stripe`, :doc:`measurements`
+   * - clean-clone make signoff (clean1)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 0
+     - +0.048
+     - 0
+     - DRC pass
+     - 520,511
+     - :doc:`signoff_top`, :doc:`measurements`
+   * - last SRAM clock step, top from its ECO (clean2)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 0
+     - +0.038
+     - 0
+     - DRC pass
+     - 521,462
+     - :doc:`signoff_top`, :doc:`clock_tree`
