@@ -381,3 +381,24 @@ Static IR drop (typical corner, full-load window) and idle power::
 The scan shift simulation flushed all 4 chains of the stripe (993 and 994
 registers) and all 8 of the top (325 to 2,982 registers) on the final
 databases.
+
+Last ECO (clean2)
+-----------------
+
+The clean1 build was copied and rebuilt from the ECO on with the SRAM clock
+step that looks at both sides of each SRAM (runs/clock_tree.rst). The stripe's
+ECO, diode stage and GDS came out bit for bit the same, so its figures are
+clean1's. The top's, on the new final database (``make clock-report
+flat-timing ir-drop idle-power`` and ``make scan-sim-top
+SCAN_DB=eco_final.odb``, four threads)::
+
+    clock report, slow   clk_core 4.214  clk_div2 4.430  clk_div4 3.988  clk_mem 1.413 ns latest,
+                         worst skew 0.556 ns crossing (pass; clean1 0.619), within clk_mem 0.183 ns
+    clock report, fast   worst skew 0.257 ns (pass)
+    flat timing          func slow hold +0.041, func fast hold +0.022, shift slow hold +0.041,
+                         shift fast hold +0.022 ns; setup passes (pass)
+    IR drop              stripe VDD 0.350% VSS 0.142%, top VDD 0.299% VSS 0.153% (pass)
+    idle power           6.479 of 188.035 mW standard-cell power, 3.45% (pass)
+    scan shift           8 of 8 chains of the top (pass)
+
+Every measurement of the project's own passes on clean2.

@@ -14,17 +14,21 @@ banks in each stripe, and a 1024x64 vector store, a 1024x32 line delay and two
 ![Routed jyc_stripe](runs/pictures/jyc_stripe_final.png)
 
 The design is **not signed off** at the top. The stripe gives `SIGNOFF PASS`
-in a `make signoff` run from a fresh clone, and the top fails only the
-mutation bar of the sign-off command (83% of drawn mutants caught, bar 85%) and
-the record check of that run, whose figures had not been recorded yet. What is
-left is listed below and in `signoff/pending`. RTL freeze is not declared: the
-top is not signed off and review case S1 is still open.
+in a `make signoff` run from a fresh clone (clean1). The top, rebuilt from its
+ECO with the last clock step (clean2), fails one electrical item (a read-FIFO
+SRAM output 1.4 fF over its 64 fF pin limit) and stays open on the mutation
+bar (83% of drawn mutants caught, bar 85%). Every measurement of the project's
+own passes on clean2. What is left is listed below and in `signoff/pending`.
+RTL freeze is not declared: the top is not signed off and review case S1 is
+still open.
 
 ## Targets and results
 
-Figures are from `make NUM_THREADS=8 signoff` on a fresh clone of this
-repository into an empty `build/` (run clean1, below), unless the row names
-another run. `runs/runs.rst` has the table of runs.
+clean1 is `make NUM_THREADS=8 signoff` on a fresh clone into an empty `build/`.
+clean2 is the same build with the ECO's last SRAM clock step, which rebuilt the
+top from its ECO and left the stripe bit for bit the same, followed by the
+top's `signoff` run with `--record` and the four measurements.
+`runs/runs.rst` has the table of runs.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -34,19 +38,20 @@ another run. `runs/runs.rst` has the table of runs.
 | stripe port registers against mean clock arrival | <= 0.5 ns | 0.153 ns | clean1 |
 | stripe mutants, all / control | >= 85% / >= 70% | 90% / 80% | clean1 |
 | stripe gate-level runs, equivalence, RTL comparison, coverage | pass | pass (18 of 18; 98.5% lines, 96.1% branches) | clean1 |
-| top sign-off | SIGNOFF PASS | FAIL: record (no recorded figures yet); open: mutants | clean1 |
-| top setup and hold, both modes, all corners, extracted | >= 0 | pass (42 of 42) | clean1 |
-| top DRC and LVS (stripes and kit SRAMs as checked blocks) | clean | pass | clean1 |
-| top antenna, electrical, clocks (slew, port skew), parasitics | clean | pass | clean1 |
-| top equivalence, crossings, gate-level runs, power, IR | pass | pass (20 of 20 gate-level runs, crossings 9 of 9) | clean1 |
-| top RTL comparison | pass | pass; 7 of 16,195 compare points rest on 20,000 random cycles, not a full proof | clean1 |
-| top mutants, all / control | >= 85% / >= 70% | 83% (25 of 30) / 80% (16 of 20) | clean1, runs/mutants.rst |
-| insertion delay, clock pin to any sink, flat | <= 5.1 ns | 4.418 ns (slow corner, vector store read registers) | `make clock-report`, clean1 |
-| skew within a clock and at crossing flops, flat | <= 0.6 ns | 0.619 ns at 1 endpoint (a register into the vector store SRAM) | same |
-| flat timing across the hierarchy, both modes, slow and fast | >= 0 | pass (hold +0.022 ns at the fast corner) | `make flat-timing`, clean1 |
-| idle standard-cell power | <= 15% of full load | see runs/measurements.rst (clean1) | `make idle-power` |
-| static IR drop, own split | <= 1.5% a level | see runs/measurements.rst (clean1) | `make ir-drop` |
-| scan shift, every chain, both levels | flush | pass (4 and 8 chains) | clean1 |
+| top sign-off | SIGNOFF PASS | FAIL: electrical; open: mutants | clean2, runs/signoff_top.rst |
+| top setup and hold, both modes, all corners, extracted | >= 0 | pass (42 of 42) | clean2 |
+| top output capacitance | pin limits | 1 pin: a read-FIFO SRAM's B_DOUT[23], 65.36 fF (limit 64) | clean2 |
+| top DRC and LVS (stripes and kit SRAMs as checked blocks) | clean | pass | clean2 |
+| top antenna, clocks (slew, port skew), parasitics, routing | clean | pass | clean2 |
+| top equivalence, crossings, gate-level runs, power, IR | pass | pass (20 of 20 gate-level runs, crossings 9 of 9) | clean2 |
+| top RTL comparison | pass | pass; 7 of 16,195 compare points rest on 20,000 random cycles, not a full proof | clean2 |
+| top mutants, all / control | >= 85% / >= 70% | 83% (25 of 30) / 80% (16 of 20) | clean2, runs/mutants.rst |
+| insertion delay, clock pin to any sink, flat | <= 5.1 ns | 4.430 ns (slow corner, vector store read registers) | `make clock-report`, clean2 |
+| skew within a clock and at crossing flops, flat | <= 0.6 ns | 0.556 ns (slow), 0.257 ns (fast) | same |
+| flat timing across the hierarchy, both modes, slow and fast | >= 0 | pass (hold +0.022 ns at the fast corner) | `make flat-timing`, clean2 |
+| idle standard-cell power | <= 15% of full load | 3.45% (6.48 of 188.04 mW, typical corner, final netlists) | `make idle-power`, clean2 |
+| static IR drop, own split | <= 1.5% a level | stripe 0.350% / 0.142%, top 0.299% / 0.153% (VDD / VSS) | `make ir-drop`, clean2 |
+| scan shift, every chain, both levels | flush | pass (4 and 8 chains) | clean1 (stripe), clean2 (top) |
 | partition starting utilization | 52% | 52.40% (875.52 x 1,750.98 um) | stripe floorplan check |
 | channels between partitions | <= 20 um | 19.68 um | top floorplan |
 | die outline | about 3:2 | 3,641.28 x 2,370.90 um, 8.633 mm2, 1.54:1 | top floorplan |
@@ -63,12 +68,10 @@ about 119,600 in all against the planned 78,000 (runs/first_synthesis.rst).
   (runs/mutants.rst gives each one's reason). A bench check added this round
   for the port's first edge after `rst_mem_n` catches other reset faults but not
   survivor 25.
-* The top's record figures: `runs/signoff.csv` has no top row yet, so the
-  record check of the top fails until a `--record` run has been committed.
-* Flat skew of 0.619 ns at one endpoint in clean1, from `u_activity_mon`'s
-  restart register into the vector store SRAM, whose clock the ECO had delayed
-  to its read registers alone. The ECO now delays an SRAM clock toward the
-  middle of the registers on both sides (runs/clock_tree.rst).
+* One read-FIFO SRAM output at 65.36 fF against its 64 fF pin limit in clean2.
+  The ECO's 90% capacitance margin covers standard-cell outputs only, and the
+  diode stage after it adds load. Giving the SRAM outputs the same margin is the
+  next step; it has not been run.
 * Review case S1 (chroma mismatch between frames), which needs a change to the
   stripe's rating or blend.
 
