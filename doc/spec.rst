@@ -510,7 +510,7 @@ above the leaves, more than 100 um from the net's buffer, gets a leaf buffer
 beside it. The top balances every one of its own branches, the ``yc_*`` port
 registers among them, to the stripes' clock pins plus the stripes' latency (the
 middle of the clock tree paths in the stripe's slow view, 1.85 ns), which came
-to a mean of 3.80 ns from the ``clk_core`` pin. The limit is 5.1 ns to any sink.
+to a mean of 3.95 ns from the ``clk_core`` pin. The limit is 5.1 ns to any sink.
 Port budgets count from that arrival (:doc:`integration`). Skew must stay
 within 0.6 ns inside each synchronous clock and between clocks at crossing
 flops, across the hierarchy. The static IR-drop limit of 3% per rail is split
