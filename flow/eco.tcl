@@ -44,23 +44,27 @@ proc find_pin {name} {
 # The antenna stage after the ECO adds diodes and reroutes their nets, which took a
 # driver from under its limit to 310 fF against 300 in the stripe. A design limit far
 # below every cell's lists every driver with its load, and the Liberty limits come from
-# the library file, since STA does not give them as a property. The design limit is
+# the library files, SRAM views included, since STA does not give them as a property. An
+# SRAM output then gets the same margin by a buffer, after a diode had taken a read-FIFO
+# output from under its limit to 65.4 fF against 64 at the top. The design limit is
 # then raised above every cell's, which leaves the Liberty limits in force.
 proc near_capacitance_limit {fraction reports} {
     set limits {}
-    set file [open [lindex $::env(SLOW_LIB_FILES) 0]]
-    set cell ""
-    while {[gets $file line] >= 0} {
-        if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} {
-            continue
-        }
-        if {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
-            if {![dict exists $limits $cell] || $value < [dict get $limits $cell]} {
-                dict set limits $cell $value
+    foreach library $::env(SLOW_LIB_FILES) {
+        set file [open $library]
+        set cell ""
+        while {[gets $file line] >= 0} {
+            if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} {
+                continue
+            }
+            if {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+                if {![dict exists $limits $cell] || $value < [dict get $limits $cell]} {
+                    dict set limits $cell $value
+                }
             }
         }
+        close $file
     }
-    close $file
 
     set file_name $reports/eco_rules_loads.txt
     set_max_capacitance 0.0001 [current_design]
