@@ -122,13 +122,14 @@ set in the same cycle wins), RC clear on read.
 bank  reg  name              access  reset  fields
 ====  ===  ================  ======  =====  ========================================
 0     0    CTRL              RW      0x0003 [0] EN_3D, [1] IDLE_EN (allow idle gating)
-0     1    CAPABILITY        RO      LANES  [5:0] LANES, [11:8] version 1
+0     1    CAPABILITY        RO      LANES  [5:0] LANES, [11:8] version 2
 0     2    SCRATCH           RW      0x0000 [15:0]
 1     0    NOISE_FLOOR       RW      0x0100 [15:0]
 1     1    RATE_GAIN         RW      0x0003 [2:0]
 1     2    DIST              RW      0x0041 [3:0] DIST_SHIFT, [7:4] NOPREV_PENALTY
 1     3    QUAD_CAP          RW      0x0008 [4:0], values above 16 act as 16
 1     4    COMB_THRESHOLD    RW      0x0040 [10:0]
+1     5    CHROMA_LIMIT      RW      0x0020 [10:0]
 2     0    STATUS            RO      0x0000 [0] reference valid, [1] memory port up,
                                             [2] locked, [3] search busy
 2     1    FLAGS             W1C     0x0000 [0] UNDERRUN, [1] OVERRUN, [2] PORT_DOWN,
@@ -143,9 +144,9 @@ bank  reg  name              access  reset  fields
 
 The search settings (``NOISE_FLOOR``, ``RATE_GAIN``, ``DIST``) of a field are
 the values in effect when its first active record is accepted. The output
-settings (``QUAD_CAP``, ``COMB_THRESHOLD`` and ``EN_3D``) of a field are the
-values in effect when its first record is released to Y/C out, which is when
-the first record of its stream line 8 is accepted. A write parsed in the same
+settings (``QUAD_CAP``, ``COMB_THRESHOLD``, ``CHROMA_LIMIT`` and ``EN_3D``) of
+a field are the values in effect when its first record is released to Y/C out,
+which is when the first record of its stream line 8 is accepted. A write parsed in the same
 stream line as either point may or may not apply to that field. A
 clear-on-read counter that is read in the same cycle as it counts returns the old
 value and keeps the new count (it reads 0 plus that count after). A counter that
@@ -284,6 +285,7 @@ cfg_dist_shift    in   4
 cfg_nopenalty     in   4      NOPREV_PENALTY
 cfg_quad_cap      in   5      output settings, stable while the field is output
 cfg_en_3d         in   1
+cfg_chroma_limit  in   11
 st_busy           out  1      the stripe is searching a row
 st_block_toggle   out  1      flips once per block searched
 st_overrun_toggle out  1      flips on each search overrun

@@ -163,7 +163,7 @@ Blend
 The blend weight follows the rating ``R`` of the block and the phase class::
 
     w0 = R + 1 if R == 15 else R          (0 to 14, or 16)
-    w  = 0                 if class 0 or EN_3D == 0
+    w  = 0                 if class 0, EN_3D == 0 or |T - 2 * C2d| > 2 * CHROMA_LIMIT
          min(w0, QUAD_CAP) if class 1 or 3
          w0                if class 2
 
@@ -172,6 +172,22 @@ luma from chroma. Then::
 
     C = clamp(C2d + ((w * (T - 2 * C2d)) >>> 5), -512, 511)
     Y = clamp(s - C, 0, 1023)
+
+The search and the rating see luma alone, so they cannot tell when the chroma
+of a block changed between frames while its luma stayed. A still block whose
+hue reverses from one frame to the next matches at (0,0) with rating 15, and
+its temporal chroma is then wrong. With chroma ``c`` in the current frame and
+``c`` again one frame back, where an unchanged picture would give ``-c``, the
+rebuilt sample is ``m = Y + c`` and ``T = 0``, so all the colour would go to
+``Y``. We therefore use the temporal chroma only where it lies within
+``CHROMA_LIMIT`` of the 2-D chroma (``|Ct - C2d| <= CHROMA_LIMIT``); elsewhere
+the sample takes ``C2d``. In the example ``C2d`` is close to ``c``, so every
+sample with ``|c| > CHROMA_LIMIT`` keeps its colour, and the others lose at
+most ``CHROMA_LIMIT``. In every case ``C`` lies within ``CHROMA_LIMIT`` of
+``C2d``. The price is paid at strong vertical luma detail, where the 2-D comb
+leaks luma into ``C2d``: samples whose leak exceeds the limit keep it. The
+reset value 32 is about a third of the chroma of 75% colour bars, and a value
+of 1,536 or more turns the check off.
 
 2-D comb
 ~~~~~~~~
