@@ -35,6 +35,7 @@ module band_stage (
     input  logic [3:0]  cfg_nopenalty,
     input  logic [4:0]  cfg_quad_cap,
     input  logic        cfg_en_3d,
+    input  logic [10:0] cfg_chroma_limit,
 
     output logic        vec_new_toggle,
     output logic [3:0]  vec_new_block,
@@ -78,6 +79,7 @@ module band_stage (
     output logic [3:0]  stripe_cfg_nopenalty,
     output logic [4:0]  stripe_cfg_quad_cap,
     output logic        stripe_cfg_en_3d,
+    output logic [10:0] stripe_cfg_chroma_limit,
 
     input  logic        stripe_vec_new_toggle,
     input  logic [3:0]  stripe_vec_new_block,
@@ -146,6 +148,7 @@ module band_stage (
         stripe_cfg_nopenalty    <= cfg_nopenalty;
         stripe_cfg_quad_cap     <= cfg_quad_cap;
         stripe_cfg_en_3d        <= cfg_en_3d;
+        stripe_cfg_chroma_limit <= cfg_chroma_limit;
     end
 
     // Control from the stripe

@@ -1,4 +1,8 @@
 // Blend of temporal and 2-D chroma by the block rating, and Y = s - C
+//
+// The rating sees luma alone, so a block whose chroma changed between frames can still
+// rate 15. A sample whose temporal chroma lies further than the chroma limit from its 2-D
+// chroma therefore takes the 2-D chroma.
 module blend (
     input  logic               clk,
     input  logic               rst_n,
@@ -6,6 +10,7 @@ module blend (
 
     input  logic [4:0]         cfg_quad_cap,
     input  logic               cfg_en_3d,
+    input  logic [10:0]        cfg_chroma_limit,
 
     input  logic               fix_valid,
     input  logic [9:0]         fix_sample,
@@ -23,6 +28,8 @@ module blend (
     logic [4:0]         quad_cap;
     logic [4:0]         weight;
     logic signed [12:0] swing;
+    logic [11:0]        swing_size;
+    logic               mismatch;
 
     logic               product_valid;
     logic [9:0]         product_sample;
@@ -38,7 +45,7 @@ module blend (
     assign quad_cap    = (cfg_quad_cap > 5'd16) ? 5'd16 : cfg_quad_cap;
 
     always_comb begin
-        if (fix_class == 2'd0 || !cfg_en_3d) begin
+        if (fix_class == 2'd0 || !cfg_en_3d || mismatch) begin
             weight = 5'd0;
         end else if (fix_class[0]) begin
             weight = (weight_full < quad_cap) ? weight_full : quad_cap;
@@ -47,7 +54,9 @@ module blend (
         end
     end
 
-    assign swing = 13'(fix_temporal) - {fix_c2d[9], fix_c2d[9], fix_c2d, 1'b0};
+    assign swing      = 13'(fix_temporal) - {fix_c2d[9], fix_c2d[9], fix_c2d, 1'b0};
+    assign swing_size = swing[12] ? 12'(-swing) : 12'(swing);
+    assign mismatch   = swing_size > {cfg_chroma_limit, 1'b0};
 
     // Product
     always_ff @(posedge clk or negedge rst_n) begin

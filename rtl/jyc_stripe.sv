@@ -59,6 +59,7 @@ module jyc_stripe #(
     input  logic [3:0]  cfg_nopenalty,
     input  logic [4:0]  cfg_quad_cap,
     input  logic        cfg_en_3d,
+    input  logic [10:0] cfg_chroma_limit,
 
     output logic        st_busy,
     output logic        st_block_toggle,
@@ -142,58 +143,61 @@ module jyc_stripe #(
     logic [3:0]        cfg_nopenalty_q;
     logic [4:0]        cfg_quad_cap_q;
     logic              cfg_en_3d_q;
+    logic [10:0]       cfg_chroma_limit_q;
 
     always_ff @(posedge gclk_div2 or negedge rst_n) begin
         if (!rst_n) begin
-            vec_prev_valid_q  <= 1'b0;
-            vec_prev_block_q  <= '0;
-            vec_prev_dx_q     <= '0;
-            vec_prev_dy_q     <= '0;
-            vec_prev_ok_q     <= 1'b0;
-            blk_row_start_q   <= 1'b0;
-            blk_row_buffer_q  <= 1'b0;
-            blk_row_slot_q    <= '0;
-            blk_field_start_q <= 1'b0;
-            blk_ref_valid_q   <= 1'b0;
-            blk_abort_q       <= 1'b0;
-            bl_valid_q        <= 1'b0;
-            bl_sample_q       <= '0;
-            bl_c2d_q          <= '0;
-            bl_pos_q          <= '0;
-            bl_line_q         <= '0;
-            bl_buffer_q       <= 1'b0;
-            bl_slot_q         <= '0;
-            cfg_noise_floor_q <= '0;
-            cfg_rate_gain_q   <= '0;
-            cfg_dist_shift_q  <= '0;
-            cfg_nopenalty_q   <= '0;
-            cfg_quad_cap_q    <= '0;
-            cfg_en_3d_q       <= 1'b0;
+            vec_prev_valid_q   <= 1'b0;
+            vec_prev_block_q   <= '0;
+            vec_prev_dx_q      <= '0;
+            vec_prev_dy_q      <= '0;
+            vec_prev_ok_q      <= 1'b0;
+            blk_row_start_q    <= 1'b0;
+            blk_row_buffer_q   <= 1'b0;
+            blk_row_slot_q     <= '0;
+            blk_field_start_q  <= 1'b0;
+            blk_ref_valid_q    <= 1'b0;
+            blk_abort_q        <= 1'b0;
+            bl_valid_q         <= 1'b0;
+            bl_sample_q        <= '0;
+            bl_c2d_q           <= '0;
+            bl_pos_q           <= '0;
+            bl_line_q          <= '0;
+            bl_buffer_q        <= 1'b0;
+            bl_slot_q          <= '0;
+            cfg_noise_floor_q  <= '0;
+            cfg_rate_gain_q    <= '0;
+            cfg_dist_shift_q   <= '0;
+            cfg_nopenalty_q    <= '0;
+            cfg_quad_cap_q     <= '0;
+            cfg_en_3d_q        <= 1'b0;
+            cfg_chroma_limit_q <= '0;
         end else begin
-            vec_prev_valid_q  <= vec_prev_valid;
-            vec_prev_block_q  <= vec_prev_block;
-            vec_prev_dx_q     <= vec_prev_dx;
-            vec_prev_dy_q     <= vec_prev_dy;
-            vec_prev_ok_q     <= vec_prev_ok;
-            blk_row_start_q   <= blk_row_start;
-            blk_row_buffer_q  <= blk_row_buffer;
-            blk_row_slot_q    <= blk_row_slot;
-            blk_field_start_q <= blk_field_start;
-            blk_ref_valid_q   <= blk_ref_valid;
-            blk_abort_q       <= blk_abort;
-            bl_valid_q        <= bl_valid;
-            bl_sample_q       <= bl_sample;
-            bl_c2d_q          <= bl_c2d;
-            bl_pos_q          <= bl_pos;
-            bl_line_q         <= bl_line;
-            bl_buffer_q       <= bl_buffer;
-            bl_slot_q         <= bl_slot;
-            cfg_noise_floor_q <= cfg_noise_floor;
-            cfg_rate_gain_q   <= cfg_rate_gain;
-            cfg_dist_shift_q  <= cfg_dist_shift;
-            cfg_nopenalty_q   <= cfg_nopenalty;
-            cfg_quad_cap_q    <= cfg_quad_cap;
-            cfg_en_3d_q       <= cfg_en_3d;
+            vec_prev_valid_q   <= vec_prev_valid;
+            vec_prev_block_q   <= vec_prev_block;
+            vec_prev_dx_q      <= vec_prev_dx;
+            vec_prev_dy_q      <= vec_prev_dy;
+            vec_prev_ok_q      <= vec_prev_ok;
+            blk_row_start_q    <= blk_row_start;
+            blk_row_buffer_q   <= blk_row_buffer;
+            blk_row_slot_q     <= blk_row_slot;
+            blk_field_start_q  <= blk_field_start;
+            blk_ref_valid_q    <= blk_ref_valid;
+            blk_abort_q        <= blk_abort;
+            bl_valid_q         <= bl_valid;
+            bl_sample_q        <= bl_sample;
+            bl_c2d_q           <= bl_c2d;
+            bl_pos_q           <= bl_pos;
+            bl_line_q          <= bl_line;
+            bl_buffer_q        <= bl_buffer;
+            bl_slot_q          <= bl_slot;
+            cfg_noise_floor_q  <= cfg_noise_floor;
+            cfg_rate_gain_q    <= cfg_rate_gain;
+            cfg_dist_shift_q   <= cfg_dist_shift;
+            cfg_nopenalty_q    <= cfg_nopenalty;
+            cfg_quad_cap_q     <= cfg_quad_cap;
+            cfg_en_3d_q        <= cfg_en_3d;
+            cfg_chroma_limit_q <= cfg_chroma_limit;
         end
     end
 
@@ -429,20 +433,21 @@ module jyc_stripe #(
     logic [9:0] blend_c;
 
     blend u_blend (
-        .clk          (gclk_div2),
-        .rst_n        (rst_n),
-        .abort        (blk_abort_q),
-        .cfg_quad_cap (cfg_quad_cap_q),
-        .cfg_en_3d    (cfg_en_3d_q),
-        .fix_valid    (fix_valid),
-        .fix_sample   (fix_sample),
-        .fix_c2d      (fix_c2d),
-        .fix_temporal (fix_temporal),
-        .fix_class    (fix_class),
-        .fix_rating   (fix_rating),
-        .blend_valid  (blend_valid),
-        .blend_y      (blend_y),
-        .blend_c      (blend_c)
+        .clk              (gclk_div2),
+        .rst_n            (rst_n),
+        .abort            (blk_abort_q),
+        .cfg_quad_cap     (cfg_quad_cap_q),
+        .cfg_en_3d        (cfg_en_3d_q),
+        .cfg_chroma_limit (cfg_chroma_limit_q),
+        .fix_valid        (fix_valid),
+        .fix_sample       (fix_sample),
+        .fix_c2d          (fix_c2d),
+        .fix_temporal     (fix_temporal),
+        .fix_class        (fix_class),
+        .fix_rating       (fix_rating),
+        .blend_valid      (blend_valid),
+        .blend_y          (blend_y),
+        .blend_c          (blend_c)
     );
 
     // Output registers, clk_div2

@@ -90,6 +90,7 @@ module jyc_top (
     logic [3:0]  nopenalty;
     logic [4:0]  quad_cap;
     logic [10:0] comb_threshold;
+    logic [10:0] chroma_limit;
     logic [4:0]  mem_base;
     logic [3:0]  mem_outstanding;
     logic [4:0]  mem_base_mem;
@@ -101,6 +102,7 @@ module jyc_top (
     logic [4:0]  cfg_quad_cap;
     logic        cfg_en_3d;
     logic [10:0] cfg_comb_threshold;
+    logic [10:0] cfg_chroma_limit;
 
     // Output stream
     logic        or_toggle;
@@ -185,6 +187,7 @@ module jyc_top (
     logic [3:0][3:0]  stripe_cfg_nopenalty;
     logic [3:0][4:0]  stripe_cfg_quad_cap;
     logic [3:0]       stripe_cfg_en_3d;
+    logic [3:0][10:0] stripe_cfg_chroma_limit;
     logic [3:0]       stripe_vec_new_toggle;
     logic [3:0][3:0]  stripe_vec_new_block;
     logic [3:0][5:0]  stripe_vec_new_dx;
@@ -410,9 +413,11 @@ module jyc_top (
         .quad_cap           (quad_cap),
         .en_3d              (en_3d),
         .comb_threshold     (comb_threshold),
+        .chroma_limit       (chroma_limit),
         .cfg_quad_cap       (cfg_quad_cap),
         .cfg_en_3d          (cfg_en_3d),
         .cfg_comb_threshold (cfg_comb_threshold),
+        .cfg_chroma_limit   (cfg_chroma_limit),
         .fd_field           (fd_field),
         .fd_count           (fd_count),
         .op_toggle          (op_toggle),
@@ -445,6 +450,7 @@ module jyc_top (
         .nopenalty           (nopenalty),
         .quad_cap            (quad_cap),
         .comb_threshold      (comb_threshold),
+        .chroma_limit        (chroma_limit),
         .mem_base            (mem_base),
         .mem_outstanding     (mem_outstanding),
         .mem_base_mem        (mem_base_mem),
@@ -594,6 +600,7 @@ module jyc_top (
         .cfg_nopenalty            (cfg_nopenalty),
         .cfg_quad_cap             (cfg_quad_cap),
         .cfg_en_3d                (cfg_en_3d),
+        .cfg_chroma_limit         (cfg_chroma_limit),
         .vec_new_toggle           (vec_new_toggle[0]),
         .vec_new_block            (vec_new_block[0]),
         .vec_new_dx               (vec_new_dx[0]),
@@ -635,6 +642,7 @@ module jyc_top (
         .stripe_cfg_nopenalty     (stripe_cfg_nopenalty[0]),
         .stripe_cfg_quad_cap      (stripe_cfg_quad_cap[0]),
         .stripe_cfg_en_3d         (stripe_cfg_en_3d[0]),
+        .stripe_cfg_chroma_limit  (stripe_cfg_chroma_limit[0]),
         .stripe_vec_new_toggle    (stripe_vec_new_toggle[0]),
         .stripe_vec_new_block     (stripe_vec_new_block[0]),
         .stripe_vec_new_dx        (stripe_vec_new_dx[0]),
@@ -684,6 +692,7 @@ module jyc_top (
         .cfg_nopenalty            (cfg_nopenalty),
         .cfg_quad_cap             (cfg_quad_cap),
         .cfg_en_3d                (cfg_en_3d),
+        .cfg_chroma_limit         (cfg_chroma_limit),
         .vec_new_toggle           (vec_new_toggle[1]),
         .vec_new_block            (vec_new_block[1]),
         .vec_new_dx               (vec_new_dx[1]),
@@ -725,6 +734,7 @@ module jyc_top (
         .stripe_cfg_nopenalty     (stripe_cfg_nopenalty[1]),
         .stripe_cfg_quad_cap      (stripe_cfg_quad_cap[1]),
         .stripe_cfg_en_3d         (stripe_cfg_en_3d[1]),
+        .stripe_cfg_chroma_limit  (stripe_cfg_chroma_limit[1]),
         .stripe_vec_new_toggle    (stripe_vec_new_toggle[1]),
         .stripe_vec_new_block     (stripe_vec_new_block[1]),
         .stripe_vec_new_dx        (stripe_vec_new_dx[1]),
@@ -774,6 +784,7 @@ module jyc_top (
         .cfg_nopenalty            (cfg_nopenalty),
         .cfg_quad_cap             (cfg_quad_cap),
         .cfg_en_3d                (cfg_en_3d),
+        .cfg_chroma_limit         (cfg_chroma_limit),
         .vec_new_toggle           (vec_new_toggle[2]),
         .vec_new_block            (vec_new_block[2]),
         .vec_new_dx               (vec_new_dx[2]),
@@ -815,6 +826,7 @@ module jyc_top (
         .stripe_cfg_nopenalty     (stripe_cfg_nopenalty[2]),
         .stripe_cfg_quad_cap      (stripe_cfg_quad_cap[2]),
         .stripe_cfg_en_3d         (stripe_cfg_en_3d[2]),
+        .stripe_cfg_chroma_limit  (stripe_cfg_chroma_limit[2]),
         .stripe_vec_new_toggle    (stripe_vec_new_toggle[2]),
         .stripe_vec_new_block     (stripe_vec_new_block[2]),
         .stripe_vec_new_dx        (stripe_vec_new_dx[2]),
@@ -864,6 +876,7 @@ module jyc_top (
         .cfg_nopenalty            (cfg_nopenalty),
         .cfg_quad_cap             (cfg_quad_cap),
         .cfg_en_3d                (cfg_en_3d),
+        .cfg_chroma_limit         (cfg_chroma_limit),
         .vec_new_toggle           (vec_new_toggle[3]),
         .vec_new_block            (vec_new_block[3]),
         .vec_new_dx               (vec_new_dx[3]),
@@ -905,6 +918,7 @@ module jyc_top (
         .stripe_cfg_nopenalty     (stripe_cfg_nopenalty[3]),
         .stripe_cfg_quad_cap      (stripe_cfg_quad_cap[3]),
         .stripe_cfg_en_3d         (stripe_cfg_en_3d[3]),
+        .stripe_cfg_chroma_limit  (stripe_cfg_chroma_limit[3]),
         .stripe_vec_new_toggle    (stripe_vec_new_toggle[3]),
         .stripe_vec_new_block     (stripe_vec_new_block[3]),
         .stripe_vec_new_dx        (stripe_vec_new_dx[3]),
@@ -966,6 +980,7 @@ module jyc_top (
         .cfg_nopenalty     (stripe_cfg_nopenalty[0]),
         .cfg_quad_cap      (stripe_cfg_quad_cap[0]),
         .cfg_en_3d         (stripe_cfg_en_3d[0]),
+        .cfg_chroma_limit  (stripe_cfg_chroma_limit[0]),
         .st_busy           (stripe_st_busy[0]),
         .st_block_toggle   (stripe_st_block_toggle[0]),
         .st_overrun_toggle (stripe_st_overrun_toggle[0])
@@ -1018,6 +1033,7 @@ module jyc_top (
         .cfg_nopenalty     (stripe_cfg_nopenalty[1]),
         .cfg_quad_cap      (stripe_cfg_quad_cap[1]),
         .cfg_en_3d         (stripe_cfg_en_3d[1]),
+        .cfg_chroma_limit  (stripe_cfg_chroma_limit[1]),
         .st_busy           (stripe_st_busy[1]),
         .st_block_toggle   (stripe_st_block_toggle[1]),
         .st_overrun_toggle (stripe_st_overrun_toggle[1])
@@ -1070,6 +1086,7 @@ module jyc_top (
         .cfg_nopenalty     (stripe_cfg_nopenalty[2]),
         .cfg_quad_cap      (stripe_cfg_quad_cap[2]),
         .cfg_en_3d         (stripe_cfg_en_3d[2]),
+        .cfg_chroma_limit  (stripe_cfg_chroma_limit[2]),
         .st_busy           (stripe_st_busy[2]),
         .st_block_toggle   (stripe_st_block_toggle[2]),
         .st_overrun_toggle (stripe_st_overrun_toggle[2])
@@ -1122,6 +1139,7 @@ module jyc_top (
         .cfg_nopenalty     (stripe_cfg_nopenalty[3]),
         .cfg_quad_cap      (stripe_cfg_quad_cap[3]),
         .cfg_en_3d         (stripe_cfg_en_3d[3]),
+        .cfg_chroma_limit  (stripe_cfg_chroma_limit[3]),
         .st_busy           (stripe_st_busy[3]),
         .st_block_toggle   (stripe_st_block_toggle[3]),
         .st_overrun_toggle (stripe_st_overrun_toggle[3])

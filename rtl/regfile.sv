@@ -25,6 +25,7 @@ module regfile #(
     output logic [3:0]  nopenalty,
     output logic [4:0]  quad_cap,
     output logic [10:0] comb_threshold,
+    output logic [10:0] chroma_limit,
     output logic [4:0]  mem_base,
     output logic [3:0]  mem_outstanding,
     output logic [4:0]  mem_base_mem,
@@ -44,7 +45,7 @@ module regfile #(
     input  logic        search_busy
 );
 
-    localparam logic [3:0] VERSION = 4'd1;
+    localparam logic [3:0] VERSION = 4'd2;
 
     logic        access_write;
     logic        access_read;
@@ -154,6 +155,7 @@ module regfile #(
             nopenalty      <= 4'd4;
             quad_cap       <= 5'd8;
             comb_threshold <= 11'h040;
+            chroma_limit   <= 11'h020;
         end else begin
             if (write_bank1[0]) begin
                 noise_floor <= reg_wdata;
@@ -170,6 +172,9 @@ module regfile #(
             end
             if (write_bank1[4]) begin
                 comb_threshold <= reg_wdata[10:0];
+            end
+            if (write_bank1[5]) begin
+                chroma_limit <= reg_wdata[10:0];
             end
         end
     end
@@ -246,6 +251,9 @@ module regfile #(
             4'd4: begin
                 bank1_value = {5'd0, comb_threshold};
                 bank3_value = perf_fields;
+            end
+            4'd5: begin
+                bank1_value = {5'd0, chroma_limit};
             end
             default: begin
             end

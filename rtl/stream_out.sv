@@ -36,9 +36,11 @@ module stream_out (
     input  logic [4:0]  quad_cap,
     input  logic        en_3d,
     input  logic [10:0] comb_threshold,
+    input  logic [10:0] chroma_limit,
     output logic [4:0]  cfg_quad_cap,
     output logic        cfg_en_3d,
     output logic [10:0] cfg_comb_threshold,
+    output logic [10:0] cfg_chroma_limit,
 
     input  logic [1:0]  fd_field,
     input  logic [8:0]  fd_count,
@@ -325,10 +327,12 @@ module stream_out (
             cfg_quad_cap       <= 5'd8;
             cfg_en_3d          <= 1'b1;
             cfg_comb_threshold <= 11'h040;
+            cfg_chroma_limit   <= 11'h020;
         end else if (pop && ring_tag[head][3]) begin
             cfg_quad_cap       <= quad_cap;
             cfg_en_3d          <= en_3d;
             cfg_comb_threshold <= comb_threshold;
+            cfg_chroma_limit   <= chroma_limit;
         end
     end
 
