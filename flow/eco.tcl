@@ -44,11 +44,12 @@ proc find_pin {name} {
 # The antenna stage after the ECO adds diodes and reroutes their nets, which took a
 # driver from under its limit to 310 fF against 300 in the stripe. A design limit far
 # below every cell's lists every driver with its load, and the Liberty limits come from
-# the library files, SRAM views included, since STA does not give them as a property. An
-# SRAM output then gets the same margin by a buffer, after a diode had taken a read-FIFO
-# output from under its limit to 65.4 fF against 64 at the top. The design limit is
-# then raised above every cell's, which leaves the Liberty limits in force.
-proc near_capacitance_limit {fraction reports} {
+# the library files, SRAM views included, since STA does not give them as a property. The
+# design limit is then raised above every cell's, which leaves the Liberty limits in force.
+# An SRAM output cannot take a bigger size, and the antenna stage took a read-FIFO output
+# at the top from 56.7 to 65.4 fF against its 64 fF limit, so SRAM outputs get a buffer
+# from a lower fraction of their limit.
+proc near_capacitance_limit {fraction macro_fraction reports} {
     set limits {}
     foreach library $::env(SLOW_LIB_FILES) {
         set file [open $library]
@@ -81,12 +82,13 @@ proc near_capacitance_limit {fraction reports} {
             continue
         }
         set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {[dict exists $limits $master] && $load > $fraction * [dict get $limits $master]} {
+        set margin [expr {[string match RM_IHPSG13_* $master] ? $macro_fraction : $fraction}]
+        if {[dict exists $limits $master] && $load > $margin * [dict get $limits $master]} {
             lappend pins $pin_name
         }
     }
     close $file
-    utl::info FLW 46 "[llength $pins] outputs over [expr {int($fraction * 100)}]% of their Liberty capacitance limit"
+    utl::info FLW 46 "[llength $pins] outputs over [expr {int($fraction * 100)}]% of their Liberty capacitance limit, SRAM outputs over [expr {int($macro_fraction * 100)}]%"
     return $pins
 }
 
@@ -106,7 +108,7 @@ proc repair_extracted_rules {block reports} {
         }
     }
     close $file
-    lappend pins {*}[near_capacitance_limit 0.9 $reports]
+    lappend pins {*}[near_capacitance_limit 0.9 0.8 $reports]
     set drivers {}
     foreach pin_name $pins {
         set pin [find_pin $pin_name]
