@@ -157,10 +157,9 @@ Second review
      - A still block whose hue reverses between frames matches at (0,0) with
        rating 15, so the colour vanishes into luma. The rating sees only luma.
      - serious
-     - None yet. A check of the best candidate's phase-corrected chroma against
-       the current block would lower the rating; it needs a change to the
-       stripe and is open.
-     - Open.
+     - The blend uses the temporal chroma only where it lies within
+       ``CHROMA_LIMIT`` of the 2-D chroma, and takes the 2-D chroma elsewhere.
+     - ``hue_reversal``; model tests; stripe unit test of the blend.
    * - S2
      - A reset of clk_mem alone cleared the owed count while the controller
        still held six responses, which later landed on new reads.
