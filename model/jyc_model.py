@@ -19,7 +19,7 @@ RANGE_Y = 3
 RELEASE_LINES = 8
 MAX_LINE_LENGTH = 1024
 IDLE_CYCLES = 4096
-VERSION = 1
+VERSION = 2
 
 TAG_BLANK = 0
 TAG_BURST = 1
@@ -73,6 +73,7 @@ REG_RATE_GAIN = (1, 1)
 REG_DIST = (1, 2)
 REG_QUAD_CAP = (1, 3)
 REG_COMB_THRESHOLD = (1, 4)
+REG_CHROMA_LIMIT = (1, 5)
 REG_STATUS = (2, 0)
 REG_FLAGS = (2, 1)
 REG_MEM_BASE = (3, 0)
@@ -89,6 +90,7 @@ REGISTER_RESET = {
     REG_DIST: 0x0041,
     REG_QUAD_CAP: 0x0008,
     REG_COMB_THRESHOLD: 0x0040,
+    REG_CHROMA_LIMIT: 0x0020,
     REG_MEM_BASE: 0x0000,
     REG_MEM_OUTSTANDING: 0x0008,
 }
@@ -101,6 +103,7 @@ REGISTER_MASK = {
     REG_DIST: 0x00FF,
     REG_QUAD_CAP: 0x001F,
     REG_COMB_THRESHOLD: 0x07FF,
+    REG_CHROMA_LIMIT: 0x07FF,
     REG_MEM_BASE: 0x001F,
     REG_MEM_OUTSTANDING: 0x000F,
 }
@@ -242,11 +245,14 @@ def displaced(current, windows, dx, dy):
     return d, dl, dr, phase_class(vdx, vdy)
 
 
-def blend_weight(block_rating, klass, quad_cap, en_3d):
+def blend_weight(block_rating, klass, temporal, c2d, quad_cap, en_3d, chroma_limit):
     w0 = np.where(block_rating == 15, 16, block_rating)
     cap = min(quad_cap, 16)
     weight = np.where(klass % 2 == 1, np.minimum(w0, cap), w0)
-    weight = np.where(klass == 0, 0, weight)
+
+    # Temporal chroma far from C2d
+    outside = np.abs(np.asarray(temporal) - 2 * np.asarray(c2d)) > 2 * chroma_limit
+    weight = np.where((klass == 0) | outside, 0, weight)
     return weight if en_3d else np.zeros_like(weight)
 
 
@@ -460,6 +466,7 @@ class RegisterFile:
     def output_settings(self):
         return {"quad_cap": self.values[REG_QUAD_CAP],
                 "comb_threshold": self.values[REG_COMB_THRESHOLD],
+                "chroma_limit": self.values[REG_CHROMA_LIMIT],
                 "en_3d": self.values[REG_CTRL] & 1}
 
     def write(self, address, value):
@@ -881,8 +888,8 @@ class Model:
         c = np.arange(lines)[:, None]
         x = np.arange(ACTIVE_SAMPLES)[None, :]
         block_rating = result.rating[c // BLOCK_LINES, x // STRIPE_WIDTH, (x % STRIPE_WIDTH) // BLOCK_WIDTH]
-        result.weight = blend_weight(block_rating, result.phase_class,
-                                     settings["quad_cap"], settings["en_3d"])
+        result.weight = blend_weight(block_rating, result.phase_class, result.temporal, c2d,
+                                     settings["quad_cap"], settings["en_3d"], settings["chroma_limit"])
         result.y, result.c = blend(current, c2d, result.temporal, result.weight)
 
     # Output stream

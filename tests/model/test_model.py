@@ -218,11 +218,16 @@ def test_phase_fix_rebuilds_opposite_chroma_for_every_vector():
 
 def test_blend_weights():
     ratings = np.arange(16)
-    assert jm.blend_weight(ratings, np.full(16, 2), 8, 1).tolist() == list(range(15)) + [16]
-    assert jm.blend_weight(ratings, np.full(16, 1), 8, 1).tolist() == [min(r, 8) for r in range(15)] + [8]
-    assert jm.blend_weight(ratings, np.full(16, 3), 31, 1).tolist() == list(range(15)) + [16]
-    assert (jm.blend_weight(ratings, np.full(16, 0), 8, 1) == 0).all()
-    assert (jm.blend_weight(ratings, np.full(16, 2), 8, 0) == 0).all()
+    near = np.zeros(16, dtype=np.int64)
+
+    def weights(klass, quad_cap, en_3d):
+        return jm.blend_weight(ratings, np.full(16, klass), near, near, quad_cap, en_3d, 0x20)
+
+    assert weights(2, 8, 1).tolist() == list(range(15)) + [16]
+    assert weights(1, 8, 1).tolist() == [min(r, 8) for r in range(15)] + [8]
+    assert weights(3, 31, 1).tolist() == list(range(15)) + [16]
+    assert (weights(0, 8, 1) == 0).all()
+    assert (weights(2, 8, 0) == 0).all()
 
 
 def test_blend_values_and_clamps():
@@ -236,6 +241,41 @@ def test_blend_values_and_clamps():
     assert c[0] == -512 and y[0] == 517
     y, c = jm.blend(np.array([1000]), np.array([-300]), np.array([0]), np.array([0]))
     assert y[0] == 1023
+
+
+def test_chroma_limit_by_hand():
+    def weights(temporal, c2d, limit):
+        count = len(temporal)
+        return jm.blend_weight(np.full(count, 15), np.full(count, 2), np.array(temporal), np.array(c2d),
+                               8, 1, limit).tolist()
+
+    # |T - 2 C2d| against 2 CHROMA_LIMIT, equal passes
+    assert weights([0, 0, 0, 1, -1, 128, 129], [32, 33, -32, -32, -32, 32, 32], 32) == [16, 0, 16, 0, 16, 16, 0]
+    assert weights([0, 1, -1], [0, 0, 0], 0) == [16, 0, 0]
+
+    # The check is off from 1,536 on, even for the widest T and C2d
+    assert weights([-2046, 2046, 2046], [511, -512, 511], 1536) == [16, 16, 16]
+    assert weights([-2046, 2046], [511, -512], 1024) == [0, 0]
+
+    # The limit bounds C - C2d for every weight
+    rng = np.random.default_rng(8)
+    temporal = rng.integers(-2046, 2047, 20000)
+    c2d = rng.integers(-512, 512, 20000)
+    ratings = rng.integers(0, 16, 20000)
+    klass = rng.integers(0, 4, 20000)
+    for limit in (0, 5, 32, 300):
+        weight = jm.blend_weight(ratings, klass, temporal, c2d, 31, 1, limit)
+        _, c = jm.blend(rng.integers(0, 1024, 20000), c2d, temporal, weight)
+        assert (np.abs(c - c2d) <= limit).all()
+        assert (weight > 0).any()
+
+
+@pytest.mark.parametrize("name", list(mc.CASES))
+def test_chroma_stays_within_the_limit_of_the_comb(name):
+    _, result, _, _ = built(name)
+    for field in result.processed:
+        if field.c is not None:
+            assert (np.abs(field.c - field.c2d) <= field.output_settings["chroma_limit"]).all()
 
 
 # 2-D comb
@@ -305,18 +345,37 @@ def test_still_bars_give_zero_vectors():
     assert (field.weight > 0).any()
 
 
-def test_still_bars_separate_exactly_at_rating_15():
+def still_bars_at_rating_15(chroma_limit):
     # A fourth field has valid previous vectors, so its blocks rate 15 and take the temporal
-    # chroma alone, which separates a still picture exactly.
+    # chroma alone, as far as CHROMA_LIMIT lets them.
     builder = mc.Builder()
+    packets = {1: [(mc.PACKET_START, mc.write(jm.REG_CHROMA_LIMIT, chroma_limit))]}
     for f in range(4):
-        builder.add_field(mc.colour_bars(mc.ACTIVE_LINES, f))
+        builder.add_field(mc.colour_bars(mc.ACTIVE_LINES, f), packets=packets if f == 0 else None)
     result = jm.Model().run(builder.stimulus())
     field, reference = result.processed[3], result.processed[1]
     assert field.previous_valid.all()
     assert (field.rating == 15).all()
+    assert field.output_settings["chroma_limit"] == chroma_limit
+    return field, reference
+
+
+def test_still_bars_separate_exactly_at_rating_15():
+    field, reference = still_bars_at_rating_15(0x07FF)
     assert np.array_equal(field.c, (field.picture - reference.picture) // 2)
     assert np.array_equal(field.y, (field.picture + reference.picture) // 2)
+
+
+def test_still_bars_keep_the_comb_where_it_leaks_past_the_limit():
+    # The bars change every two lines, so at their boundaries the 2-D comb leaks luma into C2d.
+    # Where the leak exceeds the limit the sample keeps C2d; elsewhere it still separates exactly.
+    field, reference = still_bars_at_rating_15(0x0020)
+    chroma = (field.picture - reference.picture) // 2
+    near = np.abs(chroma - field.c2d) <= 0x20
+    assert near.mean() > 0.5 and (~near).sum() > 1000
+    assert np.array_equal(field.c[near], chroma[near])
+    assert np.array_equal(field.c[~near], field.c2d[~near])
+    assert (field.weight[~near] == 0).all()
 
 
 def test_upright_bars_are_still_away_from_colour_edges():
@@ -653,10 +712,25 @@ def test_idle_needs_idle_enable():
 
 # Registers
 
+def test_chroma_limit_register():
+    assert jm.REG_CHROMA_LIMIT == (1, 5) and jm.VERSION == 2
+    registers = jm.RegisterFile(16, None)
+    assert registers.read(jm.REG_CAPABILITY, 0) == (0x0210, False)
+    assert registers.read(jm.REG_CHROMA_LIMIT, 0) == (0x0020, False)
+    registers.write(jm.REG_CHROMA_LIMIT, 0xFFFF)
+    assert registers.read(jm.REG_CHROMA_LIMIT, 0) == (0x07FF, False)
+    assert registers.output_settings()["chroma_limit"] == 0x07FF
+    registers.write(jm.REG_CHROMA_LIMIT, 0xF800)
+    assert registers.output_settings()["chroma_limit"] == 0
+    registers.write(jm.REG_CHROMA_LIMIT, 0x0155)
+    registers.reset(0)
+    assert registers.output_settings()["chroma_limit"] == 0x0020
+
+
 def registers_expected():
     dc = None
     return [
-        0xA5C3, 0x0110, 0x0003, 0x0000, 0x0110, dc, 0x0010,
+        0xA5C3, 0x0210, 0x0003, 0x0000, 0x0210, dc, 0x0010,
         0x0100, 0x0003, 0x0041, 0x0008, 0x0020, 0x0000, 0x0008, 0x0001, 0x0000, 0x0000, 0x0000,
         0x0000, 0x0000, 0x0000, 0x0000,
         0xA5C3, 0x0F0F, 0x0F0F, 0x0F0F,
@@ -751,7 +825,7 @@ def test_settings_apply_from_their_field():
     assert (fields[2].weight == 0).all()
     assert np.array_equal(fields[2].c, np.clip(fields[2].c2d, -512, 511))
     assert fields[2].search_settings == {"noise_floor": 0x40, "rate_gain": 4, "dist_shift": 2, "nopenalty": 5}
-    assert fields[3].output_settings == {"quad_cap": 0x1F, "comb_threshold": 0x100, "en_3d": 1}
+    assert fields[3].output_settings == {"quad_cap": 0x1F, "comb_threshold": 0x100, "chroma_limit": 0x020, "en_3d": 1}
     assert fields[3].weight.max() == 16
     assert fields[0].output_settings["comb_threshold"] == 0x20
 
@@ -771,16 +845,17 @@ def test_previous_vectors_of_a_row_differ():
 def test_output_settings_are_taken_at_stream_line_eight():
     builder = mc.Builder()
     scene = mc.natural_scene(5, 8)
-    late = {9: [(mc.ACTIVE_END, mc.write(jm.REG_COMB_THRESHOLD, 0x0000))]}
+    late = {9: [(mc.ACTIVE_END, mc.run_of(mc.write(jm.REG_COMB_THRESHOLD, 0x0000),
+                                          mc.write(jm.REG_CHROMA_LIMIT, 0x0100)))]}
     early = {1: [(mc.PACKET_START, mc.write(jm.REG_QUAD_CAP, 0x0002))]}
     builder.add_field(mc.natural_field(scene, 0, (0, 0), 5, lines=8), packets=late)
     builder.add_field(mc.natural_field(scene, 1, (0, 0), 5, lines=8), packets=early)
     builder.add_field(mc.natural_field(scene, 2, (0, 0), 5, lines=8))
     result = jm.Model().run(builder.stimulus())
     settings = [info.result.output_settings for info in result.fields]
-    assert settings[0] == {"quad_cap": 8, "comb_threshold": 0x40, "en_3d": 1}
-    assert settings[1] == {"quad_cap": 2, "comb_threshold": 0, "en_3d": 1}
-    assert settings[2]["quad_cap"] == 2
+    assert settings[0] == {"quad_cap": 8, "comb_threshold": 0x40, "chroma_limit": 0x20, "en_3d": 1}
+    assert settings[1] == {"quad_cap": 2, "comb_threshold": 0, "chroma_limit": 0x100, "en_3d": 1}
+    assert settings[2]["quad_cap"] == 2 and settings[2]["chroma_limit"] == 0x100
 
 
 def test_counters_are_exact_only_at_quiet_points():
