@@ -384,9 +384,9 @@ def case_registers():
             write(jm.REG_STATUS, 0xFFFF), read(jm.REG_STATUS), read(jm.REG_FLAGS)))],
         3: [(PACKET_START, run_of(
             read(jm.REG_NOISE_FLOOR), read(jm.REG_RATE_GAIN), read(jm.REG_DIST), read(jm.REG_QUAD_CAP),
-            read(jm.REG_COMB_THRESHOLD), read(jm.REG_MEM_BASE), read(jm.REG_MEM_OUTSTANDING),
-            read(jm.REG_PERF_FIELDS), read(jm.REG_PERF_FIELDS), read(jm.REG_PERF_BLOCKS),
-            read(jm.REG_PERF_BUSY), read(unlisted[1]), read(unlisted[2]), read(unlisted[3]),
+            read(jm.REG_COMB_THRESHOLD), read(jm.REG_CHROMA_LIMIT), read(jm.REG_MEM_BASE),
+            read(jm.REG_MEM_OUTSTANDING), read(jm.REG_PERF_FIELDS), read(jm.REG_PERF_FIELDS),
+            read(jm.REG_PERF_BLOCKS), read(jm.REG_PERF_BUSY), read(unlisted[1]), read(unlisted[2]), read(unlisted[3]),
             write(unlisted[1], 0x1234), read(unlisted[1])))],
         4: [
             (16, [0x000 | (0 << 6) | (2 << 2), 0x11, 0x11]),
@@ -417,25 +417,26 @@ def case_registers():
             write(jm.REG_MEM_OUTSTANDING, 0x0008), read(jm.REG_MEM_OUTSTANDING)))],
     }
 
-    def bank_one(ctrl, noise_floor, rate_gain, dist, quad_cap, threshold):
+    def bank_one(ctrl, noise_floor, rate_gain, dist, quad_cap, threshold, chroma_limit):
         return {1: [(PACKET_START, run_of(
             write(jm.REG_CTRL, ctrl), write(jm.REG_NOISE_FLOOR, noise_floor), write(jm.REG_RATE_GAIN, rate_gain),
             write(jm.REG_DIST, dist), write(jm.REG_QUAD_CAP, quad_cap), write(jm.REG_COMB_THRESHOLD, threshold),
+            write(jm.REG_CHROMA_LIMIT, chroma_limit),
             read(jm.REG_CTRL), read(jm.REG_NOISE_FLOOR), read(jm.REG_RATE_GAIN), read(jm.REG_DIST),
-            read(jm.REG_QUAD_CAP), read(jm.REG_COMB_THRESHOLD)))]}
+            read(jm.REG_QUAD_CAP), read(jm.REG_COMB_THRESHOLD), read(jm.REG_CHROMA_LIMIT)))]}
 
     quiet_reads = {6: [(PACKET_START, run_of(
         read(jm.REG_PERF_BLOCKS), read(jm.REG_PERF_BUSY), read(jm.REG_PERF_FIELDS), read(jm.REG_FLAGS),
         write(jm.REG_FLAGS, 0x001F), read(jm.REG_FLAGS), read(jm.REG_CTRL), read(jm.REG_SCRATCH)))]}
 
-    f1 = bank_one(0x0001, 0x0080, 0x0002, 0x0023, 0x001F, 0x07FF)
+    f1 = bank_one(0x0001, 0x0080, 0x0002, 0x0023, 0x001F, 0x07FF, 0xFFFF)
     f1.update(quiet_reads)
     f1[7] = [(PACKET_START, run_of(write(jm.REG_MEM_OUTSTANDING, 0x000C), read(jm.REG_MEM_OUTSTANDING)))]
-    f2 = bank_one(0x0002, 0x0040, 0x0004, 0x0052, 0x0004, 0x0010)
+    f2 = bank_one(0x0002, 0x0040, 0x0004, 0x0052, 0x0004, 0x0010, 0x0800)
     f2.update(quiet_reads)
     bad_read = [read(jm.REG_PERF_FIELDS)[0] | 1, 0, 0]
     f2[5] = [(PACKET_START, run_of(bad_read, read(jm.REG_PERF_FIELDS)[:2]))]
-    f3 = bank_one(0x0003, 0x0200, 0x0001, 0x0030, 0x001F, 0x0100)
+    f3 = bank_one(0x0003, 0x0200, 0x0001, 0x0030, 0x001F, 0x0100, 0x0008)
     f3.update(quiet_reads)
     f3[12] = [(ACTIVE_END, run_of(read(jm.REG_PERF_BLOCKS), read(jm.REG_PERF_BUSY)))]
 

@@ -731,20 +731,20 @@ def registers_expected():
     dc = None
     return [
         0xA5C3, 0x0210, 0x0003, 0x0000, 0x0210, dc, 0x0010,
-        0x0100, 0x0003, 0x0041, 0x0008, 0x0020, 0x0000, 0x0008, 0x0001, 0x0000, 0x0000, 0x0000,
+        0x0100, 0x0003, 0x0041, 0x0008, 0x0020, 0x0020, 0x0000, 0x0008, 0x0001, 0x0000, 0x0000, 0x0000,
         0x0000, 0x0000, 0x0000, 0x0000,
         0xA5C3, 0x0F0F, 0x0F0F, 0x0F0F,
         0x0F0F, 0x0F0F, 0x0018, 0x0010, 0x0000, 0x0000,
         0x001F, 0x0000, 0x000F, 0x000A, 0x0000, 0xFFFF,
         0x1357, 0x0008, 0x0000, 0x0041,
         0x000A, 0x000C, 0x0008,
-        0x0001, 0x0080, 0x0002, 0x0023, 0x001F, 0x07FF,
+        0x0001, 0x0080, 0x0002, 0x0023, 0x001F, 0x07FF, 0x07FF,
         0x000C, dc, 0x0001, 0x0010, 0x0000, 0x0001, 0x1357,
         0x000C,
-        0x0002, 0x0040, 0x0004, 0x0052, 0x0004, 0x0010,
+        0x0002, 0x0040, 0x0004, 0x0052, 0x0004, 0x0010, 0x0000,
         0x0001,
         0x000C, dc, 0x0000, 0x0018, 0x0000, 0x0002, 0x1357,
-        0x0003, 0x0200, 0x0001, 0x0030, 0x001F, 0x0100,
+        0x0003, 0x0200, 0x0001, 0x0030, 0x001F, 0x0100, 0x0008,
         0x000C, dc, 0x0001, 0x0010, 0x0000, 0x0003, 0x1357,
         dc, dc,
     ]
@@ -825,9 +825,24 @@ def test_settings_apply_from_their_field():
     assert (fields[2].weight == 0).all()
     assert np.array_equal(fields[2].c, np.clip(fields[2].c2d, -512, 511))
     assert fields[2].search_settings == {"noise_floor": 0x40, "rate_gain": 4, "dist_shift": 2, "nopenalty": 5}
-    assert fields[3].output_settings == {"quad_cap": 0x1F, "comb_threshold": 0x100, "chroma_limit": 0x020, "en_3d": 1}
+    assert fields[3].output_settings == {"quad_cap": 0x1F, "comb_threshold": 0x100, "chroma_limit": 0x008, "en_3d": 1}
     assert fields[3].weight.max() == 16
     assert fields[0].output_settings["comb_threshold"] == 0x20
+
+
+def test_chroma_limit_write_changes_the_output():
+    # Field 3 takes CHROMA_LIMIT 8, which forces many more samples to 2-D than the reset value
+    _, result, _, _ = built("registers")
+    field = result.processed[3]
+    assert field.output_settings["chroma_limit"] == 8
+    c = np.arange(field.lines)[:, None]
+    x = np.arange(jm.ACTIVE_SAMPLES)[None, :]
+    block_rating = field.rating[c // 4, x // 192, (x % 192) // 16]
+    at_reset = jm.blend_weight(block_rating, field.phase_class, field.temporal, field.c2d, 0x1F, 1, 0x20)
+    _, chroma_at_reset = jm.blend(field.picture, field.c2d, field.temporal, at_reset)
+    assert (chroma_at_reset != field.c).sum() > 500
+    assert (np.abs(field.c - field.c2d) <= 8).all()
+    assert not (np.abs(chroma_at_reset - field.c2d) <= 8).all()
 
 
 def test_previous_vectors_of_a_row_differ():
