@@ -89,6 +89,21 @@ def upright_bars(lines, stimulus_field):
                     np.broadcast_to(levels[bar, 2], shape), stimulus_field)
 
 
+# Chroma (a, b) of eight upright bars on one luma level: six at 85 in steps of 45 degrees of hue,
+# one below CHROMA_LIMIT's reset value and one on either side of it (32 and 33).
+HUE_LEVEL = 400
+HUE_BARS = [(85, 0), (60, 60), (0, 85), (-60, 60), (-85, 0), (-60, -60), (16, -16), (32, -33)]
+
+
+def hue_bars(lines, stimulus_field):
+    """Upright bars whose hue reverses every frame, so each field repeats its reference sample for sample."""
+    sign = 1 - 2 * ((stimulus_field // 2) % 2)
+    chroma = np.array(HUE_BARS)[np.arange(jm.ACTIVE_SAMPLES) // (jm.ACTIVE_SAMPLES // len(HUE_BARS))]
+    shape = (lines, jm.ACTIVE_SAMPLES)
+    return modulate(np.full(shape, HUE_LEVEL), np.broadcast_to(sign * chroma[:, 0], shape),
+                    np.broadcast_to(sign * chroma[:, 1], shape), stimulus_field)
+
+
 def smooth_noise(rng, shape, amplitude):
     noise = rng.uniform(-1.0, 1.0, shape)
     smooth = 0.5 * noise + 0.25 * (np.roll(noise, 1, axis=1) + np.roll(noise, -1, axis=1))
@@ -276,6 +291,21 @@ def case_still_bars():
     builder = Builder()
     for f, lines in enumerate([ACTIVE_LINES, SHORT_LINES, ACTIVE_LINES]):
         builder.add_field(colour_bars(lines, f), trailing=BLANK_LINES if f == 2 else 0)
+    return builder, {}
+
+
+# Field 3 has valid previous vectors and rates 15; its full block row takes the three-line comb
+HUE_LINES = [SHORT_LINES, SHORT_LINES, SHORT_LINES, jm.BLOCK_LINES]
+
+
+def case_hue_reversal(chroma_limit=None):
+    builder = Builder()
+    packets = None
+    if chroma_limit is not None:
+        packets = {1: [(PACKET_START, write(jm.REG_CHROMA_LIMIT, chroma_limit))]}
+    for f, lines in enumerate(HUE_LINES):
+        builder.add_field(hue_bars(lines, f), packets=packets if f == 0 else None,
+                          trailing=BLANK_LINES if f == len(HUE_LINES) - 1 else 0)
     return builder, {}
 
 
@@ -594,6 +624,7 @@ def case_power_up_port_last():
 CASES = {
     "workload": case_workload,
     "still_bars": case_still_bars,
+    "hue_reversal": case_hue_reversal,
     "motion_edges": case_motion_edges,
     "registers": case_registers,
     "reset_core": case_reset_core,

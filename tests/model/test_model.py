@@ -398,6 +398,64 @@ def test_upright_bars_are_still_away_from_colour_edges():
     assert moved > 0
 
 
+# Hue reversal
+
+def hue_reversal_fields(chroma_limit=None):
+    if chroma_limit is None:
+        _, result, _, _ = built("hue_reversal")
+    else:
+        builder, _ = mc.case_hue_reversal(chroma_limit)
+        result = jm.Model().run(builder.stimulus())
+    fields = valid_fields(result)
+    assert [field.number for field in fields] == [2, 3]
+    return fields
+
+
+def chroma_kept(field, limit):
+    """Samples whose output chroma lies within `limit` of the chroma drawn into the current frame."""
+    return np.abs(field.c - (field.picture - mc.HUE_LEVEL)) <= limit
+
+
+def test_hue_reversal_looks_still_to_the_search():
+    # Each field repeats its reference sample for sample, so T is 0 where a still picture gives 2c.
+    first, second = hue_reversal_fields()
+    for field in (first, second):
+        assert (field.dx == 0).all() and (field.dy == 0).all() and (field.sad == 0).all()
+        assert (field.temporal == 0).all()
+        assert np.array_equal(field.c2d, field.picture - mc.HUE_LEVEL)
+    assert (first.rating == 11).all()
+    assert second.previous_valid.all() and (second.rating == 15).all()
+
+
+def test_hue_reversal_keeps_its_colour():
+    limit = jm.REGISTER_RESET[jm.REG_CHROMA_LIMIT]
+    for field in hue_reversal_fields():
+        chroma = field.picture - mc.HUE_LEVEL
+        assert field.output_settings["chroma_limit"] == limit
+        assert chroma_kept(field, limit).all()
+        assert (np.abs(field.c - field.c2d) <= limit).all()
+
+        # Chroma beyond the limit is kept whole, and the bar at 32 and 33 falls on both sides
+        strong = np.abs(chroma) > limit
+        assert strong.mean() > 0.5
+        assert np.array_equal(field.c[strong], chroma[strong])
+        assert (field.y[strong] == mc.HUE_LEVEL).all()
+        at = np.abs(chroma) == limit
+        past = np.abs(chroma) == limit + 1
+        assert at.any() and past.any()
+        assert (field.c[at] != chroma[at]).all() and np.array_equal(field.c[past], chroma[past])
+
+
+def test_hue_reversal_loses_its_colour_without_the_limit():
+    limit = jm.REGISTER_RESET[jm.REG_CHROMA_LIMIT]
+    # With the check off the colour goes to luma, and the check above fails on most samples
+    first, second = hue_reversal_fields(0x07FF)
+    assert second.output_settings["chroma_limit"] == 0x07FF
+    assert (second.c == 0).all() and np.array_equal(second.y, second.picture)
+    for field in (first, second):
+        assert chroma_kept(field, limit).mean() < 0.5
+
+
 def test_motion_edges_vectors_away_from_edges():
     _, result, _, details = built("motion_edges")
     vectors = details["vectors"]
