@@ -71,6 +71,7 @@ module jyc_stripe_tb;
     logic [3:0]  cfg_nopenalty = 4'd4;
     logic [4:0]  cfg_quad_cap = 5'd8;
     logic        cfg_en_3d = 1'b1;
+    logic [10:0] cfg_chroma_limit = 11'h020;
     logic        st_busy;
     logic        st_block_toggle;
     logic        st_overrun_toggle;
@@ -116,6 +117,10 @@ module jyc_stripe_tb;
     int weight_count [17];
     int clamp_count = 0;
     int left_edge_count = 0;
+    int limit_kept = 0;
+    int limit_forced = 0;
+    int limit_edge_kept = 0;
+    int limit_edge_forced = 0;
     int rating_count [16];
     logic last_vec_toggle = 1'b0;
     logic last_block_toggle = 1'b0;
@@ -408,6 +413,10 @@ module jyc_stripe_tb;
     task automatic send_output_row(input int row, input int row_buffer, input int row_slot);
         int sample;
         int c2d;
+        int temporal;
+        int swing;
+        int limit;
+        int offset;
         int dx;
         int dy;
         int p;
@@ -422,10 +431,10 @@ module jyc_stripe_tb;
         int luma;
         output_t expected;
 
+        limit = int'(cfg_chroma_limit);
         for (int l = 0; l < 4; l++) begin
             for (int x = 0; x < 192; x++) begin
                 sample = next_random(4) == 0 ? 1023 * next_random(2) : next_random(1024);
-                c2d = next_random(4) == 0 ? 511 - 1023 * next_random(2) : next_random(1024) - 512;
 
                 dx = row_vectors[row_buffer][x / 16].dx;
                 dy = row_vectors[row_buffer][x / 16].dy;
@@ -444,13 +453,41 @@ module jyc_stripe_tb;
                     2: rebuilt = center;
                     default: rebuilt = left;
                 endcase
+                temporal = sample - rebuilt;
+
+                // Below 512, half of the 2-D chroma is drawn to put |T - 2 C2d| within 2 of 2 CHROMA_LIMIT
+                if (limit < 512 && next_random(2) == 0) begin
+                    offset = limit + next_random(3) - 1;
+                    if (next_random(2) == 0) begin
+                        offset = -offset;
+                    end
+                    c2d = clamp((temporal >>> 1) + offset, -512, 511);
+                end else begin
+                    c2d = next_random(4) == 0 ? 511 - 1023 * next_random(2) : next_random(1024) - 512;
+                end
+                swing = temporal - 2 * c2d;
+
                 weight = (row_vectors[row_buffer][x / 16].rating == 15) ? 16 : row_vectors[row_buffer][x / 16].rating;
                 if (phase_class == 0 || !cfg_en_3d) begin
                     weight = 0;
                 end else if (phase_class % 2 == 1) begin
                     weight = (weight < clamp(cfg_quad_cap, 0, 16)) ? weight : clamp(cfg_quad_cap, 0, 16);
                 end
-                chroma = c2d + ((weight * (sample - rebuilt - 2 * c2d)) >>> 5);
+
+                // CHROMA_LIMIT
+                if (weight > 0 && magnitude(swing) > 2 * limit) begin
+                    weight = 0;
+                    limit_forced++;
+                    if (magnitude(swing) == 2 * limit + 1) begin
+                        limit_edge_forced++;
+                    end
+                end else if (weight > 0) begin
+                    limit_kept++;
+                    if (magnitude(swing) == 2 * limit) begin
+                        limit_edge_kept++;
+                    end
+                end
+                chroma = c2d + ((weight * swing) >>> 5);
                 chroma = clamp(chroma, -512, 511);
                 luma = sample - chroma;
                 if (luma < 0 || luma > 1023) begin
@@ -577,8 +614,9 @@ module jyc_stripe_tb;
         wait_results(12);
         $display("row 0 searched at clk_div2 %0d", div2_count);
 
-        // Row 1, output of row 0, fill of row 2
+        // Row 1, output of row 0 with the limit check off, fill of row 2
         cfg_quad_cap = 5'd8;
+        cfg_chroma_limit = 11'd1536;
         start_row(1, 4, 1'b0, 1'b1);
         fill_next_row(11, 8);
         send_output_row(0, 0, 0);
@@ -618,6 +656,7 @@ module jyc_stripe_tb;
 
         // Row 3 without a valid reference, output of row 2
         cfg_quad_cap = 5'd20;
+        cfg_chroma_limit = 11'h0A0;
         start_row(1, 12, 1'b0, 1'b0);
         fill_next_row(19, 16);
         send_output_row(2, 0, 8);
@@ -648,7 +687,16 @@ module jyc_stripe_tb;
         wait_results(60);
         $display("row 4 searched at clk_div2 %0d", div2_count);
         cfg_en_3d = 1'b1;
+        cfg_chroma_limit = 11'h020;
         send_output_row(4, 0, 16);
+
+        // Both sides of the limit, and both samples next to it
+        checks++;
+        if (limit_kept == 0 || limit_forced == 0 || limit_edge_kept == 0 || limit_edge_forced == 0) begin
+            $display("ERROR: CHROMA_LIMIT kept %0d samples (%0d at the limit) and forced %0d (%0d just past it)",
+                     limit_kept, limit_edge_kept, limit_forced, limit_edge_forced);
+            errors++;
+        end
 
         checks++;
         if (block_flips != results_seen || expected_outputs.size() != 0 || expected_vectors.size() != 0) begin
@@ -660,6 +708,8 @@ module jyc_stripe_tb;
         $display("LANES %0d: blocks with tied best SAD %0d, phase classes %0d %0d %0d %0d, luma clamps %0d, left edge records %0d",
                  LANES, tied_blocks, class_count[0], class_count[1], class_count[2], class_count[3], clamp_count,
                  left_edge_count);
+        $display("CHROMA_LIMIT: kept %0d (%0d at the limit), forced to 2-D %0d (%0d just past it)",
+                 limit_kept, limit_edge_kept, limit_forced, limit_edge_forced);
         $write("ratings:");
         for (int r = 0; r < 16; r++) begin
             $write(" %0d", rating_count[r]);

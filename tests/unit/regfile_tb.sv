@@ -23,6 +23,7 @@ module regfile_tb;
     logic [3:0]  nopenalty;
     logic [4:0]  quad_cap;
     logic [10:0] comb_threshold;
+    logic [10:0] chroma_limit;
     logic [4:0]  mem_base;
     logic [3:0]  mem_outstanding;
     logic [4:0]  mem_base_mem;
@@ -94,13 +95,14 @@ module regfile_tb;
 
         // Reset values
         read_check(0, 0, 16'h0003);
-        read_check(0, 1, 16'h0110);
+        read_check(0, 1, 16'h0210);
         read_check(0, 2, 16'h0000);
         read_check(1, 0, 16'h0100);
         read_check(1, 1, 16'h0003);
         read_check(1, 2, 16'h0041);
         read_check(1, 3, 16'h0008);
         read_check(1, 4, 16'h0040);
+        read_check(1, 5, 16'h0020);
         read_check(2, 0, 16'h0000);
         read_check(2, 1, 16'h0000);
         read_check(3, 0, 16'h0000);
@@ -109,6 +111,7 @@ module regfile_tb;
         read_check(3, 3, 16'h0000);
         read_check(3, 4, 16'h0000);
         check("reset outputs", {en_3d, idle_enable, rate_gain, dist_shift, nopenalty}, {2'b11, 3'd3, 4'd1, 4'd4});
+        check("reset chroma_limit", chroma_limit, 11'h020);
         check("reset mem copy", {mem_base_mem, mem_outstanding_mem}, {5'd0, 4'd8});
 
         // Read-write registers and their outputs
@@ -119,6 +122,7 @@ module regfile_tb;
         write(1, 2, 16'hFF9A);
         write(1, 3, 16'hFF11);
         write(1, 4, 16'hFABC);
+        write(1, 5, 16'hFD5A);
         write(3, 0, 16'hFFF5);
         write(3, 1, 16'hFFF3);
         read_check(0, 0, 16'h0002);
@@ -128,6 +132,7 @@ module regfile_tb;
         read_check(1, 2, 16'h009A);
         read_check(1, 3, 16'h0011);
         read_check(1, 4, 16'h02BC);
+        read_check(1, 5, 16'h055A);
         read_check(3, 0, 16'h0015);
         read_check(3, 1, 16'h0003);
         check("en_3d", en_3d, 0);
@@ -138,10 +143,20 @@ module regfile_tb;
         check("nopenalty", nopenalty, 4'h9);
         check("quad_cap", quad_cap, 5'h11);
         check("comb_threshold", comb_threshold, 11'h2BC);
+        check("chroma_limit", chroma_limit, 11'h55A);
         check("mem_base", mem_base, 5'h15);
         check("mem_outstanding", mem_outstanding, 4'h3);
         wait_cycles(12);
         check("mem copy", {mem_base_mem, mem_outstanding_mem}, {5'h15, 4'h3});
+
+        // CHROMA_LIMIT keeps bits 10:0 alone
+        write(1, 5, 16'hF800);
+        read_check(1, 5, 16'h0000);
+        check("chroma_limit bit 11", chroma_limit, 11'h000);
+        write(1, 5, 16'h07FF);
+        read_check(1, 5, 16'h07FF);
+        check("chroma_limit all ones", chroma_limit, 11'h7FF);
+        read_check(1, 4, 16'h02BC);
 
         // Read-only and unlisted registers
         write(0, 1, 16'hFFFF);
@@ -149,10 +164,13 @@ module regfile_tb;
         write(2, 0, 16'hFFFF);
         write(2, 5, 16'hFFFF);
         write(3, 15, 16'hFFFF);
-        read_check(0, 1, 16'h0110);
+        write(1, 13, 16'h0000);
+        read_check(0, 1, 16'h0210);
         read_check(0, 3, 16'h0000);
         read_check(2, 5, 16'h0000);
         read_check(3, 15, 16'h0000);
+        read_check(1, 13, 16'h0000);
+        read_check(1, 5, 16'h07FF);
         read_check(1, 0, 16'h1234);
         read_check(0, 2, 16'hBEEF);
 
