@@ -89,6 +89,21 @@ def upright_bars(lines, stimulus_field):
                     np.broadcast_to(levels[bar, 2], shape), stimulus_field)
 
 
+# Chroma (a, b) of eight upright bars on one luma level: six at 85 in steps of 45 degrees of hue,
+# one below CHROMA_LIMIT's reset value and one on either side of it (32 and 33).
+HUE_LEVEL = 400
+HUE_BARS = [(85, 0), (60, 60), (0, 85), (-60, 60), (-85, 0), (-60, -60), (16, -16), (32, -33)]
+
+
+def hue_bars(lines, stimulus_field):
+    """Upright bars whose hue reverses every frame, so each field repeats its reference sample for sample."""
+    sign = 1 - 2 * ((stimulus_field // 2) % 2)
+    chroma = np.array(HUE_BARS)[np.arange(jm.ACTIVE_SAMPLES) // (jm.ACTIVE_SAMPLES // len(HUE_BARS))]
+    shape = (lines, jm.ACTIVE_SAMPLES)
+    return modulate(np.full(shape, HUE_LEVEL), np.broadcast_to(sign * chroma[:, 0], shape),
+                    np.broadcast_to(sign * chroma[:, 1], shape), stimulus_field)
+
+
 def smooth_noise(rng, shape, amplitude):
     noise = rng.uniform(-1.0, 1.0, shape)
     smooth = 0.5 * noise + 0.25 * (np.roll(noise, 1, axis=1) + np.roll(noise, -1, axis=1))
@@ -279,6 +294,21 @@ def case_still_bars():
     return builder, {}
 
 
+# Field 3 has valid previous vectors and rates 15; its full block row takes the three-line comb
+HUE_LINES = [SHORT_LINES, SHORT_LINES, SHORT_LINES, jm.BLOCK_LINES]
+
+
+def case_hue_reversal(chroma_limit=None):
+    builder = Builder()
+    packets = None
+    if chroma_limit is not None:
+        packets = {1: [(PACKET_START, write(jm.REG_CHROMA_LIMIT, chroma_limit))]}
+    for f, lines in enumerate(HUE_LINES):
+        builder.add_field(hue_bars(lines, f), packets=packets if f == 0 else None,
+                          trailing=BLANK_LINES if f == len(HUE_LINES) - 1 else 0)
+    return builder, {}
+
+
 MOTION_VECTORS_SEED = 7
 MOTION_JITTER_SEED = 13
 
@@ -384,9 +414,9 @@ def case_registers():
             write(jm.REG_STATUS, 0xFFFF), read(jm.REG_STATUS), read(jm.REG_FLAGS)))],
         3: [(PACKET_START, run_of(
             read(jm.REG_NOISE_FLOOR), read(jm.REG_RATE_GAIN), read(jm.REG_DIST), read(jm.REG_QUAD_CAP),
-            read(jm.REG_COMB_THRESHOLD), read(jm.REG_MEM_BASE), read(jm.REG_MEM_OUTSTANDING),
-            read(jm.REG_PERF_FIELDS), read(jm.REG_PERF_FIELDS), read(jm.REG_PERF_BLOCKS),
-            read(jm.REG_PERF_BUSY), read(unlisted[1]), read(unlisted[2]), read(unlisted[3]),
+            read(jm.REG_COMB_THRESHOLD), read(jm.REG_CHROMA_LIMIT), read(jm.REG_MEM_BASE),
+            read(jm.REG_MEM_OUTSTANDING), read(jm.REG_PERF_FIELDS), read(jm.REG_PERF_FIELDS),
+            read(jm.REG_PERF_BLOCKS), read(jm.REG_PERF_BUSY), read(unlisted[1]), read(unlisted[2]), read(unlisted[3]),
             write(unlisted[1], 0x1234), read(unlisted[1])))],
         4: [
             (16, [0x000 | (0 << 6) | (2 << 2), 0x11, 0x11]),
@@ -417,25 +447,26 @@ def case_registers():
             write(jm.REG_MEM_OUTSTANDING, 0x0008), read(jm.REG_MEM_OUTSTANDING)))],
     }
 
-    def bank_one(ctrl, noise_floor, rate_gain, dist, quad_cap, threshold):
+    def bank_one(ctrl, noise_floor, rate_gain, dist, quad_cap, threshold, chroma_limit):
         return {1: [(PACKET_START, run_of(
             write(jm.REG_CTRL, ctrl), write(jm.REG_NOISE_FLOOR, noise_floor), write(jm.REG_RATE_GAIN, rate_gain),
             write(jm.REG_DIST, dist), write(jm.REG_QUAD_CAP, quad_cap), write(jm.REG_COMB_THRESHOLD, threshold),
+            write(jm.REG_CHROMA_LIMIT, chroma_limit),
             read(jm.REG_CTRL), read(jm.REG_NOISE_FLOOR), read(jm.REG_RATE_GAIN), read(jm.REG_DIST),
-            read(jm.REG_QUAD_CAP), read(jm.REG_COMB_THRESHOLD)))]}
+            read(jm.REG_QUAD_CAP), read(jm.REG_COMB_THRESHOLD), read(jm.REG_CHROMA_LIMIT)))]}
 
     quiet_reads = {6: [(PACKET_START, run_of(
         read(jm.REG_PERF_BLOCKS), read(jm.REG_PERF_BUSY), read(jm.REG_PERF_FIELDS), read(jm.REG_FLAGS),
         write(jm.REG_FLAGS, 0x001F), read(jm.REG_FLAGS), read(jm.REG_CTRL), read(jm.REG_SCRATCH)))]}
 
-    f1 = bank_one(0x0001, 0x0080, 0x0002, 0x0023, 0x001F, 0x07FF)
+    f1 = bank_one(0x0001, 0x0080, 0x0002, 0x0023, 0x001F, 0x07FF, 0xFFFF)
     f1.update(quiet_reads)
     f1[7] = [(PACKET_START, run_of(write(jm.REG_MEM_OUTSTANDING, 0x000C), read(jm.REG_MEM_OUTSTANDING)))]
-    f2 = bank_one(0x0002, 0x0040, 0x0004, 0x0052, 0x0004, 0x0010)
+    f2 = bank_one(0x0002, 0x0040, 0x0004, 0x0052, 0x0004, 0x0010, 0x0800)
     f2.update(quiet_reads)
     bad_read = [read(jm.REG_PERF_FIELDS)[0] | 1, 0, 0]
     f2[5] = [(PACKET_START, run_of(bad_read, read(jm.REG_PERF_FIELDS)[:2]))]
-    f3 = bank_one(0x0003, 0x0200, 0x0001, 0x0030, 0x001F, 0x0100)
+    f3 = bank_one(0x0003, 0x0200, 0x0001, 0x0030, 0x001F, 0x0100, 0x0008)
     f3.update(quiet_reads)
     f3[12] = [(ACTIVE_END, run_of(read(jm.REG_PERF_BLOCKS), read(jm.REG_PERF_BUSY)))]
 
@@ -593,6 +624,7 @@ def case_power_up_port_last():
 CASES = {
     "workload": case_workload,
     "still_bars": case_still_bars,
+    "hue_reversal": case_hue_reversal,
     "motion_edges": case_motion_edges,
     "registers": case_registers,
     "reset_core": case_reset_core,
