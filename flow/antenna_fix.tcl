@@ -189,6 +189,59 @@ proc guide_place {block net x y max_level} {
     return {}
 }
 
+# Diodes of earlier rounds on each net, by location
+proc fix_diodes {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![string match antenna_fix_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net ne "NULL"} {
+            dict lappend found [$net getName] [$inst getLocation]
+        }
+    }
+    return $found
+}
+
+# Where two diodes beside a gate have not helped, the router reached them above the
+# layer that breaks the rule: in the stripe it ran 208 um of Metal2 from the driver to
+# a gate and hopped to the diodes on Metal3. The next diode goes to the middle of the
+# net's longest guide at or below that layer, under the long wire itself.
+proc long_guide_place {block net max_level} {
+    set longest ""
+    set longest_length 0
+    foreach guide [$net getGuides] {
+        set level [[$guide getLayer] getRoutingLevel]
+        if {$level < 2 || $level > $max_level} {
+            continue
+        }
+        set box [$guide getBox]
+        set length [expr {max([$box dx], [$box dy])}]
+        if {$length > $longest_length} {
+            set longest $box
+            set longest_length $length
+        }
+    }
+    if {$longest eq ""} {
+        return {}
+    }
+    return [guide_place $block $net [expr {([$longest xMin] + [$longest xMax]) / 2}] \
+        [expr {([$longest yMin] + [$longest yMax]) / 2}] $max_level]
+}
+
+proc diodes_near {net_diodes net_name x y distance} {
+    set count 0
+    if {[dict exists $net_diodes $net_name]} {
+        foreach location [dict get $net_diodes $net_name] {
+            if {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) <= $distance} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
 # Routing level of the layer that breaks the rule, a via counting with the metal below it.
 # A diode helps only where it joins the gate's wire at or below that layer: one that a
 # Metal5 guide took to the middle of a channel left a Metal2 violation standing.
@@ -236,7 +289,9 @@ for {set round 0} {$round < $rounds} {incr round} {
 
     remove_fillers
     set spans [row_spans $block]
+    set net_diodes [fix_diodes $block]
     set placed 0
+    set moved 0
     set missed {}
     set rerouted {}
     foreach {key pin} $pins {
@@ -244,7 +299,18 @@ for {set round 0} {$round < $rounds} {incr round} {
         set net [$block findNet $net_name]
         set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
         set max_level [expr {[dict exists $net_levels $net_name] ? [dict get $net_levels $net_name] : 2}]
-        set place [free_place $block $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $max_level]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set place {}
+        if {[diodes_near $net_diodes $net_name $x $y [expr {10 * $dbu}]] >= 2} {
+            set place [long_guide_place $block $net $max_level]
+            if {[llength $place]} {
+                incr moved
+            }
+        }
+        if {![llength $place]} {
+            set place [free_place $block $net $x $y $max_level]
+        }
         if {![llength $place]} {
             lappend missed $key
             continue
@@ -268,8 +334,8 @@ for {set round 0} {$round < $rounds} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    utl::info FLW 50 "round $round: [dict size $pins] gate pins, $placed diodes in free sites inside their nets' guides,\
-        [dict size $rerouted] nets routed again"
+    utl::info FLW 50 "round $round: [dict size $pins] gate pins, $placed diodes in free sites inside their nets' guides\
+        ($moved on a long guide), [dict size $rerouted] nets routed again"
     if {[llength $missed]} {
         utl::warn FLW 51 "round $round: no free site inside the guides for [llength $missed] pins, first [lindex $missed 0]"
     }
