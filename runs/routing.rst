@@ -176,3 +176,31 @@ at or below the breaking layer  0                   0
 
 The fourth round's A_REN net of bank 3 (ratio 407) was fixed the same way on
 that round's database.
+
+Diodes under a long wire, sixth round
+-------------------------------------
+
+With the chroma limit the stripe was rebuilt from synthesis, and its sign-off
+failed one antenna net::
+
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: net7579 on Metal2 at fanout7442/A (ratio 238.28, at most 200.00)
+
+The net runs 208 um of Metal2 north from its driver to the gate of
+``fanout7442``. Each of the three rounds put a diode in a free site beside the
+gate, and each time the router reached the diodes from the gate pin on Metal3,
+so the gate's Metal2 piece kept no diode and its ratio stayed at 238.28. A gate
+that already has two of the stage's diodes within 10 um now gets the next one
+at the middle of its net's longest guide at or below the breaking layer, under
+the long wire, where the router joins it with a via. On the stripe's ECO
+database of this build (a scratch copy, eight threads):
+
+============================  ========  ========  ==================
+diode stage                   round 0   round 1   after round 2
+============================  ========  ========  ==================
+beside the gate only          30 nets   3 nets    1 (ratio 238.28)
+long guide after two misses   30 nets   3 nets    0
+============================  ========  ========  ==================
+
+The rule starts only at a third diode for one gate, so a level whose diodes
+help in the first two rounds comes out as before.
