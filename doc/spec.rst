@@ -467,11 +467,11 @@ Stripe
 ~~~~~~
 
 The stripe's outline follows from a starting utilization of 52% at an aspect
-of 1:2. Its standard cells with scan flops take 415,151 um2 at the floorplan
+of 1:2. Its standard cells with scan flops take 416,878 um2 at the floorplan
 and its four banks 372,722 um2, so the core needs
-``(415,151 + 372,722) / 0.52 = 1,515,140`` um2, which at 1:2 and on the site
-grid is 865.44 x 1,738.80 um (52.36%). With a 5 um margin the stripe is
-875.52 x 1,750.98 um.
+``(416,878 + 372,722) / 0.52 = 1,518,462`` um2. With a 5 um margin on every
+side at 1:2, on the site and row grids, the stripe is 876.48 x 1,752.66 um and
+its core 866.40 x 1,742.58 um (52.30%).
 
 The four banks stand at the north end turned on their side (R90 and R270), as
 two pairs of 118.78 x 784.48 um columns. The two banks of a pair face each other
@@ -496,10 +496,10 @@ Top
 The four stripes sit in a row along the north edge, 19.68 um apart (20 um
 rounded down to the site grid so that the stripes' tracks line up with the
 top's), with a 40 um margin to the die edge. The band of top logic and SRAMs,
-580 um high, runs along the south edge. With the stripe outline of 875.52 x
-1,750.98 um the die is ``4 x 875.52 + 3 x 19.68 + 2 x 40 = 3,641.12`` um wide
-and ``1,750.98 + 580 + 40 = 2,370.98`` um high, which the site and row grids
-make 3,641.28 x 2,370.90 um, 8.633 mm2 at 1.54:1. In the band the line delay, the vector store and the read-FIFO
+580 um high, runs along the south edge. With the stripe outline of 876.48 x
+1,752.66 um the die is ``4 x 876.48 + 3 x 19.68 + 2 x 40 = 3,644.96`` um wide
+and ``1,752.66 + 580 + 40 = 2,372.66`` um high, which the site and row grids
+make 3,645.12 x 2,372.58 um, 8.648 mm2 at 1.54:1. In the band the line delay, the vector store and the read-FIFO
 pair sit on the south edge as the floorplan script places them, the memory pins
 are on the south edge and the clock, reset, stream and scan pins on the west
 edge. The top adds a TopMetal2 grid, joined to the stripes' TopMetal1 pins.
