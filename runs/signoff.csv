@@ -4,18 +4,18 @@ jyc_stripe,bench_full_start_ns,2.60681e+06
 jyc_stripe,bench_idle_end_ns,4.51201e+06
 jyc_stripe,bench_idle_start_ns,4.50111e+06
 jyc_stripe,bench_search_msps,35.446
-jyc_stripe,cell_area_um2,484672
-jyc_stripe,core_area_um2,1.50483e+06
-jyc_stripe,die_area_um2,1.53302e+06
+jyc_stripe,cell_area_um2,488493
+jyc_stripe,core_area_um2,1.50977e+06
+jyc_stripe,die_area_um2,1.53617e+06
 jyc_stripe,excepted_endpoints,0
 jyc_stripe,exceptions,4
-jyc_stripe,hold_slack_ns,0.070106
+jyc_stripe,hold_slack_ns,0.053787
 jyc_stripe,period_ns,7.272
-jyc_stripe,power_mw,44.8339
-jyc_stripe,setup_slack_ns,0.196015
-jyc_stripe,synth_cells,23458
-jyc_stripe,timed_endpoints,19304
-jyc_stripe,wire_length_um,1.67233e+06
+jyc_stripe,power_mw,45.3035
+jyc_stripe,setup_slack_ns,0.207323
+jyc_stripe,synth_cells,23501
+jyc_stripe,timed_endpoints,19370
+jyc_stripe,wire_length_um,1.68362e+06
 jyc_top,bench_full_end_ns,3.72379e+06
 jyc_top,bench_full_start_ns,2.60681e+06
 jyc_top,bench_idle_end_ns,4.51201e+06
