@@ -293,3 +293,15 @@ low on edges 1 to 3 and ``mem_rsp_ready`` high on edge 4. A ``u_mem_reset`` with
 one stage less fails it (``mem_req_valid 0 mem_rsp_ready 1 on clk_mem edge 3
 after rst_mem_n rose, still in reset``), but mutant 25 passes, since ``u_both_up``
 delays only ``port_up``. The run after the change again caught 25 of 30.
+
+With the chroma limit
+~~~~~~~~~~~~~~~~~~~~~
+
+The new register and blend rule (runs/chroma_limit.rst) moved the RTL text, but
+the top drew the same 30 mutants and again caught 25, with survivors 3, 16
+(the ``settings_xfer`` mutant, 15 before), 25, 27 and 31. Each was traced once
+more against the interface as it now stands: none of them changes what the
+specification defines at the ports under legal input, for the reasons in the
+table above, so none got a new test. The ``all`` bar stays missed by one mutant
+after four rounds of better tests, and the item stays in ``signoff/pending``.
+The stripe's draw changed and passed at 26 of 30 (86.7%).
