@@ -299,9 +299,12 @@ With the chroma limit
 
 The new register and blend rule (runs/chroma_limit.rst) moved the RTL text, but
 the top drew the same 30 mutants and again caught 25, with survivors 3, 16
-(the ``settings_xfer`` mutant, 15 before), 25, 27 and 31. Each was traced once
-more against the interface as it now stands: none of them changes what the
-specification defines at the ports under legal input, for the reasons in the
-table above, so none got a new test. The ``all`` bar stays missed by one mutant
+(the ``settings_xfer`` mutant, 15 before), 25, 27 and 31. Survivors 25 and 31
+were checked once more against the interface as it now stands: every legal
+active line still has exactly 768 active records, and a port that comes up one
+clk_mem cycle earlier still falls inside the asynchronous margin of the 16-cycle
+port-late rule and the field-mark margin around the port coming up. The other
+three touch no logic that the change moved, and their reasons in the table above
+stand, so none got a new test. The ``all`` bar stays missed by one mutant
 after four rounds of better tests, and the item stays in ``signoff/pending``.
 The stripe's draw changed and passed at 26 of 30 (86.7%).
