@@ -59,6 +59,7 @@
     "plusargs": [
       "+case=workload",
       "+case=still_bars",
+      "+case=hue_reversal",
       "+case=motion_edges",
       "+case=registers",
       "+case=reset_core",
