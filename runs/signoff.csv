@@ -21,16 +21,16 @@ jyc_top,bench_full_start_ns,2.60681e+06
 jyc_top,bench_idle_end_ns,4.51201e+06
 jyc_top,bench_idle_start_ns,4.50111e+06
 jyc_top,bench_search_msps,35.446
-jyc_top,cell_area_um2,521462
-jyc_top,core_area_um2,8.56498e+06
-jyc_top,die_area_um2,8.63311e+06
+jyc_top,cell_area_um2,528542
+jyc_top,core_area_um2,8.58778e+06
+jyc_top,die_area_um2,8.64834e+06
 jyc_top,excepted_endpoints,1729
 jyc_top,exceptions,26
-jyc_top,hold_slack_ns,0.038213
+jyc_top,hold_slack_ns,0.047769
 jyc_top,max_delays_ns,7.5
 jyc_top,period_ns,7.272
-jyc_top,power_mw,28.771
+jyc_top,power_mw,28.8431
 jyc_top,setup_slack_ns,0
-jyc_top,synth_cells,22465
-jyc_top,timed_endpoints,24664
-jyc_top,wire_length_um,2.24578e+06
+jyc_top,synth_cells,22472
+jyc_top,timed_endpoints,25060
+jyc_top,wire_length_um,2.29476e+06
