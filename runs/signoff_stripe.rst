@@ -222,3 +222,31 @@ the same command on the same build a few minutes earlier, whose only miss was th
 stripe's antenna row, still in ``signoff/pending`` then and removed since.
 Power rose from 40.2 mW in the fourth round to 44.8 mW, mostly in the clock
 tree (17.9 mW), which now has the two channel trees and their feeds.
+
+Sixth round: the chroma limit (s6)
+----------------------------------
+
+The chroma limit (runs/chroma_limit.rst) adds the ``CHROMA_LIMIT`` input and a
+comparator in the blend, and the stripe was rebuilt from synthesis at eight
+threads. Its outline grew to 876.48 x 1,752.66 um. The first sign-off run on it
+failed one antenna net::
+
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: net7579 on Metal2 at fanout7442/A (ratio 238.28, at most 200.00)
+    SIGNOFF FAIL jyc_stripe (not signed off): 28 passed; failed: antenna
+
+The diode stage now puts a gate's third diode under its net's longest guide
+(runs/routing.rst). Rebuilt from the diode stage, ``signoff run
+signoff/jyc_stripe.toml -j 8 --record``::
+
+    PASS  antenna, parasitics, electrical (19 of 19), corners, grid, routing, placement, macros
+    PASS  slack        42 of 42 (setup +0.207 ns, hold +0.054 ns, fast corner)
+    PASS  clocks       13 of 13 (port skew 0.189 ns, clock slew 73 ps)
+    PASS  lvs          10 of 10, drc 3 of 3 (900 s)
+    PASS  power        45.30 mW (typical corner, workload), ir 0.153% VSS, 0.125% VDD
+    PASS  mutants      86.7% all (26 of 30), 80% control (16 of 20)
+    PASS  gatesim 18 of 18, rtl, equiv, crossings, bench 12 of 12, coverage (98.5% lines, 96.2% branches)
+    SIGNOFF PASS jyc_stripe: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+That run still had nine bench cases; ``hue_reversal`` joined the stripe's list
+after it, since the limit lives in the stripe's blend.

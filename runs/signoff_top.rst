@@ -289,3 +289,29 @@ that step, and the diode stage after the ECO added load to this net. Reading
 the SRAMs' Liberty files for the margin too, so that such an output gets its
 buffer in the rules step, is the next change; it was not made or run in this
 round. The pending list names the item.
+
+Sixth round: the chroma limit and the SRAM output margin (s6)
+-------------------------------------------------------------
+
+The ECO's rules step now reads every slow Liberty file for the capacitance
+limits, SRAM views included, and buffers an SRAM output from 80% of its limit,
+since an SRAM cannot be sized up and the diode stage had added 8.7 fF to the
+read-FIFO output of clean2 (56.7 fF at the rules step, 65.4 fF at sign-off). On
+this build the step found 37 outputs over their margin and sized up or
+buffered all of them. The top was rebuilt from synthesis with the chroma limit
+and the new stripe, and ``signoff run signoff/jyc_top.toml -j 8 --record``
+took 27 minutes::
+
+    PASS  slack        42 of 42 (setup 0 ns at a borrowing lockup latch, hold +0.048 ns at the fast corner;
+                       recovery +0.551 ns)
+    PASS  electrical   20 of 20 (worst capacitance 291.6 fF of 300 at a buffer; worst slew 0.561 ns
+                       of 0.595 at a read-FIFO SRAM's B_REN)
+    PASS  clocks       22 of 22 (clock slew 112 ps, port skew 0.338 ns)
+    PASS  drc 3 of 3 (1,508 s), lvs 13 of 13, antenna, parasitics, routing, grid, macros
+    PASS  gatesim 22 of 22, rtl (7 of 16,437 points on random cycles), equiv, crossings 9 of 9,
+          bench 15 of 15, coverage (98.7% lines, 96.9% branches), power (28.8 mW), ir, goals
+    OPEN  mutants      all 83.333% (at least 85), 25 of 30; control 80%
+    SIGNOFF OPEN jyc_top (not signed off): 28 passed; open: mutants
+
+The electrical item passes and its pending row is removed. The mutation bar is
+the one open item (runs/mutants.rst).
