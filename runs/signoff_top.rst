@@ -300,7 +300,7 @@ read-FIFO output of clean2 (56.7 fF at the rules step, 65.4 fF at sign-off). On
 this build the step found 37 outputs over their margin and sized up or
 buffered all of them. The top was rebuilt from synthesis with the chroma limit
 and the new stripe, and ``signoff run signoff/jyc_top.toml -j 8 --record``
-took 27 minutes::
+took 25 minutes::
 
     PASS  slack        42 of 42 (setup 0 ns at a borrowing lockup latch, hold +0.048 ns at the fast corner;
                        recovery +0.551 ns)
