@@ -351,3 +351,33 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - DRC pass
      - 521,462
      - :doc:`signoff_top`, :doc:`clock_tree`
+   * - chroma limit, first build (s6)
+     - jyc_stripe
+     - sign-off
+     - +0.207
+     - 0
+     - +0.054
+     - 0
+     - DRC pass; antenna 1 net
+     - 488,493
+     - :doc:`chroma_limit`, :doc:`signoff_stripe`, :doc:`routing`
+   * - chroma limit, diode under the long wire (s6)
+     - jyc_stripe
+     - sign-off
+     - +0.207
+     - 0
+     - +0.054
+     - 0
+     - DRC pass
+     - 488,493
+     - :doc:`signoff_stripe`, :doc:`routing`
+   * - chroma limit, SRAM output margin (s6)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 0
+     - +0.048
+     - 0
+     - DRC pass
+     - 528,542
+     - :doc:`signoff_top`
