@@ -402,3 +402,31 @@ SCAN_DB=eco_final.odb``, four threads)::
     scan shift           8 of 8 chains of the top (pass)
 
 Every measurement of the project's own passes on clean2.
+
+With the chroma limit (clean3)
+------------------------------
+
+``make NUM_THREADS=8 signoff`` on a fresh clone at commit cd7e2dd, 2 h 01 min:
+both levels to GDS and hand-off views 59 minutes, the stripe's sign-off 14, the
+top's 24, the scan simulations and the measurements the rest. A second build
+and a CI check ran beside it for part of the time. Its final databases and
+netlists are bit for bit those of the working build s6. The stripe gave
+``SIGNOFF PASS`` (29 groups, the record among them) and the top ``SIGNOFF
+OPEN`` (29 groups pass, mutants open). The measurements::
+
+    clock report, slow   top: clk_core 3.940  clk_div2 4.023  clk_div4 3.707  clk_mem 1.282 ns latest,
+                         worst skew 0.581 ns crossing (pass); stripe: 2.154 ns latest, 0.280 ns skew
+    clock report, fast   top: worst skew 0.276 ns (pass)
+    flat timing          func slow setup +0.000 (a borrowing lockup latch), hold +0.051;
+                         func fast hold +0.015; shift slow setup +3.052, hold +0.051;
+                         shift fast hold +0.015 ns (pass)
+    IR drop              stripe VDD 0.312% VSS 0.663%, top VDD 0.283% VSS 0.264% (pass)
+    idle power           6.272 of 190.018 mW standard-cell power, 3.30% (pass)
+    scan shift           4 of 4 chains of the stripe, 8 of 8 of the top (pass)
+
+The worst skew pair runs from the memory scheduler's field-start register
+(clk_div2) to the 2-D comb's (clk_div4), 0.581 ns against 0.6. The stripe's VSS
+drop rose from 0.142% to 0.663%. Its worst point is a filler at the east end of
+row 171, 20 to 30 um past the last VSS strap, so the rail segment there carries
+the current of its neighbours to that strap. It is well under the limit, and
+its cause was not looked into further.

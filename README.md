@@ -13,48 +13,54 @@ banks in each stripe, and a 1024x64 vector store, a 1024x32 line delay and two
 
 ![Routed jyc_stripe](runs/pictures/jyc_stripe_final.png)
 
-The design is **not signed off** at the top. The stripe gives `SIGNOFF PASS`
-in a `make signoff` run from a fresh clone (clean1). The top, rebuilt from its
-ECO with the last clock step (clean2), fails one electrical item (a read-FIFO
-SRAM output 1.4 fF over its 64 fF pin limit) and stays open on the mutation
-bar (83% of drawn mutants caught, bar 85%). Every measurement of the project's
-own passes on clean2. What is left is listed below and in `signoff/pending`.
-RTL freeze is not declared: the top is not signed off and review case S1 is
-still open.
+The design is **not signed off** at the top, by one mutant: the top's bench
+catches 25 of 30 drawn mutants (83%, bar 85%). In `make NUM_THREADS=8 signoff`
+on a fresh clone (clean3) the stripe gives `SIGNOFF PASS`, the top `SIGNOFF
+OPEN` with every other check passing, and every measurement of the project's
+own passes. What is left is listed below and in `signoff/pending`.
+
+## RTL freeze
+
+RTL freeze is declared at commit 969f017, the last change to `rtl/` (the chroma
+limit of review case S1). From here on an RTL change needs a reason from a
+report, a review or a failing test. The floorplan of that RTL gives the die
+outline 3,645.12 x 2,372.58 um (8,648,339 um2, 1.54:1), with the stripe
+876.48 x 1,752.66 um.
 
 ## Targets and results
 
-clean1 is `make NUM_THREADS=8 signoff` on a fresh clone into an empty `build/`.
-clean2 is the same build with the ECO's last SRAM clock step, which rebuilt the
-top from its ECO and left the stripe bit for bit the same, followed by the
-top's `signoff` run with `--record` and the four measurements.
-`runs/runs.rst` has the table of runs.
+clean3 is `make NUM_THREADS=8 signoff` on a fresh clone into an empty `build/`,
+at commit cd7e2dd. Its `runs/signoff.csv` and the stripe's list of bench cases
+were brought to commit 7e4e41c before its sign-off steps began (no flow input
+changed between them). Both levels' final databases and netlists came out bit
+for bit equal to those of the working build (s6) on which the record rows were
+written. `runs/runs.rst` has the table of runs.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups | clean1 |
-| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.196 ns, hold +0.070 ns | clean1 |
-| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass | clean1 |
-| stripe port registers against mean clock arrival | <= 0.5 ns | 0.153 ns | clean1 |
-| stripe mutants, all / control | >= 85% / >= 70% | 90% / 80% | clean1 |
-| stripe gate-level runs, equivalence, RTL comparison, coverage | pass | pass (18 of 18; 98.5% lines, 96.1% branches) | clean1 |
-| top sign-off | SIGNOFF PASS | FAIL: electrical; open: mutants | clean2, runs/signoff_top.rst |
-| top setup and hold, both modes, all corners, extracted | >= 0 | pass (42 of 42) | clean2 |
-| top output capacitance | pin limits | 1 pin: a read-FIFO SRAM's B_DOUT[23], 65.36 fF (limit 64) | clean2 |
-| top DRC and LVS (stripes and kit SRAMs as checked blocks) | clean | pass | clean2 |
-| top antenna, clocks (slew, port skew), parasitics, routing | clean | pass | clean2 |
-| top equivalence, crossings, gate-level runs, power, IR | pass | pass (20 of 20 gate-level runs, crossings 9 of 9) | clean2 |
-| top RTL comparison | pass | pass; 7 of 16,195 compare points rest on 20,000 random cycles, not a full proof | clean2 |
-| top mutants, all / control | >= 85% / >= 70% | 83% (25 of 30) / 80% (16 of 20) | clean2, runs/mutants.rst |
-| insertion delay, clock pin to any sink, flat | <= 5.1 ns | 4.430 ns (slow corner, vector store read registers) | `make clock-report`, clean2 |
-| skew within a clock and at crossing flops, flat | <= 0.6 ns | 0.556 ns (slow), 0.257 ns (fast) | same |
-| flat timing across the hierarchy, both modes, slow and fast | >= 0 | pass (hold +0.022 ns at the fast corner) | `make flat-timing`, clean2 |
-| idle standard-cell power | <= 15% of full load | 3.45% (6.48 of 188.04 mW, typical corner, final netlists) | `make idle-power`, clean2 |
-| static IR drop, own split | <= 1.5% a level | stripe 0.350% / 0.142%, top 0.299% / 0.153% (VDD / VSS) | `make ir-drop`, clean2 |
-| scan shift, every chain, both levels | flush | pass (4 and 8 chains) | clean1 (stripe), clean2 (top) |
-| partition starting utilization | 52% | 52.40% (875.52 x 1,750.98 um) | stripe floorplan check |
+| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups | clean3 |
+| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.207 ns, hold +0.054 ns | clean3 |
+| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass | clean3 |
+| stripe port registers against mean clock arrival | <= 0.5 ns | 0.189 ns | clean3 |
+| stripe mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 80% | clean3 |
+| stripe gate-level runs, equivalence, RTL comparison, coverage | pass | pass (20 of 20; 98.5% lines, 96.2% branches) | clean3 |
+| top sign-off | SIGNOFF PASS | OPEN: mutants; 29 groups pass | clean3, runs/signoff_top.rst |
+| top setup and hold, both modes, all corners, extracted | >= 0 | pass (42 of 42; hold +0.048 ns) | clean3 |
+| top slew, capacitance, fanout | pin limits | pass (worst capacitance 291.6 of 300 fF) | clean3 |
+| top DRC and LVS (stripes and kit SRAMs as checked blocks) | clean | pass | clean3 |
+| top antenna, clocks (slew, port skew), parasitics, routing | clean | pass (clock slew 112 ps, port skew 0.338 ns) | clean3 |
+| top equivalence, crossings, gate-level runs, power, IR | pass | pass (22 of 22 gate-level runs, crossings 9 of 9) | clean3 |
+| top RTL comparison | pass | pass; 7 of 16,437 compare points rest on 20,000 random cycles, not a full proof | clean3 |
+| top mutants, all / control | >= 85% / >= 70% | 83% (25 of 30) / 80% (16 of 20) | clean3, runs/mutants.rst |
+| insertion delay, clock pin to any sink, flat | <= 5.1 ns | 4.023 ns (slow corner, vector store clock pin) | `make clock-report`, clean3 |
+| skew within a clock and at crossing flops, flat | <= 0.6 ns | 0.581 ns (slow), 0.276 ns (fast) | same |
+| flat timing across the hierarchy, both modes, slow and fast | >= 0 | pass (hold +0.015 ns at the fast corner) | `make flat-timing`, clean3 |
+| idle standard-cell power | <= 15% of full load | 3.30% (6.27 of 190.02 mW, typical corner, final netlists) | `make idle-power`, clean3 |
+| static IR drop, own split | <= 1.5% a level | stripe 0.312% / 0.663%, top 0.283% / 0.264% (VDD / VSS) | `make ir-drop`, clean3 |
+| scan shift, every chain, both levels | flush | pass (4 and 8 chains) | clean3 |
+| partition starting utilization | 52% | 52.30% (876.48 x 1,752.66 um) | stripe floorplan check |
 | channels between partitions | <= 20 um | 19.68 um | top floorplan |
-| die outline | about 3:2 | 3,641.28 x 2,370.90 um, 8.633 mm2, 1.54:1 | top floorplan |
+| die outline | about 3:2 | 3,645.12 x 2,372.58 um, 8.648 mm2, 1.54:1 | top floorplan |
 | stripe routing trial (review finding R11) | no overflow, every bank pin reached | 0 overflow, 1,368 of 1,368 pins | runs/stripe_route_trial.rst and the routing stage |
 | search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff --only bench` |
 
@@ -65,15 +71,13 @@ about 119,600 in all against the planned 78,000 (runs/first_synthesis.rst).
 
 * The top's mutation bar: 25 of 30 drawn mutants are caught, one short of 85%.
   The five survivors change nothing seen at the ports under legal input
-  (runs/mutants.rst gives each one's reason). A bench check added this round
-  for the port's first edge after `rst_mem_n` catches other reset faults but not
-  survivor 25.
-* One read-FIFO SRAM output at 65.36 fF against its 64 fF pin limit in clean2.
-  The ECO's 90% capacitance margin covers standard-cell outputs only, and the
-  diode stage after it adds load. Giving the SRAM outputs the same margin is the
-  next step; it has not been run.
-* Review case S1 (chroma mismatch between frames), which needs a change to the
-  stripe's rating or blend.
+  (runs/mutants.rst gives each one's reason). Four rounds of better tests have
+  not moved it, and the item stays in `signoff/pending`.
+* The stripe's own IR drop on VSS rose to 0.663% at the east end of one row
+  (the limit is 1.5%), from 0.142% before the chroma limit; the cause was not
+  looked into.
+* Results depend on the thread count; a run repeats exactly only at
+  `NUM_THREADS=8`.
 
 ## Layout of the repository
 
@@ -109,12 +113,12 @@ from `signoff` counts as signed off.
 
 `make signoff` rebuilds both levels, runs `signoff` on each, the scan shift
 simulation on the final databases and the four measurements. On a fresh clone
-into an empty `build/` with `NUM_THREADS=8` it took 2 h 05 min (clean1): both
-levels to GDS and hand-off views in 56 minutes, `signoff` on the stripe 15
-minutes and on the top 29 minutes, the scan simulations and measurements the
-rest (runs/measurements.rst). Results depend on the thread count, since the
-placer and router are multithreaded, so a run repeats exactly only at the same
-count.
+into an empty `build/` with `NUM_THREADS=8` it took 2 h 01 min (clean3): both
+levels to GDS and hand-off views in 59 minutes, `signoff` on the stripe 14
+minutes and on the top 24 minutes, the scan simulations and measurements the
+rest (runs/measurements.rst). Another build and a CI check shared the machine
+for part of that time. Results depend on the thread count, since the placer
+and router are multithreaded, so a run repeats exactly only at the same count.
 `build/` holds every generated result and is rebuilt from the committed files.
 The hand-off views are GDS, LEF, Liberty for each corner, netlist, CDL, SPEF
 for each corner and the SDC of each mode, under `build/LEVEL/handoff/`.
