@@ -381,3 +381,23 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - DRC pass
      - 528,542
      - :doc:`signoff_top`
+   * - clean-clone make signoff with the chroma limit (clean3)
+     - jyc_stripe
+     - sign-off
+     - +0.207
+     - 0
+     - +0.054
+     - 0
+     - DRC pass
+     - 488,493
+     - :doc:`signoff_stripe`, :doc:`measurements`
+   * - clean-clone make signoff with the chroma limit (clean3)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 0
+     - +0.048
+     - 0
+     - DRC pass
+     - 528,542
+     - :doc:`signoff_top`, :doc:`measurements`

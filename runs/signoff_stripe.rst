@@ -250,3 +250,8 @@ signoff/jyc_stripe.toml -j 8 --record``::
 
 That run still had nine bench cases; ``hue_reversal`` joined the stripe's list
 after it, since the limit lives in the stripe's blend.
+
+In the clean-clone run clean3 (runs/measurements.rst), with ``hue_reversal``
+among the bench cases, the stripe gave ``SIGNOFF PASS`` with 29 groups: the
+same figures, gate-level runs 20 of 20, bench 13 of 13, mutants 26 of 30, and
+the record within 2% of the rows written on s6.

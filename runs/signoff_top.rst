@@ -315,3 +315,8 @@ took 25 minutes::
 
 The electrical item passes and its pending row is removed. The mutation bar is
 the one open item (runs/mutants.rst).
+
+In the clean-clone run clean3 (runs/measurements.rst) the top gave ``SIGNOFF
+OPEN jyc_top (not signed off): 29 passed; open: mutants``, with the same
+figures as s6 and the record passing (20 of 20 figures within 2%). DRC took
+1,417 s.
