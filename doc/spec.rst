@@ -519,14 +519,14 @@ channel to the other and those registers came 1.6 ns late. The flow then
 measures the mean arrival of every branch below each root buffer and puts one
 ``sg13g2_buf_8`` in front of a branch for every 0.1 ns that it is early. In the
 stripe the branches are balanced to the latest, the core registers, at a mean of
-2.07 ns from the stripe's clock pin at the slow corner (placement estimate),
+2.08 ns from the stripe's clock pin at the slow corner (placement estimate),
 well over the first budget of 1.3 ns, because the tree branches by two at every
 level and is nine buffers deep. A register that the builder left on a tree net
 above the leaves, more than 100 um from the net's buffer, gets a leaf buffer
 beside it. The top balances every one of its own branches, the ``yc_*`` port
 registers among them, to the stripes' clock pins plus the stripes' latency (the
-middle of the clock tree paths in the stripe's slow view, 1.85 ns), which came
-to a mean of 3.95 ns from the ``clk_core`` pin. The limit is 5.1 ns to any sink.
+middle of the clock tree paths in the stripe's slow view, 1.86 ns), which came
+to a mean of 3.96 ns from the ``clk_core`` pin. The limit is 5.1 ns to any sink.
 On the routed database the ECO moves each SRAM's clock toward the middle of the registers that drive and capture it, with a buffer for each 0.1 ns that it is more than 0.2 ns early, since the placement estimate gives long clock wires more delay than they have once routed. Port budgets count from that arrival (:doc:`integration`). Skew must stay
 within 0.6 ns inside each synchronous clock and between clocks at crossing
 flops, across the hierarchy. The static IR-drop limit of 3% per rail is split
