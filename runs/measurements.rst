@@ -428,5 +428,7 @@ The worst skew pair runs from the memory scheduler's field-start register
 (clk_div2) to the 2-D comb's (clk_div4), 0.581 ns against 0.6. The stripe's VSS
 drop rose from 0.142% to 0.663%. Its worst point is a filler at the east end of
 row 171, 20 to 30 um past the last VSS strap, so the rail segment there carries
-the current of its neighbours to that strap. It is well under the limit, and
-its cause was not looked into further.
+the current of its neighbours to that strap. A leaf clock buffer
+(``clkbuf_leaf_288_gclk_core_regs``, ``sg13g2_buf_8``) sits on that rail 6 um
+east of the strap and is the likely main load, but this was not confirmed by a
+per-instance current report. The drop is well under the limit.

@@ -74,8 +74,9 @@ about 119,600 in all against the planned 78,000 (runs/first_synthesis.rst).
   (runs/mutants.rst gives each one's reason). Four rounds of better tests have
   not moved it, and the item stays in `signoff/pending`.
 * The stripe's own IR drop on VSS rose to 0.663% at the east end of one row
-  (the limit is 1.5%), from 0.142% before the chroma limit; the cause was not
-  looked into.
+  (the limit is 1.5%), from 0.142% before the chroma limit. A leaf clock
+  buffer beside the last VSS strap there is the likely load; this is not
+  confirmed.
 * Results depend on the thread count; a run repeats exactly only at
   `NUM_THREADS=8`.
 
