@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline frozen at RTL freeze: 876.48 x 1,752.66 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1536172

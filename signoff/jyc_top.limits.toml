@@ -80,3 +80,8 @@ load_ff = 50
 [[goal]]
 figure = "bench_search_msps"
 min = 14.318
+
+# Outline frozen at RTL freeze: 3,645.12 x 2,372.58 um
+[[goal]]
+figure = "die_area_um2"
+max = 8648339
