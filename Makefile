@@ -292,7 +292,7 @@ signoff: stripe-handoff stripe-gds top-handoff top-gds
 	signoff run signoff/jyc_stripe.toml -j $(NUM_THREADS) --out $(B)/signoff/jyc_stripe || failed="$$failed jyc_stripe"; \
 	signoff run signoff/jyc_top.toml -j $(NUM_THREADS) --out $(B)/signoff/jyc_top || failed="$$failed jyc_top"; \
 	$(MAKE) scan-sim-stripe scan-sim-top SCAN_DB=eco_final.odb || failed="$$failed scan"; \
-	for target in clock-report flat-timing ir-drop idle-power; do \
+	for target in clock-report flat-timing endpoint-slack ir-drop idle-power; do \
 	    $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi

@@ -1,6 +1,6 @@
 # Measurements that sign-off leaves to the project: clock skew and insertion delay, flat
 # timing across the hierarchy, the IR-drop split and idle power
-.PHONY: clock-report flat-timing ir-drop idle-power measure-estimate
+.PHONY: clock-report flat-timing endpoint-slack ir-drop idle-power measure-estimate
 
 MEASURE := $(B)/measure
 ACTIVITY := $(MEASURE)/activity
@@ -48,6 +48,18 @@ flat-timing:
 	failed=""; \
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
 	    $(call sta_run,flat_timing.tcl,jyc_top,$(mode),$(corner),flat_$(mode)_$(corner)))) \
+	$(verdict)
+
+# Worst setup slack by clock and kind of endpoint: the stripe alone, the top with the stripe's
+# timing view as sign-off reads it, and the top flat
+endpoint-slack: $(STRIPE)/handoff/jyc_stripe_slow.lib
+	mkdir -p $(MEASURE)/jyc_stripe $(MEASURE)/jyc_top
+	failed=""; \
+	$(call sta_run,endpoint_slack.tcl,jyc_stripe,func,slow,endpoint_func_slow) \
+	$(call session,jyc_top,func,slow) NETLISTS=$(TOP_FINAL).v PARTITION_LIB=$(STRIPE)/handoff/jyc_stripe_slow.lib \
+	    $(STA) -no_splash -threads $(NUM_THREADS) -exit flow/endpoint_slack.tcl 2>&1 \
+	    | tee $(MEASURE)/jyc_top/endpoint_view_func_slow.log || failed="$$failed jyc_top/endpoint_view_func_slow"; \
+	$(call sta_run,endpoint_slack.tcl,jyc_top,func,slow,endpoint_func_slow) \
 	$(verdict)
 
 # Workload activity

@@ -188,6 +188,82 @@ foreach row [lrange $ranked 0 9] {
     lassign $row size skew group launch_pin launch_clock endpoint capture_clock
     puts [format "  %+.3f %s (%s) -> %s (%s)" $skew $launch_pin $launch_clock $endpoint $capture_clock]
 }
+# Branches of the worst pairs
+# Each sink's clock path is walked back to the port, buffer by buffer, and the two paths
+# are printed from the last cell they share, with the mean arrival at each cell's output.
+proc clock_chain {pin} {
+    set chain {}
+    set current [get_pins $pin]
+    while {1} {
+        set net [get_nets -quiet -of_objects $current]
+        if {![llength $net]} {
+            break
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} {
+            break
+        }
+        set driver [lindex $driver 0]
+        set found [sink_latencies $driver]
+        set arrival ""
+        dict for {key times} $found {
+            if {[lindex $key 1] eq "rise" && [dict exists $times early] && [dict exists $times late]} {
+                set arrival [expr {([dict get $times early] + [dict get $times late]) / 2}]
+            }
+        }
+        set cell [get_cells -of_objects $driver]
+        lappend chain [list [get_full_name $driver] [get_property $cell ref_name] $arrival]
+        set next ""
+        foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            if {[dict size [sink_latencies $input]]} {
+                set next $input
+                break
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        set current $next
+    }
+    return [lreverse $chain]
+}
+
+proc print_branches {launch_pin capture_pin} {
+    set launch [clock_chain $launch_pin]
+    set capture [clock_chain $capture_pin]
+    set shared 0
+    while {$shared < [llength $launch] && $shared < [llength $capture]
+            && [lindex $launch $shared 0] eq [lindex $capture $shared 0]} {
+        incr shared
+    }
+    if {$shared} {
+        lassign [lindex $launch [expr {$shared - 1}]] name ref arrival
+        puts [format "    shared up to %s (%s) at %s ns" $name $ref [format_arrival $arrival]]
+    }
+    foreach side {launch capture} {
+        set chain [set $side]
+        set cells [lmap step [lrange $chain $shared end] {
+            lassign $step name ref arrival
+            format "%s %s" [file dirname $name] [format_arrival $arrival]
+        }]
+        puts "    $side branch: [join $cells {, }]"
+    }
+}
+
+proc format_arrival {arrival} {
+    if {$arrival eq ""} {
+        return "-"
+    }
+    return [format "%.3f" $arrival]
+}
+
+puts "  branches of the three worst pairs"
+foreach row [lrange $ranked 0 2] {
+    lassign $row size skew group launch_pin launch_clock endpoint capture_clock
+    puts [format "  %+.3f %s -> %s" $skew $launch_pin $endpoint]
+    print_branches $launch_pin [check_clock_pin [get_pins $endpoint]]
+}
+
 if {!$pair_count} {
     lappend failures "no register pair was found, so skew was not measured"
 }

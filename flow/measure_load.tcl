@@ -4,6 +4,12 @@ foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
 
+# At the top the partition may come as its timing view in place of its netlist
+set partition_view [expr {[info exists ::env(PARTITION_LIB)] && $::env(PARTITION_LIB) ne ""}]
+if {$partition_view} {
+    read_liberty $::env(PARTITION_LIB)
+}
+
 foreach netlist $::env(NETLISTS) {
     read_verilog $netlist
 }
@@ -12,7 +18,7 @@ link_design $::env(DESIGN)
 # Every copy of the partition takes the partition's own parasitics
 proc read_parasitics {} {
     read_spef $::env(SPEF)
-    if {![info exists ::env(PARTITION)] || $::env(PARTITION) eq ""} {
+    if {![info exists ::env(PARTITION)] || $::env(PARTITION) eq "" || $::partition_view} {
         return
     }
     set copies [get_cells -filter "ref_name == $::env(PARTITION)" *]
