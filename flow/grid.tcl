@@ -24,13 +24,14 @@ set pitch $::env(GRID_TM1_PITCH)
 set offset $::env(GRID_TM1_OFFSET)
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $pitch -offset $offset
 
-# Straps for short rows
+# Straps for rail ends
 # Rows between two macros, such as those of the bank channels, stop 10 um short of each
 # bank, and the regular straps can miss them. In the stripe a channel's VSS rails ended
-# 33 um from their last strap and dropped 2.01% there, against 0.43% on VDD. Where a rail
-# end lies further than GRID_RAIL_REACH from a strap of its net, one strap of that net is
-# added inside the row segment, kept clear of the other net's straps. Straps run VSS first,
-# then VDD half a pitch on.
+# 33 um from their last strap and dropped 2.01% there, against 0.43% on VDD. The rows at
+# the core's east edge ended 29 um past the last VSS strap, and a leaf clock buffer there
+# set the stripe's worst VSS drop. Where any rail end lies further than GRID_RAIL_REACH
+# from a strap of its net, one strap of that net is added inside the row segment, kept
+# clear of the other net's straps. Straps run VSS first, then VDD half a pitch on.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -41,9 +42,7 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set left [expr {[$box xMin] / double($dbu)}]
     set right [expr {[$box xMax] / double($dbu)}]
-    if {$left > $core_left + 1.0 && $right < $core_right - 1.0} {
-        dict set segments [format "%.3f %.3f" $left $right] 1
-    }
+    dict set segments [format "%.3f %.3f" $left $right] 1
 }
 
 proc strap_centres {net left right} {
@@ -83,8 +82,8 @@ foreach segment [dict keys $segments] {
                     set centre [expr {$centre < $neighbour ? $neighbour - $clearance : $neighbour + $clearance}]
                 }
             }
-            if {$reach > 0} {
-                lappend added $net $centre
+            if {$reach > 0 && ![dict exists $added [list $net $centre]]} {
+                dict set added [list $net $centre] 1
             }
         }
     }
@@ -142,7 +141,8 @@ proc centre_x {shape} {
 proc centre_y {shape} {
     return [expr {([$shape yMin] + [$shape yMax]) / 2}]
 }
-foreach {net_name centre} $added {
+foreach strap_key [dict keys $added] {
+    lassign $strap_key net_name centre
     set net [$block findNet $net_name]
     set swire [lindex [$net getSWires] 0]
     set x_new [expr {round($centre * $dbu)}]
