@@ -78,6 +78,7 @@
       "+case=reset_mem",
       "+case=backpressure",
       "+case=short_fields",
+      "+case=odd_lines",
       "+case=idle_wake",
       "+case=power_up_port_last"
     ]

@@ -66,6 +66,7 @@
       "+case=reset_mem",
       "+case=backpressure",
       "+case=short_fields",
+      "+case=odd_lines",
       "+case=idle_wake"
     ],
     "instance": "dut.u_stripe0"

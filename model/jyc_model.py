@@ -126,6 +126,14 @@ def pad_line(y, lines):
     return np.where(y > lines - 1, lines - 2 + (y - lines) % 2, y)
 
 
+def picture_line(samples):
+    """The 768 positions of an active line: a short line reads 0 past its end, and samples past 767 are dropped."""
+    line = np.zeros(ACTIVE_SAMPLES, dtype=np.int64)
+    kept = min(len(samples), ACTIVE_SAMPLES)
+    line[:kept] = samples[:kept]
+    return line
+
+
 def pad_position(x):
     x = np.asarray(x)
     return np.where(x < 0, x % 4, np.where(x > ACTIVE_SAMPLES - 1, ACTIVE_SAMPLES - 4 + x % 4, x))
@@ -406,6 +414,7 @@ class RunResult:
     c: np.ndarray
     tag: np.ndarray
     dont_care: np.ndarray
+    split_free: np.ndarray
     source: np.ndarray
     fields: list
     processed: list
@@ -812,14 +821,14 @@ class Model:
             active = np.flatnonzero(stimulus.tag[begin:end] == TAG_ACTIVE)
             if len(active) == 0:
                 continue
-            if len(active) != ACTIVE_SAMPLES or active[-1] - active[0] != ACTIVE_SAMPLES - 1:
-                if n == len(starts) - 2 and not result.complete:
-                    continue
-                raise ValueError(f"stream line at record {begin} has no single run of 768 active samples")
+            if len(active) != ACTIVE_SAMPLES and n == len(starts) - 2 and not result.complete:
+                continue
+            if active[-1] - active[0] != len(active) - 1:
+                raise ValueError(f"stream line at record {begin} has no single run of active samples")
             if last is not None and last != n - 1:
                 raise ValueError(f"active lines of the field at record {result.first} are not consecutive")
             last = n
-            lines.append(stimulus.sample[begin + active].astype(np.int64))
+            lines.append(picture_line(stimulus.sample[begin + active]))
         result.lines = len(lines)
         if lines:
             result.picture = np.stack(lines)
@@ -846,7 +855,7 @@ class Model:
         if lines < 2:
             return
         active_rows = np.flatnonzero((tags == TAG_ACTIVE).any(axis=1))[:lines]
-        c2d = np.stack([c2d_stream[n][tags[n] == TAG_ACTIVE][:ACTIVE_SAMPLES] for n in active_rows])
+        c2d = np.stack([picture_line(c2d_stream[n][tags[n] == TAG_ACTIVE]) for n in active_rows])
         result.c2d = c2d
 
         current = result.picture
@@ -902,6 +911,7 @@ class Model:
         for index, value in self.substitute.items():
             y[index] = value
         dont_care = np.zeros(n, dtype=bool)
+        split_free = np.zeros(n, dtype=bool)
         if self.dont_care:
             dont_care[list(self.dont_care)] = True
 
@@ -911,10 +921,14 @@ class Model:
                 processed.append(result)
                 if result.y is None:
                     continue
-                for line, start in enumerate(self._active_line_starts(stimulus, result)):
-                    y[start:start + ACTIVE_SAMPLES] = result.y[line]
-                    c[start:start + ACTIVE_SAMPLES] = result.c[line]
-                    computed[start:start + ACTIVE_SAMPLES] = True
+                for line, (start, count) in enumerate(self._active_line_starts(stimulus, result)):
+                    kept = min(count, ACTIVE_SAMPLES)
+                    y[start:start + kept] = result.y[line, :kept]
+                    c[start:start + kept] = result.c[line, :kept]
+                    computed[start:start + kept] = True
+                    # Past position 767 only the sum Y + C is given
+                    computed[start + kept:start + count] = True
+                    split_free[start + kept:start + count] = True
 
         fields = self._stimulus_fields(stimulus)
         for epoch in self.epochs:
@@ -949,7 +963,7 @@ class Model:
         tag = stimulus.tag.astype(np.int64) | (stimulus.line.astype(np.int64) << 2) \
             | (stimulus.field.astype(np.int64) << 3)
         return RunResult(y=y[source], c=c[source], tag=tag[source], dont_care=dont_care[source],
-                         source=source, fields=list(fields.values()), processed=processed,
+                         split_free=split_free[source], source=source, fields=list(fields.values()), processed=processed,
                          reads=self.reads, accepted=self.record_epoch >= 0, time=self.time)
 
     def _cut_by_event(self, epoch, result, info):
@@ -973,8 +987,8 @@ class Model:
         for n in range(len(starts) - 1):
             begin, end = starts[n], starts[n + 1]
             active = np.flatnonzero(stimulus.tag[begin:end] == TAG_ACTIVE)
-            if len(active) == ACTIVE_SAMPLES:
-                found.append(begin + active[0])
+            if len(active):
+                found.append((begin + int(active[0]), len(active)))
         return found[:result.lines]
 
     def _stimulus_fields(self, stimulus):

@@ -178,6 +178,14 @@ def block_map(vectors, lines):
     return chosen[..., 1], chosen[..., 0]
 
 
+def long_line(samples, count):
+    """The first `count` samples of a picture line, continued past 768 with its last samples of the same phase."""
+    if count <= jm.ACTIVE_SAMPLES:
+        return samples[:count]
+    extra = np.arange(count - jm.ACTIVE_SAMPLES)
+    return np.concatenate([samples, samples[jm.ACTIVE_SAMPLES - 32 + extra % 32]])
+
+
 # Packets
 
 def write(address, value):
@@ -206,7 +214,7 @@ class Builder:
         self.gap_override = {}
 
     def add_field(self, picture, blank=BLANK_LINES, trailing=0, packets=None, first_gap=GAP, lengths=None,
-                  jitter=None, active_starts=None):
+                  jitter=None, active_starts=None, active_counts=None):
         number = len(self.fields)
         lines = 0 if picture is None else picture.shape[0]
         total = blank + lines + trailing
@@ -216,7 +224,10 @@ class Builder:
         starts = np.array([ACTIVE_START] * lines if active_starts is None else active_starts, dtype=np.int64)
         if len(starts) != lines or (lines and starts.min() < BURST_END):
             raise ValueError(f"field {number} needs {lines} active starts after the burst")
-        if lines and (starts + jm.ACTIVE_SAMPLES > lengths[blank:blank + lines]).any():
+        counts = np.array([jm.ACTIVE_SAMPLES] * lines if active_counts is None else active_counts, dtype=np.int64)
+        if len(counts) != lines or (lines and counts.min() < 1):
+            raise ValueError(f"field {number} needs {lines} active sample counts")
+        if lines and (starts + counts > lengths[blank:blank + lines]).any():
             raise ValueError(f"an active line of field {number} is shorter than its active samples")
         width = int(lengths.max())
         samples = np.full((total, width), BLANK_LEVEL, dtype=np.int64)
@@ -229,16 +240,16 @@ class Builder:
         samples[:, BURST_START:BURST_END] = BLANK_LEVEL + np.select(
             [j == 0, j == 2], [-BURST_AMPLITUDE, BURST_AMPLITUDE], 0)
         tags[:, BURST_START:BURST_END] = jm.TAG_BURST
-        for c, start in enumerate(starts):
-            samples[blank + c, start:start + jm.ACTIVE_SAMPLES] = picture[c]
-            tags[blank + c, start:start + jm.ACTIVE_SAMPLES] = jm.TAG_ACTIVE
+        for c, (start, count) in enumerate(zip(starts, counts)):
+            samples[blank + c, start:start + count] = long_line(picture[c], count)
+            tags[blank + c, start:start + count] = jm.TAG_ACTIVE
 
         for line, runs in (packets or {}).items():
             active = blank <= line < blank + lines
             for position, words in runs:
                 end = position + len(words)
                 if active:
-                    outside = position < starts[line - blank] + jm.ACTIVE_SAMPLES
+                    outside = position < starts[line - blank] + counts[line - blank]
                 else:
                     outside = position < BURST_END and end > BURST_START
                 if outside or end > lengths[line]:
@@ -572,6 +583,27 @@ def case_short_fields():
     return builder, {"motion": motion}
 
 
+# Active lines of other lengths than 768. Field 0, on the 2-D comb alone, has one short and one long
+# line in mid-field. Field 2 is searched against field 0 and has a run of four short lines, a long
+# line and a short last line. Field 3 takes field 2's vectors as its previous ones. Every stream line
+# is long enough for the longest active line, so the output keeps a fixed lag.
+ODD_LINES = [12, SHORT_LINES, 12, 12]
+ODD_LENGTH = 840
+ODD_COUNTS = {0: {5: 700, 9: 800}, 2: {2: 700, 3: 767, 4: 740, 5: 712, 8: 800, 11: 760}}
+
+
+def case_odd_lines():
+    builder = Builder()
+    motion = (3, 1)
+    scene = natural_scene(111, max(ODD_LINES))
+    for f, count in enumerate(ODD_LINES):
+        counts = [ODD_COUNTS.get(f, {}).get(c, jm.ACTIVE_SAMPLES) for c in range(count)]
+        trailing = BLANK_LINES if f == len(ODD_LINES) - 1 else 0
+        builder.add_field(natural_field(scene, f, motion, 111, lines=count), trailing=trailing,
+                          lengths=[ODD_LENGTH] * (BLANK_LINES + count + trailing), active_counts=counts)
+    return builder, {"motion": motion}
+
+
 IDLE_GAPS = [4200, 4201, 4202, 4203]
 
 
@@ -631,6 +663,7 @@ CASES = {
     "reset_mem": case_reset_mem,
     "backpressure": case_backpressure,
     "short_fields": case_short_fields,
+    "odd_lines": case_odd_lines,
     "idle_wake": case_idle_wake,
     "power_up_port_last": case_power_up_port_last,
 }
@@ -652,7 +685,8 @@ def event_words(stimulus):
 
 def expect_words(result, figure):
     return (result.y | ((result.c & 0x3FF) << 10) | (result.tag << 20)
-            | ((result.dont_care | figure).astype(np.int64) << 24) | (figure.astype(np.int64) << 25))
+            | ((result.dont_care | figure).astype(np.int64) << 24) | (figure.astype(np.int64) << 25)
+            | (result.split_free.astype(np.int64) << 26))
 
 
 def field_words(result):

@@ -82,6 +82,8 @@ module stream_out (
 
     logic [8:0]  line;
     logic        line_had_active;
+    logic        line_counted;
+    logic        line_open;
     logic [4:0]  slot;
     logic [7:0]  position;
     logic [1:0]  stripe;
@@ -159,18 +161,26 @@ module stream_out (
         end
     end
 
-    assign line_end = record_active & (stripe_now == 2'd3) & (position_now == 8'd191);
+    // An active line ends at its 768th active record, or, when it is short, at the first record
+    // after its active run. Every active line must count once, since the scheduler paces the
+    // reference fills and the row starts by the lines that have gone out.
+    assign line_open = line_had_active & !line_counted;
+    assign line_end  = (line_open & (record_line_start | !record_active))
+                     | (record_active & !record_line_start & !line_counted
+                        & (stripe_now == 2'd3) & (position_now == 8'd191));
 
     always_ff @(posedge clk_div2 or negedge rst_n) begin
         if (!rst_n) begin
             line            <= 9'd0;
             line_had_active <= 1'b0;
+            line_counted    <= 1'b0;
             slot            <= 5'd0;
             position        <= 8'd0;
             stripe          <= 2'd0;
         end else if (restart) begin
             line            <= 9'd0;
             line_had_active <= 1'b0;
+            line_counted    <= 1'b0;
             slot            <= 5'd0;
             position        <= 8'd0;
             stripe          <= 2'd0;
@@ -178,6 +188,7 @@ module stream_out (
             line            <= line_now;
             slot            <= slot_now;
             line_had_active <= record_active | (line_had_active & !record_line_start);
+            line_counted    <= !record_line_start & (line_counted | line_end);
             if (record_active && position_now == 8'd191) begin
                 position <= 8'd0;
                 stripe   <= stripe_now + 2'd1;

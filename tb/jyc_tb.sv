@@ -373,7 +373,7 @@ module jyc_tb;
     while (event_count < EVENT_CAPACITY && events[event_count] != '1) begin
       event_count++;
     end
-    while (expect_count < EXPECT_CAPACITY && expected[expect_count][31:26] == '0) begin
+    while (expect_count < EXPECT_CAPACITY && expected[expect_count][31:27] == '0) begin
       expect_count++;
     end
     while (field_count < FIELD_CAPACITY && fields[field_count] != '1) begin
@@ -513,6 +513,10 @@ module jyc_tb;
     end
   endtask
 
+  function automatic logic [9:0] clamp_sample(input int value);
+    return value < 0 ? 10'd0 : value > 1023 ? 10'd1023 : 10'(value);
+  endfunction
+
   task automatic check_record();
     logic [31:0] word;
     records_out++;
@@ -541,7 +545,13 @@ module jyc_tb;
     end
 
     word = expected[expect_index];
-    if (word[24]) begin
+    if (word[26]) begin
+      // Only the sum of Y and C is given: Y = clamp(s - C), with s in the expected Y
+      if (yc_tag != word[23:20] || yc_y != clamp_sample(int'(word[9:0]) - int'($signed(yc_c)))) begin
+        fail($sformatf("field %0d record %0d: y 0x%03h c 0x%03h tag 0x%h, expected y + c = 0x%03h and tag 0x%h",
+                       current_field, expect_index, yc_y, yc_c, yc_tag, word[9:0], word[23:20]));
+      end
+    end else if (word[24]) begin
       if (yc_tag != word[23:20]) begin
         fail($sformatf("field %0d record %0d: tag 0x%h, expected 0x%h", current_field, expect_index, yc_tag,
                        word[23:20]));

@@ -740,6 +740,62 @@ def test_short_fields_comb_past_the_upper_line_end():
     assert found == 2
 
 
+# Active lines of other lengths
+
+def test_picture_line_fills_and_drops():
+    samples = np.arange(1, 801)
+    assert jm.picture_line(samples[:700]).tolist() == list(range(1, 701)) + [0] * 68
+    assert jm.picture_line(samples).tolist() == list(range(1, 769))
+    assert jm.picture_line(samples[:768]).tolist() == list(range(1, 769))
+
+
+def test_odd_lines_stimulus():
+    stimulus, result, _, _ = built("odd_lines")
+    fields = [info.result for info in result.fields]
+    assert [f.lines for f in fields] == mc.ODD_LINES
+    for number, counts in mc.ODD_COUNTS.items():
+        field = fields[number]
+        active = [int((stimulus.tag[a:a + mc.ODD_LENGTH] == jm.TAG_ACTIVE).sum()) for a in field.line_starts]
+        active = [n for n in active if n]
+        assert active == [counts.get(c, 768) for c in range(field.lines)]
+        for c, count in counts.items():
+            line = field.picture[c]
+            if count < 768:
+                assert (line[count:] == 0).all() and (line[:count] > 0).all()
+            else:
+                assert (line > 0).all()
+
+    # Four short lines in a row, in mid-field, with a valid reference and valid previous vectors after
+    run = [c for c in range(12) if mc.ODD_COUNTS[2].get(c, 768) < 768]
+    assert run[:4] == list(range(run[0], run[0] + 4)) and 0 < run[0] and run[-1] == 11
+    assert fields[2].reference_valid and fields[3].previous_valid[:3].all()
+    assert all(not info.may_cut for info in result.fields)
+
+
+def test_odd_lines_output():
+    stimulus, result, _, _ = built("odd_lines")
+    assert len(result.source) == len(stimulus) - 8 * mc.ODD_LENGTH
+
+    # Only the records past position 767 of a long line have their split left open
+    long_records = []
+    for number, counts in mc.ODD_COUNTS.items():
+        field = result.fields[number].result
+        starts = [a for a in field.line_starts if (stimulus.tag[a:a + mc.ODD_LENGTH] == jm.TAG_ACTIVE).any()]
+        for c, count in counts.items():
+            first = starts[c] + int(np.flatnonzero(stimulus.tag[starts[c]:starts[c] + mc.ODD_LENGTH] == 2)[0])
+            long_records.extend(range(first + 768, first + count))
+    free = np.isin(result.source, long_records)
+    assert free.sum() == 2 * 32 and np.array_equal(free, result.split_free)
+    assert (result.y[free] == stimulus.sample[result.source[free]]).all() and (result.c[free] == 0).all()
+    assert not result.dont_care.any()
+
+    # Field 2 blends most of its samples with its temporal chroma, around the odd lines as well
+    field = result.fields[2].result
+    assert (field.weight > 0).mean() > 0.5
+    assert (field.weight[2:6] > 0).mean() > 0.5 and (field.weight[8] > 0).mean() > 0.5
+    assert (result.fields[3].result.weight > 0).any()
+
+
 def test_previous_vectors_need_the_row_and_a_valid_reference():
     builder = mc.Builder()
     scene = mc.natural_scene(71, 9)
@@ -980,7 +1036,8 @@ def test_case_file_format(name):
     assert sum(1 for word in stim if (word >> 13) & 1) == len(fields) - 1
     for word in events[:-1]:
         assert 1 <= word >> 28 <= 7 and word & 0x7FFFFF < len(stim)
-    assert all(word >> 26 == 0 for word in expect)
+    assert all(word >> 27 == 0 for word in expect)
+    assert all(not (word >> 26) & 1 or ((word >> 20) & 3 == 2 and not (word >> 24) & 1) for word in expect)
     starts = [word & 0xFFFFFF for word in fields[:-1]]
     assert starts == sorted(starts) and starts[-1] <= len(expect)
     for word in fields[:-1]:
