@@ -542,3 +542,84 @@ scan pins the same in the RTL and the layout. Chains are ordered by clock with a
 (``sg13g2_dllrq_1``) at each change of clock. The top's clk_mem registers form
 a chain of their own, so that no chain crosses between clk_mem and the clk_core
 family, and no chain ends on a synchronizer's first stage.
+
+Size
+~~~~
+
+The plan estimated about 78,000 cells: 16,000 a stripe and 14,000 for the top's
+own logic. The first synthesis (run "first synthesis", ``LANES`` 16) gave
+24,465 a stripe and 21,714 in the top, about 119,600 in all. The later counts
+below are standard cells from the build clean3 (``make size-report``). The 20
+SRAM macros, four in each stripe and four in the top, come on top of them, and
+the whole block is four stripes and the top's own logic.
+
+=========================================  ==========  ==========  ============
+cells                                      stripe      top's own   whole block
+=========================================  ==========  ==========  ============
+plan                                       16,000      14,000      78,000
+first synthesis (first synthesis)          24,465      21,714      119,574
+synthesized netlist (clean3)               23,501      22,472      116,476
+final netlist, placed (clean3)             27,885      28,278      139,818
+=========================================  ==========  ==========  ============
+
+Between synthesis and the final netlist the floorplan step removes the 1,903
+buffers that synthesis put in a stripe (1,618 in the top) and turns every flop
+into its scan twin, and the later stages add the buffers, tie cells and diodes
+below. Fill
+is counted apart, and the flow places no tap or decap cells.
+
+=========================================  ==========  ==========
+final netlist (clean3)                     stripe      top's own
+=========================================  ==========  ==========
+synthesized logic, scan flops included     21,593      20,826
+clock tree buffers and loads               1,378       1,291
+hold buffers                               870         614
+repair and port buffers                    3,254       3,910
+scan lockup latches and chain buffers      5           23
+tie cells                                  439         525
+antenna diodes                             346         1,089
+placed standard cells                      27,885      28,278
+fill                                       58,408      84,160
+=========================================  ==========  ==========
+
+The sign-off size check counts the synthesized cells without buffers and ties,
+21,584 a stripe and 20,823 in the top (clean3), against the specification's
+planned 32,000 and 28,000 and its bar of 1.5 times those.
+
+Most of a stripe is registers and the logic that loads them, not the lanes. The
+size report charges every combinational cell of the synthesized stripe to the
+register group that most of its fan-out reaches:
+
+====================================================  ======  =========  =====
+function (clean3, synthesized stripe)                 cells   registers  share
+====================================================  ======  =========  =====
+current-block registers and luma estimates            6,046   896        25.7%
+record path (fetch, phase fix, blend)                 5,195   840        22.1%
+block rating (vector history and divider)             4,052   715        17.2%
+SAD lanes (differences, adder trees, compare)         2,822   298        12.0%
+segment alignment and bank control                    2,388   207        10.2%
+bank input registers                                  1,381   329        5.9%
+search control                                        1,080   234        4.6%
+port registers                                        283     227        1.2%
+bank capture registers                                240     240        1.0%
+====================================================  ======  =========  =====
+
+The current block alone holds 704 luma-estimate registers (4 lines of 16
+11-bit estimates) and 176 operand registers, with their adders and load
+multiplexers. Scan costs few cells, because each of the 3,986 flops of a stripe
+becomes a scan flop one for one and only 5 lockup latches and chain buffers are
+added, but it costs area: the scan flops take 57,858 um2 more than plain ones
+in a stripe and 71,437 um2 in the top (clean3).
+
+``LANES`` stays at 16. At 16 lanes a block search takes 992 core cycles and a
+row of 12 blocks 11,904, against the 35,000 core cycles of the four NTSC lines
+in which the next row arrives. While a field's rows arrive the search is busy a
+third of the time, and each row ends over two lines ahead of the 8-line output
+lag. At 8 lanes a block takes 1,984 cycles and a row 23,808, which ends about
+6.9 lines after the row's first line arrived, and past the lag at the bench's
+record rate, so the output would underrun. It would save only about 820 generic
+cells a stripe (15,905 to 15,087 before mapping, first synthesis), because the
+lanes are an eighth of the stripe. 32 lanes take 512 cycles a block but add
+about 3,500 generic cells a stripe (19,387), for a margin that 16 lanes already
+give. Of the counts that the search supports (8, 16 and 32, the range that the
+requirements accept), 16 is the smallest that keeps the schedule.

@@ -1,0 +1,177 @@
+Power reports for the hand-off (clean3)
+=======================================
+
+``make power-reports`` writes the full-load and idle power of each level into
+its hand-off folder, as ``build/LEVEL/handoff/LEVEL_power_full.rpt`` and
+``LEVEL_power_idle.rpt``. Everything is at the typical corner (Liberty
+``typ_1p20V_25C``) in the functional mode, on the final netlists with the
+typical SPEF, in sta sessions set up as for the other measurements. Power is
+split into sequential, combinational and clock-network cells, antenna diodes,
+the standard cells in all, and the SRAM macros, each with internal, switching
+and leakage power. The figures below are from the build clean3 (commit cd7e2dd,
+final netlists bit for bit those of s6).
+
+At the top, one flat session with every stripe copy on the stripe's netlist and
+parasitics reports the whole block, the top's own logic and each of the four
+copies. The stripe's report comes from a session of the stripe alone, with the
+activity of its busiest copy at full load cut out of the flat activity (in
+clean3 ``u_stripe2``), and lists all four copies from the flat run beside it.
+Each cell lands in the group that OpenSTA's ``design_power`` gives it, except
+that the antenna diodes, which have no output and which OpenSTA counts as clock
+cells, get a row of their own. The script adds up the cells' power in double
+precision and fails if its sums move from ``design_power``'s by more than 0.05%
+of the total. ``design_power`` adds in single precision, and on the flat top its
+total came out 0.030 mW (0.013%) below the sum of its own groups, so that the
+reports give 190.048 mW of standard cells where ``design_power`` gives
+190.018 mW. Each header quotes both.
+
+Activity
+--------
+
+Both windows come from the bench case ``workload``, run in Verilator on the flat
+final netlist exactly as ``make idle-power`` runs it
+(Measurements on the trial databases, ``make idle-power``). The full-load window is field 3
+of the case, and the idle window starts 4,500 core cycles after the last record
+before the case's 6,000-cycle input gap, so the block has been unlocked for
+about 400 cycles, and ends at the next record.
+
+======  ===============================  ===========  ==========================
+window  span (ns)                        length (ns)  cell pins annotated
+======  ===============================  ===========  ==========================
+full    2,606,808.384 to 3,723,787.584   1,116,979.2  517,390 of 524,733 (98.6%)
+idle    4,501,106.208 to 4,512,014.208   10,908.0     517,390 of 524,733 (98.6%)
+======  ===============================  ===========  ==========================
+
+No pin is left at OpenSTA's default activity. Of the 7,343 pins that the
+simulation leaves out, 5,570 are SRAM inputs and 503 standard-cell pins whose
+activity OpenSTA propagates from their drivers, 2 are SRAM clock pins, and
+1,268 have none (1,248 SRAM data outputs, which have no Liberty function, and
+20 standard-cell pins, the clock gates' among them). The 503 standard-cell pins
+are those of 48 cells at each stripe's top level and 7 at the top's, all named
+``_NNNN_`` in the netlist, which the SAIF does not list. The stripe's own session
+annotates 102,929 of its 104,436 pins in both windows.
+
+Results
+-------
+
+Full-load window, whole top flat::
+
+    group                       cells   internal  switching    leakage      total  share
+    sequential                  20806     88.899      3.080     0.0146     91.994   41.1
+    combinational              109698      2.571      7.123     0.0140      9.708    4.3
+    clock network                6841     53.499     34.842     0.0046     88.346   39.5
+    standard cells             139818    144.969     45.046     0.0332    190.048   84.9
+    memories (SRAM macros)         20     33.790      0.000     0.0047     33.794   15.1
+    total                      139838    178.759     45.046     0.0379    223.842  100.0
+
+Idle window, whole top flat::
+
+    sequential                  20806      2.427      0.023     0.0144      2.465   39.1
+    combinational              109698      0.037      0.140     0.0140      0.190    3.0
+    clock network                6841      1.825      1.788     0.0050      3.618   57.4
+    standard cells             139818      4.289      1.951     0.0334      6.273   99.5
+    memories (SRAM macros)         20      0.026      0.000     0.0047      0.030    0.5
+    total                      139838      4.314      1.951     0.0381      6.303  100.0
+
+The stripe alone under the activity of ``u_stripe2``, full load and then idle::
+
+    sequential                   3987     19.076      0.735     0.0028     19.814   40.6
+    combinational               22168      0.577      1.547     0.0028      2.127    4.4
+    clock network                1384     11.575      7.190     0.0009     18.766   38.5
+    standard cells              27885     31.228      9.473     0.0066     40.707   83.5
+    memories (SRAM macros)          4      8.034      0.000     0.0008      8.035   16.5
+    total                       27889     39.262      9.473     0.0074     48.742  100.0
+
+    standard cells              27885      0.089      0.061     0.0066      0.157   96.1
+    memories (SRAM macros)          4      0.006      0.000     0.0008      0.006    3.9
+    total                       27889      0.094      0.061     0.0074      0.163  100.0
+
+Power in mW by part (clean3):
+
+=================================  ==============  ========  ==============  ========
+part                               standard cells  memories  standard cells  memories
+                                   full load       full      idle            idle
+=================================  ==============  ========  ==============  ========
+jyc_top, whole block flat          190.048         33.794    6.273           0.030
+top's own logic                    27.833          1.655     5.650           0.004
+``u_stripe0``                      40.637          8.035     0.155           0.006
+``u_stripe1``                      40.424          8.035     0.156           0.007
+``u_stripe2`` (busiest)            40.706          8.035     0.156           0.006
+``u_stripe3``                      40.448          8.035     0.155           0.007
+jyc_stripe alone, as u_stripe2     40.707          8.035     0.157           0.006
+=================================  ==============  ========  ==============  ========
+
+The stripe alone and its copy in the flat run agree within 0.001 mW, so the
+boundary of the stripe's own session (its SDC's drivers and 20 fF loads) costs
+nothing visible. The clock network of every copy draws the same 18.766 mW,
+since every copy's tree sees the same clock.
+
+Idle over full load
+-------------------
+
+The specification limits idle standard-cell power to 15% of full load.
+
+==========================  ==============  =============  ==============
+level or part               standard cells  with memories  limit 15%
+==========================  ==============  =============  ==============
+jyc_top, whole block flat   3.30%           2.82%          within
+jyc_stripe (as u_stripe2)   0.39%           0.33%          within
+top's own logic             20.30%          19.18%         (part, no limit)
+each stripe copy, flat      0.38 to 0.39%   0.33 to 0.34%  (part, no limit)
+==========================  ==============  =============  ==============
+
+Almost all of the block's idle power is in the top's own logic (5.65 of
+6.27 mW). The whole clk_mem domain keeps its clock, since idle gates only the
+clk_core family, and so do the input port registers, ``activity_mon`` and
+``clock_gen``. Per instance over the idle window (``flow/instance_power.tcl``
+run once by hand with the idle activity), the memory port draws 1.86 mW, the
+clk_mem tree 1.25 mW, the clk_core tree ahead of the gates 1.20 mW and the rest
+of the clock roots and delay buffers 0.56 mW, the input port 0.25 mW and
+``activity_mon`` 0.19 mW. A stripe whose gates are closed keeps 0.16 mW, most of
+it in its root buffers ahead of the gates.
+
+Checks against other figures
+----------------------------
+
+``make idle-power`` gave 6.272 of 190.018 mW, 3.30%, on clean3
+(Measurements on the trial databases, With the chroma limit). These reports quote the same two figures from
+``design_power`` in their headers and give 6.273 of 190.048 mW from their
+double-precision sums, also 3.30%.
+
+The stripe's sign-off record gives 45.3 mW (``power_mw`` of the stripe's
+sign-off report on clean3). That figure is also at the typical corner in the
+functional mode, but its activity is the mean over the whole ``workload`` run
+(4,526,624 ns), with the stripe's final netlist in the bench as
+``dut.u_stripe0``. The full-load window is field 3 of that run, one of its two
+16-line fields, while the mean also takes in the 8-line fields, the start-up
+and the idle tail. Every group of the sign-off figure is below the full-load
+window's figure for ``u_stripe0``, as a lower mean activity would make it:
+sequential 19.00 against 19.77 mW, combinational 1.44 against 2.10 mW, clock
+18.39 against 18.77 mW, memories 6.48 against 8.03 mW, in all 45.30 against
+48.67 mW. The top's sign-off report gives 28.84 mW for its own logic over the
+same whole run, against 29.49 mW in the full-load window here.
+
+Runs on bad inputs
+------------------
+
+* The stripe's session with only the first 50,000 lines of each window's
+  activity annotated 47.9% of the pins and failed (``POWER REPORT FAIL``, exit
+  status 1).
+* The first run on the flat top compared the groups with ``design_power`` to
+  within 1e-6 relative and failed on the single-precision drift described
+  above (total 223.842 against 223.813 mW), which set the 0.05% tolerance.
+
+Not checked: the idle window is 10.9 us long, and Verilator counts a net that
+is high when the dump starts as one toggle, so the idle figures are a little
+high (Measurements on the trial databases, Power and IR drop). Glitch power is not counted, since the
+simulation has no cell delays.
+
+Refreshing this record
+----------------------
+
+On another build, run ``make power-reports NUM_THREADS=4`` (it builds the
+activity windows first if they are missing, about 15 minutes for the netlist
+simulation and 13 for the two windows), take the tables above from the four
+reports, and the busiest copy from ``build/measure/power/copies.txt``. The
+sign-off figures come from ``build/signoff/LEVEL/report.json``. The two sta
+sessions took 3 min 10 s together with four threads on clean3.
