@@ -78,7 +78,7 @@ proc window_span {window} {
 # Every cell's power lands in the group of its part, and the sum over the parts must come
 # back to design_power, so that no cell is lost or counted twice.
 proc window_power {window} {
-    global scene groups least_annotated failures
+    global scene least_annotated failures
     set activities [format $::env(ACTIVITY_PATTERN) $window]
     lassign [read_activities $activities] annotated share
     if {$share < $least_annotated} {
@@ -212,7 +212,7 @@ foreach window {full idle} {
 
 # Parts of the design
 if {[llength $copies]} {
-    set parts [list whole "$design, whole block flat (the four stripes included)" \
+    set parts [list whole "$design, whole block flat (the stripe copies included)" \
         own "own logic of $design (outside [join $copies {, }])"]
     foreach copy $copies {
         lappend parts $copy "stripe copy $copy in the flat run"
@@ -251,6 +251,15 @@ if {[info exists ::env(CONTEXT)]} {
     }
 }
 
+# Busiest copy at full load
+set busiest ""
+foreach copy $copies {
+    set full_power [lindex [dict get $results full] 0]
+    if {$busiest eq "" || [group_total $full_power $copy total] > [group_total $full_power $busiest total]} {
+        set busiest $copy
+    }
+}
+
 # Reports
 foreach window {full idle} {
     lassign [dict get $results $window] power cell_count annotated pins origins reference
@@ -284,13 +293,14 @@ foreach window {full idle} {
         power_table $output $power $cell_count $part
     }
 
-    # Copies side by side, and the copy that the stripe's own report uses
+    # Copies side by side, and the one that the stripe's own report takes
     if {[llength $copies]} {
         puts $output [format "%-10s %16s %16s %12s" copy "standard cells" memories total]
         puts $output [format "%-10s %16s %16s %12s" "" (mW) (mW) (mW)]
         foreach copy $copies {
-            puts $output [format "%-10s %16.3f %16.3f %12.3f" $copy [group_total $power $copy cells] \
-                [group_total $power $copy memories] [group_total $power $copy total]]
+            puts $output [string trimright [format "%-10s %16.3f %16.3f %12.3f  %s" $copy \
+                [group_total $power $copy cells] [group_total $power $copy memories] [group_total $power $copy total] \
+                [expr {$copy eq $busiest ? "busiest at full load, taken for the stripe's report" : ""}]]]
         }
         puts $output ""
     }
@@ -320,8 +330,8 @@ foreach window {full idle} {
             if {$part eq "whole"} {
                 set verdict [expr {$cells_ratio <= $idle_limit ? "within the limit" : "OVER THE LIMIT"}]
             }
-            puts $output [format "%-52s %14.2f%% %14.2f%%  %s" [lindex [split $title ,(] 0] \
-                [expr {100.0 * $cells_ratio}] [expr {100.0 * [dict get $ratios $part total]}] $verdict]
+            puts $output [string trimright [format "%-52s %14.2f%% %14.2f%%  %s" [lindex [split $title ,(] 0] \
+                [expr {100.0 * $cells_ratio}] [expr {100.0 * [dict get $ratios $part total]}] $verdict]]
         }
         puts $output ""
     }
@@ -331,17 +341,12 @@ foreach window {full idle} {
 
 # Summary of the copies for the stripe's report
 if {[llength $copies]} {
-    set busiest ""
     set output [open $::env(COPY_SUMMARY) w]
     foreach window {full idle} {
         set power [lindex [dict get $results $window] 0]
         foreach copy $copies {
             puts $output [format "%s %s %.6f %.6f %.6f" $window $copy [group_total $power $copy cells] \
                 [group_total $power $copy memories] [group_total $power $copy total]]
-            if {$window eq "full" && ($busiest eq ""
-                || [group_total $power $copy total] > [group_total $power $busiest total])} {
-                set busiest $copy
-            }
         }
     }
     puts $output "busiest $busiest"

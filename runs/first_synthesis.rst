@@ -19,6 +19,11 @@ the planned 78,000 (16,000 a stripe and 14,000 for the top). Both levels stay
 within the sign-off size bar of 1.5 times the planned cells of the locked
 limits (32,000 and 28,000).
 
+At RTL freeze (build clean3, ``make size-report``) the synthesized netlists
+hold 23,501 standard cells a stripe and 22,472 in the top, of which 1,903 and
+1,618 are buffers that the floorplan step removes. The specification's
+physical plan (Size) splits the stripe's cells by function.
+
 Choice of LANES
 ---------------
 

@@ -29,11 +29,11 @@ Activity
 --------
 
 Both windows come from the bench case ``workload``, run in Verilator on the flat
-final netlist exactly as ``make idle-power`` runs it
-(Measurements on the trial databases, ``make idle-power``). The full-load window is field 3
-of the case, and the idle window starts 4,500 core cycles after the last record
-before the case's 6,000-cycle input gap, so the block has been unlocked for
-about 400 cycles, and ends at the next record.
+final netlist exactly as for ``make idle-power`` (Measurements on the trial
+databases). The full-load window runs from the field mark of field 3 of the
+case to that of field 4. The idle window starts 4,500 core cycles after the
+last record before the case's 6,000-cycle input gap, when the block has been
+unlocked for about 400 cycles, and ends at the next record.
 
 ======  ===============================  ===========  ==========================
 window  span (ns)                        length (ns)  cell pins annotated
@@ -158,13 +158,20 @@ Runs on bad inputs
   activity annotated 47.9% of the pins and failed (``POWER REPORT FAIL``, exit
   status 1).
 * The first run on the flat top compared the groups with ``design_power`` to
-  within 1e-6 relative and failed on the single-precision drift described
-  above (total 223.842 against 223.813 mW), which set the 0.05% tolerance.
+  within 1e-6 and failed on the single-precision drift described above (total
+  223.842 against 223.813 mW), which set the 0.05% tolerance.
 
-Not checked: the idle window is 10.9 us long, and Verilator counts a net that
-is high when the dump starts as one toggle, so the idle figures are a little
-high (Measurements on the trial databases, Power and IR drop). Glitch power is not counted, since the
-simulation has no cell delays.
+Not counted or not checked:
+
+* The SRAM data outputs carry no activity, so OpenSTA gives their nets no
+  switching power. In the stripe these are 240 nets of about 5 fF to the
+  capture registers beside the pins, and at the capture registers' D-pin
+  activity they come to about 0.015 mW a stripe. The top's SRAM output nets were
+  not estimated.
+* The idle window is 10.9 us long, and Verilator counts a net that is high when
+  the dump starts as one toggle, so the idle figures are a little high
+  (Measurements on the trial databases, Power and IR drop).
+* Glitch power is not counted, since the simulation has no cell delays.
 
 Refreshing this record
 ----------------------
