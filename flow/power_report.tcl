@@ -279,10 +279,14 @@ foreach window {full idle} {
     puts $output [format "Pins          %d of %d cell pins annotated from the simulation (%.1f%%), %d left out" \
         $annotated $pins [expr {100.0 * $annotated / $pins}] [expr {$pins - $annotated}]]
     set left {}
+    set defaulted 0
     foreach origin [lsort [dict keys $origins]] {
         lappend left "$origin [dict get $origins $origin]"
+        if {[lindex $origin end] in {defaulted global input}} {
+            incr defaulted [dict get $origins $origin]
+        }
     }
-    puts $output "              Activity of the pins left out, by its origin in OpenSTA:"
+    puts $output "              $defaulted of them at OpenSTA's default activity; by the origin of their activity:"
     puts $output "              [join $left {, }]"
     puts $output [format "OpenSTA       design_power %.3f mW, standard cells %.3f mW (single-precision sums)" \
         [lindex $reference 0] [expr {[lindex $reference 0] - [lindex $reference 1]}]]

@@ -22,7 +22,9 @@ limits (32,000 and 28,000).
 At RTL freeze (build clean3, ``make size-report``) the synthesized netlists
 hold 23,501 standard cells a stripe and 22,472 in the top, of which 1,903 and
 1,618 are buffers that the floorplan step removes. The specification's
-physical plan (Size) splits the stripe's cells by function.
+physical plan (Size) splits the stripe's cells by function. The size report
+stops with an error when it finds no cells, as it did when given a netlist in
+place of the final DEF.
 
 Choice of LANES
 ---------------

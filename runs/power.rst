@@ -127,16 +127,16 @@ clk_core family, and so do the input port registers, ``activity_mon`` and
 run once by hand with the idle activity), the memory port draws 1.86 mW, the
 clk_mem tree 1.25 mW, the clk_core tree ahead of the gates 1.20 mW and the rest
 of the clock roots and delay buffers 0.56 mW, the input port 0.25 mW and
-``activity_mon`` 0.19 mW. A stripe whose gates are closed keeps 0.16 mW, most of
-it in its root buffers ahead of the gates.
+``activity_mon`` 0.19 mW. A stripe whose gates are closed keeps 0.16 mW, two
+thirds of it in the clock buffers ahead of its gates.
 
 Checks against other figures
 ----------------------------
 
-``make idle-power`` gave 6.272 of 190.018 mW, 3.30%, on clean3
-(Measurements on the trial databases, With the chroma limit). These reports quote the same two figures from
-``design_power`` in their headers and give 6.273 of 190.048 mW from their
-double-precision sums, also 3.30%.
+``make idle-power`` gave 6.272 of 190.018 mW, 3.30%, on clean3 (Measurements
+on the trial databases, With the chroma limit). These reports quote the same
+two figures from ``design_power`` in their headers and give 6.273 of
+190.048 mW from their double-precision sums, also 3.30%.
 
 The stripe's sign-off record gives 45.3 mW (``power_mw`` of the stripe's
 sign-off report on clean3). That figure is also at the typical corner in the
@@ -176,9 +176,9 @@ Not counted or not checked:
 Refreshing this record
 ----------------------
 
-On another build, run ``make power-reports NUM_THREADS=4`` (it builds the
-activity windows first if they are missing, about 15 minutes for the netlist
-simulation and 13 for the two windows), take the tables above from the four
-reports, and the busiest copy from ``build/measure/power/copies.txt``. The
+On another build, run ``make power-reports NUM_THREADS=4``, which first builds
+the netlist simulation and runs both windows if their activity files are
+missing. Then take the tables above from the four reports, and the busiest copy
+from the copies' table of the top's full-load report. The
 sign-off figures come from ``build/signoff/LEVEL/report.json``. The two sta
 sessions took 3 min 10 s together with four threads on clean3.
