@@ -554,10 +554,10 @@ SRAM macros, four in each stripe and four in the top, come on top of them, and
 the whole block is four stripes and the top's own logic.
 
 =========================================  ==========  ==========  ============
-cells                                      stripe      top's own   whole block
+cells (run)                                stripe      top's own   whole block
 =========================================  ==========  ==========  ============
 plan                                       16,000      14,000      78,000
-first synthesis (first synthesis)          24,465      21,714      119,574
+synthesized netlist (first synthesis)      24,465      21,714      119,574
 synthesized netlist (clean3)               23,501      22,472      116,476
 final netlist, placed (clean3)             27,885      28,278      139,818
 =========================================  ==========  ==========  ============
