@@ -565,8 +565,7 @@ final netlist, placed (clean3)             27,885      28,278      139,818
 Between synthesis and the final netlist the floorplan step removes the 1,903
 buffers that synthesis put in a stripe (1,618 in the top) and turns every flop
 into its scan twin, and the later stages add the buffers, tie cells and diodes
-below. Fill
-is counted apart, and the flow places no tap or decap cells.
+below. Fill is counted apart, and the flow places no tap or decap cells.
 
 =========================================  ==========  ==========
 final netlist (clean3)                     stripe      top's own
