@@ -5,13 +5,13 @@ Both levels were synthesized with Yosys (``read_slang``, the area ABC script at
 the slow corner, flop names kept) from the full RTL, at 137.5 MHz from the
 first run (``make synth``).
 
-=============  =========  ===========  ==========  ===========
-level          cells      without ABC  flops       area (um2)
+=============  =========  ============  ==========  =============
+level          cells      without ABC   flops       area (um2)
                           buffers
-=============  =========  ===========  ==========  ===========
-jyc_stripe     24,465     22,494       3,744       363,200
-jyc_top        21,714     about 20,150 4,671       about 378,000
-=============  =========  ===========  ==========  ===========
+=============  =========  ============  ==========  =============
+jyc_stripe     24,465     22,494        3,744       363,200
+jyc_top        21,714     about 20,150  4,671       about 378,000
+=============  =========  ============  ==========  =============
 
 The top's figure is its own logic, with the four stripes as black boxes. The
 whole design is therefore about 4 x 24,465 + 21,714 = 119,600 cells, against
