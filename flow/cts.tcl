@@ -450,10 +450,15 @@ foreach net [dict values $clock_network] {
         continue
     }
     # A leaf's far register gets its buffer beside the leaf buffer's own, on the net above
-    # where that net has room
+    # where that net has room and a buffer drives it. A clock gate's own output is never
+    # that net: at the top seven such buffers on a cloned gate's output gave it 1.2 ns of
+    # slew and put its registers 0.36 ns after the balance target.
     set feed_net $net
     if {$pure && [[$driver findITerm A] getNet] ne "NULL"} {
-        set feed_net [[$driver findITerm A] getNet]
+        set above [driver_of [[$driver findITerm A] getNet]]
+        if {$above ne "NULL" && [string match sg13g2_buf_* [[$above getMaster] getName]]} {
+            set feed_net [[$driver findITerm A] getNet]
+        }
     }
     set leaves {}
     foreach iterm [clock_loads $net] {
