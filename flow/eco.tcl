@@ -256,11 +256,87 @@ proc delay_early_macro_clocks {block} {
     }
 }
 
+# Gated trees against the level's mean
+# Each clock gate's tree is balanced on the placement estimate at the tree stage. Routed,
+# the top's memory port tree (clk_div2) and the tree of the 2-D comb's cloned gate
+# (clk_div4) came 0.15 and 0.54 ns before the mean of all the gated trees, and their
+# registers set the worst skew, 0.58 ns, and the worst flat hold against the scheduler's
+# late ones. A tree whose sinks' mean arrival lies 0.1 ns or more before the mean over
+# every gated tree's sinks gets a buffer after its gate for each 0.1 ns, rounded.
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend sinks {*}[tree_sinks [$output getNet]]
+                }
+            }
+        } else {
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+proc delay_early_gated_trees {block} {
+    set trees {}
+    foreach inst [$block getInsts] {
+        if {![regexp {lgcp} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+                set arrivals {}
+                foreach sink [tree_sinks [$iterm getNet]] {
+                    set arrival [get_property [find_pin $sink] arrival_max_rise]
+                    if {[string is double -strict $arrival]} {
+                        lappend arrivals $arrival
+                    }
+                }
+                if {[llength $arrivals]} {
+                    dict set trees [$inst getName] [list $iterm $arrivals]
+                }
+            }
+        }
+    }
+    if {![dict size $trees]} {
+        return
+    }
+    set all [concat {*}[lmap {name tree} $trees {lindex $tree 1}]]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set count 0
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {name tree} $trees {
+        lassign $tree iterm arrivals
+        set tree_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set early [expr {$mean - $tree_mean}]
+        set buffers [expr {$early >= 0.1 ? int(round($early / 0.1)) : 0}]
+        utl::info FLW 52 "gated tree of $name, [llength $arrivals] sinks, mean [format %.3f $tree_mean] ns,\
+            [format %.3f $early] ns before the mean of all gated trees ([format %.3f $mean] ns), $buffers buffers"
+        set box [[$iterm getInst] getBBox]
+        set location [list [expr {[$box xMax] / double($dbu)}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set gate_pin [find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        for {set index 0} {$index < $buffers} {incr index} {
+            set loads [get_pins -of_objects [get_nets -of_objects $gate_pin] -filter "direction == input"]
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $gate_pin] -load_pins $loads \
+                -location $location -buffer_name tree_clock_delay_$count -net_name tree_clock_delay_net_$count
+            incr count
+        }
+    }
+}
+
 remove_fillers
 global_route -start_incremental
 switch $::env(ECO_STEP) {
     setup {
         delay_early_macro_clocks $block
+        delay_early_gated_trees $block
         repair_design -slew_margin 10 -cap_margin 20
         set_case_analysis 0 [get_ports {scan_en test_mode}]
         repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10
