@@ -282,6 +282,7 @@ clean-top:
 include finish.mk
 include scan.mk
 include measure.mk
+include handoff.mk
 include ci.mk
 
 # Full sign-off of both levels from the committed files

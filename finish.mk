@@ -20,15 +20,25 @@ handoff_files = $(addprefix $(B)/$(1)/handoff/$(1),.lef .v .cdl _func.sdc _shift
 STRIPE_HANDOFF := $(call handoff_files,jyc_stripe)
 TOP_HANDOFF := $(call handoff_files,jyc_top)
 
+# The top's hand-off views see each stripe through the stripe's own hand-off views, from
+# its extracted final layout, as sign-off does, and not through the views of its clock tree
+# that the top's flow stages use.
+handoff_stdcell_lib = $(STDCELL)/lib/sg13g2_stdcell_$(1)$(if $(filter slow,$(1)),_1p08V_125C,$(if $(filter fast,$(1)),_1p32V_m40C,_1p20V_25C)).lib
+top_handoff_libs = $(call handoff_stdcell_lib,$(1)) $(foreach m,$(TOP_MACROS),$(call sram_$(1),$(m))) \
+    $(CURDIR)/$(STRIPE)/handoff/jyc_stripe_$(1).lib
+$(TOP_HANDOFF): export SLOW_LIB_FILES := $(call top_handoff_libs,slow)
+$(TOP_HANDOFF): export FAST_LIB_FILES := $(call top_handoff_libs,fast)
+$(TOP_HANDOFF): export TYP_LIB_FILES := $(call top_handoff_libs,typ)
+
 finish: stripe-finish top-finish
 handoff: stripe-handoff top-handoff
 
 stripe-finish: $(STRIPE)/final.odb stripe-gds
 stripe-gds: $(STRIPE)/final.gds
-stripe-handoff: $(STRIPE_HANDOFF)
+stripe-handoff: $(STRIPE_HANDOFF) $(STRIPE)/handoff/jyc_stripe.gds
 top-finish: $(TOP)/final.odb top-gds
 top-gds: $(TOP)/final.gds
-top-handoff: $(TOP_HANDOFF)
+top-handoff: $(TOP_HANDOFF) $(TOP)/handoff/jyc_top.gds
 
 # Final database, netlist and parasitics
 $(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/finish.hash,\
@@ -47,14 +57,17 @@ $(B)/%/final.gds: $(B)/%/gds.hash
 	$(PYTHON_EXE) flow/stream_gds.py 2>&1 | tee $(@D)/stream_gds.log
 
 # Hand-off views
+# The top's views take the stripe's netlist for layout versus schematic and its Liberty.
+level_cdl = $(if $(filter jyc_top,$(1)),$(STRIPE)/handoff/jyc_stripe.cdl)
+level_handoff_libs = $(if $(filter jyc_top,$(1)),$(foreach corner,slow fast typ,$(STRIPE)/handoff/jyc_stripe_$(corner).lib))
 $(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/handoff.hash,\
     $(addprefix $(B)/$(level)/,final.odb final.v final_slow.spef final_fast.spef final_typ.spef) \
-    $(call level_views,$(level)) $(call level_cdl,$(level)) flow/views.tcl flow/write_cdl.tcl \
+    $(call level_views,$(level)) $(call level_cdl,$(level)) $(call level_handoff_libs,$(level)) \
+    flow/views.tcl flow/write_cdl.tcl \
     constraints/$(level).sdc,)))
 
 # Netlists for layout versus schematic: the kit's cells and SRAMs, and at the top the stripe's
 sram_cdl = $(SRAM)/cdl/$(1).cdl
-level_cdl = $(if $(filter jyc_top,$(1)),$(STRIPE)/handoff/jyc_stripe.cdl)
 $(STRIPE)/%: export CDL_MASTERS := $(STDCELL)/cdl/sg13g2_stdcell.cdl $(foreach m,$(STRIPE_MACROS),$(call sram_cdl,$(m)))
 $(STRIPE)/%: export CDL_BLACK_BOXES := $(foreach m,$(STRIPE_MACROS),$(call sram_cdl,$(m)))
 $(TOP)/%: export CDL_BLACK_BOXES :=
@@ -79,3 +92,15 @@ $(STRIPE_HANDOFF) &: $(STRIPE)/handoff.hash
 
 $(TOP_HANDOFF) &: $(TOP)/handoff.hash
 	$(handoff_views)
+
+# Layout beside the other views, with a stamp of its own so that a new GDS alone does not
+# rewrite the timing views
+$(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/handoff_gds.hash,$(B)/$(level)/final.gds,)))
+
+$(B)/jyc_stripe/handoff/jyc_stripe.gds: $(B)/jyc_stripe/handoff_gds.hash
+	mkdir -p $(@D)
+	cp $(B)/jyc_stripe/final.gds $@
+
+$(B)/jyc_top/handoff/jyc_top.gds: $(B)/jyc_top/handoff_gds.hash
+	mkdir -p $(@D)
+	cp $(B)/jyc_top/final.gds $@

@@ -24,8 +24,22 @@ if {$::env(VIEW_KIND) eq "sdc"} {
 }
 
 # Timing model and abstract
+# The model leaves out the ports' drivers and the divided clocks, as the partition's own
+# constraints do under timing_view. write_timing_model counts a driving cell into every
+# arc of the view, and gives no arc at all to a register on a clock generated inside the
+# block. Without the generated clocks those registers are timed from clk_core through
+# their gates, whose edges are clk_core edges.
 set ::timing_view 1
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+rename create_generated_clock {}
+proc create_generated_clock {args} {}
 read_sdc $::env(SDC_FILE)
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+        error "views.tcl: generated clock [get_name $clock] left in the timing view"
+    }
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
