@@ -30,7 +30,9 @@ clock-arrival:
 	done
 
 # Exceptions and case analysis of both levels in both modes, on the final database at the
-# slow corner. The top reads the stripe by its hand-off view, as sign-off does.
+# slow corner. The top reads the stripe by its hand-off view, as sign-off does. An exception
+# may match nothing in one mode (a bound that starts at registers, where shift reaches the
+# same pins from the reset ports), but it must match in some mode.
 EXCEPTION_TABLE := $(MEASURE)/exceptions.txt
 exception_libs = $(stdcell_lib_slow) $(if $(filter jyc_top,$(1)),$(foreach m,$(TOP_MACROS),$(call sram_slow,$(m))) \
     $(STRIPE)/handoff/jyc_stripe_slow.lib,$(foreach m,$(STRIPE_MACROS),$(call sram_slow,$(m))))
@@ -48,3 +50,9 @@ exception-report:
 	    $(MEASURE)/jyc_top/exceptions_func.log $(MEASURE)/jyc_top/exceptions_shift.log \
 	    | sed -n 's/^EXCEPTION //p' > $(EXCEPTION_TABLE)
 	cat $(EXCEPTION_TABLE)
+	cat $(MEASURE)/jyc_stripe/exceptions_*.log $(MEASURE)/jyc_top/exceptions_*.log \
+	    | awk '$$1 == "COVERS" && $$4 != "set_case_analysis" && $$4 != "create_generated_clock" { \
+	          key = $$2 " line " $$3 " " $$4; total[key] += $$5 } \
+	      END { for (key in total) if (total[key] == 0) { print "FAIL " key " matches no path in any mode"; bad = 1 } \
+	          if (!length(total)) { print "FAIL no exception was counted"; bad = 1 } exit bad }'
+	@echo "EXCEPTIONS COUNTED, build $(BUILD_NAME)"

@@ -49,7 +49,10 @@ foreach command $exception_report::kinds {
             set line [expr {$start + [dict get [info frame [expr {[info frame] - 1}]] line] - 1}]
         }
         lappend ::exception_report::recorded [list COMMAND $line $args]
-        uplevel 1 [list ::exception_report::original_COMMAND {*}$args]
+
+        # OpenSTA reads every calling frame's command as a list to find the SDC's line
+        set call [linsert $args 0 ::exception_report::original_COMMAND]
+        uplevel 1 $call
     }]
 }
 
@@ -167,9 +170,7 @@ foreach entry $exception_report::recorded {
         set whole_from [expr {$from eq "" || [llength [lsearch -all -inline -glob $from *Clock*]] == [llength $from]}]
         set whole_to [expr {$to eq "" && $through eq "" || $to ne "" && [llength [lsearch -all -inline -glob $to *Clock*]] == [llength $to]}]
         set blanket [expr {$whole_from && $whole_to}]
-        if {$count ne "" && $count == 0} {
-            lappend failures "$command at line $line of the SDC matches no path"
-        }
+
     }
     if {$line eq ""} {
         lappend failures "$command number $index was not found in the SDC's lines"
@@ -178,6 +179,7 @@ foreach entry $exception_report::recorded {
         lappend failures "$command at line $line of the SDC is a blanket exception"
     }
     puts [format "EXCEPTION %-10s %-5s line %-4s %-20s %-24s %6s  %s" $design $mode $line $command $value $count $covers]
+    puts "COVERS $design $line $command $count"
 }
 if {!$index} {
     lappend failures "no exception or case analysis was read"
