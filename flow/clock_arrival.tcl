@@ -114,20 +114,57 @@ proc group_clock_pins {ports side} {
 report_worst_slack -max
 report_worst_slack -min
 
+# A divided clock whose gate is cut off from clk_core would count from its own gate
+set failures {}
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+        continue
+    }
+    foreach pin [get_property $clock sources] {
+        set found [pin_latencies $pin]
+        if {![dict exists $found [get_name $clock]] || [dict get $found [get_name $clock]] <= 0.0} {
+            lappend failures "[get_name $clock] does not reach [get_full_name $pin] from its master clock"
+        }
+    }
+}
+
 # Reference of the port budgets
-# The SDC counts each budget from the mean arrival of all registers of the clock.
-set references {}
+# The SDC counts each budget from the mean arrival of the level's own registers, as sign-off
+# sees the level: the stripes and the SRAMs are macros there, and clock gates no sinks.
+set copies [lmap cell [get_cells -quiet -filter "ref_name == jyc_stripe" *] {get_full_name $cell}]
+set rows {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    dict set references $name [mean_clock_arrival $name]
+    set values {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+        set inside 0
+        foreach copy $copies {
+            if {[string match $copy/* [get_full_name $pin]]} {
+                set inside 1
+            }
+        }
+        if {$inside} {
+            continue
+        }
+        set ref_name [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match RM_IHPSG13_* $ref_name] || [string match *lgcp* $ref_name]} {
+            continue
+        }
+        set found [pin_latencies $pin]
+        if {[dict exists $found $name]} {
+            lappend values [dict get $found $name]
+        }
+    }
+    if {![llength $values]} {
+        error "clock_arrival.tcl: $name reaches none of the level's own registers"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "budget reference of %s: %.3f ns, mean of %d registers" $name $mean [llength $values]]
+    lappend rows [list "all registers (reference)" $name [llength $values] $mean \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
-dict for {name value} $references {
-    puts [format "budget reference of %s (mean of all its registers): %.3f ns" $name $value]
-}
-set rows [lmap {name value} $references {list "budget reference" $name -- $value -- --}]
 
 # One row a group and clock
-set failures {}
 foreach {group patterns side} $groups {
     if {$mode eq "shift" && ![string match ``scan_* $group]} {
         continue
