@@ -15,13 +15,135 @@ clocks are made inside the block from ``clk_core``, so the block has no other
 clock input.
 
 The port budgets (input delay 3.3 ns on ``cin_*``, output delay 2.9 ns on
-``yc_*``, 4.1 ns each way on ``mem_*``) count from the mean clock arrival at the
-block's port registers, not from the clock pin. The front end's launching
-registers and the demodulator's capturing registers must therefore be clocked
-at that arrival, within the 0.6 ns skew limit. The block's clock latency budget
-is 2.5 ns from the ``clk_core`` pin to the stripe clock pins and 1.3 ns inside a
-stripe, so the arrival at the port registers is about 2.5 ns after the pin. The
-measured latency of each level is in ``runs/``.
+``yc_*``, 4.1 ns each way on ``mem_*``) do not count from the clock pin. They
+count from a reference register, the one whose clock arrives nearest the mean
+arrival of all the block's own registers on that clock. The stripes and the
+SRAMs are macros in that mean, and clock gates are not counted as sinks. The
+table below gives the arrivals at the port registers and the reference means,
+counted from the block's own clock pins, on the final layout of build handoff1
+with extracted parasitics. The slow corner is 1.08 V and 125 C, the fast corner
+1.32 V and -40 C. Each figure is the middle of the early and late arrival of the
+register's rising edge, so the 5% derates cancel, and no driver is assumed in
+front of the pin. ``clk_div2`` and ``clk_div4`` rows count from the ``clk_core``
+pin through their gates.
+
+The table is the output of ``make clock-arrival BUILD_NAME=handoff1``
+(``build/measure/jyc_top/clock_arrival.rst``, written by
+``flow/clock_arrival.tcl``), pasted unchanged. On another build the target
+writes the same table, so it can replace this one as a whole. Times are in ns.
+
+===== ====== ============================ ======== ========= ======= ======= =======
+mode  corner group                        clock    registers    mean     min     max
+===== ====== ============================ ======== ========= ======= ======= =======
+func  slow   all registers (reference)    clk_core       174   3.205   3.002   3.357
+func  slow   all registers (reference)    clk_mem        325   0.775   0.736   0.813
+func  slow   all registers (reference)    clk_div2      3483   3.206   2.871   3.510
+func  slow   all registers (reference)    clk_div4       876   3.117   2.851   3.226
+func  slow   ``cin_*`` capture            clk_core        16   3.168   3.068   3.262
+func  slow   ``yc_*`` launch              clk_core        25   3.259   3.165   3.323
+func  slow   ``mem_*`` capture            clk_mem        160   0.771   0.738   0.811
+func  slow   ``mem_*`` launch             clk_mem         91   0.774   0.740   0.804
+func  slow   ``scan_in`` capture          clk_core         7   3.334   3.309   3.370
+func  slow   ``scan_in`` capture          clk_mem          1   0.767   0.767   0.767
+func  slow   ``scan_out`` launch          clk_core         1   3.285   3.285   3.285
+func  slow   ``scan_out`` launch          clk_div2         5   3.316   3.254   3.447
+func  slow   ``scan_out`` launch          clk_div4         1   3.160   3.160   3.160
+func  slow   ``scan_out`` launch          clk_mem          1   0.764   0.764   0.764
+func  fast   all registers (reference)    clk_core       174   1.409   1.355   1.458
+func  fast   all registers (reference)    clk_mem        325   0.353   0.335   0.375
+func  fast   all registers (reference)    clk_div2      3483   1.404   1.245   1.567
+func  fast   all registers (reference)    clk_div4       876   1.371   1.263   1.416
+func  fast   ``cin_*`` capture            clk_core        16   1.420   1.380   1.457
+func  fast   ``yc_*`` launch              clk_core        25   1.409   1.375   1.435
+func  fast   ``mem_*`` capture            clk_mem        160   0.353   0.335   0.375
+func  fast   ``mem_*`` launch             clk_mem         91   0.356   0.339   0.369
+func  fast   ``scan_in`` capture          clk_core         7   1.468   1.432   1.514
+func  fast   ``scan_in`` capture          clk_mem          1   0.358   0.358   0.358
+func  fast   ``scan_out`` launch          clk_core         1   1.417   1.417   1.417
+func  fast   ``scan_out`` launch          clk_div2         5   1.455   1.399   1.540
+func  fast   ``scan_out`` launch          clk_div4         1   1.415   1.415   1.415
+func  fast   ``scan_out`` launch          clk_mem          1   0.346   0.346   0.346
+shift slow   all registers (reference)    clk_core      4533   3.189   2.851   3.510
+shift slow   all registers (reference)    clk_mem        325   0.775   0.736   0.813
+shift slow   ``scan_in`` capture          clk_core         7   3.334   3.309   3.370
+shift slow   ``scan_in`` capture          clk_mem          1   0.767   0.767   0.767
+shift slow   ``scan_out`` launch          clk_core         7   3.290   3.160   3.447
+shift slow   ``scan_out`` launch          clk_mem          1   0.764   0.764   0.764
+shift fast   all registers (reference)    clk_core      4533   1.398   1.245   1.567
+shift fast   all registers (reference)    clk_mem        325   0.353   0.335   0.375
+shift fast   ``scan_in`` capture          clk_core         7   1.468   1.432   1.514
+shift fast   ``scan_in`` capture          clk_mem          1   0.358   0.358   0.358
+shift fast   ``scan_out`` launch          clk_core         7   1.444   1.399   1.540
+shift fast   ``scan_out`` launch          clk_mem          1   0.346   0.346   0.346
+===== ====== ============================ ======== ========= ======= ======= =======
+
+The arrival is well above the first latency budget of the specification (2.5 ns
+to the stripe clock pins and 1.3 ns inside a stripe), because each stripe's own
+tree takes 1.88 ns at the slow corner on its final layout and the top balances
+its branches to the stripes' registers. It is below the specification's balance
+target of 3.96 ns, which came from the placement estimate of the clock wires.
+The SDC's driving cell in front of each clock pin adds 0.27 ns (``clk_core``)
+and 0.30 ns (``clk_mem``) at the slow corner in the block's own sign-off, and
+is left out here because the chip's tree drives the pins.
+
+For the budgets to hold, the chip's clock tree must clock the far end of every
+port group at the block's reference arrival, counted from the block's own clock
+pin at the same corner. For example, at the slow corner the front end's
+launching registers must see the ``clk_core`` edge 3.21 ns after the block's
+``clk_core`` pin sees it. A far register may be later or earlier than that only
+by the slack that the block has at those ports in its own sign-off (build
+handoff1, 5% derates, 0.22 ns setup and 0.05 ns hold uncertainty), and it must
+stay within the specification's skew limit of 0.6 ns of every port register of
+the block that it exchanges data with. The table gives the tighter of the two
+over both corners, and names the one that binds. The slacks assume that the far
+end uses its whole budget and that its data can change right at its clock edge,
+so a far end with a real clock-to-output delay has that much more room on the
+early side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - far end
+     - its registers
+     - clock
+     - arrival after the block's pin, slow / fast (ns)
+     - may be early by (ns)
+     - may be late by (ns)
+   * - composite front end
+     - launch ``cin_*``
+     - ``clk_core``
+     - 3.205 / 1.409
+     - 0.120 (``cin_field`` hold, fast)
+     - 0.463 (skew to the earliest capture register, slow)
+   * - chroma demodulator
+     - capture ``yc_*``
+     - ``clk_core``
+     - 3.205 / 1.409
+     - 0.482 (skew to the latest launch register, slow)
+     - 0.175 (``yc_y[9]`` hold, fast)
+   * - memory controller
+     - launch ``mem_req_ready``, ``mem_rsp_valid``, ``mem_rsp_rdata``
+     - ``clk_mem``
+     - 0.775 / 0.353
+     - 0.112 (``mem_rsp_rdata[56]`` hold, fast)
+     - 0.487 (``mem_req_ready`` setup, slow)
+   * - memory controller
+     - capture ``mem_req_*``, ``mem_rsp_ready``
+     - ``clk_mem``
+     - 0.775 / 0.353
+     - 0.571 (skew to the latest launch register, slow)
+     - 0.174 (``mem_req_wdata[52]`` hold, fast)
+
+A far end clocked from the same tree node as the block's pin, with no delay of
+its own, would be early by the whole arrival, 3.2 ns at ``clk_core`` and 0.78
+ns at ``clk_mem`` at the slow corner, far beyond the hold slack. The chip's
+tree must either balance the far ends to the arrivals above or treat the
+block's clock pins as sinks with that much insertion delay. The block's Liberty views carry the spread over all the
+block's sinks as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
+clock pin (2.82 to 3.56 ns for ``clk_core`` and 0.73 to 0.92 ns for ``clk_mem``
+at the slow corner). Scan ports are timed at the 20 MHz shift rate,
+where the same arrivals leave more than 43 ns of setup slack and 0.33 ns of hold
+slack (``scan_out[5]``, fast).
 
 Resets
 ------
@@ -102,3 +224,239 @@ TopMetal2 grid over the whole die. The static IR-drop limit of 3% per rail is
 split as 1.5% in a stripe and 1.5% in the top, because the drops of the two
 levels add. With ``IDLE_EN`` set the block gates its clocks after 4,096 core
 cycles without input, which is what the standby rating relies on.
+
+Hand-off views
+--------------
+
+``make stripe-handoff`` and ``make top-handoff`` (``make handoff`` for both)
+write every view of a level into ``build/LEVEL/handoff/`` from the level's
+final database, with ``LEVEL`` being ``jyc_stripe`` or ``jyc_top``. Each
+target reruns only when its inputs change. The Liberty views are written in the
+functional mode, from a session that loads one corner alone, with the level's
+extracted parasitics. They hold no driver in front of any port and no load on
+any output, and the divided clocks are timed from ``clk_core`` through their
+gates. The top's views see each stripe through the stripe's own hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - corner or mode
+   * - ``LEVEL.gds``
+     - layout, a copy of ``final.gds``
+     - --
+   * - ``LEVEL.lef``
+     - abstract for placement and routing
+     - --
+   * - ``LEVEL.v``
+     - netlist of the final layout, without fill and tap cells
+     - --
+   * - ``LEVEL.cdl``
+     - netlist for layout versus schematic
+     - --
+   * - ``LEVEL_slow.lib``
+     - timing model
+     - slow, 1.08 V, 125 C, mode ``func``
+   * - ``LEVEL_typ.lib``
+     - timing model
+     - typical, 1.20 V, 25 C, mode ``func``
+   * - ``LEVEL_fast.lib``
+     - timing model
+     - fast, 1.32 V, -40 C, mode ``func``
+   * - ``LEVEL_slow.spef``
+     - extracted parasitics, capacitance 12% above nominal
+     - slow
+   * - ``LEVEL_typ.spef``
+     - extracted parasitics, nominal
+     - typical
+   * - ``LEVEL_fast.spef``
+     - extracted parasitics, capacitance 12% below nominal
+     - fast
+   * - ``LEVEL_func.sdc``
+     - constraints with every object resolved
+     - mode ``func``
+   * - ``LEVEL_shift.sdc``
+     - constraints with every object resolved
+     - mode ``shift``
+
+The SDC files are written by the timer, so they keep none of the comments of
+``constraints/``. Each port budget's reference register is resolved in them for
+the slow corner. The next section gives the reason for every exception.
+
+Constraints by mode
+-------------------
+
+Both levels keep their exceptions few and narrow. Every crossing between
+``clk_mem`` and the ``clk_core`` family is bounded path by path to one
+``clk_mem`` period (``set_max_delay 7.5 -ignore_clock_latency``) with its hold
+check removed (``set_false_path -hold``), and both commands of a pair name the
+same points. There is no ``set_multicycle_path``, ``set_min_delay``,
+``set_disable_timing`` or clock group at either level. The table lists every
+exception, case analysis and clock created on an inner pin, by mode, with the
+line of the level's SDC in ``constraints/``. Endpoints are counted by
+``make exception-report BUILD_NAME=handoff1`` (``flow/exception_report.tcl``)
+on the final database of build handoff1 at the slow corner, each stripe of the
+top read through its hand-off view as sign-off reads it. A bound or false path
+counts the endpoints of the paths it matches, a case analysis the endpoints in
+the fan-out of its port, and a clock the register clock pins that it reaches.
+Where the two modes differ, the count is given as func / shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - line
+     - command and value
+     - covers
+     - endpoints
+     - reason, and what shows it holds
+   * - jyc_stripe, func
+     - 35
+     - ``create_generated_clock`` ``clk_div2``, ``-edges {1 2 5}``
+     - the output of ``u_cg_div2``, the stripe's one divided root gate
+     - 808
+     - The stripe's blend runs at half rate, and every edge of the gate's
+       output is a ``clk_core`` edge. Left out of the stripe's Liberty views,
+       which time these registers from ``clk_core``.
+   * - jyc_stripe, func / shift
+     - 47, 48 / 51, 52
+     - ``set_case_analysis`` 0 / 1 on ``test_mode`` and ``scan_en``
+     - the two test controls
+     - 2 and 4,016
+     - Selects the mode: gates follow their enables and the scan muxes pass
+       functional data, or every gate is open and the chains shift.
+   * - jyc_top, func
+     - 41
+     - ``create_generated_clock`` ``clk_div2``, ``-edges {1 2 5}``
+     - the outputs of the seven ``clk_div2`` root gates (one in each band, the
+       memory port, the scheduler and the stream output)
+     - 3,488
+     - As in the stripe. ``clock_gen`` opens the gates only in core cycles
+       before a shared edge (the specification, Clocks, resets and modes).
+   * - jyc_top, func
+     - 43
+     - ``create_generated_clock`` ``clk_div4``, ``-edges {1 2 9}``
+     - the outputs of the four ``clk_div4`` root gates (the comb and its clone,
+       the register file and the stream input)
+     - 877
+     - As above, quarter rate.
+   * - jyc_top, func / shift
+     - 59, 60 / 64, 65
+     - ``set_case_analysis`` 0 / 1 on ``test_mode`` and ``scan_en``
+     - the two test controls
+     - 2,456 and 4,861
+     - As in the stripe. In shift ``test_mode`` also routes the reset pins
+       around the synchronizers.
+   * - jyc_top, func
+     - 122
+     - ``set_max_delay 7.5 -ignore_clock_latency``, once for each port
+     - from ``rst_n``, and from ``rst_mem_n``
+     - 4 each
+     - Each reset reaches only its two-stage synchronizer, and is bounded to
+       one ``clk_mem`` period from the pin. The sign-off crossing check proves
+       the synchronizers (scheme ``reset``), and the bench cases
+       ``reset_core`` and ``reset_mem`` assert and release each reset mid-run.
+   * - jyc_top, func
+     - 123
+     - ``set_false_path -hold``, once for each port
+     - from ``rst_n``, and from ``rst_mem_n``
+     - 4 each
+     - Inside one clock: the synchronizer takes an asynchronous reset, so
+       there is no hold relation to the pin. Shown as for line 122.
+   * - jyc_top, shift
+     - 135
+     - ``set_false_path -hold``
+     - from ``rst_n`` to ``clk_mem``
+     - 66
+     - In shift the bypassed ``rst_n`` reaches the ``clk_mem`` registers'
+       reset pins, and removal is not timed across the two trees. This rests
+       on the test procedure alone (the tester changes the resets only while
+       both clocks are stopped, see Scan). No bench or assertion checks it.
+   * - jyc_top, shift
+     - 136
+     - ``set_false_path -hold``
+     - from ``rst_mem_n`` to ``clk_core``
+     - 717
+     - As line 135, the other way. The widest exception of the block, though
+       it starts at one port.
+   * - jyc_top, both
+     - 170, 171
+     - ``set_max_delay 7.5 -ignore_clock_latency`` and ``set_false_path
+       -hold``
+     - from the ``clk_core`` family to the first stages of the Gray pointer
+       synchronizers on ``clk_mem``
+     - 12
+     - Gray pointers of the request and read FIFOs. The sign-off crossing
+       check proves the two-stage synchronizers (scheme ``synchroniser``),
+       and the memory port's unit testbench runs both FIFOs between
+       unrelated clocks.
+   * - jyc_top, both
+     - 172, 173
+     - as lines 170, 171
+     - from ``clk_mem`` to the first stages of the Gray pointer
+       synchronizers on the ``clk_core`` family
+     - 12
+     - As lines 170, 171.
+   * - jyc_top, both
+     - 179, 180
+     - as lines 170, 171
+     - from the request FIFO's storage flip-flops to ``clk_mem``
+     - 185
+     - A word is read on ``clk_mem`` only after its Gray write pointer has
+       passed the synchronizer. Sign-off crossing check, scheme
+       ``qualified``, and the memory port's unit testbench.
+   * - jyc_top, both
+     - 190, 191
+     - as lines 170, 171
+     - from the ``clk_core`` family's registers to the reset pins of the
+       ``clk_mem`` reset synchronizers
+     - bound 4 / 0, hold 4 / 16
+     - Each side's reset resets the other side's synchronizers, so both ends
+       of each FIFO leave reset together. Sign-off crossing check, scheme
+       ``reset``, and the bench cases ``reset_core`` and ``reset_mem``. In
+       shift the bound starts at registers and matches nothing, since the
+       bypassed reset ports reach these pins instead (timed at the shift
+       period); the hold false path then covers those port paths.
+   * - jyc_top, both
+     - 192, 193
+     - as lines 170, 171
+     - from the ``clk_mem`` registers to the reset pins of the ``clk_core``
+       family's reset synchronizers
+     - bound 2 / 0, hold 2 / 14
+     - As lines 190, 191, the other way.
+   * - jyc_top, both
+     - 195, 196
+     - as lines 170, 171
+     - from ``clk_mem`` to the first stage of the port-up synchronizer
+     - 1
+     - The memory port's up flag into ``clk_core``. Sign-off crossing check,
+       scheme ``synchroniser``.
+   * - jyc_top, both
+     - 202, 203
+     - as lines 170, 171
+     - from the ``clk_core`` family to the first stage of the settings
+       request synchronizer
+     - 1
+     - Toggle handshake of the memory settings. Sign-off crossing check,
+       scheme ``synchroniser``, and the settings transfer's unit testbench.
+   * - jyc_top, both
+     - 204, 205
+     - as lines 170, 171
+     - from ``clk_mem`` to the first stages of the acknowledge
+       synchronizers
+     - 2
+     - As lines 202, 203, the other way.
+   * - jyc_top, both
+     - 207, 208
+     - as lines 170, 171
+     - from the held settings to ``clk_mem``
+     - 9
+     - The settings are held stable from the request toggle until the
+       acknowledge. Sign-off crossing check, scheme ``qualified``, and the
+       settings transfer's unit testbench, which checks that the
+       ``clk_mem`` copy only ever holds a value that the registers held.
+
+None of them is a blanket exception: each names its points on at least one
+side, and the report fails on one that names whole clocks on both sides or none.
+
