@@ -242,42 +242,55 @@ gates. The top's views see each stripe through the stripe's own hand-off views.
 
    * - file
      - contents
+     - make target
      - corner or mode
    * - ``LEVEL.gds``
      - layout, a copy of ``final.gds``
+     - ``stripe-handoff``, ``top-handoff``
      - --
    * - ``LEVEL.lef``
      - abstract for placement and routing
+     - ``stripe-handoff``, ``top-handoff``
      - --
    * - ``LEVEL.v``
-     - netlist of the final layout, without fill and tap cells
+     - netlist of the final layout, without fill and decap cells
+     - ``stripe-handoff``, ``top-handoff``
      - --
    * - ``LEVEL.cdl``
      - netlist for layout versus schematic
+     - ``stripe-handoff``, ``top-handoff``
      - --
    * - ``LEVEL_slow.lib``
      - timing model
+     - ``stripe-handoff``, ``top-handoff``
      - slow, 1.08 V, 125 C, mode ``func``
    * - ``LEVEL_typ.lib``
      - timing model
+     - ``stripe-handoff``, ``top-handoff``
      - typical, 1.20 V, 25 C, mode ``func``
    * - ``LEVEL_fast.lib``
      - timing model
+     - ``stripe-handoff``, ``top-handoff``
      - fast, 1.32 V, -40 C, mode ``func``
    * - ``LEVEL_slow.spef``
      - extracted parasitics, capacitance 12% above nominal
+     - ``stripe-handoff``, ``top-handoff``
      - slow
    * - ``LEVEL_typ.spef``
      - extracted parasitics, nominal
+     - ``stripe-handoff``, ``top-handoff``
      - typical
    * - ``LEVEL_fast.spef``
      - extracted parasitics, capacitance 12% below nominal
+     - ``stripe-handoff``, ``top-handoff``
      - fast
    * - ``LEVEL_func.sdc``
      - constraints with every object resolved
+     - ``stripe-handoff``, ``top-handoff``
      - mode ``func``
    * - ``LEVEL_shift.sdc``
      - constraints with every object resolved
+     - ``stripe-handoff``, ``top-handoff``
      - mode ``shift``
 
 The SDC files are written by the timer, so they keep none of the comments of

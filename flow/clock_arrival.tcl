@@ -202,14 +202,8 @@ foreach {group patterns side} $groups {
 # Rows for the integration notes
 foreach row $rows {
     lassign $row group clock count mean least most
-    set figures {}
-    foreach value [list $mean $least $most] {
-        if {$value ne "--"} {
-            set value [format %.3f $value]
-        }
-        lappend figures $value
-    }
-    puts [format "ARRIVAL %-5s %-6s %-28s %-8s %9s %7s %7s %7s" $mode $corner $group $clock $count {*}$figures]
+    puts [format "ARRIVAL %-5s %-6s %-28s %-8s %9d %7.3f %7.3f %7.3f" $mode $corner $group $clock $count \
+        $mean $least $most]
 }
 
 if {[llength $failures]} {

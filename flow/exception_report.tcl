@@ -40,8 +40,6 @@ close $stream
 foreach command $exception_report::kinds {
     rename ::$command ::exception_report::original_$command
     proc ::$command {args} [string map [list COMMAND $command] {
-        # The SDC is read a top-level command at a time, and include_line is the last line
-        # of the command in hand. Lines of nested bodies count from that command's start.
         set line ""
         set end $::sta::include_line
         if {[dict exists $::exception_report::starts $end]} {
@@ -81,8 +79,8 @@ proc option_value {arguments option} {
 }
 
 # Endpoints of the paths that an exception matches
-# A hold false path is counted on the setup paths between the same points, and a bound on
-# the side that it sets.
+# A hold false path is counted on the setup paths between the same points, a bound on the
+# side that it sets, and a multicycle path on its setup paths.
 proc covered_endpoints {arguments side} {
     set query [list -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
     foreach option {-from -through -to} {
@@ -124,9 +122,9 @@ foreach entry $exception_report::recorded {
             if {$command eq "set_multicycle_path"} {
                 set value [lindex [lsearch -all -inline -regexp $arguments {^[0-9]+$}] end]
             }
-            if {"-hold" in $arguments} {
+            if {$command eq "set_multicycle_path" || "-hold" in $arguments} {
                 set count [covered_endpoints $arguments max]
-            } elseif {"-setup" in $arguments || $command eq "set_multicycle_path"} {
+            } elseif {"-setup" in $arguments} {
                 set count [covered_endpoints $arguments min]
             } else {
                 # A full false path leaves no path behind to count
@@ -145,6 +143,7 @@ foreach entry $exception_report::recorded {
             set count [llength [get_fanout -from [lindex $arguments end] -endpoints_only -flat -trace_arcs all]]
         }
         set_clock_groups {
+            # Clock groups would lift every bound between the clocks
             set count ""
             set blanket 1
         }
@@ -170,7 +169,6 @@ foreach entry $exception_report::recorded {
         set whole_from [expr {$from eq "" || [llength [lsearch -all -inline -glob $from *Clock*]] == [llength $from]}]
         set whole_to [expr {$to eq "" && $through eq "" || $to ne "" && [llength [lsearch -all -inline -glob $to *Clock*]] == [llength $to]}]
         set blanket [expr {$whole_from && $whole_to}]
-
     }
     if {$line eq ""} {
         lappend failures "$command number $index was not found in the SDC's lines"
