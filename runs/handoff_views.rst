@@ -176,6 +176,29 @@ group ran again on handoff1 into a folder of its own::
 All eight groups passed (``SIGNOFF PARTIAL``, since only the timing groups
 ran), as expected with the stripe's views unchanged.
 
+New reports and their trials
+----------------------------
+
+``make clock-arrival`` (``flow/clock_arrival.tcl``) gives the arrival at the
+port registers from the clock pins, and ``make exception-report``
+(``flow/exception_report.tcl``) every exception with the endpoints it covers.
+Both name the build in every table, and both are in ``handoff.mk``. On handoff1
+both pass, and their tables are in the integration notes. Each was run once on
+a bad input, a copy of the stripe's SDC with one line added, and failed as it
+should::
+
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_core]
+    FAIL set_false_path at line 98 of the SDC is a blanket exception
+
+    set_max_delay 1.0 -from [get_ports cg_enable] -to [get_ports st_busy]
+    FAIL jyc_stripe line 97 set_max_delay matches no path in any mode
+
+    set_disable_timing [get_cells u_cg_div2/u_cell]
+    FAIL clk_div2 does not reach u_cg_div2/u_cell/GCLK from its master clock
+
+Without that last check the cut-off clock counted from its own gate and came
+out 0.41 ns early, with no warning.
+
 Not checked
 -----------
 
