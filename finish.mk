@@ -22,13 +22,14 @@ TOP_HANDOFF := $(call handoff_files,jyc_top)
 
 # The top's hand-off views see each stripe through the stripe's own hand-off views, from
 # its extracted final layout, as sign-off does, and not through the views of its clock tree
-# that the top's flow stages use.
+# that the top's flow stages use. The settings are private, so that a flow stage that make
+# reruns on the way to the views keeps the stage's own libraries.
 handoff_stdcell_lib = $(STDCELL)/lib/sg13g2_stdcell_$(1)$(if $(filter slow,$(1)),_1p08V_125C,$(if $(filter fast,$(1)),_1p32V_m40C,_1p20V_25C)).lib
 top_handoff_libs = $(call handoff_stdcell_lib,$(1)) $(foreach m,$(TOP_MACROS),$(call sram_$(1),$(m))) \
     $(CURDIR)/$(STRIPE)/handoff/jyc_stripe_$(1).lib
-$(TOP_HANDOFF): export SLOW_LIB_FILES := $(call top_handoff_libs,slow)
-$(TOP_HANDOFF): export FAST_LIB_FILES := $(call top_handoff_libs,fast)
-$(TOP_HANDOFF): export TYP_LIB_FILES := $(call top_handoff_libs,typ)
+$(TOP_HANDOFF): private export SLOW_LIB_FILES := $(call top_handoff_libs,slow)
+$(TOP_HANDOFF): private export FAST_LIB_FILES := $(call top_handoff_libs,fast)
+$(TOP_HANDOFF): private export TYP_LIB_FILES := $(call top_handoff_libs,typ)
 
 finish: stripe-finish top-finish
 handoff: stripe-handoff top-handoff
