@@ -337,8 +337,9 @@ Where the two modes differ, the count is given as func / shift.
      - ``set_case_analysis`` 0 / 1 on ``test_mode`` and ``scan_en``
      - the two test controls
      - 2 and 4,016
-     - Selects the mode: gates follow their enables and the scan muxes pass
-       functional data, or every gate is open and the chains shift.
+     - Selects the mode. In ``func`` the gates follow their enables and the
+       scan muxes pass functional data. In ``shift`` every gate is open and
+       the chains shift.
    * - jyc_top, func
      - 41
      - ``create_generated_clock`` ``clk_div2``, ``-edges {1 2 5}``
@@ -375,8 +376,9 @@ Where the two modes differ, the count is given as func / shift.
      - ``set_false_path -hold``, once for each port
      - from ``rst_n``, and from ``rst_mem_n``
      - 4 each
-     - Inside one clock: the synchronizer takes an asynchronous reset, so
-       there is no hold relation to the pin. Shown as for line 122.
+     - This hold false path lies inside one clock. The synchronizer takes an
+       asynchronous reset, so there is no hold relation to the pin. Shown as
+       for line 122.
    * - jyc_top, shift
      - 135
      - ``set_false_path -hold``
@@ -429,8 +431,8 @@ Where the two modes differ, the count is given as func / shift.
        of each FIFO leave reset together. Sign-off crossing check, scheme
        ``reset``, and the bench cases ``reset_core`` and ``reset_mem``. In
        shift the bound starts at registers and matches nothing, since the
-       bypassed reset ports reach these pins instead (timed at the shift
-       period); the hold false path then covers those port paths.
+       bypassed reset ports reach these pins instead and are timed at the
+       shift period. The hold false path then covers those port paths.
    * - jyc_top, both
      - 192, 193
      - as lines 170, 171
@@ -470,6 +472,6 @@ Where the two modes differ, the count is given as func / shift.
        settings transfer's unit testbench, which checks that the
        ``clk_mem`` copy only ever holds a value that the registers held.
 
-None of them is a blanket exception: each names its points on at least one
-side, and the report fails on one that names whole clocks on both sides or none.
+None of them is a blanket exception. Each names its points on at least one side,
+and the report fails on one that names whole clocks on both sides or none.
 

@@ -1,18 +1,19 @@
 Hand-off views read as an integrator would
 ===========================================
 
-The build of this record is handoff1: every stage to GDS from the flow inputs of
-commit cd7e2dd (the same inputs as clean3) with ``NUM_THREADS=8``, in a build
-folder of its own. Its final databases begin ``fd5b9034`` (stripe) and
+The build of this record is handoff1, which ran every stage to GDS from the flow
+inputs of commit cd7e2dd (the same inputs as clean3) with ``NUM_THREADS=8``, in
+a build folder of its own. Its final databases begin ``fd5b9034`` (stripe) and
 ``fd075949`` (top) in SHA-256. The hand-off views were then written again after
 the changes below (``make stripe-handoff top-handoff``), and no flow stage
 reran, since every stamp up to ``finish.hash`` came out the same.
 
-We read the top's Liberty views the way the chip team will: the setup and hold
+We read the top's Liberty views the way the chip team will. The setup and hold
 arcs of ``cin_*``, the clock-to-output arcs of ``yc_*`` and ``mem_*``, and the
-clock pins' tree paths, against the port budgets of ``constraints/jyc_top.sdc``
-and the clock arrival that the final layout measures (``make clock-arrival``,
-whose table is in the integration notes, section Clocks).
+clock pins' tree paths were compared with the port budgets of
+``constraints/jyc_top.sdc`` and the clock arrival that the final layout
+measures (``make clock-arrival``, whose table is in the integration notes,
+section Clocks).
 
 What the views said
 -------------------
@@ -53,7 +54,7 @@ Cause
 it writes a view, but not the driving cells, so a driver counts into every arc
 of the view. It also makes arcs only for clocks that are defined on ports, and
 gives none to a register on a clock generated inside the block. The stripe's
-SDC knows both: under ``timing_view`` it leaves out its drivers and its
+SDC allows for both. Under ``timing_view`` it leaves out its drivers and its
 ``clk_div2``, and its views time those registers from ``clk_core`` through their
 gate. The top's SDC does neither. With ``clk_div2`` and ``clk_div4`` defined on
 eleven gate outputs, most of the top's registers were invisible to the view.
@@ -96,8 +97,8 @@ stripe's larger pin capacitance.
 
 The tables compare each arc's worst value over its port group with the limit
 that the budget sets, counted from the reference arrival R that the final
-layout measures from the pin (slow: 3.205 ns for ``clk_core`` and 0.775 ns for
-``clk_mem``; fast: 1.409 and 0.353 ns). The limits are T - 0.22 - budget - R for
+layout measures from the pin (3.205 ns for ``clk_core`` and 0.775 ns for
+``clk_mem`` at the slow corner, 1.409 and 0.353 ns at the fast one). The limits are T - 0.22 - budget - R for
 input setup, R - 0.05 for input hold and T + R - budget - 0.22 for clock to
 output, at the budget's load (20 fF on ``yc_*``, 50 fF on ``mem_*``). The
 margin is the limit less the value after the fix. The last column is the
