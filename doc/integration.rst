@@ -96,9 +96,8 @@ handoff1, 5% derates, 0.22 ns setup and 0.05 ns hold uncertainty), and it must
 stay within the specification's skew limit of 0.6 ns of every port register of
 the block that it exchanges data with. The table gives the tighter of the two
 over both corners, and names the one that binds. The slacks assume that the far
-end uses its whole budget and that its data can change right at its clock edge,
-so a far end with a real clock-to-output delay has that much more room on the
-early side.
+end uses its whole budget, that its data can change right at its clock edge and
+that its registers need no hold time.
 
 .. list-table::
    :header-rows: 1
@@ -138,12 +137,13 @@ A far end clocked from the same tree node as the block's pin, with no delay of
 its own, would be early by the whole arrival, 3.2 ns at ``clk_core`` and 0.78
 ns at ``clk_mem`` at the slow corner, far beyond the hold slack. The chip's
 tree must either balance the far ends to the arrivals above or treat the
-block's clock pins as sinks with that much insertion delay. The block's Liberty views carry the spread over all the
-block's sinks as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
-clock pin (2.82 to 3.56 ns for ``clk_core`` and 0.73 to 0.92 ns for ``clk_mem``
-at the slow corner). Scan ports are timed at the 20 MHz shift rate,
-where the same arrivals leave more than 43 ns of setup slack and 0.33 ns of hold
-slack (``scan_out[5]``, fast).
+block's clock pins as sinks with that much insertion delay. The block's
+Liberty views carry the spread over all the block's sinks as
+``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin (2.82 to
+3.56 ns for ``clk_core`` and 0.73 to 0.92 ns for ``clk_mem`` at the slow
+corner). Scan ports are timed at the 20 MHz shift rate, where the same arrivals
+leave more than 43 ns of setup slack and 0.33 ns of hold slack (``scan_out[5]``,
+fast).
 
 Resets
 ------

@@ -98,9 +98,9 @@ stripe's larger pin capacitance.
 The tables compare each arc's worst value over its port group with the limit
 that the budget sets, counted from the reference arrival R that the final
 layout measures from the pin (3.205 ns for ``clk_core`` and 0.775 ns for
-``clk_mem`` at the slow corner, 1.409 and 0.353 ns at the fast one). The limits are T - 0.22 - budget - R for
-input setup, R - 0.05 for input hold and T + R - budget - 0.22 for clock to
-output, at the budget's load (20 fF on ``yc_*``, 50 fF on ``mem_*``). The
+``clk_mem`` at the slow corner, 1.409 and 0.353 ns at the fast one). The limits
+are T - 0.22 - budget - R for input setup, R - 0.05 for input hold and
+T + R - budget - 0.22 for clock to output, at the budget's load (20 fF on ``yc_*``, 50 fF on ``mem_*``). The
 margin is the limit less the value after the fix. The last column is the
 sign-off slack of the same ports (``signoff run signoff/jyc_top.toml --only
 timing`` on handoff1), which includes the 5% derates and the port drivers that
@@ -136,18 +136,42 @@ After the fix every margin is positive and lies close to the sign-off slack.
 The largest gap, 0.41 ns on ``cin_*`` setup at the slow corner, is about what
 the 5% derates on 3.2 ns of clock path at each end and the input's own driver
 come to. Before the fix, at the slow corner, the ``mem_*`` hold and
-clock-to-output margins came out 0.20 and 0.39 ns below the sign-off slack. The view's arcs after the fix, for
-example::
+clock-to-output margins came out 0.20 and 0.39 ns below the sign-off slack.
+
+The worst arc of each group after the fix (slow view, blocks shortened)::
 
     pin("cin_valid") {
         timing_type : setup_rising;
         rise_constraint(scalar) { values("-0.88172"); }
         fall_constraint(scalar) { values("-1.03853"); }
+    pin("cin_field") {
+        timing_type : hold_rising;
+        rise_constraint(scalar) { values("2.54036"); }
+        fall_constraint(scalar) { values("2.46344"); }
     pin("yc_c[8]") {
         timing_type : rising_edge;
         cell_rise(template_1) {
           index_1("0.00100,  0.04680,  0.07800,  0.12960,  0.21600,  0.36000,  0.60000");
           values("4.61923,4.75647,4.82456,4.93610,5.12329,5.43367,5.95432");
+    pin("mem_req_ready") {
+        timing_type : setup_rising;
+        rise_constraint(scalar) { values("1.75161"); }
+        fall_constraint(scalar) { values("1.77187"); }
+    pin("mem_rsp_rdata[56]") {
+        timing_type : hold_rising;
+        rise_constraint(scalar) { values("0.40610"); }
+        fall_constraint(scalar) { values("0.41530"); }
+    pin("mem_req_valid") {
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          values("1.94619,2.07161,2.13891,2.25055,2.43813,2.75013,3.27217");
+    pin("clk_core") {
+        timing_type : min_clock_tree_path;
+        cell_rise(scalar) { values("2.82223"); }
+        cell_fall(scalar) { values("2.75959"); }
+        timing_type : max_clock_tree_path;
+        cell_rise(scalar) { values("3.55583"); }
+        cell_fall(scalar) { values("3.52577"); }
 
 Clock pins, rising edge, against the measured arrival of the top's own
 registers (all clocks behind the pin):
