@@ -100,8 +100,9 @@ that the budget sets, counted from the reference arrival R that the final
 layout measures from the pin (3.205 ns for ``clk_core`` and 0.775 ns for
 ``clk_mem`` at the slow corner, 1.409 and 0.353 ns at the fast one). The limits
 are T - 0.22 - budget - R for input setup, R - 0.05 for input hold and
-T + R - budget - 0.22 for clock to output, at the budget's load (20 fF on ``yc_*``, 50 fF on ``mem_*``). The
-margin is the limit less the value after the fix. The last column is the
+T + R - budget - 0.22 for clock to output, at the budget's load (20 fF on
+``yc_*``, 50 fF on ``mem_*``). The margin is the limit less the value after the
+fix. The last column is the
 sign-off slack of the same ports (``signoff run signoff/jyc_top.toml --only
 timing`` on handoff1), which includes the 5% derates and the port drivers that
 the view leaves out. Times are in ns.
