@@ -41,9 +41,9 @@ Five of the eight scan outputs had no arc at all::
       capacitance : 0.3780;
     }
 
-Every arc that starts at a clock pin was late by the delay of a
-``sg13g2_buf_4`` driving that pin's net: 0.27 ns at ``clk_core`` and 0.30 ns at
-``clk_mem`` at the slow corner. The chip's own tree drives the pin, so an
+Every arc that involves a clock pin carried the delay of a ``sg13g2_buf_4``
+driving that pin's net, 0.27 ns at ``clk_core`` and 0.30 ns at ``clk_mem`` at
+the slow corner. The chip's own tree drives the pin, so an
 integrator would count that delay twice. It made the views optimistic for
 input setup and output hold, and pessimistic for input hold and output setup.
 
