@@ -283,6 +283,7 @@ include finish.mk
 include scan.mk
 include measure.mk
 include power.mk
+include handoff.mk
 include ci.mk
 
 # Full sign-off of both levels from the committed files
