@@ -38,6 +38,17 @@ EVENT_PORT_UP = 7
 EVENT_DELAY = 16
 RESET_CYCLES = 64
 
+# First clk_core edge after rst_n rises on which a record is taken
+FIRST_ACCEPT_EDGE = 3
+
+# The value of a port reset event: the field mark at the event is presented on the first edge on
+# which the block takes it, or on the edge before. The bench finds that edge from the port coming up,
+# about PORT_RESET_WAIT core cycles after the event.
+PROBE_NONE = 0
+PROBE_FIRST = 1
+PROBE_EARLY = 2
+PORT_RESET_WAIT = 96
+
 # Timing margins of the model, in core cycles. A row's search ends within SEARCH_SPAN of the
 # arrival of its last line, so a counter read inside that span is don't care. A field mark within
 # PORT_UP_MARGIN of the port going down may or may not restart the block, so it is refused. Idle
@@ -569,11 +580,22 @@ class Model:
         field_marks = stimulus.field.tolist()
         gaps = stimulus.gap.tolist()
 
+        values_at = {}
+        for kind, value, index in stimulus.events:
+            values_at[(index, kind)] = value
+
         previous = 0
         for i in range(len(samples)):
             kinds = kinds_at.get(i, ())
             core_reset = EVENT_RESET_CORE in kinds or EVENT_RESET_BOTH in kinds
             memory_reset = EVENT_RESET_MEM in kinds or EVENT_RESET_BOTH in kinds
+            probe = values_at.get((i, EVENT_RESET_MEM), PROBE_NONE) if EVENT_RESET_MEM in kinds else PROBE_NONE
+            if probe and not field_marks[i]:
+                raise ValueError(f"port reset probe at record {i}, which is not a field mark")
+            first_edge = 1
+            if core_reset:
+                kind = EVENT_RESET_CORE if EVENT_RESET_CORE in kinds else EVENT_RESET_BOTH
+                first_edge = max(1, values_at.get((i, kind), 0))
             if EVENT_BACKPRESSURE in kinds:
                 self.backpressure = True
                 self.flags_uncertain = True
@@ -595,8 +617,9 @@ class Model:
                     self.flags_uncertain = self.backpressure
                     self.idle_time = None
                 # The registers of an idle block are stopped and do not see a port reset, and
-                # nothing is in flight for it to disturb.
-                if memory_reset:
+                # nothing is in flight for it to disturb. With both resets the core has not seen
+                # the port up since its own reset, so PORT_DOWN stays clear.
+                if memory_reset and not core_reset:
                     self.port_down_time = event_time
                     if not idle:
                         self.registers.flags |= FLAG_PORT_DOWN
@@ -609,13 +632,17 @@ class Model:
             if i == 0:
                 now = gaps[0]
             elif core_reset:
-                # presented on the first edge after rst_n rises
-                now = previous + EVENT_DELAY + RESET_CYCLES + 1
+                now = previous + EVENT_DELAY + RESET_CYCLES + first_edge
+            elif probe:
+                now = previous + EVENT_DELAY + PORT_RESET_WAIT
             else:
                 now = previous + gaps[i]
             self.time[i] = now
             previous = now
-            if core_reset:
+            # The reset synchronizer drops a record on the first edges after rst_n rises
+            if core_reset and first_edge < FIRST_ACCEPT_EDGE:
+                continue
+            if probe == PROBE_EARLY:
                 continue
 
             # Power-up with the port down. A field started within the wait is abandoned at its end,
@@ -631,7 +658,9 @@ class Model:
             if self.epoch is None:
                 if not field_marks[i]:
                     continue
-                if self.port_down_time is not None and now - self.port_down_time < PORT_UP_MARGIN:
+                # The bench presents a probe mark on the first edge that takes it
+                near = self.port_down_time is not None and now - self.port_down_time < PORT_UP_MARGIN
+                if near and probe != PROBE_FIRST:
                     raise ValueError(f"field mark at record {i} too close to the port going down")
                 if self.port_up_time is not None and now - self.port_up_time < PORT_UP_MARGIN:
                     raise ValueError(f"field mark at record {i} too close to the port coming up")

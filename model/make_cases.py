@@ -500,11 +500,17 @@ def case_reset_core():
     builder.add_field(natural_field(scene, 2, motion, 41, lines=SHORT_LINES))
     f3 = {2: [(PACKET_START, run_of(read(jm.REG_SCRATCH), read(jm.REG_MEM_OUTSTANDING), read(jm.REG_CTRL),
                                     read(jm.REG_FLAGS), read(jm.REG_PERF_FIELDS)))]}
-    builder.add_field(natural_field(scene, 3, motion, 41), packets=f3, trailing=BLANK_LINES)
+    builder.add_field(natural_field(scene, 3, motion, 41), packets=f3)
+    builder.add_field(natural_field(scene, 4, motion, 41, lines=SHORT_LINES), trailing=BLANK_LINES)
 
+    # Each reset ends just before a field mark. Field 2's mark comes on the second edge after rst_n
+    # rises and is dropped, field 3's on the third and restarts the block. Both resets end before
+    # field 4's mark, which comes on the third edge as well and restarts the block again.
     builder.event(jm.EVENT_BACKPRESSURE, builder.index(0, 9, 400))
-    builder.event(jm.EVENT_RESET_CORE, builder.index(2))
+    builder.event(jm.EVENT_RESET_CORE, builder.index(2), jm.FIRST_ACCEPT_EDGE - 1)
+    builder.event(jm.EVENT_RESET_CORE, builder.index(3), jm.FIRST_ACCEPT_EDGE)
     builder.event(jm.EVENT_NORMAL_MEMORY, builder.index(3, 3, 400))
+    builder.event(jm.EVENT_RESET_BOTH, builder.index(4), jm.FIRST_ACCEPT_EDGE)
     return builder, {}
 
 
@@ -524,10 +530,17 @@ def case_reset_mem():
     builder.add_field(natural_field(scene, 0, motion, 51, lines=SHORT_LINES), packets=f0)
     builder.add_field(natural_field(scene, 1, motion, 51))
     builder.add_field(natural_field(scene, 2, motion, 51), packets=f2, trailing=BLANK_LINES)
+
+    # Port resets at the marks of fields 3 and 4. Field 3's mark comes one edge before the block can
+    # take it and is dropped, and field 4's on the first edge that takes it.
+    builder.add_field(natural_field(scene, 3, motion, 51, lines=SHORT_LINES))
+    builder.add_field(natural_field(scene, 4, motion, 51, lines=SHORT_LINES), trailing=BLANK_LINES)
     builder.event(jm.EVENT_BACKPRESSURE, builder.index(1, 4, 400))
     builder.event(jm.EVENT_RESET_MEM, builder.index(1, 13, 402))
     builder.event(jm.EVENT_BASE_CHECK, builder.index(2), MEM_BASE)
     builder.event(jm.EVENT_NORMAL_MEMORY, builder.index(2, 2, 400))
+    builder.event(jm.EVENT_RESET_MEM, builder.index(3), jm.PROBE_EARLY)
+    builder.event(jm.EVENT_RESET_MEM, builder.index(4), jm.PROBE_FIRST)
     return builder, {"motion": motion}
 
 

@@ -12,6 +12,16 @@ module jyc_memory_model (
     input  logic        base_check,
     input  logic [4:0]  base,
     input  int          outstanding_limit,
+    input  logic        drop_owed,
+    input  int          align_probe,
+    input  real         core_edge_ns,
+    input  real         core_period_ns,
+    input  int          request_arms,
+    input  int          request_dues,
+    input  real         request_due_ns,
+    output real         port_up_ns,
+    output int          port_ups,
+    output int          first_requests,
     input  logic        mem_req_valid,
     output logic        mem_req_ready,
     input  logic        mem_req_write,
@@ -28,12 +38,13 @@ module jyc_memory_model (
   localparam int INITIAL_RESET_CYCLES = 16;
   localparam int RESET_CYCLES = 64;
   localparam int SETTLE_CYCLES = 8;
-  localparam int READY_GRACE_CYCLES = 5;
   // First clk_mem edge after rst_mem_n rises on which the port's reset synchronizer lets it take a response
   localparam int READY_EDGE = 4;
   localparam int CORE_RESET_GRACE_CYCLES = 4;
   localparam int QUEUE_SIZE = 1024;
   localparam int READ_FIFO_WORDS = 256;
+  localparam real MEM_HALF_NS = 7.518 / 2.0;
+  localparam int PROBE_FIRST = 1;
 
   logic [63:0] storage [bit [23:0]];
 
@@ -57,6 +68,15 @@ module jyc_memory_model (
   logic        last_ready = 1'b0;
   logic        last_rsp_ready = 1'b0;
 
+  // Port coming up and the first request after a restart
+  logic draining_for_reset = 1'b0;
+  int   aligned = 0;
+  logic port_up_known = 1'b0;
+  int   request_arms_seen = 0;
+  int   request_dues_seen = 0;
+  logic request_armed = 1'b0;
+  real  request_edge_ns = -1.0;
+
   int request_limit = 0;
   int reads_owed = 0;
   int reads_taken = 0;
@@ -68,6 +88,9 @@ module jyc_memory_model (
     rst_mem_n = 1'b1;
     #0.1;
     rst_mem_n = 1'b0;
+    port_up_ns = -1.0;
+    port_ups = 0;
+    first_requests = 0;
     mem_req_ready = 1'b0;
     mem_rsp_valid = 1'b0;
     mem_rsp_rdata = '0;
@@ -81,6 +104,11 @@ module jyc_memory_model (
 
   function automatic logic [63:0] random_word();
     return {$urandom(), $urandom()};
+  endfunction
+
+  // The core edge numbered from the rise of rst_n that first follows a time
+  function automatic int core_edge_after(input real time_ns);
+    return int'($floor((time_ns - core_edge_ns) / core_period_ns)) + 2;
   endfunction
 
   // Everything happens on the falling edge: the rising edge just passed is accounted, the outputs of jyc_top
@@ -161,8 +189,9 @@ module jyc_memory_model (
         fail($sformatf("mem_req_valid %0b mem_rsp_ready %0b on clk_mem edge %0d after rst_mem_n rose, still in reset",
                        mem_req_valid, mem_rsp_ready, up_cycles + 1));
       end
-      if (up_cycles + 1 == READY_EDGE && !mem_rsp_ready) begin
-        fail($sformatf("mem_rsp_ready low on clk_mem edge %0d after rst_mem_n rose, with %0d reads owed", READY_EDGE,
+      // mem_rsp_ready is high whenever the port is out of reset, owed responses or not
+      if (up_cycles + 1 >= READY_EDGE && !mem_rsp_ready) begin
+        fail($sformatf("mem_rsp_ready low on clk_mem edge %0d after rst_mem_n rose, with %0d reads owed", up_cycles + 1,
                        reads_owed));
       end
 
@@ -176,8 +205,11 @@ module jyc_memory_model (
         end
       end
 
-      if (up_cycles > READY_GRACE_CYCLES && reads_owed > 0 && !mem_rsp_ready) begin
-        fail($sformatf("mem_rsp_ready low with %0d reads owed", reads_owed));
+      // The port is up on the first edge from the fifth on that follows the last owed response
+      if (!port_up_known && up_cycles + 1 >= READY_EDGE + 1 && reads_owed == 0) begin
+        port_up_known = 1'b1;
+        port_up_ns = $realtime + MEM_HALF_NS;
+        port_ups++;
       end
     end
 
@@ -200,6 +232,36 @@ module jyc_memory_model (
       draining = 1'b0;
     end
 
+    // First request after a restart: none before the fourth clk_mem edge after the core edge on
+    // which its word enters the request FIFO, and one on that edge
+    if (request_arms != request_arms_seen) begin
+      request_arms_seen = request_arms;
+      request_armed = 1'b1;
+      request_edge_ns = -1.0;
+    end
+    if (request_dues != request_dues_seen) begin
+      real first_edge;
+      request_dues_seen = request_dues;
+      first_edge = $realtime - MEM_HALF_NS;
+      while (first_edge <= request_due_ns) begin
+        first_edge += 2.0 * MEM_HALF_NS;
+      end
+      request_edge_ns = first_edge + 3.0 * 2.0 * MEM_HALF_NS;
+    end
+    if (request_armed) begin
+      if (request_edge_ns > 0.0 && $realtime + MEM_HALF_NS > request_edge_ns - 0.01) begin
+        request_armed = 1'b0;
+        first_requests++;
+        if (!new_request) begin
+          fail($sformatf("no request on the clk_mem edge at %0.3f ns, the fourth after the first word of a restart field",
+                         request_edge_ns));
+        end
+      end else if (new_request) begin
+        fail($sformatf("request to 0x%06h before the first word of a restart field can reach the port", mem_req_addr));
+        request_armed = 1'b0;
+      end
+    end
+
     last_valid = mem_req_valid && port_up;
     last_write = mem_req_write;
     last_addr = mem_req_addr;
@@ -207,22 +269,46 @@ module jyc_memory_model (
     last_rsp_ready = mem_rsp_ready;
 
     // Port reset
+    // A probe reset first stops taking requests until nothing is owed. It then leaves reset so that
+    // the first core edge after the port comes up (on clk_mem edge 5) is numbered, from the rise
+    // of rst_n, 0 modulo 4 for a mark on the first edge that takes it and 1 for a mark one edge
+    // early. The first makes the restart meet a core edge on which it may drop with no cycle to
+    // spare, so a port one clk_mem edge later would drop the mark. The second makes it just miss
+    // one, so a port one clk_mem edge sooner would take the mark.
     if (reset_left > 0) begin
       if (reset_left > 1 || !port_hold) begin
         reset_left--;
       end
+      if (reset_left == 0 && aligned != 0
+          && core_edge_after($realtime + 9.0 * MEM_HALF_NS) % 4 != (aligned == PROBE_FIRST ? 0 : 1)) begin
+        reset_left = 1;
+      end
       if (reset_left == 0) begin
         rst_mem_n = 1'b1;
+        port_up_known = 1'b0;
       end
     end else if (port_reset_requests != resets_done) begin
-      resets_done++;
-      rst_mem_n = 1'b0;
-      reset_left = RESET_CYCLES;
-      draining = 1'b1;
+      if (align_probe != 0 && !draining_for_reset) begin
+        draining_for_reset = 1'b1;
+      end
+      if (!draining_for_reset || (queue_tail == queue_head && !mem_rsp_valid)) begin
+        resets_done++;
+        rst_mem_n = 1'b0;
+        reset_left = RESET_CYCLES;
+        draining = 1'b1;
+        aligned = draining_for_reset ? align_probe : 0;
+        draining_for_reset = 1'b0;
+        port_up_known = 1'b0;
+        // Reset together with the core side, the controller drops what it owes
+        if (drop_owed) begin
+          queue_head = queue_tail;
+          mem_rsp_valid = 1'b0;
+        end
+      end
     end
 
     // Request side
-    mem_req_ready = int'($urandom_range(99)) < (slow ? 50 : 90);
+    mem_req_ready = draining_for_reset ? 1'b0 : int'($urandom_range(99)) < (slow ? 50 : 90);
     last_ready = mem_req_ready;
 
     // Response side; the controller is not reset with the port, and a presented response stays until taken

@@ -32,6 +32,18 @@ module jyc_tb;
   localparam int EVENT_BASE_CHECK = 6;
   localparam int EVENT_PORT_UP = 7;
 
+  // A port reset probe presents the field mark at the event on the first edge that takes it, or on
+  // the edge before
+  localparam int PROBE_FIRST = 1;
+  localparam int PROBE_EARLY = 2;
+
+  // Records and requests after a reset. Core edges are numbered from the rise of rst_n, edge 1 first.
+  // A record is taken from edge 3, and restart drops only on edges numbered 1 modulo 4. The first
+  // word of a restart field enters the request FIFO on the first edge numbered 2 modulo 4 that is at
+  // least 26 after the edge of the record that closes the word.
+  localparam int FIRST_ACCEPT_EDGE = 3;
+  localparam int FIRST_WORD_EDGES = 26;
+
   // Clocks
   real core_period_ns = 7.272;
   logic clk_core = 1'b0;
@@ -121,6 +133,24 @@ module jyc_tb;
   real         limit_due_ns = 0.0;
   logic        port_relax = 1'b0;
 
+  // Reset edges, probes and first requests
+  int          release_cycle = 0;
+  real         first_edge_ns = 0.0;
+  int          first_edge = 1;
+  logic        drop_owed = 1'b0;
+  int          align_probe = 0;
+  real         port_up_ns;
+  int          port_ups;
+  int          first_requests;
+  int          probe = 0;
+  int          probe_record = -1;
+  int          probe_ups = 0;
+  int          probe_edge = -1;
+  int          request_arms = 0;
+  int          request_dues = 0;
+  real         request_due_ns = 0.0;
+  int          closing_record = -1;
+
   jyc_memory_model u_memory (
       .clk_mem             (clk_mem),
       .rst_mem_n           (rst_mem_n),
@@ -132,6 +162,16 @@ module jyc_tb;
       .base_check          (base_check),
       .base                (base_value),
       .outstanding_limit   (outstanding_limit),
+      .drop_owed           (drop_owed),
+      .align_probe         (align_probe),
+      .core_edge_ns        (first_edge_ns),
+      .core_period_ns      (core_period_ns),
+      .request_arms        (request_arms),
+      .request_dues        (request_dues),
+      .request_due_ns      (request_due_ns),
+      .port_up_ns          (port_up_ns),
+      .port_ups            (port_ups),
+      .first_requests      (first_requests),
       .mem_req_valid       (mem_req_valid),
       .mem_req_ready       (mem_req_ready),
       .mem_req_write       (mem_req_write),
@@ -183,7 +223,7 @@ module jyc_tb;
   int   readback_count = 0;
 
   // Stimulus state
-  typedef enum int {INITIAL_RESET, RUN, CORE_RESET, DRAIN, DONE} stimulus_state_t;
+  typedef enum int {INITIAL_RESET, RUN, CORE_RESET, RELEASE, DRAIN, DONE} stimulus_state_t;
   stimulus_state_t state = INITIAL_RESET;
   int   record_index = 0;
   int   event_index = 0;
@@ -616,8 +656,24 @@ module jyc_tb;
       for (int f = 0; f < field_count; f++) begin
         if (field_mark[f] == index) begin
           field_time_ns[f] = $realtime;
+          if (fields[f][26]) begin
+            closing_record = closing_of(index);
+            request_arms++;
+          end
         end
       end
+    end
+    if (index == closing_record) begin
+      int edge_now;
+      int edge_due;
+      edge_now = core_cycle - release_cycle + 1;
+      edge_due = edge_now + FIRST_WORD_EDGES;
+      while (edge_due % 4 != 2) begin
+        edge_due++;
+      end
+      request_due_ns = $realtime + core_period_ns / 2.0 + real'(edge_due - edge_now) * core_period_ns;
+      request_dues++;
+      closing_record = -1;
     end
     if (index == idle_gap_record) begin
       idle_start_ns = last_present_ns + IDLE_WINDOW_START * core_period_ns;
@@ -630,6 +686,45 @@ module jyc_tb;
     last_present = core_cycle;
     last_present_ns = $realtime;
     record_index++;
+  endtask
+
+  // The record that closes the first DRAM word of a field: its sixth, or the start of line 1
+  function automatic int closing_of(input int mark);
+    for (int i = mark + 1; i <= mark + 5; i++) begin
+      if (i >= record_count || stim[i][13]) begin
+        return -1;
+      end
+      if (stim[i][12]) begin
+        return i;
+      end
+    end
+    return mark + 5 < record_count ? mark + 5 : -1;
+  endfunction
+
+  task automatic release_core();
+    rst_n = 1'b1;
+    release_cycle = core_cycle;
+    first_edge_ns = $realtime + core_period_ns / 2.0;
+  endtask
+
+  // The edge on which a probe mark is presented, once the port is up
+  task automatic find_probe_edge();
+    int port_edge;
+    int change_edge;
+    port_edge = int'($floor((port_up_ns - first_edge_ns) / core_period_ns)) + 2;
+    change_edge = port_edge + 5;
+    while (change_edge % 4 != 1) begin
+      change_edge++;
+    end
+    probe_edge = change_edge - 4;
+    if (probe == PROBE_EARLY) begin
+      probe_edge--;
+      $display("port reset probe: port up before clk_core edge %0d, field mark %0d on edge %0d, one early", port_edge,
+               probe_record, probe_edge);
+    end else begin
+      $display("port reset probe: port up before clk_core edge %0d, field mark %0d on edge %0d, the first", port_edge,
+               probe_record, probe_edge);
+    end
   endtask
 
   // Between records the other inputs carry noise, which the design must ignore
@@ -657,8 +752,20 @@ module jyc_tb;
       case (int'(events[event_index][31:28]))
         EVENT_CORE_RESET: begin
           core_reset = 1'b1;
+          first_edge = int'(events[event_index][27:23]);
         end
         EVENT_PORT_RESET: begin
+          probe = int'(events[event_index][27:23]);
+          if (probe != 0) begin
+            if (!stim[record_index][13]) begin
+              fail($sformatf("port reset probe at record %0d, which is not a field mark", record_index));
+            end
+            probe_record = record_index;
+            probe_ups = port_ups;
+            probe_edge = -1;
+          end
+          align_probe = probe;
+          drop_owed = 1'b0;
           port_reset_requests++;
           restart_pending = 1'b1;
           port_relax = 1'b1;
@@ -666,6 +773,9 @@ module jyc_tb;
         end
         EVENT_BOTH_RESETS: begin
           core_reset = 1'b1;
+          first_edge = int'(events[event_index][27:23]);
+          align_probe = 0;
+          drop_owed = 1'b1;
           port_reset_requests++;
           port_relax = 1'b1;
           update_limit($realtime);
@@ -716,7 +826,7 @@ module jyc_tb;
       INITIAL_RESET: begin
         drive_idle();
         if (state_cycles == INITIAL_RESET_CYCLES) begin
-          rst_n = 1'b1;
+          release_core();
           last_present = core_cycle;
           last_present_ns = $realtime;
           state = RUN;
@@ -736,16 +846,40 @@ module jyc_tb;
               state_cycles = 0;
             end
           end
-          if (state == RUN && !events_waiting() && core_cycle >= last_present + record_gap(record_index)) begin
+          if (state == RUN && record_index == probe_record) begin
+            if (probe_edge < 0 && port_ups != probe_ups) begin
+              find_probe_edge();
+            end
+            if (probe_edge >= 0 && core_cycle - release_cycle + 1 >= probe_edge) begin
+              if (core_cycle - release_cycle + 1 > probe_edge || core_cycle < last_present + 8) begin
+                fail($sformatf("probe mark %0d cannot be presented on clk_core edge %0d", record_index, probe_edge));
+              end
+              present(record_index);
+              probe_record = -1;
+            end
+          end else if (state == RUN && !events_waiting()
+                       && core_cycle >= last_present + record_gap(record_index)) begin
             present(record_index);
           end
         end
       end
 
+      // The first record after the reset comes on the edge that its event gives, edge 1 by default
       CORE_RESET: begin
         drive_idle();
         if (state_cycles == RESET_CYCLES) begin
-          rst_n = 1'b1;
+          release_core();
+          state = RELEASE;
+        end
+        if (state == RELEASE && first_edge <= 1) begin
+          state = RUN;
+          present(record_index);
+        end
+      end
+
+      RELEASE: begin
+        drive_idle();
+        if (core_cycle - release_cycle + 1 == first_edge) begin
           state = RUN;
           present(record_index);
         end
@@ -790,6 +924,12 @@ module jyc_tb;
     if (records_compared == 0) begin
       fail("no output record was compared");
     end
+    if (first_requests != request_dues || request_dues == 0) begin
+      fail($sformatf("%0d restart fields gave a first request to check, %0d were checked", request_dues, first_requests));
+    end
+    if (probe_record >= 0) begin
+      fail($sformatf("probe mark %0d was never presented", probe_record));
+    end
 
     if (readback_count > 0 || case_name == "workload") begin
       report_search_rate();
@@ -800,8 +940,9 @@ module jyc_tb;
 
     $display("case %s: %0d records out, %0d compared, %0d fields complete", case_name, records_out,
              records_compared, fields_complete);
-    $display("memory: %0d writes, %0d reads (%0d of unwritten words), at most %0d reads owed, %0d errors",
-             u_memory.writes_taken, u_memory.reads_taken, u_memory.unwritten_reads, u_memory.max_owed, memory_errors);
+    $display("memory: %0d writes, %0d reads (%0d of unwritten words), at most %0d reads owed, %0d first requests on their edge, %0d errors",
+             u_memory.writes_taken, u_memory.reads_taken, u_memory.unwritten_reads, u_memory.max_owed, first_requests,
+             memory_errors);
     if (errors + memory_errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -577,16 +577,23 @@ def test_release_lags_eight_lines():
     assert len(result.source) == (lines - 8) * mc.LINE_LENGTH
 
 
-def test_reset_drops_the_field_mark_on_the_first_edge():
+def test_core_reset_takes_records_from_the_third_edge():
     stimulus, result, _, _ = built("reset_core")
     fields = result.fields
-    assert stimulus.field[fields[2].first] and not result.accepted[fields[2].first]
+    resets = [e for e in stimulus.events if e[0] in (jm.EVENT_RESET_CORE, jm.EVENT_RESET_BOTH)]
+    assert resets == [(jm.EVENT_RESET_CORE, 2, fields[2].first), (jm.EVENT_RESET_CORE, 3, fields[3].first),
+                      (jm.EVENT_RESET_BOTH, 3, fields[4].first)]
+    for kind, edge, mark in resets:
+        assert stimulus.field[mark]
+        assert result.time[mark] - result.time[mark - 1] == jm.EVENT_DELAY + jm.RESET_CYCLES + edge
+        assert result.accepted[mark] == (edge >= jm.FIRST_ACCEPT_EDGE)
     assert not result.accepted[fields[2].first:fields[3].first].any()
-    assert [info.expected for info in fields] == [True, True, False, True]
-    assert [info.restart for info in fields] == [True, False, False, True]
+    assert [info.expected for info in fields] == [True, True, False, True, True]
+    assert [info.restart for info in fields] == [True, False, False, True, True]
     assert fields[1].may_cut and fields[1].released == 10 * mc.LINE_LENGTH
-    assert fields[3].restart and not fields[3].may_cut and fields[3].listed == 16 * mc.LINE_LENGTH
     assert fields[1].listed == fields[1].released + jm.CUT_EXTRA_RECORDS
+    assert fields[3].may_cut and fields[3].released == 8 * mc.LINE_LENGTH
+    assert not fields[4].may_cut and fields[4].listed == 10 * mc.LINE_LENGTH
     reads = [(r.bank, r.register, r.value) for r in result.reads]
     assert reads[1:] == [(0, 2, 0), (3, 1, 8), (0, 0, 3), (2, 1, 0x10), (3, 4, 1)]
     assert result.reads[4].dont_care
@@ -598,13 +605,35 @@ def test_port_down_restarts_at_the_next_field_mark():
     event = [e for e in stimulus.events if e[0] == jm.EVENT_RESET_MEM][0][2]
     assert not result.accepted[event:fields[2].first].any()
     assert result.accepted[fields[2].first]
-    assert [info.restart for info in fields] == [True, False, True]
-    assert [info.result.number for info in fields] == [0, 1, 0]
-    assert not any(info.result.reference_valid for info in fields)
-    assert fields[1].may_cut and not fields[2].may_cut and fields[2].listed == 16 * mc.LINE_LENGTH
+    assert [info.restart for info in fields] == [True, False, True, False, True]
+    assert [info.result.number for info in fields if info.result] == [0, 1, 0, 0]
+    assert not any(info.result.reference_valid for info in fields if info.result)
+    # Field 2's active lines come out before the next port reset cuts its trailing blanking
+    assert fields[1].may_cut and fields[2].released == 16 * mc.LINE_LENGTH
     check = [e for e in stimulus.events if e[0] == jm.EVENT_BASE_CHECK][0]
     assert check == (jm.EVENT_BASE_CHECK, mc.MEM_BASE, fields[2].first)
     assert [(r.register, r.value) for r in result.reads] == [(0, 0x15), (0, 0x15), (1, 0x14), (4, 3)]
+
+
+def test_port_reset_probes():
+    stimulus, result, _, _ = built("reset_mem")
+    fields = result.fields
+    probes = [e for e in stimulus.events if e[0] == jm.EVENT_RESET_MEM and e[1]]
+    assert probes == [(jm.EVENT_RESET_MEM, jm.PROBE_EARLY, fields[3].first),
+                      (jm.EVENT_RESET_MEM, jm.PROBE_FIRST, fields[4].first)]
+
+    # The early mark and its field are dropped, and the first one restarts the block
+    assert not result.accepted[fields[3].first:fields[4].first].any()
+    assert result.accepted[fields[4].first:].all()
+    assert not fields[3].expected and fields[4].expected and fields[4].restart and not fields[4].may_cut
+
+    # A probe needs a field mark
+    builder = mc.Builder()
+    scene = mc.natural_scene(3, 2)
+    builder.add_field(mc.natural_field(scene, 0, (0, 0), 3, lines=2), trailing=mc.BLANK_LINES)
+    builder.event(jm.EVENT_RESET_MEM, builder.index(0, 9, 100), jm.PROBE_FIRST)
+    with pytest.raises(ValueError, match="not a field mark"):
+        jm.Model().run(builder.stimulus())
 
 
 def test_port_up_after_the_core_restarts_at_the_next_field_mark():
