@@ -196,3 +196,56 @@ Second review
      - A presented request stays until taken and counts as owed; the FIFOs stay
        in reset until it is taken and its response drained.
      - ``reset_core``; unit test of ``mem_port``.
+
+Verification cases
+------------------
+
+These cases came from bench runs after the two reviews, where the
+specification had left a behaviour open. The failing case is the one that the
+bench ran on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Three or more short active lines in a row (700 to 767 active records).
+       The output path counted an active line as sent only at its 768th active
+       record, so the scheduler's count of sent lines fell one behind for each
+       short line. The next block row waited too long for its reference fills,
+       was searched after its output had begun, and came out with an older
+       row's vectors, in that field and through the previous vectors in the
+       next one, with no flag set.
+     - serious
+     - A short line counts as sent at the first record after its active run
+       (``stream_out``). The interface gives the rule for active lines of other
+       lengths: a short line reads 0 past its end, and the position restarts
+       at every line start.
+     - ``odd_lines`` (fails on the old RTL with 22 errors, from block row 2 of
+       field 2); model tests.
+   * - V2
+     - A long active line (800 active records). The window keeps the first 768
+       active records, and the output path sends the 32 after them to stripe 0
+       as positions 0 to 31 of the same line, so their Y/C split follows block
+       0's vector.
+     - minor
+     - None. The interface leaves the split of those records open and gives
+       Y = clamp(s - C, 0, 1023) for them.
+     - ``odd_lines`` (fields 0 and 2, checked as Y + C = s with tag and marks).
+   * - V3
+     - No bench run noticed a port that comes up one clk_mem edge sooner or
+       later after a port reset, a core synchronizer one stage short, or one
+       more clk_mem cycle before the first request, since the interface gave
+       no first edge for most ports after a reset.
+     - minor
+     - None in the RTL. The interface gives, for each reset alone and for
+       both, the first edge on which each port takes a transfer and the edge of
+       the first request after a restart.
+     - ``reset_core`` (field marks on edges 2 and 3), ``reset_mem`` (port reset
+       probes), and the memory model's checks of ``mem_rsp_ready`` and of the
+       first request in every run.

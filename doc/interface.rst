@@ -46,12 +46,10 @@ Composite in
 ~~~~~~~~~~~~
 
 A record is accepted in every cycle with ``cin_valid`` high, from the field
-mark that follows a restart on. After ``rst_n`` rises, a record presented on
-the first or second rising edge of clk_core is dropped, because the reset
-synchronizer still holds the block in reset; from the third edge on records are
-accepted. ``cin_line``, ``cin_field`` and ``cin_odd`` are
-read only with ``cin_valid``. Records before that mark are dropped. Input has no
-back-pressure.
+mark that follows a restart on. Records before that mark are dropped, and so
+are records on the first edges after a reset (see First transfers after a
+reset). ``cin_line``, ``cin_field`` and ``cin_odd`` are read only with
+``cin_valid``. Input has no back-pressure.
 
 Y/C out
 ~~~~~~~
@@ -65,6 +63,32 @@ longer than the one before it (by more than about 20 records) makes the output
 late by about 6 core cycles for each extra record, since its words are read back
 at the rate of the shorter line's release; the order is kept and the lag
 recovers over the following lines of equal length.
+
+Active lines of other lengths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A front end can deliver active lines with fewer or more than 768 active records
+while it locks to a new source, at a tape head switch, or from a non-standard
+source. The active records of a line must still form one run. Such a line is
+handled as follows:
+
+* A short line of ``n`` active records (``n`` < 768) takes positions 0 to
+  ``n - 1``, and positions ``n`` to 767 read as 0 wherever the picture is read:
+  in its own field's search and fetch, and as reference lines of the field two
+  later.
+* A long line keeps its first 768 active records as positions 0 to 767. The
+  records after them have no position. They leave with ``yc_y`` = clamp(``s -
+  yc_c``, 0, 1023), so that Y + C = s away from the clamps, but how the sample
+  is split between Y and C is not specified.
+* The position restarts at 0 at every line start, and every such line counts
+  as one active line of its field (block rows, ``N`` and padding).
+
+Every record still leaves in input order with its tag and marks, and every
+other record is processed as usual, so the lines after an odd one and the next
+fields come out exactly as they would after a line of 768 records. For example,
+a 700-record line in mid-field leaves its 700 records, each block that holds
+positions 700 to 767 of it is rated against a dark edge there, and the next line
+starts again at position 0 in stripe 0.
 
 Memory port
 ~~~~~~~~~~~
@@ -190,14 +214,11 @@ No port accepts a transfer while the logic behind it is in reset.
     in either order leaves the flag clear. A port that is late after ``rst_n``
     is handled as the next entry says. The owed count survives the reset,
     because the memory controller is not reset with the port and still owes
-    those responses. After ``rst_mem_n`` rises, ``mem_req_valid`` and
-    ``mem_rsp_ready`` stay 0 on the first three rising edges of clk_mem,
-    because the reset synchronizer still holds the port in reset.
-    ``mem_rsp_ready`` is 1 from the fourth edge on, so the owed responses are
-    taken from that edge, and they are discarded before any new request. The
-    field in flight is abandoned: Y/C out stops, and the block
-    restarts at the first field mark after the port is up again, with the
-    reference invalid for two fields.
+    those responses. They are taken from the first edge on which
+    ``mem_rsp_ready`` is high after the reset (see First transfers after a
+    reset) and discarded before any new request. The field in flight is
+    abandoned: Y/C out stops, and the block restarts at the first field mark
+    after the port is up again, with the reference invalid for two fields.
 
 Port late after ``rst_n``
     If the memory port is not up (``STATUS`` bit 1) 16 clk_core cycles after
@@ -226,6 +247,55 @@ Idle
     restarts at the next field mark. The core domains are stopped while idle,
     so a ``rst_mem_n`` pulse that starts and ends within the idle time does not
     set ``FLAGS.PORT_DOWN``; the restart at the wake covers it.
+
+First transfers after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset passes a two-flop synchronizer in its own clock, so each port starts
+on a fixed edge after its reset input rises. Edges are numbered in the port's
+own clock, edge 1 being the first rising edge after the reset input rises.
+clk_core edges are numbered from the last rise of ``rst_n``. Where an event
+comes from the other clock, we count from the first edge of the port's own
+clock after that event, and ``K`` is the first clk_core edge after the clk_mem
+edge ``M`` on which the port comes up (``STATUS`` bit 1):
+
+* After ``rst_mem_n`` rises, ``M`` is clk_mem edge 5, or the edge after the
+  last owed response is taken if that is later.
+* After ``rst_n`` alone, ``M`` is the third clk_mem edge counted from the first
+  one after clk_core edge 2, or later while a response is owed or a request is
+  presented. With both resets it is the later of the two.
+
+====================  ==========================  ===========================  ==========================
+reset                 composite in                memory response              memory request
+====================  ==========================  ===========================  ==========================
+``rst_n`` alone       from clk_core edge 3        every edge, since            none new before the first
+                                                  ``mem_rsp_ready`` stays 1    word of the restart field
+``rst_mem_n`` alone   restart field mark from     from clk_mem edge 4          none on edges 1 to 3, then
+                      clk_core edge ``c - 4``                                  as for ``rst_n``
+both                  from clk_core edge 3, if    from clk_mem edge 4          as for ``rst_mem_n``
+                      ``K`` <= 15
+====================  ==========================  ===========================  ==========================
+
+A record on an earlier edge is dropped, and a response on an earlier edge waits
+with ``mem_rsp_ready`` low. ``mem_rsp_ready`` is 1 on every clk_mem edge from
+edge 4 after ``rst_mem_n`` rises.
+
+After ``rst_mem_n`` alone the restart can drop only on clk_core edges whose
+number is 1 modulo 4. It drops on edge ``c``, the first such edge at or after
+``K + 5``, and a field mark is taken if it is presented on edge ``c - 4`` or
+later, that is 1 to 4 edges after ``K``. An earlier mark is dropped and the
+block waits for the next one. With both resets, ``K`` > 15 is the late port
+described under Port late after ``rst_n`` above.
+
+The first request after a restart, whatever the reset, is the write of the
+field's first DRAM word. Let ``p`` be the clk_core edge that presents the record
+that closes that word: the field's sixth record, or the start of line 1 if line
+0 is shorter. The word enters the request FIFO on clk_core edge ``W``, the first
+edge at or after ``p + 26`` whose number is 2 modulo 4, and ``mem_req_valid``
+rises so that the request can first be taken on the fourth clk_mem edge after
+``W``. No request is presented between the restart and that edge. For example,
+with the restart field mark on edge 9 and records 8 cycles apart, ``p`` is 49
+and ``W`` is 78.
 
 Stripe partition ports
 ----------------------

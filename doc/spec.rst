@@ -26,15 +26,19 @@ Stream line
     (line 0 carries ``cin_field``).
 
 Active line
-    A stream line that holds samples tagged 2 (active picture). Every active
-    line holds exactly 768 active samples in one run, and a field has at least
-    two active lines, in one run of consecutive stream lines. Active lines are counted
+    A stream line that holds samples tagged 2 (active picture), in one run.
+    An active line normally holds 768 active samples. A shorter or longer one
+    still gives a line of 768 positions, as :doc:`interface` gives under
+    active lines of other lengths. A field has at least two active lines, in
+    one run of consecutive stream lines. Active lines are counted
     from 0 in each field, and ``c`` below always means an active line index.
     ``N`` is the number of active lines of a field.
 
 Active position
     ``x`` = 0 to 767, the index of an active sample within its line. Stripe
     ``k`` owns ``192k <= x < 192k + 192``; its local position is ``x - 192k``.
+    A short line reads 0 at the positions past its end, and the active
+    samples after the 768th of a long line have no position.
 
 Block
     16 active positions by 4 active lines. Block row ``r`` holds active lines
