@@ -1,0 +1,282 @@
+// Unit test of stream_out for output order and the count of active lines sent, with lines of other lengths
+`timescale 1ns/1ps
+
+module stream_out_tb;
+
+    localparam int STRIPE_LATENCY = 32;
+    localparam int RELEASE_GAP = 16;
+    localparam int LEAD = 3;
+    localparam int BLANKING = 24;
+    localparam int TRAILING = 8;
+
+    // Active records of the field's lines: one short, one long, and 768 around them
+    localparam int LINES = 5;
+    localparam int ACTIVE [LINES] = '{768, 700, 800, 767, 768};
+
+    logic        clk_core = 1'b0;
+    logic        rst_n = 1'b0;
+    logic        rst_core_n;
+    logic        div2_en;
+    logic        div4_en;
+    logic        clk_div2;
+
+    logic        cb_valid;
+    logic [23:0] cb_record;
+    logic [1:0]  cb_read_pointer;
+    logic [3:0]  bl_valid;
+    logic [9:0]  bl_sample;
+    logic [9:0]  bl_c2d;
+    logic [7:0]  bl_pos;
+    logic [1:0]  bl_line;
+    logic        bl_buffer;
+    logic [4:0]  bl_slot;
+    logic [3:0]  bl_out_valid = '0;
+    logic [3:0][9:0] bl_out_y = '0;
+    logic [3:0][9:0] bl_out_c = '0;
+    logic        release_pulse = 1'b0;
+    logic [9:0]  yc_y;
+    logic [9:0]  yc_c;
+    logic [3:0]  yc_tag;
+    logic        yc_valid;
+    logic        underrun_toggle;
+    logic [4:0]  cfg_quad_cap;
+    logic        cfg_en_3d;
+    logic [10:0] cfg_comb_threshold;
+    logic [10:0] cfg_chroma_limit;
+    logic        op_toggle;
+    logic        op_field_done;
+    logic [1:0]  op_field;
+    logic [8:0]  op_active_index;
+
+    logic [23:0] records [$];
+    int          next_record = 0;
+    logic [1:0]  last_pointer = '0;
+    int          popped = 0;
+    int          errors = 0;
+    int          lines_sent [$];
+    int          done_events = 0;
+    int          done_at_pop = -1;
+    int          field_two = 0;
+    int          positions_seen [$];
+
+    always #5 clk_core = !clk_core;
+
+    clock_gen u_clock (
+        .clk_core   (clk_core),
+        .rst_n      (rst_n),
+        .test_mode  (1'b0),
+        .rst_core_n (rst_core_n),
+        .div2_en    (div2_en),
+        .div4_en    (div4_en)
+    );
+
+    clock_gate u_cg_div2 (
+        .clk       (clk_core),
+        .enable    (div2_en),
+        .test_mode (1'b0),
+        .gclk      (clk_div2)
+    );
+
+    stream_out dut (
+        .clk_core           (clk_core),
+        .clk_div2           (clk_div2),
+        .rst_n              (rst_core_n),
+        .restart            (1'b0),
+        .cb_valid           (cb_valid),
+        .cb_record          (cb_record),
+        .cb_read_pointer    (cb_read_pointer),
+        .bl_valid           (bl_valid),
+        .bl_sample          (bl_sample),
+        .bl_c2d             (bl_c2d),
+        .bl_pos             (bl_pos),
+        .bl_line            (bl_line),
+        .bl_buffer          (bl_buffer),
+        .bl_slot            (bl_slot),
+        .bl_out_valid       (bl_out_valid),
+        .bl_out_y           (bl_out_y),
+        .bl_out_c           (bl_out_c),
+        .release_pulse      (release_pulse),
+        .yc_y               (yc_y),
+        .yc_c               (yc_c),
+        .yc_tag             (yc_tag),
+        .yc_valid           (yc_valid),
+        .underrun_toggle    (underrun_toggle),
+        .quad_cap           (5'd8),
+        .en_3d              (1'b1),
+        .comb_threshold     (11'd64),
+        .chroma_limit       (11'd32),
+        .cfg_quad_cap       (cfg_quad_cap),
+        .cfg_en_3d          (cfg_en_3d),
+        .cfg_comb_threshold (cfg_comb_threshold),
+        .cfg_chroma_limit   (cfg_chroma_limit),
+        .fd_field           (2'd0),
+        .fd_count           (9'(LINES)),
+        .op_toggle          (op_toggle),
+        .op_field_done      (op_field_done),
+        .op_field           (op_field),
+        .op_active_index    (op_active_index)
+    );
+
+    function automatic logic [23:0] record(bit field, bit line, int tag, int sample);
+        return {field, line, 2'(tag), 10'(sample), 10'd0};
+    endfunction
+
+    // Stream: a field of LINES active lines, each with blanking before and after its active run,
+    // then the next field's mark
+    task automatic build_stream();
+        int sample;
+        sample = 1;
+        for (int n = 0; n < LINES; n++) begin
+            records.push_back(record(n == 0, 1'b1, 0, 16));
+            for (int i = 1; i < LEAD; i++) begin
+                records.push_back(record(1'b0, 1'b0, 1, 240));
+            end
+            for (int i = 0; i < ACTIVE[n]; i++) begin
+                records.push_back(record(1'b0, 1'b0, 2, sample));
+                sample = sample % 1000 + 1;
+            end
+            for (int i = 0; i < TRAILING; i++) begin
+                records.push_back(record(1'b0, 1'b0, 0, 240));
+            end
+        end
+        records.push_back(record(1'b1, 1'b1, 0, 16));
+        for (int i = 0; i < BLANKING; i++) begin
+            records.push_back(record(1'b0, 1'b0, 0, 240));
+        end
+    endtask
+
+    // Comb side: the next record is offered until the read pointer moves past it
+    assign cb_valid = next_record < records.size();
+    assign cb_record = cb_valid ? records[next_record] : '0;
+
+    always @(negedge clk_core) begin
+        if (cb_read_pointer != last_pointer) begin
+            next_record++;
+            last_pointer = cb_read_pointer;
+        end
+    end
+
+    // Stripes: every result comes back STRIPE_LATENCY clk_div2 cycles later with Y = s and C = 0
+    logic [3:0] valid_delay [STRIPE_LATENCY];
+    logic [9:0] sample_delay [STRIPE_LATENCY];
+
+    always @(posedge clk_div2) begin
+        for (int i = STRIPE_LATENCY - 1; i > 0; i--) begin
+            valid_delay[i] <= valid_delay[i - 1];
+            sample_delay[i] <= sample_delay[i - 1];
+        end
+        valid_delay[0] <= rst_core_n ? bl_valid : 4'd0;
+        sample_delay[0] <= bl_sample;
+        bl_out_valid <= valid_delay[STRIPE_LATENCY - 1];
+        for (int k = 0; k < 4; k++) begin
+            bl_out_y[k] <= valid_delay[STRIPE_LATENCY - 1][k] ? sample_delay[STRIPE_LATENCY - 1] : 10'd0;
+        end
+        if (rst_core_n && bl_valid != 4'd0) begin
+            positions_seen.push_back(int'(bl_pos) + 192 * $clog2(int'(bl_valid)));
+        end
+    end
+
+    // Output and progress
+    logic op_last = 1'b0;
+    logic done_last = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (rst_core_n) begin
+            if (yc_valid) begin
+                if (popped >= records.size()) begin
+                    errors++;
+                    $display("FAIL: record %0d out, past the %0d sent", popped, records.size());
+                end else if (yc_y != records[popped][19:10] || yc_tag != records[popped][23:20] || yc_c != 10'd0) begin
+                    errors++;
+                    $display("FAIL: record %0d out as y %0d c %0d tag %h, sent y %0d tag %h", popped, yc_y, yc_c, yc_tag,
+                             records[popped][19:10], records[popped][23:20]);
+                end
+                if (yc_tag[3] && popped > 0) begin
+                    field_two = popped;
+                end
+                popped++;
+            end
+            if (op_toggle != op_last) begin
+                lines_sent.push_back(int'(op_active_index));
+            end
+            if (op_field_done != done_last) begin
+                done_events++;
+                done_at_pop = popped;
+            end
+        end
+        op_last <= op_toggle;
+        done_last <= op_field_done;
+    end
+
+    initial begin
+        int expected_positions;
+        build_stream();
+        repeat (8) @(negedge clk_core);
+        rst_n = 1'b1;
+
+        // One release for each record, RELEASE_GAP core cycles apart, after a lead of 64 records
+        repeat (64 * RELEASE_GAP) @(negedge clk_core);
+        for (int i = 0; i < records.size(); i++) begin
+            release_pulse = 1'b1;
+            @(negedge clk_core);
+            release_pulse = 1'b0;
+            repeat (RELEASE_GAP - 1) @(negedge clk_core);
+        end
+        repeat (400) @(negedge clk_core);
+
+        // Every record leaves, in order
+        if (popped != records.size()) begin
+            errors++;
+            $display("FAIL: %0d records out of %0d", popped, records.size());
+        end
+
+        // Each active line counts once, short and long ones too
+        if (lines_sent.size() != LINES) begin
+            errors++;
+            $display("FAIL: %0d active lines counted as sent, expected %0d", lines_sent.size(), LINES);
+        end
+        foreach (lines_sent[n]) begin
+            if (lines_sent[n] != n) begin
+                errors++;
+                $display("FAIL: sent line %0d reported as active line %0d", n, lines_sent[n]);
+            end
+        end
+
+        // The field is done at its last line, before the next field's mark leaves
+        if (done_events != 1 || done_at_pop >= field_two) begin
+            errors++;
+            $display("FAIL: %0d field done events, the first after %0d records out, next field mark at %0d",
+                     done_events, done_at_pop, field_two);
+        end
+
+        // Positions restart at every line start; a long line's extra records go on from position 0
+        expected_positions = 0;
+        for (int n = 0; n < LINES; n++) begin
+            for (int i = 0; i < ACTIVE[n]; i++) begin
+                if (expected_positions >= positions_seen.size()) begin
+                    break;
+                end
+                if (positions_seen[expected_positions] != i % 768) begin
+                    errors++;
+                    $display("FAIL: line %0d record %0d went to position %0d", n, i, positions_seen[expected_positions]);
+                    break;
+                end
+                expected_positions++;
+            end
+        end
+        if (positions_seen.size() != expected_positions) begin
+            errors++;
+            $display("FAIL: %0d active records sent to the stripes, expected %0d", positions_seen.size(),
+                     expected_positions);
+        end
+
+        $display("%0d records out, %0d lines counted, %0d errors", popped, lines_sent.size(), errors);
+        if (errors == 0) begin
+            $display("PASS stream_out_tb");
+        end else begin
+            $display("FAILED stream_out_tb");
+        end
+        $finish;
+    end
+
+endmodule
