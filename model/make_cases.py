@@ -532,9 +532,11 @@ def case_reset_mem():
     builder.add_field(natural_field(scene, 2, motion, 51), packets=f2, trailing=BLANK_LINES)
 
     # Port resets at the marks of fields 3 and 4. Field 3's mark comes one edge before the block can
-    # take it and is dropped, and field 4's on the first edge that takes it.
-    builder.add_field(natural_field(scene, 3, motion, 51, lines=SHORT_LINES))
-    builder.add_field(natural_field(scene, 4, motion, 51, lines=SHORT_LINES), trailing=BLANK_LINES)
+    # take it and is dropped with its one blank line, and field 4's on the first edge that takes it.
+    # Field 4 reads PERF_FIELDS, which counts field 3 only if its mark was taken.
+    f4 = {2: [(PACKET_START, run_of(read(jm.REG_PERF_FIELDS)))]}
+    builder.add_field(None, blank=1)
+    builder.add_field(natural_field(scene, 4, motion, 51, lines=SHORT_LINES), packets=f4, trailing=BLANK_LINES)
     builder.event(jm.EVENT_BACKPRESSURE, builder.index(1, 4, 400))
     builder.event(jm.EVENT_RESET_MEM, builder.index(1, 13, 402))
     builder.event(jm.EVENT_BASE_CHECK, builder.index(2), MEM_BASE)
@@ -599,9 +601,9 @@ def case_short_fields():
 # Active lines of other lengths than 768. Field 0, on the 2-D comb alone, has one short and one long
 # line in mid-field. Field 2 is searched against field 0 and has a run of four short lines, a long
 # line and a short last line. Field 3 takes field 2's vectors as its previous ones. Every stream line
-# is long enough for the longest active line, so the output keeps a fixed lag.
-ODD_LINES = [12, SHORT_LINES, 12, 12]
-ODD_LENGTH = 840
+# is as long as the long line, which ends at its line's end, so the output keeps a fixed lag.
+ODD_LINES = [12, SHORT_LINES, 12, 8]
+ODD_LENGTH = ACTIVE_START + 800
 ODD_COUNTS = {0: {5: 700, 9: 800}, 2: {2: 700, 3: 767, 4: 740, 5: 712, 8: 800, 11: 760}}
 
 

@@ -612,7 +612,7 @@ def test_port_down_restarts_at_the_next_field_mark():
     assert fields[1].may_cut and fields[2].released == 16 * mc.LINE_LENGTH
     check = [e for e in stimulus.events if e[0] == jm.EVENT_BASE_CHECK][0]
     assert check == (jm.EVENT_BASE_CHECK, mc.MEM_BASE, fields[2].first)
-    assert [(r.register, r.value) for r in result.reads] == [(0, 0x15), (0, 0x15), (1, 0x14), (4, 3)]
+    assert [(r.register, r.value) for r in result.reads][:4] == [(0, 0x15), (0, 0x15), (1, 0x14), (4, 3)]
 
 
 def test_port_reset_probes():
@@ -626,6 +626,11 @@ def test_port_reset_probes():
     assert not result.accepted[fields[3].first:fields[4].first].any()
     assert result.accepted[fields[4].first:].all()
     assert not fields[3].expected and fields[4].expected and fields[4].restart and not fields[4].may_cut
+
+    # Field 4 counts itself alone, so a taken early mark would show in PERF_FIELDS
+    last = result.reads[-1]
+    assert (last.bank, last.register, last.value, last.dont_care) == (*jm.REG_PERF_FIELDS, 1, False)
+    assert fields[4].first < last.header < fields[4].first + fields[4].records
 
     # A probe needs a field mark
     builder = mc.Builder()
@@ -797,7 +802,7 @@ def test_odd_lines_stimulus():
     # Four short lines in a row, in mid-field, with a valid reference and valid previous vectors after
     run = [c for c in range(12) if mc.ODD_COUNTS[2].get(c, 768) < 768]
     assert run[:4] == list(range(run[0], run[0] + 4)) and 0 < run[0] and run[-1] == 11
-    assert fields[2].reference_valid and fields[3].previous_valid[:3].all()
+    assert fields[2].reference_valid and fields[3].previous_valid.all()
     assert all(not info.may_cut for info in result.fields)
 
 
