@@ -227,7 +227,7 @@ bench ran on the design as it stood.
        lengths: a short line reads 0 past its end, and the position restarts
        at every line start.
      - ``odd_lines`` (fails on the old RTL with 22 errors, from block row 2 of
-       field 2); model tests.
+       field 2); unit test of ``stream_out``; model tests.
    * - V2
      - A long active line (800 active records). The window keeps the first 768
        active records, and the output path sends the 32 after them to stripe 0

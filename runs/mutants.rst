@@ -308,3 +308,191 @@ three touch no logic that the change moved, and their reasons in the table above
 stand, so none got a new test. The ``all`` bar stays missed by one mutant
 after four rounds of better tests, and the item stays in ``signoff/pending``.
 The stripe's draw changed and passed at 26 of 30 (86.7%).
+
+Fifth round
+-----------
+
+This round started from two behaviours that the specification had left open,
+instead of from the survivors. Each got a rule in the interface, the model and
+the bench hold it, and the first one needed an RTL change. All runs below are
+on build ``mut``, with the bench run by ``signoff`` into its own ``--out``
+folder (``sig_bench``, ``sig_stripe_bench``, ``sig_mut``).
+
+Active lines of other lengths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification allowed only active lines of exactly 768 active records. We
+ran the design on lines of 700 and 800 in mid-field, with the model changed so
+that a short line reads 0 past its end and a long line keeps its first 768
+active records. The fill packer already does both: it completes a short line
+with zeros and stops taking words after 768 samples, dropping the rest of the
+line's read data by its read sequence bit. One short line and one long line in
+mid-field came out exactly as the model said, in the field itself, in the
+field that took its vectors as previous ones, and in the field that searched
+against it. The 32 records after the 768th of a long line go to stripe 0 as
+positions 0 to 31 of the same line. Their Y/C split therefore follows block 0's
+vector, and the interface now leaves it open, with Y = clamp(s - C, 0, 1023).
+Nothing hung and no line was lost.
+
+Runs of short lines broke the design. The output path marked the end of an
+active line only at its 768th active record, so each short line left the
+scheduler's count of sent lines one behind for the rest of the field. The
+reference fills of the next rows and the start of their searches wait on that
+count. With two short lines in a row the margin still held, with three the next
+block row was searched after its output had begun and came out with an older
+row's vectors. Nothing flagged it, and the next field's same row was wrong too,
+through its previous vectors. These runs used a scratch variant of the case
+below, with 840-record lines and a field 3 of 12 lines:
+
+================================  ========================================
+short lines in field 2            bench errors (no error limit)
+================================  ========================================
+2 (lines 2 and 3)                 0
+3                                 45
+4                                 279
+6                                 876
+8                                 922, in block row 2 of fields 2 and 3
+all 12 (760 records each)         970
+================================  ========================================
+
+``stream_out`` now marks the end of a short line on the first record after its
+active run, or on the next line start, and counts each line once. Lines of 768
+records are marked as before, so no legal input sees a change. The new case
+``odd_lines`` has a short and a long line in mid-field of field 0 (2-D comb
+alone), a run of four short lines (700, 767, 740 and 712 records), a long line
+and a short last line in field 2 (searched against field 0), and field 3 with
+field 2's vectors as previous ones. Every stream line is 816 records long, which
+the long line fills to its end, so the bench's fixed-lag check holds
+throughout. On the old RTL it fails::
+
+    ERROR at 2564972.568 ns, clk_core cycle 352719: field 2 record 37552: y 0x1d0 c 0x3d7 tag 0x2, expected y 0x1cf c 0x3d8 tag 0x2
+    ...
+    BENCH FAIL: 22 errors
+
+and on the new one it passes. Survivor 31 applied by hand (the position not
+cleared at a line start) passes every other case and fails ``odd_lines``, since
+the line after a short or long one then starts part-way through a stripe::
+
+    ERROR at 2185199.640 ns, clk_core cycle 300495: field 2 record 31024: y 0x1b2 c 0x3cf tag 0x2, expected y 0x1af c 0x3d2 tag 0x2
+
+The new unit bench of ``stream_out`` sends lines of 768, 700, 800, 767 and 768
+active records. It fails on the old RTL (``3 active lines counted as sent,
+expected 5``, and the field done only at the next field mark) and with survivor
+31 by hand (``line 2 record 0 went to position 700``).
+
+First transfers after each reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface gave the first edge after a reset only for records after
+``rst_n`` and for the memory port's outputs after ``rst_mem_n``. It now gives,
+for each reset alone and for both, the edge on which each port takes its first
+transfer, derived from the synchronizers: records from clk_core edge 3 after
+``rst_n``, responses from clk_mem edge 4 after ``rst_mem_n`` (and on every edge
+across ``rst_n`` alone), the restart mark after a port reset from four edges
+before the first clk_core edge numbered 1 modulo 4 that is at least five edges
+after the port comes up, and the first request after any restart on the fourth
+clk_mem edge after its word enters the request FIFO. The bench holds each of
+them exactly:
+
+* ``reset_core`` presents a field mark on the second edge after ``rst_n`` rises
+  (dropped) and on the third (taken), and then on the third edge after both
+  resets (taken).
+* The memory model requires ``mem_rsp_ready`` high on every clk_mem edge from
+  the fourth after ``rst_mem_n`` rises, owed responses or not.
+* After every restart the tb finds the record that closes the field's first
+  word and the core edge on which that word enters the request FIFO, and the
+  memory model requires no request before the fourth clk_mem edge after it and
+  one on that edge. Across the twelve runs that is 20 first requests.
+* ``reset_mem`` has two port reset probes. The memory model stops taking
+  requests until nothing is owed, resets the port, and releases it so that the
+  first core edge after the port comes up lands where a port one clk_mem edge
+  sooner (for the early probe) or later (for the first-edge probe) changes the
+  outcome. The tb then presents the next field mark one edge before the first
+  edge that takes it, or on that edge. The early mark's field is one blank
+  line, and the next field reads ``PERF_FIELDS``, which counts it only if its
+  mark was taken.
+
+Each new check was run against a hand-made fault in a scratch copy of the RTL
+outside the repository. The design passes all twelve runs, and every fault
+fails at least one:
+
+========================================  ==================  ==============================================
+fault                                     runs that fail      first message
+========================================  ==================  ==============================================
+``u_both_up.meta`` stuck at 1             ``reset_mem`` (1)   field 4 record 27332: y 0x002 c 0x000 tag 0x3,
+(survivor 25 by hand)                                         expected y 0x001 c 0x000 tag 0x3 (the
+                                                              ``PERF_FIELDS`` read)
+both-up synchronizer of three stages      ``reset_mem`` (2)   no request on the clk_mem edge at 2376670.399
+                                                              ns, the fourth after the first word of a
+                                                              restart field
+core reset synchronizer of three stages   all 12              request to 0x000000 before the first word of a
+                                                              restart field can reach the port
+port registers of ``stream_in`` with no   ``reset_core``      output record 0 of the segment left before the
+reset (a mark on edge 2 is taken)         (10)                input record 36800 that releases it
+``mem_rsp_ready`` high only while reads   all 12              mem_rsp_ready low on clk_mem edge 4 after
+are owed                                                      rst_mem_n rose, with 0 reads owed
+a request held one more clk_mem cycle     all 12              no request on the clk_mem edge at 1057.579 ns,
+before it is presented                                        the fourth after the first word of a restart
+                                                              field
+========================================  ==================  ==============================================
+
+Survivor 25 was out of reach before because a port reset always ended with
+responses owed, and then the owed count, not the synchronizer, decides when the
+port comes up. The probes drain the reads first, which a memory controller may
+do, and only then does a port one edge early show at the ports.
+
+Bench time
+~~~~~~~~~~
+
+The twelve runs took 37.9 s together (``rtl_simulation_s`` of
+``signoff --only bench``, with the machine's load average at 8) and 43.0 s in
+the last such run into ``sig_bench``, with the load average at 11. Our own
+timing of the eleven runs before this round gave about 32.5 s. ``odd_lines``
+takes 3.7 s, and the extra fields of ``reset_core`` and ``reset_mem`` about
+1.5 s. The stripe's eleven runs took 36.7 s and 42.2 s under the same two loads
+(``sig_stripe_bench``).
+
+Mutants after the change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/jyc_top.toml --only mutants,coverage -j 4 --out sig_mut``
+drew the same mutants under the same numbers as the fourth round. Survivors 25
+and 31 are now caught, by ``reset_mem`` and ``odd_lines``. The run was made once
+on the first version of the two cases and again on the shorter ones recorded
+here, with the same verdicts::
+
+    PASS  coverage     3 of 3 items passed, 42 s
+    FAIL  mutants      2 of 3 items passed, 819 s
+            fail pending/all: nothing fails under the pending row jyc_top:mutants:all: remove the row
+            note: survivor 3 (all): rtl/stream_out.sv:353: u_stream_out.done_sent stuck at 0
+            note: survivor 16 (all): rtl/settings_xfer.sv:70: u_regfile.u_settings_xfer.need inverted
+            note: survivor 27 (all): rtl/sram_1024x32.sv:11: '!write' stuck at 1 at pin A_REN of u_comb2d.u_line_delay.u_macro
+
+The ``all`` item passes with 27 of 30 caught (90%, bar 85%, 2 others proved
+equivalent, 1 set aside), and ``control`` with 16 of 20 (80%, bar 70%, 3 others
+proved equivalent). The only failing item is the open entry for ``all``, which
+no longer has a failing item under it. Coverage passes with 98.7% of lines
+(2,254 of 2,284) and 96.9% of branches (889 of 917).
+
+=========  ================  ================
+draw       fourth round      this round
+=========  ================  ================
+all        25 of 30 (83%)    27 of 30 (90%)
+control    16 of 20 (80%)    16 of 20 (80%)
+=========  ================  ================
+
+Survivors 3, 16 and 27 keep the reasons given in the tables above: a repeated
+field-done event carries a field number that the scheduler already holds, the
+clk_mem copy of the settings can only lag behind the register, and the line
+delay's read data after a write is never captured. The control survivors 95,
+103, 111 and 112 are the same as before. No mutant of either draw falls in the
+new ``stream_out`` logic.
+
+Not checked
+~~~~~~~~~~~
+
+The port-late rule after ``rst_n`` (the port in time if ``K`` <= 15) is stated
+but held only with a wide margin (``power_up_port_last`` releases the port 224
+clk_mem cycles after the first field mark, and after ``reset_core``'s both
+resets ``K`` is 9). Lines longer than 960 active records, where
+the extra records would reach stripe 1, were not run.

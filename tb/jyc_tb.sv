@@ -37,11 +37,10 @@ module jyc_tb;
   localparam int PROBE_FIRST = 1;
   localparam int PROBE_EARLY = 2;
 
-  // Records and requests after a reset. Core edges are numbered from the rise of rst_n, edge 1 first.
-  // A record is taken from edge 3, and restart drops only on edges numbered 1 modulo 4. The first
-  // word of a restart field enters the request FIFO on the first edge numbered 2 modulo 4 that is at
-  // least 26 after the edge of the record that closes the word.
-  localparam int FIRST_ACCEPT_EDGE = 3;
+  // Requests after a restart. Core edges are numbered from the rise of rst_n, edge 1 first, and restart
+  // drops only on edges numbered 1 modulo 4. The first word of a restart field enters the request FIFO
+  // on the first edge numbered 2 modulo 4 that is at least 26 after the edge of the record that closes
+  // the word.
   localparam int FIRST_WORD_EDGES = 26;
 
   // Clocks
