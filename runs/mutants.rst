@@ -2,8 +2,8 @@ Mutants at the top level
 ========================
 
 ``signoff run signoff/jyc_top.toml --only mutants,coverage`` draws 30 mutants
-over all modules and 20 more in control logic, and runs the nine bench cases on
-each.
+over all modules and 20 more in control logic, and runs the bench cases on each
+(nine in the first round, twelve from the fifth).
 
 First run
 ---------
