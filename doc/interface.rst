@@ -293,7 +293,7 @@ that closes that word: the field's sixth record, or the start of line 1 if line
 0 is shorter. The word enters the request FIFO on clk_core edge ``W``, the first
 edge at or after ``p + 26`` whose number is 2 modulo 4, and ``mem_req_valid``
 rises so that the request can first be taken on the fourth clk_mem edge after
-``W``. No request is presented between the restart and that edge. For example,
+``W``. No new request is presented between the restart and that edge. For example,
 with the restart field mark on edge 9 and records 8 cycles apart, ``p`` is 49
 and ``W`` is 78.
 
