@@ -500,11 +500,17 @@ def case_reset_core():
     builder.add_field(natural_field(scene, 2, motion, 41, lines=SHORT_LINES))
     f3 = {2: [(PACKET_START, run_of(read(jm.REG_SCRATCH), read(jm.REG_MEM_OUTSTANDING), read(jm.REG_CTRL),
                                     read(jm.REG_FLAGS), read(jm.REG_PERF_FIELDS)))]}
-    builder.add_field(natural_field(scene, 3, motion, 41), packets=f3, trailing=BLANK_LINES)
+    builder.add_field(natural_field(scene, 3, motion, 41), packets=f3)
+    builder.add_field(natural_field(scene, 4, motion, 41, lines=SHORT_LINES), trailing=BLANK_LINES)
 
+    # Each reset ends just before a field mark. Field 2's mark comes on the second edge after rst_n
+    # rises and is dropped, field 3's on the third and restarts the block. Both resets end before
+    # field 4's mark, which comes on the third edge as well and restarts the block again.
     builder.event(jm.EVENT_BACKPRESSURE, builder.index(0, 9, 400))
-    builder.event(jm.EVENT_RESET_CORE, builder.index(2))
+    builder.event(jm.EVENT_RESET_CORE, builder.index(2), jm.FIRST_ACCEPT_EDGE - 1)
+    builder.event(jm.EVENT_RESET_CORE, builder.index(3), jm.FIRST_ACCEPT_EDGE)
     builder.event(jm.EVENT_NORMAL_MEMORY, builder.index(3, 3, 400))
+    builder.event(jm.EVENT_RESET_BOTH, builder.index(4), jm.FIRST_ACCEPT_EDGE)
     return builder, {}
 
 
@@ -524,10 +530,19 @@ def case_reset_mem():
     builder.add_field(natural_field(scene, 0, motion, 51, lines=SHORT_LINES), packets=f0)
     builder.add_field(natural_field(scene, 1, motion, 51))
     builder.add_field(natural_field(scene, 2, motion, 51), packets=f2, trailing=BLANK_LINES)
+
+    # Port resets at the marks of fields 3 and 4. Field 3's mark comes one edge before the block can
+    # take it and is dropped with its one blank line, and field 4's on the first edge that takes it.
+    # Field 4 reads PERF_FIELDS, which counts field 3 only if its mark was taken.
+    f4 = {2: [(PACKET_START, run_of(read(jm.REG_PERF_FIELDS)))]}
+    builder.add_field(None, blank=1)
+    builder.add_field(natural_field(scene, 4, motion, 51, lines=SHORT_LINES), packets=f4, trailing=BLANK_LINES)
     builder.event(jm.EVENT_BACKPRESSURE, builder.index(1, 4, 400))
     builder.event(jm.EVENT_RESET_MEM, builder.index(1, 13, 402))
     builder.event(jm.EVENT_BASE_CHECK, builder.index(2), MEM_BASE)
     builder.event(jm.EVENT_NORMAL_MEMORY, builder.index(2, 2, 400))
+    builder.event(jm.EVENT_RESET_MEM, builder.index(3), jm.PROBE_EARLY)
+    builder.event(jm.EVENT_RESET_MEM, builder.index(4), jm.PROBE_FIRST)
     return builder, {"motion": motion}
 
 
@@ -586,9 +601,9 @@ def case_short_fields():
 # Active lines of other lengths than 768. Field 0, on the 2-D comb alone, has one short and one long
 # line in mid-field. Field 2 is searched against field 0 and has a run of four short lines, a long
 # line and a short last line. Field 3 takes field 2's vectors as its previous ones. Every stream line
-# is long enough for the longest active line, so the output keeps a fixed lag.
-ODD_LINES = [12, SHORT_LINES, 12, 12]
-ODD_LENGTH = 840
+# is as long as the long line, which ends at its line's end, so the output keeps a fixed lag.
+ODD_LINES = [12, SHORT_LINES, 12, 8]
+ODD_LENGTH = ACTIVE_START + 800
 ODD_COUNTS = {0: {5: 700, 9: 800}, 2: {2: 700, 3: 767, 4: 740, 5: 712, 8: 800, 11: 760}}
 
 
