@@ -106,6 +106,7 @@ foreach buffer $channel_buffers {
 # At the top the builder cloned a root gate with 72 of its registers and left the clone's
 # clock pin open. The clone takes the clock of its original, and the fanout step below
 # gives its registers their clusters.
+set cloned_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [[$inst findITerm CLK] getNet] ne "NULL"} {
         continue
@@ -114,6 +115,7 @@ foreach inst [$block getInsts] {
         continue
     }
     [$inst findITerm CLK] connect [[[$block findInst $original_name] findITerm CLK] getNet]
+    lappend cloned_gates $inst
     utl::info FLW 32 "clock gate [$inst getName] clocked as $original_name"
 }
 foreach inst [$block getInsts] {
@@ -185,6 +187,36 @@ foreach buffer $channel_buffers {
         incr feed_count
     }
     utl::info FLW 42 "[$buffer getName] fed from [$driver getName] through $repeaters buffers over [expr {$length / $dbu}] um"
+}
+
+# Cloned gate feeds
+# The clone stands among its registers, which may lie far from its original. At the top a
+# clone 1.37 mm west of the clk_core leaf buffer of its original hung on that leaf's net,
+# which then carried 0.63 pF with 0.50 ns of slew and made every gate on it late, the
+# memory scheduler's among them. The clone's clock is repeated like a channel feed, so
+# the leaf sees one buffer.
+foreach clone $cloned_gates {
+    set pin [$clone findITerm CLK]
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    lassign [$driver getLocation] root_x root_y
+    lassign [$clone getLocation] gate_x gate_y
+    set length [expr {abs($gate_x - $root_x) + abs($gate_y - $root_y)}]
+    set repeaters [expr {int(ceil(double($length) / $feed_step)) - 1}]
+    set load_pin [get_pins [$clone getName]/CLK]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set fraction [expr {double($index) / ($repeaters + 1)}]
+        set x [expr {($gate_x + ($root_x - $gate_x) * $fraction) / $dbu}]
+        set y [expr {($gate_y + ($root_y - $gate_y) * $fraction) / $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects $load_pin] -load_pins $load_pin \
+            -location [list $x $y] -buffer_name clock_feed_$feed_count -net_name clock_feed_net_$feed_count
+        set load_pin [get_pins clock_feed_$feed_count/A]
+        incr feed_count
+    }
+    utl::info FLW 53 "[$clone getName] fed from [$driver getName] through $repeaters buffers over [expr {$length / $dbu}] um"
 }
 
 # Clock nets over the fanout limit

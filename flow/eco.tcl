@@ -108,7 +108,7 @@ proc repair_extracted_rules {block reports} {
         }
     }
     close $file
-    lappend pins {*}[near_capacitance_limit 0.9 0.8 $reports]
+    lappend pins {*}[near_capacitance_limit 0.8 0.8 $reports]
     set drivers {}
     foreach pin_name $pins {
         set pin [find_pin $pin_name]
