@@ -156,7 +156,18 @@ are dropped. The memory controller must not be reset together with
 the block counts the reads it is owed across ``rst_mem_n`` and takes and
 discards that many responses before it issues a new request. The port takes
 responses from the fourth ``clk_mem`` edge after ``rst_mem_n`` rises, whatever
-the state of ``rst_n``.
+the state of ``rst_n``. The first edge on which each port takes a transfer
+after each reset, and the edge of the first request after a restart, are given
+in the interface (First transfers after a reset).
+
+Front end
+---------
+
+While the front end locks to a new source, at a tape head switch, or from a
+non-standard source, it may deliver active lines of more or fewer than 768
+active records. The block keeps its line and field structure through them, and
+the interface gives what comes out (Active lines of other lengths). A line with
+more than 960 active records was not run.
 
 Memory controller
 -----------------
