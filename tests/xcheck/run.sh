@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${1:-$root/rtl}
-build=${XCHECK_BUILD:-/var/cache/jyc-build/xcheck}
+build=${XCHECK_BUILD:-$root/build/xcheck}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
