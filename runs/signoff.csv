@@ -24,7 +24,7 @@ jyc_top,bench_search_msps,35.446
 jyc_top,cell_area_um2,528542
 jyc_top,core_area_um2,8.58778e+06
 jyc_top,die_area_um2,8.64834e+06
-jyc_top,excepted_endpoints,1729
+jyc_top,excepted_endpoints,1727
 jyc_top,exceptions,26
 jyc_top,hold_slack_ns,0.047769
 jyc_top,max_delays_ns,7.5
