@@ -368,6 +368,38 @@ switch $::env(ECO_STEP) {
     hold {
         repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 
+        # Hold endpoints that the repair leaves
+        # repair_timing can leave a few endpoints (RSZ-0064). At the top it left a read FIFO
+        # SRAM's data input, whose write clock the SRAM clock step had delayed by 0.30 ns, at
+        # -0.052 ns. A delay cell goes in front of each endpoint still under 0.02 ns, for up
+        # to three rounds.
+        set mend_count 0
+        for {set round 0} {$round < 3} {incr round} {
+            set pins {}
+            foreach end [find_timing_paths -path_delay min -slack_max 0.02 -group_path_count 200 \
+                    -endpoint_path_count 1] {
+                if {[$end check_role] eq "hold"} {
+                    lappend pins [$end pin]
+                }
+            }
+            if {![llength $pins]} {
+                break
+            }
+            foreach pin $pins {
+                if {![llength [get_cells -quiet -of_objects $pin]]} {
+                    continue
+                }
+                set box [[sta::sta_to_db_pin $pin] getBBox]
+                set dbu [$block getDbUnitsPerMicron]
+                set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+                insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+                    -location $location -buffer_name mend_hold$mend_count -net_name mend_hold_net$mend_count
+                incr mend_count
+            }
+        }
+        utl::info FLW 55 "$mend_count delay cells in front of hold endpoints that the repair left"
+
         # Removal from the reset ports
         # repair_timing leaves removal checks alone. In shift the reset ports reach their
         # synchronizers' reset pins through one buffer, and sign-off read -0.061 ns of

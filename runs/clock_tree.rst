@@ -243,3 +243,77 @@ worst skew, crossing (clk_core family)  0.619 ns         0.556 ns
 worst skew within clk_mem               0.366 ns         0.183 ns
 latest sink (clk_div2)                  4.418 ns         4.430 ns
 ======================================  ===============  ===============
+
+Seventh round: the cloned gate's tree, and gated trees after routing
+--------------------------------------------------------------------
+
+Which sinks set the figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-report`` now prints, for the three worst pairs, both clock paths
+from the last cell they share. On clean3 (slow corner, flat, extracted) the
+worst pairs were::
+
+    -0.581 u_mem_sched/or_field_start (clk_div2) -> u_comb2d/word_field_start (clk_div4)
+      shared up to clkbuf_0_clk_core/X (sg13g2_buf_16) at 0.786 ns
+      launch branch:  ... u_cg_mem_sched_div2/u_cell 1.874, ... clkbuf_leaf_118_gclk_mem_sched_div2_regs 3.579,
+                      clock_stray_27 3.723
+      capture branch: ... clone_1_u_cg_comb2d_div4_u_cell 2.282, clock_root_119946 2.436,
+                      clock_delay_105..108 2.538 to 2.824, clock_split_17 2.973, clock_split_8 3.137
+    +0.580 u_comb2d/or_seen (clk_div4) -> u_mem_sched/or_field_start (clk_div2), the same two branches
+    -0.572 u_mem_sched/stale[3] (clk_div2) -> u_mem_port/u_rsp_fifo/read_gray[7] (clk_div2)
+      capture branch: ... u_cg_mem_port_div2/u_cell 2.231, ... clkbuf_4_9_0_gclk_mem_port_div2_regs 3.115
+
+So two early gated trees set the skew: the 72 registers of the gate that the
+tree builder cloned for the 2-D comb (about 3.14 to 3.20 ns), and the memory
+port's clk_div2 tree (3.12 to 3.3 ns), each against the memory scheduler's late
+branches (3.72 ns, a tree of 1,545 sinks that spans 0.53 ns). The worst flat
+hold, +0.015 ns at the fast corner, is the same pair of trees:
+``u_mem_port/u_rsp_fifo/read_data[55]`` launched at 1.28 ns into
+``u_mem_sched/u_fill_pack/word_samples[47]`` captured at 1.64 ns. The top's
+own sign-off reads 0.055 ns on that path, since it sees each stripe's clock pin
+through the stripe's timing view, whose pin load is lighter than the stripe's
+netlist and wires.
+
+A stray buffer on a gate's output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first build of this round (s7, with the ``stream_out`` change and the new
+stripe grid) stopped at the tree stage's balance check::
+
+    clock balance: clone_1_u_cg_comb2d_div4/u_cell mean 4.295 ns after 107 buffers
+    [ERROR FLW-0036] clock balance missed the target 3.986 ns at clone_1_u_cg_comb2d_div4/u_cell
+
+The clone stood at x = 377 um among its registers, 1.5 mm west of its original.
+The stray-register step had hung seven leaf buffers, spread over 550 um, on the
+net above the clone's root buffer, which is the clone's own output. A
+``sg13g2_slgcp_1`` driving that net gave 1.2 ns of slew and 1.02 ns from CLK
+to GCLK, and a late branch cannot be balanced. A repeated feed from the
+``clk_core`` leaf to the clone (five ``sg13g2_buf_16`` over 1,367 um) was tried
+first and left the tree at 4.349 ns, so the wire to the gate was not the cause.
+The step now uses the net above a leaf only when a buffer drives it, so the
+stray buffers hang on the root buffer's net and the fanout step splits it.
+The clone's tree then balanced to 3.945 ns, and the stripe's tree stage came
+out bit for bit the same.
+
+Gated trees against the level's mean
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate's tree is balanced on the placement estimate, and routing moves the
+trees apart again. The ECO's setup step now measures every gated tree's mean
+sink arrival on the extracted route and delays a tree that arrives 0.1 ns or
+more before the mean of all gated trees' sinks, with a ``sg13g2_buf_8`` after
+its gate for each 0.1 ns. On the route of s7b::
+
+    [INFO FLW-0052] gated tree of u_band0/u_cg_div2/u_cell, 227 sinks, mean 3.669 ns, 0.130 ns before
+        the mean of all gated trees (3.799 ns), 1 buffers
+    [INFO FLW-0052] gated tree of u_band1/u_cg_div2/u_cell, 227 sinks, mean 3.584 ns, 0.215 ns before ..., 2 buffers
+    [INFO FLW-0052] gated tree of u_cg_mem_port_div2/u_cell, 474 sinks, mean 3.489 ns, 0.310 ns before ..., 3 buffers
+    [INFO FLW-0052] gated tree of u_cg_stream_out_core/u_cell, 96 sinks, mean 3.676 ns, 0.123 ns before ..., 1 buffers
+    [INFO FLW-0052] gated tree of clone_1_u_cg_comb2d_div4/u_cell, 260 sinks, mean 3.461 ns, 0.338 ns before ..., 3 buffers
+    [INFO FLW-0052] gated tree of u_cg_mem_sched_div2/u_cell, 1545 sinks, mean 4.040 ns, -0.241 ns before ..., 0 buffers
+
+The stripe's two trees lie within 0.006 ns of their mean and get nothing. A tree
+that arrives late is left alone, since a buffer can only add delay. The hold and
+rules steps of the ECO follow, so any hold path that a delayed tree shortens is
+repaired in the same stage.
