@@ -601,9 +601,20 @@ proc mean_arrival {net_name} {
     return [list [expr {$count ? $total / $count : 0.0}] $count]
 }
 
-# A partition's latency is the middle of the clock tree paths that its slow view gives
+# A partition's latency is the middle of the clock tree paths that its slow view gives.
+# Only a level that holds partitions reads the view: make passes the top's variables on to
+# the stripe's stages when the top asks for them, and the stripe has no view yet then.
 set ::env(PARTITION_LATENCY) 0.0
-if {[info exists ::env(PARTITION_VIEW)]} {
+set partition_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "jyc_stripe"} {
+        incr partition_count
+    }
+}
+if {$partition_count > 0} {
+    if {![info exists ::env(PARTITION_VIEW)]} {
+        utl::error FLW 56 "$partition_count partitions and no PARTITION_VIEW"
+    }
     set file [open $::env(PARTITION_VIEW)]
     set view [read $file]
     close $file
@@ -680,6 +691,19 @@ if {[llength $partition_arrivals]} {
     set target [expr {[tcl::mathop::+ {*}$partition_arrivals] / [llength $partition_arrivals]}]
 } else {
     set target [tcl::mathfunc::max {*}[dict values $branches]]
+}
+
+# A gated tree that arrives after that target cannot be brought earlier, so the latest
+# gate's mean sets the target then. At the top the memory scheduler's tree of 1,545 sinks
+# came 0.21 ns after the partitions' registers, and balanced to them it left 0.81 ns of
+# flat skew at its reset pins and a vector store register 0.52 ns after its clock's mean.
+foreach gate $gates {
+    set gclk [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]]
+    set mean [lindex [mean_arrival $gclk] 0]
+    if {$mean > $target} {
+        puts "clock balance: [get_full_name $gate] mean [format %.3f $mean] ns sets the target"
+        set target $mean
+    }
 }
 puts "clock balance: target mean arrival [format %.3f $target] ns"
 
