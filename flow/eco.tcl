@@ -256,6 +256,96 @@ proc delay_early_macro_clocks {block} {
     }
 }
 
+# Reset synchronizers against the registers that they reset
+# A synchronizer's output register launches recovery and removal paths to the reset pin
+# of every register of its clock family, and the flat skew check counts each pair. On the
+# top of rel4 the core synchronizer's register held (clk_core) and a reset pin of the
+# memory scheduler's gated clk_div2 tree were 0.81 ns apart, and flat timing read a
+# removal miss of 0.075 ns from it at the fast corner, both with the capture clock later.
+# Its clock takes a buffer for each 0.1 ns, rounded, that it lies more than 0.1 ns before
+# the middle of the clock arrivals at the registers whose reset pins it reaches, counting
+# only registers of its own clock family (clk_core and its divided clocks, or clk_mem).
+proc reset_pin_registers {iterm depth visited} {
+    upvar $visited seen
+    set found {}
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        return $found
+    }
+    dict set seen [$net getName] 1
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+            if {[[$load getMTerm] getName] eq "RESET_B"} {
+                dict set found [$inst getName] 1
+            }
+        } elseif {![$master isBlock] && $depth > 0} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    set found [dict merge $found [reset_pin_registers $output [expr {$depth - 1}] seen]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc delay_early_reset_sources {block} {
+    set count 0
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![string match */held [$inst getName]] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set output [$inst findITerm Q]
+        set clock_iterm [$inst findITerm CLK]
+        if {$output eq "NULL" || $clock_iterm eq "NULL"} {
+            continue
+        }
+        set clock_pin [get_pins [$inst getName]/CLK]
+        set family [list clk_core clk_div2 clk_div4]
+        set own_clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+        if {![llength $own_clocks]} {
+            continue
+        }
+        if {[lindex $own_clocks 0] ni $family} {
+            set family $own_clocks
+        }
+        set visited {}
+        set arrivals {}
+        foreach name [dict keys [reset_pin_registers $output 40 visited]] {
+            set pin [get_pins $name/CLK]
+            set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+            set arrival [get_property $pin arrival_max_rise]
+            set outside [lmap clock $clocks {expr {$clock in $family ? [continue] : $clock}}]
+            if {[string is double -strict $arrival] && [llength $clocks] && ![llength $outside]} {
+                lappend arrivals $arrival
+            }
+        }
+        if {[llength $arrivals] < 16} {
+            continue
+        }
+        set arrivals [lsort -real $arrivals]
+        set middle [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
+        set early [expr {$middle - [get_property $clock_pin arrival_max_rise]}]
+        set buffers [expr {$early > 0.1 ? int(round($early / 0.1)) : 0}]
+        utl::info FLW 57 "[get_full_name $clock_pin] [format %.3f $early] ns before the middle of the\
+            [llength $arrivals] registers whose reset it drives ([format %.3f [lindex $arrivals 0]] to\
+            [format %.3f [lindex $arrivals end]] ns), $buffers buffers"
+        set box [$clock_iterm getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        for {set index 0} {$index < $buffers} {incr index} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+                -location $location -buffer_name reset_clock_delay_$count -net_name reset_clock_delay_net_$count
+            incr count
+        }
+    }
+}
+
 # Gated trees against the level's mean
 # Each clock gate's tree is balanced on the placement estimate at the tree stage. Routed,
 # the top's memory port tree (clk_div2) and the tree of the 2-D comb's cloned gate
@@ -337,6 +427,7 @@ switch $::env(ECO_STEP) {
     setup {
         delay_early_macro_clocks $block
         delay_early_gated_trees $block
+        delay_early_reset_sources $block
         repair_design -slew_margin 10 -cap_margin 20
         set_case_analysis 0 [get_ports {scan_en test_mode}]
         repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10
