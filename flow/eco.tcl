@@ -156,6 +156,11 @@ proc repair_extracted_rules {block reports} {
 # then stood 0.62 ns after a register that drives it. An SRAM clock pin that arrives more
 # than 0.2 ns before the middle of the earliest and the latest register on either side
 # of the SRAM gets a buffer for each 0.1 ns in front of it.
+# A write-only port is left alone. Its registers only launch into it, so an early clock
+# there costs setup alone, which the port has to spare, and it gives the data input's
+# hold time room. On rel4 the step put three buffers on a read FIFO SRAM's write clock,
+# 0.30 ns before its 41 launching registers, and that SRAM's data input then missed hold
+# by 0.061 ns at the fast corner.
 # Registers reached from an output through at most a few logic cells, by name
 proc capturing_registers {iterm depth} {
     set found {}
@@ -227,15 +232,24 @@ proc delay_early_macro_clocks {block} {
             set port [string index [[$clock_iterm getMTerm] getName] 0]
             set clock_pin [get_pins [$inst getName]/[[$clock_iterm getMTerm] getName]]
             set neighbours {}
+            set captured 0
             foreach pin [$inst getITerms] {
                 set pin_name [[$pin getMTerm] getName]
                 if {[string match ${port}_DOUT* $pin_name]} {
-                    set neighbours [dict merge $neighbours [capturing_registers $pin 3]]
+                    set capture [capturing_registers $pin 3]
+                    if {[dict size $capture]} {
+                        set captured 1
+                    }
+                    set neighbours [dict merge $neighbours $capture]
                 } elseif {[regexp "^${port}_(ADDR|DIN|BM|WEN|REN|MEN)" $pin_name]} {
                     set neighbours [dict merge $neighbours [launching_registers $pin 3]]
                 }
             }
             if {![dict size $neighbours]} {
+                continue
+            }
+            if {!$captured} {
+                utl::info FLW 58 "[get_full_name $clock_pin] clocks a write-only port, left as it is"
                 continue
             }
             set arrivals [lsort -real [lmap name [dict keys $neighbours] {get_property [get_pins $name/CLK] arrival_max_rise}]]
