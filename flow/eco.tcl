@@ -312,7 +312,7 @@ proc delay_early_reset_sources {block} {
     set count 0
     set dbu [$block getDbUnitsPerMicron]
     foreach inst [$block getInsts] {
-        if {![string match */held [$inst getName]] || ![[$inst getMaster] isSequential]} {
+        if {![regexp {/held(\$_\w+)?$} [$inst getName]] || ![[$inst getMaster] isSequential]} {
             continue
         }
         set output [$inst findITerm Q]
