@@ -481,13 +481,36 @@ switch $::env(ECO_STEP) {
         # SRAM's data input, whose write clock the SRAM clock step had delayed by 0.30 ns, at
         # -0.052 ns. A delay cell goes in front of each endpoint still under 0.02 ns, for up
         # to three rounds.
+        # A partition's output reaches the top through the clock-to-output arc of the
+        # partition's view, which folds the partition's own tree into one arc. Flat timing of
+        # rel5 read 0.03 ns less hold than that view on the paths from a stripe's outputs
+        # into its band's registers (32 endpoints at -0.029 ns, fast corner), where the top's
+        # sign-off read +0.00 to +0.04 ns. Those endpoints are mended up to 0.1 ns, where
+        # their setup slack at this corner is 2 ns or more.
+        set partitions [get_cells -quiet -filter "ref_name == jyc_stripe" *]
+        set partition_outputs {}
+        if {[llength $partitions]} {
+            set partition_outputs [get_pins -of_objects $partitions -filter "direction == output"]
+        }
         set mend_count 0
+        set partition_mends 0
         for {set round 0} {$round < 3} {incr round} {
             set pins {}
             foreach end [find_timing_paths -path_delay min -slack_max 0.02 -group_path_count 200 \
                     -endpoint_path_count 1] {
                 if {[$end check_role] eq "hold"} {
                     lappend pins [$end pin]
+                }
+            }
+            if {[llength $partition_outputs]} {
+                foreach end [find_timing_paths -through $partition_outputs -path_delay min -slack_max 0.1 \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+                    set pin [$end pin]
+                    if {[$end check_role] eq "hold" && [$end slack] >= 0.02e-9 \
+                            && [get_property $pin slack_max] >= 2.0} {
+                        lappend pins $pin
+                        incr partition_mends
+                    }
                 }
             }
             if {![llength $pins]} {
@@ -506,7 +529,8 @@ switch $::env(ECO_STEP) {
                 incr mend_count
             }
         }
-        utl::info FLW 55 "$mend_count delay cells in front of hold endpoints that the repair left"
+        utl::info FLW 55 "$mend_count delay cells in front of hold endpoints that the repair left,\
+            $partition_mends of them after a partition's output"
 
         # Removal from the reset ports
         # repair_timing leaves removal checks alone. In shift the reset ports reach their
