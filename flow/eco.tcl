@@ -503,11 +503,17 @@ switch $::env(ECO_STEP) {
                 }
             }
             if {[llength $partition_outputs]} {
+                # The path ends are read to the end before the setup slack is asked for,
+                # since that search drops them (the first try crashed in the timer).
+                set candidates {}
                 foreach end [find_timing_paths -through $partition_outputs -path_delay min -slack_max 0.1 \
                         -group_path_count 1000 -endpoint_path_count 1] {
-                    set pin [$end pin]
-                    if {[$end check_role] eq "hold" && [$end slack] >= 0.02e-9 \
-                            && [get_property $pin slack_max] >= 2.0} {
+                    if {[$end check_role] eq "hold" && [$end slack] >= 0.02e-9} {
+                        lappend candidates [$end pin]
+                    }
+                }
+                foreach pin $candidates {
+                    if {[get_property $pin slack_max] >= 2.0} {
                         lappend pins $pin
                         incr partition_mends
                     }
