@@ -317,3 +317,30 @@ The stripe's two trees lie within 0.006 ns of their mean and get nothing. A tree
 that arrives late is left alone, since a buffer can only add delay. The hold and
 rules steps of the ECO follow, so any hold path that a delayed tree shortens is
 repaired in the same stage.
+
+Eighth round: the latest gated tree sets the target
+---------------------------------------------------
+
+The release candidate rel4 (commit 65449b5, :doc:`release`) balanced the top's
+trees to the partitions' registers. The memory scheduler's gated clk_div2 tree
+(1,545 sinks) came 0.21 ns after them at the tree stage, and a tree that
+arrives late cannot be brought earlier, so it stayed late: the top's port skew
+read 0.519 ns (clk_div2, against 0.5) at a vector store output register, the
+read FIFO's write data missed hold by 0.061 ns, and the flat report read 0.812
+ns of crossing skew from the core reset synchronizer's register to the
+scheduler's reset pins.
+
+From commit 54df829 the tree stage takes the latest gated tree's mean arrival
+as the target when it lies after the partitions'. On the build cts2 (the
+stripe of rel4, the top at 6 threads) the scheduler's gate set the target at
+4.226 ns, and the routed gated trees' means lay between 4.00 and 4.41 ns (mean
+4.220 ns). The top's slack (42 of 42) and clocks (22 of 22) passed. The flat
+report still read 0.746 ns of crossing skew at the slow corner on the same
+pair of registers: the scheduler's tree spans 4.0 to 4.75 ns once routed, and
+the synchronizer's register lies at its early end.
+
+The same commit reads the partition view only at a level that holds partition
+instances. make passes a target's exported variables on to the targets it
+builds first, so ``make top-finish`` into an empty build had handed the top's
+``PARTITION_VIEW`` to the stripe's tree stage, before the stripe had a view
+(FLW-0056 now names a level with partitions and no view).

@@ -401,3 +401,63 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - DRC pass
      - 528,542
      - :doc:`signoff_top`, :doc:`measurements`
+   * - release candidate at 65449b5 (rel4)
+     - jyc_stripe
+     - sign-off
+     - +0.228
+     - 0
+     - +0.066
+     - 0
+     - DRC pass
+     - 
+     - SIGNOFF PASS; :doc:`release`
+   * - release candidate at 65449b5 (rel4)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 0
+     - -0.061
+     - 0
+     - DRC pass; antenna 1 net
+     - 
+     - SIGNOFF FAIL (antenna, slack, clocks); :doc:`release`
+   * - gated tree sets the balance target, 6 threads (cts2)
+     - jyc_top
+     - sign-off (timing, clocks, electrical)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - slack 42 of 42, clocks 22 of 22, capacitance 305 of 300 fF; :doc:`release`, :doc:`clock_tree`
+   * - release candidate at 54df829 (rel5)
+     - jyc_stripe
+     - sign-off
+     - +0.228
+     - 0
+     - +0.066
+     - 0
+     - DRC pass
+     - 488,340
+     - SIGNOFF PASS; :doc:`release`
+   * - release candidate at 54df829 (rel5)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 0
+     - +0.017
+     - 0
+     - DRC pass
+     - 527,280
+     - SIGNOFF FAIL (electrical: 305 of 300 fF); flat hold -0.029 ns; :doc:`release`
+   * - ECO trial on rel5's route, 6 threads (t1)
+     - jyc_top
+     - sign-off (slack, clocks, electrical, antenna)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 4 of 4 pass; flat hold +0.038 ns, crossing skew 0.521 ns; :doc:`release`

@@ -1,0 +1,207 @@
+Release runs
+============
+
+A release run is ``make NUM_THREADS=8 signoff`` on a fresh clone of one commit
+into an empty ``build/``, then the hand-off reports on the same build:
+``make power-reports size-report``, ``make clock-arrival`` and
+``make exception-report`` (each with ``BUILD_NAME``), ``make pictures`` and the
+four-state reset check (``tests/xcheck/run.sh``).
+
+rel4, commit 65449b5
+--------------------
+
+``make NUM_THREADS=8 signoff`` ran from 09:44 to 13:57 (4 h 13 min). Another
+top build at 6 threads (cts2, below) shared the machine for the whole run, so
+the time is no guide to a run alone; clean3 took 2 h 01 min. The make ended
+with ``sign-off failed: jyc_top clock-report flat-timing``. The run's logs were
+on the machine's cache and were lost when the machine was reset; the figures
+below were read off them during the run.
+
+Tool verdicts::
+
+    SIGNOFF PASS jyc_stripe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL jyc_top: 27 passed; failed: antenna, slack, clocks
+
+jyc_stripe
+~~~~~~~~~~
+
+Setup +0.228 ns, hold +0.066 ns; port registers against the mean clock arrival
+0.176 ns; clock slew 72 ps; mutants 86.7% of all and 80% of the control
+mutants; coverage 98.5% of lines and 96.2% of branches; die area
+1,536,171.4 um2 against the goal of 1,536,172 um2; 23,501 synthesized cells;
+IR drop 0.150%; power 45.29 mW; record 19 of 19, goals pass.
+
+jyc_top
+~~~~~~~
+
+Failed:
+
+* antenna: net10466 on Metal3, into ``u_band1/stripe_bl_pos[1]$_DFF_P_/D``,
+  ratio 370.41 against 200.
+* slack: hold -0.0613 ns at the fast corner in both modes, from
+  ``u_mem_port/rsp_word[30]`` into the data input ``A_DIN[30]`` of the read
+  FIFO SRAM ``u_mem_port/u_rsp_fifo/g_macro[0]``. The ECO's SRAM clock step
+  (FLW-0047) had put three buffers on that SRAM's ``A_CLK``, the write port,
+  which then arrives 0.296 ns after the 41 registers that launch its data. The
+  step moves an SRAM clock toward the middle of the registers that drive and
+  capture it, and a write-only port has only launching registers.
+* clocks: port skew in func at the slow corner, clk_div2, 0.519 ns against
+  0.5 at ``u_mem_sched/u_vector_store/read_data[12]`` (4.139 ns against a mean
+  of 3.62 ns).
+
+Passed: mutants 90% (27 of 30; survivors 3, 16 and 27) and 80% of the control
+mutants, coverage 98.7% of lines and 96.9% of branches, gate-level runs 24 of
+24, drc, lvs 13 of 13, rtl (7 of 16,443 compare points rest on random cycles),
+equiv, crossings 9 of 9, bench 16 of 16, electrical 19 of 19, record 20 of 20,
+goals 2 of 2 (die area 8,648,338.8 um2 against 8,648,339). Setup reads 0.0 ns
+at a borrowing lockup latch; clock slew 117 ps; power 28.8 mW; IR drop 0.115%;
+1,727 excepted endpoints; 22,506 synthesized cells.
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================================  ======  ===============================================
+check                                result  figures
+===================================  ======  ===============================================
+scan shift, jyc_stripe               pass    4 of 4 chains, 3,123 cycles
+scan shift, jyc_top                  pass    8 of 8 chains, 9,102 cycles
+clock report, top, slow              FAIL    crossing skew +0.812 ns, within clk_div2 -0.642 ns
+clock report, top, fast              pass    worst 0.267 ns
+clock report, stripe                 pass    crossing -0.192 ns, clk_core +0.272 ns
+flat timing, slow                    pass
+flat timing, fast                    FAIL    hold -0.075 ns, 3 endpoints, func and shift
+endpoint slack                       done    stripe flip-flops +0.079 ns, clock gates +0.187 ns
+IR drop, own split                   pass    stripe 0.314% / 0.158%, top 0.406% / 0.185% (VDD / VSS)
+idle power                           pass    3.33% (6.332 of 189.929 mW, typical corner)
+===================================  ======  ===============================================
+
+* The slow clock report's crossing figure is the reset synchronizer's output
+  register ``u_clock_gen/u_reset/held`` (clk_core) against the reset pin of
+  ``u_mem_sched/vec_prev_ok[1]`` (clk_div2). The memory scheduler's gated
+  clk_div2 tree of 1,545 sinks spreads over more than 0.6 ns once routed, and
+  its latest sink, ``u_mem_sched/u_vector_store`` at 4.458 ns, is the latest of
+  the level (clk_core 3.986 ns, clk_div4 3.960 ns, clk_mem 1.303 ns).
+* The fast flat-timing miss is removal from ``u_clock_gen/u_reset/held`` to the
+  reset pin of ``u_stream_in/u_parser/reg_wdata[10]`` (clk_div4).
+* The stripe's VSS drop fell from 0.663% (clean3) to 0.158% with the grid
+  change of the seventh round.
+
+cts2, commit 54df829 (top only)
+-------------------------------
+
+A working build of the top with the tree stage of commit 54df829, on the
+stripe of rel4 (whose final database and netlist came out bit for bit the same
+at 6 threads), run as ``make NUM_THREADS=6 top-finish``. The memory scheduler's
+gated tree, later than the partitions' mean, set the balance target, 4.226 ns;
+the routed gated trees' means lay between 4.00 and 4.41 ns (mean 4.220 ns).
+
+``signoff run --only timing,clocks,electrical``: slack 42 of 42 and clocks 22
+of 22 passed, electrical 17 of 19 failed on one output, ``place8134/X`` at
+305 fF against 300 fF in func and shift at the slow corner. The flat clock
+report still failed at the slow corner: crossing +0.746 ns (the same reset
+synchronizer register against the memory scheduler's reset pins), within
+clk_div2 +0.536 ns, clk_core +0.490 ns; the fast corner passed at 0.250 ns, and
+the latest sink was 4.751 ns (clk_div2) against the 5.1 ns limit. The full top
+sign-off that followed had passed antenna, placement, grid and crossings when
+the machine was reset; the rest of it was lost.
+
+rel5, commit 54df829
+--------------------
+
+``make NUM_THREADS=8 signoff`` on a fresh clone into an empty ``build/`` ran
+from 16:47 to 19:19 (2 h 32 min). Both levels were at GDS and hand-off views by
+17:50; a CI check and the trial build t1 shared the machine for part of the
+run. The make ended with ``sign-off failed: jyc_top clock-report flat-timing``.
+
+Tool verdicts::
+
+    SIGNOFF PASS jyc_stripe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL jyc_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+
+The stripe's figures are those of rel4 (the stripe's stages did not change):
+setup +0.228 ns, hold +0.066 ns, power 45.29 mW, 23,501 synthesized cells, die
+area 1.5362e6 um2. The top's figures: setup 0 ns (lockup latch), hold
++0.017 ns, 25,065 timed endpoints, 1,727 excepted, power 29.09 mW, cell area
+527,280 um2, 22,506 synthesized cells, die area 8.6483e6 um2.
+
+The top's one failure::
+
+    max capacitance, func and shift, slow corner
+    place8134/X      limit 300.000000  cap 304.993622  slack -4.993618 (VIOLATED)
+
+``place8134`` is an ``sg13g2_buf_1`` that drives ``stripe_bl_sample[6]`` of
+bands 1 and 2 and a buffer in band 3, over 1.1 mm (0.30 pF of wire). The ECO's
+rules step had read 237.9 fF on it, under the 80% of its limit from which that
+step sizes a driver up; its own routing and the diodes after it added 28%.
+``place8216`` went from 233.8 fF to 300 fF the same way.
+
+The project's own checks:
+
+===================================  ======  ===============================================
+check                                result  figures
+===================================  ======  ===============================================
+scan shift, jyc_stripe               pass    4 of 4 chains, 3,123 cycles
+scan shift, jyc_top                  pass    8 of 8 chains, 9,102 cycles
+clock report, top, func, slow        FAIL    crossing +0.746 ns at 23 endpoints; within clk_core +0.490,
+                                             clk_div2 +0.536, clk_div4 -0.245, clk_mem +0.191 ns
+clock report, top, func, fast        pass    crossing +0.250 ns
+clock report, stripe                 pass    crossing -0.192 ns, clk_core +0.272 ns, clk_div2 +0.178 ns
+insertion delay, latest sink         pass    clk_div2 4.751 ns (vector store read data), clk_core 4.432,
+                                             clk_div4 4.407, clk_mem 1.308 ns; limit 5.1 ns
+flat timing, slow, both modes        pass    setup +3.851 ns, hold +0.046 ns (judged)
+flat timing, fast                    FAIL    hold -0.029 ns, 32 endpoints, TNS -0.469 ns
+endpoint slack, top flat, slow       done    flip-flops clk_core +0.079, clk_div2 +0.716, clk_div4 +1.218,
+                                             clk_mem +0.468 ns; clock gates +0.944 ns; SRAMs +2.192 ns
+IR drop, own split                   pass    stripe 0.314% / 0.158%, top 0.404% / 0.182% (VDD / VSS)
+idle power                           pass    3.38% (6.434 of 190.224 mW, typical corner); memories
+                                             0.030 of 33.794 mW
+===================================  ======  ===============================================
+
+* The crossing figure is the core reset synchronizer's register
+  ``u_clock_gen/u_reset/held`` (clk_core) against the reset pin of
+  ``u_mem_sched/vec_prev_ok[1]`` (clk_div2). The register's clock sat at the
+  early end of the 1,653 registers that it resets (3.896 to 4.717 ns at the
+  ECO's setup step).
+* The fast hold misses are all paths from stripe 2's outputs into band 2's
+  registers, such as ``u_stripe2/bl_out_y[7]`` into ``u_band2/bl_out_y[7]``:
+  launched at 1.50 ns inside the stripe, captured at 1.82 ns behind band 2's
+  gate and 14 delay buffers. The top's sign-off reads the stripe through its
+  fast view, whose clock-to-output arc folds the stripe's tree into one arc,
+  and reads +0.00 ns on the same path; flat timing derates the stripe's tree
+  branch on its own and reads -0.03 ns.
+* The read FIFO SRAM's write clock got three buffers at the SRAM clock step
+  again (0.284 ns before its 41 launching registers); this time the top's hold
+  passed.
+
+t1, trial of the ECO changes on rel5's route (top only)
+-------------------------------------------------------
+
+A copy of rel5's build, with the top's ECO and finishing stages run again from
+rel5's routed top at 6 threads (``make -o build/jyc_stripe/eco.hash
+top-finish``, which keeps the stripe's stages as they were), once for each
+change below. The stripe's stages were left out because the ECO script is
+shared: its changes do nothing in the stripe, which has no reset synchronizer,
+no write-only SRAM port and no partition, except the capacitance fraction.
+
+* The reset synchronizer step (FLW-0057) put four buffers on the clock of
+  ``u_clock_gen/u_reset/held``, 0.396 ns before the middle of the 1,653
+  registers that it resets (3.896 to 4.717 ns). The other three
+  synchronizers lay within 0.08 ns of theirs. The flat crossing skew at the
+  slow corner fell from +0.746 to +0.529 ns, and the level's clock report
+  passed.
+* The SRAM clock step left both read FIFO write clocks alone (FLW-0058).
+* Flat timing then still missed hold at the fast corner, -0.029 ns at 33
+  endpoints, all from stripe 2's outputs into band 2, as in rel5. The hold
+  step's mend for endpoints after a partition's output put 37 delay cells in
+  (FLW-0055). Its first form crashed the timer: it asked for an endpoint's
+  setup slack while still reading the hold path ends, and that search drops
+  them; it now reads them all first.
+* With the rules step's fraction at 70%, 216 drivers were sized up or
+  buffered (108 at 80% on rel5).
+
+On the last trial (commit 786869a): ``signoff run --only
+slack,clocks,electrical,antenna`` passed all four (slack 42 of 42, clocks 22
+of 22, electrical 19 of 19, antenna 1 of 1); the clock report passed at both
+levels, modes and corners (top crossing +0.521 ns slow, -0.235 ns fast); flat
+timing passed in both modes at both corners (setup +3.854 ns, hold +0.046 ns
+slow; hold +0.038 ns fast).
