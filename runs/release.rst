@@ -122,7 +122,7 @@ The stripe's figures are those of rel4 (the stripe's stages did not change):
 setup +0.228 ns, hold +0.066 ns, power 45.29 mW, 23,501 synthesized cells, die
 area 1.5362e6 um2. The top's figures: setup 0 ns (lockup latch), hold
 +0.017 ns, 25,065 timed endpoints, 1,727 excepted, power 29.09 mW, cell area
-527,280 um2, 22,506 synthesized cells, die area 8.6483e6 um2.
+5.2728e5 um2, 22,506 synthesized cells, die area 8.6483e6 um2.
 
 The top's one failure::
 

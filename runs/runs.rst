@@ -439,7 +439,7 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - +0.066
      - 0
      - DRC pass
-     - 488,340
+     - 4.8834e5
      - SIGNOFF PASS; :doc:`release`
    * - release candidate at 54df829 (rel5)
      - jyc_top
@@ -449,7 +449,7 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - +0.017
      - 0
      - DRC pass
-     - 527,280
+     - 5.2728e5
      - SIGNOFF FAIL (electrical: 305 of 300 fF); flat hold -0.029 ns; :doc:`release`
    * - ECO trial on rel5's route, 6 threads (t1)
      - jyc_top
