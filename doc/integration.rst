@@ -20,14 +20,14 @@ count from a reference register, the one whose clock arrives nearest the mean
 arrival of all the block's own registers on that clock. The stripes and the
 SRAMs are macros in that mean, and clock gates are not counted as sinks. The
 table below gives the arrivals at the port registers and the reference means,
-counted from the block's own clock pins, on the final layout of build handoff1
-with extracted parasitics. The slow corner is 1.08 V and 125 C, the fast corner
+counted from the block's own clock pins, on the final layout of the release
+run rel6 (commit 786869a) with extracted parasitics. The slow corner is 1.08 V and 125 C, the fast corner
 1.32 V and -40 C. Each figure is the middle of the early and late arrival of the
 register's rising edge, so the 5% derates cancel, and no driver is assumed in
 front of the pin. ``clk_div2`` and ``clk_div4`` rows count from the ``clk_core``
 pin through their gates.
 
-The table is the output of ``make clock-arrival BUILD_NAME=handoff1``
+The table is the output of ``make clock-arrival BUILD_NAME=rel6``
 (``build/measure/jyc_top/clock_arrival.rst``, written by
 ``flow/clock_arrival.tcl``), pasted unchanged. On another build the target
 writes the same table, so it can replace this one as a whole. Times are in ns.
@@ -35,69 +35,77 @@ writes the same table, so it can replace this one as a whole. Times are in ns.
 ===== ====== ============================ ======== ========= ======= ======= =======
 mode  corner group                        clock    registers    mean     min     max
 ===== ====== ============================ ======== ========= ======= ======= =======
-func  slow   all registers (reference)    clk_core       174   3.205   3.002   3.357
-func  slow   all registers (reference)    clk_mem        325   0.775   0.736   0.813
-func  slow   all registers (reference)    clk_div2      3483   3.206   2.871   3.510
-func  slow   all registers (reference)    clk_div4       876   3.117   2.851   3.226
-func  slow   ``cin_*`` capture            clk_core        16   3.168   3.068   3.262
-func  slow   ``yc_*`` launch              clk_core        25   3.259   3.165   3.323
-func  slow   ``mem_*`` capture            clk_mem        160   0.771   0.738   0.811
-func  slow   ``mem_*`` launch             clk_mem         91   0.774   0.740   0.804
-func  slow   ``scan_in`` capture          clk_core         7   3.334   3.309   3.370
-func  slow   ``scan_in`` capture          clk_mem          1   0.767   0.767   0.767
-func  slow   ``scan_out`` launch          clk_core         1   3.285   3.285   3.285
-func  slow   ``scan_out`` launch          clk_div2         5   3.316   3.254   3.447
-func  slow   ``scan_out`` launch          clk_div4         1   3.160   3.160   3.160
-func  slow   ``scan_out`` launch          clk_mem          1   0.764   0.764   0.764
-func  fast   all registers (reference)    clk_core       174   1.409   1.355   1.458
-func  fast   all registers (reference)    clk_mem        325   0.353   0.335   0.375
-func  fast   all registers (reference)    clk_div2      3483   1.404   1.245   1.567
-func  fast   all registers (reference)    clk_div4       876   1.371   1.263   1.416
-func  fast   ``cin_*`` capture            clk_core        16   1.420   1.380   1.457
-func  fast   ``yc_*`` launch              clk_core        25   1.409   1.375   1.435
-func  fast   ``mem_*`` capture            clk_mem        160   0.353   0.335   0.375
-func  fast   ``mem_*`` launch             clk_mem         91   0.356   0.339   0.369
-func  fast   ``scan_in`` capture          clk_core         7   1.468   1.432   1.514
-func  fast   ``scan_in`` capture          clk_mem          1   0.358   0.358   0.358
-func  fast   ``scan_out`` launch          clk_core         1   1.417   1.417   1.417
-func  fast   ``scan_out`` launch          clk_div2         5   1.455   1.399   1.540
-func  fast   ``scan_out`` launch          clk_div4         1   1.415   1.415   1.415
-func  fast   ``scan_out`` launch          clk_mem          1   0.346   0.346   0.346
-shift slow   all registers (reference)    clk_core      4533   3.189   2.851   3.510
-shift slow   all registers (reference)    clk_mem        325   0.775   0.736   0.813
-shift slow   ``scan_in`` capture          clk_core         7   3.334   3.309   3.370
-shift slow   ``scan_in`` capture          clk_mem          1   0.767   0.767   0.767
-shift slow   ``scan_out`` launch          clk_core         7   3.290   3.160   3.447
-shift slow   ``scan_out`` launch          clk_mem          1   0.764   0.764   0.764
-shift fast   all registers (reference)    clk_core      4533   1.398   1.245   1.567
-shift fast   all registers (reference)    clk_mem        325   0.353   0.335   0.375
-shift fast   ``scan_in`` capture          clk_core         7   1.468   1.432   1.514
-shift fast   ``scan_in`` capture          clk_mem          1   0.358   0.358   0.358
-shift fast   ``scan_out`` launch          clk_core         7   1.444   1.399   1.540
-shift fast   ``scan_out`` launch          clk_mem          1   0.346   0.346   0.346
+func  slow   all registers (reference)    clk_core       174   3.549   3.353   3.877
+func  slow   all registers (reference)    clk_mem        325   0.783   0.735   0.851
+func  slow   all registers (reference)    clk_div2      3484   3.666   3.534   4.161
+func  slow   all registers (reference)    clk_div4       876   3.705   3.533   3.845
+func  slow   ``cin_*`` capture            clk_core        16   3.541   3.480   3.586
+func  slow   ``yc_*`` launch              clk_core        25   3.581   3.572   3.725
+func  slow   ``mem_*`` capture            clk_mem        160   0.776   0.735   0.807
+func  slow   ``mem_*`` launch             clk_mem         91   0.780   0.737   0.798
+func  slow   ``scan_in`` capture          clk_core         7   3.551   3.510   3.593
+func  slow   ``scan_in`` capture          clk_mem          1   0.779   0.779   0.779
+func  slow   ``scan_out`` launch          clk_core         1   3.487   3.487   3.487
+func  slow   ``scan_out`` launch          clk_div2         5   3.717   3.474   4.082
+func  slow   ``scan_out`` launch          clk_div4         1   3.703   3.703   3.703
+func  slow   ``scan_out`` launch          clk_mem          1   0.776   0.776   0.776
+func  fast   all registers (reference)    clk_core       174   1.569   1.515   1.689
+func  fast   all registers (reference)    clk_mem        325   0.357   0.336   0.387
+func  fast   all registers (reference)    clk_div2      3484   1.580   1.486   1.780
+func  fast   all registers (reference)    clk_div4       876   1.595   1.530   1.652
+func  fast   ``cin_*`` capture            clk_core        16   1.589   1.555   1.607
+func  fast   ``yc_*`` launch              clk_core        25   1.569   1.564   1.621
+func  fast   ``mem_*`` capture            clk_mem        160   0.355   0.337   0.370
+func  fast   ``mem_*`` launch             clk_mem         91   0.357   0.337   0.368
+func  fast   ``scan_in`` capture          clk_core         7   1.567   1.529   1.610
+func  fast   ``scan_in`` capture          clk_mem          1   0.361   0.361   0.361
+func  fast   ``scan_out`` launch          clk_core         1   1.514   1.514   1.514
+func  fast   ``scan_out`` launch          clk_div2         5   1.607   1.523   1.744
+func  fast   ``scan_out`` launch          clk_div4         1   1.589   1.589   1.589
+func  fast   ``scan_out`` launch          clk_mem          1   0.352   0.352   0.352
+shift slow   all registers (reference)    clk_core      4534   3.669   3.353   4.161
+shift slow   all registers (reference)    clk_mem        325   0.783   0.735   0.851
+shift slow   ``scan_in`` capture          clk_core         7   3.551   3.510   3.593
+shift slow   ``scan_in`` capture          clk_mem          1   0.779   0.779   0.779
+shift slow   ``scan_out`` launch          clk_core         7   3.682   3.474   4.082
+shift slow   ``scan_out`` launch          clk_mem          1   0.776   0.776   0.776
+shift fast   all registers (reference)    clk_core      4534   1.583   1.486   1.780
+shift fast   all registers (reference)    clk_mem        325   0.357   0.336   0.387
+shift fast   ``scan_in`` capture          clk_core         7   1.567   1.529   1.610
+shift fast   ``scan_in`` capture          clk_mem          1   0.361   0.361   0.361
+shift fast   ``scan_out`` launch          clk_core         7   1.591   1.514   1.744
+shift fast   ``scan_out`` launch          clk_mem          1   0.352   0.352   0.352
 ===== ====== ============================ ======== ========= ======= ======= =======
 
 The arrival is well above the first latency budget of the specification (2.5 ns
 to the stripe clock pins and 1.3 ns inside a stripe), because each stripe's own
-tree takes 1.88 ns at the slow corner on its final layout and the top balances
-its branches to the stripes' registers. It is below the specification's balance
-target of 3.96 ns, which came from the placement estimate of the clock wires.
-The SDC's driving cell in front of each clock pin adds 0.27 ns (``clk_core``)
-and 0.30 ns (``clk_mem``) at the slow corner in the block's own sign-off, and
-is left out here because the chip's tree drives the pins.
+tree takes about 2.1 ns at the slow corner on its final layout, and the top
+balances its branches to the latest gated tree, the memory scheduler's clk_div2
+tree of 1,545 registers (runs/clock_tree.rst, eighth round). It is close to the
+specification's balance target of 3.96 ns. The SDC's driving cell in front of
+each clock pin adds 0.27 ns (``clk_core``) and 0.30 ns (``clk_mem``) at the slow
+corner in the block's own sign-off, and is left out here because the chip's
+tree drives the pins.
 
 For the budgets to hold, the chip's clock tree must clock the far end of every
 port group at the block's reference arrival, counted from the block's own clock
 pin at the same corner. For example, at the slow corner the front end's
-launching registers must see the ``clk_core`` edge 3.21 ns after the block's
+launching registers must see the ``clk_core`` edge 3.55 ns after the block's
 ``clk_core`` pin sees it. A far register may be later or earlier than that only
-by the slack that the block has at those ports in its own sign-off (build
-handoff1, 5% derates, 0.22 ns setup and 0.05 ns hold uncertainty), and it must
-stay within the specification's skew limit of 0.6 ns of every port register of
-the block that it exchanges data with. The table gives the tighter of the two
-over both corners, and names the one that binds. The slacks assume that the far
-end uses its whole budget, that its data can change right at its clock edge and
-that its registers need no hold time.
+by the slack that the block has at those ports (rel6, the top with each stripe
+read through its view as sign-off reads it, 5% derates, 0.22 ns setup and 0.05
+ns hold uncertainty), and it must stay within the specification's skew limit of
+0.6 ns of every port register of the block that it exchanges data with. The
+table gives the tighter of the two over both corners, and names the one that
+binds. The slacks assume that the far end uses its whole budget, that its data
+can change right at its clock edge and that its registers need no hold time.
+The port slacks were read in sta on rel6's final top (``find_timing_paths``
+from or to each port group, func mode, slow and fast); the worst of each group
+was, at the slow corner, setup +0.739 ns (``cin_valid``), +1.731 ns
+(``yc_c[2]``), +0.472 ns (``mem_req_ready``) and +2.117 ns (``mem_req_valid``),
+and at the fast corner, hold +0.119 ns (``cin_sample[0]``), +0.235 ns
+(``yc_c[1]``), +0.066 ns (``mem_rsp_rdata[2]``) and +0.179 ns
+(``mem_req_wdata[52]``).
 
 .. list-table::
    :header-rows: 1
@@ -111,39 +119,42 @@ that its registers need no hold time.
    * - composite front end
      - launch ``cin_*``
      - ``clk_core``
-     - 3.205 / 1.409
-     - 0.120 (``cin_field`` hold, fast)
-     - 0.463 (skew to the earliest capture register, slow)
+     - 3.549 / 1.569
+     - 0.119 (``cin_sample[0]`` hold, fast)
+     - 0.531 (skew to the earliest capture register, slow)
    * - chroma demodulator
      - capture ``yc_*``
      - ``clk_core``
-     - 3.205 / 1.409
-     - 0.482 (skew to the latest launch register, slow)
-     - 0.175 (``yc_y[9]`` hold, fast)
+     - 3.549 / 1.569
+     - 0.424 (skew to the latest launch register, slow)
+     - 0.235 (``yc_c[1]`` hold, fast)
    * - memory controller
      - launch ``mem_req_ready``, ``mem_rsp_valid``, ``mem_rsp_rdata``
      - ``clk_mem``
-     - 0.775 / 0.353
-     - 0.112 (``mem_rsp_rdata[56]`` hold, fast)
-     - 0.487 (``mem_req_ready`` setup, slow)
+     - 0.783 / 0.357
+     - 0.066 (``mem_rsp_rdata[2]`` hold, fast)
+     - 0.472 (``mem_req_ready`` setup, slow)
    * - memory controller
      - capture ``mem_req_*``, ``mem_rsp_ready``
      - ``clk_mem``
-     - 0.775 / 0.353
-     - 0.571 (skew to the latest launch register, slow)
-     - 0.174 (``mem_req_wdata[52]`` hold, fast)
+     - 0.783 / 0.357
+     - 0.585 (skew to the latest launch register, slow)
+     - 0.179 (``mem_req_wdata[52]`` hold, fast)
 
 A far end clocked from the same tree node as the block's pin, with no delay of
-its own, would be early by the whole arrival, 3.2 ns at ``clk_core`` and 0.78
+its own, would be early by the whole arrival, 3.5 ns at ``clk_core`` and 0.78
 ns at ``clk_mem`` at the slow corner, far beyond the hold slack. The chip's
 tree must either balance the far ends to the arrivals above or treat the
 block's clock pins as sinks with that much insertion delay. The block's
-Liberty views carry the spread over all the block's sinks as
-``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin (2.82 to
-3.56 ns for ``clk_core`` and 0.73 to 0.92 ns for ``clk_mem`` at the slow
-corner). Scan ports are timed at the 20 MHz shift rate, where the same arrivals
-leave more than 43 ns of setup slack and 0.33 ns of hold slack (``scan_out[5]``,
-fast).
+Liberty views of rel6 give ``min_clock_tree_path`` and
+``max_clock_tree_path`` of 1.47 to 4.20 ns for ``clk_core`` and 0.49 to 0.88 ns
+for ``clk_mem`` at the slow corner (0.67 to 1.80 ns and 0.24 to 0.41 ns fast).
+The ``clk_core`` minimum lies 1.9 ns below the earliest register in the table
+(3.353 ns); the sinks that set it were not traced for this release (the
+stripes' clock pins are the likely ones), so the view's minimum tree path is
+not to be used for balancing. This is an open item of the view script. Scan
+ports are timed at the 20 MHz shift rate; their slacks are not restated for
+rel6.
 
 Resets
 ------
@@ -319,8 +330,8 @@ same points. There is no ``set_multicycle_path``, ``set_min_delay``,
 ``set_disable_timing`` or clock group at either level. The table lists every
 exception, case analysis and clock created on an inner pin, by mode, with the
 line of the level's SDC in ``constraints/``. Endpoints are counted by
-``make exception-report BUILD_NAME=handoff1`` (``flow/exception_report.tcl``)
-on the final database of build handoff1 at the slow corner, each stripe of the
+``make exception-report BUILD_NAME=rel6`` (``flow/exception_report.tcl``)
+on the final database of the release run rel6 at the slow corner, each stripe of the
 top read through its hand-off view as sign-off reads it. A bound or false path
 counts the endpoints of the paths it matches, a case analysis the endpoints in
 the fan-out of its port, and a clock the register clock pins that it reaches.
@@ -347,7 +358,7 @@ Where the two modes differ, the count is given as func / shift.
      - 47, 48 / 51, 52
      - ``set_case_analysis`` 0 / 1 on ``test_mode`` and ``scan_en``
      - the two test controls
-     - 2 and 4,016
+     - 2 and 4,008
      - Selects the mode. In ``func`` the gates follow their enables and the
        scan muxes pass functional data. In ``shift`` every gate is open and
        the chains shift.
@@ -356,7 +367,7 @@ Where the two modes differ, the count is given as func / shift.
      - ``create_generated_clock`` ``clk_div2``, ``-edges {1 2 5}``
      - the outputs of the seven ``clk_div2`` root gates (one in each band, the
        memory port, the scheduler and the stream output)
-     - 3,488
+     - 3,489
      - As in the stripe. ``clock_gen`` opens the gates only in core cycles
        before a shared edge (the specification, Clocks, resets and modes).
    * - jyc_top, func
@@ -370,14 +381,14 @@ Where the two modes differ, the count is given as func / shift.
      - 59, 60 / 64, 65
      - ``set_case_analysis`` 0 / 1 on ``test_mode`` and ``scan_en``
      - the two test controls
-     - 2,456 and 4,861
+     - 2,459 and 4,857
      - As in the stripe. In shift ``test_mode`` also routes the reset pins
        around the synchronizers.
    * - jyc_top, func
      - 122
      - ``set_max_delay 7.5 -ignore_clock_latency``, once for each port
      - from ``rst_n``, and from ``rst_mem_n``
-     - 4 each
+     - 4 (``rst_n``) and 3 (``rst_mem_n``)
      - Each reset reaches only its two-stage synchronizer, and is bounded to
        one ``clk_mem`` period from the pin. The sign-off crossing check proves
        the synchronizers (scheme ``reset``), and the bench cases
@@ -386,7 +397,7 @@ Where the two modes differ, the count is given as func / shift.
      - 123
      - ``set_false_path -hold``, once for each port
      - from ``rst_n``, and from ``rst_mem_n``
-     - 4 each
+     - 4 (``rst_n``) and 3 (``rst_mem_n``)
      - This hold false path lies inside one clock. The synchronizer takes an
        asynchronous reset, so there is no hold relation to the pin. Shown as
        for line 122.

@@ -553,7 +553,8 @@ Size
 The plan estimated about 78,000 cells: 16,000 a stripe and 14,000 for the top's
 own logic. The first synthesis (run "first synthesis", ``LANES`` 16) gave
 24,465 a stripe and 21,714 in the top, about 119,600 in all. The later counts
-below are standard cells from the build clean3 (``make size-report``). The 20
+below are standard cells from the builds clean3 and rel6, the release run
+(``make size-report``). The 20
 SRAM macros, four in each stripe and four in the top, come on top of them, and
 the whole block is four stripes and the top's own logic.
 
@@ -564,6 +565,8 @@ plan                                       16,000      14,000      78,000
 synthesized netlist (first synthesis)      24,465      21,714      119,574
 synthesized netlist (clean3)               23,501      22,472      116,476
 final netlist, placed (clean3)             27,885      28,278      139,818
+synthesized netlist (rel6)                 23,501      22,506      116,510
+final netlist, placed (rel6)               27,879      28,219      139,735
 =========================================  ==========  ==========  ============
 
 Between synthesis and the final netlist the floorplan step removes the 1,903
@@ -571,19 +574,20 @@ buffers that synthesis put in a stripe (1,618 in the top) and turns every flop
 into its scan twin, and the later stages add the buffers, tie cells and diodes
 below. Fill is counted apart, and the flow places no tap or decap cells.
 
-=========================================  ==========  ==========
-final netlist (clean3)                     stripe      top's own
-=========================================  ==========  ==========
-synthesized logic, scan flops included     21,593      20,826
-clock tree buffers and loads               1,378       1,291
-hold buffers                               870         614
-repair and port buffers                    3,254       3,910
-scan lockup latches and chain buffers      5           23
-tie cells                                  439         525
-antenna diodes                             346         1,089
-placed standard cells                      27,885      28,278
-fill                                       58,408      84,160
-=========================================  ==========  ==========
+=========================================  ==========  ==========  ==========  ==========
+final netlist                              stripe      top's own   stripe      top's own
+                                           (clean3)    (clean3)    (rel6)      (rel6)
+=========================================  ==========  ==========  ==========  ==========
+synthesized logic, scan flops included     21,593      20,826      21,593      20,899
+clock tree buffers and loads               1,378       1,291       1,378       1,307
+hold buffers                               870         614         861         465
+repair and port buffers                    3,254       3,910       3,251       3,891
+scan lockup latches and chain buffers      5           23          5           23
+tie cells                                  439         525         439         525
+antenna diodes                             346         1,089       352         1,109
+placed standard cells                      27,885      28,278      27,879      28,219
+fill                                       58,408      84,160      58,412      84,045
+=========================================  ==========  ==========  ==========  ==========
 
 The sign-off size check counts the synthesized cells without buffers and ties,
 21,584 a stripe and 20,823 in the top (clean3), against the specification's
