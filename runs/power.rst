@@ -1,5 +1,5 @@
-Power reports for the hand-off (clean3)
-=======================================
+Power reports for the hand-off
+==============================
 
 ``make power-reports`` writes the full-load and idle power of each level into
 its hand-off folder, as ``build/LEVEL/handoff/LEVEL_power_full.rpt`` and
@@ -51,8 +51,37 @@ are those of 48 cells at each stripe's top level and 7 at the top's, all named
 ``_NNNN_`` in the netlist, which the SAIF does not list. The stripe's own session
 annotates 102,929 of its 104,436 pins in both windows.
 
-Results
--------
+Release run rel6
+----------------
+
+The release run rel6 (commit 786869a, ``make power-reports`` on a copy of its
+build folder) gave, in mW at the typical corner, from the four reports
+``build/LEVEL/handoff/LEVEL_power_{full,idle}.rpt``. The windows and their
+spans are those of the table above (the bench's stimulus does not depend on
+the design); 517,249 of 524,592 cell pins were annotated (98.6%), none at
+OpenSTA's default activity. The busiest copy at full load was ``u_stripe2``.
+
+=================================  ==============  ========  ==============  ========
+part                               standard cells  memories  standard cells  memories
+                                   full load       full      idle            idle
+=================================  ==============  ========  ==============  ========
+jyc_top, whole block flat          190.278         33.794    6.450           0.030
+top's own logic                    28.101          1.655     5.831           0.004
+``u_stripe0``                      40.627          8.035     0.154           0.006
+``u_stripe1``                      40.414          8.035     0.155           0.007
+``u_stripe2`` (busiest)            40.696          8.035     0.156           0.006
+``u_stripe3``                      40.439          8.035     0.154           0.007
+jyc_stripe alone, as u_stripe2     40.697          8.035     0.156           0.006
+=================================  ==============  ========  ==============  ========
+
+Idle over full load: 3.39% of the standard cells for the whole block (6.450 of
+190.278 mW; 2.90% with the memories), 0.38% for the stripe alone, against the
+limit of 15%. ``make idle-power`` in the release run itself gave 3.39% (6.450 of
+190.248 mW from ``design_power``; runs/release.rst). The whole-block group split at full load: sequential 91.999,
+combinational 9.715, clock network 88.563 mW.
+
+Results on clean3
+-----------------
 
 Full-load window, whole top flat::
 

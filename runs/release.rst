@@ -205,3 +205,78 @@ of 22, electrical 19 of 19, antenna 1 of 1); the clock report passed at both
 levels, modes and corners (top crossing +0.521 ns slow, -0.235 ns fast); flat
 timing passed in both modes at both corners (setup +3.854 ns, hold +0.046 ns
 slow; hold +0.038 ns fast).
+
+rel6, commit 786869a: release 1.0
+---------------------------------
+
+``make NUM_THREADS=8 signoff`` on a fresh clone of commit 786869a into an empty
+``build/`` started at 19:28 on 2026-12-22. Both levels were at GDS and hand-off
+views by 20:30; ``signoff`` on the stripe ended at 20:56 and on the top at
+21:35; the scan shift simulations and the measurements followed. The make ended at 22:01 with exit status 0 (2 h 33 min). The
+trial t1 and, from 20:30, the hand-off reports on a copy of the build (below)
+shared the machine.
+
+Tool verdicts::
+
+    SIGNOFF PASS jyc_stripe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jyc_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The tool's figures lines::
+
+    jyc_stripe: synth_cells=23501 die_area_um2=1.5362e+06 core_area_um2=1.5098e+06 cell_area_um2=4.8845e+05
+        wire_length_um=1.6837e+06 power_mw=45.295 period_ns=7.272 setup_slack_ns=0.22215 hold_slack_ns=0.069922
+        timed_endpoints=19370 exceptions=4 excepted_endpoints=0 bench_search_msps=35.446
+    jyc_top: synth_cells=22506 die_area_um2=8.6483e+06 core_area_um2=8.5878e+06 cell_area_um2=5.28e+05
+        wire_length_um=2.2968e+06 power_mw=29.108 period_ns=7.272 setup_slack_ns=0 hold_slack_ns=0.057393
+        timed_endpoints=25065 exceptions=26 excepted_endpoints=1727 max_delays_ns=7.5 bench_search_msps=35.446
+
+From the levels' ``report.json``: stripe port skew 0.173 ns, clock slew 72 ps,
+mutants 86.7% (26 of 30) and 80% of the control mutants (16 of 20), coverage
+98.5% of lines and 96.2% of branches; top port skew 0.417 ns (clk_div2, func,
+slow) and 0.433 ns in shift (limit 1.5), clock slew 119.6 ps, worst
+capacitance 50.9 of 64 fF, mutants 90% (27 of 30) and 80% (16 of 20), coverage
+98.7% and 96.9%, 24 of 24 gate-level runs, crossings 9 of 9, RTL comparison
+4,852 of 4,859 registers proved and 0 differences in 64 random runs of 20,000
+cycles, LVS 112,272 instances, 27,620 nets and 222 ports, IR drop 0.125%, die
+area 8,648,338.8 um2 against the goal of 8,648,339 um2.
+
+The ECO steps of this commit on the top (eco logs): the SRAM clock step left
+both read FIFO write clocks alone (FLW-0058) and put five buffers on the
+vector store's clock; the reset synchronizer step put four buffers on
+``u_clock_gen/u_reset/held`` (FLW-0057, 0.396 ns before the middle of its
+1,653 registers); the hold step's mend put delay cells after the partitions'
+outputs (FLW-0055); the rules step sized up or buffered the drivers over 70%
+of their capacitance limit (FLW-0041).
+
+The project's own checks:
+
+===================================  ======  ===============================================
+check                                result  figures
+===================================  ======  ===============================================
+scan shift, jyc_stripe               pass    4 of 4 chains, 3,123 cycles
+scan shift, jyc_top                  pass    8 of 8 chains, 9,102 cycles
+four-state reset check               pass    2,024 core and 1,957 memory cycles, 0 unknown
+clock report, both levels, both      pass    top crossing +0.521 ns (slow), -0.235 ns (fast); within
+modes, slow and fast                         clk_core -0.455, clk_div2 +0.503, clk_div4 -0.245, clk_mem
+                                             -0.276 ns (slow); stripe crossing -0.196, clk_core +0.268 ns
+insertion delay, latest sink         pass    clk_div2 4.744 ns (vector store read data), clk_core 4.502,
+                                             clk_div4 4.415, clk_mem 1.240 ns; limit 5.1 ns
+flat timing, both modes, slow        pass    hold +0.050 ns; setup +3.854 ns in shift, 0.000 ns in func
+                                             (lockup latch)
+flat timing, both modes, fast        pass    hold +0.038 ns
+endpoint slack, top flat, func,      done    flip-flops clk_core +0.116, clk_div2 +0.693, clk_div4 +1.225,
+slow                                         clk_mem +0.472 ns; clock gates +0.502; SRAM pins +2.218 ns
+IR drop, own split                   pass    stripe 0.315% / 0.158%, top 0.404% / 0.182% (VDD / VSS)
+idle power                           pass    3.39% (6.450 of 190.248 mW, typical corner); memories 0.030
+                                             of 33.794 mW
+===================================  ======  ===============================================
+
+Hand-off reports on a copy of the build folder, in a second clone of the same
+commit (``rsync`` of ``build/`` once both levels had their hand-off views),
+from 20:30 to 20:58: ``make power-reports`` (runs/power.rst), ``make
+size-report`` (the specification's Size section), ``make clock-arrival
+BUILD_NAME=rel6`` and ``make exception-report BUILD_NAME=rel6`` (the
+integration notes), ``make pictures`` (runs/pictures) and the four-state reset
+check, each exit 0. The copy keeps the final databases as they were; its make
+reran the two syntheses on the way, since the clone's files are newer than the
+copied stamps, and their hashes came out the same, so no later stage ran.

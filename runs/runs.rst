@@ -461,3 +461,23 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - 
      - 
      - 4 of 4 pass; flat hold +0.038 ns, crossing skew 0.521 ns; :doc:`release`
+   * - release 1.0 at 786869a (rel6)
+     - jyc_stripe
+     - sign-off
+     - +0.222
+     - 0
+     - +0.070
+     - 0
+     - DRC pass
+     - 4.8845e5
+     - SIGNOFF PASS; :doc:`release`
+   * - release 1.0 at 786869a (rel6)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 0
+     - +0.057
+     - 0
+     - DRC pass
+     - 5.28e5
+     - SIGNOFF PASS; flat hold +0.038 ns; :doc:`release`
