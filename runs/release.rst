@@ -256,16 +256,16 @@ check                                result  figures
 scan shift, jyc_stripe               pass    4 of 4 chains, 3,123 cycles
 scan shift, jyc_top                  pass    8 of 8 chains, 9,102 cycles
 four-state reset check               pass    2,024 core and 1,957 memory cycles, 0 unknown
-clock report, both levels, both      pass    top crossing +0.521 ns (slow), -0.235 ns (fast); within
-modes, slow and fast                         clk_core -0.455, clk_div2 +0.503, clk_div4 -0.245, clk_mem
+clock report, all                    pass    top crossing +0.521 ns (slow), -0.235 ns (fast); within
+                                             clk_core -0.455, clk_div2 +0.503, clk_div4 -0.245, clk_mem
                                              -0.276 ns (slow); stripe crossing -0.196, clk_core +0.268 ns
 insertion delay, latest sink         pass    clk_div2 4.744 ns (vector store read data), clk_core 4.502,
                                              clk_div4 4.415, clk_mem 1.240 ns; limit 5.1 ns
 flat timing, both modes, slow        pass    hold +0.050 ns; setup +3.854 ns in shift, 0.000 ns in func
                                              (lockup latch)
 flat timing, both modes, fast        pass    hold +0.038 ns
-endpoint slack, top flat, func,      done    flip-flops clk_core +0.116, clk_div2 +0.693, clk_div4 +1.225,
-slow                                         clk_mem +0.472 ns; clock gates +0.502; SRAM pins +2.218 ns
+endpoint slack, top flat, slow       done    flip-flops clk_core +0.116, clk_div2 +0.693, clk_div4 +1.225,
+                                             clk_mem +0.472 ns; clock gates +0.502; SRAM pins +2.218 ns
 IR drop, own split                   pass    stripe 0.315% / 0.158%, top 0.404% / 0.182% (VDD / VSS)
 idle power                           pass    3.39% (6.450 of 190.248 mW, typical corner); memories 0.030
                                              of 33.794 mW
