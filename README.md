@@ -101,7 +101,7 @@ stays open, or was not checked in full:
   (trial t1) before rel6; the stripe's stages were not rerun in that trial.
 * Results depend on the thread count; a run repeats exactly only at
   `NUM_THREADS=8`.
-* CI took 17 min 12 s in a local clean-clone run with an empty `HOME`, shared
+* CI took 16 min 37 s in a local clean-clone run of commit 8bf9ff9 with an empty `HOME`, shared
   with a build; the budget is 20 minutes.
 
 ## Hand-off views
