@@ -286,6 +286,7 @@ include power.mk
 include handoff.mk
 include ci.mk
 include eco.mk
+include rev3.mk
 
 # Full sign-off of both levels from the committed files
 # Every step runs, and the target fails at the end if any of them failed.
