@@ -37,3 +37,18 @@ $(eval $(call stamp,$(REV3)/synth.hash,$(REV3)/copy.hash flow/synth.tcl $(SLOW_S
 $(REV3)/synth.v: $(REV3)/synth.hash
 	$(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl > /dev/null
 	@grep -A3 "Chip area for top module" $(@D)/synth_stat.txt
+
+# The patch again from an edited copy: make rev3-copy, edit build/rev3, make rev3-patch.
+# The cases are left out, since the copy's model writes them.
+.PHONY: rev3-patch
+rev3-patch:
+	rm -rf $(REV3)/diff
+	mkdir -p $(REV3)/diff/a $(REV3)/diff/b
+	cp -r rtl tb model tests $(REV3)/diff/a/
+	cp -r $(addprefix $(REV3)/,rtl tb model tests) $(REV3)/diff/b/
+	rm -rf $(REV3)/diff/a/tests/cases $(REV3)/diff/b/tests/cases
+	find $(REV3)/diff -name __pycache__ -prune -exec rm -rf {} +
+	cd $(REV3)/diff && { diff -ruN a b || test $$? = 1; } \
+	    | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' > $(CURDIR)/$(REV3_PATCH)
+	rm -rf $(REV3)/diff
+	grep -c '^+++ ' $(REV3_PATCH)
