@@ -146,7 +146,7 @@ set in the same cycle wins), RC clear on read.
 bank  reg  name              access  reset  fields
 ====  ===  ================  ======  =====  ========================================
 0     0    CTRL              RW      0x0003 [0] EN_3D, [1] IDLE_EN (allow idle gating)
-0     1    CAPABILITY        RO      LANES  [5:0] LANES, [11:8] version 2
+0     1    CAPABILITY        RO      0x03xx [5:0] LANES, [11:8] version (3)
 0     2    SCRATCH           RW      0x0000 [15:0]
 1     0    NOISE_FLOOR       RW      0x0100 [15:0]
 1     1    RATE_GAIN         RW      0x0003 [2:0]
@@ -157,7 +157,8 @@ bank  reg  name              access  reset  fields
 2     0    STATUS            RO      0x0000 [0] reference valid, [1] memory port up,
                                             [2] locked, [3] search busy
 2     1    FLAGS             W1C     0x0000 [0] UNDERRUN, [1] OVERRUN, [2] PORT_DOWN,
-                                            [3] MALFORMED, [4] FIELD (a field mark seen)
+                                            [3] MALFORMED, [4] FIELD (a field mark seen),
+                                            [5] REF_LOST (reference dropped)
 3     0    MEM_BASE          RW      0x0000 [4:0] DRAM address bits 23:19
 3     1    MEM_OUTSTANDING   RW      0x0008 [3:0] reads owed at most, 0 acts as 1
 3     2    PERF_BLOCKS       RC      0x0000 [14:0] blocks searched by stripe 0, [15] overflow
@@ -176,6 +177,47 @@ clear-on-read counter that is read in the same cycle as it counts returns the ol
 value and keeps the new count (it reads 0 plus that count after). A counter that
 passes 0x7FFF wraps and sets its overflow bit, which stays until read. A write
 of one to a W1C flag in the cycle in which hardware sets it leaves it set.
+
+``FLAGS.REF_LOST`` is set when ``STATUS`` bit 0 (reference valid) falls while
+``rst_n`` is high, so that software which polls less often than once in two
+fields still sees every field pair that was only 2-D combed. The register file
+keeps a copy of ``STATUS`` bit 0, taken on every clk_div4 edge and cleared by
+``rst_n`` together with the flag, and sets the flag on the clk_div4 edge on
+which the copy is 1 and ``STATUS`` bit 0 is 0. The reference only ever drops on
+a clk_div4 edge, the one on which the scheduler takes a restart. If that is
+edge ``n``, a ``STATUS`` read that samples on edge ``n`` still returns bit 0 as 1
+and one on edge ``n + 1`` returns 0, while ``REF_LOST`` is set on edge ``n + 1``
+and first reads 1 in a read that samples on edge ``n + 2``. A write of one to
+bit 5 that applies on edge ``n + 1`` leaves the flag set, and one that applies
+on a later edge clears it.
+
+Two restarts drop a valid reference and set the flag: ``rst_mem_n`` alone and
+an idle stop. At an idle stop the reference drops on edge ``n``, the first
+clk_div4 edge after the 4,096 quiet cycles end, and the last clk_div4 edge
+before the root clock gates close is ``n + 3``, so the flag is set before the
+clocks stop and reads 1 after the wake. No restart of the wake itself can
+set it, since the reference is already invalid then. ``rst_n``, alone or with
+``rst_mem_n``, clears the flag and its copy, and after it the reference stays
+invalid for two fields, so a port that is late after ``rst_n`` sets nothing.
+Ordinary field advances and search overruns leave the reference valid and the
+flag clear.
+
+Register map revisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+Software tells the revisions apart by ``CAPABILITY`` bits [11:8].
+
+========  =======  ===========================================================
+version   release  difference
+========  =======  ===========================================================
+2         1.1      no ``REF_LOST``: ``FLAGS`` bit 5 reads 0 and ignores writes
+3         1.2      ``FLAGS.REF_LOST``
+========  =======  ===========================================================
+
+Release 1.2 is release 1.1's layout with the register file's change made in
+metal on spare cells, so both releases share every other register, timing and
+port. For example, a ``CAPABILITY`` read on a 16-lane block returns 0x0210 in
+revision 2 and 0x0310 in revision 3.
 
 The block reads about three words for every word it writes, about 0.09 words
 per clk_mem cycle at the NTSC rate and 0.1 at the bench's. Since reads flow at
