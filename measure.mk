@@ -69,7 +69,11 @@ endpoint-slack: $(STRIPE)/handoff/jyc_stripe_slow.lib
 SRAM_MODELS := $(foreach m,$(ALL_MACROS),$(SRAM)/verilog/$(m).v) \
     $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-BENCH_FILES := tb/jyc_memory_model.sv tb/jyc_tb.sv
+# A patched copy of the sources (revision 3: MEASURE_SOURCES=build/rev3/) gives its own
+# RTL, bench and workload
+MEASURE_SOURCES ?=
+MEASURE_RTL = $(wildcard $(MEASURE_SOURCES)rtl/*.sv)
+BENCH_FILES := $(MEASURE_SOURCES)tb/jyc_memory_model.sv $(MEASURE_SOURCES)tb/jyc_tb.sv
 DUT := jyc_activity/bench/dut
 VERILATOR_FLAGS := --binary --timing -j $(NUM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     -Wno-MULTIDRIVEN -DFUNCTIONAL
@@ -80,23 +84,23 @@ $(ACTIVITY)/cells.v: $(stdcell_lib_typ) tb/clock_gate_cell.v
 	cat tb/clock_gate_cell.v >> $@.new
 	mv $@.new $@
 
-$(eval $(call stamp,$(ACTIVITY)/windows.hash,$(wildcard rtl/*.sv) $(BENCH_FILES) $(ACTIVITY)/cells.v \
-    tests/cases/workload/stim.memh,$(CLOCK_PERIOD_PS)))
+$(eval $(call stamp,$(ACTIVITY)/windows.hash,$(MEASURE_RTL) $(BENCH_FILES) $(ACTIVITY)/cells.v \
+    $(MEASURE_SOURCES)tests/cases/workload/stim.memh,$(CLOCK_PERIOD_PS)))
 
 $(ACTIVITY)/windows.txt: $(ACTIVITY)/windows.hash
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module jyc_tb --Mdir $(ACTIVITY)/rtl -o jyc_rtl \
-	    $(BENCH_FILES) $(wildcard rtl/*.sv) $(ACTIVITY)/cells.v $(SRAM_MODELS) > $(ACTIVITY)/rtl_build.log 2>&1
+	    $(BENCH_FILES) $(MEASURE_RTL) $(ACTIVITY)/cells.v $(SRAM_MODELS) > $(ACTIVITY)/rtl_build.log 2>&1
 	$(ACTIVITY)/rtl/jyc_rtl +case=workload +period_ns=$(PERIOD_NS) \
 	    | tee $(ACTIVITY)/rtl_run.log
 	grep -q "^BENCH PASS" $(ACTIVITY)/rtl_run.log
 	grep "^FIGURE \(full\|idle\)_" $(ACTIVITY)/rtl_run.log > $@
 
-$(eval $(call stamp,$(ACTIVITY)/netlist.hash,$(TOP_FINAL).v $(STRIPE_FINAL).v $(BENCH_FILES) tb/jyc_activity.sv \
+$(eval $(call stamp,$(ACTIVITY)/netlist.hash,$(TOP_FINAL).v $(STRIPE_FINAL).v $(BENCH_FILES) $(MEASURE_SOURCES)tb/jyc_activity.sv \
     $(ACTIVITY)/cells.v,))
 
 $(ACTIVITY)/netlist/jyc_gates: $(ACTIVITY)/netlist.hash
 	$(VERILATOR) $(VERILATOR_FLAGS) --trace-saif --top-module jyc_activity -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
-	    --Mdir $(ACTIVITY)/netlist -o jyc_gates $(BENCH_FILES) tb/jyc_activity.sv \
+	    --Mdir $(ACTIVITY)/netlist -o jyc_gates $(BENCH_FILES) $(MEASURE_SOURCES)tb/jyc_activity.sv \
 	    $(TOP_FINAL).v $(STRIPE_FINAL).v $(ACTIVITY)/cells.v $(SRAM_MODELS) > $(ACTIVITY)/netlist_build.log 2>&1
 
 # A window's run stops at the window's end. The bench reports every wrong output as it
