@@ -276,6 +276,22 @@ the state of ``rst_n``. The first edge on which each port takes a transfer
 after each reset, and the edge of the first request after a restart, are given
 in the interface (First transfers after a reset).
 
+Software
+--------
+
+Release 1.2 carries revision 3 of the register map, in which ``CAPABILITY``
+bits [11:8] read 3. Its one change is ``FLAGS.REF_LOST`` (bit 5). A driver
+that serves both releases reads ``CAPABILITY`` once after reset. On revision 3
+it treats ``REF_LOST`` like the other flags: a set bit means that at least one
+restart dropped a valid reference since the flag was last cleared, so the two
+fields after it had 2-D chroma only, and a write of the bits it has handled
+back to ``FLAGS`` clears them. Two losses are at least two fields apart,
+because the reference is invalid for two fields after every restart, so a
+monitor that must count every loss reads ``FLAGS`` at least once in two
+fields, or it counts a set bit as one loss or more. On revision 2 the driver has to poll ``STATUS`` bit 0 at least once in
+two fields to see a loss, and a write of one to ``FLAGS`` bit 5 does nothing.
+The interface gives the edge on which the flag is set (Register map).
+
 Front end
 ---------
 
