@@ -207,7 +207,8 @@ from `signoff` counts as signed off.
 ## Use
 
     make ci                     # the test command: model checks, unit benches, signoff lock/design/bench/mutants,
-                                # stripe flow through placement, early sign-off of both levels, floorplan checks
+                                # stripe flow through placement, early sign-off of both levels, floorplan checks,
+                                # and revision 3's copy (its model checks, unit benches and bench)
     make place cts route        # both levels through placement, clock trees and routing
     make stripe-handoff top-handoff   # ECO, diodes, final database, GDS and hand-off views of each level
     make scan-sim-stripe scan-sim-top # scan shift simulation of every chain
