@@ -88,14 +88,18 @@ diff -ruN a/model/jyc_model.py b/model/jyc_model.py
  
      def read(self, address, time):
          """Value and don't-care of a read whose header is accepted at `time`."""
-@@ -554,6 +586,7 @@
+@@ -554,9 +586,10 @@
          self.reads = []
          self.substitute = {}
          self.dont_care = set()
 +        self.known = {}
          self.packet_run = []
          # UNDERRUN and OVERRUN stay clear under normal memory timing. After back-pressure or a
-         # port reset an underrun may have happened, so FLAGS reads become don't care.
+-        # port reset an underrun may have happened, so FLAGS reads become don't care.
++        # port reset an underrun may have happened, so FLAGS reads leave those two bits open.
+         self.flags_uncertain = False
+         self.backpressure = False
+         self.port_down_time = None
 @@ -752,6 +785,13 @@
          epoch = self.epoch
          if epoch is None:
@@ -155,15 +159,15 @@ diff -ruN a/model/jyc_model.py b/model/jyc_model.py
 diff -ruN a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -487,30 +487,47 @@
+@@ -487,30 +487,48 @@
      return builder, {"motion": (2, 1), "still": REGISTER_STILL}
  
  
 +# FLAGS and CAPABILITY as soon as a restart field lets packets in, in its first line
 +FIRST_READS = {0: [(PACKET_START, run_of(read(jm.REG_FLAGS), read(jm.REG_CAPABILITY)))]}
 +
-+# A field of eight blank lines and two active ones, made into two fields of three blank lines each,
-+# takes the same time and brings the third field of a restart, whose reference is valid.
++# Two fields of three blank lines and two active ones take the time of one field of eight blank lines
++# and two active ones, so that the field after them is the third of its restart.
 +SPLIT_BLANK = 3
 +
 +
@@ -198,8 +202,9 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    builder.add_field(natural_field(scene, 2, motion, 41, lines=10))
 +    builder.add_field(natural_field(scene, 3, motion, 41, lines=SHORT_LINES))
 +
-+    # The restart takes three fields in the time of one of eight active lines. The third runs on
-+    # past its first output record, so that the reference is valid again when both resets come.
++    # The restart takes three fields in the time of one of eight blank and eight active lines. The
++    # third runs on past its first output record, so that the reference is valid again when both
++    # resets come.
 +    f4 = dict(FIRST_READS)
 +    f4[1] = [(PACKET_START, run_of(read(jm.REG_SCRATCH), read(jm.REG_MEM_OUTSTANDING), read(jm.REG_CTRL),
 +                                   read(jm.REG_FLAGS), read(jm.REG_PERF_FIELDS)))]
@@ -220,7 +225,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      return builder, {}
  
  
-@@ -526,34 +543,49 @@
+@@ -526,34 +544,49 @@
      f0 = {2: [(PACKET_START, run_of(write(jm.REG_MEM_BASE, MEM_BASE)))],
            3: [(PACKET_START, run_of(write(jm.REG_MEM_BASE, MEM_BASE), read(jm.REG_MEM_BASE),
                                      write(jm.REG_MEM_OUTSTANDING, PORT_RESET_OUTSTANDING)))]}
@@ -271,7 +276,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  
  def case_backpressure():
-+    # The slow memory makes the searches of field 2 overrun. Field 3 still has its reference.
++    # Field 3 reads FLAGS after the slow memory of field 2, with its reference still valid
      builder = Builder()
      scene = natural_scene(61, ACTIVE_LINES)
      motion = (-9, 2)
@@ -286,7 +291,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
                            trailing=BLANK_LINES if f == 3 else 0)
      builder.event(jm.EVENT_BACKPRESSURE, builder.index(2))
      builder.event(jm.EVENT_NORMAL_MEMORY, builder.index(3))
-@@ -632,15 +664,26 @@
+@@ -632,15 +665,26 @@
      builder.add_field(natural_field(scene, 0, motion, 81, lines=SHORT_LINES),
                        packets={2: [(PACKET_START, run_of(write(jm.REG_SCRATCH, 0x2468),
                                                           write(jm.REG_MEM_OUTSTANDING, PORT_RESET_OUTSTANDING)))]})
@@ -317,7 +322,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      return builder, {}
  
  
-@@ -657,8 +700,9 @@
+@@ -657,8 +701,9 @@
      scene = natural_scene(91, SHORT_LINES)
      motion = (5, -1)
      f0 = {2: [(PACKET_START, run_of(write(jm.REG_SCRATCH, 0x3C5A), write(jm.REG_MEM_BASE, LATE_PORT_BASE)))]}
@@ -329,7 +334,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      f3 = {2: [(PACKET_START, run_of(read(jm.REG_FLAGS), read(jm.REG_PERF_FIELDS), read(jm.REG_SCRATCH)))]}
      for f, packets in enumerate([f0, f1, None, f3]):
          builder.add_field(natural_field(scene, f, motion, 91, lines=SHORT_LINES), packets=packets,
-@@ -699,7 +743,9 @@
+@@ -699,7 +744,9 @@
  
  
  def expect_words(result, figure):
