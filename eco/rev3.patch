@@ -613,7 +613,7 @@ diff -ruN a/tests/model/test_model.py b/tests/model/test_model.py
 +    assert jm.RegisterFile.known_bits(jm.REG_PERF_FIELDS) == 0
 +
 +
-+def test_first_reads_of_every_restart():
++def test_first_reads_after_restarts():
 +    # FLAGS and then CAPABILITY in the first line of each restart field that is read back
 +    for name, restarts in (("reset_core", [4, 7]), ("reset_mem", [3, 5]), ("power_up_port_last", [1])):
 +        _, result, _, _ = built(name)

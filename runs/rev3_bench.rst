@@ -63,8 +63,10 @@ set before the gates close at an idle stop       unit bench: the clock stops aft
                                                  reads 1 after the wake; ``idle_wake`` at the top
 ``FLAGS`` and ``CAPABILITY`` in the first cycle  unit bench: strobe raised as each reset ends (``rst_n`` with
 after each reset                                 clk_div4 stopped and running, both resets, ``rst_mem_n``);
-                                                 at the top, the first packets of every restart field that is
-                                                 read back, 16 records after its mark
+                                                 at the top, the first packets of the restart fields in
+                                                 ``reset_core``, ``reset_mem``, ``power_up_port_last`` and
+                                                 of the second wake in ``idle_wake``, 16 records after the
+                                                 mark
 ``CAPABILITY`` version 3 with ``LANES``          ``registers`` (0x0310, also after a write of 0xFFFF), every
                                                  first read, unit bench (0x0310, and 0x0308 for 8 lanes)
 ===============================================  ============================================================
