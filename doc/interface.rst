@@ -200,7 +200,12 @@ set it, since the reference is already invalid then. ``rst_n``, alone or with
 ``rst_mem_n``, clears the flag and its copy, and after it the reference stays
 invalid for two fields, so a port that is late after ``rst_n`` sets nothing.
 Ordinary field advances and search overruns leave the reference valid and the
-flag clear.
+flag clear. ``STATUS`` bit 0 rises again when the scheduler has filled the
+windows for every block row of the second field after the restart and turns to
+the next field. That happens some time after the third field's mark, and how
+long after depends on the fields' lengths and on the memory's read latency, so
+the rise has no fixed edge. A restart before it drops no valid reference and
+sets nothing.
 
 Register map revisions
 ~~~~~~~~~~~~~~~~~~~~~~
