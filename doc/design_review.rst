@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed twice, each time by readers who had only the requirements
-and the plan, and who reported faults with a failing case. The table keeps each
+and the plan, and who reported faults with a failing case. The plan of register
+map revision 3, a change made in metal on the 1.1 layout, had a review of its
+own. The table keeps each
 case, its severity, what changed, and the test, assertion or run that covers
 it. Bench runs are named by their ``+case`` argument (``tb/jyc_tb.sv``).
 
@@ -249,3 +251,58 @@ bench ran on the design as it stood.
      - ``reset_core`` (field marks on edges 2 and 3), ``reset_mem`` (port reset
        probes), and the memory model's checks of ``mem_rsp_ready`` and of the
        first request in every run.
+
+Revision 3
+----------
+
+Revision 3 adds ``FLAGS.REF_LOST`` and raises the version in ``CAPABILITY`` to
+3, on spare cells of the finished 1.1 top (:doc:`spec`, Revision 3). Its plan
+was reviewed by working cases through it. Bench runs here are those of the
+patched copy (``build/rev3/tb/jyc_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The scan shift check reads the chain summary that the scan stitch
+       wrote at placement, which the changed top does not have, and the chain
+       that gains the two flops is two cycles longer than that summary says.
+     - serious
+     - The change traces the chains on its own result and writes its own
+       summary beside its database (``flow/scan_chains.py``), and the scan
+       shift simulation runs on it (``make scan-sim-rev3``).
+     - Scan shift simulation of every chain of the revision 3 top in the
+       release run (``runs/release.rst``, rel8).
+   * - E2
+     - Leaves are clustered by eight, so two new flops on the ``flags`` leaf,
+       or one ``buf_8`` for each, or a leaf that already has seven loads, put
+       nine loads on a net against the fanout limit of 8. The reset and scan
+       enable nets are the same.
+     - serious
+     - Both flops hang on one ``clk_div4`` leaf of the register file that had
+       six loads, and their reset and scan enable on nets with room for two
+       more. The layout patch names each net with its load counts before and
+       after.
+     - ``electrical`` of ``signoff/jyc_top_rev3.toml``; load counts in
+       ``runs/rev3_layout.rst``.
+   * - E3
+     - The first sign-off run of a new configuration fails ``record``, since
+       ``runs/signoff.csv`` has no row for it.
+     - minor
+     - A recorded run (``--record``) before the run that counts, with its row
+       committed.
+     - The recorded run in ``runs/rev3_layout.rst``, then ``record`` in the
+       release run.
+   * - E4
+     - A port that is late after ``rst_n`` restarts the block before any field
+       has a reference, so ``REF_LOST`` could be expected to set there and does
+       not.
+     - minor
+     - None in the RTL. The interface says that a late port sets nothing.
+     - ``power_up_port_last`` (``FLAGS`` reads with bit 5 clear).
