@@ -52,3 +52,11 @@ rev3-patch:
 	    | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' > $(CURDIR)/$(REV3_PATCH)
 	rm -rf $(REV3)/diff
 	grep -c '^+++ ' $(REV3_PATCH)
+
+# The layout change on the 1.1 top, built in the same run as the top
+.PHONY: rev3-layout
+REV3_LAYOUT := $(TOP)/rev3
+
+rev3-layout: $(call change_outputs,$(REV3_LAYOUT),jyc_top)
+
+$(eval $(call metal_change,$(REV3_LAYOUT),jyc_top,$(TOP),eco/rev3_layout.patch,built))

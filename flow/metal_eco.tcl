@@ -146,12 +146,15 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
         [$inst getPlacementStatus]]
 }
+
+# The router may lay a neighbour's wires again with the same count and length, so a net's
+# signature is its shapes, as the open-net trace below sees them.
+source $::env(FLOW_DIR)/route_opens.tcl
 proc wire_signature {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {[$net getWire] eq "NULL"} {
         return none
     }
-    return [list [$wire count] [$wire length]]
+    return [net_shapes $net]
 }
 set signatures {}
 foreach net [$block getNets] {
@@ -271,8 +274,6 @@ if {[llength $moved] || [llength [$block getInsts]] != [dict size $places]} {
 # Opens on every net whose wires changed
 # The router also lays some neighbours' wires again, so every net whose wires differ from
 # the start is traced, and not only those that the patch touched.
-source $::env(FLOW_DIR)/route_opens.tcl
-
 set rerouted 0
 set opens {}
 foreach net [$block getNets] {
