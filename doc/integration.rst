@@ -315,33 +315,45 @@ the two clocks.
 
    * - chain
      - stripe chains, in shift order
-     - length
+     - length, release 1.1
+     - length, revision 3
    * - 0
      - ``u_stripe0`` 0 and 1
-     - 2,877
+     - 2,896
+     - 2,896
    * - 1
      - ``u_stripe0`` 2 and 3
-     - 2,877
+     - 2,896
+     - 2,896
    * - 2
      - ``u_stripe1`` 0 and 1
-     - 2,877
+     - 2,897
+     - 2,897
    * - 3
      - ``u_stripe1`` 2 and 3, ``u_stripe2`` 0
-     - 2,981
+     - 2,990
+     - 2,990
    * - 4
      - ``u_stripe2`` 1 and 2
-     - 2,878
+     - 2,897
+     - 2,899
    * - 5
      - ``u_stripe2`` 3, ``u_stripe3`` 0
-     - 2,878
+     - 2,897
+     - 2,897
    * - 6
      - ``u_stripe3`` 1, 2 and 3
-     - 2,982
+     - 2,990
+     - 2,990
    * - 7
      - none (``clk_mem`` flops)
      - 325
+     - 325
 
-Lengths count flops, from the placed database's chain summary.
+Lengths count flops. Those of release 1.1 come from the chain summary of the
+placed database, and those of revision 3 from the chains traced on its final
+layout. Revision 3 puts its two new register file flops, ``flags[5]`` and
+``ref_valid_seen`` (both spare flops), into chain 4 after ``flags[2]``.
 
 Power
 -----

@@ -600,25 +600,39 @@ than 40 um from its island. Clock trees are built after the spares are placed,
 so their buffers are placed around the islands.
 
 Every spare input is tied low through the island's tie cells (at most seven
-inputs each, under the fanout limit of 8), and every output is open. The spare
-flip-flop's clock, data, scan and reset pins are tied too, so it holds 0, is on
-no clock tree and on no scan chain. Gates and tie cells are marked dont_touch,
-so that repair and the ECO stages never size, buffer or remove them. The
-flip-flop is not, because the clock tree builder stops on a dont_touch
-register. The size report counts the spares in a row of their own.
+inputs each, under the fanout limit of 8), and every output is open. An unused
+spare flip-flop has its clock, data, scan and reset pins tied too, so it holds
+0, is on no clock tree and on no scan chain. Gates and tie cells are marked
+dont_touch, so that repair and the ECO stages never size, buffer or remove
+them. The flip-flop is not, because the clock tree builder stops on a
+dont_touch register. The size report counts the spares in a row of their own.
 
 A metal-only fix may change Metal1 to Metal5 and the vias between them. The
 base layers (active, poly, contacts) and the cells' places stay exactly as they
 are, fill included, and TopMetal1 and TopMetal2, which carry the supply grid,
 are not touched. A fix disconnects a spare's inputs from its tie net and joins
 them, and its output, to the nets of the fix. A spare flip-flop takes its clock
-from a leaf clock net of its domain nearby that has fewer than eight loads (or
-from such a net through the island's ``sg13g2_buf_8``), its reset from the
-``RESET_B`` net of a neighbouring register of the same domain, and keeps
-``SCE`` low, so it is not scanned. A fix that needs the bit on a chain needs a
-new placement. A patch file names the spares, the nets that their pins join and
-the pins of the design that move onto them, and ``make metal-eco`` applies it
-to a finished level and reroutes only the nets that it touched.
+from a leaf clock net of its domain nearby, and every net that a fix joins
+must stay within the fanout limit of 8, the clock included. Two flip-flops on
+one leaf therefore need a leaf of at most six loads, or one of at most seven
+through an island's ``sg13g2_buf_8`` that feeds both. The reset comes from the
+``RESET_B`` net of a neighbouring register of the same domain and the scan
+enable from a neighbour's ``SCE`` net, each with room for the new loads, or
+through a spare ``sg13g2_buf_2``.
+
+A used spare flip-flop joins a chain of its clock, so the level stays full-scan.
+The fix takes its ``SCD`` from a flop of that chain and moves the next flop's
+``SCD`` onto its ``Q``, so the chain grows by one flop. A fix with flops traces
+the chains on its own result and writes its own ``scan_chains.json``, and the
+scan shift simulation runs on that result. If the new hops cannot meet hold at
+the fast corner with spares alone, the flop stays off the chains and the fix
+says so.
+
+A patch file names the spares, the nets that their pins join and the pins of
+the design that move onto them. ``make metal-eco`` applies one to a finished
+level as a trial, and a named change such as revision 3 of the register map
+(``make rev3-layout``) has its own rules and folder. Either reroutes only the
+nets that the patch touched.
 
 Size
 ~~~~
