@@ -591,3 +591,13 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - DRC pass
      - 5.344e5
      - SIGNOFF PASS, 32 groups; frozen 0 cells changed, 4 nets rerouted; :doc:`metal_eco`
+   * - register map revision 3 on rel7's top, spares of regfile0 to regfile2 (rev3)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 0
+     - +0.050
+     - 0
+     - DRC pass
+     - 5.344e5
+     - SIGNOFF FAIL on the bench of revision 2 alone (bench, gatesim, coverage, mutants on case ``registers``); 27 groups pass; frozen 0 cells changed, 31 nets rerouted; figures recorded; :doc:`rev3_layout`

@@ -52,3 +52,21 @@ jyc_top_metal,setup_slack_ns,0
 jyc_top_metal,synth_cells,22506
 jyc_top_metal,timed_endpoints,25065
 jyc_top_metal,wire_length_um,2.30256e+06
+jyc_top_rev3,bench_full_end_ns,3.72379e+06
+jyc_top_rev3,bench_full_start_ns,2.60681e+06
+jyc_top_rev3,bench_idle_end_ns,4.51201e+06
+jyc_top_rev3,bench_idle_start_ns,4.50111e+06
+jyc_top_rev3,bench_search_msps,35.446
+jyc_top_rev3,cell_area_um2,534439
+jyc_top_rev3,core_area_um2,8.58778e+06
+jyc_top_rev3,die_area_um2,8.64834e+06
+jyc_top_rev3,excepted_endpoints,1727
+jyc_top_rev3,exceptions,26
+jyc_top_rev3,hold_slack_ns,0.050282
+jyc_top_rev3,max_delays_ns,7.5
+jyc_top_rev3,period_ns,7.272
+jyc_top_rev3,power_mw,210.097
+jyc_top_rev3,setup_slack_ns,0
+jyc_top_rev3,synth_cells,22519
+jyc_top_rev3,timed_endpoints,25077
+jyc_top_rev3,wire_length_um,2.30347e+06
