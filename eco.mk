@@ -31,6 +31,10 @@ eco_slack_reading = $(call eco_slack_session,$(1),$(2),$(if $(filter before,$(4)
 eco_slack_logs = $(foreach state,before after,$(foreach reading,$(eco_slack_readings),\
     $(1)/reports/slack_$(state)_$(subst :,_,$(reading)).log))
 
+# The start's final views and the stripe's hand-off views that the readings take
+eco_slack_outside = $(addprefix $(1)/,final.v final_slow.spef final_fast.spef) \
+    $(if $(filter jyc_top,$(2)),$(foreach corner,slow fast,$(STRIPE)/handoff/jyc_stripe_$(corner).lib))
+
 # One change
 # $(1) folder, $(2) level, $(3) start folder, $(4) patch, $(5) nonempty if the start is
 # built in the same make run. Such a change depends on the start and the stripe's views like
@@ -83,9 +87,7 @@ $(1)/handoff/$(2).gds: $(1)/handoff_gds.hash
 # Readings before and after
 $(call eco_stamp,$(1)/slack.hash,$(addprefix $(1)/,final.v final_slow.spef final_fast.spef) $(4) \
     flow/metal_eco_slack.tcl flow/measure_load.tcl constraints/$(2).sdc \
-    $(if $(5),$(addprefix $(3)/,final.v final_slow.spef final_fast.spef)),\
-    $(if $(5),,$(addprefix $(3)/,final.v final_slow.spef final_fast.spef)) \
-    $(if $(filter jyc_top,$(2)),$(foreach corner,slow fast,$(STRIPE)/handoff/jyc_stripe_$(corner).lib)),)
+    $(if $(5),$(call eco_slack_outside,$(3),$(2))),$(if $(5),,$(call eco_slack_outside,$(3),$(2))),)
 
 $(1)/reports/slack.txt: $(1)/slack.hash
 	mkdir -p $$(@D)
