@@ -292,7 +292,6 @@ include rev3.mk
 # made in metal on it. The project's own checks run on revision 3, which is the hand-off.
 # Every step runs, and the target fails at the end if any of them failed. The two tops are
 # judged side by side, once the stripe's run that both take as their hardened block is done.
-REV3_LAYOUT := $(TOP)/rev3
 rev3_measure := TOP_FINAL=$(REV3_LAYOUT)/final MEASURE_SOURCES=$(REV3)/
 
 .PHONY: signoff

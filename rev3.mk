@@ -2,7 +2,7 @@
 # The RTL, bench, model and cases of revision 3 are eco/rev3.patch applied to a copy of
 # rtl/, tb/, model/ and tests/ in build/rev3. The copy is synthesised only as the reference
 # for equivalence, and the layout change is eco/rev3_layout.patch on the top's final database.
-.PHONY: rev3-copy rev3-synth rev3
+.PHONY: rev3-copy rev3-synth rev3 rev3-handoff
 
 REV3 := $(B)/rev3
 REV3_PATCH := eco/rev3.patch
@@ -60,3 +60,8 @@ REV3_LAYOUT := $(TOP)/rev3
 rev3-layout: $(call change_outputs,$(REV3_LAYOUT),jyc_top)
 
 $(eval $(call metal_change,$(REV3_LAYOUT),jyc_top,$(TOP),eco/rev3_layout.patch,built))
+
+# Everything of revision 3 that sign-off judges: the copy, its synthesis, and the layout
+# with its hand-off views, which make handoff gives as the top's
+rev3-handoff: rev3-layout
+rev3: rev3-copy rev3-synth rev3-layout
