@@ -16,6 +16,10 @@ foreach netlist $::env(NETLISTS) {
 link_design $::env(DESIGN)
 
 # Every copy of the partition takes the partition's own parasitics
+# The partition's SPEF is read with its coupling capacitance kept. Grounded as it is read,
+# the coupling of the partition's half of each boundary net was lost where sta joins it to
+# the top's half (0.0045 of 0.0133 pF on u_stripe0/bl_out_c[4] at the fast corner), and the
+# flat reading came out faster than the layout at every stripe pin.
 proc read_parasitics {} {
     read_spef $::env(SPEF)
     if {![info exists ::env(PARTITION)] || $::env(PARTITION) eq "" || $::partition_view} {
@@ -26,7 +30,7 @@ proc read_parasitics {} {
         error "measure_load.tcl: no instance of $::env(PARTITION) in $::env(DESIGN)"
     }
     foreach copy $copies {
-        read_spef -path [get_full_name $copy] $::env(PARTITION_SPEF)
+        read_spef -keep_capacitive_coupling -path [get_full_name $copy] $::env(PARTITION_SPEF)
     }
 }
 
