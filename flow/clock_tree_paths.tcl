@@ -1,5 +1,7 @@
 # Clock tree paths of a Liberty file, for the view script and the view check
-# The dict is keyed by cell, pin, timing sense, min or max and edge, with values in ns.
+# The dict is keyed by cell, pin, timing sense, min or max and edge. Each value is a table
+# of the pin's transition: the transitions and the delays, in ns. A scalar has no
+# transitions.
 proc liberty_clock_tree_paths {file} {
     set handle [open $file]
     set text [read $handle]
@@ -32,8 +34,12 @@ proc liberty_clock_tree_paths {file} {
                 continue
             }
             foreach edge {rise fall} {
-                if {[dict exists $timing $edge] && [llength [dict get $timing $edge]] != 1} {
-                    error "clock_tree_paths.tcl: $file gives a clock tree path as a table, not one value"
+                if {![dict exists $timing $edge]} {
+                    continue
+                }
+                lassign [dict get $timing $edge] index values
+                if {[llength $index] ? [llength $index] != [llength $values] : [llength $values] != 1} {
+                    error "clock_tree_paths.tcl: $file gives a clock tree path whose values do not match its index"
                 }
             }
             set names {}
@@ -48,7 +54,7 @@ proc liberty_clock_tree_paths {file} {
             foreach edge {rise fall} {
                 if {[dict exists $timing $edge]} {
                     dict set found [dict get $names cell] [dict get $names pin] $sense $bound $edge \
-                        [lindex [dict get $timing $edge] 0]
+                        [dict get $timing $edge]
                 }
             }
         } elseif {$attribute ne ""} {
@@ -60,10 +66,16 @@ proc liberty_clock_tree_paths {file} {
             } elseif {[lindex $groups end 0] eq "timing" && $attribute eq "timing_sense"} {
                 dict set timing sense $value
             }
-        } elseif {$complex eq "values" && [lindex $groups end-1 0] eq "timing"} {
+        } elseif {$complex in {index_1 values} && [lindex $groups end-1 0] eq "timing"} {
             set table [lindex $groups end 0]
             if {$table in {cell_rise cell_fall}} {
-                dict set timing [string range $table 5 end] [regexp -all -inline {[-+0-9.eE]+} $values]
+                set edge [string range $table 5 end]
+                set figures [regexp -all -inline {[-+0-9.eE]+} $values]
+                if {![dict exists $timing $edge]} {
+                    dict set timing $edge {{} {}}
+                }
+                set position [expr {$complex eq "values" ? 1 : 0}]
+                dict set timing $edge [lreplace [dict get $timing $edge] $position $position $figures]
             }
         }
     }
@@ -74,4 +86,20 @@ proc liberty_clock_tree_paths {file} {
         error "clock_tree_paths.tcl: $file is in time unit '$time_unit', not 1ns"
     }
     return $found
+}
+
+# Value of a one-dimensional table at x, linear between its points and beyond its ends, as
+# the timer reads it
+proc table_value {table x} {
+    lassign $table index values
+    if {[llength $index] < 2} {
+        return [lindex $values 0]
+    }
+    set last [expr {[llength $index] - 2}]
+    for {set low 0} {$low < $last && $x > [lindex $index [expr {$low + 1}]]} {incr low} {}
+    set x0 [lindex $index $low]
+    set x1 [lindex $index [expr {$low + 1}]]
+    set y0 [lindex $values $low]
+    set y1 [lindex $values [expr {$low + 1}]]
+    return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
 }

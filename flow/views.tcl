@@ -24,14 +24,18 @@ if {$::env(VIEW_KIND) eq "sdc"} {
 }
 
 # Timing model and abstract
-# The model leaves out the ports' drivers and the divided clocks, as the partition's own
-# constraints do under timing_view. write_timing_model counts a driving cell into every
-# arc of the view, and gives no arc at all to a register on a clock generated inside the
-# block. Without the generated clocks those registers are timed from clk_core through
-# their gates, whose edges are clk_core edges.
+# The model leaves out the ports' drivers and loads and the divided clocks, as the
+# partition's own constraints do under timing_view. write_timing_model counts a driving cell
+# into every arc of the view. It also counts the SDC's output load into every
+# clock-to-output arc, on top of the load that the integrator's net puts on the pin
+# (0.019 ns on bl_out_c[4] of the stripe at the fast corner). It gives no arc at all to a
+# register on a clock generated inside the block. Without the generated clocks those
+# registers are timed from clk_core through their gates, whose edges are clk_core edges.
 set ::timing_view 1
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
+rename set_load {}
+proc set_load {args} {}
 rename create_generated_clock {}
 proc create_generated_clock {args} {}
 read_sdc $::env(SDC_FILE)
@@ -40,81 +44,38 @@ foreach clock [all_clocks] {
         error "views.tcl: generated clock [get_name $clock] left in the timing view"
     }
 }
-set view $handoff/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $view
 
-# Clock tree paths
-# write_timing_model ranks the sinks with the own tree of a block placed in the level, but
-# writes only the arrival at the block's clock pin, and it has no option to do otherwise.
-# The clock tree paths are therefore written again here from every sink. A sink is a clock
-# pin that launches data: a register, a latch, an SRAM port, or a placed block with its
-# own tree from its view added. A clock gate is no sink, since its clock runs on. Derates
-# stay out, as in every other arc of the view.
-source $::env(FLOW_DIR)/clock_tree_paths.tcl
+# Derates stay out of every arc, as write_timing_model leaves them out of its own.
 unset_timing_derate
-sta::find_timing
+
+# Clock pins, each with one clock
+set clock_pins {}
+foreach clock [all_clocks] {
+    set sources [get_property $clock sources]
+    if {[llength $sources] != 1 || ![get_property [lindex $sources 0] is_port]} {
+        error "views.tcl: clock [get_name $clock] does not come from one port"
+    }
+    set pin [get_full_name [lindex $sources 0]]
+    if {[dict exists $clock_pins $pin]} {
+        error "views.tcl: port $pin carries two clocks"
+    }
+    dict set clock_pins $pin [get_name $clock]
+}
+
+# Clock transitions of the tables
+# write_timing_model times every arc from an ideal edge at the clock pin, while the
+# integrator's tree brings the pin a slewed one. On the stripe at the fast corner, the
+# slewed edge of the top (0.063 ns) comes out 0.025 ns later at bl_out_c[4] than the
+# ideal one. Each arc that starts at a clock edge, and each clock tree path, is therefore
+# a table of the clock pin's transition, from one model a transition. The values bracket
+# the slews at the stripes' clock pins in the top (0.06 to 0.16 ns), and the arrivals are
+# linear in the transition to within 0.001 ns between them.
+set clock_slews {0.02 0.05 0.08 0.11 0.15 0.20 0.30}
+
+source $::env(FLOW_DIR)/clock_tree_paths.tcl
 set block_trees {}
 foreach lib [dict get $libs $corner] {
     set block_trees [dict merge $block_trees [liberty_clock_tree_paths $lib]]
-}
-
-proc is_sink {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    if {$vertex eq ""} {
-        return 0
-    }
-    set edges [$vertex out_edge_iterator]
-    set found 0
-    while {[$edges has_next]} {
-        if {[[$edges next] role] in {{Reg Clk to Q} {Latch En to Q}}} {
-            set found 1
-        }
-    }
-    $edges finish
-    return $found
-}
-
-# Earliest and latest sink: clock, sense, sink edge and bound to the delay and the sink
-set clock_tag {^\d+ \S+ [v^](?:min|max) (\S+) ([v^]) \(clock prop\)}
-set bounds {}
-foreach pin [get_pins -hierarchical -filter "direction == input" *] {
-    if {![is_sink $pin]} {
-        continue
-    }
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    set port [get_property $pin lib_pin_name]
-    set vertex [lindex [$pin vertices] 0]
-    foreach edge {rise fall} {
-        foreach bound {min max} {
-            set tree 0.0
-            if {[dict exists $block_trees $cell $port]} {
-                if {![dict exists $block_trees $cell $port positive_unate $bound $edge]} {
-                    error "views.tcl: the view of $cell lacks the $bound clock tree path of $port, $edge"
-                }
-                set tree [dict get $block_trees $cell $port positive_unate $bound $edge]
-            }
-            set paths [$vertex path_iterator $edge $bound]
-            while {[$paths has_next]} {
-                set path [$paths next]
-                if {![regexp $clock_tag [$path tag] -> clock clock_edge]} {
-                    continue
-                }
-                set clock_edge [expr {$clock_edge eq "^" ? "rise" : "fall"}]
-                set sense [expr {$clock_edge eq $edge ? "positive_unate" : "negative_unate"}]
-                set edge_time [[sta::find_clock $clock] time $clock_edge]
-                set delay [expr {([$path arrival] - $edge_time) * 1e9 + $tree}]
-                set key [list $clock $sense $edge $bound]
-                if {[dict exists $bounds $key]} {
-                    set known [lindex [dict get $bounds $key] 0]
-                    if {$bound eq "min" ? $delay >= $known : $delay <= $known} {
-                        continue
-                    }
-                }
-                dict set bounds $key [list $delay [get_full_name $pin] $tree]
-            }
-            $paths finish
-        }
-    }
 }
 
 # Matching brace of the group that opens at index start
@@ -134,65 +95,399 @@ proc group_end {text start} {
     error "views.tcl: unclosed group in the view"
 }
 
-# New clock tree path groups in place of the tool's, one clock pin at a time
-set handle [open $view]
-set text [read $handle]
-close $handle
-foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set pin [get_full_name [lindex [get_property $clock sources] 0]]
-    if {![regexp -indices [format {\n\s*pin\("%s"\)\s*\{} $pin] $text found]} {
-        error "views.tcl: no pin $pin in $view"
+# Start and end of every timing group
+proc timing_groups {text} {
+    set found {}
+    foreach match [regexp -all -indices -inline {timing\s*\(\s*\)\s*\{} $text] {
+        lappend found [list [lindex $match 0] [group_end $text [lindex $match 1]]]
     }
-    set pin_start [expr {[string first "\{" $text [lindex $found 0]]}]
-    set pin_end [group_end $text $pin_start]
-    set body [string range $text $pin_start $pin_end]
-    set kept ""
-    set from 0
-    while {[regexp -indices -start $from {timing\s*\(\s*\)\s*\{} $body group]} {
-        set group_start [lindex $group 0]
-        set line_start [expr {[string last "\n" $body $group_start] + 1}]
-        set group_close [group_end $body [lindex $group 1]]
-        set line_end [string first "\n" $body $group_close]
-        if {[string match *_clock_tree_path* [string range $body $group_start $group_close]]} {
-            append kept [string range $body $from [expr {$line_start - 1}]]
-        } else {
-            append kept [string range $body $from $line_end]
-        }
-        set from [expr {$line_end + 1}]
-    }
-    set closing [expr {[string last "\n" $body] + 1}]
-    append kept [string range $body $from [expr {$closing - 1}]]
+    return $found
+}
 
+# Clock source of a path tag: clock and edge
+set clock_tag {^\d+ \S+ [v^](?:min|max) (\S+) ([v^])}
+
+proc edge_name {mark} {
+    return [expr {$mark eq "^" ? "rise" : "fall"}]
+}
+
+# Early and late clock-to-output of every output, the way write_timing_model takes the late
+# one: the arrival at the port after the clock edge, on the edge that launched it
+proc output_delays {} {
+    set delays {}
+    foreach port [get_ports -filter "direction == output" *] {
+        set name [get_full_name $port]
+        set vertex [lindex [[sta::find_pin $name] vertices] 0]
+        foreach edge {rise fall} {
+            foreach bound {min max} {
+                set paths [$vertex path_iterator $edge $bound]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {![regexp $::clock_tag [$path tag] -> clock clock_edge]} {
+                        continue
+                    }
+                    set clock_edge [edge_name $clock_edge]
+                    set delay [expr {([$path arrival] - [[sta::find_clock $clock] time $clock_edge]) * 1e9}]
+                    set key [list $name $clock $clock_edge $edge $bound]
+                    if {[dict exists $delays {*}$key]} {
+                        set known [dict get $delays {*}$key]
+                        set delay [expr {$bound eq "min" ? min($delay, $known) : max($delay, $known)}]
+                    }
+                    dict set delays {*}$key $delay
+                }
+                $paths finish
+            }
+        }
+    }
+    return $delays
+}
+
+proc is_sink {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    if {$vertex eq ""} {
+        return 0
+    }
+    set edges [$vertex out_edge_iterator]
+    set found 0
+    while {[$edges has_next]} {
+        if {[[$edges next] role] in {{Reg Clk to Q} {Latch En to Q}}} {
+            set found 1
+        }
+    }
+    $edges finish
+    return $found
+}
+
+# Earliest and latest sink: clock, sense, sink edge and bound to the delay and the sink
+# A sink is a clock pin that launches data: a register, a latch, an SRAM port, or a placed
+# block with its own tree from its view added at the slew that its pin sees. A clock gate
+# is no sink, since its clock runs on.
+proc tree_bounds {} {
+    set bounds {}
+    foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+        if {![is_sink $pin]} {
+            continue
+        }
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        set port [get_property $pin lib_pin_name]
+        set vertex [lindex [$pin vertices] 0]
+        foreach edge {rise fall} {
+            foreach bound {min max} {
+                set tree 0.0
+                if {[dict exists $::block_trees $cell $port]} {
+                    if {![dict exists $::block_trees $cell $port positive_unate $bound $edge]} {
+                        error "views.tcl: the view of $cell lacks the $bound clock tree path of $port, $edge"
+                    }
+                    set slew [expr {[get_property $pin slew_${bound}_$edge] * 1.0}]
+                    set tree [table_value [dict get $::block_trees $cell $port positive_unate $bound $edge] $slew]
+                }
+                set paths [$vertex path_iterator $edge $bound]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {![regexp {\(clock prop\)} [$path tag]]
+                        || ![regexp $::clock_tag [$path tag] -> clock clock_edge]} {
+                        continue
+                    }
+                    set clock_edge [edge_name $clock_edge]
+                    set sense [expr {$clock_edge eq $edge ? "positive_unate" : "negative_unate"}]
+                    set edge_time [[sta::find_clock $clock] time $clock_edge]
+                    set delay [expr {([$path arrival] - $edge_time) * 1e9 + $tree}]
+                    set key [list $clock $sense $edge $bound]
+                    if {[dict exists $bounds $key]} {
+                        set known [lindex [dict get $bounds $key] 0]
+                        if {$bound eq "min" ? $delay >= $known : $delay <= $known} {
+                            continue
+                        }
+                    }
+                    dict set bounds $key [list $delay [get_full_name $pin] $tree]
+                }
+                $paths finish
+            }
+        }
+    }
+    return $bounds
+}
+
+# One model a clock transition
+# The tool's own clock tree path groups are dropped, since the paths are written again from
+# every sink below: the tool ranks the sinks with the own tree of a block placed in the
+# level, but writes only the arrival at the block's clock pin, and it has no option to do
+# otherwise.
+set models {}
+set delays_by_slew {}
+set bounds_by_slew {}
+set model_file $handoff/${design}_${corner}_model.lib
+foreach slew $clock_slews {
+    set_input_transition $slew [get_ports [dict keys $clock_pins]]
+    write_timing_model -library_name ${design}_$corner -cell_name $design $model_file
+    set handle [open $model_file]
+    set text [read $handle]
+    close $handle
+    file delete $model_file
+    foreach group [lreverse [timing_groups $text]] {
+        lassign $group start end
+        if {[string match *_clock_tree_path* [string range $text $start $end]]} {
+            set line_start [expr {[string last "\n" $text $start] + 1}]
+            set line_end [string first "\n" $text $end]
+            set text [string replace $text $line_start $line_end]
+        }
+    }
+    lappend models $text
+    sta::find_timing
+    lappend delays_by_slew [output_delays]
+    set bounds [tree_bounds]
+    lappend bounds_by_slew $bounds
+    dict for {key value} $bounds {
+        lassign $key clock sense edge bound
+        lassign $value delay sink tree
+        set own [expr {$tree != 0.0 ? [format " with its own tree of %.5f ns" $tree] : ""}]
+        puts [format "clock tree path %s %s %s %s at %.2f ns: %.5f ns, %s%s" $clock $sense $bound $edge \
+            $slew $delay $sink $own]
+    }
+}
+
+# Tables of the clock transition
+# Every model must have the same arcs in the same form, and the same figures outside the
+# tables of arcs from a clock pin.
+set base [lindex $models 0]
+set groups_by_model [lmap text $models {timing_groups $text}]
+set groups [lindex $groups_by_model 0]
+foreach model_groups [lrange $groups_by_model 1 end] {
+    if {[llength $model_groups] != [llength $groups]} {
+        error "views.tcl: the models of two clock transitions have different arcs"
+    }
+}
+set table_pattern {(\w+)\((\w+)\) \{\s*(?:index_1\("([^"]*)"\);\s*)?values\("([^"]*)"\);\s*\}}
+set slew_axis [join [lmap slew $clock_slews {format %.5f $slew}] ", "]
+set pin_starts {}
+foreach {match name} [regexp -all -indices -inline {pin\("([^"]*)"\)\s*\{} $base] {
+    lappend pin_starts [list [lindex $match 1] [string range $base {*}$name]]
+}
+
+proc tables_of {text} {
+    set found {}
+    foreach {span name template index values} [regexp -all -indices -inline $::table_pattern $text] {
+        lappend found [list $span [string range $text {*}$name] [string range $text {*}$template] \
+            [string range $text {*}$index] [string range $text {*}$values]]
+    }
+    return $found
+}
+
+proc without_tables {text} {
+    regsub -all $::table_pattern $text {TABLE} text
+    return $text
+}
+
+proc numbers {text} {
+    return [regexp -all -inline {[-+0-9.eE]+} $text]
+}
+
+proc insert_at {text index insertion} {
+    return "[string range $text 0 [expr {$index - 1}]]$insertion[string range $text $index end]"
+}
+
+# Value of one of the tool's tables at a load
+proc load_value {index values load} {
+    set figures [numbers $values]
+    if {$index eq ""} {
+        return [lindex $figures 0]
+    }
+    return [table_value [list [numbers $index] $figures] $load]
+}
+
+# One table across the clock transitions, each row less its shift
+proc merged_table {name template index rows shifts indent} {
+    set lines {}
+    foreach row $rows shift $shifts {
+        lappend lines [join [lmap value [numbers $row] {format %.5f [expr {$value - $shift}]}] ","]
+    }
+    if {$template eq "scalar"} {
+        set new [expr {[string match *_constraint $name] ? "clock_transition_check" : "clock_transition"}]
+        return "$name\($new\) \{\n$indent  index_1(\"$::slew_axis\");\n$indent  values(\"[join $lines {, }]\");\n$indent\}"
+    }
+    dict set ::load_templates $template $index
+    set text "$name\(clock_transition_$template\) \{\n$indent  index_1(\"$::slew_axis\");\n"
+    append text "$indent  index_2(\"$index\");\n$indent  values(\"[join $lines "\", \\\n$indent         \""]\");\n$indent\}"
+    return $text
+}
+
+# Early copy of the clock-to-output arcs
+# write_timing_model writes the latest arrival at each output, from the timer's late
+# reading, which takes every pin at the top of its capacitance range. An integrator's hold
+# check then read the stripe's outputs 0.032 ns late at the fast corner. Each such arc
+# therefore gets an early twin: the tool's tables less the difference between the timer's
+# late and early arrival at the port. The timer keeps only the first of two plain arcs
+# between one pair of pins, so the twins carry opposite conditions on the clock pin, which
+# is never constant. Both then stay, and the timer takes the earlier for hold and the later
+# for setup.
+set load_templates {}
+set merged $base
+for {set group_index [expr {[llength $groups] - 1}]} {$group_index >= 0} {incr group_index -1} {
+    lassign [lindex $groups $group_index] start end
+    set texts {}
+    foreach text $models model_groups $groups_by_model {
+        lappend texts [string range $text {*}[lindex $model_groups $group_index]]
+    }
+    set first [lindex $texts 0]
+    if {![regexp {related_pin\s*:\s*"([^"]*)"} $first -> related] || ![dict exists $clock_pins $related]} {
+        foreach text $texts {
+            if {$text ne $first} {
+                error "views.tcl: an arc that no clock pin starts changes with the clock transition"
+            }
+        }
+        continue
+    }
+    foreach text $texts {
+        if {[without_tables $text] ne [without_tables $first]} {
+            error "views.tcl: an arc from $related changes its form with the clock transition"
+        }
+    }
+    regexp {timing_type\s*:\s*(\w+)} $first -> type
+    set tables [lmap text $texts {tables_of $text}]
+    set line_start [expr {[string last "\n" $base $start] + 1}]
+    set indent [string range $base $line_start [expr {$start - 1}]]
+    set table_indent "$indent  "
+
+    # Output and its capacitance, for a clock-to-output arc
+    set launching [expr {$type in {rising_edge falling_edge}}]
+    if {$launching} {
+        set output ""
+        foreach entry $pin_starts {
+            if {[lindex $entry 0] > $start} {
+                break
+            }
+            lassign $entry pin_open output
+        }
+        if {$output eq ""
+            || ![regexp {capacitance\s*:\s*([-0-9.eE]+)} [string range $base $pin_open $start] -> pin_load]} {
+            error "views.tcl: no output pin and capacitance ahead of an arc from $related"
+        }
+        set clock [dict get $clock_pins $related]
+        set clock_edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
+    }
+
+    set late $first
+    set early $first
+    set first_tables [lindex $tables 0]
+    for {set table_index [expr {[llength $first_tables] - 1}]} {$table_index >= 0} {incr table_index -1} {
+        lassign [lindex $first_tables $table_index] span name template index
+        set rows [lmap model_tables $tables {lindex $model_tables $table_index 4}]
+        set zeros [lmap row $rows {expr 0.0}]
+        set late [string replace $late {*}$span [merged_table $name $template $index $rows $zeros $table_indent]]
+        if {!$launching} {
+            continue
+        }
+        set shifts $zeros
+        if {[regexp {^cell_(rise|fall)$} $name -> edge]} {
+            set shifts {}
+            foreach row $rows slew $clock_slews delays $delays_by_slew {
+                set key [list $output $clock $clock_edge $edge]
+                if {![dict exists $delays {*}$key min] || ![dict exists $delays {*}$key max]} {
+                    error "views.tcl: the timer gives no $edge arrival at $output from $clock"
+                }
+                set late_delay [dict get $delays {*}$key max]
+                set tool_delay [load_value $index $row $pin_load]
+                if {abs($tool_delay - $late_delay) > 0.001} {
+                    error [format "views.tcl: write_timing_model gives %s %s %.5f ns at %.2f ns, the timer %.5f ns" \
+                        $output $edge $tool_delay $slew $late_delay]
+                }
+                lappend shifts [expr {$late_delay - [dict get $delays {*}$key min]}]
+            }
+        }
+        set early [string replace $early {*}$span [merged_table $name $template $index $rows $shifts $table_indent]]
+    }
+    if {$launching} {
+        regsub {(timing_type\s*:\s*\w+;)} $late "\\1\n${table_indent}when : \"$related\";" late
+        regsub {(timing_type\s*:\s*\w+;)} $early "\\1\n${table_indent}when : \"!$related\";" early
+        set late "$late\n$indent$early"
+    }
+    set merged [string replace $merged $start $end $late]
+}
+
+# Templates of the new tables, ahead of the first type or cell group
+set templates "  lu_table_template(clock_transition) \{\n    variable_1 : input_net_transition;\n"
+append templates "    index_1(\"$slew_axis\");\n  \}\n"
+append templates "  lu_table_template(clock_transition_check) \{\n    variable_1 : related_pin_transition;\n"
+append templates "    index_1(\"$slew_axis\");\n  \}\n"
+dict for {template index} $load_templates {
+    append templates "  lu_table_template(clock_transition_$template) \{\n    variable_1 : input_net_transition;\n"
+    append templates "    variable_2 : total_output_net_capacitance;\n    index_1(\"$slew_axis\");\n"
+    append templates "    index_2(\"$index\");\n  \}\n"
+}
+if {![regexp -indices {\n  (?:type|cell)\s*\(} $merged found]} {
+    error "views.tcl: no type or cell group in the model"
+}
+set merged [insert_at $merged [expr {[lindex $found 0] + 1}] $templates]
+
+# Clock tree path groups, one clock pin at a time
+dict for {pin name} $clock_pins {
+    if {![regexp -indices [format {\n\s*pin\("%s"\)\s*\{} $pin] $merged found]} {
+        error "views.tcl: no pin $pin in the model"
+    }
+    set pin_start [string first "\{" $merged [lindex $found 0]]
+    set pin_end [group_end $merged $pin_start]
+    set closing [expr {[string last "\n" $merged $pin_end] + 1}]
+    set groups_text ""
     foreach bound {min max} {
         foreach sense {positive_unate negative_unate} {
             set tables ""
             foreach edge {rise fall} {
                 set key [list $name $sense $edge $bound]
-                if {![dict exists $bounds $key]} {
-                    continue
+                set present [lmap bounds $bounds_by_slew {dict exists $bounds $key}]
+                if {0 ni $present} {
+                    set values [lmap bounds $bounds_by_slew {format %.5f [lindex [dict get $bounds $key] 0]}]
+                    append tables "        cell_${edge}(clock_transition) \{\n"
+                    append tables "          index_1(\"$slew_axis\");\n"
+                    append tables "          values(\"[join $values {, }]\");\n"
+                    append tables "        \}\n"
+                } elseif {1 in $present} {
+                    error "views.tcl: $name has a $sense $bound $edge sink at some clock transitions only"
                 }
-                lassign [dict get $bounds $key] delay sink tree
-                set own [expr {$tree != 0.0 ? [format " with its own tree of %.5f ns" $tree] : ""}]
-                puts [format "clock tree path %s %s %s %s: %.5f ns, %s%s" $pin $sense $bound $edge \
-                    $delay $sink $own]
-                append tables "        cell_${edge}(scalar) \{\n"
-                append tables [format "          values(\"%.5f\");\n" $delay]
-                append tables "        \}\n"
             }
             if {$tables ne ""} {
-                append kept "      timing() \{\n"
-                append kept "        timing_sense : $sense;\n"
-                append kept "        timing_type : ${bound}_clock_tree_path;\n"
-                append kept "$tables      \}\n"
+                append groups_text "      timing() \{\n"
+                append groups_text "        timing_sense : $sense;\n"
+                append groups_text "        timing_type : ${bound}_clock_tree_path;\n"
+                append groups_text "$tables      \}\n"
             }
         }
     }
-    append kept [string range $body $closing end]
-    set text [string replace $text $pin_start $pin_end $kept]
+    set merged [insert_at $merged $closing $groups_text]
 }
+
+# Pin capacitance as a range
+# The tool writes each pin's load from the late reading, with every pin inside at the top
+# of its capacitance range. The early reading takes the bottom, as flat timing does: 0.0194
+# against 0.0230 pF on the stripe's clk_core at the fast corner.
+set scene [sta::cmd_scene]
+set pin_groups {}
+foreach {match indent name} [regexp -all -indices -inline \
+        {\n(\s*)pin\("([^"]*)"\)\s*\{[^\{\}]*?\n\s*capacitance\s*:\s*[-0-9.eE]+;} $merged] {
+    set pin_groups [linsert $pin_groups 0 [list $match $indent $name]]
+}
+foreach group $pin_groups {
+    lassign $group match indent name
+    set name [string range $merged {*}$name]
+    set indent [string range $merged {*}$indent]
+    set term [[ord::get_db_block] findBTerm $name]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "views.tcl: no net on port $name"
+    }
+    set net [get_nets [[$term getNet] getName]]
+    if {[llength $net] != 1} {
+        error "views.tcl: the net of port $name is not found by its name"
+    }
+    set loads [lmap bound {min max} {format %.4f [expr {[$net capacitance $scene $bound] * 1e12}]}]
+    set ranges ""
+    foreach edge {rise fall} {
+        append ranges "\n$indent  ${edge}_capacitance_range([join $loads {, }]);"
+    }
+    set merged [insert_at $merged [expr {[lindex $match 1] + 1}] $ranges]
+}
+
+set view $handoff/${design}_$corner.lib
 set handle [open $view w]
-puts -nonewline $handle $text
+puts -nonewline $handle $merged
 close $handle
 
 if {$corner eq "slow"} {
