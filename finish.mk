@@ -95,34 +95,62 @@ $(STRIPE_HANDOFF) &: $(STRIPE)/handoff.hash
 $(TOP_HANDOFF) &: $(TOP)/handoff.hash | $(STRIPE)/handoff/view_clocks.pass
 	$(handoff_views)
 
-# Clock tree paths of the Liberty views against the final layout, a session a corner
+# View checks, a session a corner in sta
+# Each level's clock tree paths are compared with its sinks timed flat, the stripes at the
+# top as their netlists with their own parasitics. At the top the hold after every stripe
+# output is also read through the stripes' views and flat, and the views may not read more.
+level_check_inputs = $(foreach level,$(1) $(if $(filter jyc_top,$(1)),jyc_stripe),$(B)/$(level)/final.v \
+    $(foreach corner,slow fast typ,$(B)/$(level)/final_$(corner).spef)) \
+    $(if $(filter jyc_top,$(1)),flow/check_view_hold.tcl)
 $(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/view_clocks.hash,\
-    $(foreach corner,slow fast typ,$(B)/$(level)/handoff/$(level)_$(corner).lib $(B)/$(level)/final_$(corner).spef) \
-    $(B)/$(level)/final.odb $(call level_handoff_libs,$(level)) flow/check_view_clocks.tcl \
-    flow/clock_tree_paths.tcl constraints/$(level).sdc,)))
+    $(foreach corner,slow fast typ,$(B)/$(level)/handoff/$(level)_$(corner).lib) $(call level_check_inputs,$(level)) \
+    $(call level_handoff_libs,$(level)) flow/check_view_clocks.tcl flow/clock_tree_paths.tcl flow/measure_load.tcl \
+    constraints/$(level).sdc,)))
 
-$(TOP)/handoff/view_clocks.pass: private export SLOW_LIB_FILES := $(call top_handoff_libs,slow)
-$(TOP)/handoff/view_clocks.pass: private export FAST_LIB_FILES := $(call top_handoff_libs,fast)
-$(TOP)/handoff/view_clocks.pass: private export TYP_LIB_FILES := $(call top_handoff_libs,typ)
+view_clock_run = $(call session,$(1),func,$(2)) VIEW_FILE=$(B)/$(1)/handoff/$(1)_$(2).lib \
+    $(STA) -no_splash -threads $(NUM_THREADS) -exit flow/check_view_clocks.tcl 2>&1 \
+    | tee $(B)/$(1)/handoff/check_clocks_$(2).log || failed="$$failed clocks/$(2)";
+view_hold_run = VIEW_HOLD_ENDS=$(TOP)/handoff/view_hold_$(1).ends; export VIEW_HOLD_ENDS; rm -f $$VIEW_HOLD_ENDS; \
+    $(call session,jyc_top,func,$(1)) NETLISTS=$(TOP_FINAL).v PARTITION_LIB=$(STRIPE)/handoff/jyc_stripe_$(1).lib \
+    $(STA) -no_splash -threads $(NUM_THREADS) -exit flow/check_view_hold.tcl 2>&1 \
+    | tee $(TOP)/handoff/check_hold_view_$(1).log || failed="$$failed hold/$(1)"; \
+    $(call session,jyc_top,func,$(1)) $(STA) -no_splash -threads $(NUM_THREADS) -exit flow/check_view_hold.tcl 2>&1 \
+    | tee $(TOP)/handoff/check_hold_flat_$(1).log || failed="$$failed hold/$(1)";
 
-# Each corner's rows are gathered into a table, also when a corner fails.
-view_clocks_border := ========== ====== ======== ==== ======== ======== ========= ========= ========== =======
+# Each corner's rows are gathered into tables, also when a corner fails.
+view_clocks_border := ========== ====== ===== ======== ==== ======== ======== ========= ========= ========== =======
+view_hold_border := ====== ========= ========================= ========================= =======
+
+# The top's hold summary, a row a corner
+define view_hold_table
+{ echo "$(view_hold_border)"; \
+  printf '%-6s %9s %-25s %-25s %s\n' corner endpoints "view minus flat (ns)" "worst flat, view (ns)" verdict; \
+  echo "$(view_hold_border)"; \
+  for corner in slow fast typ; do \
+      log=$(@D)/check_hold_flat_$$corner.log; \
+      awk -v corner=$$corner -v verdict=$$(grep -q '^VIEW HOLD PASS' $$log && echo pass || echo FAIL) \
+          '$$1 == "RESULT" { count = $$3; range = $$4 " to " $$5; worst = $$6 ", " $$7 } \
+           END { printf "%-6s %9s %-25s %-25s %s\n", corner, count ? count : "--", range ? range : "--", \
+               worst ? worst : "--", verdict }' $$log; \
+  done; \
+  echo "$(view_hold_border)"; } > $(@D)/view_hold.rst; \
+cat $(@D)/view_hold.rst;
+endef
 
 $(B)/%/handoff/view_clocks.pass: $(B)/%/view_clocks.hash
 	rm -f $@
 	failed=""; \
-	for corner in slow fast typ; do \
-	    SIGNOFF_MODE=func VIEW_CORNER=$$corner $(OR_TCL) flow/check_view_clocks.tcl 2>&1 \
-	        | tee $(@D)/check_clocks_$$corner.log || failed="$$failed $$corner"; \
-	done; \
+	$(foreach corner,slow fast typ,$(call view_clock_run,$*,$(corner))) \
+	$(if $(filter jyc_top,$*),$(foreach corner,slow fast typ,$(call view_hold_run,$(corner)))) \
 	{ echo "$(view_clocks_border)"; \
-	  printf '%-10s %-6s %-8s %-4s %8s %8s %9s %9s %10s %s\n' level corner clock edge "view min" "view max" \
+	  printf '%-10s %-6s %5s %-8s %-4s %8s %8s %9s %9s %10s %s\n' level corner slew clock edge "view min" "view max" \
 	      "sinks min" "sinks max" difference verdict; \
 	  echo "$(view_clocks_border)"; \
 	  for corner in slow fast typ; do sed -n 's/^TREE //p' $(@D)/check_clocks_$$corner.log; done; \
 	  echo "$(view_clocks_border)"; } > $(@D)/view_clocks.rst; \
 	cat $(@D)/view_clocks.rst; \
-	if [ -n "$$failed" ]; then echo "clock tree paths of the views disagree with the layout:$$failed"; exit 1; fi
+	$(if $(filter jyc_top,$*),$(view_hold_table)) \
+	if [ -n "$$failed" ]; then echo "views disagree with the layout timed flat:$$failed"; exit 1; fi
 	cp $< $@
 
 # Layout beside the other views, with a stamp of its own so that a new GDS alone does not

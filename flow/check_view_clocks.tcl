@@ -1,37 +1,38 @@
 # Clock tree paths of a level's Liberty view at one corner, against the clock arrival at the
-# level's sinks on the final layout at that corner
+# level's sinks timed flat, with every placed stripe read from its netlist and parasitics
 source $::env(FLOW_DIR)/clock_tree_paths.tcl
-set_thread_count $::env(NUM_THREADS)
-set corner $::env(VIEW_CORNER)
-set libs [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES) typ $::env(TYP_LIB_FILES)]
-foreach lib [dict get $libs $corner] {
-    read_liberty $lib
-}
-read_db $::env(LEVEL_DIR)/final.odb
-read_spef $::env(LEVEL_DIR)/final_$corner.spef
+source $::env(FLOW_DIR)/measure_load.tcl
+read_parasitics
 
 # Constraints as the view reads them
-# No port drivers and no derates, and the divided clocks timed from clk_core through their
-# gates, so that every sink behind a clock pin counts for that pin.
+# No port drivers or loads and no derates, and the divided clocks timed from clk_core
+# through their gates, so that every sink behind a clock pin counts for that pin.
 set ::clock_tree_built 1
 set ::timing_view 1
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
+rename set_load {}
+proc set_load {args} {}
 rename create_generated_clock {}
 proc create_generated_clock {args} {}
 read_sdc $::env(SDC_FILE)
 unset_timing_derate
 
+# Clock transitions at the clock pins
+# The view's figures are tables of the pin's transition. They are compared at these
+# transitions, some of which lie between the table's points, since the timer reads the
+# table there as well.
+set clock_slews {0.02 0.065 0.11 0.15 0.30}
+
 # Tolerance
-# The view and this check take their arrivals from the same timer on the same layout, so a
-# right view agrees to its last digit. 0.05 ns is the hold uncertainty that both levels'
-# constraints keep for clock error: a tree figure off by less costs an integrator no more
-# than the margin that the block's own sign-off already holds.
+# 0.05 ns is the hold uncertainty that both levels' constraints keep for clock error: a
+# tree figure off by less costs an integrator no more than the margin that the block's own
+# sign-off already holds.
 set tolerance 0.05
 
 set design $::env(DESIGN)
-set view $::env(LEVEL_DIR)/handoff/${design}_$corner.lib
-puts "clock tree paths of $view against the final layout, corner $corner, tolerance $tolerance ns"
+set view $::env(VIEW_FILE)
+puts "clock tree paths of $view against the final layout timed flat, corner $corner, tolerance $tolerance ns"
 set failures {}
 
 # Figures of the view
@@ -53,9 +54,8 @@ if {![dict exists $paths $design]} {
 set view_paths [dict get $paths $design]
 
 # Measured sink arrival
-# report_clock_latency takes every register, latch and SRAM port clock pin as a sink, and a
-# block placed inside the level as its clock pin plus the block's own tree from its view.
-# Each edge pair is a block of fixed lines, and any other line stops the check.
+# report_clock_latency takes every register, latch and SRAM port clock pin as a sink. Each
+# edge pair is a block of fixed lines, and any other line stops the check.
 proc measured_latency {clock} {
     sta::redirect_string_begin
     set status [catch {report_clock_latency -clock $clock -include_internal_latency -digits 5} message]
@@ -101,59 +101,65 @@ proc measured_latency {clock} {
     return $found
 }
 
-# One row a clock and edge
+# One row a clock transition, clock and edge
 # A sink edge like the clock's is a positive_unate figure, the other a negative_unate one.
-set row_format "TREE %-10s %-6s %-8s %-4s %8s %8s %9s %9s %10s %s"
+set row_format "TREE %-10s %-6s %5s %-8s %-4s %8s %8s %9s %9s %10s %s"
 set measured_clocks {}
-set checked {}
 foreach clock [all_clocks] {
-    set name [get_name $clock]
     foreach source [get_property $clock sources] {
         if {![get_property $source is_port]} {
-            lappend failures "clock $name has a source inside the level"
+            lappend failures "clock [get_name $clock] has a source inside the level"
+            continue
         }
         lappend measured_clocks [get_full_name $source]
     }
-    if {[catch {measured_latency $clock} found]} {
-        lappend failures $found
-        continue
-    }
-    if {![dict size $found]} {
-        lappend failures "no sink of $name found"
-    }
-    set pin [get_full_name [lindex [get_property $clock sources] 0]]
-    dict for {pair fields} $found {
-        lassign $pair source edge
-        set sense [expr {$source eq $edge ? "positive_unate" : "negative_unate"}]
-        lappend checked [list $pin $sense $edge]
-        set measured [dict get $fields latency]
-        set figures {}
-        foreach bound {min max} {
-            if {[dict exists $view_paths $pin $sense $bound $edge]} {
-                lappend figures [dict get $view_paths $pin $sense $bound $edge]
-            }
-        }
-        if {[llength $figures] != 2} {
-            lappend failures "$view lacks the $sense min and max clock tree path of $pin, edge $edge"
-            puts [format $row_format $design $corner $name $edge -- -- {*}[lmap value $measured {format %.3f $value}] \
-                -- FAIL]
+}
+set measured_clocks [lsort -unique $measured_clocks]
+set checked {}
+foreach slew $clock_slews {
+    set_input_transition $slew [get_ports $measured_clocks]
+    set slew_text [format %.3f $slew]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        if {[catch {measured_latency $clock} found]} {
+            lappend failures $found
             continue
         }
-        set difference [expr {max(abs([lindex $figures 0] - [lindex $measured 0]),
-            abs([lindex $figures 1] - [lindex $measured 1]))}]
-        set verdict [expr {$difference <= $tolerance ? "pass" : "FAIL"}]
-        if {$verdict ne "pass"} {
-            lappend failures [format "%s %s edge %s: view %.3f to %.3f ns, sinks %.3f to %.3f ns" \
-                $name $sense $edge {*}$figures {*}$measured]
+        if {![dict size $found]} {
+            lappend failures "no sink of $name found"
         }
-        puts [format $row_format $design $corner $name $edge \
-            {*}[lmap value [concat $figures $measured $difference] {format %.3f $value}] $verdict]
-        foreach bound {min max} index {0 1} {
-            lassign [dict get $fields ${bound}_sink] sink arrival
-            set tree [lindex [dict get $fields tree] $index]
-            set own [expr {$tree != 0.0 ? [format " plus its own tree %.3f ns" $tree] : ""}]
-            puts [format "SINK %s %s %s %s %s %s at %.3f ns%s" $design $corner $name $edge \
-                [expr {$bound eq "min" ? "earliest" : "latest"}] $sink $arrival $own]
+        set pin [get_full_name [lindex [get_property $clock sources] 0]]
+        dict for {pair fields} $found {
+            lassign $pair source edge
+            set sense [expr {$source eq $edge ? "positive_unate" : "negative_unate"}]
+            lappend checked [list $pin $sense $edge]
+            set measured [dict get $fields latency]
+            set figures {}
+            foreach bound {min max} {
+                if {[dict exists $view_paths $pin $sense $bound $edge]} {
+                    lappend figures [table_value [dict get $view_paths $pin $sense $bound $edge] $slew]
+                }
+            }
+            if {[llength $figures] != 2} {
+                lappend failures "$view lacks the $sense min and max clock tree path of $pin, edge $edge"
+                puts [format $row_format $design $corner $slew_text $name $edge -- -- \
+                    {*}[lmap value $measured {format %.3f $value}] -- FAIL]
+                continue
+            }
+            set difference [expr {max(abs([lindex $figures 0] - [lindex $measured 0]),
+                abs([lindex $figures 1] - [lindex $measured 1]))}]
+            set verdict [expr {$difference <= $tolerance ? "pass" : "FAIL"}]
+            if {$verdict ne "pass"} {
+                lappend failures [format "%s %s edge %s at %s ns: view %.3f to %.3f ns, sinks %.3f to %.3f ns" \
+                    $name $sense $edge $slew_text {*}$figures {*}$measured]
+            }
+            puts [format $row_format $design $corner $slew_text $name $edge \
+                {*}[lmap value [concat $figures $measured $difference] {format %.3f $value}] $verdict]
+            foreach bound {min max} index {0 1} {
+                lassign [dict get $fields ${bound}_sink] sink arrival
+                puts [format "SINK %s %s %s %s %s %s %s at %.3f ns" $design $corner $slew_text $name $edge \
+                    [expr {$bound eq "min" ? "earliest" : "latest"}] $sink $arrival]
+            }
         }
     }
 }
