@@ -591,3 +591,13 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - DRC pass
      - 5.344e5
      - SIGNOFF PASS, 32 groups; frozen 0 cells changed, 4 nets rerouted; :doc:`metal_eco`
+   * - rel7's top through the new stripe views (views2)
+     - jyc_top
+     - sign-off, timing only
+     - 0.000
+     - 0
+     - +0.039
+     - 
+     - 
+     - 
+     - SIGNOFF PARTIAL, 8 timing groups passed; the views read no more hold than flat at any of 179 endpoints; :doc:`view_hold`

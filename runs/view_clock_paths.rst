@@ -208,24 +208,35 @@ ninth round), and ``clk_mem`` moved by 0.072 ns and
 less. The stripe's own tree is 0.050 ns shorter at its earliest sink and 0.047
 ns at its latest.
 
+Flat sinks and the clock transition
+-----------------------------------
+
+Since commit c838fa0 the check compares each level's tree figures with its
+sinks timed flat in sta, the top with every stripe as its netlist and its own
+parasitics, and no longer through the stripes' views. Since commit a96e57f the
+views give every clock tree path as a table of the clock pin's transition,
+written from sinks timed at seven transitions, and the top reads each stripe's
+tree at the slew that its pin sees. The check compares the figures at 0.02,
+0.065, 0.11, 0.15 and 0.30 ns, two of them between the tables' points. On
+rel7's views both levels failed at every corner (the top by up to 0.211 ns at
+the slow corner, the stripe by up to 0.138 ns, both at 0.30 ns). On the new
+views of the same layouts the stripe agrees to 0.000 ns and the top to 0.001
+ns. The runs, and the hold comparison that the check now makes at the top, are
+in Hold through the stripe's hand-off views.
+
 Not checked
 -----------
 
-* A stripe's own tree comes from its view, which is timed from an ideal edge at
-  its clock pin. In the top the pin sees a slewed edge from the top's tree. In
-  sta, with each stripe as its netlist and parasitics, the constraints as the
-  view reads them and no derates, ``report_clock_latency`` put the earliest ``clk_core`` sink,
-  ``u_stripe2/u_window_banks/u_bank1/u_macro/A_CLK``, at 3.276 ns at the slow
-  corner, 0.079 ns after the view's 3.197 ns, beyond the check's tolerance.
-  The fast and typical corners differ by 0.022 and 0.046 ns, and the maxima
-  agree. The check compares against the stripes' views, as sign-off reads
-  them, and not against this flat timing. A view of the stripe whose clock
-  tree paths depend on the input slew would close the gap.
+* A stripe's own tree came from its view, which was timed from an ideal edge at
+  its clock pin, while in the top the pin sees a slewed edge from the top's
+  tree. Timed flat at the slow corner, the top's earliest ``clk_core`` sink
+  came 0.079 ns after the view's figure on rel6 and 0.102 ns after it on rel7.
+  This is settled in Flat sinks and the clock transition above.
 * No level has a sink that an inverted clock reaches, so the rewriting of
   ``negative_unate`` figures has not run on a real view.
 * The views' figures are the earliest and latest arrival without derates. The
   arrival table in the integration notes gives the middle of the early and late
   arrival with the 5% derates, which is why the ``clk_div2`` maximum there is
   4.161 ns against the view's 4.195 ns.
-* The top's sign-off was not run again. It reads the stripe's views, which did
-  not change.
+* At commit b4f8fd3 the top's sign-off was not run again. It reads the
+  stripe's views, which did not change then.
