@@ -31,15 +31,25 @@ foreach copy [get_cells -filter "ref_name == $::env(PARTITION)" *] {
 if {![llength $outputs]} {
     fail "no output pin of a $::env(PARTITION) copy in $::env(DESIGN)"
 }
+
+proc in_copy {pin} {
+    foreach copy $::copies {
+        if {[string first $copy $pin] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set found {}
 foreach end [find_timing_paths -path_delay min -through $outputs -group_path_count 100000000 \
         -endpoint_path_count 1] {
     set pin [get_full_name [$end pin]]
-    if {[llength [lmap copy $copies {expr {[string first $copy $pin] == 0 ? 1 : [continue]}}]]} {
+    if {[in_copy $pin]} {
         continue
     }
     if {[$end target_clk] eq "NULL"} {
-        fail "[get_full_name [$end pin]] has a hold path from a stripe with no capture clock"
+        fail "$pin has a hold path from a stripe with no capture clock"
     }
     set key "$pin [get_name [$end target_clk]]"
     dict set found $key [expr {[$end slack] * 1e9}]
