@@ -111,9 +111,10 @@ On the new views
 ~~~~~~~~~~~~~~~~
 
 ``make NUM_THREADS=4 stripe-handoff top-handoff`` then wrote both levels' views
-again and passed, in 18 min 03 s. After a tidying of the hold check (commit a654a3f) the top's check
-alone ran again in 8 min 59 s with the same tables. Every tree figure of the stripe agrees with
-its sinks to 0.000 ns, and the top's to 0.001 ns::
+again and passed, in 18 min 03 s. After a tidying of the hold check (commit
+a654a3f) the top's check alone ran again in 8 min 59 s with the same tables.
+Every tree figure of the stripe agrees with its sinks to 0.000 ns, and the
+top's to 0.001 ns::
 
     ====== ========= ========================= ========================= =======
     corner endpoints view minus flat (ns)      worst flat, view (ns)     verdict
