@@ -601,3 +601,13 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - DRC pass
      - 5.344e5
      - SIGNOFF FAIL on the bench of revision 2 alone (bench, gatesim, coverage, mutants on case ``registers``); 27 groups pass; frozen 0 cells changed, 31 nets rerouted; figures recorded; :doc:`rev3_layout`
+   * - rel7's top through the new stripe views (views2)
+     - jyc_top
+     - sign-off, timing only
+     - 0.000
+     - 0
+     - +0.039
+     - 
+     - 
+     - 
+     - SIGNOFF PARTIAL, 8 timing groups passed; the views read no more hold than flat at any of 179 endpoints; :doc:`view_hold`
