@@ -75,8 +75,14 @@ $(call change_handoff,$(1),$(2)) &: $(1)/handoff.hash $(if $(and $(5),$(filter j
 
 $(call eco_stamp,$(1)/view_clocks.hash,\
     $(foreach corner,slow fast typ,$(1)/handoff/$(2)_$(corner).lib $(1)/final_$(corner).spef) \
-    $(1)/final.odb flow/check_view_clocks.tcl flow/clock_tree_paths.tcl constraints/$(2).sdc \
-    $(if $(5),$(call level_handoff_libs,$(2))),$(if $(5),,$(call level_handoff_libs,$(2))),)
+    $(1)/final.v flow/check_view_clocks.tcl flow/check_view_hold.tcl flow/clock_tree_paths.tcl \
+    flow/measure_load.tcl constraints/$(2).sdc \
+    $(if $(5),$(call level_handoff_libs,$(2))),$(if $(5),,$(call level_handoff_libs,$(2))) \
+    $(if $(filter jyc_top,$(2)),$(STRIPE)/final.v $(foreach corner,slow fast typ,$(STRIPE)/final_$(corner).spef)),)
+
+# The view checks of the level, on the change's netlist and parasitics
+$(if $(filter jyc_top,$(2)),$(1)/handoff/view_clocks.pass: TOP_FINAL := $(1)/final)
+$(call view_check,$(2),$(1))
 
 $(call stamp,$(1)/handoff_gds.hash,$(1)/final.gds,)
 

@@ -107,15 +107,17 @@ $(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/view_clocks
     $(call level_handoff_libs,$(level)) flow/check_view_clocks.tcl flow/clock_tree_paths.tcl flow/measure_load.tcl \
     constraints/$(level).sdc,)))
 
-view_clock_run = $(call session,$(1),func,$(2)) VIEW_FILE=$(B)/$(1)/handoff/$(1)_$(2).lib \
+# $(1) level, $(2) corner, $(3) the folder that holds the views, $(1)'s own or a change's.
+# A change of the top sets TOP_FINAL to its own final netlist and parasitics.
+view_clock_run = $(call session,$(1),func,$(2)) VIEW_FILE=$(3)/handoff/$(1)_$(2).lib \
     $(STA) -no_splash -threads $(NUM_THREADS) -exit flow/check_view_clocks.tcl 2>&1 \
-    | tee $(B)/$(1)/handoff/check_clocks_$(2).log || failed="$$failed clocks/$(2)";
-view_hold_run = VIEW_HOLD_ENDS=$(TOP)/handoff/view_hold_$(1).ends; export VIEW_HOLD_ENDS; rm -f $$VIEW_HOLD_ENDS; \
+    | tee $(3)/handoff/check_clocks_$(2).log || failed="$$failed clocks/$(2)";
+view_hold_run = VIEW_HOLD_ENDS=$(2)/handoff/view_hold_$(1).ends; export VIEW_HOLD_ENDS; rm -f $$VIEW_HOLD_ENDS; \
     $(call session,jyc_top,func,$(1)) NETLISTS=$(TOP_FINAL).v PARTITION_LIB=$(STRIPE)/handoff/jyc_stripe_$(1).lib \
     $(STA) -no_splash -threads $(NUM_THREADS) -exit flow/check_view_hold.tcl 2>&1 \
-    | tee $(TOP)/handoff/check_hold_view_$(1).log || failed="$$failed hold/$(1)"; \
+    | tee $(2)/handoff/check_hold_view_$(1).log || failed="$$failed hold/$(1)"; \
     $(call session,jyc_top,func,$(1)) $(STA) -no_splash -threads $(NUM_THREADS) -exit flow/check_view_hold.tcl 2>&1 \
-    | tee $(TOP)/handoff/check_hold_flat_$(1).log || failed="$$failed hold/$(1)";
+    | tee $(2)/handoff/check_hold_flat_$(1).log || failed="$$failed hold/$(1)";
 
 # Each corner's rows are gathered into tables, also when a corner fails.
 view_clocks_border := ========== ====== ===== ======== ==== ======== ======== ========= ========= ========== =======
@@ -137,21 +139,26 @@ define view_hold_table
 cat $(@D)/view_hold.rst;
 endef
 
-$(B)/%/handoff/view_clocks.pass: $(B)/%/view_clocks.hash
-	rm -f $@
+# $(1) level, $(2) the folder of its views
+define view_check
+$(2)/handoff/view_clocks.pass: $(2)/view_clocks.hash
+	rm -f $$@
 	failed=""; \
-	$(foreach corner,slow fast typ,$(call view_clock_run,$*,$(corner))) \
-	$(if $(filter jyc_top,$*),$(foreach corner,slow fast typ,$(call view_hold_run,$(corner)))) \
-	{ echo "$(view_clocks_border)"; \
+	$$(foreach corner,slow fast typ,$$(call view_clock_run,$(1),$$(corner),$(2))) \
+	$$(if $$(filter jyc_top,$(1)),$$(foreach corner,slow fast typ,$$(call view_hold_run,$$(corner),$(2)))) \
+	{ echo "$$(view_clocks_border)"; \
 	  printf '%-10s %-6s %5s %-8s %-4s %8s %8s %9s %9s %10s %s\n' level corner slew clock edge "view min" "view max" \
 	      "sinks min" "sinks max" difference verdict; \
-	  echo "$(view_clocks_border)"; \
-	  for corner in slow fast typ; do sed -n 's/^TREE //p' $(@D)/check_clocks_$$corner.log; done; \
-	  echo "$(view_clocks_border)"; } > $(@D)/view_clocks.rst; \
-	cat $(@D)/view_clocks.rst; \
-	$(if $(filter jyc_top,$*),$(view_hold_table)) \
-	if [ -n "$$failed" ]; then echo "views disagree with the layout timed flat:$$failed"; exit 1; fi
-	cp $< $@
+	  echo "$$(view_clocks_border)"; \
+	  for corner in slow fast typ; do sed -n 's/^TREE //p' $$(@D)/check_clocks_$$$$corner.log; done; \
+	  echo "$$(view_clocks_border)"; } > $$(@D)/view_clocks.rst; \
+	cat $$(@D)/view_clocks.rst; \
+	$$(if $$(filter jyc_top,$(1)),$$(view_hold_table)) \
+	if [ -n "$$$$failed" ]; then echo "views disagree with the layout timed flat:$$$$failed"; exit 1; fi
+	cp $$< $$@
+endef
+
+$(foreach level,jyc_stripe jyc_top,$(eval $(call view_check,$(level),$(B)/$(level))))
 
 # Layout beside the other views, with a stamp of its own so that a new GDS alone does not
 # rewrite the timing views
