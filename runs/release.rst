@@ -206,6 +206,104 @@ levels, modes and corners (top crossing +0.521 ns slow, -0.235 ns fast); flat
 timing passed in both modes at both corners (setup +3.854 ns, hold +0.046 ns
 slow; hold +0.038 ns fast).
 
+rel8, commit ab47dee: release 1.2
+---------------------------------
+
+``make NUM_THREADS=8 signoff`` on a fresh clone of commit ab47dee into an empty
+``build/`` started at 09:58:57 on 2026-12-23 and ended at 12:46:14 with exit
+status 0 (2 h 47 min). It builds the stripe and the 1.1 top, then revision 3
+of the register map in metal on that top (``make rev3``), signs off the stripe,
+then the 1.1 top and revision 3 side by side, and runs the project's own checks
+on revision 3. The rc2 run (below) and, from 12:02, a local CI run shared the
+machine. The stripe's views passed their check at 10:29, the top's final
+database was written at 10:55, revision 3's GDS at 11:10 and its view check
+passed at 11:21; ``signoff`` ended at 11:39 on the stripe, 12:13 on the 1.1 top
+and 12:14 on revision 3.
+
+The 1.1 top's final database is byte for byte rel7's, the stripe's GDS too, and
+revision 3's final database is byte for byte rc2's. The hand-off reports of
+1.1 (power, size, clock arrival, exceptions, margins, pictures) were not run
+again on rel8. Their inputs are the same databases, but the flat readings now
+keep the stripes' coupling, so the margin report's flat columns and the power
+reports of ``runs/power.rst`` are rel7's and were not remade.
+
+Tool verdicts::
+
+    SIGNOFF PASS jyc_stripe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jyc_top_rev3: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS jyc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Revision 3's own targets, from its ``frozen`` check::
+
+    base_layers 0 changes, pins 0 changes, outline 0 changes, TopVia1, TopMetal1,
+    TopVia2, TopMetal2 0 changes
+    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 31
+
+=================================  ==============  ==============  ==============  ==============
+figure                             stripe rel8     top 1.1 rel7    top 1.1 rel8    revision 3 rel8
+=================================  ==============  ==============  ==============  ==============
+setup slack (ns)                   +0.256          0.000 (latch)   0.000 (latch)   0.000 (latch)
+hold slack (ns)                    +0.056          +0.050          +0.039          +0.039
+port skew (ns)                     0.187           0.323           0.324           0.325
+clock slew (ps)                    70.5            107.2           107.2           107.2
+placed cells                       28,219          28,630          28,630          28,630
+wire length (um)                   1,684,825       2,302,513       2,302,513       2,303,470
+power (mW)                         45.286          210.093         210.093         210.097
+IR drop (%)                        0.167           0.134           0.134           0.134
+mutants, all / control (%)         86.7 / 80       90 / 80         90 / 80         90 / 85
+equivalence, registers             3,987           4,870           4,870           4,872
+RTL comparison, registers proved   3,996 of 3,996  4,852 of 4,859  4,852 of 4,859  4,854 of 4,861
+=================================  ==============  ==============  ==============  ==============
+
+The top's hold figure moved from +0.050 to +0.039 ns because the stripe's
+hand-off views no longer read hold later than the layout (``runs/view_hold.rst``):
+the worst path, ``u_stripe2/bl_out_y[5]`` into ``u_band2``, reads +0.039 ns
+through the views at the fast corner where it read +0.0655 ns through rel7's.
+Revision 3's mutants drew 30 and 20 mutants of its own RTL; none landed in the
+new logic (``runs/rev3_bench.rst``).
+
+The project's own checks, on revision 3 (the scan shift of the stripe on its
+own database):
+
+===================================  ======  ===============================================
+check                                result  figures
+===================================  ======  ===============================================
+scan shift, jyc_stripe               pass    4 of 4 chains, 3,123 cycles
+scan shift, revision 3 top           pass    8 of 8 chains on the traced summary; chain 4 2,899
+                                             cycles, the others as in 1.1
+four-state reset check (rev3 RTL)    pass    2,024 core and 1,957 memory cycles, 0 unknown
+clock report, all                    pass    top crossing +0.480 ns (slow), -0.205 ns (fast); within
+                                             clk_core -0.475, clk_div2 -0.408, clk_div4 +0.246, clk_mem
+                                             -0.378 ns (slow); stripe crossing -0.202, clk_core +0.272 ns
+insertion delay, latest sink         pass    clk_div2 4.217 ns (vector store read data), clk_core 4.157,
+                                             clk_div4 4.024, clk_mem 1.242 ns; limit 5.1 ns
+flat timing, both modes, slow        pass    hold +0.026 ns; setup 0.000 ns in func (lockup latch),
+                                             +3.809 ns in shift
+flat timing, both modes, fast        pass    hold +0.021 ns
+endpoint slack, top flat, slow       done    flip-flops clk_core +0.221, clk_div2 +0.493, clk_div4 +0.965,
+                                             clk_mem +0.479 ns
+IR drop, own split                   pass    stripe 0.315% / 0.158%, top 0.364% / 0.238% (VDD / VSS)
+idle power                           pass    3.29% (6.248 of 190.055 mW, typical corner); memories 0.030
+                                             of 33.794 mW
+hand-off views against flat timing   pass    clock tree paths within 0.05 ns at every corner and level;
+                                             hold after the 179 stripe outputs of revision 3 reads
+                                             -0.079 to -0.0006 ns (slow), -0.057 to -0.0003 ns (fast)
+                                             through the views against flat
+===================================  ======  ===============================================
+
+The flat hold figure at the fast corner is +0.021 ns where rel7 read +0.018 ns
+on the same layout. The flat reading now keeps the coupling of the stripe's
+half of each boundary net, which rel7's reading dropped.
+
+rc2, commits ab47dee and before, on a copy of rel7's build
+----------------------------------------------------------
+
+``make NUM_THREADS=4 signoff`` in a build folder copied from rel7, so that the
+stripe and the 1.1 top were up to date and only the new views, revision 3 and
+the sign-off ran, from 09:54 to 12:19 (2 h 25 min), exit status 0. It gave the
+same three verdicts and the same figures as rel8, and its revision 3 database
+is byte for byte rel8's.
+
 rel7, commit 3297941: release 1.1
 ---------------------------------
 

@@ -611,3 +611,43 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - 
      - 
      - SIGNOFF PARTIAL, 8 timing groups passed; the views read no more hold than flat at any of 179 endpoints; :doc:`view_hold`
+   * - release candidate of 1.2 on a copy of rel7's build, 4 threads (rc2)
+     - jyc_top_rev3
+     - sign-off
+     - 0.000
+     - 0
+     - +0.039
+     - 0
+     - DRC pass
+     - 5.344e5
+     - SIGNOFF PASS at all three configurations, own checks pass, make exit 0 in 2 h 25 min; :doc:`release`
+   * - release 1.2 at ab47dee (rel8)
+     - jyc_stripe
+     - sign-off
+     - +0.256
+     - 0
+     - +0.056
+     - 0
+     - DRC pass
+     - 4.9356e5
+     - SIGNOFF PASS, 30 groups; :doc:`release`
+   * - release 1.2 at ab47dee (rel8)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 0
+     - +0.039
+     - 0
+     - DRC pass
+     - 5.344e5
+     - SIGNOFF PASS, 31 groups, through the new stripe views; final database equal to rel7's; :doc:`release`
+   * - release 1.2 at ab47dee (rel8)
+     - jyc_top_rev3
+     - sign-off
+     - 0.000
+     - 0
+     - +0.039
+     - 0
+     - DRC pass
+     - 5.344e5
+     - SIGNOFF PASS, 32 groups; frozen 0 cells changed, 31 nets rerouted; flat hold +0.021 ns; :doc:`release`

@@ -13,17 +13,19 @@ banks in each stripe, and a 1024x64 vector store, a 1024x32 line delay and two
 
 ![Routed jyc_stripe](runs/pictures/jyc_stripe_final.png)
 
-Release 1.1 is the release run rel7: `make NUM_THREADS=8 signoff` on a fresh
-clone of commit 3297941 into an empty `build/`, then the hand-off reports on a
-copy of that build. Both levels give `SIGNOFF PASS`, the top now with the
-stripe judged as a hardened block (`levels`, 31 groups), and the project's own
-checks pass on the same run: scan shift of every chain, the four-state reset
-check, the clock report, flat timing, IR drop and idle power. Release 1.1 adds
-spare cells to both levels, a scripted metal-only change stage that was tried
-and signed off on the top, timing views whose clock tree paths agree with the
-layout, and a report of the worst path of every clock. The run's record is
-`runs/release.rst`; what stays open is listed below, and release 1.0's figures
-(rel6) stay in `runs/release.rst` for comparison.
+Release 1.2 is the release run rel8: `make NUM_THREADS=8 signoff` on a fresh
+clone of commit ab47dee into an empty `build/`. It carries revision 3 of the
+register map (`FLAGS.REF_LOST`, `CAPABILITY` version 3), made as a change in
+metal on the spare cells of the finished 1.1 top, which stays as it was. The
+run builds the stripe and the 1.1 top, makes revision 3 on that top, and gives
+`SIGNOFF PASS` for the stripe, the 1.1 top and revision 3, whose `[frozen]`
+check holds its base layers, pins, outline and TopMetal layers to the 1.1 top
+with 0 cells added, removed, resized or moved. The project's own checks pass on
+revision 3, which is the hand-off: scan shift of every chain, the four-state
+reset check, the clock report, flat timing, IR drop, idle power and the check
+of the hand-off views against flat timing. The stripe's timing views no longer
+read hold later than the layout. The run's record is `runs/release.rst`, with
+1.1's figures (rel7) kept for comparison.
 
 ## RTL freeze
 
@@ -35,46 +37,51 @@ outline 3,645.12 x 2,372.58 um (8,648,339 um2, 1.54:1), with the stripe
 
 ## Targets and results
 
-Every figure below is from rel7 (commit 3297941), unless the row names another
-run. `runs/runs.rst` has the table of runs, and `runs/release.rst` the tool's
-lines and every own check of rel7 and of the runs before it.
+Every figure below is from rel8 (commit ab47dee), unless the row names another
+run. "Top" rows are the 1.1 top as signed off in rel8; revision 3 has rows of
+its own and gave the same figures where none are named. `runs/runs.rst` has the
+table of runs, and `runs/release.rst` the tool's lines and every own check.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups | rel7 |
-| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.256 ns, hold +0.056 ns | rel7 |
-| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass (LVS 86,238 instances, 28,374 nets, 242 ports) | rel7 |
-| stripe port registers against mean clock arrival | <= 0.5 ns | 0.187 ns | rel7 |
-| stripe clock slew | <= 150 ps | 70.5 ps | rel7 |
-| stripe mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 80% (16 of 20) | rel7 |
-| stripe coverage, lines / branches | >= 90% | 98.5% / 96.2% | rel7 |
-| stripe die area | <= 1,536,172 um2 (goal) | 1,536,171.4 um2 (876.48 x 1,752.66 um) | rel7 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 groups (levels judged: the stripe's own run says PASS on the same GDS and RTL) | rel7 |
-| top setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup 0.000 ns at a borrowing lockup latch (flip-flops below), hold +0.050 ns (fast) | rel7 |
-| top DRC and LVS (stripes as hardened blocks, kit SRAMs as checked blocks), antenna, routing, parasitics | clean | pass (0 DRC violations; LVS 112,367 instances, 28,068 nets, 222 ports) | rel7 |
-| top slew, capacitance, fanout | pin limits | pass (worst slew 0.585 of 0.595 ns at the vector store's `A_ADDR[5]`, slow; worst capacitance 47.7 of 64 fF) | rel7 |
-| top clock slew, port registers against mean clock arrival | <= 150 ps, <= 0.5 ns | 107.2 ps; 0.323 ns | rel7 |
-| top mutants, all / control | >= 85% / >= 70% | 90% (27 of 30) / 80% (16 of 20) | rel7, runs/mutants.rst |
-| top coverage, lines / branches | >= 90% | 98.7% / 96.9% | rel7 |
-| top equivalence, crossings, gate-level runs, power, IR | pass | pass (24 of 24 gate-level runs, crossings 9 of 9, 210.1 mW with each stripe counted from its own run, IR 0.134%) | rel7 |
-| top RTL comparison | pass | pass; 7 of 4,859 registers' next states rest on 64 random runs of 20,000 cycles, not a full proof | rel7 |
-| top die area | <= 8,648,339 um2 (goal) | 8,648,338.8 um2 (3,645.12 x 2,372.58 um) | rel7 |
-| top excepted endpoints | (record) | 1,727 of 25,065 timed, 26 exceptions | rel7 |
-| metal-only change on spares, top | SIGNOFF PASS with `[frozen]` | rc1 (metal1): SIGNOFF PASS, 30 groups, frozen 0 cells changed, 4 nets rerouted; rel7 (metal2): every group passed but `record`, whose power figure had been recorded before the stripe became a hardened block, not signed off; metal3, the same result after the figure was recorded again: SIGNOFF PASS, 32 groups, frozen 0 cells changed, 4 nets rerouted | `runs/metal_eco.rst` |
-| hand-off views' clock tree paths against the layout | within 0.05 ns | pass, every clock, corner and level (top `clk_core` at the slow corner 2.912 to 3.768 ns in both view and layout) | `make handoff`, rel7 |
-| scan shift, every chain, both levels | flush | pass (stripe 4 of 4 chains, 3,123 cycles; top 8 of 8, 9,102 cycles) | `make scan-sim-stripe scan-sim-top`, rel7 |
-| four-state reset check | no unknown control output | pass (2,024 core and 1,957 memory cycles, 0 unknown) | `tests/xcheck/run.sh`, rel7 |
-| insertion delay, clock pin to any sink, flat | <= 5.1 ns | 4.216 ns (slow, clk_div2, a vector store read data register); clk_core 4.157, clk_div4 4.024, clk_mem 1.242 ns | `make clock-report`, rel7 |
-| skew within a clock and at crossing flops, flat | <= 0.6 ns | top 0.479 ns (slow, crossing), 0.224 ns (fast); stripe 0.272 ns | same |
-| flat timing across the hierarchy, both modes, slow and fast | >= 0 | pass (setup 0.000 ns at a lockup latch in func; hold +0.026 ns slow, +0.018 ns fast) | `make flat-timing`, rel7 |
-| worst setup slack at flip-flops by clock, top flat, func, slow | (report) | clk_core +0.221 ns, clk_div2 +0.493, clk_div4 +0.980, clk_mem +0.479; clock gates +0.416; SRAM pins +2.310 ns | `make endpoint-slack`, rel7 |
-| idle standard-cell power | <= 15% of full load | 3.29% (6.247 of 190.050 mW, typical corner, final netlists; memories 0.030 of 33.794 mW) | `make idle-power`, rel7 |
-| static IR drop, own split | <= 1.5% a level | stripe 0.315% / 0.158%, top 0.364% / 0.238% (VDD / VSS) | `make ir-drop`, rel7 |
+| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups | rel8 |
+| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.256 ns, hold +0.056 ns | rel8 |
+| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass (LVS 86,238 instances, 28,374 nets, 242 ports) | rel8 |
+| stripe port registers against mean clock arrival | <= 0.5 ns | 0.187 ns | rel8 |
+| stripe clock slew | <= 150 ps | 70.5 ps | rel8 |
+| stripe mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 80% (16 of 20) | rel8 |
+| stripe coverage, lines / branches | >= 90% | 98.5% / 96.2% | rel8 |
+| stripe die area | <= 1,536,172 um2 (goal) | 1,536,171.4 um2 (876.48 x 1,752.66 um) | rel8 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 groups (levels judged: the stripe's own run says PASS on the same GDS and RTL) | rel8 |
+| top setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup 0.000 ns at a borrowing lockup latch (flip-flops below), hold +0.039 ns (fast; +0.050 through rel7's stripe views) | rel8 |
+| top DRC and LVS (stripes as hardened blocks, kit SRAMs as checked blocks), antenna, routing, parasitics | clean | pass (0 DRC violations; LVS 112,367 instances, 28,068 nets, 222 ports) | rel8 |
+| top slew, capacitance, fanout | pin limits | pass (worst slew 0.585 of 0.595 ns at the vector store's `A_ADDR[5]`, slow; worst capacitance 47.7 of 64 fF) | rel8 |
+| top clock slew, port registers against mean clock arrival | <= 150 ps, <= 0.5 ns | 107.2 ps; 0.324 ns (revision 3 0.325 ns) | rel8 |
+| top mutants, all / control | >= 85% / >= 70% | 90% (27 of 30) / 80% (16 of 20) | rel8, runs/mutants.rst |
+| top coverage, lines / branches | >= 90% | 98.7% / 96.9% | rel8 |
+| top equivalence, crossings, gate-level runs, power, IR | pass | pass (24 of 24 gate-level runs, crossings 9 of 9, 210.1 mW with each stripe counted from its own run, IR 0.134%) | rel8 |
+| top RTL comparison | pass | pass; 7 of 4,859 registers' next states rest on 64 random runs of 20,000 cycles, not a full proof | rel8 |
+| top die area | <= 8,648,339 um2 (goal) | 8,648,338.8 um2 (3,645.12 x 2,372.58 um) | rel8 |
+| top excepted endpoints | (record) | 1,727 of 25,065 timed, 26 exceptions | rel8 |
+| revision 3 sign-off (`signoff/jyc_top_rev3.toml`) | SIGNOFF PASS with `[frozen]` | SIGNOFF PASS, 32 groups; equivalence with the synthesised revision 3 copy, 4,872 registers; RTL comparison 4,854 of 4,861 registers proved, 7 on random runs | rel8 |
+| revision 3 own targets: cells added, removed, resized, moved | 0 each (goals) | 0, 0, 0, 0; 31 nets rerouted; base layers, pins, outline and TopMetal layers unchanged | rel8, `frozen` |
+| revision 3 mutants, all / control | >= 85% / >= 70% | 90% (27 of 30) / 85% (17 of 20); no drawn mutant in the new logic | rel8 |
+| revision 3 joined nets | fanout <= 8 | clock leaf 6 to 8 loads, reset 6 to 8, scan enable 4 to 6 | `runs/rev3_layout.rst` |
+| metal-only trial on spares, top | SIGNOFF PASS with `[frozen]` | rc1 (metal1): SIGNOFF PASS, 30 groups, frozen 0 cells changed, 4 nets rerouted; rel7 (metal2): every group passed but `record`, whose power figure had been recorded before the stripe became a hardened block, not signed off; metal3, the same result after the figure was recorded again: SIGNOFF PASS, 32 groups, frozen 0 cells changed, 4 nets rerouted | `runs/metal_eco.rst` |
+| hand-off views against flat timing | clock tree paths within 0.05 ns; hold never more through the views than flat | pass, every clock, corner and level; at revision 3's 179 endpoints after a stripe output, view minus flat -0.057 to -0.0003 ns (fast), -0.079 to -0.0006 ns (slow) | `make handoff`, rel8 |
+| scan shift, every chain, stripe and revision 3 top | flush | pass (stripe 4 of 4 chains, 3,123 cycles; revision 3 8 of 8 on its traced chain summary, chain 4 2,899 cycles) | `make scan-sim-stripe scan-sim-rev3`, rel8 |
+| four-state reset check, revision 3 RTL | no unknown control output | pass (2,024 core and 1,957 memory cycles, 0 unknown) | `tests/xcheck/run.sh build/rev3/rtl`, rel8 |
+| insertion delay, clock pin to any sink, flat | <= 5.1 ns | 4.217 ns (slow, clk_div2, a vector store read data register); clk_core 4.157, clk_div4 4.024, clk_mem 1.242 ns | `make clock-report`, rel8 |
+| skew within a clock and at crossing flops, flat | <= 0.6 ns | top 0.480 ns (slow, crossing), 0.224 ns (fast); stripe 0.272 ns | same |
+| flat timing across the hierarchy, both modes, slow and fast | >= 0 | pass (setup 0.000 ns at a lockup latch in func; hold +0.026 ns slow, +0.021 ns fast) | `make flat-timing`, rel8 |
+| worst setup slack at flip-flops by clock, top flat, func, slow | (report) | clk_core +0.221 ns, clk_div2 +0.493, clk_div4 +0.965, clk_mem +0.479 | `make endpoint-slack`, rel8 |
+| idle standard-cell power | <= 15% of full load | 3.29% (6.248 of 190.055 mW, typical corner, final netlists; memories 0.030 of 33.794 mW) | `make idle-power`, rel8 |
+| static IR drop | <= 1.5% a level | sign-off: stripe 0.167%, top 0.134% (each stripe drawn at its own run's 45.29 mW); own split: stripe 0.315% / 0.158%, top 0.364% / 0.238% (VDD / VSS) | `signoff` `ir`, `make ir-drop`, rel8 |
 | partition starting utilization | 52% | 52.30% (876.48 x 1,752.66 um) | stripe floorplan check |
 | channels between partitions | <= 20 um | 19.68 um | top floorplan |
 | die outline | about 3:2 | 3,645.12 x 2,372.58 um, 8.648 mm2, 1.54:1 | top floorplan |
-| search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff`, bench, rel7 |
-| spare cells | 1 to 2% of a level's standard cells | 408 a level in 24 islands: 1.45% of the stripe's, 1.43% of the top's | `make size-report`, rel7 |
+| search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff`, bench, rel8 |
+| spare cells | 1 to 2% of a level's standard cells | 408 a level in 24 islands: 1.45% of the stripe's, 1.43% of the top's; revision 3 uses 8 of the top's | `make size-report`, rel7 |
 
 Cells at the first synthesis: 24,465 a stripe and 21,714 in the top's own logic,
 about 119,600 in all against the planned 78,000 (runs/first_synthesis.rst). In
@@ -84,48 +91,52 @@ whole block (`make size-report`; the specification's Size section).
 
 ## What is open
 
-`signoff/pending` is empty: no item of either level is open at sign-off. What
-stays open, or was not checked in full:
+`signoff/pending` is empty: no item of any configuration is open at sign-off.
+What stays open, or was not checked in full:
 
-* Flat hold margin is thin. Flat timing reads +0.026 ns at the slow corner (a
-  bank's data input inside `u_stripe0`, clk_core) and +0.018 ns at the fast one,
-  from `u_stripe2/bl_out_y[5]` into the band's register (clk_div2), where the
-  top's sign-off, reading the stripe through its timing view, sees +0.048 ns. The view's clock-to-output arc folds the
-  stripe's tree into one arc and is up to 0.03 ns optimistic for hold
-  (`runs/margins.rst`); only the project's flat timing sees this.
-* The views' clock tree paths are checked against the sinks' arrival read
-  through the stripe's own view. Timed flat with the stripes' netlists, the
-  earliest `clk_core` sink of the top came 0.079 ns later than the view says
-  on rel6 (the stripe's tree starts from a slower edge at its pin than the view
-  assumes), more than the check's 0.05 ns (`runs/view_clock_paths.rst`).
-* The top's RTL comparison proves 4,852 of 4,859 registers' next states; 7
-  rest on 64 random runs of 20,000 cycles.
+* Flat hold margin is thin: +0.026 ns at the slow corner (a bank's data input
+  inside `u_stripe0`) and +0.021 ns at the fast one, from
+  `u_stripe2/bl_out_y[5]` into the band's register. Sign-off now reads +0.039 ns
+  at the fast corner through the stripe's views, which read at most 0.0003 ns
+  less than flat there.
+* The view check compares hold only at the top's endpoints after a stripe
+  output, in func mode. Paths into the stripes, stripe-to-stripe scan paths and
+  setup through the views are not compared with flat timing, and the views'
+  data inputs are still timed from an ideal clock edge, which is optimistic for
+  setup at the stripe's inputs. The early clock-to-output arcs are told apart
+  by a `when` condition on the clock pin, and only OpenSTA has read them
+  (`runs/view_hold.rst`).
+* The top's IR drop has two figures on the same sources. Sign-off's `ir`
+  check draws each stripe copy at its own run's 45.29 mW (210.1 mW in all, fed
+  from the 32 TopMetal2 straps of each rail) and reads 0.134%; `make ir-drop`
+  draws the flat per-copy powers (223.9 mW) and reads 0.364% / 0.238%. The
+  drop inside a stripe is judged in the stripe's own run (0.167%). Both
+  figures are held to each level's 1.5% of the specification's 3% a rail, and
+  why they differ by nearly three times was not traced.
+* Revision 3 was tried on one layout change only. Its mutant draw put no
+  mutant into the new logic, no top case makes a search overrun (the unit bench
+  of the register file covers that the flag stays clear), and two reset faults
+  of the new registers show only in the unit bench (`runs/rev3_bench.rst`).
+  The kit's stricter antenna deck was not run on its GDS.
+* The top's RTL comparison proves 4,852 of 4,859 registers' next states in 1.1
+  and 4,854 of 4,861 in revision 3; 7 rest on 64 random runs of 20,000 cycles.
 * Setup at the top reads 0.000 ns at borrowing lockup latches in both the
-  tool's figure and flat timing; the flip-flop and macro endpoints' slacks are
-  given in the table above (`make endpoint-slack`).
-* The metal-only change was tried at the top only, on one inverter pair. No
-  change at the stripe level, no spare flip-flop and no spare gate with an
-  input left on its tie net has been tried, and the stricter antenna deck of
-  the kit was not run on the result.
-* The top's recorded power now counts each stripe from its own run (210.1 mW
-  against 29.1 in 1.0), while its IR drop figure is the same kind as before
-  and does not seem to include the stripes' currents; the stripes' own drop
-  is judged in their own runs and split as in the specification.
+  tool's figure and flat timing; the flip-flop slacks are in the table above.
+* The hand-off reports of 1.1 (power reports, size report, clock arrival,
+  exceptions, margins, pictures) were not run again for 1.2. The layouts are
+  the same, but the margin report's flat readings predate the corrected
+  reading of the stripes' coupling.
 * Mutants: 4 of 30 stripe mutants and 3 of 30 top mutants survive, each with
-  its reason in runs/mutants.rst; both levels are above the bar.
+  its reason in runs/mutants.rst; every configuration is above the bar.
 * Results depend on the thread count; a run repeats exactly only at
-  `NUM_THREADS=8`, and even there the stripe's detailed route of rc1 and rel7
-  differed in net names (the top's final database came out byte for byte the
-  same).
-* CI took 20 min 47 s in a local clean-clone run of commit e0e1280 with an
-  empty `HOME`, while a sign-off run and the release's measurements shared the
-  machine; the aim is 20 minutes (16 min 37 s for 1.0's documents on a quieter
-  machine).
+  `NUM_THREADS=8`. rel8's 1.1 top and stripe GDS came out byte for byte as
+  rel7's.
 
 ## Hand-off views
 
-`make handoff` (or `make stripe-handoff top-handoff`) writes into
-`build/LEVEL/handoff/`, for `LEVEL` = `jyc_stripe` and `jyc_top`:
+`make handoff` writes into `build/LEVEL/handoff/`, for `LEVEL` = `jyc_stripe`
+and `jyc_top` (the 1.1 top), and revision 3's top, which is the one to hand
+over, into `build/jyc_top/rev3/handoff/` with the same file names:
 
 | view | file | corner or mode |
 |---|---|---|
@@ -143,8 +154,40 @@ port registers (`make clock-arrival BUILD_NAME=NAME`), what the chip's clock
 tree must deliver to each far end, every exception and case analysis by mode
 with its endpoint count (`make exception-report BUILD_NAME=NAME`) and the worst
 path of every clock (`make margin-report BUILD_NAME=NAME`), all from rel7.
-`make handoff` also checks each Liberty view's clock tree paths against the
-final layout (`build/LEVEL/handoff/view_clocks.rst`).
+`make handoff` also checks each Liberty view against the final layout timed
+flat: the clock tree paths at every level, and at the top the hold after every
+stripe output (`view_clocks.rst` and `view_hold.rst` beside the views).
+
+## Release notes, 1.2
+
+* Commit ab47dee; run rel8 (`runs/release.rst`), started 09:58 and ended 12:46
+  (exit 0, 2 h 47 min) on 2026-12-23, with the rc2 run and a CI run sharing the
+  machine.
+* Verdicts: `SIGNOFF PASS jyc_stripe: 30 passed`, `SIGNOFF PASS jyc_top: 31
+  passed`, `SIGNOFF PASS jyc_top_rev3: 32 passed`; the own checks pass on
+  revision 3.
+* Register map revision 3: `FLAGS.REF_LOST` (bit 5, write one to clear) is set
+  when `STATUS` bit 0 falls while `rst_n` is high, so that software sees every
+  loss of the reference, and `CAPABILITY` reads version 3. The interface gives
+  the clk_div4 edge on which the flag is set and how software tells the
+  revisions apart; the integration notes say what a driver does with it.
+* Revision 3 is made in metal: `eco/rev3.patch` changes a copy of the RTL,
+  bench, model and tests in `build/rev3` (`rtl/` and `tb/` stay at 1.1), and
+  `eco/rev3_layout.patch` joins eight spares of the register file's islands on
+  the 1.1 top (`make rev3`, `runs/rev3_layout.rst`). The two new flops sit on
+  scan chain 4, which the change traces again. `signoff/jyc_top_rev3.toml`
+  judges it with `[frozen]` against the 1.1 top built in the same run.
+* Bench: the twelve runs of the copy read `FLAGS` and `CAPABILITY` after every
+  kind of restart; six of them fail on 1.1's RTL; the cases that need exact
+  clk_div4 edges are in the register file's unit bench (`runs/rev3_bench.rst`).
+* Stripe views: the early clock-to-output of every arc, tables by clock
+  transition and no SDC output load. Through rel7's views the top read hold up
+  to 0.036 ns later than flat timing, and now never later (`runs/view_hold.rst`).
+  The view check compares with flat timing and failed on rel7's views.
+* Flat readings keep the coupling of the stripe's half of each boundary net.
+* CI runs the top's mutants at 8 cores and revision 3's copy (model checks,
+  unit benches, `lock`, `design`, `bench`); a local clean-clone run of ab47dee
+  with an empty `HOME` passed in 734 s while rel8 shared the machine.
 
 ## Release notes, 1.1
 
@@ -211,19 +254,21 @@ from `signoff` counts as signed off.
                                 # and revision 3's copy (its model checks, unit benches and bench)
     make place cts route        # both levels through placement, clock trees and routing
     make stripe-handoff top-handoff   # ECO, diodes, final database, GDS and hand-off views of each level
-    make scan-sim-stripe scan-sim-top # scan shift simulation of every chain
-    make clock-report flat-timing ir-drop idle-power   # the project's own measurements
-    signoff run signoff/jyc_stripe.toml   # then signoff/jyc_top.toml
+    make rev3                   # revision 3: the patched copy, its synthesis, the layout change and its views
+    make scan-sim-stripe scan-sim-rev3   # scan shift simulation of every chain
+    make clock-report flat-timing ir-drop idle-power TOP_FINAL=build/jyc_top/rev3/final MEASURE_SOURCES=build/rev3/
+    signoff run signoff/jyc_stripe.toml   # then signoff/jyc_top.toml and signoff/jyc_top_rev3.toml
 
-`make signoff` rebuilds both levels, runs `signoff` on each, the scan shift
-simulation on the final databases and the project's measurements. On a fresh
-clone into an empty `build/` with `NUM_THREADS=8` (rel7) both levels were at
-GDS and hand-off views in 1 h 23 min, `signoff` on the stripe took 22 minutes
-and on the top 35 (its DRC most of it), and the scan simulations and
-measurements 44 minutes; another build, the hand-off reports and the
-metal-only trial shared the machine for most of that time. Results depend on
-the thread count, since the placer and router are multithreaded, so a run
-repeats exactly only at the same count.
+`make signoff` rebuilds the stripe and the 1.1 top, makes revision 3 on that
+top, runs `signoff` on the stripe, then on the 1.1 top and revision 3 side by
+side, and runs the scan shift simulations and the project's measurements on
+revision 3. On a fresh clone into an empty `build/` with `NUM_THREADS=8`
+(rel8) the stripe's views were checked after 31 minutes, the top's final
+database written after 56, revision 3's views checked after 1 h 23 min,
+`signoff` ended after 1 h 41 min on the stripe and 2 h 15 min on both tops,
+and the whole run after 2 h 47 min, with another run sharing the machine.
+Results depend on the thread count, since the placer and router are
+multithreaded, so a run repeats exactly only at the same count.
 `build/` holds every generated result and is rebuilt from the committed files.
 The hand-off views are GDS, LEF, Liberty for each corner, netlist, CDL, SPEF
 for each corner and the SDC of each mode, under `build/LEVEL/handoff/`.
@@ -242,3 +287,8 @@ parasitics, hand-off views and the slack through the moved pins before and
 after into `build/LEVEL/metal_eco/`. `signoff run signoff/jyc_top_metal.toml`
 then judges the top's result, with `[frozen]` holding its cells, pins, outline
 and TopMetal layers to the database it started from (`runs/metal_eco.rst`).
+A change that a release carries gets rules and a folder of its own, built in
+the same run as the level it starts from: revision 3 is `make rev3-layout`,
+into `build/jyc_top/rev3/`, judged by `signoff/jyc_top_rev3.toml`. Such a
+change also traces the scan chains on its result and writes its own
+`scan_chains.json` there.
