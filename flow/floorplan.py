@@ -543,6 +543,75 @@ if design_name == "jyc_stripe":
         place_beside_pins(bank, buffers[bank.getName()])
         print(f"floorplan: {len(buffers[bank.getName()])} buffers fixed beside {bank.getName()}")
 
+    # Buffers at the channel mouths
+    # Metal5 is the only horizontal layer over a turned bank, and the TopMetal1 straps'
+    # via stacks close it at every strap column, so a net that joins both channels must
+    # not cross the banks. Each channel's share of such a net gets a buffer at the
+    # channel's south mouth, and the net itself stays south of the banks.
+    def channel_centre(bank):
+        edges = [pin_edge(other) for other in banks if abs(pin_edge(other) - pin_edge(bank)) <= channel + um(halo)]
+        return (min(edges) + max(edges)) // 2
+
+    mouth_y = min(bank.getBBox().yMin() for bank in banks) - um(halo)
+    mouth_master = tech.getDB().findMaster("sg13g2_buf_4")
+    mouths = {}
+    for net in list(block.getNets()):
+        if net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or drivers[0].getInst().getMaster().getName() in ("sg13g2_tielo", "sg13g2_tiehi"):
+            continue
+        driver_side = bank_side(drivers[0].getInst(), banks) if not is_macro(drivers[0].getInst()) else None
+        driver_channel = channel_centre(driver_side) if driver_side is not None else None
+        groups = {}
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal() or iterm.getMTerm().getName() in ("CLK", "SCE", "SCD"):
+                continue
+            side = bank_side(iterm.getInst(), banks) if not is_macro(iterm.getInst()) else None
+            if side is not None:
+                groups.setdefault(channel_centre(side), []).append(iterm)
+        if len(set(groups) | {driver_channel} - {None}) < 2:
+            continue
+        for centre, loads in groups.items():
+            if centre == driver_channel:
+                continue
+            number = sum(len(placed) for placed in mouths.values())
+            buffer = odb.dbInst_create(block, mouth_master, f"mouth_buffer_{number}")
+            branch = odb.dbNet_create(block, f"mouth_branch_{number}")
+            buffer.findITerm("A").connect(net)
+            buffer.findITerm("X").connect(branch)
+            for iterm in loads:
+                iterm.disconnect()
+                iterm.connect(branch)
+            mouths.setdefault(centre, []).append(buffer)
+
+    site = um(site_width)
+    mouth_rows = sorted([row for row in block.getRows() if row.getBBox().yMax() <= mouth_y],
+                        key=lambda row: -row.getBBox().yMin())
+    for centre, placed in sorted(mouths.items()):
+        queue = list(placed)
+        for row in mouth_rows:
+            row_box = row.getBBox()
+            origin = row_box.xMin()
+            width = mouth_master.getWidth()
+            step = width + site
+            slots = sorted(range(-(channel // 2), channel // 2 - width, step), key=abs)
+            for offset in slots:
+                if not queue:
+                    break
+                x = origin + ((centre + offset - origin) // site) * site
+                if x < row_box.xMin() or x + width > row_box.xMax():
+                    continue
+                buffer = queue.pop(0)
+                buffer.setOrient(row.getOrient())
+                buffer.setLocation(x, row_box.yMin())
+                buffer.setPlacementStatus("FIRM")
+            if not queue:
+                break
+        if queue:
+            sys.exit(f"floorplan: no room for {len(queue)} buffers at the channel mouth at x {centre / dbu:.1f} um")
+        print(f"floorplan: {len(placed)} buffers fixed at the channel mouth at x {centre / dbu:.1f} um")
+
 core = block.getCoreArea()
 core_um2 = core.dx() * core.dy() / dbu / dbu
 cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
