@@ -1015,16 +1015,99 @@ foreach gate $fine_gates {
     }
 }
 
-proc pad_branches {branches target} {
+# Root branches are padded to the target, but never so far that a fine gate below them
+# passes it. At the top the memory scheduler's branch averaged 4.03 ns while three of its
+# fine gates already stood at 4.35 to 4.61 ns, and the six buffers that its mean asked for
+# put them 0.3 to 0.56 ns late. What such a branch still lacks is made up below it, in
+# front of each buffer and of the registers on each net, and the fine gates take theirs
+# afterwards like every other fine gate.
+proc latest_fine {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1" && [gate_kind [$inst getName]] eq "fine"} {
+        return [lindex [mean_arrival [[[$inst findITerm GCLK] getNet] getName]] 0]
+    }
+    if {![string match sg13g2_buf_* $master] || [[$inst findITerm X] getNet] eq "NULL"} {
+        return -1.0
+    }
+    set latest -1.0
+    foreach load [branch_pins [[$inst findITerm X] getNet]] {
+        set latest [expr {max($latest, [latest_fine $load])}]
+    }
+    return $latest
+}
+
+proc plan_branch {iterm target offset} {
+    set step $::env(CLOCK_DELAY_STEP)
+    lassign [branch_arrival $iterm] mean count
+    if {!$count} {
+        return {}
+    }
+    set shortfall [expr {$target - $mean - $offset}]
+    set room $shortfall
+    set latest [latest_fine $iterm]
+    if {$latest >= 0} {
+        set room [expr {min($shortfall, $target - $latest - $offset)}]
+    }
+    set buffers [expr {max(0, int(round($room / $step)))}]
+    set plan {}
+    if {$buffers} {
+        lappend plan [list [list [pin_name $iterm]] $buffers [expr {$mean + $offset}]]
+    }
+    if {$shortfall - $buffers * $step > $step && [is_buffer $iterm]} {
+        lappend plan {*}[plan_net [[[$iterm getInst] findITerm X] getNet] $target [expr {$offset + $buffers * $step}]]
+    }
+    return $plan
+}
+
+proc plan_net {net target offset} {
+    set step $::env(CLOCK_DELAY_STEP)
+    set plan {}
+    set sinks {}
+    set total 0.0
+    foreach iterm [branch_pins $net] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master getName] in {sg13g2_slgcp_1 sg13g2_dllrq_1}} {
+            continue
+        }
+        if {[string match sg13g2_buf_* [$master getName]]} {
+            if {[[$inst findITerm X] getNet] ne "NULL"} {
+                lappend plan {*}[plan_branch $iterm $target $offset]
+            }
+        } elseif {[$master isSequential] || [$master isBlock]} {
+            lappend sinks [pin_name $iterm]
+            set total [expr {$total + [lindex [branch_arrival $iterm] 0]}]
+        }
+    }
+    if {[llength $sinks]} {
+        set mean [expr {$total / [llength $sinks] + $offset}]
+        set buffers [expr {max(0, int(round(($target - $mean) / $step)))}]
+        if {$buffers} {
+            lappend plan [list $sinks $buffers $mean]
+        }
+    }
+    return $plan
+}
+
+proc pad_branches {iterms target} {
     global delay_count dbu
-    foreach {pin_name arrival} $branches {
-        set shortfall [expr {$target - $arrival}]
-        set buffers [expr {int(round($shortfall / $::env(CLOCK_DELAY_STEP)))}]
-        puts "clock balance: $pin_name mean [format %.3f $arrival] ns, short by [format %.3f $shortfall] ns, $buffers buffers"
-        set clock_pin [get_pins $pin_name]
-        set location [lmap value [[[sta::sta_to_db_pin $clock_pin] getInst] getLocation] {expr {$value / $dbu}}]
+    set plan {}
+    foreach iterm $iterms {
+        lappend plan {*}[plan_branch $iterm $target 0.0]
+    }
+    foreach entry $plan {
+        lassign $entry names buffers mean
+        set pins {}
+        foreach name $names {
+            lappend pins [get_pins $name]
+        }
+        set others [expr {[llength $names] > 1 ? " and [expr {[llength $names] - 1}] more" : ""}]
+        puts "clock balance: [lindex $names 0]$others mean [format %.3f $mean] ns, short by\
+            [format %.3f [expr {$target - $mean}]] ns, $buffers buffers"
+        set location [lmap value [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] {expr {$value / $dbu}}]
         for {set index 0} {$index < $buffers} {incr index} {
-            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
                 -location $location -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count
             incr delay_count
         }
@@ -1074,7 +1157,7 @@ if {$moved} {
 set branches [measure_branches $balanced_list]
 set target [balance_target $branches [concat $root_gates $fine_gates]]
 puts "clock balance: target mean arrival [format %.3f $target] ns"
-pad_branches $branches $target
+pad_branches $balanced_list $target
 
 # Fine gates as branches
 # Each fine gate's registers are brought to the target by buffers in front of its clock
