@@ -224,7 +224,7 @@ $(B)/%/route.odb: $(B)/%/route.hash
 # also times the resets' removal past the synchronizers, and last design rules and setup
 # at the slow corner again, on the extracted result, with the hold buffers left alone.
 $(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/eco.hash,\
-    $(B)/$(level)/route.odb $(call level_views,$(level)) flow/eco.tcl flow/extract.tcl flow/load_corner.tcl \
+    $(B)/$(level)/route.odb $(call level_views,$(level)) flow/eco.tcl flow/extract.tcl flow/load_corner.tcl flow/gate_enables.tcl \
     constraints/$(level).sdc,)))
 
 $(B)/%/eco.odb: $(B)/%/eco.hash

@@ -475,6 +475,14 @@ proc delay_early_gated_trees {block} {
 
 remove_fillers
 global_route -start_incremental
+
+# A cell whose pins change net is routed again like a moved one
+source $::env(FLOW_DIR)/gate_enables.tcl
+if {$::env(ECO_STEP) ne "hold"} {
+    foreach name [hold_cells_off_root_enables] {
+        dict unset places $name
+    }
+}
 switch $::env(ECO_STEP) {
     setup {
         delay_early_macro_clocks $block

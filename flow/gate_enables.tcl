@@ -46,3 +46,78 @@ proc gate_figure {value} {
     }
     return [format "%.3f" $value]
 }
+
+# Hold cells off the root gates' enables
+# Hold repair puts its delay cells where a port or register output fans out, so a cell
+# meant for a register's hold can stand in front of a root gate's enable too, whose clock
+# pin comes about 2 ns before the registers. In the stripe one such cell at clk_div2_en,
+# there for div2_phase, gave 0.66 ns and took u_cg_div2's enable to -0.072 ns. An enable
+# cell that a chain of buffers with a delay cell in it feeds takes the net in front of the
+# chain, since a root gate's enable has ns of hold to spare. Returns the cells moved.
+proc is_hold_cell {inst} {
+    return [string match *hold\[0-9\]* [$inst getName]]
+}
+
+proc is_buffer_cell {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc hold_cells_off_root_enables {} {
+    set moved {}
+    foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+        if {![string match *u_cg_* [get_full_name $gate]]} {
+            continue
+        }
+        set pending [list [[sta::sta_to_db_inst $gate] findITerm GATE]]
+        for {set depth 0} {$depth < 6 && [llength $pending]} {incr depth} {
+            set next {}
+            foreach iterm $pending {
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                set driver [net_driver $net]
+                if {$driver eq "" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+                    continue
+                }
+                if {[is_buffer_cell $driver]} {
+                    set source [[$driver findITerm A] getNet]
+                    set delayed [is_hold_cell $driver]
+                    set chain [list [$driver getName]]
+                    while {[set upstream [net_driver $source]] ne "" && [is_buffer_cell $upstream]} {
+                        set delayed [expr {$delayed || [is_hold_cell $upstream]}]
+                        lappend chain [$upstream getName]
+                        set source [[$upstream findITerm A] getNet]
+                    }
+                    if {$delayed} {
+                        $iterm disconnect
+                        $iterm connect $source
+                        lappend moved [[$iterm getInst] getName]
+                        utl::info FLW 90 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on the enable of\
+                            [get_full_name $gate] moved from [$net getName] to [$source getName], in front of\
+                            [join [lreverse $chain] {, }]"
+                        continue
+                    }
+                }
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"
+                            && [[$input getNet] getSigType] ni {POWER GROUND}} {
+                        lappend next $input
+                    }
+                }
+            }
+            set pending $next
+        }
+    }
+    return $moved
+}

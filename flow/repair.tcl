@@ -17,7 +17,10 @@ report_worst_slack -min
 # extracted wires of sign-off.
 # Setup is repaired in the functional mode: with the test controls free, the reset bypass
 # of the shift mode made false paths from clk_core into clk_mem 9.8 ns short.
+source $::env(FLOW_DIR)/gate_enables.tcl
 if {$corner eq "slow"} {
+    hold_cells_off_root_enables
+    estimate_parasitics -placement
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_design
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
@@ -45,7 +48,6 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance sl
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_clock_latency >> $report
-source $::env(FLOW_DIR)/gate_enables.tcl
 lassign [gate_enable_report] gate_table gate_failures
 set handle [open $report a]
 puts $handle "\nclock gate enables, corner $corner (ns)\n$gate_table"
