@@ -68,7 +68,9 @@ foreach row [$block getRows] {
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $site_width [$row getOrient]]
 }
 
-# A Metal2 guide beside the diode's site within one routing cell, the first found
+# A Metal2 guide beside the diode's site within one routing cell across and two along,
+# the first found. The stripe's south edge ports reach their hold cells in the bottom row
+# on Metal5, and that row was full within the guides' routing cells.
 proc near_guide {net x_low y_low x_high y_high} {
     global cell_width
     foreach guide [$net getGuides] {
@@ -76,7 +78,7 @@ proc near_guide {net x_low y_low x_high y_high} {
             continue
         }
         set box [$guide getBox]
-        if {[$box yMin] > $y_low || [$box yMax] < $y_high} {
+        if {[$box yMin] - $y_high > 2 * $cell_width || $y_low - [$box yMax] > 2 * $cell_width} {
             continue
         }
         if {[$box xMin] - $x_high <= $cell_width && $x_low - [$box xMax] <= $cell_width} {
@@ -97,7 +99,15 @@ proc add_guides {net box x_low y_low x_high y_high} {
     set x_max [expr {max([$box xMax], (($x_high + $cell_width - 1) / $cell_width) * $cell_width)}]
     set metal2 [$tech findLayer Metal2]
     set metal1 [$tech findLayer Metal1]
-    odb::dbGuide_create $net $metal2 $metal2 [odb::new_Rect $x_min $cell_low $x_max $cell_high] 0
+    set guide_low $cell_low
+    set guide_high $cell_high
+    if {$cell_high <= [$box yMin]} {
+        set guide_high [expr {[$box yMin] + $cell_width}]
+    }
+    if {$cell_low >= [$box yMax]} {
+        set guide_low [expr {[$box yMax] - $cell_width}]
+    }
+    odb::dbGuide_create $net $metal2 $metal2 [odb::new_Rect $x_min $guide_low $x_max $guide_high] 0
     odb::dbGuide_create $net $metal1 $metal1 [odb::new_Rect [expr {($x_low / $cell_width) * $cell_width}] $cell_low \
         [expr {(($x_high + $cell_width - 1) / $cell_width) * $cell_width}] $cell_high] 0
 }
