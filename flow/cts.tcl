@@ -1020,7 +1020,9 @@ foreach gate $fine_gates {
 # fine gates already stood at 4.35 to 4.61 ns, and the six buffers that its mean asked for
 # put them 0.3 to 0.56 ns late. What such a branch still lacks is made up below it, in
 # front of each buffer and of the registers on each net, and the fine gates take theirs
-# afterwards like every other fine gate.
+# afterwards like every other fine gate. A branch that holds a fine gate is always opened
+# up, since its mean can hide early registers: in the stripe two clk_div2 port registers
+# on a leaf beside a late fine gate stayed 0.63 ns before their clock's mean.
 proc latest_fine {iterm} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
@@ -1054,7 +1056,7 @@ proc plan_branch {iterm target offset} {
     if {$buffers} {
         lappend plan [list [list [pin_name $iterm]] $buffers [expr {$mean + $offset}]]
     }
-    if {$shortfall - $buffers * $step > $step && [is_buffer $iterm]} {
+    if {$latest >= 0 && [is_buffer $iterm]} {
         lappend plan {*}[plan_net [[[$iterm getInst] findITerm X] getNet] $target [expr {$offset + $buffers * $step}]]
     }
     return $plan
