@@ -53,7 +53,8 @@ proc gate_figure {value} {
 # pin comes about 2 ns before the registers. In the stripe one such cell at clk_div2_en,
 # there for div2_phase, gave 0.66 ns and took u_cg_div2's enable to -0.072 ns. An enable
 # cell that a chain of buffers with a delay cell in it feeds takes the net in front of the
-# chain, since a root gate's enable has ns of hold to spare. Returns the cells moved.
+# chain, through a buffer of its own so that no port meets logic, since a root gate's
+# enable has ns of hold to spare. Returns the cells moved or added.
 proc is_hold_cell {inst} {
     return [string match *hold\[0-9\]* [$inst getName]]
 }
@@ -100,12 +101,23 @@ proc hold_cells_off_root_enables {} {
                         set source [[$upstream findITerm A] getNet]
                     }
                     if {$delayed} {
+                        set block [ord::get_db_block]
+                        set index 0
+                        while {[$block findInst enable_buffer_$index] ne "NULL"} {
+                            incr index
+                        }
+                        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] enable_buffer_$index]
+                        set branch [odb::dbNet_create $block enable_net_$index]
+                        $buffer setLocation {*}[[$iterm getInst] getLocation]
+                        $buffer setPlacementStatus PLACED
+                        [$buffer findITerm A] connect $source
+                        [$buffer findITerm X] connect $branch
                         $iterm disconnect
-                        $iterm connect $source
-                        lappend moved [[$iterm getInst] getName]
+                        $iterm connect $branch
+                        lappend moved [[$iterm getInst] getName] [$buffer getName]
                         utl::info FLW 90 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on the enable of\
-                            [get_full_name $gate] moved from [$net getName] to [$source getName], in front of\
-                            [join [lreverse $chain] {, }]"
+                            [get_full_name $gate] moved from [$net getName] to enable_buffer_$index on\
+                            [$source getName], in front of [join [lreverse $chain] {, }]"
                         continue
                     }
                 }
