@@ -691,3 +691,43 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - 
      - 8.3618e5
      - 78 fine gates balanced to 2.535 ns with 73 delay buffers; ``u_cg_div2`` enable +0.068 ns; design area with the macros, 58%; :doc:`clock_tree`
+   * - gated RTL at 6a4ebdb (lead build)
+     - jyc_stripe
+     - global route
+     - -0.34
+     - -6.14
+     - 
+     - 0
+     - 
+     - 
+     - channel-mouth buffers, 134 on 67 nets; Metal5 6.13%; :doc:`layout_2_0`
+   * - gated RTL at ab79fa9 (lead build)
+     - jyc_top
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - FLW-0036: four memory scheduler fine gates 0.3 to 0.56 ns past the 4.614 ns target; :doc:`layout_2_0`
+   * - gated RTL at 76aa980 (lead build, 6 threads)
+     - jyc_top
+     - global route
+     - -0.47
+     - -44.66
+     - 
+     - 0
+     - 
+     - 6.9697e6
+     - tree balanced to 4.626 ns with 426 delay buffers; design area with the macros after the tree stage, 85%; :doc:`layout_2_0`
+   * - gated RTL at 8beb71e (lead build)
+     - jyc_stripe
+     - sign-off
+     - +0.161
+     - 
+     - +0.059
+     - 0
+     - pass
+     - 1.4632e6
+     - SIGNOFF FAIL (clocks: clk_div2 port skew 0.627 ns; electrical: port meets logic; record); power 18.586 mW; die area; :doc:`layout_2_0`

@@ -1,0 +1,126 @@
+Layout of release 2.0
+=====================
+
+This record follows the gated RTL (``runs/gated_rtl.rst``) through layout. Every
+run here is ``make NUM_THREADS=8`` for the stripe and ``NUM_THREADS=6`` for the
+top, on lead builds, with the stages rerun from the one that changed. Sign-off
+is ``signoff run`` on the finished stripe. Runs at 6 threads do not repeat
+exactly the figures of a run at 8.
+
+Stripe global route: channel-mouth buffers
+------------------------------------------
+
+The first global route of the gated stripe stopped with three overflowing cells
+on Metal5 over window bank 1 (``runs/gated_rtl.rst``). The nets were fill data
+bits that run from one buffer to the pending registers of all four banks. Those
+registers are fixed beside their banks' pins, in the channel of each bank pair,
+so every fill bit had to reach both channels. The router took the shortest way,
+across the turned banks, where Metal5 is the only horizontal layer and where the
+TopMetal1 strap columns' via stacks close it.
+
+The floorplan step now gives each channel's share of such a net a buffer at the
+channel's south mouth, so the net itself stays south of the banks and each
+branch runs straight up its channel. On the gated netlist that is 67 nets and
+134 buffers (``sg13g2_buf_4``), 67 at each mouth::
+
+    floorplan: 67 buffers fixed at the channel mouth at x 253.6 um
+    floorplan: 67 buffers fixed at the channel mouth at x 601.1 um
+
+The global route then ended clean, and the detailed route with 0 violations:
+
+============================  ================  ================
+figure                        first route       mouth buffers
+============================  ================  ================
+Metal5 overflow (cells)       3                 0
+Metal5 usage                  7.55%             6.13%
+worst setup at global route   not read          -0.34 ns
+detailed route violations     not run           0
+============================  ================  ================
+
+The worst setup path at global route was the block rater's remainder compare
+(24-bit ripple, 18 ``sg13g2_nand3_1`` in a row, 7.03 ns of logic). The ECO's
+setup step sized it up, and the stripe met setup at sign-off (below), so the
+RTL was left as it is.
+
+Top clock tree: fine gates under padded branches
+-------------------------------------------------
+
+The top's first tree stage stopped with FLW-0036::
+
+    clock balance: u_mem_sched/u_vector_store/u_fg_read_data/u_cell mean 5.177 ns, clock pin 4.197 ns, after 408 buffers
+    [ERROR FLW-0036] clock balance missed the target 4.614 ns at ... u_mem_sched/u_fg_vec_prev/u_cell
+        u_mem_sched/u_vector_store/u_fg_read_data/u_cell
+
+The target was 4.614 ns, set by the partitions and by the vector store's read
+data gate. The memory scheduler's root branch averaged 4.03 ns sink by sink,
+while four of its fine gates already stood at 4.35 to 4.61 ns, and the six
+buffers that its mean asked for put them 0.3 to 0.56 ns late. A root branch is
+now padded only as far as its latest fine gate allows, and a branch that holds
+a fine gate is opened up and its sub-branches padded one by one, down to the
+registers on each net. The second part came from the stripe's sign-off (below),
+where two clk_div2 port registers on a leaf beside a late fine gate had stayed
+0.63 ns before their clock's mean, hidden in their branch's mean.
+
+With the first part, the top's tree balanced to 4.626 ns with 426 delay buffers,
+the four gates at 4.59 to 4.63 ns, and ended the stage at setup 0.00 ns (a
+lockup latch that borrows) and hold +0.06 ns. The top's global route had no
+overflow and read -0.47 ns of setup, a clk_core to clk_div2 path into the
+memory port's request FIFO through ``sg13g2_buf_1`` fanout buffers of the
+placement stage.
+
+Root gate enables behind hold cells
+-----------------------------------
+
+After the stripe's first ECO the gating check of ``u_cg_div2`` read -0.072 ns.
+The enable came from ``clk_div2_en`` through a 0.66 ns delay cell that hold
+repair had put at the port for ``div2_phase``, whose register needs it, while
+the gate's clock pin comes 2.3 ns before the registers and needs none::
+
+    3.600    6.260 v input external delay
+    0.003    6.264 v clk_div2_en (in)
+    0.659    6.923 v hold6173/X (sg13g2_dlygate4sd3_1)
+    ...
+   -0.072   slack (VIOLATED)
+
+After hold repair, an enable cell of a root gate that a buffer chain with a
+delay cell in it feeds now takes the net in front of the chain through a buffer
+of its own (the first version joined the port directly, which sign-off's
+electrical check failed as a port that meets logic). At the tree stage the
+enable then read +0.161 ns, against +0.071 ns behind the delay cell.
+
+Antenna diodes at the south edge
+--------------------------------
+
+Three south-edge inputs of the stripe (``vec_prev_dx[0]``, ``vec_prev_dx[4]``,
+``vec_prev_dy[1]``) reach hold cells in the full bottom row over 120 to 140 um
+of Metal5, a cumulative ratio of 243 against 200. The diode step found no free
+site in the routing cells of their guides. A free site up to two routing cells
+along a Metal2 guide now serves, with a guide to it, and the stripe ends with 0
+antenna violations.
+
+First sign-off of the gated stripe
+----------------------------------
+
+``signoff run signoff/jyc_stripe.toml -j 8`` on the stripe at commit 8beb71e
+(the channel-mouth buffers, the first tree fix, the enable move that joined the
+port, and the antenna fix)::
+
+    SIGNOFF FAIL jyc_stripe (not signed off): 27 passed; failed: clocks, electrical, record
+
+=====================================  ==============================================
+figure                                 value
+=====================================  ==============================================
+setup / hold, every mode and corner    +0.161 ns / +0.059 ns
+power (typical, workload)              18.586 mW (goal 34.0, release 1.2 45.30)
+search rate                            35.4 Msample/s
+die area                               1,463,200 um2 (855.36 x 1,710.66 um)
+mutants, all / control                 90% (27 of 30) / 80% (16 of 20)
+DRC, LVS, antenna, IR, equivalence     pass
+clocks                                 fail: clk_div2 port skew 0.627 ns of 0.5
+electrical                             fail: ``clk_div2_en`` meets logic unbuffered
+record                                 fail: figures differ from release 1.2's row
+=====================================  ==============================================
+
+The clock and electrical failures led to the second tree fix and the enable
+buffer above. The record check compares with the recorded figures of release
+1.2, so it stays failed until 2.0's figures are recorded with ``--record``.
