@@ -223,8 +223,9 @@ $(B)/%/route.odb: $(B)/%/route.hash
 # the functional mode, hold at the fast one in shift with the test controls free, which
 # also times the resets' removal past the synchronizers, and last design rules and setup
 # at the slow corner again, on the extracted result, with the hold buffers left alone.
+level_eco_views = $(if $(filter jyc_top,$(1)),$(foreach corner,slow fast,$(STRIPE)/handoff/jyc_stripe_$(corner).lib))
 $(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/eco.hash,\
-    $(B)/$(level)/route.odb $(call level_views,$(level)) flow/eco.tcl flow/extract.tcl flow/load_corner.tcl flow/gate_enables.tcl \
+    $(B)/$(level)/route.odb $(call level_views,$(level)) $(call level_eco_views,$(level)) flow/eco.tcl flow/extract.tcl flow/load_corner.tcl flow/gate_enables.tcl \
     constraints/$(level).sdc,)))
 
 $(B)/%/eco.odb: $(B)/%/eco.hash

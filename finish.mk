@@ -31,6 +31,13 @@ $(TOP_HANDOFF): private export SLOW_LIB_FILES := $(call top_handoff_libs,slow)
 $(TOP_HANDOFF): private export FAST_LIB_FILES := $(call top_handoff_libs,fast)
 $(TOP_HANDOFF): private export TYP_LIB_FILES := $(call top_handoff_libs,typ)
 
+# The top's ECO times the stripes through their hand-off views. The views of the stripe's
+# clock-tree database, which the earlier stages use, read the setup of rst_n into a stripe
+# more kindly than its finished layout, and the top timed flat missed it by 0.046 ns after
+# an ECO that had kept 0.02 ns.
+$(TOP)/eco.odb: private export SLOW_LIB_FILES := $(call top_handoff_libs,slow)
+$(TOP)/eco.odb: private export FAST_LIB_FILES := $(call top_handoff_libs,fast)
+
 finish: stripe-finish top-finish
 handoff: stripe-handoff top-handoff
 

@@ -110,8 +110,9 @@ proc repair_extracted_rules {block reports} {
     close $file
     # The routing and the diodes after this step took two sg13g2_buf_1 outputs on 1.1 mm
     # nets between the bands from 238 and 234 fF here to 305 and 300 fF against their
-    # 300 fF limit (rel5), 28% more, so standard cells are sized up from 70% of their limit.
-    lappend pins {*}[near_capacitance_limit 0.7 0.8 $reports]
+    # 300 fF limit (rel5), 28% more. On the gated top three diodes took one from 190 to
+    # 313.5 fF, so standard cells are sized up from 60% of their limit.
+    lappend pins {*}[near_capacitance_limit 0.6 0.8 $reports]
     set drivers {}
     foreach pin_name $pins {
         set pin [find_pin $pin_name]
