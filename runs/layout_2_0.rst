@@ -124,3 +124,53 @@ record                                 fail: figures differ from release 1.2's r
 The clock and electrical failures led to the second tree fix and the enable
 buffer above. The record check compares with the recorded figures of release
 1.2, so it stays failed until 2.0's figures are recorded with ``--record``.
+
+Second sign-off of the stripe
+-----------------------------
+
+With the branch padding opened up below every fine gate and the enable cell on a
+buffer of its own (commit d4fc22b, build lead2), the stripe passed, in the run
+that wrote its figures to ``runs/signoff.csv`` (``--record``)::
+
+    SIGNOFF PASS jyc_stripe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+===================================  ===========  ===========
+figure                               8beb71e      d4fc22b
+===================================  ===========  ===========
+setup, every mode and corner         +0.161 ns    +0.035 ns
+hold, every mode and corner          +0.059 ns    +0.067 ns
+clk_div2 port skew                   0.627 ns     within 0.5
+``u_cg_div2`` enable (tree stage)    +0.161 ns    +0.199 ns
+delay buffers of the tree stage      98           116
+power (typical, workload)            18.586 mW    18.457 mW
+cell area                            475,980 um2  473,420 um2
+===================================  ===========  ===========
+
+The scan shift simulation passed on the same database (``make scan-sim-stripe
+SCAN_DB=eco_final.odb``, 4 of 4 chains of 997, 3,123 cycles).
+
+First sign-off of the gated top
+-------------------------------
+
+``signoff run signoff/jyc_top.toml -j 8 --record`` on the top of the same build
+passed slack (42 of 42), clocks (22 of 22), power, IR, LVS, equivalence and the
+RTL comparison, and failed two groups:
+
+* electrical: ``wire9899`` (``sg13g2_buf_1``) drove 313.5 fF against 300. It
+  read 190 fF in the ECO's rules step, and the three antenna diodes of the next
+  stage and their reroute added the rest. The rules step now sizes standard
+  cells up from 60% of their limit (70% before).
+* gatesim: the final netlist failed the ``workload`` and ``registers`` cases
+  with Verilator's random initial state at seed 3, one luma sample off by one.
+  The RTL bench fails the same record with seed 5 (``+verilator+rand+reset+2
+  +verilator+seed+5``), so the cause is in the RTL: state without a reset that
+  the design reads before it writes it. The sign-off bench runs start from
+  zero and pass.
+
+The top's hand-off view check also failed there. The stripe's views read
+setup up to 0.0067 ns more kindly than flat timing at inputs with 3 ns or more
+of slack (tolerance 0.005), and at four scan lockup latches that borrow, up to
+0.0275 ns at the fast corner. Flat timing read -0.046 ns of setup at
+``u_stripe2/rst_n``, a path that the top's ECO had met by its 0.02 ns margin
+through the views of the stripe's clock-tree database. The top's ECO now times
+the stripes through their hand-off views.
