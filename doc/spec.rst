@@ -445,8 +445,8 @@ loads at the next rising edge, exactly as the hold multiplexer it replaces would
 have. Fine gates are named ``u_fg_*``, apart from the root gates ``u_cg_*``. Their
 ``SCE`` is ``scan_en``, so every fine gate is open in shift and the load
 conditions act in capture, while the root gates keep ``test_mode`` on ``SCE``.
-In the top's units, a group with an asynchronous reset also opens its gate
-while ``rst_n`` is low, so that it sees clock edges in reset like an ungated
+In every unit, a group with an asynchronous reset also opens its gate while
+``rst_n`` is low, so that it sees clock edges in reset like an ungated
 register.
 The release of ``rst_n`` comes from the reset synchronizer at a clk_core edge,
 so the edge that the open gate passes then still finds the flops in reset.
@@ -653,13 +653,13 @@ valid bits, ``pending`` and the fetch check toggles   9      one flop each, load
 The rater's search settings are ``field_noise_floor``, ``field_rate_gain``,
 ``field_dist_shift``, ``field_nopenalty`` and the four row copies of them.
 
-A fine-gated register sees no clock edge in reset, because its load condition
-is low. In silicon the asynchronous reset still sets it, but an RTL simulation
-that starts with ``rst_n`` already low has no falling reset edge, so such a
-register would keep its initial value of zero. Every gated register above
-resets to zero, so the simulation and the silicon agree. The rater's search
-settings reset to other values (a noise floor of 256, for example), so they stay
-ungated.
+A gated group opens in reset for the sake of simulation. In silicon the
+asynchronous reset sets a register whether it is clocked or not, but in a
+simulation whose synchronized reset is low from time zero there is no falling
+reset edge, and a register behind a closed gate keeps its start value. With a
+random start state the rater's result toggle and the search engine's cursor
+kept theirs and made a false block event. The rater's search settings, whose
+reset values are not zero (a noise floor of 256, for example), stay ungated.
 
 Top
 ~~~

@@ -110,9 +110,7 @@ module block_rater (
     logic [5:0]        distance_shifted;
     logic [3:0]        rating;
 
-    // Search settings, taken at a row start with the field start. They stay on the unit's
-    // clock because their reset values are not zero: a register behind a fine gate sees no
-    // edge in reset, and an RTL simulation that starts with rst_n low would leave it at zero.
+    // Search settings, taken at a row start with the field start
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             field_noise_floor <= 16'h0100;
@@ -144,7 +142,7 @@ module block_rater (
 
     fine_gate u_fg_row (
         .clk     (clk),
-        .enable  (row_begin),
+        .enable  (row_begin | !rst_n),
         .scan_en (scan_en),
         .gclk    (gclk_row)
     );
@@ -166,7 +164,7 @@ module block_rater (
 
         fine_gate u_fg_incoming (
             .clk     (clk_div2),
-            .enable  (vec_prev_valid && vec_prev_block == 4'(b)),
+            .enable  (vec_prev_valid && vec_prev_block == 4'(b) || !rst_n),
             .scan_en (scan_en),
             .gclk    (gclk_incoming)
         );
@@ -244,7 +242,7 @@ module block_rater (
     // Block taken at the search's end
     fine_gate u_fg_start (
         .clk     (clk),
-        .enable  (start),
+        .enable  (start | !rst_n),
         .scan_en (scan_en),
         .gclk    (gclk_start)
     );
@@ -270,7 +268,7 @@ module block_rater (
     // Division and penalty
     fine_gate u_fg_divide (
         .clk     (clk),
-        .enable  (divide_load),
+        .enable  (divide_load | !rst_n),
         .scan_en (scan_en),
         .gclk    (gclk_divide)
     );
@@ -316,7 +314,7 @@ module block_rater (
     // Result
     fine_gate u_fg_result (
         .clk     (clk),
-        .enable  (write),
+        .enable  (write | !rst_n),
         .scan_en (scan_en),
         .gclk    (gclk_result)
     );
@@ -356,7 +354,7 @@ module block_rater (
 
             fine_gate u_fg_entry (
                 .clk     (clk),
-                .enable  (entry_write || entry_clear),
+                .enable  (entry_write || entry_clear || !rst_n),
                 .scan_en (scan_en),
                 .gclk    (gclk_entry)
             );

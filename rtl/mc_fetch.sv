@@ -129,7 +129,7 @@ module mc_fetch (
 
     fine_gate u_fg_request (
         .clk     (clk),
-        .enable  (line_start),
+        .enable  (line_start | !rst_n),
         .scan_en (scan_en),
         .gclk    (gclk_request)
     );
@@ -162,7 +162,7 @@ module mc_fetch (
 
     fine_gate u_fg_vector (
         .clk     (clk),
-        .enable  (request_valid),
+        .enable  (request_valid | !rst_n),
         .scan_en (scan_en),
         .gclk    (gclk_vector)
     );
@@ -201,7 +201,7 @@ module mc_fetch (
 
     fine_gate u_fg_word (
         .clk     (clk),
-        .enable  (vector_valid),
+        .enable  (vector_valid | !rst_n),
         .scan_en (scan_en),
         .gclk    (gclk_word)
     );
@@ -247,7 +247,7 @@ module mc_fetch (
 
     fine_gate u_fg_fetch (
         .clk     (clk),
-        .enable  (fetch_load),
+        .enable  (fetch_load | !rst_n),
         .scan_en (scan_en),
         .gclk    (gclk_fetch)
     );
@@ -287,7 +287,7 @@ module mc_fetch (
 
     fine_gate u_fg_tag (
         .clk     (clk),
-        .enable  (tag_load),
+        .enable  (tag_load | !rst_n),
         .scan_en (scan_en),
         .gclk    (gclk_tag)
     );

@@ -245,7 +245,7 @@ module search_engine #(
 
     fine_gate u_fg_pending (
         .clk     (clk),
-        .enable  (pending_step),
+        .enable  (pending_step | !rst_n),
         .scan_en (scan_en),
         .gclk    (gclk_pending)
     );
@@ -274,7 +274,7 @@ module search_engine #(
     // Cursor
     fine_gate u_fg_cursor (
         .clk     (clk),
-        .enable  (cursor_step),
+        .enable  (cursor_step | !rst_n),
         .scan_en (scan_en),
         .gclk    (gclk_cursor)
     );
@@ -396,7 +396,7 @@ module search_engine #(
 
     fine_gate u_fg_pipeline (
         .clk     (clk),
-        .enable  (pipeline_step),
+        .enable  (pipeline_step | !rst_n),
         .scan_en (scan_en),
         .gclk    (gclk_pipeline)
     );

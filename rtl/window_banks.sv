@@ -170,7 +170,7 @@ module window_banks #(
     // for every access, so an address that a bank will use is always fresh.
     fine_gate u_fg_address (
         .clk     (clk),
-        .enable  (fill_slot_next || read_request),
+        .enable  (fill_slot_next || read_request || !rst_n),
         .scan_en (scan_en),
         .gclk    (gclk_address)
     );
@@ -284,7 +284,7 @@ module window_banks #(
     // Capture at the bank pins
     fine_gate u_fg_capture (
         .clk     (clk),
-        .enable  (capture_load),
+        .enable  (capture_load | !rst_n),
         .scan_en (scan_en),
         .gclk    (gclk_capture)
     );
