@@ -4,36 +4,36 @@ jyc_stripe,bench_full_start_ns,2.60681e+06
 jyc_stripe,bench_idle_end_ns,4.51201e+06
 jyc_stripe,bench_idle_start_ns,4.50111e+06
 jyc_stripe,bench_search_msps,35.446
-jyc_stripe,cell_area_um2,488493
-jyc_stripe,core_area_um2,1.50977e+06
-jyc_stripe,die_area_um2,1.53617e+06
+jyc_stripe,cell_area_um2,473417
+jyc_stripe,core_area_um2,1.43463e+06
+jyc_stripe,die_area_um2,1.46323e+06
 jyc_stripe,excepted_endpoints,0
 jyc_stripe,exceptions,4
-jyc_stripe,hold_slack_ns,0.053787
+jyc_stripe,hold_slack_ns,0.066935
 jyc_stripe,period_ns,7.272
-jyc_stripe,power_mw,45.3035
-jyc_stripe,setup_slack_ns,0.207323
-jyc_stripe,synth_cells,23501
-jyc_stripe,timed_endpoints,19370
-jyc_stripe,wire_length_um,1.68362e+06
+jyc_stripe,power_mw,18.4565
+jyc_stripe,setup_slack_ns,0.035041
+jyc_stripe,synth_cells,18220
+jyc_stripe,timed_endpoints,19536
+jyc_stripe,wire_length_um,1.59755e+06
 jyc_top,bench_full_end_ns,3.72379e+06
 jyc_top,bench_full_start_ns,2.60681e+06
 jyc_top,bench_idle_end_ns,4.51201e+06
 jyc_top,bench_idle_start_ns,4.50111e+06
 jyc_top,bench_search_msps,35.446
-jyc_top,cell_area_um2,528542
-jyc_top,core_area_um2,8.58778e+06
-jyc_top,die_area_um2,8.64834e+06
-jyc_top,excepted_endpoints,1727
+jyc_top,cell_area_um2,534208
+jyc_top,core_area_um2,8.22714e+06
+jyc_top,die_area_um2,8.29836e+06
+jyc_top,excepted_endpoints,1663
 jyc_top,exceptions,26
-jyc_top,hold_slack_ns,0.047769
+jyc_top,hold_slack_ns,0.02776
 jyc_top,max_delays_ns,7.5
 jyc_top,period_ns,7.272
-jyc_top,power_mw,210.287
+jyc_top,power_mw,98.2475
 jyc_top,setup_slack_ns,0
-jyc_top,synth_cells,22472
-jyc_top,timed_endpoints,25060
-jyc_top,wire_length_um,2.29476e+06
+jyc_top,synth_cells,18887
+jyc_top,timed_endpoints,25188
+jyc_top,wire_length_um,2.225e+06
 jyc_top_metal,bench_full_end_ns,3.72379e+06
 jyc_top_metal,bench_full_start_ns,2.60681e+06
 jyc_top_metal,bench_idle_end_ns,4.51201e+06
