@@ -40,16 +40,25 @@ only in the cycles in which it loads, through fine clock gates below the units'
 root gates (`doc/spec.rst`, Register clock gating): 78 in the stripe over 3,647
 of its 3,988 flops, and 55 in the top's own logic over 1,962 of 4,846. The
 groups were chosen from a table measured on release 1.2's netlists and workload
-(`runs/gating_groups.rst`). On the gated RTL the locked bench passes at both
-levels, as do the unit benches, which cover every gated unit, and the
-four-state reset check. The mutant check passes at both levels (stripe 90% and
-80%, top 90% and 75%, `runs/mutants.rst`). Synthesis gives the stripe
-699,552 um2 (743,052 in 1.2), so its outline at 52% starting utilization is now
-855.36 x 1,710.66 um. The flow's clock-tree stage, scan stitching and checks
-trace registers through the fine gates to their root gates, and the layout of
-2.0 has not yet been completed, so `make signoff` does not yet pass on this
-branch. Power goals of 34.0 mW for the stripe and 160.0 mW for the block are
-goals in both configurations.
+(`runs/gating_groups.rst`). Synthesis gives the stripe 699,552 um2 (743,052 in
+1.2), so its outline at 52% starting utilization is now 855.36 x 1,710.66 um
+and the die 3,560.64 x 2,330.58 um (8,298,360 um2).
+
+Both levels of 2.0 are laid out (`runs/layout_2_0.rst`). The gated stripe gives
+`SIGNOFF PASS` on a lead build at commit fe34b60: setup +0.020 ns, hold
++0.063 ns, 18.457 mW at full load against its goal of 34.0 mW (45.29 mW in
+1.2), mutants 90% and 80%. The top's first sign-off (commit d4fc22b) passed
+slack, clocks, power (98.25 mW against the block's goal of 160.0 and 210.1 mW
+in 1.2), DRC, LVS and equivalence, and failed two groups: one driver at
+313.5 fF against 300 fF after the antenna diodes, and the gate-level runs of
+the final netlist with a random start state. The second came from the RTL:
+the stripe's fine gates stayed closed in reset, and with a random start state
+the reset synchronizer can hold the core in reset from time zero without a
+reset edge, so a few gated registers kept their start values. The stripe's
+gates of reset groups now open while `rst_n` is low, as the top's did
+(commit 80666ab), and the flow now sizes drivers up from 60% of their limit.
+Neither level has been signed off on that commit yet. These are lead-build
+runs, not the release run from a fresh clone.
 
 ## RTL freeze
 
@@ -118,25 +127,29 @@ whole block (`make size-report`; the specification's Size section).
 `signoff/pending` is empty: no item of any configuration is open at sign-off.
 What stays open, or was not checked in full:
 
-* Release 2.0 has no finished layout yet. The stripe is placed and has its
-  clock tree: the tree stage hangs each fine gate on its root gate's tree and
-  balances its registers with the ungated ones sink by sink, to 2.535 ns at the
-  slow corner, with `clk_div2_en` into `u_cg_div2` at +0.068 ns
-  (`runs/clock_tree.rst`). Its first global route stopped with three
-  overflowing cells over a window bank (`runs/gated_rtl.rst`), so the stripe is
-  not routed, and the top was not built
-  on the gated RTL, so there is no sign-off, power figure, clock report or
-  hold budget of the gated design, and the power goals, the idle share, the
-  view check on 2.0, the hand-off reports and the metal-change trial on 2.0's
-  top are still to come (`runs/gated_rtl.rst`).
+* Release 2.0 is not signed off. On its last RTL (commit 80666ab) neither
+  level has a finished sign-off run; the stripe passed on the commit before
+  the RTL change, and the top's first run failed as stated above
+  (`runs/layout_2_0.rst`). No release run from a fresh clone was made, so the
+  targets table above is still release 1.2's. The idle share, the power
+  report by group, the hand-off reports and the metal-change trial on 2.0's
+  top were not made.
+* The view check fails on 2.0's layouts. The stripe's views read setup at
+  the scan outputs into the top's lockup latches up to 0.0294 ns more kindly
+  than flat timing (fast corner), and at one input 0.0050 ns, against a
+  tolerance of 0.005 ns. Every such pin has 22 ns of slack or more in shift
+  and borrows at a latch in the functional mode.
+* The stripe's global route needs one buffer per bank channel for every net
+  that joins both channels (134 buffers), because Metal5 over a turned bank
+  is closed at each TopMetal1 strap column.
 * The gated RTL simulates about three times slower (the bench's twelve runs
   204 s against 65 s), so the top's mutants take about 20 minutes of CI even
   at 12 cores, and CI took 1,238 s on a clean clone.
-* The top's units open a fine gate while `rst_n` is low, so that the gated
-  registers see edges in reset. The stripe's units instead gate only
-  registers that reset to zero, and leave the block rater's search settings
-  ungated. Both rules are in the specification. The silicon behaviour, an
-  asynchronous reset with a closed gate, is the same either way.
+* Every unit opens the fine gate of a group with an asynchronous reset while
+  `rst_n` is low, so that the gated registers see edges in reset. The block
+  rater's search settings stay ungated. The silicon behaviour, an
+  asynchronous reset with a closed gate, is the same either way; the rule is
+  there for simulation.
 * The gated RTL's mutant draws leave 8 survivors at the top and 7 at the
   stripe. Unit-bench tests now catch 12 of them, 2 are equivalent and one sits
   in the top's own root gate instance, which only the locked bench can reach
