@@ -174,3 +174,60 @@ of slack (tolerance 0.005), and at four scan lockup latches that borrow, up to
 ``u_stripe2/rst_n``, a path that the top's ECO had met by its 0.02 ns margin
 through the views of the stripe's clock-tree database. The top's ECO now times
 the stripes through their hand-off views.
+
+Second top build and its own checks
+-----------------------------------
+
+At commit fe34b60 (drivers sized from 60% of their limit, the top's ECO through
+the stripe's hand-off views, build lead2) the top was built again from the ECO
+on, and the project's own checks were run on it. Flat timing then read
+``u_stripe2/rst_n`` at +0.279 ns of setup (-0.046 before). The top was not
+signed off again on that build, since its RTL was about to change (below).
+
+=========================================  ============================================
+check                                      result
+=========================================  ============================================
+clock report, stripe, both modes, slow     pass: latest sink 2.838 ns (clk_div2), skew
+and fast                                   0.355 ns at crossings, 0.323 within clk_core
+clock report, top, func, slow              fail: ``u_mem_sched/u_fg_vec_prev`` enable
+                                           -0.152 ns; latest sink 4.918 ns (clk_div2),
+                                           skew 0.450 at crossings, 0.524 within clk_div2
+clock report, top, other three sessions    pass
+flat timing, func, slow                    fail: setup -0.152 ns, the same gate enable
+flat timing, func, fast                    fail: hold -0.003 ns at two ``cin_`` port
+                                           registers (``u_stream_in/port_record``)
+flat timing, shift, slow and fast          pass (hold +0.133 and +0.019 ns)
+=========================================  ============================================
+
+The enable of ``u_mem_sched/u_fg_vec_prev`` includes ``!rst_n``, since the
+top's gates of reset groups open in reset. The synchronized reset reaches it
+through ten ``sg13g2_buf_1`` and ``sg13g2_buf_2`` stages of the placement's
+fanout repair, 4.8 ns in all, against a gate clock pin at 3.16 ns. Sign-off's
+slack group passed on the first top build; whether it times clock gating checks
+was not looked at. The reset tree's buffers need sizing for this path, which
+was not done.
+
+Reset of the stripe's fine gates
+--------------------------------
+
+The top's gate-level failure at seed 3 was traced in the RTL (top bench with
+``+verilator+rand+reset+2``): the reset synchronizer's ``held`` register can
+start at 0, so the core's synchronized reset is low from time zero and no
+``negedge rst_n`` process runs. Ungated registers still reset at their first
+clock edge in reset, but in the stripe a group behind a closed fine gate kept
+its start value: the rater's ``result_toggle`` (seeds 2 and 5) and the search
+engine's ``cursor`` and ``pending_tag`` (seed 6) made false block events, and the
+performance counters read 1 or 8 where the case expects 0. Release 1.2 passed
+all twelve cases at seeds 1 to 8 with random start state, and with ``held``
+forced to 0.
+
+Commit 80666ab opens every stripe fine gate of a group with an asynchronous
+reset while ``rst_n`` is low, as the top's gates already did (16 gates). The
+top bench then passed ``registers`` and ``workload`` at seeds 1 to 8 with
+random start state (16 of 16), and the sign-off bench and all 16 unit benches
+passed. The layout of that RTL was started on build lead3 and had not finished
+sign-off when this record was written. On the stripe its antenna stage left
+one violation (``cfg_chroma_limit[9]`` into a hold cell in the bottom row,
+Metal3 ratio 242.7 of 200), so its sign-off will fail the antenna group. The
+gate enables that now include ``!rst_n`` in the stripe are also timed against
+the stripe's reset tree, which the top's failure above suggests checking.

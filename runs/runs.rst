@@ -731,3 +731,43 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - pass
      - 1.4632e6
      - SIGNOFF FAIL (clocks: clk_div2 port skew 0.627 ns; electrical: port meets logic; record); power 18.586 mW; die area; :doc:`layout_2_0`
+   * - gated RTL at d4fc22b (lead2 build)
+     - jyc_stripe
+     - sign-off
+     - +0.035
+     - 
+     - +0.067
+     - 0
+     - pass
+     - 1.4632e6
+     - SIGNOFF PASS (--record); 18.457 mW; die area; :doc:`layout_2_0`
+   * - gated RTL at d4fc22b (lead2 build, 6 threads)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 
+     - +0.028
+     - 0
+     - pass
+     - 8.2984e6
+     - SIGNOFF FAIL (electrical: 313.5 of 300 fF; gatesim: random start state); 98.25 mW; die area; :doc:`layout_2_0`
+   * - gated RTL at fe34b60 (lead2 build)
+     - jyc_stripe
+     - sign-off
+     - +0.020
+     - 
+     - +0.063
+     - 0
+     - pass
+     - 1.4632e6
+     - SIGNOFF PASS, 30 groups with record; 18.457 mW; :doc:`layout_2_0`
+   * - gated RTL at fe34b60 (lead2 build, 6 and 8 threads)
+     - jyc_top
+     - own checks
+     - -0.152 (flat)
+     - 
+     - -0.003 (flat)
+     - 
+     - 
+     - 
+     - clock report and flat timing fail at ``u_mem_sched/u_fg_vec_prev``'s enable; latest sink 4.918 ns; :doc:`layout_2_0`
