@@ -134,6 +134,16 @@ What stays open, or was not checked in full:
   targets table above is still release 1.2's. The idle share, the power
   report by group, the hand-off reports and the metal-change trial on 2.0's
   top were not made.
+* On the top of 2.0 (commit fe34b60), the clock report and flat timing fail
+  at one fine gate: the enable of `u_mem_sched/u_fg_vec_prev`, which holds
+  `!rst_n` so that the gate opens in reset, comes through ten small buffers of
+  the reset's fanout repair and misses its gating check by 0.152 ns. Flat
+  hold reads -0.003 ns at two `cin_` port registers at the fast corner. The
+  stripe's gates now hold `!rst_n` too, and their enables were not yet timed
+  on a finished layout.
+* The stripe's antenna stage left one violation on the layout of commit
+  80666ab (`cfg_chroma_limit[9]`, Metal3 ratio 242.7 of 200), a south-edge
+  input whose hold cell stands in a full bottom row.
 * The view check fails on 2.0's layouts. The stripe's views read setup at
   the scan outputs into the top's lockup latches up to 0.0294 ns more kindly
   than flat timing (fast corner), and at one input 0.0050 ns, against a
