@@ -225,9 +225,20 @@ Commit 80666ab opens every stripe fine gate of a group with an asynchronous
 reset while ``rst_n`` is low, as the top's gates already did (16 gates). The
 top bench then passed ``registers`` and ``workload`` at seeds 1 to 8 with
 random start state (16 of 16), and the sign-off bench and all 16 unit benches
-passed. The layout of that RTL was started on build lead3 and had not finished
-sign-off when this record was written. On the stripe its antenna stage left
-one violation (``cfg_chroma_limit[9]`` into a hold cell in the bottom row,
-Metal3 ratio 242.7 of 200), so its sign-off will fail the antenna group. The
+passed. On build lead3, at that commit, the stripe was laid out and signed
+off::
+
+    SIGNOFF FAIL jyc_stripe (not signed off): 28 passed; failed: antenna, record
+
+It read setup +0.236 ns, hold +0.065 ns and 18.251 mW, and its mutants passed
+at 90% (27 of 30) and 75% (15 of 20). The antenna stage left one violation,
+``cfg_chroma_limit[9]`` into a hold cell in the bottom row, a Metal3 ratio of
+242.7 against 200, where no free site lay near the net's guides. Letting the
+diode join a Metal3 guide as well as a Metal2 one was tried on a copy of that
+database and did not place it, so the change was not kept. The record group
+compared with the figures of release 1.2, since that checkout predates the
+recorded 2.0 figures. A new control survivor appeared in the draw
+(``rtl/window_banks.sv``: bit 2 of ``frame_cycle + 4'd1`` inverted), which no
+unit-bench test covers yet. The top was not laid out again on this RTL. The
 gate enables that now include ``!rst_n`` in the stripe are also timed against
 the stripe's reset tree, which the top's failure above suggests checking.

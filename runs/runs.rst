@@ -771,3 +771,13 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - 
      - 
      - clock report and flat timing fail at ``u_mem_sched/u_fg_vec_prev``'s enable; latest sink 4.918 ns; :doc:`layout_2_0`
+   * - gated RTL at 80666ab (lead3 build)
+     - jyc_stripe
+     - sign-off
+     - +0.236
+     - 
+     - +0.065
+     - 0
+     - pass
+     - 1.4632e6
+     - SIGNOFF FAIL (antenna: one net at 242.7 of 200; record against 1.2's figures); 18.251 mW; mutants 90% / 75%; :doc:`layout_2_0`

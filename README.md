@@ -57,7 +57,8 @@ the reset synchronizer can hold the core in reset from time zero without a
 reset edge, so a few gated registers kept their start values. The stripe's
 gates of reset groups now open while `rst_n` is low, as the top's did
 (commit 80666ab), and the flow now sizes drivers up from 60% of their limit.
-Neither level has been signed off on that commit yet. These are lead-build
+On that commit the stripe's sign-off failed only its antenna group (one net)
+and the top was not laid out again. These are lead-build
 runs, not the release run from a fresh clone.
 
 ## RTL freeze
@@ -141,9 +142,12 @@ What stays open, or was not checked in full:
   hold reads -0.003 ns at two `cin_` port registers at the fast corner. The
   stripe's gates now hold `!rst_n` too, and their enables were not yet timed
   on a finished layout.
-* The stripe's antenna stage left one violation on the layout of commit
-  80666ab (`cfg_chroma_limit[9]`, Metal3 ratio 242.7 of 200), a south-edge
-  input whose hold cell stands in a full bottom row.
+* On commit 80666ab the stripe's sign-off failed only its antenna group
+  (and a record check against 1.2's figures): one south-edge input,
+  `cfg_chroma_limit[9]`, whose hold cell stands in a full bottom row, at a
+  Metal3 ratio of 242.7 against 200. Its mutant draw has a new control
+  survivor (`frame_cycle + 4'd1` in the window banks, 15 of 20 caught, bar
+  70%) that no unit-bench test covers yet. The top was not laid out on it.
 * The view check fails on 2.0's layouts. The stripe's views read setup at
   the scan outputs into the top's lockup latches up to 0.0294 ns more kindly
   than flat timing (fast corner), and at one input 0.0050 ns, against a
