@@ -11,7 +11,7 @@ vector, correct the displaced samples' subcarrier phase, and blend temporal with
 banks in each stripe, and a 1024x64 vector store, a 1024x32 line delay and two
 2-port 256x32 read-FIFO macros in the top.
 
-![Routed jyc_stripe](runs/pictures/jyc_stripe_final.png)
+![Routed jyc_stripe of release 2.0 (commit fe34b60, lead build)](runs/pictures/jyc_stripe_final.png)
 
 Release 1.2 is the release run rel8: `make NUM_THREADS=8 signoff` on a fresh
 clone of commit ab47dee into an empty `build/`. It carries revision 3 of the
