@@ -150,14 +150,27 @@ proc free_place {block net x y max_level} {
             }
         }
     }
-    return [guide_place $block $net $x $y $max_level]
+    set place [guide_place $block $net $x $y $max_level]
+    # Rows full under every guide: the stripe's south edge ports run on Metal3 along the
+    # bottom row to their hold cells, and on the reset change of the fine gates that row
+    # was full for 130 um under one such wire, whose earlier diode the router had reached
+    # only over Metal4. The nearest free site a few routing cells beside a guide then
+    # serves, with a Metal2 guide to it.
+    foreach margin {2 4 6} {
+        if {[llength $place]} {
+            break
+        }
+        set place [guide_place $block $net $x $y $max_level $margin]
+    }
+    return $place
 }
 
 # Where the gate has no free site nearby, the free site nearest to it inside or beside a
 # guide of the net serves, the guides taken nearest first, since the diode then joins the
 # gate's wire at or below the layer that breaks the rule
-proc guide_place {block net x y max_level} {
+proc guide_place {block net x y max_level {margin 0}} {
     global rows spans diode_width cell_width
+    set reach [expr {$margin * $cell_width}]
     set boxes {}
     foreach guide [$net getGuides] {
         if {[[$guide getLayer] getRoutingLevel] > $max_level} {
@@ -172,14 +185,14 @@ proc guide_place {block net x y max_level} {
         set best {}
         set best_distance 1e12
         foreach row_y [dict keys $rows] {
-            if {$row_y < [$box yMin] || $row_y + $::row_height > [$box yMax]} {
+            if {$row_y < [$box yMin] - $reach || $row_y + $::row_height > [$box yMax] + $reach} {
                 continue
             }
             foreach segment [dict get $rows $row_y] {
                 lassign $segment row_low row_high site_width orient
-                set low [expr {max($row_low, [$box xMin] - $cell_width)}]
+                set low [expr {max($row_low, [$box xMin] - $cell_width - $reach)}]
                 set x_low [expr {$row_low + (($low - $row_low + $site_width - 1) / $site_width) * $site_width}]
-                for {} {$x_low + $diode_width <= min($row_high, [$box xMax] + $cell_width)} {incr x_low $site_width} {
+                for {} {$x_low + $diode_width <= min($row_high, [$box xMax] + $cell_width + $reach)} {incr x_low $site_width} {
                     set distance [expr {abs($x_low - $x) + abs($row_y - $y)}]
                     if {$distance < $best_distance && [is_free $spans $row_y $x_low [expr {$x_low + $diode_width}]]} {
                         set best [list $x_low $row_y $orient]
@@ -190,7 +203,8 @@ proc guide_place {block net x y max_level} {
         }
         if {[llength $best]} {
             lassign $best x_low y_low
-            if {$x_low < [$box xMin] || $x_low + $diode_width > [$box xMax]} {
+            if {$x_low < [$box xMin] || $x_low + $diode_width > [$box xMax] || $y_low < [$box yMin] \
+                    || $y_low + $::row_height > [$box yMax]} {
                 add_guides $net $box $x_low $y_low [expr {$x_low + $diode_width}] [expr {$y_low + $::row_height}]
             }
             return $best

@@ -492,6 +492,7 @@ switch $::env(ECO_STEP) {
         repair_design -slew_margin 10 -cap_margin 20
         set_case_analysis 0 [get_ports {scan_en test_mode}]
         repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10
+        size_gate_enable_paths 0.3
         unset_case_analysis [get_ports {scan_en test_mode}]
         repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
     }
@@ -516,6 +517,7 @@ switch $::env(ECO_STEP) {
         repair_extracted_rules $block $reports
         set_case_analysis 0 [get_ports {scan_en test_mode}]
         repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10
+        size_gate_enable_paths 0.3
     }
     hold {
         repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
@@ -538,6 +540,7 @@ switch $::env(ECO_STEP) {
         }
         set mend_count 0
         set partition_mends 0
+        set port_mends 0
         for {set round 0} {$round < 3} {incr round} {
             set pins {}
             foreach end [find_timing_paths -path_delay min -slack_max 0.02 -group_path_count 200 \
@@ -563,6 +566,28 @@ switch $::env(ECO_STEP) {
                     }
                 }
             }
+            # Port registers: the port budgets are taken from the clock's mean arrival at
+            # the registers. Flat timing, whose mean includes the partitions' registers,
+            # took it 0.17 ns earlier than this session at the fast corner of the 2.0 top
+            # (1.63 against 1.80 ns) and read -0.003 ns of hold at two cin_ registers where
+            # this session read +0.16 ns. At a top the paths from the inputs into clk_core,
+            # the clock that the partitions share, are mended up to 0.25 ns where their
+            # setup slack is 2 ns or more.
+            set candidates {}
+            if {[llength $partitions]} {
+                foreach end [find_timing_paths -from [all_inputs -no_clocks] -to [get_clocks clk_core] \
+                        -path_delay min -slack_max 0.25 -group_path_count 1000 -endpoint_path_count 1] {
+                    if {[$end check_role] eq "hold" && [$end slack] >= 0.02e-9} {
+                        lappend candidates [$end pin]
+                    }
+                }
+            }
+            foreach pin $candidates {
+                if {[get_property $pin slack_max] >= 2.0} {
+                    lappend pins $pin
+                    incr port_mends
+                }
+            }
             if {![llength $pins]} {
                 break
             }
@@ -580,7 +605,7 @@ switch $::env(ECO_STEP) {
             }
         }
         utl::info FLW 55 "$mend_count delay cells in front of hold endpoints that the repair left,\
-            $partition_mends of them after a partition's output"
+            $partition_mends of them after a partition's output, $port_mends after an input port"
 
         # Removal from the reset ports
         # repair_timing leaves removal checks alone. In shift the reset ports reach their

@@ -133,3 +133,60 @@ proc hold_cells_off_root_enables {} {
     }
     return $moved
 }
+
+# Enable paths of the clock gates with margin
+# A gate's enable is checked at its clock pin, which comes early by the gate's own tree,
+# and the enables of the gated groups with an asynchronous reset take !rst_n from the
+# reset tree that placement built of sg13g2_buf_1 fanout buffers in series. At the top of
+# 2.0 the enable of u_mem_sched/u_fg_vec_prev came through six of them, 4.4 ns from the
+# reset synchronizer: sign-off read +0.004 ns and the project's flat timing, with the
+# stripes' netlists and its own extraction, -0.152 ns. The buffers and single-drive gates
+# on each enable path within the margin are sized up until it has the margin, for up to
+# three rounds. Returns the cells sized.
+proc size_gate_enable_paths {margin} {
+    set sized {}
+    for {set round 0} {$round < 3} {incr round} {
+        set changes 0
+        foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 \
+                -endpoint_path_count 1] {
+            set pin [$end pin]
+            if {[get_property $pin lib_pin_name] ne "GATE"
+                    || ![string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                continue
+            }
+            foreach path_pin [[$end path] pins] {
+                if {[get_property $path_pin direction] ne "output"} {
+                    continue
+                }
+                set cell [get_cells -quiet -of_objects $path_pin]
+                if {![llength $cell]} {
+                    continue
+                }
+                set name [get_full_name $cell]
+                set master [get_property $cell ref_name]
+                set fanout [llength [get_pins -quiet -of_objects [get_nets -of_objects $path_pin] \
+                    -filter "direction == input"]]
+                set target ""
+                if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+                    set target sg13g2_buf_4
+                } elseif {$master eq "sg13g2_buf_4" && $fanout >= 6} {
+                    set target sg13g2_buf_8
+                } elseif {[regexp {^(sg13g2_(?:nand|nor|and|or|inv|a21o|o21ai|a21oi|xor|xnor|mux)[0-9a-z]*)_1$} \
+                        $master -> base] && [llength [get_lib_cells -quiet */${base}_2]]} {
+                    set target ${base}_2
+                }
+                # A partition's view is never sized, nor a hold cell, which holds its delay
+                if {$target ne "" && $master ne "jyc_stripe" && ![string match *hold\[0-9\]* $name]} {
+                    replace_cell $name $target
+                    lappend sized $name
+                    incr changes
+                }
+            }
+        }
+        utl::info FLW 91 "round $round: $changes cells sized up on clock gate enable paths under [format %.2f $margin] ns"
+        if {!$changes} {
+            break
+        }
+    }
+    return [lsort -unique $sized]
+}
