@@ -657,6 +657,36 @@ shift in time. As at the
 top, the locked bench and the sign-off draw are unchanged, so the seven mutants
 still survive there.
 
+Control survivor on commit 80666ab
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stripe's draw on commit 80666ab, after the reset change of the fine gates,
+has one new control survivor. It inverts bit 2 of ``frame_cycle + 4'd1`` at line
+93 of ``window_banks.sv``. The count still repeats every 16 cycles but visits
+the frame cycles out of order, so counted from reset the frame start is flagged
+in cycle 11 instead of 15, and the fetch or fill access reaches the bank pins in
+cycle 7 instead of 15.
+
+We applied it by hand to a scratch copy of the RTL and ran ``window_banks_tb``
+on it. The slot-flag check that was added for mutant 23 already catches it, in
+the first frame::
+
+    FAIL 10000 ns: slots search 0 fetch 1 frame start 0 in frame cycle 6 of an even frame
+
+No port of the unit flags the fill slot, so we added a check of the bank pins to
+``window_banks_tb``. Every access at the pins is held against the same frame,
+counted in open edges from reset. A fill write may come only in cycle 15 of an
+odd frame, and a read in cycle 15 only in an even frame. The new check fails on
+the mutant on its own, with the slot-flag check left out of a scratch copy of
+the bench::
+
+    FAIL 27000 ns: fill write at the bank pins in frame cycle 7 of an odd frame
+
+On the design the bench passes with 683 fill writes and 497 fetch reads seen at
+the pins (550,835 passed, 0 failed), and the whole unit suite passes with it
+(``tests/unit/run.sh``, 16 of 16). The sign-off draw still runs only the locked
+bench's cases, so the mutant survives there.
+
 Not checked
 ~~~~~~~~~~~
 

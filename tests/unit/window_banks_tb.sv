@@ -309,6 +309,37 @@ module window_banks_tb;
         end
     end
 
+    // Bank pins in the same frame
+    // The pins hold while the root gate is closed, so we count each access only once, on
+    // the first falling clk edge of its cycle.
+    int fill_writes = 0;
+    int fetch_reads = 0;
+    int access_counted = -1;
+
+    always @(negedge clk) begin
+        if (rst_n && dut.bank_enable != 4'b0000) begin
+            int    position;
+            string parity;
+            position = frame_edges % 16;
+            parity   = (frame_edges / 16) % 2 == 1 ? "odd" : "even";
+            if (dut.bank_write) begin
+                check(position == 15 && parity == "odd",
+                      $sformatf("fill write at the bank pins in frame cycle %0d of an %s frame", position, parity));
+            end else if (position == 15) begin
+                check(parity == "even", "read at the bank pins in frame cycle 15 of an odd frame");
+            end
+
+            if (access_counted != frame_edges) begin
+                access_counted = frame_edges;
+                if (dut.bank_write) begin
+                    fill_writes++;
+                end else if (position == 15) begin
+                    fetch_reads++;
+                end
+            end
+        end
+    end
+
     // Root gate closed at random, for one to a dozen cycles
     bit closing = 1'b0;
 
@@ -428,6 +459,8 @@ module window_banks_tb;
 
         check(expected.size() == 0, "segments still due");
         check(segments_checked > 10000, $sformatf("only %0d segments checked", segments_checked));
+        check(fill_writes > 100 && fetch_reads > 100,
+              $sformatf("only %0d fill writes and %0d fetch reads at the bank pins", fill_writes, fetch_reads));
         foreach (load_before[group]) begin
             check(fell.exists(group) && fell[group] > 0, $sformatf("no hold after a load of %s", group));
             check(woke.exists(group) && woke[group] > 0, $sformatf("no load on a wake of %s", group));
@@ -436,6 +469,7 @@ module window_banks_tb;
         end
 
         $display("%0d segments checked against the window", segments_checked);
+        $display("%0d fill writes and %0d fetch reads at the bank pins", fill_writes, fetch_reads);
         $display("%0d passed, %0d failed", checks - errors, errors);
         if (errors == 0) begin
             $display("PASS window_banks_tb");
