@@ -28,6 +28,7 @@ def find_master(name):
 latch_master = find_master("sg13g2_dllrq_1")
 tiehi_master = find_master("sg13g2_tiehi")
 buffer_master = find_master("sg13g2_buf_2")
+out_buffer_master = find_master("sg13g2_buf_4")
 
 
 def port_net(name):
@@ -388,13 +389,15 @@ for index, chain in enumerate(split):
         previous = element
 
     # The chain output replaces the RTL's tie on scan_out, which drives all the scan
-    # outputs through one net
+    # outputs through one net. Its buffer stands at the port: a small one at the chain's
+    # last register drove the long wire to the port at a 0.6 ns slew in the stripe of 2.0,
+    # and the view's clock-to-output read 0.029 ns early at the top's lockup latch.
     out_port = block.findBTerm(f"scan_out[{index}]")
     released.add(out_port.getNet().getName())
     out_net = odb.dbNet_create(block, f"scan_chain_out_{index}")
     out_port.connect(out_net)
-    buffer = odb.dbInst_create(block, buffer_master, f"scan_out_buffer_{index}")
-    buffer.setLocation(*previous.location)
+    buffer = odb.dbInst_create(block, out_buffer_master, f"scan_out_buffer_{index}")
+    buffer.setLocation(*pin_location(f"scan_out[{index}]"))
     buffer.setPlacementStatus("PLACED")
     buffer.findITerm("A").connect(previous_net)
     buffer.findITerm("X").connect(out_net)
