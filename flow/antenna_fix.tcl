@@ -281,8 +281,10 @@ proc layer_level {layer_name} {
 }
 
 set diode_count 0
-# Three rounds unless the level sets ANTENNA_ROUNDS
-set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
+# Up to six rounds unless the level sets ANTENNA_ROUNDS. The stage stops early when no pin is
+# left or no diode could be placed. The stripe of the release run rel9 kept one input net,
+# bl_sample_q[9], after the third round, whose two diodes had not yet helped.
+set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 6}]
 for {set round 0} {$round < $rounds} {incr round} {
     set report $reports/antenna_fix_$round.rpt
     check_antennas -report_file $report
