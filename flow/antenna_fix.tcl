@@ -228,10 +228,12 @@ proc fix_diodes {block} {
     return $found
 }
 
-# Where two diodes beside a gate have not helped, the router reached them above the
-# layer that breaks the rule: in the stripe it ran 208 um of Metal2 from the driver to
-# a gate and hopped to the diodes on Metal3. The next diode goes to the middle of the
-# net's longest guide at or below that layer, under the long wire itself.
+# Where a diode beside a gate has not helped, the router reached it above the layer that
+# breaks the rule: in the stripe it ran 208 um of Metal2 from the driver to a gate and
+# hopped to the diodes on Metal3. The next diode for that pin goes to the middle of the
+# net's longest guide at or below that layer, under the long wire itself. In rel9 the
+# diodes of later rounds landed more than 10 um from the gate, so a pin that already had
+# a diode of this stage takes that way too.
 proc long_guide_place {block net max_level} {
     set longest ""
     set longest_length 0
@@ -281,6 +283,7 @@ proc layer_level {layer_name} {
 }
 
 set diode_count 0
+set tried {}
 # Up to six rounds unless the level sets ANTENNA_ROUNDS. The stage stops early when no pin is
 # left or no diode could be placed. The stripe of the release run rel9 kept one input net,
 # bl_sample_q[9], after the third round, whose two diodes had not yet helped.
@@ -328,7 +331,7 @@ for {set round 0} {$round < $rounds} {incr round} {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set place {}
-        if {[diodes_near $net_diodes $net_name $x $y [expr {10 * $dbu}]] >= 2} {
+        if {[dict exists $tried $key] || [diodes_near $net_diodes $net_name $x $y [expr {10 * $dbu}]] >= 2} {
             set place [long_guide_place $block $net $max_level]
             if {[llength $place]} {
                 incr moved
@@ -341,6 +344,7 @@ for {set round 0} {$round < $rounds} {incr round} {
             lappend missed $key
             continue
         }
+        dict set tried $key 1
         lassign $place x y orient
         while {[$block findInst antenna_fix_$diode_count] ne "NULL"} {
             incr diode_count
