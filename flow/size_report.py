@@ -28,7 +28,7 @@ STRIPE_FUNCTIONS = [
     ("block_rater", r".*", "block rating"),
     ("mc_fetch|phase_fix|blend", r".*", "record path: fetch, phase fix, blend"),
     ("sram_256x64", r".*", "window bank wrappers"),
-    ("clock_gate", r".*", "clock gates"),
+    ("clock_gate|fine_gate", r".*", "clock gates"),
     ("jyc_stripe", r".*", "port registers"),
 ]
 
