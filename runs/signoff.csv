@@ -9,10 +9,10 @@ jyc_stripe,core_area_um2,1.43463e+06
 jyc_stripe,die_area_um2,1.46323e+06
 jyc_stripe,excepted_endpoints,0
 jyc_stripe,exceptions,4
-jyc_stripe,hold_slack_ns,0.066935
+jyc_stripe,hold_slack_ns,0.038073
 jyc_stripe,period_ns,7.272
 jyc_stripe,power_mw,18.4565
-jyc_stripe,setup_slack_ns,0.035041
+jyc_stripe,setup_slack_ns,0.296734
 jyc_stripe,synth_cells,18220
 jyc_stripe,timed_endpoints,19536
 jyc_stripe,wire_length_um,1.59755e+06
@@ -24,7 +24,7 @@ jyc_top,bench_search_msps,35.446
 jyc_top,cell_area_um2,534208
 jyc_top,core_area_um2,8.22714e+06
 jyc_top,die_area_um2,8.29836e+06
-jyc_top,excepted_endpoints,1663
+jyc_top,excepted_endpoints,1661
 jyc_top,exceptions,26
 jyc_top,hold_slack_ns,0.02776
 jyc_top,max_delays_ns,7.5
@@ -39,19 +39,19 @@ jyc_top_metal,bench_full_start_ns,2.60681e+06
 jyc_top_metal,bench_idle_end_ns,4.51201e+06
 jyc_top_metal,bench_idle_start_ns,4.50111e+06
 jyc_top_metal,bench_search_msps,35.446
-jyc_top_metal,cell_area_um2,534439
-jyc_top_metal,core_area_um2,8.58778e+06
-jyc_top_metal,die_area_um2,8.64834e+06
-jyc_top_metal,excepted_endpoints,1727
+jyc_top_metal,cell_area_um2,532372
+jyc_top_metal,core_area_um2,8.22714e+06
+jyc_top_metal,die_area_um2,8.29836e+06
+jyc_top_metal,excepted_endpoints,1661
 jyc_top_metal,exceptions,26
-jyc_top_metal,hold_slack_ns,0.050282
+jyc_top_metal,hold_slack_ns,0.047201
 jyc_top_metal,max_delays_ns,7.5
 jyc_top_metal,period_ns,7.272
-jyc_top_metal,power_mw,210.093
+jyc_top_metal,power_mw,97.068
 jyc_top_metal,setup_slack_ns,0
-jyc_top_metal,synth_cells,22506
-jyc_top_metal,timed_endpoints,25065
-jyc_top_metal,wire_length_um,2.30256e+06
+jyc_top_metal,synth_cells,18887
+jyc_top_metal,timed_endpoints,25187
+jyc_top_metal,wire_length_um,2.21602e+06
 jyc_top_rev3,bench_full_end_ns,3.72379e+06
 jyc_top_rev3,bench_full_start_ns,2.60681e+06
 jyc_top_rev3,bench_idle_end_ns,4.51201e+06
