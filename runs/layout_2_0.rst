@@ -242,3 +242,63 @@ recorded 2.0 figures. A new control survivor appeared in the draw
 unit-bench test covers yet. The top was not laid out again on this RTL. The
 gate enables that now include ``!rst_n`` in the stripe are also timed against
 the stripe's reset tree, which the top's failure above suggests checking.
+
+Fixes before the release run
+----------------------------
+
+Four changes went in before the release run (commits 3d8ec4f and e380f88).
+Each was tried on an existing database first.
+
+Gate enables. The ECO's setup and rules steps now size the cells on every clock
+gate enable path that has less than 0.3 ns of slack after their timing repair:
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` become ``sg13g2_buf_4``, a ``buf_4`` with
+six or more loads becomes ``buf_8``, and a single-drive gate takes its ``_2``
+size, up to three rounds. Hold cells and partition views are left alone. We
+read the top's ``u_fg_vec_prev`` enable in an ECO session on lead2's database
+(slow corner, ``eco_hold`` parasitics) before and after:
+
+================================  ==========  ===========
+reading                           before      after
+================================  ==========  ===========
+enable slack, ``u_fg_vec_prev``   -0.02 ns    +1.57 ns
+cells sized                       --          42
+================================  ==========  ===========
+
+Sign-off had read +0.004 ns there on that layout and our flat timing -0.152 ns,
+so 0.3 ns covers the difference between the readings. On the
+stripe (lead3, new scripts from the tree stage on) the setup step sized 16
+cells.
+
+Port hold. Flat timing found the top's ``cin_`` registers at -0.003 ns of hold
+where an ECO session read +0.16 ns. The two readings take the port budget from
+different registers: flat timing's mean arrival of clk_core includes the
+stripes' registers and came out at 1.63 ns, the top's own at 1.80 ns (fast
+corner). At a top, the ECO's hold step now puts a delay cell in front of every
+input path into clk_core with less than 0.25 ns of hold and at least 2 ns of
+setup in its session. On lead2's final database that was 15 ``cin_`` registers
+and one stripe scan input. The memory port's inputs, on clk_mem, which no
+stripe register shares, are left out.
+
+Antenna. Where no free site lies under or beside a guide of the net, a diode
+may now stand up to two, four or six routing cells from the nearest guide, with
+a Metal2 guide to it. On a copy of lead3's ``eco.odb`` the stage placed 76
+diodes in its first round, ``cfg_chroma_limit[9]`` among them, 5 in the second,
+and ended with 0 violations. The old diode on that net, 30 um north of the hold
+cell, had been reached only over Metal4.
+
+Scan outputs. Each chain's output buffer is now an ``sg13g2_buf_4`` at its
+``scan_out`` port. The ``sg13g2_buf_2`` that stood at the chain's last register
+drove the whole wire to the port at a 0.6 ns slew, and the stripe's fast view
+then read that output 0.029 ns early at the top's lockup latches, which failed
+the view check. Stitching lead2's placed stripe with the change gave the same
+chains (4 of 997, one lockup latch).
+
+In the release run rel9 the stripe's antenna stage kept one net after its three
+rounds, ``bl_sample_q[9]`` at a Metal2 ratio of 230.6 against 200. Its 260 um
+Metal2 wire reached every diode beside the gate over Metal3, and the diodes of
+later rounds landed more than 10 um from the gate, so the stage never tried one
+under the wire. A pin that already got a diode now takes its next one under the
+net's longest guide, and the stage may run six rounds (commits f9b33ba and
+706dc00). On a copy of rel9's ``eco.odb`` it then ended with 0 violations after
+two rounds, and so did the stripe in rel9b, the top after three
+(``runs/release.rst``).

@@ -51,6 +51,51 @@ are those of 48 cells at each stripe's top level and 7 at the top's, all named
 ``_NNNN_`` in the netlist, which the SAIF does not list. The stripe's own session
 annotates 102,929 of its 104,436 pins in both windows.
 
+Release 2.0, rel9b
+------------------
+
+``make power-reports`` on the build rel9b (commit 706dc00, ``runs/release.rst``)
+gave, in mW at the typical corner, from the same four reports. 447,640 of
+455,350 cell pins were annotated (98.3%), none at OpenSTA's default activity.
+The busiest copy at full load is ``u_stripe1``. Release 1.1's figures (rel7)
+above are the comparison, since 1.2's layouts were the same.
+
+=================================  ==============  ========  ==============  ========
+part                               standard cells  memories  standard cells  memories
+                                   full load       full      idle            idle
+=================================  ==============  ========  ==============  ========
+jyc_top, whole block flat          79.193          33.791    6.272           0.030
+top's own logic                    23.049          1.655     5.684           0.004
+``u_stripe0``                      14.042          8.034     0.146           0.006
+``u_stripe1`` (busiest)            14.201          8.034     0.147           0.007
+``u_stripe2``                      14.069          8.034     0.149           0.006
+``u_stripe3``                      13.832          8.034     0.145           0.007
+jyc_stripe alone, as u_stripe1     14.201          8.034     0.147           0.007
+=================================  ==============  ========  ==============  ========
+
+By group, standard cells only:
+
+==============================  ===========  ===========  ===========  ===========
+group                           block, 1.1   block, 2.0   stripe, 1.1  stripe, 2.0
+                                full load    full load    full load    full load
+==============================  ===========  ===========  ===========  ===========
+sequential                      92.0         31.564       19.8         5.653
+combinational                   9.7          9.328        2.1          2.116
+clock network                   88.4         38.301       18.8         6.432
+==============================  ===========  ===========  ===========  ===========
+
+The 1.1 column is the breakdown that the issue for 2.0 quotes from rel7 (one
+decimal). At idle the block's standard cells draw 6.272 mW, 2.465 of it
+sequential and 3.605 in the clock network, nearly all of it the top's own
+logic (5.684 mW), whose root gates stay open for the memory scheduler and the
+stream units while the search waits. Idle over full load is 7.92% of the
+standard cells for the whole block, 1.04% for the stripe alone.
+
+Sign-off's figure for the stripe, 18.27 mW (11.79 mW of standard cells and
+6.48 mW of memories), comes from the stripe's own bench window. The flat run
+reads the busiest copy's standard cells at 14.20 mW, 20% higher. That gap was
+not traced (it was 7% on 1.2's layouts).
+
 Release run rel7
 ----------------
 

@@ -206,6 +206,100 @@ levels, modes and corners (top crossing +0.521 ns slow, -0.235 ns fast); flat
 timing passed in both modes at both corners (setup +3.854 ns, hold +0.046 ns
 slow; hold +0.038 ns fast).
 
+rel9 and rel9b, commits e380f88 and 706dc00: release 2.0
+---------------------------------------------------------
+
+``make NUM_THREADS=8 signoff`` on a fresh clone of commit e380f88 into an empty
+``build/`` started at 04:38 on 2026-12-24 (rel9). The stripe's views passed
+their check at 05:16, the top's final database was written at 05:53 and its
+views passed at 06:16. ``signoff`` ended at 06:45 on the stripe and 07:22 on
+the top, with these verdicts::
+
+    SIGNOFF FAIL jyc_stripe (not signed off): 27 passed; failed: antenna, record
+    SIGNOFF FAIL jyc_top (not signed off): 28 passed; failed: levels, record
+
+The stripe's antenna stage had ended its three rounds with one net left,
+``bl_sample_q[9]`` at a Metal2 ratio of 230.6 against 200. Its long Metal2 wire
+reached the diodes beside the gate only over Metal3. ``record`` failed on the
+stripe's setup slack (+0.297 ns against +0.035 ns recorded on an earlier
+commit) and on the top's excepted endpoints (1,661 against 1,663). The top
+failed ``levels`` only because the stripe's own run had failed. The run was
+stopped during its own checks, after the scan shift of both levels and the
+four-state reset check had passed.
+
+Commits f9b33ba and 706dc00 changed the antenna stage alone (up to six rounds,
+and a pin that already has a diode takes its next one under the net's longest
+guide). A copy of rel9's build was then brought up to date at 706dc00 (rel9b)
+with ``make NUM_THREADS=6 -o build/jyc_top/eco.hash stripe-handoff stripe-gds
+top-handoff top-gds``. That reran the stripe's antenna stage (0 violations
+after two rounds), its finish, views and GDS, and the top's antenna stage
+(0 after three rounds), finish, views, view check and GDS. The ``-o`` keeps the
+top's ECO as rel9 made it. Its inputs that changed are the stripe's hand-off
+timing views, whose only change is the diodes of one stripe net. The top's
+sign-off and the view check then judged the top against the new views. The
+record file was renewed with ``signoff run ... --only slack --record`` on the
+stripe and ``--only exceptions --record`` on the top before the counting runs.
+So 2.0 is not one ``make signoff`` from a fresh clone. It is rel9's build at
+e380f88 plus the antenna stage of 706dc00, in the order given here. Sign-off ran
+at ``-j 6`` on the stripe and ``-j 7`` on the top::
+
+    SIGNOFF PASS jyc_stripe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS jyc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+``lock`` is not applicable in a clone outside the project's working folder,
+which has no lock beside it. ``signoff lock`` in the working tree at 706dc00
+reads ``LOCK PASS`` (54 locked files).
+
+==================================  ==============  ==============  ==============  ==============
+figure                              stripe rel8     stripe rel9b    top rel8 (1.1)  top rel9b
+==================================  ==============  ==============  ==============  ==============
+setup slack (ns)                    +0.256          +0.297          0.000 (latch)   0.000 (latch)
+hold slack (ns)                     +0.056          +0.038          +0.039          +0.047
+port skew (ns)                      0.187           0.378           0.324           0.398
+clock slew (ps)                     70.5            112.8           107.2           102.9
+synthesized cells                   23,501          18,131          22,506          18,887
+placed cells                        28,219          23,613          28,630          25,962
+die area (um2)                      1,536,171       1,463,230       8,648,339       8,298,356
+wire length (um)                    1,684,825       1,595,648       2,302,513       2,215,997
+power (mW)                          45.286          18.269          210.093         97.068
+IR drop (%)                         0.167           0.077           0.134           0.117
+mutants, all / control (%)          86.7 / 80       90 / 75         90 / 80         90 / 80
+coverage, lines / branches (%)      98.5 / 96.2     97.3 / 95.6     98.7 / 96.9     98.4 / 96.8
+excepted endpoints                  --              0               1,727           1,661
+==================================  ==============  ==============  ==============  ==============
+
+The worst setup path of the stripe is the enable of the window banks' fine
+gate ``u_fg_address`` (+0.297 ns), which the ECO sizes to 0.3 ns of margin. The
+root gates' enables read ``u_cg_div2`` +0.483 ns (+0.215 in 1.2) and
+``u_cg_core`` +0.703 ns in the stripe, and at the top at least +0.453 ns
+(``u_cg_comb2d_div4``). The least fine gate enable at the top is
+``u_mem_sched/u_fg_vec_prev``, +0.555 ns.
+
+The project's own checks on rel9b, at 4 threads:
+
+===================================  ======  ===============================================
+check                                result  figures
+===================================  ======  ===============================================
+scan shift, jyc_stripe               pass    4 of 4 chains of 997, 3,123 cycles, 1 lockup latch
+scan shift, jyc_top                  pass    8 of 8 chains, 9,105 cycles, 15 lockup latches
+four-state reset check               pass    ``XCHECK PASS``
+clock report, all                    pass    top slow: crossing +0.460 ns, within clk_core +0.434,
+                                             clk_div2 -0.472, clk_div4 +0.204, clk_mem -0.356 ns;
+                                             stripe crossing -0.229 ns; every gate enable met
+insertion delay, latest sink         pass    top slow: clk_core 4.720 ns, clk_div2 4.688, clk_div4
+                                             4.540, clk_mem 1.208 ns; stripe clk_core 2.907 ns
+flat timing, func and shift          pass    setup 0.000 ns in func (lockup latch), +3.887 ns in
+                                             shift; hold +0.111 ns slow, +0.031 ns fast
+endpoint slack, top flat, slow       done    flip-flops clk_core +0.165, clk_div2 +0.212, clk_div4
+                                             +1.906, clk_mem +0.588 ns
+IR drop, own split                   pass    top 0.110% / 0.118%, stripe 0.065% / 0.078% (VDD / VSS)
+idle power                           pass    7.92% (6.271 of 79.182 mW of standard cells, typical
+                                             corner); memories 0.030 of 33.791 mW
+hand-off views against flat timing   pass    every mode, corner and direction; largest gain of the
+                                             views +0.0047 ns (shift slow, setup in), +0.0046 ns
+                                             (fast, setup out), against 0.005 ns
+===================================  ======  ===============================================
+
 rel8, commit ab47dee: release 1.2
 ---------------------------------
 

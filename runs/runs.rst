@@ -781,3 +781,43 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - pass
      - 1.4632e6
      - SIGNOFF FAIL (antenna: one net at 242.7 of 200; record against 1.2's figures); 18.251 mW; mutants 90% / 75%; :doc:`layout_2_0`
+   * - release run rel9 at e380f88 (fresh clone, 8 threads)
+     - jyc_stripe
+     - sign-off
+     - +0.297
+     - 
+     - +0.038
+     - 0
+     - pass
+     - 1.4632e6
+     - SIGNOFF FAIL (antenna: ``bl_sample_q[9]`` at 230.6 of 200 on Metal2; record: setup moved from +0.035 ns); 18.270 mW; :doc:`release`
+   * - release run rel9 at e380f88 (fresh clone, 8 threads)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 
+     - +0.047
+     - 0
+     - pass
+     - 8.2984e6
+     - SIGNOFF FAIL (levels: the stripe's run failed; record: 1,661 excepted endpoints against 1,663); 97.07 mW; :doc:`release`
+   * - release 2.0, rel9b at 706dc00 (rel9's build brought up to date, 6 and 7 threads)
+     - jyc_stripe
+     - sign-off
+     - +0.297
+     - 
+     - +0.038
+     - 0
+     - pass
+     - 1.4632e6
+     - SIGNOFF PASS, 29 groups; 18.269 mW against 34.0; mutants 90% / 75%; :doc:`release`
+   * - release 2.0, rel9b at 706dc00 (rel9's build brought up to date, 6 and 7 threads)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 
+     - +0.047
+     - 0
+     - pass
+     - 8.2984e6
+     - SIGNOFF PASS, 30 groups; 97.07 mW against 160.0; own checks pass; :doc:`release`
