@@ -403,3 +403,16 @@ records. No fault was found in ordinary operation.
      - Closure budgets the hold of paths launched from gated registers.
      - Sign-off hold at the fast corner in both modes.
 
+On release 2.0's build rel9b (``runs/release.rst``) the covers read as follows.
+W1: ``u_cg_div2`` +0.483 ns at the slow corner (+0.215 in 1.2), ``u_cg_core``
++0.703 ns, and every root gate of the top at least +0.453 ns. W2: the clock
+report passes within clk_mem (-0.356 ns) and sign-off's port skew is 0.398 ns
+at the top and 0.378 ns in the stripe, within 0.5 ns. W3: skew 0.472 ns within
+clk_div2 and 0.460 ns at crossing flops at the top, and 1 lockup latch in the
+stripe and 15 at the top, as in 1.2. W4: the measured table came first, and
+sign-off reads 18.27 mW against 34.0 for the stripe and 97.07 mW against 160.0
+for the block. W5: the gated RTL's draws read 90% and 75% in the stripe and 90%
+and 80% at the top (``runs/mutants.rst``). W6: the scan shift of every chain
+passes at both levels. W7: ``sdc`` and ``constrained`` pass at both levels.
+W8: the power report by group is in ``runs/power.rst``. W9: sign-off hold is
++0.038 ns in the stripe and +0.047 ns at the top, at the fast corner.

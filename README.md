@@ -11,55 +11,35 @@ vector, correct the displaced samples' subcarrier phase, and blend temporal with
 banks in each stripe, and a 1024x64 vector store, a 1024x32 line delay and two
 2-port 256x32 read-FIFO macros in the top.
 
-![Routed jyc_stripe of release 2.0 (commit fe34b60, lead build)](runs/pictures/jyc_stripe_final.png)
+![Routed jyc_stripe of release 2.0 (commit 706dc00, build rel9b)](runs/pictures/jyc_stripe_final.png)
 
-Release 1.2 is the release run rel8: `make NUM_THREADS=8 signoff` on a fresh
-clone of commit ab47dee into an empty `build/`. It carries revision 3 of the
-register map (`FLAGS.REF_LOST`, `CAPABILITY` version 3), made as a change in
-metal on the spare cells of the finished 1.1 top, which stays as it was. The
-run builds the stripe and the 1.1 top, makes revision 3 on that top, and gives
-`SIGNOFF PASS` for the stripe, the 1.1 top and revision 3, whose `[frozen]`
-check holds its base layers, pins, outline and TopMetal layers to the 1.1 top
-with 0 cells added, removed, resized or moved. The project's own checks pass on
-revision 3, which is the hand-off: scan shift of every chain, the four-state
-reset check, the clock report, flat timing, IR drop, idle power and the check
-of the hand-off views against flat timing. The stripe's timing views no longer
-read hold later than the layout. The run's record is `runs/release.rst`, with
-1.1's figures (rel7) kept for comparison.
+Release 2.0 is signed off: `SIGNOFF PASS jyc_stripe: 29 passed` and
+`SIGNOFF PASS jyc_top: 30 passed` on the build rel9b at commit 706dc00
+(`runs/release.rst`). It clocks each register group only in the cycles in which
+it loads, through fine clock gates below the units' root gates
+(`doc/spec.rst`, Register clock gating): 78 in the stripe over 3,647 of its
+3,988 flops, and 55 in the top's own logic over 1,962 of 4,846. The groups were
+chosen from a table measured on release 1.2's netlists and workload
+(`runs/gating_groups.rst`). At full load the stripe draws 18.27 mW against its
+goal of 34.0 mW (45.29 mW in 1.2), and the whole block 97.07 mW against its
+goal of 160.0 mW (210.1 mW in 1.2). The stripe's outline, derived again from
+the gated netlist at 52% starting utilization, is 855.36 x 1,710.66 um, and
+the die 3,560.64 x 2,330.58 um (8,298,356 um2). The project's own checks pass
+on the same build.
 
-Since release 1.2, revision 3 is in the sources: `rtl/`, `tb/`, `model/` and
-`tests/` carry it, the model writes the cases again, and the patched copy, the
-layout change on the 1.1 top and its sign-off configuration are gone from this
-branch. Release 1.2 stays buildable at its own commit: clone at ab47dee (tag
-v1.2) and run `make NUM_THREADS=8 signoff` into an empty `build/`. Its sign-off
-was judged against the specification's limits and the bench of its day. The
-tables below are release 1.2's until release 2.0 replaces them.
+rel9b is not a single `make signoff` from a fresh clone. The release run rel9
+was one, at commit e380f88, and its stripe failed one antenna net. The antenna
+stage was changed (commits f9b33ba and 706dc00), and a copy of rel9's build was
+brought up to date at 706dc00 with the top's ECO held as rel9 made it, since its
+only changed input was the stripe's timing views. `runs/release.rst` gives the
+steps.
 
-Release 2.0 is under way and is not signed off. It clocks each register group
-only in the cycles in which it loads, through fine clock gates below the units'
-root gates (`doc/spec.rst`, Register clock gating): 78 in the stripe over 3,647
-of its 3,988 flops, and 55 in the top's own logic over 1,962 of 4,846. The
-groups were chosen from a table measured on release 1.2's netlists and workload
-(`runs/gating_groups.rst`). Synthesis gives the stripe 699,552 um2 (743,052 in
-1.2), so its outline at 52% starting utilization is now 855.36 x 1,710.66 um
-and the die 3,560.64 x 2,330.58 um (8,298,360 um2).
-
-Both levels of 2.0 are laid out (`runs/layout_2_0.rst`). The gated stripe gives
-`SIGNOFF PASS` on a lead build at commit fe34b60: setup +0.020 ns, hold
-+0.063 ns, 18.457 mW at full load against its goal of 34.0 mW (45.29 mW in
-1.2), mutants 90% and 80%. The top's first sign-off (commit d4fc22b) passed
-slack, clocks, power (98.25 mW against the block's goal of 160.0 and 210.1 mW
-in 1.2), DRC, LVS and equivalence, and failed two groups: one driver at
-313.5 fF against 300 fF after the antenna diodes, and the gate-level runs of
-the final netlist with a random start state. The second came from the RTL:
-the stripe's fine gates stayed closed in reset, and with a random start state
-the reset synchronizer can hold the core in reset from time zero without a
-reset edge, so a few gated registers kept their start values. The stripe's
-gates of reset groups now open while `rst_n` is low, as the top's did
-(commit 80666ab), and the flow now sizes drivers up from 60% of their limit.
-On that commit the stripe's sign-off failed only its antenna group (one net)
-and the top was not laid out again. These are lead-build
-runs, not the release run from a fresh clone.
+Release 1.2 (run rel8, commit ab47dee) stays buildable at its own commit: clone
+at ab47dee (tag v1.2) and run `make NUM_THREADS=8 signoff` into an empty
+`build/`. It carries revision 3 of the register map, made in metal on the 1.1
+top. Its sign-off was judged against the specification's limits and the bench
+of its day. Since 1.2, revision 3 is in `rtl/`, `tb/`, `model/` and `tests/`,
+and 2.0 builds it from RTL.
 
 ## RTL freeze
 
@@ -71,150 +51,101 @@ outline 3,645.12 x 2,372.58 um (8,648,339 um2, 1.54:1), with the stripe
 
 ## Targets and results
 
-Every figure below is from rel8 (commit ab47dee), unless the row names another
-run. "Top" rows are the 1.1 top as signed off in rel8; revision 3 has rows of
-its own and gave the same figures where none are named. `runs/runs.rst` has the
-table of runs, and `runs/release.rst` the tool's lines and every own check.
+Every figure below is from rel9b (commit 706dc00, `runs/release.rst`) unless the
+row names another run. Release 1.2's figures (rel8) stand beside 2.0's in
+`runs/release.rst`. `runs/runs.rst` has the table of runs.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups | rel8 |
-| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.256 ns, hold +0.056 ns | rel8 |
-| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass (LVS 86,238 instances, 28,374 nets, 242 ports) | rel8 |
-| stripe port registers against mean clock arrival | <= 0.5 ns | 0.187 ns | rel8 |
-| stripe clock slew | <= 150 ps | 70.5 ps | rel8 |
-| stripe mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 80% (16 of 20) | rel8 |
-| stripe coverage, lines / branches | >= 90% | 98.5% / 96.2% | rel8 |
-| stripe die area | <= 1,536,172 um2 (goal) | 1,536,171.4 um2 (876.48 x 1,752.66 um) | rel8 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 groups (levels judged: the stripe's own run says PASS on the same GDS and RTL) | rel8 |
-| top setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup 0.000 ns at a borrowing lockup latch (flip-flops below), hold +0.039 ns (fast; +0.050 through rel7's stripe views) | rel8 |
-| top DRC and LVS (stripes as hardened blocks, kit SRAMs as checked blocks), antenna, routing, parasitics | clean | pass (0 DRC violations; LVS 112,367 instances, 28,068 nets, 222 ports) | rel8 |
-| top slew, capacitance, fanout | pin limits | pass (worst slew 0.585 of 0.595 ns at the vector store's `A_ADDR[5]`, slow; worst capacitance 47.7 of 64 fF) | rel8 |
-| top clock slew, port registers against mean clock arrival | <= 150 ps, <= 0.5 ns | 107.2 ps; 0.324 ns (revision 3 0.325 ns) | rel8 |
-| top mutants, all / control | >= 85% / >= 70% | 90% (27 of 30) / 80% (16 of 20) | rel8, runs/mutants.rst |
-| top coverage, lines / branches | >= 90% | 98.7% / 96.9% | rel8 |
-| top equivalence, crossings, gate-level runs, power, IR | pass | pass (24 of 24 gate-level runs, crossings 9 of 9, 210.1 mW with each stripe counted from its own run, IR 0.134%) | rel8 |
-| top RTL comparison | pass | pass; 7 of 4,859 registers' next states rest on 64 random runs of 20,000 cycles, not a full proof | rel8 |
-| top die area | <= 8,648,339 um2 (goal) | 8,648,338.8 um2 (3,645.12 x 2,372.58 um) | rel8 |
-| top excepted endpoints | (record) | 1,727 of 25,065 timed, 26 exceptions | rel8 |
-| revision 3 sign-off (`signoff/jyc_top_rev3.toml`) | SIGNOFF PASS with `[frozen]` | SIGNOFF PASS, 32 groups; equivalence with the synthesised revision 3 copy, 4,872 registers; RTL comparison 4,854 of 4,861 registers proved, 7 on random runs | rel8 |
-| revision 3 own targets: cells added, removed, resized, moved | 0 each (goals) | 0, 0, 0, 0; 31 nets rerouted; base layers, pins, outline and TopMetal layers unchanged | rel8, `frozen` |
-| revision 3 mutants, all / control | >= 85% / >= 70% | 90% (27 of 30) / 85% (17 of 20); no drawn mutant in the new logic | rel8 |
-| revision 3 joined nets | fanout <= 8 | clock leaf 6 to 8 loads, reset 6 to 8, scan enable 4 to 6 | `runs/rev3_layout.rst` |
-| metal-only trial on spares, top | SIGNOFF PASS with `[frozen]` | rc1 (metal1): SIGNOFF PASS, 30 groups, frozen 0 cells changed, 4 nets rerouted; rel7 (metal2): every group passed but `record`, whose power figure had been recorded before the stripe became a hardened block, not signed off; metal3, the same result after the figure was recorded again: SIGNOFF PASS, 32 groups, frozen 0 cells changed, 4 nets rerouted | `runs/metal_eco.rst` |
-| hand-off views against flat timing | clock tree paths within 0.05 ns; hold never more through the views than flat | pass, every clock, corner and level; at revision 3's 179 endpoints after a stripe output, view minus flat -0.057 to -0.0003 ns (fast), -0.079 to -0.0006 ns (slow) | `make handoff`, rel8 |
-| scan shift, every chain, stripe and revision 3 top | flush | pass (stripe 4 of 4 chains, 3,123 cycles; revision 3 8 of 8 on its traced chain summary, chain 4 2,899 cycles) | `make scan-sim-stripe scan-sim-rev3`, rel8 |
-| four-state reset check, revision 3 RTL | no unknown control output | pass (2,024 core and 1,957 memory cycles, 0 unknown) | `tests/xcheck/run.sh build/rev3/rtl`, rel8 |
-| insertion delay, clock pin to any sink, flat | <= 5.1 ns | 4.217 ns (slow, clk_div2, a vector store read data register); clk_core 4.157, clk_div4 4.024, clk_mem 1.242 ns | `make clock-report`, rel8 |
-| skew within a clock and at crossing flops, flat | <= 0.6 ns | top 0.480 ns (slow, crossing), 0.224 ns (fast); stripe 0.272 ns | same |
-| flat timing across the hierarchy, both modes, slow and fast | >= 0 | pass (setup 0.000 ns at a lockup latch in func; hold +0.026 ns slow, +0.021 ns fast) | `make flat-timing`, rel8 |
-| worst setup slack at flip-flops by clock, top flat, func, slow | (report) | clk_core +0.221 ns, clk_div2 +0.493, clk_div4 +0.965, clk_mem +0.479 | `make endpoint-slack`, rel8 |
-| idle standard-cell power | <= 15% of full load | 3.29% (6.248 of 190.055 mW, typical corner, final netlists; memories 0.030 of 33.794 mW) | `make idle-power`, rel8 |
-| static IR drop | <= 1.5% a level | sign-off: stripe 0.167%, top 0.134% (each stripe drawn at its own run's 45.29 mW); own split: stripe 0.315% / 0.158%, top 0.364% / 0.238% (VDD / VSS) | `signoff` `ir`, `make ir-drop`, rel8 |
-| partition starting utilization | 52% | 52.30% (876.48 x 1,752.66 um) | stripe floorplan check |
-| channels between partitions | <= 20 um | 19.68 um | top floorplan |
-| die outline | about 3:2 | 3,645.12 x 2,372.58 um, 8.648 mm2, 1.54:1 | top floorplan |
-| search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff`, bench, rel8 |
-| spare cells | 1 to 2% of a level's standard cells | 408 a level in 24 islands: 1.45% of the stripe's, 1.43% of the top's; revision 3 uses 8 of the top's | `make size-report`, rel7 |
+| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups (lock not applicable in the build's clone; `signoff lock` passes in the tree) | rel9b |
+| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.297 ns, hold +0.038 ns | rel9b |
+| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass | rel9b |
+| stripe port registers against mean clock arrival | <= 0.5 ns | 0.378 ns | rel9b |
+| stripe clock slew | <= 150 ps | 112.8 ps | rel9b |
+| stripe mutants, all / control | >= 85% / >= 70% | 90% (27 of 30) / 75% (15 of 20) | rel9b |
+| stripe coverage, lines / branches | >= 90% | 97.3% / 95.6% | rel9b |
+| stripe die area | <= 1,536,172 um2 (goal) | 1,463,230 um2 (855.36 x 1,710.66 um) | rel9b |
+| stripe sign-off power, typical, `workload` | <= 34.0 mW (goal) | 18.27 mW (1.2: 45.29 mW) | rel9b |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups (`levels`: the stripe's own run says PASS on the same GDS and RTL) | rel9b |
+| top setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup 0.000 ns at a borrowing lockup latch, hold +0.047 ns | rel9b |
+| top DRC and LVS (stripes as hardened blocks), antenna, routing, parasitics | clean | pass | rel9b |
+| top slew, capacitance, fanout | pin limits | pass (worst slew 0.560 of 0.595 ns at the line delay's `A_MEN`; worst capacitance 57.9 of 64 fF) | rel9b |
+| top clock slew, port registers against mean clock arrival | <= 150 ps, <= 0.5 ns | 102.9 ps; 0.398 ns | rel9b |
+| top mutants, all / control | >= 85% / >= 70% | 90% (27 of 30) / 80% (16 of 20) | rel9b, runs/mutants.rst |
+| top coverage, lines / branches | >= 90% | 98.4% / 96.8% | rel9b |
+| top equivalence, crossings, gate-level runs, IR | pass | pass (equivalence 4,872 registers, 28 crossings, 24 of 24 gate-level runs, IR 0.117%) | rel9b |
+| top RTL comparison | pass | pass; 7 of 4,861 registers' next states rest on random runs, not a full proof | rel9b |
+| block sign-off power, typical, `workload` | <= 160.0 mW (goal) | 97.07 mW with each stripe counted from its own run (1.2: 210.1 mW) | rel9b |
+| top die area | <= 8,648,339 um2 (goal) | 8,298,356 um2 (3,560.64 x 2,330.58 um, 1.53:1) | rel9b |
+| top excepted endpoints | (record) | 1,661 of 25,187 timed, 26 exceptions | rel9b |
+| root gate enables, slow | > 0 | stripe `u_cg_div2` +0.483 ns (1.2: +0.215), `u_cg_core` +0.703; top at least +0.453 ns | rel9b, `slack` |
+| metal-only trial on spares, top | SIGNOFF PASS with `[frozen]` | see `runs/metal_eco.rst` | rel9b |
+| hand-off views against flat timing | clock tree paths within 0.05 ns; setup and hold through the views never more than 0.005 ns kinder than flat | pass in both modes at every corner; largest gain +0.0047 ns | `make handoff`, rel9b |
+| scan shift, every chain | flush | pass (stripe 4 of 4 chains, 3,123 cycles, 1 lockup latch; top 8 of 8, 9,105 cycles, 15 lockup latches as in 1.2) | `make scan-sim-stripe scan-sim-top`, rel9b |
+| four-state reset check | no unknown control output | pass | `tests/xcheck/run.sh`, rel9b |
+| insertion delay, clock pin to any sink, flat | <= 4.8 ns (plan) | 4.720 ns (slow, clk_core); clk_div2 4.688, clk_div4 4.540, clk_mem 1.208 ns | `make clock-report`, rel9b |
+| skew within a clock and at crossing flops, flat | <= 0.6 ns | top 0.472 ns (slow, within clk_div2), crossing 0.460 ns; stripe crossing 0.229 ns | same |
+| flat timing across the hierarchy, both modes, slow and fast | >= 0 | pass (setup 0.000 ns at a lockup latch in func; hold +0.111 ns slow, +0.031 ns fast) | `make flat-timing`, rel9b |
+| worst setup slack at flip-flops by clock, top flat, func, slow | (report) | clk_core +0.165 ns, clk_div2 +0.212, clk_div4 +1.906, clk_mem +0.588 | `make endpoint-slack`, rel9b |
+| idle standard-cell power | <= 15% of full load | 7.92% (6.271 of 79.182 mW, typical corner, final netlists; memories 0.030 of 33.791 mW) | `make idle-power`, rel9b |
+| static IR drop | <= 1.5% a level | sign-off: stripe 0.077%, top 0.117%; own split: top 0.110% / 0.118%, stripe 0.065% / 0.078% (VDD / VSS) | `signoff` `ir`, `make ir-drop`, rel9b |
+| partition starting utilization | 52% | 52.48% at the floorplan (855.36 x 1,710.66 um) | stripe floorplan, rel9 |
+| channels between partitions | <= 20 um | 19.68 um | top final database, rel9b |
+| die outline | about 3:2 | 3,560.64 x 2,330.58 um, 8.298 mm2, 1.53:1 | top floorplan, rel9 |
+| spare cells | 1 to 2% of a level's standard cells | 408 a level in 24 islands: 1.73% of the stripe's 23,617, 1.57% of the top's 25,970 | `make size-report`, rel9b |
+| search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff`, bench, rel9b |
 
-Cells at the first synthesis: 24,465 a stripe and 21,714 in the top's own logic,
-about 119,600 in all against the planned 78,000 (runs/first_synthesis.rst). In
-rel7: 23,501 a stripe and 22,506 in the top at synthesis, 28,219 and 28,630
-placed standard cells in the final layout, spares included, 141,506 in the
-whole block (`make size-report`; the specification's Size section).
+Cells at synthesis: 18,131 a stripe and 18,887 in the top's own logic (23,501
+and 22,506 in 1.2); 23,613 and 25,962 placed standard cells in the final
+layouts.
 
 ## What is open
 
 `signoff/pending` is empty: no item of any configuration is open at sign-off.
 What stays open, or was not checked in full:
 
-* Release 2.0 is not signed off. On its last RTL (commit 80666ab) neither
-  level has a finished sign-off run; the stripe passed on the commit before
-  the RTL change, and the top's first run failed as stated above
-  (`runs/layout_2_0.rst`). No release run from a fresh clone was made, so the
-  targets table above is still release 1.2's. The idle share, the power
-  report by group, the hand-off reports and the metal-change trial on 2.0's
-  top were not made.
-* On the top of 2.0 (commit fe34b60), the clock report and flat timing fail
-  at one fine gate: the enable of `u_mem_sched/u_fg_vec_prev`, which holds
-  `!rst_n` so that the gate opens in reset, comes through ten small buffers of
-  the reset's fanout repair and misses its gating check by 0.152 ns. Flat
-  hold reads -0.003 ns at two `cin_` port registers at the fast corner. The
-  stripe's gates now hold `!rst_n` too, and their enables were not yet timed
-  on a finished layout.
-* On commit 80666ab the stripe's sign-off failed only its antenna group
-  (and a record check against 1.2's figures): one south-edge input,
-  `cfg_chroma_limit[9]`, whose hold cell stands in a full bottom row, at a
-  Metal3 ratio of 242.7 against 200. Its mutant draw has a new control
-  survivor (`frame_cycle + 4'd1` in the window banks, 15 of 20 caught, bar
-  70%) that no unit-bench test covers yet. The top was not laid out on it.
-* The view check fails on 2.0's layouts. The stripe's views read setup at
-  the scan outputs into the top's lockup latches up to 0.0294 ns more kindly
-  than flat timing (fast corner), and at one input 0.0050 ns, against a
-  tolerance of 0.005 ns. Every such pin has 22 ns of slack or more in shift
-  and borrows at a latch in the functional mode.
+* Release 2.0 was signed off on rel9b, which is rel9's fresh-clone build at
+  e380f88 brought up to date at 706dc00, not a second fresh run. The top's ECO
+  is rel9's, made against the stripe's views before the stripe's last antenna
+  diodes, and sign-off and the view check judged it against the final views.
+  A fresh run at 706dc00 was not made.
+* Sign-off ran at 6 and 7 threads on rel9b, and the own checks at 4. Results
+  depend on the thread count, and a run repeats exactly only at the same count.
+* The thinnest margins: the view check's largest gain is +0.0047 ns against
+  its tolerance of 0.005 ns (shift, slow, setup into a stripe; and +0.0046 ns
+  at the fast corner into the top's lockup latch after a stripe's scan
+  output); flat hold at the fast corner is +0.031 ns and the stripe's
+  sign-off hold +0.038 ns.
+* The gated RTL's mutant draws leave survivors at both levels. The stripe's
+  control draw reads 75% (15 of 20) against a bar of 70%. Its new survivor on
+  the reset change (`frame_cycle + 4'd1` in the window banks) is caught by
+  the unit bench, twice, but not by the locked bench (`runs/mutants.rst`).
+  One top survivor sits in the top's own root gate instance, which only the
+  locked bench can reach.
 * The stripe's global route needs one buffer per bank channel for every net
   that joins both channels (134 buffers), because Metal5 over a turned bank
   is closed at each TopMetal1 strap column.
-* The gated RTL simulates about three times slower (the bench's twelve runs
-  204 s against 65 s), so the top's mutants take about 20 minutes of CI even
-  at 12 cores, and CI took 1,238 s on a clean clone.
+* The gated RTL simulates about three times slower than 1.2's, so the top's
+  mutants take about 20 minutes of CI at 12 cores.
 * Every unit opens the fine gate of a group with an asynchronous reset while
-  `rst_n` is low, so that the gated registers see edges in reset. The block
-  rater's search settings stay ungated. The silicon behaviour, an
-  asynchronous reset with a closed gate, is the same either way; the rule is
-  there for simulation.
-* The gated RTL's mutant draws leave 8 survivors at the top and 7 at the
-  stripe. Unit-bench tests now catch 12 of them, 2 are equivalent and one sits
-  in the top's own root gate instance, which only the locked bench can reach
-  (`runs/mutants.rst`).
-* Flat hold margin is thin: +0.026 ns at the slow corner (a bank's data input
-  inside `u_stripe0`) and +0.021 ns at the fast one, from
-  `u_stripe2/bl_out_y[5]` into the band's register. Sign-off now reads +0.039 ns
-  at the fast corner through the stripe's views, which read at most 0.0003 ns
-  less than flat there.
-* The view check compares setup and hold at every stripe pin, into and out
-  of the stripes, in both modes at every corner. The stripe's input checks now
-  carry its derates and the input's transition, and no longer read better than
-  flat timing, and the late clock-to-output arcs are measured with the load on
-  the port. The check passes in every mode and corner, but two rows are within
-  0.0003 ns of its 0.005 ns tolerance (setup into the top's lockup latch after
-  `u_stripe3/scan_out[0]`, fast, and into `u_stripe1/fill_data[45]`, slow), and
-  the top's own views were not written again. The check was run on release
-  1.2's layouts, where it first failed (`runs/view_hold.rst`). The early
-  clock-to-output arcs are told apart by a `when` condition on the clock pin,
-  and only OpenSTA has read them.
-* The own IR-drop split in the table above was read by the release's
-  `flow/ir_drop.tcl`. That script modelled the grid with the database's
-  `set_layer_rc` resistances, and it read Liberty, so the solver added every
-  cell's default-activity STA power to the workload's. Both faults are fixed.
-  On rel8's layouts the split now reads 0.136% / 0.133% at the top and
-  0.130% / 0.170% in the stripe. Given sign-off's currents, the script matches
-  sign-off's `ir` voltages at every node (`runs/ir_drop.rst`). What remains is
-  the power of each stripe copy, 48.4 to 48.7 mW in the flat analysis against
-  45.29 mW in the stripe's own run. That 7% was not traced.
-* Revision 3 was tried on one layout change only. Its mutant draw put no
-  mutant into the new logic, no top case makes a search overrun (the unit bench
-  of the register file covers that the flag stays clear), and two reset faults
-  of the new registers show only in the unit bench (`runs/rev3_bench.rst`).
-  The kit's stricter antenna deck was not run on its GDS.
-* The top's RTL comparison proves 4,852 of 4,859 registers' next states in 1.1
-  and 4,854 of 4,861 in revision 3; 7 rest on 64 random runs of 20,000 cycles.
+  `rst_n` is low, so that the gated registers see edges in reset, also with a
+  random start state. An asynchronous reset behind a closed gate would reset
+  the registers the same way in silicon; the rule is there for simulation.
+* The flat analysis reads the busiest stripe copy's standard cells at
+  14.20 mW, 20% above the 11.79 mW of the stripe's own sign-off run (7% on
+  1.2's layouts). The gap was not traced (`runs/power.rst`).
+* The top's RTL comparison proves 4,854 of 4,861 registers' next states; 7
+  rest on random runs.
 * Setup at the top reads 0.000 ns at borrowing lockup latches in both the
   tool's figure and flat timing; the flip-flop slacks are in the table above.
-* The hand-off reports of 1.1 (power reports, size report, clock arrival,
-  exceptions, margins, pictures) were not run again for 1.2. The layouts are
-  the same, but the margin report's flat readings predate the corrected
-  reading of the stripes' coupling.
-* Results depend on the thread count; a run repeats exactly only at
-  `NUM_THREADS=8`. rel8's 1.1 top and stripe GDS came out byte for byte as
-  rel7's.
+* The kit's stricter antenna deck was not run on 2.0's GDS.
+* The early clock-to-output arcs of the stripe's views are told apart by a
+  `when` condition on the clock pin, and only OpenSTA has read them.
 
 ## Hand-off views
 
 `make handoff` writes into `build/LEVEL/handoff/`, for `LEVEL` = `jyc_stripe`
-and `jyc_top` (the 1.1 top), and revision 3's top, which is the one to hand
-over, into `build/jyc_top/rev3/handoff/` with the same file names:
+and `jyc_top`:
 
 | view | file | corner or mode |
 |---|---|---|
@@ -235,6 +166,36 @@ path of every clock (`make margin-report BUILD_NAME=NAME`), all from rel7.
 `make handoff` also checks each Liberty view against the final layout timed
 flat: the clock tree paths at every level, and at the top the setup and hold
 at every stripe pin (`view_clocks.rst` and `view_slack.rst` beside the views).
+
+## Release notes, 2.0
+
+* Build rel9b at commit 706dc00 (`runs/release.rst`): rel9, `make
+  NUM_THREADS=8 signoff` on a fresh clone of e380f88 from 04:38 on 2026-12-24,
+  brought up to date at 706dc00 for the antenna stage. Verdicts:
+  `SIGNOFF PASS jyc_stripe: 29 passed`, `SIGNOFF PASS jyc_top: 30 passed`; the
+  own checks pass.
+* Register clock gating: 78 fine gates in the stripe and 55 in the top, each
+  an RTL instance of `fine_gate` on `sg13g2_slgcp_1` below its unit's root
+  gate, with `scan_en` as its test enable. Gates of groups with an
+  asynchronous reset open while `rst_n` is low. Full-load power fell from
+  45.29 to 18.27 mW a stripe and from 210.1 to 97.07 mW for the block, and
+  idle standard-cell power is 7.92% of full load (3.29% in 1.2, on a full load
+  that was 2.4 times higher).
+* Revision 3 of the register map is in the sources; the metal-made copy of
+  1.2 is gone.
+* Outline derived again from the gated netlist: stripe 855.36 x 1,710.66 um,
+  die 3,560.64 x 2,330.58 um.
+* Flow: the tree stage, scan stitching and the floorplan check trace through
+  fine gates (1 lockup latch in the stripe, 15 at the top, as in 1.2);
+  channel-mouth buffers for nets that join both bank channels; clock gate
+  enable paths sized to 0.3 ns of margin in the ECO; the top's `cin_` inputs
+  mended to 0.25 ns of hold; each scan chain's output buffer at its port;
+  antenna diodes beside guides and under the long wire of a pin that a
+  first diode did not help (`runs/layout_2_0.rst`).
+* The view check now compares setup and hold at every stripe pin, in both
+  directions, modes and corners, and passes on 2.0.
+* The own IR-drop script was corrected (`runs/ir_drop.rst`); the hand-off
+  reports were made on rel9b.
 
 ## Release notes, 1.2
 
