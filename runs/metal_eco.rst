@@ -268,3 +268,33 @@ How to run it
 
     make metal-eco PATCH=eco/regfile_inverter_pair.patch NUM_THREADS=4
     signoff run signoff/jyc_top_metal.toml -j 4 --out build/signoff-metal
+
+Release 2.0, metal4
+-------------------
+
+The inverter pair was made again on 2.0's top, since the nets of the first
+trial no longer exist. ``eco/regfile_inverter_pair.patch`` now puts island
+regfile3's inverters in front of ``u_regfile/perf_fields[7]`` (D net
+``u_regfile/_0060_``, clk_div4), whose driver, register and island lie within
+13 um of each other. ``make metal-eco PATCH=eco/regfile_inverter_pair.patch
+NUM_THREADS=3`` ran on a copy of rel9b's build at commit 706dc00 (the patch is
+in that commit). It used 2 spares, touched 4 nets and laid new wires on 5, with
+no open net, router marker or antenna violation, and every cell in its place.
+
+=====================================  ========  ========
+reading at the moved pin               before    after
+=====================================  ========  ========
+setup, slow, func (ns)                 +24.991   +24.863
+hold, fast, func (ns)                  +0.267    +0.309
+=====================================  ========  ========
+
+The trial's figures were written into the record by ``signoff run
+signoff/jyc_top_metal.toml --only ... --record`` for the groups that give them
+(design, size, placement, routing, power, slack, exceptions, constrained),
+since the recorded ones were 1.1's. The counting run at ``-j 12`` then read::
+
+    SIGNOFF PASS jyc_top_metal: 31 passed; not applicable: lock, rebuilt, faults
+
+Its ``frozen`` check found 0 changes to the base layers, pins, outline and
+TopMetal layers, with 0 cells added, removed, resized or moved and 5 nets
+rerouted.

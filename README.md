@@ -79,7 +79,7 @@ row names another run. Release 1.2's figures (rel8) stand beside 2.0's in
 | top die area | <= 8,648,339 um2 (goal) | 8,298,356 um2 (3,560.64 x 2,330.58 um, 1.53:1) | rel9b |
 | top excepted endpoints | (record) | 1,661 of 25,187 timed, 26 exceptions | rel9b |
 | root gate enables, slow | > 0 | stripe `u_cg_div2` +0.483 ns (1.2: +0.215), `u_cg_core` +0.703; top at least +0.453 ns | rel9b, `slack` |
-| metal-only trial on spares, top | SIGNOFF PASS with `[frozen]` | see `runs/metal_eco.rst` | rel9b |
+| metal-only trial on spares, top | SIGNOFF PASS with `[frozen]` | SIGNOFF PASS, 31 groups; frozen 0 cells added, removed, resized or moved, 5 nets rerouted (inverter pair before `u_regfile/perf_fields[7]`) | metal4 on rel9b, `runs/metal_eco.rst` |
 | hand-off views against flat timing | clock tree paths within 0.05 ns; setup and hold through the views never more than 0.005 ns kinder than flat | pass in both modes at every corner; largest gain +0.0047 ns | `make handoff`, rel9b |
 | scan shift, every chain | flush | pass (stripe 4 of 4 chains, 3,123 cycles, 1 lockup latch; top 8 of 8, 9,105 cycles, 15 lockup latches as in 1.2) | `make scan-sim-stripe scan-sim-top`, rel9b |
 | four-state reset check | no unknown control output | pass | `tests/xcheck/run.sh`, rel9b |
