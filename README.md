@@ -47,7 +47,12 @@ RTL freeze is declared at commit 969f017, the last change to `rtl/` (the chroma
 limit of review case S1). From here on an RTL change needs a reason from a
 report, a review or a failing test. The floorplan of that RTL gives the die
 outline 3,645.12 x 2,372.58 um (8,648,339 um2, 1.54:1), with the stripe
-876.48 x 1,752.66 um.
+876.48 x 1,752.66 um. Those outlines are the die-area goals' maxima.
+
+Release 2.0 changed `rtl/` for a reason from the power report of 1.2: revision
+3 went in, then the fine clock gates, and last the reset rule of the stripe's
+fine gates (commit 80666ab), from a gate-level failure with a random start
+state (`runs/layout_2_0.rst`).
 
 ## Targets and results
 
