@@ -158,6 +158,27 @@ module activity_mon_tb;
             check("idle again", wait_count >= 4096 + 8 && wait_count <= 4096 + 24, 1'b1);
         end
 
+        // A field mark on any cycle of the stop sequence is taken, with restart low and the
+        // gates open by the time the port stage decides on it, four edges after the port
+        // register, and the block then runs on
+        for (int gap = 4090; gap <= 4125; gap++) begin
+            record(1'b1);
+            cycles(gap - 1);
+            record(1'b1);
+            cycles(3);
+            check($sformatf("restart when a mark %0d cycles after the last record is decided", gap), restart, 1'b0);
+            check($sformatf("gates open when a mark %0d cycles after the last record is decided", gap), run_enable, 1'b1);
+            wait_count = 0;
+            while (run_enable && !restart && wait_count < 4000) begin
+                @(negedge clk_core);
+                wait_count++;
+            end
+            check($sformatf("running after a mark %0d cycles after the last record", gap), wait_count == 4000, 1'b1);
+            while (run_enable) begin
+                @(negedge clk_core);
+            end
+        end
+
         // Port down, for one cycle and for longer
         record(1'b1);
         idle_enable = 1'b0;
