@@ -161,6 +161,8 @@ module mc_fetch_tb;
     int        picks = 0;
     int        left_edges = 0;
     int        closed_cycles = 0;
+    int        dropped = 0;
+    int        landed_aborts = 0;
 
     task automatic report(string what);
         if (errors < 20) begin
@@ -248,6 +250,7 @@ module mc_fetch_tb;
         div2_edges++;
         expected_pick_valid = 1'b0;
         if (abort) begin
+            dropped += in_flight.size();
             in_flight.delete();
         end else begin
             if (in_flight.size() != 0 && in_flight[0].edge_number == div2_edges - PICK_EDGES) begin
@@ -340,8 +343,8 @@ module mc_fetch_tb;
         #3;
     endtask
 
-    task automatic send_line(int buffer, int block, int line, int slot);
-        for (int index = 0; index < 16; index++) begin
+    task automatic send_line(int buffer, int block, int line, int slot, int count = 16);
+        for (int index = 0; index < count; index++) begin
             record_valid  <= 1'b1;
             record_sample <= 10'($urandom);
             record_c2d    <= 10'($urandom);
@@ -435,6 +438,36 @@ module mc_fetch_tb;
         random_idle = 1'b0;
         repeat (PICK_EDGES + 4) div2_cycle();
 
+        // Restart after a block line's samples have landed and before its first record is
+        // copied, then whole lines again, whose fetches must all count as in time
+        for (int n = 0; n < 12; n++) begin
+            int buffer;
+            int block;
+            int waited;
+            buffer = $urandom_range(0, 1);
+            block = $urandom_range(0, 11);
+            div2_before = div2_edges;
+            send_line(buffer, block, $urandom_range(0, 3), $urandom_range(0, 17), $urandom_range(1, 3));
+            while (!lines[lines.size() - 1].landed) begin
+                div2_cycle();
+            end
+            repeat ($urandom_range(0, 3)) div2_cycle();
+            waited = div2_edges - div2_before;
+            abort <= 1'b1;
+            repeat ($urandom_range(1, 3)) div2_cycle();
+            abort <= 1'b0;
+            if (waited < PICK_EDGES - 3) begin
+                landed_aborts++;
+            end
+            repeat (2) begin
+                buffer = $urandom_range(0, 1);
+                block = $urandom_range(0, 11);
+                send_line(buffer, block, $urandom_range(0, 3), $urandom_range(0, 17));
+                new_vector(buffer, block);
+            end
+            repeat (PICK_EDGES + 4) div2_cycle();
+        end
+
         // The picked samples hold once the last pick has passed, while the window moves on
         picks_before = picks;
         repeat (40) begin
@@ -481,10 +514,10 @@ module mc_fetch_tb;
             report($sformatf("first record picked after wake is %0d, expected the one taken at wake (321)", wake_pick_sample));
         end
 
-        $display("mc_fetch_tb: %0d cycles checked (%0d with the root gates closed), %0d block lines, %0d fetches (%0d at the left edge), %0d picks, %0d errors",
-                 checked, closed_cycles, lines.size(), fetches, left_edges, picks, errors);
-        if (errors != 0 || fetches != lines.size() || picks != 16 * lines.size() || lines.size() < 100
-                || left_edges == 0 || closed_cycles < 200) begin
+        $display("mc_fetch_tb: %0d cycles checked (%0d with the root gates closed), %0d block lines, %0d fetches (%0d at the left edge), %0d picks, %0d records dropped, %0d restarts between landing and copy, %0d errors",
+                 checked, closed_cycles, lines.size(), fetches, left_edges, picks, dropped, landed_aborts, errors);
+        if (errors != 0 || fetches != lines.size() || picks + dropped != 16 * lines.size() || lines.size() < 100
+                || left_edges == 0 || closed_cycles < 200 || landed_aborts < 10) begin
             $fatal(1, "mc_fetch_tb FAILED");
         end
         $display("mc_fetch_tb PASSED");
