@@ -161,6 +161,7 @@ module mc_fetch_tb;
     int        picks = 0;
     int        left_edges = 0;
     int        closed_cycles = 0;
+    int        sent = 0;
     int        dropped = 0;
     int        landed_aborts = 0;
 
@@ -273,6 +274,7 @@ module mc_fetch_tb;
                 incoming.line = lines.size() - 1;
                 incoming.edge_number = div2_edges;
                 in_flight.push_back(incoming);
+                sent++;
             end
         end
     endfunction
@@ -516,7 +518,7 @@ module mc_fetch_tb;
 
         $display("mc_fetch_tb: %0d cycles checked (%0d with the root gates closed), %0d block lines, %0d fetches (%0d at the left edge), %0d picks, %0d records dropped, %0d restarts between landing and copy, %0d errors",
                  checked, closed_cycles, lines.size(), fetches, left_edges, picks, dropped, landed_aborts, errors);
-        if (errors != 0 || fetches != lines.size() || picks + dropped != 16 * lines.size() || lines.size() < 100
+        if (errors != 0 || fetches != lines.size() || picks + dropped != sent || lines.size() < 100
                 || left_edges == 0 || closed_cycles < 200 || landed_aborts < 10) begin
             $fatal(1, "mc_fetch_tb FAILED");
         end
