@@ -416,11 +416,14 @@ module mc_fetch (
     end
 
     // Every line start must find its samples landed
+    // The abort clears both toggles, because a line that landed just before it is never copied.
     logic landed_toggle;
     logic copied_toggle;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            landed_toggle <= 1'b0;
+        end else if (abort) begin
             landed_toggle <= 1'b0;
         end else if (tag4.valid) begin
             landed_toggle <= !landed_toggle;
@@ -430,7 +433,9 @@ module mc_fetch (
     always_ff @(posedge clk_div2 or negedge rst_n) begin
         if (!rst_n) begin
             copied_toggle <= 1'b0;
-        end else if (age[COPY_AGE] && head.index == 4'd0 && !abort) begin
+        end else if (abort) begin
+            copied_toggle <= 1'b0;
+        end else if (age[COPY_AGE] && head.index == 4'd0) begin
             copied_toggle <= landed_toggle;
             assert (landed_toggle != copied_toggle) else $error("block line samples not fetched in time");
         end
