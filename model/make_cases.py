@@ -688,6 +688,23 @@ def case_idle_wake():
     return builder, {}
 
 
+# Field marks 4,101 cycles or more after the last record come after the stop has begun. The
+# first four fall in the 16 cycles of restart before the gates close, in four divider phases.
+STOP_GAPS = [4101, 4106, 4111, 4112, 4117]
+
+
+def case_idle_stop_mark():
+    # Each field runs on for eight blanking lines, so that it is out before the next gap
+    builder = Builder()
+    scene = natural_scene(83, SHORT_LINES)
+    motion = (2, 1)
+    builder.add_field(natural_field(scene, 0, motion, 83, lines=SHORT_LINES), trailing=BLANK_LINES)
+    for f, gap in enumerate(STOP_GAPS, start=1):
+        builder.add_field(natural_field(scene, f, motion, 83, lines=SHORT_LINES), first_gap=gap,
+                          trailing=BLANK_LINES)
+    return builder, {}
+
+
 # The port comes up 232 core cycles after the first field mark, well past the wait
 PORT_UP_POSITION = 28
 LATE_PORT_BASE = 0x0B
@@ -726,6 +743,7 @@ CASES = {
     "odd_lines": case_odd_lines,
     "idle_wake": case_idle_wake,
     "power_up_port_last": case_power_up_port_last,
+    "idle_stop_mark": case_idle_stop_mark,
 }
 
 
