@@ -1,8 +1,9 @@
 // Front-end lock, idle gating and restart.
 // We call the front end unlocked after 4,096 core cycles without a record. With idle
 // allowed, restart is raised for 16 core cycles, then the root gates close until the next
-// field mark, where they reopen and restart drops. The gate enable and restart change only
-// at the edge that opens a core cycle ending in a shared div4 edge.
+// field mark, where they reopen and restart drops. A mark during those 16 cycles ends the
+// stop there. The gate enable and restart change only at the edge that opens a core cycle
+// ending in a shared div4 edge.
 module activity_mon (
     input  logic clk_core,
     input  logic rst_core_n,
@@ -98,8 +99,9 @@ module activity_mon (
     assign port_late = (&settle_count) & !port_up;
 
     // Idle sequence
-    // A field mark while the gates close is dropped under restart like any other record.
-    // Restart drops at most four cycles after the waking mark reaches the port register.
+    // A field mark in the drain or in idle wakes the block, and restart drops at most four
+    // cycles after the mark reaches the port register, so stream_in still takes it. A mark on
+    // the edge that would start the drain keeps the block running instead.
     assign field_mark = cin_valid_q & cin_field_q;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -110,7 +112,7 @@ module activity_mon (
             restart     <= 1'b0;
             port_down   <= 1'b0;
         end else begin
-            if (state == IDLE && field_mark) begin
+            if ((state == DRAIN || state == IDLE) && field_mark) begin
                 state <= WAKE;
             end
 
@@ -120,14 +122,18 @@ module activity_mon (
                 case (state)
                     RUN: begin
                         restart <= port_lost | port_low | port_late;
-                        if (expired && idle_enable) begin
+                        if (expired && idle_enable && !field_mark) begin
                             state       <= DRAIN;
+                            drain_count <= 2'd0;
                             restart     <= 1'b1;
                         end
                     end
                     DRAIN: begin
                         drain_count <= drain_count + 2'd1;
-                        if (&drain_count) begin
+                        if (field_mark) begin
+                            state   <= RUN;
+                            restart <= port_lost | port_low | port_late;
+                        end else if (&drain_count) begin
                             state      <= IDLE;
                             run_enable <= 1'b0;
                         end
