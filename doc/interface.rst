@@ -291,7 +291,10 @@ FIFO full
 Idle
     With ``IDLE_EN`` set, 4,096 core cycles without ``cin_valid`` stop the
     block as for ``rst_n``, except that registers keep their values. It
-    restarts at the next field mark. The core domains are stopped while idle,
+    restarts at the next field mark. A mark that comes in the 16 cycles of
+    restart before the clocks stop is taken in the same way, and the clocks
+    then keep running. A mark that comes before the restart rises keeps the
+    block running without a restart. The core domains are stopped while idle,
     so a ``rst_mem_n`` pulse that starts and ends within the idle time does not
     set ``FLAGS.PORT_DOWN``; the restart at the wake covers it.
 

@@ -432,7 +432,9 @@ for 4,096 core cycles. The idle enables then close the root gates of every unit
 except the input port registers, ``activity_mon`` and ``clock_gen``. Enables
 change only in the core cycle before a rising edge that all three clocks share.
 The block wakes at the next field mark and restarts there, with the reference
-invalid for two fields.
+invalid for two fields. Before the gates close, restart is held for 16 core
+cycles, and a field mark in that time restarts the block in the same way while
+the gates stay open.
 
 Register clock gating
 ---------------------
