@@ -487,6 +487,24 @@ def case_registers():
     return builder, {"motion": (2, 1), "still": REGISTER_STILL}
 
 
+# Register accesses right behind a field mark. A clear of FIELD three records after the mark must
+# stick, and a PERF_FIELDS read right after the next mark must count that mark.
+FIELD_CLEAR_POSITION = 1
+
+
+def case_field_clear():
+    builder = Builder()
+    scene = natural_scene(37, REGISTER_LINES)
+    f0 = {0: [(FIELD_CLEAR_POSITION, write(jm.REG_FLAGS, jm.FLAG_FIELD))],
+          1: [(PACKET_START, read(jm.REG_FLAGS))]}
+    f1 = {0: [(FIELD_CLEAR_POSITION, read(jm.REG_PERF_FIELDS))],
+          1: [(PACKET_START, run_of(read(jm.REG_PERF_FIELDS), read(jm.REG_FLAGS)))]}
+    for f, packets in enumerate([f0, f1]):
+        builder.add_field(natural_field(scene, f, (1, 0), 37, lines=REGISTER_LINES), packets=packets,
+                          trailing=BLANK_LINES if f == 1 else 0)
+    return builder, {"motion": (1, 0)}
+
+
 # FLAGS and CAPABILITY as soon as a restart field lets packets in, in its first line
 FIRST_READS = {0: [(PACKET_START, run_of(read(jm.REG_FLAGS), read(jm.REG_CAPABILITY)))]}
 
@@ -726,6 +744,7 @@ CASES = {
     "odd_lines": case_odd_lines,
     "idle_wake": case_idle_wake,
     "power_up_port_last": case_power_up_port_last,
+    "field_clear": case_field_clear,
 }
 
 
