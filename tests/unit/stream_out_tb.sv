@@ -1,4 +1,5 @@
-// Unit test of stream_out for output order and the count of active lines sent, with lines of other lengths
+// Unit test of stream_out for output order, the count of active lines sent with lines of other lengths,
+// and recovery from a deep underrun
 `timescale 1ns/1ps
 
 module stream_out_tb;
@@ -8,7 +9,8 @@ module stream_out_tb;
     localparam int LEAD = 3;
     localparam int BLANKING = 24;
     localparam int TRAILING = 8;
-    localparam int OWED_MAX = 1023;
+    localparam int UNDERRUN_RELEASES = 2500;
+    localparam int CATCH_UP = 600;
 
     // Active records of the field's lines: one short, one long, and 768 around them
     localparam int LINES = 5;
@@ -59,6 +61,9 @@ module stream_out_tb;
     int          done_at_pop = -1;
     int          field_two = 0;
     int          positions_seen [$];
+    int          cycle = 0;
+    int          release_cycles [$];
+    int          latencies [$];
 
     always #5 clk_core = !clk_core;
 
@@ -287,6 +292,19 @@ module stream_out_tb;
     logic op_last = 1'b0;
     logic done_last = 1'b0;
 
+    // Release to output latency, each record against the oldest release not yet answered
+    always @(posedge clk_core) begin
+        cycle <= cycle + 1;
+        if (rst_core_n) begin
+            if (release_pulse) begin
+                release_cycles.push_back(cycle);
+            end
+            if (yc_valid && release_cycles.size() > 0) begin
+                latencies.push_back(cycle - release_cycles.pop_front());
+            end
+        end
+    end
+
     always @(posedge clk_core) begin
         if (rst_core_n) begin
             if (yc_valid) begin
@@ -317,7 +335,10 @@ module stream_out_tb;
 
     initial begin
         int expected_positions;
-        int owed_before;
+        int settled;
+        int releases_before;
+        int worst;
+        int late;
         build_stream();
         repeat (8) @(negedge clk_core);
         rst_n = 1'b1;
@@ -388,34 +409,53 @@ module stream_out_tb;
                      expected_positions);
         end
 
-        // Releases owed with nothing to send stop counting at OWED_MAX, and that many leave
-        // back to back once records come
-        owed_before = popped;
-        repeat (OWED_MAX + 2) begin
+        // Deep underrun
+        // The read data is held back for more releases than the old 10-bit count could hold, then
+        // flows again. Every release must get its record, and the latency must settle back.
+        settled = latencies[latencies.size() - 1];
+        releases_before = latencies.size();
+        repeat (UNDERRUN_RELEASES) begin
             release_pulse = 1'b1;
             @(negedge clk_core);
             release_pulse = 1'b0;
-            @(negedge clk_core);
+            repeat (RELEASE_GAP - 1) @(negedge clk_core);
         end
-        for (int i = 0; i < OWED_MAX + 40; i++) begin
+        for (int i = 0; i < UNDERRUN_RELEASES + CATCH_UP; i++) begin
             records.push_back(record(1'b0, 1'b0, 0, i % 1000 + 1));
         end
-        repeat (8 * OWED_MAX) @(negedge clk_core);
-        if (popped - owed_before != OWED_MAX) begin
-            errors++;
-            $display("FAIL: %0d records out after %0d releases with nothing to send, expected %0d",
-                     popped - owed_before, OWED_MAX + 2, OWED_MAX);
-        end
-        repeat (40) begin
+        repeat (CATCH_UP) begin
             release_pulse = 1'b1;
             @(negedge clk_core);
             release_pulse = 1'b0;
             repeat (RELEASE_GAP - 1) @(negedge clk_core);
         end
         repeat (100) @(negedge clk_core);
+
         if (popped != records.size()) begin
             errors++;
-            $display("FAIL: %0d records out of %0d after the owed releases", popped, records.size());
+            $display("FAIL: %0d records out of %0d after an underrun of %0d releases", popped, records.size(),
+                     UNDERRUN_RELEASES);
+        end
+        if (latencies.size() != releases_before + UNDERRUN_RELEASES + CATCH_UP) begin
+            errors++;
+            $display("FAIL: %0d releases answered, expected %0d", latencies.size(),
+                     releases_before + UNDERRUN_RELEASES + CATCH_UP);
+        end
+        worst = 0;
+        for (int i = releases_before; i < latencies.size(); i++) begin
+            worst = (latencies[i] > worst) ? latencies[i] : worst;
+        end
+        late = 0;
+        for (int i = latencies.size() - CATCH_UP / 2; i < latencies.size(); i++) begin
+            if (i >= releases_before && latencies[i] != settled) begin
+                late++;
+            end
+        end
+        $display("underrun: latency %0d cycles before, worst %0d, %0d of the last %0d releases off",
+                 settled, worst, late, CATCH_UP / 2);
+        if (late != 0 || latencies.size() < releases_before + CATCH_UP / 2) begin
+            errors++;
+            $display("FAIL: the latency does not return to %0d cycles after the underrun", settled);
         end
 
         $display("gated groups: %0d holds after a load, %0d loads right after the wake", held_cases, wake_loads);
