@@ -488,20 +488,21 @@ def case_registers():
 
 
 # Register accesses right behind a field mark. A clear of FIELD three records after the mark must
-# stick, and a PERF_FIELDS read right after the next mark must count that mark.
+# stick, and a PERF_FIELDS read right after a mark must count it. The first field's mark follows no
+# line, so the marks of the later fields are the ones that reach the register file late.
 FIELD_CLEAR_POSITION = 1
 
 
 def case_field_clear():
     builder = Builder()
     scene = natural_scene(37, REGISTER_LINES)
-    f0 = {0: [(FIELD_CLEAR_POSITION, write(jm.REG_FLAGS, jm.FLAG_FIELD))],
-          1: [(PACKET_START, read(jm.REG_FLAGS))]}
-    f1 = {0: [(FIELD_CLEAR_POSITION, read(jm.REG_PERF_FIELDS))],
-          1: [(PACKET_START, run_of(read(jm.REG_PERF_FIELDS), read(jm.REG_FLAGS)))]}
-    for f, packets in enumerate([f0, f1]):
+    clear = {0: [(FIELD_CLEAR_POSITION, write(jm.REG_FLAGS, jm.FLAG_FIELD))],
+             1: [(PACKET_START, read(jm.REG_FLAGS))]}
+    count = {0: [(FIELD_CLEAR_POSITION, read(jm.REG_PERF_FIELDS))],
+             1: [(PACKET_START, run_of(read(jm.REG_PERF_FIELDS), read(jm.REG_FLAGS)))]}
+    for f, packets in enumerate([clear, clear, count]):
         builder.add_field(natural_field(scene, f, (1, 0), 37, lines=REGISTER_LINES), packets=packets,
-                          trailing=BLANK_LINES if f == 1 else 0)
+                          trailing=BLANK_LINES if f == 2 else 0)
     return builder, {"motion": (1, 0)}
 
 
