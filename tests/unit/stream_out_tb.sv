@@ -10,7 +10,7 @@ module stream_out_tb;
     localparam int BLANKING = 24;
     localparam int TRAILING = 8;
     localparam int UNDERRUN_RELEASES = 2500;
-    localparam int CATCH_UP = 600;
+    localparam int CATCH_UP = 1000;
 
     // Active records of the field's lines: one short, one long, and 768 around them
     localparam int LINES = 5;
