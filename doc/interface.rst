@@ -277,8 +277,18 @@ Port late after ``rst_n``
     exactly as after a port reset. ``FLAGS.PORT_DOWN`` stays clear.
 
 Output underrun
-    A released record that is not ready sets ``FLAGS.UNDERRUN``; it leaves
-    as soon as it is ready.
+    A released record that is not ready sets ``FLAGS.UNDERRUN``, and it leaves
+    as soon as it is ready. The block counts up to 1,048,575 released records
+    that have not left and sends them as fast as the read-back brings them.
+    Active records still leave at most one per 8 core cycles, so the lag is
+    made up mostly in blanking. The block recovers from an underrun of up to one
+    field of records (238,875 for NTSC, 524,288 for 512 stream lines of 1,024
+    records): every released record leaves, and the output then returns to its
+    fixed latency. A deeper underrun is outside the design. From about two fields
+    the reference lines in DRAM are overwritten before they are filled, so the
+    late fields are combed against the wrong reference, and releases past
+    1,048,575 owed records are lost, so the output keeps that part of the lag
+    until the next restart.
 
 Search overrun
     A row start that reaches a stripe still searching sets ``FLAGS.OVERRUN``;

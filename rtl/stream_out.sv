@@ -53,7 +53,7 @@ module stream_out (
 
     localparam logic [1:0] TAG_ACTIVE = 2'd2;
     localparam int         DEPTH      = 16;
-    localparam int         OWED_MAX   = 1023;
+    localparam int         OWED_BITS  = 20;
 
     // Comb record {field_start, line_start, tag[1:0], sample[9:0], c2d[9:0]}
     logic        record_field_start;
@@ -97,7 +97,7 @@ module stream_out (
 
     logic [3:0]  head;
     logic        head_ready;
-    logic [9:0]  owed;
+    logic [OWED_BITS-1:0] owed;
     logic        owed_any;
     logic        pop;
 
@@ -308,29 +308,31 @@ module stream_out (
     end
 
     // Release
+    // owed spans about two fields of the longest lines, so it cannot fill before the reference
+    // lines in DRAM are overwritten. At the top it holds, and the releases past it are lost.
     assign head       = read_pointer[3:0];
     assign head_ready = (read_pointer != write_pointer) & ring_ready[head];
-    assign owed_any   = (owed != 10'd0) | release_pulse;
+    assign owed_any   = (owed != '0) | release_pulse;
     assign pop        = owed_any & head_ready & !restart;
 
     always_ff @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             read_pointer    <= 5'd0;
-            owed            <= 10'd0;
+            owed            <= '0;
             underrun_toggle <= 1'b0;
         end else if (restart) begin
             read_pointer <= 5'd0;
-            owed         <= 10'd0;
+            owed         <= '0;
         end else begin
             if (pop) begin
                 read_pointer <= read_pointer + 5'd1;
             end
-            if (release_pulse && !pop && owed != 10'(OWED_MAX)) begin
-                owed <= owed + 10'd1;
+            if (release_pulse && !pop && owed != '1) begin
+                owed <= owed + 1'b1;
             end else if (pop && !release_pulse) begin
-                owed <= owed - 10'd1;
+                owed <= owed - 1'b1;
             end
-            if (release_pulse && !(owed == 10'd0 && head_ready)) begin
+            if (release_pulse && !(owed == '0 && head_ready)) begin
                 underrun_toggle <= !underrun_toggle;
             end
         end
