@@ -177,6 +177,10 @@ clear-on-read counter that is read in the same cycle as it counts returns the ol
 value and keeps the new count (it reads 0 plus that count after). A counter that
 passes 0x7FFF wraps and sets its overflow bit, which stays until read. A write
 of one to a W1C flag in the cycle in which hardware sets it leaves it set.
+``FLAGS.FIELD`` and ``PERF_FIELDS`` take a field mark in stream order with the
+packets around it. A read whose header is the mark or follows it sees the mark,
+and a write of one to ``FIELD`` that completes after the mark clears it, however
+close behind the mark it comes.
 
 ``FLAGS.REF_LOST`` is set when ``STATUS`` bit 0 (reference valid) falls while
 ``rst_n`` is high, so that software which polls less often than once in two

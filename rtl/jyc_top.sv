@@ -67,6 +67,7 @@ module jyc_top (
     logic [15:0] reg_wdata;
     logic [15:0] reg_rdata;
     logic        malformed;
+    logic        field_parsed;
     logic        wr_toggle;
     logic [1:0]  wr_field;
     logic [8:0]  wr_line;
@@ -348,6 +349,7 @@ module jyc_top (
         .reg_index       (reg_index),
         .reg_wdata       (reg_wdata),
         .malformed       (malformed),
+        .field_parsed    (field_parsed),
         .reg_rdata       (reg_rdata),
         .noise_floor     (noise_floor),
         .rate_gain       (rate_gain),
@@ -463,7 +465,7 @@ module jyc_top (
         .overrun_toggle      (st_overrun_toggle),
         .port_down           (port_down),
         .malformed           (malformed),
-        .field_toggle        (fs_toggle),
+        .field_parsed        (field_parsed),
         .block_toggle        (st_block_toggle[0]),
         .busy                (st_busy[0]),
         .ref_valid           (ref_valid),

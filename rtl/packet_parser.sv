@@ -18,6 +18,7 @@ module packet_parser (
     output logic [3:0]  reg_index,
     output logic [15:0] reg_wdata,
     output logic        malformed,
+    output logic        field_parsed,
     input  logic [15:0] reg_rdata
 );
 
@@ -28,6 +29,8 @@ module packet_parser (
     localparam logic [1:0] HEADER = 2'd0;
     localparam logic [1:0] DATA_1 = 2'd1;
     localparam logic [1:0] DATA_2 = 2'd2;
+
+    localparam int FIELD = 13;
 
     logic [9:0] sample;
     logic [1:0] operation;
@@ -70,6 +73,8 @@ module packet_parser (
     // Packet decode
     // reg_bank, reg_index and reg_wdata only change when a later packet word arrives, at
     // least two cycles after a strobe, and the register file relies on that.
+    // A field mark is strobed here too, so that FLAGS.FIELD and PERF_FIELDS see it in stream
+    // order with the reads and writes around it.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             position     <= HEADER;
@@ -82,14 +87,18 @@ module packet_parser (
             reg_read     <= 1'b0;
             reg_write    <= 1'b0;
             malformed    <= 1'b0;
+            field_parsed <= 1'b0;
         end else begin
-            reg_read  <= 1'b0;
-            reg_write <= 1'b0;
-            malformed <= 1'b0;
+            reg_read     <= 1'b0;
+            reg_write    <= 1'b0;
+            malformed    <= 1'b0;
+            field_parsed <= 1'b0;
 
             if (restart) begin
                 position <= HEADER;
             end else if (in_valid) begin
+                field_parsed <= in_record[FIELD];
+
                 // One or two records left at the end of a run. A read cut short this way has
                 // already sampled its register, and its leftover word leaves unchanged.
                 if (run_break && position != HEADER) begin

@@ -36,7 +36,7 @@ module regfile #(
     input  logic [3:0]  overrun_toggle,
     input  logic        port_down,
     input  logic        malformed,
-    input  logic        field_toggle,
+    input  logic        field_parsed,
     input  logic        block_toggle,
     input  logic        busy,
 
@@ -60,7 +60,6 @@ module regfile #(
 
     logic        underrun_seen;
     logic [3:0]  overrun_seen;
-    logic        field_seen;
     logic        block_seen;
     logic [1:0]  frame;
     logic        ref_valid_seen;
@@ -117,14 +116,12 @@ module regfile #(
         if (!rst_n) begin
             underrun_seen <= 1'b0;
             overrun_seen  <= 4'd0;
-            field_seen    <= 1'b0;
             block_seen    <= 1'b0;
             frame         <= 2'd0;
             ref_valid_seen <= 1'b0;
         end else begin
             underrun_seen <= underrun_toggle;
             overrun_seen  <= overrun_toggle;
-            field_seen    <= field_toggle;
             block_seen    <= block_toggle;
             frame         <= frame + 2'd1;
             ref_valid_seen <= ref_valid;
@@ -133,7 +130,9 @@ module regfile #(
 
     assign underrun_event = underrun_toggle ^ underrun_seen;
     assign overrun_event  = |(overrun_toggle ^ overrun_seen);
-    assign field_event    = field_toggle ^ field_seen;
+    // A field mark comes from the packet parser one cycle before a write strobed at the same
+    // point would apply, so FIELD and PERF_FIELDS take it in stream order with the packets.
+    assign field_event    = field_parsed;
     assign block_event    = block_toggle ^ block_seen;
 
     // ref_valid comes from clk_div2 registers of the scheduler, whose edges include ours.

@@ -27,6 +27,7 @@ module stream_in (
     output logic [3:0]  reg_index,
     output logic [15:0] reg_wdata,
     output logic        malformed,
+    output logic        field_parsed,
     input  logic [15:0] reg_rdata,
 
     input  logic [15:0] noise_floor,
@@ -187,20 +188,21 @@ module stream_in (
     assign parse_valid = (handoff_toggle != handoff_seen) & !restart;
 
     packet_parser u_parser (
-        .clk        (clk_div4),
-        .rst_n      (rst_n),
-        .restart    (restart),
-        .in_valid   (parse_valid),
-        .in_record  (handoff_record),
-        .out_valid  (parsed_valid),
-        .out_record (parsed_record),
-        .reg_write  (reg_write),
-        .reg_read   (reg_read),
-        .reg_bank   (reg_bank),
-        .reg_index  (reg_index),
-        .reg_wdata  (reg_wdata),
-        .malformed  (malformed),
-        .reg_rdata  (reg_rdata)
+        .clk          (clk_div4),
+        .rst_n        (rst_n),
+        .restart      (restart),
+        .in_valid     (parse_valid),
+        .in_record    (handoff_record),
+        .out_valid    (parsed_valid),
+        .out_record   (parsed_record),
+        .reg_write    (reg_write),
+        .reg_read     (reg_read),
+        .reg_bank     (reg_bank),
+        .reg_index    (reg_index),
+        .reg_wdata    (reg_wdata),
+        .malformed    (malformed),
+        .field_parsed (field_parsed),
+        .reg_rdata    (reg_rdata)
     );
 
     // Record queue

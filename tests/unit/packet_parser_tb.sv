@@ -38,6 +38,7 @@ module packet_parser_tb;
     logic [3:0]  reg_index;
     logic [15:0] reg_wdata;
     logic        malformed;
+    logic        field_parsed;
     logic [15:0] reg_rdata = '0;
 
     entry_t     stimulus [$];
@@ -60,7 +61,7 @@ module packet_parser_tb;
     function automatic void put(logic [1:0] tag, logic [9:0] sample, bit line = 0, logic [1:0] fill = 0,
                                 logic [5:0] source = 0, int gap = 0);
         entry_t e;
-        e.record  = {1'b0, line, line, tag, sample};
+        e.record  = {2'b00, line, tag, sample};
         e.fill    = fill;
         e.source  = source;
         e.gap     = gap;
@@ -105,6 +106,13 @@ module packet_parser_tb;
     function automatic void leftover_word(logic [9:0] sample);
         put(2'd3, sample);
         stimulus[stimulus.size() - 1].waits = 1;
+    endfunction
+
+    // A field mark, which also starts a line
+    function automatic void field_mark(logic [1:0] tag, logic [9:0] sample);
+        put(tag, sample, 1);
+        stimulus[stimulus.size() - 1].record[13] = 1'b1;
+        expect_op("field");
     endfunction
 
     function automatic void restart_after(int delay);
@@ -202,6 +210,7 @@ module packet_parser_tb;
             if (malformed) check_op("malformed", 0, 0, 0);
             if (reg_read) check_op("read", reg_bank, reg_index, 0);
             if (reg_write) check_op("write", reg_bank, reg_index, reg_wdata);
+            if (field_parsed) check_op("field", 0, 0, 0);
         end
     end
 
@@ -314,6 +323,23 @@ module packet_parser_tb;
         expect_op("malformed");
         write_packet(1, 1, 16'h5566);
         put(2'd2, 10'h3C3);
+
+        // Field marks are strobed in stream order with the packets around them, also one that
+        // ends a run or is a header itself
+        write_packet(2, 1, 16'h0010);
+        field_mark(2'd0, 10'h010);
+        write_packet(2, 1, 16'h0010);
+        read_packet(2, 1);
+        header(2'd2, 1, 1);
+        put(2'd3, 10'h011);
+        expect_op("malformed");
+        field_mark(2'd0, 10'h010);
+        header(2'd1, 3, 4, 0, 1);
+        stimulus[stimulus.size() - 1].record[13] = 1'b1;
+        expect_op("read", 3, 4);
+        expect_op("field");
+        put(2'd3, 10'h000, 0, HIGH, {2'd3, 4'd4});
+        put(2'd3, 10'h000, 0, LOW, {2'd3, 4'd4});
 
         // Restart between the words of a write, with the second word still in the pipeline
         header(2'd2, 0, 0);

@@ -34,7 +34,7 @@ module regfile_tb;
     logic [3:0]  overrun_toggle = '0;
     logic        port_down = 1'b0;
     logic        malformed = 1'b0;
-    logic        field_toggle = 1'b0;
+    logic        field_parsed = 1'b0;
     logic        block_toggle = 1'b0;
     logic        busy = 1'b0;
     logic        ref_valid = 1'b0;
@@ -125,7 +125,7 @@ module regfile_tb;
         .en_3d (), .idle_enable (), .noise_floor (), .rate_gain (), .dist_shift (), .nopenalty (),
         .quad_cap (), .comb_threshold (), .chroma_limit (), .mem_base (), .mem_outstanding (),
         .mem_base_mem (), .mem_outstanding_mem (),
-        .underrun_toggle, .overrun_toggle, .port_down, .malformed, .field_toggle, .block_toggle, .busy,
+        .underrun_toggle, .overrun_toggle, .port_down, .malformed, .field_parsed, .block_toggle, .busy,
         .ref_valid, .port_up, .locked, .search_busy
     );
 
@@ -164,6 +164,12 @@ module regfile_tb;
 
     task automatic wait_cycles(int count);
         repeat (count) @(negedge clk_div4);
+    endtask
+
+    // Field marks from the packet parser, one a cycle
+    task automatic field_marks(int count);
+        repeat (count) @(negedge clk_div4) field_parsed = 1'b1;
+        @(negedge clk_div4) field_parsed = 1'b0;
     endtask
 
     // A strobe raised after edge k - 2 is taken on edge k - 1, so its read samples, and its write
@@ -215,7 +221,7 @@ module regfile_tb;
             ref_valid = 1'b0;
             underrun_toggle = 1'b0;
             overrun_toggle = '0;
-            field_toggle = 1'b0;
+            field_parsed = 1'b0;
             block_toggle = 1'b0;
         end
         if (memory) begin
@@ -346,8 +352,7 @@ module regfile_tb;
         @(negedge clk_div4) overrun_toggle[2] = !overrun_toggle[2];
         @(negedge clk_div4) malformed = 1'b1;
         @(negedge clk_div4) malformed = 1'b0;
-        field_toggle = !field_toggle;
-        wait_cycles(1);
+        field_marks(1);
         read_check(2, 1, 16'h001B);
         write(2, 1, 16'h001F);
         read_check(2, 1, 16'h0000);
@@ -366,17 +371,19 @@ module regfile_tb;
         end
 
         // Write one to clear against a hardware set one cycle before, with, and after it
+        // A field mark strobed with the write's own strobe is set before the write applies.
         for (int offset = -1; offset <= 1; offset++) begin
             fork
-                write(2, 1, 16'h0009);
+                write(2, 1, 16'h0019);
                 begin
                     wait_cycles(offset + 2);
                     malformed = 1'b1;
+                    field_parsed = 1'b1;
                     underrun_toggle = !underrun_toggle;
-                    @(negedge clk_div4) malformed = 1'b0;
+                    @(negedge clk_div4) {malformed, field_parsed} = 2'b00;
                 end
             join
-            read_check(2, 1, (offset < 0) ? 16'h0000 : 16'h0009);
+            read_check(2, 1, (offset < 0) ? 16'h0000 : 16'h0019);
             write(2, 1, 16'h001F);
             read_check(2, 1, 16'h0000);
         end
@@ -390,16 +397,15 @@ module regfile_tb;
         write(2, 1, 16'h0008);
 
         // Clear on read against an increment one cycle before, with, and after it
-        read_check(3, 4, 16'd1);
+        read_check(3, 4, 16'd4);
         for (int offset = -1; offset <= 1; offset++) begin
-            repeat (5) begin
-                @(negedge clk_div4) field_toggle = !field_toggle;
-            end
+            field_marks(5);
             fork
                 access(1'b0, 3, 4, 16'h0000);
                 begin
                     wait_cycles(offset + 2);
-                    field_toggle = !field_toggle;
+                    field_parsed = 1'b1;
+                    @(negedge clk_div4) field_parsed = 1'b0;
                 end
             join
             check($sformatf("fields read, offset %0d", offset), reg_rdata, (offset < 0) ? 16'd6 : 16'd5);
@@ -421,9 +427,7 @@ module regfile_tb;
 
         // Counter overflow
         read_check(3, 4, 16'd0);
-        repeat (32768 + 3) begin
-            @(negedge clk_div4) field_toggle = !field_toggle;
-        end
+        field_marks(32768 + 3);
         wait_cycles(1);
         read_check(3, 4, 16'h8003);
         read_check(3, 4, 16'h0000);
@@ -488,8 +492,8 @@ module regfile_tb;
         @(negedge clk_div4) malformed = 1'b1;
         @(negedge clk_div4) malformed = 1'b0;
         port_down = 1'b1;
-        field_toggle = !field_toggle;
-        @(negedge clk_div4) port_down = 1'b0;
+        field_parsed = 1'b1;
+        @(negedge clk_div4) {port_down, field_parsed} = 2'b00;
         wait_cycles(1);
         read_check(2, 1, 16'h001F);
         write(2, 1, 16'h003F);

@@ -73,6 +73,7 @@ module stream_in_tb;
     logic [1:0]  fd_field;
     logic [8:0]  fd_count;
     logic        fs_toggle;
+    logic        field_parsed;
 
     event_t      got [$];
     event_t      expected [$];
@@ -140,6 +141,7 @@ module stream_in_tb;
         .reg_index       (reg_index),
         .reg_wdata       (reg_wdata),
         .malformed       (malformed),
+        .field_parsed    (field_parsed),
         .reg_rdata       (READ_VALUE),
         .noise_floor     (16'h1234),
         .rate_gain       (3'd5),
