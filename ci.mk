@@ -1,5 +1,5 @@
 # Checks of every landing, called by .ci/run as `make ci`
-.PHONY: ci ci-model ci-unit ci-xcheck ci-signoff-top ci-signoff-stripe ci-early
+.PHONY: ci ci-model ci-unit ci-extra ci-xcheck ci-signoff-top ci-signoff-stripe ci-early
 
 SIGNOFF ?= signoff
 CI_CORES ?= 4
@@ -7,13 +7,17 @@ CI_CORES ?= 4
 # RTL simulates about three times slower (204 s of bench runs against 65 s)
 CI_MUTANT_CORES ?= 12
 
-ci: ci-model ci-unit ci-xcheck ci-signoff-top ci-signoff-stripe ci-place ci-early
+ci: ci-model ci-unit ci-extra ci-xcheck ci-signoff-top ci-signoff-stripe ci-place ci-early
 
 ci-model:
 	python3 -m pytest -q tests/model
 
 ci-unit:
 	UNIT_JOBS=3 tests/unit/run.sh
+
+# Top-level cases beyond the twelve runs of sign-off's bench
+ci-extra:
+	tests/extra/run.sh
 
 ci-xcheck:
 	tests/xcheck/run.sh
