@@ -267,12 +267,12 @@ Resets
 ``rst_n`` and ``rst_mem_n`` may be asserted and released in any order and at any
 time. Each is synchronized inside the block. After ``rst_n`` the block waits for
 a field mark, and records on the first two ``clk_core`` edges after the release
-are dropped. The memory controller must not be reset together with
-``rst_mem_n`` if it still owes read data, or it must drop those reads itself:
-the block counts the reads it is owed across ``rst_mem_n`` and takes and
-discards that many responses before it issues a new request. The port takes
-responses from the fourth ``clk_mem`` edge after ``rst_mem_n`` rises, whatever
-the state of ``rst_n``. The first edge on which each port takes a transfer
+are dropped. With ``rst_mem_n`` alone the memory controller must answer every
+read it has taken, because the block takes and discards that many responses
+before it issues a new request. A controller that drops the reads it owes when
+it is reset may be reset only while ``rst_n`` and ``rst_mem_n`` are both low.
+The port takes responses from the fourth ``clk_mem`` edge after ``rst_mem_n``
+rises, whatever the state of ``rst_n``. The first edge on which each port takes a transfer
 after each reset, and the edge of the first request after a restart, are given
 in the interface (First transfers after a reset).
 
@@ -306,10 +306,9 @@ Memory controller
 
 The controller must keep reads and writes in the order they were taken, and
 return read data in request order. The block holds a presented request until it
-is taken, also across a reset of the core side. It needs about 0.09 words per
-``clk_mem`` cycle at the NTSC rate, so ``MEM_OUTSTANDING`` must be at least the
-controller's read latency in ``clk_mem`` cycles divided by 10 (the reset value,
-8, covers 80 cycles). The block uses four field buffers of 2^17 words above
+is taken, also across a reset of the core side. ``MEM_OUTSTANDING`` must cover
+the controller's read latency, as the interface gives (Register map). The
+block uses four field buffers of 2^17 words above
 ``MEM_BASE << 19``, that is 4 MiB of 64-bit words.
 
 Scan

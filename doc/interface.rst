@@ -21,7 +21,7 @@ cin_tag              in   2      clk_core  0 blanking, 1 burst, 2 active picture
 cin_valid            in   1      clk_core  a sample is present; at least 8 cycles apart
 cin_line             in   1      clk_core  first sample of a line (with cin_valid)
 cin_field            in   1      clk_core  first sample of a field (with cin_line)
-cin_odd              in   1      clk_core  parity of the field (with cin_field)
+cin_odd              in   1      clk_core  not used, the reference is always field f - 2
 yc_y                 out  10     clk_core  luma
 yc_c                 out  10     clk_core  chroma, two's complement
 yc_tag               out  4      clk_core  [1:0] tag, [2] line start, [3] field start
@@ -48,7 +48,7 @@ Composite in
 A record is accepted in every cycle with ``cin_valid`` high, from the field
 mark that follows a restart on. Records before that mark are dropped, and so
 are records on the first edges after a reset (see First transfers after a
-reset). ``cin_line``, ``cin_field`` and ``cin_odd`` are read only with
+reset). ``cin_line`` and ``cin_field`` are read only with
 ``cin_valid``. Input has no back-pressure.
 
 Y/C out
@@ -57,12 +57,16 @@ Y/C out
 ``yc_valid`` is high for one cycle per output record, and the other outputs are
 only meaningful then; they hold 0 otherwise. Output records leave in input
 order. After a restart the first record out is the restart's field mark, with
-``yc_tag[3]`` set. With lines of equal length, each output record leaves a
-fixed number of cycles after the input record that released it. A line much
+``yc_tag[3]`` set. With lines of equal length, an output record is sampled on
+Y/C out on the seventh clk_core edge after the edge that samples the input
+record that released it. A line much
 longer than the one before it (by more than about 20 records) makes the output
 late by about 6 core cycles for each extra record, since its words are read back
 at the rate of the shorter line's release; the order is kept and the lag
-recovers over the following lines of equal length.
+recovers over the following lines, by about 56 core cycles in each active line
+of 800 records after the first. For example, after a line of 900 records among
+lines of 800, the next six lines start 478, 222, 166, 110, 54 and 0 core cycles
+late.
 
 Active lines of other lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,7 +106,10 @@ whenever the port is out of reset. A read holds one of the ``MEM_OUTSTANDING``
 credits from its issue until its data is taken from the read FIFO, so reads
 never wait in the request FIFO and writes never wait behind them. DRAM writes
 are therefore never lost, at any setting. Writes and reads are ordered as issued; a
-line is read back only after all of its words were taken as writes.
+line is read back only after all of its words were taken as writes. The block may
+read a few words past the last word of a line, fewer than its ``MEM_OUTSTANDING``
+limit and never past the line's 256-word place in its own field buffer, and
+discards them.
 
 Packets and registers
 ---------------------
@@ -140,11 +147,12 @@ Register map
 
 Registers are 16 bits. Unlisted registers and bits read 0 and ignore writes.
 Access types: RW read-write, RO read-only, W1C write one to clear (a hardware
-set in the same cycle wins), RC clear on read.
+set in the same cycle wins), RC clear on read. RO and RC registers ignore
+writes.
 
-====  ===  ================  ======  =====  ========================================
+====  ===  ================  ======  ====== ========================================
 bank  reg  name              access  reset  fields
-====  ===  ================  ======  =====  ========================================
+====  ===  ================  ======  ====== ========================================
 0     0    CTRL              RW      0x0003 [0] EN_3D, [1] IDLE_EN (allow idle gating)
 0     1    CAPABILITY        RO      0x03xx [5:0] LANES, [11:8] version (3)
 0     2    SCRATCH           RW      0x0000 [15:0]
@@ -161,17 +169,19 @@ bank  reg  name              access  reset  fields
                                             [5] REF_LOST (reference dropped)
 3     0    MEM_BASE          RW      0x0000 [4:0] DRAM address bits 23:19
 3     1    MEM_OUTSTANDING   RW      0x0008 [3:0] reads owed at most, 0 acts as 1
-3     2    PERF_BLOCKS       RC      0x0000 [14:0] blocks searched by stripe 0, [15] overflow
+3     2    PERF_BLOCKS       RC      0x0000 [14:0] blocks searched by stripe 0, with
+                                            or without a valid reference, [15] overflow
 3     3    PERF_BUSY         RC      0x0000 [14:0] frames of 16 core cycles in which
-                                            stripe 0 searched, [15] overflow
+                                            stripe 0 searched, with or without a valid
+                                            reference (about 745 a row at 16 lanes),
+                                            [15] overflow
 3     4    PERF_FIELDS       RC      0x0000 [14:0] fields accepted, [15] overflow
-====  ===  ================  ======  =====  ========================================
+====  ===  ================  ======  ====== ========================================
 
 The search settings (``NOISE_FLOOR``, ``RATE_GAIN``, ``DIST``) of a field are
 the values in effect when its first active record is accepted. The output
 settings (``QUAD_CAP``, ``COMB_THRESHOLD``, ``CHROMA_LIMIT`` and ``EN_3D``) of
-a field are the values in effect when its first record is released to Y/C out,
-which is when the first record of its stream line 8 is accepted. A write parsed in the same
+a field are the values in effect when its field mark leaves on Y/C out. A write parsed in the same
 stream line as either point may or may not apply to that field. A
 clear-on-read counter that is read in the same cycle as it counts returns the old
 value and keeps the new count (it reads 0 plus that count after). A counter that
@@ -226,10 +236,11 @@ revision 2 and 0x0310 in revision 3.
 
 The block reads about three words for every word it writes, about 0.09 words
 per clk_mem cycle at the NTSC rate and 0.1 at the bench's. Since reads flow at
-``MEM_OUTSTANDING`` words per read latency, full-rate operation needs
+``MEM_OUTSTANDING`` words per read latency, operation at the NTSC rate needs
 ``MEM_OUTSTANDING`` of at least the controller's read latency in clk_mem cycles
-divided by 10, plus the time a word spends in the two FIFOs. The reset value 8
-covers a read latency of about 65 cycles (an estimate, not measured). With
+divided by 10. The reset value 8 keeps up with a fixed read latency of 80
+cycles there, with requests taken in nine cycles of ten, and with 70 at the
+bench's faster rate. With
 less, the fills fall behind and the search overruns, and below about a third of
 the needed rate the output underruns as well (``FLAGS.OVERRUN`` and
 ``FLAGS.UNDERRUN``).
@@ -259,13 +270,17 @@ No port accepts a transfer while the logic behind it is in reset.
     ``FLAGS.PORT_DOWN`` is set. The flag and the restart below need the core
     domains to have seen the port up once since their own reset, so power-up
     in either order leaves the flag clear. A port that is late after ``rst_n``
-    is handled as the next entry says. The owed count survives the reset,
-    because the memory controller is not reset with the port and still owes
-    those responses. They are taken from the first edge on which
+    is handled as Port late after ``rst_n`` says. The count of owed reads
+    survives the reset, and those responses are taken from the first edge on which
     ``mem_rsp_ready`` is high after the reset (see First transfers after a
     reset) and discarded before any new request. The field in flight is
     abandoned: Y/C out stops, and the block restarts at the first field mark
     after the port is up again, with the reference invalid for two fields.
+
+Both resets
+    With ``rst_n`` and ``rst_mem_n`` low at the same time, the block forgets
+    the reads it is owed, so the memory controller must be reset with them or
+    drop those reads before ``rst_mem_n`` rises.
 
 Port late after ``rst_n``
     If the memory port is not up (``STATUS`` bit 1) 16 clk_core cycles after
@@ -274,7 +289,9 @@ Port late after ``rst_n``
     reset is not yet taken or its responses are still owed. A field that
     starts meanwhile is abandoned, and the block restarts at the first field
     mark after the port is up, with the reference invalid for two fields,
-    exactly as after a port reset. ``FLAGS.PORT_DOWN`` stays clear.
+    exactly as after a port reset. ``FLAGS.PORT_DOWN`` stays clear. Whether a
+    field mark taken before that restart counts in ``PERF_FIELDS`` and sets
+    ``FLAGS.FIELD`` is not specified.
 
 Output underrun
     A released record that is not ready sets ``FLAGS.UNDERRUN``; it leaves
@@ -291,7 +308,10 @@ FIFO full
 Idle
     With ``IDLE_EN`` set, 4,096 core cycles without ``cin_valid`` stop the
     block as for ``rst_n``, except that registers keep their values. It
-    restarts at the next field mark. The core domains are stopped while idle,
+    restarts at the next field mark. A record presented three or more clk_core
+    edges before edge ``n`` (Register map), the clk_div4 edge on which the
+    scheduler takes the restart, is accepted and cancels the stop. The core
+    domains are stopped while idle,
     so a ``rst_mem_n`` pulse that starts and ends within the idle time does not
     set ``FLAGS.PORT_DOWN``; the restart at the wake covers it.
 
@@ -309,8 +329,10 @@ edge ``M`` on which the port comes up (``STATUS`` bit 1):
 * After ``rst_mem_n`` rises, ``M`` is clk_mem edge 5, or the edge after the
   last owed response is taken if that is later.
 * After ``rst_n`` alone, ``M`` is the third clk_mem edge counted from the first
-  one after clk_core edge 2, or later while a response is owed or a request is
-  presented. With both resets it is the later of the two.
+  one after clk_core edge 2, or the edge after the presented request and the
+  last owed response are taken if that is later (a presented read adds one
+  owed response). With both resets it is the later of the two, with no
+  response owed.
 
 ====================  ==========================  ===========================  ==========================
 reset                 composite in                memory response              memory request
@@ -353,9 +375,9 @@ are launched and captured on clk_div2; ``vec_new_``, ``st_`` and ``bl_``
 (outputs) are launched on the stripe's clk_div2. Every input and output is
 registered at the stripe edge.
 
-================  ===  =====  =====================================================
+================= ===  =====  =====================================================
 port              dir  width  meaning
-================  ===  =====  =====================================================
+================= ===  =====  =====================================================
 clk_core          in   1      core clock
 clk_div2_en       in   1      division enable; high in the core cycle before a clk_div2 edge
 rst_n             in   1      reset from the top's synchronizer, active low
@@ -406,7 +428,7 @@ cfg_chroma_limit  in   11
 st_busy           out  1      the stripe is searching a row
 st_block_toggle   out  1      flips once per block searched
 st_overrun_toggle out  1      flips on each search overrun
-================  ===  =====  =====================================================
+================= ===  =====  =====================================================
 
 Fill words for the same bank (``fill_word`` equal modulo 4, current words
 offset by 2) are at least 24 clk_div2 cycles apart, and any two fill words at
@@ -416,4 +438,6 @@ bank in the next fill cycle of the slot frame.
 The top sends the twelve previous vectors of a row before its ``blk_row_start``.
 The stripe keeps the vectors and ratings of the two most recent rows, by
 ``blk_row_buffer``, for the motion-compensated fetch. Each ``vec_new_`` result
-stays stable until the next toggle, at least 500 core cycles later.
+stays stable until the next toggle, at least 500 core cycles later. A row
+whose ``blk_row_start`` arrives while the stripe is still searching (an
+overrun) is not searched and gives no ``vec_new_`` result.

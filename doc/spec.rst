@@ -122,7 +122,8 @@ The block activity uses same-phase differences of the raw current samples::
 With the settings of bank 1 (:doc:`interface`)::
 
     t       = A + NOISE_FLOOR
-    q       = min(15, floor((SAD_best << RATE_GAIN) / t))
+    q       = min(15, floor((SAD_best << RATE_GAIN) / t))  if t > 0
+            = 15                                           if t = 0
     r_sad   = 15 - q
     penalty = min(15, (|dx - pdx| + |dy - pdy|) >> DIST_SHIFT)  if the previous vector is valid
             = NOPREV_PENALTY                                   otherwise
@@ -239,10 +240,13 @@ records with more words of the line to follow, 1 to 5 mean the last word of the
 line with that many records. Bit 63 is set in every word of stream line 0 of a
 field. A line always starts at record 0, so a line of 910 samples takes 182
 words, and a stream line of 1,024 samples 205. A field holds at most 512 stream
-lines.
+lines. The two data words of a read packet are stored with the value read in
+place of the sample, as they leave on Y/C out.
 
 Each field buffer keeps, in registers of the top, the stream line of its first
-active line and its active line count ``N``.
+active line, its active line count ``N`` and the ``MEM_BASE`` it was written
+with. Every field is read back at that base, so a reference stays where it was
+written after ``MEM_BASE`` changes.
 
 Line timing and lag
 ~~~~~~~~~~~~~~~~~~~
