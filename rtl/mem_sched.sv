@@ -110,10 +110,12 @@ module mem_sched (
     assign fd_event = fd_toggle ^ fd_seen;
     assign fs_event = fs_toggle ^ fs_seen;
 
-    // Events of one line or field are taken in the order write, line done, field done,
-    // field start, since a field mark can flip several toggles on one edge.
-    assign ld_do = ld_pending & !wr_pending;
-    assign fd_do = fd_pending & !ld_pending & !wr_pending;
+    // Events of one line or field are taken in the order line done, field done, field
+    // start, since a field mark can flip several toggles on one edge. A word takes its
+    // address into the write queue on its own event, ahead of them, and reads wait for the
+    // queue to empty, so these events need not wait for the writes.
+    assign ld_do = ld_pending;
+    assign fd_do = fd_pending & !ld_pending;
     assign fs_do = fs_pending & !fd_pending & !ld_pending;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -122,7 +124,6 @@ module mem_sched (
             ld_seen    <= 1'b0;
             fd_seen    <= 1'b0;
             fs_seen    <= 1'b0;
-            wr_pending <= 1'b0;
             ld_pending <= 1'b0;
             fd_pending <= 1'b0;
             fs_pending <= 1'b0;
@@ -131,11 +132,6 @@ module mem_sched (
             ld_seen <= ld_toggle;
             fd_seen <= fd_toggle;
             fs_seen <= fs_toggle;
-            if (flush) begin
-                wr_pending <= 1'b0;
-            end else begin
-                wr_pending <= wr_event | (wr_pending & !wr_issue);
-            end
             if (restart) begin
                 ld_pending <= 1'b0;
                 fd_pending <= 1'b0;
@@ -624,6 +620,56 @@ module mem_sched (
         end
     end
 
+    // Write queue
+    // The stream closes a word every 40 core cycles and cannot wait, so each word waits
+    // here until the request FIFO takes it. Eight words hold a stall of mem_req_ready up
+    // to the interface's bound, since reads stop while a write waits and leave the FIFO
+    // at least two entries.
+    localparam int WRITE_DEPTH = 8;
+
+    logic [WRITE_DEPTH-1:0][87:0] write_words;
+    logic [3:0]                   write_head;
+    logic [3:0]                   write_tail;
+    logic                         write_full;
+    logic                         write_push;
+    logic [87:0]                  write_next;
+
+    assign wr_pending = (write_head != write_tail);
+    assign write_full = (write_tail == {!write_head[3], write_head[2:0]});
+    assign write_push = wr_event & (!write_full | wr_issue) & !flush;
+    assign write_next = write_words[write_head[2:0]];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_head <= 4'd0;
+            write_tail <= 4'd0;
+        end else if (flush) begin
+            write_head <= write_tail;
+        end else begin
+            if (wr_issue) begin
+                write_head <= write_head + 4'd1;
+            end
+            if (write_push) begin
+                write_tail <= write_tail + 4'd1;
+            end
+        end
+    end
+
+    for (genvar i = 0; i < WRITE_DEPTH; i++) begin : g_write_word
+        logic entry_clk;
+
+        fine_gate u_fg_write_word (
+            .clk     (clk),
+            .enable  (write_push & (write_tail[2:0] == 3'(i))),
+            .scan_en (scan_en),
+            .gclk    (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            write_words[i] <= {buffer_base[wr_field], wr_field, wr_line, wr_word, wr_data};
+        end
+    end
+
     assign read_room = req_ready & !req_almost_full & (tag_count < 6'(read_limit)) & !flush;
     assign wr_issue = wr_pending & req_ready;
     assign out_issue = !wr_pending & read_room & out_can;
@@ -631,11 +677,11 @@ module mem_sched (
 
     assign req_valid = wr_pending | out_issue | fill_issue;
     assign req_write = wr_pending;
-    assign req_wdata = wr_data;
+    assign req_wdata = write_next[63:0];
 
     always_comb begin
         if (wr_pending) begin
-            req_addr = {buffer_base[wr_field], wr_field, wr_line, wr_word};
+            req_addr = write_next[87:64];
         end else if (out_can) begin
             req_addr = {out_line_base, out_word};
         end else begin
@@ -1002,7 +1048,7 @@ module mem_sched (
     // ------------------------------------------------------------------
     // Checks
 
-    assert property (@(posedge clk) disable iff (!rst_n || restart) !(wr_event && wr_pending && !wr_issue))
+    assert property (@(posedge clk) disable iff (!rst_n || flush) !(wr_event && !write_push))
         else $error("mem_sched: write word lost");
 
     assert property (@(posedge clk) disable iff (!rst_n || restart)
