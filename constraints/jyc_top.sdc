@@ -180,7 +180,7 @@ set_max_delay 7.5 -ignore_clock_latency -from $request_storage -to $memory
 set_false_path -hold -from $request_storage -to $memory
 
 # Reset indications: each side's reset reaches the other side's reset synchronizers,
-# and the port's up state is synchronized into clk_core.
+# the port's up state is synchronized into clk_core, and the core reset into clk_mem.
 set resets_on_memory [concat [stages */meta* RESET_B clk_mem] [stages */held* RESET_B clk_mem]]
 set resets_on_family [concat [stages */meta* RESET_B $family_names] [stages */held* RESET_B $family_names]]
 # The bounds start at registers: in shift the reset ports reach these stages through the
@@ -194,6 +194,9 @@ set_false_path -hold -from $memory -to $resets_on_family
 set port_up_stages [stages *port_up_sync/meta* D $family_names]
 set_max_delay 7.5 -ignore_clock_latency -from $memory -to $port_up_stages
 set_false_path -hold -from $memory -to $port_up_stages
+set core_up_stages [stages *core_up_sync/meta* D clk_mem]
+set_max_delay 7.5 -ignore_clock_latency -from $family -to $core_up_stages
+set_false_path -hold -from $family -to $core_up_stages
 
 # Memory settings handshake: request and acknowledge toggles through synchronizers,
 # and the settings themselves, held stable from the request until the acknowledge.

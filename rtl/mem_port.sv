@@ -6,6 +6,9 @@
 // the controller still owes its responses across a reset of either side alone. While
 // either side is in reset, or after it until the owed responses have come back and no
 // request is presented, both FIFOs are held in reset and responses are taken and dropped.
+// The core reset reaches the clk_mem side through a synchronizer, so the port stops taking
+// requests from the FIFO on a clk_mem edge, and the div2 ends of the FIFOs reset only after
+// the clk_mem ends have.
 module mem_port (
     input  logic        clk_div2,
     input  logic        rst_core_n,
@@ -39,9 +42,9 @@ module mem_port (
 );
 
     logic        owed_rst_n;
+    logic        core_up;
     logic        both_up_n;
     logic        fifo_mem_rst_n;
-    logic        fifo_div2_rst_in_n;
 
     logic        head_valid;
     logic [88:0] head;
@@ -80,21 +83,26 @@ module mem_port (
         .rst_n_out (owed_rst_n)
     );
 
-    reset_sync u_both_up (
-        .clk       (clk_mem),
-        .rst_n_in  (rst_mem_sync_n & rst_core_n),
-        .test_mode (test_mode),
-        .rst_n_out (both_up_n)
+    // The core reset is sampled as data, since an asynchronous clear of port_up would
+    // reach mem_req_valid and the presented request between clk_mem edges.
+    sync_bits u_core_up_sync (
+        .clk   (clk_mem),
+        .rst_n (rst_mem_sync_n),
+        .d     (rst_core_n),
+        .q     (core_up)
     );
+
+    assign both_up_n = test_mode ? (rst_mem_sync_n & rst_core_n) : core_up;
 
     // Scan shift must not see port_up toggle the FIFO resets, so test mode takes them
     // from the synchronized resets instead.
     assign fifo_mem_rst_n = test_mode ? both_up_n : port_up;
-    assign fifo_div2_rst_in_n = fifo_mem_rst_n & rst_core_n;
 
+    // The div2 ends reset after the clk_mem ends, so the read side never pops against a
+    // write pointer that was cleared under it.
     reset_sync u_fifo_div2_up (
         .clk       (clk_div2),
-        .rst_n_in  (fifo_div2_rst_in_n),
+        .rst_n_in  (fifo_mem_rst_n),
         .test_mode (test_mode),
         .rst_n_out (fifo_up)
     );

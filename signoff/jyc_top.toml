@@ -60,7 +60,14 @@ reason = "in shift the synchronizers are bypassed and both resets reach every re
 [[crossing]]
 scheme = "reset"
 from = ["u_clock_gen.u_reset.held", "u_mem_port.port_up"]
+to = ["u_mem_port.u_owed_reset.meta", "u_mem_port.u_owed_reset.held", "u_mem_port.u_fifo_div2_up.meta", "u_mem_port.u_fifo_div2_up.held"]
 reason = "each side's synchronized reset into the other side's reset synchronizer, so that both ends of each FIFO reset together"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_gen.u_reset.held"]
+to = ["u_mem_port.u_core_up_sync.meta"]
+reason = "the core reset into clk_mem as data through a two-flop sync_bits, so that the memory port sees it on a clk_mem edge and never tears a presented request"
 
 [[crossing]]
 scheme = "qualified"
