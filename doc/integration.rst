@@ -265,7 +265,9 @@ Resets
 ------
 
 ``rst_n`` and ``rst_mem_n`` may be asserted and released in any order and at any
-time. Each is synchronized inside the block. After ``rst_n`` the block waits for
+time. Each is synchronized inside the block. The memory port samples the core
+reset on ``clk_mem``, so ``clk_mem`` must run for at least three of its cycles
+while ``rst_n`` is low. After ``rst_n`` the block waits for
 a field mark, and records on the first two ``clk_core`` edges after the release
 are dropped. The memory controller must not be reset together with
 ``rst_mem_n`` if it still owes read data, or it must drop those reads itself:
@@ -311,6 +313,29 @@ is taken, also across a reset of the core side. It needs about 0.09 words per
 controller's read latency in ``clk_mem`` cycles divided by 10 (the reset value,
 8, covers 80 cycles). The block uses four field buffers of 2^17 words above
 ``MEM_BASE << 19``, that is 4 MiB of 64-bit words.
+
+The interface limits how long the controller may hold ``mem_req_ready`` low
+(Memory port). We sized the block's write queue for a controller shared with
+other masters, whose longest stall is a refresh that falls behind a round of
+the other masters' bursts:
+
+=============================================  ==========
+cause                                          time (ns)
+=============================================  ==========
+refresh, tRFC of a 16 Gb DDR4 device           550
+precharge before it and activate after it      30
+three other masters, 32 words each at 1/cycle  720
+worst stall expected                           1,300
+limit (300 ``clk_mem`` cycles)                 2,255
+=============================================  ==========
+
+The limit is 1.7 times the expected worst case, and the queue holds about 380
+cycles. Refreshes come every 7.8 us (tREFI), more than the 1,000 cycles
+(7.5 us) between long stalls. A controller that postpones refreshes and then
+issues several back to back must let a waiting request through between them,
+because eight postponed refreshes of 350 ns already exceed the limit. Beyond
+the limit the block drops write words, as the interface describes under Memory
+port.
 
 Scan
 ----
@@ -583,7 +608,7 @@ Where the two modes differ, the count is given as func / shift.
      - as lines 170, 171
      - from the ``clk_core`` family's registers to the reset pins of the
        ``clk_mem`` reset synchronizers
-     - bound 4 / 0, hold 4 / 16
+     - bound 2 / 0, hold 2 / 16
      - Each side's reset resets the other side's synchronizers, so both ends
        of each FIFO leave reset together. Sign-off crossing check, scheme
        ``reset``, and the bench cases ``reset_core`` and ``reset_mem``. In
@@ -605,7 +630,16 @@ Where the two modes differ, the count is given as func / shift.
      - The memory port's up flag into ``clk_core``. Sign-off crossing check,
        scheme ``synchroniser``.
    * - jyc_top, both
-     - 202, 203
+     - 198, 199
+     - as lines 170, 171
+     - from the ``clk_core`` family to the first stage of the memory port's
+       core-up synchronizer
+     - 1
+     - The core reset into ``clk_mem`` as data, so that the port sees it on a
+       ``clk_mem`` edge. Sign-off crossing check, scheme ``synchroniser``,
+       and the memory port's reset testbench.
+   * - jyc_top, both
+     - 205, 206
      - as lines 170, 171
      - from the ``clk_core`` family to the first stage of the settings
        request synchronizer
@@ -613,14 +647,14 @@ Where the two modes differ, the count is given as func / shift.
      - Toggle handshake of the memory settings. Sign-off crossing check,
        scheme ``synchroniser``, and the settings transfer's unit testbench.
    * - jyc_top, both
-     - 204, 205
+     - 207, 208
      - as lines 170, 171
      - from ``clk_mem`` to the first stages of the acknowledge
        synchronizers
      - 2
-     - As lines 202, 203, the other way.
+     - As lines 205, 206, the other way.
    * - jyc_top, both
-     - 207, 208
+     - 210, 211
      - as lines 170, 171
      - from the held settings to ``clk_mem``
      - 9

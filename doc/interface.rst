@@ -100,9 +100,26 @@ response to a write. The block keeps at most ``MEM_OUTSTANDING`` reads owed and
 never more than the read FIFO has room for, so ``mem_rsp_ready`` is high
 whenever the port is out of reset. A read holds one of the ``MEM_OUTSTANDING``
 credits from its issue until its data is taken from the read FIFO, so reads
-never wait in the request FIFO and writes never wait behind them. DRAM writes
-are therefore never lost, at any setting. Writes and reads are ordered as issued; a
-line is read back only after all of its words were taken as writes.
+never wait in the request FIFO for that limit.
+
+The input closes a DRAM word at most every 40 core cycles (five records 8
+cycles apart) and cannot be held back, so each word waits in a write queue of
+eight words until the request FIFO takes it. Reads are issued only while the
+queue is empty and never fill more than two of the request FIFO's four
+entries, so ten words fit in the block while ``mem_req_ready`` is low, which is
+2.9 us of input at the full record rate. The controller may hold
+``mem_req_ready`` low for up to 300 clk_mem cycles (2.26 us) at a time, and
+stalls of more than 40 cycles must start at least 1,000 clk_mem cycles apart.
+With the time the FIFO takes to hand a freed entry back to the queue, the ten
+words last about 380 cycles, so the limit keeps about a quarter in hand at any
+``MEM_OUTSTANDING``. DRAM writes are therefore never lost, at any setting. The
+integration notes derive the limit from what a shared DRAM controller does.
+
+A longer stall fills the queue, and each word that closes while it is full is
+dropped. Its DRAM word keeps the samples written four fields earlier, and
+those reach Y/C out and every window that reads the line. No flag is set.
+Writes and reads are ordered as issued; a line is read back only after all of
+its words were taken as writes.
 
 Packets and registers
 ---------------------
@@ -247,8 +264,13 @@ No port accepts a transfer while the logic behind it is in reset.
 
 ``rst_n`` alone
     Input records are dropped, Y/C out is idle, the registers return to their
-    reset values, and no new memory requests are issued. A request already
-    presented stays presented until taken. ``mem_rsp_ready`` stays high while
+    reset values, and no new memory requests are issued. The memory port sees
+    the core reset through a synchronizer on ``clk_mem``, so a request can
+    still leave the request FIFO on the first two clk_mem edges after ``rst_n``
+    falls, counted from the first edge that samples it low, and none leaves it
+    from the third edge on. Such a request is presented as usual, or dropped if
+    it waits behind a presented one. A request already presented stays
+    presented until taken. ``mem_rsp_ready`` stays high while
     responses are owed, and those responses are discarded. Both FIFOs stay in
     reset until no request is presented and no response is owed. After
     ``rst_n`` rises the block waits for the next field mark and restarts
@@ -285,8 +307,10 @@ Search overrun
     that row gets rating 0 for all its blocks.
 
 FIFO full
-    Cannot occur: requests wait while the request FIFO is full, and reads are
-    issued only with room in the read FIFO.
+    Cannot occur: requests wait while the request FIFO is full, write words
+    wait in the write queue, and reads are issued only with room in the read
+    FIFO. Only a stall of ``mem_req_ready`` beyond the limit given under Memory
+    port drops write words.
 
 Idle
     With ``IDLE_EN`` set, 4,096 core cycles without ``cin_valid`` stop the

@@ -394,8 +394,8 @@ chain. ``rst_mem_n`` resets the clk_mem domain through its own synchronizer.
 The memory port comes up once both sides are out of reset, no request is
 presented and no response is owed. With ``rst_mem_n`` high, the core domains
 see it up 6 or 7 clk_core cycles after ``rst_n`` rises, at the specified clk_mem
-period. The core reset synchronizer takes two of them. The reset crossing and
-the both-up synchronizer take two clk_mem cycles after the first clk_mem edge,
+period. The core reset synchronizer takes two of them. The memory port's
+core-up synchronizer takes two clk_mem cycles after the first clk_mem edge,
 the ``port_up`` flop one more, and the synchronizer back to clk_core two cycles.
 If the port is not up 16 cycles after ``rst_n`` rises, ``activity_mon``
 restarts the block as after a port reset, with ``FLAGS.PORT_DOWN`` clear
