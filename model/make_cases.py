@@ -713,6 +713,67 @@ def case_power_up_port_last():
     return builder, {"motion": motion}
 
 
+# Block rows that trail the output lag. The restart field's eight blanking lines of 800 records set
+# the lag to 6,400 records, over thirteen of the lines of 480 that follow, so each row start waits
+# for the output of row r - 2 while the current lines of row r + 2 are already in DRAM. Every line
+# after the first eight has the same length, so that the output keeps its lag.
+LAG_LINES = [24, 24, 24]
+LAG_FIRST_LENGTH = 800
+LAG_LENGTH = 480
+LAG_ACTIVE_START = 24
+LAG_ACTIVE_COUNT = 432
+LAG_TRAILING = 16
+
+
+def case_row_lag():
+    builder = Builder()
+    motion = (2, -1)
+    scene = natural_scene(121, max(LAG_LINES))
+    for f, count in enumerate(LAG_LINES):
+        trailing = LAG_TRAILING if f == len(LAG_LINES) - 1 else 0
+        lengths = [LAG_LENGTH] * (BLANK_LINES + count + trailing)
+        if f == 0:
+            lengths[:BLANK_LINES] = [LAG_FIRST_LENGTH] * BLANK_LINES
+        builder.add_field(natural_field(scene, f, motion, 121, lines=count), trailing=trailing, lengths=lengths,
+                          active_starts=[LAG_ACTIVE_START] * count, active_counts=[LAG_ACTIVE_COUNT] * count)
+    return builder, {"motion": motion}
+
+
+# Block rows that arrive faster than the search. A row of four lines of 300 records takes 9,600 core
+# cycles against 11,904 for its search, so row starts overrun and rows leave before their search
+# ends. The picture stands still. Field 2 has two rows, so rows 2 and 3 of field 3 have no previous
+# vectors, and with DIST at 0xF0 they rate 0 on their own search and must leave with C = C2d. Rows
+# 0 and 1 of field 3 rate high if they are searched in time, which the model cannot tell, so their
+# records are not compared, nor those of the last block, which is part active and part padding.
+OVERRUN_LINES = [16, 16, 8, 16]
+OVERRUN_BLANK = 22
+OVERRUN_LENGTH = 300
+OVERRUN_ACTIVE_START = 24
+OVERRUN_ACTIVE_COUNT = 260
+OVERRUN_LOOSE_LINES = 8
+OVERRUN_DIST = 0x00F0
+
+
+def case_search_overrun():
+    builder = Builder()
+    scene = natural_scene(131, max(OVERRUN_LINES))
+    packets = {1: [(PACKET_START, write(jm.REG_DIST, OVERRUN_DIST))]}
+    for f, count in enumerate(OVERRUN_LINES):
+        trailing = BLANK_LINES if f == len(OVERRUN_LINES) - 1 else 0
+        builder.add_field(natural_field(scene, f, (0, 0), 131, lines=count), blank=OVERRUN_BLANK,
+                          trailing=trailing, packets=packets if f == 0 else None,
+                          lengths=[OVERRUN_LENGTH] * (OVERRUN_BLANK + count + trailing),
+                          active_starts=[OVERRUN_ACTIVE_START] * count,
+                          active_counts=[OVERRUN_ACTIVE_COUNT] * count)
+
+    last = len(OVERRUN_LINES) - 1
+    blocks = OVERRUN_ACTIVE_COUNT // jm.BLOCK_WIDTH
+    loose = [builder.index(last, OVERRUN_BLANK + c, OVERRUN_ACTIVE_START + x)
+             for c in range(OVERRUN_LINES[last]) for x in range(OVERRUN_ACTIVE_COUNT)
+             if c < OVERRUN_LOOSE_LINES or x >= blocks * jm.BLOCK_WIDTH]
+    checked = {last: range(OVERRUN_LOOSE_LINES // jm.BLOCK_LINES, OVERRUN_LINES[last] // jm.BLOCK_LINES)}
+    return builder, {"loose_records": loose, "rate_zero_rows": checked, "active_blocks": blocks}
+
 CASES = {
     "workload": case_workload,
     "still_bars": case_still_bars,
@@ -726,6 +787,12 @@ CASES = {
     "odd_lines": case_odd_lines,
     "idle_wake": case_idle_wake,
     "power_up_port_last": case_power_up_port_last,
+}
+
+# Cases beyond the twelve runs of sign-off, run by the extra case script
+EXTRA_CASES = {
+    "row_lag": case_row_lag,
+    "search_overrun": case_search_overrun,
 }
 
 
@@ -767,10 +834,19 @@ def write_memh(path, words):
 
 def build(name, lanes=16):
     """Stimulus, model result, expect figure flags and case details of one run."""
-    builder, details = CASES[name]()
+    builder, details = {**CASES, **EXTRA_CASES}[name]()
     stimulus = builder.stimulus()
     result = jm.Model(lanes=lanes).run(stimulus)
     figure = np.zeros(len(result.source), dtype=bool)
+    loose = np.isin(result.source, details.get("loose_records", []))
+    result.dont_care[loose] = True
+    result.known[loose] = 0
+    for index, rows in details.get("rate_zero_rows", {}).items():
+        field = next(info.result for info in result.fields if info.index == index)
+        blocks = details["active_blocks"]
+        rated = field.rating[list(rows)].reshape(len(rows), -1)[:, :blocks]
+        if rated.any():
+            raise ValueError(f"{name}: rows {list(rows)} of field {index} do not all rate 0")
     for header in details.get("figure_headers", []):
         figure |= (result.source == header + 1) | (result.source == header + 2)
     for info in result.fields:
@@ -794,7 +870,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--lanes", type=int, default=16, choices=(8, 16, 32))
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*", default=list(CASES), choices=[*CASES, *EXTRA_CASES])
     arguments = parser.parse_args()
     for name in arguments.cases:
         start = time.time()
