@@ -716,13 +716,16 @@ def case_power_up_port_last():
 # Block rows that trail the output lag. The restart field's eight blanking lines of 800 records set
 # the lag to 6,400 records, over thirteen of the lines of 480 that follow, so each row start waits
 # for the output of row r - 2 while the current lines of row r + 2 are already in DRAM. Every line
-# after the first eight has the same length, so that the output keeps its lag.
+# after the first eight has the same length, so that the output keeps its lag, and the later fields
+# have 24 blanking lines, so that the fills of row 0 have caught up when its lines come in and
+# row 1 does not overrun it.
 LAG_LINES = [24, 24, 24]
 LAG_FIRST_LENGTH = 800
 LAG_LENGTH = 480
 LAG_ACTIVE_START = 24
 LAG_ACTIVE_COUNT = 432
 LAG_TRAILING = 16
+LAG_BLANK = 24
 
 
 def case_row_lag():
@@ -731,11 +734,11 @@ def case_row_lag():
     scene = natural_scene(121, max(LAG_LINES))
     for f, count in enumerate(LAG_LINES):
         trailing = LAG_TRAILING if f == len(LAG_LINES) - 1 else 0
-        lengths = [LAG_LENGTH] * (BLANK_LINES + count + trailing)
-        if f == 0:
-            lengths[:BLANK_LINES] = [LAG_FIRST_LENGTH] * BLANK_LINES
-        builder.add_field(natural_field(scene, f, motion, 121, lines=count), trailing=trailing, lengths=lengths,
-                          active_starts=[LAG_ACTIVE_START] * count, active_counts=[LAG_ACTIVE_COUNT] * count)
+        blank = BLANK_LINES if f == 0 else LAG_BLANK
+        lengths = [LAG_FIRST_LENGTH if f == 0 else LAG_LENGTH] * blank + [LAG_LENGTH] * (count + trailing)
+        builder.add_field(natural_field(scene, f, motion, 121, lines=count), blank=blank, trailing=trailing,
+                          lengths=lengths, active_starts=[LAG_ACTIVE_START] * count,
+                          active_counts=[LAG_ACTIVE_COUNT] * count)
     return builder, {"motion": motion}
 
 
