@@ -282,7 +282,8 @@ Output underrun
 
 Search overrun
     A row start that reaches a stripe still searching sets ``FLAGS.OVERRUN``;
-    that row gets rating 0 for all its blocks.
+    that row gets rating 0 for all its blocks. A block whose line leaves on
+    Y/C out before its own search has ended also gets rating 0, without a flag.
 
 FIFO full
     Cannot occur: requests wait while the request FIFO is full, and reads are

@@ -280,15 +280,18 @@ Fill order
 The top's scheduler works by events of the current field:
 
 1. When current active line ``c`` is complete in DRAM, it is read back and filled
-   into current slot ``4 (row mod 2) + (c mod 4)``.
+   into current slot ``4 (row mod 2) + (c mod 4)``. The fill waits until row
+   ``c/4 - 2``, the last row in those slots, has been searched.
 2. When current line ``4r`` is complete (``r`` > 0), reference lines
    ``4r + 3`` to ``4r + 6`` are filled. A fill of reference line ``y`` waits
    until the output path has sent active line ``y - 15``, the last line that
-   used slot ``y mod 18`` before. The reference lines -3 to 6 of row 0 are
-   filled from the field mark on, once the output path has sent the previous
-   field's last active line. The field's vertical blanking must therefore be
-   long enough for that output, the row 0 fill and the row 0 search (about 10
-   NTSC lines; the bench uses at least 8 blanking lines of 800 samples).
+   used slot ``y mod 18`` before, and until every row up to ``(y - 15)/4``,
+   the rows that search line ``y - 18``, has been searched. The reference
+   lines -3 to 6 of row 0 are filled from the field mark on, once the output
+   path has sent the previous field's last active line. The field's vertical
+   blanking must therefore be long enough for that output, the row 0 fill and
+   the row 0 search (about 10 NTSC lines; the bench uses at least 8 blanking
+   lines of 800 samples).
 3. When the field's active lines end (a stream line without active samples, or
    the next field mark) with ``N`` not a multiple of 4, the last row's missing
    current lines are filled by padding, and its reference lines as in step 2.
@@ -297,6 +300,26 @@ The top's scheduler works by events of the current field:
    buffer ``r mod 2`` (for the first two rows of a field, the previous field's
    last row in that buffer), the top reads the previous field's vectors of the
    row, sends them to each stripe, and starts the row's search.
+
+A row counts as searched once the stripes have returned the result of its
+block 11, or once its start has overrun. For the fills of rows 0 and 1 the rows
+in question are those of the previous field, and every one of them must have
+been searched. A row start that finds the stripes still searching is an overrun
+(:doc:`interface`), and that row is never searched. The scheduler learns which
+it was from the stripes' overrun toggle 24 clk_div2 cycles after the start, and
+until then the row counts as being searched. So a row that falls behind makes
+the fills behind it wait, and a row that runs ahead of the search overruns.
+
+The output path never waits for the search. Each stripe clears a vector buffer
+when a row starts in it and tags the buffer with that row's reference slot
+``4r mod 18``. A block of an output line takes its vector and rating only if
+the line's row has the slot of the tag and the block has been rated since the
+row started. Otherwise the block goes out with rating 0 and no motion, so
+``C = C2d``. For example, if row 5 is sent before its start has reached the
+stripes, buffer 1 still holds row 3 with tag 12, while row 5 has slot 2, so
+every block of row 5 goes out with rating 0. Rows 18 apart share buffer and
+slot, so the first row start of a field drops the tag of the other buffer,
+whose row belongs to the previous field.
 
 Slot frame
 ~~~~~~~~~~
@@ -605,7 +628,7 @@ Stripe: block rater, fetch, phase and blend
 Flops are counted as bits of the RTL. Where a row names an indexed gate, there
 is one gate for each index, and the flop count is that of one gate. We gate the
 rater's row buffers entry by entry, so that a rating clocks only the entry it
-writes, and an overrun clears a row through the twelve gates of that row.
+writes, and a row start clears its row through the twelve gates of that row.
 
 ===========  ===========================================  ============================================  =====  ===================================================  ========
 unit         gate instance                                registers                                     flops  load condition                                       clock
@@ -618,8 +641,11 @@ block_rater  ``u_fg_divide``                              ``step``, ``remainder`
                                                           ``penalty``
 block_rater  ``u_fg_result``                              ``result_*``                                  19     writing and no ``abort``                             clk_core
 block_rater  ``g_buffer[r].g_block[b].u_fg_entry``,       ``vectors[r][b]``                             13     write of block ``b`` to buffer ``r``, or             clk_core
-             r 0 to 1, b 0 to 11                                                                               ``row_overrun`` and ``row_buffer == r``
-mc_fetch     ``u_fg_request``                             ``request_buffer``, ``_block``, ``_slot``     10     ``line_start``                                       clk_core
+             r 0 to 1, b 0 to 11                                                                               ``row_begin`` or ``row_overrun``, and
+                                                                                                               ``row_buffer == r``
+block_rater  ``u_fg_tag``                                 ``tag_valid``, ``tag_slot``                   12     ``row_start`` or ``abort``                           clk_core
+mc_fetch     ``u_fg_request``                             ``request_buffer``, ``_block``, ``_slot``,    15     ``line_start``                                       clk_core
+                                                          ``_row_slot``
 mc_fetch     ``u_fg_vector``                              ``vector_*`` but ``vector_valid``             20     ``request_valid``                                    clk_core
 mc_fetch     ``u_fg_word``                                ``word_*`` but ``word_valid``                 29     ``vector_valid``                                     clk_core
 mc_fetch     ``u_fg_fetch``                               ``pending_tag``, ``fetch_row``,               23     ``word_valid`` and no ``abort``                      clk_core
@@ -633,7 +659,7 @@ phase_fix    ``u_fg_fix``                                 ``fix_*`` but ``fix_va
 blend        ``u_fg_product``                             ``product_sample``, ``_c2d``, ``product``     38     ``fix_valid``                                        clk_div2
 ===========  ===========================================  ============================================  =====  ===================================================  ========
 
-That is 58 gates and 1,469 gated flops in the four units. A tag of the fetch
+That is 59 gates and 1,486 gated flops in the four units. A tag of the fetch
 pipeline without its valid bit is all zeros, so the tag stages may hold once
 no valid tag is left in them.
 

@@ -3,7 +3,9 @@
 // When a block's search ends we divide its best SAD, scaled by the rate gain, by the
 // block activity plus the noise floor, one quotient bit a cycle, and subtract the
 // distance penalty against the previous field's vector. The result goes out as a
-// new vector and into the row's buffer, where the fetch and the blend find it.
+// new vector and into the row's buffer, where the fetch and the blend find it. A row
+// start clears its buffer and tags it with the row's reference slot, and a lookup from
+// a line of any other row, or of a block not yet rated, reads rating 0 and no motion.
 module block_rater (
     input  logic              clk,
     input  logic              clk_div2,
@@ -15,6 +17,7 @@ module block_rater (
     input  logic              row_begin,
     input  logic              row_overrun,
     input  logic              row_buffer,
+    input  logic [4:0]        row_slot,
     input  logic              row_field_start,
     input  logic              row_ref_valid,
 
@@ -46,6 +49,7 @@ module block_rater (
 
     input  logic              lookup_buffer,
     input  logic [3:0]        lookup_block,
+    input  logic [4:0]        lookup_row_slot,
     output logic signed [5:0] lookup_dx,
     output logic signed [2:0] lookup_dy,
     output logic [3:0]        lookup_rating
@@ -86,6 +90,9 @@ module block_rater (
     previous_t         previous_entry;
     vector_t           lookup_entry;
     vector_t           vectors [2][12];
+    logic [1:0]        tag_valid;
+    logic [1:0][4:0]   tag_slot;
+    logic              lookup_own;
 
     rate_state_t       state;
     logic [2:0]        step;
@@ -350,7 +357,7 @@ module block_rater (
             vector_t entry;
 
             assign entry_write = write && buffer == 1'(r) && block == 4'(b);
-            assign entry_clear = row_overrun && row_buffer == 1'(r);
+            assign entry_clear = (row_begin || row_overrun) && row_buffer == 1'(r);
 
             fine_gate u_fg_entry (
                 .clk     (clk),
@@ -373,7 +380,36 @@ module block_rater (
         end
     end
 
-    assign lookup_entry  = vectors[lookup_buffer][lookup_block];
+    // Row tags of the two buffers
+    // The field's first row start drops the other buffer's tag, since its row belongs to the
+    // previous field, whose output has ended by then.
+    logic gclk_tag;
+
+    fine_gate u_fg_tag (
+        .clk     (clk),
+        .enable  (row_start | abort | !rst_n),
+        .scan_en (scan_en),
+        .gclk    (gclk_tag)
+    );
+
+    always_ff @(posedge gclk_tag or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_valid <= 2'b00;
+            tag_slot  <= '0;
+        end else if (abort) begin
+            tag_valid <= 2'b00;
+        end else if (row_start) begin
+            tag_valid[row_buffer] <= 1'b1;
+            tag_slot[row_buffer]  <= row_slot;
+            if (row_field_start) begin
+                tag_valid[!row_buffer] <= 1'b0;
+            end
+        end
+    end
+
+    assign lookup_own = tag_valid[lookup_buffer] && lookup_row_slot == tag_slot[lookup_buffer];
+
+    assign lookup_entry  = lookup_own ? vectors[lookup_buffer][lookup_block] : '0;
     assign lookup_dx     = lookup_entry.dx;
     assign lookup_dy     = lookup_entry.dy;
     assign lookup_rating = lookup_entry.rating;

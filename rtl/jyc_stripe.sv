@@ -303,6 +303,7 @@ module jyc_stripe #(
     logic              result_ok;
     logic              lookup_buffer;
     logic [3:0]        lookup_block;
+    logic [4:0]        lookup_row_slot;
     logic signed [5:0] lookup_dx;
     logic signed [2:0] lookup_dy;
     logic [3:0]        lookup_rating;
@@ -317,6 +318,7 @@ module jyc_stripe #(
         .row_begin       (row_begin),
         .row_overrun     (row_overrun),
         .row_buffer      (blk_row_buffer_q),
+        .row_slot        (blk_row_slot_q),
         .row_field_start (blk_field_start_q),
         .row_ref_valid   (blk_ref_valid_q),
         .cfg_noise_floor (cfg_noise_floor_q),
@@ -343,6 +345,7 @@ module jyc_stripe #(
         .result_ok       (result_ok),
         .lookup_buffer   (lookup_buffer),
         .lookup_block    (lookup_block),
+        .lookup_row_slot (lookup_row_slot),
         .lookup_dx       (lookup_dx),
         .lookup_dy       (lookup_dy),
         .lookup_rating   (lookup_rating)
@@ -385,6 +388,7 @@ module jyc_stripe #(
         .record_slot      (bl_slot_q),
         .lookup_buffer    (lookup_buffer),
         .lookup_block     (lookup_block),
+        .lookup_row_slot  (lookup_row_slot),
         .lookup_dx        (lookup_dx),
         .lookup_dy        (lookup_dy),
         .lookup_rating    (lookup_rating),

@@ -525,6 +525,7 @@ module jyc_top (
         .blk_field_start (blk_field_start),
         .blk_ref_valid   (blk_ref_valid),
         .blk_abort       (blk_abort),
+        .search_overrun_toggle (st_overrun_toggle[0]),
         .ref_valid       (ref_valid),
         .req_valid       (req_valid),
         .req_ready       (req_ready),

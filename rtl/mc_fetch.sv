@@ -23,6 +23,7 @@ module mc_fetch (
 
     output logic              lookup_buffer,
     output logic [3:0]        lookup_block,
+    output logic [4:0]        lookup_row_slot,
     input  logic signed [5:0] lookup_dx,
     input  logic signed [2:0] lookup_dy,
     input  logic [3:0]        lookup_rating,
@@ -69,6 +70,7 @@ module mc_fetch (
     logic [3:0]        request_block;
     logic [4:0]        line_slot;
     logic [4:0]        request_slot;
+    logic [4:0]        request_row_slot;
 
     logic              vector_valid;
     logic signed [8:0] vector_start;
@@ -136,18 +138,21 @@ module mc_fetch (
 
     always_ff @(posedge gclk_request or negedge rst_n) begin
         if (!rst_n) begin
-            request_buffer <= 1'b0;
-            request_block  <= '0;
-            request_slot   <= '0;
+            request_buffer   <= 1'b0;
+            request_block    <= '0;
+            request_slot     <= '0;
+            request_row_slot <= '0;
         end else begin
-            request_buffer <= record_buffer;
-            request_block  <= record_pos[7:4];
-            request_slot   <= (line_slot >= 5'd18) ? line_slot - 5'd18 : line_slot;
+            request_buffer   <= record_buffer;
+            request_block    <= record_pos[7:4];
+            request_slot     <= (line_slot >= 5'd18) ? line_slot - 5'd18 : line_slot;
+            request_row_slot <= record_slot;
         end
     end
 
-    assign lookup_buffer = request_buffer;
-    assign lookup_block  = request_block;
+    assign lookup_buffer   = request_buffer;
+    assign lookup_block    = request_block;
+    assign lookup_row_slot = request_row_slot;
 
     // Vector of the block, reference slot and start sample
     assign slot_sum = 6'(request_slot) + 6'(lookup_dy);

@@ -59,6 +59,7 @@ module mem_sched (
     output logic            blk_field_start,
     output logic            blk_ref_valid,
     output logic            blk_abort,
+    input  logic            search_overrun_toggle,
     output logic            ref_valid,
 
     output logic            req_valid,
@@ -76,6 +77,7 @@ module mem_sched (
     localparam int OUT_CREDITS = 8;
     localparam int FILL_CREDITS = 16;
     localparam int ROW_DELAY = 40;
+    localparam int VERDICT_DELAY = 24;
     localparam logic STREAM_OUT = 1'b0;
     localparam logic STREAM_FILL = 1'b1;
     localparam logic KIND_REFERENCE = 1'b0;
@@ -310,6 +312,18 @@ module mem_sched (
     logic [1:0]         fill_reference;
     logic               current_ready;
     logic               reference_ready;
+    logic signed [9:0]  current_user;
+    logic signed [9:0]  reference_user;
+    logic               current_free;
+    logic               reference_free;
+    logic               verdict_pending;
+    logic [4:0]         verdict_wait;
+    logic [7:0]         verdict_row;
+    logic [1:0]         verdict_field;
+    logic [9:0]         verdict_base;
+    logic               search_active;
+    logic [7:0]         search_row;
+    logic [1:0]         search_row_field;
     logic               row_ready;
     logic               switch_ready;
     logic               restart_field;
@@ -339,6 +353,23 @@ module mem_sched (
                                     & (10'(op_index_last) + 10'd5 >= {row_next, 2'b00}))
                                    | (done_valid & (done_field_last == fill_field)));
 
+    // Search in flight at or below row k of the fill field, or in an older field
+    function automatic logic search_holds(input logic signed [9:0] k);
+        search_holds = (search_active & ((search_row_field != fill_field) | (signed'({2'b00, search_row}) <= k)))
+                       | (verdict_pending & ((verdict_field != fill_field) | (signed'({2'b00, verdict_row}) <= k)));
+    endfunction
+
+    // Window slots
+    // Current line c refills the slots of row c/4 - 2, and reference line y the slot of line y - 18,
+    // which rows up to (y - 15)/4 search. A fill waits until those rows have started and none of
+    // them, nor a row of an older field, is still searching or awaiting its verdict.
+    assign current_user   = signed'({2'b00, current_next[9:2]}) - 10'sd2;
+    assign reference_user = 10'((reference_next - 11'sd15) >>> 2);
+    assign current_free   = ((current_user < 10'sd0) | (signed'({2'b00, row_next}) > current_user))
+                            & !search_holds(current_user);
+    assign reference_free = ((reference_user < 10'sd0) | (signed'({2'b00, row_next}) > reference_user))
+                            & !search_holds(reference_user);
+
     // Job and row conditions are registered and used one cycle later. settle blocks the
     // cycle right after a counter changed, where they still show the old counters.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -348,8 +379,8 @@ module mem_sched (
             row_ready       <= 1'b0;
             switch_ready    <= 1'b0;
         end else begin
-            current_ready   <= fill_open & (current_next < current_avail);
-            reference_ready <= fill_open & row_zero_ok & !(fill_known & (fill_count == 9'd0))
+            current_ready   <= fill_open & (current_next < current_avail) & current_free;
+            reference_ready <= fill_open & row_zero_ok & reference_free & !(fill_known & (fill_count == 9'd0))
                                & (reference_next <= reference_limit)
                                & ((reference_next < 11'sd15)
                                   | (op_valid & (op_field_last == fill_field) & (op_reach >= reference_next)));
@@ -820,6 +851,8 @@ module mem_sched (
     logic [9:0]  write_address;
     logic [1:0]  search_field;
     logic [9:0]  search_base;
+    logic [3:0]  new_seen;
+    logic [3:0]  new_have;
 
     assign store_write = write_pending;
     assign store_read = (row_state == ROW_READ) & !write_pending & !restart;
@@ -834,8 +867,6 @@ module mem_sched (
             row_wait        <= 6'd0;
             previous_stamp  <= 2'd0;
             previous_row_ok <= 1'b0;
-            search_field    <= 2'd0;
-            search_base     <= 10'd0;
             block_delay[0]  <= 4'd0;
             block_delay[1]  <= 4'd0;
         end else if (restart) begin
@@ -874,14 +905,69 @@ module mem_sched (
                     end
                 end
                 ROW_START: begin
-                    row_state    <= ROW_IDLE;
-                    search_field <= fill_field;
-                    search_base  <= row_base;
+                    row_state <= ROW_IDLE;
                 end
                 default: begin
                     row_state <= ROW_IDLE;
                 end
             endcase
+        end
+    end
+
+    // Row verdict
+    // A row start that finds the stripes searching is an overrun there, and the row is never
+    // searched. We learn which it was from the stripes' overrun toggle VERDICT_DELAY cycles after
+    // the start, when the toggle and the last results of the row before have come back. Until
+    // then the row counts as searching, so the fills behind it wait.
+    logic overrun_seen;
+    logic verdict_due;
+    logic search_last;
+
+    assign verdict_due = verdict_pending & (verdict_wait == 5'(VERDICT_DELAY));
+    assign search_last = (new_have == 4'hf) & (vec_new_block[0] == 4'd11);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            verdict_pending  <= 1'b0;
+            verdict_wait     <= 5'd0;
+            verdict_row      <= 8'd0;
+            verdict_field    <= 2'd0;
+            verdict_base     <= 10'd0;
+            search_active    <= 1'b0;
+            search_row       <= 8'd0;
+            search_row_field <= 2'd0;
+            search_field     <= 2'd0;
+            search_base      <= 10'd0;
+            overrun_seen     <= 1'b0;
+        end else if (restart) begin
+            verdict_pending <= 1'b0;
+            search_active   <= 1'b0;
+            overrun_seen    <= search_overrun_toggle;
+        end else begin
+            if (!verdict_pending || verdict_due) begin
+                overrun_seen <= search_overrun_toggle;
+            end
+            if (search_last) begin
+                search_active <= 1'b0;
+            end
+            if (row_done) begin
+                verdict_pending <= 1'b1;
+                verdict_wait    <= 5'd0;
+                verdict_row     <= row_next;
+                verdict_field   <= fill_field;
+                verdict_base    <= row_base;
+            end else if (verdict_due) begin
+                verdict_pending <= 1'b0;
+                if (search_overrun_toggle == overrun_seen) begin
+                    search_active    <= 1'b1;
+                    search_row       <= verdict_row;
+                    search_row_field <= verdict_field;
+                    search_field     <= verdict_field;
+                    search_base      <= verdict_base;
+                end
+            end else if (verdict_pending) begin
+                verdict_wait <= verdict_wait + 5'd1;
+            end
         end
     end
 
@@ -965,9 +1051,6 @@ module mem_sched (
     // ------------------------------------------------------------------
     // New vectors: one vector store word once all four stripes have a block
 
-    logic [3:0] new_seen;
-    logic [3:0] new_have;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             new_seen      <= 4'd0;
@@ -1013,6 +1096,9 @@ module mem_sched (
                      !(new_have == 4'hf && (vec_new_block[1] != vec_new_block[0] || vec_new_block[2] != vec_new_block[0]
                                             || vec_new_block[3] != vec_new_block[0])))
         else $error("mem_sched: stripes disagree on the block of a new vector");
+
+    assert property (@(posedge clk) disable iff (!rst_n || restart) !(row_done && verdict_pending))
+        else $error("mem_sched: row start before the verdict on the row before");
 
     assert property (@(posedge clk) disable iff (!rst_n || !fifo_up) !(rsp_valid && tag_count == 6'd0))
         else $error("mem_sched: read data without a read");

@@ -15,6 +15,7 @@ module block_rater_tb;
     logic              row_begin = 1'b0;
     logic              row_overrun = 1'b0;
     logic              row_buffer = 1'b0;
+    logic [4:0]        row_slot = '0;
     logic              row_field_start = 1'b0;
     logic              row_ref_valid = 1'b1;
     logic [15:0]       cfg_noise_floor = 16'h0100;
@@ -42,6 +43,7 @@ module block_rater_tb;
     logic              result_ok;
     logic              lookup_buffer = 1'b0;
     logic [3:0]        lookup_block = '0;
+    logic [4:0]        lookup_row_slot = '0;
     logic signed [5:0] lookup_dx;
     logic signed [2:0] lookup_dy;
     logic [3:0]        lookup_rating;
@@ -77,6 +79,7 @@ module block_rater_tb;
         .row_begin       (row_begin),
         .row_overrun     (row_overrun),
         .row_buffer      (row_buffer),
+        .row_slot        (row_slot),
         .row_field_start (row_field_start),
         .row_ref_valid   (row_ref_valid),
         .cfg_noise_floor (cfg_noise_floor),
@@ -103,6 +106,7 @@ module block_rater_tb;
         .result_ok       (result_ok),
         .lookup_buffer   (lookup_buffer),
         .lookup_block    (lookup_block),
+        .lookup_row_slot (lookup_row_slot),
         .lookup_dx       (lookup_dx),
         .lookup_dy       (lookup_dy),
         .lookup_rating   (lookup_rating)
@@ -135,6 +139,8 @@ module block_rater_tb;
     previous_t incoming [12];
     previous_t previous [12];
     vector_t   vectors [2][12];
+    bit        tag_valid [2] = '{1'b0, 1'b0};
+    int        tag_slot [2] = '{0, 0};
 
     // Block being rated, age counted in core edges since its start
     int        age = 0;
@@ -159,6 +165,8 @@ module block_rater_tb;
     int        penalized = 0;
     int        aborted = 0;
     int        clears = 0;
+    int        own_lookups = 0;
+    int        other_lookups = 0;
     int        closed_cycles = 0;
 
     function automatic int magnitude(int value);
@@ -171,9 +179,20 @@ module block_rater_tb;
         int        numerator;
         int        distance;
 
-        // An overrun clears its row, and a write in the same edge still lands
-        if (row_overrun) begin
+        // A row begin or overrun clears its row, and a write in the same edge still lands
+        if (row_begin || row_overrun) begin
             clear_row(row_buffer);
+        end
+
+        // Row tags, dropped by an abort, the other buffer's also at a field's first row
+        if (abort) begin
+            tag_valid = '{1'b0, 1'b0};
+        end else if (row_start) begin
+            tag_valid[row_buffer] = 1'b1;
+            tag_slot[row_buffer] = int'(row_slot);
+            if (row_field_start) begin
+                tag_valid[!row_buffer] = 1'b0;
+            end
         end
 
         // Rating
@@ -292,16 +311,27 @@ module block_rater_tb;
                                  toggle_model, result_block_model, result_dx_model, result_dy_model,
                                  result_rating_model, result_ok_model));
             end
+            // A line of any other row than the tagged one reads zeros
             for (int r = 0; r < 2; r++) begin
                 for (int b = 0; b < 12; b++) begin
+                    int      slot;
+                    bit      own;
+                    vector_t want;
+                    slot = (b % 2 == 0) ? tag_slot[r] : $urandom_range(0, 17);
+                    own = tag_valid[r] && slot == tag_slot[r];
+                    want = own ? vectors[r][b] : '{0, 0, 0};
                     lookup_buffer = 1'(r);
                     lookup_block = 4'(b);
+                    lookup_row_slot = 5'(slot);
                     #0.1;
-                    if (int'(lookup_dx) != vectors[r][b].dx || int'(lookup_dy) != vectors[r][b].dy
-                            || int'(lookup_rating) != vectors[r][b].rating) begin
-                        report($sformatf("vector %0d/%0d is %0d,%0d rating %0d, expected %0d,%0d rating %0d", r, b,
-                                         lookup_dx, lookup_dy, lookup_rating,
-                                         vectors[r][b].dx, vectors[r][b].dy, vectors[r][b].rating));
+                    if (own) begin
+                        own_lookups++;
+                    end else begin
+                        other_lookups++;
+                    end
+                    if (int'(lookup_dx) != want.dx || int'(lookup_dy) != want.dy || int'(lookup_rating) != want.rating) begin
+                        report($sformatf("vector %0d/%0d from slot %0d is %0d,%0d rating %0d, expected %0d,%0d rating %0d",
+                                         r, b, slot, lookup_dx, lookup_dy, lookup_rating, want.dx, want.dy, want.rating));
                     end
                 end
             end
@@ -350,6 +380,7 @@ module block_rater_tb;
         if ($urandom_range(0, 60) == 0) begin
             row_field_start <= $urandom_range(0, 1);
             row_buffer      <= $urandom_range(0, 1);
+            row_slot        <= 5'($urandom_range(0, 17));
             row_ref_valid   <= $urandom_range(0, 5) != 0;
         end
         if ($urandom_range(0, 80) == 0) begin
@@ -460,10 +491,11 @@ module block_rater_tb;
         end
         repeat (10) core_cycle();
 
-        $display("block_rater_tb: %0d cycles checked (%0d with the root gate closed), %0d results, %0d saturated, %0d penalized by distance, %0d aborted, %0d row clears, %0d errors",
-                 checked, closed_cycles, results, saturated, penalized, aborted, clears, errors);
+        $display("block_rater_tb: %0d cycles checked (%0d with the root gate closed), %0d results, %0d saturated, %0d penalized by distance, %0d aborted, %0d row clears, %0d own and %0d other lookups, %0d errors",
+                 checked, closed_cycles, results, saturated, penalized, aborted, clears, own_lookups, other_lookups,
+                 errors);
         if (errors != 0 || results < 1000 || saturated < 50 || penalized < 300 || aborted < 5 || clears < 10
-                || closed_cycles < 300) begin
+                || closed_cycles < 300 || own_lookups < 10000 || other_lookups < 10000) begin
             $fatal(1, "block_rater_tb FAILED");
         end
         $display("block_rater_tb PASSED");

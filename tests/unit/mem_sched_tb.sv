@@ -70,6 +70,7 @@ module mem_sched_tb;
     logic [3:0][2:0] vec_new_dy = '0;
     logic [3:0][3:0] vec_new_rating = '0;
     logic [3:0]      vec_new_ok = '0;
+    logic            search_overrun_toggle = 1'b0;
     logic            blk_row_start;
     logic            blk_row_buffer;
     logic [4:0]      blk_row_slot;
@@ -573,6 +574,9 @@ module mem_sched_tb;
     int          new_field;
     int          new_row;
     bit          new_ok;
+    bit          searched [FIELDS][8];
+    int          overruns = 0;
+    int          block_gap = 40;
 
     initial begin
         foreach (last_fill[k]) begin
@@ -585,7 +589,23 @@ module mem_sched_tb;
         foreach (rows_started[f]) begin
             rows_started[f] = 0;
         end
+        foreach (searched[f, r]) begin
+            searched[f][r] = 1'b0;
+        end
     end
+
+    // A window fill must not overwrite lines that a row still searches: rows up to r of field f,
+    // and every row of the fields before, must have been searched or overrun
+    function automatic bit searched_through(int f, int r);
+        for (int g = 0; g <= f; g++) begin
+            for (int q = 0; q < rows_of(g) && (g < f || q <= r); q++) begin
+                if (!searched[g][q]) begin
+                    return 1'b0;
+                end
+            end
+        end
+        return 1'b1;
+    endfunction
 
     function automatic int rows_of(int f);
         return (ACTIVE[f] + 3) / 4;
@@ -619,6 +639,9 @@ module mem_sched_tb;
             if (y < ACTIVE[f] ? ld_cycle[f][y] < 0 : fd_cycle[f] < 0) begin
                 fail($sformatf("current line %0d of field %0d filled before it was complete", y, f));
             end
+            if (!searched_through(f, y / 4 - 2)) begin
+                fail($sformatf("current line %0d of field %0d filled before the rows in its slots were searched", y, f));
+            end
         end else begin
             if (slot != (y + 18) % 18) begin
                 fail($sformatf("reference line %0d of field %0d in slot %0d", y, f, slot));
@@ -631,6 +654,10 @@ module mem_sched_tb;
             end
             if (y >= 15 && op_cycle[f][y - 15] < 0) begin
                 fail($sformatf("reference line %0d of field %0d before output of line %0d", y, f, y - 15));
+            end
+            if (!searched_through(f, (y >= 15) ? (y - 15) / 4 : -1)) begin
+                fail($sformatf("reference line %0d of field %0d filled before the rows in its slot were searched", y,
+                               f));
             end
         end
     endtask
@@ -692,13 +719,21 @@ module mem_sched_tb;
             check_row();
             prev_blocks = 0;
             prev_expect_block = 0;
-            for (int k = 0; k < 4; k++) begin
-                new_next[k] = 0;
-                new_due[k] = cycle + 60 + 3 * k;
+
+            // A row start during a search is an overrun, and that row is never searched
+            if (new_next[3] < 12) begin
+                search_overrun_toggle <= !search_overrun_toggle;
+                searched[row_field][row] = 1'b1;
+                overruns++;
+            end else begin
+                for (int k = 0; k < 4; k++) begin
+                    new_next[k] = 0;
+                    new_due[k] = cycle + 60 + 3 * k;
+                end
+                new_field = row_field;
+                new_row = row;
+                new_ok = blk_ref_valid;
             end
-            new_field = row_field;
-            new_row = row;
-            new_ok = blk_ref_valid;
         end
 
         // Stripe results, one block at a time
@@ -717,7 +752,10 @@ module mem_sched_tb;
                 vec_new_rating[k]    <= 4'(result.rating);
                 vec_new_ok[k]        <= result.ok;
                 new_next[k]++;
-                new_due[k] = cycle + 40;
+                new_due[k] = cycle + block_gap;
+                if (k == 3 && b == 11) begin
+                    searched[new_field][new_row] = 1'b1;
+                end
             end
         end
     end
@@ -838,6 +876,12 @@ module mem_sched_tb;
         mem_outstanding <= 4'd15;
         slow = 1'b0;
 
+        // A slow search in field 3, so that row starts overrun and fills wait for the search
+        wait (field == 3);
+        block_gap = 700;
+        wait (field == 4);
+        block_gap = 40;
+
         wait (record_index == records.size() && event_kind.size() == 0);
         repeat (20000) @(posedge clk);
 
@@ -852,11 +896,14 @@ module mem_sched_tb;
         if (expected_writes.size() != 0) begin
             fail($sformatf("%0d writes never came", expected_writes.size()));
         end
-        $display("mem_sched_tb: %0d output words, %0d current and %0d reference fill lines, %0d reads",
-                 out_checked, jobs[1], jobs[0], reads);
+        $display("mem_sched_tb: %0d output words, %0d current and %0d reference fill lines, %0d reads, %0d overruns",
+                 out_checked, jobs[1], jobs[0], reads, overruns);
         $display("gated groups: %0d holds after a load, %0d loads right after the wake", held_cases, wake_loads);
         if (held_cases == 0 || wake_loads == 0) begin
             fail("no hold after a load or no load after the wake");
+        end
+        if (overruns == 0) begin
+            fail("no row start overran the search");
         end
         if (errors == 0) begin
             $display("PASS");
