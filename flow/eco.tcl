@@ -520,7 +520,24 @@ switch $::env(ECO_STEP) {
         size_gate_enable_paths 0.3
     }
     hold {
+        # The reset ports and their input buffers keep their nets through the repair. In
+        # shift the repair mends removal at the reset pins with one delay cell at the port,
+        # which in func delays every path that the reset feeds as data (the fine gates'
+        # enables: -0.45 ns at the stripe's u_fg_address). Removal is mended in front of
+        # the reset pins below.
+        set reset_nets {}
+        foreach port [get_ports rst_*] {
+            set port_net [get_nets [get_name $port]]
+            lappend reset_nets $port_net
+            foreach load [get_pins -of_objects $port_net -filter "direction == input"] {
+                foreach output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+                    lappend reset_nets [get_nets -of_objects $output]
+                }
+            }
+        }
+        set_dont_touch $reset_nets
         repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+        unset_dont_touch $reset_nets
 
         # Hold endpoints that the repair leaves
         # repair_timing can leave a few endpoints (RSZ-0064). At the top it left a read FIFO
