@@ -76,6 +76,7 @@ module mem_write_stall_tb;
     logic            blk_field_start;
     logic            blk_ref_valid;
     logic            blk_abort;
+    logic            search_overrun_toggle = 1'b0;
     logic            ref_valid;
 
     logic            req_valid;
@@ -111,6 +112,14 @@ module mem_write_stall_tb;
     always #3759ps clk_mem = !clk_mem;
 
     mem_sched dut (.*);
+
+    // No stripes here: every row start finds them searching, so every row overruns and
+    // the fills that wait for the search go on
+    always_ff @(posedge clk) begin
+        if (blk_row_start) begin
+            search_overrun_toggle <= !search_overrun_toggle;
+        end
+    end
 
     mem_port u_port (
         .clk_div2   (clk),
