@@ -696,53 +696,54 @@ reset values are not zero (a noise floor of 256, for example), stay ungated.
 Top
 ~~~
 
-=============  ===============================  ================================================  ==================================================  =========
-unit           gate instance                    registers (flops)                                 load condition                                      clock
-=============  ===============================  ================================================  ==================================================  =========
-mem_sched      ``g_out_word[i].u_fg_out_word``  ``out_words[i]``, one gate an entry (8 x 64)      ``out_push & (out_write == i)``                     clk_div2
-mem_sched      ``u_fg_or_word``                 ``or_toggle``, ``or_data``, ``or_line_start``,    ``out_send & !flush``                               clk_div2
-                                                ``or_field_start`` (67)
-mem_sched      ``u_fg_vec_prev``                ``vec_prev_block``, ``_dx``, ``_dy``, ``_ok``     ``store_read_valid``                                clk_div2
-                                                (44)
-mem_sched      ``u_fg_row_start``               ``blk_row_buffer``, ``blk_row_slot``,             ``row_done``                                        clk_div2
-                                                ``blk_field_start``, ``blk_ref_valid`` (8)
-vector_store   ``u_fg_read_data``               ``read_data`` (64)                                ``pending``                                         clk_div2
-fill_pack      ``u_fg_fill_word``               ``fill_kind``, ``fill_slot``, ``fill_word``,      ``word_out``                                        clk_div2
-                                                ``fill_data`` (90)
-fill_pack      ``u_fg_gather``                  ``gather`` (50)                                   ``emit``                                            clk_div2
-fill_pack      ``u_fg_word_samples``            ``word_samples`` (50)                             ``accept``                                          clk_div2
-stream_out     ``u_fg_stripe_record``           ``bl_sample``, ``bl_c2d``, ``bl_pos``,            ``issue``                                           clk_div2
-                                                ``bl_line``, ``bl_buffer``, ``bl_slot`` (36)
-stream_out     ``g_ring[i].u_fg_ring_entry``    ``ring_y``, ``ring_c``, ``ring_tag``,             record written to entry ``i``, or its stripe        clk_div2
-                                                ``ring_end``, ``ring_ready`` of entry ``i``       result returns (``ring_tag`` and ``ring_end``
-                                                (16 x 26)                                         load on the write only)
-stream_out     ``u_fg_output_settings``         ``cfg_quad_cap``, ``cfg_en_3d``,                  ``pop & ring_tag[head][3]``                         clk_core
-                                                ``cfg_comb_threshold``, ``cfg_chroma_limit``
-                                                (28)
-stream_out     ``u_fg_output_progress``         ``done_sent``, ``out_field``, ``out_line``,       ``pop & (ring_tag[head][3] | ring_end[head])``      clk_core
-                                                ``op_toggle``, ``op_field_done``, ``op_field``,
-                                                ``op_active_index`` (25)
-stream_in      ``g_slot[e].u_fg_word_slot``     ``word_slot[e]``, one gate a slot (5 x 12)        record packed into slot ``e``                       clk_div4
-stream_in      ``u_fg_search_settings``         ``cfg_noise_floor``, ``cfg_rate_gain``,           ``take & first_in_field``                           clk_div4
-                                                ``cfg_dist_shift``, ``cfg_nopenalty`` (27)
-stream_in      ``u_fg_word_event``              ``wr_toggle``, ``wr_field``, ``wr_line``,         ``take & (closing | word_full)``                    clk_div4
-                                                ``wr_word``, ``wr_data`` (84)
-stream_in      ``u_fg_line_event``              ``ld_line``, ``ld_active``, ``ld_active_index``   ``take & closing``                                  clk_div4
-                                                (19)
-stream_in      ``u_fg_field_event``             ``fd_field``, ``fd_count`` (11)                   ``take & field_end``                                clk_div4
-comb2d         ``u_fg_word``                    ``word``, ``word_line_start``,                    ``!restart & (!word_valid | word_done)``            clk_div4
-                                                ``word_field_start`` (66)                         ``& (or_toggle != or_seen)``
-comb2d         ``u_fg_pair_low``                ``pair_low`` (14)                                 ``record_take & (pair_slot == 0 | !line_open)``     clk_div4
-comb2d         ``u_fg_pair_high``               ``pair_high`` (14)                                ``record_take & pair_slot != 0 & line_open``        clk_div4
-comb2d         ``u_fg_job_stage``               ``a_*`` and ``b_*`` job stages (76)               ``frame_end``                                       clk_div4
-comb2d         ``u_fg_upper_word``              ``upper_word`` (28)                               ``phase == 1``                                      clk_div4
-comb2d         ``u_fg_centre_word``             ``centre_word`` (28)                              ``phase == 2``                                      clk_div4
-comb2d         ``g_fifo[i].u_fg_fifo_entry``    ``fifo[i]``, one gate an entry (2 x 24)           ``b_drain`` with a record for entry ``i``           clk_div4
-regfile        ``u_fg_bank0``                   ``en_3d``, ``idle_enable``, ``scratch`` (18)      ``access_write & access_bank[0]``                   clk_div4
-regfile        ``u_fg_bank1``                   the search and comb settings of bank 1 (54)       ``access_write & access_bank[1]``                   clk_div4
-regfile        ``u_fg_bank3``                   ``mem_base``, ``mem_outstanding`` (9)             ``access_write & access_bank[3]``                   clk_div4
-regfile        ``u_fg_read_back``               ``reg_rdata`` (16)                                ``access_read``                                     clk_div4
-=============  ===============================  ================================================  ==================================================  =========
+=============  =====================================  ================================================  ==================================================  =========
+unit           gate instance                          registers (flops)                                 load condition                                      clock
+=============  =====================================  ================================================  ==================================================  =========
+mem_sched      ``g_write_word[i].u_fg_write_word``    ``write_words[i]``, one gate an entry (8 x 88)    ``write_push & (write_tail == i)``                  clk_div2
+mem_sched      ``g_out_word[i].u_fg_out_word``        ``out_words[i]``, one gate an entry (8 x 64)      ``out_push & (out_write == i)``                     clk_div2
+mem_sched      ``u_fg_or_word``                       ``or_toggle``, ``or_data``, ``or_line_start``,    ``out_send & !flush``                               clk_div2
+                                                      ``or_field_start`` (67)
+mem_sched      ``u_fg_vec_prev``                      ``vec_prev_block``, ``_dx``, ``_dy``, ``_ok``     ``store_read_valid``                                clk_div2
+                                                      (44)
+mem_sched      ``u_fg_row_start``                     ``blk_row_buffer``, ``blk_row_slot``,             ``row_done``                                        clk_div2
+                                                      ``blk_field_start``, ``blk_ref_valid`` (8)
+vector_store   ``u_fg_read_data``                     ``read_data`` (64)                                ``pending``                                         clk_div2
+fill_pack      ``u_fg_fill_word``                     ``fill_kind``, ``fill_slot``, ``fill_word``,      ``word_out``                                        clk_div2
+                                                      ``fill_data`` (90)
+fill_pack      ``u_fg_gather``                        ``gather`` (50)                                   ``emit``                                            clk_div2
+fill_pack      ``u_fg_word_samples``                  ``word_samples`` (50)                             ``accept``                                          clk_div2
+stream_out     ``u_fg_stripe_record``                 ``bl_sample``, ``bl_c2d``, ``bl_pos``,            ``issue``                                           clk_div2
+                                                      ``bl_line``, ``bl_buffer``, ``bl_slot`` (36)
+stream_out     ``g_ring[i].u_fg_ring_entry``          ``ring_y``, ``ring_c``, ``ring_tag``,             record written to entry ``i``, or its stripe        clk_div2
+                                                      ``ring_end``, ``ring_ready`` of entry ``i``       result returns (``ring_tag`` and ``ring_end``
+                                                      (16 x 26)                                         load on the write only)
+stream_out     ``u_fg_output_settings``               ``cfg_quad_cap``, ``cfg_en_3d``,                  ``pop & ring_tag[head][3]``                         clk_core
+                                                      ``cfg_comb_threshold``, ``cfg_chroma_limit``
+                                                      (28)
+stream_out     ``u_fg_output_progress``               ``done_sent``, ``out_field``, ``out_line``,       ``pop & (ring_tag[head][3] | ring_end[head])``      clk_core
+                                                      ``op_toggle``, ``op_field_done``, ``op_field``,
+                                                      ``op_active_index`` (25)
+stream_in      ``g_slot[e].u_fg_word_slot``           ``word_slot[e]``, one gate a slot (5 x 12)        record packed into slot ``e``                       clk_div4
+stream_in      ``u_fg_search_settings``               ``cfg_noise_floor``, ``cfg_rate_gain``,           ``take & first_in_field``                           clk_div4
+                                                      ``cfg_dist_shift``, ``cfg_nopenalty`` (27)
+stream_in      ``u_fg_word_event``                    ``wr_toggle``, ``wr_field``, ``wr_line``,         ``take & (closing | word_full)``                    clk_div4
+                                                      ``wr_word``, ``wr_data`` (84)
+stream_in      ``u_fg_line_event``                    ``ld_line``, ``ld_active``, ``ld_active_index``   ``take & closing``                                  clk_div4
+                                                      (19)
+stream_in      ``u_fg_field_event``                   ``fd_field``, ``fd_count`` (11)                   ``take & field_end``                                clk_div4
+comb2d         ``u_fg_word``                          ``word``, ``word_line_start``,                    ``!restart & (!word_valid | word_done)``            clk_div4
+                                                      ``word_field_start`` (66)                         ``& (or_toggle != or_seen)``
+comb2d         ``u_fg_pair_low``                      ``pair_low`` (14)                                 ``record_take & (pair_slot == 0 | !line_open)``     clk_div4
+comb2d         ``u_fg_pair_high``                     ``pair_high`` (14)                                ``record_take & pair_slot != 0 & line_open``        clk_div4
+comb2d         ``u_fg_job_stage``                     ``a_*`` and ``b_*`` job stages (76)               ``frame_end``                                       clk_div4
+comb2d         ``u_fg_upper_word``                    ``upper_word`` (28)                               ``phase == 1``                                      clk_div4
+comb2d         ``u_fg_centre_word``                   ``centre_word`` (28)                              ``phase == 2``                                      clk_div4
+comb2d         ``g_fifo[i].u_fg_fifo_entry``          ``fifo[i]``, one gate an entry (2 x 24)           ``b_drain`` with a record for entry ``i``           clk_div4
+regfile        ``u_fg_bank0``                         ``en_3d``, ``idle_enable``, ``scratch`` (18)      ``access_write & access_bank[0]``                   clk_div4
+regfile        ``u_fg_bank1``                         the search and comb settings of bank 1 (54)       ``access_write & access_bank[1]``                   clk_div4
+regfile        ``u_fg_bank3``                         ``mem_base``, ``mem_outstanding`` (9)             ``access_write & access_bank[3]``                   clk_div4
+regfile        ``u_fg_read_back``                     ``reg_rdata`` (16)                                ``access_read``                                     clk_div4
+=============  =====================================  ================================================  ==================================================  =========
 
 The 55 fine gates of the top take 1,962 of its 4,846 flops. Registers of a bank
 that a write leaves alone keep their own register-index condition below the bank's
