@@ -54,6 +54,23 @@ Release 2.0 changed `rtl/` for a reason from the power report of 1.2: revision
 fine gates (commit 80666ab), from a gate-level failure with a random start
 state (`runs/layout_2_0.rst`).
 
+Release 2.1 changes `rtl/` for seven faults of 2.0 against the interface, each
+shown by a test that fails on 2.0's RTL and passes on 2.1's:
+
+| fault of 2.0 | test | RTL change |
+|---|---|---|
+| a `mem_req_ready` stall of 200 clk_mem cycles loses a DRAM write | `tests/unit/mem_write_stall_tb.sv` | `mem_sched` holds up to eight write words in a queue; the interface bounds stalls at 300 clk_mem cycles |
+| current fills run ahead of the search, and late rows take other rows' vectors | extra cases `row_lag`, `search_overrun`; `mem_sched_tb`, `block_rater_tb` | fills wait for the search of the rows in their slots; vector buffer entries carry their row's slot, and a block without its own result goes out at rating 0 |
+| after a deep underrun the output keeps a lasting lag | `tests/unit/stream_out_tb.sv` | `stream_out` counts owed releases in 20 bits, not up to 1,023 |
+| a `FLAGS.FIELD` clear just after a field mark is lost | extra case `field_clear`; `regfile_tb`, `packet_parser_tb` | the parser strobes the field mark to the register file in stream order with the packets |
+| a field mark during the idle stop sequence is dropped | extra case `idle_stop_mark`; `activity_mon_tb` | `activity_mon` wakes from the drain as well as from idle |
+| the stripe's fetch check fires after a restart | `tests/unit/mc_fetch_tb.sv` | the abort clears the check's two toggles |
+| a core reset can tear or repeat the request presented on the memory port | `tests/unit/mem_port_reset_tb.sv` | the core reset reaches the clk_mem side through a synchronizer, so requests change only on clk_mem edges |
+
+The extra cases run the locked top testbench on cases of their own
+(`tests/extra/run.sh`, listed in `tests/extra/cases.txt`), since its twelve
+sign-off runs are full.
+
 ## Targets and results
 
 Every figure below is from rel9b (commit 706dc00, `runs/release.rst`) unless the
