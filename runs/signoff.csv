@@ -4,18 +4,18 @@ jyc_stripe,bench_full_start_ns,2.60681e+06
 jyc_stripe,bench_idle_end_ns,4.51201e+06
 jyc_stripe,bench_idle_start_ns,4.50111e+06
 jyc_stripe,bench_search_msps,35.446
-jyc_stripe,cell_area_um2,473417
-jyc_stripe,core_area_um2,1.43463e+06
-jyc_stripe,die_area_um2,1.46323e+06
+jyc_stripe,cell_area_um2,474007
+jyc_stripe,core_area_um2,1.43945e+06
+jyc_stripe,die_area_um2,1.46631e+06
 jyc_stripe,excepted_endpoints,0
 jyc_stripe,exceptions,4
-jyc_stripe,hold_slack_ns,0.038073
+jyc_stripe,hold_slack_ns,0.071011
 jyc_stripe,period_ns,7.272
-jyc_stripe,power_mw,18.4565
-jyc_stripe,setup_slack_ns,0.296734
-jyc_stripe,synth_cells,18220
-jyc_stripe,timed_endpoints,19536
-jyc_stripe,wire_length_um,1.59755e+06
+jyc_stripe,power_mw,18.2777
+jyc_stripe,setup_slack_ns,0.190729
+jyc_stripe,synth_cells,18297
+jyc_stripe,timed_endpoints,19640
+jyc_stripe,wire_length_um,1.6101e+06
 jyc_top,bench_full_end_ns,3.72379e+06
 jyc_top,bench_full_start_ns,2.60681e+06
 jyc_top,bench_idle_end_ns,4.51201e+06
