@@ -502,6 +502,48 @@ switch $::env(ECO_STEP) {
                 $inst setDoNotTouch 1
             }
         }
+
+        # Port mends that cost setup
+        # The hold step mends inputs into clk_core up to 0.25 ns of hold where its own session
+        # (shift, fast) reads 2 ns of setup, but a delay cell there costs 0.6 ns in func at the
+        # slow corner. On the 2.1 top three cin_sample registers ended at -0.30 ns behind
+        # the repair's own hold cells. A mend in front of an input's register that misses
+        # 0.05 ns of setup here is taken out again, which leaves that register the hold that
+        # the repair gave it.
+        set mends {}
+        foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -slack_max 0.05 \
+                -group_path_count 1000 -endpoint_path_count 1] {
+            set pin [$end pin]
+            while {1} {
+                set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+                if {$driver eq "" || ![string match *mend_hold* [get_full_name [get_cells -of_objects $driver]]]} {
+                    break
+                }
+                set cell [get_cells -of_objects $driver]
+                dict set mends [get_full_name $cell] [get_full_name [get_cells -of_objects $pin]]
+                set pin [get_pins -of_objects $cell -filter "direction == input"]
+            }
+        }
+        foreach name [dict keys $mends] {
+            set inst [$block findInst $name]
+            set input_net [[$inst findITerm A] getNet]
+            set output_net [[$inst findITerm X] getNet]
+            set driver_term [$input_net getFirstOutput]
+            if {$driver_term ne "NULL"} {
+                dict unset places [[$driver_term getInst] getName]
+            }
+            dict unset places [dict get $mends $name]
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+            }
+            $inst setDoNotTouch 0
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output_net
+        }
+        utl::info FLW 92 "[dict size $mends] port mends taken out of input paths under 0.05 ns of setup"
         repair_design -slew_margin 10 -cap_margin 20
 
         # The buffers just put in drive nets that have no extraction in this session, and
