@@ -64,9 +64,9 @@ longer than the one before it (by more than about 20 records) makes the output
 late by about 6 core cycles for each extra record, since its words are read back
 at the rate of the shorter line's release; the order is kept and the lag
 recovers over the following lines, by about 56 core cycles in each active line
-of 800 records after the first. For example, after a line of 900 records among
-lines of 800, the next six lines start 478, 222, 166, 110, 54 and 0 core cycles
-late.
+of 800 records after the first. For example, on the latency bench
+(``tests/latency/run.sh``) the six lines that follow a line of 900 records among
+lines of 800 start 478, 222, 166, 110, 54 and 0 core cycles late.
 
 Active lines of other lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -123,9 +123,11 @@ A longer stall fills the queue, and each word that closes while it is full is
 dropped. Its DRAM word keeps the samples written four fields earlier, and
 those reach Y/C out and every window that reads the line. No flag is set.
 Writes and reads are ordered as issued; a line is read back only after all of
-its words were taken as writes. The block may read a few words past the last
-word of a line, fewer than its ``MEM_OUTSTANDING`` limit and never past the
-line's 256-word place in its own field buffer, and discards them.
+its words were taken as writes. The block may read words past the last word of
+a line, fewer than its ``MEM_OUTSTANDING`` limit and never past the line's
+256-word place in its own field buffer, and discards them. Over the cases of
+the latency bench (``tests/latency/run.sh``) it read up to 7 such words at the
+reset value 8 and up to 12 at 15.
 
 Packets and registers
 ---------------------
@@ -194,6 +196,9 @@ bank  reg  name              access  reset  fields
 3     4    PERF_FIELDS       RC      0x0000 [14:0] fields accepted, [15] overflow
 ====  ===  ================  ======  ====== ========================================
 
+The ``PERF_BUSY`` rate in the table is that of the workload case on the latency
+bench (``tests/latency/run.sh``).
+
 The search settings (``NOISE_FLOOR``, ``RATE_GAIN``, ``DIST``) of a field are
 the values in effect when its first active record is accepted. The output
 settings (``QUAD_CAP``, ``COMB_THRESHOLD``, ``CHROMA_LIMIT`` and ``EN_3D``) of
@@ -258,12 +263,12 @@ The block reads about three words for every word it writes, about 0.09 words
 per clk_mem cycle at the NTSC rate and 0.1 at the bench's. Since reads flow at
 ``MEM_OUTSTANDING`` words per read latency, operation at the NTSC rate needs
 ``MEM_OUTSTANDING`` of at least the controller's read latency in clk_mem cycles
-divided by 10. The reset value 8 keeps up with a fixed read latency of 80
-cycles there, with requests taken in nine cycles of ten, and with 70 at the
-bench's faster rate. With
-less, the fills fall behind and the search overruns, and below about a third of
-the needed rate the output underruns as well (``FLAGS.OVERRUN`` and
-``FLAGS.UNDERRUN``).
+divided by 10. On the latency bench (``tests/latency/run.sh``, latencies in
+steps of 5 cycles, requests taken in nine cycles of ten), the reset value 8
+keeps up with a fixed read latency of 85 cycles at the NTSC rate and of 70 at
+the bench's faster rate. With less, the fills fall behind and the search
+overruns, and below about a third of the needed rate the output underruns as
+well (``FLAGS.OVERRUN`` and ``FLAGS.UNDERRUN``).
 
 ``MEM_BASE`` and ``MEM_OUTSTANDING`` are copied into the clk_mem domain by a
 toggle handshake with the data held stable. Whenever either end of the
