@@ -294,7 +294,7 @@ at every stripe pin (`view_clocks.rst` and `view_slack.rst` beside the views).
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Python reference model and the generator of the bench cases |
 | `tb/` | self-checking top testbench and DRAM model |
-| `tests/` | generated bench cases (`cases/`), model checks, unit benches, four-state reset check, scan shift simulation |
+| `tests/` | generated bench cases (`cases/`), model checks, unit benches, extra top-level cases (`extra/`), latency measurement bench (`latency/`), four-state reset check, scan shift simulation |
 | `constraints/` | one SDC per level, serving the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, grid, placement, scan, clock tree, routing, ECO, finishing and check scripts |
 | `signoff/` | sign-off configuration per level, locked limits, open items |
@@ -310,7 +310,7 @@ from `signoff` counts as signed off.
 
 ## Use
 
-    make ci                     # the test command: model checks, unit benches, signoff lock/design/bench/mutants,
+    make ci                     # the test command: model checks, unit benches, extra cases, signoff lock/design/bench/mutants,
                                 # stripe flow through placement, early sign-off of both levels, floorplan checks
     make place cts route        # both levels through placement, clock trees and routing
     make stripe-handoff top-handoff   # ECO, diodes, final database, GDS and hand-off views of each level
@@ -318,6 +318,7 @@ from `signoff` counts as signed off.
     make scan-sim-top SCAN_DB=final.odb
     make clock-report flat-timing endpoint-slack ir-drop idle-power
     signoff run signoff/jyc_stripe.toml   # then signoff/jyc_top.toml
+    tests/latency/run.sh        # the interface's read-latency, lag and read-past-line figures (about 10 minutes)
 
 `make signoff` rebuilds the stripe and the top, runs `signoff` on the stripe
 and then on the top, and runs the scan shift simulations, the four-state reset
