@@ -197,6 +197,12 @@ set_false_path -hold -from $memory -to $port_up_stages
 set core_up_stages [stages *core_up_sync/meta* D clk_mem]
 set_max_delay 7.5 -ignore_clock_latency -from $family -to $core_up_stages
 set_false_path -hold -from $family -to $core_up_stages
+if {$mode eq "shift"} {
+    # In shift the bypass takes rst_n itself to that stage's data pin, on the stream budget
+    # that counts the mean clock arrival. The tester changes rst_n only while both clocks
+    # are stopped, so the stage sees a steady level there.
+    set_false_path -from [get_ports rst_n] -to $core_up_stages
+}
 
 # Memory settings handshake: request and acknowledge toggles through synchronizers,
 # and the settings themselves, held stable from the request until the acknowledge.
