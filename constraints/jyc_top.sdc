@@ -199,9 +199,10 @@ set_max_delay 7.5 -ignore_clock_latency -from $family -to $core_up_stages
 set_false_path -hold -from $family -to $core_up_stages
 if {$mode eq "shift"} {
     # In shift the bypass takes rst_n itself to that stage's data pin, on the stream budget
-    # that counts the mean clock arrival. The tester changes rst_n only while both clocks
-    # are stopped, so the stage sees a steady level there.
-    set_false_path -from [get_ports rst_n] -to $core_up_stages
+    # that counts the mean clock arrival, which one clk_mem period of func cannot hold. The
+    # tester changes rst_n only while both clocks are stopped, so the path is bounded by
+    # the shift period instead.
+    set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_n] -to $core_up_stages
 }
 
 # Memory settings handshake: request and acknowledge toggles through synchronizers,
