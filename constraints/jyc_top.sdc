@@ -195,15 +195,8 @@ set port_up_stages [stages *port_up_sync/meta* D $family_names]
 set_max_delay 7.5 -ignore_clock_latency -from $memory -to $port_up_stages
 set_false_path -hold -from $memory -to $port_up_stages
 set core_up_stages [stages *core_up_sync/meta* D clk_mem]
-set_max_delay 7.5 -ignore_clock_latency -from $family -to $core_up_stages
+set_max_delay 7.5 -ignore_clock_latency -from $family_registers -to $core_up_stages
 set_false_path -hold -from $family -to $core_up_stages
-if {$mode eq "shift"} {
-    # In shift the bypass takes rst_n itself to that stage's data pin, on the stream budget
-    # that counts the mean clock arrival, which one clk_mem period of func cannot hold. The
-    # tester changes rst_n only while both clocks are stopped, so the path is bounded by
-    # the shift period instead.
-    set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_n] -to $core_up_stages
-}
 
 # Memory settings handshake: request and acknowledge toggles through synchronizers,
 # and the settings themselves, held stable from the request until the acknowledge.
