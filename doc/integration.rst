@@ -631,12 +631,14 @@ Where the two modes differ, the count is given as func / shift.
    * - jyc_top, both
      - 198, 199
      - as lines 170, 171
-     - from the ``clk_core`` family to the first stage of the memory port's
-       core-up synchronizer
+     - from the ``clk_core`` family's registers to the first stage of the
+       memory port's core-up synchronizer
      - 1
      - The core reset into ``clk_mem`` as data, so that the port sees it on a
        ``clk_mem`` edge. Sign-off crossing check, scheme ``synchroniser``,
-       and the memory port's reset testbench.
+       and the memory port's reset testbench. As for lines 190, 191, the
+       bound starts at registers, so in shift the bypassed ``rst_n`` reaches
+       this stage at the shift period.
    * - jyc_top, both
      - 205, 206
      - as lines 170, 171
