@@ -282,15 +282,8 @@ proc layer_level {layer_name} {
     return 7
 }
 
-set diode_count 0
-set tried {}
-# Up to six rounds unless the level sets ANTENNA_ROUNDS. The stage stops early when no pin is
-# left or no diode could be placed. The stripe of the release run rel9 kept one input net,
-# bl_sample_q[9], after the third round, whose two diodes had not yet helped.
-set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 6}]
-for {set round 0} {$round < $rounds} {incr round} {
-    set report $reports/antenna_fix_$round.rpt
-    check_antennas -report_file $report
+# Gate pins of the nets that break a rule, and the lowest layer that breaks it on each net
+proc read_violations {report} {
     set pins {}
     set net_levels {}
     set file [open $report]
@@ -312,6 +305,19 @@ for {set round 0} {$round < $rounds} {incr round} {
         }
     }
     close $file
+    return [list $pins $net_levels]
+}
+
+set diode_count 0
+set tried {}
+# Up to six rounds unless the level sets ANTENNA_ROUNDS. The stage stops early when no pin is
+# left or no diode could be placed. The stripe of the release run rel9 kept one input net,
+# bl_sample_q[9], after the third round, whose two diodes had not yet helped.
+set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 6}]
+for {set round 0} {$round < $rounds} {incr round} {
+    set report $reports/antenna_fix_$round.rpt
+    check_antennas -report_file $report
+    lassign [read_violations $report] pins net_levels
     if {![dict size $pins]} {
         break
     }
@@ -377,6 +383,70 @@ for {set round 0} {$round < $rounds} {incr round} {
         break
     }
     detailed_route -output_drc $reports/antenna_fix_drc.rpt -verbose 1
+}
+# Gates that the diodes did not help
+# A diode joins the net wherever the router reaches it. On the 2.1 top, vec_prev_dx[6]
+# kept a Metal2 ratio of 272 against 200 at a hold cell's input (u_band1/hold11121/A)
+# after six rounds, since no diode landed on the gate's own Metal2. A sg13g2_buf_4 beside
+# such a gate takes the net's wire instead, with 2.9 times the delay cell's gate area,
+# and drives the gate alone over a short wire.
+check_antennas -report_file $reports/antenna_fix_left.rpt
+set left [lindex [read_violations $reports/antenna_fix_left.rpt] 0]
+if {[dict size $left]} {
+    remove_fillers
+    set spans [row_spans $block]
+    set buffer [[ord::get_db] findMaster sg13g2_buf_4]
+    set tech [[ord::get_db] getTech]
+    set buffered 0
+    foreach {key pin} $left {
+        lassign $pin inst_name pin_name net_name
+        set gate [[$block findInst $inst_name] findITerm $pin_name]
+        set net [$block findNet $net_name]
+        set box [$gate getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set diode_width [$buffer getWidth]
+        set place [free_place $block $net $x $y 2]
+        set diode_width [$diode getWidth]
+        if {![llength $place]} {
+            utl::warn FLW 53 "no free site beside $key for an antenna buffer"
+            continue
+        }
+        lassign $place buffer_x buffer_y orient
+        set cell [odb::dbInst_create $block $buffer "antenna_buffer_$buffered"]
+        $cell setOrient $orient
+        $cell setLocation $buffer_x $buffer_y
+        $cell setPlacementStatus PLACED
+        set gate_net [odb::dbNet_create $block "antenna_buffer_net_$buffered"]
+        $gate disconnect
+        $gate connect $gate_net
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $gate_net
+        dict lappend spans $buffer_y [list $buffer_x [expr {$buffer_x + [$buffer getWidth]}]]
+
+        # Guides of the short net on Metal1 to Metal3 over both cells' routing cells
+        set cell_box [$cell getBBox]
+        set x_low [expr {(min([$box xMin], [$cell_box xMin]) / $cell_width - 1) * $cell_width}]
+        set y_low [expr {(min([$box yMin], [$cell_box yMin]) / $cell_width - 1) * $cell_width}]
+        set x_high [expr {(max([$box xMax], [$cell_box xMax]) / $cell_width + 2) * $cell_width}]
+        set y_high [expr {(max([$box yMax], [$cell_box yMax]) / $cell_width + 2) * $cell_width}]
+        foreach layer_name {Metal1 Metal2 Metal3} {
+            set layer [$tech findLayer $layer_name]
+            odb::dbGuide_create $gate_net $layer $layer [odb::new_Rect $x_low $y_low $x_high $y_high] 0
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr buffered
+    }
+    utl::info FLW 54 "$buffered antenna buffers at gates that diodes did not help"
+    global_connect
+    check_placement -verbose
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    if {$buffered} {
+        detailed_route -output_drc $reports/antenna_fix_drc.rpt -verbose 1
+    }
 }
 check_antennas -report_file $reports/antenna_fix_final.rpt
 write_db $::env(LEVEL_DIR)/eco_final.odb
