@@ -418,8 +418,12 @@ if {[dict size $left]} {
         $cell setLocation $buffer_x $buffer_y
         $cell setPlacementStatus PLACED
         set gate_net [odb::dbNet_create $block "antenna_buffer_net_$buffered"]
+        set gate_inst [$block findInst $inst_name]
+        set keep [$gate_inst isDoNotTouch]
+        $gate_inst setDoNotTouch 0
         $gate disconnect
         $gate connect $gate_net
+        $gate_inst setDoNotTouch $keep
         [$cell findITerm A] connect $net
         [$cell findITerm X] connect $gate_net
         dict lappend spans $buffer_y [list $buffer_x [expr {$buffer_x + [$buffer getWidth]}]]
