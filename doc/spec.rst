@@ -745,9 +745,9 @@ regfile        ``u_fg_bank3``                         ``mem_base``, ``mem_outsta
 regfile        ``u_fg_read_back``                     ``reg_rdata`` (16)                                ``access_read``                                     clk_div4
 =============  =====================================  ================================================  ==================================================  =========
 
-The 55 fine gates of the top take 1,962 of its 4,846 flops. Registers of a bank
-that a write leaves alone keep their own register-index condition below the bank's
-gate. The top bits of ``fill_data`` are constant and are not counted.
+The 63 fine gates of the top clock 2,644 of its 5,601 flops (final netlist of
+rel10). Registers of a bank that a write leaves alone keep their own
+register-index condition below the bank's gate. The top bits of ``fill_data`` are constant and are not counted.
 
 Some groups are left ungated on purpose. ``activity_mon`` and the input port
 stage of ``stream_in`` run on ungated clk_core, and the quiet counter loads in
