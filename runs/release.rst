@@ -206,6 +206,117 @@ levels, modes and corners (top crossing +0.521 ns slow, -0.235 ns fast); flat
 timing passed in both modes at both corners (setup +3.854 ns, hold +0.046 ns
 slow; hold +0.038 ns fast).
 
+rel10, commits e338715 to 68bc240: release 2.1
+----------------------------------------------
+
+Release 2.1 is the RTL of 2.0 with seven interface faults mended. Its release
+run began as ``make NUM_THREADS=8 stripe-handoff stripe-gds top-handoff
+top-gds`` on a fresh clone into an empty ``build/``, at 22:39 on 2026-12-24, on
+the merge of the fault branches whose tree is that of e338715 (the clone was
+then moved to that commit, with no file changed). The same build was brought
+forward through the commits below. Each rerun redid the stages whose inputs
+had changed, by their content stamps, and ``-o`` held the stages that a commit
+could not change::
+
+    make NUM_THREADS=8 -o build/jyc_stripe/eco.hash top-handoff top-gds
+    make NUM_THREADS=8 -o build/jyc_stripe/eco.hash -o build/jyc_stripe/eco_final.hash \
+        -o build/jyc_top/eco.hash top-handoff top-gds
+
+=========  ==========================================================  ==========================================
+commit     what failed on the build                                    what was redone
+=========  ==========================================================  ==========================================
+9831ebf    the stripe's ECO rules step stopped in ``repair_timing``    the stripe's ECO and every stage after it
+           (RSZ-0074), after the hold step had put a delay cell at
+           ``rst_n`` for shift removal and -0.45 ns on the func
+           enable of ``u_fg_address``
+9f50324    the top's ECO left three ``cin_sample`` registers at        the top's ECO and every stage after it; the
+           -0.301 ns behind the hold step's port mends                 stripe's ECO held, since its hold step made
+                                                                       no port mend (FLW 55: 0)
+4170895    top sign-off, shift: -4.68 ns from ``rst_n`` to the new     the top's finish, views and GDS (with the
+           core-up synchronizer's data pin, bounded at one clk_mem     next row); the top's ECO held, since no
+           period on the stream budget                                 stage before finish times that shift path
+64773c2,   top sign-off: ``vec_prev_dx[6]`` kept a Metal2 ratio of     the top's antenna stage and every stage
+68bc240    272.44 against 200 at ``u_band1/hold11121/A`` after six     after it; the stripe's antenna stage held
+           rounds of diodes                                            (0 violations left there after two rounds)
+=========  ==========================================================  ==========================================
+
+The top's antenna stage then ended with two ``sg13g2_buf_4`` beside the two
+gates of ``vec_prev_dx[6]`` and no violation. The top's rules step took out six
+port mends (FLW 92) and ended at 0.000 ns at the lockup latches. The stripe
+was judged by ``signoff run signoff/jyc_stripe.toml --record`` (``-j 6``,
+SIGNOFF PASS, record not compared) and then by a counting run; the top's record
+was renewed with ``--only bench,size,placement,routing,power,slack,constrained,
+exceptions,sdc,record --record`` before its counting run at ``-j 8``::
+
+    SIGNOFF PASS jyc_stripe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS jyc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+``make top-handoff`` fails at the view check on this build, so the own checks
+ran as their own ``make`` targets with the same ``-o`` options, at 4 threads.
+2.1 is therefore not one ``make signoff`` from a fresh clone. A fresh clone of
+68bc240 would redo the stripe's ECO and antenna stages and the top's ECO with
+the later commits in place, which act on nothing there by the logs above, but
+that was not run.
+
+==================================  ==============  ==============  ==============  ==============
+figure                              stripe rel9b    stripe rel10    top rel9b       top rel10
+==================================  ==============  ==============  ==============  ==============
+setup slack (ns)                    +0.297          +0.191          0.000 (latch)   0.000 (latch)
+hold slack (ns)                     +0.038          +0.071          +0.047          +0.046
+port skew (ns)                      0.378           0.292           0.398           0.377
+clock slew (ps)                     112.8           127.3           102.9           70.2
+synthesized cells                   18,131          18,297          18,887          21,380
+registers at synthesis              3,988           4,005           4,846           5,601
+placed cells                        23,613          23,609          25,962          29,553
+die area (um2)                      1,463,230       1,466,311       8,298,356       8,313,294
+wire length (um)                    1,595,648       1,610,101       2,215,997       2,501,655
+power (mW)                          18.269          18.278          97.068          97.475
+IR drop (%)                         0.077           0.073           0.117           0.160
+mutants, all / control (%)          90 / 75         86.7 / 80       90 / 80         86.7 / 75
+coverage, lines / branches (%)      97.3 / 95.6     97.6 / 95.7     98.4 / 96.8     98.4 / 96.6
+excepted endpoints                  0               0               1,661           1,672
+==================================  ==============  ==============  ==============  ==============
+
+The stripe's worst setup path runs from ``frame_cycle[0]`` to a bank address in
+the window banks (+0.191 ns); its worst hold is in the search engine's scan
+path at the fast corner (+0.071 ns). The top's worst hold (+0.046 ns) and its
+flip-flop setup are in the table of the own checks below.
+
+The project's own checks on rel10, at 4 threads:
+
+===================================  ======  ===============================================
+check                                result  figures
+===================================  ======  ===============================================
+scan shift, jyc_stripe               pass    4 of 4 chains of 1,001 and 1,002, 3,138 cycles,
+                                             1 lockup latch
+scan shift, jyc_top                  pass    8 of 8 chains, 9,261 cycles, 17 lockup latches
+four-state reset check               pass    ``XCHECK PASS``
+clock report, all                    FAIL    insertion delay of clk_core 5.107 ns at
+                                             ``u_stream_in/line_count[1]``, over 5.1 ns (slow,
+                                             func and shift); skew within clk_core 0.587 ns,
+                                             crossing 0.541 ns; clk_div2 4.971, clk_div4
+                                             4.771, clk_mem 1.319 ns
+flat timing, func and shift          FAIL    setup -0.073 ns in func, slow (26 endpoints,
+                                             ``u_activity_mon/restart`` to
+                                             ``u_mem_port/u_req_fifo/storage``); hold -0.050 ns
+                                             in func, fast (4 endpoints, ``cin_valid`` to
+                                             ``u_stream_in/port_record``), -0.021 ns in shift
+endpoint slack, top flat, slow       done    flip-flops clk_core +0.035, clk_div2 -0.073,
+                                             clk_div4 +0.298, clk_mem +0.682 ns
+IR drop, own split                   pass    top 0.162% / 0.151%, stripe 0.074% / 0.072%
+                                             (VDD / VSS)
+idle power                           pass    8.60% (6.850 of 79.645 mW of standard cells,
+                                             typical corner); memories 0.030 of 33.791 mW
+hand-off views against flat timing   FAIL    hold at each stripe's ``clk_div2_en`` +0.065 to
+                                             +0.088 ns kinder through the views (shift, slow),
+                                             +0.021 to +0.040 ns (shift, typical); setup at
+                                             ``u_stripe3/scan_in[1]`` +0.0094 ns (func and shift,
+                                             slow); tolerance 0.005 ns; clock tree paths pass
+===================================  ======  ===============================================
+
+What went unchecked: a fresh ``make signoff`` at 68bc240, the kit's stricter
+antenna deck, and a metal-only trial on 2.1's top.
+
 rel9 and rel9b, commits e380f88 and 706dc00: release 2.0
 ---------------------------------------------------------
 

@@ -821,3 +821,23 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - pass
      - 8.2984e6
      - SIGNOFF PASS, 30 groups; 97.07 mW against 160.0; own checks pass; :doc:`release`
+   * - release 2.1, rel10 at e338715 to 68bc240 (fresh clone brought forward, 8 threads; sign-off at 6)
+     - jyc_stripe
+     - sign-off
+     - +0.191
+     - 
+     - +0.071
+     - 0
+     - pass
+     - 1.4663e6
+     - SIGNOFF PASS, 29 groups; 18.278 mW against 34.0; mutants 86.7% / 80%; :doc:`release`
+   * - release 2.1, rel10 at e338715 to 68bc240 (fresh clone brought forward, 8 threads; sign-off at 8)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 
+     - +0.046
+     - 0
+     - pass
+     - 8.3133e6
+     - SIGNOFF PASS, 30 groups; 97.48 mW against 160.0; own checks: view check, insertion delay (5.107 ns) and flat timing (-0.073 / -0.050 ns) fail; :doc:`release`

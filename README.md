@@ -11,28 +11,33 @@ vector, correct the displaced samples' subcarrier phase, and blend temporal with
 banks in each stripe, and a 1024x64 vector store, a 1024x32 line delay and two
 2-port 256x32 read-FIFO macros in the top.
 
-![Routed jyc_stripe of release 2.0 (commit 706dc00, build rel9b)](runs/pictures/jyc_stripe_final.png)
+![Routed jyc_stripe of release 2.1 (build rel10)](runs/pictures/jyc_stripe_final.png)
 
-Release 2.0 is signed off: `SIGNOFF PASS jyc_stripe: 29 passed` and
-`SIGNOFF PASS jyc_top: 30 passed` on the build rel9b at commit 706dc00
-(`runs/release.rst`). It clocks each register group only in the cycles in which
-it loads, through fine clock gates below the units' root gates
-(`doc/spec.rst`, Register clock gating): 78 in the stripe over 3,647 of its
-3,988 flops, and 55 in the top's own logic over 1,962 of 4,846. The groups were
-chosen from a table measured on release 1.2's netlists and workload
-(`runs/gating_groups.rst`). At full load the stripe draws 18.27 mW against its
-goal of 34.0 mW (45.29 mW in 1.2), and the whole block 97.07 mW against its
-goal of 160.0 mW (210.1 mW in 1.2). The stripe's outline, derived again from
-the gated netlist at 52% starting utilization, is 855.36 x 1,710.66 um, and
-the die 3,560.64 x 2,330.58 um (8,298,356 um2). The project's own checks pass
-on the same build.
+Release 2.1 mends seven faults of 2.0 against the interface, each shown by a
+test (RTL freeze, below). It is signed off at both levels on the build rel10
+(`runs/release.rst`): `SIGNOFF PASS jyc_stripe: 29 passed` and
+`SIGNOFF PASS jyc_top: 30 passed`. Three of the project's own checks fail on
+that build and stay open: the hand-off view check, the flat insertion delay
+(5.107 ns against the limit of 5.1 ns) and flat timing (setup -0.073 ns, hold
+-0.050 ns). The block clocks each register group only in the cycles in which
+it loads, through fine clock gates below the units' root gates (`doc/spec.rst`,
+Register clock gating): 79 in the stripe over 3,654 of its 4,029 flops, and 63
+in the top's own logic over 2,644 of 5,601 (final netlists of rel10). At full
+load the stripe draws 18.28 mW against its goal of 34.0 mW, and the whole block
+97.48 mW against its goal of 160.0 mW. The stripe's outline, derived from the
+gated netlist at 52% starting utilization, is 856.32 x 1,712.34 um, and the die
+3,564.48 x 2,332.26 um (8,313,294 um2).
 
-rel9b is not a single `make signoff` from a fresh clone. The release run rel9
-was one, at commit e380f88, and its stripe failed one antenna net. The antenna
-stage was changed (commits f9b33ba and 706dc00), and a copy of rel9's build was
-brought up to date at 706dc00 with the top's ECO held as rel9 made it, since its
-only changed input was the stripe's timing views. `runs/release.rst` gives the
-steps.
+rel10 is not a single `make signoff` from a fresh clone. It began as one, on a
+fresh clone at the RTL of 2.1 (tree of e338715), and was brought forward in the
+same build through the flow and constraint commits up to 68bc240, with stages
+that those commits could not change held by `make -o`. Sign-off, the record
+renewals and the own checks then ran as separate commands on that build.
+`runs/release.rst` gives every step.
+
+Release 2.0 (build rel9b, commit 706dc00) stays buildable at its own commit. The
+patch of its metal-only trial, `eco/regfile_inverter_pair.patch`, names nets of
+2.0's netlist and runs at commit 29bc859 only.
 
 Release 1.2 (run rel8, commit ab47dee) stays buildable at its own commit: clone
 at ab47dee (tag v1.2) and run `make NUM_THREADS=8 signoff` into an empty
@@ -73,96 +78,130 @@ sign-off runs are full.
 
 ## Targets and results
 
-Every figure below is from rel9b (commit 706dc00, `runs/release.rst`) unless the
-row names another run. Release 1.2's figures (rel8) stand beside 2.0's in
+Every figure below is from rel10 (`runs/release.rst`) unless the row names
+another run. Release 2.0's figures (rel9b) stand beside 2.1's in
 `runs/release.rst`. `runs/runs.rst` has the table of runs.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups (lock not applicable in the build's clone; `signoff lock` passes in the tree) | rel9b |
-| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.297 ns, hold +0.038 ns | rel9b |
-| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass | rel9b |
-| stripe port registers against mean clock arrival | <= 0.5 ns | 0.378 ns | rel9b |
-| stripe clock slew | <= 150 ps | 112.8 ps | rel9b |
-| stripe mutants, all / control | >= 85% / >= 70% | 90% (27 of 30) / 75% (15 of 20) | rel9b |
-| stripe coverage, lines / branches | >= 90% | 97.3% / 95.6% | rel9b |
-| stripe die area | <= 1,536,172 um2 (goal) | 1,463,230 um2 (855.36 x 1,710.66 um) | rel9b |
-| stripe sign-off power, typical, `workload` | <= 34.0 mW (goal) | 18.27 mW (1.2: 45.29 mW) | rel9b |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups (`levels`: the stripe's own run says PASS on the same GDS and RTL) | rel9b |
-| top setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup 0.000 ns at a borrowing lockup latch, hold +0.047 ns | rel9b |
-| top DRC and LVS (stripes as hardened blocks), antenna, routing, parasitics | clean | pass | rel9b |
-| top slew, capacitance, fanout | pin limits | pass (worst slew 0.560 of 0.595 ns at the line delay's `A_MEN`; worst capacitance 57.9 of 64 fF) | rel9b |
-| top clock slew, port registers against mean clock arrival | <= 150 ps, <= 0.5 ns | 102.9 ps; 0.398 ns | rel9b |
-| top mutants, all / control | >= 85% / >= 70% | 90% (27 of 30) / 80% (16 of 20) | rel9b, runs/mutants.rst |
-| top coverage, lines / branches | >= 90% | 98.4% / 96.8% | rel9b |
-| top equivalence, crossings, gate-level runs, IR | pass | pass (equivalence 4,872 registers, 28 crossings, 24 of 24 gate-level runs, IR 0.117%) | rel9b |
-| top RTL comparison | pass | pass; 7 of 4,861 registers' next states rest on random runs, not a full proof | rel9b |
-| block sign-off power, typical, `workload` | <= 160.0 mW (goal) | 97.07 mW with each stripe counted from its own run (1.2: 210.1 mW) | rel9b |
-| top die area | <= 8,648,339 um2 (goal) | 8,298,356 um2 (3,560.64 x 2,330.58 um, 1.53:1) | rel9b |
-| top excepted endpoints | (record) | 1,661 of 25,187 timed, 26 exceptions | rel9b |
-| root gate enables, slow | > 0 | stripe `u_cg_div2` +0.483 ns (1.2: +0.215), `u_cg_core` +0.703; top at least +0.453 ns | rel9b, `slack` |
-| metal-only trial on spares, top | SIGNOFF PASS with `[frozen]` | SIGNOFF PASS, 31 groups; frozen 0 cells added, removed, resized or moved, 5 nets rerouted (inverter pair before `u_regfile/perf_fields[7]`) | metal4 on rel9b, `runs/metal_eco.rst` |
-| hand-off views against flat timing | clock tree paths within 0.05 ns; setup and hold through the views never more than 0.005 ns kinder than flat | pass in both modes at every corner; largest gain +0.0047 ns | `make handoff`, rel9b |
-| scan shift, every chain | flush | pass (stripe 4 of 4 chains, 3,123 cycles, 1 lockup latch; top 8 of 8, 9,105 cycles, 15 lockup latches as in 1.2) | `make scan-sim-stripe scan-sim-top`, rel9b |
-| four-state reset check | no unknown control output | pass | `tests/xcheck/run.sh`, rel9b |
-| insertion delay, clock pin to any sink, flat | <= 4.8 ns (plan) | 4.720 ns (slow, clk_core); clk_div2 4.688, clk_div4 4.540, clk_mem 1.208 ns | `make clock-report`, rel9b |
-| skew within a clock and at crossing flops, flat | <= 0.6 ns | top 0.472 ns (slow, within clk_div2), crossing 0.460 ns; stripe crossing 0.229 ns | same |
-| flat timing across the hierarchy, both modes, slow and fast | >= 0 | pass (setup 0.000 ns at a lockup latch in func; hold +0.111 ns slow, +0.031 ns fast) | `make flat-timing`, rel9b |
-| worst setup slack at flip-flops by clock, top flat, func, slow | (report) | clk_core +0.165 ns, clk_div2 +0.212, clk_div4 +1.906, clk_mem +0.588 | `make endpoint-slack`, rel9b |
-| idle standard-cell power | <= 15% of full load | 7.92% (6.271 of 79.182 mW, typical corner, final netlists; memories 0.030 of 33.791 mW) | `make idle-power`, rel9b |
-| static IR drop | <= 1.5% a level | sign-off: stripe 0.077%, top 0.117%; own split: top 0.110% / 0.118%, stripe 0.065% / 0.078% (VDD / VSS) | `signoff` `ir`, `make ir-drop`, rel9b |
-| partition starting utilization | 52% | 52.48% at the floorplan (855.36 x 1,710.66 um) | stripe floorplan, rel9 |
-| channels between partitions | <= 20 um | 19.68 um | top final database, rel9b |
-| die outline | about 3:2 | 3,560.64 x 2,330.58 um, 8.298 mm2, 1.53:1 | top floorplan, rel9 |
-| spare cells | 1 to 2% of a level's standard cells | 408 a level in 24 islands: 1.73% of the stripe's 23,617, 1.57% of the top's 25,970 | `make size-report`, rel9b |
-| search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff`, bench, rel9b |
+| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups (lock not applicable in the build's clone; `signoff lock` passes in the tree) | rel10 |
+| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.191 ns, hold +0.071 ns | rel10 |
+| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass | rel10 |
+| stripe port registers against mean clock arrival | <= 0.5 ns | 0.292 ns | rel10 |
+| stripe clock slew | <= 150 ps | 127.3 ps | rel10 |
+| stripe mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 80% (16 of 20) | rel10 |
+| stripe coverage, lines / branches | >= 90% | 97.6% / 95.7% | rel10 |
+| stripe die area | <= 1,536,172 um2 (goal) | 1,466,311 um2 (856.32 x 1,712.34 um) | rel10 |
+| stripe sign-off power, typical, `workload` | <= 34.0 mW (goal) | 18.28 mW (2.0: 18.27 mW) | rel10 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups (`levels`: the stripe's own run says PASS on the same GDS and RTL) | rel10 |
+| top setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup 0.000 ns at a borrowing lockup latch, hold +0.046 ns | rel10 |
+| top DRC and LVS (stripes as hardened blocks), antenna, routing, parasitics | clean | pass | rel10 |
+| top slew, capacitance, fanout | pin limits | pass (worst slew 0.471 of 0.595 ns at the line delay's `A_ADDR[9]`; worst capacitance 50.9 of 64 fF) | rel10 |
+| top clock slew, port registers against mean clock arrival | <= 150 ps, <= 0.5 ns | 70.2 ps; 0.377 ns | rel10 |
+| top mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 75% (15 of 20) | rel10 |
+| top coverage, lines / branches | >= 90% | 98.4% / 96.6% | rel10 |
+| top equivalence, crossings, gate-level runs, IR | pass | pass (equivalence 5,604 registers, 10 crossing items with the reset entry narrowed, 24 of 24 gate-level runs, IR 0.160%) | rel10 |
+| top RTL comparison | pass | pass; 7 of 5,619 registers' next states rest on random runs, not a full proof | rel10 |
+| block sign-off power, typical, `workload` | <= 160.0 mW (goal) | 97.48 mW with each stripe counted from its own run (2.0: 97.07 mW) | rel10 |
+| top die area | <= 8,648,339 um2 (goal) | 8,313,294 um2 (3,564.48 x 2,332.26 um, 1.53:1) | rel10 |
+| top excepted endpoints | (record) | 1,672 of 28,331 timed, 28 exceptions | rel10 |
+| hand-off views against flat timing | clock tree paths within 0.05 ns; setup and hold through the views never more than 0.005 ns kinder than flat | FAIL: hold at each stripe's `clk_div2_en` up to +0.088 ns kinder (shift, slow; +0.040 ns typical), setup at `u_stripe3/scan_in[1]` +0.0094 ns kinder; clock tree paths pass | `make top-handoff`, rel10 |
+| scan shift, every chain | flush | pass (stripe 4 of 4 chains, 3,138 cycles, 1 lockup latch; top 8 of 8, 9,261 cycles, 17 lockup latches) | `make scan-sim-stripe scan-sim-top`, rel10 |
+| four-state reset check | no unknown control output | pass | `tests/xcheck/run.sh`, rel10 |
+| insertion delay, clock pin to any sink, flat | <= 5.1 ns (requirement), 4.8 ns (plan) | FAIL: 5.107 ns (slow, clk_core, `u_stream_in/line_count[1]`); clk_div2 4.971, clk_div4 4.771, clk_mem 1.319 ns | `make clock-report`, rel10 |
+| skew within a clock and at crossing flops, flat | <= 0.6 ns | top 0.587 ns (slow, within clk_core), crossing 0.541 ns | same |
+| flat timing across the hierarchy, both modes, slow and fast | >= 0 | FAIL: setup -0.073 ns in func at the slow corner (26 endpoints, `u_activity_mon/restart` to the request FIFO's storage); hold -0.050 ns in func at the fast corner (4 endpoints, `cin_valid` to `u_stream_in/port_record`), -0.021 ns in shift | `make flat-timing`, rel10 |
+| worst setup slack at flip-flops by clock, top flat, func, slow | (report) | clk_core +0.035 ns, clk_div2 -0.073, clk_div4 +0.298, clk_mem +0.682 | `make endpoint-slack`, rel10 |
+| idle standard-cell power | <= 15% of full load | 8.60% (6.850 of 79.645 mW, typical corner, final netlists; memories 0.030 of 33.791 mW) | `make idle-power`, rel10 |
+| static IR drop | <= 1.5% a level | sign-off: stripe 0.073%, top 0.160%; own split: top 0.162% / 0.151%, stripe 0.074% / 0.072% (VDD / VSS) | `signoff` `ir`, `make ir-drop`, rel10 |
+| partition starting utilization | 52% | 52.42% at the floorplan (856.32 x 1,712.34 um) | stripe floorplan, rel10 |
+| die outline | about 3:2 | 3,564.48 x 2,332.26 um, 8.313 mm2, 1.53:1 | top floorplan, rel10 |
+| spare cells | 1 to 2% of a level's standard cells | 408 a level in 24 islands: 1.73% of the stripe's 23,609 placed cells, 1.38% of the top's 29,561 | `make size-report`, rel10 |
+| metal-only trial on spares, top | SIGNOFF PASS with `[frozen]` | SIGNOFF PASS, 31 groups, on 2.0's top (not repeated on 2.1) | metal4 on rel9b, `runs/metal_eco.rst` |
+| search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff`, bench, rel10 |
 
-Cells at synthesis: 18,131 a stripe and 18,887 in the top's own logic (23,501
-and 22,506 in 1.2); 23,613 and 25,962 placed standard cells in the final
-layouts.
+Cells at synthesis: 18,297 a stripe and 21,380 in the top's own logic (18,131
+and 18,887 in 2.0); 23,609 and 29,553 placed cells in the final layouts.
 
 ## What is open
 
 `signoff/pending` is empty: no item of any configuration is open at sign-off.
-What stays open, or was not checked in full:
+The release work of 2.1 is not complete. What stays open, or was not checked
+in full:
 
-* Release 2.0 was signed off on rel9b, which is rel9's fresh-clone build at
-  e380f88 brought up to date at 706dc00, not a second fresh run. The top's ECO
-  is rel9's, made against the stripe's views before the stripe's last antenna
-  diodes, and sign-off and the view check judged it against the final views.
-  A fresh run at 706dc00 was not made.
-* Sign-off ran at 6 and 7 threads on rel9b, and the own checks at 4. Results
-  depend on the thread count, and a run repeats exactly only at the same count.
-* The thinnest margins: the view check's largest gain is +0.0047 ns against
-  its tolerance of 0.005 ns (shift, slow, setup into a stripe; and +0.0046 ns
-  at the fast corner into the top's lockup latch after a stripe's scan
-  output); flat hold at the fast corner is +0.031 ns and the stripe's
-  sign-off hold +0.038 ns.
-* The gated RTL's mutant draws leave survivors at both levels. The stripe's
-  control draw reads 75% (15 of 20) against a bar of 70%. Its new survivor on
-  the reset change (`frame_cycle + 4'd1` in the window banks) is caught by
-  the unit bench, twice, but not by the locked bench (`runs/mutants.rst`).
-  One top survivor sits in the top's own root gate instance, which only the
-  locked bench can reach.
-* The stripe's global route needs one buffer per bank channel for every net
-  that joins both channels (134 buffers), because Metal5 over a turned bank
-  is closed at each TopMetal1 strap column.
-* The gated RTL simulates about three times slower than 1.2's, so the top's
-  mutants take about 20 minutes of CI at 12 cores.
-* Every unit opens the fine gate of a group with an asynchronous reset while
-  `rst_n` is low, so that the gated registers see edges in reset, also with a
-  random start state. An asynchronous reset behind a closed gate would reset
-  the registers the same way in silicon; the rule is there for simulation.
-* The flat analysis reads the busiest stripe copy's standard cells at
-  14.20 mW, 20% above the 11.79 mW of the stripe's own sign-off run (7% on
-  1.2's layouts). The gap was not traced (`runs/power.rst`).
-* The top's RTL comparison proves 4,854 of 4,861 registers' next states; 7
-  rest on random runs.
-* Setup at the top reads 0.000 ns at borrowing lockup latches in both the
-  tool's figure and flat timing; the flip-flop slacks are in the table above.
-* The kit's stricter antenna deck was not run on 2.0's GDS.
-* The early clock-to-output arcs of the stripe's views are told apart by a
-  `when` condition on the clock pin, and only OpenSTA has read them.
+* Three own checks fail on rel10, each against a figure of the requirements or
+  the project's own tolerance:
+  * Flat insertion delay: 5.107 ns at `u_stream_in/line_count[1]` against the
+    limit of 5.1 ns (slow corner, both modes); 2.0 read 4.720 ns. The top's
+    tree now carries the write queue's eight gated groups, and its mean arrival
+    moved later. Not traced further.
+  * Flat timing: setup -0.073 ns at the slow corner from `u_activity_mon/restart`
+    into the request FIFO's storage through the write queue's read mux (26
+    endpoints), where the top's sign-off reads every flip-flop path positive;
+    hold -0.050 ns at the fast corner from `cin_valid` into
+    `u_stream_in/port_record[4,6,7]`. The latter are the three registers whose
+    port mends the ECO's rules step took out again to meet setup (-0.301 ns
+    with them), so hold and setup at those inputs cannot both be met by the
+    current port budgets and tree. The project's margin report, which reads
+    the top through the stripes' views as sign-off does, finds the same
+    -0.073 ns setup path, where sign-off's own timing reads every flip-flop
+    path positive. The difference between the two readings was not traced.
+  * The hand-off view check: the stripe's views read the hold at `clk_div2_en`
+    up to 0.088 ns kinder than flat timing (shift, slow), with 1.9 ns or more of
+    slack either way, and the setup at `u_stripe3/scan_in[1]` 0.0094 ns kinder.
+    The top's sign-off reads the stripes through these views. Not traced.
+  Because the view check stops `make top-handoff`, `make signoff` stops there
+  too; on rel10 the sign-off runs and the remaining own checks were run as
+  separate commands.
+* rel10 is one build brought forward through commits, not a fresh run of the
+  final commit (`runs/release.rst`). The stripe's ECO and antenna stages ran
+  before 9f50324 and 64773c2, and the top's ECO before the constraint change
+  4170895; each of those commits acts on nothing at the held stage, by the
+  stage logs, but a fresh `make signoff` at the final commit was not run.
+* The RTL faults of 2.0 are mended and each test fails on 2.0 and passes on
+  2.1. Limits found while mending them:
+  * The write queue holds a `mem_req_ready` stall of up to 300 clk_mem cycles
+    (the interface); trial stalls lost a word between 380 and 420 cycles. Lines
+    much shorter than 800 records close words faster than the bound assumes.
+  * The core reset now reaches the memory port through a clk_mem synchronizer,
+    so `clk_mem` must run for three cycles while `rst_n` is low. The memory
+    port's reset testbench shows the clk_mem state changing only on clk_mem
+    edges; a torn request itself cannot be shown in simulation, and the
+    sign-off crossing check does not judge reset-domain paths.
+  * The output recovers from an underrun of up to one field (the interface);
+    beyond two fields' worth of releases the owed count saturates. The depth
+    was derived and tested in the unit bench only, since the locked memory
+    model cannot give long read latencies.
+  * Row tags compare the row's window slot, so rows 18 apart share a tag; fields
+    of 73 to 80, 145 to 152 or 217 to 224 lines could still blend a stale row's
+    vectors at a field start. Standard fields are not affected.
+  * Field marks between 4,097 and 4,100 cycles after the last record restart
+    the block or not depending on the divider phase; the model restarts on every
+    gap of 4,096 or more, so the idle case leaves those gaps out.
+  * A field mark parsed just before a restart now sets `FLAGS.FIELD` and counts
+    in `PERF_FIELDS`; the interface leaves that case unspecified.
+* Mutant survivors: the top's control draw reads 75% (15 of 20, bar 70%). New
+  survivors on the 2.1 changes are the stripe's `entry_clear` stuck at 0 (the
+  row-tag clear), caught only by the extra cases `row_lag` and `search_overrun`,
+  which sign-off's bench does not run, and `u_mem_port.u_fifo_div2_up.meta`
+  never reset.
+* The interface's latency figures come from `tests/latency/run.sh` on 2.1's RTL
+  (`tests/latency/results.txt`); its read-latency sweep covers four cases at
+  16 lanes, and the ratio of reads to writes was not measured.
+* The integration notes' clock arrival, exception and margin tables are from
+  earlier builds; rel10's reports are in `runs/handoff_2_1.rst`.
+* Sign-off ran at 6 threads (stripe) and 8 (top) on rel10, and the own checks
+  at 4. Results depend on the thread count.
+* CI took 24 min 52 s in a local clean-clone run with 6 mutant cores on a
+  loaded machine, over its 20-minute aim; the extra cases add about 2 minutes.
+* Still open from 2.0: the stripe's global route needs one buffer per bank
+  channel for every net that joins both channels; every unit opens the fine
+  gate of a group with an asynchronous reset while `rst_n` is low (a rule for
+  simulation); the top's RTL comparison rests 7 of 5,619 registers on random
+  runs; setup at the top reads 0.000 ns at borrowing lockup latches; the
+  kit's stricter antenna deck was not run; the early clock-to-output arcs of
+  the stripe's views have been read by OpenSTA only; the flat power of a
+  stripe copy against its own sign-off run was not traced again.
 
 ## Hand-off views
 
@@ -188,6 +227,33 @@ path of every clock (`make margin-report BUILD_NAME=NAME`), all from rel7.
 `make handoff` also checks each Liberty view against the final layout timed
 flat: the clock tree paths at every level, and at the top the setup and hold
 at every stripe pin (`view_clocks.rst` and `view_slack.rst` beside the views).
+
+## Release notes, 2.1
+
+* Build rel10 (`runs/release.rst`): a fresh clone at the RTL of 2.1, built from
+  22:39 on 2026-12-24 and brought forward through the commits up to 68bc240.
+  Verdicts: `SIGNOFF PASS jyc_stripe: 29 passed`, `SIGNOFF PASS jyc_top: 30
+  passed`. Own checks: scan shift and the four-state reset check pass; the
+  view check, the flat insertion delay and flat timing fail (What is open).
+* RTL: the seven faults of 2.0 in the table under RTL freeze. The top gains
+  an eight-word write queue (704 flops behind 8 fine gates) and a core-up
+  synchronizer in the memory port; the stripe gains 17 flops of row tags.
+* Sign-off configuration: the top's reset crossing entry names only the other
+  side's reset synchronizers, and a synchroniser entry covers the core reset
+  into clk_mem. Constraints bound the new crossing from the clk_core family's
+  registers, so that in shift `rst_n` reaches it through the bypass at the
+  shift period.
+* Flow: the ECO's hold step keeps the reset ports' nets out of its repair, its
+  rules step takes out port mends that cost setup, and the antenna stage puts a
+  `sg13g2_buf_4` beside a gate that six rounds of diodes did not help.
+* Tests: unit benches `mem_write_stall_tb` and `mem_port_reset_tb`, new checks in
+  six unit benches, four extra cases of the top testbench (`tests/extra`, run
+  by CI), and the latency measurement bench (`tests/latency`).
+* Documents: the interface and specification close four wrong statements and
+  fourteen gaps, and state the stall bound, the underrun depth, the order of
+  stream events against register accesses, field marks during the idle stop,
+  the row schedule's waits and the clk_mem edge after `rst_n` from which no
+  request leaves.
 
 ## Release notes, 2.0
 
