@@ -192,8 +192,9 @@ in full:
   earlier builds; rel10's reports are in `runs/handoff_2_1.rst`.
 * Sign-off ran at 6 threads (stripe) and 8 (top) on rel10, and the own checks
   at 4. Results depend on the thread count.
-* CI took 24 min 52 s in a local clean-clone run with 6 mutant cores on a
-  loaded machine, over its 20-minute aim; the extra cases add about 2 minutes.
+* A local clean-clone CI run of 57b79af with an empty `HOME` passed in 17 min
+  0 s at the default 12 mutant cores (24 min 52 s at 6 cores beside the
+  layout runs); the extra cases take about 2 minutes of it.
 * Still open from 2.0: the stripe's global route needs one buffer per bank
   channel for every net that joins both channels; every unit opens the fine
   gate of a group with an asynchronous reset while `rst_n` is low (a rule for
