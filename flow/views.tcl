@@ -342,8 +342,11 @@ foreach slew $clock_slews {
 # with a reference pin and cannot be replaced, so the check is taken from the required time
 # at the port (the arrival and the slack), against the clock edge at the clock pin.
 # The data transitions reach the 0.85 ns that a band register gives u_stripe3/cfg_rate_gain[1]
-# at the slow corner, since the timer extrapolates beyond the table.
-set data_slews {0.0 0.10 0.20 0.40 0.70 1.00 1.50}
+# at the slow corner, since the timer extrapolates beyond the table. Between its points the
+# timer interpolates, and with a point at 1.0 and the next at 1.5 ns the view read setup at
+# u_stripe3/scan_in[1] (1.28 ns at the slow corner, from the top's scan_in[6] buffer)
+# 0.0094 ns better than flat timing. Points at 0.05 and 1.25 ns bring that to 0.0041 ns.
+set data_slews {0.0 0.05 0.10 0.20 0.40 0.70 1.00 1.25 1.50}
 set data_inputs {}
 foreach port [get_ports -filter "direction == input" *] {
     set name [get_full_name $port]
