@@ -477,6 +477,101 @@ proc delay_early_gated_trees {block} {
 remove_fillers
 global_route -start_incremental
 
+# Delay chains against the insertion delay limit
+# The tree stage pads every root branch to one target. On the 2.1 top a late fine gate
+# set that target at 4.81 ns, and the top's ungated clk_core registers then came up to
+# 5.107 ns after the clock port on the falling edge (u_stream_in/line_count[1]) against
+# the 5.1 ns limit. While the latest register or SRAM clock pin, on either edge, lies less
+# than 0.1 ns before the limit, the tree stage's delay buffers nearest above it come out,
+# one for each 0.1 ns, rounded up. Every sink below that chain comes earlier by as much,
+# and the repair steps after this one take the paths that it changes.
+proc late_latency {pin} {
+    set latest ""
+    set vertex [lindex [$pin vertices] 0]
+    foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\d+ \S+ [v^](?:min|max) (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock edge]} {
+                continue
+            }
+            set edge [expr {$edge eq "^" ? "rise" : "fall"}]
+            set latency [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e9}]
+            if {$latest eq "" || $latency > $latest} {
+                set latest $latency
+            }
+        }
+        $paths finish
+    }
+    return $latest
+}
+
+proc trim_late_clock_chains {block limit places_name} {
+    upvar $places_name places
+    set sinks [all_registers -clock_pins]
+    foreach macro [get_cells -hierarchical -quiet -filter "ref_name =~ RM_IHPSG13_*" *] {
+        lappend sinks {*}[get_pins -of_objects $macro -filter "lib_pin_name =~ *CLK"]
+    }
+    for {set round 0} {$round < 4} {incr round} {
+        # The path iterators read the arrivals of the last search.
+        report_worst_slack -max > /dev/null
+        set latest 0.0
+        set latest_pin ""
+        foreach pin $sinks {
+            set latency [late_latency $pin]
+            if {$latency ne "" && $latency > $latest} {
+                set latest $latency
+                set latest_pin $pin
+            }
+        }
+        set excess [expr {$latest - ($limit - 0.1)}]
+        if {$latest_pin eq "" || $excess <= 0} {
+            utl::info FLW 93 "latest clock sink at [format %.3f $latest] ns, within the insertion delay limit"
+            return
+        }
+
+        # The chain nearest above the sink
+        set chain {}
+        set net [[sta::sta_to_db_pin $latest_pin] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                break
+            }
+            if {[string match clock_delay_* [$inst getName]]} {
+                lappend chain $inst
+            } elseif {[llength $chain]} {
+                break
+            }
+            set net [[$inst findITerm A] getNet]
+        }
+        set count [expr {min([llength $chain], int(ceil($excess / $::env(CLOCK_DELAY_STEP))))}]
+        utl::info FLW 94 "latest clock sink [get_full_name $latest_pin] at [format %.3f $latest] ns against\
+            $limit ns, $count of the [llength $chain] delay buffers above it taken out"
+        if {!$count} {
+            return
+        }
+        foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+            set input_net [[$inst findITerm A] getNet]
+            set output_net [[$inst findITerm X] getNet]
+            dict unset places [[[$input_net getFirstOutput] getInst] getName]
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    dict unset places [[$iterm getInst] getName]
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output_net
+        }
+    }
+}
+
 # A cell whose pins change net is routed again like a moved one
 source $::env(FLOW_DIR)/gate_enables.tcl
 if {$::env(ECO_STEP) ne "hold"} {
@@ -486,6 +581,7 @@ if {$::env(ECO_STEP) ne "hold"} {
 }
 switch $::env(ECO_STEP) {
     setup {
+        trim_late_clock_chains $block 5.1 places
         delay_early_macro_clocks $block
         delay_early_gated_trees $block
         delay_early_reset_sources $block
@@ -504,24 +600,19 @@ switch $::env(ECO_STEP) {
         }
 
         # Port mends that cost setup
-        # The hold step mends inputs into clk_core up to 0.25 ns of hold where its own session
-        # (shift, fast) reads 2 ns of setup, but a delay cell there costs 0.6 ns in func at the
-        # slow corner. On the 2.1 top three cin_sample registers ended at -0.30 ns behind
-        # the repair's own hold cells. A mend in front of an input's register that misses
-        # 0.05 ns of setup here is taken out again, which leaves that register the hold that
-        # the repair gave it.
+        # The hold step mends inputs into clk_core up to 0.25 ns of hold in its own session
+        # (shift, fast), but a delay cell costs 0.4 to 0.6 ns in func at the slow corner. On the 2.1 top three cin_sample registers ended at -0.30 ns behind
+        # the repair's own hold cells. A mend on a path from an input, at its register or at
+        # its pin, that misses 0.05 ns of setup here is taken out again, which leaves that
+        # register the hold that the repair gave it.
         set mends {}
         foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -slack_max 0.05 \
                 -group_path_count 1000 -endpoint_path_count 1] {
-            set pin [$end pin]
-            while {1} {
-                set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-                if {$driver eq "" || ![string match *mend_hold* [get_full_name [get_cells -of_objects $driver]]]} {
-                    break
+            foreach path_pin [[$end path] pins] {
+                set cell [get_cells -quiet -of_objects $path_pin]
+                if {[llength $cell] && [string match *mend_hold* [get_full_name $cell]]} {
+                    dict set mends [get_full_name $cell] 1
                 }
-                set cell [get_cells -of_objects $driver]
-                dict set mends [get_full_name $cell] [get_full_name [get_cells -of_objects $pin]]
-                set pin [get_pins -of_objects $cell -filter "direction == input"]
             }
         }
         foreach name [dict keys $mends] {
@@ -532,9 +623,9 @@ switch $::env(ECO_STEP) {
             if {$driver_term ne "NULL"} {
                 dict unset places [[$driver_term getInst] getName]
             }
-            dict unset places [dict get $mends $name]
             foreach iterm [$output_net getITerms] {
                 if {[$iterm getInst] ne $inst} {
+                    dict unset places [[$iterm getInst] getName]
                     $iterm disconnect
                     $iterm connect $input_net
                 }
@@ -557,8 +648,17 @@ switch $::env(ECO_STEP) {
         }
         utl::info FLW 43 "$upsized buffers of the rules step sized up to sg13g2_buf_4"
         repair_extracted_rules $block $reports
+
+        # At a top this last repair keeps 0.1 ns of setup. On the 2.1 top the extraction of
+        # its result read 0.066 ns less than it had left on the paths from
+        # u_activity_mon/restart into the request FIFO, which flat timing then read at
+        # -0.074 ns.
+        set setup_margin 0.02
+        if {[llength [get_cells -quiet -filter "ref_name == jyc_stripe" *]]} {
+            set setup_margin 0.1
+        }
         set_case_analysis 0 [get_ports {scan_en test_mode}]
-        repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
         size_gate_enable_paths 0.3
     }
     hold {
@@ -629,25 +729,46 @@ switch $::env(ECO_STEP) {
             # the registers. Flat timing, whose mean includes the partitions' registers,
             # took it 0.17 ns earlier than this session at the fast corner of the 2.0 top
             # (1.63 against 1.80 ns) and read -0.003 ns of hold at two cin_ registers where
-            # this session read +0.16 ns. At a top the paths from the inputs into clk_core,
-            # the clock that the partitions share, are mended up to 0.25 ns where their
-            # setup slack is 2 ns or more.
-            set candidates {}
+            # this session read +0.16 ns. At a top each input whose paths into clk_core,
+            # the clock that the partitions share, have less than 0.25 ns of hold gets one
+            # sg13g2_dlygate4sd2_1 (0.15 ns fast, 0.4 ns slow) between its pin and its
+            # input buffer. A delay cell in front of the register instead delayed every
+            # input of that register: on the 2.1 top the cells that cin_valid needed at
+            # the enables of port_record[4], [6] and [7] also delayed cin_sample, cost
+            # 0.3 ns of setup there and were taken out again by the rules step, and flat
+            # timing then read -0.050 ns of hold from cin_valid.
+            set mend_ports {}
             if {[llength $partitions]} {
                 foreach end [find_timing_paths -from [all_inputs -no_clocks] -to [get_clocks clk_core] \
                         -path_delay min -slack_max 0.25 -group_path_count 1000 -endpoint_path_count 1] {
-                    if {[$end check_role] eq "hold" && [$end slack] >= 0.02e-9} {
-                        lappend candidates [$end pin]
+                    set start [lindex [[$end path] pins] end]
+                    if {[$end check_role] eq "hold" && [$end slack] >= 0.02e-9
+                            && [llength [get_ports -quiet [get_full_name $start]]]
+                            && ![string match rst_* [get_full_name $start]]} {
+                        dict set mend_ports [get_full_name $start] 1
                     }
                 }
             }
-            foreach pin $candidates {
-                if {[get_property $pin slack_max] >= 2.0} {
-                    lappend pins $pin
-                    incr port_mends
+            foreach port_name [dict keys $mend_ports] {
+                set port_net [get_nets -of_objects [get_ports $port_name]]
+                set loads [get_pins -of_objects $port_net -filter "direction == input"]
+                if {[llength [lsearch -all -inline [lmap load $loads {get_full_name $load}] *mend_hold*]]} {
+                    continue
                 }
+                set cell_name mend_hold$mend_count
+                incr mend_count
+                set box [[sta::sta_to_db_pin [lindex $loads 0]] getBBox]
+                set dbu [$block getDbUnitsPerMicron]
+                set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+                insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -net $port_net -load_pins $loads \
+                    -location $location -buffer_name $cell_name -net_name mend_hold_net[string range $cell_name 9 end]
+                incr port_mends
             }
             if {![llength $pins]} {
+                if {[dict size $mend_ports]} {
+                    continue
+                }
                 break
             }
             foreach pin $pins {
@@ -664,7 +785,7 @@ switch $::env(ECO_STEP) {
             }
         }
         utl::info FLW 55 "$mend_count delay cells in front of hold endpoints that the repair left,\
-            $partition_mends of them after a partition's output, $port_mends after an input port"
+            $partition_mends of them after a partition's output, $port_mends of them at an input pin"
 
         # Removal from the reset ports
         # repair_timing leaves removal checks alone. In shift the reset ports reach their
