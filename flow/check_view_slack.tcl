@@ -80,14 +80,81 @@ proc pin_arrival {pin bound} {
     return $found
 }
 
-# Arrival at the top's driver of an input's net, or "none" where a stripe drives it
-proc launch_arrival {leaves bound} {
-    foreach leaf $leaves {
-        if {[$leaf is_driver] && ![in_copy [get_full_name $leaf]]} {
-            return [pin_arrival $leaf $bound]
+# Clock arrival at each port budget's reference register, by clock and bound
+# The SDC takes each port budget from the register nearest its clock's mean arrival. Flat
+# timing finds it inside a stripe and the view reading in the top, so a path launched at a
+# port starts up to 0.17 ns apart in the two readings for reasons outside the views. The
+# arrival is that of the clock's rising edge, which the budgets refer to.
+proc reference_arrivals {} {
+    set found {}
+    foreach {key pin} [array get ::clock_arrival::chosen] {
+        set clock [lindex [split $key ,] 0]
+        foreach bound {min max} {
+            set arrival ""
+            set paths [[lindex [$pin vertices] 0] path_iterator rise $bound]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {[regexp {^\d+ \S+ [v^](?:min|max) (\S+) \^ \(clock prop\)} [$path tag] -> path_clock]
+                        && $path_clock eq $clock} {
+                    set value [expr {[$path arrival] * 1e9}]
+                    if {$arrival eq "" || ($bound eq "max" ? $value > $arrival : $value < $arrival)} {
+                        set arrival $value
+                    }
+                }
+            }
+            $paths finish
+            if {$arrival eq ""} {
+                fail "the reference register of $clock, [get_full_name $pin], has no clock arrival"
+            }
+            dict set found $clock $bound $arrival
         }
     }
-    return none
+    return $found
+}
+
+set clock_tag {^\d+ \S+ [v^](?:min|max) (\S+) ([v^])}
+
+proc port_path_slack {end bound} {
+    set start [lindex [[$end path] pins] end]
+    if {![regexp $::clock_tag [[$end path] tag] -> clock]} {
+        fail "path from [get_full_name $start] through the stripes has no launching clock"
+    }
+    if {![dict exists $::references $clock]} {
+        fail "port [get_full_name $start] launches on $clock, which has no reference register"
+    }
+    set slack [expr {[$end slack] * 1e9}]
+    set reference [dict get $::references $clock $bound]
+    return [expr {$bound eq "min" ? $slack - $reference : $slack + $reference}]
+}
+
+# Worst slack of each kind at every input, from one search a kind and bound over all the
+# stripes' inputs. A path is counted at the input that it passes. Flat timing can hide an
+# input behind another one on the same endpoints, which leaves that input read through
+# the views alone.
+proc input_slacks {owners bound} {
+    set found {}
+    foreach kind {port register} from [list [all_inputs -no_clocks] $::register_clocks] {
+        foreach end [find_timing_paths -from $from -through [dict keys $owners] -path_delay $bound \
+                -group_path_count 1000000 -endpoint_path_count 4 -unique_paths_to_endpoint] {
+            if {$kind eq "port"} {
+                set slack [port_path_slack $end $bound]
+            } else {
+                set slack [expr {[$end slack] * 1e9}]
+            }
+            foreach path_pin [[$end path] pins] {
+                set name [get_full_name $path_pin]
+                if {[dict exists $owners $name]} {
+                    set owner [dict get $owners $name]
+                    set known none
+                    if {[dict exists $found $owner $kind]} {
+                        set known [dict get $found $owner $kind]
+                    }
+                    dict set found $owner $kind [worse $known $slack]
+                }
+            }
+        }
+    }
+    return $found
 }
 
 proc worse {first second} {
@@ -108,7 +175,17 @@ proc worse {first second} {
 # input.
 # Clock pins carry no data and are left out, as are the view's supply pins, which no net
 # drives.
+report_worst_slack -max > /dev/null
+set references [reference_arrivals]
+puts "port budget references: $references"
+set register_clocks [all_registers -clock_pins]
+foreach macro [get_cells -hierarchical -quiet -filter "ref_name =~ RM_IHPSG13_*" *] {
+    lappend register_clocks {*}[get_pins -of_objects $macro -filter "lib_pin_name =~ *CLK*"]
+}
+
 set found {}
+set checked {}
+set owners {}
 set clock_pins {}
 set undriven {}
 foreach pin $boundary {
@@ -160,13 +237,34 @@ foreach pin $boundary {
             foreach load $loads {
                 set slack [worse $slack [pin_slack $load $bound]]
             }
-            dict set found "$check in $name" [list $slack [launch_arrival $leaves $bound]]
+            dict set checked "$check in $name" $slack
+            foreach load $loads {
+                dict set owners [get_full_name $load] $name
+            }
         } else {
             foreach load $loads {
                 dict set found "$check out [get_full_name $load]" \
                     [list [pin_slack $load $bound] [pin_arrival $load $bound]]
             }
         }
+    }
+}
+# Inputs by kind of path
+foreach check {setup hold} bound {max min} {
+    set slacks [input_slacks $owners $bound]
+    dict for {key slack} $checked {
+        if {[lindex $key 0] ne $check} {
+            continue
+        }
+        set name [lindex $key 2]
+        set kinds {}
+        foreach kind {port register} {
+            lappend kinds [expr {[dict exists $slacks $name $kind] ? [dict get $slacks $name $kind] : "none"}]
+        }
+        if {$slack ne "none" && $kinds eq {none none} && $reading eq "view"} {
+            fail "$key is checked, but no path from a port or a register reaches it"
+        }
+        dict set found $key [concat $kinds [list $slack]]
     }
 }
 puts "[dict size $found] pin readings at [llength $boundary] stripe pins, clock pins left out: [join $clock_pins {, }],\
@@ -191,25 +289,22 @@ foreach line [split [read $handle] "\n"] {
     if {$line eq ""} {
         continue
     }
-    if {![regexp {^(setup|hold) (in|out) (\S+) (none|-?[0-9.]+) (none|-?[0-9.]+)$} $line -> check direction pin \
-            slack arrival]} {
+    if {![regexp {^(setup|hold) (in|out) (\S+) ((?:(?:none|-?[0-9.]+(?:e[-+]?[0-9]+)?) ?){2,3})$} $line -> check direction pin figures]
+            || [llength $figures] != ($direction eq "in" ? 3 : 2)} {
         close $handle
         fail "line of the view reading not understood: $line"
     }
-    dict set view "$check $direction $pin" [list $slack $arrival]
+    dict set view "$check $direction $pin" $figures
 }
 close $handle
 
 # Verdict of each reading
 # A check that the view has and flat timing lacks only makes the view stricter. A check
 # that flat timing has and the view lacks would pass any path, so it fails.
-# The top's port budgets take their clock from the register nearest the mean clock
-# arrival, which flat timing finds inside a stripe and the view reading in the top, so a
-# path from or to a top port moves by up to 0.08 ns between the readings for reasons
-# outside the view (scan_in[2] and scan_out[3] at the slow corner). An input is therefore
-# judged by its slack less the difference in arrival at the top's driver of its net, and
-# an output by the arrival at the top's load, late for setup and early for hold. Where a
-# stripe drives an input, its slack is taken as it is.
+# An input is judged by each kind of path apart, the port paths from their launch at time
+# zero, and its gain is the larger of the two. Its rows show the slack at the pin as it
+# is read. An output is judged by the arrival at the top's load, late for setup and early
+# for hold.
 set failures {}
 set rows {}
 set view_only {}
@@ -219,24 +314,39 @@ dict for {key flat_figures} $found {
         lappend failures "$key is read flat but not through the views"
         continue
     }
-    lassign $flat_figures flat_slack flat_arrival
-    lassign [dict get $view $key] view_slack view_arrival
+    set view_figures [dict get $view $key]
     lassign $key check direction
+    if {$direction eq "in"} {
+        set gain none
+        foreach kind {port register} flat_slack [lrange $flat_figures 0 1] view_slack [lrange $view_figures 0 1] {
+            if {$view_slack eq "none" && $flat_slack eq "none"} {
+                continue
+            } elseif {$flat_slack eq "none"} {
+                lappend view_only $key
+            } elseif {$view_slack eq "none"} {
+                lappend failures "$key has $kind paths flat ($flat_slack ns) but none through the views"
+            } else {
+                set difference [expr {$view_slack - $flat_slack}]
+                if {$gain eq "none" || $difference > $gain} {
+                    set gain $difference
+                }
+            }
+        }
+        if {$gain eq "none"} {
+            incr unchecked
+        } else {
+            lappend rows [list $gain $key [lindex $view_figures 2] [lindex $flat_figures 2]]
+        }
+        continue
+    }
+    lassign $flat_figures flat_slack flat_arrival
+    lassign $view_figures view_slack view_arrival
     if {$view_slack eq "none" && $flat_slack eq "none"} {
         incr unchecked
     } elseif {$flat_slack eq "none"} {
         lappend view_only $key
     } elseif {$view_slack eq "none"} {
         lappend failures "$key has a check flat ($flat_slack ns) but none through the views"
-    } elseif {$direction eq "in"} {
-        set shift 0.0
-        if {$view_arrival ne "none" && $flat_arrival ne "none"} {
-            set shift [expr {$view_arrival - $flat_arrival}]
-        } elseif {$view_arrival ne "none" || $flat_arrival ne "none"} {
-            lappend failures "$key has a driver in the top in one reading only"
-        }
-        set gain [expr {$view_slack - $flat_slack + ($check eq "setup" ? $shift : -$shift)}]
-        lappend rows [list $gain $key $view_slack $flat_slack]
     } elseif {$view_arrival eq "none" || $flat_arrival eq "none"} {
         lappend failures "$key has no arrival in one reading"
     } else {
@@ -265,7 +375,7 @@ foreach row $rows {
         lappend failures [format "%s reads %+.4f ns through the views, %+.4f ns flat" $key $view_slack $flat_slack]
     }
 }
-foreach key $view_only {
+foreach key [lsort -unique $view_only] {
     puts "VIEW ONLY $mode $corner $key [dict get $view $key]"
 }
 puts "$unchecked pin readings have no check in either reading, [llength $view_only] through the views alone"
