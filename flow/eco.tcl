@@ -750,7 +750,7 @@ switch $::env(ECO_STEP) {
                 }
             }
             foreach port_name [dict keys $mend_ports] {
-                set port_net [get_nets -of_objects [get_ports $port_name]]
+                set port_net [get_nets $port_name]
                 set loads [get_pins -of_objects $port_net -filter "direction == input"]
                 if {[llength [lsearch -all -inline [lmap load $loads {get_full_name $load}] *mend_hold*]]} {
                     continue
