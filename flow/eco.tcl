@@ -609,9 +609,10 @@ switch $::env(ECO_STEP) {
         foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -slack_max 0.05 \
                 -group_path_count 1000 -endpoint_path_count 1] {
             foreach path_pin [[$end path] pins] {
-                set cell [get_cells -quiet -of_objects $path_pin]
-                if {[llength $cell] && [string match *mend_hold* [get_full_name $cell]]} {
-                    dict set mends [get_full_name $cell] 1
+                foreach cell [get_cells -quiet -of_objects $path_pin] {
+                    if {[string match *mend_hold* [get_full_name $cell]]} {
+                        dict set mends [get_full_name $cell] 1
+                    }
                 }
             }
         }
