@@ -854,7 +854,7 @@ beside it. The top balances every one of its own branches, the ``yc_*`` port
 registers among them, to the stripes' clock pins plus the stripes' latency (the
 middle of the clock tree paths in the stripe's slow view, 1.86 ns), which came
 to a mean of 3.96 ns from the ``clk_core`` pin. The limit is 5.1 ns to any sink.
-On the routed database the ECO moves each SRAM's clock toward the middle of the registers that drive and capture it, with a buffer for each 0.1 ns that it is more than 0.2 ns early, since the placement estimate gives long clock wires more delay than they have once routed. Port budgets count from that arrival (:doc:`integration`). Skew must stay
+On the routed database the ECO moves each SRAM's clock toward the middle of the registers that drive and capture it, with a buffer for each 0.1 ns that it is more than 0.2 ns early, since the placement estimate gives long clock wires more delay than they have once routed. Port budgets count from that arrival (:doc:`integration`). Where a sink arrives within 0.1 ns of the 5.1 ns limit, the ECO also takes the tree stage's delay buffers out of the chain above it, one for each 0.1 ns. On 2.1 the fine gate of the previous-field vectors, whose 44 registers lie along 1.75 mm of the band, set the top's balance target at 4.81 ns, and one buffer came out of the chain of the top's ungated clk_core registers and one out of the stream output's. Skew must stay
 within 0.6 ns inside each synchronous clock and between clocks at crossing
 flops, across the hierarchy. The static IR-drop limit of 3% per rail is split
 as 1.5% in a stripe and 1.5% in the top, because the drops add.

@@ -1,11 +1,11 @@
 Hand-off reports of release 2.1
 ===============================
 
-These are the hand-off reports of the build rel10 (``runs/release.rst``),
+These are the hand-off reports of the build rel11 (``runs/release.rst``),
 copied from ``build/measure/`` as the make targets wrote them: ``make
 clock-arrival``, ``make exception-report`` and ``make margin-report`` (each with
-``BUILD_NAME=rel10``), and ``make size-report``, each run with the ``-o``
-options of the release record at 4 threads.
+``BUILD_NAME=rel11``), and ``make size-report`` (its final layout sections),
+each run with the ``-o`` options of the release record at 4 threads.
 
 Clock arrival at the port registers, jyc_stripe
 -----------------------------------------------
@@ -53,43 +53,43 @@ Clock arrival at the port registers, jyc_top
     ===== ====== ============================ ======== ========= ======= ======= =======
     mode  corner group                        clock    registers    mean     min     max
     ===== ====== ============================ ======== ========= ======= ======= =======
-    func  slow   all registers (reference)    clk_core       184   4.126   3.980   4.403
-    func  slow   all registers (reference)    clk_mem        325   0.864   0.820   0.936
-    func  slow   all registers (reference)    clk_div2      4230   4.029   3.794   4.287
-    func  slow   all registers (reference)    clk_div4       879   3.992   3.846   4.143
-    func  slow   ``cin_*`` capture            clk_core        16   4.185   4.099   4.253
-    func  slow   ``yc_*`` launch              clk_core        25   4.128   3.980   4.389
-    func  slow   ``mem_*`` capture            clk_mem        160   0.859   0.828   0.936
-    func  slow   ``mem_*`` launch             clk_mem         91   0.844   0.828   0.883
-    func  slow   ``scan_in`` capture          clk_core         7   3.753   3.661   3.841
-    func  slow   ``scan_in`` capture          clk_mem          1   0.843   0.843   0.843
-    func  slow   ``scan_out`` launch          clk_div2         5   4.034   3.939   4.080
-    func  slow   ``scan_out`` launch          clk_div4         2   4.029   3.984   4.073
-    func  slow   ``scan_out`` launch          clk_mem          1   0.910   0.910   0.910
-    func  fast   all registers (reference)    clk_core       184   1.825   1.730   1.937
-    func  fast   all registers (reference)    clk_mem        325   0.390   0.374   0.419
-    func  fast   all registers (reference)    clk_div2      4230   1.775   1.654   1.910
-    func  fast   all registers (reference)    clk_div4       879   1.772   1.723   1.843
-    func  fast   ``cin_*`` capture            clk_core        16   1.875   1.844   1.901
-    func  fast   ``yc_*`` launch              clk_core        25   1.821   1.755   1.926
-    func  fast   ``mem_*`` capture            clk_mem        160   0.389   0.376   0.419
-    func  fast   ``mem_*`` launch             clk_mem         91   0.386   0.376   0.396
-    func  fast   ``scan_in`` capture          clk_core         7   1.657   1.633   1.688
-    func  fast   ``scan_in`` capture          clk_mem          1   0.390   0.390   0.390
-    func  fast   ``scan_out`` launch          clk_div2         5   1.763   1.748   1.783
-    func  fast   ``scan_out`` launch          clk_div4         2   1.769   1.744   1.793
+    func  slow   all registers (reference)    clk_core       184   4.058   3.886   4.329
+    func  slow   all registers (reference)    clk_mem        325   0.861   0.817   0.931
+    func  slow   all registers (reference)    clk_div2      4230   4.039   3.815   4.288
+    func  slow   all registers (reference)    clk_div4       879   4.005   3.860   4.157
+    func  slow   ``cin_*`` capture            clk_core        16   4.081   3.997   4.153
+    func  slow   ``yc_*`` launch              clk_core        25   4.035   3.886   4.315
+    func  slow   ``mem_*`` capture            clk_mem        160   0.856   0.825   0.931
+    func  slow   ``mem_*`` launch             clk_mem         91   0.841   0.825   0.879
+    func  slow   ``scan_in`` capture          clk_core         7   3.748   3.663   3.812
+    func  slow   ``scan_in`` capture          clk_mem          1   0.841   0.841   0.841
+    func  slow   ``scan_out`` launch          clk_div2         5   4.040   3.949   4.087
+    func  slow   ``scan_out`` launch          clk_div4         2   4.042   3.997   4.086
+    func  slow   ``scan_out`` launch          clk_mem          1   0.907   0.907   0.907
+    func  fast   all registers (reference)    clk_core       184   1.796   1.713   1.904
+    func  fast   all registers (reference)    clk_mem        325   0.389   0.373   0.418
+    func  fast   all registers (reference)    clk_div2      4230   1.779   1.658   1.914
+    func  fast   all registers (reference)    clk_div4       879   1.777   1.728   1.848
+    func  fast   ``cin_*`` capture            clk_core        16   1.831   1.800   1.859
+    func  fast   ``yc_*`` launch              clk_core        25   1.781   1.713   1.894
+    func  fast   ``mem_*`` capture            clk_mem        160   0.388   0.375   0.418
+    func  fast   ``mem_*`` launch             clk_mem         91   0.385   0.375   0.395
+    func  fast   ``scan_in`` capture          clk_core         7   1.656   1.634   1.676
+    func  fast   ``scan_in`` capture          clk_mem          1   0.389   0.389   0.389
+    func  fast   ``scan_out`` launch          clk_div2         5   1.766   1.752   1.787
+    func  fast   ``scan_out`` launch          clk_div4         2   1.774   1.749   1.798
     func  fast   ``scan_out`` launch          clk_mem          1   0.407   0.407   0.407
-    shift slow   all registers (reference)    clk_core      5293   4.026   3.794   4.403
-    shift slow   all registers (reference)    clk_mem        325   0.864   0.820   0.936
-    shift slow   ``scan_in`` capture          clk_core         7   3.753   3.661   3.841
-    shift slow   ``scan_in`` capture          clk_mem          1   0.843   0.843   0.843
-    shift slow   ``scan_out`` launch          clk_core         7   4.032   3.939   4.080
-    shift slow   ``scan_out`` launch          clk_mem          1   0.910   0.910   0.910
-    shift fast   all registers (reference)    clk_core      5293   1.776   1.654   1.937
-    shift fast   all registers (reference)    clk_mem        325   0.390   0.374   0.419
-    shift fast   ``scan_in`` capture          clk_core         7   1.657   1.633   1.688
-    shift fast   ``scan_in`` capture          clk_mem          1   0.390   0.390   0.390
-    shift fast   ``scan_out`` launch          clk_core         7   1.765   1.744   1.793
+    shift slow   all registers (reference)    clk_core      5293   4.034   3.815   4.329
+    shift slow   all registers (reference)    clk_mem        325   0.861   0.817   0.931
+    shift slow   ``scan_in`` capture          clk_core         7   3.748   3.663   3.812
+    shift slow   ``scan_in`` capture          clk_mem          1   0.841   0.841   0.841
+    shift slow   ``scan_out`` launch          clk_core         7   4.041   3.949   4.087
+    shift slow   ``scan_out`` launch          clk_mem          1   0.907   0.907   0.907
+    shift fast   all registers (reference)    clk_core      5293   1.779   1.658   1.914
+    shift fast   all registers (reference)    clk_mem        325   0.389   0.373   0.418
+    shift fast   ``scan_in`` capture          clk_core         7   1.656   1.634   1.676
+    shift fast   ``scan_in`` capture          clk_mem          1   0.389   0.389   0.389
+    shift fast   ``scan_out`` launch          clk_core         7   1.768   1.749   1.798
     shift fast   ``scan_out`` launch          clk_mem          1   0.407   0.407   0.407
     ===== ====== ============================ ======== ========= ======= ======= =======
 
@@ -104,12 +104,14 @@ arguments and the endpoints it reaches.
     jyc_stripe func  line 35   create_generated_clock 1 2 5                       808  u_cg_div2/u_cell/GCLK
     jyc_stripe func  line 47   set_case_analysis    0                             5  test_mode
     jyc_stripe func  line 48   set_case_analysis    0                          4090  scan_en
+    REPORT PASS
     jyc_stripe shift line 51   set_case_analysis    1                             5  test_mode
     jyc_stripe shift line 52   set_case_analysis    1                          4090  scan_en
+    REPORT PASS
     jyc_top    func  line 41   create_generated_clock 1 2 5                      4235  7 objects, first u_band0/u_cg_div2/u_cell/GCLK
     jyc_top    func  line 43   create_generated_clock 1 2 9                       880  4 objects, first u_cg_comb2d_div4/u_cell/GCLK
-    jyc_top    func  line 59   set_case_analysis    0                          2506  test_mode
-    jyc_top    func  line 60   set_case_analysis    0                          5690  scan_en
+    jyc_top    func  line 59   set_case_analysis    0                          2499  test_mode
+    jyc_top    func  line 60   set_case_analysis    0                          5694  scan_en
     jyc_top    func  line 122  set_max_delay        7.5 -ignore_clock_latency      4  from rst_n to any
     jyc_top    func  line 123  set_false_path       -hold                         4  from rst_n to any
     jyc_top    func  line 122  set_max_delay        7.5 -ignore_clock_latency      3  from rst_mem_n to any
@@ -134,8 +136,9 @@ arguments and the endpoints it reaches.
     jyc_top    func  line 208  set_false_path       -hold                         2  from clk_mem to u_regfile/u_settings_xfer/u_from_mem/meta[0]$_DFF_PN0_/D u_regfile/u_settings_xfer/u_from_mem/meta[1]$_DFF_PN0_/D
     jyc_top    func  line 210  set_max_delay        7.5 -ignore_clock_latency      9  from 9 objects, first u_regfile/u_settings_xfer/held[0]$_DFFE_PN0P_ to clk_mem
     jyc_top    func  line 211  set_false_path       -hold                         9  from 9 objects, first u_regfile/u_settings_xfer/held[0]$_DFFE_PN0P_ to clk_mem
-    jyc_top    shift line 64   set_case_analysis    1                          2506  test_mode
-    jyc_top    shift line 65   set_case_analysis    1                          5690  scan_en
+    REPORT PASS
+    jyc_top    shift line 64   set_case_analysis    1                          2499  test_mode
+    jyc_top    shift line 65   set_case_analysis    1                          5694  scan_en
     jyc_top    shift line 135  set_false_path       -hold                        65  from rst_n to clk_mem
     jyc_top    shift line 136  set_false_path       -hold                       666  from rst_mem_n to clk_core
     jyc_top    shift line 170  set_max_delay        7.5 -ignore_clock_latency     12  from clk_core to 12 objects, first u_mem_port/u_req_fifo/u_write_gray_sync/meta[0]$_DFF_PN0_/D
@@ -158,60 +161,61 @@ arguments and the endpoints it reaches.
     jyc_top    shift line 208  set_false_path       -hold                         2  from clk_mem to u_regfile/u_settings_xfer/u_from_mem/meta[0]$_DFF_PN0_/D u_regfile/u_settings_xfer/u_from_mem/meta[1]$_DFF_PN0_/D
     jyc_top    shift line 210  set_max_delay        7.5 -ignore_clock_latency      9  from 9 objects, first u_regfile/u_settings_xfer/held[0]$_DFFE_PN0P_ to clk_mem
     jyc_top    shift line 211  set_false_path       -hold                         9  from 9 objects, first u_regfile/u_settings_xfer/held[0]$_DFFE_PN0P_ to clk_mem
+    REPORT PASS
 
 Worst path of each clock
 ------------------------
 
 ::
 
-    worst path of each clock, build rel10
+    worst path of each clock, build rel11
     level      reading check clock    path       slack depth wire%    skew   crpr start -> end
     jyc_stripe netlist hold  clk_core worst     +0.050     0   0.0  +0.166 +0.045 u_search_engine/tag5[3]$_DFF_PN0_/Q -> fill_data_q[47]$_DFF_PN0_/SCD
     jyc_stripe netlist hold  clk_div2 worst     +0.048     0   3.8  +0.234 +0.041 u_mc_fetch/active[11][6]$_DFF_P_/Q -> u_mc_fetch/age[2]$_DFF_PN0_/SCD
     jyc_stripe netlist setup clk_core worst     +0.035    13   2.3  -0.211 +0.098 u_window_banks/frame_cycle[0]$_DFF_PN0_/Q -> u_window_banks/bank_address[0][6]$_DFF_P_/D
     jyc_stripe netlist setup clk_div2 worst     +0.711     6   1.7  +6.526 +0.000 rst_n -> u_block_rater/g_incoming[0].u_fg_incoming/u_cell/GATE
-    jyc_top    flat    hold  clk_core worst     -0.050     4   4.5  +0.471 +0.000 cin_valid -> u_stream_in/port_record[4]$_DFFE_PN0P_/D
-    jyc_top    flat    hold  clk_core out       +0.207     2   1.5  +0.451 +0.027 u_stripe0/u_mc_fetch/request_block[2]$_DFF_PN0_/Q -> u_clock_gen/u_reset/meta$_DFF_PN0_/SCD
-    jyc_top    flat    hold  clk_core in        +0.266     3   1.4  +0.203 +0.000 scan_in[0] -> u_stripe0/u_search_engine/tag1[13]$_DFF_PN0_/SCD
-    jyc_top    flat    hold  clk_div2 worst     +0.013     0   2.3  +0.324 +0.050 u_mem_sched/u_fill_pack/fill_data[4]$_DFF_PN0_/Q -> u_band3/stripe_fill_data[4]$_DFF_P_/D
-    jyc_top    flat    hold  clk_div2 out       +0.117     1   8.3  +0.306 +0.050 u_stripe2/u_block_rater/dy[2]$_DFF_PN0_/Q -> scan_lockup_9/D
-    jyc_top    flat    hold  clk_div2 in        +0.356     2   0.2  +0.201 +0.065 u_band0/stripe_blk_abort$_DFF_PN0_/Q -> u_stripe0/blk_abort_q$_DFF_PN0_/D
-    jyc_top    flat    hold  clk_div4 worst     +0.053     2   0.5  +0.299 +0.092 u_stream_in/u_parser/reg_wdata[9]$_DFFE_PN0P_/Q -> u_regfile/noise_floor[9]$_DFFE_PN0P_/D
-    jyc_top    flat    hold  clk_div4 out       +0.262     1  32.9  +0.370 +0.067 u_stripe3/u_block_rater/dy[2]$_DFF_PN0_/Q -> scan_lockup_12/D
-    jyc_top    flat    hold  clk_mem  worst     +0.046     1   0.0  +0.061 +0.000 mem_rsp_rdata[5] -> u_mem_port/rsp_word[5]$_DFF_P_/D
-    jyc_top    flat    setup clk_core worst     +0.035    13   2.3  -0.411 +0.298 u_stripe2/u_window_banks/frame_cycle[0]$_DFF_PN0_/Q -> u_stripe2/u_window_banks/bank_address[0][6]$_DFF_P_/D
-    jyc_top    flat    setup clk_core out       +4.984     2   0.6  -0.011 +0.066 u_stripe0/u_mc_fetch/request_block[2]$_DFF_PN0_/Q -> u_clock_gen/u_reset/meta$_DFF_PN0_/SCD
-    jyc_top    flat    setup clk_core in        +0.635     3  30.4  -0.506 +0.000 scan_in[6] -> u_stripe3/u_block_rater/g_buffer[1].g_block[11].entry[8]$_DFF_PN0_/SCD
-    jyc_top    flat    setup clk_div2 worst     -0.073    16   6.9  -0.870 +0.066 u_activity_mon/restart$_DFFE_PN0P_/Q -> u_mem_port/u_req_fifo/storage[3][34]$_DFFE_PP_/D
-    jyc_top    flat    setup clk_div2 out       +0.000     2   2.2  -0.360 +0.098 u_stripe2/u_search_engine/difference[0][15]$_DFF_P_/Q -> scan_lockup_10/D
-    jyc_top    flat    setup clk_div2 in        +1.450    11   6.6  -1.370 +0.066 u_clock_gen/u_reset/held$_DFF_PN0_/Q -> u_stripe3/u_block_rater/g_incoming[0].u_fg_incoming/u_cell/GATE
-    jyc_top    flat    setup clk_div4 worst     +0.000     1  15.6  -0.256 +0.140 u_stripe3/u_block_rater/dy[2]$_DFF_PN0_/Q -> scan_lockup_12/D
-    jyc_top    flat    setup clk_div4 no-latch  +0.298    11   9.6  -0.815 +0.066 u_activity_mon/restart$_DFFE_PN0P_/Q -> u_comb2d/line_count[2]$_DFFE_PN0P_/D
-    jyc_top    flat    setup clk_mem  worst     +0.682     7   0.8  -0.174 +0.000 mem_req_ready -> u_mem_port/mem_req_wdata[60]$_DFFE_PP_/D
-    jyc_top    view    hold  clk_core worst     +0.072     0   0.6  +0.360 +0.214 u_stream_out/owed[2]$_DFFE_PN0P_/Q -> u_stream_out/owed[3]$_DFFE_PN0P_/SCD
-    jyc_top    view    hold  clk_core out       +0.205     1   0.2  +1.367 +0.027 u_stripe0/scan_out[1] -> u_clock_gen/u_reset/meta$_DFF_PN0_/SCD
-    jyc_top    view    hold  clk_core in        +0.355     0   0.7  -0.930 +0.065 u_band0/stripe_blk_abort$_DFF_PN0_/Q -> u_stripe0/blk_abort
-    jyc_top    view    hold  clk_div2 worst     +0.012     0   2.3  +0.324 +0.050 u_mem_sched/u_fill_pack/fill_data[4]$_DFF_PN0_/Q -> u_band3/stripe_fill_data[4]$_DFF_P_/D
-    jyc_top    view    hold  clk_div2 out       +0.116     0   0.6  +1.233 +0.050 u_stripe2/scan_out[0] -> scan_lockup_9/D
-    jyc_top    view    hold  clk_div4 worst     +0.053     2   0.5  +0.299 +0.092 u_stream_in/u_parser/reg_wdata[9]$_DFFE_PN0P_/Q -> u_regfile/noise_floor[9]$_DFFE_PN0P_/D
-    jyc_top    view    hold  clk_div4 out       +0.251     0   9.5  +1.303 +0.067 u_stripe3/scan_out[0] -> scan_lockup_12/D
-    jyc_top    view    hold  clk_mem  worst     +0.046     1   0.0  +0.061 +0.000 mem_rsp_rdata[5] -> u_mem_port/rsp_word[5]$_DFF_P_/D
-    jyc_top    view    setup clk_core worst     +0.203     5   1.3  -0.414 +0.000 cin_sample[6] -> u_stream_in/port_record[6]$_DFFE_PN0P_/D
-    jyc_top    view    setup clk_core out       +4.987     1   0.1  +2.473 +0.066 u_stripe0/scan_out[1] -> u_clock_gen/u_reset/meta$_DFF_PN0_/SCD
-    jyc_top    view    setup clk_core in        +0.346     1  75.2  -3.049 +0.000 scan_in[6] -> u_stripe3/scan_in[1]
-    jyc_top    view    setup clk_div2 worst     -0.073    16   6.9  -0.870 +0.066 u_activity_mon/restart$_DFFE_PN0P_/Q -> u_mem_port/u_req_fifo/storage[3][34]$_DFFE_PP_/D
-    jyc_top    view    setup clk_div2 out       +0.000     1   0.6  +2.238 +0.098 u_stripe2/scan_out[2] -> scan_lockup_10/D
-    jyc_top    view    setup clk_div4 worst     +0.000     1   0.7  +2.157 +0.098 u_stripe0/scan_out[3] -> scan_lockup_5/D
-    jyc_top    view    setup clk_div4 no-latch  +0.298    11   9.6  -0.815 +0.066 u_activity_mon/restart$_DFFE_PN0P_/Q -> u_comb2d/line_count[2]$_DFFE_PN0P_/D
-    jyc_top    view    setup clk_mem  worst     +0.682     7   0.8  -0.174 +0.000 mem_req_ready -> u_mem_port/mem_req_wdata[60]$_DFFE_PP_/D
-    
+    jyc_top    flat    hold  clk_core worst     +0.050     0   0.0  +0.254 +0.133 u_stripe2/u_search_engine/tag5[3]$_DFF_PN0_/Q -> u_stripe2/fill_data_q[47]$_DFF_PN0_/SCD
+    jyc_top    flat    hold  clk_core out       +0.253     2   1.5  +0.406 +0.026 u_stripe0/u_mc_fetch/request_block[2]$_DFF_PN0_/Q -> u_clock_gen/u_reset/meta$_DFF_PN0_/SCD
+    jyc_top    flat    hold  clk_core in        +0.264     3   2.2  +0.234 +0.000 scan_in[1] -> u_stripe0/u_mc_fetch/request_block[1]$_DFF_PN0_/SCD
+    jyc_top    flat    hold  clk_div2 worst     +0.017     3  18.0  +0.295 +0.049 u_band3/vec_new_dy[2]$_DFF_P_/Q -> u_mem_sched/u_vector_store/u_sram/u_macro/A_DIN[56]
+    jyc_top    flat    hold  clk_div2 out       +0.098     1   8.1  +0.320 +0.049 u_stripe2/u_block_rater/dy[2]$_DFF_PN0_/Q -> scan_lockup_9/D
+    jyc_top    flat    hold  clk_div2 in        +0.357     2   0.2  +0.199 +0.065 u_band0/stripe_blk_abort$_DFF_PN0_/Q -> u_stripe0/blk_abort_q$_DFF_PN0_/D
+    jyc_top    flat    hold  clk_div4 worst     +0.056     2   0.5  +0.297 +0.092 u_stream_in/u_parser/reg_wdata[9]$_DFFE_PN0P_/Q -> u_regfile/noise_floor[9]$_DFFE_PN0P_/D
+    jyc_top    flat    hold  clk_div4 out       +0.248     1  31.3  +0.368 +0.066 u_stripe3/u_block_rater/dy[2]$_DFF_PN0_/Q -> scan_lockup_12/D
+    jyc_top    flat    hold  clk_mem  worst     +0.046     1   0.0  +0.062 +0.000 mem_rsp_rdata[5] -> u_mem_port/rsp_word[5]$_DFF_P_/D
+    jyc_top    flat    setup clk_core worst     +0.035    13   2.3  -0.406 +0.293 u_stripe3/u_window_banks/frame_cycle[0]$_DFF_PN0_/Q -> u_stripe3/u_window_banks/bank_address[0][6]$_DFF_P_/D
+    jyc_top    flat    setup clk_core out       +4.878     2   0.6  -0.106 +0.065 u_stripe0/u_mc_fetch/request_block[2]$_DFF_PN0_/Q -> u_clock_gen/u_reset/meta$_DFF_PN0_/SCD
+    jyc_top    flat    setup clk_core in        +0.458    11   4.6  -2.766 +0.065 u_clock_gen/u_reset/held$_DFF_PN0_/Q -> u_stripe2/u_cg_div2/u_cell/GATE
+    jyc_top    flat    setup clk_div2 worst     +0.000     2   2.2  -0.314 +0.098 u_stripe2/u_search_engine/difference[0][15]$_DFF_P_/Q -> scan_lockup_10/D
+    jyc_top    flat    setup clk_div2 no-latch  +0.208    16   6.0  -0.740 +0.065 u_activity_mon/restart$_DFFE_PN0P_/Q -> u_mem_port/u_req_fifo/storage[3][34]$_DFFE_PP_/D
+    jyc_top    flat    setup clk_div2 in        +1.557    11   6.8  -1.248 +0.065 u_clock_gen/u_reset/held$_DFF_PN0_/Q -> u_stripe3/u_block_rater/g_incoming[0].u_fg_incoming/u_cell/GATE
+    jyc_top    flat    setup clk_div4 worst     +0.000     1  14.7  -0.264 +0.140 u_stripe3/u_block_rater/dy[2]$_DFF_PN0_/Q -> scan_lockup_12/D
+    jyc_top    flat    setup clk_div4 no-latch  +0.525    11   8.5  -0.685 +0.065 u_activity_mon/restart$_DFFE_PN0P_/Q -> u_comb2d/line_count[2]$_DFFE_PN0P_/D
+    jyc_top    flat    setup clk_mem  worst     +0.684     7   0.8  -0.172 +0.000 mem_req_ready -> u_mem_port/mem_req_wdata[60]$_DFFE_PP_/D
+    jyc_top    view    hold  clk_core worst     +0.060     3   1.4  +0.291 +0.026 u_regfile/idle_enable$_DFFE_PN1P_/Q -> u_activity_mon/state[2]$_DFF_PN0_/D
+    jyc_top    view    hold  clk_core out       +0.252     1   0.2  +1.322 +0.026 u_stripe0/scan_out[1] -> u_clock_gen/u_reset/meta$_DFF_PN0_/SCD
+    jyc_top    view    hold  clk_core in        +0.356     0   0.7  -0.932 +0.065 u_band0/stripe_blk_abort$_DFF_PN0_/Q -> u_stripe0/blk_abort
+    jyc_top    view    hold  clk_div2 worst     +0.017     3  18.0  +0.295 +0.049 u_band3/vec_new_dy[2]$_DFF_P_/Q -> u_mem_sched/u_vector_store/u_sram/u_macro/A_DIN[56]
+    jyc_top    view    hold  clk_div2 out       +0.095     0   0.4  +1.241 +0.049 u_stripe2/scan_out[0] -> scan_lockup_9/D
+    jyc_top    view    hold  clk_div4 worst     +0.056     2   0.5  +0.297 +0.092 u_stream_in/u_parser/reg_wdata[9]$_DFFE_PN0P_/Q -> u_regfile/noise_floor[9]$_DFFE_PN0P_/D
+    jyc_top    view    hold  clk_div4 out       +0.238     0   8.8  +1.302 +0.066 u_stripe3/scan_out[0] -> scan_lockup_12/D
+    jyc_top    view    hold  clk_mem  worst     +0.046     1   0.0  +0.062 +0.000 mem_rsp_rdata[5] -> u_mem_port/rsp_word[5]$_DFF_P_/D
+    jyc_top    view    setup clk_core worst     +0.195    17   0.7  -0.625 +0.468 u_stream_out/read_pointer[0]$_DFFE_PN0P_/Q -> u_stream_out/yc_y[4]$_DFF_PN0_/D
+    jyc_top    view    setup clk_core out       +4.880     1   0.1  +2.378 +0.065 u_stripe0/scan_out[1] -> u_clock_gen/u_reset/meta$_DFF_PN0_/SCD
+    jyc_top    view    setup clk_core in        +0.447     1  75.2  -2.939 +0.000 scan_in[6] -> u_stripe3/scan_in[1]
+    jyc_top    view    setup clk_div2 worst     +0.000     1   0.6  +2.270 +0.098 u_stripe2/scan_out[2] -> scan_lockup_10/D
+    jyc_top    view    setup clk_div2 no-latch  +0.208    16   6.0  -0.740 +0.065 u_activity_mon/restart$_DFFE_PN0P_/Q -> u_mem_port/u_req_fifo/storage[3][34]$_DFFE_PP_/D
+    jyc_top    view    setup clk_div4 worst     +0.000     1   0.7  +2.166 +0.098 u_stripe0/scan_out[3] -> scan_lockup_5/D
+    jyc_top    view    setup clk_div4 no-latch  +0.525    11   8.5  -0.685 +0.065 u_activity_mon/restart$_DFFE_PN0P_/Q -> u_comb2d/line_count[2]$_DFFE_PN0P_/D
+    jyc_top    view    setup clk_mem  worst     +0.684     7   0.8  -0.172 +0.000 mem_req_ready -> u_mem_port/mem_req_wdata[60]$_DFFE_PP_/D
+
     the top's endpoints after a stripe output, the stripes as their timing views against their netlists
     setup: 179 top endpoints after a stripe output, on the same capture clock in both readings
       flat worst +0.000 ns at scan_lockup_10/D (clk_div2), view +0.000 ns there
       view minus flat from -7.302 ns (u_band3/bl_out_y[4]$_DFF_P_/D) to +0.002 ns (u_clock_gen/u_reset/meta$_DFF_PN0_/SCD)
     hold: 179 top endpoints after a stripe output, on the same capture clock in both readings
-      flat worst +0.117 ns at scan_lockup_9/D (clk_div2), view +0.116 ns there
-      view minus flat from -0.016 ns (scan_lockup_16/D) to -0.000 ns (u_band2/bl_out_y[6]$_DFF_P_/D)
+      flat worst +0.098 ns at scan_lockup_9/D (clk_div2), view +0.095 ns there
+      view minus flat from -0.016 ns (scan_lockup_16/D) to -0.000 ns (u_band2/bl_out_c[1]$_DFF_P_/D)
 
 Size report
 -----------
@@ -236,17 +240,17 @@ Size report
 
     jyc_top: final layout build/jyc_top/final.def
       kind                                       cells   area um2
-      synthesized logic                          19983     483366
-      clock tree buffers                          2314      61379
-      hold buffers                                1084      17701
-      repair and port buffers                     3980      32115
+      synthesized logic                          19983     483359
+      clock tree buffers                          2312      61332
+      hold buffers                                1070      17473
+      repair and port buffers                     3981      32120
       scan lockup latches and chain buffers         25        610
       spare cells (with their tie cells)           408       5617
       tie cells                                    614       4456
-      antenna diodes                              1145       6232
-      fill                                       73589     810607
+      antenna diodes                              1138       6194
+      fill                                       73594     810930
       SRAM macros                                    4          0
       stripe partitions                              4          0
-      all but fill and decap                     29561
-      all                                       103150
-      The synthesized logic holds 5601 scan flops, which take 82867 um2 more than plain ones.
+      all but fill and decap                     29539
+      all                                       103133
+      The synthesized logic holds 5601 scan flops, which take 82875 um2 more than plain ones.

@@ -206,6 +206,79 @@ levels, modes and corners (top crossing +0.521 ns slow, -0.235 ns fast); flat
 timing passed in both modes at both corners (setup +3.854 ns, hold +0.046 ns
 slow; hold +0.038 ns fast).
 
+rel11, commits 868cdd8 to 44e1f01: release 2.1
+----------------------------------------------
+
+rel11 is the build of rel10, below, brought on through five commits that mend
+the three own checks that had failed on it (:doc:`own_checks_2_1`): finer
+input check tables in the views (868cdd8), the ECO's trim of late delay chains,
+port mends at the pins and a 0.1 ns setup margin in the top's last repair
+(c98dbb3, with the fixes a6428c3 and 44e1f01), and the view check's comparison
+by kind of path (23be152). The stripe's views and the top from its ECO on were
+made again at 8 threads from 05:57 on 2026-12-25::
+
+    make NUM_THREADS=8 -o build/jyc_stripe/eco.hash -o build/jyc_stripe/eco_final.hash \
+        -o build/jyc_top/cts.hash -o build/jyc_top/groute.hash -o build/jyc_top/route.hash \
+        [-o build/jyc_top/eco.hash] top-handoff top-gds
+
+In the build the top's placement had been made again after rel10's route,
+under the constraint change 4170895, so its tree stage and routes were held:
+they are rel10's. The first two runs of the top's ECO stopped in the new code (STA-0100
+in the hold step, STA-2204 in the rules step). After the second fix the rules
+step was run on its own from the hold step's database, and make went on with
+the top's ECO held (the bracketed option). The stripe was judged by a plain run
+at ``-j 6`` on its new views; the top's record was renewed by a full run with
+``--record`` and then judged by a counting run at ``-j 8``::
+
+    SIGNOFF PASS jyc_stripe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS jyc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+==================================  ==============  ==============
+figure, top                         rel10           rel11
+==================================  ==============  ==============
+setup slack (ns)                    0.000 (latch)   0.000 (latch)
+hold slack (ns)                     +0.046          +0.049
+port skew (ns)                      0.377           0.296
+clock slew (ps)                     70.2            69.9
+placed cells                        29,553          29,539
+wire length (um)                    2,501,610       2,501,290
+power (mW)                          97.475          97.448
+IR drop (%)                         0.160           0.158
+excepted endpoints                  1,672           1,672
+==================================  ==============  ==============
+
+The stripe's figures are rel10's: its layout did not change.
+
+The project's own checks on rel11, at 4 threads:
+
+===================================  ======  ===============================================
+check                                result  figures
+===================================  ======  ===============================================
+scan shift, jyc_top, final layout    pass    8 of 8 chains, 9,261 cycles (``SCAN_DB=final.odb``)
+clock report, all                    pass    insertion delay clk_core 4.987 ns at
+                                             ``u_stream_in/line_count[1]``, clk_div2 4.974,
+                                             clk_div4 4.784, clk_mem 1.314 ns; skew at
+                                             crossings 0.567 ns, within clk_core 0.481,
+                                             clk_div2 0.532 ns (slow)
+flat timing, func and shift          pass    setup 0.000 ns in func (lockup latch), +3.538 ns
+                                             in shift; hold +0.017 ns fast, +0.154 ns slow
+endpoint slack, top flat, slow       done    flip-flops clk_core +0.035, clk_div2 +0.208,
+                                             clk_div4 +0.525, clk_mem +0.684 ns
+IR drop, own split                   pass    top 0.160% / 0.151%, stripe 0.074% / 0.072%
+                                             (VDD / VSS)
+idle power                           pass    8.59% (6.836 of 79.619 mW of standard cells,
+                                             typical corner); memories 0.030 of 33.791 mW
+hand-off views against flat timing   pass    largest gain of the views +0.0048 ns (setup out
+                                             of the stripes, fast); clock tree paths pass
+===================================  ======  ===============================================
+
+The stripe's scan shift and the four-state reset check were not run again:
+the stripe's layout and the RTL are those of rel10, where both passed. The
+hand-off reports are in :doc:`handoff_2_1`.
+
+What went unchecked: a fresh ``make signoff`` at 44e1f01, the kit's stricter
+antenna deck, and a metal-only trial on 2.1's top.
+
 rel10, commits e338715 to 68bc240: release 2.1
 ----------------------------------------------
 

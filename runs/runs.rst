@@ -841,3 +841,23 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - pass
      - 8.3133e6
      - SIGNOFF PASS, 30 groups; 97.48 mW against 160.0; own checks: view check, insertion delay (5.107 ns) and flat timing (-0.073 / -0.050 ns) fail; :doc:`release`
+   * - release 2.1, rel11 at 868cdd8 to 44e1f01 (rel10's build with new views, 8 threads; sign-off at 6)
+     - jyc_stripe
+     - sign-off
+     - +0.191
+     - 
+     - +0.071
+     - 0
+     - pass
+     - 1.4663e6
+     - SIGNOFF PASS, 29 groups, on the finer views; layout of rel10; :doc:`release`
+   * - release 2.1, rel11 at 868cdd8 to 44e1f01 (the top from its ECO, 8 threads; sign-off at 8)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 
+     - +0.049
+     - 0
+     - pass
+     - 8.3133e6
+     - SIGNOFF PASS, 30 groups; 97.45 mW against 160.0; every own check passes (insertion delay 4.987 ns, flat hold +0.017 ns); :doc:`own_checks_2_1`

@@ -11,29 +11,30 @@ vector, correct the displaced samples' subcarrier phase, and blend temporal with
 banks in each stripe, and a 1024x64 vector store, a 1024x32 line delay and two
 2-port 256x32 read-FIFO macros in the top.
 
-![Routed jyc_stripe of release 2.1 (build rel10)](runs/pictures/jyc_stripe_final.png)
+![Routed jyc_stripe of release 2.1 (builds rel10 and rel11)](runs/pictures/jyc_stripe_final.png)
 
 Release 2.1 mends seven faults of 2.0 against the interface, each shown by a
-test (RTL freeze, below). It is signed off at both levels on the build rel10
-(`runs/release.rst`): `SIGNOFF PASS jyc_stripe: 29 passed` and
-`SIGNOFF PASS jyc_top: 30 passed`. Three of the project's own checks fail on
-that build and stay open: the hand-off view check, the flat insertion delay
-(5.107 ns against the limit of 5.1 ns) and flat timing (setup -0.073 ns, hold
--0.050 ns). The block clocks each register group only in the cycles in which
-it loads, through fine clock gates below the units' root gates (`doc/spec.rst`,
-Register clock gating): 79 in the stripe over 3,654 of its 4,029 flops, and 63
-in the top's own logic over 2,644 of 5,601 (final netlists of rel10). At full
-load the stripe draws 18.28 mW against its goal of 34.0 mW, and the whole block
-97.48 mW against its goal of 160.0 mW. The stripe's outline, derived from the
-gated netlist at 52% starting utilization, is 856.32 x 1,712.34 um, and the die
-3,564.48 x 2,332.26 um (8,313,294 um2).
+test (RTL freeze, below). It is signed off at both levels on the build rel11
+(`runs/release.rst`): `SIGNOFF PASS jyc_stripe: 29 passed` and `SIGNOFF PASS
+jyc_top: 30 passed`, and every own check passes on it. rel11 is rel10, on which
+three own checks had failed, with the top's ECO and every stage after it run
+again (`runs/own_checks_2_1.rst`). The block clocks each register group only in
+the cycles in which it loads, through fine clock gates below the units' root
+gates (`doc/spec.rst`, Register clock gating): 79 in the stripe over 3,654 of
+its 4,029 flops, and 63 in the top's own logic over 2,644 of 5,601 (final
+netlists of rel10). At full load the stripe draws 18.28 mW against its goal of
+34.0 mW, and the whole block 97.45 mW against its goal of 160.0 mW. The stripe's
+outline, derived from the gated netlist at 52% starting utilization, is 856.32 x
+1,712.34 um, and the die 3,564.48 x 2,332.26 um (8,313,294 um2).
 
-rel10 is not a single `make signoff` from a fresh clone. It began as one, on a
-fresh clone at the RTL of 2.1 (tree of e338715), and was brought forward in the
-same build through the flow and constraint commits up to 68bc240, with stages
-that those commits could not change held by `make -o`. Sign-off, the record
-renewals and the own checks then ran as separate commands on that build.
-`runs/release.rst` gives every step.
+rel11 is not a single `make signoff` from a fresh clone. rel10 began as one, on
+a fresh clone at the RTL of 2.1 (tree of e338715), and was brought forward in
+the same build through the flow and constraint commits up to 68bc240; rel11
+brought it on to 44e1f01. Stages that those commits could not change were held
+by `make -o`, among them the top's placement, tree and routes, which were made
+before the constraint change 4170895. Sign-off, the record renewals and the
+own checks then ran as separate commands on that build. `runs/release.rst`
+gives every step.
 
 Release 2.0 (build rel9b, commit 706dc00) stays buildable at its own commit. The
 patch of its metal-only trial, `eco/regfile_inverter_pair.patch`, names nets of
@@ -78,45 +79,46 @@ sign-off runs are full.
 
 ## Targets and results
 
-Every figure below is from rel10 (`runs/release.rst`) unless the row names
-another run. Release 2.0's figures (rel9b) stand beside 2.1's in
-`runs/release.rst`. `runs/runs.rst` has the table of runs.
+Every figure below is from rel11 (`runs/release.rst`) unless the row names
+another run. The stripe's layout is the same in rel10 and rel11. Release 2.0's
+figures (rel9b) stand beside 2.1's in `runs/release.rst`. `runs/runs.rst` has
+the table of runs.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups (lock not applicable in the build's clone; `signoff lock` passes in the tree) | rel10 |
-| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.191 ns, hold +0.071 ns | rel10 |
-| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass | rel10 |
-| stripe port registers against mean clock arrival | <= 0.5 ns | 0.292 ns | rel10 |
-| stripe clock slew | <= 150 ps | 127.3 ps | rel10 |
-| stripe mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 80% (16 of 20) | rel10 |
-| stripe coverage, lines / branches | >= 90% | 97.6% / 95.7% | rel10 |
-| stripe die area | <= 1,536,172 um2 (goal) | 1,466,311 um2 (856.32 x 1,712.34 um) | rel10 |
-| stripe sign-off power, typical, `workload` | <= 34.0 mW (goal) | 18.28 mW (2.0: 18.27 mW) | rel10 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups (`levels`: the stripe's own run says PASS on the same GDS and RTL) | rel10 |
-| top setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup 0.000 ns at a borrowing lockup latch, hold +0.046 ns | rel10 |
-| top DRC and LVS (stripes as hardened blocks), antenna, routing, parasitics | clean | pass | rel10 |
-| top slew, capacitance, fanout | pin limits | pass (worst slew 0.471 of 0.595 ns at the line delay's `A_ADDR[9]`; worst capacitance 50.9 of 64 fF) | rel10 |
-| top clock slew, port registers against mean clock arrival | <= 150 ps, <= 0.5 ns | 70.2 ps; 0.377 ns | rel10 |
-| top mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 75% (15 of 20) | rel10 |
-| top coverage, lines / branches | >= 90% | 98.4% / 96.6% | rel10 |
-| top equivalence, crossings, gate-level runs, IR | pass | pass (equivalence 5,604 registers, 10 crossing items with the reset entry narrowed, 24 of 24 gate-level runs, IR 0.160%) | rel10 |
-| top RTL comparison | pass | pass; 7 of 5,619 registers' next states rest on random runs, not a full proof | rel10 |
-| block sign-off power, typical, `workload` | <= 160.0 mW (goal) | 97.48 mW with each stripe counted from its own run (2.0: 97.07 mW) | rel10 |
-| top die area | <= 8,648,339 um2 (goal) | 8,313,294 um2 (3,564.48 x 2,332.26 um, 1.53:1) | rel10 |
-| top excepted endpoints | (record) | 1,672 of 28,331 timed, 28 exceptions | rel10 |
-| hand-off views against flat timing | clock tree paths within 0.05 ns; setup and hold through the views never more than 0.005 ns kinder than flat | FAIL: hold at each stripe's `clk_div2_en` up to +0.088 ns kinder (shift, slow; +0.040 ns typical), setup at `u_stripe3/scan_in[1]` +0.0094 ns kinder; clock tree paths pass | `make top-handoff`, rel10 |
-| scan shift, every chain | flush | pass (stripe 4 of 4 chains, 3,138 cycles, 1 lockup latch; top 8 of 8, 9,261 cycles, 17 lockup latches) | `make scan-sim-stripe scan-sim-top`, rel10 |
-| four-state reset check | no unknown control output | pass | `tests/xcheck/run.sh`, rel10 |
-| insertion delay, clock pin to any sink, flat | <= 5.1 ns (requirement), 4.8 ns (plan) | FAIL: 5.107 ns (slow, clk_core, `u_stream_in/line_count[1]`); clk_div2 4.971, clk_div4 4.771, clk_mem 1.319 ns | `make clock-report`, rel10 |
-| skew within a clock and at crossing flops, flat | <= 0.6 ns | top 0.587 ns (slow, within clk_core), crossing 0.541 ns | same |
-| flat timing across the hierarchy, both modes, slow and fast | >= 0 | FAIL: setup -0.073 ns in func at the slow corner (26 endpoints, `u_activity_mon/restart` to the request FIFO's storage); hold -0.050 ns in func at the fast corner (4 endpoints, `cin_valid` to `u_stream_in/port_record`), -0.021 ns in shift | `make flat-timing`, rel10 |
-| worst setup slack at flip-flops by clock, top flat, func, slow | (report) | clk_core +0.035 ns, clk_div2 -0.073, clk_div4 +0.298, clk_mem +0.682 | `make endpoint-slack`, rel10 |
-| idle standard-cell power | <= 15% of full load | 8.60% (6.850 of 79.645 mW, typical corner, final netlists; memories 0.030 of 33.791 mW) | `make idle-power`, rel10 |
-| static IR drop | <= 1.5% a level | sign-off: stripe 0.073%, top 0.160%; own split: top 0.162% / 0.151%, stripe 0.074% / 0.072% (VDD / VSS) | `signoff` `ir`, `make ir-drop`, rel10 |
+| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups (lock not applicable in the build's clone; `signoff lock` passes in the tree) | rel11, on the finer views |
+| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.191 ns, hold +0.071 ns | rel10 and rel11 |
+| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass | rel10 and rel11 |
+| stripe port registers against mean clock arrival | <= 0.5 ns | 0.292 ns | rel10 and rel11 |
+| stripe clock slew | <= 150 ps | 127.3 ps | rel10 and rel11 |
+| stripe mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 80% (16 of 20) | rel10 and rel11 |
+| stripe coverage, lines / branches | >= 90% | 97.6% / 95.7% | rel10 and rel11 |
+| stripe die area | <= 1,536,172 um2 (goal) | 1,466,311 um2 (856.32 x 1,712.34 um) | rel10 and rel11 |
+| stripe sign-off power, typical, `workload` | <= 34.0 mW (goal) | 18.28 mW (2.0: 18.27 mW) | rel10 and rel11 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups (`levels`: the stripe's own run says PASS on the same GDS and RTL) | rel11 |
+| top setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup 0.000 ns at a borrowing lockup latch, hold +0.049 ns | rel11 |
+| top DRC and LVS (stripes as hardened blocks), antenna, routing, parasitics | clean | pass | rel11 |
+| top slew, capacitance, fanout | pin limits | pass (worst slew 0.518 of 0.595 ns at a read FIFO SRAM's `B_MEN`; worst capacitance 49.4 of 64 fF) | rel11 |
+| top clock slew, port registers against mean clock arrival | <= 150 ps, <= 0.5 ns | 69.9 ps; 0.296 ns | rel11 |
+| top mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 75% (15 of 20) | rel11 |
+| top coverage, lines / branches | >= 90% | 98.4% / 96.6% | rel11 |
+| top equivalence, crossings, gate-level runs, IR | pass | pass (equivalence 5,604 registers, 10 crossing items with the reset entry narrowed, 24 of 24 gate-level runs, IR 0.158%) | rel11 |
+| top RTL comparison | pass | pass; 7 of 5,619 registers' next states rest on random runs, not a full proof | rel11 |
+| block sign-off power, typical, `workload` | <= 160.0 mW (goal) | 97.45 mW with each stripe counted from its own run (2.0: 97.07 mW) | rel11 |
+| top die area | <= 8,648,339 um2 (goal) | 8,313,294 um2 (3,564.48 x 2,332.26 um, 1.53:1) | rel11 |
+| top excepted endpoints | (record) | 1,672 of 28,331 timed, 28 exceptions | rel11 |
+| hand-off views against flat timing | clock tree paths within 0.05 ns; setup and hold through the views never more than 0.005 ns kinder than flat | pass: largest gain of the views +0.0048 ns (setup out of the stripes, func and shift, fast); clock tree paths pass | `make top-handoff`, rel11 |
+| scan shift, every chain | flush | pass (stripe 4 of 4 chains, 3,138 cycles, 1 lockup latch, rel10; top on its final layout 8 of 8, 9,261 cycles, 17 lockup latches, rel11) | `make scan-sim-stripe`, `make SCAN_DB=final.odb scan-sim-top` |
+| four-state reset check | no unknown control output | pass (RTL, unchanged since rel10) | `tests/xcheck/run.sh`, rel10 |
+| insertion delay, clock pin to any sink, flat | <= 5.1 ns (requirement), 4.8 ns (plan) | 4.987 ns (slow, clk_core, `u_stream_in/line_count[1]`; 5.107 ns on rel10); clk_div2 4.974, clk_div4 4.784, clk_mem 1.314 ns | `make clock-report`, rel11 |
+| skew within a clock and at crossing flops, flat | <= 0.6 ns | top 0.567 ns (slow, at crossings, from `u_band2`'s clk_div2 fill registers into `u_stripe2`'s clk_core ones); within clk_core 0.481, clk_div2 0.532 ns | same |
+| flat timing across the hierarchy, both modes, slow and fast | >= 0 | setup 0.000 ns in func at the slow corner (lockup latch), +3.538 ns in shift; hold +0.017 ns at the fast corner in both modes, +0.154 ns at the slow one | `make flat-timing`, rel11 |
+| worst setup slack at flip-flops by clock, top flat, func, slow | (report) | clk_core +0.035 ns, clk_div2 +0.208, clk_div4 +0.525, clk_mem +0.684 | `make endpoint-slack`, rel11 |
+| idle standard-cell power | <= 15% of full load | 8.59% (6.836 of 79.619 mW, typical corner, final netlists; memories 0.030 of 33.791 mW) | `make idle-power`, rel11 |
+| static IR drop | <= 1.5% a level | sign-off: stripe 0.073%, top 0.158%; own split: top 0.160% / 0.151%, stripe 0.074% / 0.072% (VDD / VSS) | `signoff` `ir`, `make ir-drop`, rel11 |
 | partition starting utilization | 52% | 52.42% at the floorplan (856.32 x 1,712.34 um) | stripe floorplan, rel10 |
 | die outline | about 3:2 | 3,564.48 x 2,332.26 um, 8.313 mm2, 1.53:1 | top floorplan, rel10 |
-| spare cells | 1 to 2% of a level's standard cells | 408 a level in 24 islands: 1.73% of the stripe's 23,609 placed cells, 1.38% of the top's 29,561 | `make size-report`, rel10 |
+| spare cells | 1 to 2% of a level's standard cells | 408 a level in 24 islands: 1.73% of the stripe's 23,609 placed cells, 1.38% of the top's 29,539 | `make size-report`, rel11 |
 | metal-only trial on spares, top | SIGNOFF PASS with `[frozen]` | SIGNOFF PASS, 31 groups, on 2.0's top (not repeated on 2.1) | metal4 on rel9b, `runs/metal_eco.rst` |
 | search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff`, bench, rel10 |
 
@@ -125,39 +127,29 @@ and 18,887 in 2.0); 23,609 and 29,553 placed cells in the final layouts.
 
 ## What is open
 
-`signoff/pending` is empty: no item of any configuration is open at sign-off.
-The release work of 2.1 is not complete. What stays open, or was not checked
-in full:
+`signoff/pending` is empty: no item of any configuration is open at sign-off,
+and every own check passes on rel11. What stays open, or was not checked in
+full:
 
-* Three own checks fail on rel10, each against a figure of the requirements or
-  the project's own tolerance:
-  * Flat insertion delay: 5.107 ns at `u_stream_in/line_count[1]` against the
-    limit of 5.1 ns (slow corner, both modes); 2.0 read 4.720 ns. The top's
-    tree now carries the write queue's eight gated groups, and its mean arrival
-    moved later. Not traced further.
-  * Flat timing: setup -0.073 ns at the slow corner from `u_activity_mon/restart`
-    into the request FIFO's storage through the write queue's read mux (26
-    endpoints), where the top's sign-off reads every flip-flop path positive;
-    hold -0.050 ns at the fast corner from `cin_valid` into
-    `u_stream_in/port_record[4,6,7]`. The latter are the three registers whose
-    port mends the ECO's rules step took out again to meet setup (-0.301 ns
-    with them), so hold and setup at those inputs cannot both be met by the
-    current port budgets and tree. The project's margin report, which reads
-    the top through the stripes' views as sign-off does, finds the same
-    -0.073 ns setup path, where sign-off's own timing reads every flip-flop
-    path positive. The difference between the two readings was not traced.
-  * The hand-off view check: the stripe's views read the hold at `clk_div2_en`
-    up to 0.088 ns kinder than flat timing (shift, slow), with 1.9 ns or more of
-    slack either way, and the setup at `u_stripe3/scan_in[1]` 0.0094 ns kinder.
-    The top's sign-off reads the stripes through these views. Not traced.
-  Because the view check stops `make top-handoff`, `make signoff` stops there
-  too; on rel10 the sign-off runs and the remaining own checks were run as
-  separate commands.
-* rel10 is one build brought forward through commits, not a fresh run of the
-  final commit (`runs/release.rst`). The stripe's ECO and antenna stages ran
-  before 9f50324 and 64773c2, and the top's ECO before the constraint change
-  4170895; each of those commits acts on nothing at the held stage, by the
-  stage logs, but a fresh `make signoff` at the final commit was not run.
+* rel11 is one build brought forward through commits, not a fresh run of the
+  final commit (`runs/release.rst`). The top's placement, tree and routes were
+  made before the constraint change 4170895, which bounds a shift-mode path
+  that no stage before the finish times; a fresh clone would place the top
+  again. The stripe's ECO and antenna stages ran before 9f50324, 64773c2 and
+  the ECO commits of rel11, which act on nothing in the stripe (the new ECO
+  steps act only where a sink nears the insertion limit or at a level with
+  partitions), but that was not run. On rel11 the top's ECO rules step was run
+  on its own after its fix (commit 44e1f01), from the hold step's database. A
+  fresh `make signoff` at the final commit was not run.
+* Margins that rel11 leaves thin: flat hold +0.017 ns at the fast corner;
+  skew at crossings 0.567 ns against 0.6; the views' largest gain 0.0048 ns
+  against the tolerance of 0.005. The fine gate of the previous-field vectors
+  still sets the top's balance target (4.81 ns), and the ECO takes delay
+  buffers back out above the latest sinks; a tree stage that keeps that group
+  near its gate was not tried.
+* The view check compares each stripe input's worst path from a port and from
+  a register. Flat timing can hide an input behind another one that reaches
+  the same endpoints, and such an input is then read through the views alone.
 * The RTL faults of 2.0 are mended and each test fails on 2.0 and passes on
   2.1. Limits found while mending them:
   * The write queue holds a `mem_req_ready` stall of up to 300 clk_mem cycles
@@ -189,8 +181,8 @@ in full:
   (`tests/latency/results.txt`); its read-latency sweep covers four cases at
   16 lanes, and the ratio of reads to writes was not measured.
 * The integration notes' clock arrival, exception and margin tables are from
-  earlier builds; rel10's reports are in `runs/handoff_2_1.rst`.
-* Sign-off ran at 6 threads (stripe) and 8 (top) on rel10, and the own checks
+  earlier builds; rel11's reports are in `runs/handoff_2_1.rst`.
+* Sign-off ran at 6 threads (stripe) and 8 (top) on rel11, and the own checks
   at 4. Results depend on the thread count.
 * A local clean-clone CI run of 57b79af with an empty `HOME` passed in 17 min
   0 s at the default 12 mutant cores (24 min 52 s at 6 cores beside the
@@ -231,11 +223,13 @@ at every stripe pin (`view_clocks.rst` and `view_slack.rst` beside the views).
 
 ## Release notes, 2.1
 
-* Build rel10 (`runs/release.rst`): a fresh clone at the RTL of 2.1, built from
-  22:39 on 2026-12-24 and brought forward through the commits up to 68bc240.
-  Verdicts: `SIGNOFF PASS jyc_stripe: 29 passed`, `SIGNOFF PASS jyc_top: 30
-  passed`. Own checks: scan shift and the four-state reset check pass; the
-  view check, the flat insertion delay and flat timing fail (What is open).
+* Build rel11 (`runs/release.rst`): rel10, a fresh clone at the RTL of 2.1
+  built from 22:39 on 2026-12-24 and brought forward to 68bc240, brought on to
+  44e1f01 on 2026-12-25 with the stripe's views and the top from its ECO made
+  again. Verdicts: `SIGNOFF PASS jyc_stripe: 29 passed`, `SIGNOFF PASS
+  jyc_top: 30 passed`. Every own check passes; on rel10 the view check, the
+  flat insertion delay (5.107 ns) and flat timing (-0.073 / -0.050 ns) had
+  failed (`runs/own_checks_2_1.rst`).
 * RTL: the seven faults of 2.0 in the table under RTL freeze. The top gains
   an eight-word write queue (704 flops behind 8 fine gates) and a core-up
   synchronizer in the memory port; the stripe gains 17 flops of row tags.
@@ -244,9 +238,15 @@ at every stripe pin (`view_clocks.rst` and `view_slack.rst` beside the views).
   into clk_mem. Constraints bound the new crossing from the clk_core family's
   registers, so that in shift `rst_n` reaches it through the bypass at the
   shift period.
-* Flow: the ECO's hold step keeps the reset ports' nets out of its repair, its
-  rules step takes out port mends that cost setup, and the antenna stage puts a
-  `sg13g2_buf_4` beside a gate that six rounds of diodes did not help.
+* Flow: the ECO's hold step keeps the reset ports' nets out of its repair and
+  mends an input's hold between its pin and its input buffer, its rules step
+  takes out port mends that cost setup and keeps 0.1 ns of setup at a top, its
+  first step takes the tree stage's delay buffers out above a sink within
+  0.1 ns of the insertion limit, and the antenna stage puts a `sg13g2_buf_4`
+  beside a gate that six rounds of diodes did not help. The views' input check
+  tables have two more data transition points.
+* Own checks: the view check compares an input's port paths and register paths
+  apart, each port path from a launch at time zero.
 * Tests: unit benches `mem_write_stall_tb` and `mem_port_reset_tb`, new checks in
   six unit benches, four extra cases of the top testbench (`tests/extra`, run
   by CI), and the latency measurement bench (`tests/latency`).
