@@ -121,6 +121,9 @@ module jyc_top (
     logic [1:0]  bl_line;
     logic        bl_buffer;
     logic [4:0]  bl_slot;
+    logic [1:0]      buf_row_valid;
+    logic [1:0][1:0] buf_row_field;
+    logic [1:0][6:0] buf_row_number;
     logic [3:0]  bl_out_valid;
     logic [3:0][9:0] bl_out_y;
     logic [3:0][9:0] bl_out_c;
@@ -406,6 +409,9 @@ module jyc_top (
         .bl_line            (bl_line),
         .bl_buffer          (bl_buffer),
         .bl_slot            (bl_slot),
+        .buf_row_valid      (buf_row_valid),
+        .buf_row_field      (buf_row_field),
+        .buf_row_number     (buf_row_number),
         .bl_out_valid       (bl_out_valid),
         .bl_out_y           (bl_out_y),
         .bl_out_c           (bl_out_c),
@@ -528,6 +534,9 @@ module jyc_top (
         .blk_ref_valid   (blk_ref_valid),
         .blk_abort       (blk_abort),
         .search_overrun_toggle (st_overrun_toggle[0]),
+        .buf_row_valid   (buf_row_valid),
+        .buf_row_field   (buf_row_field),
+        .buf_row_number  (buf_row_number),
         .ref_valid       (ref_valid),
         .req_valid       (req_valid),
         .req_ready       (req_ready),

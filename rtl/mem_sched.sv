@@ -60,6 +60,9 @@ module mem_sched (
     output logic            blk_ref_valid,
     output logic            blk_abort,
     input  logic            search_overrun_toggle,
+    output logic [1:0]      buf_row_valid,
+    output logic [1:0][1:0] buf_row_field,
+    output logic [1:0][6:0] buf_row_number,
     output logic            ref_valid,
 
     output logic            req_valid,
@@ -208,43 +211,48 @@ module mem_sched (
 
     // ------------------------------------------------------------------
     // Output progress
+    // fields_open counts the fields that the input has opened and the output path has not
+    // finished, so field f is finished once fields_open <= write_field - f (mod 4). The
+    // vertical blanking keeps the output path within two fields of the input.
 
     logic       op_seen;
     logic       done_seen;
+    logic       done_event;
     logic       op_valid;
     logic [1:0] op_field_last;
     logic [8:0] op_index_last;
-    logic       done_valid;
-    logic [1:0] done_field_last;
+    logic [2:0] fields_open;
+
+    assign done_event = op_field_done ^ done_seen;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            op_seen         <= 1'b0;
-            done_seen       <= 1'b0;
-            op_valid        <= 1'b0;
-            op_field_last   <= 2'd0;
-            op_index_last   <= 9'd0;
-            done_valid      <= 1'b0;
-            done_field_last <= 2'd0;
+            op_seen       <= 1'b0;
+            done_seen     <= 1'b0;
+            op_valid      <= 1'b0;
+            op_field_last <= 2'd0;
+            op_index_last <= 9'd0;
+            fields_open   <= 3'd0;
         end else begin
             op_seen   <= op_toggle;
             done_seen <= op_field_done;
             if (restart) begin
-                op_valid   <= 1'b0;
-                done_valid <= 1'b0;
+                op_valid    <= 1'b0;
+                fields_open <= 3'd0;
             end else begin
                 if (op_toggle ^ op_seen) begin
                     op_valid      <= 1'b1;
                     op_field_last <= op_field;
                     op_index_last <= op_active_index;
                 end
-                if (op_field_done ^ done_seen) begin
-                    done_valid      <= 1'b1;
-                    done_field_last <= op_field;
-                end
+                fields_open <= fields_open + 3'(fs_do) - 3'(done_event & (fields_open != 3'd0));
             end
         end
     end
+
+    function automatic logic output_finished(input logic [1:0] field);
+        output_finished = (fields_open <= {1'b0, write_field - field});
+    endfunction
 
     // ------------------------------------------------------------------
     // Fill job state
@@ -322,6 +330,7 @@ module mem_sched (
     logic [1:0]         search_row_field;
     logic               row_ready;
     logic               switch_ready;
+    logic               fill_stale;
     logic               restart_field;
     logic               fill_advance;
     logic               job_done;
@@ -340,6 +349,10 @@ module mem_sched (
     assign fill_reference = fill_field - 2'd2;
     assign restart_field = fs_do & !write_open;
 
+    // Once the input opens field fill_field + 2, its words overwrite the fill field's reference
+    // buffer. The fill field's remaining rows are dropped, and the schedule moves on.
+    assign fill_stale = fill_open & write_open & (2'(write_field - fill_field) >= 2'd2);
+
     // Vector buffer of the row
     // Row r searches into the stripes' vector buffer r mod 2, which the fetch of row r - 2
     // still reads until that row has gone out. Rows 0 and 1 already wait for the previous
@@ -347,7 +360,7 @@ module mem_sched (
     assign vector_buffer_free = (row_next < 8'd2) ? row_zero_ok
                                 : ((op_valid & (op_field_last == fill_field)
                                     & (10'(op_index_last) + 10'd5 >= {row_next, 2'b00}))
-                                   | (done_valid & (done_field_last == fill_field)));
+                                   | output_finished(fill_field));
 
     // Search in flight at or below row k of the fill field, or in an older field
     function automatic logic search_holds(input logic signed [9:0] k);
@@ -379,7 +392,8 @@ module mem_sched (
             reference_ready <= fill_open & row_zero_ok & reference_free & !(fill_known & (fill_count == 9'd0))
                                & (reference_next <= reference_limit)
                                & ((reference_next < 11'sd15)
-                                  | (op_valid & (op_field_last == fill_field) & (op_reach >= reference_next)));
+                                  | (op_valid & (op_field_last == fill_field) & (op_reach >= reference_next))
+                                  | output_finished(fill_field));
             row_ready       <= fill_open & !fill_rows_done & (current_next >= row_current_target)
                                & (reference_next >= row_reference_target) & vector_buffer_free;
             switch_ready    <= fill_open & fill_rows_done & !fill_writing;
@@ -423,7 +437,7 @@ module mem_sched (
             end else begin
                 // Row 0 of a field refills slots of the previous field's last rows
                 if (fill_open && (fill_age == 2'd0 || buffer_count[fill_previous] == 9'd0
-                                  || (done_valid && done_field_last == fill_previous))) begin
+                                  || output_finished(fill_previous))) begin
                     row_zero_ok <= 1'b1;
                 end
                 if (job_done) begin
@@ -472,7 +486,7 @@ module mem_sched (
         end else begin
             case (job_state)
                 JOB_IDLE: begin
-                    if (fill_open && !settle && !fill_advance) begin
+                    if (fill_open && !settle && !fill_advance && !fill_stale) begin
                         if (current_ready) begin
                             job_state  <= JOB_PAD;
                             job_kind   <= KIND_CURRENT;
@@ -652,36 +666,36 @@ module mem_sched (
     end
 
     // Write queue
-    // The stream closes a word every 40 core cycles and cannot wait, so each word waits
-    // here until the request FIFO takes it. Eight words hold a stall of mem_req_ready up
-    // to the interface's bound, since reads stop while a write waits and leave the FIFO
-    // at least two entries.
-    localparam int WRITE_DEPTH = 8;
+    // With lines of one record the stream closes a word every 8 core cycles, and it cannot
+    // wait. Sixty-four words hold the longest stall of mem_req_ready that the interface allows
+    // at that rate, since reads stop while a write waits and leave the FIFO two entries. The
+    // base address is added at the queue head, since a field's base stays put for four fields.
+    localparam int WRITE_DEPTH = 64;
 
-    logic [WRITE_DEPTH-1:0][87:0] write_words;
-    logic [3:0]                   write_head;
-    logic [3:0]                   write_tail;
+    logic [WRITE_DEPTH-1:0][82:0] write_words;
+    logic [6:0]                   write_head;
+    logic [6:0]                   write_tail;
     logic                         write_full;
     logic                         write_push;
-    logic [87:0]                  write_next;
+    logic [82:0]                  write_next;
 
     assign wr_pending = (write_head != write_tail);
-    assign write_full = (write_tail == {!write_head[3], write_head[2:0]});
+    assign write_full = (write_tail == {!write_head[6], write_head[5:0]});
     assign write_push = wr_event & (!write_full | wr_issue) & !flush;
-    assign write_next = write_words[write_head[2:0]];
+    assign write_next = write_words[write_head[5:0]];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_head <= 4'd0;
-            write_tail <= 4'd0;
+            write_head <= 7'd0;
+            write_tail <= 7'd0;
         end else if (flush) begin
             write_head <= write_tail;
         end else begin
             if (wr_issue) begin
-                write_head <= write_head + 4'd1;
+                write_head <= write_head + 7'd1;
             end
             if (write_push) begin
-                write_tail <= write_tail + 4'd1;
+                write_tail <= write_tail + 7'd1;
             end
         end
     end
@@ -691,13 +705,13 @@ module mem_sched (
 
         fine_gate u_fg_write_word (
             .clk     (clk),
-            .enable  (write_push & (write_tail[2:0] == 3'(i))),
+            .enable  (write_push & (write_tail[5:0] == 6'(i))),
             .scan_en (scan_en),
             .gclk    (entry_clk)
         );
 
         always_ff @(posedge entry_clk) begin
-            write_words[i] <= {buffer_base[wr_field], wr_field, wr_line, wr_word, wr_data};
+            write_words[i] <= {wr_field, wr_line, wr_word, wr_data};
         end
     end
 
@@ -712,7 +726,7 @@ module mem_sched (
 
     always_comb begin
         if (wr_pending) begin
-            req_addr = write_next[87:64];
+            req_addr = {buffer_base[write_next[82:81]], write_next[82:64]};
         end else if (out_can) begin
             req_addr = {out_line_base, out_word};
         end else begin
@@ -925,7 +939,7 @@ module mem_sched (
             end
             case (row_state)
                 ROW_IDLE: begin
-                    if (fill_open && row_ready && !settle && !fill_advance) begin
+                    if (fill_open && row_ready && !settle && !fill_advance && !fill_stale) begin
                         row_state       <= ROW_READ;
                         read_block      <= 4'd0;
                         read_address    <= row_base;
@@ -1013,6 +1027,33 @@ module mem_sched (
                 end
             end else if (verdict_pending) begin
                 verdict_wait <= verdict_wait + 5'd1;
+            end
+        end
+    end
+
+    // Rows of the stripes' vector buffers
+    // The output path sends a line its row's slot only while buffer r mod 2 holds that row of
+    // that field, so that a block never takes another row's vector. A buffer names its row once
+    // the verdict is in, when every stripe has taken the start and cleared the buffer, and stops
+    // at the next start in it, at a restart, and once the output path has finished the field.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buf_row_valid  <= 2'b00;
+            buf_row_field  <= '0;
+            buf_row_number <= '0;
+        end else if (restart) begin
+            buf_row_valid <= 2'b00;
+        end else begin
+            for (int b = 0; b < 2; b++) begin
+                if (row_done && row_next[0] == 1'(b)) begin
+                    buf_row_valid[b] <= 1'b0;
+                end else if (verdict_due && verdict_row[0] == 1'(b)) begin
+                    buf_row_valid[b]  <= !output_finished(verdict_field);
+                    buf_row_field[b]  <= verdict_field;
+                    buf_row_number[b] <= verdict_row[6:0];
+                end else if (done_event && buf_row_field[b] == op_field) begin
+                    buf_row_valid[b] <= 1'b0;
+                end
             end
         end
     end
@@ -1124,9 +1165,10 @@ module mem_sched (
     end
 
     // ------------------------------------------------------------------
-    // Context switch once the field's last row has started
+    // Context switch once the field's last row has started, or once the field is stale
 
-    assign fill_advance = switch_ready & !settle & !restart & (job_state == JOB_IDLE) & (row_state == ROW_IDLE) & !restart_field;
+    assign fill_advance = (switch_ready | fill_stale) & !settle & !restart & (job_state == JOB_IDLE)
+                          & (row_state == ROW_IDLE) & !restart_field;
 
     // ------------------------------------------------------------------
     // Checks
@@ -1148,5 +1190,8 @@ module mem_sched (
 
     assert property (@(posedge clk) disable iff (!rst_n || !fifo_up) !(rsp_valid && tag_count == 6'd0))
         else $error("mem_sched: read data without a read");
+
+    assert property (@(posedge clk) disable iff (!rst_n || restart) !(fs_do && fields_open == 3'd7))
+        else $error("mem_sched: output path more than six fields behind the input");
 
 endmodule

@@ -23,6 +23,9 @@ module stream_out (
     output logic [1:0]  bl_line,
     output logic        bl_buffer,
     output logic [4:0]  bl_slot,
+    input  logic [1:0]      buf_row_valid,
+    input  logic [1:0][1:0] buf_row_field,
+    input  logic [1:0][6:0] buf_row_number,
     input  logic [3:0]  bl_out_valid,
     input  logic [3:0][9:0] bl_out_y,
     input  logic [3:0][9:0] bl_out_c,
@@ -52,6 +55,7 @@ module stream_out (
 );
 
     localparam logic [1:0] TAG_ACTIVE = 2'd2;
+    localparam logic [4:0] NO_SLOT    = 5'd31;
     localparam int         DEPTH      = 16;
     localparam int         OWED_BITS  = 20;
 
@@ -82,6 +86,10 @@ module stream_out (
     logic [9:0]  result_c;
 
     logic [8:0]  line;
+    logic [1:0]  field;
+    logic        field_seen;
+    logic [1:0]  field_now;
+    logic        row_own;
     logic        line_had_active;
     logic        line_counted;
     logic        line_open;
@@ -149,6 +157,7 @@ module stream_out (
     assign next_line = record_line_start & line_had_active;
 
     always_comb begin
+        field_now    = field;
         line_now     = line;
         slot_now     = slot;
         position_now = position;
@@ -158,8 +167,9 @@ module stream_out (
             stripe_now   = 2'd0;
         end
         if (record_field_start) begin
-            line_now = 9'd0;
-            slot_now = 5'd0;
+            field_now = field_seen ? field + 2'd1 : 2'd0;
+            line_now  = 9'd0;
+            slot_now  = 5'd0;
         end else if (next_line) begin
             line_now = line + 9'd1;
             if (line[1:0] == 2'd3) begin
@@ -178,6 +188,8 @@ module stream_out (
 
     always_ff @(posedge clk_div2 or negedge rst_n) begin
         if (!rst_n) begin
+            field           <= 2'd0;
+            field_seen      <= 1'b0;
             line            <= 9'd0;
             line_had_active <= 1'b0;
             line_counted    <= 1'b0;
@@ -185,6 +197,8 @@ module stream_out (
             position        <= 8'd0;
             stripe          <= 2'd0;
         end else if (restart) begin
+            field           <= 2'd0;
+            field_seen      <= 1'b0;
             line            <= 9'd0;
             line_had_active <= 1'b0;
             line_counted    <= 1'b0;
@@ -192,6 +206,8 @@ module stream_out (
             position        <= 8'd0;
             stripe          <= 2'd0;
         end else if (take) begin
+            field           <= field_now;
+            field_seen      <= field_seen | record_field_start;
             line            <= line_now;
             slot            <= slot_now;
             line_had_active <= record_active | (line_had_active & !record_line_start);
@@ -210,6 +226,11 @@ module stream_out (
     end
 
     // Records to the stripes
+    // A line whose row is not the one held in its vector buffer gets a slot that matches no
+    // buffer tag, so its blocks go out with rating 0 and no motion.
+    assign row_own = buf_row_valid[line_now[2]] & (buf_row_field[line_now[2]] == field_now)
+                     & (buf_row_number[line_now[2]] == line_now[8:2]);
+
     always_ff @(posedge clk_div2 or negedge rst_n) begin
         if (!rst_n) begin
             bl_valid <= 4'd0;
@@ -231,7 +252,7 @@ module stream_out (
         bl_pos    <= position_now;
         bl_line   <= line_now[1:0];
         bl_buffer <= line_now[2];
-        bl_slot   <= slot_now;
+        bl_slot   <= row_own ? slot_now : NO_SLOT;
     end
 
     // Results

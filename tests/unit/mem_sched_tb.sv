@@ -101,6 +101,10 @@ module mem_sched_tb;
     always #7272ps clk = clock_run ? !clk : 1'b0;
     always #7272ps free_clk = !free_clk;
 
+    logic [1:0]      buf_row_valid;
+    logic [1:0][1:0] buf_row_field;
+    logic [1:0][6:0] buf_row_number;
+
     mem_sched dut (.*);
 
     // Gated groups against the load conditions of the ungated design

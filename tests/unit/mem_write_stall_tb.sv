@@ -111,6 +111,10 @@ module mem_write_stall_tb;
     always #7272ps clk = !clk;
     always #3759ps clk_mem = !clk_mem;
 
+    logic [1:0]      buf_row_valid;
+    logic [1:0][1:0] buf_row_field;
+    logic [1:0][6:0] buf_row_number;
+
     mem_sched dut (.*);
 
     // No stripes here: every row start finds them searching, so every row overruns and

@@ -110,6 +110,9 @@ module stream_out_tb;
         .bl_line            (bl_line),
         .bl_buffer          (bl_buffer),
         .bl_slot            (bl_slot),
+        .buf_row_valid      (2'b01),
+        .buf_row_field      ('0),
+        .buf_row_number     ('0),
         .bl_out_valid       (bl_out_valid),
         .bl_out_y           (bl_out_y),
         .bl_out_c           (bl_out_c),
@@ -208,7 +211,7 @@ module stream_out_tb;
     end
 
     `GROUP_CHECK(stripe_record, 36, dut.issue,
-                 {cb_record[19:0], dut.position_now, dut.line_now[2:0], dut.slot_now},
+                 {cb_record[19:0], dut.position_now, dut.line_now[2:0], dut.row_own ? dut.slot_now : 5'd31},
                  {bl_sample, bl_c2d, bl_pos, bl_buffer, bl_line, bl_slot})
 
     for (genvar i = 0; i < 16; i++) begin : g_ring_check
