@@ -106,18 +106,21 @@ whenever the port is out of reset. A read holds one of the ``MEM_OUTSTANDING``
 credits from its issue until its data is taken from the read FIFO, so reads
 never wait in the request FIFO for that limit.
 
-The input closes a DRAM word at most every 40 core cycles (five records 8
-cycles apart) and cannot be held back, so each word waits in a write queue of
-eight words until the request FIFO takes it. Reads are issued only while the
-queue is empty and never fill more than two of the request FIFO's four
-entries, so ten words fit in the block while ``mem_req_ready`` is low, which is
-2.9 us of input at the full record rate. The controller may hold
-``mem_req_ready`` low for up to 300 clk_mem cycles (2.26 us) at a time, and
-stalls of more than 40 cycles must start at least 1,000 clk_mem cycles apart.
-With the time the FIFO takes to hand a freed entry back to the queue, the ten
-words last about 380 cycles, so the limit keeps about a quarter in hand at any
-``MEM_OUTSTANDING``. DRAM writes are therefore never lost, at any setting. The
-integration notes derive the limit from what a shared DRAM controller does.
+The input closes a DRAM word whenever five records have come in or a line
+ends, so at most one word every 8 core cycles (lines of one record), and it
+cannot be held back. Each word waits in a write queue of 64 words until the
+request FIFO takes it. Reads are issued only while the queue is empty and never
+fill more than two of the request FIFO's four entries, so 66 words fit in the
+block while ``mem_req_ready`` is low, which is 3.8 us (511 clk_mem cycles) of
+input at the fastest word rate. The controller may hold ``mem_req_ready`` low
+for up to 300 clk_mem cycles (2.26 us) at a time and on at most 400 of any
+1,000 consecutive clk_mem cycles, and stalls of more than 40 cycles must start
+at least 1,000 cycles apart. The worst pattern is a stall of 300 cycles followed
+by short stalls that use the rest of the 400, one ready cycle apart. About 53
+words close in those 403 cycles, so the limit keeps about a fifth of the block's
+room in hand at any line length and any ``MEM_OUTSTANDING``. DRAM writes are
+therefore never lost, at any setting. The integration notes derive the limit
+from what a shared DRAM controller does.
 
 A longer stall fills the queue, and each word that closes while it is full is
 dropped. Its DRAM word keeps the samples written four fields earlier, and
@@ -236,8 +239,9 @@ set it, since the reference is already invalid then. ``rst_n``, alone or with
 invalid for two fields, so a port that is late after ``rst_n`` sets nothing.
 Ordinary field advances and search overruns leave the reference valid and the
 flag clear. ``STATUS`` bit 0 rises again when the scheduler has filled the
-windows for every block row of the second field after the restart and turns to
-the next field. That happens some time after the third field's mark, and how
+windows for the block rows of the second field after the restart and turns to
+the next field (rows that it could not do in time are dropped, as Fill order in
+the specification describes). That happens some time after the third field's mark, and how
 long after depends on the fields' lengths and on the memory's read latency, so
 the rise has no fixed edge. A restart before it drops no valid reference and
 sets nothing.
@@ -459,7 +463,7 @@ bl_c2d            in   10     2-D chroma, signed
 bl_pos            in   8      local position 0 to 191
 bl_line           in   2      line within the block row
 bl_buffer         in   1      vector buffer of the row (its search's blk_row_buffer)
-bl_slot           in   5      reference slot of the row's line 4r
+bl_slot           in   5      reference slot of the row's line 4r, or 31 (no row)
 bl_out_valid      out  1      exactly 32 clk_div2 cycles after bl_valid
 bl_out_y          out  10     luma
 bl_out_c          out  10     chroma, signed
@@ -485,4 +489,6 @@ The stripe keeps the vectors and ratings of the two most recent rows, by
 ``blk_row_buffer``, for the motion-compensated fetch. Each ``vec_new_`` result
 stays stable until the next toggle, at least 500 core cycles later. A row
 whose ``blk_row_start`` arrives while the stripe is still searching (an
-overrun) is not searched and gives no ``vec_new_`` result.
+overrun) is not searched and gives no ``vec_new_`` result. A record whose
+``bl_slot`` matches neither buffer's tag, 31 among them, takes rating 0 and
+no motion.

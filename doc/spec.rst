@@ -289,8 +289,9 @@ The top's scheduler works by events of the current field:
 2. When current line ``4r`` is complete (``r`` > 0), reference lines
    ``4r + 3`` to ``4r + 6`` are filled. A fill of reference line ``y`` waits
    until the output path has sent active line ``y - 15``, the last line that
-   used slot ``y mod 18`` before, and until every row up to ``(y - 15)/4``,
-   the rows that search line ``y - 18``, has been searched. The reference
+   used slot ``y mod 18`` before, or has finished the field, and until every
+   row up to ``(y - 15)/4``, the rows that search line ``y - 18``, has been
+   searched. The reference
    lines -3 to 6 of row 0 are filled from the field mark on, once the output
    path has sent the previous field's last active line. The field's vertical
    blanking must therefore be long enough for that output, the row 0 fill and
@@ -301,9 +302,10 @@ The top's scheduler works by events of the current field:
    current lines are filled by padding, and its reference lines as in step 2.
 4. Once the current and reference lines of row ``r`` are filled, and the
    output path has sent row ``r - 2``, whose vectors share the stripes' vector
-   buffer ``r mod 2`` (for the first two rows of a field, the previous field's
-   last row in that buffer), the top reads the previous field's vectors of the
-   row, sends them to each stripe, and starts the row's search.
+   buffer ``r mod 2``, or has finished the field (for the first two rows of a
+   field, once it has finished the previous field), the top reads the previous
+   field's vectors of the row, sends them to each stripe, and starts the row's
+   search.
 
 A row counts as searched once the stripes have returned the result of its
 block 11, or once its start has overrun. For the fills of rows 0 and 1 the rows
@@ -314,16 +316,37 @@ it was from the stripes' overrun toggle 24 clk_div2 cycles after the start, and
 until then the row counts as being searched. So a row that falls behind makes
 the fills behind it wait, and a row that runs ahead of the search overruns.
 
-The output path never waits for the search. Each stripe clears a vector buffer
-when a row starts in it and tags the buffer with that row's reference slot
-``4r mod 18``. A block of an output line takes its vector and rating only if
-the line's row has the slot of the tag and the block has been rated since the
-row started. Otherwise the block goes out with rating 0 and no motion, so
+The output path never waits for the search, so the schedule can fall behind
+it, for example when rows come faster than the search or the reads are slow.
+Each wait on the output path therefore also ends once the output path has
+finished the field. The scheduler counts the fields that the input has opened
+and the output path has not finished, and field ``f`` is finished once that
+count is at most ``(w - f) mod 4``, where ``w`` is the field being written. A
+schedule that is behind then fills and starts its rows without waiting for lines
+that have already left, and those rows overrun or are searched too late for
+their lines. Once the input opens field ``f + 2``, whose words overwrite the
+reference buffer of field ``f``, the scheduler starts no further fill or row of
+``f`` and moves on to ``f + 1``, so no field is searched against a buffer that
+has been written again. The rows that were dropped go out with rating 0.
+
+Each stripe clears a vector buffer when a row starts in it and tags the buffer
+with that row's reference slot ``4r mod 18``. A block of an output line takes
+its vector and rating only if the line's slot equals the tag and the block has
+been rated since the row started. The slot alone does not tell rows apart,
+since the same row of the previous field and rows 18 apart share buffer and
+slot. The scheduler therefore names the field and row that each buffer holds,
+from the row's verdict, when every stripe has taken the start and cleared the
+buffer, until the next row start in that buffer, a restart, or the end of the
+field's output. The output path sends a line its row's slot only while the
+line's field and row are the ones named for its buffer, and slot 31 otherwise,
+which matches no tag. A block therefore takes a vector and rating only from its
+own row's search, and otherwise goes out with rating 0 and no motion, so
 ``C = C2d``. For example, if row 5 is sent before its start has reached the
-stripes, buffer 1 still holds row 3 with tag 12, while row 5 has slot 2, so
-every block of row 5 goes out with rating 0. Rows 18 apart share buffer and
-slot, so the first row start of a field drops the tag of the other buffer,
-whose row belongs to the previous field.
+stripes, buffer 1 is still named for row 3, so every block of row 5 goes out
+with rating 0. If the lines of row 2 leave before their field's row 0 has
+started, buffer 0 may still hold row 2 of the previous field, with the same slot
+8, but it is named for the previous field, so the lines get slot 31. The first
+row start of a field also drops the stripes' tag of the other buffer.
 
 Slot frame
 ~~~~~~~~~~
@@ -699,7 +722,7 @@ Top
 =============  =====================================  ================================================  ==================================================  =========
 unit           gate instance                          registers (flops)                                 load condition                                      clock
 =============  =====================================  ================================================  ==================================================  =========
-mem_sched      ``g_write_word[i].u_fg_write_word``    ``write_words[i]``, one gate an entry (8 x 88)    ``write_push & (write_tail == i)``                  clk_div2
+mem_sched      ``g_write_word[i].u_fg_write_word``    ``write_words[i]``, one gate an entry (64 x 83)   ``write_push & (write_tail == i)``                  clk_div2
 mem_sched      ``g_out_word[i].u_fg_out_word``        ``out_words[i]``, one gate an entry (8 x 64)      ``out_push & (out_write == i)``                     clk_div2
 mem_sched      ``u_fg_or_word``                       ``or_toggle``, ``or_data``, ``or_line_start``,    ``out_send & !flush``                               clk_div2
                                                       ``or_field_start`` (67)
