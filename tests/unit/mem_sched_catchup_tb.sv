@@ -131,6 +131,7 @@ module mem_sched_catchup_tb;
     int    read_latency;
     int    outstanding_plan [MAX_FIELDS];
     int    first_checked;
+    int    last_checked;
 
     // ------------------------------------------------------------------
     // Records of the whole case: {tag, sample}
@@ -309,13 +310,13 @@ module mem_sched_catchup_tb;
     // record after its active run, has left.
 
     int out_field = 0;
+    int out_sent_field = -1;
     int out_line = 0;
     bit out_started = 1'b0;
     bit out_done_sent = 1'b0;
     bit out_had_active = 1'b0;
     bit out_counted = 1'b0;
     int out_position = 0;
-    int out_lines [MAX_FIELDS];
 
     task automatic release_record(int k);
         bit line_start;
@@ -333,6 +334,7 @@ module mem_sched_catchup_tb;
                 op_field_done <= !op_field_done;
             end
             out_field = out_started ? (out_field + 1) % 4 : 0;
+            out_sent_field++;
             out_line = 0;
             out_done_sent = 1'b0;
             out_started = 1'b1;
@@ -404,6 +406,7 @@ module mem_sched_catchup_tb;
     int     row_searches [MAX_FIELDS];
     int     row_overruns [MAX_FIELDS];
     int     block_results [MAX_FIELDS];
+    int     early_results [MAX_FIELDS];
     int     fill_jobs [MAX_FIELDS];
     int     first_row_input [MAX_FIELDS];
     int     schedule_field = 0;
@@ -520,6 +523,9 @@ module mem_sched_catchup_tb;
                 end
                 vec_new_ok <= 4'hf;
                 block_results[search_field]++;
+                if (out_sent_field < search_field || (out_sent_field == search_field && out_line <= 4 * search_row)) begin
+                    early_results[search_field]++;
+                end
                 if (search_next == 11) begin
                     row_searches[search_field]++;
                 end
@@ -555,7 +561,7 @@ module mem_sched_catchup_tb;
             blank_top     = 30;
             active_lines  = 100;
             blank_bottom  = 10;
-            field_count   = 8;
+            field_count   = 12;
             trailer_lines = 12;
             read_latency  = 20;
             first_checked = 2;
@@ -586,6 +592,10 @@ module mem_sched_catchup_tb;
                 end
             end
         end
+
+        // The schedule may work on a field while the input writes the next one, so the last
+        // field only closes the run
+        last_checked = field_count - 2;
     endtask
 
     task automatic reset_case();
@@ -611,6 +621,7 @@ module mem_sched_catchup_tb;
         sent_fd_field = -1;
         sent_fd_count = 0;
         out_field = 0;
+        out_sent_field = -1;
         out_line = 0;
         out_started = 1'b0;
         out_done_sent = 1'b0;
@@ -629,6 +640,7 @@ module mem_sched_catchup_tb;
             row_searches[f] = 0;
             row_overruns[f] = 0;
             block_results[f] = 0;
+            early_results[f] = 0;
             fill_jobs[f] = 0;
             first_row_input[f] = -1;
         end
@@ -645,6 +657,8 @@ module mem_sched_catchup_tb;
     task automatic run_case(string name);
         int errors_before = errors;
         bit field_ok;
+        int starts;
+        int jobs;
 
         set_case(name);
         reset_case();
@@ -661,24 +675,35 @@ module mem_sched_catchup_tb;
         $display("case %s: lines of %0d records, read latency %0d, %0d fields, %0d reads, %0d writes",
                  case_name, line_length, read_latency, field_count, reads, writes);
         for (int f = 0; f < field_count; f++) begin
-            $display("  field %2d: %3d row starts (first in input field %2d), %3d searched, %3d overrun, %4d block results, %4d fill jobs%s",
+            $display("  field %2d: %3d row starts (first in input field %2d), %3d searched, %3d overrun, %4d block results (%4d before their row left), %4d fill jobs%s",
                      f, row_starts[f], first_row_input[f], row_searches[f], row_overruns[f], block_results[f],
-                     fill_jobs[f], (f >= first_checked) ? "" : " (not checked)");
+                     early_results[f], fill_jobs[f], (f >= first_checked && f <= last_checked) ? "" : " (not checked)");
         end
         $display("  schedule at field %0d (fill_field %0d) row_next %0d, input in field %0d",
                  schedule_field, dut.fill_field, dut.row_next, field);
         $display("  last row start: field %0d row %0d at cycle %0d, input in field %0d line %0d",
                  last_row_field, last_row, last_row_cycle, last_row_input_field, last_row_input_line);
 
-        for (int f = first_checked; f < field_count; f++) begin
+        for (int f = first_checked; f <= last_checked; f++) begin
             field_ok = (row_starts[f] > 0) && (block_results[f] >= 12 || row_overruns[f] == row_starts[f]);
             if (!field_ok) begin
                 fail($sformatf("case %s field %0d: %0d row starts, %0d block results, %0d overrun",
                                case_name, f, row_starts[f], block_results[f], row_overruns[f]));
             end
         end
-        if (first_checked >= field_count) begin
+        if (first_checked > last_checked) begin
             fail($sformatf("case %s checks no field", case_name));
+        end
+
+        // Every row needs its four current lines, so fewer jobs mean the job starts went unseen
+        starts = 0;
+        jobs = 0;
+        foreach (row_starts[f]) begin
+            starts += row_starts[f];
+            jobs += fill_jobs[f];
+        end
+        if (starts == 0 || jobs < 4 * starts) begin
+            fail($sformatf("case %s: %0d fill jobs seen for %0d row starts", case_name, jobs, starts));
         end
         if (late_rows + late_jobs > 0) begin
             fail($sformatf("case %s: %0d row starts and %0d fill jobs on a field whose reference the input overwrites",
