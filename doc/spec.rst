@@ -324,10 +324,16 @@ and the output path has not finished, and field ``f`` is finished once that
 count is at most ``(w - f) mod 4``, where ``w`` is the field being written. A
 schedule that is behind then fills and starts its rows without waiting for lines
 that have already left, and those rows overrun or are searched too late for
-their lines. Once the input opens field ``f + 2``, whose words overwrite the
-reference buffer of field ``f``, the scheduler starts no further fill or row of
-``f`` and moves on to ``f + 1``, so no field is searched against a buffer that
-has been written again. The rows that were dropped go out with rating 0.
+their lines. Once the input has moved on to field ``f + 1`` and the output path
+has finished field ``f``, the scheduler starts no further fill or row of ``f``
+and moves on to ``f + 1``, so a schedule that cannot keep up still begins every
+field at its first row. It does the same once the input opens field ``f + 2``,
+whose words overwrite the reference buffer of ``f``, so no field is searched
+against a buffer that has been written again. A fill job or row start already
+under way at that point finishes. The rows that were dropped go out with rating
+0. For example, with lines of 300 records a row comes every 9,600 core cycles
+against 11,904 for its search, and each field starts about 17 of its 25 rows,
+of which about half overrun.
 
 Each stripe clears a vector buffer when a row starts in it and tags the buffer
 with that row's reference slot ``4r mod 18``. A block of an output line takes

@@ -330,6 +330,7 @@ module mem_sched (
     logic [1:0]         search_row_field;
     logic               row_ready;
     logic               switch_ready;
+    logic [1:0]         fill_behind;
     logic               fill_stale;
     logic               restart_field;
     logic               fill_advance;
@@ -349,9 +350,13 @@ module mem_sched (
     assign fill_reference = fill_field - 2'd2;
     assign restart_field = fs_do & !write_open;
 
-    // Once the input opens field fill_field + 2, its words overwrite the fill field's reference
-    // buffer. The fill field's remaining rows are dropped, and the schedule moves on.
-    assign fill_stale = fill_open & write_open & (2'(write_field - fill_field) >= 2'd2);
+    // The fill field's remaining rows are dropped once the input has moved on and the output
+    // path has finished the field, since their lines have left, and once the input opens field
+    // fill_field + 2, whose words overwrite the fill field's reference buffer. The schedule then
+    // moves on to the next field, never past the one being written.
+    assign fill_behind = 2'(write_field - fill_field);
+    assign fill_stale  = fill_open & write_open
+                         & ((fill_behind >= 2'd2) | ((fill_behind == 2'd1) & output_finished(fill_field)));
 
     // Vector buffer of the row
     // Row r searches into the stripes' vector buffer r mod 2, which the fetch of row r - 2
