@@ -330,13 +330,13 @@ limit (300 ``clk_mem`` cycles)                 2,255
 
 The limit is 1.7 times the expected worst stall. Refreshes come every 7.8 us
 (tREFI), more than the 1,000 cycles (7.5 us) between long stalls. Besides one
-refresh stall of about 173 cycles, any 1,000 cycles leave 227 low cycles for
-short stalls behind other masters, seven bursts of 32 words, within the limit
-of 400. A controller that postpones refreshes and then issues several back to
+refresh stall of about 173 cycles, any 1,000 cycles leave 147 low cycles for
+short stalls behind other masters, four bursts of 32 words, within the limit
+of 320. A controller that postpones refreshes and then issues several back to
 back must let a waiting request through between them, because eight postponed
-refreshes of 350 ns already exceed the limit. The queue holds 511 cycles of
+refreshes of 350 ns already exceed the limit. The block holds 387 cycles of
 input at the fastest word rate, lines of one record, so the worst pattern that
-the limit allows (about 403 cycles) leaves about a fifth in hand. Beyond the
+the limit allows (321 cycles) leaves about a sixth in hand. Beyond the
 limit the block drops write words, as the interface describes under Memory
 port.
 

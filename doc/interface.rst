@@ -108,19 +108,18 @@ never wait in the request FIFO for that limit.
 
 The input closes a DRAM word whenever five records have come in or a line
 ends, so at most one word every 8 core cycles (lines of one record), and it
-cannot be held back. Each word waits in a write queue of 64 words until the
+cannot be held back. Each word waits in a write queue of 48 words until the
 request FIFO takes it. Reads are issued only while the queue is empty and never
-fill more than two of the request FIFO's four entries, so 66 words fit in the
-block while ``mem_req_ready`` is low, which is 3.8 us (511 clk_mem cycles) of
+fill more than two of the request FIFO's four entries, so 50 words fit in the
+block while ``mem_req_ready`` is low, which is 2.9 us (387 clk_mem cycles) of
 input at the fastest word rate. The controller may hold ``mem_req_ready`` low
-for up to 300 clk_mem cycles (2.26 us) at a time and on at most 400 of any
+for up to 300 clk_mem cycles (2.26 us) at a time and on at most 320 of any
 1,000 consecutive clk_mem cycles, and stalls of more than 40 cycles must start
-at least 1,000 cycles apart. The worst pattern is a stall of 300 cycles followed
-by short stalls that use the rest of the 400, one ready cycle apart. About 53
-words close in those 403 cycles, so the limit keeps about a fifth of the block's
-room in hand at any line length and any ``MEM_OUTSTANDING``. DRAM writes are
-therefore never lost, at any setting. The integration notes derive the limit
-from what a shared DRAM controller does.
+at least 1,000 cycles apart. The worst pattern is a stall of 300 cycles, one
+ready cycle, and a stall of 20. About 42 words close in those 321 cycles, so the
+limit keeps about a sixth of the block's room in hand at any line length and
+any ``MEM_OUTSTANDING``. DRAM writes are therefore never lost, at any setting.
+The integration notes derive the limit from what a shared DRAM controller does.
 
 A longer stall fills the queue, and each word that closes while it is full is
 dropped. Its DRAM word keeps the samples written four fields earlier, and

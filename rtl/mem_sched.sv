@@ -672,36 +672,41 @@ module mem_sched (
 
     // Write queue
     // With lines of one record the stream closes a word every 8 core cycles, and it cannot
-    // wait. Sixty-four words hold the longest stall of mem_req_ready that the interface allows
-    // at that rate, since reads stop while a write waits and leave the FIFO two entries. The
-    // base address is added at the queue head, since a field's base stays put for four fields.
-    localparam int WRITE_DEPTH = 64;
+    // wait. Forty-eight words hold the longest stall pattern of mem_req_ready that the
+    // interface allows at that rate, since reads stop while a write waits and leave the FIFO
+    // two entries. The base address is added at the queue head, since a field's base stays
+    // put for four fields.
+    localparam int WRITE_DEPTH = 48;
 
     logic [WRITE_DEPTH-1:0][82:0] write_words;
-    logic [6:0]                   write_head;
-    logic [6:0]                   write_tail;
+    logic [5:0]                   write_head;
+    logic [5:0]                   write_tail;
+    logic [5:0]                   write_count;
     logic                         write_full;
     logic                         write_push;
     logic [82:0]                  write_next;
 
-    assign wr_pending = (write_head != write_tail);
-    assign write_full = (write_tail == {!write_head[6], write_head[5:0]});
+    assign wr_pending = (write_count != 6'd0);
+    assign write_full = (write_count == 6'(WRITE_DEPTH));
     assign write_push = wr_event & (!write_full | wr_issue) & !flush;
-    assign write_next = write_words[write_head[5:0]];
+    assign write_next = write_words[write_head];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_head <= 7'd0;
-            write_tail <= 7'd0;
+            write_head  <= 6'd0;
+            write_tail  <= 6'd0;
+            write_count <= 6'd0;
         end else if (flush) begin
-            write_head <= write_tail;
+            write_head  <= write_tail;
+            write_count <= 6'd0;
         end else begin
             if (wr_issue) begin
-                write_head <= write_head + 7'd1;
+                write_head <= (write_head == 6'(WRITE_DEPTH - 1)) ? 6'd0 : write_head + 6'd1;
             end
             if (write_push) begin
-                write_tail <= write_tail + 7'd1;
+                write_tail <= (write_tail == 6'(WRITE_DEPTH - 1)) ? 6'd0 : write_tail + 6'd1;
             end
+            write_count <= write_count + 6'(write_push) - 6'(wr_issue);
         end
     end
 
@@ -710,7 +715,7 @@ module mem_sched (
 
         fine_gate u_fg_write_word (
             .clk     (clk),
-            .enable  (write_push & (write_tail[5:0] == 6'(i))),
+            .enable  (write_push & (write_tail == 6'(i))),
             .scan_en (scan_en),
             .gclk    (entry_clk)
         );

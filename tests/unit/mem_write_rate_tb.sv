@@ -35,7 +35,7 @@ module mem_write_rate_tb;
     localparam int SHORT_STALL = 40;
     localparam int LONG_STALL_GAP = 1000;
     localparam int WINDOW = 1000;
-    localparam int WINDOW_LOW = 400;
+    localparam int WINDOW_LOW = 320;
     localparam int OVER_STALL = 700;
 
     typedef struct {
@@ -497,7 +497,7 @@ module mem_write_rate_tb;
     end
 
     always @(posedge clk) begin
-        queue_used = (int'(dut.write_tail) - int'(dut.write_head)) & ((1 << $bits(dut.write_tail)) - 1);
+        queue_used = int'(dut.write_count);
         if (queue_used > queue_peak[legal]) begin
             queue_peak[legal] = queue_used;
         end
@@ -614,9 +614,16 @@ module mem_write_rate_tb;
     task automatic start_pattern(int kind);
         case (kind)
             PATTERN_LONG: steps = '{'{1'b1, STALL_LIMIT}};
-            PATTERN_BUDGET: steps = '{'{1'b1, STALL_LIMIT}, '{1'b0, 1}, '{1'b1, SHORT_STALL},
-                                      '{1'b0, 1}, '{1'b1, SHORT_STALL}, '{1'b0, 1},
-                                      '{1'b1, WINDOW_LOW - STALL_LIMIT - 2 * SHORT_STALL}};
+            PATTERN_BUDGET: begin
+                int rest = WINDOW_LOW - STALL_LIMIT;
+
+                steps = '{'{1'b1, STALL_LIMIT}};
+                while (rest > 0) begin
+                    steps.push_back('{1'b0, 1});
+                    steps.push_back('{1'b1, (rest < SHORT_STALL) ? rest : SHORT_STALL});
+                    rest -= SHORT_STALL;
+                end
+            end
             default: steps = '{'{1'b1, OVER_STALL}};
         endcase
         pattern_start = mem_cycle;
@@ -851,7 +858,7 @@ module mem_write_rate_tb;
                  OVER_STALL, queue_peak[0], backlog_peak[0], lost[0], refused[0], rule_broken[0]);
         $display("patterns: %0d of %0d low, %0d of %0d low in %0d, %0d over-limit",
                  patterns[PATTERN_LONG], STALL_LIMIT, patterns[PATTERN_BUDGET], WINDOW_LOW,
-                 WINDOW_LOW + 3, patterns[PATTERN_OVER]);
+                 WINDOW_LOW + (WINDOW_LOW - STALL_LIMIT + SHORT_STALL - 1) / SHORT_STALL, patterns[PATTERN_OVER]);
         for (int s = 0; s <= stretch; s++) begin
             $display("  field %0d, %0d lines of %0d records, MEM_OUTSTANDING %0d: %0d words, %0d patterns, peak queue %0d, peak backlog %0d, %0d turned away",
                      stretch_field[s], stretch_lines[s], stretch_length[s], OUTSTANDING[stretch_field[s]],
