@@ -343,7 +343,10 @@ Output underrun
 Search overrun
     A row start that reaches a stripe still searching sets ``FLAGS.OVERRUN``;
     that row gets rating 0 for all its blocks. A block whose line leaves on
-    Y/C out before its own search has ended also gets rating 0, without a flag.
+    Y/C out before its own search has ended also gets rating 0, without a flag,
+    and so does every block of a row that the scheduler drops because it fell a
+    field behind (Fill order in the specification). A block never takes
+    another row's vector and rating, and the search never stops.
 
 FIFO full
     Cannot occur: requests wait while the request FIFO is full, write words
