@@ -813,6 +813,77 @@ def case_search_overrun():
     checked = {last: range(OVERRUN_LOOSE_LINES // jm.BLOCK_LINES, OVERRUN_LINES[last] // jm.BLOCK_LINES)}
     return builder, {"loose_records": loose, "rate_zero_rows": checked, "active_blocks": blocks}
 
+
+# Block rows whose lines leave before the row has started, while the vector buffer of the row still
+# holds an older row of the same buffer and reference slot. The checked field 3 has a single
+# blanking line, so that its first rows leave before its row 0 fill and start, which wait for the
+# output of field 2. Fields 0 to 2 show a still scene, and field 3 cuts to a bright one that matches
+# nothing in the reference, so the model rates all of field 3 zero and it must leave with C = C2d.
+# DIST 0x0F takes the distance penalty away, so that the still rows rate 12 or more. A block that
+# takes the vector and rating of a still row leaves with another C, which CHROMA_LIMIT at its
+# largest lets through the blend. Field 2 is not compared, since which of its rows are
+# searched in time depends on the schedule. Field 3 is compared but for its last block, part active
+# and part padding, which does not rate 0.
+TAG_CUT_FIELD = 3
+TAG_DIST = 0x000F
+TAG_CHROMA_LIMIT = 0x07FF
+
+
+def cut_scene(seed, lines):
+    luma, a, b = natural_scene(seed, lines)
+    return 760 + 0.4 * (luma - 500), a, b
+
+
+def row_tag_case(lines, blanks, trailings, length):
+    builder = Builder()
+    still = natural_scene(141, max(lines))
+    cut = cut_scene(143, max(lines))
+    settings = run_of(write(jm.REG_DIST, TAG_DIST), write(jm.REG_CHROMA_LIMIT, TAG_CHROMA_LIMIT))
+    for f, (count, blank, trailing) in enumerate(zip(lines, blanks, trailings)):
+        scene = still if f < TAG_CUT_FIELD else cut
+        builder.add_field(natural_field(scene, f, (0, 0), 141, lines=count), blank=blank, trailing=trailing,
+                          packets={1: [(PACKET_START, settings)]} if f == 0 else None,
+                          lengths=[length] * (blank + count + trailing),
+                          active_starts=[OVERRUN_ACTIVE_START] * count,
+                          active_counts=[OVERRUN_ACTIVE_COUNT] * count)
+
+    blocks = OVERRUN_ACTIVE_COUNT // jm.BLOCK_WIDTH
+    loose = [builder.index(f, blanks[f] + c, OVERRUN_ACTIVE_START + x)
+             for f in (TAG_CUT_FIELD - 1, TAG_CUT_FIELD) for c in range(lines[f])
+             for x in range(OVERRUN_ACTIVE_COUNT)
+             if f < TAG_CUT_FIELD or x >= blocks * jm.BLOCK_WIDTH]
+    checked = {TAG_CUT_FIELD: range(jm.block_rows(lines[TAG_CUT_FIELD]))}
+    return builder, {"loose_records": loose, "rate_zero_rows": checked, "active_blocks": blocks}
+
+
+# Fields of two rows on the lines of the search overrun case. Both rows of field 2 are searched,
+# and both rows of field 3 leave before its row 0 starts, while buffers 0 and 1 still hold field
+# 2's rows 0 and 1 with slots 0 and 4.
+FIELD_TAG_LINES = [8, 8, 8, 8]
+FIELD_TAG_BLANK = [22, 22, 22, 1]
+FIELD_TAG_TRAILING = [0, 0, 0, 8]
+
+
+def case_row_tag_field():
+    return row_tag_case(FIELD_TAG_LINES, FIELD_TAG_BLANK, FIELD_TAG_TRAILING, OVERRUN_LENGTH)
+
+
+# Fields of 19 rows, so that row 18 of field 2 is the last row in buffer 0 and has slot 0, as
+# field 3's row 0 does. Lines of 600 records give a row 19,200 core cycles, so that the fills and
+# the search keep up and row 18 has been rated when field 3's row 0 leaves. On lines of 300 records
+# they fall ten rows and more behind the input by the end of the field, and whether row 18 is rated
+# in time then depends on the memory's timing. Field 1 is only the reference of field 3 and is kept
+# short.
+EIGHTEEN_LINES = [76, 8, 76, 8]
+EIGHTEEN_BLANK = [11, 11, 11, 1]
+EIGHTEEN_TRAILING = [0, 0, 0, 8]
+EIGHTEEN_LENGTH = 600
+
+
+def case_row_tag_eighteen():
+    return row_tag_case(EIGHTEEN_LINES, EIGHTEEN_BLANK, EIGHTEEN_TRAILING, EIGHTEEN_LENGTH)
+
+
 CASES = {
     "workload": case_workload,
     "still_bars": case_still_bars,
@@ -834,6 +905,8 @@ CASES = {
 EXTRA_CASES = {
     "row_lag": case_row_lag,
     "search_overrun": case_search_overrun,
+    "row_tag_field": case_row_tag_field,
+    "row_tag_eighteen": case_row_tag_eighteen,
 }
 
 

@@ -522,7 +522,7 @@ def test_pan_gives_its_vector(name):
 
 # Acceptance, restarts and release
 
-@pytest.mark.parametrize("name", list(mc.CASES))
+@pytest.mark.parametrize("name", [*mc.CASES, "row_tag_field", "row_tag_eighteen"])
 def test_output_stream_structure(name):
     stimulus, result, _, _ = built(name)
     assert len(result.source) > 0
@@ -1134,6 +1134,64 @@ def test_previous_vectors_of_a_row_differ():
     assert (field.rating[0, 2, :11] > 0).all() and field.output_settings["en_3d"] == 1
 
 
+def shared_rows(previous_rows, rows):
+    """Rows of a field that share vector buffer and slot with the last row of the field before in that buffer."""
+    pairs = {}
+    for row in range(rows):
+        last = max(r for r in range(previous_rows) if r % 2 == row % 2)
+        if (4 * row) % 18 == (4 * last) % 18:
+            pairs[row] = last
+    return pairs
+
+
+def test_shared_rows_by_hand():
+    assert shared_rows(2, 2) == {0: 0, 1: 1}
+    assert shared_rows(4, 4) == {2: 2, 3: 3}
+    assert shared_rows(19, 2) == {0: 18}
+    assert shared_rows(19, 20) == {0: 18, 17: 17, 18: 18}
+    assert shared_rows(3, 2) == {1: 1}
+    assert shared_rows(4, 2) == {}
+
+
+@pytest.mark.parametrize("name", ["row_tag_field", "row_tag_eighteen"])
+def test_row_tag_cases_tell_a_blend_with_the_field_before(name):
+    # Every compared record of the cut field carries C2d, and a block that took the vector and
+    # rating of the row of the field before in its buffer and slot would leave with another C
+    _, result, _, details = built(name)
+    fields = {info.index: info for info in result.fields}
+    checked = fields[mc.TAG_CUT_FIELD].result
+    previous = fields[mc.TAG_CUT_FIELD - 1].result
+    reference = fields[mc.TAG_CUT_FIELD - 2].result
+    width = details["active_blocks"] * jm.BLOCK_WIDTH
+
+    info = fields[mc.TAG_CUT_FIELD]
+    inside = (result.source >= info.first) & (result.source < info.first + info.records)
+    compared = inside & ((result.tag & 3) == jm.TAG_ACTIVE) & ~result.dont_care
+    assert compared.sum() == checked.lines * width
+    assert np.array_equal(result.c[compared], checked.c2d[:, :width].ravel())
+
+    pairs = shared_rows(previous.rows, checked.rows)
+    assert pairs
+    shape = (checked.rows, jm.STRIPES, jm.BLOCKS)
+    dx, dy, rating = (np.zeros(shape, dtype=np.int64) for _ in range(3))
+    for row, last in pairs.items():
+        dx[row], dy[row], rating[row] = previous.dx[last], previous.dy[last], previous.rating[last]
+        assert (previous.rating[last].ravel()[:details["active_blocks"]] >= 10).all()
+    windows = jm.field_windows(reference.picture, checked.rows)
+    d, dl, dr, klass = jm.displaced(checked.picture, windows, dx, dy)
+    temporal = checked.picture - jm.rebuild(d, dl, dr, klass)
+    c = np.arange(checked.lines)[:, None]
+    x = np.arange(jm.ACTIVE_SAMPLES)[None, :]
+    block_rating = rating[c // 4, x // 192, (x % 192) // 16]
+    settings = checked.output_settings
+    weight = jm.blend_weight(block_rating, klass, temporal, checked.c2d, settings["quad_cap"], settings["en_3d"],
+                             settings["chroma_limit"])
+    _, blended = jm.blend(checked.picture, checked.c2d, temporal, weight)
+    for row in pairs:
+        lines = slice(jm.BLOCK_LINES * row, jm.BLOCK_LINES * (row + 1))
+        assert (blended[lines, :width] != checked.c2d[lines, :width]).mean() > 0.9
+
+
 def test_output_settings_are_taken_at_stream_line_eight():
     builder = mc.Builder()
     scene = mc.natural_scene(5, 8)
@@ -1174,10 +1232,10 @@ def read_memh(path):
 def test_case_files_are_current():
     start = time.time()
     with tempfile.TemporaryDirectory() as directory:
-        for name in mc.CASES:
+        for name in [*mc.CASES, *mc.EXTRA_CASES]:
             mc.write_case(name, directory)
         elapsed = time.time() - start
-        for name in mc.CASES:
+        for name in [*mc.CASES, *mc.EXTRA_CASES]:
             for kind in ("stim", "events", "expect", "fields"):
                 fresh = os.path.join(directory, name, kind + ".memh")
                 kept = os.path.join(ROOT, "tests", "cases", name, kind + ".memh")
