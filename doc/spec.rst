@@ -728,7 +728,7 @@ Top
 =============  =====================================  ================================================  ==================================================  =========
 unit           gate instance                          registers (flops)                                 load condition                                      clock
 =============  =====================================  ================================================  ==================================================  =========
-mem_sched      ``g_write_word[i].u_fg_write_word``    ``write_words[i]``, one gate an entry (48 x 83)   a push into ``i``, or an issue with a word above    clk_div2
+mem_sched      ``g_write_word[i].u_fg_write_word``    ``write_words[i]``, one gate an entry (48 x 83)   ``write_push & (write_tail == i)``                  clk_div2
 mem_sched      ``g_out_word[i].u_fg_out_word``        ``out_words[i]``, one gate an entry (8 x 64)      ``out_push & (out_write == i)``                     clk_div2
 mem_sched      ``u_fg_or_word``                       ``or_toggle``, ``or_data``, ``or_line_start``,    ``out_send & !flush``                               clk_div2
                                                       ``or_field_start`` (67)

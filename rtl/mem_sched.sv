@@ -674,59 +674,54 @@ module mem_sched (
     // With lines of one record the stream closes a word every 8 core cycles, and it cannot
     // wait. Forty-eight words hold the longest stall pattern of mem_req_ready that the
     // interface allows at that rate, since reads stop while a write waits and leave the FIFO
-    // two entries. The queue shifts toward entry 0 on each issue, so the head needs no read
-    // multiplexer across the entries; it is rarely more than one word deep, so few entries
-    // shift. The base address is added at the head, since a field's base stays put for
-    // four fields.
+    // two entries. The base address is added at the queue head, since a field's base stays
+    // put for four fields.
     localparam int WRITE_DEPTH = 48;
 
     logic [WRITE_DEPTH-1:0][82:0] write_words;
+    logic [5:0]                   write_head;
+    logic [5:0]                   write_tail;
     logic [5:0]                   write_count;
-    logic [5:0]                   write_place;
     logic                         write_full;
     logic                         write_push;
     logic [82:0]                  write_next;
 
-    assign wr_pending  = (write_count != 6'd0);
-    assign write_full  = (write_count == 6'(WRITE_DEPTH));
-    assign write_push  = wr_event & (!write_full | wr_issue) & !flush;
-    assign write_place = write_count - 6'(wr_issue);
-    assign write_next  = write_words[0];
+    assign wr_pending = (write_count != 6'd0);
+    assign write_full = (write_count == 6'(WRITE_DEPTH));
+    assign write_push = wr_event & (!write_full | wr_issue) & !flush;
+    assign write_next = write_words[write_head];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            write_head  <= 6'd0;
+            write_tail  <= 6'd0;
             write_count <= 6'd0;
         end else if (flush) begin
+            write_head  <= write_tail;
             write_count <= 6'd0;
         end else begin
+            if (wr_issue) begin
+                write_head <= (write_head == 6'(WRITE_DEPTH - 1)) ? 6'd0 : write_head + 6'd1;
+            end
+            if (write_push) begin
+                write_tail <= (write_tail == 6'(WRITE_DEPTH - 1)) ? 6'd0 : write_tail + 6'd1;
+            end
             write_count <= write_count + 6'(write_push) - 6'(wr_issue);
         end
     end
 
     for (genvar i = 0; i < WRITE_DEPTH; i++) begin : g_write_word
-        logic        entry_clk;
-        logic        entry_load;
-        logic        entry_shift;
-        logic [82:0] entry_above;
-
-        assign entry_load  = write_push & (write_place == 6'(i));
-        assign entry_shift = wr_issue & (6'(i + 1) < write_count);
-
-        if (i == WRITE_DEPTH - 1) begin : g_last
-            assign entry_above = '0;
-        end else begin : g_inner
-            assign entry_above = write_words[i + 1];
-        end
+        logic entry_clk;
 
         fine_gate u_fg_write_word (
             .clk     (clk),
-            .enable  (entry_load | entry_shift),
+            .enable  (write_push & (write_tail == 6'(i))),
             .scan_en (scan_en),
             .gclk    (entry_clk)
         );
 
         always_ff @(posedge entry_clk) begin
-            write_words[i] <= entry_load ? {wr_field, wr_line, wr_word, wr_data} : entry_above;
+            write_words[i] <= {wr_field, wr_line, wr_word, wr_data};
         end
     end
 
