@@ -860,6 +860,12 @@ pair sit on the south edge as the floorplan script places them, the memory pins
 are on the south edge and the clock, reset, stream and scan pins on the west
 edge. The top adds a TopMetal2 grid, joined to the stripes' TopMetal1 pins.
 
+Release 2.2 raises the band to 670 um. Its 48-word write queue adds about
+0.3 mm2 of cells to the band, which at 580 um held them at 64% of its free area
+(41.5% before) and could not be routed. With the outline of 2.0 (stripes of
+856.32 x 1,712.34 um) the die is then 3,564.48 x 2,422.56 um, 8.635 mm2 at
+1.47:1, within the frozen area of 8.648 mm2.
+
 Clock latency and IR budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
