@@ -54,6 +54,7 @@ module jyc_top (
     logic gclk_stream_out_div2;
     logic gclk_regfile_div4;
     logic gclk_mem_sched_div2;
+    logic gclk_mem_queue_div2;
     logic gclk_mem_port_div2;
 
     // Input stream
@@ -321,6 +322,15 @@ module jyc_top (
         .gclk      (gclk_mem_sched_div2)
     );
 
+    // The memory scheduler's write queue has a root gate of its own, since its 48 entries
+    // sit by the memory port, far from the scheduler's other registers.
+    clock_gate u_cg_mem_queue_div2 (
+        .clk       (clk_core),
+        .enable    (div2_run),
+        .test_mode (test_mode),
+        .gclk      (gclk_mem_queue_div2)
+    );
+
     clock_gate u_cg_mem_port_div2 (
         .clk       (clk_core),
         .enable    (div2_run),
@@ -485,6 +495,7 @@ module jyc_top (
 
     mem_sched u_mem_sched (
         .clk             (gclk_mem_sched_div2),
+        .clk_queue       (gclk_mem_queue_div2),
         .rst_n           (rst_core_n),
         .scan_en         (scan_en),
         .restart         (restart),

@@ -8,6 +8,7 @@
 // response FIFO for long.
 module mem_sched (
     input  logic            clk,
+    input  logic            clk_queue,
     input  logic            rst_n,
     input  logic            scan_en,
     input  logic            restart,
@@ -714,7 +715,7 @@ module mem_sched (
         logic entry_clk;
 
         fine_gate u_fg_write_word (
-            .clk     (clk),
+            .clk     (clk_queue),
             .enable  (write_push & (write_tail == 6'(i))),
             .scan_en (scan_en),
             .gclk    (entry_clk)

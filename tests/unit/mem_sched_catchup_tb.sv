@@ -100,7 +100,10 @@ module mem_sched_catchup_tb;
     always #7272ps clk = !clk;
     always #3759ps clk_mem = !clk_mem;
 
-    mem_sched dut (.*);
+    mem_sched dut (
+        .clk_queue (clk),
+        .*
+    );
 
     mem_port u_port (
         .clk_div2   (clk),

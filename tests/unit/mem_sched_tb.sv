@@ -105,7 +105,10 @@ module mem_sched_tb;
     logic [1:0][1:0] buf_row_field;
     logic [1:0][6:0] buf_row_number;
 
-    mem_sched dut (.*);
+    mem_sched dut (
+        .clk_queue (clk),
+        .*
+    );
 
     // Gated groups against the load conditions of the ungated design
     // Each group's copy loads on the ungated condition at the unit's clock edges and is

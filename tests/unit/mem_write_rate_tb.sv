@@ -150,6 +150,7 @@ module mem_write_rate_tb;
 
     // Ports by name, so that outputs added later stay open here
     mem_sched dut (
+        .clk_queue             (clk),
         .clk, .rst_n, .scan_en, .restart,
         .wr_toggle, .wr_field, .wr_line, .wr_word, .wr_data,
         .ld_toggle, .ld_line, .ld_active, .ld_active_index,

@@ -115,7 +115,10 @@ module mem_write_stall_tb;
     logic [1:0][1:0] buf_row_field;
     logic [1:0][6:0] buf_row_number;
 
-    mem_sched dut (.*);
+    mem_sched dut (
+        .clk_queue (clk),
+        .*
+    );
 
     // No stripes here: every row start finds them searching, so every row overruns and
     // the fills that wait for the search go on
