@@ -1188,17 +1188,40 @@ proc insert_delays {pins count} {
     }
 }
 
+# Only gates within 150 um of the net's first gate share, since the shared buffers stand at
+# that gate: at the top two fill gates 1.7 mm from it came 0.5 and 1.0 ns late through them.
+proc pin_location {pin} {
+    global dbu
+    return [lmap value [[[sta::sta_to_db_pin $pin] getInst] getLocation] {expr {$value / $dbu}}]
+}
+
 dict for {net entries} $shortfalls {
-    set shared [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
-    if {[llength $entries] > 1 && $shared > 0} {
-        puts "clock balance: $shared buffers shared by [llength $entries] fine gates on $net"
-        insert_delays [lmap entry $entries {lindex $entry 0}] $shared
+    lassign [pin_location [lindex $entries 0 0]] anchor_x anchor_y
+    set near {}
+    set far {}
+    foreach entry $entries {
+        lassign [pin_location [lindex $entry 0]] x y
+        if {abs($x - $anchor_x) + abs($y - $anchor_y) <= 150.0
+                || [tcl::mathfunc::min {*}[lmap other $entries {lindex $other 1}]] == 0} {
+            lappend near $entry
+        } else {
+            lappend far $entry
+        }
+    }
+    set shared [tcl::mathfunc::min {*}[lmap entry $near {lindex $entry 1}]]
+    if {[llength $near] > 1 && $shared > 0} {
+        puts "clock balance: $shared buffers shared by [llength $near] fine gates on $net"
+        insert_delays [lmap entry $near {lindex $entry 0}] $shared
     } else {
         set shared 0
     }
-    foreach entry $entries {
+    foreach entry $near {
         lassign $entry clock_pin buffers
         insert_delays [list $clock_pin] [expr {$buffers - $shared}]
+    }
+    foreach entry $far {
+        lassign $entry clock_pin buffers
+        insert_delays [list $clock_pin] $buffers
     }
 }
 detailed_placement
