@@ -864,7 +864,10 @@ Release 2.2 raises the band to 670 um. Its 48-word write queue adds about
 0.3 mm2 of cells to the band, which at 580 um held them at 64% of its free area
 (41.5% before) and could not be routed. With the outline of 2.0 (stripes of
 856.32 x 1,712.34 um) the die is then 3,564.48 x 2,422.56 um, 8.635 mm2 at
-1.47:1, within the frozen area of 8.648 mm2.
+1.47:1, within the frozen area of 8.648 mm2. The channel between the two
+read-FIFO macros, which face each other across it, widens from 60 to 100 um, so
+that their data pins and the logic between them find routing room beside the
+write queue.
 
 Clock latency and IR budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
