@@ -867,10 +867,11 @@ Release 2.2 raises the band to 670 um. Its 48-word write queue adds about
 1.47:1, within the frozen area of 8.648 mm2. The channel between the two
 read-FIFO macros, which face each other across it, widens from 60 to 100 um, so
 that their data pins and the logic between them find routing room beside the
-write queue. The vector store moves east, next to the read-FIFO pair (its
-west edge at 1,090 um), because the scheduler's clock tree had to reach its
+write queue. The vector store moves east of the read-FIFO pair (its west
+edge at 2,630 um), because the scheduler's clock tree had to reach its
 read-data registers from the scheduler's other logic by the memory port and
-set a balance target above 5.1 ns.
+set a balance target above 5.1 ns. West of the pair it would stand on the
+memory pins' logic.
 
 Clock latency and IR budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -388,15 +388,15 @@ def top_floorplan():
 
     # Band SRAMs on the south edge, pins north
     # The read FIFO pair faces each other across one channel, the lower macro flipped. The
-    # vector store stands just west of the pair, among the scheduler's logic, since its
-    # read-data registers hang on the scheduler's clock tree.
+    # vector store stands just east of the pair, among the scheduler's logic, since its
+    # read-data registers hang on the scheduler's clock tree, and clear of the memory pins.
     line_delay = macros_of("RM_IHPSG13_1P_1024x32_c2_bm_bist")
     vector_store = macros_of("RM_IHPSG13_1P_1024x64_c2_bm_bist")
     fifo = macros_of("RM_IHPSG13_2P_256x32_c2_bm_bist")
     if len(line_delay) != 1 or len(vector_store) != 1 or len(fifo) != 2:
         sys.exit("floorplan: expected one line delay, one vector store and two read FIFO macros")
     place_macro(line_delay[0], 40.0, y0, "MX")
-    place_macro(vector_store[0], 1090.0, y0, "MX")
+    place_macro(vector_store[0], 2630.0, y0, "MX")
     fifo_channel = float(os.environ["FIFO_CHANNEL"])
     fifo_height = fifo[0].getMaster().getHeight() / dbu
     place_macro(fifo[0], 1900.0, y0, "MX")
