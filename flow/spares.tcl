@@ -163,6 +163,36 @@ foreach {region sites} $placements {
 }
 set placements $moved_placements
 
+# An island whose centre falls on a macro, or within the clearance of it, moves above or
+# below the macro, whichever is nearer: at the top the memory port's cells spread round the
+# vector store, and an island on it was legalized 42 um away.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set moved_placements {}
+foreach {region sites} $placements {
+    set moved {}
+    foreach site $sites {
+        lassign $site x y
+        foreach box $macro_boxes {
+            lassign $box low_x low_y high_x high_y
+            if {$x > $low_x - $clearance_dbu && $x < $high_x + $clearance_dbu
+                    && $y > $low_y - $clearance_dbu && $y < $high_y + $clearance_dbu} {
+                set below [expr {$low_y - $clearance_dbu}]
+                set above [expr {$high_y + $clearance_dbu}]
+                set y [expr {($y - $below < $above - $y && $below > [[$block getCoreArea] yMin]) ? $below : $above}]
+            }
+        }
+        lappend moved [list $x $y]
+    }
+    lappend moved_placements $region $moved
+}
+set placements $moved_placements
+
 foreach {region sites} $placements {
     set number 0
     foreach site $sites {
