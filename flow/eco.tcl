@@ -127,6 +127,7 @@ proc repair_extracted_rules {block reports} {
             dict set drivers [get_full_name $pin] $pin
         }
     }
+    set at_top [llength [get_cells -quiet -filter "ref_name == jyc_stripe" *]]
     set count 0
     foreach pin [dict values $drivers] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -146,10 +147,54 @@ proc repair_extracted_rules {block reports} {
             if {$bigger ne "NULL"} {
                 replace_cell [$inst getName] [$bigger getName]
                 incr count
+            } elseif {$at_top} {
+                # A cell that comes in one size drives a buffer beside it. On the 2.2 top a
+                # sg13g2_nand4_1 drove req_almost_full at 300.3 fF against 300.
+                set net [get_nets -of_objects $pin]
+                set loads [get_pins -of_objects $net -filter "direction == input"]
+                set location [lmap value [$inst getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+                insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location $location \
+                    -buffer_name rules_buffer_$count -net_name rules_net_$count
+                incr count
             }
         }
     }
     utl::info FLW 41 "[dict size $drivers] drivers over a limit on the extracted wires, $count sized up or buffered"
+}
+
+# Lockup latches beside their clock drivers
+# The tree stage clocks a lockup latch from the net of the register that it feeds and
+# places it beside that register. On the 2.2 top one stood 685 um from its clock net's
+# driver, and its clock pin saw 294 ps of slew at the typical corner against 150.
+proc move_lockup_latches {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match scan_lockup_* [$inst getName]]} {
+            continue
+        }
+        set clock_iterm [$inst findITerm GATE_N]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver NULL
+        foreach iterm [[$clock_iterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        lassign [$inst getLocation] x y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > 150 * $dbu} {
+            $inst setPlacementStatus PLACED
+            $inst setLocation $driver_x $driver_y
+            incr moved
+        }
+    }
+    utl::info FLW 95 "$moved lockup latches moved beside their clock drivers"
 }
 
 # SRAM clock pins against the registers around them
@@ -636,7 +681,17 @@ switch $::env(ECO_STEP) {
             odb::dbNet_destroy $output_net
         }
         utl::info FLW 92 "[dict size $mends] port mends taken out of input paths under 0.05 ns of setup"
-        repair_design -slew_margin 10 -cap_margin 20
+
+        # At a top the rules step repairs slew to 60% of its limit and moves lockup latches
+        # to their clock drivers. On the 2.2 top the write queue's read multiplexer drove the
+        # request FIFO's four entries 0.5 mm away at up to 3.17 ns of slew against 2.51 once
+        # the antenna stage had added its diodes.
+        set slew_margin 10
+        if {[llength [get_cells -quiet -filter "ref_name == jyc_stripe" *]]} {
+            set slew_margin 40
+            move_lockup_latches $block
+        }
+        repair_design -slew_margin $slew_margin -cap_margin 20
 
         # The buffers just put in drive nets that have no extraction in this session, and
         # two sg13g2_buf_1 of them ended over 300 fF once routed, so they take sg13g2_buf_4.
