@@ -113,6 +113,23 @@ proc repair_extracted_rules {block reports} {
     # 300 fF limit (rel5), 28% more. On the gated top three diodes took one from 190 to
     # 313.5 fF, so standard cells are sized up from 60% of their limit.
     lappend pins {*}[near_capacitance_limit 0.6 0.8 $reports]
+
+    # At a top, drivers whose slew passes 1.5 ns (60% of the usual 2.51 ns limit) are sized
+    # up too. On the 2.2 top the write queue's read multiplexer drove the request FIFO's four
+    # entries 0.5 mm away at up to 3.17 ns once the antenna stage had added its diodes, and
+    # repair_design with a wider slew margin stopped at a hold cell that it may not touch.
+    if {[llength [get_cells -quiet -filter "ref_name == jyc_stripe" *]]} {
+        set_max_transition 1.5 [current_design]
+        report_check_types -max_slew -violators -digits 4 > $reports/eco_rules_slew_margin.txt
+        set_max_transition 100 [current_design]
+        set file [open $reports/eco_rules_slew_margin.txt]
+        while {[gets $file line] >= 0} {
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+                lappend pins $pin_name
+            }
+        }
+        close $file
+    }
     set drivers {}
     foreach pin_name $pins {
         set pin [find_pin $pin_name]
@@ -131,6 +148,9 @@ proc repair_extracted_rules {block reports} {
     set count 0
     foreach pin [dict values $drivers] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$at_top && [$inst isDoNotTouch]} {
+            continue
+        }
         set master [[$inst getMaster] getName]
         if {[string match RM_IHPSG13_* $master]} {
             set iterm [sta::sta_to_db_pin $pin]
@@ -682,16 +702,10 @@ switch $::env(ECO_STEP) {
         }
         utl::info FLW 92 "[dict size $mends] port mends taken out of input paths under 0.05 ns of setup"
 
-        # At a top the rules step repairs slew to 60% of its limit and moves lockup latches
-        # to their clock drivers. On the 2.2 top the write queue's read multiplexer drove the
-        # request FIFO's four entries 0.5 mm away at up to 3.17 ns of slew against 2.51 once
-        # the antenna stage had added its diodes.
-        set slew_margin 10
         if {[llength [get_cells -quiet -filter "ref_name == jyc_stripe" *]]} {
-            set slew_margin 40
             move_lockup_latches $block
         }
-        repair_design -slew_margin $slew_margin -cap_margin 20
+        repair_design -slew_margin 10 -cap_margin 20
 
         # The buffers just put in drive nets that have no extraction in this session, and
         # two sg13g2_buf_1 of them ended over 300 fF once routed, so they take sg13g2_buf_4.
