@@ -217,6 +217,61 @@ proc move_lockup_latches {block} {
     utl::info FLW 95 "$moved lockup latches moved beside their clock drivers"
 }
 
+# Clock skew between a top's own registers
+# The flat clock report allows 0.6 ns between a launch and a capture clock pin of one
+# clock family. On the 2.2 top the stream output's registers by the Y/C pins hung on a
+# stray buffer 720 um from their leaf, 0.71 ns after the registers that launch into them,
+# and the output path's clk_div2 intake came 0.68 ns after the clk_core read pointer. The
+# launching register's clock takes a buffer for each 0.1 ns, rounded up, by which such a
+# pair passes 0.5 ns. Three rounds catch the pairs that a delayed launcher captures in.
+proc mend_clock_skew {block limit} {
+    set dbu [$block getDbUnitsPerMicron]
+    set family {clk_core clk_div2 clk_div4}
+    set needed {}
+    foreach pin [all_registers -edge_triggered -data_pins] {
+        if {[get_property $pin lib_pin_name] ne "D"} {
+            continue
+        }
+        set capture [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+        if {[llength $capture] != 1} {
+            continue
+        }
+        set capture_clocks [lmap clock [get_property $capture clocks] {get_name $clock}]
+        if {![llength $capture_clocks] || [lindex $capture_clocks 0] ni $family} {
+            continue
+        }
+        set capture_time [get_property $capture arrival_max_rise]
+        foreach start [get_fanin -to $pin -startpoints_only -flat -trace_arcs enabled] {
+            if {[get_property $start direction] ne "input" || [get_property $start lib_pin_name] ne "CLK"} {
+                continue
+            }
+            set launch_clocks [lmap clock [get_property $start clocks] {get_name $clock}]
+            if {![llength $launch_clocks] || [lindex $launch_clocks 0] ni $family} {
+                continue
+            }
+            set skew [expr {$capture_time - [get_property $start arrival_max_rise]}]
+            set name [get_full_name $start]
+            if {$skew > $limit && (![dict exists $needed $name] || $skew > [lindex [dict get $needed $name] 0])} {
+                dict set needed $name [list $skew $start]
+            }
+        }
+    }
+    set count 0
+    dict for {name entry} $needed {
+        lassign $entry skew clock_pin
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
+        set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+        set buffers [expr {int(ceil(($skew - $limit) / 0.1))}]
+        utl::info FLW 96 "$name launches [format %.3f $skew] ns before a capture clock, $buffers buffers"
+        for {set index 0} {$index < $buffers} {incr index} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+                -location $location -buffer_name skew_clock_delay_$count -net_name skew_clock_delay_net_$count
+            incr count
+        }
+    }
+    utl::info FLW 97 "[dict size $needed] launching registers over $limit ns of skew, $count buffers"
+}
+
 # SRAM clock pins against the registers around them
 # The tree stage balances an SRAM's clock branch on the placement estimate, which counts
 # a long clock wire at the resistance of the lower layers. Routed, the top's vector store
@@ -704,6 +759,9 @@ switch $::env(ECO_STEP) {
 
         if {[llength [get_cells -quiet -filter "ref_name == jyc_stripe" *]]} {
             move_lockup_latches $block
+            for {set round 0} {$round < 3} {incr round} {
+                mend_clock_skew $block 0.5
+            }
         }
         repair_design -slew_margin 10 -cap_margin 20
 
