@@ -774,8 +774,8 @@ regfile        ``u_fg_bank3``                         ``mem_base``, ``mem_outsta
 regfile        ``u_fg_read_back``                     ``reg_rdata`` (16)                                ``access_read``                                     clk_div4
 =============  =====================================  ================================================  ==================================================  =========
 
-The 63 fine gates of the top clock 2,644 of its 5,601 flops (final netlist of
-rel10). Registers of a bank that a write leaves alone keep their own
+The 103 fine gates of the top clock 5,924 of its 8,920 flops (final netlist
+of rel12). Registers of a bank that a write leaves alone keep their own
 register-index condition below the bank's gate. The top bits of ``fill_data`` are constant and are not counted.
 
 Some groups are left ungated on purpose. ``activity_mon`` and the input port
@@ -863,7 +863,7 @@ edge. The top adds a TopMetal2 grid, joined to the stripes' TopMetal1 pins.
 Release 2.2 raises the band to 670 um. Its 48-word write queue adds about
 0.3 mm2 of cells to the band, which at 580 um held them at 64% of its free area
 (41.5% before) and could not be routed. With the outline of 2.0 (stripes of
-856.32 x 1,712.34 um) the die is then 3,564.48 x 2,422.56 um, 8.635 mm2 at
+856.32 x 1,712.34 um) the die is then 3,564.48 x 2,422.14 um, 8.634 mm2 at
 1.47:1, within the frozen area of 8.648 mm2. The channel between the two
 read-FIFO macros, which face each other across it, widens from 60 to 100 um, so
 that their data pins and the logic between them find routing room beside the

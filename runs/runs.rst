@@ -861,3 +861,63 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - pass
      - 8.3133e6
      - SIGNOFF PASS, 30 groups; 97.45 mW against 160.0; every own check passes (insertion delay 4.987 ns, flat hold +0.017 ns); :doc:`own_checks_2_1`
+   * - release 2.2, rel12, stripe from an empty build at 878483b (8 threads; sign-off at 6)
+     - jyc_stripe
+     - sign-off
+     - +0.191
+     - 
+     - +0.071
+     - 0
+     - pass
+     - 1.4663e6
+     - SIGNOFF PASS, 30 groups; every recorded figure equal to rel10's; :doc:`release`
+   * - release 2.2, rel12 trial, 64-word write queue on the 580 um band
+     - jyc_top
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,005,480
+     - stopped: spare island legalized 42 um away (70.8% of the free area); :doc:`layout_2_2`
+   * - release 2.2, rel12 trial, 48-word write queue on the 580 um band
+     - jyc_top
+     - global route
+     - -0.44 (placement)
+     - -6.10 (placement)
+     - 
+     - 16,934
+     - 
+     - 889,383
+     - stopped by the overflow (62.6% of the free area); :doc:`layout_2_2`
+   * - release 2.2, rel12 trials on the 670 um band (queue root gate, shared delay buffers, FIFO channel, vector store)
+     - jyc_top
+     - tree stage and global route
+     - 
+     - 
+     - 
+     - 164 (60 um channel)
+     - 
+     - 889,383
+     - tree stage targets 5.364, 4.836 (fill gates 0.57 ns late), 5.138 ns; placement spare islands; :doc:`layout_2_2`
+   * - release 2.2, rel12, vector store east of the read FIFO, 100 um channel
+     - jyc_top
+     - global route
+     - -1.02
+     - -270.44
+     - -1.16 (slow)
+     - 0
+     - 
+     - 889,414 (placement)
+     - tree stage target 4.345 ns; rel11 read -0.96 / -228.45 at this stage; :doc:`layout_2_2`
+   * - release 2.2, rel12 at f0210d5 (the top from its synthesis, 8 threads; sign-off at 8)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 
+     - +0.047
+     - 0
+     - pass
+     - 8.6337e6
+     - SIGNOFF PASS, 30 groups; 99.07 mW against 160.0; own checks pass but flat setup (-0.036 ns at one endpoint); :doc:`release`, :doc:`layout_2_2`

@@ -11,34 +11,40 @@ vector, correct the displaced samples' subcarrier phase, and blend temporal with
 banks in each stripe, and a 1024x64 vector store, a 1024x32 line delay and two
 2-port 256x32 read-FIFO macros in the top.
 
-![Routed jyc_stripe of release 2.1 (builds rel10 and rel11)](runs/pictures/jyc_stripe_final.png)
+![Routed jyc_stripe of release 2.2 (build rel12, the same layout as rel10 and rel11)](runs/pictures/jyc_stripe_final.png)
 
-Release 2.1 mends seven faults of 2.0 against the interface, each shown by a
-test (RTL freeze, below). It is signed off at both levels on the build rel11
-(`runs/release.rst`): `SIGNOFF PASS jyc_stripe: 29 passed` and `SIGNOFF PASS
-jyc_top: 30 passed`, and every own check passes on it. rel11 is rel10, on which
-three own checks had failed, with the top's ECO and every stage after it run
-again (`runs/own_checks_2_1.rst`). The block clocks each register group only in
-the cycles in which it loads, through fine clock gates below the units' root
-gates (`doc/spec.rst`, Register clock gating): 79 in the stripe over 3,654 of
-its 4,029 flops, and 63 in the top's own logic over 2,644 of 5,601 (final
-netlists of rel10). At full load the stripe draws 18.28 mW against its goal of
-34.0 mW, and the whole block 97.45 mW against its goal of 160.0 mW. The stripe's
-outline, derived from the gated netlist at 52% starting utilization, is 856.32 x
-1,712.34 um, and the die 3,564.48 x 2,332.26 um (8,313,294 um2).
+Release 2.2 mends three faults of 2.1 against the interface, each shown by a
+test (RTL freeze, below). It is signed off at both levels on the build rel12
+(`runs/release.rst`): `SIGNOFF PASS jyc_stripe: 30 passed` and `SIGNOFF PASS jyc_top: 30 passed`. Every own
+check passes on it but flat timing of the top, which misses setup by 0.036 ns
+at one endpoint (What is open). The top's write queue grew from 8 to 48 words, so the top
+was laid out again on a band 670 um high (580 before) with a 100 um channel
+between its read-FIFO macros, and the write queue has a root clock gate of its
+own. The block clocks each register group only in the cycles in which it loads,
+through fine clock gates below the units' root gates (`doc/spec.rst`, Register
+clock gating): 79 in the stripe over 3,654 of its 4,029 flops, and 103
+in the top's own logic over 5,924 of 8,920 (final netlists of
+rel12). At full load the stripe draws 18.28 mW against its goal of 34.0 mW, and
+the whole block 99.07 mW against its goal of 160.0 mW. The stripe's outline,
+derived from the gated netlist at 52% starting utilization, is 856.32 x
+1,712.34 um, and the die 3,564.48 x 2,422.14 um (8,633,670 um2).
 
-rel11 is not a single `make signoff` from a fresh clone. rel10 began as one, on
-a fresh clone at the RTL of 2.1 (tree of e338715), and was brought forward in
-the same build through the flow and constraint commits up to 68bc240; rel11
-brought it on to 44e1f01. Stages that those commits could not change were held
-by `make -o`, among them the top's placement, tree and routes, which were made
-before the constraint change 4170895. Sign-off, the record renewals and the
-own checks then ran as separate commands on that build. `runs/release.rst`
-gives every step.
+rel12 is the build of commit f0210d5 (`runs/release.rst`), made in several
+trees of one machine. The stripe was built from an empty `build/` with `make
+NUM_THREADS=8 stripe-handoff stripe-gds` at the flow of 2.1, whose stripe
+sources 2.2 does not change, and came out identical in every recorded figure
+to rel10's; its floorplan, placement, tree and ECO stages, run again under the
+later scripts, gave the same databases byte for byte. The top was built at 8
+threads from its synthesis at 75d43ad, its ECO's setup and hold steps ran at
+f361f49, and its rules step and every later stage at f0210d5; the commits in
+between change only the rules step. Sign-off and the own checks then ran as
+separate commands on that build.
 
 Release 2.0 (build rel9b, commit 706dc00) stays buildable at its own commit. The
 patch of its metal-only trial, `eco/regfile_inverter_pair.patch`, names nets of
-2.0's netlist and runs at commit 29bc859 only.
+2.0's netlist and runs at commit 29bc859 only; neither CI nor `make signoff`
+runs it. Release 2.1 (build rel11, commit 878483b) needed no ECO patch, and
+2.2's layout uses none: its ECO steps are stages of the flow (`flow/eco.tcl`).
 
 Release 1.2 (run rel8, commit ab47dee) stays buildable at its own commit: clone
 at ab47dee (tag v1.2) and run `make NUM_THREADS=8 signoff` into an empty
@@ -73,88 +79,119 @@ shown by a test that fails on 2.0's RTL and passes on 2.1's:
 | the stripe's fetch check fires after a restart | `tests/unit/mc_fetch_tb.sv` | the abort clears the check's two toggles |
 | a core reset can tear or repeat the request presented on the memory port | `tests/unit/mem_port_reset_tb.sv` | the core reset reaches the clk_mem side through a synchronizer, so requests change only on clk_mem edges |
 
+Release 2.2 changes `rtl/` for three faults of 2.1, each shown by a test that
+fails on 2.1's RTL (commit 878483b) and passes on 2.2's:
+
+| fault of 2.1 | test | RTL change |
+|---|---|---|
+| short lines with a stall within the bound lose a DRAM write (words can close every 8 core cycles, not 40) | `tests/unit/mem_write_rate_tb.sv` (296 words lost on 2.1) | `mem_sched`'s write queue holds 48 words; the interface adds a budget of 320 low cycles in any 1,000 clk_mem cycles to the 300-cycle limit |
+| lines that leave before their row has started take another row's vectors (the same row of the previous field, or a row 18 apart) | extra cases `row_tag_field`, `row_tag_eighteen` (2,048 and 1,023 wrong records on 2.1) | `mem_sched` names the field and row held in each stripe vector buffer, and `stream_out` sends a line slot 31, which matches no tag, unless its row is the one named |
+| the row schedule stops for good once it falls behind the output path | `tests/unit/mem_sched_catchup_tb.sv` (no row starts from field 2 on, on 2.1) | the schedule's waits on the output path end once the output path has finished the field, and a field behind is dropped once the input has moved on and its output is done, or once the input opens the field after next |
+
 The extra cases run the locked top testbench on cases of their own
 (`tests/extra/run.sh`, listed in `tests/extra/cases.txt`), since its twelve
 sign-off runs are full.
 
 ## Targets and results
 
-Every figure below is from rel11 (`runs/release.rst`) unless the row names
-another run. The stripe's layout is the same in rel10 and rel11. Release 2.0's
-figures (rel9b) stand beside 2.1's in `runs/release.rst`. `runs/runs.rst` has
-the table of runs.
+Every figure below is from rel12 (`runs/release.rst`) unless the row names
+another run. The stripe's layout is the same in rel10, rel11 and rel12.
+Release 2.1's figures (rel11) stand beside 2.2's in `runs/release.rst`.
+`runs/runs.rst` has the table of runs.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups (lock not applicable in the build's clone; `signoff lock` passes in the tree) | rel11, on the finer views |
-| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.191 ns, hold +0.071 ns | rel10 and rel11 |
-| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass | rel10 and rel11 |
-| stripe port registers against mean clock arrival | <= 0.5 ns | 0.292 ns | rel10 and rel11 |
-| stripe clock slew | <= 150 ps | 127.3 ps | rel10 and rel11 |
-| stripe mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 80% (16 of 20) | rel10 and rel11 |
-| stripe coverage, lines / branches | >= 90% | 97.6% / 95.7% | rel10 and rel11 |
-| stripe die area | <= 1,536,172 um2 (goal) | 1,466,311 um2 (856.32 x 1,712.34 um) | rel10 and rel11 |
-| stripe sign-off power, typical, `workload` | <= 34.0 mW (goal) | 18.28 mW (2.0: 18.27 mW) | rel10 and rel11 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups (`levels`: the stripe's own run says PASS on the same GDS and RTL) | rel11 |
-| top setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup 0.000 ns at a borrowing lockup latch, hold +0.049 ns | rel11 |
-| top DRC and LVS (stripes as hardened blocks), antenna, routing, parasitics | clean | pass | rel11 |
-| top slew, capacitance, fanout | pin limits | pass (worst slew 0.518 of 0.595 ns at a read FIFO SRAM's `B_MEN`; worst capacitance 49.4 of 64 fF) | rel11 |
-| top clock slew, port registers against mean clock arrival | <= 150 ps, <= 0.5 ns | 69.9 ps; 0.296 ns | rel11 |
-| top mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 75% (15 of 20) | rel11 |
-| top coverage, lines / branches | >= 90% | 98.4% / 96.6% | rel11 |
-| top equivalence, crossings, gate-level runs, IR | pass | pass (equivalence 5,604 registers, 10 crossing items with the reset entry narrowed, 24 of 24 gate-level runs, IR 0.158%) | rel11 |
-| top RTL comparison | pass | pass; 7 of 5,619 registers' next states rest on random runs, not a full proof | rel11 |
-| block sign-off power, typical, `workload` | <= 160.0 mW (goal) | 97.45 mW with each stripe counted from its own run (2.0: 97.07 mW) | rel11 |
-| top die area | <= 8,648,339 um2 (goal) | 8,313,294 um2 (3,564.48 x 2,332.26 um, 1.53:1) | rel11 |
-| top excepted endpoints | (record) | 1,672 of 28,331 timed, 28 exceptions | rel11 |
-| hand-off views against flat timing | clock tree paths within 0.05 ns; setup and hold through the views never more than 0.005 ns kinder than flat | pass: largest gain of the views +0.0048 ns (setup out of the stripes, func and shift, fast); clock tree paths pass | `make top-handoff`, rel11 |
-| scan shift, every chain | flush | pass (stripe 4 of 4 chains, 3,138 cycles, 1 lockup latch, rel10; top on its final layout 8 of 8, 9,261 cycles, 17 lockup latches, rel11) | `make scan-sim-stripe`, `make SCAN_DB=final.odb scan-sim-top` |
-| four-state reset check | no unknown control output | pass (RTL, unchanged since rel10) | `tests/xcheck/run.sh`, rel10 |
-| insertion delay, clock pin to any sink, flat | <= 5.1 ns (requirement), 4.8 ns (plan) | 4.987 ns (slow, clk_core, `u_stream_in/line_count[1]`; 5.107 ns on rel10); clk_div2 4.974, clk_div4 4.784, clk_mem 1.314 ns | `make clock-report`, rel11 |
-| skew within a clock and at crossing flops, flat | <= 0.6 ns | top 0.567 ns (slow, at crossings, from `u_band2`'s clk_div2 fill registers into `u_stripe2`'s clk_core ones); within clk_core 0.481, clk_div2 0.532 ns | same |
-| flat timing across the hierarchy, both modes, slow and fast | >= 0 | setup 0.000 ns in func at the slow corner (lockup latch), +3.538 ns in shift; hold +0.017 ns at the fast corner in both modes, +0.154 ns at the slow one | `make flat-timing`, rel11 |
-| worst setup slack at flip-flops by clock, top flat, func, slow | (report) | clk_core +0.035 ns, clk_div2 +0.208, clk_div4 +0.525, clk_mem +0.684 | `make endpoint-slack`, rel11 |
-| idle standard-cell power | <= 15% of full load | 8.59% (6.836 of 79.619 mW, typical corner, final netlists; memories 0.030 of 33.791 mW) | `make idle-power`, rel11 |
-| static IR drop | <= 1.5% a level | sign-off: stripe 0.073%, top 0.158%; own split: top 0.160% / 0.151%, stripe 0.074% / 0.072% (VDD / VSS) | `signoff` `ir`, `make ir-drop`, rel11 |
+| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups | rel12 |
+| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.191 ns, hold +0.071 ns | rel12 |
+| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass | rel12 |
+| stripe port registers against mean clock arrival | <= 0.5 ns | 0.292 ns | rel12 |
+| stripe clock slew | <= 150 ps | 127.3 ps | rel12 |
+| stripe mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 80% (16 of 20) | rel12 |
+| stripe coverage, lines / branches | >= 90% | 97.6% / 96.1% | rel12 |
+| stripe die area | <= 1,536,172 um2 (goal) | 1,466,311 um2 (856.32 x 1,712.34 um) | rel12 |
+| stripe sign-off power, typical, `workload` | <= 34.0 mW (goal) | 18.28 mW (2.1: 18.28 mW) | rel12 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups (`levels`: the stripe's own run says PASS on the same GDS and RTL; `record` renewed in the same run, so not compared) | rel12 |
+| top setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup 0.000 ns at a borrowing lockup latch, hold +0.047 ns | rel12 |
+| top DRC and LVS (stripes as hardened blocks), antenna, routing, parasitics | clean | pass | rel12 |
+| top slew, capacitance, fanout | pin limits | pass (worst slew 0.497 of 0.595 ns at the vector store SRAM's `A_ADDR[2]`; worst capacitance 56.8 of 64 fF at a read FIFO SRAM's `B_DOUT[10]`) | rel12 |
+| top clock slew, port registers against mean clock arrival | <= 150 ps, <= 0.5 ns | 87.0 ps; 0.433 ns (shift), 0.423 ns (func) | rel12 |
+| top mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 80% (16 of 20) | rel12 |
+| top coverage, lines / branches | >= 90% | 98.4% / 96.8% | rel12 |
+| top equivalence, crossings, gate-level runs, IR | pass | pass (equivalence 8,923 registers, 10 crossing items, 24 of 24 gate-level runs, IR 0.106%) | rel12 |
+| block sign-off power, typical, `workload` | <= 160.0 mW (goal) | 99.07 mW with each stripe counted from its own run (2.1: 97.45 mW) | rel12 |
+| top die area | <= 8,648,339 um2 (goal) | 8,633,670 um2 (3,564.48 x 2,422.14 um, 1.47:1) | rel12 |
+| top excepted endpoints | (record) | 1,720 of 41,768 timed, 28 exceptions | rel12 |
+| hand-off views against flat timing | clock tree paths within 0.05 ns; setup and hold through the views never more than 0.005 ns kinder than flat | pass: largest gain of the views +0.0044 ns (setup into the stripes, func and shift, slow); clock tree paths pass | `make top-handoff`, rel12 |
+| scan shift, every chain | flush | pass (stripe 4 of 4 chains, 3,138 cycles, 1 lockup latch; top on its final layout 8 of 8, 10,683 cycles, 18 lockup latches) | `make scan-sim-stripe`, `make SCAN_DB=final.odb scan-sim-top` |
+| four-state reset check | no unknown control output | pass, 2,024 core and 1,957 memory cycles (RTL of 2.2) | `tests/xcheck/run.sh` |
+| insertion delay, clock pin to any sink, flat | <= 5.1 ns (requirement), 4.8 ns (plan) | 4.763 ns (slow, clk_div2, `u_stream_out/field[1]`); clk_core 4.702, clk_div4 4.428, clk_mem 1.528 ns | `make clock-report`, rel12 |
+| skew within a clock and at crossing flops, flat | <= 0.6 ns | top 0.553 ns (slow, within clk_mem); at crossings +0.516, within clk_core -0.505, clk_div2 -0.458 ns | same |
+| flat timing across the hierarchy, both modes, slow and fast | >= 0 | **miss**: setup -0.036 ns at one endpoint in func at the slow corner (`u_stream_out/yc_y[5]`, below); +3.337 ns in shift; hold +0.005 ns at the fast corner in both modes, +0.108 ns at the slow one | `make flat-timing`, rel12 |
+| worst setup slack at flip-flops by clock, top flat, func, slow | (report) | clk_core -0.036 ns (the miss above), clk_div2 +0.022, clk_div4 +1.520, clk_mem +0.326 | `make endpoint-slack`, rel12 |
+| idle standard-cell power | <= 15% of full load | 8.57% (6.964 of 81.285 mW, typical corner, final netlists; memories 0.030 of 33.791 mW) | `make idle-power`, rel12 |
+| static IR drop | <= 1.5% a level | sign-off: stripe 0.073%, top 0.106%; own split: top 0.109% / 0.109%, stripe 0.074% / 0.072% (VDD / VSS) | `signoff` `ir`, `make ir-drop`, rel12 |
 | partition starting utilization | 52% | 52.42% at the floorplan (856.32 x 1,712.34 um) | stripe floorplan, rel10 |
-| die outline | about 3:2 | 3,564.48 x 2,332.26 um, 8.313 mm2, 1.53:1 | top floorplan, rel10 |
-| spare cells | 1 to 2% of a level's standard cells | 408 a level in 24 islands: 1.73% of the stripe's 23,609 placed cells, 1.38% of the top's 29,539 | `make size-report`, rel11 |
-| metal-only trial on spares, top | SIGNOFF PASS with `[frozen]` | SIGNOFF PASS, 31 groups, on 2.0's top (not repeated on 2.1) | metal4 on rel9b, `runs/metal_eco.rst` |
-| search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff`, bench, rel10 |
+| die outline | about 3:2 | 3,564.48 x 2,422.14 um, 8.634 mm2, 1.47:1 | top floorplan, rel12 |
+| spare cells | 1 to 2% of a level's standard cells | 408 a level in 24 islands: 1.73% of the stripe's 23,609 placed cells, 0.98% of the top's 41,755 (1.15% of its 35,347 cells at placement) | placement records, rel12 |
+| metal-only trial on spares, top | SIGNOFF PASS with `[frozen]` | SIGNOFF PASS, 31 groups, on 2.0's top (not repeated on 2.1 or 2.2) | metal4 on rel9b, `runs/metal_eco.rst` |
+| search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff`, bench, rel12 |
 
-Cells at synthesis: 18,297 a stripe and 21,380 in the top's own logic (18,131
-and 18,887 in 2.0); 23,609 and 29,553 placed cells in the final layouts.
+Cells at synthesis: 18,297 a stripe and 30,096 in the top's own logic (18,297
+and 21,380 in 2.1); 23,609 and 41,755 placed cells in the final layouts.
 
 ## What is open
 
 `signoff/pending` is empty: no item of any configuration is open at sign-off,
-and every own check passes on rel11. What stays open, or was not checked in
+and every own check passes on rel12 but flat timing (the first item below).
+What stays open, or was not checked in
 full:
 
-* rel11 is one build brought forward through commits, not a fresh run of the
-  final commit (`runs/release.rst`). The top's placement, tree and routes were
-  made before the constraint change 4170895, which bounds a shift-mode path
-  that no stage before the finish times; a fresh clone would place the top
-  again. The stripe's ECO and antenna stages ran before 9f50324, 64773c2 and
-  the ECO commits of rel11, which act on nothing in the stripe (the new ECO
-  steps act only where a sink nears the insertion limit or at a level with
-  partitions), but that was not run. On rel11 the top's ECO rules step was run
-  on its own after its fix (commit 44e1f01), from the hold step's database. A
-  fresh `make signoff` at the final commit was not run.
-* Margins that rel11 leaves thin: flat hold +0.017 ns at the fast corner;
-  skew at crossings 0.567 ns against 0.6; the views' largest gain 0.0048 ns
-  against the tolerance of 0.005. The fine gate of the previous-field vectors
-  still sets the top's balance target (4.81 ns), and the ECO takes delay
-  buffers back out above the latest sinks; a tree stage that keeps that group
-  near its gate was not tried.
+* rel12 is not one `make signoff` on a fresh clone of one commit: the stripe and
+  the top were built in several trees of the machine, the top's ECO rules step
+  was run on its own, and sign-off, the record renewals and the own checks ran
+  as separate commands (`runs/release.rst`).
+  Every stage of both levels was made from its sources at f0210d5 or at
+  an earlier commit whose later changes do not reach the stage (the stripe's
+  stages were run again to show it).
+* **Miss**: flat timing of the top reads setup -0.036 ns at one endpoint in
+  func at the slow corner, `u_stream_out/yc_y[5]` from
+  `u_stream_out/read_pointer[1]` (`make flat-timing`, `make endpoint-slack`);
+  sign-off's own extraction reads the top's setup as met (0.000 ns at a lockup
+  latch). The path carries two hold delay cells (0.61 and 0.78 ns) that the ECO's
+  hold step put in while the capture register's clock, through a stray buffer
+  by the Y/C pins, came late; the rules step then delayed the launching read
+  pointer's clock by three buffers to bring the flat skew under 0.6 ns, so the
+  path lost what the delay cells no longer buy. Mending the skew in the ECO's
+  setup step, before the hold step, was not tried.
+* Margins that rel12 leaves thin: flat hold +0.005 ns at the fast corner in
+  both modes; flat setup of clk_div2 flip-flops +0.022 ns; skew within clk_mem
+  0.553 ns and at crossings 0.516 ns against 0.6; the views' largest gain
+  0.0044 ns against the tolerance of 0.005.
 * The view check compares each stripe input's worst path from a port and from
   a register. Flat timing can hide an input behind another one that reaches
   the same endpoints, and such an input is then read through the views alone.
-* The RTL faults of 2.0 are mended and each test fails on 2.0 and passes on
-  2.1. Limits found while mending them:
-  * The write queue holds a `mem_req_ready` stall of up to 300 clk_mem cycles
-    (the interface); trial stalls lost a word between 380 and 420 cycles. Lines
-    much shorter than 800 records close words faster than the bound assumes.
+* The RTL faults of 2.1 are mended, and each test fails on 2.1 and passes on
+  2.2. Limits found while mending them:
+  * The stall bound of the memory port is new in part: beside 300 clk_mem
+    cycles at a time and long stalls 1,000 cycles apart, a controller may hold
+    `mem_req_ready` low on at most 320 of any 1,000 cycles. 2.1's rule set no
+    bound on short stalls, so repeated stalls of 40 cycles could lose words at
+    any depth; the integration notes give what the budget leaves a shared
+    controller. At the fastest word rate the worst legal pattern fills 38 of
+    the 48 words (`mem_write_rate_tb`). The top testbench's memory model
+    cannot hold `mem_req_ready` low for long, so only the unit bench fills the
+    queue deeply.
+  * A row schedule that falls behind now drops rows instead of stopping: with
+    lines of 300 records each field starts about 17 of its 25 rows, and about
+    half of those overrun (`mem_sched_catchup_tb`). A fill job or row start
+    already under way when the input opens the field after next still
+    finishes; its reads come from lines that field has not yet reached.
+  * The vector store stamps a row's vectors with a 2-bit field number, so a
+    row that was not searched for four fields can take vectors four fields old
+    as its previous ones. That changes only the distance penalty.
+  * The extra case `row_tag_eighteen` reaches its failing condition with about
+    12,000 cycles to spare on the bench's memory; faster fills could let it
+    pass without reaching it.
   * The core reset now reaches the memory port through a clk_mem synchronizer,
     so `clk_mem` must run for three cycles while `rst_n` is low. The memory
     port's reset testbench shows the clk_mem state changing only on clk_mem
@@ -164,37 +201,35 @@ full:
     beyond two fields' worth of releases the owed count saturates. The depth
     was derived and tested in the unit bench only, since the locked memory
     model cannot give long read latencies.
-  * Row tags compare the row's window slot, so rows 18 apart share a tag; fields
-    of 73 to 80, 145 to 152 or 217 to 224 lines could still blend a stale row's
-    vectors at a field start. Standard fields are not affected.
   * Field marks between 4,097 and 4,100 cycles after the last record restart
     the block or not depending on the divider phase; the model restarts on every
     gap of 4,096 or more, so the idle case leaves those gaps out.
   * A field mark parsed just before a restart now sets `FLAGS.FIELD` and counts
     in `PERF_FIELDS`; the interface leaves that case unspecified.
-* Mutant survivors: the top's control draw reads 75% (15 of 20, bar 70%). New
-  survivors on the 2.1 changes are the stripe's `entry_clear` stuck at 0 (the
-  row-tag clear), caught only by the extra cases `row_lag` and `search_overrun`,
-  which sign-off's bench does not run, and `u_mem_port.u_fifo_div2_up.meta`
-  never reset.
+* Mutant survivors: the draws and their verdicts are in the sign-off report;
+  survivors of 2.1 that stay are the stripe's `entry_clear` stuck at 0 (the
+  row-tag clear), caught only by extra cases that sign-off's bench does not
+  run, and `u_mem_port.u_fifo_div2_up.meta` never reset. The top's control draw reads 80% (16 of 20); its survivors are those of 2.1 less the comb2d `record_valid` one.
 * The interface's latency figures come from `tests/latency/run.sh` on 2.1's RTL
-  (`tests/latency/results.txt`); its read-latency sweep covers four cases at
-  16 lanes, and the ratio of reads to writes was not measured.
+  (`tests/latency/results.txt`) and were not measured again on 2.2; its
+  read-latency sweep covers four cases at 16 lanes, and the ratio of reads to
+  writes was not measured.
 * The integration notes' clock arrival, exception and margin tables are from
-  earlier builds; rel11's reports are in `runs/handoff_2_1.rst`.
-* Sign-off ran at 6 threads (stripe) and 8 (top) on rel11, and the own checks
-  at 4. Results depend on the thread count.
-* A local clean-clone CI run of 57b79af with an empty `HOME` passed in 17 min
-  0 s at the default 12 mutant cores (24 min 52 s at 6 cores beside the
-  layout runs); the extra cases take about 2 minutes of it.
+  earlier builds, and rel11's are in `runs/handoff_2_1.rst`; the hand-off
+  reports (`make clock-arrival`, `exception-report`, `margin-report`,
+  `size-report`) were not made on rel12.
+* Sign-off ran at 6 threads (stripe) and 8 (top), the layouts at 8 and the own
+  checks at 3. Results depend on the thread count.
+* No metal-only trial was made on 2.1 or 2.2; the last one (metal4) ran on 2.0's
+  top at commit 29bc859.
 * Still open from 2.0: the stripe's global route needs one buffer per bank
   channel for every net that joins both channels; every unit opens the fine
   gate of a group with an asynchronous reset while `rst_n` is low (a rule for
-  simulation); the top's RTL comparison rests 7 of 5,619 registers on random
-  runs; setup at the top reads 0.000 ns at borrowing lockup latches; the
-  kit's stricter antenna deck was not run; the early clock-to-output arcs of
-  the stripe's views have been read by OpenSTA only; the flat power of a
-  stripe copy against its own sign-off run was not traced again.
+  simulation); the top's RTL comparison rests some registers on random runs;
+  setup at the top reads 0.000 ns at borrowing lockup latches; the kit's
+  stricter antenna deck was not run; the early clock-to-output arcs of the
+  stripe's views have been read by OpenSTA only; the flat power of a stripe
+  copy against its own sign-off run was not traced again.
 
 ## Hand-off views
 
@@ -220,6 +255,41 @@ path of every clock (`make margin-report BUILD_NAME=NAME`), all from rel7.
 `make handoff` also checks each Liberty view against the final layout timed
 flat: the clock tree paths at every level, and at the top the setup and hold
 at every stripe pin (`view_clocks.rst` and `view_slack.rst` beside the views).
+
+## Release notes, 2.2
+
+* Build rel12 (`runs/release.rst`): the stripe from an empty `build/` from
+  11:13 on 2026-12-25, the top from its synthesis at 75d43ad to its ECO's
+  rules step at f0210d5. Verdicts:
+  `SIGNOFF PASS jyc_stripe: 30 passed`, `SIGNOFF PASS jyc_top: 30 passed`.
+  Every own check passes but flat timing of the top (setup -0.036 ns at one
+  endpoint, listed as a miss).
+* RTL: the three faults of 2.1 in the table under RTL freeze. The top's write
+  queue holds 48 words (3,984 flops behind 48 fine gates, under their own root
+  gate `u_cg_mem_queue_div2`); the scheduler counts the fields that the output
+  path has not finished, drops a field that it cannot start in time, and names
+  the row held in each stripe vector buffer; the output path sends slot 31 to a
+  line whose row is not the one named. The stripe is unchanged.
+* Interface: `mem_req_ready` may be low on at most 320 of any 1,000 clk_mem
+  cycles, beside the 300-cycle limit; rows that a schedule a field behind drops
+  go out at rating 0 without a flag; `bl_slot` 31 names no row.
+* Floorplan: the band is 670 um high (580 in 2.1) and the read-FIFO channel
+  100 um wide (60), so the die is 3,564.48 x 2,422.14 um, within the frozen
+  area. The 580 um band with the 48-word queue held its cells at 64% of the
+  free area and its global route ended with overflow (`runs/release.rst`).
+* Flow: in the tree stage, fine gates share delay buffers only within 150 um of
+  the net's first gate; spare islands keep off macros; at a top the ECO's rules
+  step sizes up drivers past 60% of the slew limit, buffers one-size drivers over
+  a limit and moves lockup latches beside their clock drivers. The vector store
+  stands east of the read-FIFO pair. The stripe's databases are the same under
+  every one of these changes.
+* Tests: unit benches `mem_write_rate_tb` and `mem_sched_catchup_tb`, extra cases
+  `row_tag_field` and `row_tag_eighteen` of the top testbench (run by CI), and
+  model tests that keep the extra cases' files current.
+* Documents: the interface, the specification (Fill order) and the integration
+  notes state the stall budget, the schedule's catch-up and the row names of the
+  vector buffers; the open list no longer calls standard fields safe from row
+  tag aliasing, which 2.2 removes.
 
 ## Release notes, 2.1
 
