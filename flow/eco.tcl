@@ -224,6 +224,9 @@ proc move_lockup_latches {block} {
 # and the output path's clk_div2 intake came 0.68 ns after the clk_core read pointer. The
 # launching register's clock takes a buffer for each 0.1 ns, rounded up, by which such a
 # pair passes 0.5 ns. Three rounds catch the pairs that a delayed launcher captures in.
+# The mend runs in the setup step, before the hold step: run after it, it left the
+# hold step's delay cells on paths whose launch it had delayed, and one of them missed
+# setup by 0.036 ns flat.
 proc mend_clock_skew {block limit} {
     set dbu [$block getDbUnitsPerMicron]
     set family {clk_core clk_div2 clk_div4}
@@ -705,6 +708,11 @@ switch $::env(ECO_STEP) {
         delay_early_macro_clocks $block
         delay_early_gated_trees $block
         delay_early_reset_sources $block
+        if {[llength [get_cells -quiet -filter "ref_name == jyc_stripe" *]]} {
+            for {set round 0} {$round < 3} {incr round} {
+                mend_clock_skew $block 0.5
+            }
+        }
         repair_design -slew_margin 10 -cap_margin 20
         set_case_analysis 0 [get_ports {scan_en test_mode}]
         repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10
@@ -759,9 +767,6 @@ switch $::env(ECO_STEP) {
 
         if {[llength [get_cells -quiet -filter "ref_name == jyc_stripe" *]]} {
             move_lockup_latches $block
-            for {set round 0} {$round < 3} {incr round} {
-                mend_clock_skew $block 0.5
-            }
         }
         repair_design -slew_margin 10 -cap_margin 20
 
