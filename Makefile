@@ -167,6 +167,11 @@ $(B)/%/place.odb: $(B)/%/place.hash
 	$(OR_PY) flow/scan_stitch.py 2>&1 | tee $(@D)/scan_stitch.log
 	SIGNOFF_MODE=func $(OR_TCL) flow/place_detail.tcl 2>&1 | tee $(@D)/place_detail.log
 
+# The placement stage's scan stitch leaves the level's chain summary beside its database,
+# which the top's stitch reads for the partition's chains.
+$(foreach level,jyc_stripe jyc_top,$(B)/$(level)/scan_chains.json): $(B)/%/scan_chains.json: $(B)/%/place.odb
+	test -f $@
+
 # Checks on the placed database
 # Either mode's constraints must match and cover every endpoint, so both are checked.
 $(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/checks.hash,\
