@@ -228,6 +228,8 @@ $(B)/%/route.odb: $(B)/%/route.hash
 # the functional mode, hold at the fast one in shift with the test controls free, which
 # also times the resets' removal past the synchronizers, and last design rules and setup
 # at the slow corner again, on the extracted result, with the hold buffers left alone.
+# At a top a last step repairs design rules and setup once more on the extraction of that
+# result, since the rules step times its own edits by estimate.
 level_eco_views = $(if $(filter jyc_top,$(1)),$(foreach corner,slow fast,$(STRIPE)/handoff/jyc_stripe_$(corner).lib))
 $(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/eco.hash,\
     $(B)/$(level)/route.odb $(call level_views,$(level)) $(call level_eco_views,$(level)) flow/eco.tcl flow/extract.tcl flow/load_corner.tcl flow/gate_enables.tcl \
@@ -241,8 +243,12 @@ $(B)/%/eco.odb: $(B)/%/eco.hash
 	SIGNOFF_MODE=shift STAGE_CORNER=fast ECO_STEP=hold ECO_INPUT=eco_setup ECO_OUTPUT=eco_hold \
 	    $(OR_TCL) flow/eco.tcl 2>&1 | tee $(@D)/eco_hold.log
 	STAGE_CORNER=slow ECO_INPUT=eco_hold $(OR_TCL) flow/extract.tcl 2>&1 | tee $(@D)/eco_extract_rules.log
-	SIGNOFF_MODE=func STAGE_CORNER=slow ECO_STEP=rules ECO_INPUT=eco_hold ECO_OUTPUT=eco \
+	SIGNOFF_MODE=func STAGE_CORNER=slow ECO_STEP=rules ECO_INPUT=eco_hold ECO_OUTPUT=$(if $(filter jyc_top,$*),eco_rules,eco) \
 	    $(OR_TCL) flow/eco.tcl 2>&1 | tee $(@D)/eco_rules.log
+	if [ $* = jyc_top ]; then \
+	    STAGE_CORNER=slow ECO_INPUT=eco_rules $(OR_TCL) flow/extract.tcl 2>&1 | tee $(@D)/eco_extract_trim.log && \
+	    SIGNOFF_MODE=func STAGE_CORNER=slow ECO_STEP=trim ECO_INPUT=eco_rules ECO_OUTPUT=eco \
+	        $(OR_TCL) flow/eco.tcl 2>&1 | tee $(@D)/eco_trim.log; fi
 
 # Diodes at the gates that the ECO left over the antenna rule
 $(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/eco_final.hash,\

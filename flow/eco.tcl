@@ -8,6 +8,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
+# Reports and cells of the design-rule repair are named after the step that makes them
+set rules_name [expr {$::env(ECO_STEP) eq "trim" ? "trim" : "rules"}]
 
 # Parasitics of the routed wires, from the extraction session before this one
 read_spef $::env(LEVEL_DIR)/$::env(ECO_INPUT)_$corner.spef
@@ -67,7 +69,7 @@ proc near_capacitance_limit {fraction macro_fraction reports} {
         close $file
     }
 
-    set file_name $reports/eco_rules_loads.txt
+    set file_name $reports/eco_${::rules_name}_loads.txt
     set_max_capacitance 0.0001 [current_design]
     report_check_types -max_capacitance -violators -digits 4 > $file_name
     set_max_capacitance 100 [current_design]
@@ -96,9 +98,10 @@ proc near_capacitance_limit {fraction macro_fraction reports} {
 # repair_design buffers by its own Steiner estimate, which falls short of the extracted
 # load of long routed nets, and it left drivers up to 9% over their capacitance limit at
 # the top. Each driver still over its capacitance or slew limit takes the next size, and
-# an SRAM output, which cannot be sized, a buffer beside its pin.
-proc repair_extracted_rules {block reports} {
-    set file_name $reports/eco_rules_violators.txt
+# an SRAM output, which cannot be sized, a buffer beside its pin. At a top a cell under
+# dont_touch (a hold cell) is left alone, or with buffer_fixed given a buffer beside it.
+proc repair_extracted_rules {block reports {buffer_fixed 0}} {
+    set file_name $reports/eco_${::rules_name}_violators.txt
     report_check_types -max_capacitance -max_slew -violators -digits 4 > $file_name
     set file [open $file_name]
     set pins {}
@@ -120,9 +123,9 @@ proc repair_extracted_rules {block reports} {
     # repair_design with a wider slew margin stopped at a hold cell that it may not touch.
     if {[llength [get_cells -quiet -filter "ref_name == jyc_stripe" *]]} {
         set_max_transition 1.5 [current_design]
-        report_check_types -max_slew -violators -digits 4 > $reports/eco_rules_slew_margin.txt
+        report_check_types -max_slew -violators -digits 4 > $reports/eco_${::rules_name}_slew_margin.txt
         set_max_transition 100 [current_design]
-        set file [open $reports/eco_rules_slew_margin.txt]
+        set file [open $reports/eco_${::rules_name}_slew_margin.txt]
         while {[gets $file line] >= 0} {
             if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
                 lappend pins $pin_name
@@ -149,6 +152,14 @@ proc repair_extracted_rules {block reports} {
     foreach pin [dict values $drivers] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         if {$at_top && [$inst isDoNotTouch]} {
+            if {$buffer_fixed} {
+                set net [get_nets -of_objects $pin]
+                set loads [get_pins -of_objects $net -filter "direction == input"]
+                set location [lmap value [$inst getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+                insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location $location \
+                    -buffer_name ${::rules_name}_buffer_$count -net_name ${::rules_name}_net_$count
+                incr count
+            }
             continue
         }
         set master [[$inst getMaster] getName]
@@ -160,7 +171,7 @@ proc repair_extracted_rules {block reports} {
             set net [get_nets -of_objects $pin]
             set loads [get_pins -of_objects $net -filter "direction == input"]
             insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location $location \
-                -buffer_name rules_buffer_$count -net_name rules_net_$count
+                -buffer_name ${::rules_name}_buffer_$count -net_name ${::rules_name}_net_$count
             incr count
         } elseif {[regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
             set bigger [[ord::get_db] findMaster $stem[expr {$size * 2}]]
@@ -174,7 +185,7 @@ proc repair_extracted_rules {block reports} {
                 set loads [get_pins -of_objects $net -filter "direction == input"]
                 set location [lmap value [$inst getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
                 insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location $location \
-                    -buffer_name rules_buffer_$count -net_name rules_net_$count
+                    -buffer_name ${::rules_name}_buffer_$count -net_name ${::rules_name}_net_$count
                 incr count
             }
         }
@@ -792,6 +803,25 @@ switch $::env(ECO_STEP) {
         }
         set_case_analysis 0 [get_ports {scan_en test_mode}]
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+        size_gate_enable_paths 0.3
+    }
+    trim {
+        # What the rules step's own edits left, at a top, on the extraction of its result
+        # The rules step times the cells that it moves or adds, and the nets that it routes
+        # again, by estimate. On the 2.2 top the lockup latch that it moved beside its clock
+        # driver left the hold cell in front of it (a sg13g2_dlygate4sd3_1 under dont_touch)
+        # driving 391 fF over 1.4 mm against 300, and the routing of its 1,333 nets put 48 fF
+        # more on req_valid, so that flat timing read -0.002 ns from u_activity_mon/restart
+        # into the request FIFO, which had 0.28 ns on the hold step's extraction. Here drivers
+        # over a limit, hold cells included, and setup under 0.1 ns are repaired once more.
+        foreach inst [$block getInsts] {
+            if {[string match *hold\[0-9\]* [$inst getName]]} {
+                $inst setDoNotTouch 1
+            }
+        }
+        repair_extracted_rules $block $reports 1
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+        repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
         size_gate_enable_paths 0.3
     }
     hold {
