@@ -184,6 +184,7 @@ module latency_tb;
 
   // Case data
   string       case_name = "";
+  string       case_dir = "build/latency/cases";
   logic [31:0] stim [RECORD_CAPACITY];
   logic [31:0] events [EVENT_CAPACITY];
   logic [31:0] expected [EXPECT_CAPACITY];
@@ -382,6 +383,7 @@ module latency_tb;
       $display("BENCH FAIL: no +case=NAME given");
       $finish;
     end
+    void'($value$plusargs("case_dir=%s", case_dir));
     // The workload holds its inputs at 0 between records so that its power windows see only the design
     quiet = case_name == "workload";
 
@@ -401,10 +403,10 @@ module latency_tb;
       field_time_ns[i] = -1.0;
     end
 
-    $readmemh({"build/latency/cases/", case_name, "/stim.memh"}, stim);
-    $readmemh({"build/latency/cases/", case_name, "/events.memh"}, events);
-    $readmemh({"build/latency/cases/", case_name, "/expect.memh"}, expected);
-    $readmemh({"build/latency/cases/", case_name, "/fields.memh"}, fields);
+    $readmemh({case_dir, "/", case_name, "/stim.memh"}, stim);
+    $readmemh({case_dir, "/", case_name, "/events.memh"}, events);
+    $readmemh({case_dir, "/", case_name, "/expect.memh"}, expected);
+    $readmemh({case_dir, "/", case_name, "/fields.memh"}, fields);
 
     while (record_count < RECORD_CAPACITY && stim[record_count][15] == 1'b0) begin
       record_count++;

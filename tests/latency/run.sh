@@ -14,7 +14,7 @@ BASE_LATENCY=40
 SWEPT_CASES=(still_bars workload motion_edges hue_reversal)
 
 # Cases
-# The bench reads its cases under build/latency/cases, the committed ones and the long line.
+# The bench reads its cases under $OUT/cases, the committed ones and the long line.
 mkdir -p "$OUT/cases" "$OUT/logs"
 for folder in tests/cases/*/; do
     ln -sfn "$PWD/$folder" "$OUT/cases/$(basename "$folder")"
@@ -52,7 +52,7 @@ passed() {
 
 run_all() {
     printf '%s\n' "$@" | xargs -P "$JOBS" -L 1 sh -c \
-        'timeout 1500 "$0/obj/latency_tb" +case="$1" +read_latency="$2" +period_ns="$3" > "$0/logs/$1_$2_$3.log" 2>&1' \
+        'timeout 1500 "$0/obj/latency_tb" +case_dir="$0/cases" +case="$1" +read_latency="$2" +period_ns="$3" > "$0/logs/$1_$2_$3.log" 2>&1' \
         "$OUT"
 }
 
@@ -65,6 +65,31 @@ for folder in tests/cases/*/; do
     runs+=("$(basename "$folder") $BASE_LATENCY $BENCH_NS")
 done
 run_all "${runs[@]}"
+# A figure counts only from runs that passed: a case that fails at the base latency, or
+# that the bench could not read, fails the measurement. The long line leaves late by
+# design, which the bench reports as errors of line lag, the figure measured from it; it
+# must still have been read and run to its end without any other error.
+ran_long_line() {
+    local log errors counted
+    log=$(log_of long_line "$1" "$2")
+    grep -qE '^case long_line: [1-9][0-9]* records out' "$log" || return 1
+    ! grep -qE '%Error|Assertion failed' "$log" || return 1
+    ! grep '^ERROR' "$log" | grep -qv 'cycles after input record .* that released it' || return 1
+    errors=$(grep -c '^ERROR' "$log")
+    counted=$(grep -oE '^BENCH FAIL: [0-9]+ errors' "$log" | awk '{print $3}')
+    grep -qx 'BENCH PASS' "$log" && [ "$errors" = 0 ] || [ "${counted:-x}" = "$errors" ]
+}
+status=0
+for run in "${runs[@]}"; do
+    read -r case_name latency period <<< "$run"
+    if [ "$case_name" = long_line ]; then
+        ran_long_line "$latency" "$period" && continue
+    else
+        passed "$case_name" "$latency" "$period" && continue
+    fi
+    echo "FAIL $case_name at +read_latency=$latency +period_ns=$period, see $(log_of "$case_name" "$latency" "$period")"
+    status=1
+done
 
 # Output latency and line lag
 lags=$(grep -h '^LAG ' "$OUT"/logs/*_"$BASE_LATENCY"_"$BENCH_NS".log | awk '{print $5}' | sort -n -u | tr '\n' ' ')
@@ -113,3 +138,4 @@ sweep() {
 
 sweep ntsc "$NTSC_NS" 60 100
 sweep bench "$BENCH_NS" 50 90
+exit $status

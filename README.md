@@ -210,10 +210,10 @@ full:
   survivors of 2.1 that stay are the stripe's `entry_clear` stuck at 0 (the
   row-tag clear), caught only by extra cases that sign-off's bench does not
   run, and `u_mem_port.u_fifo_div2_up.meta` never reset. The top's control draw reads 80% (16 of 20); its survivors are those of 2.1 less the comb2d `record_valid` one.
-* The interface's latency figures come from `tests/latency/run.sh` on 2.1's RTL
-  (`tests/latency/results.txt`) and were not measured again on 2.2; its
-  read-latency sweep covers four cases at 16 lanes, and the ratio of reads to
-  writes was not measured.
+* The interface's latency figures come from `tests/latency/run.sh` on 2.2's RTL
+  (`tests/latency/results.txt`, every figure equal to 2.1's); its read-latency
+  sweep covers four cases at 16 lanes, and the ratio of reads to writes was not
+  measured.
 * The integration notes' clock arrival, exception and margin tables are from
   earlier builds, and rel11's are in `runs/handoff_2_1.rst`; the hand-off
   reports (`make clock-arrival`, `exception-report`, `margin-report`,
