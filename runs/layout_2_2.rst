@@ -3,8 +3,9 @@ Layout of release 2.2
 
 Release 2.2 keeps the stripe of 2.1 and lays the top out again, because its
 write queue grew from 8 to 48 words of 83 bits (3,984 flops and a 48:1 read
-multiplexer). The trials below ran in the build rel12 on 2026-12-25, each from
-the top's synthesis or floorplan at 8 threads. The stripe was built from an
+multiplexer). The trials below ran in the builds rel12 and rel13 on 2026-12-25, each from
+the top's synthesis or floorplan at 8 threads but the last, which ran from the
+database of the ECO's rules step. The stripe was built from an
 empty ``build/`` in the same build and is the same layout as rel10's, figure
 for figure.
 
@@ -48,6 +49,11 @@ ECO rules step, sizing       own checks        sign-off passed electrical, clock
                                                +0.681 ns against 0.6)
 skew mend in the rules step  own checks        sign-off passes; flat timing misses setup by
                                                0.036 ns at one endpoint
+rel13: empty build, skew     sign-off          electrical: ``hold15301/X`` at 391.4 fF
+mend in the setup step                         against 300; flat timing misses setup by
+                                               0.002 ns at one endpoint
+rel13: trim step after the   own checks        sign-off passes; flat timing misses hold by
+rules step                                     0.004 ns at one endpoint at the fast corner
 ===========================  ================  =================================================
 
 The band of 580 um had 1.42 mm2 free for the top's cells, which rel11 filled to
@@ -144,4 +150,65 @@ registers by the Y/C pins, and carries two hold delay cells of 0.61 and 0.78 ns
 that the hold step had put in while that register's clock came late. The hold
 step ran before the mend, so it could not see that the later launch made them
 unnecessary. Mending the skew in the setup step, before the hold step, is the
-fix that this layout did not get; the miss stays listed in the README.
+fix that rel13 made (below).
+
+Rebuild from an empty build (rel13)
+-----------------------------------
+
+rel13 built both levels again from an empty ``build/`` in one tree, at 8
+threads, with the skew mend moved into the ECO's setup step (53230f0). The
+first make stopped at once: the top's placement reads the stripe's chain
+summary, ``scan_chains.json``, which the stripe's placement writes but no rule
+named, so ``make top-handoff`` could not start from an empty ``build/``. With a
+rule for it (ac0a472) one make (``make -j2 NUM_THREADS=8 top-handoff top-gds
+stripe-gds``) built the stripe and the top side by side from 17:37, to the
+top's GDS at 20:09; its hand-off check of that top was stopped once the trim
+step below had replaced the layout. The stripe
+came out as rel10's again (its sign-off record compared equal, 19 of 19
+figures). In the top's setup step the skew mend found 51 launching registers
+and gave them 99 buffers in its first round, and none in the next two.
+
+Sign-off of that top failed one group, and flat timing one endpoint::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst hold15301/X 391.4 fF (at most 300)
+    setup WNS -0.002 ns  TNS -0.002 ns  1 failing of 59413 endpoints (judged)
+
+Both come from the ECO's rules step, which times the cells that it moves or
+adds, and the nets that it routes again, by estimate. It had moved the lockup
+latch ``scan_lockup_2`` beside its clock driver, 1.4 mm from the hold cell in
+front of it (``hold15301``, a ``sg13g2_dlygate4sd3_1`` under ``dont_touch``),
+which then drove the whole wire. Its routing of 1,333 nets raised the
+extracted load of ``req_valid``, a 1.2 mm net driven by a ``sg13g2_nand2_2``,
+from 0.206 to 0.254 pF, and the path from ``u_activity_mon/restart`` into the
+request FIFO (``storage[2][58]``), which read +0.28 ns on the hold step's
+extraction, went to -0.002 ns. The same session loading the final database and
+its extraction read the same -0.002 ns as flat timing, so the loss lies
+between the rules step's estimate and the extraction of its result, not in
+the views.
+
+A trim step now follows the rules step at a top (49be54d): on the extraction of
+the rules step's result it repairs every driver over a limit again, a hold
+cell by a buffer beside it, and setup under 0.1 ns. On rel13 it sized or
+buffered 27 drivers and repaired 36 endpoints. It was run on its own from the
+rules step's database, which it does not change, and the make went on from
+there to the antenna stage, finish, GDS and hand-off. The stripe's ECO steps
+do not run the new step, and its ECO stamp was held with ``-o``.
+
+With the trim step the top passed sign-off (``SIGNOFF PASS jyc_top: 30 passed``), and flat
+timing met setup (+0.000 ns at a borrowing lockup latch; clk_core flip-flops
++0.035 ns), but read one endpoint short of hold at the fast corner, in func and
+in shift::
+
+    hold  WNS -0.004 ns  TNS -0.004 ns  1 failing of 59180 endpoints (judged)
+
+The path runs from ``u_stream_in/wr_data[43]`` (clk_div4) by a direct wire into
+``u_mem_sched/write_words[1703]`` (clk_div2), whose clock comes 0.27 ns after
+the launching one through the write queue's root gate and its entry gate. rel12
+read flat hold at this corner +0.005 ns. The hold step repairs hold in shift at
+the fast corner with a margin of 0.05 ns, and the cells of both clock paths are
+the same in the setup step's, the hold step's, the rules step's and the final
+databases, so the loss comes from the wiring of the later steps or from the
+hold step's own reading of the path, which was not kept; it was not traced
+further. A delay cell at that D input, by a scripted ECO on the routed
+database, is the fix that rel13 did not get; the miss stays listed in the
+README.

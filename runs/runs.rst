@@ -921,3 +921,33 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - pass
      - 8.6337e6
      - SIGNOFF PASS, 30 groups; 99.07 mW against 160.0; own checks pass but flat setup (-0.036 ns at one endpoint); :doc:`release`, :doc:`layout_2_2`
+   * - release 2.2, rel13, stripe from an empty build at ac0a472 (8 threads; sign-off at 4)
+     - jyc_stripe
+     - sign-off
+     - +0.191
+     - 
+     - +0.071
+     - 0
+     - pass
+     - 1.4663e6
+     - SIGNOFF PASS, 30 groups; every recorded figure equal to rel10's; :doc:`release`
+   * - release 2.2, rel13 trial, skew mend in the ECO's setup step, from an empty build at ac0a472
+     - jyc_top
+     - sign-off
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 8.6337e6
+     - stopped: electrical failed (``hold15301/X`` 391.4 fF against 300); flat setup -0.002 ns at one endpoint; :doc:`layout_2_2`
+   * - release 2.2, rel13 at 49be54d (trim step after the ECO's rules step; sign-off at 8)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 
+     - +0.033
+     - 0
+     - pass
+     - 8.6337e6
+     - SIGNOFF PASS jyc_top: 30 passed; 99.07 mW against 160.0; own checks pass but flat hold (-0.004 ns at one endpoint, fast corner); :doc:`release`, :doc:`layout_2_2`

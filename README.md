@@ -11,13 +11,13 @@ vector, correct the displaced samples' subcarrier phase, and blend temporal with
 banks in each stripe, and a 1024x64 vector store, a 1024x32 line delay and two
 2-port 256x32 read-FIFO macros in the top.
 
-![Routed jyc_stripe of release 2.2 (build rel12, the same layout as rel10 and rel11)](runs/pictures/jyc_stripe_final.png)
+![Routed jyc_stripe of release 2.2 (build rel13, the same layout as rel10 to rel12)](runs/pictures/jyc_stripe_final.png)
 
 Release 2.2 mends three faults of 2.1 against the interface, each shown by a
-test (RTL freeze, below). It is signed off at both levels on the build rel12
+test (RTL freeze, below). It is signed off at both levels on the build rel13
 (`runs/release.rst`): `SIGNOFF PASS jyc_stripe: 30 passed` and `SIGNOFF PASS jyc_top: 30 passed`. Every own
-check passes on it but flat timing of the top, which misses setup by 0.036 ns
-at one endpoint (What is open). The top's write queue grew from 8 to 48 words, so the top
+check passes on it but flat timing of the top, which misses hold by 0.004 ns
+at one endpoint at the fast corner (What is open). The top's write queue grew from 8 to 48 words, so the top
 was laid out again on a band 670 um high (580 before) with a 100 um channel
 between its read-FIFO macros, and the write queue has a root clock gate of its
 own. The block clocks each register group only in the cycles in which it loads,
@@ -29,16 +29,14 @@ the whole block 99.07 mW against its goal of 160.0 mW. The stripe's outline,
 derived from the gated netlist at 52% starting utilization, is 856.32 x
 1,712.34 um, and the die 3,564.48 x 2,422.14 um (8,633,670 um2).
 
-rel12 is the build of commit f0210d5 (`runs/release.rst`), made in several
-trees of one machine. The stripe was built from an empty `build/` with `make
-NUM_THREADS=8 stripe-handoff stripe-gds` at the flow of 2.1, whose stripe
-sources 2.2 does not change, and came out identical in every recorded figure
-to rel10's; its floorplan, placement, tree and ECO stages, run again under the
-later scripts, gave the same databases byte for byte. The top was built at 8
-threads from its synthesis at 75d43ad, its ECO's setup and hold steps ran at
-f361f49, and its rules step and every later stage at f0210d5; the commits in
-between change only the rules step. Sign-off and the own checks then ran as
-separate commands on that build.
+rel13 is the build of commit 49be54d (`runs/release.rst`), made from an
+empty `build/` in one tree at 8 threads: one make of both levels to the GDS at
+ac0a472, the top's ECO trim step, which 49be54d adds, run on its own from the
+rules step's database, and a make from the antenna stage on. The stripe came
+out identical in every recorded figure to rel10's. Sign-off and the own checks
+then ran as separate commands on that build. The build before it, rel12
+(commit f0210d5), missed flat setup by 0.036 ns; its records stay in
+`runs/release.rst`.
 
 Release 2.0 (build rel9b, commit 706dc00) stays buildable at its own commit. The
 patch of its metal-only trial, `eco/regfile_inverter_pair.patch`, names nets of
@@ -94,79 +92,80 @@ sign-off runs are full.
 
 ## Targets and results
 
-Every figure below is from rel12 (`runs/release.rst`) unless the row names
-another run. The stripe's layout is the same in rel10, rel11 and rel12.
+Every figure below is from rel13 (`runs/release.rst`) unless the row names
+another run. The stripe's layout is the same in rel10 to rel13.
 Release 2.1's figures (rel11) stand beside 2.2's in `runs/release.rst`.
 `runs/runs.rst` has the table of runs.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups | rel12 |
-| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.191 ns, hold +0.071 ns | rel12 |
-| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass | rel12 |
-| stripe port registers against mean clock arrival | <= 0.5 ns | 0.292 ns | rel12 |
-| stripe clock slew | <= 150 ps | 127.3 ps | rel12 |
-| stripe mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 80% (16 of 20) | rel12 |
-| stripe coverage, lines / branches | >= 90% | 97.6% / 96.1% | rel12 |
-| stripe die area | <= 1,536,172 um2 (goal) | 1,466,311 um2 (856.32 x 1,712.34 um) | rel12 |
-| stripe sign-off power, typical, `workload` | <= 34.0 mW (goal) | 18.28 mW (2.1: 18.28 mW) | rel12 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups (`levels`: the stripe's own run says PASS on the same GDS and RTL; `record` renewed in the same run, so not compared) | rel12 |
-| top setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup 0.000 ns at a borrowing lockup latch, hold +0.047 ns | rel12 |
-| top DRC and LVS (stripes as hardened blocks), antenna, routing, parasitics | clean | pass | rel12 |
-| top slew, capacitance, fanout | pin limits | pass (worst slew 0.497 of 0.595 ns at the vector store SRAM's `A_ADDR[2]`; worst capacitance 56.8 of 64 fF at a read FIFO SRAM's `B_DOUT[10]`) | rel12 |
-| top clock slew, port registers against mean clock arrival | <= 150 ps, <= 0.5 ns | 87.0 ps; 0.433 ns (shift), 0.423 ns (func) | rel12 |
-| top mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 80% (16 of 20) | rel12 |
-| top coverage, lines / branches | >= 90% | 98.4% / 96.8% | rel12 |
-| top equivalence, crossings, gate-level runs, IR | pass | pass (equivalence 8,923 registers, 10 crossing items, 24 of 24 gate-level runs, IR 0.106%) | rel12 |
-| block sign-off power, typical, `workload` | <= 160.0 mW (goal) | 99.07 mW with each stripe counted from its own run (2.1: 97.45 mW) | rel12 |
-| top die area | <= 8,648,339 um2 (goal) | 8,633,670 um2 (3,564.48 x 2,422.14 um, 1.47:1) | rel12 |
-| top excepted endpoints | (record) | 1,720 of 41,768 timed, 28 exceptions | rel12 |
-| hand-off views against flat timing | clock tree paths within 0.05 ns; setup and hold through the views never more than 0.005 ns kinder than flat | pass: largest gain of the views +0.0044 ns (setup into the stripes, func and shift, slow); clock tree paths pass | `make top-handoff`, rel12 |
+| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups | rel13 |
+| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.191 ns, hold +0.071 ns | rel13 |
+| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass | rel13 |
+| stripe port registers against mean clock arrival | <= 0.5 ns | 0.292 ns | rel13 |
+| stripe clock slew | <= 150 ps | 127.3 ps | rel13 |
+| stripe mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 80% (16 of 20) | rel13 |
+| stripe coverage, lines / branches | >= 90% | 97.6% / 96.1% | rel13 |
+| stripe die area | <= 1,536,172 um2 (goal) | 1,466,311 um2 (856.32 x 1,712.34 um) | rel13 |
+| stripe sign-off power, typical, `workload` | <= 34.0 mW (goal) | 18.28 mW (2.1: 18.28 mW) | rel13 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups (`levels`: the stripe's own run says PASS on the same GDS and RTL; `record` renewed in the same run, so not compared) | rel13 |
+| top setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup 0.000 ns at a borrowing lockup latch, hold +0.033 ns | rel13 |
+| top DRC and LVS (stripes as hardened blocks), antenna, routing, parasitics | clean | pass | rel13 |
+| top slew, capacitance, fanout | pin limits | pass (worst slew 0.497 of 0.595 ns at the vector store SRAM's `A_ADDR[2]`; worst capacitance 50.5 of 64 fF at a response FIFO SRAM's `B_DOUT[28]`) | rel13 |
+| top clock slew, port registers against mean clock arrival | <= 150 ps, <= 0.5 ns | 86.8 ps; 0.441 ns (shift), 0.428 ns (func) | rel13 |
+| top mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 75% (15 of 20) | rel13 |
+| top coverage, lines / branches | >= 90% | 98.4% / 96.8% | rel13 |
+| top equivalence, crossings, gate-level runs, IR | pass | pass (equivalence 8,923 registers, 10 crossing items, 24 of 24 gate-level runs, IR 0.106%) | rel13 |
+| block sign-off power, typical, `workload` | <= 160.0 mW (goal) | 99.07 mW with each stripe counted from its own run (2.1: 97.45 mW) | rel13 |
+| top die area | <= 8,648,339 um2 (goal) | 8,633,670 um2 (3,564.48 x 2,422.14 um, 1.47:1) | rel13 |
+| top excepted endpoints | (record) | 1,720 of 41,768 timed, 28 exceptions | rel13 |
+| hand-off views against flat timing | clock tree paths within 0.05 ns; setup and hold through the views never more than 0.005 ns kinder than flat | pass: largest gain of the views +0.0044 ns (setup into the stripes, func and shift, slow); clock tree paths pass | `make top-handoff`, rel13 |
 | scan shift, every chain | flush | pass (stripe 4 of 4 chains, 3,138 cycles, 1 lockup latch; top on its final layout 8 of 8, 10,683 cycles, 18 lockup latches) | `make scan-sim-stripe`, `make SCAN_DB=final.odb scan-sim-top` |
 | four-state reset check | no unknown control output | pass, 2,024 core and 1,957 memory cycles (RTL of 2.2) | `tests/xcheck/run.sh` |
-| insertion delay, clock pin to any sink, flat | <= 5.1 ns (requirement), 4.8 ns (plan) | 4.763 ns (slow, clk_div2, `u_stream_out/field[1]`); clk_core 4.702, clk_div4 4.428, clk_mem 1.528 ns | `make clock-report`, rel12 |
-| skew within a clock and at crossing flops, flat | <= 0.6 ns | top 0.553 ns (slow, within clk_mem); at crossings +0.516, within clk_core -0.505, clk_div2 -0.458 ns | same |
-| flat timing across the hierarchy, both modes, slow and fast | >= 0 | **miss**: setup -0.036 ns at one endpoint in func at the slow corner (`u_stream_out/yc_y[5]`, below); +3.337 ns in shift; hold +0.005 ns at the fast corner in both modes, +0.108 ns at the slow one | `make flat-timing`, rel12 |
-| worst setup slack at flip-flops by clock, top flat, func, slow | (report) | clk_core -0.036 ns (the miss above), clk_div2 +0.022, clk_div4 +1.520, clk_mem +0.326 | `make endpoint-slack`, rel12 |
-| idle standard-cell power | <= 15% of full load | 8.57% (6.964 of 81.285 mW, typical corner, final netlists; memories 0.030 of 33.791 mW) | `make idle-power`, rel12 |
-| static IR drop | <= 1.5% a level | sign-off: stripe 0.073%, top 0.106%; own split: top 0.109% / 0.109%, stripe 0.074% / 0.072% (VDD / VSS) | `signoff` `ir`, `make ir-drop`, rel12 |
+| insertion delay, clock pin to any sink, flat | <= 5.1 ns (requirement), 4.8 ns (plan) | 4.782 ns (slow, clk_div2, `u_stream_out/field[1]`); clk_core 4.704, clk_div4 4.435, clk_mem 1.534 ns | `make clock-report`, rel13 |
+| skew within a clock and at crossing flops, flat | <= 0.6 ns | top 0.577 ns (slow, within clk_mem); at crossings +0.494, within clk_core -0.501, clk_div2 -0.453 ns | same |
+| flat timing across the hierarchy, both modes, slow and fast | >= 0 | **miss**: hold -0.004 ns at one endpoint at the fast corner in both modes (`u_mem_sched/write_words[1703]`, below); setup +0.000 ns in func at the slow corner (a borrowing lockup latch), +3.335 ns in shift; hold +0.109 ns at the slow corner | `make flat-timing`, rel13 |
+| worst setup slack at flip-flops by clock, top flat, func, slow | (report) | clk_core +0.035 ns, clk_div2 +0.081, clk_div4 +1.503, clk_mem +0.337 | `make endpoint-slack`, rel13 |
+| idle standard-cell power | <= 15% of full load | 8.56% (6.959 of 81.284 mW, typical corner, final netlists; memories 0.030 of 33.791 mW) | `make idle-power`, rel13 |
+| static IR drop | <= 1.5% a level | sign-off: stripe 0.073%, top 0.106%; own split: top 0.108% / 0.109%, stripe 0.074% / 0.072% (VDD / VSS) | `signoff` `ir`, `make ir-drop`, rel13 |
 | partition starting utilization | 52% | 52.42% at the floorplan (856.32 x 1,712.34 um) | stripe floorplan, rel10 |
-| die outline | about 3:2 | 3,564.48 x 2,422.14 um, 8.634 mm2, 1.47:1 | top floorplan, rel12 |
-| spare cells | 1 to 2% of a level's standard cells | 408 a level in 24 islands: 1.73% of the stripe's 23,609 placed cells, 0.98% of the top's 41,755 (1.15% of its 35,347 cells at placement) | placement records, rel12 |
+| die outline | about 3:2 | 3,564.48 x 2,422.14 um, 8.634 mm2, 1.47:1 | top floorplan, rel12 and rel13 |
+| spare cells | 1 to 2% of a level's standard cells | 408 a level in 24 islands: 1.73% of the stripe's 23,609 placed cells, 0.98% of the top's 41,759 (1.15% of its 35,347 cells at placement) | placement records, rel13 |
 | metal-only trial on spares, top | SIGNOFF PASS with `[frozen]` | SIGNOFF PASS, 31 groups, on 2.0's top (not repeated on 2.1 or 2.2) | metal4 on rel9b, `runs/metal_eco.rst` |
-| search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff`, bench, rel12 |
+| search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff`, bench, rel13 |
 
 Cells at synthesis: 18,297 a stripe and 30,096 in the top's own logic (18,297
-and 21,380 in 2.1); 23,609 and 41,755 placed cells in the final layouts.
+and 21,380 in 2.1); 23,609 and 41,759 placed cells in the final layouts.
 
 ## What is open
 
 `signoff/pending` is empty: no item of any configuration is open at sign-off,
-and every own check passes on rel12 but flat timing (the first item below).
-What stays open, or was not checked in
-full:
+and every own check passes on rel13 but flat hold at the fast corner (the second
+item below). What stays open, or was not checked in full:
 
-* rel12 is not one `make signoff` on a fresh clone of one commit: the stripe and
-  the top were built in several trees of the machine, the top's ECO rules step
-  was run on its own, and sign-off, the record renewals and the own checks ran
-  as separate commands (`runs/release.rst`).
-  Every stage of both levels was made from its sources at f0210d5 or at
-  an earlier commit whose later changes do not reach the stage (the stripe's
-  stages were run again to show it).
-* **Miss**: flat timing of the top reads setup -0.036 ns at one endpoint in
-  func at the slow corner, `u_stream_out/yc_y[5]` from
-  `u_stream_out/read_pointer[1]` (`make flat-timing`, `make endpoint-slack`);
-  sign-off's own extraction reads the top's setup as met (0.000 ns at a lockup
-  latch). The path carries two hold delay cells (0.61 and 0.78 ns) that the ECO's
-  hold step put in while the capture register's clock, through a stray buffer
-  by the Y/C pins, came late; the rules step then delayed the launching read
-  pointer's clock by three buffers to bring the flat skew under 0.6 ns, so the
-  path lost what the delay cells no longer buy. Mending the skew in the ECO's
-  setup step, before the hold step, was not tried.
-* Margins that rel12 leaves thin: flat hold +0.005 ns at the fast corner in
-  both modes; flat setup of clk_div2 flip-flops +0.022 ns; skew within clk_mem
-  0.553 ns and at crossings 0.516 ns against 0.6; the views' largest gain
-  0.0044 ns against the tolerance of 0.005.
+* rel13 is not one `make signoff` on a fresh clone of one commit: it was built
+  from an empty `build/` in one tree, but in three steps (`runs/release.rst`):
+  one make to the GDS at ac0a472, the ECO's trim step run on its own at
+  49be54d, and a make from the antenna stage on, with the stripe's and the
+  top's ECO stamps held by `-o`. Sign-off, the record renewal and the own
+  checks ran as separate commands. The stripe's ECO steps were not run again
+  under 49be54d, whose trim step only a top runs.
+* **Miss**: flat timing of the top reads hold -0.004 ns at one endpoint at the
+  fast corner, in func and in shift: `u_mem_sched/write_words[1703]` from
+  `u_stream_in/wr_data[43]` (clk_div4 into clk_div2, a direct wire, with the
+  capture clock 0.27 ns after the launch clock through the write queue's root
+  and entry gates). Sign-off's own extraction reads the top's hold as met. The
+  cells of both clock paths are the same from the ECO's setup step to the final
+  database, so the 0.054 ns that the hold step's margin of 0.05 ns should have
+  left were lost in the wiring of later steps or in the hold step's own reading;
+  which was not traced. rel12 read this corner at +0.005 ns. A delay cell at
+  that D input by a scripted ECO on the routed database was not tried. rel12's
+  flat setup miss (-0.036 ns at `u_stream_out/yc_y[5]`) is gone: rel13 mends the
+  skew in the ECO's setup step, before the hold step.
+* Margins that rel13 leaves thin: setup of clk_core flip-flops +0.035 ns flat;
+  skew within clk_mem 0.577 ns and within clk_core 0.501 ns against 0.6; the
+  views' largest gain 0.0044 ns against the tolerance of 0.005; sign-off hold
+  +0.033 ns.
 * The view check compares each stripe input's worst path from a port and from
   a register. Flat timing can hide an input behind another one that reaches
   the same endpoints, and such an input is then read through the views alone.
@@ -209,7 +208,7 @@ full:
 * Mutant survivors: the draws and their verdicts are in the sign-off report;
   survivors of 2.1 that stay are the stripe's `entry_clear` stuck at 0 (the
   row-tag clear), caught only by extra cases that sign-off's bench does not
-  run, and `u_mem_port.u_fifo_div2_up.meta` never reset. The top's control draw reads 80% (16 of 20); its survivors are those of 2.1 less the comb2d `record_valid` one.
+  run, and `u_mem_port.u_fifo_div2_up.meta` never reset. On rel13 the top's control draw reads 75% (15 of 20, 80% on rel12); its five survivors, listed in the sign-off report, include the comb2d `record_valid` stuck at 1, the stripe's `entry_clear` stuck at 0 and `pending` of the motion fetch stuck at 1.
 * The interface's latency figures come from `tests/latency/run.sh` on 2.2's RTL
   (`tests/latency/results.txt`, every figure equal to 2.1's); its read-latency
   sweep covers four cases at 16 lanes, and the ratio of reads to writes was not
@@ -217,8 +216,8 @@ full:
 * The integration notes' clock arrival, exception and margin tables are from
   earlier builds, and rel11's are in `runs/handoff_2_1.rst`; the hand-off
   reports (`make clock-arrival`, `exception-report`, `margin-report`,
-  `size-report`) were not made on rel12.
-* Sign-off ran at 6 threads (stripe) and 8 (top), the layouts at 8 and the own
+  `size-report`) were not made on rel12 or rel13.
+* Sign-off of rel13 ran at 4 threads (stripe) and 8 (top), the layouts at 8 and the own
   checks at 3. Results depend on the thread count.
 * No metal-only trial was made on 2.1 or 2.2; the last one (metal4) ran on 2.0's
   top at commit 29bc859.
@@ -258,12 +257,12 @@ at every stripe pin (`view_clocks.rst` and `view_slack.rst` beside the views).
 
 ## Release notes, 2.2
 
-* Build rel12 (`runs/release.rst`): the stripe from an empty `build/` from
-  11:13 on 2026-12-25, the top from its synthesis at 75d43ad to its ECO's
-  rules step at f0210d5. Verdicts:
-  `SIGNOFF PASS jyc_stripe: 30 passed`, `SIGNOFF PASS jyc_top: 30 passed`.
-  Every own check passes but flat timing of the top (setup -0.036 ns at one
-  endpoint, listed as a miss).
+* Build rel13 (`runs/release.rst`): both levels from an empty `build/` on
+  2026-12-25, in one tree at 8 threads, the top's ECO trim step run on its own.
+  Verdicts: `SIGNOFF PASS jyc_stripe: 30 passed`, `SIGNOFF PASS jyc_top: 30 passed`. Every own
+  check passes but flat hold of the top at the fast corner (-0.004 ns at one
+  endpoint, listed as a miss). The build before, rel12, missed flat setup by
+  0.036 ns.
 * RTL: the three faults of 2.1 in the table under RTL freeze. The top's write
   queue holds 48 words (3,984 flops behind 48 fine gates, under their own root
   gate `u_cg_mem_queue_div2`); the scheduler counts the fields that the output
@@ -280,9 +279,15 @@ at every stripe pin (`view_clocks.rst` and `view_slack.rst` beside the views).
 * Flow: in the tree stage, fine gates share delay buffers only within 150 um of
   the net's first gate; spare islands keep off macros; at a top the ECO's rules
   step sizes up drivers past 60% of the slew limit, buffers one-size drivers over
-  a limit and moves lockup latches beside their clock drivers. The vector store
+  a limit and moves lockup latches beside their clock drivers, the skew between
+  a top's own launching and capturing registers is mended in the ECO's setup
+  step, and a trim step repairs the rules step's own edits on their extraction.
+  The vector store
   stands east of the read-FIFO pair. The stripe's databases are the same under
-  every one of these changes.
+  these changes, which act at a top only. The Makefile has a rule for the
+  stripe's chain summary, so that `make top-handoff` builds from an empty
+  `build/`; the latency bench reads its cases under `LATENCY_OUT` and fails when
+  a case fails or cannot be read.
 * Tests: unit benches `mem_write_rate_tb` and `mem_sched_catchup_tb`, extra cases
   `row_tag_field` and `row_tag_eighteen` of the top testbench (run by CI), and
   model tests that keep the extra cases' files current.
