@@ -884,6 +884,52 @@ def case_row_tag_eighteen():
     return row_tag_case(EIGHTEEN_LINES, EIGHTEEN_BLANK, EIGHTEEN_TRAILING, EIGHTEEN_LENGTH)
 
 
+# Rows that no search writes in the four fields before the checked one. Field 2 is searched in
+# full. From line 4 of field 3 to line 7 of field 7, MEM_OUTSTANDING 2 starves the fills, and the
+# schedule drops fields 3 to 6 before their rows start, so that the vector store still holds field
+# 2's words when field 7 starts its rows, and field 2's number equals field 6's modulo 4. Fields 1
+# and 3 have a single row, which keeps the run short. The picture pans 8 samples a frame up to
+# field 3 and 4 from there on, so fields 2 and 7 take (-8, 0) and (-4, 0), but field 6 jumps back
+# 12 samples, so that the model, which searches every row, gives field 7 previous vectors 16 away.
+# With DIST 0xF0 field 7 then rates 0 whether its rows have no previous vector or field 6's, and
+# it must leave with C = C2d. Fields 3 to 6 are not compared, since which of their rows are
+# searched is the schedule's, nor field 7's last block, where field 6's jump reaches past the
+# active samples and the model finds field 6 another vector.
+STAMP_SEED = 151
+STAMP_LINES = [12, 2, 12, 2, 12, 12, 12, 12]
+STAMP_OFFSETS = [0, 0, -8, -8, -12, -12, 0, -16]
+STAMP_LENGTH = 600
+STAMP_ACTIVE_COUNT = 560
+STAMP_DIST = 0x00F0
+STAMP_STARVED = 0x0002
+STAMP_CHECKED_FIELD = 7
+STAMP_LOOSE_FIELDS = range(3, 7)
+
+
+def case_row_stamp_wrap():
+    builder = Builder()
+    scene = natural_scene(STAMP_SEED, max(STAMP_LINES))
+    settings = {0: {1: [(PACKET_START, run_of(write(jm.REG_DIST, STAMP_DIST),
+                                                write(jm.REG_MEM_OUTSTANDING, 0x000F)))]},
+                3: {4: [(PACKET_START, write(jm.REG_MEM_OUTSTANDING, STAMP_STARVED))]},
+                7: {7: [(PACKET_START, write(jm.REG_MEM_OUTSTANDING, 0x000F))]}}
+    for f, (count, offset) in enumerate(zip(STAMP_LINES, STAMP_OFFSETS)):
+        trailing = BLANK_LINES if f == len(STAMP_LINES) - 1 else 0
+        picture = sample_scene(scene, count, f, 0, offset, np.random.default_rng(STAMP_SEED * 100 + f))
+        builder.add_field(picture, trailing=trailing, packets=settings.get(f),
+                          lengths=[STAMP_LENGTH] * (BLANK_LINES + count + trailing),
+                          active_starts=[OVERRUN_ACTIVE_START] * count,
+                          active_counts=[STAMP_ACTIVE_COUNT] * count)
+
+    blocks = STAMP_ACTIVE_COUNT // jm.BLOCK_WIDTH - 1
+    loose = [builder.index(f, BLANK_LINES + c, OVERRUN_ACTIVE_START + x)
+             for f in [*STAMP_LOOSE_FIELDS, STAMP_CHECKED_FIELD] for c in range(STAMP_LINES[f])
+             for x in range(STAMP_ACTIVE_COUNT)
+             if f != STAMP_CHECKED_FIELD or x >= blocks * jm.BLOCK_WIDTH]
+    checked = {STAMP_CHECKED_FIELD: range(jm.block_rows(STAMP_LINES[STAMP_CHECKED_FIELD]))}
+    return builder, {"loose_records": loose, "rate_zero_rows": checked, "active_blocks": blocks}
+
+
 CASES = {
     "workload": case_workload,
     "still_bars": case_still_bars,
@@ -907,6 +953,7 @@ EXTRA_CASES = {
     "search_overrun": case_search_overrun,
     "row_tag_field": case_row_tag_field,
     "row_tag_eighteen": case_row_tag_eighteen,
+    "row_stamp_wrap": case_row_stamp_wrap,
 }
 
 

@@ -522,7 +522,7 @@ def test_pan_gives_its_vector(name):
 
 # Acceptance, restarts and release
 
-@pytest.mark.parametrize("name", [*mc.CASES, "row_tag_field", "row_tag_eighteen"])
+@pytest.mark.parametrize("name", [*mc.CASES, "row_tag_field", "row_tag_eighteen", "row_stamp_wrap"])
 def test_output_stream_structure(name):
     stimulus, result, _, _ = built(name)
     assert len(result.source) > 0
@@ -1190,6 +1190,56 @@ def test_row_tag_cases_tell_a_blend_with_the_field_before(name):
     for row in pairs:
         lines = slice(jm.BLOCK_LINES * row, jm.BLOCK_LINES * (row + 1))
         assert (blended[lines, :width] != checked.c2d[lines, :width]).mean() > 0.9
+
+
+def test_row_stamp_wrap_tells_the_vectors_of_five_fields_back():
+    # Field 7 carries C2d on every compared record, both with field 6's vectors as previous
+    # ones and with none, while a blend with field 2's vectors, whose field number equals field
+    # 6's modulo 4, would change most of them
+    _, result, _, details = built("row_stamp_wrap")
+    fields = {info.index: info for info in result.fields}
+    checked = fields[mc.STAMP_CHECKED_FIELD].result
+    five_back = fields[mc.STAMP_CHECKED_FIELD - 5].result
+    previous = fields[mc.STAMP_CHECKED_FIELD - 1].result
+    blocks = details["active_blocks"]
+    width = blocks * jm.BLOCK_WIDTH
+
+    info = fields[mc.STAMP_CHECKED_FIELD]
+    inside = (result.source >= info.first) & (result.source < info.first + info.records)
+    compared = inside & ((result.tag & 3) == jm.TAG_ACTIVE) & ~result.dont_care
+    assert compared.sum() == checked.lines * width
+    assert np.array_equal(result.c[compared], checked.c2d[:, :width].ravel())
+
+    # Single rows between, and the vectors of the pan
+    assert [fields[f].result.rows for f in (1, 3)] == [1, 1]
+    assert five_back.rows == previous.rows == checked.rows
+    for field, vector in ((five_back, (-8, 0)), (previous, (12, 0)), (checked, (-4, 0))):
+        dx = field.dx.reshape(field.rows, -1)[:, :blocks]
+        dy = field.dy.reshape(field.rows, -1)[:, :blocks]
+        assert ((dx == vector[0]) & (dy == vector[1])).mean() > 0.95
+
+    # Ratings and blend with each choice of previous vectors
+    def blended(previous_dx, previous_dy, valid):
+        rating = jm.rating(checked.sad, checked.activity, checked.dx, checked.dy, previous_dx, previous_dy,
+                           valid, checked.search_settings)
+        c = np.arange(checked.lines)[:, None]
+        x = np.arange(jm.ACTIVE_SAMPLES)[None, :]
+        block_rating = rating[c // 4, x // 192, (x % 192) // 16]
+        settings = checked.output_settings
+        weight = jm.blend_weight(block_rating, checked.phase_class, checked.temporal, checked.c2d,
+                                 settings["quad_cap"], settings["en_3d"], settings["chroma_limit"])
+        return rating.reshape(checked.rows, -1)[:, :blocks], jm.blend(checked.picture, checked.c2d,
+                                                                       checked.temporal, weight)[1][:, :width]
+
+    valid = np.ones(checked.previous_valid.shape, dtype=bool)
+    none_rating, none_c = blended(checked.previous_dx, checked.previous_dy, ~valid)
+    assert checked.search_settings["nopenalty"] == 15
+    assert (none_rating == 0).all() and np.array_equal(none_c, checked.c2d[:, :width])
+    wrapped_rating, wrapped_c = blended(five_back.dx, five_back.dy, valid)
+    assert (wrapped_rating > 0).mean() > 0.9
+    for row in range(checked.rows):
+        lines = slice(jm.BLOCK_LINES * row, jm.BLOCK_LINES * (row + 1))
+        assert (wrapped_c[lines] != checked.c2d[lines, :width]).mean() > 0.8
 
 
 def test_output_settings_are_taken_at_stream_line_eight():
