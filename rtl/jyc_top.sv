@@ -79,6 +79,7 @@ module jyc_top (
     logic        ld_active;
     logic [8:0]  ld_active_index;
     logic        fd_toggle;
+    logic        fd_valid;
     logic [1:0]  fd_field;
     logic [8:0]  fd_count;
     logic        fs_toggle;
@@ -382,6 +383,7 @@ module jyc_top (
         .ld_active       (ld_active),
         .ld_active_index (ld_active_index),
         .fd_toggle       (fd_toggle),
+        .fd_valid        (fd_valid),
         .fd_field        (fd_field),
         .fd_count        (fd_count),
         .fs_toggle       (fs_toggle)
@@ -439,6 +441,7 @@ module jyc_top (
         .cfg_en_3d          (cfg_en_3d),
         .cfg_comb_threshold (cfg_comb_threshold),
         .cfg_chroma_limit   (cfg_chroma_limit),
+        .fd_valid           (fd_valid),
         .fd_field           (fd_field),
         .fd_count           (fd_count),
         .op_toggle          (op_toggle),

@@ -921,6 +921,7 @@ module mem_sched (
     logic        write_pending;
     logic [9:0]  write_address;
     logic [1:0]  search_field;
+    logic [1:0][127:0] row_written;
     logic [9:0]  search_base;
     logic [3:0]  new_seen;
     logic [3:0]  new_have;
@@ -956,7 +957,8 @@ module mem_sched (
                         read_address    <= row_base;
                         row_wait        <= 6'd0;
                         previous_stamp  <= fill_previous;
-                        previous_row_ok <= (fill_age != 2'd0) & ({row_next, 2'b00} < 10'(buffer_count[fill_previous]));
+                        previous_row_ok <= (fill_age != 2'd0) & ({row_next, 2'b00} < 10'(buffer_count[fill_previous]))
+                                           & row_written[fill_previous[0]][row_next[6:0]];
                     end
                 end
                 ROW_READ: begin
@@ -1080,6 +1082,66 @@ module mem_sched (
         .read_valid (store_read_valid),
         .read_data  (store_read_data)
     );
+
+    // Rows written by each field's search
+    // A store lane keeps its field number modulo 4 only, so a row that no search wrote for four
+    // fields would pass as the previous field's. Bank p marks the rows that the search of the
+    // latest fill field of parity p has written in full. A bank clears when the fill moves on to
+    // a field of its parity, and a search sets its flag only while its field is the fill field or
+    // the one before, so bank fill_previous[0] holds exactly the rows of the previous field.
+    logic [1:0]        written_clear;
+    logic [1:0]        written_set;
+    logic [1:0]        written_clk;
+    logic              fill_moved;
+    logic [1:0]        verdict_lag;
+    logic [1:0]        search_lag;
+
+    assign fill_moved = restart_field | fill_advance;
+
+    // Fill fields moved since the row started, up to 2
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            verdict_lag <= 2'd2;
+            search_lag  <= 2'd2;
+        end else if (restart) begin
+            verdict_lag <= 2'd2;
+            search_lag  <= 2'd2;
+        end else begin
+            if (row_done) begin
+                verdict_lag <= 2'd0;
+            end else if (fill_moved && verdict_lag != 2'd2) begin
+                verdict_lag <= verdict_lag + 2'd1;
+            end
+            if (verdict_due && search_overrun_toggle == overrun_seen) begin
+                search_lag <= (fill_moved && verdict_lag != 2'd2) ? verdict_lag + 2'd1 : verdict_lag;
+            end else if (fill_moved && search_lag != 2'd2) begin
+                search_lag <= search_lag + 2'd1;
+            end
+        end
+    end
+
+    for (genvar b = 0; b < 2; b++) begin : g_written
+        assign written_clear[b] = !restart & (restart_field | (fill_advance & (fill_field[0] != 1'(b))));
+        assign written_set[b]   = !restart & search_active & search_last & (search_lag != 2'd2)
+                                  & (search_field[0] == 1'(b));
+
+        fine_gate u_fg_written (
+            .clk     (clk),
+            .enable  (written_clear[b] | written_set[b] | !rst_n),
+            .scan_en (scan_en),
+            .gclk    (written_clk[b])
+        );
+
+        always_ff @(posedge written_clk[b] or negedge rst_n) begin
+            if (!rst_n) begin
+                row_written[b] <= '0;
+            end else if (written_clear[b]) begin
+                row_written[b] <= '0;
+            end else begin
+                row_written[b][search_row[6:0]] <= 1'b1;
+            end
+        end
+    end
 
     // Previous vectors and row start to the stripes
     logic [3:0] lane_ok;

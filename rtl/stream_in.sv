@@ -51,6 +51,7 @@ module stream_in (
     output logic [8:0]  ld_active_index,
 
     output logic        fd_toggle,
+    output logic        fd_valid,
     output logic [1:0]  fd_field,
     output logic [8:0]  fd_count,
 
@@ -388,18 +389,24 @@ module stream_in (
         end
     end
 
+    // The field end of a field before a restart must not reach the output path, whose field
+    // numbers start again at 0, so the event is withdrawn at a restart.
     fine_gate u_fg_field_event (
         .clk     (clk_div4),
-        .enable  (field_send | !rst_n),
+        .enable  (field_send | restart | !rst_n),
         .scan_en (scan_en),
         .gclk    (field_clk)
     );
 
     always_ff @(posedge field_clk or negedge rst_n) begin
         if (!rst_n) begin
+            fd_valid <= 1'b0;
             fd_field <= 2'd0;
             fd_count <= 9'd0;
+        end else if (restart) begin
+            fd_valid <= 1'b0;
         end else begin
+            fd_valid <= 1'b1;
             fd_field <= field_number;
             fd_count <= active_after;
         end

@@ -46,6 +46,7 @@ module stream_out (
     output logic [10:0] cfg_comb_threshold,
     output logic [10:0] cfg_chroma_limit,
 
+    input  logic        fd_valid,
     input  logic [1:0]  fd_field,
     input  logic [8:0]  fd_count,
     output logic        op_toggle,
@@ -445,7 +446,7 @@ module stream_out (
             op_field        <= out_field;
             op_active_index <= out_line;
             out_line        <= out_line + 9'd1;
-            if (fd_field == out_field && out_line + 9'd1 == fd_count) begin
+            if (!done_sent && fd_valid && fd_field == out_field && out_line + 9'd1 == fd_count) begin
                 op_field_done <= !op_field_done;
                 done_sent     <= 1'b1;
             end

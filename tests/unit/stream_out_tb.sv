@@ -130,6 +130,7 @@ module stream_out_tb;
         .cfg_en_3d          (cfg_en_3d),
         .cfg_comb_threshold (cfg_comb_threshold),
         .cfg_chroma_limit   (cfg_chroma_limit),
+        .fd_valid           (1'b1),
         .fd_field           (2'd0),
         .fd_count           (9'(LINES)),
         .op_toggle          (op_toggle),
