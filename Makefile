@@ -228,7 +228,7 @@ $(B)/%/route.odb: $(B)/%/route.hash
 # the functional mode, hold at the fast one in shift with the test controls free, which
 # also times the resets' removal past the synchronizers, and last design rules and setup
 # at the slow corner again, on the extracted result, with the hold buffers left alone.
-# At a top a last step repairs design rules and setup once more on the extraction of that
+# At a top a trim step repairs design rules and setup once more on the extraction of that
 # result, since the rules step times its own edits by estimate.
 level_eco_views = $(if $(filter jyc_top,$(1)),$(foreach corner,slow fast,$(STRIPE)/handoff/jyc_stripe_$(corner).lib))
 $(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/eco.hash,\
@@ -250,12 +250,25 @@ $(B)/%/eco.odb: $(B)/%/eco.hash
 	    SIGNOFF_MODE=func STAGE_CORNER=slow ECO_STEP=trim ECO_INPUT=eco_rules ECO_OUTPUT=eco \
 	        $(OR_TCL) flow/eco.tcl 2>&1 | tee $(@D)/eco_trim.log; fi
 
+# Hold touch at a top
+# Hold endpoints that the trim and rules steps' routing left under 0.05 ns at the fast
+# corner are mended once more, on the extraction of the ECO's result, in a stage of its own.
+$(eval $(call stamp,$(TOP)/eco_touch.hash,\
+    $(TOP)/eco.odb $(call level_views,jyc_top) $(call level_eco_views,jyc_top) flow/eco.tcl flow/eco_touch.tcl \
+    flow/extract.tcl flow/load_corner.tcl flow/gate_enables.tcl constraints/jyc_top.sdc,))
+
+$(TOP)/eco_touch.odb: $(TOP)/eco_touch.hash
+	STAGE_CORNER=fast ECO_INPUT=eco $(OR_TCL) flow/extract.tcl 2>&1 | tee $(@D)/eco_extract_touch.log
+	SIGNOFF_MODE=func STAGE_CORNER=fast ECO_STEP=touch ECO_INPUT=eco ECO_OUTPUT=eco_touch \
+	    $(OR_TCL) flow/eco.tcl 2>&1 | tee $(@D)/eco_touch.log
+
 # Diodes at the gates that the ECO left over the antenna rule
+eco_last = $(if $(filter jyc_top,$(1)),eco_touch,eco)
 $(foreach level,jyc_stripe jyc_top,$(eval $(call stamp,$(B)/$(level)/eco_final.hash,\
-    $(B)/$(level)/eco.odb flow/antenna_fix.tcl,)))
+    $(B)/$(level)/$(call eco_last,$(level)).odb flow/antenna_fix.tcl,)))
 
 $(B)/%/eco_final.odb: $(B)/%/eco_final.hash
-	$(OR_TCL) flow/antenna_fix.tcl 2>&1 | tee $(@D)/antenna_fix.log
+	ECO_LAST=$(call eco_last,$*) $(OR_TCL) flow/antenna_fix.tcl 2>&1 | tee $(@D)/antenna_fix.log
 
 # Partition views for the top
 # Each corner's Liberty comes from a session that loads that corner alone, since with

@@ -37,6 +37,8 @@ $(TOP_HANDOFF): private export TYP_LIB_FILES := $(call top_handoff_libs,typ)
 # an ECO that had kept 0.02 ns.
 $(TOP)/eco.odb: private export SLOW_LIB_FILES := $(call top_handoff_libs,slow)
 $(TOP)/eco.odb: private export FAST_LIB_FILES := $(call top_handoff_libs,fast)
+$(TOP)/eco_touch.odb: private export SLOW_LIB_FILES := $(call top_handoff_libs,slow)
+$(TOP)/eco_touch.odb: private export FAST_LIB_FILES := $(call top_handoff_libs,fast)
 
 finish: stripe-finish top-finish
 handoff: stripe-handoff top-handoff

@@ -3,7 +3,7 @@ set_thread_count $::env(NUM_THREADS)
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
 }
-read_db $::env(LEVEL_DIR)/eco.odb
+read_db $::env(LEVEL_DIR)/$::env(ECO_LAST).odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(LEVEL_DIR)/reports

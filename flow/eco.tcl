@@ -1,6 +1,7 @@
 # ECO round on the routed database, one corner a session (ECO_STEP): design rules, setup
 # and hold at the slow corner in the functional mode, hold at the fast corner in shift,
-# then design rules and setup again at the slow corner
+# then design rules and setup again at the slow corner, and at a top once more and a last
+# hold touch at the fast corner
 set stage_input $::env(ECO_INPUT)
 set clock_tree_built 1
 source $::env(FLOW_DIR)/load_corner.tcl
@@ -823,6 +824,17 @@ switch $::env(ECO_STEP) {
         set_case_analysis 0 [get_ports {scan_en test_mode}]
         repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
         size_gate_enable_paths 0.3
+
+        # Endpoints under 0.5 ns of setup, which the touch step leaves alone
+        set file [open $reports/eco_trim_setup_tight.txt w]
+        foreach end [find_timing_paths -path_delay max -slack_max 0.5 -group_path_count 1000000 \
+                -endpoint_path_count 1] {
+            puts $file [get_full_name [$end pin]]
+        }
+        close $file
+    }
+    touch {
+        source $::env(FLOW_DIR)/eco_touch.tcl
     }
     hold {
         # The reset ports and their input buffers keep their nets through the repair. In
