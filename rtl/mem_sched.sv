@@ -922,6 +922,7 @@ module mem_sched (
     logic [9:0]  write_address;
     logic [1:0]  search_field;
     logic [1:0][127:0] row_written;
+    logic [127:0]      previous_written;
     logic [9:0]  search_base;
     logic [3:0]  new_seen;
     logic [3:0]  new_have;
@@ -958,7 +959,7 @@ module mem_sched (
                         row_wait        <= 6'd0;
                         previous_stamp  <= fill_previous;
                         previous_row_ok <= (fill_age != 2'd0) & ({row_next, 2'b00} < 10'(buffer_count[fill_previous]))
-                                           & row_written[fill_previous[0]][row_next[6:0]];
+                                           & previous_written[row_next[6:0]];
                     end
                 end
                 ROW_READ: begin
@@ -1097,6 +1098,7 @@ module mem_sched (
     logic [1:0]        search_lag;
 
     assign fill_moved = restart_field | fill_advance;
+    assign previous_written = row_written[fill_previous[0]];
 
     // Fill fields moved since the row started, up to 2
     always_ff @(posedge clk or negedge rst_n) begin
