@@ -884,6 +884,30 @@ def case_row_tag_eighteen():
     return row_tag_case(EIGHTEEN_LINES, EIGHTEEN_BLANK, EIGHTEEN_TRAILING, EIGHTEEN_LENGTH)
 
 
+# An idle stop after a field of eight active lines, then fields of sixteen. The input still holds
+# the first field's end when the block restarts, and the output of the restart's field 0 passes
+# its eighth active line before the input has ended that field's sixteen, so the output path must
+# not take the old count for field 0's. Field 2 of the restart is the first with a valid reference,
+# and each of its rows is searched long before its lines leave, so it must leave blended by its own
+# vectors and ratings. The stop leaves the last eight lines of the first field unreleased.
+FIELD_END_LINES = [8, 16, 16, 16]
+FIELD_END_TRAILING = 2
+FIELD_END_PAUSE = 5000
+FIELD_END_MOTION = (-8, 2)
+
+
+def case_idle_field_end():
+    builder = Builder()
+    scene = natural_scene(151, max(FIELD_END_LINES))
+    last = len(FIELD_END_LINES) - 1
+    for f, count in enumerate(FIELD_END_LINES):
+        trailing = BLANK_LINES if f == last else FIELD_END_TRAILING
+        builder.add_field(natural_field(scene, f, FIELD_END_MOTION, 151, lines=count), trailing=trailing,
+                          first_gap=FIELD_END_PAUSE if f == 1 else GAP,
+                          active_starts=[OVERRUN_ACTIVE_START] * count)
+    return builder, {"motion": FIELD_END_MOTION}
+
+
 CASES = {
     "workload": case_workload,
     "still_bars": case_still_bars,
@@ -907,6 +931,7 @@ EXTRA_CASES = {
     "search_overrun": case_search_overrun,
     "row_tag_field": case_row_tag_field,
     "row_tag_eighteen": case_row_tag_eighteen,
+    "idle_field_end": case_idle_field_end,
 }
 
 

@@ -522,7 +522,7 @@ def test_pan_gives_its_vector(name):
 
 # Acceptance, restarts and release
 
-@pytest.mark.parametrize("name", [*mc.CASES, "row_tag_field", "row_tag_eighteen"])
+@pytest.mark.parametrize("name", [*mc.CASES, "row_tag_field", "row_tag_eighteen", "idle_field_end"])
 def test_output_stream_structure(name):
     stimulus, result, _, _ = built(name)
     assert len(result.source) > 0
@@ -1190,6 +1190,31 @@ def test_row_tag_cases_tell_a_blend_with_the_field_before(name):
     for row in pairs:
         lines = slice(jm.BLOCK_LINES * row, jm.BLOCK_LINES * (row + 1))
         assert (blended[lines, :width] != checked.c2d[lines, :width]).mean() > 0.9
+
+
+def test_idle_field_end_blends_the_third_field_of_the_restart():
+    # A separator that leaves the restart's field 2 on the 2-D comb must fail in every row
+    stimulus, result, _, details = built("idle_field_end")
+    fields = {info.index: info for info in result.fields}
+    assert [info.restart for info in result.fields] == [True, True, False, False]
+    assert stimulus.gap[fields[1].first] == mc.FIELD_END_PAUSE > jm.IDLE_CYCLES
+    assert fields[0].may_cut and fields[0].listed == fields[0].records - jm.RELEASE_LINES * mc.LINE_LENGTH
+    assert [field.reference_valid for field in result.processed] == [False, False, False, True]
+    assert all(not info.may_cut and info.listed == info.records for info in result.fields[1:3])
+
+    info = fields[3]
+    checked = info.result
+    inside = (result.source >= info.first) & (result.source < info.first + info.records)
+    compared = inside & ((result.tag & 3) == jm.TAG_ACTIVE) & ~result.dont_care
+    assert compared.sum() == checked.lines * jm.ACTIVE_SAMPLES == mc.FIELD_END_LINES[3] * jm.ACTIVE_SAMPLES
+    differs = (result.c[compared] != checked.c2d.ravel()).reshape(checked.rows, -1)
+    assert differs.mean() > 0.8
+    assert (differs.mean(axis=1) > 0.7).all()
+
+    # The pan's vector, and block 1 of stripe 0 in row 0
+    motion = details["motion"]
+    assert (checked.dx == motion[0]).mean() > 0.95 and (checked.dy == motion[1]).mean() > 0.95
+    assert (checked.dx[0, 0, 1], checked.dy[0, 0, 1], checked.rating[0, 0, 1]) == (-8, 2, 10)
 
 
 def test_output_settings_are_taken_at_stream_line_eight():
