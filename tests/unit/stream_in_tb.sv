@@ -1,4 +1,5 @@
-// Unit test of stream_in for acceptance, DRAM words, line and field events and release pulses
+// Unit test of stream_in for acceptance, DRAM words, line and field events, the field end event
+// across restarts, and release pulses
 `timescale 1ns/1ps
 
 module stream_in_tb;
@@ -14,6 +15,12 @@ module stream_in_tb;
         int          active;
         int          index;
     } event_t;
+
+    typedef struct {
+        int          index;
+        logic [1:0]  field;
+        logic [8:0]  count;
+    } renewal_t;
 
     typedef struct {
         int  sample;
@@ -70,6 +77,7 @@ module stream_in_tb;
     logic        ld_active;
     logic [8:0]  ld_active_index;
     logic        fd_toggle;
+    logic        fd_valid;
     logic [1:0]  fd_field;
     logic [8:0]  fd_count;
     logic        fs_toggle;
@@ -79,6 +87,7 @@ module stream_in_tb;
     event_t      expected [$];
     record_t     accepted [$];
     time         releases [$];
+    renewal_t    renewals [$];
     int          errors = 0;
     int          edges_after_reset = 0;
     bit          waiting = 1'b1;
@@ -161,6 +170,7 @@ module stream_in_tb;
         .ld_active       (ld_active),
         .ld_active_index (ld_active_index),
         .fd_toggle       (fd_toggle),
+        .fd_valid        (fd_valid),
         .fd_field        (fd_field),
         .fd_count        (fd_count),
         .fs_toggle       (fs_toggle)
@@ -260,6 +270,63 @@ module stream_in_tb;
         ld_last <= ld_toggle;
         fd_last <= fd_toggle;
         fs_last <= fs_toggle;
+    end
+
+    // Field end event across restarts
+    // A restart withdraws the field end event: fd_valid is low once the restart is over and
+    // rises only with the next field end. Each rise is noted with the number of field end
+    // events the part has seen, and check() compares it with that field end of the model.
+    // withdrawn counts restarts that met a valid event of the field that ended last, and
+    // renewed those whose event then came back with other values, so that a bench in
+    // which the event never changes across a restart fails too.
+    logic        restart_last = 1'b0;
+    logic        valid_last = 1'b0;
+    bit          end_seen = 1'b0;
+    bit          end_withdrawn = 1'b0;
+    logic [1:0]  end_field;
+    logic [8:0]  end_count;
+    int          part_ends = 0;
+    int          withdrawn = 0;
+    int          renewed = 0;
+
+    always @(posedge clk_core) begin
+        if (!rst_core_n) begin
+            end_seen = 1'b0;
+            end_withdrawn = 1'b0;
+        end else begin
+            if (restart && !restart_last) begin
+                if (end_seen) begin
+                    if (!fd_valid || fd_field != end_field || fd_count != end_count) begin
+                        $display("ERROR restart met field end valid %b field %0d count %0d, last field end was field %0d count %0d",
+                                 fd_valid, fd_field, fd_count, end_field, end_count);
+                        errors++;
+                    end else begin
+                        withdrawn++;
+                        end_withdrawn = 1'b1;
+                    end
+                end
+                end_seen = 1'b0;
+            end
+            if (!restart && restart_last && fd_valid) begin
+                $display("ERROR field end still valid after a restart, field %0d count %0d", fd_field, fd_count);
+                errors++;
+            end
+            if (fd_valid && !valid_last) begin
+                renewals.push_back('{part_ends, fd_field, fd_count});
+                if (end_withdrawn && (fd_field != end_field || fd_count != end_count)) begin
+                    renewed++;
+                end
+                end_withdrawn = 1'b0;
+            end
+            if (fd_toggle != fd_last) begin
+                end_seen = 1'b1;
+                end_field = fd_field;
+                end_count = fd_count;
+                part_ends++;
+            end
+        end
+        restart_last = restart;
+        valid_last = fd_valid;
     end
 
     // One record, sampled at the next rising edge. The reset synchronizer drops the first two.
@@ -402,6 +469,30 @@ module stream_in_tb;
             end
         end
 
+        // Field end event valid again only with a field end, and with that field end's values
+        foreach (renewals[r]) begin
+            int ends = 0;
+            bit found = 1'b0;
+            for (int i = 0; i < expected.size() && !found; i++) begin
+                if (expected[i].kind == FD) begin
+                    if (ends == renewals[r].index) begin
+                        found = 1'b1;
+                        if (renewals[r].field != 2'(expected[i].field) || renewals[r].count != 9'(expected[i].index)) begin
+                            $display("ERROR %s: field end event valid with field %0d count %0d, field end %0d is field %0d count %0d",
+                                     part, renewals[r].field, renewals[r].count, ends, expected[i].field, expected[i].index);
+                            errors++;
+                        end
+                    end
+                    ends++;
+                end
+            end
+            if (!found) begin
+                $display("ERROR %s: field end event valid with field %0d count %0d, with no field end %0d expected",
+                         part, renewals[r].field, renewals[r].count, renewals[r].index);
+                errors++;
+            end
+        end
+
         // Releases start at the first record of stream line 8 and keep a fixed latency
         for (int r = 0; r < accepted.size(); r++) begin
             if (accepted[r].line && r > 0) begin
@@ -430,9 +521,11 @@ module stream_in_tb;
                 end
             end
         end
-        $display("%s: %0d records accepted, %0d events, %0d release pulses", part, accepted.size(),
-                 got.size(), releases.size());
+        $display("%s: %0d records accepted, %0d events, %0d release pulses, %0d field end renewals", part,
+                 accepted.size(), got.size(), releases.size(), renewals.size());
         got.delete();
+        renewals.delete();
+        part_ends = 0;
         expected.delete();
         accepted.delete();
         releases.delete();
@@ -518,6 +611,13 @@ module stream_in_tb;
             send_line(3, -1, -1, 1'b1);
             send_line(2, -1, -1, 1'b0);
             check($sformatf("wake at phase %0d", phase));
+        end
+
+        $display("field end event: %0d restarts withdrew a valid one, %0d came back with other values",
+                 withdrawn, renewed);
+        if (withdrawn == 0 || renewed == 0) begin
+            $display("ERROR no restart withdrew a valid field end event, or none came back with a later field's values");
+            errors++;
         end
 
         $display("gated groups: %0d holds after a load, %0d loads right after a wake", held_cases, wake_loads);

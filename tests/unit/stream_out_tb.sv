@@ -1,5 +1,5 @@
 // Unit test of stream_out for output order, the count of active lines sent with lines of other lengths,
-// and recovery from a deep underrun
+// recovery from a deep underrun, and the field done event against a moved or withdrawn field end
 `timescale 1ns/1ps
 
 module stream_out_tb;
@@ -15,6 +15,11 @@ module stream_out_tb;
     // Active records of the field's lines: one short, one long, and 768 around them
     localparam int LINES = 5;
     localparam int ACTIVE [LINES] = '{768, 700, 800, 767, 768};
+
+    // Later fields of LINES short lines, with a field end that first holds a stale count
+    localparam int SHORT_ACTIVE = 16;
+    localparam int STALE_COUNT = 2;
+    localparam int MOVED_FIELD = 2;
 
     logic        clk_core = 1'b0;
     logic        rst_n = 1'b0;
@@ -50,6 +55,9 @@ module stream_out_tb;
     logic        op_field_done;
     logic [1:0]  op_field;
     logic [8:0]  op_active_index;
+    logic        fd_valid = 1'b1;
+    logic [1:0]  fd_field = 2'd0;
+    logic [8:0]  fd_count = 9'(LINES);
 
     logic [23:0] records [$];
     int          next_record = 0;
@@ -64,6 +72,9 @@ module stream_out_tb;
     int          cycle = 0;
     int          release_cycles [$];
     int          latencies [$];
+    int          done_fields [$];
+    int          done_pops [$];
+    int          moved_at = -1;
 
     always #5 clk_core = !clk_core;
 
@@ -130,9 +141,9 @@ module stream_out_tb;
         .cfg_en_3d          (cfg_en_3d),
         .cfg_comb_threshold (cfg_comb_threshold),
         .cfg_chroma_limit   (cfg_chroma_limit),
-        .fd_valid           (1'b1),
-        .fd_field           (2'd0),
-        .fd_count           (9'(LINES)),
+        .fd_valid           (fd_valid),
+        .fd_field           (fd_field),
+        .fd_count           (fd_count),
         .op_toggle          (op_toggle),
         .op_field_done      (op_field_done),
         .op_field           (op_field),
@@ -261,6 +272,71 @@ module stream_out_tb;
         end
     endtask
 
+    // Lines of a later field with short active runs, the first with the field's mark when asked
+    task automatic add_short_lines(bit mark);
+        int sample;
+        sample = 1;
+        for (int n = 0; n < LINES; n++) begin
+            records.push_back(record(mark && n == 0, 1'b1, 0, 16));
+            for (int i = 1; i < LEAD; i++) begin
+                records.push_back(record(1'b0, 1'b0, 1, 240));
+            end
+            for (int i = 0; i < SHORT_ACTIVE; i++) begin
+                records.push_back(record(1'b0, 1'b0, 2, sample));
+                sample++;
+            end
+            for (int i = 0; i < TRAILING; i++) begin
+                records.push_back(record(1'b0, 1'b0, 0, 240));
+            end
+        end
+    endtask
+
+    // The next field's mark and its blanking; returns the mark's place in the stream
+    function automatic int add_mark();
+        int mark;
+        mark = records.size();
+        records.push_back(record(1'b1, 1'b1, 0, 16));
+        for (int i = 0; i < BLANKING; i++) begin
+            records.push_back(record(1'b0, 1'b0, 0, 240));
+        end
+        return mark;
+    endfunction
+
+    // One release for each record from first on, RELEASE_GAP core cycles apart
+    // With move set, the field end moves to the field's own count once the field's line
+    // STALE_COUNT has gone out, one line past the stale count.
+    task automatic release_from(int first, bit move);
+        int lines_before;
+        lines_before = lines_sent.size();
+        for (int i = first; i < records.size(); i++) begin
+            release_pulse = 1'b1;
+            @(negedge clk_core);
+            release_pulse = 1'b0;
+            repeat (RELEASE_GAP - 1) @(negedge clk_core);
+            if (move && moved_at < 0 && lines_sent.size() - lines_before > STALE_COUNT) begin
+                fd_count = 9'(LINES);
+                moved_at = popped;
+            end
+        end
+        repeat (400) @(negedge clk_core);
+    endtask
+
+    // Done events of one field from a place in the list on, and the records out at the first
+    function automatic int count_dones(int field, int from, output int first_at);
+        int count;
+        count = 0;
+        first_at = -1;
+        for (int k = from; k < done_fields.size(); k++) begin
+            if (done_fields[k] == field) begin
+                if (count == 0) begin
+                    first_at = done_pops[k];
+                end
+                count++;
+            end
+        end
+        return count;
+    endfunction
+
     // Comb side: the next record is offered until the read pointer moves past it
     assign cb_valid = next_record < records.size();
     assign cb_record = cb_valid ? records[next_record] : '0;
@@ -331,6 +407,8 @@ module stream_out_tb;
             if (op_field_done != done_last) begin
                 done_events++;
                 done_at_pop = popped;
+                done_fields.push_back(int'(op_field));
+                done_pops.push_back(popped);
             end
         end
         op_last <= op_toggle;
@@ -343,6 +421,11 @@ module stream_out_tb;
         int releases_before;
         int worst;
         int late;
+        int first;
+        int mark;
+        int dones_before;
+        int dones;
+        int done_at;
         build_stream();
         repeat (8) @(negedge clk_core);
         rst_n = 1'b1;
@@ -460,6 +543,53 @@ module stream_out_tb;
         if (late != 0 || latencies.size() < releases_before + CATCH_UP / 2) begin
             errors++;
             $display("FAIL: the latency does not return to %0d cycles after the underrun", settled);
+        end
+
+        // Field end moved mid-field
+        // The event first names the field with a lower count, as one kept from before a restart
+        // would, and moves to the field's own count after the output has passed the lower one.
+        // The field is then done once, at the lower count, and not again at its own.
+        fd_field = 2'(MOVED_FIELD);
+        fd_count = 9'(STALE_COUNT);
+        first = records.size();
+        dones_before = done_fields.size();
+        add_short_lines(1'b1);
+        void'(add_mark());
+        release_from(first, 1'b1);
+        dones = count_dones(MOVED_FIELD, dones_before, done_at);
+        $display("moved field end: field %0d done %0d times, the first after %0d records out, count moved after %0d",
+                 MOVED_FIELD, dones, done_at, moved_at);
+        if (moved_at < 0) begin
+            errors++;
+            $display("FAIL: the field end never moved, line %0d of field %0d did not go out", STALE_COUNT, MOVED_FIELD);
+        end else if (dones != 1 || done_at > moved_at) begin
+            errors++;
+            $display("FAIL: field %0d done %0d times with its field end moved from count %0d to %0d, want once at %0d",
+                     MOVED_FIELD, dones, STALE_COUNT, LINES, STALE_COUNT);
+        end
+
+        // Field end withdrawn
+        // With fd_valid low the count is ignored even where it matches, so the field is done
+        // when the next field's mark leaves.
+        fd_valid = 1'b0;
+        fd_field = 2'(MOVED_FIELD + 1);
+        fd_count = 9'(LINES);
+        first = records.size();
+        dones_before = done_fields.size();
+        add_short_lines(1'b0);
+        mark = add_mark();
+        release_from(first, 1'b0);
+        dones = count_dones(MOVED_FIELD + 1, dones_before, done_at);
+        $display("withdrawn field end: field %0d done %0d times, the first after %0d records out, next mark is record %0d",
+                 MOVED_FIELD + 1, dones, done_at, mark);
+        if (dones != 1 || done_at != mark + 1) begin
+            errors++;
+            $display("FAIL: field %0d done %0d times, the first after %0d records out, want once as record %0d leaves",
+                     MOVED_FIELD + 1, dones, done_at, mark);
+        end
+        if (popped != records.size()) begin
+            errors++;
+            $display("FAIL: %0d records out of %0d after the later fields", popped, records.size());
         end
 
         $display("gated groups: %0d holds after a load, %0d loads right after the wake", held_cases, wake_loads);
