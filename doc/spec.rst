@@ -131,7 +131,9 @@ With the settings of bank 1 (:doc:`interface`)::
 
 ``(pdx, pdy)`` is the vector that the same block position received in the
 previous field (opposite parity). It is valid when that field was processed
-with a valid reference and had this block row. The rating is forced to 0, and
+with a valid reference, had this block row, and searched it. A row that
+overran or was dropped in the previous field gives no valid previous vector,
+whatever earlier fields wrote for it. The rating is forced to 0, and
 the stored vector to (0, 0) and invalid, when the reference field is not valid:
 for the first two fields after a reset, after waking from idle, and after the
 memory port has been down.
@@ -321,7 +323,13 @@ it, for example when rows come faster than the search or the reads are slow.
 Each wait on the output path therefore also ends once the output path has
 finished the field. The scheduler counts the fields that the input has opened
 and the output path has not finished, and field ``f`` is finished once that
-count is at most ``(w - f) mod 4``, where ``w`` is the field being written. A
+count is at most ``(w - f) mod 4``, where ``w`` is the field being written. The
+output path reports each field's end exactly once: when it sends the last
+active line by the count that the input gives for that field, or when the next
+field's first record leaves if no such count came. The input withdraws its
+count at a restart, since the output path numbers its fields from 0 again, so
+the scheduler's count of open fields cannot drift from the fields that are
+really open. A
 schedule that is behind then fills and starts its rows without waiting for lines
 that have already left, and those rows overrun or are searched too late for
 their lines. Once the input has moved on to field ``f + 1`` and the output path
@@ -810,9 +818,14 @@ The vector store holds one word per block position ``12r + b``; lane ``k`` (bits
 [8:6], rating in [12:9], valid in [13], and in [15:14] the field number modulo
 4 that wrote it. A lane is a valid previous vector when its valid bit is set,
 its field number is one less than the current field's, the previous field had
-this block row, and the current field is not the first after a restart. The
-scheduler knows the previous field's row count, so a row written four or more
-fields ago never passes. The line delay holds two
+this block row and its search wrote the row, and the current field is not the
+first after a restart. The field number alone would pass a row that no search
+wrote for four fields, so the scheduler also keeps a flag for each block row in
+two banks, one for each field parity. A bank is cleared when the fill moves on
+to a field of its parity, and a row's flag is set once the row's search has
+written its block 11 while the search's field is the fill field or the one
+before. The bank of the previous field then holds exactly the rows that its
+search wrote, so a row written two or more fields ago never passes. The line delay holds two
 records with their line-start and field-start marks per word, so each stream
 line takes up to 512 words.
 

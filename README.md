@@ -86,6 +86,14 @@ fails on 2.1's RTL (commit 878483b) and passes on 2.2's:
 | lines that leave before their row has started take another row's vectors (the same row of the previous field, or a row 18 apart) | extra cases `row_tag_field`, `row_tag_eighteen` (2,048 and 1,023 wrong records on 2.1) | `mem_sched` names the field and row held in each stripe vector buffer, and `stream_out` sends a line slot 31, which matches no tag, unless its row is the one named |
 | the row schedule stops for good once it falls behind the output path | `tests/unit/mem_sched_catchup_tb.sv` (no row starts from field 2 on, on 2.1) | the schedule's waits on the output path end once the output path has finished the field, and a field behind is dropped once the input has moved on and its output is done, or once the input opens the field after next |
 
+Release 2.3 changes `rtl/` for two faults of 2.2, each shown by a test that
+fails on 2.2's RTL (commit ade52c2) and passes on 2.3's:
+
+| fault of 2.2 | test | RTL change |
+|---|---|---|
+| after an idle stop or a port reset the output path can report field 0's end twice, and the 3-D comb stays off until the next restart | extra case `idle_field_end` (10,520 wrong records of 12,288 in the restart's field 2 on 2.2); `stream_in_tb`, `stream_out_tb` | `stream_in` withdraws its field-end event at a restart (`fd_valid`), and `stream_out` reports a field's end from that event only once |
+| a row that no search wrote in the four fields before takes the vectors of five fields back as its previous ones | extra case `row_stamp_wrap` (5,931 wrong records of 6,528 on 2.2) | `mem_sched` keeps a flag for each block row in two banks, one for each field parity, and a lane is a valid previous vector only when the previous field's search wrote its row |
+
 The extra cases run the locked top testbench on cases of their own
 (`tests/extra/run.sh`, listed in `tests/extra/cases.txt`), since its twelve
 sign-off runs are full.
@@ -185,9 +193,6 @@ item below). What stays open, or was not checked in full:
     half of those overrun (`mem_sched_catchup_tb`). A fill job or row start
     already under way when the input opens the field after next still
     finishes; its reads come from lines that field has not yet reached.
-  * The vector store stamps a row's vectors with a 2-bit field number, so a
-    row that was not searched for four fields can take vectors four fields old
-    as its previous ones. That changes only the distance penalty.
   * The extra case `row_tag_eighteen` reaches its failing condition with about
     12,000 cycles to spare on the bench's memory; faster fills could let it
     pass without reaching it.
