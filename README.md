@@ -214,8 +214,8 @@ item below). What stays open, or was not checked in full:
   survivors of 2.1 that stay are the stripe's `entry_clear` stuck at 0 (the
   row-tag clear), caught only by extra cases that sign-off's bench does not
   run, and `u_mem_port.u_fifo_div2_up.meta` never reset. On rel13 the top's control draw reads 75% (15 of 20, 80% on rel12); its five survivors, listed in the sign-off report, include the comb2d `record_valid` stuck at 1, the stripe's `entry_clear` stuck at 0 and `pending` of the motion fetch stuck at 1.
-* The interface's latency figures come from `tests/latency/run.sh` on 2.2's RTL
-  (`tests/latency/results.txt`, every figure equal to 2.1's); its read-latency
+* The interface's latency figures come from `tests/latency/run.sh` on 2.3's RTL
+  (`tests/latency/results.txt`, every figure equal to 2.1's and 2.2's); its read-latency
   sweep covers four cases at 16 lanes, and the ratio of reads to writes was not
   measured.
 * The integration notes' clock arrival, exception and margin tables are from
