@@ -951,3 +951,33 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - pass
      - 8.6337e6
      - SIGNOFF PASS jyc_top: 30 passed; 99.07 mW against 160.0; own checks pass but flat hold (-0.004 ns at one endpoint, fast corner); :doc:`release`, :doc:`layout_2_2`
+   * - release 2.3 trial, hold touch stage on rel13's ECO database (2 threads, no setup list)
+     - jyc_top
+     - ECO
+     - 
+     - 
+     - +0.05
+     - 0
+     - 
+     - 8.6337e6
+     - 25 delay cells; the session's own hold -0.004 to +0.05 ns at the fast corner; 84 nets routed again without violations; :doc:`layout_2_3`
+   * - release 2.3, rel14, stripe ECO again at e3bc6e6 on rel13's build (8 threads; sign-off at 4)
+     - jyc_stripe
+     - sign-off
+     - +0.191
+     - 
+     - +0.071
+     - 0
+     - pass
+     - 1.4663e6
+     - SIGNOFF PASS, 30 groups; ECO databases bit for bit rel13's; every recorded figure equal; :doc:`release`
+   * - release 2.3, rel14 at e3bc6e6 (top from synthesis, hold touch stage; sign-off at 8)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 
+     - +0.055
+     - 0
+     - pass
+     - 8.6337e6
+     - SIGNOFF PASS jyc_top: 30 passed; 98.86 mW against 160.0; every own check passes, flat hold +0.038 ns at the fast corner; :doc:`release`, :doc:`layout_2_3`

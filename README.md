@@ -11,38 +11,39 @@ vector, correct the displaced samples' subcarrier phase, and blend temporal with
 banks in each stripe, and a 1024x64 vector store, a 1024x32 line delay and two
 2-port 256x32 read-FIFO macros in the top.
 
-![Routed jyc_stripe of release 2.2 (build rel13, the same layout as rel10 to rel12)](runs/pictures/jyc_stripe_final.png)
+![Routed jyc_stripe of release 2.3 (build rel14, the same layout as rel10 to rel13)](runs/pictures/jyc_stripe_final.png)
 
-Release 2.2 mends three faults of 2.1 against the interface, each shown by a
-test (RTL freeze, below). It is signed off at both levels on the build rel13
-(`runs/release.rst`): `SIGNOFF PASS jyc_stripe: 30 passed` and `SIGNOFF PASS jyc_top: 30 passed`. Every own
-check passes on it but flat timing of the top, which misses hold by 0.004 ns
-at one endpoint at the fast corner (What is open). The top's write queue grew from 8 to 48 words, so the top
-was laid out again on a band 670 um high (580 before) with a 100 um channel
-between its read-FIFO macros, and the write queue has a root clock gate of its
+Release 2.3 mends two faults of 2.2 against the interface and the
+specification, each shown by a test (RTL freeze, below). It is signed off at
+both levels on the build rel14 (`runs/release.rst`): `SIGNOFF PASS
+jyc_stripe: 30 passed` and `SIGNOFF PASS jyc_top: 30 passed`. Every own check
+passes on it, flat hold of the top at the fast corner included (+0.038 ns,
+which 2.2 missed by 0.004 ns). The stripe is the layout of 2.2. The top was
+laid out again for its RTL change on a band 670 um high with a 100 um channel
+between its read-FIFO macros, and its write queue has a root clock gate of its
 own. The block clocks each register group only in the cycles in which it loads,
 through fine clock gates below the units' root gates (`doc/spec.rst`, Register
-clock gating): 79 in the stripe over 3,654 of its 4,029 flops, and 103
-in the top's own logic over 5,924 of 8,920 (final netlists of
-rel12). At full load the stripe draws 18.28 mW against its goal of 34.0 mW, and
-the whole block 99.07 mW against its goal of 160.0 mW. The stripe's outline,
+clock gating): 79 in the stripe over 3,654 of its 4,029 flops (rel12), and 105
+in the top's own logic over 6,181 of its 9,181 flops (rel14's chain summary),
+two of them over the scheduler's 256 row flags. At full load the stripe draws 18.28 mW against its goal of 34.0 mW, and
+the whole block 98.86 mW against its goal of 160.0 mW. The stripe's outline,
 derived from the gated netlist at 52% starting utilization, is 856.32 x
 1,712.34 um, and the die 3,564.48 x 2,422.14 um (8,633,670 um2).
 
-rel13 is the build of commit 49be54d (`runs/release.rst`), made from an
-empty `build/` in one tree at 8 threads: one make of both levels to the GDS at
-ac0a472, the top's ECO trim step, which 49be54d adds, run on its own from the
-rules step's database, and a make from the antenna stage on. The stripe came
-out identical in every recorded figure to rel10's. Sign-off and the own checks
-then ran as separate commands on that build. The build before it, rel12
-(commit f0210d5), missed flat setup by 0.036 ns; its records stay in
-`runs/release.rst`.
+rel14 is the build of commit e3bc6e6 (`runs/release.rst`), made in one tree at 8
+threads by one make (`make -j2 NUM_THREADS=8 top-handoff top-gds
+stripe-gds`) on a copy of rel13's build. The stages' stamps are content
+hashes, so the make remade the top from synthesis and ran the stripe's ECO
+again under the current ECO script: the stripe's ECO databases came out bit
+for bit as rel13's, and its later stages were not remade. Sign-off and the own
+checks then ran as separate commands on that build. rel13 (commit 49be54d)
+and the builds before it keep their records in `runs/release.rst`.
 
 Release 2.0 (build rel9b, commit 706dc00) stays buildable at its own commit. The
 patch of its metal-only trial, `eco/regfile_inverter_pair.patch`, names nets of
 2.0's netlist and runs at commit 29bc859 only; neither CI nor `make signoff`
 runs it. Release 2.1 (build rel11, commit 878483b) needed no ECO patch, and
-2.2's layout uses none: its ECO steps are stages of the flow (`flow/eco.tcl`).
+2.2's and 2.3's layouts use none: their ECO steps are stages of the flow (`flow/eco.tcl`, `flow/eco_touch.tcl`).
 
 Release 1.2 (run rel8, commit ab47dee) stays buildable at its own commit: clone
 at ab47dee (tag v1.2) and run `make NUM_THREADS=8 signoff` into an empty
@@ -100,83 +101,95 @@ sign-off runs are full.
 
 ## Targets and results
 
-Every figure below is from rel13 (`runs/release.rst`) unless the row names
-another run. The stripe's layout is the same in rel10 to rel13.
-Release 2.1's figures (rel11) stand beside 2.2's in `runs/release.rst`.
+Every figure below is from rel14 (`runs/release.rst`) unless the row names
+another run. The stripe's layout is the same in rel10 to rel14.
+Release 2.2's figures (rel13) stand beside 2.3's in `runs/release.rst`.
 `runs/runs.rst` has the table of runs.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups | rel13 |
-| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.191 ns, hold +0.071 ns | rel13 |
-| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass | rel13 |
-| stripe port registers against mean clock arrival | <= 0.5 ns | 0.292 ns | rel13 |
-| stripe clock slew | <= 150 ps | 127.3 ps | rel13 |
-| stripe mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 80% (16 of 20) | rel13 |
-| stripe coverage, lines / branches | >= 90% | 97.6% / 96.1% | rel13 |
-| stripe die area | <= 1,536,172 um2 (goal) | 1,466,311 um2 (856.32 x 1,712.34 um) | rel13 |
-| stripe sign-off power, typical, `workload` | <= 34.0 mW (goal) | 18.28 mW (2.1: 18.28 mW) | rel13 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups (`levels`: the stripe's own run says PASS on the same GDS and RTL; `record` renewed in the same run, so not compared) | rel13 |
-| top setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup 0.000 ns at a borrowing lockup latch, hold +0.033 ns | rel13 |
-| top DRC and LVS (stripes as hardened blocks), antenna, routing, parasitics | clean | pass | rel13 |
-| top slew, capacitance, fanout | pin limits | pass (worst slew 0.497 of 0.595 ns at the vector store SRAM's `A_ADDR[2]`; worst capacitance 50.5 of 64 fF at a response FIFO SRAM's `B_DOUT[28]`) | rel13 |
-| top clock slew, port registers against mean clock arrival | <= 150 ps, <= 0.5 ns | 86.8 ps; 0.441 ns (shift), 0.428 ns (func) | rel13 |
-| top mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 75% (15 of 20) | rel13 |
-| top coverage, lines / branches | >= 90% | 98.4% / 96.8% | rel13 |
-| top equivalence, crossings, gate-level runs, IR | pass | pass (equivalence 8,923 registers, 10 crossing items, 24 of 24 gate-level runs, IR 0.106%) | rel13 |
-| block sign-off power, typical, `workload` | <= 160.0 mW (goal) | 99.07 mW with each stripe counted from its own run (2.1: 97.45 mW) | rel13 |
-| top die area | <= 8,648,339 um2 (goal) | 8,633,670 um2 (3,564.48 x 2,422.14 um, 1.47:1) | rel13 |
-| top excepted endpoints | (record) | 1,720 of 41,768 timed, 28 exceptions | rel13 |
-| hand-off views against flat timing | clock tree paths within 0.05 ns; setup and hold through the views never more than 0.005 ns kinder than flat | pass: largest gain of the views +0.0044 ns (setup into the stripes, func and shift, slow); clock tree paths pass | `make top-handoff`, rel13 |
-| scan shift, every chain | flush | pass (stripe 4 of 4 chains, 3,138 cycles, 1 lockup latch; top on its final layout 8 of 8, 10,683 cycles, 18 lockup latches) | `make scan-sim-stripe`, `make SCAN_DB=final.odb scan-sim-top` |
-| four-state reset check | no unknown control output | pass, 2,024 core and 1,957 memory cycles (RTL of 2.2) | `tests/xcheck/run.sh` |
-| insertion delay, clock pin to any sink, flat | <= 5.1 ns (requirement), 4.8 ns (plan) | 4.782 ns (slow, clk_div2, `u_stream_out/field[1]`); clk_core 4.704, clk_div4 4.435, clk_mem 1.534 ns | `make clock-report`, rel13 |
-| skew within a clock and at crossing flops, flat | <= 0.6 ns | top 0.577 ns (slow, within clk_mem); at crossings +0.494, within clk_core -0.501, clk_div2 -0.453 ns | same |
-| flat timing across the hierarchy, both modes, slow and fast | >= 0 | **miss**: hold -0.004 ns at one endpoint at the fast corner in both modes (`u_mem_sched/write_words[1703]`, below); setup +0.000 ns in func at the slow corner (a borrowing lockup latch), +3.335 ns in shift; hold +0.109 ns at the slow corner | `make flat-timing`, rel13 |
-| worst setup slack at flip-flops by clock, top flat, func, slow | (report) | clk_core +0.035 ns, clk_div2 +0.081, clk_div4 +1.503, clk_mem +0.337 | `make endpoint-slack`, rel13 |
-| idle standard-cell power | <= 15% of full load | 8.56% (6.959 of 81.284 mW, typical corner, final netlists; memories 0.030 of 33.791 mW) | `make idle-power`, rel13 |
-| static IR drop | <= 1.5% a level | sign-off: stripe 0.073%, top 0.106%; own split: top 0.108% / 0.109%, stripe 0.074% / 0.072% (VDD / VSS) | `signoff` `ir`, `make ir-drop`, rel13 |
+| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups | rel14 |
+| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.191 ns, hold +0.071 ns | rel14 |
+| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass | rel14 |
+| stripe port registers against mean clock arrival | <= 0.5 ns | 0.292 ns | rel14 |
+| stripe clock slew | <= 150 ps | 127.3 ps | rel14 |
+| stripe mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 80% (16 of 20) | rel14 |
+| stripe coverage, lines / branches | >= 90% | 97.6% / 96.1% | rel14 |
+| stripe die area | <= 1,536,172 um2 (goal) | 1,466,311 um2 (856.32 x 1,712.34 um) | rel14 |
+| stripe sign-off power, typical, `workload` | <= 34.0 mW (goal) | 18.28 mW (2.1: 18.28 mW) | rel14 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups (`levels`: the stripe's own run says PASS on the same GDS and RTL; `record` renewed in the same run, so not compared) | rel14 |
+| top setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup 0.000 ns at a borrowing lockup latch, hold +0.055 ns | rel14 |
+| top DRC and LVS (stripes as hardened blocks), antenna, routing, parasitics | clean | pass | rel14 |
+| top slew, capacitance, fanout | pin limits | pass (worst slew 0.521 of 0.595 ns at the vector store SRAM's `A_DIN[42]`; worst capacitance 50.6 of 64 fF at its `A_DOUT[56]`) | rel14 |
+| top clock slew, port registers against mean clock arrival | <= 150 ps, <= 0.5 ns | 125.6 ps; 0.374 ns (func), 0.348 ns (shift) | rel14 |
+| top mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 75% (15 of 20) | rel14 |
+| top coverage, lines / branches | >= 90% | 98.4% / 96.7% | rel14 |
+| top equivalence, crossings, gate-level runs, IR | pass | pass (equivalence 9,184 registers, 10 crossing items, 24 of 24 gate-level runs, IR 0.122%) | rel14 |
+| block sign-off power, typical, `workload` | <= 160.0 mW (goal) | 98.86 mW with each stripe counted from its own run (2.2: 99.07 mW) | rel14 |
+| top die area | <= 8,648,339 um2 (goal) | 8,633,670 um2 (3,564.48 x 2,422.14 um, 1.47:1) | rel14 |
+| top excepted endpoints | (record) | 1,722 of 43,339 timed, 28 exceptions | rel14 |
+| hand-off views against flat timing | clock tree paths within 0.05 ns; setup and hold through the views never more than 0.005 ns kinder than flat | pass: largest gain of the views +0.0048 ns (setup at the band registers after the stripes' outputs, func, fast); clock tree paths pass | `make top-handoff`, rel14 |
+| scan shift, every chain | flush | pass (stripe 4 of 4 chains, 3,138 cycles, 1 lockup latch; top on its final layout 8 of 8, 10,794 cycles, 18 lockup latches) | `make scan-sim-stripe`, `make SCAN_DB=final.odb scan-sim-top`, rel14 |
+| four-state reset check | no unknown control output | pass, 2,024 core and 1,957 memory cycles (RTL of 2.3) | `tests/xcheck/run.sh` |
+| insertion delay, clock pin to any sink, flat | <= 5.1 ns (requirement), 4.8 ns (plan) | 4.896 ns (slow, clk_core, `u_stripe1/u_window_banks/bank_enable[0]`, over the plan); clk_div2 4.838, clk_div4 4.809, clk_mem 1.454 ns | `make clock-report`, rel14 |
+| skew within a clock and at crossing flops, flat | <= 0.6 ns | top 0.585 ns (slow, within clk_div2); at crossings +0.450, within clk_core +0.429, clk_div4 -0.460, clk_mem -0.500 ns | same |
+| flat timing across the hierarchy, both modes, slow and fast | >= 0 | pass: hold +0.038 ns at the fast corner in both modes, +0.047 ns (func) and +0.048 ns (shift) at the slow corner; setup +0.000 ns in func at the slow corner (a borrowing lockup latch), +3.064 ns in shift | `make flat-timing`, rel14 |
+| worst setup slack at flip-flops by clock, top flat, func, slow | (report) | clk_core +0.035 ns (inside a stripe), clk_div2 +0.416, clk_div4 +1.147, clk_mem +0.325 | `make endpoint-slack`, rel14 |
+| idle standard-cell power | <= 15% of full load | 8.66% (7.022 of 81.082 mW, typical corner, final netlists; memories 0.030 of 33.791 mW) | `make idle-power`, rel14 |
+| static IR drop | <= 1.5% a level | sign-off: stripe 0.073%, top 0.122%; own split: top 0.116% / 0.123%, stripe 0.074% / 0.072% (VDD / VSS) | `signoff` `ir`, `make ir-drop`, rel14 |
 | partition starting utilization | 52% | 52.42% at the floorplan (856.32 x 1,712.34 um) | stripe floorplan, rel10 |
-| die outline | about 3:2 | 3,564.48 x 2,422.14 um, 8.634 mm2, 1.47:1 | top floorplan, rel12 and rel13 |
-| spare cells | 1 to 2% of a level's standard cells | 408 a level in 24 islands: 1.73% of the stripe's 23,609 placed cells, 0.98% of the top's 41,759 (1.15% of its 35,347 cells at placement) | placement records, rel13 |
-| metal-only trial on spares, top | SIGNOFF PASS with `[frozen]` | SIGNOFF PASS, 31 groups, on 2.0's top (not repeated on 2.1 or 2.2) | metal4 on rel9b, `runs/metal_eco.rst` |
-| search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff`, bench, rel13 |
+| die outline | about 3:2 | 3,564.48 x 2,422.14 um, 8.634 mm2, 1.47:1 | top floorplan, rel12 to rel14 |
+| spare cells | 1 to 2% of a level's standard cells | 408 a level in 24 islands: 1.73% of the stripe's 23,609 placed cells, 0.93% of the top's 43,653 (1.10% of its 36,986 cells at placement) | placement records, rel14 |
+| metal-only trial on spares, top | SIGNOFF PASS with `[frozen]` | SIGNOFF PASS, 31 groups, on 2.0's top (not repeated on 2.1, 2.2 or 2.3) | metal4 on rel9b, `runs/metal_eco.rst` |
+| search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff`, bench, rel14 |
 
-Cells at synthesis: 18,297 a stripe and 30,096 in the top's own logic (18,297
-and 21,380 in 2.1); 23,609 and 41,759 placed cells in the final layouts.
+Cells at synthesis: 18,297 a stripe and 31,549 in the top's own logic (30,096
+in 2.2); 23,609 and 43,653 placed cells in the final layouts.
 
 ## What is open
 
 `signoff/pending` is empty: no item of any configuration is open at sign-off,
-and every own check passes on rel13 but flat hold at the fast corner (the second
-item below). What stays open, or was not checked in full:
+and every own check passes on rel14. What stays open, or was not checked in
+full:
 
-* rel13 is not one `make signoff` on a fresh clone of one commit: it was built
-  from an empty `build/` in one tree, but in three steps (`runs/release.rst`):
-  one make to the GDS at ac0a472, the ECO's trim step run on its own at
-  49be54d, and a make from the antenna stage on, with the stripe's and the
-  top's ECO stamps held by `-o`. Sign-off, the record renewal and the own
-  checks ran as separate commands. The stripe's ECO steps were not run again
-  under 49be54d, whose trim step only a top runs.
-* **Miss**: flat timing of the top reads hold -0.004 ns at one endpoint at the
-  fast corner, in func and in shift: `u_mem_sched/write_words[1703]` from
-  `u_stream_in/wr_data[43]` (clk_div4 into clk_div2, a direct wire, with the
-  capture clock 0.27 ns after the launch clock through the write queue's root
-  and entry gates). Sign-off's own extraction reads the top's hold as met. The
-  cells of both clock paths are the same from the ECO's setup step to the final
-  database, so the 0.054 ns that the hold step's margin of 0.05 ns should have
-  left were lost in the wiring of later steps or in the hold step's own reading;
-  which was not traced. rel12 read this corner at +0.005 ns. A delay cell at
-  that D input by a scripted ECO on the routed database was not tried. rel12's
-  flat setup miss (-0.036 ns at `u_stream_out/yc_y[5]`) is gone: rel13 mends the
-  skew in the ECO's setup step, before the hold step.
-* Margins that rel13 leaves thin: setup of clk_core flip-flops +0.035 ns flat;
-  skew within clk_mem 0.577 ns and within clk_core 0.501 ns against 0.6; the
-  views' largest gain 0.0044 ns against the tolerance of 0.005; sign-off hold
-  +0.033 ns.
+* rel14 is one make in one tree, but not `make signoff` on a fresh clone into
+  an empty `build/`: it started from a copy of rel13's build, whose stages the
+  content stamps kept where their inputs had not changed (the stripe from its
+  synthesis to its routing, and its finished layout, which its rerun ECO
+  reproduced bit for bit). Sign-off, the record renewal and the own checks ran
+  as separate commands.
+* The hold touch stage keeps 0.05 ns at the fast corner on the top's own
+  extraction and leaves alone the endpoints that the trim step left under
+  0.5 ns of setup (none had hold to mend on rel14). It acts in func with the
+  test controls free, not in a session of the shift mode. The cause of the
+  hold that the rules and trim steps' routing took on 2.2 (a direct wire at
+  `u_mem_sched/write_words[1703]`) was not traced further than that routing.
+* Margins that rel14 leaves thin: setup of clk_core flip-flops +0.035 ns flat
+  (inside a stripe, as in 2.2); skew within clk_div2 0.585 ns against 0.6;
+  the views' largest gain 0.0048 ns against the tolerance of 0.005; the
+  latest clk_core sink, a stripe's bank register, at 4.896 ns (4.704 on
+  rel13), under the limit of 5.1 but over the plan's 4.8; top clock slew 125.6 ps
+  against 150 (86.8 on rel13). Why the top's tree came out later and slower
+  than rel13's was not traced.
 * The view check compares each stripe input's worst path from a port and from
   a register. Flat timing can hide an input behind another one that reaches
   the same endpoints, and such an input is then read through the views alone.
+* The RTL faults of 2.2 are mended, and each test fails on 2.2 and passes on
+  2.3. Limits of those tests:
+  * `idle_field_end` shows the comb left off, not when field 0's end is
+    reported: a mend of `stream_out` alone (sending the count's done once)
+    passes it. The unit checks in `stream_in_tb` and `stream_out_tb` each fail
+    on a copy of the RTL without one half of the mend. In that case the old
+    count matches one line before field 0's own end reaches the output, a
+    narrow window that other blanking or release lags could miss. The port
+    reset of the fault (case b) drives the same `restart` as the idle stop and
+    has no case of its own.
+  * `row_stamp_wrap` relies on the bench's memory (fixed seed, ready 90% of
+    the time, read latency 20 to 60 clk_mem cycles) and `MEM_OUTSTANDING` 2 to
+    drop fields 3 to 6; nothing asserts the drops, so a scheduler that searched
+    those rows would make the case pass without reaching the fault. It shows
+    that stale rows rate 0; that a row written in the field before passes
+    rests on the other cases.
 * The RTL faults of 2.1 are mended, and each test fails on 2.1 and passes on
   2.2. Limits found while mending them:
   * The stall bound of the memory port is new in part: beside 300 clk_mem
@@ -213,18 +226,18 @@ item below). What stays open, or was not checked in full:
 * Mutant survivors: the draws and their verdicts are in the sign-off report;
   survivors of 2.1 that stay are the stripe's `entry_clear` stuck at 0 (the
   row-tag clear), caught only by extra cases that sign-off's bench does not
-  run, and `u_mem_port.u_fifo_div2_up.meta` never reset. On rel13 the top's control draw reads 75% (15 of 20, 80% on rel12); its five survivors, listed in the sign-off report, include the comb2d `record_valid` stuck at 1, the stripe's `entry_clear` stuck at 0 and `pending` of the motion fetch stuck at 1.
+  run, and `u_mem_port.u_fifo_div2_up.meta` never reset. On rel13 and rel14 the top's control draw reads 75% (15 of 20, 80% on rel12); its five survivors, listed in the sign-off report, include the comb2d `record_valid` stuck at 1, the stripe's `entry_clear` stuck at 0 and `pending` of the motion fetch stuck at 1.
 * The interface's latency figures come from `tests/latency/run.sh` on 2.3's RTL
   (`tests/latency/results.txt`, every figure equal to 2.1's and 2.2's); its read-latency
   sweep covers four cases at 16 lanes, and the ratio of reads to writes was not
   measured.
 * The integration notes' clock arrival, exception and margin tables are from
-  earlier builds, and rel11's are in `runs/handoff_2_1.rst`; the hand-off
-  reports (`make clock-arrival`, `exception-report`, `margin-report`,
-  `size-report`) were not made on rel12 or rel13.
-* Sign-off of rel13 ran at 4 threads (stripe) and 8 (top), the layouts at 8 and the own
+  earlier builds. The hand-off reports of rel14 (`make clock-arrival`,
+  `exception-report`, `margin-report` and `size-report`) are in
+  `runs/handoff_2_3.rst`, and the notes' tables were not brought up to them.
+* Sign-off of rel14 ran at 4 threads (stripe) and 8 (top), the layouts at 8 and the own
   checks at 3. Results depend on the thread count.
-* No metal-only trial was made on 2.1 or 2.2; the last one (metal4) ran on 2.0's
+* No metal-only trial was made on 2.1, 2.2 or 2.3; the last one (metal4) ran on 2.0's
   top at commit 29bc859.
 * Still open from 2.0: the stripe's global route needs one buffer per bank
   channel for every net that joins both channels; every unit opens the fine
@@ -259,6 +272,33 @@ path of every clock (`make margin-report BUILD_NAME=NAME`), all from rel7.
 `make handoff` also checks each Liberty view against the final layout timed
 flat: the clock tree paths at every level, and at the top the setup and hold
 at every stripe pin (`view_clocks.rst` and `view_slack.rst` beside the views).
+
+## Release notes, 2.3
+
+* Build rel14 (`runs/release.rst`): the top from synthesis and the stripe's
+  ECO again, in one make on a copy of rel13's build on 2026-12-26, at 8
+  threads. Verdicts: `SIGNOFF PASS jyc_stripe: 30 passed` (every recorded
+  figure equal), `SIGNOFF PASS jyc_top: 30 passed`. Every own check
+  passes, flat hold at the fast corner included.
+* RTL: the two faults of 2.2 in the table under RTL freeze. The input stream
+  withdraws its field-end event at a restart and the output path reports a
+  field's end once; the scheduler keeps 256 row flags in two banks behind two
+  fine gates, so that a vector store lane counts as a previous vector only
+  when the previous field's search wrote its row. The stripe is unchanged.
+* Flow: a hold touch stage at a top after the ECO mends, on the extraction of
+  the ECO's result at the fast corner, each hold endpoint under 0.05 ns with a
+  `sg13g2_dlygate4sd1_1`, unless the trim step left it under 0.5 ns of setup.
+  On rel14 it placed 23 cells and took the worst hold of its session from
+  -0.10 to +0.05 ns. The antenna stage reads the level's last ECO database.
+* Tests: extra cases `idle_field_end` and `row_stamp_wrap` of the top
+  testbench (run by CI), checks of the field-end event across restarts in
+  `stream_in_tb` and `stream_out_tb`, and model tests that keep the new cases'
+  files current. The latency figures were measured again on 2.3's RTL and are
+  unchanged.
+* Documents: the specification's Activity and rating, Memories and Fill order
+  state when a previous vector is valid, the scheduler's row flags and the
+  once-only report of a field's end; the open list no longer names vectors
+  four fields old.
 
 ## Release notes, 2.2
 
