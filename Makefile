@@ -319,6 +319,7 @@ include power.mk
 include handoff.mk
 include ci.mk
 include eco.mk
+include antenna.mk
 
 # Full sign-off from the committed files: the stripe, then the top that places it four
 # times, then the project's own checks on the finished top. Every step runs, and the target

@@ -7,7 +7,7 @@ CI_CORES ?= 4
 # RTL simulates about three times slower (204 s of bench runs against 65 s)
 CI_MUTANT_CORES ?= 12
 
-ci: ci-model ci-unit ci-extra ci-xcheck ci-signoff-top ci-signoff-stripe ci-place ci-early
+ci: ci-model ci-unit ci-extra ci-xcheck ci-signoff-top ci-signoff-stripe ci-place ci-early antenna-strict-cases
 
 ci-model:
 	python3 -m pytest -q tests/model
