@@ -282,22 +282,41 @@ proc layer_level {layer_name} {
     return 7
 }
 
-# Gate pins of the nets that break a rule, and the lowest layer that breaks it on each net
-proc read_violations {report} {
+# Gate pins that break a rule or come near the cumulative area limit, and the lowest such
+# layer on each net. check_antennas counts the metal from the routed wires' centre lines,
+# and the GDS holds their ends and the vias' enclosures too: on the stripe of rel15 a hold
+# cell's input, vec_prev_dx[2], read 196.8 against 200 on Metal3 here and 200.7 in the GDS.
+# A pin counts once its cumulative ratio on a layer is above the margin's share of the
+# limit, from the verbose report that lists every pin.
+proc read_violations {report margin} {
     set pins {}
     set net_levels {}
     set file [open $report]
     set net_name ""
     set layer_name ""
+    set pin ""
+    set ratio 0
     while {[gets $file line] >= 0} {
         if {[regexp {^Net: (\S+)} $line -> net_name]} {
+            set pin ""
             continue
         }
         if {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name pin_name] && $net_name ne ""} {
-            dict set pins "$inst_name/$pin_name" [list $inst_name $pin_name $net_name]
+            set pin [list $inst_name $pin_name $net_name]
+            continue
         }
-        regexp {^\s+Layer:\s+(\S+)} $line -> layer_name
-        if {[string match *VIOLATED* $line] && $net_name ne ""} {
+        if {[regexp {^\s+Layer:\s+(\S+)} $line -> layer_name]} {
+            continue
+        }
+        regexp {^\s+Cumulative area ratio:\s+(\S+)} $line -> ratio
+        set hit [string match *VIOLATED* $line]
+        if {[regexp {^\s+Required ratio:\s+(\S+) \(Cumulative area\)} $line -> required]} {
+            if {$required > 0 && $ratio > $margin * $required} {
+                set hit 1
+            }
+        }
+        if {$hit && $pin ne ""} {
+            dict set pins "[lindex $pin 0]/[lindex $pin 1]" $pin
             set level [layer_level $layer_name]
             if {![dict exists $net_levels $net_name] || $level < [dict get $net_levels $net_name]} {
                 dict set net_levels $net_name $level
@@ -308,6 +327,22 @@ proc read_violations {report} {
     return [list $pins $net_levels]
 }
 
+# The pins that a round takes, with the lowest layer of each net, in place of the report
+proc write_pins {path pins net_levels} {
+    set file [open $path w]
+    puts $file "[dict size $pins] gate pins"
+    foreach {key pin} $pins {
+        set net_name [lindex $pin 2]
+        puts $file "$key [lindex $pin 2] level [expr {[dict exists $net_levels $net_name] ? [dict get $net_levels $net_name] : {}}]"
+    }
+    close $file
+}
+
+# Share of the limit at which a diode is added, and at which a buffer takes the gate after
+# the rounds
+set diode_margin [expr {[info exists ::env(ANTENNA_MARGIN)] ? $::env(ANTENNA_MARGIN) : 0.9}]
+set buffer_margin 0.97
+
 set diode_count 0
 set tried {}
 # Up to six rounds unless the level sets ANTENNA_ROUNDS. The stage stops early when no pin is
@@ -316,8 +351,10 @@ set tried {}
 set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 6}]
 for {set round 0} {$round < $rounds} {incr round} {
     set report $reports/antenna_fix_$round.rpt
-    check_antennas -report_file $report
-    lassign [read_violations $report] pins net_levels
+    check_antennas -verbose -report_file $report
+    lassign [read_violations $report $diode_margin] pins net_levels
+    file delete $report
+    write_pins $reports/antenna_fix_$round.txt $pins $net_levels
     if {![dict size $pins]} {
         break
     }
@@ -390,8 +427,10 @@ for {set round 0} {$round < $rounds} {incr round} {
 # after six rounds, since no diode landed on the gate's own Metal2. A sg13g2_buf_4 beside
 # such a gate takes the net's wire instead, with 2.9 times the delay cell's gate area,
 # and drives the gate alone over a short wire.
-check_antennas -report_file $reports/antenna_fix_left.rpt
-set left [lindex [read_violations $reports/antenna_fix_left.rpt] 0]
+check_antennas -verbose -report_file $reports/antenna_fix_left.rpt
+lassign [read_violations $reports/antenna_fix_left.rpt $buffer_margin] left left_levels
+file delete $reports/antenna_fix_left.rpt
+write_pins $reports/antenna_fix_left.txt $left $left_levels
 if {[dict size $left]} {
     remove_fillers
     set spans [row_spans $block]
