@@ -1,4 +1,4 @@
-"""Summary of the strict antenna check: one line a gate, at the lowest layer it breaks.
+"""Summary of the strict antenna check: one line a gate shape, at the lowest layer it breaks.
 
 Reads the report database that the strict copy of the kit's antenna deck wrote and lists
 each gate over the limit with the layer, the cumulative ratio there and the largest ratio
@@ -96,7 +96,8 @@ def describe(blocks, cell, x, y):
         transform = inst.getTransform()
         dbu = top.getDbUnitsPerMicron()
         point = odb.Point(int(round(x * dbu)), int(round(y * dbu)))
-        transform.invert().apply(point)
+        transform.invert()
+        transform.apply(point)
         inner = locate(partition, point.x() / dbu, point.y() / dbu)
         if inner is None:
             return f"{inst.getName()} (no instance inside)"
@@ -135,10 +136,10 @@ for (cell, polygon), entry in sorted(gates.items(), key=lambda kv: kv[1]["first"
                  f"  {describe(blocks, cell, x, y)}".rstrip())
 
 with open(args.out, "w") as out:
-    out.write(f"strict antenna check: {len(gates)} gates over the limit, from {args.report}\n")
+    out.write(f"strict antenna check: {len(gates)} gate shapes over the limit, from {args.report}\n")
     for line in lines:
         out.write(line + "\n")
-print(f"strict antenna check: {len(gates)} gates over the limit")
+print(f"strict antenna check: {len(gates)} gate shapes over the limit")
 for line in lines[:40]:
     print(line)
 sys.exit(1 if gates else 0)
