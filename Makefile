@@ -332,7 +332,7 @@ signoff: stripe-handoff stripe-gds top-handoff top-gds bench-cases
 	$(MAKE) scan-sim-stripe SCAN_DB=eco_final.odb || failed="$$failed scan-stripe"; \
 	$(MAKE) scan-sim-top SCAN_DB=final.odb || failed="$$failed scan-top"; \
 	XCHECK_BUILD=$(CURDIR)/$(B)/xcheck tests/xcheck/run.sh || failed="$$failed xcheck"; \
-	for target in clock-report flat-timing endpoint-slack ir-drop idle-power; do \
+	for target in clock-report flat-timing endpoint-slack ir-drop idle-power antenna-strict; do \
 	    $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi

@@ -981,3 +981,53 @@ overflow. Area is standard-cell area unless the row says otherwise.
      - pass
      - 8.6337e6
      - SIGNOFF PASS jyc_top: 30 passed; 98.86 mW against 160.0; every own check passes, flat hold +0.038 ns at the fast corner; :doc:`release`, :doc:`layout_2_3`
+   * - release 2.4, rel15 first pass at 4ee3419 (diodes before the global route; 8 threads)
+     - jyc_stripe
+     - GDS
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 1.4663e6
+     - strict antenna check: 1 gate over the limit (``hold6410/A``, ``vec_prev_dx[2]``, 200.7 on Metal3; 196.8 in ``check_antennas``); :doc:`antenna_2_4`
+   * - release 2.4 trial, antenna stage with the 0.9 margin on a copy of that stripe (4 threads)
+     - jyc_stripe
+     - antenna
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 1.4663e6
+     - 47, 3, 2 diodes in three rounds; strict antenna check 0 gates; :doc:`antenna_2_4`
+   * - release 2.4, rel15 first pass, top GDS (stripes of the first pass)
+     - jyc_top
+     - GDS
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 8.6337e6
+     - strict antenna check: only the stripe's ``hold6410/A`` in each of the four copies; nothing at the stripes' edges, the SRAMs or the top's own gates; :doc:`antenna_2_4`
+   * - release 2.4, rel15 at 4662e5d (sign-off at 4)
+     - jyc_stripe
+     - sign-off
+     - +0.179
+     - 
+     - +0.070
+     - 0
+     - pass
+     - 1.4663e6
+     - SIGNOFF PASS, 30 groups; every recorded figure within its tolerance; strict antenna check 0; :doc:`release`, :doc:`antenna_2_4`
+   * - release 2.4, rel15 at 4662e5d (sign-off at 8)
+     - jyc_top
+     - sign-off
+     - 0.000
+     - 
+     - +0.047
+     - 0
+     - pass
+     - 8.6337e6
+     - SIGNOFF PASS jyc_top: 30 passed; 98.66 mW against 160.0; every own check passes, flat hold +0.027 ns at the fast corner; strict antenna check 0; :doc:`release`, :doc:`antenna_2_4`

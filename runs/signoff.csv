@@ -21,19 +21,19 @@ jyc_top,bench_full_start_ns,2.60681e+06
 jyc_top,bench_idle_end_ns,4.51201e+06
 jyc_top,bench_idle_start_ns,4.50111e+06
 jyc_top,bench_search_msps,35.446
-jyc_top,cell_area_um2,967229
+jyc_top,cell_area_um2,968427
 jyc_top,core_area_um2,8.57193e+06
 jyc_top,die_area_um2,8.63367e+06
 jyc_top,excepted_endpoints,1722
 jyc_top,exceptions,28
-jyc_top,hold_slack_ns,0.054879
+jyc_top,hold_slack_ns,0.046773
 jyc_top,max_delays_ns,7.5
 jyc_top,period_ns,7.272
-jyc_top,power_mw,98.8613
+jyc_top,power_mw,98.6601
 jyc_top,setup_slack_ns,0
 jyc_top,synth_cells,31549
 jyc_top,timed_endpoints,43339
-jyc_top,wire_length_um,3.72836e+06
+jyc_top,wire_length_um,3.73238e+06
 jyc_top_metal,bench_full_end_ns,3.72379e+06
 jyc_top_metal,bench_full_start_ns,2.60681e+06
 jyc_top_metal,bench_idle_end_ns,4.51201e+06

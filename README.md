@@ -11,32 +11,39 @@ vector, correct the displaced samples' subcarrier phase, and blend temporal with
 banks in each stripe, and a 1024x64 vector store, a 1024x32 line delay and two
 2-port 256x32 read-FIFO macros in the top.
 
-![Routed jyc_stripe of release 2.3 (build rel14, the same layout as rel10 to rel13)](runs/pictures/jyc_stripe_final.png)
+![Routed jyc_stripe of release 2.4 (build rel15)](runs/pictures/jyc_stripe_final.png)
 
-Release 2.3 mends two faults of 2.2 against the interface and the
-specification, each shown by a test (RTL freeze, below). It is signed off at
-both levels on the build rel14 (`runs/release.rst`): `SIGNOFF PASS
-jyc_stripe: 30 passed` and `SIGNOFF PASS jyc_top: 30 passed`. Every own check
-passes on it, flat hold of the top at the fast corner included (+0.038 ns,
-which 2.2 missed by 0.004 ns). The stripe is the layout of 2.2. The top was
-laid out again for its RTL change on a band 670 um high with a 100 um channel
-between its read-FIFO macros, and its write queue has a root clock gate of its
-own. The block clocks each register group only in the cycles in which it loads,
+Release 2.4 mends the antenna faults that the kit's cumulative rule shows in
+2.3's GDS read whole, with the stripes and SRAMs in it, and that neither the
+flow's check nor sign-off saw (`runs/antenna_2_4.rst`). Diodes now stand
+beside every stripe input pin and every top gate that a stripe drives, beside
+each of the stripe's own input ports and beside each SRAM input that logic
+drives; the antenna stage adds a diode wherever a pin comes within 10% of the
+limit; and `make antenna-strict` checks each level's finished GDS with a copy
+of the kit's deck that counts a diode only from the layer that joins it. Its
+RTL is 2.3's, which mends two faults of 2.2 (RTL freeze, below). It is signed
+off at both levels on the build rel15 (`runs/release.rst`): `SIGNOFF PASS
+jyc_stripe: 30 passed` and `SIGNOFF PASS jyc_top: 30 passed`, and the strict
+antenna check finds no gate over the limit in either GDS. Every own check
+passes on it. Both levels were laid out again for the diodes, the top on a
+band 670 um high with a 100 um channel between its read-FIFO macros, and its
+write queue has a root clock gate of its own. The block clocks each register group only in the cycles in which it loads,
 through fine clock gates below the units' root gates (`doc/spec.rst`, Register
 clock gating): 79 in the stripe over 3,654 of its 4,029 flops (rel12), and 105
 in the top's own logic over 6,181 of its 9,181 flops (rel14's chain summary),
-two of them over the scheduler's 256 row flags. At full load the stripe draws 18.28 mW against its goal of 34.0 mW, and
-the whole block 98.86 mW against its goal of 160.0 mW. The stripe's outline,
+two of them over the scheduler's 256 row flags. At full load the stripe draws 18.24 mW against its goal of 34.0 mW, and
+the whole block 98.66 mW against its goal of 160.0 mW. The stripe's outline,
 derived from the gated netlist at 52% starting utilization, is 856.32 x
 1,712.34 um, and the die 3,564.48 x 2,422.14 um (8,633,670 um2).
 
-rel14 is the build of commit e3bc6e6 (`runs/release.rst`), made in one tree at 8
-threads by one make (`make -j2 NUM_THREADS=8 top-handoff top-gds
-stripe-gds`) on a copy of rel13's build. The stages' stamps are content
-hashes, so the make remade the top from synthesis and ran the stripe's ECO
-again under the current ECO script: the stripe's ECO databases came out bit
-for bit as rel13's, and its later stages were not remade. Sign-off and the own
-checks then ran as separate commands on that build. rel13 (commit 49be54d)
+rel15 is the build of 2.4 (`runs/release.rst`), made in one tree at 8 threads
+from an empty `build/` on 2026-12-27 by two makes (`make -j2 NUM_THREADS=8
+stripe-handoff stripe-gds top-handoff top-gds`): the first, at commit 4ee3419
+with the new diodes, was stopped once it had written the top's GDS, on which
+the strict check showed one stripe gate over the limit in each copy; the second, at commit 4662e5d with the
+antenna stage's margin, remade the stripe from its antenna stage and the top
+from its ECO, as the content stamps asked. Sign-off and the own checks then
+ran as separate commands on that build. rel14 (commit e3bc6e6, release 2.3)
 and the builds before it keep their records in `runs/release.rst`.
 
 Release 2.0 (build rel9b, commit 706dc00) stays buildable at its own commit. The
@@ -101,76 +108,93 @@ sign-off runs are full.
 
 ## Targets and results
 
-Every figure below is from rel14 (`runs/release.rst`) unless the row names
-another run. The stripe's layout is the same in rel10 to rel14.
-Release 2.2's figures (rel13) stand beside 2.3's in `runs/release.rst`.
+Every figure below is from rel15 (`runs/release.rst`) unless the row names
+another run. Release 2.3's figures (rel14) stand beside 2.4's in
+`runs/release.rst`.
 `runs/runs.rst` has the table of runs.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups | rel14 |
-| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.191 ns, hold +0.071 ns | rel14 |
-| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass | rel14 |
-| stripe port registers against mean clock arrival | <= 0.5 ns | 0.292 ns | rel14 |
-| stripe clock slew | <= 150 ps | 127.3 ps | rel14 |
-| stripe mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 80% (16 of 20) | rel14 |
-| stripe coverage, lines / branches | >= 90% | 97.6% / 96.1% | rel14 |
-| stripe die area | <= 1,536,172 um2 (goal) | 1,466,311 um2 (856.32 x 1,712.34 um) | rel14 |
-| stripe sign-off power, typical, `workload` | <= 34.0 mW (goal) | 18.28 mW (2.1: 18.28 mW) | rel14 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups (`levels`: the stripe's own run says PASS on the same GDS and RTL; `record` renewed in the same run, so not compared) | rel14 |
-| top setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup 0.000 ns at a borrowing lockup latch, hold +0.055 ns | rel14 |
-| top DRC and LVS (stripes as hardened blocks), antenna, routing, parasitics | clean | pass | rel14 |
-| top slew, capacitance, fanout | pin limits | pass (worst slew 0.521 of 0.595 ns at the vector store SRAM's `A_DIN[42]`; worst capacitance 50.6 of 64 fF at its `A_DOUT[56]`) | rel14 |
-| top clock slew, port registers against mean clock arrival | <= 150 ps, <= 0.5 ns | 125.6 ps; 0.374 ns (func), 0.348 ns (shift) | rel14 |
-| top mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 75% (15 of 20) | rel14 |
-| top coverage, lines / branches | >= 90% | 98.4% / 96.7% | rel14 |
-| top equivalence, crossings, gate-level runs, IR | pass | pass (equivalence 9,184 registers, 10 crossing items, 24 of 24 gate-level runs, IR 0.122%) | rel14 |
-| block sign-off power, typical, `workload` | <= 160.0 mW (goal) | 98.86 mW with each stripe counted from its own run (2.2: 99.07 mW) | rel14 |
-| top die area | <= 8,648,339 um2 (goal) | 8,633,670 um2 (3,564.48 x 2,422.14 um, 1.47:1) | rel14 |
-| top excepted endpoints | (record) | 1,722 of 43,339 timed, 28 exceptions | rel14 |
-| hand-off views against flat timing | clock tree paths within 0.05 ns; setup and hold through the views never more than 0.005 ns kinder than flat | pass: largest gain of the views +0.0048 ns (setup at the band registers after the stripes' outputs, func, fast); clock tree paths pass | `make top-handoff`, rel14 |
-| scan shift, every chain | flush | pass (stripe 4 of 4 chains, 3,138 cycles, 1 lockup latch; top on its final layout 8 of 8, 10,794 cycles, 18 lockup latches) | `make scan-sim-stripe`, `make SCAN_DB=final.odb scan-sim-top`, rel14 |
+| stripe sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups | rel15 |
+| stripe setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup +0.179 ns, hold +0.070 ns | rel15 |
+| stripe DRC, LVS, antenna, routing, parasitics, electrical | clean | pass | rel15 |
+| stripe port registers against mean clock arrival | <= 0.5 ns | 0.264 ns | rel15 |
+| stripe clock slew | <= 150 ps | 124.4 ps | rel15 |
+| stripe mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 80% (16 of 20) | rel15 |
+| stripe coverage, lines / branches | >= 90% | 97.6% / 96.1% | rel15 |
+| stripe die area | <= 1,536,172 um2 (goal) | 1,466,311 um2 (856.32 x 1,712.34 um) | rel15 |
+| stripe sign-off power, typical, `workload` | <= 34.0 mW (goal) | 18.24 mW (2.3: 18.28 mW) | rel15 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups (`levels`: the stripe's own run says PASS on the same GDS and RTL; `record` renewed in the same run, so not compared) | rel15 |
+| top setup and hold, both modes, slow, typical and fast, extracted | >= 0 | setup 0.000 ns at a borrowing lockup latch, hold +0.047 ns | rel15 |
+| top DRC and LVS (stripes as hardened blocks), antenna, routing, parasitics | clean | pass | rel15 |
+| antenna, the kit's cumulative rule with a diode counted from the layer that joins it, whole GDS with stripes and SRAMs (own check) | no gate over 200 | 0 gate shapes over the limit in the top's GDS, 0 in the stripe's | `make antenna-strict`, rel15 |
+| top slew, capacitance, fanout | pin limits | pass (worst slew 0.513 of 0.595 ns at the vector store SRAM's `A_DIN[42]`; worst capacitance 51.1 of 64 fF at a read FIFO's `B_DOUT[6]`) | rel15 |
+| top clock slew, port registers against mean clock arrival | <= 150 ps, <= 0.5 ns | 128.7 ps; 0.401 ns (func), 0.322 ns (shift) | rel15 |
+| top mutants, all / control | >= 85% / >= 70% | 86.7% (26 of 30) / 75% (15 of 20) | rel15 |
+| top coverage, lines / branches | >= 90% | 98.4% / 96.7% | rel15 |
+| top equivalence, crossings, gate-level runs, IR | pass | pass (equivalence 9,184 registers, 10 crossing items, 24 of 24 gate-level runs, IR 0.119%) | rel15 |
+| block sign-off power, typical, `workload` | <= 160.0 mW (goal) | 98.66 mW with each stripe counted from its own run (2.3: 98.86 mW) | rel15 |
+| top die area | <= 8,648,339 um2 (goal) | 8,633,670 um2 (3,564.48 x 2,422.14 um, 1.47:1) | rel15 |
+| top excepted endpoints | (record) | 1,722 of 43,339 timed, 28 exceptions | rel15 |
+| hand-off views against flat timing | clock tree paths within 0.05 ns; setup and hold through the views never more than 0.005 ns kinder than flat | pass: largest gain of the views +0.0037 ns (setup into the stripes, shift, slow); clock tree paths pass | `make top-handoff`, rel15 |
+| scan shift, every chain | flush | pass (stripe 4 of 4 chains, 3,138 cycles, 1 lockup latch; top on its final layout 8 of 8, 10,794 cycles, 18 lockup latches) | `make scan-sim-stripe`, `make SCAN_DB=final.odb scan-sim-top`, rel15 |
 | four-state reset check | no unknown control output | pass, 2,024 core and 1,957 memory cycles (RTL of 2.3) | `tests/xcheck/run.sh` |
-| insertion delay, clock pin to any sink, flat | <= 5.1 ns (requirement), 4.8 ns (plan) | 4.896 ns (slow, clk_core, `u_stripe1/u_window_banks/bank_enable[0]`, over the plan); clk_div2 4.838, clk_div4 4.809, clk_mem 1.454 ns | `make clock-report`, rel14 |
-| skew within a clock and at crossing flops, flat | <= 0.6 ns | top 0.585 ns (slow, within clk_div2); at crossings +0.450, within clk_core +0.429, clk_div4 -0.460, clk_mem -0.500 ns | same |
-| flat timing across the hierarchy, both modes, slow and fast | >= 0 | pass: hold +0.038 ns at the fast corner in both modes, +0.047 ns (func) and +0.048 ns (shift) at the slow corner; setup +0.000 ns in func at the slow corner (a borrowing lockup latch), +3.064 ns in shift | `make flat-timing`, rel14 |
-| worst setup slack at flip-flops by clock, top flat, func, slow | (report) | clk_core +0.035 ns (inside a stripe), clk_div2 +0.416, clk_div4 +1.147, clk_mem +0.325 | `make endpoint-slack`, rel14 |
-| idle standard-cell power | <= 15% of full load | 8.66% (7.022 of 81.082 mW, typical corner, final netlists; memories 0.030 of 33.791 mW) | `make idle-power`, rel14 |
-| static IR drop | <= 1.5% a level | sign-off: stripe 0.073%, top 0.122%; own split: top 0.116% / 0.123%, stripe 0.074% / 0.072% (VDD / VSS) | `signoff` `ir`, `make ir-drop`, rel14 |
+| insertion delay, clock pin to any sink, flat | <= 5.1 ns (requirement), 4.8 ns (plan) | 4.872 ns (slow, clk_core, a search register of `u_stripe1`, over the plan); clk_div2 4.814, clk_div4 4.772, clk_mem 1.452 ns | `make clock-report`, rel15 |
+| skew within a clock and at crossing flops, flat | <= 0.6 ns | top 0.502 ns (slow, at crossings); within clk_core +0.438, clk_div2 -0.469, clk_div4 -0.429, clk_mem -0.439 ns | same |
+| flat timing across the hierarchy, both modes, slow and fast | >= 0 | pass: hold +0.027 ns at the fast corner and +0.084 ns at the slow one, in both modes; setup +0.000 ns in func at the slow corner (a borrowing lockup latch), +2.972 ns in shift | `make flat-timing`, rel15 |
+| worst setup slack at flip-flops by clock, top flat, func, slow | (report) | clk_core +0.008 ns (inside a stripe), clk_div2 +0.779, clk_div4 +1.594, clk_mem +0.342 | `make endpoint-slack`, rel15 |
+| idle standard-cell power | <= 15% of full load | 8.54% (6.910 of 80.894 mW, typical corner, final netlists; memories 0.030 of 33.791 mW) | `make idle-power`, rel15 |
+| static IR drop | <= 1.5% a level | sign-off: stripe 0.075%, top 0.119%; own split: top 0.117% / 0.121%, stripe 0.076% / 0.074% (VDD / VSS) | `signoff` `ir`, `make ir-drop`, rel15 |
 | partition starting utilization | 52% | 52.42% at the floorplan (856.32 x 1,712.34 um) | stripe floorplan, rel10 |
-| die outline | about 3:2 | 3,564.48 x 2,422.14 um, 8.634 mm2, 1.47:1 | top floorplan, rel12 to rel14 |
-| spare cells | 1 to 2% of a level's standard cells | 408 a level in 24 islands: 1.73% of the stripe's 23,609 placed cells, 0.93% of the top's 43,653 (1.10% of its 36,986 cells at placement) | placement records, rel14 |
+| die outline | about 3:2 | 3,564.48 x 2,422.14 um, 8.634 mm2, 1.47:1 | top floorplan, rel12 to rel15 |
+| spare cells | 1 to 2% of a level's standard cells | 408 a level in 24 islands: 1.69% of the stripe's 24,154 placed cells, 0.93% of the top's 43,888 (1.98% of the stripe's 20,609 and 1.10% of the top's 36,986 cells at placement) | placement records, rel15 |
 | metal-only trial on spares, top | SIGNOFF PASS with `[frozen]` | SIGNOFF PASS, 31 groups, on 2.0's top (not repeated on 2.1, 2.2 or 2.3) | metal4 on rel9b, `runs/metal_eco.rst` |
-| search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff`, bench, rel14 |
+| search throughput (`bench_search_msps`) | >= 14.318 Msample/s | 35.45 Msample/s | `signoff`, bench, rel15 |
 
-Cells at synthesis: 18,297 a stripe and 31,549 in the top's own logic (30,096
-in 2.2); 23,609 and 43,653 placed cells in the final layouts.
+Cells at synthesis: 18,297 a stripe and 31,549 in the top's own logic;
+24,154 and 43,888 placed cells in the final layouts (23,609 and 43,653 in 2.3,
+before the diodes of 2.4).
 
 ## What is open
 
 `signoff/pending` is empty: no item of any configuration is open at sign-off,
-and every own check passes on rel14. What stays open, or was not checked in
+and every own check passes on rel15. What stays open, or was not checked in
 full:
 
-* rel14 is one make in one tree, but not `make signoff` on a fresh clone into
-  an empty `build/`: it started from a copy of rel13's build, whose stages the
-  content stamps kept where their inputs had not changed (the stripe from its
-  synthesis to its routing, and its finished layout, which its rerun ECO
-  reproduced bit for bit). Sign-off, the record renewal and the own checks ran
-  as separate commands.
+* rel15 started from an empty `build/` in one tree, but is not one `make
+  signoff` on a fresh clone: its first make was stopped after the top's GDS
+  and a second one, under the antenna stage's new margin, remade the stripe
+  from its antenna stage and the top from its ECO. Sign-off, the record renewal
+  and the own checks ran as separate commands.
+* Antennas (`runs/antenna_2_4.rst`): the stripe's abstract still carries no
+  antenna data, so the top's `check_antennas` cannot judge a net across a
+  stripe's edge, and only the strict check of the whole GDS shows one. The
+  strict check is a run-time copy of the kit's deck, edited to count a diode
+  only from the layer that joins it; sign-off's antenna check reads the kit's
+  deck as it is. At the
+  hold cells of four top input ports (`cin_sample[1]`, `[3]`, `[9]`,
+  `cin_line`) six rounds of diodes joined above Metal2 and did not help; a
+  `sg13g2_buf_4` beside each gate took the wire, and the 20 diodes of the later
+  rounds stay. The diodes beside SRAM inputs were not shown to be needed: no
+  layout without them went through the strict check. Ratios that
+  `check_antennas` reads between 0.9 and 1.0 of the limit now get diodes, since
+  it read 196.8 where the GDS held 200.7; a net that the GDS reads more than
+  10% above `check_antennas` would still pass the flow and only the strict
+  check would show it.
 * The hold touch stage keeps 0.05 ns at the fast corner on the top's own
   extraction and leaves alone the endpoints that the trim step left under
-  0.5 ns of setup (none had hold to mend on rel14). It acts in func with the
+  0.5 ns of setup (none had hold to mend on rel15, where it placed 20 delay
+  cells). It acts in func with the
   test controls free, not in a session of the shift mode. The cause of the
   hold that the rules and trim steps' routing took on 2.2 (a direct wire at
   `u_mem_sched/write_words[1703]`) was not traced further than that routing.
-* Margins that rel14 leaves thin: setup of clk_core flip-flops +0.035 ns flat
-  (inside a stripe, as in 2.2); skew within clk_div2 0.585 ns against 0.6;
-  the views' largest gain 0.0048 ns against the tolerance of 0.005; the
-  latest clk_core sink, a stripe's bank register, at 4.896 ns (4.704 on
-  rel13), under the limit of 5.1 but over the plan's 4.8; top clock slew 125.6 ps
-  against 150 (86.8 on rel13). Why the top's tree came out later and slower
-  than rel13's was not traced.
+* Margins that rel15 leaves thin: setup of clk_core flip-flops +0.008 ns flat
+  (`u_stripe1/u_block_rater/remainder[2]`, inside a stripe, whose own sign-off
+  reads +0.179 ns; rel14 +0.035 ns); flat hold +0.027 ns at the fast corner
+  (rel14 +0.038); the latest clk_core sink, a search register of `u_stripe1`,
+  at 4.872 ns, under the limit of 5.1 but over the plan's 4.8 (4.704 on rel13);
+  top clock slew 128.7 ps against 150 (86.8 on rel13). Why the top's tree
+  came out later and slower than rel13's was not traced.
 * The view check compares each stripe input's worst path from a port and from
   a register. Flat timing can hide an input behind another one that reaches
   the same endpoints, and such an input is then read through the views alone.
@@ -226,7 +250,7 @@ full:
 * Mutant survivors: the draws and their verdicts are in the sign-off report;
   survivors of 2.1 that stay are the stripe's `entry_clear` stuck at 0 (the
   row-tag clear), caught only by extra cases that sign-off's bench does not
-  run, and `u_mem_port.u_fifo_div2_up.meta` never reset. On rel13 and rel14 the top's control draw reads 75% (15 of 20, 80% on rel12); its five survivors, listed in the sign-off report, include the comb2d `record_valid` stuck at 1, the stripe's `entry_clear` stuck at 0 and `pending` of the motion fetch stuck at 1.
+  run, and `u_mem_port.u_fifo_div2_up.meta` never reset. On rel13 to rel15 the top's control draw reads 75% (15 of 20, 80% on rel12); its five survivors, listed in the sign-off report, include the comb2d `record_valid` stuck at 1, the stripe's `entry_clear` stuck at 0 and `pending` of the motion fetch stuck at 1.
 * The interface's latency figures come from `tests/latency/run.sh` on 2.3's RTL
   (`tests/latency/results.txt`, every figure equal to 2.1's and 2.2's); its read-latency
   sweep covers four cases at 16 lanes, and the ratio of reads to writes was not
@@ -234,17 +258,21 @@ full:
 * The integration notes' clock arrival, exception and margin tables are from
   earlier builds. The hand-off reports of rel14 (`make clock-arrival`,
   `exception-report`, `margin-report` and `size-report`) are in
-  `runs/handoff_2_3.rst`, and the notes' tables were not brought up to them.
-* Sign-off of rel14 ran at 4 threads (stripe) and 8 (top), the layouts at 8 and the own
-  checks at 3. Results depend on the thread count.
-* No metal-only trial was made on 2.1, 2.2 or 2.3; the last one (metal4) ran on 2.0's
+  `runs/handoff_2_3.rst`; they were not made on rel15, and the notes' tables
+  were not brought up to either.
+* Sign-off of rel15 ran at 4 threads (stripe) and 8 (top), the layouts at 8, the
+  own checks at 3 and the strict antenna check at 3 (stripe) and 4 (top).
+  Results depend on the thread count.
+* The four-state reset check and the latency figures ran on 2.3's RTL, which
+  2.4 keeps; they were not run on rel15.
+* No metal-only trial was made on 2.1 to 2.4; the last one (metal4) ran on 2.0's
   top at commit 29bc859.
 * Still open from 2.0: the stripe's global route needs one buffer per bank
   channel for every net that joins both channels; every unit opens the fine
   gate of a group with an asynchronous reset while `rst_n` is low (a rule for
   simulation); the top's RTL comparison rests some registers on random runs;
-  setup at the top reads 0.000 ns at borrowing lockup latches; the kit's
-  stricter antenna deck was not run; the early clock-to-output arcs of the
+  setup at the top reads 0.000 ns at borrowing lockup latches; the early
+  clock-to-output arcs of the
   stripe's views have been read by OpenSTA only; the flat power of a stripe
   copy against its own sign-off run was not traced again.
 
@@ -272,6 +300,28 @@ path of every clock (`make margin-report BUILD_NAME=NAME`), all from rel7.
 `make handoff` also checks each Liberty view against the final layout timed
 flat: the clock tree paths at every level, and at the top the setup and hold
 at every stripe pin (`view_clocks.rst` and `view_slack.rst` beside the views).
+
+## Release notes, 2.4
+
+* Build rel15 (`runs/release.rst`): both levels from an empty `build/` on
+  2026-12-27, at 8 threads. Verdicts: `SIGNOFF PASS jyc_stripe: 30 passed`
+  (every recorded figure within its tolerance), `SIGNOFF PASS jyc_top: 30
+  passed` (record renewed). Every own check passes, and the strict antenna
+  check finds no gate shape over the limit in either level's GDS.
+* Flow: diodes before the global route beside every stripe input pin (now
+  outside the stripe's halo) and every top gate that a stripe output drives,
+  beside each of the stripe's input ports in its first row, and beside each
+  SRAM input that logic drives, at both levels: 193 and 300 in the stripe, 960
+  and 222 in the top. The antenna stage reads `check_antennas`' verbose report
+  and adds a diode once a pin's cumulative ratio is above 0.9 of the limit, and
+  buffers a gate still above 0.97 after its rounds.
+* Checks: `make antenna-strict` runs a copy of the kit's antenna deck, made at
+  run time, that counts a diode only from the layer that joins it, on each
+  level's finished GDS, and names each gate over the limit; `make signoff` runs
+  it with the other own checks. `make antenna-strict-cases`, run by CI, shows
+  it failing on a gate under a long wire alone and on one whose diode joins
+  above the wire's layer, and passing with the diode joined on that layer.
+* RTL, testbenches and the interface are 2.3's.
 
 ## Release notes, 2.3
 
@@ -498,18 +548,21 @@ from `signoff` counts as signed off.
 ## Use
 
     make ci                     # the test command: model checks, unit benches, extra cases, signoff lock/design/bench/mutants,
-                                # stripe flow through placement, early sign-off of both levels, floorplan checks
+                                # stripe flow through placement, early sign-off of both levels, floorplan checks,
+                                # the strict antenna check on its three generated cases
     make place cts route        # both levels through placement, clock trees and routing
     make stripe-handoff top-handoff   # ECO, diodes, final database, GDS and hand-off views of each level
     make scan-sim-stripe SCAN_DB=eco_final.odb   # scan shift simulation of every chain
     make scan-sim-top SCAN_DB=final.odb
     make clock-report flat-timing endpoint-slack ir-drop idle-power
+    make antenna-strict         # the kit's antenna rule, diodes counted from the layer that joins them, on both GDS
     signoff run signoff/jyc_stripe.toml   # then signoff/jyc_top.toml
     tests/latency/run.sh        # the interface's read-latency, lag and read-past-line figures (about 10 minutes)
 
 `make signoff` rebuilds the stripe and the top, runs `signoff` on the stripe
 and then on the top, and runs the scan shift simulations, the four-state reset
-check and the project's measurements on the finished top. On release 1.2's
+check, the project's measurements and the strict antenna check on the
+finished levels. On release 1.2's
 commit, which also made and judged revision 3 in metal, a fresh clone into an
 empty `build/` with `NUM_THREADS=8` (rel8) took 2 h 47 min in all.
 Results depend on the thread count, since the placer and router are
