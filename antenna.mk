@@ -1,7 +1,8 @@
 # Strict antenna check of the finished GDS, included by the Makefile
 # The kit's antenna deck counts a diode or driver on a gate's net however high the metal
-# that joins it, and check_antennas in the flow sees neither the metal and gates inside a
-# partition or SRAM nor across a partition's edge. A copy of the deck, made at run time
+# that joins it, and check_antennas in the flow sees neither the gates and metal inside a
+# partition, nor all of an SRAM's own metal, nor a wire across a partition's edge as one
+# net with what lies behind the pin. A copy of the deck, made at run time
 # outside the repository, counts each layer's metal unless a diode is joined to the gate
 # by that layer, and reads the whole GDS with the partitions and SRAMs in it.
 .PHONY: antenna-strict antenna-strict-stripe antenna-strict-top antenna-strict-cases
