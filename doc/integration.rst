@@ -482,6 +482,24 @@ The SDC files are written by the timer, so they keep none of the comments of
 ``constraints/``. Each port budget's reference register is resolved in them for
 the slow corner. The next section gives the reason for every exception.
 
+Antennas at the top's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``jyc_top.lef`` carries no antenna data (no gate or diffusion area on any
+pin), so a chip-level router cannot judge the wire it brings to a top input
+against the gates behind that pin. Inside the top, every stripe input and every
+SRAM input that logic drives has a diode beside it, and the strict antenna
+check (``make antenna-strict``) passes on the whole GDS of rel15; but the top's
+own input ports have no diode beside them, unlike the stripe's, and the gates
+behind them (hold cells and input registers near the west and south edges) were
+checked against the top's own wire only. On rel15 the hold cells of
+``cin_sample[1]``, ``cin_sample[3]``, ``cin_sample[9]`` and ``cin_line`` came
+above 0.97 of the limit on Metal2 in ``check_antennas``' count after six
+rounds of diodes, and each got a ``sg13g2_buf_4`` in front.
+The chip's route to each top input should reach its pin on the pin's own layer
+with a diode of its own beside the pin (Metal3 on the west edge, Metal4 on the
+south), or be checked with the chip's GDS read whole.
+
 Constraints by mode
 -------------------
 

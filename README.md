@@ -180,7 +180,11 @@ full:
   `check_antennas` reads between 0.9 and 1.0 of the limit now get diodes, since
   it read 196.8 where the GDS held 200.7; a net that the GDS reads more than
   10% above `check_antennas` would still pass the flow and only the strict
-  check would show it.
+  check would show it. The top's own input ports have no diode beside them,
+  unlike the stripe's, and the top's abstract no antenna data: the chip's wire
+  to a top input is judged only once the chip's GDS is read whole (integration
+  notes, Antennas at the top's ports). Adding such diodes means laying the top
+  out again from its global route, which rel15 did not do.
 * The hold touch stage keeps 0.05 ns at the fast corner on the top's own
   extraction and leaves alone the endpoints that the trim step left under
   0.5 ns of setup (none had hold to mend on rel15, where it placed 20 delay
