@@ -81,8 +81,8 @@ diodes, the last rounds all at the hold cells of four top input ports
 ``cin_sample[3]``, ``mend_hold1117025/A`` on ``cin_sample[1]``,
 ``mend_hold717021/A`` on ``cin_line``), where the diodes joined above Metal2.
 The stage then put a ``sg13g2_buf_4`` beside each gate still over 0.97 of the
-limit (3 in the first pass, 4 in the final one). The 20 diodes of the later
-rounds on those four nets stay in the layout.
+limit (3 in the first pass, 4 in the final one). The 16 diodes of rounds 2 to 5
+on those four nets stay in the layout (final pass).
 
 Final pass
 ----------

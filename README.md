@@ -174,8 +174,8 @@ full:
   deck as it is. At the
   hold cells of four top input ports (`cin_sample[1]`, `[3]`, `[9]`,
   `cin_line`) six rounds of diodes joined above Metal2 and did not help; a
-  `sg13g2_buf_4` beside each gate took the wire, and the 20 diodes of the later
-  rounds stay. The diodes beside SRAM inputs were not shown to be needed: no
+  `sg13g2_buf_4` beside each gate took the wire, and the 16 diodes of rounds 2
+  to 5 on those nets stay. The diodes beside SRAM inputs were not shown to be needed: no
   layout without them went through the strict check. Ratios that
   `check_antennas` reads between 0.9 and 1.0 of the limit now get diodes, since
   it read 196.8 where the GDS held 200.7; a net that the GDS reads more than
